@@ -84,20 +84,16 @@ Exceptions
 The constraints hold no multicycle path, no clock group and no disabled arc.
 Every exception has its reason beside it in the file.
 
-================================  =====================================  ======
-Exception                         Paths                                  Bound
-================================  =====================================  ======
-reset pins, ``set_max_delay``     ``rst_core_n``, ``rst_pb_n`` to the    1000
-``-ignore_clock_latency``         first stages of the reset
-                                  synchronizers
-reset pins, ``set_false_path``    the same paths                         none
-``-hold``
-FIFO crossing,                    ``clk_pb`` to ``clk_core`` and back    1000
-``set_max_delay``
-``-ignore_clock_latency``
-FIFO crossing, ``set_false_path`` the same paths                         none
-``-hold``
-================================  =====================================  ======
+==========================================  ==========================  =======
+Exception                                   Paths                       Bound
+==========================================  ==========================  =======
+``set_max_delay -ignore_clock_latency``     reset pins to the reset     1000 ps
+                                            synchronizers
+``set_false_path -hold``                    the same                    none
+``set_max_delay -ignore_clock_latency``     ``clk_pb`` to ``clk_core``  1000 ps
+                                            and back
+``set_false_path -hold``                    the same                    none
+==========================================  ==========================  =======
 
 The bound of 1000 ps is the longest that the specification's limits allow
 (one ``clk_pb`` period). It is counted from the launching register's clock pin
