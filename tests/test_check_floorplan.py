@@ -1,0 +1,56 @@
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+SCRIPT = ROOT / "scripts" / "check_floorplan.py"
+GOOD = (CASES / "floorplan_small.def").read_text()
+
+
+def run(tmp_path, text):
+    layout = tmp_path / "small.def"
+    layout.write_text(text)
+    return subprocess.run([sys.executable, str(SCRIPT), str(layout), "--settings", str(CASES / "floorplan_small.tcl")],
+                          capture_output=True, text=True)
+
+
+def test_small_layout_meets_every_target(tmp_path):
+    result = run(tmp_path, GOOD)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "9 of 9 targets met" in result.stdout
+
+
+BAD = {
+    "rotated macro": ([("u_list fakeregfile_64x64 + FIXED ( 27220 4176 ) N", "u_list fakeregfile_64x64 + FIXED ( 27220 4176 ) W")],
+                      "FAIL  macro orientation", "only N (R0) and FN (MY)"),
+    "unmirrored macro": ([("u_prog fakeram7_128x64 + FIXED ( 5460 4176 ) FN", "u_prog fakeram7_128x64 + FIXED ( 5460 4176 ) N")],
+                         "FAIL  macro orientation", "the settings give FN"),
+    "macro off its tracks": ([("u_cap_1 fakeram7_64x256 + FIXED ( 78130 4176 )", "u_cap_1 fakeram7_64x256 + FIXED ( 78130 4200 )")],
+                             "FAIL  macro pins on tracks", "off the track grid"),
+    "row in a halo": ([("ROW ROW_1 ", "ROW ROW_9 asap7sc7p5t 2160 3000 N DO 2073 BY 1 STEP 54 0 ;\nROW ROW_1 ")],
+                      "FAIL  macro keep-outs", "enters the keep-out"),
+    "result pin on the west edge": ([("+ PLACED ( 116278 40044 ) N", "+ PLACED ( 42 50044 ) N")],
+                                    "FAIL  pin sides", "res_valid is on the west edge"),
+    "pin above M7": ([("+ LAYER M5 ( -12 -42 ) ( 12 42 )\n        + PLACED ( 31020 42 )", "+ LAYER M8 ( -12 -42 ) ( 12 42 )\n        + PLACED ( 31020 42 )")],
+                     "FAIL  routing layers", "the layout uses M8"),
+    "chain without lockup latch": ([("( pb_0 QN ) ( scan_lockup_0 D )", "( pb_0 QN ) ( core_0 SI )"),
+                                    ("( scan_lockup_0 Q ) ( core_0 SI )", "( scan_lockup_0 Q )")],
+                                   "FAIL  scan chains", "no lockup latch"),
+    "synchronizer in a chain": ([("u_sync_wr_0 DFFHQNx1_ASAP7_75t_R", "u_sync_wr_0 SDFHx1_ASAP7_75t_R")],
+                                "FAIL  scan exclusions", "is a scan flip-flop"),
+}
+
+
+@pytest.mark.parametrize("name", sorted(BAD))
+def test_bad_layout_fails(tmp_path, name):
+    edits, verdict, reason = BAD[name]
+    text = GOOD
+    for old, new in edits:
+        assert old in text
+        text = text.replace(old, new, 1)
+    result = run(tmp_path, text)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert verdict in result.stdout and reason in result.stdout, result.stdout
