@@ -1,0 +1,157 @@
+Verification
+============
+
+The top-level testbench drives ``rxe_engine`` at its ports only and compares
+every result with the reference model. Its stimulus and expectations come from
+the vector files in ``tests/cases/``, which the model writes. The bench was
+written from the interface manual (Pohutukawa-RXE interface) and does not
+depend on the RTL's internal timing, so a change of pipeline depth or queue
+size leaves it valid.
+
+Testbench
+---------
+
+``clk_core`` runs at the period given by ``+period_ns`` (1.25 ns in sign-off)
+and ``clk_pb`` at 1.0 ns. ``clk_pb`` starts at a seeded phase and is 1 ps
+long every eighth cycle, so the phase between the clocks drifts through every
+offset. Both reset pins start low for 20 core cycles. ``rst_pb_n`` is released
+two cycles before ``rst_core_n``, and every pin edge is placed away from the
+clock edges.
+
+A vector file gives four streams in order: descriptors (``D``), payload beats
+(``B``), expected results (``R``) and the cost sum (``K``). The descriptor and
+payload streams are driven independently, each with its own seeded gaps, and
+``res_ready`` follows a seeded pattern of random cycles and holds. A run that
+reads several files applies both resets between them, because each file's tags
+and configuration stand alone.
+
+The seed is taken from ``+seed`` (1 when absent) and the run name. The bench
+draws from its own generators, so a run repeats exactly for a given seed.
+
+Default stimulus:
+
+=======================  ====================================================
+Stream                   Pattern
+=======================  ====================================================
+descriptors              30 % followed by 1 to 8 idle cycles
+payload beats            30 % followed by 1 to 6 idle cycles, 2 % by 10 to 60
+``res_ready``            high in 75 % of cycles; a hold of 20 to 200 cycles
+                         starts in 1 % of cycles
+=======================  ====================================================
+
+Checks
+------
+
+===================  =========================================================
+Check                Rule
+===================  =========================================================
+result               Every result equals the next ``R`` line in tag, status
+                     and all sixteen slots. A result out of order is reported
+                     with the missing tags.
+reset handshake      From the fourth clock edge after ``rst_core_n`` falls,
+                     ``desc_ready`` and ``res_valid`` are low until the pin
+                     rises. From the fourth ``clk_pb`` edge after either pin
+                     falls, ``pay_tready`` is low.
+held result          Once raised, ``res_valid`` stays high and ``res_data``
+                     stays unchanged until the transfer.
+unknown values       After the first reset, ``desc_ready``, ``res_valid`` and
+                     ``pay_tready`` are never X, nor is ``res_data`` while
+                     ``res_valid`` is high.
+payload stop         After results have waited 5,000 core cycles, no payload
+                     beat is accepted until one leaves.
+completion           Every descriptor and every beat is accepted, and no
+                     result is offered after the last expected one.
+watchdog             A run fails after 30,000 core cycles without a transfer
+                     on any port.
+===================  =========================================================
+
+Each check was seen to fail once on a port-compatible stand-in of the engine
+with an injected fault: a wrong slot, a changed ``res_data``, a dropped
+``res_valid``, ready high in reset, a hang, an extra result, payload taken
+while results waited, a lost configuration descriptor after reset, a window
+aborted after ``rst_pb_n`` although its packet came after the reset, and a
+missing time-out.
+
+Runs
+----
+
+Every run is selected by ``+test``. The findings are those of the design
+review (Design review, First review and Second review).
+
+==================  ===============  =====================================  ==============
+Run                 Vectors          Purpose                                Findings
+==================  ===============  =====================================  ==============
+``workload``        workload         Sustained windows that run to their    R2, R7
+                                     last byte, with no gaps and
+                                     ``res_ready`` high. Gives the figures.
+``directed``        directed         Priority across a list word, live      R1, R3, R4,
+                                     dedup, backreferences, empty groups,   M3, M4, S1
+                                     a closure to address 127, range and
+                                     rule limits.
+``backref``         backref          Backreferences, with the history       R3, R4
+                                     boundary at 128 and 129 bytes.
+``errors``          errors           Pairing (older packet dropped, newer   R5
+                                     packet aborts the head) and framing
+                                     (short, long, null keep lanes).
+``config``          config           Configuration between candidates,
+                                     held until the engine is idle.
+``banks``           banks            Many saves per byte on several
+                                     threads, so capture banks collide.
+``fork``            fork             Lists of 16, 32 and 64 threads that    S2, S5
+                                     fork and overlap.
+``backpressure``    long             ``res_ready`` held low for 8,000      M5
+                                     cycles after every ten results, and
+                                     payload gaps of 20 to 100 cycles in
+                                     10 % of beats.
+``reset_core``      long             Three ``rst_core_n`` pulses in         R5, R6, M2,
+                                     mid-traffic, the second with results   S3
+                                     waiting at the port.
+``reset_pb``        long             Three ``rst_pb_n`` pulses in           R5, R6, M2,
+                                     mid-traffic, the last with the rest    S3, S4
+                                     of the stream withheld.
+``random`` (seeds   random1 to       Random patterns and texts, with gaps   R1, S5
+1 and 2)            random3          and ``res_ready`` drawn from the seed.
+==================  ===============  =====================================  ==============
+
+Resets in mid-traffic
+---------------------
+
+A reset pin is held for 20 to 39 core cycles. The bench lowers its own valid
+signals at the first edge after a pin falls and offers the next item at the
+first edge after it rises, so that item is waiting when the reset copy
+releases.
+
+In ``reset_core`` the pulses come after a quarter, half and three quarters of
+the results. After each pulse the bench sends the configuration descriptors
+again, then continues with the first descriptor not accepted before the reset.
+The payload stream restarts at that candidate's packet, including a packet
+that had already been sent. Results of candidates accepted before the reset
+and not yet delivered are lost, and every later result must equal the model.
+
+In ``reset_pb`` the first pulse falls inside a packet a quarter of the way
+through the stream, and the second at a random point after half the results.
+The rest of a cut packet is never sent. A candidate whose packet was sent,
+wholly or in part, before the pin fell may end *aborted*. Every candidate whose
+packet is sent after the reset must equal the model. The third pulse falls
+inside one of the last three packets, and the rest of the stream is withheld.
+The candidates left without packets can then only end by the 1,024-cycle
+time-out, and a missing time-out stops the run at the watchdog.
+
+Figures
+-------
+
+``FIGURE cycles`` is the number of core cycles from the start of the first
+window to the last result, summed over the run's files. The first window
+starts at the later of the first candidate's transfer and the first beat's
+transfer.
+
+In ``workload`` the bench also prints ``FIGURE step_cost_ratio``, which is
+``cycles`` divided by the file's cost sum ``K``. The count includes the fixed
+latency from the ports to the list machine and back, a few tens of cycles
+against a cost sum near 40,000.
+
+Known misses
+------------
+
+A run that fails on the current RTL stays in the run list and is named, with
+its first mismatching result, in ``tb/pending``.
