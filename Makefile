@@ -1,0 +1,79 @@
+# implementation flow: synthesis, floorplan and placement under build/flow
+# Each stage reruns when the content of its inputs, or of an earlier stage's inputs, changes.
+
+TOP := rxe_engine
+FLOW := build/flow
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+MACROS := fakeram7_128x64 fakeram7_64x256 fakeregfile_64x64
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+RTL := $(wildcard rtl/rxe_pkg.sv) $(sort $(filter-out rtl/rxe_pkg.sv,$(wildcard rtl/*.sv)))
+SYNTH_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+
+include tools/tools.mk
+
+export FLOW_PLATFORM := $(PLATFORM_DIR)
+export FLOW_STACK := $(FLOW)/stack
+export FLOW_TOP := $(TOP)
+export FLOW_NETLIST := $(FLOW)/synth/$(TOP).v
+export FLOW_SDC := $(SYNTH_SDC)
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE stack synth floorplan place flow-check early layout-image
+
+# a sum file changes only when the content of its inputs does
+define content_sum
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+stack: $(FLOW)/stack/tech.lef
+$(FLOW)/stack/stack.sum: flow/derive_stack.py FORCE
+	$(content_sum)
+$(FLOW)/stack/tech.lef: $(FLOW)/stack/stack.sum
+	python3 flow/derive_stack.py --platform $(PLATFORM_DIR) --out $(FLOW)/stack \
+	  $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--abstract $(lef))
+
+synth: $(FLOW)/synth/$(TOP).v
+$(FLOW)/synth/synth.sum: $(FLOW)/stack/stack.sum $(RTL) $(SYNTH_SDC) tools/synth.tcl FORCE
+	$(content_sum)
+$(FLOW)/synth/$(TOP).v: $(FLOW)/synth/synth.sum | $(FLOW)/stack/tech.lef
+	$(call run_synth,$(FLOW)/synth)
+
+# $(call stage,database,script,earlier sum,earlier database)
+define stage
+$(FLOW)/$(1)/$(1).sum: $(3) flow/$(2).tcl flow/common.tcl flow/settings.tcl FORCE
+	$$(content_sum)
+$(FLOW)/$(1)/$(1).odb: $(FLOW)/$(1)/$(1).sum | $(4)
+	$$(call run_stage,$(2),$(4),$(FLOW)/$(1))
+endef
+$(eval $(call stage,1_floorplan,floorplan,$(FLOW)/synth/synth.sum,$(FLOW)/synth/$(TOP).v))
+$(eval $(call stage,2_taps,taps,$(FLOW)/1_floorplan/1_floorplan.sum,$(FLOW)/1_floorplan/1_floorplan.odb))
+$(eval $(call stage,3_pdn,pdn,$(FLOW)/2_taps/2_taps.sum,$(FLOW)/2_taps/2_taps.odb))
+$(eval $(call stage,4_scan_swap,scan_swap,$(FLOW)/3_pdn/3_pdn.sum,$(FLOW)/3_pdn/3_pdn.odb))
+$(eval $(call stage,5_global_place,global_place,$(FLOW)/4_scan_swap/4_scan_swap.sum,$(FLOW)/4_scan_swap/4_scan_swap.odb))
+$(eval $(call stage,6_scan_stitch,scan_stitch,$(FLOW)/5_global_place/5_global_place.sum,$(FLOW)/5_global_place/5_global_place.odb))
+$(eval $(call stage,7_place,place,$(FLOW)/6_scan_stitch/6_scan_stitch.sum,$(FLOW)/6_scan_stitch/6_scan_stitch.odb))
+
+floorplan: $(FLOW)/3_pdn/3_pdn.odb
+place: $(FLOW)/7_place/7_place.odb
+
+# through global placement and scan stitching: constraint, macro and supply checks, each seen
+# to catch a planted fault, then the stitched netlist against the rtl
+CHECKED := $(FLOW)/6_scan_stitch/6_scan_stitch
+flow-check: $(CHECKED).odb
+	$(call run_checks,check_stage,$(CHECKED).odb,$(FLOW)/checks,$(SYNTH_SDC))
+	$(call run_checks,check_stage,$(CHECKED).odb,$(FLOW)/checks,$(SHIFT_SDC))
+	$(call run_checks,check_faults,$(CHECKED).odb,$(FLOW)/checks,$(SYNTH_SDC))
+	$(call run_equivalence,$(CHECKED).v,$(realpath $(FLOW))/equivalence)
+	cp $(CHECKED).def $(FLOW)/early.def
+
+early: $(CHECKED).odb
+	cp $(CHECKED).def $(FLOW)/early.def
+
+layout-image: $(FLOW)/7_place/7_place.odb
+	FLOW_PICTURE_DEF=$(FLOW)/7_place/7_place.def FLOW_PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/picture.tcl > $(FLOW)/picture.log 2>&1 || { tail $(FLOW)/picture.log; exit 1; }

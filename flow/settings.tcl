@@ -1,0 +1,67 @@
+# kit and derived stack
+set platform $::env(FLOW_PLATFORM)
+set stack $::env(FLOW_STACK)
+set vts {R L}
+set cell_lefs {}
+foreach vt $vts { lappend cell_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+set macro_cells {fakeram7_128x64 fakeram7_64x256 fakeregfile_64x64}
+set macro_lefs {}
+foreach macro $macro_cells { lappend macro_lefs $platform/lef/$macro.lef }
+
+set slow_libs {}
+foreach vt $vts {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib.gz]
+  }
+  lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+}
+foreach macro $macro_cells { lappend slow_libs $platform/lib/NLDM/$macro.lib }
+
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+
+# floorplan
+# core 1.6 wide to 1 high at 48% of cells and macros; sizes are derived in the floorplan chapter
+set core_width 212.004
+set core_height 132.03
+set core_margin 2.16
+set macro_halo 2.0
+set region_widths {ingress 33.0 program 20.72 lanes 26.0 list 12.36 bank_a 37.25 channel 36.0 bank_b 37.25 egress 21.0}
+set macro_groups {
+  program {*u_prog* fakeram7_128x64 MY}
+  list    {*u_list* fakeregfile_64x64 R0}
+  bank_a  {*u_cap* fakeram7_64x256 MY {0 2}}
+  bank_b  {*u_cap* fakeram7_64x256 R0 {1 3}}
+}
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# taps
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.544
+set m6_pitch 10.0
+set m7_width 0.544
+set m7_pitch 10.0
+set feed_lattice 50.0
+set feed_origin {10.0 10.0}
+
+# placement
+set place_density 0.62
+set routing_layers M2-M7
+set clock_layers M4-M7
+set setup_margin 0
+set hold_margin 0
+
+# scan
+set scan_chains 8
+set scan_exclude {*u_sync* *u_rst* *sync_cell* *reset_sync*}
+set lockup_cell DLLx1_ASAP7_75t_R
+set scan_port_enable scan_en
