@@ -70,9 +70,10 @@ The three ready signals are given budgets as follows:
   like a result, so it takes the result budget of 560 ps.
 - ``res_ready`` comes from a register of the consumer over the same kind of
   path as a descriptor, so it takes the descriptor budget of 500 ps.
-- ``pay_tready`` is driven from the FIFO's registered full flag. The packet
-  buffer decodes it before it moves its read pointer, so it gets 450 ps of
-  the 1000 ps cycle, 50 ps more than its own outputs take.
+- ``pay_tready`` comes from the FIFO's pointer registers through a 4-bit
+  compare and the reset gate. The packet buffer decodes it before it moves
+  its read pointer, so it gets 450 ps of the 1000 ps cycle, 50 ps more than
+  its own outputs take.
 
 In shift, the functional ports keep their functional budgets against the
 10000 ps clocks. Chain 0 begins with ``clk_pb`` registers, so ``scan_in[0]``
