@@ -66,8 +66,11 @@ name no budget for them.
 
 The three ready signals are given budgets as follows:
 
-- ``desc_ready`` is driven from a register and travels back to the prefilter
-  like a result, so it takes the result budget of 560 ps.
+- ``desc_ready`` travels back to the prefilter like a result, so it takes the
+  result budget of 560 ps. It is decided in the same cycle from the kind bits
+  of ``desc_data``, so a path runs through the block from input to output.
+  That path has 152 ps inside (1250 less 500, 560 and the 38 ps uncertainty),
+  which holds a two-level decode placed beside the west pins.
 - ``res_ready`` comes from a register of the consumer over the same kind of
   path as a descriptor, so it takes the descriptor budget of 500 ps.
 - ``pay_tready`` comes from the FIFO's pointer registers through a 4-bit
