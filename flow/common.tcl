@@ -30,3 +30,36 @@ proc find_ports {pattern} {
   }
   return $found
 }
+
+# feed points of the assumed chip interface: a bump of each rail on a square lattice, VSS
+# half a pitch off, and a point wherever an M7 strap of its rail crosses under the bump's pad
+proc feed_points {} {
+  global feed_lattice feed_origin feed_pad
+  lassign $feed_origin origin_x origin_y
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set x_max [expr {[$core xMax] / double($units)}]
+  set y_max [expr {[$core yMax] / double($units)}]
+  set straps [dict create VDD {} VSS {}]
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} { continue }
+        dict lappend straps $net [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+      }
+    }
+  }
+  set points {}
+  foreach {net shift} {VDD 0.0 VSS 0.5} {
+    set columns [lsort -real -unique [dict get $straps $net]]
+    for {set x [expr {$origin_x + $shift * $feed_lattice}]} {$x < $x_max} {set x [expr {$x + $feed_lattice}]} {
+      for {set y [expr {$origin_y + $shift * $feed_lattice}]} {$y < $y_max} {set y [expr {$y + $feed_lattice}]} {
+        foreach column $columns {
+          if {abs($column - $x) <= $feed_pad / 2} { lappend points [list $net $column $y] }
+        }
+      }
+    }
+  }
+  return $points
+}

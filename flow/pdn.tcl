@@ -60,18 +60,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 pdngen
 
-# feed points of the assumed chip interface, for the drop analysis
-set core_area [[ord::get_db_block] getCoreArea]
-set x_max [expr {[$core_area xMax] / 1000.0}]
-set y_max [expr {[$core_area yMax] / 1000.0}]
 set sources [open $::env(FLOW_OUT)/feed_points.txt w]
-foreach {net shift} {VDD 0.0 VSS 0.5} {
-  for {set x [expr {$origin_x + $shift * $feed_lattice}]} {$x < $x_max} {set x [expr {$x + $feed_lattice}]} {
-    for {set y [expr {$origin_y + $shift * $feed_lattice}]} {$y < $y_max} {set y [expr {$y + $feed_lattice}]} {
-      puts $sources "$net M7 $x $y"
-    }
-  }
-}
+foreach point [feed_points] { puts $sources $point }
 close $sources
 
 check_power_grid -net VDD -floorplanning

@@ -25,5 +25,27 @@ foreach clock {clk_core clk_pb} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
 
+# static drop on the feed points, with the estimated powers of the macros and the default
+# activity of the timer; a first look, the sign-off judges it on the workload
+check_power_grid -net VDD
+check_power_grid -net VSS
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $macro_power $master]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master]
+  }
+}
+report_power > $out/power.txt
+set supply $slow_supply
+foreach net {VDD VSS} {
+  set file [open $out/$net.sources w]
+  foreach point [feed_points] {
+    lassign $point rail x y
+    if {$rail eq $net} { puts $file "$x, $y, 1.0, [expr {$net eq "VDD" ? $supply : 0.0}]" }
+  }
+  close $file
+  analyze_power_grid -net $net -vsrc $out/$net.sources -voltage_file $out/$net.voltage.csv
+}
+
 save_stage 7_place
 write_verilog $out/7_place.v

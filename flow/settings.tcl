@@ -47,11 +47,16 @@ set rail_width 0.018
 set m5_width 0.12
 set m5_pitch 5.4
 set m6_width 0.544
-set m6_pitch 10.0
+set m6_pitch 5.4
 set m7_width 0.544
-set m7_pitch 10.0
 set feed_lattice 50.0
 set feed_origin {10.0 10.0}
+set feed_pad 16.0
+# an odd count of M7 strap pairs a lattice pitch puts VSS straps under the VSS lattice too
+set m7_pairs_per_lattice 9
+set m7_pitch [expr {$feed_lattice / $m7_pairs_per_lattice}]
+set slow_supply 0.63
+set macro_power {fakeram7_128x64 2.0e-3 fakeram7_64x256 4.0e-3 fakeregfile_64x64 3.0e-3}
 
 # placement
 set place_density 0.62
