@@ -29,16 +29,16 @@ def closure(graph, node):
     """Instructions reached from node through split and save nodes, in priority order."""
     found = []
 
-    def visit(index, saves, loops):
+    def visit(index, saves, path):
         item = graph.nodes[index]
         if item.kind == "save":
-            visit(item.next, saves | {item.slot}, loops)
+            visit(item.next, saves | {item.slot}, path)
         elif item.kind == "split":
-            if item.loop and index in loops:
-                # an iteration that consumed nothing leaves the loop, as a backtracking matcher does
-                visit(item.exit, saves, loops)
+            # an optional iteration that consumed nothing is the last one, as in a backtracking matcher
+            if (item.loop and index in path) or (item.previous is not None and item.previous in path):
+                visit(item.exit, saves, path)
                 return
-            inner = loops | {index} if item.loop else loops
+            inner = path | {index} if item.exit is not None else path
             for out in item.outs:
                 visit(out, saves, inner)
         else:

@@ -270,6 +270,7 @@ class GraphNode:
     slot: int = 0
     loop: bool = False
     exit: int = None
+    previous: int = None
 
 
 class Graph:
@@ -367,10 +368,15 @@ class Compiler:
                 graph.nodes[loop].outs = choice(start, following)
                 low -= 1
         else:
+            # optional copies, built from the innermost out
+            splits = [graph.split([]) for _ in range(high - low)]
             start = following
-            for _ in range(high - low):
-                split = graph.split([])
+            for index in reversed(range(len(splits))):
+                split = splits[index]
                 graph.nodes[split].outs = choice(self.compile(body, start), following)
+                graph.nodes[split].exit = following
+                if index > 0:
+                    graph.nodes[split].previous = splits[index - 1]
                 start = split
         for _ in range(low):
             start = self.compile(body, start)

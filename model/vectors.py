@@ -1,10 +1,15 @@
 import argparse
 import random
+from dataclasses import replace
 from pathlib import Path
 
-from model.engine import Engine, Packet, cost_sum, make_packet
-from model.isa import MATCHED, NO_MATCH, RuleEntry, candidate_descriptor, rule_descriptor
-from model.loader import load
+from model.engine import Beat, Engine, Packet, cost_sum, make_packet
+from model.generate import PatternMaker, fitting_rule, random_text
+from model.isa import (
+    FAIL, MATCHED, NO_MATCH, RANGE, ClosureEntry, Instruction, RuleEntry, candidate_descriptor,
+    program_descriptor, rule_descriptor,
+)
+from model.loader import Image, LoadError, load
 from model.pattern import translate
 from model.reference import python_slots
 
@@ -21,6 +26,7 @@ class VectorFile:
         self.packets = []
         self.candidates = 0
         self.patterns = {}
+        self.checked = set()
         self.windows = []
 
     def comment(self, text):
@@ -37,10 +43,12 @@ class VectorFile:
 
     def configure(self, patterns, open_closure=None, addresses=None, image=None):
         """patterns: {rule index: pattern text}. Writes the image and the rule table."""
+        given = image
         if image is None:
             image = load({index: translate(text) for index, text in patterns.items()}, open_closure)
         dropped = set(self.patterns) - set(patterns)
         self.patterns = dict(patterns)
+        self.checked = set(patterns) if given is None else set()
         self.comment(f"configuration: {image.instructions_used} instructions, "
                      f"{image.entries_used} closure entries")
         for index, text in sorted(patterns.items()):
@@ -51,7 +59,7 @@ class VectorFile:
             self.descriptor(rule_descriptor(index, RuleEntry(0, False, False)))
         return image
 
-    def window(self, rule, data, offset=0, note=None, length=None, keeps=None, packet=True):
+    def window(self, rule, data, offset=0, note=None, length=None, keeps=None, packet=True, flow=0):
         tag = self.tag
         self.tag = (self.tag + 1) & 0xFFFFFF
         length = len(data) if length is None else length
@@ -60,8 +68,8 @@ class VectorFile:
             shown = data if len(data) <= 40 else data[:32] + b"..."
             note = f"{text} on {shown!r}"
         self.comment(f"tag {tag:06x} rule {rule} offset {offset} length {length}: {note}")
-        self.descriptor(candidate_descriptor(tag, offset, length, rule))
-        self.windows.append((self.patterns.get(rule), data, offset))
+        self.descriptor(candidate_descriptor(tag, offset, length, rule, flow))
+        self.windows.append((self.patterns.get(rule) if rule in self.checked else None, data, offset))
         if packet and data is not None and (len(data) or length):
             self.packet(make_packet(data, tag & 0xFFFF, keeps))
         self.items.append(("result", self.candidates))
@@ -238,9 +246,313 @@ def workload():
     return vectors, check
 
 
+
+# backreferences
+
+def backref():
+    rng = random.Random(2)
+    vectors = VectorFile("backref", "backreferences, the 128-byte history boundary, the empty-group rules and the list limit")
+    vectors.configure({
+        0: "^([a-y]+)z\\1",
+        1: "(a|b)\\1",
+        2: "(\\d+)-\\1",
+        3: "(a)(b)\\2\\1",
+        4: "(a)?b\\1",
+        5: "(a+)b\\1",
+        6: "(a+?)\\1",
+        7: "(.)\\1{3}",
+        8: "([a-z]+) +\\1",
+    })
+
+    def letters(count):
+        return bytes(rng.choice(b"abcdefghijklmnopqrstuvwxy") for _ in range(count))
+
+    vectors.comment("history boundary: the group starts 128 bytes before the backreference (decided)")
+    group = letters(127)
+    vectors.window(0, group + b"z" + group, offset=200)
+    vectors.comment("history boundary: 129 bytes (unverified)")
+    group = letters(128)
+    vectors.window(0, group + b"z" + group, offset=200)
+    vectors.comment("126 bytes back, copy differs in its last byte")
+    group = letters(125)
+    vectors.window(0, group + b"z" + group[:-1] + b"z", offset=0)
+
+    vectors.window(1, b"abba")
+    vectors.window(1, b"abab")
+    vectors.window(2, b"12-13 45-45", offset=7)
+    vectors.window(2, b"123-12-3")
+    vectors.window(3, b"xabba")
+    vectors.window(4, b"b", note="unset group fails")
+    vectors.window(4, b"abab")
+    vectors.window(5, b"a" * 160, note="one live thread per start, list limit, unverified")
+    vectors.window(5, b"a" * 60 + b"ba" * 3)
+    vectors.window(6, b"xaaaay")
+    vectors.window(7, b"xyzzzzq")
+    vectors.window(8, b"hello world  world again")
+    vectors.window(8, b"no repeats here at all")
+
+    vectors.comment("second configuration: empty groups")
+    vectors.configure({
+        0: "(a*)(b*)\\1\\2c",
+        1: "((a)|b)+\\2",
+        2: "(\\w+)\\s+\\1",
+    })
+    vectors.window(0, b"c", note="second empty backreference, unverified")
+    vectors.window(0, b"ababc")
+    vectors.window(0, b"aac", note="group 2 empty behind a nonempty group 1")
+    vectors.window(1, b"abba")
+    vectors.window(1, b"baab")
+    vectors.window(2, b"the cat  cat sat")
+    vectors.window(2, b"x_1\t\tx_1")
+    return vectors, None
+
+
+# pairing and framing
+
+def errors():
+    rng = random.Random(3)
+    vectors = VectorFile("errors", "pairing by tag and framing: older, newer, short and long packets, null keep lanes",
+                         first_tag=0x00FFF6)
+    vectors.configure({0: "ab+c", 1: "^x", 2: "[0-9]+$"})
+
+    def text():
+        return bytes(rng.choice(b"abcx0123") for _ in range(rng.randint(8, 40)))
+
+    def stray(user, data):
+        vectors.comment(f"stray packet, tuser {user:04x}")
+        vectors.packet(make_packet(data, user))
+
+    vectors.window(0, b"xxabbbcxx")
+    tag = vectors.tag
+    stray((tag - 1) & 0xFFFF, b"old packet")
+    vectors.window(0, b"zzabczz", note="after an older packet, which is dropped")
+    tag = vectors.tag
+    stray((tag - 5) & 0xFFFF, b"older")
+    stray((tag + 0x8000) & 0xFFFF, b"d = 32768 reads as older")
+    vectors.window(2, b"abc123", note="after two older packets")
+    vectors.window(0, b"abbc", packet=False, note="its packet never comes: aborted by the next one")
+    vectors.window(0, b"xabcx", note="pairs after the abort")
+    vectors.window(0, b"abc", packet=False, note="aborted")
+    vectors.window(1, b"xy", packet=False, note="aborted by the same packet")
+    vectors.window(0, b"", note="length 0 expects no packet")
+    vectors.window(2, b"99", note="newer packet for this one aborted the two before")
+    vectors.comment("tags cross 16-bit wrap around here")
+    vectors.window(0, b"abc" * 4)
+    vectors.window(0, b"aabbcc", length=7, note="short packet: framing error")
+    vectors.window(0, b"aabbcc", length=5, note="long packet by one byte: framing error")
+    vectors.window(0, b"x" * 20 + b"abc", length=15, note="long packet by a whole beat: framing error")
+    vectors.window(1, b"xaaaaaaaaaaaaaaaaa", length=20, note="short packet on an anchored rule that ends early")
+    vectors.window(1, b"qqqqqqqqqqqqqqqq", note="ends at the first byte, rest drained")
+    vectors.window(1, b"x" * 30, length=29, note="match on the first byte, long packet: framing error")
+    vectors.window(0, b"abc", packet=False, note="aborted")
+    stray((vectors.tag - 2) & 0xFFFF, b"too late")
+    vectors.window(0, b"zabbbbbbbbbc", note="after an older one that arrived late")
+
+    vectors.comment("null keep lanes")
+    for keeps in ([0x0F, 0xF0, 0x01, 0x00, 0x80, 0xFF, 0xFF],
+                  [0x00, 0x00, 0xFF, 0x55, 0xAA, 0xFF, 0xFF],
+                  [0x81, 0x42, 0x24, 0x18, 0xFF, 0xFF, 0xFF]):
+        vectors.window(0, b"xxab" + b"b" * 8 + b"cxy", keeps=iter(keeps + [0xFF] * 8))
+    data = b"abbbbbbc"
+    vectors.window(0, data, note="full beat followed by a last beat with no lanes", packet=False)
+    vectors.packet(Packet([Beat(int.from_bytes(data, "little"), 0xFF, False, (vectors.tag - 1) & 0xFFFF),
+                           Beat(0, 0x00, True, (vectors.tag - 1) & 0xFFFF)]))
+    vectors.window(2, b"0123", note="a packet of one beat with lanes 0 and 7 only", packet=False)
+    vectors.packet(Packet([Beat(0x31 << 56 | 0x30, 0x81, False, (vectors.tag - 1) & 0xFFFF),
+                           Beat(0x3332, 0x03, True, (vectors.tag - 1) & 0xFFFF)]))
+    for _ in range(8):
+        vectors.window(rng.randrange(3), text(), keeps=keep_pattern(rng, True))
+    return vectors, None
+
+
+# configuration between windows
+
+def config():
+    rng = random.Random(4)
+    vectors = VectorFile("config", "configuration descriptors between candidates: programs and rules rewritten")
+    vectors.configure({0: "cat|dog", 1: "^[0-9]+"})
+    vectors.window(0, b"hotdog")
+    vectors.window(1, b"123abc")
+    image = vectors.configure({0: "cow|pig", 1: "^[0-9]+", 2: "c.t"})
+    vectors.window(0, b"hotdog", note="old pattern gone")
+    vectors.window(0, b"a pig")
+    vectors.window(2, b"the cut")
+
+    vectors.comment("one instruction rewritten: the range of the first letter of 'cow'")
+    words = list(image.words)
+    for address in range(96):
+        item = Instruction.decode(words[address])
+        if item.opcode == RANGE and item.lo == ord("c") and item.hi == ord("c") and item.save:
+            words[address] = replace(item, lo=ord("b"), hi=ord("c")).encode()
+            vectors.descriptor(program_descriptor(address, words[address]))
+            break
+    vectors.patterns[0] = "[bc]ow|pig"
+    vectors.window(0, b"a bow")
+
+    vectors.comment("rule 1 made invalid, then valid and anchored-off")
+    vectors.descriptor(rule_descriptor(1, RuleEntry(image.rules[1].entry, True, False)))
+    vectors.window(1, b"42", note="bad rule")
+    vectors.descriptor(rule_descriptor(1, RuleEntry(image.rules[1].entry, False, True)))
+    vectors.patterns[1] = "[0-9]+"
+    vectors.window(1, b"x42", note="unanchored now")
+    vectors.comment("reserved descriptors are accepted and ignored")
+    vectors.descriptor(3 << 94 | 0x123456789)
+    vectors.descriptor(3 << 94)
+    vectors.window(2, b"cat")
+    vectors.comment("rule 2 points at rule 0's entry")
+    vectors.descriptor(rule_descriptor(2, image.rules[0]))
+    vectors.patterns[2] = vectors.patterns[0]
+    vectors.window(2, b"big pig")
+
+    image = vectors.configure({index: text for index, text in enumerate(
+        ["a", "b+", "c*d", "(e|f)g", "^h", "i$", "[j-l]m", "n.o", "p?q", "(r)(s)", "t{2}", "u{1,2}v",
+         "w+?x", "y|z", "\\d", "[^a-y]"])})
+    vectors.window(15, b"abcz")
+    for index in range(16):
+        vectors.window(index, bytes(rng.choice(b"abcdefghijklmnopqrstuvwxyz0") for _ in range(12)))
+    vectors.configure({0: "(x+)(y+)"})
+    vectors.window(0, b"axxyyb")
+    vectors.window(5, b"iii", note="rule 5 written invalid by the last configuration")
+    return vectors, None
+
+
+# capture bank pressure
+
+def banks():
+    rng = random.Random(5)
+    vectors = VectorFile("banks", "many saves per byte on several threads")
+    vectors.configure({
+        0: "((a)|(b)|(c)|(d))+",
+        1: "((.)(.))+z",
+    })
+    for _ in range(3):
+        vectors.window(0, bytes(rng.choice(b"abcd") for _ in range(rng.randint(24, 64))))
+    vectors.window(1, bytes(rng.choice(b"abcd") for _ in range(60)) + b"z")
+    vectors.window(1, bytes(rng.choice(b"abcd") for _ in range(50)))
+
+    vectors.comment("second configuration")
+    vectors.configure({
+        0: "((a)|(b)|(c)|(d))+e",
+        2: "([ab])+?([cd])+",
+    })
+    vectors.window(2, bytes(rng.choice(b"abcd") for _ in range(48)))
+    for _ in range(3):
+        vectors.window(0, bytes(rng.choice(b"abcd") for _ in range(rng.randint(40, 80))) + b"e")
+
+    vectors.comment("third configuration")
+    vectors.configure({
+        0: "(?:(a)|(b)|(c))*(d)",
+        1: "(a|b)(c|d)(a|b)(c|d)",
+    })
+    vectors.window(0, bytes(rng.choice(b"abc") for _ in range(60)) + b"d")
+    for _ in range(2):
+        vectors.window(1, bytes(rng.choice(b"abcd") for _ in range(48)))
+    return vectors, None
+
+
+# survivor queue overflow
+
+def fork():
+    vectors = VectorFile("fork", "instructions 0-47 fork on 'a' to 2i and 2i+1, 48-95 fail: lists of 1 to 96 threads")
+    words = [0] * 128
+    for address in range(48):
+        words[address] = Instruction(RANGE, ord("a"), ord("a"), 2 * address, 2 * address + 1, True).encode()
+    for address in range(48, 96):
+        words[address] = Instruction(FAIL).encode()
+    words[96] = ClosureEntry(0, 1, True).encode()
+    image = Image(words, {0: RuleEntry(0, True), 1: RuleEntry(0, False), 2: RuleEntry(96, False)}, 96, 1)
+    vectors.comment("hand-written image: rule 0 anchored at 0, rule 1 unanchored at 0, rule 2 at a closure saving slot 0")
+    vectors.configure({0: "fork tree, anchored", 1: "fork tree", 2: "fork tree with a save"}, image=image)
+    vectors.window(0, b"a" * 64, note="64 bytes of 'a'")
+    vectors.window(1, b"a" * 40 + b"b" + b"a" * 40, note="restart joins after the 'b'")
+    vectors.window(2, b"a" * 48, note="every thread shares one saved vector")
+    vectors.window(0, b"a" * 7 + b"x", note="ends early on the 'x'")
+    return vectors, None
+
+
+# random patterns
+
+def randomized(seed, backrefs, windows):
+    def build():
+        rng = random.Random(seed)
+        vectors = VectorFile(f"random{seed}", f"random patterns and texts, seed {seed}",
+                             first_tag=rng.randrange(1 << 24))
+        alphabet = rng.choice(["abc", "ab", "abcd", "ab-1"])
+        maker = PatternMaker(rng, alphabet, backrefs=backrefs)
+        patterns = {}
+        while len(patterns) < 16:
+            text, _ = fitting_rule(rng, maker)
+            trial = dict(patterns)
+            trial[len(patterns)] = text
+            try:
+                load({index: translate(t) for index, t in trial.items()})
+            except LoadError:
+                if len(patterns) >= 6:
+                    break
+                continue
+            patterns = trial
+        vectors.configure(patterns)
+        for _ in range(windows):
+            rule = rng.randrange(len(patterns))
+            data = random_text(rng, alphabet, 1, 48)
+            offset = rng.randrange(0, 65534 - len(data) + 1) if rng.random() < 0.3 else rng.randrange(64)
+            vectors.window(rule, data, offset=offset, keeps=keep_pattern(rng, True),
+                           flow=rng.randrange(1 << 16))
+        return vectors, None
+    return build
+
+
+# long mixed stream for the reset runs
+
+def long_stream():
+    rng = random.Random(6)
+    vectors = VectorFile("long", "a long mixed stream for the reset runs", first_tag=0x00FF80)
+    patterns = {
+        0: "GET /[a-z]+",
+        1: "(\\w+)@(\\w+)",
+        2: "^[0-9a-f]{4}",
+        3: "x[^\\n]{0,8}y",
+        4: "(ab|cd)+e",
+        5: "([a-z]+)=\\1",
+        6: "k.*?m$",
+    }
+    vectors.configure(patterns)
+    samples = {
+        0: b"GET /abc GET /index HTTP ",
+        1: b"mail to bob@example now, or eve@box",
+        2: b"0123456789abcdefxyz",
+        3: b"xxxx\nxx123yxx xy",
+        4: b"abcdabcde cdcd abe",
+        5: b"ab=ab cd=ce xyz=xyz",
+        6: b"kkk m mm kzm",
+    }
+    for _ in range(60):
+        rule = rng.randrange(len(patterns))
+        length = rng.randint(16, 200)
+        sample = samples[rule]
+        data = bytearray()
+        while len(data) < length:
+            if rng.random() < 0.6:
+                data += sample[rng.randrange(len(sample)):][:rng.randint(1, 12)]
+            else:
+                data.append(rng.choice(b"abcdefxyz =@\n0123"))
+        vectors.window(rule, bytes(data[:length]), offset=rng.randrange(3000),
+                       keeps=keep_pattern(rng, rng.random() < 0.3))
+    return vectors, None
+
+
 BUILDERS = {
     "directed": directed,
     "workload": workload,
+    "backref": backref,
+    "errors": errors,
+    "config": config,
+    "banks": banks,
+    "fork": fork,
+    "random1": randomized(1, False, 40),
+    "random2": randomized(2, False, 40),
+    "random3": randomized(3, True, 40),
+    "long": long_stream,
 }
 
 
