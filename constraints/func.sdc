@@ -26,8 +26,9 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk_core]
 set_input_delay {*}$core_edge -max 500 [get_ports {desc_valid desc_data[*]}]
 set_input_delay {*}$core_edge -min 0 [get_ports {desc_valid desc_data[*]}]
-# desc_ready has no budget in the specification. It returns to the same
-# prefilter register stage that takes the results, so it gets the result budget.
+# desc_ready has no budget in the specification. It travels back to the
+# prefilter like a result, so it gets the result budget. That leaves 152 ps
+# inside for its feed-through from the kind bits of desc_data.
 set_output_delay {*}$core_edge -max 560 [get_ports desc_ready]
 set_output_delay {*}$core_edge -min 0 [get_ports desc_ready]
 
@@ -72,8 +73,9 @@ set_false_path -hold -from $reset_pins
 # pass into two-stage synchronizers both ways and the read side takes a storage
 # word at least two core cycles after it was written. The lockup latch of chain 0
 # crosses too, but it is idle while scan_en is 0. One clk_pb period bounds the
-# skew between Gray bits and settles each word long before it is read, and hold
-# has no meaning where a synchronizer takes the value.
+# skew between Gray bits and settles each word long before it is read. Hold is
+# not checked, because a synchronizer takes any arrival and a word is read only
+# after it has settled.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_pb] -to [get_clocks clk_core]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_pb]
 set_false_path -hold -from [get_clocks clk_pb] -to [get_clocks clk_core]
