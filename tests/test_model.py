@@ -1,0 +1,314 @@
+import random
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT))
+
+from model import vectors  # noqa: E402
+from model.cost import read_cost, window_cost  # noqa: E402
+from model.engine import Beat, Engine, Packet, make_packet  # noqa: E402
+from model.generate import PatternMaker, fitting_rule, random_text  # noqa: E402
+from model.isa import (  # noqa: E402
+    ABORTED, BAD_RANGE, BAD_RULE, EPSILON_BASE, FAIL, FRAMING_ERROR, MATCH, MATCHED, NO_MATCH,
+    RANGE, UNSET, UNVERIFIED, ClosureEntry, Instruction, RuleEntry, candidate_descriptor,
+    program_descriptor, result_word, rule_descriptor,
+)
+from model.loader import LoadError, load  # noqa: E402
+from model.machine import run_window  # noqa: E402
+from model.pattern import PatternError, translate  # noqa: E402
+from model.reference import python_slots  # noqa: E402
+
+
+def run(text, data, offset=0, **options):
+    image = load({0: translate(text)}, **options)
+    rule = image.rules[0]
+    return run_window(image.words, rule.entry, rule.anchored, data, offset)
+
+
+def spans(outcome, groups=2):
+    slots = outcome.slots
+    return [(slots[2 * g], slots[2 * g + 1]) for g in range(groups)]
+
+
+# encodings
+
+def test_instruction_round_trip():
+    item = Instruction(RANGE, 0x41, 0x5A, 17, 99, True, 9, True, True)
+    assert Instruction.decode(item.encode()) == item
+    assert item.encode() >> 41 == 0
+
+
+def test_closure_entry_round_trip():
+    item = ClosureEntry(95, 0x8003, True, True, True, 6, 127)
+    assert ClosureEntry.decode(item.encode()) == item
+    assert item.encode() >> 36 == 0
+
+
+def test_descriptor_fields():
+    assert candidate_descriptor(0xABCDEF, 0x1234, 0x0056, 7, 0x9999) == (
+        0xABCDEF | 0x9999 << 24 | 0x1234 << 40 | 0x56 << 56 | 7 << 72)
+    assert program_descriptor(127, 1) >> 94 == 1 and program_descriptor(127, 1) >> 64 & 0x7F == 127
+    word = rule_descriptor(15, RuleEntry(100, True, True))
+    assert word >> 94 == 2 and word >> 64 & 0xF == 15 and word & 0x1FF == 100 | 1 << 7 | 1 << 8
+
+
+def test_result_layout():
+    slots = [UNSET] * 16
+    slots[0], slots[15] = 3, 0x1234
+    word = result_word(0x000042, MATCHED, slots)
+    assert word & 0xFFFFFF == 0x42 and word >> 24 & 0xFF == 1
+    assert word >> 32 & 0xFFFF == 3 and word >> (32 + 16 * 15) == 0x1234
+
+
+# cost
+
+@pytest.mark.parametrize("threads, cycles", [(1, 6), (24, 6), (25, 7), (32, 8), (96, 24), (128, 32)])
+def test_read_cost(threads, cycles):
+    assert read_cost(threads) == cycles
+
+
+def test_window_cost_counts_end_read():
+    outcome = run("x[^\\n]{0,30}y", b"x" * 256)
+    assert outcome.status == NO_MATCH
+    assert len(outcome.list_sizes) == 257
+    assert max(outcome.list_sizes) == 32
+    assert outcome.cost == window_cost(outcome.list_sizes)
+
+
+# the review's cases
+
+@pytest.mark.parametrize("text, data, expected", [
+    ("ax|by|cz|dw|ev", b"aby", [(1, 3)]),
+    ("([a-z]+)=\\1", b"ab=ab", [(0, 5), (0, 2)]),
+    ("(\\w+) \\1", b"the the", [(0, 7), (0, 3)]),
+    ("^([a-z]+)-\\1", b"ab-ab", [(0, 5), (0, 2)]),
+    ("(a*)b\\1c", b"bc", [(0, 2), (0, 0)]),
+    ("(aa)a*\\1", b"aaaa", [(0, 4), (0, 2)]),
+    ("(a*)(?:\\1)*b", b"b", [(0, 1), (0, 0)]),
+])
+def test_review_cases(text, data, expected):
+    outcome = run(text, data, offset=10)
+    assert outcome.status == MATCHED
+    assert spans(outcome, len(expected)) == [(s + 10, e + 10) for s, e in expected]
+
+
+def test_history_boundary():
+    group = bytes(random.Random(1).choice(b"abcdefgh") for _ in range(127))
+    decided = run("^([a-y]+)z\\1", group + b"z" + group)
+    assert decided.status == MATCHED and spans(decided) == [(0, 255), (0, 127)]
+    group += b"a"
+    assert run("^([a-y]+)z\\1", group + b"z" + group).status == UNVERIFIED
+
+
+def test_second_empty_backreference_is_unverified():
+    # both groups can be empty at every start, so every window meets the pair
+    assert run("(a*)(b*)\\1\\2c", b"c").status == UNVERIFIED
+    assert run("(a*)(b*)\\1\\2c", b"ababc").status == UNVERIFIED
+    assert spans(run("(a+)(b*)\\1\\2c", b"aac"), 3) == [(0, 3), (0, 1), (1, 1)]
+
+
+def test_unset_group_fails():
+    assert run("(a)?b\\1", b"b").status == NO_MATCH
+
+
+def test_list_limit():
+    outcome = run("(a+)b\\1", b"a" * 160)
+    assert outcome.status == UNVERIFIED
+    assert outcome.list_sizes[-1] == 127 and len(outcome.list_sizes) == 64
+
+
+def test_live_dedup_keeps_other_vectors():
+    # every start position keeps its own threads at the live loop and at the 'b'
+    outcome = run("(a+)b\\1", b"a" * 40)
+    assert outcome.list_sizes[:5] == [1, 3, 5, 7, 9]
+    plain = run("(a+)b", b"a" * 40)
+    assert max(plain.list_sizes) <= 3
+
+
+def test_live_dedup_drops_same_vector():
+    # two successors at a live address from one source, with no save between, are one thread
+    words = [0] * 128
+    words[0] = Instruction(RANGE, ord("a"), ord("a"), 1, 1, True, live=True).encode()
+    words[1] = Instruction(RANGE, ord("a"), ord("a"), 1, 2, True, live=True).encode()
+    words[2] = Instruction(MATCH).encode()
+    outcome = run_window(words, 0, True, b"aaa")
+    assert outcome.list_sizes == [1, 1, 2, 2]
+    words[96] = ClosureEntry(1, 1 << 4, True).encode()
+    words[0] = Instruction(RANGE, ord("a"), ord("a"), 96, 96, True, live=True).encode()
+    outcome = run_window(words, 0, True, b"aaa")
+    assert outcome.list_sizes[:2] == [1, 2]
+
+
+def test_match_cut_off_and_restart_stop():
+    outcome = run("a|ab", b"abab")
+    assert outcome.status == MATCHED and spans(outcome, 1) == [(0, 1)]
+    assert len(outcome.list_sizes) == 2
+
+
+def test_match_end_only_at_end():
+    assert run("a$", b"aab").status == NO_MATCH
+    assert spans(run("a$", b"baa"), 1) == [(2, 3)]
+
+
+def test_closure_to_address_127():
+    image = load({0: translate("ax|by|cz|dw|ev")}, open_closure=0)
+    entry = image.rules[0].entry
+    assert entry + 5 == 128
+    assert not any(ClosureEntry.decode(image.words[a]).last for a in range(entry, 128))
+    outcome = run_window(image.words, entry, False, b"qqev")
+    assert spans(outcome, 1) == [(2, 4)]
+
+
+def test_empty_iteration_ends_a_counted_repeat():
+    outcome = run("(?:(a{0,2}?|b)){0,2}c", b"ac")
+    assert spans(outcome, 2) == [(0, 2), (1, 1)]
+
+
+# loader and translator failures
+
+def test_loader_fails_on_too_many_instructions():
+    with pytest.raises(LoadError):
+        load({0: translate("a{97}")})
+
+
+def test_loader_fails_on_too_many_closure_entries():
+    with pytest.raises(LoadError):
+        load({0: translate("((a)|(b)|(c)|(d))+"), 1: translate("((e)|(f)|(g)|(h))+")})
+
+
+@pytest.mark.parametrize("text", ["(?=a)", "a**", "\\7", "a^b", "^a|b", "(a", "a)", "[b-a]", "\\q"])
+def test_translator_rejects(text):
+    with pytest.raises(PatternError):
+        translate(text)
+
+
+# survivor queue overflow program
+
+def test_fork_tree_list_sizes():
+    words = [0] * 128
+    for address in range(48):
+        words[address] = Instruction(RANGE, ord("a"), ord("a"), 2 * address, 2 * address + 1, True).encode()
+    for address in range(48, 96):
+        words[address] = Instruction(FAIL).encode()
+    outcome = run_window(words, 0, True, b"a" * 10)
+    assert outcome.list_sizes == [1, 2, 4, 8, 16, 32, 64, 96, 96, 96, 96]
+    assert outcome.status == NO_MATCH
+
+
+# stream rules
+
+def stream(descriptors, packets):
+    return [(r.tag & 0xFFFF, r.status) for r in Engine().run(descriptors, packets)]
+
+
+def configuration(text="ab+c"):
+    return load({0: translate(text)}).descriptors()
+
+
+def test_pairing_older_newer_and_framing():
+    config = configuration()
+    descriptors = config + [candidate_descriptor(tag, 0, 4, 0) for tag in range(1, 7)]
+    packets = [make_packet(b"abbc", 0xFFFF), make_packet(b"abbc", 1),
+               make_packet(b"abbc", 3), make_packet(b"abb", 4),
+               make_packet(b"abbcc", 5), make_packet(b"a", 6, iter([0x00, 0x00, 0x01, 0xFF]))]
+    assert stream(descriptors, packets) == [(1, MATCHED), (2, ABORTED), (3, MATCHED),
+                                            (4, FRAMING_ERROR), (5, FRAMING_ERROR),
+                                            (6, FRAMING_ERROR)]
+
+
+def test_tag_distance_32768_is_older():
+    descriptors = configuration() + [candidate_descriptor(5, 0, 3, 0)]
+    packets = [make_packet(b"abc", 5 + 0x8000), make_packet(b"abc", 5)]
+    assert stream(descriptors, packets) == [(5, MATCHED)]
+
+
+def test_null_keep_lanes():
+    packet = Packet([Beat(0x62 << 56 | 0x61, 0x81, False, 1), Beat(0, 0, False, 1),
+                     Beat(0x6362, 0x03, False, 1), Beat(0, 0, True, 1)])
+    assert packet.payload() == b"abbc"
+    assert stream(configuration() + [candidate_descriptor(1, 0, 4, 0)], [packet]) == [(1, MATCHED)]
+
+
+def test_bad_range_and_bad_rule():
+    config = configuration()
+    descriptors = config + [candidate_descriptor(1, 65530, 4, 0), candidate_descriptor(2, 65531, 4, 0),
+                            candidate_descriptor(3, 0, 0, 0), candidate_descriptor(4, 0, 3, 16),
+                            candidate_descriptor(5, 0, 3, 1)]
+    packets = [make_packet(b"zabc", 1), make_packet(b"abcz", 2), make_packet(b"abc", 4),
+               make_packet(b"abc", 5)]
+    result = Engine().run(descriptors, packets)
+    assert [(r.status, r.slots[:2]) for r in result] == [
+        (MATCHED, (65531, 65534)), (BAD_RANGE, (UNSET, UNSET)), (BAD_RANGE, (UNSET, UNSET)),
+        (BAD_RULE, (UNSET, UNSET)), (BAD_RULE, (UNSET, UNSET))]
+
+
+def test_configuration_in_order_with_candidates():
+    first = configuration("cat")
+    second = configuration("dog")
+    descriptors = first + [candidate_descriptor(1, 0, 3, 0)] + second + [candidate_descriptor(2, 0, 3, 0)]
+    packets = [make_packet(b"cat", 1), make_packet(b"cat", 2)]
+    assert stream(descriptors, packets) == [(1, MATCHED), (2, NO_MATCH)]
+
+
+def test_reset_invalidates_rules():
+    engine = Engine()
+    for descriptor in configuration():
+        engine.decode(descriptor)
+    engine.reset_core()
+    assert engine.decode(candidate_descriptor(1, 0, 3, 0)).status == BAD_RULE
+
+
+# against Python's re
+
+def compare(seed, backrefs, patterns, texts):
+    rng = random.Random(seed)
+    maker = PatternMaker(rng, rng.choice(["abc", "ab", "abcd"]), backrefs=backrefs)
+    compared = unverified = 0
+    for _ in range(patterns):
+        text, rule = fitting_rule(rng, maker)
+        image = load({0: rule})
+        entry = image.rules[0]
+        groups = 7 if rule.backrefs else 8
+        for _ in range(texts):
+            data = random_text(rng, maker.alphabet, 1, 14)
+            offset = rng.randrange(1000)
+            outcome = run_window(image.words, entry.entry, entry.anchored, data, offset)
+            if outcome.status == UNVERIFIED:
+                unverified += 1
+                continue
+            expected = python_slots(text, data, offset, groups)
+            got = outcome.slots[:2 * groups] if outcome.status == MATCHED else None
+            assert got == (expected[:2 * groups] if expected else None), (text, data)
+            compared += 1
+    return compared, unverified
+
+
+@pytest.mark.parametrize("seed", [1, 2, 3])
+def test_random_patterns_equal_re(seed):
+    compared, unverified = compare(seed, False, 300, 8)
+    assert unverified == 0 and compared == 2400
+
+
+@pytest.mark.parametrize("seed", [4, 5])
+def test_random_backreferences_equal_re_when_decided(seed):
+    compared, unverified = compare(seed, True, 300, 8)
+    assert unverified < compared // 20
+
+
+# generated files
+
+def test_vector_files_are_current(tmp_path):
+    for name, builder in vectors.BUILDERS.items():
+        file, check = builder()
+        file.write(tmp_path, check)
+        assert (tmp_path / f"{name}.vec").read_text() == (ROOT / "tests" / "cases" / f"{name}.vec").read_text(), name
+
+
+def test_workload_runs_to_the_last_byte():
+    file, check = vectors.workload()
+    results = file.run()
+    check(results)
+    assert 35000 <= sum(r.cost for r in results) <= 45000
