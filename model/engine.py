@@ -9,7 +9,7 @@ from model.machine import Program, run_window
 
 
 class StreamError(Exception):
-    """The streams reach a case whose outcome the interface leaves open."""
+    pass
 
 
 @dataclass
@@ -38,7 +38,7 @@ class Packet:
 
 
 def make_packet(data, user, keeps=None):
-    """Beats for data; keeps, when given, yields the keep mask of each beat in turn."""
+    # keeps, when given, yields the keep mask of each beat in turn
     beats = []
     remaining = list(data)
     while True:
@@ -83,8 +83,6 @@ class Result:
 
 
 class Engine:
-    """Descriptors and packets in, results out, in descriptor order."""
-
     def __init__(self):
         self.words = [0] * PROGRAM_WORDS
         self.rules = [RuleEntry(0, False, False)] * RULES

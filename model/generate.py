@@ -5,8 +5,6 @@ from model.pattern import PatternError, translate
 
 
 class PatternMaker:
-    """Random patterns over a small alphabet, so that texts of the same alphabet often match."""
-
     def __init__(self, rng, alphabet="abc", backrefs=False, max_groups=None, depth=3):
         self.rng = rng
         self.alphabet = alphabet
@@ -102,7 +100,6 @@ def random_text(rng, alphabet, low, high):
 
 
 def fitting_rule(rng, maker, attempts=50):
-    """A random pattern that translates and fits an image on its own."""
     for _ in range(attempts):
         text = maker.make()
         try:

@@ -1,15 +1,17 @@
 import sys
 
-from model.isa import EPSILON_BASE, OPCODE_NAMES, PROGRAM_WORDS, ClosureEntry, Instruction
+from model.isa import (
+    BACKREF, EPSILON_BASE, NRANGE, OPCODE_NAMES, PROGRAM_WORDS, RANGE, SLOTS, ClosureEntry, Instruction,
+)
 
 
 def describe_instruction(word):
     item = Instruction.decode(word)
     name = OPCODE_NAMES[item.opcode] if item.opcode < len(OPCODE_NAMES) else f"RESERVED{item.opcode}"
     text = f"{name:9}"
-    if item.opcode in (1, 2):
+    if item.opcode in (RANGE, NRANGE):
         text += f" {item.lo:02x}-{item.hi:02x}"
-    elif item.opcode == 4:
+    elif item.opcode == BACKREF:
         text += f" group {item.lo}"
     text += f" -> {item.target0}"
     if item.fork:
@@ -27,7 +29,7 @@ def describe_entry(word):
         text = "invalid"
     else:
         text = f"-> {item.target}"
-        saves = [slot for slot in range(16) if item.saves >> slot & 1]
+        saves = [slot for slot in range(SLOTS) if item.saves >> slot & 1]
         if saves:
             text += " saves " + ",".join(map(str, saves))
         if item.backref:

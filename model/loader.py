@@ -26,7 +26,6 @@ class Image:
 
 
 def closure(graph, node):
-    """Instructions reached from node through split and save nodes, in priority order."""
     found = []
 
     def visit(index, saves, path):
@@ -49,7 +48,6 @@ def closure(graph, node):
 
 
 def live_nodes(graph):
-    """Instructions from which a BACKREF can be reached."""
     reaches = {i for i, item in enumerate(graph.nodes) if item.kind == "op" and item.opcode == BACKREF}
     changed = bool(reaches)
     while changed:
@@ -62,13 +60,12 @@ def live_nodes(graph):
 
 
 class Loader:
-    def __init__(self, rules, open_closure=None, hoist=True):
+    def __init__(self, rules, open_closure=None):
         for index in rules:
             if not 0 <= index < RULES:
                 raise LoadError(f"rule index {index} out of range")
         self.rules = dict(sorted(rules.items()))
         self.open_closure = open_closure
-        self.hoist = hoist
 
     def load(self):
         self.number_instructions()
@@ -184,8 +181,6 @@ class Loader:
 
     def find_hoisted_saves(self):
         self.hoisted = {}
-        if not self.hoist:
-            return
         seen = {}
         points = [(index, rule.start) for index, rule in self.rules.items()]
         points += [(key[0], self.node(key).next) for key in self.order if self.node(key).next is not None]
@@ -249,6 +244,5 @@ class Loader:
         return self.closure_address[reference[1]]
 
 
-def load(rules, open_closure=None, hoist=True):
-    """rules: {index: Rule}. Returns the image and its rule table."""
-    return Loader(rules, open_closure, hoist).load()
+def load(rules, open_closure=None):
+    return Loader(rules, open_closure).load()

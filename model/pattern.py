@@ -274,8 +274,6 @@ class GraphNode:
 
 
 class Graph:
-    """Epsilon graph of one rule: instructions plus split and save nodes."""
-
     def __init__(self):
         self.nodes = []
 
@@ -384,7 +382,6 @@ class Compiler:
 
 
 def translate(text):
-    """Pattern text (bytes as latin-1 characters) to a rule graph."""
     parser = Parser(text)
     tree = parser.parse()
     branches = tree.children if tree.kind == "alt" else [tree]

@@ -4,7 +4,7 @@ from model.isa import SLOTS, UNSET
 
 
 def python_pattern(text):
-    """The same pattern for Python's re: '$' becomes '\\Z', which matches only at the end."""
+    # our $ matches only at the end of the window, which is re's \Z
     out = []
     index = 0
     in_class = False
@@ -31,7 +31,6 @@ def python_pattern(text):
 
 
 def python_slots(text, data, offset=0, groups=SLOTS // 2):
-    """Slots of re.search, or None when there is no match."""
     found = python_pattern(text).search(bytes(data))
     if found is None:
         return None

@@ -42,7 +42,6 @@ class VectorFile:
             self.items.append(("text", f"B {beat.data:016x} {beat.keep:02x} {int(beat.last)} {beat.user:04x}"))
 
     def configure(self, patterns, open_closure=None, addresses=None, image=None):
-        """patterns: {rule index: pattern text}. Writes the image and the rule table."""
         given = image
         if image is None:
             image = load({index: translate(text) for index, text in patterns.items()}, open_closure)
@@ -80,7 +79,6 @@ class VectorFile:
         return Engine().run(self.descriptors, self.packets)
 
     def cross_check(self, results):
-        """Every decided result of a window that ran equals Python's re."""
         compared = 0
         for (text, data, offset), result in zip(self.windows, results):
             if text is None or result.status not in (NO_MATCH, MATCHED):
@@ -116,7 +114,6 @@ class VectorFile:
 
 
 def keep_pattern(rng, sparse):
-    """Keep masks for the beats of one packet: full beats, or sparse ones with null lanes."""
     while True:
         if not sparse or rng.random() < 0.5:
             yield 0xFF
