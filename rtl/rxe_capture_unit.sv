@@ -1,0 +1,339 @@
+module rxe_capture_unit (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  input  logic         window_clear,
+
+  // vector reads of the lanes in EX
+  input  logic         read_request [4],
+  input  logic [7:0]   read_ptr [4],
+  output logic         read_ok [4],
+  input  logic         read_fire [4],
+  output logic [255:0] lane_vector [4],
+
+  // allocation for the copies of EP
+  output logic         alloc_ok [4],
+  output logic [5:0]   alloc_index [4],
+  input  logic         copy_take [4],
+  input  logic [2:0]   copy_source [4],
+  input  logic         copy_isave [4],
+  input  logic [3:0]   copy_islot [4],
+  input  logic [15:0]  copy_saves [4],
+  input  logic [15:0]  copy_position,
+  input  logic         alloc_wait,
+  output logic         alloc_timeout,
+
+  // references of the list being built
+  input  logic         list_start,
+  input  logic         list_half,
+  input  logic         mark_lane [4],
+  input  logic [7:0]   mark_ptr [4],
+
+  // recorded match and results in the formatter
+  input  logic         match_valid,
+  input  logic [7:0]   match_ptr,
+  input  logic         hold_set,
+  input  logic [7:0]   hold_ptr,
+
+  input  logic         fmt_rd_valid,
+  output logic         fmt_rd_ready,
+  input  logic [7:0]   fmt_rd_ptr,
+  output logic [255:0] fmt_rd_data,
+  input  logic         fmt_release,
+  input  logic [7:0]   fmt_release_ptr
+);
+
+  logic [255:0] bank_rdata [4];
+  logic         bank_ce [4];
+  logic         bank_we [4];
+  logic [5:0]   bank_addr [4];
+  logic [255:0] bank_wdata [4];
+
+  // vector 0 is written once after reset
+  logic init_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      init_pending <= 1'b1;
+    end else begin
+      init_pending <= 1'b0;
+    end
+  end
+
+  // copy writes of DP, registered from EP
+  logic         write_en [4];
+  logic [5:0]   write_index [4];
+  logic [2:0]   write_source [4];
+  logic         write_isave [4];
+  logic [3:0]   write_islot [4];
+  logic [15:0]  write_saves [4];
+  logic [15:0]  write_position;
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (rst || window_clear) begin
+        write_en[bank] <= 1'b0;
+      end else begin
+        write_en[bank] <= copy_take[bank];
+      end
+      write_index[bank] <= alloc_index[bank];
+      write_source[bank] <= copy_source[bank];
+      write_isave[bank] <= copy_isave[bank];
+      write_islot[bank] <= copy_islot[bank];
+      write_saves[bank] <= copy_saves[bank];
+    end
+    write_position <= copy_position;
+  end
+
+  // formatter starvation guard
+  logic [3:0] fmt_wait;
+  logic       fmt_urgent;
+
+  assign fmt_urgent = fmt_wait == 4'hF;
+
+  always_ff @(posedge clk) begin
+    if (rst || !fmt_rd_valid || fmt_rd_ready) begin
+      fmt_wait <= '0;
+    end else if (!fmt_urgent) begin
+      fmt_wait <= fmt_wait + 4'd1;
+    end
+  end
+
+  // read arbitration, lanes in order
+  logic [1:0] read_bank [4];
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      read_bank[lane] = read_ptr[lane][7:6];
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      read_ok[lane] = !write_en[read_bank[lane]] && !(fmt_urgent && fmt_rd_ptr[7:6] == read_bank[lane]);
+      if (init_pending && read_bank[lane] == 2'd0) begin
+        read_ok[lane] = 1'b0;
+      end
+      for (int other = 0; other < lane; other++) begin
+        if (read_request[other] && read_bank[other] == read_bank[lane] && read_ptr[other] != read_ptr[lane]) begin
+          read_ok[lane] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // bank ports
+  logic       read_use [4];
+  logic [5:0] read_addr [4];
+  logic       fmt_bank_free;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      read_use[bank] = 1'b0;
+      read_addr[bank] = '0;
+      for (int lane = 3; lane >= 0; lane--) begin
+        if (read_fire[lane] && read_ptr[lane] != 8'd0 && read_bank[lane] == 2'(bank)) begin
+          read_use[bank] = 1'b1;
+          read_addr[bank] = read_ptr[lane][5:0];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    fmt_bank_free = !write_en[fmt_rd_ptr[7:6]] && !(init_pending && fmt_rd_ptr[7:6] == 2'd0);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (read_request[lane] && read_bank[lane] == fmt_rd_ptr[7:6]) begin
+        fmt_bank_free = 1'b0;
+      end
+    end
+  end
+
+  assign fmt_rd_ready = fmt_rd_valid && fmt_bank_free;
+
+  // copy data: source vector with the saved slots replaced
+  logic [255:0] source_vector [4];
+  logic [15:0]  next_position;
+
+  assign next_position = write_position + 16'd1;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      source_vector[bank] = write_source[bank][2] ? '1 : lane_vector[write_source[bank][1:0]];
+      for (int slot = 0; slot < 16; slot++) begin
+        if (write_saves[bank][slot]) begin
+          bank_wdata[bank][16*slot +: 16] = next_position;
+        end else if (write_isave[bank] && write_islot[bank] == 4'(slot)) begin
+          bank_wdata[bank][16*slot +: 16] = write_position;
+        end else begin
+          bank_wdata[bank][16*slot +: 16] = source_vector[bank][16*slot +: 16];
+        end
+      end
+    end
+    if (init_pending) begin
+      bank_wdata[0] = '1;
+    end
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_ce[bank] = write_en[bank] || read_use[bank];
+      bank_we[bank] = write_en[bank];
+      bank_addr[bank] = write_en[bank] ? write_index[bank] : read_addr[bank];
+      if (!write_en[bank] && !read_use[bank] && fmt_rd_ready && fmt_rd_ptr[7:6] == 2'(bank)) begin
+        bank_ce[bank] = 1'b1;
+        bank_addr[bank] = fmt_rd_ptr[5:0];
+      end
+    end
+    if (init_pending) begin
+      bank_ce[0] = 1'b1;
+      bank_we[0] = 1'b1;
+      bank_addr[0] = '0;
+    end
+  end
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    rxe_sram_capture u_bank (
+      .clk   (clk),
+      .ce    (bank_ce[bank]),
+      .we    (bank_we[bank]),
+      .addr  (bank_addr[bank]),
+      .wdata (bank_wdata[bank]),
+      .rdata (bank_rdata[bank])
+    );
+  end
+
+  // formatter read data
+  logic [1:0] fmt_bank;
+
+  always_ff @(posedge clk) begin
+    if (fmt_rd_ready) begin
+      fmt_bank <= fmt_rd_ptr[7:6];
+    end
+  end
+
+  assign fmt_rd_data = bank_rdata[fmt_bank];
+
+  // capture-data registers of the lanes
+  logic       load_pending [4];
+  logic       load_constant [4];
+  logic [1:0] load_bank [4];
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (rst) begin
+        load_pending[lane] <= 1'b0;
+      end else begin
+        load_pending[lane] <= read_fire[lane];
+      end
+      load_constant[lane] <= read_ptr[lane] == 8'd0;
+      load_bank[lane] <= read_bank[lane];
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic lane_clk;
+
+    rxe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load_pending[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    logic [255:0] stored;
+
+    always_ff @(posedge lane_clk) begin
+      stored <= load_constant[lane] ? '1 : bank_rdata[load_bank[lane]];
+    end
+
+    assign lane_vector[lane] = stored;
+  end
+
+  // references: one bitmap per list half, results held for the formatter
+  logic [255:0] refs [2];
+  logic [255:0] held;
+  logic [255:0] marks;
+
+  always_comb begin
+    marks = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (mark_lane[lane]) begin
+        marks[mark_ptr[lane]] = 1'b1;
+      end
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      if (copy_take[bank]) begin
+        marks[{2'(bank), alloc_index[bank]}] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int half = 0; half < 2; half++) begin
+      if (rst || window_clear) begin
+        refs[half] <= '0;
+      end else if (list_half == 1'(half)) begin
+        refs[half] <= (list_start ? '0 : refs[half]) | marks;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held <= '0;
+    end else begin
+      if (fmt_release) begin
+        held[fmt_release_ptr] <= 1'b0;
+      end
+      if (hold_set) begin
+        held[hold_ptr] <= 1'b1;
+      end
+    end
+  end
+
+  // allocator: lowest free index of each bank, one cycle ahead
+  logic [255:0] busy;
+
+  always_comb begin
+    busy = refs[0] | refs[1] | held;
+    busy[0] = 1'b1;
+    if (match_valid) begin
+      busy[match_ptr] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [63:0] free;
+      free = ~busy[64*bank +: 64];
+      if (copy_take[bank]) begin
+        free[alloc_index[bank]] = 1'b0;
+      end
+      if (rst) begin
+        alloc_ok[bank] <= 1'b0;
+        alloc_index[bank] <= '0;
+      end else begin
+        alloc_ok[bank] <= free != '0;
+        alloc_index[bank] <= '0;
+        for (int index = 63; index >= 0; index--) begin
+          if (free[index]) begin
+            alloc_index[bank] <= 6'(index);
+          end
+        end
+      end
+    end
+  end
+
+  // no vector for 256 cycles
+  logic [7:0] wait_count;
+
+  always_ff @(posedge clk) begin
+    if (rst || window_clear || !alloc_wait) begin
+      wait_count <= '0;
+    end else if (wait_count != 8'hFF) begin
+      wait_count <= wait_count + 8'd1;
+    end
+  end
+
+  assign alloc_timeout = wait_count == 8'hFF;
+
+endmodule

@@ -1,0 +1,502 @@
+module rxe_sequencer
+  import rxe_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+
+  // windows and bytes from the reader
+  input  logic         win_valid,
+  output logic         win_ready,
+  input  logic [23:0]  win_tag,
+  input  logic [15:0]  win_offset,
+  input  logic [15:0]  win_length,
+  input  logic [6:0]   win_entry,
+  input  logic         win_anchored,
+  input  logic [7:0]   win_status,
+
+  input  logic         byte_valid,
+  output logic         byte_ready,
+  input  logic [7:0]   byte_data,
+
+  input  logic         verdict_valid,
+  input  logic [7:0]   verdict_status,
+  output logic         run_done,
+
+  input  logic         reader_idle,
+  output logic         engine_idle,
+
+  // results
+  output logic         req_valid,
+  input  logic         req_ready,
+  output logic [23:0]  req_tag,
+  output logic [7:0]   req_status,
+  output logic         req_match,
+  output logic [7:0]   req_ptr,
+
+  // thread list
+  output logic         list_read,
+  output logic         list_read_half,
+  output logic [4:0]   list_read_word,
+  input  logic         list_read_available,
+  input  logic         list_read_closed,
+  input  logic [5:0]   list_read_total,
+  output logic         list_half_reset,
+  output logic         list_half_reset_which,
+  input  logic [63:0]  list_word,
+
+  // lanes
+  output logic         advance,
+  output logic         flush,
+  output logic [15:0]  lane_thread [4],
+  output logic [7:0]   step_byte,
+  output logic         end_read,
+  output logic         lane_killed [4],
+  input  logic         lane_is_match [4],
+  input  logic [7:0]   lane_ptr [4],
+  input  logic         lane_busy [4],
+  input  logic         lane_finish [4],
+  input  logic         lane_read_need [4],
+  output logic         lane_allow [4],
+  input  logic         lane_first_emit [4],
+  input  cand_t        lane_cand [4][2],
+  input  logic [3:0]   lane_islot [4],
+  input  logic         lane_backref [4],
+  input  logic [2:0]   lane_group [4],
+
+  // capture unit
+  output logic         read_request [4],
+  input  logic         read_ok [4],
+  output logic         read_fire [4],
+  output logic         match_valid,
+  output logic [7:0]   match_ptr,
+  output logic         hold_set,
+  input  logic         alloc_timeout,
+
+  // merge
+  output logic [6:0]   restart_table_addr,
+  input  entry_t       restart_table_entry [4],
+  output logic         chunk_valid,
+  input  logic         chunk_ready,
+  output cand_t        chunk_cand [POSITIONS],
+  output logic [7:0]   chunk_lane_ptr [4],
+  output logic [3:0]   chunk_lane_islot [4],
+  output logic         chunk_lane_backref [4],
+  output logic [2:0]   chunk_lane_group [4],
+  output logic         chunk_lane_first [4],
+  output logic [15:0]  chunk_position,
+  output logic [7:0]   chunk_byte,
+  output logic         chunk_is_byte,
+  output logic         chunk_step_tag,
+  output logic         chunk_close,
+  input  logic         list_close,
+  input  logic [7:0]   list_close_count,
+  input  logic         unverified
+);
+
+  localparam logic [1:0] KIND_SEED = 2'd0;
+  localparam logic [1:0] KIND_BYTE = 2'd1;
+  localparam logic [1:0] KIND_END  = 2'd2;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    RUN,
+    DRAIN,
+    RESULT
+  } state_t;
+
+  state_t state;
+
+  // window
+  logic [23:0] tag;
+  logic [15:0] offset;
+  logic [15:0] length;
+  logic [6:0]  entry;
+  logic        anchored;
+  logic [7:0]  status;
+  logic        restart_on;
+  logic        verdict_seen;
+  logic [15:0] bytes_taken;
+  logic        unverified_seen;
+
+  // slot of the front pipeline
+  typedef struct packed {
+    logic        valid;
+    logic        has_read;
+    logic        term;
+    logic [1:0]  kind;
+    logic [15:0] position;
+    logic [7:0]  value;
+    logic [1:0]  tag;
+    logic        killed;
+  } slot_t;
+
+  slot_t if_slot;
+  slot_t ex_slot;
+
+  // step whose list LR is reading
+  logic [1:0]  step_kind;
+  logic [15:0] step_index;
+  logic [15:0] step_position;
+  logic [7:0]  step_value;
+  logic [1:0]  step_tag;
+  logic        step_started;
+  logic        step_killed;
+  logic        step_last_issued;
+  logic [4:0]  step_word;
+  logic        steps_over;
+
+  // EX: match cut-off
+  logic       lane_kill_chain [5];
+  logic       match_fire;
+  logic [7:0] match_fire_ptr;
+
+  always_comb begin
+    lane_kill_chain[0] = ex_slot.killed;
+    match_fire = 1'b0;
+    match_fire_ptr = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_killed[lane] = lane_kill_chain[lane];
+      lane_kill_chain[lane + 1] = lane_kill_chain[lane] || lane_is_match[lane];
+      if (lane_is_match[lane] && !match_fire) begin
+        match_fire = 1'b1;
+        match_fire_ptr = lane_ptr[lane];
+      end
+    end
+    match_fire = match_fire && ex_slot.valid && state == RUN;
+  end
+
+  assign step_byte = ex_slot.value;
+  assign end_read = ex_slot.kind == KIND_END;
+
+  // EX: restart thread, after the lanes of the step's last slot
+  logic       restart_enable;
+  logic       restart_done;
+  logic [4:0] restart_offset;
+  logic       restart_direct;
+  logic       restart_finish;
+  cand_t      restart_cand [RESTART_WIDTH];
+
+  assign restart_enable = ex_slot.valid && ex_slot.term && !lane_kill_chain[4]
+      && (ex_slot.kind == KIND_SEED || (ex_slot.kind == KIND_BYTE && restart_on && !anchored));
+  assign restart_direct = entry < 7'(EPSILON_BASE);
+  assign restart_table_addr = entry + 7'(restart_offset);
+
+  always_comb begin
+    logic ended;
+    ended = 1'b0;
+    restart_finish = restart_direct;
+    for (int index = 0; index < RESTART_WIDTH; index++) begin
+      restart_cand[index] = '0;
+      if (restart_direct) begin
+        if (index == 0) begin
+          restart_cand[index] = cand_direct(entry, 1'b0, COND_ALWAYS);
+        end
+      end else if (!ended && 8'(restart_table_addr) + 8'(index) <= 8'd127) begin
+        restart_cand[index] = cand_from_entry(restart_table_entry[index], 1'b0, COND_ALWAYS);
+        if (restart_table_entry[index].last || 8'(restart_table_addr) + 8'(index) == 8'd127) begin
+          ended = 1'b1;
+          restart_finish = 1'b1;
+        end
+      end
+    end
+  end
+
+  // EX: lanes in order, each after every earlier lane has finished
+  logic lane_pass [5];
+  logic restart_allow;
+  logic restart_busy;
+  logic ex_complete;
+  logic any_emit;
+
+  always_comb begin
+    lane_pass[0] = 1'b1;
+    any_emit = 1'b0;
+    for (int lane = 0; lane < 4; lane++) begin
+      logic waits_read;
+      read_request[lane] = lane_read_need[lane] && lane_ptr[lane] != 8'd0;
+      waits_read = read_request[lane] && !read_ok[lane];
+      lane_allow[lane] = ex_slot.valid && state == RUN && chunk_ready && lane_pass[lane] && !waits_read;
+      lane_pass[lane + 1] = lane_pass[lane] && (!lane_busy[lane] || (lane_allow[lane] && lane_finish[lane]));
+      read_fire[lane] = lane_first_emit[lane] && lane_read_need[lane];
+      if (lane_allow[lane] && lane_busy[lane]) begin
+        any_emit = 1'b1;
+      end
+    end
+    restart_busy = restart_enable && !restart_done;
+    restart_allow = ex_slot.valid && state == RUN && chunk_ready && lane_pass[4] && restart_busy;
+    if (restart_allow) begin
+      any_emit = 1'b1;
+    end
+    ex_complete = ex_slot.valid && state == RUN && chunk_ready && lane_pass[4]
+        && (!restart_busy || restart_finish);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flush || advance) begin
+      restart_done <= 1'b0;
+      restart_offset <= '0;
+    end else if (restart_allow) begin
+      restart_done <= restart_finish;
+      restart_offset <= restart_offset + 5'(RESTART_WIDTH);
+    end
+  end
+
+  // chunk to EP
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int index = 0; index < 2; index++) begin
+        chunk_cand[2 * lane + index] = lane_allow[lane] ? lane_cand[lane][index] : '0;
+      end
+      chunk_lane_ptr[lane] = lane_ptr[lane];
+      chunk_lane_islot[lane] = lane_islot[lane];
+      chunk_lane_backref[lane] = lane_backref[lane];
+      chunk_lane_group[lane] = lane_group[lane];
+      chunk_lane_first[lane] = lane_first_emit[lane];
+    end
+    for (int index = 0; index < RESTART_WIDTH; index++) begin
+      chunk_cand[RESTART_BASE + index] = restart_allow ? restart_cand[index] : '0;
+    end
+  end
+
+  assign chunk_close = ex_complete && ex_slot.term && ex_slot.kind != KIND_END;
+  assign chunk_valid = any_emit || chunk_close;
+  assign chunk_position = ex_slot.position;
+  assign chunk_byte = ex_slot.value;
+  assign chunk_is_byte = ex_slot.kind == KIND_BYTE;
+  assign chunk_step_tag = ex_slot.tag[0];
+
+  assign advance = !ex_slot.valid || ex_complete;
+
+  // LR: the next slot of the current step
+  logic  lr_issue;
+  slot_t lr_next;
+  logic  step_start;
+  logic  step_end;
+
+  always_comb begin
+    lr_next = '0;
+    lr_next.kind = step_kind;
+    lr_next.position = step_position;
+    lr_next.value = step_started ? step_value : byte_data;
+    lr_next.tag = step_tag;
+    lr_issue = 1'b0;
+    list_read = 1'b0;
+    step_start = 1'b0;
+    step_end = 1'b0;
+    byte_ready = 1'b0;
+
+    if (state == RUN && !steps_over && advance && !window_end) begin
+      if (!step_started && step_kind == KIND_BYTE) begin
+        byte_ready = 1'b1;
+        step_start = byte_valid;
+      end else if (!step_started) begin
+        step_start = 1'b1;
+      end
+
+      if (step_start || step_started) begin
+        if (step_kind == KIND_SEED || step_killed || (list_read_closed && 6'(step_word) == list_read_total)) begin
+          if (!step_last_issued) begin
+            lr_issue = 1'b1;
+            lr_next.valid = 1'b1;
+            lr_next.term = 1'b1;
+          end
+          step_end = 1'b1;
+        end else if (list_read_available) begin
+          lr_issue = 1'b1;
+          list_read = 1'b1;
+          lr_next.valid = 1'b1;
+          lr_next.has_read = 1'b1;
+          lr_next.term = list_read_closed && 6'(step_word) + 6'd1 == list_read_total;
+          step_end = lr_next.term;
+        end
+      end
+    end
+  end
+
+  assign list_read_half = step_index[0] ^ (step_kind == KIND_SEED);
+  assign list_read_word = step_word;
+  assign list_half_reset = step_start && step_kind != KIND_END;
+  assign list_half_reset_which = !(step_index[0] ^ (step_kind == KIND_SEED));
+
+  // step bookkeeping
+  always_ff @(posedge clk) begin
+    if (rst || state != RUN || window_end) begin
+      step_started <= 1'b0;
+      step_killed <= 1'b0;
+      step_last_issued <= 1'b0;
+      step_word <= '0;
+      if (state == IDLE || rst) begin
+        step_kind <= KIND_SEED;
+        step_index <= '0;
+        step_tag <= '0;
+        steps_over <= 1'b0;
+      end
+    end else begin
+      if (step_start) begin
+        step_started <= 1'b1;
+        step_value <= byte_data;
+      end
+      if (match_fire && ex_slot.tag == step_tag) begin
+        step_killed <= 1'b1;
+      end
+      if (list_read) begin
+        step_word <= step_word + 5'd1;
+      end
+      if (lr_issue && lr_next.term) begin
+        step_last_issued <= 1'b1;
+      end
+      if (step_end) begin
+        step_started <= 1'b0;
+        step_killed <= 1'b0;
+        step_last_issued <= 1'b0;
+        step_word <= '0;
+        step_tag <= step_tag + 2'd1;
+        case (step_kind)
+          KIND_SEED: begin
+            step_kind <= KIND_BYTE;
+            step_index <= '0;
+          end
+          KIND_BYTE: begin
+            step_index <= step_index + 16'd1;
+            if (step_index + 16'd1 == length) begin
+              step_kind <= KIND_END;
+            end
+          end
+          default: begin
+            steps_over <= 1'b1;
+          end
+        endcase
+      end
+    end
+  end
+
+  assign step_position = step_kind == KIND_SEED ? offset - 16'd1 : offset + step_index;
+
+  // front pipeline registers
+  function automatic slot_t killed_slot(slot_t slot);
+    slot_t result;
+    result = slot;
+    if (match_fire && slot.tag == ex_slot.tag) begin
+      result.killed = 1'b1;
+    end
+    return result;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      if_slot <= '0;
+      ex_slot <= '0;
+    end else if (advance) begin
+      if_slot <= killed_slot(lr_issue ? lr_next : '0);
+      ex_slot <= killed_slot(if_slot);
+    end else begin
+      if_slot <= killed_slot(if_slot);
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_thread[lane] = if_slot.valid && if_slot.has_read && !if_slot.killed ? list_word[16*lane +: 16] : '0;
+    end
+  end
+
+  // window end
+  logic window_end;
+  logic verdict_bad;
+
+  assign verdict_bad = verdict_valid && verdict_status != 8'h00;
+  assign window_end = state == RUN && (
+      (ex_complete && ex_slot.kind == KIND_END && ex_slot.term)
+   || (list_close && list_close_count == 8'd0)
+   || unverified || alloc_timeout || verdict_bad);
+  assign flush = window_end;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+      match_valid <= 1'b0;
+      run_done <= 1'b0;
+    end else begin
+      run_done <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (win_valid) begin
+            tag <= win_tag;
+            offset <= win_offset;
+            length <= win_length;
+            entry <= win_entry;
+            anchored <= win_anchored;
+            status <= win_status;
+            restart_on <= !win_anchored;
+            verdict_seen <= 1'b0;
+            unverified_seen <= 1'b0;
+            bytes_taken <= '0;
+            match_valid <= 1'b0;
+            state <= win_status == 8'h00 ? RUN : RESULT;
+          end
+        end
+        RUN: begin
+          if (byte_ready && byte_valid) begin
+            bytes_taken <= bytes_taken + 16'd1;
+          end
+          if (match_fire) begin
+            match_valid <= 1'b1;
+            match_ptr <= match_fire_ptr;
+            restart_on <= 1'b0;
+          end
+          if (verdict_valid) begin
+            verdict_seen <= 1'b1;
+            status <= verdict_status;
+          end
+          if (unverified || alloc_timeout) begin
+            unverified_seen <= 1'b1;
+          end
+          if (window_end) begin
+            state <= DRAIN;
+            run_done <= !(verdict_valid || verdict_seen) && bytes_taken != length;
+          end
+        end
+        DRAIN: begin
+          if (verdict_valid) begin
+            verdict_seen <= 1'b1;
+            status <= verdict_status;
+          end
+          if (verdict_valid || verdict_seen) begin
+            state <= RESULT;
+          end
+        end
+        RESULT: begin
+          if (req_ready) begin
+            state <= IDLE;
+            match_valid <= 1'b0;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_comb begin
+    req_status = status;
+    if (status == 8'h00 && verdict_seen) begin
+      if (unverified_seen) begin
+        req_status = STATUS_UNVERIFIED;
+      end else if (match_valid) begin
+        req_status = STATUS_MATCH;
+      end else begin
+        req_status = STATUS_NO_MATCH;
+      end
+    end
+  end
+
+  assign win_ready = state == IDLE;
+  assign req_valid = state == RESULT;
+  assign req_tag = tag;
+  assign req_match = req_status == STATUS_MATCH;
+  assign req_ptr = match_ptr;
+  assign hold_set = req_valid && req_ready && req_match;
+  assign engine_idle = state == IDLE && reader_idle;
+
+endmodule

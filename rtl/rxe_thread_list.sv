@@ -1,0 +1,125 @@
+module rxe_thread_list (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        flush,
+
+  // LR: one word of the list being stepped
+  input  logic        read,
+  input  logic        read_half,
+  input  logic [4:0]  read_word,
+  output logic        read_available,
+  output logic        read_closed,
+  output logic [5:0]  read_total,
+
+  // IF: the word read, forwarded when it was written in the same cycle
+  input  logic        advance,
+  output logic [63:0] if_word,
+
+  // list being built
+  input  logic        half_reset,
+  input  logic        half_reset_which,
+  input  logic        word_valid [2],
+  input  logic        word_half [2],
+  input  logic [4:0]  word_index [2],
+  input  logic [63:0] word_data [2],
+  output logic        word_room,
+  input  logic        close,
+  input  logic        close_half,
+  input  logic [5:0]  close_total
+);
+
+  // packed-word queue ahead of LW
+  logic        queue_half [4];
+  logic [4:0]  queue_index [4];
+  logic [63:0] queue_data [4];
+  logic [1:0]  queue_head;
+  logic [1:0]  queue_tail;
+  logic [2:0]  queue_count;
+  logic        lw_valid;
+  logic [1:0]  push_count;
+
+  assign lw_valid = queue_count != 3'd0;
+  assign word_room = queue_count <= 3'd2;
+  assign push_count = 2'(word_valid[0]) + 2'(word_valid[1]);
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+    end else begin
+      queue_head <= queue_head + 2'(lw_valid);
+      queue_tail <= queue_tail + push_count;
+      queue_count <= queue_count + 3'(push_count) - 3'(lw_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_valid[0]) begin
+      queue_half[queue_tail] <= word_half[0];
+      queue_index[queue_tail] <= word_index[0];
+      queue_data[queue_tail] <= word_data[0];
+    end
+    if (word_valid[1]) begin
+      queue_half[queue_tail + 2'(word_valid[0])] <= word_half[1];
+      queue_index[queue_tail + 2'(word_valid[0])] <= word_index[1];
+      queue_data[queue_tail + 2'(word_valid[0])] <= word_data[1];
+    end
+  end
+
+  // list state of each half
+  logic [5:0] written [2];
+  logic       closed [2];
+  logic [5:0] total [2];
+
+  always_ff @(posedge clk) begin
+    for (int half = 0; half < 2; half++) begin
+      if (rst || flush || (half_reset && half_reset_which == 1'(half))) begin
+        written[half] <= '0;
+        closed[half] <= 1'b0;
+        total[half] <= '0;
+      end else begin
+        if (lw_valid && queue_half[queue_head] == 1'(half)) begin
+          written[half] <= written[half] + 6'd1;
+        end
+        if (close && close_half == 1'(half)) begin
+          closed[half] <= 1'b1;
+          total[half] <= close_total;
+        end
+      end
+    end
+  end
+
+  // LR interlock: whole words, or the word written in this cycle
+  logic forward_hit;
+
+  assign forward_hit = lw_valid && queue_half[queue_head] == read_half && queue_index[queue_head] == read_word;
+  assign read_available = {1'b0, read_word} < written[read_half] || forward_hit;
+  assign read_closed = closed[read_half];
+  assign read_total = total[read_half];
+
+  logic [63:0] rdata;
+  logic        forward;
+  logic [63:0] forward_data;
+
+  rxe_sram_list u_list (
+    .clk   (clk),
+    .ren   (read && !forward_hit),
+    .raddr ({read_half, read_word}),
+    .rdata (rdata),
+    .wen   (lw_valid),
+    .waddr ({queue_half[queue_head], queue_index[queue_head]}),
+    .wdata (queue_data[queue_head]),
+    .wmask ('1)
+  );
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      forward <= read && forward_hit;
+      forward_data <= queue_data[queue_head];
+    end
+  end
+
+  assign if_word = forward ? forward_data : rdata;
+
+endmodule
