@@ -1,5 +1,4 @@
-import random
-
+from model.isa import ANY, BACKREF, MATCH, MATCH_END, NRANGE, RANGE
 from model.loader import LoadError, load
 from model.pattern import PatternError, translate
 
@@ -99,6 +98,19 @@ def random_text(rng, alphabet, low, high):
     return bytes(rng.choice(alphabet.encode("latin-1")) for _ in range(rng.randint(low, high)))
 
 
+def likely_text(rng, rule, alphabet, low, high):
+    # random filler around a sampled match, about half of the time
+    text = random_text(rng, alphabet, low, high)
+    if rng.random() < 0.5:
+        return text
+    sample = sample_match(rule, rng, alphabet)
+    if sample is None:
+        return text
+    cut = 0 if rule.anchored else rng.randint(0, len(text))
+    text = text[:cut] + sample + text[cut:]
+    return text[:max(high, 1)] or alphabet[0].encode("latin-1")
+
+
 def fitting_rule(rng, maker, attempts=50):
     for _ in range(attempts):
         text = maker.make()
@@ -109,3 +121,56 @@ def fitting_rule(rng, maker, attempts=50):
             continue
         return text, rule
     raise RuntimeError("no fitting pattern")
+
+
+def sample_match(rule, rng, alphabet, limit=40):
+    # a random walk through the rule's graph, so the text holds at least one match
+    graph = rule.graph
+    letters = alphabet.encode("latin-1")
+    for _ in range(20):
+        text = bytearray()
+        slots = {}
+        node = rule.start
+        steps = 0
+        while node is not None and steps < 200:
+            steps += 1
+            item = graph.nodes[node]
+            if item.kind == "save":
+                slots[item.slot] = len(text)
+                node = item.next
+            elif item.kind == "split":
+                outs = item.outs
+                if item.exit is not None and len(text) > limit:
+                    node = item.exit
+                else:
+                    node = rng.choice(outs)
+            elif item.opcode == BACKREF:
+                start, end = slots.get(2 * item.lo), slots.get(2 * item.lo + 1)
+                if start is None or end is None:
+                    break
+                text += text[start:end]
+                node = item.next
+            elif item.opcode in (MATCH, MATCH_END):
+                return bytes(text)
+            else:
+                byte = pick_byte(item, rng, letters)
+                if byte is None:
+                    break
+                text.append(byte)
+                node = item.next
+    return None
+
+
+def pick_byte(item, rng, letters):
+    def accepts(byte):
+        if item.opcode == RANGE:
+            return item.lo <= byte <= item.hi
+        if item.opcode == NRANGE:
+            return byte < item.lo or byte > item.hi
+        return item.opcode == ANY
+
+    choices = [byte for byte in letters if accepts(byte)]
+    if choices:
+        return rng.choice(choices)
+    choices = [byte for byte in range(0x20, 0x7F) if accepts(byte)]
+    return rng.choice(choices) if choices else None

@@ -4,7 +4,7 @@ from dataclasses import replace
 from pathlib import Path
 
 from model.engine import Beat, Engine, Packet, cost_sum, make_packet
-from model.generate import PatternMaker, fitting_rule, random_text
+from model.generate import PatternMaker, fitting_rule, likely_text
 from model.isa import (
     FAIL, MATCHED, NO_MATCH, RANGE, ClosureEntry, Instruction, RuleEntry, candidate_descriptor,
     program_descriptor, rule_descriptor,
@@ -489,9 +489,10 @@ def randomized(seed, backrefs, windows):
                 continue
             patterns = trial
         vectors.configure(patterns)
+        rules = {index: translate(text) for index, text in patterns.items()}
         for _ in range(windows):
             rule = rng.randrange(len(patterns))
-            data = random_text(rng, alphabet, 1, 48)
+            data = likely_text(rng, rules[rule], alphabet, 1, 48)
             offset = rng.randrange(0, 65534 - len(data) + 1) if rng.random() < 0.3 else rng.randrange(64)
             vectors.window(rule, data, offset=offset, keeps=keep_pattern(rng, True),
                            flow=rng.randrange(1 << 16))

@@ -10,7 +10,7 @@ sys.path.insert(0, str(ROOT))
 from model import vectors  # noqa: E402
 from model.cost import read_cost, window_cost  # noqa: E402
 from model.engine import Beat, Engine, Packet, make_packet  # noqa: E402
-from model.generate import PatternMaker, fitting_rule, random_text  # noqa: E402
+from model.generate import PatternMaker, fitting_rule, likely_text  # noqa: E402
 from model.isa import (  # noqa: E402
     ABORTED, BAD_RANGE, BAD_RULE, EPSILON_BASE, FAIL, FRAMING_ERROR, MATCH, MATCHED, NO_MATCH,
     RANGE, UNSET, UNVERIFIED, ClosureEntry, Instruction, RuleEntry, candidate_descriptor,
@@ -273,7 +273,7 @@ def compare(seed, backrefs, patterns, texts):
         entry = image.rules[0]
         groups = 7 if rule.backrefs else 8
         for _ in range(texts):
-            data = random_text(rng, maker.alphabet, 1, 14)
+            data = likely_text(rng, rule, maker.alphabet, 1, 14)
             offset = rng.randrange(1000)
             outcome = run_window(image.words, entry.entry, entry.anchored, data, offset)
             if outcome.status == UNVERIFIED:
