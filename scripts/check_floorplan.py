@@ -19,6 +19,7 @@ PIN_SIDES = {"desc_*": "west", "pay_*": "west", "res_*": "east", "clk_*": "south
 CLOCK_REGIONS = {"clk_core": "channel", "clk_pb": "ingress"}
 ORIENTATIONS = {"R0": "N", "MY": "FN"}
 MACRO_COLUMNS = ("program", "list", "bank_a", "bank_b")
+SEQUENTIAL = r"S?DFF|SDF|DLL|DHL|ICG|fakeram|fakeregfile"
 
 SETTINGS = """
 set env(FLOW_PLATFORM) [lindex $argv 1]
@@ -363,7 +364,7 @@ class Netlist:
         self.lockup = lockup
         self.components = design["components"]
         self.views = views
-        self.driver, self.loads, self.net_of = {}, {}, {}
+        self.driver, self.loads, self.net_of, self.inputs = {}, {}, {}, {}
         for net, pins in design["nets"].items():
             for instance, pin in pins:
                 self.net_of[instance, pin] = net
@@ -376,6 +377,7 @@ class Netlist:
                     self.driver[net] = (instance, pin)
                 else:
                     self.loads.setdefault(net, []).append((instance, pin))
+                    self.inputs.setdefault(instance, []).append(net)
 
     def master(self, instance):
         return self.components.get(instance, ("",))[0]
@@ -396,6 +398,42 @@ class Netlist:
             else:
                 return None
         return None
+
+    def source_register(self, net):
+        """The register that drives a net through buffers and inverters."""
+        for _ in range(64):
+            instance, pin = self.driver.get(net, (None, None))
+            if instance is None or instance == "PIN":
+                return None
+            master = self.master(instance)
+            if re.match(r"(BUF|INV|HB)", master):
+                net = self.net_of.get((instance, "A"))
+            else:
+                return instance if re.match(r"S?DFF|SDF", master) else None
+        return None
+
+    def cone(self, net, limit=64):
+        """The registers, macros and ports behind a net through logic, or None past the limit."""
+        found, waiting, seen = set(), [net], set()
+        while waiting:
+            current = waiting.pop()
+            if current is None or current in seen:
+                continue
+            seen.add(current)
+            if len(seen) > limit:
+                return None
+            instance, pin = self.driver.get(current, (None, None))
+            if instance is None:
+                continue
+            if instance == "PIN" or re.match(SEQUENTIAL, self.master(instance)):
+                found.add((instance, pin))
+            else:
+                waiting += self.inputs.get(instance, [])
+        return found
+
+    def clock_of(self, instance):
+        pins = [pin for pin in ("CLK", "clk", "rclk") if (instance, pin) in self.net_of]
+        return self.source(self.net_of[instance, pins[0]], through_gates=True) if pins else None
 
     def next_links(self, net):
         """Scan inputs and lockup latches that a net reaches through buffers and inverters."""
@@ -474,16 +512,28 @@ def check_chains(report, settings, design, views):
     report.check("scan chains", problems, f"{count} chains of {lengths}")
 
     problems = []
-    matched = [name for name in flops if any(fnmatch.fnmatchcase(name, pattern) for pattern in exclude)]
-    if not matched:
-        problems.append(f"no flip-flop matches {settings['scan_exclude']}, so no synchronizer is recognised")
-    problems += [f"synchronizer stage {name} is a scan flip-flop" for name in sorted(matched, key=dictionary_key) if name in scan]
-    plain = sorted((name for name in flops if name not in scan and name not in matched), key=dictionary_key)
+    matched = {name for name in flops if any(fnmatch.fnmatchcase(name, pattern) for pattern in exclude)}
+    first = set()
+    for name in flops:
+        sources = netlist.cone(netlist.net_of.get((name, "D")))
+        if not sources:
+            continue
+        own = netlist.clock_of(name)
+        foreign = [instance for instance, pin in sources if instance != "PIN" and netlist.clock_of(instance) not in (None, own)]
+        asynchronous = [pin for instance, pin in sources if instance == "PIN" and pin.startswith("rst_")]
+        if len(foreign) + len(asynchronous) == len(sources):
+            first.add(name)
+    second = {name for name in flops if any(netlist.source_register(netlist.net_of.get((name, "D"))) == stage for stage in first)}
+    stages = first | second
+    missed = sorted(stages - matched, key=dictionary_key)
+    problems += [f"synchronizer stage {name} is a scan flip-flop" for name in sorted(stages | matched, key=dictionary_key) if name in scan]
+    problems += [f"{len(missed)} synchronizer stages match no pattern of scan_exclude, {missed[0]} first"] if missed else []
+    plain = sorted((name for name in flops if name not in scan and name not in matched | stages), key=dictionary_key)
     problems += [f"{len(plain)} flip-flops outside the synchronizers have no scan twin, {plain[0]} first"] if plain else []
     enable = settings["scan_port_enable"]
     unreached = [name for name in scan if netlist.source(netlist.net_of.get((name, "SE"))) != enable]
     problems += [f"{len(unreached)} scan enables are not driven from {enable}, {sorted(unreached)[0]} first"] if unreached else []
-    report.check("scan exclusions and enable", problems, f"{len(matched)} synchronizer stages kept out, {len(scan)} scan flip-flops")
+    report.check("scan exclusions and enable", problems, f"{len(stages)} synchronizer stages found, {len(scan)} scan flip-flops")
 
 
 def main():

@@ -39,8 +39,10 @@ BAD = {
     "chain without lockup latch": ([("( pb_0 QN ) ( scan_lockup_0 D )", "( pb_0 QN ) ( core_0 SI )"),
                                     ("( scan_lockup_0 Q ) ( core_0 SI )", "( scan_lockup_0 Q )")],
                                    "FAIL  scan chains", "no lockup latch"),
-    "synchronizer in a chain": ([("u_sync_wr_0 DFFHQNx1_ASAP7_75t_R", "u_sync_wr_0 SDFHx1_ASAP7_75t_R")],
-                                "FAIL  scan exclusions", "is a scan flip-flop"),
+    "synchronizer swapped for scan": ([("u_sync_wr_0 DFFHQNx1_ASAP7_75t_R", "u_sync_wr_0 SDFHx1_ASAP7_75t_R")],
+                                      "FAIL  scan exclusions", "is a scan flip-flop"),
+    "synchronizer outside the patterns": ([("u_sync_wr_0", "u_gray_stage_0")],
+                                          "FAIL  scan exclusions", "match no pattern of scan_exclude"),
 }
 
 
@@ -50,7 +52,7 @@ def test_bad_layout_fails(tmp_path, name):
     text = GOOD
     for old, new in edits:
         assert old in text
-        text = text.replace(old, new, 1)
+        text = text.replace(old, new)
     result = run(tmp_path, text)
     assert result.returncode == 1, result.stdout + result.stderr
     assert verdict in result.stdout and reason in result.stdout, result.stdout

@@ -86,11 +86,11 @@ NETS 17 ;
     - core_0_qn ( core_0 QN ) ( PIN scan_out[0] ) + USE SIGNAL ;
     - scan_in[1] ( PIN scan_in[1] ) ( core_1 SI ) + USE SIGNAL ;
     - core_1_qn ( core_1 QN ) ( core_2 SI ) ( u_buf A ) + USE SIGNAL ;
-    - core_1_buffered ( u_buf Y ) ( core_0 D ) + USE SIGNAL ;
+    - core_1_buffered ( u_buf Y ) ( core_0 D ) ( core_2 D ) + USE SIGNAL ;
     - core_2_qn ( core_2 QN ) ( PIN scan_out[1] ) + USE SIGNAL ;
     - desc_valid ( PIN desc_valid ) ( core_1 D ) + USE SIGNAL ;
     - pay_tvalid ( PIN pay_tvalid ) ( pb_0 D ) + USE SIGNAL ;
     - sync_qn ( u_sync_wr_0 QN ) ( PIN res_valid ) + USE SIGNAL ;
-    - rst_core_n ( PIN rst_core_n ) ( core_2 D ) ( u_cg ENA ) + USE SIGNAL ;
+    - rst_core_n ( PIN rst_core_n ) ( u_cg ENA ) + USE SIGNAL ;
 END NETS
 END DESIGN
