@@ -78,6 +78,7 @@ module rxe_engine_tb;
   int           packet_candidate[$];
   longint       cost_sum;
   int           file_number;
+  string        file_name;
   bit           file_done;
   bit           final_drain;
 
@@ -122,6 +123,7 @@ module rxe_engine_tb;
   int     idle_cycles;
   int     error_count;
   int     reported;
+  bit     finished;
   int     checked_count;
   int     aborted_count;
   int     lost_count;
@@ -163,6 +165,7 @@ module rxe_engine_tb;
   endfunction
 
   task automatic fail(input string message);
+    if (finished) return;
     error_count++;
     if (reported < MAX_REPORTED)
       $display("ERROR at %0t ns (core cycle %0d): %s", $realtime, core_cycle, message);
@@ -172,6 +175,8 @@ module rxe_engine_tb;
   endtask
 
   task automatic finish_run();
+    if (finished) return;
+    finished = 1;
     $display("results: %0d checked, %0d aborted by a reset, %0d lost to rst_core_n, %0d errors", checked_count,
              aborted_count, lost_count, error_count);
     $display("FIGURE cycles %0d", span_cycles);
@@ -216,7 +221,9 @@ module rxe_engine_tb;
     logic [15:0]  beat_user;
     logic [287:0] result;
     longint       cost;
+    int           errors_before;
 
+    errors_before = error_count;
     descs.delete();
     desc_candidate.delete();
     candidate_desc.delete();
@@ -298,7 +305,7 @@ module rxe_engine_tb;
         if (descs[candidate_desc[c]][15:0] == beats[packet_first[p]].user) owner = c;
       packet_candidate.push_back(owner);
     end
-    if (error_count != 0) finish_run();
+    if (error_count != errors_before) finish_run();
 
     $display("vectors %s: %0d descriptors, %0d candidates, %0d beats in %0d packets, cost sum %0d", path,
              descs.size(), candidates, beats.size(), packet_first.size(), cost_sum);
@@ -311,7 +318,7 @@ module rxe_engine_tb;
     int           found;
 
     if (exp_next >= expected.size()) begin
-      fail($sformatf("result beyond the expected list: tag %h status %h", got[23:0], got[31:24]));
+      fail($sformatf("%s: result beyond the expected list, tag %h status %h", file_name, got[23:0], got[31:24]));
       return;
     end
     want = expected[exp_next];
@@ -322,12 +329,12 @@ module rxe_engine_tb;
       for (int i = exp_next + 1; i < expected.size() && found < 0; i++)
         if (expected[i][23:0] == got[23:0]) found = i;
       if (found < 0) begin
-        fail($sformatf("result with tag %h status %h is not expected here (next expected tag %h)", got[23:0],
-                       got[31:24], want[23:0]));
+        fail($sformatf("%s: result with tag %h status %h is not expected here (next expected tag %h)", file_name,
+                       got[23:0], got[31:24], want[23:0]));
         return;
       end
-      fail($sformatf("results %0d to %0d (tags %h to %h) are missing", exp_next, found - 1, want[23:0],
-                     expected[found - 1][23:0]));
+      fail($sformatf("%s results %0d to %0d (tags %h to %h) are missing", file_name, exp_next, found - 1,
+                     want[23:0], expected[found - 1][23:0]));
       exp_next = found;
       want = expected[exp_next];
     end
@@ -340,8 +347,8 @@ module rxe_engine_tb;
       checked_count++;
       aborted_count++;
     end else begin
-      detail = $sformatf("result %0d: tag %h status %h, expected status %h", exp_next, got[23:0], got[31:24],
-                         want[31:24]);
+      detail = $sformatf("%s result %0d: tag %h status %h, expected status %h", file_name, exp_next, got[23:0],
+                         got[31:24], want[31:24]);
       for (int slot = 0; slot < 16; slot++) begin
         if (got[32 + 16 * slot +: 16] != want[32 + 16 * slot +: 16])
           detail = {detail, $sformatf(", slot %0d %h expected %h", slot, got[32 + 16 * slot +: 16],
@@ -769,6 +776,7 @@ module rxe_engine_tb;
     idle_cycles = 0;
     error_count = 0;
     reported = 0;
+    finished = 0;
     checked_count = 0;
     aborted_count = 0;
     lost_count = 0;
@@ -811,6 +819,7 @@ module rxe_engine_tb;
         wait_core(8);
       end
       load_vectors(vec_files[f]);
+      file_name = vec_files[f];
       first_candidate_cycle = -1;
       first_beat_cycle = -1;
       last_result_cycle = -1;
