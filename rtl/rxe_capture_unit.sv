@@ -290,8 +290,15 @@ module rxe_capture_unit (
     end
   end
 
-  // allocator: lowest free index of each bank, one cycle ahead
+  // allocator: the two lowest free indexes of each bank, found one cycle ahead; the
+  // second stands in when the first was taken in the cycle the search could not see
   logic [255:0] busy;
+  logic         first_ok [4];
+  logic [5:0]   first_index [4];
+  logic         second_ok [4];
+  logic [5:0]   second_index [4];
+  logic         taken [4];
+  logic [5:0]   taken_index [4];
 
   always_comb begin
     busy = refs[0] | refs[1] | held;
@@ -301,24 +308,53 @@ module rxe_capture_unit (
     end
   end
 
+  logic       first_ok_next [4];
+  logic [5:0] first_index_next [4];
+  logic       second_ok_next [4];
+  logic [5:0] second_index_next [4];
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      first_ok_next[bank] = 1'b0;
+      first_index_next[bank] = '0;
+      second_ok_next[bank] = 1'b0;
+      second_index_next[bank] = '0;
+      for (int index = 63; index >= 0; index--) begin
+        if (!busy[64 * bank + index]) begin
+          second_ok_next[bank] = first_ok_next[bank];
+          second_index_next[bank] = first_index_next[bank];
+          first_ok_next[bank] = 1'b1;
+          first_index_next[bank] = 6'(index);
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 4; bank++) begin
-      logic [63:0] free;
-      free = ~busy[64*bank +: 64];
-      if (copy_take[bank]) begin
-        free[alloc_index[bank]] = 1'b0;
-      end
       if (rst) begin
-        alloc_ok[bank] <= 1'b0;
-        alloc_index[bank] <= '0;
+        first_ok[bank] <= 1'b0;
+        second_ok[bank] <= 1'b0;
+        taken[bank] <= 1'b0;
       end else begin
-        alloc_ok[bank] <= free != '0;
-        alloc_index[bank] <= '0;
-        for (int index = 63; index >= 0; index--) begin
-          if (free[index]) begin
-            alloc_index[bank] <= 6'(index);
-          end
-        end
+        first_ok[bank] <= first_ok_next[bank];
+        second_ok[bank] <= second_ok_next[bank];
+        taken[bank] <= copy_take[bank];
+      end
+      first_index[bank] <= first_index_next[bank];
+      second_index[bank] <= second_index_next[bank];
+      taken_index[bank] <= alloc_index[bank];
+    end
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (taken[bank] && first_index[bank] == taken_index[bank]) begin
+        alloc_ok[bank] = first_ok[bank] && second_ok[bank];
+        alloc_index[bank] = second_index[bank];
+      end else begin
+        alloc_ok[bank] = first_ok[bank];
+        alloc_index[bank] = first_index[bank];
       end
     end
   end

@@ -207,6 +207,8 @@ module rxe_engine
   logic [2:0]   lane_group [4];
   logic [6:0]   lane_table_addr [4];
   entry_t       lane_table_entry [4][2];
+  logic [6:0]   lane_length_addr [4][2];
+  logic [5:0]   lane_length [4][2];
 
   logic         read_request [4];
   logic         read_ok [4];
@@ -219,6 +221,8 @@ module rxe_engine
 
   logic [6:0]   restart_table_addr;
   entry_t       restart_table_entry [4];
+  logic [6:0]   restart_length_addr;
+  logic [5:0]   restart_length;
   logic         chunk_valid;
   logic         chunk_ready;
   cand_t        chunk_cand [POSITIONS];
@@ -227,6 +231,7 @@ module rxe_engine
   logic         chunk_lane_backref [4];
   logic [2:0]   chunk_lane_group [4];
   logic         chunk_lane_first [4];
+  logic         chunk_emit [5];
   logic [15:0]  chunk_position;
   logic [7:0]   chunk_byte;
   logic         chunk_is_byte;
@@ -325,6 +330,8 @@ module rxe_engine
     .alloc_timeout         (alloc_timeout),
     .restart_table_addr    (restart_table_addr),
     .restart_table_entry   (restart_table_entry),
+    .restart_length_addr   (restart_length_addr),
+    .restart_length        (restart_length),
     .chunk_valid           (chunk_valid),
     .chunk_ready           (chunk_ready),
     .chunk_cand            (chunk_cand),
@@ -333,6 +340,7 @@ module rxe_engine
     .chunk_lane_backref    (chunk_lane_backref),
     .chunk_lane_group      (chunk_lane_group),
     .chunk_lane_first      (chunk_lane_first),
+    .chunk_emit            (chunk_emit),
     .chunk_position        (chunk_position),
     .chunk_byte            (chunk_byte),
     .chunk_is_byte         (chunk_is_byte),
@@ -363,6 +371,8 @@ module rxe_engine
       .read_need      (lane_read_need[lane]),
       .allow          (lane_allow[lane]),
       .first_emit     (lane_first_emit[lane]),
+      .length_addr    (lane_length_addr[lane]),
+      .length         (lane_length[lane]),
       .table_addr     (lane_table_addr[lane]),
       .table_entry    (lane_table_entry[lane]),
       .cand           (lane_cand[lane]),
@@ -408,6 +418,10 @@ module rxe_engine
     .lane_table_entry    (lane_table_entry),
     .restart_table_addr  (restart_table_addr),
     .restart_table_entry (restart_table_entry),
+    .lane_length_addr    (lane_length_addr),
+    .lane_length         (lane_length),
+    .restart_length_addr (restart_length_addr),
+    .restart_length      (restart_length),
     .chunk_valid         (chunk_valid),
     .chunk_ready         (chunk_ready),
     .chunk_cand          (chunk_cand),
@@ -416,6 +430,7 @@ module rxe_engine
     .chunk_lane_backref  (chunk_lane_backref),
     .chunk_lane_group    (chunk_lane_group),
     .chunk_lane_first    (chunk_lane_first),
+    .chunk_emit          (chunk_emit),
     .chunk_position      (chunk_position),
     .chunk_byte          (chunk_byte),
     .chunk_is_byte       (chunk_is_byte),

@@ -15,6 +15,10 @@ module rxe_ordered_merge
   output entry_t        lane_table_entry [4][2],
   input  logic [6:0]    restart_table_addr,
   output entry_t        restart_table_entry [4],
+  input  logic [6:0]    lane_length_addr [4][2],
+  output logic [5:0]    lane_length [4][2],
+  input  logic [6:0]    restart_length_addr,
+  output logic [5:0]    restart_length,
 
   // chunks from EX
   input  logic          chunk_valid,
@@ -25,6 +29,7 @@ module rxe_ordered_merge
   input  logic          chunk_lane_backref [4],
   input  logic [2:0]    chunk_lane_group [4],
   input  logic          chunk_lane_first [4],
+  input  logic          chunk_emit [5],
   input  logic [15:0]   chunk_position,
   input  logic [7:0]    chunk_byte,
   input  logic          chunk_is_byte,
@@ -100,18 +105,62 @@ module rxe_ordered_merge
     end
   end
 
-  // table read ports
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      lane_table_entry[lane][0] = table_entry[lane_table_addr[lane][4:0]];
-      lane_table_entry[lane][1] = table_entry[5'(lane_table_addr[lane][4:0] + 5'd1)];
-    end
-    for (int index = 0; index < 4; index++) begin
-      restart_table_entry[index] = table_entry[5'(restart_table_addr[4:0] + 5'(index))];
+  // closure lengths: entries up to the first last flag, or to address 127
+  logic [5:0] closure_length [EPSILON_ENTRIES];
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < EPSILON_ENTRIES; index++) begin
+      closure_length[index] <= 6'(EPSILON_ENTRIES - index);
+      for (int other = EPSILON_ENTRIES - 1; other >= index; other--) begin
+        if (table_entry[other].last) begin
+          closure_length[index] <= 6'(other - index + 1);
+        end
+      end
     end
   end
 
-  // EP register
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int index = 0; index < 2; index++) begin
+        lane_length[lane][index] = closure_length[lane_length_addr[lane][index][4:0]];
+      end
+    end
+    restart_length = closure_length[restart_length_addr[4:0]];
+  end
+
+  // table read ports: a pair from the even and odd entries, four from the entries by address modulo 4
+  logic [6:0] pair_addr [4];
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [3:0] even_row;
+      logic [3:0] odd_row;
+      entry_t     even_entry;
+      entry_t     odd_entry;
+      even_row = pair_addr[lane][4:1] + 4'(pair_addr[lane][0]);
+      odd_row = pair_addr[lane][4:1];
+      even_entry = table_entry[{even_row, 1'b0}];
+      odd_entry = table_entry[{odd_row, 1'b1}];
+      lane_table_entry[lane][0] = pair_addr[lane][0] ? odd_entry : even_entry;
+      lane_table_entry[lane][1] = pair_addr[lane][0] ? even_entry : odd_entry;
+    end
+  end
+
+  always_comb begin
+    entry_t by_bank [4];
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [1:0] ahead;
+      logic [4:0] index;
+      ahead = 2'(bank) - restart_table_addr[1:0];
+      index = restart_table_addr[4:0] + 5'(ahead);
+      by_bank[bank] = table_entry[{index[4:2], 2'(bank)}];
+    end
+    for (int index = 0; index < 4; index++) begin
+      restart_table_entry[index] = by_bank[2'(restart_table_addr[1:0] + 2'(index))];
+    end
+  end
+
+  // EP register, loaded whenever EP takes a chunk; bubbles keep the step of the last chunk
   logic        ep_valid;
   cand_t       ep_cand [POSITIONS];
   logic [7:0]  ep_lane_ptr [4];
@@ -119,6 +168,7 @@ module rxe_ordered_merge
   logic        ep_lane_backref [4];
   logic [2:0]  ep_lane_group [4];
   logic        ep_lane_first [4];
+  logic        ep_emit [5];
   logic [15:0] ep_position;
   logic [7:0]  ep_byte;
   logic        ep_is_byte;
@@ -130,6 +180,7 @@ module rxe_ordered_merge
   logic [1:0]  ep_phase;
   logic [POSITIONS-1:0] done;
   logic [POSITIONS-1:0] empty;
+  logic [POSITIONS-1:0] eval_pending;
   logic [1:0]  outcome [4];
 
   localparam logic [1:0] PHASE_WAIT = 2'd0;
@@ -140,61 +191,36 @@ module rxe_ordered_merge
   localparam logic [1:0] OUTCOME_STAY = 2'd1;
   localparam logic [1:0] OUTCOME_PASS = 2'd2;
 
+  logic take_chunk;
   logic load;
   logic new_step;
   logic chunk_eval;
+  logic [POSITIONS-1:0] chunk_backref;
 
+  assign take_chunk = chunk_ready;
   assign load = chunk_valid && chunk_ready;
   assign new_step = ep_first || chunk_step_tag != ep_step_tag;
 
   always_comb begin
     chunk_eval = 1'b0;
     for (int pos = 0; pos < POSITIONS; pos++) begin
-      if (chunk_cand[pos].valid && chunk_cand[pos].backref) begin
-        chunk_eval = 1'b1;
-      end
+      chunk_backref[pos] = chunk_cand[pos].valid && chunk_cand[pos].backref && chunk_emit[pos < RESTART_BASE ? pos / 2 : 4];
     end
     for (int lane = 0; lane < 4; lane++) begin
       if (chunk_lane_first[lane] && chunk_lane_backref[lane]) begin
         chunk_eval = 1'b1;
       end
     end
-  end
-
-  // source vector of a position: its lane's capture register, or the unset vector
-  function automatic logic [15:0] slot_of(logic [255:0] vector, logic [3:0] slot);
-    return vector[16*slot +: 16];
-  endfunction
-
-  function automatic logic [15:0] slot_written(logic [255:0] vector, logic [3:0] slot, logic [15:0] saves,
-                                               logic isave, logic [3:0] islot, logic [15:0] position);
-    if (saves[slot]) begin
-      return position + 16'd1;
-    end
-    if (isave && islot == slot) begin
-      return position;
-    end
-    return vector[16*slot +: 16];
-  endfunction
-
-  function automatic logic group_empty(logic [255:0] vector, logic [2:0] group, logic [15:0] saves,
-                                       logic isave, logic [3:0] islot, logic [15:0] position);
-    logic [15:0] start;
-    logic [15:0] finish;
-    start = slot_written(vector, {group, 1'b0}, saves, isave, islot, position);
-    finish = slot_written(vector, {group, 1'b1}, saves, isave, islot, position);
-    return start != 16'hFFFF && finish != 16'hFFFF && start == finish;
-  endfunction
-
-  logic [255:0] source_vector [POSITIONS];
-
-  always_comb begin
-    for (int pos = 0; pos < POSITIONS; pos++) begin
-      source_vector[pos] = pos < RESTART_BASE ? lane_vector[pos / 2] : '1;
+    if (chunk_backref != '0) begin
+      chunk_eval = 1'b1;
     end
   end
 
   // backreference compare, one port a lane
+  function automatic logic [15:0] slot_of(logic [255:0] vector, logic [3:0] slot);
+    return vector[16*slot +: 16];
+  endfunction
+
   logic [6:0]  replay_index [4];
   logic [7:0]  replay_byte [4];
   logic [1:0]  eval_outcome [4];
@@ -245,20 +271,10 @@ module rxe_ordered_merge
     .read_byte   (replay_byte)
   );
 
-  // empty-group test of the positions
-  logic [POSITIONS-1:0] eval_empty;
-
-  always_comb begin
-    for (int pos = 0; pos < POSITIONS; pos++) begin
-      eval_empty[pos] = ep_cand[pos].valid && ep_cand[pos].backref
-        && group_empty(source_vector[pos], ep_cand[pos].group, ep_cand[pos].saves,
-                       ep_cand[pos].isave && pos < RESTART_BASE, ep_lane_islot[pos / 2 % 4], ep_position);
-    end
-  end
-
   // positions still to be placed
   logic [POSITIONS-1:0] cond_ok;
   logic [POSITIONS-1:0] need;
+  logic [POSITIONS-1:0] copy_capable;
 
   always_comb begin
     for (int pos = 0; pos < POSITIONS; pos++) begin
@@ -267,26 +283,19 @@ module rxe_ordered_merge
         COND_STAY: cond_ok[pos] = pos < RESTART_BASE && outcome[pos / 2 % 4] == OUTCOME_STAY;
         default:   cond_ok[pos] = 1'b1;
       endcase
-      need[pos] = ep_valid && ep_cand[pos].valid && !done[pos] && cond_ok[pos];
-    end
-  end
-
-  logic [POSITIONS-1:0] copy_capable;
-
-  always_comb begin
-    for (int pos = 0; pos < POSITIONS; pos++) begin
+      need[pos] = ep_valid && ep_cand[pos].valid && ep_emit[pos < RESTART_BASE ? pos / 2 : 4] && !done[pos] && cond_ok[pos];
       copy_capable[pos] = ep_cand[pos].saves != '0 || (ep_cand[pos].isave && pos < RESTART_BASE);
     end
   end
 
   // survivor queue occupancy
   survivor_t  queue [QUEUE_DEPTH];
-  logic [4:0] queue_head;
-  logic [4:0] queue_tail;
-  logic [5:0] queue_count;
-  logic [5:0] queue_room;
+  logic [3:0] queue_head;
+  logic [3:0] queue_tail;
+  logic [4:0] queue_count;
+  logic [4:0] queue_room;
 
-  assign queue_room = 6'(QUEUE_DEPTH) - queue_count;
+  assign queue_room = 5'(QUEUE_DEPTH) - queue_count;
 
   logic [2:0] avail_count;
 
@@ -297,15 +306,15 @@ module rxe_ordered_merge
     end
   end
 
-  // walker over the closure of an empty backreference
-  logic       walk_active;
-  logic [3:0] walk_pos;
-  logic [6:0] walk_addr;
+  // an empty backreference is replaced by its closure, one entry a step
+  logic        walk_active;
+  logic [3:0]  walk_pos;
+  logic [6:0]  walk_addr;
   logic [15:0] walk_saves;
-  logic [6:0] walk_passed;
-  logic       walk_isave;
+  logic [6:0]  walk_passed;
+  logic        walk_isave;
 
-  logic [POSITIONS-1:0] blocked_empty;
+  logic [POSITIONS-1:0] blocked;
   logic                 has_empty;
   logic [3:0]           empty_pos;
   logic                 earlier_need;
@@ -321,19 +330,136 @@ module rxe_ordered_merge
     end
     earlier_need = 1'b0;
     for (int pos = 0; pos < POSITIONS; pos++) begin
-      blocked_empty[pos] = walk_active ? 4'(pos) > walk_pos : has_empty && 4'(pos) >= empty_pos;
+      blocked[pos] = walk_active ? 4'(pos) > walk_pos : has_empty && 4'(pos) >= empty_pos;
       if (has_empty && 4'(pos) < empty_pos && need[pos]) begin
         earlier_need = 1'b1;
       end
     end
   end
 
-  logic walk_step;
-  logic run;
+  // walker: a fetch cycle reads the entry through lane 0's pair port, which EX cannot
+  // use while EP walks, and an apply cycle puts the entry into the position
+  logic   run;
+  logic   walk_fetch;
+  logic   walk_step;
+  logic   walk_fetched;
+  entry_t walk_entry;
+  logic [6:0] walk_fetch_addr;
 
   assign run = ep_valid && ep_phase == PHASE_RUN;
-  assign walk_step = run && ((has_empty && !earlier_need && !walk_active)
-                          || (walk_active && done[walk_pos]));
+  assign walk_fetch = run && !walk_fetched
+      && ((has_empty && !earlier_need && !walk_active) || (walk_active && done[walk_pos]));
+  assign walk_step = run && walk_fetched;
+  assign walk_fetch_addr = walk_active ? walk_addr : ep_cand[empty_pos].empty;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      pair_addr[lane] = lane_table_addr[lane];
+    end
+    if (walk_fetch) begin
+      pair_addr[0] = walk_fetch_addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_fetch) begin
+      walk_entry <= lane_table_entry[0][0];
+    end
+  end
+
+  // one empty-group test, for the positions in EVAL and for the walker
+  logic [3:0]  test_pos;
+  logic [2:0]  test_group;
+  logic [15:0] test_saves;
+  logic        test_isave;
+  logic [15:0] test_start;
+  logic [15:0] test_end;
+  logic        test_empty;
+  logic [3:0]  eval_pos;
+
+  always_comb begin
+    eval_pos = '0;
+    for (int pos = POSITIONS - 1; pos >= 0; pos--) begin
+      if (eval_pending[pos]) begin
+        eval_pos = 4'(pos);
+      end
+    end
+  end
+
+  always_comb begin
+    logic [255:0] vector;
+    if (walk_step) begin
+      test_pos = walk_pos;
+      test_group = walk_entry.group;
+      test_saves = walk_saves | walk_entry.saves;
+      test_isave = walk_isave;
+    end else begin
+      test_pos = eval_pos;
+      test_group = ep_cand[eval_pos].group;
+      test_saves = ep_cand[eval_pos].saves;
+      test_isave = ep_cand[eval_pos].isave;
+    end
+    test_isave = test_isave && test_pos < 4'(RESTART_BASE);
+    vector = test_pos < 4'(RESTART_BASE) ? lane_vector[test_pos[2:1]] : '1;
+    test_start = slot_of(vector, {test_group, 1'b0});
+    test_end = slot_of(vector, {test_group, 1'b1});
+    if (test_isave && ep_lane_islot[test_pos[2:1]] == {test_group, 1'b0}) begin
+      test_start = ep_position;
+    end
+    if (test_isave && ep_lane_islot[test_pos[2:1]] == {test_group, 1'b1}) begin
+      test_end = ep_position;
+    end
+    if (test_saves[{test_group, 1'b0}]) begin
+      test_start = ep_position + 16'd1;
+    end
+    if (test_saves[{test_group, 1'b1}]) begin
+      test_end = ep_position + 16'd1;
+    end
+    test_empty = test_start != 16'hFFFF && test_end != 16'hFFFF && test_start == test_end;
+  end
+
+  cand_t walk_cand;
+  logic  walk_more;
+  logic  walk_unverified;
+
+  always_comb begin
+    walk_unverified = 1'b0;
+    walk_more = 1'b0;
+    if (walk_addr < 7'(EPSILON_BASE)) begin
+      walk_cand = cand_direct(walk_addr, walk_isave, COND_ALWAYS);
+      walk_cand.saves = walk_saves;
+    end else begin
+      walk_cand = cand_from_entry(walk_entry, walk_isave, COND_ALWAYS);
+      walk_cand.saves = walk_saves | walk_entry.saves;
+      walk_cand.backref = 1'b0;
+      walk_more = !walk_entry.last && walk_addr != 7'd127;
+      if (walk_cand.valid && walk_entry.backref && test_empty) begin
+        walk_cand.valid = 1'b0;
+        walk_unverified = walk_entry.target != walk_passed;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flush || take_chunk) begin
+      walk_active <= 1'b0;
+      walk_fetched <= 1'b0;
+    end else if (walk_fetch) begin
+      walk_fetched <= 1'b1;
+      if (!walk_active) begin
+        walk_active <= 1'b1;
+        walk_pos <= empty_pos;
+        walk_addr <= ep_cand[empty_pos].empty;
+        walk_saves <= ep_cand[empty_pos].saves;
+        walk_passed <= ep_cand[empty_pos].addr;
+        walk_isave <= ep_cand[empty_pos].isave;
+      end
+    end else if (walk_step) begin
+      walk_fetched <= 1'b0;
+      walk_active <= walk_more;
+      walk_addr <= walk_addr + 7'd1;
+    end
+  end
 
   // dedup against the next list and within the chunk
   logic [95:0] bitmap;
@@ -348,9 +474,9 @@ module rxe_ordered_merge
 
   always_comb begin
     for (int pos = 0; pos < POSITIONS; pos++) begin
-      active[pos] = run && !walk_step && need[pos] && !blocked_empty[pos];
+      active[pos] = run && !walk_fetch && !walk_step && need[pos] && !blocked[pos];
       is_live[pos] = ep_cand[pos].addr < 7'(EPSILON_BASE) && live[ep_cand[pos].addr];
-      hit[pos] = bitmap[ep_cand[pos].addr];
+      hit[pos] = ep_cand[pos].addr < 7'(EPSILON_BASE) && bitmap[ep_cand[pos].addr];
       for (int other = 0; other < pos; other++) begin
         if (active[other] && ep_cand[other].addr == ep_cand[pos].addr) begin
           hit[pos] = 1'b1;
@@ -371,7 +497,7 @@ module rxe_ordered_merge
     for (int pos = 0; pos < POSITIONS; pos++) begin
       survive_rank[pos] = survivors;
       copy_rank[pos] = copies;
-      if (copies + 4'(copy[pos]) > 4'(avail_count) || 6'(survivors) + 6'(survive[pos]) + 6'd1 > queue_room) begin
+      if (copies + 4'(copy[pos]) > 4'(avail_count) || 5'(survivors) + 5'(survive[pos]) + 5'd1 > queue_room) begin
         stop = 1'b1;
       end
       placed[pos] = active[pos] && !stop;
@@ -387,7 +513,7 @@ module rxe_ordered_merge
 
   always_comb begin
     placed_count = '0;
-    complete = ep_valid && run && !walk_step && !walk_active && !has_empty;
+    complete = run && !walk_fetch && !walk_step && !walk_active && !has_empty;
     for (int pos = 0; pos < POSITIONS; pos++) begin
       place_survivor[pos] = placed[pos] && survive[pos];
       place_copy[pos] = placed[pos] && copy[pos];
@@ -479,7 +605,7 @@ module rxe_ordered_merge
     end
   end
 
-  logic push_close;
+  logic       push_close;
   logic [3:0] push_count;
 
   assign push_close = complete && ep_close;
@@ -488,18 +614,18 @@ module rxe_ordered_merge
   always_ff @(posedge clk) begin
     for (int pos = 0; pos < POSITIONS; pos++) begin
       if (place_survivor[pos]) begin
-        queue[5'(queue_tail + 5'(survive_rank[pos]))] <= entry_of[pos];
+        queue[4'(queue_tail + survive_rank[pos])] <= entry_of[pos];
       end
     end
     if (push_close) begin
-      queue[5'(queue_tail + 5'(placed_count))] <= '{close: 1'b1, check: 1'b0, ptr: '0, pc: '0};
+      queue[4'(queue_tail + placed_count)] <= '{close: 1'b1, check: 1'b0, ptr: '0, pc: '0};
     end
   end
 
-  // EP state
-  logic [4:0]           need_total;
-  logic [4:0]           copy_total;
-  logic                 sure;
+  // EP state; a chunk is passed only when it will surely be placed in one cycle
+  logic [4:0] need_total;
+  logic [4:0] copy_total;
+  logic       sure;
 
   always_comb begin
     need_total = '0;
@@ -509,7 +635,7 @@ module rxe_ordered_merge
       copy_total = copy_total + 5'(need[pos] && copy_capable[pos]);
     end
     sure = ep_phase == PHASE_RUN && !walk_active && !(|(need & empty))
-        && 6'(need_total) + 6'd1 <= queue_room && copy_total <= 5'(avail_count);
+        && need_total + 5'd1 <= queue_room && copy_total <= 5'(avail_count);
   end
 
   assign chunk_ready = !ep_valid || sure;
@@ -520,11 +646,13 @@ module rxe_ordered_merge
       ep_first <= 1'b1;
       ep_list_start <= 1'b0;
       ep_phase <= PHASE_RUN;
-    end else if (load) begin
-      ep_valid <= 1'b1;
-      ep_first <= 1'b0;
-      ep_list_start <= new_step;
-      ep_phase <= chunk_eval ? PHASE_WAIT : PHASE_RUN;
+    end else if (take_chunk) begin
+      ep_valid <= chunk_valid;
+      ep_list_start <= load && new_step;
+      ep_phase <= load && chunk_eval ? PHASE_WAIT : PHASE_RUN;
+      if (load) begin
+        ep_first <= 1'b0;
+      end
     end else begin
       ep_list_start <= 1'b0;
       if (complete) begin
@@ -532,93 +660,33 @@ module rxe_ordered_merge
       end
       if (ep_valid && ep_phase == PHASE_WAIT) begin
         ep_phase <= PHASE_EVAL;
-      end else if (ep_valid && ep_phase == PHASE_EVAL) begin
+      end else if (ep_valid && ep_phase == PHASE_EVAL && (eval_pending & ~(POSITIONS'(1) << eval_pos)) == '0) begin
         ep_phase <= PHASE_RUN;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (take_chunk) begin
       ep_cand <= chunk_cand;
       ep_lane_ptr <= chunk_lane_ptr;
       ep_lane_islot <= chunk_lane_islot;
       ep_lane_backref <= chunk_lane_backref;
       ep_lane_group <= chunk_lane_group;
       ep_lane_first <= chunk_lane_first;
+      ep_emit <= chunk_emit;
+      ep_close <= chunk_close;
+    end else if (walk_step) begin
+      ep_cand[walk_pos] <= walk_cand;
+    end
+    if (load) begin
       ep_position <= chunk_position;
       ep_byte <= chunk_byte;
       ep_is_byte <= chunk_is_byte;
       ep_step_tag <= chunk_step_tag;
-      ep_close <= chunk_close;
       if (new_step) begin
         ep_half <= ep_first ? 1'b0 : !ep_half;
       end
-    end else if (walk_step) begin
-      ep_cand[walk_pos_next] <= walk_cand;
-    end
-  end
-
-  // walker step: the next entry of the empty backreference's closure replaces its position
-  logic [3:0]  walk_pos_next;
-  logic [6:0]  walk_from;
-  logic [15:0] walk_saves_from;
-  logic [6:0]  walk_passed_from;
-  logic        walk_isave_from;
-  entry_t      walk_entry;
-  cand_t       walk_cand;
-  logic        walk_more;
-  logic        walk_unverified;
-  logic [15:0] walk_saves_new;
-
-  always_comb begin
-    if (walk_active) begin
-      walk_pos_next = walk_pos;
-      walk_from = walk_addr;
-      walk_saves_from = walk_saves;
-      walk_passed_from = walk_passed;
-      walk_isave_from = walk_isave;
-    end else begin
-      walk_pos_next = empty_pos;
-      walk_from = ep_cand[empty_pos].empty;
-      walk_saves_from = ep_cand[empty_pos].saves;
-      walk_passed_from = ep_cand[empty_pos].addr;
-      walk_isave_from = ep_cand[empty_pos].isave;
-    end
-    walk_entry = table_entry[walk_from[4:0]];
-    walk_saves_new = walk_saves_from | walk_entry.saves;
-    walk_unverified = 1'b0;
-    walk_more = 1'b0;
-    if (walk_from < 7'(EPSILON_BASE)) begin
-      walk_cand = cand_direct(walk_from, walk_isave_from, COND_ALWAYS);
-      walk_cand.saves = walk_saves_from;
-    end else begin
-      walk_cand = cand_from_entry(walk_entry, walk_isave_from, COND_ALWAYS);
-      walk_cand.saves = walk_saves_new;
-      walk_cand.backref = 1'b0;
-      walk_more = !walk_entry.last && walk_from != 7'd127;
-      if (walk_cand.valid && walk_entry.backref
-          && group_empty(source_vector[walk_pos_next], walk_entry.group, walk_saves_new,
-                         walk_isave_from && walk_pos_next < 4'(RESTART_BASE),
-                         ep_lane_islot[walk_pos_next[2:1]], ep_position)) begin
-        walk_cand.valid = 1'b0;
-        walk_unverified = walk_entry.target != walk_passed_from;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || flush || load) begin
-      walk_active <= 1'b0;
-    end else if (walk_step) begin
-      walk_active <= walk_more;
-      walk_pos <= walk_pos_next;
-      walk_addr <= walk_from + 7'd1;
-      walk_saves <= walk_saves_from;
-      walk_passed <= walk_passed_from;
-      walk_isave <= walk_isave_from;
-    end else if (walk_active && !ep_valid) begin
-      walk_active <= 1'b0;
     end
   end
 
@@ -626,16 +694,21 @@ module rxe_ordered_merge
     if (rst || flush) begin
       done <= '0;
       empty <= '0;
-    end else if (load) begin
+      eval_pending <= '0;
+    end else if (take_chunk) begin
       done <= '0;
       empty <= '0;
+      eval_pending <= load ? chunk_backref : '0;
     end else if (walk_step) begin
-      done[walk_pos_next] <= 1'b0;
-      empty[walk_pos_next] <= 1'b0;
+      done[walk_pos] <= 1'b0;
+      empty[walk_pos] <= 1'b0;
     end else if (ep_valid && ep_phase == PHASE_EVAL) begin
-      empty <= eval_empty;
+      if (eval_pending != '0) begin
+        empty[eval_pos] <= test_empty;
+        eval_pending[eval_pos] <= 1'b0;
+      end
     end else if (run) begin
-      done <= done | placed | (~need & ~blocked_empty);
+      done <= done | placed | (~need & ~blocked);
     end
   end
 
@@ -695,13 +768,18 @@ module rxe_ordered_merge
   logic        dp_half;
 
   always_comb begin
-    logic blocked;
-    blocked = 1'b0;
+    logic stopped;
+    logic checked;
+    stopped = 1'b0;
+    checked = 1'b0;
     take_count = '0;
     close_now = 1'b0;
     for (int index = 0; index < 4; index++) begin
-      head[index] = queue[5'(queue_head + 5'(index))];
-      take[index] = word_room && !blocked && queue_count > 6'(index);
+      head[index] = queue[4'(queue_head + 4'(index))];
+      if (head[index].check && checked) begin
+        stopped = 1'b1;
+      end
+      take[index] = word_room && !stopped && queue_count > 5'(index);
       take_close[index] = take[index] && head[index].close;
       take_survivor[index] = take[index] && !head[index].close;
       if (take[index]) begin
@@ -709,27 +787,38 @@ module rxe_ordered_merge
       end
       if (take_close[index]) begin
         close_now = 1'b1;
-        blocked = 1'b1;
+        stopped = 1'b1;
+      end
+      if (take_survivor[index] && head[index].check) begin
+        checked = 1'b1;
       end
     end
   end
 
+  // at most one entry a cycle is checked against the live pairs of the list
+  logic        query_valid;
+  logic [1:0]  query_index;
+  logic [14:0] query;
+  logic        query_hit;
+
   always_comb begin
-    for (int index = 0; index < 4; index++) begin
-      duplicate[index] = 1'b0;
-      if (head[index].check) begin
-        for (int entry = 0; entry < LIST_LIMIT; entry++) begin
-          if (cam_valid[entry] && cam[entry] == {head[index].pc, head[index].ptr}) begin
-            duplicate[index] = 1'b1;
-          end
-        end
-        for (int other = 0; other < index; other++) begin
-          if (take_survivor[other] && head[other].check && head[other].pc == head[index].pc
-              && head[other].ptr == head[index].ptr) begin
-            duplicate[index] = 1'b1;
-          end
-        end
+    query_valid = 1'b0;
+    query_index = '0;
+    for (int index = 3; index >= 0; index--) begin
+      if (take_survivor[index] && head[index].check) begin
+        query_valid = 1'b1;
+        query_index = 2'(index);
       end
+    end
+    query = {head[query_index].pc, head[query_index].ptr};
+    query_hit = 1'b0;
+    for (int entry = 0; entry < LIST_LIMIT; entry++) begin
+      if (cam_valid[entry] && cam[entry] == query) begin
+        query_hit = 1'b1;
+      end
+    end
+    for (int index = 0; index < 4; index++) begin
+      duplicate[index] = query_valid && query_hit && query_index == 2'(index);
       keep[index] = take_survivor[index] && !duplicate[index];
     end
   end
@@ -803,22 +892,17 @@ module rxe_ordered_merge
       cam_count <= '0;
       cam_valid <= '0;
     end else begin
-      logic [7:0] cam_next;
       list_count <= list_count_new;
       words_done <= words_done + 5'(whole);
       tail_count <= rest_count;
       for (int index = 0; index < 3; index++) begin
         tail[index] <= whole ? combined[index + 4] : combined[index];
       end
-      cam_next = cam_count;
-      for (int index = 0; index < 4; index++) begin
-        if (keep[index] && head[index].check) begin
-          cam[cam_next[6:0]] <= {head[index].pc, head[index].ptr};
-          cam_valid[cam_next[6:0]] <= 1'b1;
-          cam_next = cam_next + 8'd1;
-        end
+      if (query_valid && !query_hit) begin
+        cam[cam_count[6:0]] <= query;
+        cam_valid[cam_count[6:0]] <= 1'b1;
+        cam_count <= cam_count + 8'd1;
       end
-      cam_count <= cam_next;
     end
   end
 
@@ -829,9 +913,9 @@ module rxe_ordered_merge
       queue_tail <= '0;
       queue_count <= '0;
     end else begin
-      queue_head <= queue_head + 5'(take_count);
-      queue_tail <= queue_tail + 5'(push_count);
-      queue_count <= queue_count + 6'(push_count) - 6'(take_count);
+      queue_head <= queue_head + 4'(take_count);
+      queue_tail <= queue_tail + push_count;
+      queue_count <= queue_count + 5'(push_count) - 5'(take_count);
     end
   end
 

@@ -75,6 +75,8 @@ module rxe_sequencer
   // merge
   output logic [6:0]   restart_table_addr,
   input  entry_t       restart_table_entry [4],
+  output logic [6:0]   restart_length_addr,
+  input  logic [5:0]   restart_length,
   output logic         chunk_valid,
   input  logic         chunk_ready,
   output cand_t        chunk_cand [POSITIONS],
@@ -83,6 +85,7 @@ module rxe_sequencer
   output logic         chunk_lane_backref [4],
   output logic [2:0]   chunk_lane_group [4],
   output logic         chunk_lane_first [4],
+  output logic         chunk_emit [5],
   output logic [15:0]  chunk_position,
   output logic [7:0]   chunk_byte,
   output logic         chunk_is_byte,
@@ -174,28 +177,26 @@ module rxe_sequencer
   logic [4:0] restart_offset;
   logic       restart_direct;
   logic       restart_finish;
+  logic [5:0] restart_size;
   cand_t      restart_cand [RESTART_WIDTH];
 
-  assign restart_enable = ex_slot.valid && ex_slot.term && !lane_kill_chain[4]
+  assign restart_enable = ex_slot.valid && ex_slot.term && !ex_slot.killed
       && (ex_slot.kind == KIND_SEED || (ex_slot.kind == KIND_BYTE && restart_on && !anchored));
   assign restart_direct = entry < 7'(EPSILON_BASE);
   assign restart_table_addr = entry + 7'(restart_offset);
+  assign restart_length_addr = entry;
+  assign restart_size = restart_direct ? 6'd1 : restart_length;
+  assign restart_finish = 6'(restart_offset) + 6'(RESTART_WIDTH) >= restart_size;
 
+  // a match in the slot's own lanes stops the restart thread
   always_comb begin
-    logic ended;
-    ended = 1'b0;
-    restart_finish = restart_direct;
     for (int index = 0; index < RESTART_WIDTH; index++) begin
       restart_cand[index] = '0;
-      if (restart_direct) begin
-        if (index == 0) begin
+      if (!lane_kill_chain[4] && 6'(restart_offset) + 6'(index) < restart_size) begin
+        if (restart_direct) begin
           restart_cand[index] = cand_direct(entry, 1'b0, COND_ALWAYS);
-        end
-      end else if (!ended && 8'(restart_table_addr) + 8'(index) <= 8'd127) begin
-        restart_cand[index] = cand_from_entry(restart_table_entry[index], 1'b0, COND_ALWAYS);
-        if (restart_table_entry[index].last || 8'(restart_table_addr) + 8'(index) == 8'd127) begin
-          ended = 1'b1;
-          restart_finish = 1'b1;
+        end else begin
+          restart_cand[index] = cand_from_entry(restart_table_entry[index], 1'b0, COND_ALWAYS);
         end
       end
     end
@@ -245,17 +246,19 @@ module rxe_sequencer
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       for (int index = 0; index < 2; index++) begin
-        chunk_cand[2 * lane + index] = lane_allow[lane] ? lane_cand[lane][index] : '0;
+        chunk_cand[2 * lane + index] = lane_cand[lane][index];
       end
       chunk_lane_ptr[lane] = lane_ptr[lane];
       chunk_lane_islot[lane] = lane_islot[lane];
       chunk_lane_backref[lane] = lane_backref[lane];
       chunk_lane_group[lane] = lane_group[lane];
       chunk_lane_first[lane] = lane_first_emit[lane];
+      chunk_emit[lane] = lane_allow[lane];
     end
     for (int index = 0; index < RESTART_WIDTH; index++) begin
-      chunk_cand[RESTART_BASE + index] = restart_allow ? restart_cand[index] : '0;
+      chunk_cand[RESTART_BASE + index] = restart_cand[index];
     end
+    chunk_emit[4] = restart_allow;
   end
 
   assign chunk_close = ex_complete && ex_slot.term && ex_slot.kind != KIND_END;
@@ -285,7 +288,7 @@ module rxe_sequencer
     step_end = 1'b0;
     byte_ready = 1'b0;
 
-    if (state == RUN && !steps_over && advance && !window_end) begin
+    if (state == RUN && !steps_over && advance) begin
       if (!step_started && step_kind == KIND_BYTE) begin
         byte_ready = 1'b1;
         step_start = byte_valid;
@@ -320,7 +323,7 @@ module rxe_sequencer
 
   // step bookkeeping
   always_ff @(posedge clk) begin
-    if (rst || state != RUN || window_end) begin
+    if (rst || state != RUN) begin
       step_started <= 1'b0;
       step_killed <= 1'b0;
       step_last_issued <= 1'b0;
@@ -409,7 +412,13 @@ module rxe_sequencer
       (ex_complete && ex_slot.kind == KIND_END && ex_slot.term)
    || (list_close && list_close_count == 8'd0)
    || unverified || alloc_timeout || verdict_bad);
-  assign flush = window_end;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush <= 1'b0;
+    end else begin
+      flush <= window_end;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

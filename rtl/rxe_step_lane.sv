@@ -20,13 +20,15 @@ module rxe_step_lane
   output logic         is_match,
   output logic [7:0]   ptr,
 
-  // EX: walk
+  // EX: walk over the successors
   output logic         busy,
   output logic         finish,
   output logic         read_need,
   input  logic         allow,
   output logic         first_emit,
 
+  output logic [6:0]   length_addr [2],
+  input  logic [5:0]   length [2],
   output logic [6:0]   table_addr,
   input  entry_t       table_entry [2],
 
@@ -68,10 +70,9 @@ module rxe_step_lane
   logic [3:0] opcode;
   logic [7:0] low;
   logic [7:0] high;
-  logic [6:0] target [3];
   logic       fork_bit;
   logic       save;
-  logic       live_thread;
+  logic       in_range;
   logic       steps;
   logic       backref;
 
@@ -81,157 +82,150 @@ module rxe_step_lane
   assign fork_bit = word[34];
   assign save = word[39];
   assign islot = word[38:35];
-  assign live_thread = valid && !killed;
 
-  assign target[0] = pc;
-  assign target[1] = word[26:20];
-  assign target[2] = word[33:27];
+  assign in_range = step_byte >= low && step_byte <= high;
 
   always_comb begin
-    steps = 1'b0;
     case (opcode)
-      OP_RANGE:  steps = step_byte >= low && step_byte <= high;
-      OP_NRANGE: steps = step_byte < low || step_byte > high;
+      OP_RANGE:  steps = in_range;
+      OP_NRANGE: steps = !in_range;
       OP_ANY:    steps = 1'b1;
       default:   steps = 1'b0;
     endcase
-    steps = steps && live_thread && !end_read;
+    steps = steps && valid && !end_read;
   end
 
-  assign backref = live_thread && !end_read && opcode == OP_BACKREF;
-  assign is_match = live_thread && (opcode == OP_MATCH || (end_read && opcode == OP_MATCH_END));
+  assign backref = valid && !end_read && opcode == OP_BACKREF;
+  assign is_match = valid && !killed && (opcode == OP_MATCH || (end_read && opcode == OP_MATCH_END));
   assign backref_source = backref;
   assign backref_group = low[2:0];
 
   // successor segments: stay (backreference only), target0, target1
-  logic [2:0] present;
-  logic [2:0] direct;
+  logic [6:0] target [4];
+  logic [3:0] present;
+  logic [3:0] direct;
+  logic [6:0] size [4];
+  logic [1:0] cond [4];
+  logic [3:0] segment_isave;
 
-  assign present[0] = backref;
-  assign present[1] = steps || backref;
-  assign present[2] = (steps || backref) && fork_bit;
-  assign direct[0] = 1'b1;
-  assign direct[1] = target[1] < 7'(EPSILON_BASE);
-  assign direct[2] = target[2] < 7'(EPSILON_BASE);
+  assign target[0] = pc;
+  assign target[1] = word[26:20];
+  assign target[2] = word[33:27];
+  assign target[3] = '0;
+  assign length_addr[0] = target[1];
+  assign length_addr[1] = target[2];
+
+  assign present = {1'b0, (steps || backref) && fork_bit, steps || backref, backref};
+  assign direct = {1'b1, target[2] < 7'(EPSILON_BASE), target[1] < 7'(EPSILON_BASE), 1'b1};
+
+  assign size[0] = present[0] ? 7'd1 : 7'd0;
+  assign size[1] = !present[1] ? 7'd0 : (direct[1] ? 7'd1 : 7'(length[0]));
+  assign size[2] = !present[2] ? 7'd0 : (direct[2] ? 7'd1 : 7'(length[1]));
+  assign size[3] = '0;
+
+  assign cond[0] = COND_STAY;
+  assign cond[1] = backref ? COND_PASS : COND_ALWAYS;
+  assign cond[2] = backref ? COND_PASS : COND_ALWAYS;
+  assign cond[3] = COND_ALWAYS;
+  assign segment_isave = {1'b0, save, save, 1'b0};
 
   logic vector_use;
 
   assign vector_use = (steps || backref) && (save || backref || !direct[1] || (fork_bit && !direct[2]));
 
-  // walk state
+  // walk: the next candidate of the sequence, and the one after it when both come from one read
   logic       started;
   logic       done;
   logic [1:0] seg_reg;
-  logic [4:0] offset_reg;
-  logic [1:0] seg;
-  logic [4:0] offset;
-
-  function automatic logic [1:0] next_segment(logic [1:0] after, logic [2:0] have);
-    logic [1:0] result;
-    result = 2'd3;
-    for (int index = 2; index >= 0; index--) begin
-      if (2'(index) > after && have[index]) begin
-        result = 2'(index);
-      end
-    end
-    return result;
-  endfunction
-
+  logic [6:0] offset_reg;
+  logic [6:0] size_reg [4];
+  logic [6:0] size_now [4];
   logic [1:0] first_present;
 
-  assign first_present = present[0] ? 2'd0 : (present[1] ? 2'd1 : (present[2] ? 2'd2 : 2'd3));
-  assign seg = started ? seg_reg : first_present;
-  assign offset = started ? offset_reg : '0;
-
-  assign busy = !done && seg != 2'd3;
-
-  // positions of this cycle
-  logic       first_direct;
-  logic [6:0] first_addr;
-  logic       first_end;
-  logic [1:0] following;
-  logic       second_valid;
-  logic       second_from_pair;
-  logic       second_end;
-  logic [1:0] next_seg;
-  logic [4:0] next_offset;
-  logic [1:0] cond [3];
-  logic       segment_isave [3];
-
-  assign cond[0] = COND_STAY;
-  assign cond[1] = backref ? COND_PASS : COND_ALWAYS;
-  assign cond[2] = backref ? COND_PASS : COND_ALWAYS;
-  assign segment_isave[0] = 1'b0;
-  assign segment_isave[1] = save;
-  assign segment_isave[2] = save;
+  assign first_present = present[0] ? 2'd0 : (present[1] ? 2'd1 : 2'd3);
+  assign busy = !done && (present[0] || present[1]);
 
   always_comb begin
-    logic [1:0] after_following;
-    first_direct = seg == 2'd3 ? 1'b1 : direct[seg];
-    first_addr = target[seg == 2'd3 ? 2'd0 : seg] + 7'(offset);
-    following = next_segment(seg, present);
-    after_following = next_segment(following, present);
-    first_end = first_direct || table_entry[0].last || first_addr == 7'd127;
-
-    table_addr = first_addr;
-    second_valid = 1'b0;
-    second_from_pair = 1'b0;
-    second_end = 1'b1;
-    next_seg = 2'd3;
-    next_offset = '0;
-
-    if (!first_end) begin
-      second_valid = 1'b1;
-      second_from_pair = 1'b1;
-      second_end = table_entry[1].last || first_addr == 7'd126;
-      if (second_end) begin
-        next_seg = following;
-      end else begin
-        next_seg = seg;
-        next_offset = offset + 5'd2;
-      end
-    end else if (following != 2'd3) begin
-      if (direct[following]) begin
-        second_valid = 1'b1;
-        next_seg = after_following;
-      end else if (first_direct) begin
-        second_valid = 1'b1;
-        table_addr = target[following];
-        second_end = table_entry[0].last || target[following] == 7'd127;
-        if (second_end) begin
-          next_seg = after_following;
-        end else begin
-          next_seg = following;
-          next_offset = 5'd1;
-        end
-      end else begin
-        next_seg = following;
-      end
+    for (int seg = 0; seg < 4; seg++) begin
+      size_now[seg] = started ? size_reg[seg] : size[seg];
     end
+  end
+
+  function automatic logic [1:0] next_present(logic [1:0] seg, logic [3:0] have);
+    case (seg)
+      2'd0:    return have[1] ? 2'd1 : 2'd3;
+      2'd1:    return have[2] ? 2'd2 : 2'd3;
+      default: return 2'd3;
+    endcase
+  endfunction
+
+  logic [1:0] first_seg;
+  logic [6:0] first_offset;
+  logic [1:0] second_seg;
+  logic       first_end;
+  logic       second_same;
+  logic       second_next;
+  logic       second_valid;
+  logic       second_end;
+  logic [1:0] next_seg;
+  logic [6:0] next_offset;
+
+  always_comb begin
+    first_seg = started ? seg_reg : first_present;
+    first_offset = started ? offset_reg : '0;
+    second_seg = next_present(first_seg, present);
+    first_end = first_offset + 7'd1 >= size_now[first_seg];
+    second_same = !first_end;
+    second_next = first_end && second_seg != 2'd3 && (direct[second_seg] || direct[first_seg]);
+    second_valid = second_same || second_next;
+    if (second_same) begin
+      second_end = first_offset + 7'd2 >= size_now[first_seg];
+    end else if (second_next) begin
+      second_end = size_now[second_seg] == 7'd1;
+    end else begin
+      second_end = 1'b1;
+    end
+
+    if (second_same && !second_end) begin
+      next_seg = first_seg;
+      next_offset = first_offset + 7'd2;
+    end else if (second_same) begin
+      next_seg = second_seg;
+      next_offset = '0;
+    end else if (second_next && !second_end) begin
+      next_seg = second_seg;
+      next_offset = 7'd1;
+    end else if (second_next) begin
+      next_seg = next_present(second_seg, present);
+      next_offset = '0;
+    end else begin
+      next_seg = second_seg;
+      next_offset = '0;
+    end
+
+    table_addr = direct[first_seg] ? target[second_seg] : target[first_seg] + first_offset;
   end
 
   assign finish = busy && next_seg == 2'd3;
   assign first_emit = allow && !started && busy;
   assign read_need = vector_use && busy && !started;
 
-  // candidates
+  // candidates; a thread after a match passes none
   always_comb begin
     cand[0] = '0;
     cand[1] = '0;
-    if (busy) begin
-      if (first_direct) begin
-        cand[0] = cand_direct(target[seg], segment_isave[seg], cond[seg]);
+    if (busy && !killed) begin
+      if (direct[first_seg]) begin
+        cand[0] = cand_direct(target[first_seg], segment_isave[first_seg], cond[first_seg]);
       end else begin
-        cand[0] = cand_from_entry(table_entry[0], segment_isave[seg], cond[seg]);
+        cand[0] = cand_from_entry(table_entry[0], segment_isave[first_seg], cond[first_seg]);
       end
-      if (second_valid) begin
-        if (second_from_pair) begin
-          cand[1] = cand_from_entry(table_entry[1], segment_isave[seg], cond[seg]);
-        end else if (direct[following]) begin
-          cand[1] = cand_direct(target[following], segment_isave[following], cond[following]);
-        end else begin
-          cand[1] = cand_from_entry(table_entry[0], segment_isave[following], cond[following]);
-        end
+      if (second_same) begin
+        cand[1] = cand_from_entry(table_entry[1], segment_isave[first_seg], cond[first_seg]);
+      end else if (second_next && direct[second_seg]) begin
+        cand[1] = cand_direct(target[second_seg], segment_isave[second_seg], cond[second_seg]);
+      end else if (second_next) begin
+        cand[1] = cand_from_entry(table_entry[0], segment_isave[second_seg], cond[second_seg]);
       end
     end
   end
@@ -241,13 +235,19 @@ module rxe_step_lane
     if (rst || flush || advance) begin
       started <= 1'b0;
       done <= 1'b0;
-      seg_reg <= 2'd3;
+      seg_reg <= '0;
       offset_reg <= '0;
     end else if (allow && busy) begin
       started <= 1'b1;
       done <= next_seg == 2'd3;
       seg_reg <= next_seg;
       offset_reg <= next_offset;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!started) begin
+      size_reg <= size;
     end
   end
 
