@@ -138,10 +138,11 @@ class Parser:
         self.at += 1
         low = self.number()
         high = low
-        if self.peek() == ",":
+        comma = self.peek() == ","
+        if comma:
             self.at += 1
             high = self.number()
-        if self.peek() != "}" or (low is None and high is None):
+        if self.peek() != "}" or (low is None and not comma):
             return None
         self.at += 1
         low = 0 if low is None else low

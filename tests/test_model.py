@@ -1,3 +1,4 @@
+import itertools
 import random
 import sys
 from pathlib import Path
@@ -167,6 +168,20 @@ def test_empty_iteration_ends_a_counted_repeat():
     assert spans(outcome, 2) == [(0, 2), (1, 1)]
 
 
+@pytest.mark.parametrize("text", ["a{,2}b", "a{,}", "x{", "x{1", "[a-]+", "[]a]+", "[^]a]", "\\x61+",
+                                  "()a", "a||b", "|a", "(a){0}b", "[\\]a]", "\\.", "a.b", "\\\\",
+                                  "x\\{", "[^\\d\\s]+", "\\W\\w"])
+def test_syntax_agrees_with_re(text):
+    image = load({0: translate(text)})
+    entry = image.rules[0]
+    for length in range(1, 4):
+        for letters in itertools.product(b"ab{,]-.\\ 1", repeat=length):
+            data = bytes(letters)
+            outcome = run_window(image.words, entry.entry, entry.anchored, data)
+            got = outcome.slots if outcome.status == MATCHED else None
+            assert got == python_slots(text, data), data
+
+
 # loader and translator failures
 
 def test_loader_fails_on_too_many_instructions():
@@ -179,7 +194,8 @@ def test_loader_fails_on_too_many_closure_entries():
         load({0: translate("((a)|(b)|(c)|(d))+"), 1: translate("((e)|(f)|(g)|(h))+")})
 
 
-@pytest.mark.parametrize("text", ["(?=a)", "a**", "\\7", "a^b", "^a|b", "(a", "a)", "[b-a]", "\\q"])
+@pytest.mark.parametrize("text", ["(?=a)", "a**", "\\7", "a^b", "^a|b", "(a", "a)", "[b-a]", "\\q", "a{1}{2}",
+                                  "a{2,1}", "(?P<x>a)", "\\b"])
 def test_translator_rejects(text):
     with pytest.raises(PatternError):
         translate(text)
