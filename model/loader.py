@@ -17,10 +17,8 @@ class Image:
     instructions_used: int
     entries_used: int
 
-    def descriptors(self, addresses=None):
-        if addresses is None:
-            addresses = range(PROGRAM_WORDS)
-        program = [program_descriptor(address, self.words[address]) for address in addresses]
+    def descriptors(self):
+        program = [program_descriptor(address, word) for address, word in enumerate(self.words)]
         table = [rule_descriptor(index, rule) for index, rule in sorted(self.rules.items())]
         return program + table
 

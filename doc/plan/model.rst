@@ -254,10 +254,10 @@ long         60       7974     mixed stream of 16 to 200 byte windows for the
                                reset runs
 ===========  =======  =======  ===============================================
 
-The largest peak vector count in any file is 122, in the ``backref`` window
-of 60 bytes of "a" before "ba". Every other window holds 64 vectors or fewer,
-far from the 255 that the capture unit can allocate, so no expected result
-depends on an allocation stall.
+The writer stops when a window's peak vector count exceeds 128, half of what
+the capture unit holds, so that no expected result depends on an allocation
+stall. The largest count in the files is 122, in the ``backref`` window of 60
+bytes of "a" before "ba", and every other window holds 64 vectors or fewer.
 
 Workload
 ~~~~~~~~
