@@ -247,8 +247,9 @@ banks        12       3210     four to five slots saved per step on several
                                threads
 fork         4        4326     48 instructions that fork on "a", lists of 1
                                to 96 threads
-random1-3    40 each  2538 to  random patterns and texts by seed, sparse keep
-                      6153     lanes, random flow fields, random3 with
+random1-3    40 each  2676 to  random patterns by seed, texts that hold a
+                      5400     sampled match half of the time, sparse keep
+                               lanes, random flow fields, random3 with
                                backreferences
 long         60       7974     mixed stream of 16 to 200 byte windows for the
                                reset runs
