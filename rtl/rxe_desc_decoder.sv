@@ -1,0 +1,179 @@
+module rxe_desc_decoder (
+  input  logic        clk,
+  input  logic        rst_core,
+  input  logic        scan_en,
+
+  input  logic        desc_valid,
+  output logic        desc_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [95:0] desc_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic        engine_idle,
+
+  output logic        prog_we,
+  output logic [6:0]  prog_addr,
+  output logic [63:0] prog_wdata,
+
+  output logic        cand_valid,
+  input  logic        cand_ready,
+  output logic [23:0] cand_tag,
+  output logic [15:0] cand_offset,
+  output logic [15:0] cand_length,
+  output logic [6:0]  cand_entry,
+  output logic        cand_anchored,
+  output logic [7:0]  cand_status
+);
+
+  localparam logic [1:0] KIND_CANDIDATE = 2'b00;
+  localparam logic [1:0] KIND_PROGRAM = 2'b01;
+  localparam logic [1:0] KIND_RULE = 2'b10;
+
+  localparam logic [7:0] STATUS_RUN = 8'h00;
+  localparam logic [7:0] STATUS_BAD_RULE = 8'h05;
+  localparam logic [7:0] STATUS_BAD_RANGE = 8'h06;
+
+  localparam logic [16:0] LAST_POSITION_END = 17'd65534;
+
+  logic [1:0] kind;
+  logic       accept;
+  logic       config_allowed;
+  logic       handoff_last;
+
+  logic [1:0]  queue_count;
+  logic        queue_head;
+  logic        queue_tail;
+  logic [1:0][23:0] queue_tag;
+  logic [1:0][15:0] queue_offset;
+  logic [1:0][15:0] queue_length;
+  logic [1:0][7:0]  queue_rule;
+  logic        queue_push;
+  logic        queue_pop;
+
+  logic [15:0]      rule_valid;
+  logic [15:0][6:0] rule_entry;
+  logic [15:0]      rule_anchored;
+
+  // port
+  assign kind = desc_data[95:94];
+
+  // configuration waits for every earlier candidate to finish; the extra cycle
+  // after a hand-off covers an idle flag that trails the reader by one cycle
+  assign config_allowed = engine_idle && queue_count == 2'd0 && !handoff_last;
+
+  always_comb begin
+    case (kind)
+      KIND_CANDIDATE: desc_ready = queue_count != 2'd2;
+      KIND_PROGRAM:   desc_ready = config_allowed;
+      KIND_RULE:      desc_ready = config_allowed;
+      default:        desc_ready = 1'b1;
+    endcase
+    if (rst_core) begin
+      desc_ready = 1'b0;
+    end
+  end
+
+  assign accept = desc_valid && desc_ready;
+
+  // program words
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      prog_we <= 1'b0;
+    end else begin
+      prog_we <= accept && kind == KIND_PROGRAM;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && kind == KIND_PROGRAM) begin
+      prog_addr <= desc_data[70:64];
+      prog_wdata <= desc_data[63:0];
+    end
+  end
+
+  // rule table
+  logic       rule_write;
+  logic [3:0] rule_index;
+
+  assign rule_write = accept && kind == KIND_RULE;
+  assign rule_index = desc_data[67:64];
+
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      rule_valid <= '0;
+    end else if (rule_write) begin
+      rule_valid[rule_index] <= desc_data[8];
+    end
+  end
+
+  for (genvar index = 0; index < 16; index++) begin : g_rule
+    logic rule_clk;
+
+    rxe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rule_write && rule_index == index),
+      .test_enable (scan_en),
+      .gated_clk   (rule_clk)
+    );
+
+    logic [6:0] entry;
+    logic       anchored;
+
+    always_ff @(posedge rule_clk) begin
+      entry <= desc_data[6:0];
+      anchored <= desc_data[7];
+    end
+
+    assign rule_entry[index] = entry;
+    assign rule_anchored[index] = anchored;
+  end
+
+  // candidate queue
+  assign queue_push = accept && kind == KIND_CANDIDATE;
+  assign queue_pop = cand_valid && cand_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      queue_count <= '0;
+      queue_head <= 1'b0;
+      queue_tail <= 1'b0;
+      handoff_last <= 1'b0;
+    end else begin
+      queue_count <= queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
+      queue_head <= queue_head ^ queue_pop;
+      queue_tail <= queue_tail ^ queue_push;
+      handoff_last <= queue_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue_tag[queue_tail] <= desc_data[23:0];
+      queue_offset[queue_tail] <= desc_data[55:40];
+      queue_length[queue_tail] <= desc_data[71:56];
+      queue_rule[queue_tail] <= desc_data[79:72];
+    end
+  end
+
+  // candidate decode at the queue head
+  logic [7:0]  head_rule;
+  logic [16:0] window_end;
+  logic        bad_range;
+  logic        bad_rule;
+
+  assign head_rule = queue_rule[queue_head];
+  assign window_end = {1'b0, queue_offset[queue_head]} + {1'b0, queue_length[queue_head]};
+  assign bad_range = queue_length[queue_head] == '0 || window_end > LAST_POSITION_END;
+  assign bad_rule = head_rule[7:4] != '0 || !rule_valid[head_rule[3:0]];
+
+  assign cand_valid = queue_count != 2'd0;
+  assign cand_tag = queue_tag[queue_head];
+  assign cand_offset = queue_offset[queue_head];
+  assign cand_length = queue_length[queue_head];
+  assign cand_entry = rule_entry[head_rule[3:0]];
+  assign cand_anchored = rule_anchored[head_rule[3:0]];
+
+  // a candidate that breaks both rules reports the range
+  assign cand_status = bad_range ? STATUS_BAD_RANGE : bad_rule ? STATUS_BAD_RULE : STATUS_RUN;
+
+endmodule
