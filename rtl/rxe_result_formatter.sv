@@ -1,0 +1,116 @@
+module rxe_result_formatter (
+  input  logic         clk,
+  input  logic         rst_core,
+
+  input  logic         req_valid,
+  output logic         req_ready,
+  input  logic [23:0]  req_tag,
+  input  logic [7:0]   req_status,
+  input  logic         req_match,
+  input  logic [7:0]   req_ptr,
+
+  output logic         fmt_rd_valid,
+  input  logic         fmt_rd_ready,
+  output logic [7:0]   fmt_rd_ptr,
+  input  logic [255:0] fmt_rd_data,
+  output logic         fmt_release,
+  output logic [7:0]   fmt_release_ptr,
+
+  output logic         res_valid,
+  input  logic         res_ready,
+  output logic [287:0] res_data
+);
+
+  localparam logic [7:0] STATUS_MATCH = 8'h01;
+
+  logic         pending;
+  logic         granted;
+  logic [23:0]  pending_tag;
+  logic [7:0]   pending_status;
+  logic [7:0]   pending_ptr;
+
+  logic         out_valid;
+  logic         skid_valid;
+  logic [287:0] skid_data;
+
+  logic         req_fire;
+  logic         take;
+  logic         write;
+  logic [287:0] write_data;
+
+  // requests; one with a match waits here for its vector
+  assign req_ready = !pending && !skid_valid;
+  assign req_fire = req_valid && req_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      pending <= 1'b0;
+      granted <= 1'b0;
+    end else if (req_fire && req_match) begin
+      pending <= 1'b1;
+      granted <= 1'b0;
+    end else if (pending && granted) begin
+      pending <= 1'b0;
+      granted <= 1'b0;
+    end else if (fmt_rd_valid && fmt_rd_ready) begin
+      granted <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (req_fire) begin
+      pending_tag <= req_tag;
+      pending_status <= req_status;
+      pending_ptr <= req_ptr;
+    end
+  end
+
+  // vector read and release
+  assign fmt_rd_valid = pending && !granted;
+  assign fmt_rd_ptr = pending_ptr;
+  assign fmt_release = pending && granted;
+  assign fmt_release_ptr = pending_ptr;
+
+  // result assembly; slots read as unset unless the status is a match
+  always_comb begin
+    if (pending && granted) begin
+      write = 1'b1;
+      write_data = {fmt_rd_data | {256{pending_status != STATUS_MATCH}}, pending_status, pending_tag};
+    end else begin
+      write = req_fire && !req_match;
+      write_data = {{256{1'b1}}, req_status, req_tag};
+    end
+  end
+
+  // output register and skid buffer; a request is taken only while the skid
+  // buffer is empty, so a write never meets a full skid buffer
+  assign take = res_valid && res_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      out_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (take) begin
+      out_valid <= skid_valid || write;
+      skid_valid <= 1'b0;
+    end else if (write) begin
+      out_valid <= 1'b1;
+      skid_valid <= out_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take ? skid_valid || write : write && !out_valid) begin
+      res_data <= skid_valid ? skid_data : write_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write && out_valid && !take) begin
+      skid_data <= write_data;
+    end
+  end
+
+  assign res_valid = out_valid && !rst_core;
+
+endmodule
