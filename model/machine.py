@@ -101,22 +101,24 @@ class Window:
 
         for where in range(address, PROGRAM_WORDS):
             entry = self.program.entry_at(where)
-            if entry.valid and entry.target < EPSILON_BASE:
-                written = dict(saves)
-                for slot in range(SLOTS):
-                    if entry.saves >> slot & 1:
-                        written[slot] = position
-                if entry.backref and self.group_empty(vector, written, entry.group):
-                    if passed is None:
-                        self.expand(into, entry.empty, vector, written, position, entry.target)
-                    elif entry.target != passed:
-                        raise Unverified("second empty backreference")
-                else:
-                    if instructions[entry.target].opcode == BACKREF and not entry.backref:
-                        raise ProgramError(f"entry {where} reaches a BACKREF without the backref bit")
-                    into.push(entry.target, vector, written)
+            if entry.valid and entry.target < EPSILON_BASE and not (entry.backref and entry.target == passed):
+                self.add_entry(into, where, entry, vector, saves, position, passed)
             if entry.last:
                 break
+
+    def add_entry(self, into, where, entry, vector, saves, position, passed):
+        written = dict(saves)
+        for slot in range(SLOTS):
+            if entry.saves >> slot & 1:
+                written[slot] = position
+        if entry.backref and self.group_empty(vector, written, entry.group):
+            if passed is not None:
+                raise Unverified("second empty backreference")
+            self.expand(into, entry.empty, vector, written, position, entry.target)
+            return
+        if self.program.instructions[entry.target].opcode == BACKREF and not entry.backref:
+            raise ProgramError(f"entry {where} reaches a BACKREF without the backref bit")
+        into.push(entry.target, vector, written)
 
     @staticmethod
     def group_empty(vector, written, group):

@@ -13,7 +13,7 @@ from model.cost import read_cost, window_cost  # noqa: E402
 from model.engine import Beat, Engine, Packet, make_packet  # noqa: E402
 from model.generate import PatternMaker, fitting_rule, likely_text  # noqa: E402
 from model.isa import (  # noqa: E402
-    ABORTED, BAD_RANGE, BAD_RULE, EPSILON_BASE, FAIL, FRAMING_ERROR, MATCH, MATCHED, NO_MATCH,
+    ABORTED, BACKREF, BAD_RANGE, BAD_RULE, EPSILON_BASE, FAIL, FRAMING_ERROR, MATCH, MATCHED, NO_MATCH,
     RANGE, UNSET, UNVERIFIED, ClosureEntry, Instruction, RuleEntry, candidate_descriptor,
     program_descriptor, result_word, rule_descriptor,
 )
@@ -141,6 +141,20 @@ def test_live_dedup_drops_same_vector():
     words[0] = Instruction(RANGE, ord("a"), ord("a"), 96, 96, True, live=True).encode()
     outcome = run_window(words, 0, True, b"aaa")
     assert outcome.list_sizes[:2] == [1, 2]
+
+
+def test_passed_backreference_is_skipped_whatever_its_group():
+    # the entry at 97 names the BACKREF passed empty, and its own save makes the group look set
+    words = [0] * 128
+    words[0] = Instruction(RANGE, ord("a"), ord("a"), 96).encode()
+    words[1] = Instruction(BACKREF, 1, 0, 2, live=True).encode()
+    words[2] = Instruction(MATCH).encode()
+    words[96] = ClosureEntry(1, 1 << 15, True, True, True, 1, 97).encode()
+    words[97] = ClosureEntry(1, 1 << 2 | 1 << 15, False, True, True, 1, 97).encode()
+    words[98] = ClosureEntry(2, 0, True).encode()
+    words[99] = ClosureEntry(0, 1 << 2 | 1 << 3, True).encode()
+    outcome = run_window(words, 99, True, b"a")
+    assert outcome.list_sizes == [1, 1] and outcome.status == MATCHED
 
 
 def test_match_cut_off_and_restart_stop():
