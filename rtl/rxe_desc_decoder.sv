@@ -46,7 +46,9 @@ module rxe_desc_decoder (
   logic [1:0][23:0] queue_tag;
   logic [1:0][15:0] queue_offset;
   logic [1:0][15:0] queue_length;
-  logic [1:0][7:0]  queue_rule;
+  logic [1:0][6:0]  queue_entry;
+  logic [1:0]       queue_anchored;
+  logic [1:0][7:0]  queue_status;
   logic        queue_push;
   logic        queue_pop;
 
@@ -128,6 +130,22 @@ module rxe_desc_decoder (
     assign rule_anchored[index] = anchored;
   end
 
+  // candidate decode on entry; the rule table cannot change while a
+  // candidate waits, because configuration needs an empty queue
+  logic [7:0]  rule;
+  logic [15:0] offset;
+  logic [15:0] length;
+  logic [16:0] window_end;
+  logic        bad_range;
+  logic        bad_rule;
+
+  assign rule = desc_data[79:72];
+  assign offset = desc_data[55:40];
+  assign length = desc_data[71:56];
+  assign window_end = {1'b0, offset} + {1'b0, length};
+  assign bad_range = length == '0 || window_end > LAST_POSITION_END;
+  assign bad_rule = rule[7:4] != '0 || !rule_valid[rule[3:0]];
+
   // candidate queue
   assign queue_push = accept && kind == KIND_CANDIDATE;
   assign queue_pop = cand_valid && cand_ready;
@@ -146,34 +164,24 @@ module rxe_desc_decoder (
     end
   end
 
+  // a candidate that breaks both rules reports the range
   always_ff @(posedge clk) begin
     if (queue_push) begin
       queue_tag[queue_tail] <= desc_data[23:0];
-      queue_offset[queue_tail] <= desc_data[55:40];
-      queue_length[queue_tail] <= desc_data[71:56];
-      queue_rule[queue_tail] <= desc_data[79:72];
+      queue_offset[queue_tail] <= offset;
+      queue_length[queue_tail] <= length;
+      queue_entry[queue_tail] <= rule_entry[rule[3:0]];
+      queue_anchored[queue_tail] <= rule_anchored[rule[3:0]];
+      queue_status[queue_tail] <= bad_range ? STATUS_BAD_RANGE : bad_rule ? STATUS_BAD_RULE : STATUS_RUN;
     end
   end
-
-  // candidate decode at the queue head
-  logic [7:0]  head_rule;
-  logic [16:0] window_end;
-  logic        bad_range;
-  logic        bad_rule;
-
-  assign head_rule = queue_rule[queue_head];
-  assign window_end = {1'b0, queue_offset[queue_head]} + {1'b0, queue_length[queue_head]};
-  assign bad_range = queue_length[queue_head] == '0 || window_end > LAST_POSITION_END;
-  assign bad_rule = head_rule[7:4] != '0 || !rule_valid[head_rule[3:0]];
 
   assign cand_valid = queue_count != 2'd0;
   assign cand_tag = queue_tag[queue_head];
   assign cand_offset = queue_offset[queue_head];
   assign cand_length = queue_length[queue_head];
-  assign cand_entry = rule_entry[head_rule[3:0]];
-  assign cand_anchored = rule_anchored[head_rule[3:0]];
-
-  // a candidate that breaks both rules reports the range
-  assign cand_status = bad_range ? STATUS_BAD_RANGE : bad_rule ? STATUS_BAD_RULE : STATUS_RUN;
+  assign cand_entry = queue_entry[queue_head];
+  assign cand_anchored = queue_anchored[queue_head];
+  assign cand_status = queue_status[queue_head];
 
 endmodule

@@ -201,8 +201,7 @@ module rxe_window_reader (
         end else if (head_valid && !head_counted && beat_bad) begin
           verdict_next = 1'b1;
           verdict_status_next = STATUS_FRAMING;
-          head_take = 1'b1;
-          state_next = head_last ? IDLE : DRAIN;
+          state_next = DRAIN;
         end else if (head_valid && head_counted && mask_after == '0) begin
           head_take = 1'b1;
           if (head_last) begin
