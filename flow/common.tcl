@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
+# a trial may change settings without touching the file
+if {[info exists ::env(FLOW_TRIAL)]} { source $::env(FLOW_TRIAL) }
 
 proc read_views {} {
   global stack cell_lefs macro_lefs slow_libs
@@ -32,9 +34,10 @@ proc find_ports {pattern} {
 }
 
 # feed points of the assumed chip interface: a bump of each rail on a square lattice, VSS
-# half a pitch off, and a point wherever an M7 strap of its rail crosses under the bump's pad
+# half a pitch off; its pad meets every M7 strap of its rail that passes under it, and the
+# strap is fed at points feed_step apart along the pad
 proc feed_points {} {
-  global feed_lattice feed_origin feed_pad
+  global feed_lattice feed_origin feed_pad feed_step
   lassign $feed_origin origin_x origin_y
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -50,13 +53,17 @@ proc feed_points {} {
       }
     }
   }
+  set half [expr {$feed_pad / 2}]
   set points {}
   foreach {net shift} {VDD 0.0 VSS 0.5} {
     set columns [lsort -real -unique [dict get $straps $net]]
     for {set x [expr {$origin_x + $shift * $feed_lattice}]} {$x < $x_max} {set x [expr {$x + $feed_lattice}]} {
       for {set y [expr {$origin_y + $shift * $feed_lattice}]} {$y < $y_max} {set y [expr {$y + $feed_lattice}]} {
         foreach column $columns {
-          if {abs($column - $x) <= $feed_pad / 2} { lappend points [list $net $column $y] }
+          if {abs($column - $x) > $half} { continue }
+          for {set along [expr {$y - $half}]} {$along <= $y + $half + 1e-6} {set along [expr {$along + $feed_step}]} {
+            if {$along > [$core yMin] / double($units) && $along < $y_max} { lappend points [list $net $column $along] }
+          }
         }
       }
     }

@@ -25,14 +25,15 @@ foreach clock {clk_core clk_pb} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
 
-# static drop on the feed points, with the estimated powers of the macros and the default
-# activity of the timer; a first look, the sign-off judges it on the workload
+# static drop on the feed points, with the default activity of the timer and each macro's
+# estimated power added to its own; a first look, the sign-off judges it on the workload
 check_power_grid -net VDD
 check_power_grid -net VSS
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   if {[dict exists $macro_power $master]} {
-    set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master]
+    set own [lindex [sta::instance_power [sta::find_instance [$inst getName]] [sta::cmd_corner]] 3]
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$own + [dict get $macro_power $master]}]
   }
 }
 report_power > $out/power.txt

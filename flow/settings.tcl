@@ -22,17 +22,23 @@ set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 
 # floorplan
-# core 1.6 wide to 1 high at 48% of cells and macros; sizes are derived in the floorplan chapter
-set core_width 212.004
-set core_height 132.03
+# core 1.6 wide to 1 high at 48% of cells and macros, from flow/size_floorplan.py
+set core_width 259.308
+set core_height 162.27
 set core_margin 2.16
 set macro_halo 2.0
-set region_widths {ingress 33.0 program 20.72 lanes 26.0 list 12.36 bank_a 37.25 channel 36.0 bank_b 37.25 egress 21.0}
+set region_widths {ingress 10.0 program 20.72 lanes 10.0 list 12.36 bank_a 37.25 channel 121.73 bank_b 37.25 egress 10.0}
+set region_members {
+  ingress {u_fifo.* u_reader.* u_decoder.* u_rst_*}
+  lanes   {g_lane* u_list.* u_sequencer.*}
+  channel {u_merge.* u_capture.*}
+  egress  {u_formatter.*}
+}
 set macro_groups {
-  program {*u_prog* fakeram7_128x64 MY}
-  list    {*u_list* fakeregfile_64x64 R0}
-  bank_a  {*u_cap* fakeram7_64x256 MY {0 2}}
-  bank_b  {*u_cap* fakeram7_64x256 R0 {1 3}}
+  program {g_lane*.u_program.* fakeram7_128x64 MY}
+  list    {u_list.u_list.* fakeregfile_64x64 R0}
+  bank_a  {u_capture.g_bank*.u_bank.* fakeram7_64x256 MY {0 2}}
+  bank_b  {u_capture.g_bank*.u_bank.* fakeram7_64x256 R0 {1 3}}
 }
 
 # pins
@@ -44,14 +50,15 @@ set tap_distance 25
 
 # power grid
 set rail_width 0.018
-set m5_width 0.12
+set m5_width 0.216
 set m5_pitch 5.4
 set m6_width 0.544
-set m6_pitch 5.4
+set m6_pitch 4.5
 set m7_width 0.544
 set feed_lattice 50.0
 set feed_origin {10.0 10.0}
 set feed_pad 16.0
+set feed_step 2.0
 # an odd count of M7 strap pairs a lattice pitch puts VSS straps under the VSS lattice too
 set m7_pairs_per_lattice 9
 set m7_pitch [expr {$feed_lattice / $m7_pairs_per_lattice}]
@@ -67,6 +74,7 @@ set hold_margin 0
 
 # scan
 set scan_chains 8
-set scan_exclude {*u_sync* *u_rst* *sync_cell* *reset_sync*}
+# reset synchronizers and the FIFO's pointer synchronizers
+set scan_exclude {u_rst_*.stage* u_fifo.u_*_gray_sync.stage*}
 set lockup_cell DLLx1_ASAP7_75t_R
 set scan_port_enable scan_en
