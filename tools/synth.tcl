@@ -14,6 +14,8 @@ set_dont_use $::env(SYNTH_DONT_USE)
 
 # registers stay as written, so that the rtl check and the scan count see them
 set_register_policy keep
+# modules stay as groups of cells, so that every cell name begins with its unit
+set_keep_hierarchy -all -across
 set_keep_registers
 set_design_rules -same_polarity
 
@@ -30,7 +32,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
 synthesize -effort $::env(SYNTH_EFFORT) -provable -stages $out/stages -removed $out/removed.txt
 
-write_netlist $out/$::env(SYNTH_TOP).v
+write_netlist -flat -paths $out/$::env(SYNTH_TOP).v
 write_register_record $out/registers.tsv
 report_results > $out/results.txt
 report_estimate -path_count 4 > $out/estimate.txt
