@@ -31,10 +31,10 @@ module rxe_capture_unit (
   input  logic [7:0]   mark_ptr [4],
 
   // recorded match and results in the formatter
-  input  logic         match_valid,
-  input  logic [7:0]   match_ptr,
   input  logic         hold_set,
   input  logic [7:0]   hold_ptr,
+  input  logic         hold_clear,
+  input  logic [7:0]   hold_clear_ptr,
 
   input  logic         fmt_rd_valid,
   output logic         fmt_rd_ready,
@@ -248,7 +248,7 @@ module rxe_capture_unit (
     assign lane_vector[lane] = stored;
   end
 
-  // references: one bitmap per list half, results held for the formatter
+  // references: one bitmap per list half, and the recorded matches up to their release
   logic [255:0] refs [2];
   logic [255:0] held;
   logic [255:0] marks;
@@ -284,6 +284,9 @@ module rxe_capture_unit (
       if (fmt_release) begin
         held[fmt_release_ptr] <= 1'b0;
       end
+      if (hold_clear) begin
+        held[hold_clear_ptr] <= 1'b0;
+      end
       if (hold_set) begin
         held[hold_ptr] <= 1'b1;
       end
@@ -303,9 +306,6 @@ module rxe_capture_unit (
   always_comb begin
     busy = refs[0] | refs[1] | held;
     busy[0] = 1'b1;
-    if (match_valid) begin
-      busy[match_ptr] = 1'b1;
-    end
   end
 
   logic       first_ok_next [4];

@@ -214,9 +214,10 @@ module rxe_engine
   logic         read_ok [4];
   logic         read_fire [4];
   logic [255:0] lane_vector [4];
-  logic         match_valid;
-  logic [7:0]   match_ptr;
   logic         hold_set;
+  logic [7:0]   hold_ptr;
+  logic         hold_clear;
+  logic [7:0]   hold_clear_ptr;
   logic         alloc_timeout;
 
   logic [6:0]   restart_table_addr;
@@ -324,9 +325,10 @@ module rxe_engine
     .read_request          (read_request),
     .read_ok               (read_ok),
     .read_fire             (read_fire),
-    .match_valid           (match_valid),
-    .match_ptr             (match_ptr),
     .hold_set              (hold_set),
+    .hold_ptr              (hold_ptr),
+    .hold_clear            (hold_clear),
+    .hold_clear_ptr        (hold_clear_ptr),
     .alloc_timeout         (alloc_timeout),
     .restart_table_addr    (restart_table_addr),
     .restart_table_entry   (restart_table_entry),
@@ -486,10 +488,10 @@ module rxe_engine
     .list_half       (list_half),
     .mark_lane       (mark_lane),
     .mark_ptr        (mark_ptr),
-    .match_valid     (match_valid),
-    .match_ptr       (match_ptr),
     .hold_set        (hold_set),
-    .hold_ptr        (req_ptr),
+    .hold_ptr        (hold_ptr),
+    .hold_clear      (hold_clear),
+    .hold_clear_ptr  (hold_clear_ptr),
     .fmt_rd_valid    (fmt_rd_valid),
     .fmt_rd_ready    (fmt_rd_ready),
     .fmt_rd_ptr      (fmt_rd_ptr),

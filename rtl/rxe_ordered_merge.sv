@@ -177,15 +177,18 @@ module rxe_ordered_merge
   logic        ep_first;
   logic        ep_half;
   logic        ep_list_start;
-  logic [1:0]  ep_phase;
+  logic [2:0]  ep_phase;
+  logic        needs_eval;
   logic [POSITIONS-1:0] done;
   logic [POSITIONS-1:0] empty;
   logic [POSITIONS-1:0] eval_pending;
   logic [1:0]  outcome [4];
 
-  localparam logic [1:0] PHASE_WAIT = 2'd0;
-  localparam logic [1:0] PHASE_EVAL = 2'd1;
-  localparam logic [1:0] PHASE_RUN  = 2'd2;
+  localparam logic [2:0] PHASE_FIRST   = 3'd0;
+  localparam logic [2:0] PHASE_SELECT  = 3'd1;
+  localparam logic [2:0] PHASE_COMPARE = 3'd2;
+  localparam logic [2:0] PHASE_EVAL    = 3'd3;
+  localparam logic [2:0] PHASE_RUN     = 3'd4;
 
   localparam logic [1:0] OUTCOME_DIE  = 2'd0;
   localparam logic [1:0] OUTCOME_STAY = 2'd1;
@@ -194,25 +197,24 @@ module rxe_ordered_merge
   logic take_chunk;
   logic load;
   logic new_step;
-  logic chunk_eval;
   logic [POSITIONS-1:0] chunk_backref;
 
   assign take_chunk = chunk_ready;
+
+  always_comb begin
+    needs_eval = eval_pending != '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (ep_lane_first[lane] && ep_lane_backref[lane] && ep_emit[lane]) begin
+        needs_eval = 1'b1;
+      end
+    end
+  end
   assign load = chunk_valid && chunk_ready;
   assign new_step = ep_first || chunk_step_tag != ep_step_tag;
 
   always_comb begin
-    chunk_eval = 1'b0;
     for (int pos = 0; pos < POSITIONS; pos++) begin
       chunk_backref[pos] = chunk_cand[pos].valid && chunk_cand[pos].backref && chunk_emit[pos < RESTART_BASE ? pos / 2 : 4];
-    end
-    for (int lane = 0; lane < 4; lane++) begin
-      if (chunk_lane_first[lane] && chunk_lane_backref[lane]) begin
-        chunk_eval = 1'b1;
-      end
-    end
-    if (chunk_backref != '0) begin
-      chunk_eval = 1'b1;
     end
   end
 
@@ -221,35 +223,60 @@ module rxe_ordered_merge
     return vector[16*slot +: 16];
   endfunction
 
+  // COMPARE finds the history position of each lane's backreference, EVAL compares the byte
   logic [6:0]  replay_index [4];
   logic [7:0]  replay_byte [4];
   logic [1:0]  eval_outcome [4];
   logic        eval_history [4];
+  logic        compare_dead [4];
+  logic        compare_self [4];
+  logic        compare_last [4];
+  logic [6:0]  compare_index [4];
+
+  // SELECT takes the group's slots, COMPARE finds the history position, EVAL compares the byte
+  logic [15:0] select_start [4];
+  logic [15:0] select_finish [4];
+  logic [15:0] select_began [4];
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      select_start[lane] <= slot_of(lane_vector[lane], {ep_lane_group[lane], 1'b0});
+      select_finish[lane] <= slot_of(lane_vector[lane], {ep_lane_group[lane], 1'b1});
+      select_began[lane] <= slot_of(lane_vector[lane], 4'd15);
+    end
+  end
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      logic [15:0] start;
-      logic [15:0] finish;
-      logic [15:0] began;
+      logic [16:0] distance;
+      distance = {1'b0, select_began[lane]} - {1'b0, select_start[lane]};
+      eval_history[lane] = select_start[lane] != 16'hFFFF && select_finish[lane] != 16'hFFFF
+          && !distance[16] && distance > 17'd128;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
       logic [16:0] distance;
       logic [15:0] compared;
-      logic [7:0]  seen;
-      start = slot_of(lane_vector[lane], {ep_lane_group[lane], 1'b0});
-      finish = slot_of(lane_vector[lane], {ep_lane_group[lane], 1'b1});
-      began = slot_of(lane_vector[lane], 4'd15);
-      distance = {1'b0, began} - {1'b0, start};
+      distance = {1'b0, select_began[lane]} - {1'b0, select_start[lane]};
       compared = ep_position - distance[15:0];
-      replay_index[lane] = compared[6:0];
-      seen = distance == '0 ? ep_byte : replay_byte[lane];
-      eval_history[lane] = 1'b0;
-      if (start == 16'hFFFF || finish == 16'hFFFF || distance[16]) begin
+      compare_dead[lane] <= select_start[lane] == 16'hFFFF || select_finish[lane] == 16'hFFFF
+          || distance[16] || distance > 17'd128;
+      compare_self[lane] <= distance == '0;
+      compare_last[lane] <= compared + 16'd1 == select_finish[lane];
+      compare_index[lane] <= compared[6:0];
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [7:0] seen;
+      replay_index[lane] = compare_index[lane];
+      seen = compare_self[lane] ? ep_byte : replay_byte[lane];
+      if (compare_dead[lane] || seen != ep_byte) begin
         eval_outcome[lane] = OUTCOME_DIE;
-      end else if (distance > 17'd128) begin
-        eval_outcome[lane] = OUTCOME_DIE;
-        eval_history[lane] = 1'b1;
-      end else if (seen != ep_byte) begin
-        eval_outcome[lane] = OUTCOME_DIE;
-      end else if (compared + 16'd1 == finish) begin
+      end else if (compare_last[lane]) begin
         eval_outcome[lane] = OUTCOME_PASS;
       end else begin
         eval_outcome[lane] = OUTCOME_STAY;
@@ -346,7 +373,7 @@ module rxe_ordered_merge
   entry_t walk_entry;
   logic [6:0] walk_fetch_addr;
 
-  assign run = ep_valid && ep_phase == PHASE_RUN;
+  assign run = ep_valid && (ep_phase == PHASE_RUN || (ep_phase == PHASE_FIRST && !needs_eval));
   assign walk_fetch = run && !walk_fetched
       && ((has_empty && !earlier_need && !walk_active) || (walk_active && done[walk_pos]));
   assign walk_step = run && walk_fetched;
@@ -487,22 +514,44 @@ module rxe_ordered_merge
     end
   end
 
+  // a chunk places positions while the room and the free vectors cover every position
+  // still to place, dropped or not, so the cut does not wait for the dedup
+  logic [POSITIONS-1:0] room_ok;
+
   always_comb begin
-    logic [3:0] survivors;
-    logic [3:0] copies;
-    logic       stop;
-    survivors = '0;
-    copies = '0;
-    stop = 1'b0;
     for (int pos = 0; pos < POSITIONS; pos++) begin
+      logic [4:0] needed;
+      logic [4:0] copies;
+      needed = 5'd1;
+      copies = '0;
+      for (int other = 0; other <= pos; other++) begin
+        needed = needed + 5'(need[other] && !blocked[other]);
+        copies = copies + 5'(need[other] && !blocked[other] && copy_capable[other]);
+      end
+      room_ok[pos] = needed <= queue_room && copies <= 5'(avail_count);
+    end
+    for (int pos = 0; pos < POSITIONS; pos++) begin
+      logic [3:0] survivors;
+      logic [3:0] copies;
+      survivors = '0;
+      copies = '0;
+      for (int other = 0; other < pos; other++) begin
+        survivors = survivors + 4'(placed[other] && survive[other]);
+        copies = copies + 4'(placed[other] && copy[other]);
+      end
       survive_rank[pos] = survivors;
       copy_rank[pos] = copies;
-      if (copies + 4'(copy[pos]) > 4'(avail_count) || 5'(survivors) + 5'(survive[pos]) + 5'd1 > queue_room) begin
+    end
+  end
+
+  always_comb begin
+    logic stop;
+    stop = 1'b0;
+    for (int pos = 0; pos < POSITIONS; pos++) begin
+      if (!room_ok[pos]) begin
         stop = 1'b1;
       end
       placed[pos] = active[pos] && !stop;
-      survivors = survivors + 4'(survive[pos]);
-      copies = copies + 4'(copy[pos]);
     end
   end
 
@@ -634,7 +683,7 @@ module rxe_ordered_merge
       need_total = need_total + 5'(need[pos]);
       copy_total = copy_total + 5'(need[pos] && copy_capable[pos]);
     end
-    sure = ep_phase == PHASE_RUN && !walk_active && !(|(need & empty))
+    sure = (ep_phase == PHASE_RUN || (ep_phase == PHASE_FIRST && !needs_eval)) && !walk_active && !(|(need & empty))
         && need_total + 5'd1 <= queue_room && copy_total <= 5'(avail_count);
   end
 
@@ -645,11 +694,11 @@ module rxe_ordered_merge
       ep_valid <= 1'b0;
       ep_first <= 1'b1;
       ep_list_start <= 1'b0;
-      ep_phase <= PHASE_RUN;
+      ep_phase <= PHASE_FIRST;
     end else if (take_chunk) begin
       ep_valid <= chunk_valid;
       ep_list_start <= load && new_step;
-      ep_phase <= load && chunk_eval ? PHASE_WAIT : PHASE_RUN;
+      ep_phase <= PHASE_FIRST;
       if (load) begin
         ep_first <= 1'b0;
       end
@@ -658,7 +707,11 @@ module rxe_ordered_merge
       if (complete) begin
         ep_valid <= 1'b0;
       end
-      if (ep_valid && ep_phase == PHASE_WAIT) begin
+      if (ep_valid && ep_phase == PHASE_FIRST && needs_eval) begin
+        ep_phase <= PHASE_SELECT;
+      end else if (ep_valid && ep_phase == PHASE_SELECT) begin
+        ep_phase <= PHASE_COMPARE;
+      end else if (ep_valid && ep_phase == PHASE_COMPARE) begin
         ep_phase <= PHASE_EVAL;
       end else if (ep_valid && ep_phase == PHASE_EVAL && (eval_pending & ~(POSITIONS'(1) << eval_pos)) == '0) begin
         ep_phase <= PHASE_RUN;
@@ -702,7 +755,7 @@ module rxe_ordered_merge
     end else if (walk_step) begin
       done[walk_pos] <= 1'b0;
       empty[walk_pos] <= 1'b0;
-    end else if (ep_valid && ep_phase == PHASE_EVAL) begin
+    end else if (ep_valid && (ep_phase == PHASE_SELECT || ep_phase == PHASE_COMPARE || ep_phase == PHASE_EVAL)) begin
       if (eval_pending != '0) begin
         empty[eval_pos] <= test_empty;
         eval_pending[eval_pos] <= 1'b0;
@@ -716,7 +769,7 @@ module rxe_ordered_merge
     for (int lane = 0; lane < 4; lane++) begin
       if (rst || flush) begin
         outcome[lane] <= OUTCOME_DIE;
-      end else if (ep_valid && ep_phase == PHASE_EVAL && ep_lane_first[lane] && ep_lane_backref[lane]) begin
+      end else if (ep_valid && ep_phase == PHASE_EVAL && ep_lane_first[lane] && ep_lane_backref[lane] && ep_emit[lane]) begin
         outcome[lane] <= eval_outcome[lane];
       end
     end
@@ -739,9 +792,9 @@ module rxe_ordered_merge
 
   always_comb begin
     ep_unverified = walk_step && walk_unverified;
-    if (ep_valid && ep_phase == PHASE_EVAL) begin
+    if (ep_valid && ep_phase == PHASE_COMPARE) begin
       for (int lane = 0; lane < 4; lane++) begin
-        if (ep_lane_first[lane] && ep_lane_backref[lane] && eval_history[lane]) begin
+        if (ep_lane_first[lane] && ep_lane_backref[lane] && ep_emit[lane] && eval_history[lane]) begin
           ep_unverified = 1'b1;
         end
       end

@@ -61,9 +61,9 @@ module rxe_thread_list (
       queue_data[queue_tail] <= word_data[0];
     end
     if (word_valid[1]) begin
-      queue_half[queue_tail + 2'(word_valid[0])] <= word_half[1];
-      queue_index[queue_tail + 2'(word_valid[0])] <= word_index[1];
-      queue_data[queue_tail + 2'(word_valid[0])] <= word_data[1];
+      queue_half[queue_tail + 2'd1] <= word_half[1];
+      queue_index[queue_tail + 2'd1] <= word_index[1];
+      queue_data[queue_tail + 2'd1] <= word_data[1];
     end
   end
 
