@@ -59,8 +59,8 @@ module rxe_desc_decoder (
   // port
   assign kind = desc_data[95:94];
 
-  // configuration waits for every earlier candidate to finish; the extra cycle
-  // after a hand-off covers an idle flag that trails the reader by one cycle
+  // configuration also waits one cycle after a hand-off to the reader, in
+  // case the idle flag trails the reader's state by a cycle
   assign config_allowed = engine_idle && queue_count == 2'd0 && !handoff_last;
 
   always_comb begin
@@ -130,8 +130,8 @@ module rxe_desc_decoder (
     assign rule_anchored[index] = anchored;
   end
 
-  // candidate decode on entry; the rule table cannot change while a
-  // candidate waits, because configuration needs an empty queue
+  // candidates are decoded on entry, which is safe because the rule table
+  // can only be written while the queue is empty
   logic [7:0]  rule;
   logic [15:0] offset;
   logic [15:0] length;

@@ -110,8 +110,6 @@ module rxe_payload_fifo (
   assign pop = fifo_valid && fifo_ready;
   assign rd_clear = rd_rst && rd_hold[CLEAR_DELAY-1];
 
-  // a shift register of ones rather than a counter, so it also settles from
-  // an unknown start while the reset is held from power-up
   always_ff @(posedge clk_core) begin
     if (!rd_rst) begin
       rd_hold <= '0;

@@ -38,7 +38,7 @@ module rxe_result_formatter (
   logic         write;
   logic [287:0] write_data;
 
-  // requests; one with a match waits here for its vector
+  // requests
   assign req_ready = !pending && !skid_valid;
   assign req_fire = req_valid && req_ready;
 
@@ -71,7 +71,7 @@ module rxe_result_formatter (
   assign fmt_release = pending && granted;
   assign fmt_release_ptr = pending_ptr;
 
-  // result assembly; slots read as unset unless the status is a match
+  // result assembly
   always_comb begin
     if (pending && granted) begin
       write = 1'b1;
@@ -82,8 +82,9 @@ module rxe_result_formatter (
     end
   end
 
-  // output register and skid buffer; a request is taken only while the skid
-  // buffer is empty, so a write never meets a full skid buffer
+  // output register and skid buffer
+  // a request is taken only while the skid buffer is empty, so a new result
+  // always finds room
   assign take = res_valid && res_ready;
 
   always_ff @(posedge clk) begin
