@@ -130,9 +130,11 @@ module rxe_capture_unit (
       read_use[bank] = 1'b0;
       read_addr[bank] = '0;
       for (int lane = 3; lane >= 0; lane--) begin
+        if (read_request[lane] && read_bank[lane] == 2'(bank)) begin
+          read_addr[bank] = read_ptr[lane][5:0];
+        end
         if (read_fire[lane] && read_ptr[lane] != 8'd0 && read_bank[lane] == 2'(bank)) begin
           read_use[bank] = 1'b1;
-          read_addr[bank] = read_ptr[lane][5:0];
         end
       end
     end
@@ -313,18 +315,37 @@ module rxe_capture_unit (
   logic       second_ok_next [4];
   logic [5:0] second_index_next [4];
 
+  // lowest two free indexes: the lowest two of each group of eight, then across the groups
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
+      logic       group_one [8];
+      logic       group_two [8];
+      logic [2:0] group_first [8];
+      logic [2:0] group_second [8];
+      for (int group = 0; group < 8; group++) begin
+        group_one[group] = 1'b0;
+        group_two[group] = 1'b0;
+        group_first[group] = '0;
+        group_second[group] = '0;
+        for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+          if (!busy[64 * bank + 8 * group + bit_index]) begin
+            group_two[group] = group_one[group];
+            group_second[group] = group_first[group];
+            group_one[group] = 1'b1;
+            group_first[group] = 3'(bit_index);
+          end
+        end
+      end
       first_ok_next[bank] = 1'b0;
       first_index_next[bank] = '0;
       second_ok_next[bank] = 1'b0;
       second_index_next[bank] = '0;
-      for (int index = 63; index >= 0; index--) begin
-        if (!busy[64 * bank + index]) begin
-          second_ok_next[bank] = first_ok_next[bank];
-          second_index_next[bank] = first_index_next[bank];
+      for (int group = 7; group >= 0; group--) begin
+        if (group_one[group]) begin
+          second_ok_next[bank] = group_two[group] || first_ok_next[bank];
+          second_index_next[bank] = group_two[group] ? {3'(group), group_second[group]} : first_index_next[bank];
           first_ok_next[bank] = 1'b1;
-          first_index_next[bank] = 6'(index);
+          first_index_next[bank] = {3'(group), group_first[group]};
         end
       end
     end

@@ -286,7 +286,8 @@ module rxe_ordered_merge
 
   logic history_write;
 
-  assign history_write = load && new_step && !ep_first && ep_is_byte;
+  // a byte enters the history once its step's last chunk has passed the compares
+  assign history_write = run && ep_close && ep_is_byte;
 
   rxe_replay_unit u_replay (
     .clk         (clk),
@@ -503,7 +504,7 @@ module rxe_ordered_merge
     for (int pos = 0; pos < POSITIONS; pos++) begin
       active[pos] = run && !walk_fetch && !walk_step && need[pos] && !blocked[pos];
       is_live[pos] = ep_cand[pos].addr < 7'(EPSILON_BASE) && live[ep_cand[pos].addr];
-      hit[pos] = ep_cand[pos].addr < 7'(EPSILON_BASE) && bitmap[ep_cand[pos].addr];
+      hit[pos] = ep_cand[pos].addr < 7'(EPSILON_BASE) && bitmap[ep_cand[pos].addr] && !ep_list_start;
       for (int other = 0; other < pos; other++) begin
         if (active[other] && ep_cand[other].addr == ep_cand[pos].addr) begin
           hit[pos] = 1'b1;
@@ -536,8 +537,8 @@ module rxe_ordered_merge
       survivors = '0;
       copies = '0;
       for (int other = 0; other < pos; other++) begin
-        survivors = survivors + 4'(placed[other] && survive[other]);
-        copies = copies + 4'(placed[other] && copy[other]);
+        survivors = survivors + 4'(survive[other]);
+        copies = copies + 4'(copy[other]);
       end
       survive_rank[pos] = survivors;
       copy_rank[pos] = copies;
@@ -777,9 +778,12 @@ module rxe_ordered_merge
 
   // next list's address bitmap, cleared as the list starts to fill
   always_ff @(posedge clk) begin
-    if (rst || flush || (load && new_step)) begin
+    if (rst || flush) begin
       bitmap <= '0;
     end else begin
+      if (ep_list_start) begin
+        bitmap <= '0;
+      end
       for (int pos = 0; pos < POSITIONS; pos++) begin
         if (place_survivor[pos]) begin
           bitmap[ep_cand[pos].addr] <= 1'b1;
@@ -820,21 +824,40 @@ module rxe_ordered_merge
   logic [15:0] tail [3];
   logic        dp_half;
 
+  // a live entry waits at the head while its pair is looked up in the list's live pairs,
+  // one cycle to take the query and one to compare, so the compare leaves the packing path
+  logic        lookup_valid;
+  logic        lookup_done;
+  logic [14:0] lookup_query;
+  logic        lookup_hit;
+  logic        lookup_start;
+  logic [14:0] lookup_next;
+  logic        lookup_used;
+
   always_comb begin
     logic stopped;
-    logic checked;
     stopped = 1'b0;
-    checked = 1'b0;
     take_count = '0;
     close_now = 1'b0;
+    lookup_start = 1'b0;
+    lookup_next = '0;
+    lookup_used = 1'b0;
     for (int index = 0; index < 4; index++) begin
       head[index] = queue[4'(queue_head + 4'(index))];
-      if (head[index].check && checked) begin
-        stopped = 1'b1;
+      if (!stopped && queue_count > 5'(index) && head[index].check) begin
+        if (lookup_done && !lookup_used) begin
+          lookup_used = 1'b1;
+        end else begin
+          stopped = 1'b1;
+          lookup_start = !lookup_valid && !lookup_used;
+          lookup_next = {head[index].pc, head[index].ptr};
+        end
       end
       take[index] = word_room && !stopped && queue_count > 5'(index);
       take_close[index] = take[index] && head[index].close;
       take_survivor[index] = take[index] && !head[index].close;
+      duplicate[index] = take_survivor[index] && head[index].check && lookup_hit;
+      keep[index] = take_survivor[index] && !duplicate[index];
       if (take[index]) begin
         take_count = take_count + 3'd1;
       end
@@ -842,37 +865,32 @@ module rxe_ordered_merge
         close_now = 1'b1;
         stopped = 1'b1;
       end
-      if (take_survivor[index] && head[index].check) begin
-        checked = 1'b1;
-      end
+    end
+    lookup_used = lookup_used && word_room;
+    if (!word_room) begin
+      lookup_start = 1'b0;
     end
   end
 
-  // at most one entry a cycle is checked against the live pairs of the list
-  logic        query_valid;
-  logic [1:0]  query_index;
-  logic [14:0] query;
-  logic        query_hit;
+  always_ff @(posedge clk) begin
+    if (rst || flush || lookup_used) begin
+      lookup_valid <= 1'b0;
+      lookup_done <= 1'b0;
+    end else if (lookup_start) begin
+      lookup_valid <= 1'b1;
+      lookup_done <= 1'b0;
+      lookup_query <= lookup_next;
+    end else if (lookup_valid) begin
+      lookup_done <= 1'b1;
+    end
+  end
 
-  always_comb begin
-    query_valid = 1'b0;
-    query_index = '0;
-    for (int index = 3; index >= 0; index--) begin
-      if (take_survivor[index] && head[index].check) begin
-        query_valid = 1'b1;
-        query_index = 2'(index);
-      end
-    end
-    query = {head[query_index].pc, head[query_index].ptr};
-    query_hit = 1'b0;
+  always_ff @(posedge clk) begin
+    lookup_hit <= 1'b0;
     for (int entry = 0; entry < LIST_LIMIT; entry++) begin
-      if (cam_valid[entry] && cam[entry] == query) begin
-        query_hit = 1'b1;
+      if (cam_valid[entry] && cam[entry] == lookup_query) begin
+        lookup_hit <= 1'b1;
       end
-    end
-    for (int index = 0; index < 4; index++) begin
-      duplicate[index] = query_valid && query_hit && query_index == 2'(index);
-      keep[index] = take_survivor[index] && !duplicate[index];
     end
   end
 
@@ -951,8 +969,8 @@ module rxe_ordered_merge
       for (int index = 0; index < 3; index++) begin
         tail[index] <= whole ? combined[index + 4] : combined[index];
       end
-      if (query_valid && !query_hit) begin
-        cam[cam_count[6:0]] <= query;
+      if (lookup_used && !lookup_hit) begin
+        cam[cam_count[6:0]] <= lookup_query;
         cam_valid[cam_count[6:0]] <= 1'b1;
         cam_count <= cam_count + 8'd1;
       end
@@ -972,6 +990,12 @@ module rxe_ordered_merge
     end
   end
 
-  assign unverified = ep_unverified || (|take_survivor && overflow);
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      unverified <= 1'b0;
+    end else begin
+      unverified <= ep_unverified || (|take_survivor && overflow);
+    end
+  end
 
 endmodule

@@ -406,14 +406,24 @@ module rxe_sequencer
     end
   end
 
-  // window end
+  // window end; an empty list is seen a cycle after it closes
   logic window_end;
+  logic empty_list;
+
+  always_ff @(posedge clk) begin
+    if (rst || state != RUN) begin
+      empty_list <= 1'b0;
+    end else begin
+      empty_list <= list_close && list_close_count == 8'd0;
+    end
+  end
+
   logic verdict_bad;
 
   assign verdict_bad = verdict_valid && verdict_status != 8'h00;
   assign window_end = state == RUN && (
       (ex_complete && ex_slot.kind == KIND_END && ex_slot.term)
-   || (list_close && list_close_count == 8'd0)
+   || empty_list
    || unverified || alloc_timeout || verdict_bad);
   always_ff @(posedge clk) begin
     if (rst) begin
