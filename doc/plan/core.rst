@@ -1,0 +1,323 @@
+Engine core
+-----------
+
+The core steps one window at a time. It reads the current list a word (four
+threads) a cycle, runs each thread through one lane, expands the successors,
+drops the duplicates and packs the survivors into the next list. The units are
+the sequencer, the four step lanes, the thread list, the ordered merge, the
+capture unit and the replay unit. Their behaviour at the ports is the list
+machine of the interface manual (Pohutukawa-RXE interface, section Matching);
+this chapter gives the pipeline that implements it.
+
+Pipeline
+~~~~~~~~
+
+A thread takes six stages from the read of its list word to the write of its
+successors. The stages keep their names throughout the RTL.
+
+=====  ========================  ==============================================
+Stage  Unit                      Work
+=====  ========================  ==============================================
+LR     sequencer, thread list    read one word of the current list, or forward
+                                 the word that LW writes in the same cycle
+IF     lanes                     address each lane's program copy with its
+                                 thread's PC
+EX     lanes, sequencer          decode, byte test, match, successor walk,
+                                 epsilon-table read, capture-bank read
+EP     ordered merge             empty-group and backreference tests, dedup
+                                 by address, vector allocation, survivors into
+                                 the survivor queue
+DP     ordered merge, capture    copies written to their banks, live-pair
+       unit                      dedup, packing into the tail word
+LW     thread list               one whole word a cycle into the next list
+=====  ========================  ==============================================
+
+The current list occupies words 0 to 31 of the list macro and the next list
+words 32 to 63, or the other way round: step i reads half i mod 2 and builds
+half (i + 1) mod 2. A list entry is 16 bits, ``{valid, ptr[7:0], pc[6:0]}``,
+with thread k of a word in bits 16k + 15 to 16k. Only instruction addresses
+(0 to 95) enter a list, so the address bitmaps below are 96 bits wide.
+
+Steps and slots
+~~~~~~~~~~~~~~~
+
+A window is a sequence of steps: the seed step, which builds the first list
+from the closure of the rule's entry address at the window's first position,
+one step per byte, and the end-of-window read. Each step moves through the
+front stages as slots. A slot is either a list word read in LR, or a
+terminator that reads nothing. The last slot of a step carries the terminator
+flag: it is merged into the read of the last word when LR knows the list has
+closed, and is a slot of its own otherwise.
+
+The terminator's EX cycle emits the restart thread after the lanes and sends
+the step's close marker down to DP. The seed step is a single terminator whose
+restart thread is the rule's entry closure at the window's offset. Byte steps
+emit the restart thread at position p + 1 while the rule is unanchored and no
+match has been recorded. The end-of-window read has no successors and no close
+marker.
+
+Every slot carries its step's byte, its position p, a two-bit step tag and a
+killed flag. The tag tells the slots of two overlapping steps apart in LR to
+EX.
+
+Instruction execution
+~~~~~~~~~~~~~~~~~~~~~
+
+The lane decodes the instruction from its program copy in EX. A thread steps
+on ``RANGE``, ``NRANGE`` and ``ANY`` as the interface manual defines them. A
+``BACKREF`` thread always emits its candidates, each tagged with the outcome
+that it needs (stay or pass), and EP keeps those that match the outcome of the
+compare. ``MATCH``, and ``MATCH_END`` at the end-of-window read, record the
+thread's pointer as the window's match. Every other thread has no successors.
+
+The successors of a thread form up to three segments: the stay candidate of a
+``BACKREF``, target0 and, when fork is set, target1. A segment is a single
+candidate when its target is below 96, and otherwise the entries of the
+closure from the target to the first entry with its last flag, or to address
+127. The merge keeps the length of every closure in 32 registers of 6 bits,
+computed from the last flags of its copy of the epsilon region, so the lane
+knows the length of each segment without reading the entries.
+
+Each lane passes at most two candidates a cycle: two consecutive entries of
+one closure, or a single candidate beside a closure entry. Two closure entries
+of different segments take two cycles. The entries come from the merge's pair
+port, which returns entries x and x + 1 through one 16-to-1 multiplexer over
+the even entries and one over the odd entries. The restart thread passes up to
+four entries a cycle through a port that reads four consecutive entries, one
+from each group of entries with equal address modulo 4.
+
+Lanes pass their candidates in order: a lane passes in a cycle only when every
+earlier lane of the slot finishes in that cycle or has finished before, and
+the restart thread passes only after lane 3. The candidates of one cycle form
+a chunk of 12 positions, two for each lane and four for the restart thread,
+in list order.
+
+A lane that needs its thread's capture vector (an instruction save, a closure
+target, or a ``BACKREF``) reads it in the cycle of its first chunk. The read
+data arrive in the next cycle and are kept in the lane's 256-bit capture-data
+register, which stays valid until the lane's next read. Vector 0, the unset
+vector, is not read: its register is loaded with all ones.
+
+Epsilon expansion and dedup
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+EP holds one chunk. A chunk without ``BACKREF`` threads or backreference
+entries is placed in its first cycle. A chunk that has them spends three more
+cycles first: SELECT takes the group's slots from the capture-data registers,
+COMPARE finds the history position s + (p - b) and raises *unverified* when it
+lies more than 128 bytes back, and EVAL compares the byte. The empty-group
+test of the backreference entries runs in the same cycles, one position a
+cycle, with the entry's own saves and the instruction's save applied.
+
+A position whose backreference group is empty is replaced by the closure named
+by its ``empty`` field. A walker reads one entry of that closure per two
+cycles, writes it into the position with the outer entry's saves added, and
+holds every later position until the closure is done. An inner entry at a
+``BACKREF`` with an empty group is dropped when its target is the outer
+``BACKREF`` and ends the window as *unverified* otherwise. The walker borrows
+lane 0's pair port, which is free because EX cannot pass a chunk while EP
+walks.
+
+A candidate at an address that is not live is dropped when the next list's
+address bitmap has its address, or an earlier position of the chunk has the
+same address. A candidate at a live address that writes a slot always
+survives, since its vector is new. A live candidate without a save passes to
+DP marked for the live-pair check. The bitmap marks every survivor as it
+enters the survivor queue, and is cleared in the first cycle of the first
+chunk of each step, so no mark needs forwarding.
+
+Capture vectors
+~~~~~~~~~~~~~~~
+
+Every survivor that writes a slot gets a new vector. The copy of rank r in a
+cycle takes the r-th bank that has a free entry, so a cycle places at most
+four copies. The copy is written in DP from the source lane's capture-data
+register (or from all ones for the restart thread): the instruction's save
+writes p into its slot, the entry's saves write p + 1, and an entry save wins
+over the instruction save on the same slot. Because the source stays in a
+register, a copy may go to any bank, its source's included.
+
+Each bank serves one operation a cycle. A copy write in DP has the bank, and a
+lane's read in EX that meets it waits a cycle with every later lane of its
+slot. Two lanes that read different vectors of one bank in one cycle are
+served in order, the later one a cycle later. The formatter's read takes a
+bank that neither DP nor EX uses, and after 15 cycles of waiting it holds off
+the lanes' reads on its bank.
+
+A vector is free when it is in neither list and not held. The capture unit
+keeps one 256-bit reference bitmap per list half: EP marks the pointer of
+every survivor in the half being built, and clears that half in the first
+cycle of a new step, when the list that used it two steps before is dead. The
+hold bitmap keeps a recorded match from the moment it is recorded until the
+formatter releases it, or until its window ends without a match. Vector 0 is
+never free.
+
+The allocator finds the lowest two free entries of each bank from these
+registers, one cycle ahead. When the lowest one was taken in the cycle that
+the search did not see, the second stands in. When a copy waits and no bank
+has a free entry for 256 cycles, the window ends as *unverified*.
+
+Packing and the list write
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+DP takes up to four entries a cycle from the head of the survivor queue, up to
+and including a close marker. A live entry is checked against the live pairs
+of the list, a 128-entry table of ``{pc, ptr}`` that DP fills with every live
+survivor it keeps without a save. The check is registered: the entry waits at
+the head while its pair is taken as the query and compared, two cycles, and DP
+checks one live entry per cycle at most.
+
+The kept survivors are appended to the tail word register. A whole word goes
+to the packed-word queue with its index, and the partly filled tail stays in
+the register until the close marker flushes it. A list that would hold more
+than 128 threads ends the window as *unverified*. At the close marker DP
+reports the list's thread and word counts, clears the live pairs and turns to
+the other half.
+
+LW writes one word a cycle from the packed-word queue. The thread list counts
+the words written to each half and records the word count when the list
+closes.
+
+Overlap of steps
+~~~~~~~~~~~~~~~~
+
+The next step starts in LR as soon as the current step has issued its last
+slot. It reads word w of its list when w words have been written, or when LW
+writes word w in the same cycle, in which case the written data are forwarded
+into IF instead of the macro's read data. It ends when the list has closed and
+all its words are read. A list therefore starts to be read while it is still
+being built, and a step with T threads costs ceil(T / 4) cycles of LR when its
+list fills at least as fast as it is read.
+
+The loop from a step's last EP cycle to the next step's first list read takes
+four cycles (DP, LW with forwarding, IF, EX), so a step whose next list gets
+its first whole word only from its last group or from the restart thread costs
+W + 4 cycles for a list of W words. For W of 1 or 2 this is within the six
+cycles of the cost formula.
+
+Queues
+~~~~~~
+
+=================  ========  =================================================
+Queue              Depth     Derivation
+=================  ========  =================================================
+survivor queue     16        EP places a chunk in one cycle only when its
+                             remaining positions plus the close marker fit;
+                             a chunk has 12 positions, and DP drains 4 a
+                             cycle, so 16 entries let EP place a full chunk
+                             while DP works on the previous one
+packed-word queue  4 words   DP writes at most 2 words a cycle (a whole word
+                             and the flushed tail at a close) and takes
+                             entries only when 2 places are free, LW drains
+                             one a cycle
+live pairs         128       one per thread of a list at most
+=================  ========  =================================================
+
+A deeper survivor queue only moves a backlog from the lanes to the queue: the
+survivors of a list that forks from 64 into 128 threads need 32 cycles of DP
+whatever the depth.
+
+Holds
+~~~~~
+
+Nothing is dropped to keep pace. Every hold stops a stage and the stages
+before it, and changes no result.
+
+========  ====================================================================
+Stage     Held when
+========  ====================================================================
+LR        the word is neither written nor being written; the step's byte has
+          not arrived; EX holds
+IF        EX holds
+EX        a lane's walk needs more cycles; a vector read meets a copy write or
+          an earlier lane's read in its bank; EP cannot take a chunk
+EP        its chunk needs the backreference steps or a walker, or its
+          remaining positions would not surely fit the survivor queue, or its
+          copies the banks with a free entry
+DP        the packed-word queue has fewer than 2 free places; a live entry
+          waits for its check
+========  ====================================================================
+
+EP decides whether it can take the next chunk from its own registers only:
+the remaining positions, the copies they could need, the queue's occupancy and
+the banks with a free entry. When the check fails although the chunk would
+have been placed, one cycle is lost.
+
+Match cut-off
+~~~~~~~~~~~~~
+
+A ``MATCH`` thread found in EX records its vector pointer in the sequencer and
+in the hold bitmap. Every later lane of its slot passes nothing, the slots of
+its step in IF and LR are marked killed, the step's remaining words are not
+read, and the restart thread stops for the rest of the window. The step still
+ends with its terminator, which closes the next list. A later match replaces
+the recorded one and releases the earlier pointer from the hold bitmap.
+
+Window end
+~~~~~~~~~~
+
+A window ends when the end-of-window read's last slot leaves EX, when a list
+closes empty, when *unverified* is raised, or when the window reader reports a
+verdict other than 8'h00. The pipeline is flushed in the following cycle. A
+window that ends before taking all its bytes pulses ``run_done`` so that the
+reader drains the packet, and every window that ran waits for its verdict. The
+result's status is, in order of precedence, the reader's verdict when it is
+not 8'h00, *unverified*, *match* and *no match*.
+
+Backreference history
+~~~~~~~~~~~~~~~~~~~~~
+
+The replay unit holds the last 128 bytes of the window in flip-flops, byte p
+at index p mod 128, in 16 groups of eight behind their own clock gates. A
+byte is written when its step's close marker is placed in EP, after every
+compare of that step, so a compare at position p finds the bytes p - 128 to
+p - 1. Each lane has a compare port, a 128-to-1 byte select. A compare whose
+group starts after its backreference (s greater than b) would need a byte
+that has not arrived; the thread dies instead. The pattern translator never
+produces such a program.
+
+Timing budgets of EP and DP
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both stages start and end at registers, and no path crosses more than one
+macro access. In EP the chunk registers drive the 96-to-1 lookups of the
+address bitmap and the live bits and the compares between positions, which
+give the survivors, their ranks (a count over up to 11 earlier positions) and
+the write select of the survivor queue. The cut by room and banks runs beside
+them from registered counts, and the backreference arithmetic has its own
+three cycles. In DP the queue head (16-to-1) feeds the take and close logic,
+the packing into the tail word and the packed-word queue; the live-pair
+compare over 128 entries ends in a register of its own.
+
+A synthesis at the slow corner (SS, 0.63 V, 100 C) with ideal clocks
+estimates the worst paths, in EP and in the allocator, 0.1 to 0.2 ns short of
+the 1.25 ns period, and 0.03 to 0.05 ns short with the clock trees of the
+estimate. These are estimates before layout and use regular and low threshold
+cells only.
+
+Size
+~~~~
+
+Cells of the core's units in a synthesis at the slow corner, before layout:
+
+===========================  ======  =========
+Unit                         Cells   Plan
+===========================  ======  =========
+``rxe_sequencer``            1,400   2,500
+``rxe_step_lane`` (4)        2,000   4,800
+``rxe_thread_list``          1,500   1,200
+``rxe_ordered_merge``        28,500  8,000
+``rxe_capture_unit``         16,200  12,000
+``rxe_replay_unit``          5,300   4,000
+===========================  ======  =========
+
+The merge is larger than planned mainly through the 12 candidate positions
+of a chunk (each with two 96-to-1 lookups), the pair and quad ports of the
+epsilon table, the survivor queue's write select and the 128 live pairs. The
+whole engine comes to about 66,000 cells.
+
+Throughput
+~~~~~~~~~~
+
+On the workload of the testbench the core takes 40,251 core cycles against a
+cost sum of 39,418, a step cost ratio of 1.021.
