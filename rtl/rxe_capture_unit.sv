@@ -151,7 +151,7 @@ module rxe_capture_unit (
 
   assign fmt_rd_ready = fmt_rd_valid && fmt_bank_free;
 
-  // copy data: source vector with the saved slots replaced
+  // copy data
   logic [255:0] source_vector [4];
   logic [15:0]  next_position;
 
@@ -250,7 +250,7 @@ module rxe_capture_unit (
     assign lane_vector[lane] = stored;
   end
 
-  // references: one bitmap per list half, and the recorded matches up to their release
+  // references and holds
   logic [255:0] refs [2];
   logic [255:0] held;
   logic [255:0] marks;
@@ -295,8 +295,9 @@ module rxe_capture_unit (
     end
   end
 
-  // allocator: the two lowest free indexes of each bank, found one cycle ahead; the
-  // second stands in when the first was taken in the cycle the search could not see
+  // allocator
+  // the second free index stands in when the first was taken in the cycle the search could
+  // not see
   logic [255:0] busy;
   logic         first_ok [4];
   logic [5:0]   first_index [4];
@@ -315,7 +316,7 @@ module rxe_capture_unit (
   logic       second_ok_next [4];
   logic [5:0] second_index_next [4];
 
-  // lowest two free indexes: the lowest two of each group of eight, then across the groups
+  // two lowest free indexes by groups of eight
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       logic       group_one [8];

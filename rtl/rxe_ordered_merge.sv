@@ -105,7 +105,7 @@ module rxe_ordered_merge
     end
   end
 
-  // closure lengths: entries up to the first last flag, or to address 127
+  // closure lengths
   logic [5:0] closure_length [EPSILON_ENTRIES];
 
   always_ff @(posedge clk) begin
@@ -128,7 +128,7 @@ module rxe_ordered_merge
     restart_length = closure_length[restart_length_addr[4:0]];
   end
 
-  // table read ports: a pair from the even and odd entries, four from the entries by address modulo 4
+  // pair ports and the restart port
   logic [6:0] pair_addr [4];
 
   always_comb begin
@@ -160,7 +160,9 @@ module rxe_ordered_merge
     end
   end
 
-  // EP register, loaded whenever EP takes a chunk; bubbles keep the step of the last chunk
+  // EP register
+  // bubbles load the chunk fields but not the step fields, so a new step is seen on its first
+  // real chunk
   logic        ep_valid;
   cand_t       ep_cand [POSITIONS];
   logic [7:0]  ep_lane_ptr [4];
@@ -218,12 +220,10 @@ module rxe_ordered_merge
     end
   end
 
-  // backreference compare, one port a lane
   function automatic logic [15:0] slot_of(logic [255:0] vector, logic [3:0] slot);
     return vector[16*slot +: 16];
   endfunction
 
-  // COMPARE finds the history position of each lane's backreference, EVAL compares the byte
   logic [6:0]  replay_index [4];
   logic [7:0]  replay_byte [4];
   logic [1:0]  eval_outcome [4];
@@ -233,7 +233,7 @@ module rxe_ordered_merge
   logic        compare_last [4];
   logic [6:0]  compare_index [4];
 
-  // SELECT takes the group's slots, COMPARE finds the history position, EVAL compares the byte
+  // backreference test in three steps
   logic [15:0] select_start [4];
   logic [15:0] select_finish [4];
   logic [15:0] select_began [4];
@@ -334,7 +334,7 @@ module rxe_ordered_merge
     end
   end
 
-  // an empty backreference is replaced by its closure, one entry a step
+  // empty-group walker
   logic        walk_active;
   logic [3:0]  walk_pos;
   logic [6:0]  walk_addr;
@@ -365,8 +365,7 @@ module rxe_ordered_merge
     end
   end
 
-  // walker: a fetch cycle reads the entry through lane 0's pair port, which EX cannot
-  // use while EP walks, and an apply cycle puts the entry into the position
+  // the walker fetches through lane 0's pair port, which EX cannot use while EP walks
   logic   run;
   logic   walk_fetch;
   logic   walk_step;
@@ -395,7 +394,7 @@ module rxe_ordered_merge
     end
   end
 
-  // one empty-group test, for the positions in EVAL and for the walker
+  // shared empty-group test
   logic [3:0]  test_pos;
   logic [2:0]  test_group;
   logic [15:0] test_saves;
@@ -515,8 +514,7 @@ module rxe_ordered_merge
     end
   end
 
-  // a chunk places positions while the room and the free vectors cover every position
-  // still to place, dropped or not, so the cut does not wait for the dedup
+  // the cut counts every remaining position, dropped or not, so it does not wait for the dedup
   logic [POSITIONS-1:0] room_ok;
 
   always_comb begin
@@ -574,7 +572,7 @@ module rxe_ordered_merge
     end
   end
 
-  // bank of each copy: the copy of rank r takes the r-th bank with a free vector
+  // copy banks
   logic [1:0] avail_bank [4];
 
   always_comb begin
@@ -637,7 +635,7 @@ module rxe_ordered_merge
     end
   end
 
-  // survivors into the queue, in list order, then the close marker
+  // survivor queue writes
   survivor_t entry_of [POSITIONS];
 
   always_comb begin
@@ -672,7 +670,8 @@ module rxe_ordered_merge
     end
   end
 
-  // EP state; a chunk is passed only when it will surely be placed in one cycle
+  // EP state
+  // a new chunk is taken only when the one in EP will surely be placed in this cycle
   logic [4:0] need_total;
   logic [4:0] copy_total;
   logic       sure;
@@ -776,7 +775,7 @@ module rxe_ordered_merge
     end
   end
 
-  // next list's address bitmap, cleared as the list starts to fill
+  // next list's bitmap
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       bitmap <= '0;
@@ -805,7 +804,7 @@ module rxe_ordered_merge
     end
   end
 
-  // DP: up to four queue entries, dedup at live addresses, packing into the tail word
+  // DP
   survivor_t head [4];
   logic [3:0] take;
   logic [3:0] take_survivor;
@@ -824,8 +823,8 @@ module rxe_ordered_merge
   logic [15:0] tail [3];
   logic        dp_half;
 
-  // a live entry waits at the head while its pair is looked up in the list's live pairs,
-  // one cycle to take the query and one to compare, so the compare leaves the packing path
+  // a live entry waits at the head for a registered lookup of its pair, so the compare stays
+  // out of the packing path
   logic        lookup_valid;
   logic        lookup_done;
   logic [14:0] lookup_query;

@@ -174,7 +174,7 @@ module rxe_sequencer
   assign step_byte = ex_slot.value;
   assign end_read = ex_slot.kind == KIND_END;
 
-  // EX: restart thread, after the lanes of the step's last slot
+  // EX: restart thread
   logic       restart_enable;
   logic       restart_done;
   logic [4:0] restart_offset;
@@ -205,7 +205,7 @@ module rxe_sequencer
     end
   end
 
-  // EX: lanes in order, each after every earlier lane has finished
+  // EX: lanes in order
   logic lane_pass [5];
   logic restart_allow;
   logic restart_busy;
@@ -406,7 +406,8 @@ module rxe_sequencer
     end
   end
 
-  // window end; an empty list is seen a cycle after it closes
+  // window end
+  // an empty list is seen a cycle after it closes
   logic window_end;
   logic empty_list;
 

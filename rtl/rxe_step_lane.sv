@@ -100,7 +100,7 @@ module rxe_step_lane
   assign backref_source = backref;
   assign backref_group = low[2:0];
 
-  // successor segments: stay (backreference only), target0, target1
+  // successor segments
   logic [6:0] target [4];
   logic [3:0] present;
   logic [3:0] direct;
@@ -133,7 +133,7 @@ module rxe_step_lane
 
   assign vector_use = (steps || backref) && (save || backref || !direct[1] || (fork_bit && !direct[2]));
 
-  // walk: the next candidate of the sequence, and the one after it when both come from one read
+  // successor walk
   logic       started;
   logic       done;
   logic [1:0] seg_reg;
@@ -210,7 +210,7 @@ module rxe_step_lane
   assign first_emit = allow && !started && busy;
   assign read_need = vector_use && busy && !started;
 
-  // candidates; a thread after a match passes none
+  // candidates
   always_comb begin
     cand[0] = '0;
     cand[1] = '0;
@@ -230,7 +230,7 @@ module rxe_step_lane
     end
   end
 
-  // walk progress, held until the slot leaves EX
+  // walk progress
   always_ff @(posedge clk) begin
     if (rst || flush || advance) begin
       started <= 1'b0;

@@ -11,7 +11,7 @@ module rxe_thread_list (
   output logic        read_closed,
   output logic [5:0]  read_total,
 
-  // IF: the word read, forwarded when it was written in the same cycle
+  // IF: read or forwarded word
   input  logic        advance,
   output logic [63:0] if_word,
 
@@ -90,7 +90,7 @@ module rxe_thread_list (
     end
   end
 
-  // LR interlock: whole words, or the word written in this cycle
+  // LR interlock
   logic forward_hit;
 
   assign forward_hit = lw_valid && queue_half[queue_head] == read_half && queue_index[queue_head] == read_word;
