@@ -1,0 +1,69 @@
+# the project's own sign-off checks, beside what the sign-off command measures
+
+TOP ?= rxe_engine
+FLOW ?= build/flow
+CHECKS ?= build/checks
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+RTL ?= $(wildcard rtl/rxe_pkg.sv) $(sort $(filter-out rtl/rxe_pkg.sv,$(wildcard rtl/*.sv)))
+PYTHON_EXE ?= python3
+MACRO_MODELS := sim/fakeram7_128x64.sv sim/fakeram7_64x256.sv sim/fakeregfile_64x64.sv
+
+include tools/checks.mk
+
+# the newest stage outputs, unless named on the command line
+newest = $(firstword $(shell ls -t $(1) 2>/dev/null))
+CHECK_NETLIST ?= $(call newest,$(FLOW)/[0-9]*_*/*.v)
+CHECK_DEF ?= $(call newest,$(FLOW)/[0-9]*_*/*.def)
+CHECK_GDS ?= $(call newest,$(FLOW)/*.gds $(FLOW)/[0-9]*_*/*.gds)
+CHECK_SPEF ?=
+CHECK_LYT ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
+CHECK_STACK ?= $(FLOW)/stack
+CHECK_CHAIN_REPORT ?= $(wildcard $(dir $(CHECK_NETLIST))scan_stitch.log)
+
+.PHONY: checks checks-slvt checks-clock checks-tracks checks-gds checks-xprop checks-xprop-netlist checks-scan checks-test
+
+checks: checks-slvt checks-clock checks-tracks checks-gds checks-xprop checks-xprop-netlist checks-scan
+
+checks-slvt:
+	python3 scripts/slvt_share.py $(or $(CHECK_NETLIST),no-netlist)
+
+checks-clock:
+	@mkdir -p $(CHECKS)/clock_tree
+	@FLOW_PLATFORM=$(PLATFORM_DIR) CLOCK_STACK=$(CHECK_STACK) CLOCK_OUT=$(CHECKS)/clock_tree \
+	  CLOCK_DEF=$(or $(CHECK_DEF),no-def) $(if $(CHECK_SPEF),CLOCK_SPEF=$(CHECK_SPEF)) \
+	  openroad -exit -no_splash scripts/clock_tree.tcl > $(CHECKS)/clock_tree/clock_tree.log 2>&1; \
+	  status=$$?; grep -v "^\[INFO\|^$$" $(CHECKS)/clock_tree/clock_tree.log | tail -8; exit $$status
+
+# the table is written into doc/ for the README only from a routed DEF
+checks-tracks:
+	python3 scripts/track_table.py $(or $(CHECK_DEF),no-def) --lef $(CHECK_STACK)/tech.lef --rst doc/tracks.rst
+
+checks-gds:
+	$(PYTHON_EXE) scripts/gds_layers.py $(or $(CHECK_GDS),no-gds) --lyt $(CHECK_LYT)
+
+$(CHECKS)/cells/cells.v: scripts/cell_models.py
+	python3 scripts/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $@ --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+
+checks-xprop: $(CHECKS)/cells/cells.v
+	@mkdir -p $(CHECKS)/xprop_rtl
+	@printf '%s\n' $(RTL) $(MACRO_MODELS) tb/rxe_xprop_tb.sv > $(CHECKS)/xprop_rtl/sources.f
+	$(call run_sim,rxe_xprop_tb,$(CHECKS)/xprop_rtl/sources.f,$(CHECKS)/cells/cells.v,$(CHECKS)/xprop_rtl/sim.log)
+
+checks-xprop-netlist: $(CHECKS)/cells/cells.v
+	@test -f "$(CHECK_NETLIST)" || { echo "x propagation: cannot run: no netlist '$(CHECK_NETLIST)'"; exit 1; }
+	@mkdir -p $(CHECKS)/xprop_netlist
+	@echo "x propagation in $(CHECK_NETLIST)"
+	@printf '%s\n' $(CHECK_NETLIST) $(MACRO_MODELS) tb/rxe_xprop_tb.sv > $(CHECKS)/xprop_netlist/sources.f
+	$(call run_sim,rxe_xprop_tb,$(CHECKS)/xprop_netlist/sources.f,$(CHECKS)/cells/cells.v,$(CHECKS)/xprop_netlist/sim.log)
+
+# the stitching log's lengths, where the log lies beside the netlist, must agree with the traced chains
+checks-scan: $(CHECKS)/cells/cells.v
+	@mkdir -p $(CHECKS)/scan
+	python3 scripts/scan_chains.py $(or $(CHECK_NETLIST),no-netlist) --plusargs $(CHECKS)/scan/chains.plusargs \
+	  $(if $(CHECK_CHAIN_REPORT),--report $(CHECK_CHAIN_REPORT))
+	@printf '%s\n' $(CHECK_NETLIST) $(MACRO_MODELS) tb/rxe_scan_tb.sv > $(CHECKS)/scan/sources.f
+	$(call run_sim,rxe_scan_tb,$(CHECKS)/scan/sources.f,$(CHECKS)/cells/cells.v,$(CHECKS)/scan/sim.log,$$(cat $(CHECKS)/scan/chains.plusargs))
+
+checks-test:
+	python3 -m pytest -q tests/test_checks.py
