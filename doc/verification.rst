@@ -61,7 +61,7 @@ payload stop         After results have waited 5,000 core cycles, no payload
                      beat is accepted until one leaves.
 completion           Every descriptor and every beat is accepted, and no
                      result is offered after the last expected one.
-watchdog             A run fails after 30,000 core cycles without a transfer
+watchdog             A run fails after 12,000 core cycles without a transfer
                      on any port.
 ===================  =========================================================
 

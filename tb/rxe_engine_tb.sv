@@ -9,7 +9,7 @@ module rxe_engine_tb;
     logic [15:0] user;
   } beat_t;
 
-  localparam int WATCHDOG_CYCLES = 30000;
+  localparam int WATCHDOG_CYCLES = 12000;
   localparam int RUN_LIMIT_CYCLES = 4000000;
   localparam int RESET_CYCLES = 20;
   localparam int STOP_AFTER_HOLD = 5000;
@@ -61,10 +61,12 @@ module rxe_engine_tb;
   int hold_every;
   int hold_cycles;
 
-  longint unsigned desc_random;
-  longint unsigned beat_random;
-  longint unsigned ready_random;
-  longint unsigned control_random;
+  localparam int DESC_STREAM = 0;
+  localparam int BEAT_STREAM = 1;
+  localparam int READY_STREAM = 2;
+  localparam int CONTROL_STREAM = 3;
+
+  longint unsigned random_state[4];
 
   // vectors of the current file
   logic [95:0]  descs[$];
@@ -135,16 +137,21 @@ module rxe_engine_tb;
   longint span_cycles;
   longint cost_total;
 
-  function automatic int draw(inout longint unsigned state, input int range);
+  // The generator state stays in a module array because a module variable passed as inout was wrongly made local
+  // by Verilator when the model is split into several files, which froze every draw.
+  function automatic int draw(input int stream, input int range);
+    longint unsigned state;
+    state = random_state[stream];
     state ^= state << 13;
     state ^= state >> 7;
     state ^= state << 17;
+    random_state[stream] = state;
     if (range <= 0) return 0;
     return int'(state % longint'(range));
   endfunction
 
-  function automatic bit chance(inout longint unsigned state, input int percent);
-    return draw(state, 100) < percent;
+  function automatic bit chance(input int stream, input int percent);
+    return draw(stream, 100) < percent;
   endfunction
 
   function automatic longint unsigned seed_stream(input int stream);
@@ -426,7 +433,7 @@ module rxe_engine_tb;
         if (is_candidate(descs[desc_next]) && first_candidate_cycle < 0) first_candidate_cycle = core_cycle;
         desc_next++;
       end
-      desc_gap = chance(desc_random, desc_gap_pct) ? 1 + draw(desc_random, desc_gap_max) : 0;
+      desc_gap = chance(DESC_STREAM, desc_gap_pct) ? 1 + draw(DESC_STREAM, desc_gap_max) : 0;
     end
 
     if (!rst_core_n) begin
@@ -481,11 +488,11 @@ module rxe_engine_tb;
       results_since_hold = 0;
       ready_hold_left = hold_cycles;
       res_ready <= 1'b0;
-    end else if (draw(ready_random, 1000) < hold_permille) begin
-      ready_hold_left = hold_min + draw(ready_random, hold_max - hold_min + 1);
+    end else if (draw(READY_STREAM, 1000) < hold_permille) begin
+      ready_hold_left = hold_min + draw(READY_STREAM, hold_max - hold_min + 1);
       res_ready <= 1'b0;
     end else begin
-      res_ready <= chance(ready_random, ready_pct);
+      res_ready <= chance(READY_STREAM, ready_pct);
     end
 
     // watchdog
@@ -521,9 +528,9 @@ module rxe_engine_tb;
   endfunction
 
   function automatic int next_beat_gap();
-    if (draw(beat_random, 1000) < long_gap_permille)
-      return long_gap_min + draw(beat_random, long_gap_max - long_gap_min + 1);
-    if (chance(beat_random, beat_gap_pct)) return 1 + draw(beat_random, beat_gap_max);
+    if (draw(BEAT_STREAM, 1000) < long_gap_permille)
+      return long_gap_min + draw(BEAT_STREAM, long_gap_max - long_gap_min + 1);
+    if (chance(BEAT_STREAM, beat_gap_pct)) return 1 + draw(BEAT_STREAM, beat_gap_max);
     return 0;
   endfunction
 
@@ -638,7 +645,7 @@ module rxe_engine_tb;
     total = expected.size();
     for (int k = 1; k <= 3; k++) begin
       while (!file_done && exp_next < k * total / 4) @(posedge clk_core);
-      wait_core(draw(control_random, 200));
+      wait_core(draw(CONTROL_STREAM, 200));
 
       // the second reset also drops results waiting at the port
       if (k == 2) begin
@@ -647,7 +654,7 @@ module rxe_engine_tb;
       end
       if (file_done) return;
       $display("rst_core_n pulse %0d at result %0d, descriptor %0d", k, exp_next, desc_next);
-      pulse_reset(1, 0, RESET_CYCLES + draw(control_random, 20));
+      pulse_reset(1, 0, RESET_CYCLES + draw(CONTROL_STREAM, 20));
     end
   endtask
 
@@ -659,14 +666,14 @@ module rxe_engine_tb;
     for (int k = 1; k <= 3; k++) begin
       if (k == 2) begin
         while (!file_done && exp_next < expected.size() / 2) @(posedge clk_core);
-        wait_core(draw(control_random, 300));
+        wait_core(draw(CONTROL_STREAM, 300));
       end else begin
         while (!file_done && !inside_packet(k == 1 ? packets / 4 : packets - 3)) @(posedge clk_pb);
         pb_drop_rest = k == 3;
       end
       if (file_done) return;
       $display("rst_pb_n pulse %0d at result %0d, beat %0d", k, exp_next, beat_next);
-      pulse_reset(0, 1, RESET_CYCLES + draw(control_random, 20));
+      pulse_reset(0, 1, RESET_CYCLES + draw(CONTROL_STREAM, 20));
     end
   endtask
 
@@ -706,11 +713,11 @@ module rxe_engine_tb;
         hold_cycles = 8000;
       end
       "random": begin
-        desc_gap_pct = 10 + draw(control_random, 50);
-        desc_gap_max = 1 + draw(control_random, 20);
-        beat_gap_pct = 10 + draw(control_random, 50);
-        beat_gap_max = 1 + draw(control_random, 10);
-        ready_pct = 30 + draw(control_random, 71);
+        desc_gap_pct = 10 + draw(CONTROL_STREAM, 50);
+        desc_gap_max = 1 + draw(CONTROL_STREAM, 20);
+        beat_gap_pct = 10 + draw(CONTROL_STREAM, 50);
+        beat_gap_max = 1 + draw(CONTROL_STREAM, 10);
+        ready_pct = 30 + draw(CONTROL_STREAM, 71);
       end
       default: ;
     endcase
@@ -789,11 +796,8 @@ module rxe_engine_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.25;
     pb_period = 1.0;
-    desc_random = seed_stream(1);
-    beat_random = seed_stream(2);
-    ready_random = seed_stream(3);
-    control_random = seed_stream(4);
-    pb_phase = 0.05 + 0.001 * draw(control_random, 900);
+    foreach (random_state[stream]) random_state[stream] = seed_stream(stream + 1);
+    pb_phase = 0.05 + 0.001 * draw(CONTROL_STREAM, 900);
     set_knobs();
 
     if (!$value$plusargs("vec=%s", vec_list)) vec_list = default_vectors();
