@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, each time by engineers
+who had no part in it and were given only the requirements and the plan. The
+first review worked concrete cases through the data path, the limits and the
+budgets. The second review read the revised plan for the same kinds of fault.
+Every finding below held for the plan as it then stood, and each has a test or
+a run. Run names are those of the testbench (see Verification) and of the
+implementation records in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Unanchored ``ax|by|cz|dw|ev`` on "aby": the next byte read a half
+       filled list word and lost the ``b`` thread, and packing across a word
+       boundary needed two writes in one cycle.
+     - serious
+     - The merge keeps the tail word in a register and writes whole words. A
+       read takes a whole word or a closed list, with the word being written
+       and the tail word forwarded.
+     - run ``directed``, run ``random``
+   * - R2
+     - ``x[^\n]{0,30}y`` on 256 bytes of "x" cost 16 cycles a byte against 8;
+       the seven-way method pattern and ``^\w+=`` cost 7 to 9 against 6.
+     - serious
+     - Dedup in EP with forwarding, survivor and packed-word queues, flattened
+       closures expanded in one cycle, and the restart closure held in flops
+       and packed into the last group.
+     - run ``workload`` (``step_cost_ratio`` at most 1.05)
+   * - R3
+     - Unanchored ``([a-z]+)=\1`` on "ab=ab" and ``(\w+) \1`` on "the the"
+       ended unverified, because dedup by address alone dropped the restart
+       thread.
+     - serious
+     - At a live address a thread is dropped only when its capture vector
+       equals that of the thread already there. Unverified only past 128
+       threads.
+     - runs ``directed`` and ``backref``
+   * - R4
+     - ``^([a-z]+)-\1`` on "ab-ab" compared every step with the group's first
+       byte; ``(a*)b\1c`` on "bc" could not pass the empty group; the vector
+       arrived a stage after the compare.
+     - serious
+     - Slot 15 holds the backreference's start, the compare runs in EP against
+       the history at start plus progress, an empty group passes at once, an
+       unset group fails, and the history sits in the channel.
+     - runs ``directed`` and ``backref`` (history boundary at 128 and 129
+       bytes)
+   * - R5
+     - ``rst_pb_n`` alone while the FIFO held packets 5 to 7 paired
+       descriptor 6 with packet 8.
+     - serious
+     - ``pay_tuser`` carries the tag's low bits and the reader pairs by tag,
+       dropping older packets and aborting the head on a newer one.
+     - runs ``reset_core`` and ``reset_pb``
+   * - R6
+     - A reset copy that released late let a Gray pointer jump by several bits
+       into a running domain.
+     - serious
+     - Both FIFO sides are reset together, stop first and clear their
+       pointers only later.
+     - runs ``reset_core`` and ``reset_pb``, sign-off ``crossings``
+   * - R7
+     - The throughput figure charged payload drains to the engine.
+     - serious
+     - The workload's windows run to their last byte, and the figure counts
+       every list read, the end-of-window read included.
+     - run ``workload``
+   * - M1
+     - Three lanes cannot keep four-thread list words within six stages.
+     - minor
+     - ``LANES`` stays 4 unless the first synthesis says otherwise.
+     - the first-synthesis record in ``runs/``
+   * - M2
+     - Ready and valid outputs could accept or present a transfer at the first
+       edge of reset.
+     - minor
+     - Port handshakes follow the same synchronized reset copy as the logic
+       behind them.
+     - runs ``reset_core`` and ``reset_pb`` (handshake checks)
+   * - M3
+     - An offset of 65535 reads as unset, and larger sums wrap.
+     - minor
+     - A window that ends past 65534 ends with status bad range.
+     - run ``directed``
+   * - M4
+     - A cyclic epsilon graph from a bad configuration could hang the merge.
+     - minor
+     - Closures are flat and end at a last flag or at address 127.
+     - run ``directed``
+   * - M5
+     - A result waiting in egress could lose its capture vector to the next
+       window's first save.
+     - minor
+     - A waiting result holds its vector until the formatter has read it.
+     - run ``backpressure``
+   * - M6
+     - The bank and program columns were narrower than the macros with their
+       halos.
+     - minor
+     - Region widths include 2 um halos.
+     - the floorplan check in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - ``(a*)(?:\1)*b`` on "b": the empty backreference passed to its own
+       loop's closure again and again, so the engine hung instead of matching
+       0 to 1.
+     - serious
+     - An empty backreference is resolved when its closure is expanded. Its
+       target's closure replaces it once, a backreference already passed is
+       skipped, and a second empty one ends the window unverified.
+     - run ``directed``
+   * - S2
+     - 48 instructions that fork on a run of "a" grew lists of 16, 32 and 64
+       threads whose steps overlapped, and the survivor backlog reached 23
+       words against 17.
+     - serious
+     - The lanes hold whenever the survivor queue cannot take a group's
+       largest survivor count.
+     - run ``fork``
+   * - S3
+     - An asynchronously asserted reset copy gated ``pay_tready`` at an
+       arbitrary point of the packet buffer's cycle.
+     - serious
+     - Every reset copy asserts and releases on its own domain's clock, and
+       logic and port gating use the same copy.
+     - runs ``reset_core`` and ``reset_pb``, sign-off ``crossings``
+   * - S4
+     - After a reset of one domain, a descriptor whose packet had been cleared
+       from the FIFO waited for ever.
+     - serious
+     - After a reset, and until a packet is paired, a head candidate that sees
+       no beat for 1024 core cycles ends aborted.
+     - runs ``reset_core`` and ``reset_pb``
+   * - S5
+     - Survivors waiting between EP and DP were in neither the bitmap nor the
+       forwarded marks, so a list could hold one address twice.
+     - serious
+     - A survivor is marked in the next list's bitmap when it enters the
+       queue.
+     - runs ``random`` and ``fork``
+   * - S6
+     - ``desc_ready``, ``pay_tready`` and ``res_ready`` had no port budget.
+     - minor
+     - The functional constraints give them external delays, derived in the
+       timing chapter. The specification's locked limits still name none.
+     - sign-off ``sdc`` and ``slack``
