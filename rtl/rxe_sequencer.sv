@@ -494,9 +494,6 @@ module rxe_sequencer
             match_valid <= 1'b0;
           end
         end
-        default: begin
-          state <= IDLE;
-        end
       endcase
     end
   end
