@@ -77,3 +77,4 @@ early: $(CHECKED).odb
 layout-image: $(FLOW)/7_place/7_place.odb
 	FLOW_PICTURE_DEF=$(FLOW)/7_place/7_place.def FLOW_PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/picture.tcl > $(FLOW)/picture.log 2>&1 || { tail $(FLOW)/picture.log; exit 1; }
+include scripts/checks.mk

@@ -103,10 +103,12 @@ Reset from X
 holds both resets low for 20 core cycles with both clocks running and every
 input idle (``res_ready`` high, ``scan_en`` low), releases them, and runs 100
 core cycles more. From the fourth edge of each clock onward, ``desc_ready``,
-``res_valid`` and ``scan_out`` are sampled at every ``clk_core`` edge and
-``pay_tready`` at every ``clk_pb`` edge. The interface allows three edges for
-the handshakes to fall, so earlier samples are not judged. Any X or Z fails
-the run, which prints the first samples of each port that fails.
+``res_valid`` are sampled at every ``clk_core`` edge and ``pay_tready`` at
+every ``clk_pb`` edge. The interface allows three edges for the handshakes to
+fall, so earlier samples are not judged. Any X or Z fails the run, which prints
+the first samples of each port that fails. ``scan_out`` is not a control output
+and is not judged. In functional mode it shows the last flip-flop of each
+chain, which has no reset, and nothing outside reads it then.
 
 The same bench runs on the RTL and on a netlist. The netlist runs with the
 kit's cell models and the project's macro models, without timing. The kit has

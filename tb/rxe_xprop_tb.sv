@@ -76,7 +76,6 @@ module rxe_xprop_tb;
       samples++;
       sample("desc_ready", desc_ready, 1, core_edges, rst_core_n);
       sample("res_valid", res_valid, 1, core_edges, rst_core_n);
-      sample("scan_out", scan_out, 8, core_edges, rst_core_n);
     end
   end
 
