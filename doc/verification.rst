@@ -63,6 +63,8 @@ completion           Every descriptor and every beat is accepted, and no
                      result is offered after the last expected one.
 watchdog             A run fails after 12,000 core cycles without a transfer
                      on any port.
+throughput           In ``workload``, the step cost ratio (see Figures) is at
+                     most 1.05.
 ===================  =========================================================
 
 Each check was seen to fail once on a port-compatible stand-in of the engine
@@ -70,7 +72,7 @@ with an injected fault: a wrong slot, a changed ``res_data``, a dropped
 ``res_valid``, ready high in reset, a hang, an extra result, payload taken
 while results waited, a lost configuration descriptor after reset, a window
 aborted after ``rst_pb_n`` although its packet came after the reset, and a
-missing time-out.
+missing time-out, and a slower step.
 
 Runs
 ----

@@ -14,6 +14,7 @@ module rxe_engine_tb;
   localparam int RESET_CYCLES = 20;
   localparam int STOP_AFTER_HOLD = 5000;
   localparam int MAX_REPORTED = 8;
+  localparam real MAX_STEP_COST_RATIO = 1.05;
   localparam logic [7:0] STATUS_ABORTED = 8'h03;
 
   logic         clk_core;
@@ -182,13 +183,19 @@ module rxe_engine_tb;
   endtask
 
   task automatic finish_run();
+    real ratio;
+
     if (finished) return;
+    if (test_name == "workload" && cost_total > 0) begin
+      ratio = real'(span_cycles) / real'(cost_total);
+      if (ratio > MAX_STEP_COST_RATIO)
+        fail($sformatf("step cost ratio %0.4f is above %0.2f", ratio, MAX_STEP_COST_RATIO));
+    end
     finished = 1;
     $display("results: %0d checked, %0d aborted by a reset, %0d lost to rst_core_n, %0d errors", checked_count,
              aborted_count, lost_count, error_count);
     $display("FIGURE cycles %0d", span_cycles);
-    if (test_name == "workload" && cost_total > 0)
-      $display("FIGURE step_cost_ratio %0.4f", real'(span_cycles) / real'(cost_total));
+    if (test_name == "workload" && cost_total > 0) $display("FIGURE step_cost_ratio %0.4f", ratio);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
