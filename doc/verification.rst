@@ -71,8 +71,14 @@ Each check was seen to fail once on a port-compatible stand-in of the engine
 with an injected fault: a wrong slot, a changed ``res_data``, a dropped
 ``res_valid``, ready high in reset, a hang, an extra result, payload taken
 while results waited, a lost configuration descriptor after reset, a window
-aborted after ``rst_pb_n`` although its packet came after the reset, and a
-missing time-out, and a slower step.
+aborted after ``rst_pb_n`` although its packet came after the reset, a missing
+time-out and a slower step. The unknown-value check can fail only in a
+four-state simulator. It was seen to fail there on an earlier payload FIFO
+whose pointers stayed X through reset.
+
+Verilator, which the sign-off uses, simulates in two states. The bench uses no
+DPI and writes no file, so a four-state event simulator runs the same sources
+and plusargs unchanged.
 
 Runs
 ----
