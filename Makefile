@@ -78,3 +78,26 @@ layout-image: $(FLOW)/7_place/7_place.odb
 	FLOW_PICTURE_DEF=$(FLOW)/7_place/7_place.def FLOW_PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/picture.tcl > $(FLOW)/picture.log 2>&1 || { tail $(FLOW)/picture.log; exit 1; }
 include scripts/checks.mk
+
+# vectors and tests
+.PHONY: vectors ci ci-model ci-function ci-flow ci-early ci-floorplan
+
+vectors:
+	python3 -m model.vectors
+
+# test steps of CI; .ci/run runs each prerequisite of ci in its own make call and counts them
+ci: ci-model ci-function ci-flow ci-early ci-floorplan
+
+ci-model:
+	python3 -m pytest -q model tests
+
+ci-function:
+	signoff run signoff/rxe_engine.toml --only lock,design,bench,mutants --out build/ci/function -j 8
+
+ci-flow: flow-check
+
+ci-early: early
+	signoff run signoff/rxe_engine.toml --early $(FLOW)/early.def --out build/ci/early -j 8
+
+ci-floorplan: $(CHECKED).odb
+	python3 scripts/check_floorplan.py $(CHECKED).def --stack $(FLOW)/stack

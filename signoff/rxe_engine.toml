@@ -8,6 +8,8 @@ size_ratio = 0.75
 
 [files]
 synth = "build/flow/synth/rxe_engine.v"
+def = "build/flow/final/rxe_engine.def"
+gds = "build/flow/final/rxe_engine.gds"
 
 [[mode]]
 name = "func"
@@ -34,3 +36,54 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched after global placement, and the RTL ties scan_out low"
+
+# budgets that the locked limits do not give (derived in the timing chapter)
+[[timing.port]]
+name = "desc_ready"
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = "res_ready"
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "pay_tready"
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = "desc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "pay_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+output_ns = [0.0, 0.56]
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_pb_n"]
+modes = ["func"]
+reason = "both reset pins are asynchronous and enter only two-stage reset synchronizers, one in each domain for rst_core_n and rst_pb_n and one on clk_pb for their AND"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.wr_gray", "u_fifo.rd_gray"]
+reason = "Gray pointers of the payload FIFO, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_entry*.word"]
+reason = "payload FIFO words, read on clk_core only once the synchronized write pointer covers them"
