@@ -114,7 +114,7 @@ Run                 Vectors          Purpose                                Find
 ``reset_core``      long             Three ``rst_core_n`` pulses in         R5, R6, M2,
                                      mid-traffic, the second with results   S3
                                      waiting at the port.
-``reset_pb``        long             Three ``rst_pb_n`` pulses in           R5, R6, M2,
+``reset_pb``        long             Five ``rst_pb_n`` pulses in            R5, R6, M2,
                                      mid-traffic, the last with the rest    S3, S4
                                      of the stream withheld.
 ``random`` (seeds   random1 to       Random patterns and texts, with gaps   R1, S5
@@ -136,14 +136,15 @@ The payload stream restarts at that candidate's packet, including a packet
 that had already been sent. Results of candidates accepted before the reset
 and not yet delivered are lost, and every later result must equal the model.
 
-In ``reset_pb`` the first pulse falls inside a packet a quarter of the way
-through the stream, and the second at a random point after half the results.
-The rest of a cut packet is never sent. A candidate whose packet was sent,
-wholly or in part, before the pin fell may end *aborted*. Every candidate whose
-packet is sent after the reset must equal the model. The third pulse falls
-inside one of the last three packets, and the rest of the stream is withheld.
-The candidates left without packets can then only end by the 1,024-cycle
-time-out, and a missing time-out stops the run at the watchdog.
+In ``reset_pb`` the first and third pulses fall inside a packet, a sixth and
+half of the way through the stream. The second and fourth fall at random points
+after a third and two thirds of the results. The rest of a cut packet is never
+sent. A candidate whose packet was sent, wholly or in part, before the pin fell
+may end *aborted*. Every candidate whose packet is sent after the reset must
+equal the model. The fifth pulse falls inside one of the last three packets,
+and the rest of the stream is withheld. The candidates left without packets
+can then only end by the 1,024-cycle time-out, and a missing time-out stops the
+run at the watchdog.
 
 Figures
 -------

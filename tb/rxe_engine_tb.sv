@@ -12,6 +12,7 @@ module rxe_engine_tb;
   localparam int WATCHDOG_CYCLES = 12000;
   localparam int RUN_LIMIT_CYCLES = 4000000;
   localparam int RESET_CYCLES = 20;
+  localparam int PB_PULSES = 5;
   localparam int STOP_AFTER_HOLD = 5000;
   localparam int MAX_REPORTED = 8;
   localparam real MAX_STEP_COST_RATIO = 1.05;
@@ -665,18 +666,20 @@ module rxe_engine_tb;
     end
   endtask
 
-  // The third rst_pb_n cuts a packet near the end and the rest of the stream is withheld, so the candidates left
-  // without packets can only end by the time-out.
+  // Pulses alternate between a cut packet and a random point after a share of the results. The last one cuts a
+  // packet near the end and the rest of the stream is withheld, so the candidates left without packets can only end
+  // by the time-out.
   task automatic schedule_pb_resets();
     int packets;
     packets = packet_first.size();
-    for (int k = 1; k <= 3; k++) begin
-      if (k == 2) begin
-        while (!file_done && exp_next < expected.size() / 2) @(posedge clk_core);
+    for (int k = 1; k <= PB_PULSES; k++) begin
+      if (k % 2 == 0) begin
+        while (!file_done && exp_next < k * expected.size() / (PB_PULSES + 1)) @(posedge clk_core);
         wait_core(draw(CONTROL_STREAM, 300));
       end else begin
-        while (!file_done && !inside_packet(k == 1 ? packets / 4 : packets - 3)) @(posedge clk_pb);
-        pb_drop_rest = k == 3;
+        while (!file_done && !inside_packet(k == PB_PULSES ? packets - 3 : k * packets / (PB_PULSES + 1)))
+          @(posedge clk_pb);
+        pb_drop_rest = k == PB_PULSES;
       end
       if (file_done) return;
       $display("rst_pb_n pulse %0d at result %0d, beat %0d", k, exp_next, beat_next);
