@@ -56,55 +56,57 @@ module rxe_desc_decoder (
   logic [15:0][6:0] rule_entry;
   logic [15:0]      rule_anchored;
 
-  // port
+  // configuration holding register
+  logic        config_pending;
+  logic        config_rule;
+  logic        config_apply;
+  logic [70:0] config_data;
+
   assign kind = desc_data[95:94];
 
   // configuration also waits one cycle after a hand-off to the reader, in
   // case the idle flag trails the reader's state by a cycle
   assign config_allowed = engine_idle && queue_count == 2'd0 && !handoff_last;
+  assign config_apply = config_pending && config_allowed;
 
-  always_comb begin
-    case (kind)
-      KIND_CANDIDATE: desc_ready = queue_count != 2'd2;
-      KIND_PROGRAM:   desc_ready = config_allowed;
-      KIND_RULE:      desc_ready = config_allowed;
-      default:        desc_ready = 1'b1;
-    endcase
-    if (rst_core) begin
-      desc_ready = 1'b0;
-    end
-  end
-
+  // desc_ready comes from registers only, so no path runs from desc_data to it
+  assign desc_ready = !rst_core && queue_count != 2'd2 && (!config_pending || config_apply);
   assign accept = desc_valid && desc_ready;
 
-  // program words
   always_ff @(posedge clk) begin
     if (rst_core) begin
-      prog_we <= 1'b0;
-    end else begin
-      prog_we <= accept && kind == KIND_PROGRAM;
+      config_pending <= 1'b0;
+    end else if (accept) begin
+      config_pending <= kind == KIND_PROGRAM || kind == KIND_RULE;
+    end else if (config_apply) begin
+      config_pending <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept && kind == KIND_PROGRAM) begin
-      prog_addr <= desc_data[70:64];
-      prog_wdata <= desc_data[63:0];
+    if (accept && (kind == KIND_PROGRAM || kind == KIND_RULE)) begin
+      config_rule <= kind == KIND_RULE;
+      config_data <= desc_data[70:0];
     end
   end
+
+  // program words
+  assign prog_we = config_apply && !config_rule;
+  assign prog_addr = config_data[70:64];
+  assign prog_wdata = config_data[63:0];
 
   // rule table
   logic       rule_write;
   logic [3:0] rule_index;
 
-  assign rule_write = accept && kind == KIND_RULE;
-  assign rule_index = desc_data[67:64];
+  assign rule_write = config_apply && config_rule;
+  assign rule_index = config_data[67:64];
 
   always_ff @(posedge clk) begin
     if (rst_core) begin
       rule_valid <= '0;
     end else if (rule_write) begin
-      rule_valid[rule_index] <= desc_data[8];
+      rule_valid[rule_index] <= config_data[8];
     end
   end
 
@@ -122,8 +124,8 @@ module rxe_desc_decoder (
     logic       anchored;
 
     always_ff @(posedge rule_clk) begin
-      entry <= desc_data[6:0];
-      anchored <= desc_data[7];
+      entry <= config_data[6:0];
+      anchored <= config_data[7];
     end
 
     assign rule_entry[index] = entry;
@@ -144,7 +146,17 @@ module rxe_desc_decoder (
   assign length = desc_data[71:56];
   assign window_end = {1'b0, offset} + {1'b0, length};
   assign bad_range = length == '0 || window_end > LAST_POSITION_END;
-  assign bad_rule = rule[7:4] != '0 || !rule_valid[rule[3:0]];
+  // a candidate taken in the cycle that its rule is written sees the new entry
+  logic       rule_forward;
+  logic       rule_is_valid;
+  logic [6:0] rule_entry_now;
+  logic       rule_anchored_now;
+
+  assign rule_forward = rule_write && rule_index == rule[3:0];
+  assign rule_is_valid = rule_forward ? config_data[8] : rule_valid[rule[3:0]];
+  assign rule_entry_now = rule_forward ? config_data[6:0] : rule_entry[rule[3:0]];
+  assign rule_anchored_now = rule_forward ? config_data[7] : rule_anchored[rule[3:0]];
+  assign bad_rule = rule[7:4] != '0 || !rule_is_valid;
 
   // candidate queue
   assign queue_push = accept && kind == KIND_CANDIDATE;
@@ -170,8 +182,8 @@ module rxe_desc_decoder (
       queue_tag[queue_tail] <= desc_data[23:0];
       queue_offset[queue_tail] <= offset;
       queue_length[queue_tail] <= length;
-      queue_entry[queue_tail] <= rule_entry[rule[3:0]];
-      queue_anchored[queue_tail] <= rule_anchored[rule[3:0]];
+      queue_entry[queue_tail] <= rule_entry_now;
+      queue_anchored[queue_tail] <= rule_anchored_now;
       queue_status[queue_tail] <= bad_range ? STATUS_BAD_RANGE : bad_rule ? STATUS_BAD_RULE : STATUS_RUN;
     end
   end

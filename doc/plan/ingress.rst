@@ -167,27 +167,37 @@ register with the FIFO, moves ``DROP`` back to ``PAIR`` and ``DRAIN`` to
 Descriptor decoder
 ~~~~~~~~~~~~~~~~~~
 
-``desc_ready`` is decided in the cycle from the kind bits of ``desc_data``,
-so a configuration descriptor is held at the port and a candidate behind it
-waits too.
+``desc_ready`` is decided from registers only, so no path runs from
+``desc_data`` to it. The decoder takes any kind of descriptor while the
+candidate queue has room and no configuration descriptor is waiting. A
+configuration descriptor is taken into a holding register of 71 bits (bits
+70:0 and its kind), and the port is then held until the descriptor has been
+applied.
 
-=========  ===========  ========================================================
-Kind       Ready when   Action
-=========  ===========  ========================================================
-candidate  queue has    decoded and queued
-           room
-program    engine idle  ``prog_we`` with address and word in the next cycle
+=========  ==============================================================
+Kind       Action
+=========  ==============================================================
+candidate  decoded and queued
+program    held, then ``prog_we`` with the held address and word
 word
-rule       engine idle  entry, anchored and valid bits written
+rule       held, then entry, anchored and valid bits written
 entry
-reserved   always       ignored
-=========  ===========  ========================================================
+reserved   ignored
+=========  ==============================================================
 
-Every ready is low while ``rst_core`` is asserted. The engine is idle for
-configuration when ``engine_idle`` is high, the candidate queue is empty, and
+The held descriptor is applied in the first cycle in which the engine is idle
+for configuration: ``engine_idle`` is high, the candidate queue is empty, and
 no candidate passed to the reader in the previous cycle, so an idle flag that
-trails the reader's state by one cycle still holds configuration back.
-Configuration is written at one descriptor per cycle.
+trails the reader's state by one cycle still holds configuration back. Because
+a configuration descriptor is applied only after every earlier candidate has
+left the queue and finished its window, the outcome is the one that the
+interface manual gives for a configuration descriptor held at the port.
+
+``desc_ready`` is also high in the cycle that applies the held descriptor, so
+configuration is written at one descriptor per cycle. A candidate taken in
+that cycle is decoded with the rule entry being written when it names the
+same index. Every ready is low while ``rst_core`` is asserted, and a held
+descriptor is dropped by ``rst_core``.
 
 The rule table has 16 entries of an entry address, an anchored bit and a valid
 bit. The valid bits are reset by ``rst_core``. The entry address and anchored
@@ -195,7 +205,8 @@ bit of each entry sit behind a clock gate that opens only on a write to that
 entry, and need no reset, because an invalid entry is never used.
 
 A candidate is decoded as it enters the two-entry queue, from the table as it
-is then. This is safe because configuration waits for an empty queue. The
+is then. This is safe because configuration is applied only to an empty queue,
+and no candidate is taken while a configuration descriptor waits. The
 queue holds tag, offset, length, entry address, anchored bit and status, and
 the reader receives registers only.
 
