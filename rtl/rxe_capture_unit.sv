@@ -251,20 +251,37 @@ module rxe_capture_unit (
   end
 
   // references and holds
+  // the marks of EP enter the references a cycle late, in DP, to keep them off the placement
+  // path; the allocator leaves out the copies of the last two cycles instead
   logic [255:0] refs [2];
   logic [255:0] held;
   logic [255:0] marks;
+  logic         marked_lane [4];
+  logic [7:0]   marked_ptr [4];
+  logic         marked_half;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (rst || window_clear) begin
+        marked_lane[lane] <= 1'b0;
+      end else begin
+        marked_lane[lane] <= mark_lane[lane];
+      end
+      marked_ptr[lane] <= mark_ptr[lane];
+    end
+    marked_half <= list_half;
+  end
 
   always_comb begin
     marks = '0;
     for (int lane = 0; lane < 4; lane++) begin
-      if (mark_lane[lane]) begin
-        marks[mark_ptr[lane]] = 1'b1;
+      if (marked_lane[lane]) begin
+        marks[marked_ptr[lane]] = 1'b1;
       end
     end
     for (int bank = 0; bank < 4; bank++) begin
-      if (copy_take[bank]) begin
-        marks[{2'(bank), alloc_index[bank]}] = 1'b1;
+      if (write_en[bank]) begin
+        marks[{2'(bank), write_index[bank]}] = 1'b1;
       end
     end
   end
@@ -273,8 +290,9 @@ module rxe_capture_unit (
     for (int half = 0; half < 2; half++) begin
       if (rst || window_clear) begin
         refs[half] <= '0;
-      end else if (list_half == 1'(half)) begin
-        refs[half] <= (list_start ? '0 : refs[half]) | marks;
+      end else begin
+        refs[half] <= (list_start && list_half == 1'(half) ? '0 : refs[half])
+            | (marked_half == 1'(half) ? marks : '0);
       end
     end
   end
@@ -296,87 +314,97 @@ module rxe_capture_unit (
   end
 
   // allocator
-  // the second free index stands in when the first was taken in the cycle the search could
-  // not see
+  // the search sees the references two cycles late, so the three lowest free indexes are kept
+  // and the copies of the last two cycles are passed over
   logic [255:0] busy;
-  logic         first_ok [4];
-  logic [5:0]   first_index [4];
-  logic         second_ok [4];
-  logic [5:0]   second_index [4];
-  logic         taken [4];
-  logic [5:0]   taken_index [4];
+  logic         free_ok [4][3];
+  logic [5:0]   free_index [4][3];
+  logic         taken [4][2];
+  logic [5:0]   taken_index [4][2];
 
   always_comb begin
     busy = refs[0] | refs[1] | held;
     busy[0] = 1'b1;
   end
 
-  logic       first_ok_next [4];
-  logic [5:0] first_index_next [4];
-  logic       second_ok_next [4];
-  logic [5:0] second_index_next [4];
+  logic       free_ok_next [4][3];
+  logic [5:0] free_index_next [4][3];
 
-  // two lowest free indexes by groups of eight
+  // three lowest free indexes of a bank by a tree of merges, lower half first
+  typedef struct packed {
+    logic [1:0]      count;
+    logic [2:0][5:0] index;
+  } lowest_t;
+
+  function automatic lowest_t merge_lowest(lowest_t low, lowest_t high);
+    lowest_t result;
+    result.count = low.count + high.count > 3'd3 ? 2'd3 : low.count + high.count;
+    case (low.count)
+      2'd0:    result.index = high.index;
+      2'd1:    result.index = {high.index[1], high.index[0], low.index[0]};
+      2'd2:    result.index = {high.index[0], low.index[1], low.index[0]};
+      default: result.index = low.index;
+    endcase
+    return result;
+  endfunction
+
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      logic       group_one [8];
-      logic       group_two [8];
-      logic [2:0] group_first [8];
-      logic [2:0] group_second [8];
-      for (int group = 0; group < 8; group++) begin
-        group_one[group] = 1'b0;
-        group_two[group] = 1'b0;
-        group_first[group] = '0;
-        group_second[group] = '0;
-        for (int bit_index = 7; bit_index >= 0; bit_index--) begin
-          if (!busy[64 * bank + 8 * group + bit_index]) begin
-            group_two[group] = group_one[group];
-            group_second[group] = group_first[group];
-            group_one[group] = 1'b1;
-            group_first[group] = 3'(bit_index);
-          end
+      lowest_t level [7][64];
+      for (int bit_index = 0; bit_index < 64; bit_index++) begin
+        level[0][bit_index].count = {1'b0, !busy[64 * bank + bit_index]};
+        level[0][bit_index].index = {3{6'(bit_index)}};
+      end
+      for (int depth = 1; depth < 7; depth++) begin
+        for (int node = 0; node < 64 >> depth; node++) begin
+          level[depth][node] = merge_lowest(level[depth - 1][2 * node], level[depth - 1][2 * node + 1]);
         end
       end
-      first_ok_next[bank] = 1'b0;
-      first_index_next[bank] = '0;
-      second_ok_next[bank] = 1'b0;
-      second_index_next[bank] = '0;
-      for (int group = 7; group >= 0; group--) begin
-        if (group_one[group]) begin
-          second_ok_next[bank] = group_two[group] || first_ok_next[bank];
-          second_index_next[bank] = group_two[group] ? {3'(group), group_second[group]} : first_index_next[bank];
-          first_ok_next[bank] = 1'b1;
-          first_index_next[bank] = {3'(group), group_first[group]};
-        end
+      for (int rank = 0; rank < 3; rank++) begin
+        free_ok_next[bank][rank] = 2'(rank) < level[6][0].count;
+        free_index_next[bank][rank] = level[6][0].index[rank];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 4; bank++) begin
-      if (rst) begin
-        first_ok[bank] <= 1'b0;
-        second_ok[bank] <= 1'b0;
-        taken[bank] <= 1'b0;
-      end else begin
-        first_ok[bank] <= first_ok_next[bank];
-        second_ok[bank] <= second_ok_next[bank];
-        taken[bank] <= copy_take[bank];
+      for (int rank = 0; rank < 3; rank++) begin
+        if (rst) begin
+          free_ok[bank][rank] <= 1'b0;
+        end else begin
+          free_ok[bank][rank] <= free_ok_next[bank][rank];
+        end
+        free_index[bank][rank] <= free_index_next[bank][rank];
       end
-      first_index[bank] <= first_index_next[bank];
-      second_index[bank] <= second_index_next[bank];
-      taken_index[bank] <= alloc_index[bank];
+      if (rst) begin
+        taken[bank][0] <= 1'b0;
+        taken[bank][1] <= 1'b0;
+      end else begin
+        taken[bank][0] <= copy_take[bank];
+        taken[bank][1] <= taken[bank][0];
+      end
+      taken_index[bank][0] <= alloc_index[bank];
+      taken_index[bank][1] <= taken_index[bank][0];
     end
   end
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      if (taken[bank] && first_index[bank] == taken_index[bank]) begin
-        alloc_ok[bank] = first_ok[bank] && second_ok[bank];
-        alloc_index[bank] = second_index[bank];
+      logic passed [3];
+      for (int rank = 0; rank < 3; rank++) begin
+        passed[rank] = (taken[bank][0] && free_index[bank][rank] == taken_index[bank][0])
+            || (taken[bank][1] && free_index[bank][rank] == taken_index[bank][1]);
+      end
+      if (!passed[0]) begin
+        alloc_ok[bank] = free_ok[bank][0];
+        alloc_index[bank] = free_index[bank][0];
+      end else if (!passed[1]) begin
+        alloc_ok[bank] = free_ok[bank][1];
+        alloc_index[bank] = free_index[bank][1];
       end else begin
-        alloc_ok[bank] = first_ok[bank];
-        alloc_index[bank] = first_index[bank];
+        alloc_ok[bank] = free_ok[bank][2];
+        alloc_index[bank] = free_index[bank][2];
       end
     end
   end

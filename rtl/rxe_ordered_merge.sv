@@ -952,15 +952,11 @@ module rxe_ordered_merge
       words_done <= '0;
       tail_count <= '0;
       dp_half <= 1'b0;
-      cam_count <= '0;
-      cam_valid <= '0;
     end else if (close_now) begin
       list_count <= '0;
       words_done <= '0;
       tail_count <= '0;
       dp_half <= !dp_half;
-      cam_count <= '0;
-      cam_valid <= '0;
     end else begin
       list_count <= list_count_new;
       words_done <= words_done + 5'(whole);
@@ -968,11 +964,29 @@ module rxe_ordered_merge
       for (int index = 0; index < 3; index++) begin
         tail[index] <= whole ? combined[index + 4] : combined[index];
       end
-      if (lookup_used && !lookup_hit) begin
-        cam[cam_count[6:0]] <= lookup_query;
-        cam_valid[cam_count[6:0]] <= 1'b1;
-        cam_count <= cam_count + 8'd1;
-      end
+    end
+  end
+
+  // a new pair enters the table a cycle after its entry is taken, which is still before the
+  // next lookup compares, since a lookup starts at the earliest in the cycle after a use
+  logic cam_write;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush || close_now) begin
+      cam_write <= 1'b0;
+    end else begin
+      cam_write <= lookup_used && !lookup_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flush || close_now) begin
+      cam_count <= '0;
+      cam_valid <= '0;
+    end else if (cam_write) begin
+      cam[cam_count[6:0]] <= lookup_query;
+      cam_valid[cam_count[6:0]] <= 1'b1;
+      cam_count <= cam_count + 8'd1;
     end
   end
 

@@ -151,6 +151,10 @@ module rxe_sequencer
   logic [4:0]  step_word;
   logic        steps_over;
 
+  // the byte of the next step is taken ahead, so the reader never waits on EX
+  logic        next_byte_valid;
+  logic [7:0]  next_byte;
+
   // EX: match cut-off
   logic       lane_kill_chain [5];
   logic       match_fire;
@@ -283,18 +287,16 @@ module rxe_sequencer
     lr_next = '0;
     lr_next.kind = step_kind;
     lr_next.position = step_position;
-    lr_next.value = step_started ? step_value : byte_data;
+    lr_next.value = step_started ? step_value : next_byte;
     lr_next.tag = step_tag;
     lr_issue = 1'b0;
     list_read = 1'b0;
     step_start = 1'b0;
     step_end = 1'b0;
-    byte_ready = 1'b0;
 
     if (state == RUN && !steps_over && advance) begin
       if (!step_started && step_kind == KIND_BYTE) begin
-        byte_ready = 1'b1;
-        step_start = byte_valid;
+        step_start = next_byte_valid;
       end else if (!step_started) begin
         step_start = 1'b1;
       end
@@ -319,10 +321,33 @@ module rxe_sequencer
     end
   end
 
+  assign byte_ready = state == RUN && !next_byte_valid && bytes_taken != length;
+
+  always_ff @(posedge clk) begin
+    if (rst || state != RUN) begin
+      next_byte_valid <= 1'b0;
+    end else if (byte_ready && byte_valid) begin
+      next_byte_valid <= 1'b1;
+    end else if (step_start && step_kind == KIND_BYTE) begin
+      next_byte_valid <= 1'b0;
+    end
+    if (byte_ready && byte_valid) begin
+      next_byte <= byte_data;
+    end
+  end
+
   assign list_read_half = step_index[0] ^ (step_kind == KIND_SEED);
   assign list_read_word = step_word;
-  assign list_half_reset = step_start && step_kind != KIND_END;
-  assign list_half_reset_which = !(step_index[0] ^ (step_kind == KIND_SEED));
+  // the half that a new step builds is reset a cycle late, which is safe because
+  // its first word is written four cycles after the step starts at the earliest
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      list_half_reset <= 1'b0;
+    end else begin
+      list_half_reset <= step_start && step_kind != KIND_END;
+    end
+    list_half_reset_which <= !(step_index[0] ^ (step_kind == KIND_SEED));
+  end
 
   // step bookkeeping
   always_ff @(posedge clk) begin
@@ -340,7 +365,7 @@ module rxe_sequencer
     end else begin
       if (step_start) begin
         step_started <= 1'b1;
-        step_value <= byte_data;
+        step_value <= next_byte;
       end
       if (match_fire && ex_slot.tag == step_tag) begin
         step_killed <= 1'b1;

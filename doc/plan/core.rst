@@ -60,6 +60,11 @@ Every slot carries its step's byte, its position p, a two-bit step tag and a
 killed flag. The tag tells the slots of two overlapping steps apart in LR to
 EX.
 
+The sequencer takes the byte of the next step from the window reader into a
+register of its own as soon as the previous one has been used, and never more
+than the window's length. The reader's handshake thus depends on registers
+only and not on the lanes in EX.
+
 Instruction execution
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -145,16 +150,20 @@ bank that neither DP nor EX uses, and after 15 cycles of waiting it holds off
 the lanes' reads on its bank.
 
 A vector is free when it is in neither list and not held. The capture unit
-keeps one 256-bit reference bitmap per list half: EP marks the pointer of
-every survivor in the half being built, and clears that half in the first
-cycle of a new step, when the list that used it two steps before is dead. The
-hold bitmap keeps a recorded match from the moment it is recorded until the
+keeps one 256-bit reference bitmap per list half. EP names the pointer of
+every survivor in the half being built, and the mark enters the bitmap in the
+next cycle, in DP, together with the copy write, so the 256-bit update stays
+off the placement path. EP clears the half in the first cycle of a new step,
+when the list that used it two steps before is dead. A survivor without a copy
+shares its source's pointer, which the other half holds until the mark has
+arrived. The hold bitmap keeps a recorded match from the moment it is recorded until the
 formatter releases it, or until its window ends without a match. Vector 0 is
 never free.
 
-The allocator finds the lowest two free entries of each bank from these
-registers, one cycle ahead. When the lowest one was taken in the cycle that
-the search did not see, the second stands in. When a copy waits and no bank
+The allocator finds the lowest three free entries of each bank from these
+registers, one cycle ahead, by a tree of merges over the 64 entries. The
+search therefore misses the copies of the last two cycles, and it passes over
+those of its three entries that they took. When a copy waits and no bank
 has a free entry for 256 cycles, the window ends as *unverified*.
 
 Packing and the list write
@@ -165,7 +174,9 @@ and including a close marker. A live entry is checked against the live pairs
 of the list, a 128-entry table of ``{pc, ptr}`` that DP fills with every live
 survivor it keeps without a save. The check is registered: the entry waits at
 the head while its pair is taken as the query and compared, two cycles, and DP
-checks one live entry per cycle at most.
+checks one live entry per cycle at most. A new pair is written into the table
+in the cycle after its entry is taken, which is still before the next query is
+compared.
 
 The kept survivors are appended to the tail word register. A whole word goes
 to the packed-word queue with its index, and the partly filled tail stays in
@@ -176,7 +187,8 @@ the other half.
 
 LW writes one word a cycle from the packed-word queue. The thread list counts
 the words written to each half and records the word count when the list
-closes.
+closes. The counts of the half that a step builds are cleared in the cycle
+after the step starts in LR, which is before its first word can be written.
 
 Overlap of steps
 ~~~~~~~~~~~~~~~~
