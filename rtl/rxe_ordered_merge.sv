@@ -489,33 +489,39 @@ module rxe_ordered_merge
   end
 
   // dedup against the next list and within the chunk
+  // the gate of the whole cycle enters only at the end, since nothing is placed without it
   logic [95:0] bitmap;
+  logic        place_gate;
+  logic [POSITIONS-1:0] eligible;
   logic [POSITIONS-1:0] active;
   logic [POSITIONS-1:0] hit;
   logic [POSITIONS-1:0] is_live;
   logic [POSITIONS-1:0] survive;
   logic [POSITIONS-1:0] copy;
   logic [POSITIONS-1:0] placed;
-  logic [3:0]           survive_rank [POSITIONS];
-  logic [3:0]           copy_rank [POSITIONS];
+
+  assign place_gate = run && !walk_fetch && !walk_step;
 
   always_comb begin
     for (int pos = 0; pos < POSITIONS; pos++) begin
-      active[pos] = run && !walk_fetch && !walk_step && need[pos] && !blocked[pos];
+      eligible[pos] = need[pos] && !blocked[pos];
+      active[pos] = place_gate && eligible[pos];
       is_live[pos] = ep_cand[pos].addr < 7'(EPSILON_BASE) && live[ep_cand[pos].addr];
       hit[pos] = ep_cand[pos].addr < 7'(EPSILON_BASE) && bitmap[ep_cand[pos].addr] && !ep_list_start;
       for (int other = 0; other < pos; other++) begin
-        if (active[other] && ep_cand[other].addr == ep_cand[pos].addr) begin
+        if (eligible[other] && ep_cand[other].addr == ep_cand[pos].addr) begin
           hit[pos] = 1'b1;
         end
       end
-      survive[pos] = active[pos] && (is_live[pos] || !hit[pos]);
+      survive[pos] = eligible[pos] && (is_live[pos] || !hit[pos]);
       copy[pos] = survive[pos] && copy_capable[pos];
     end
   end
 
-  // the cut counts every remaining position, dropped or not, so it does not wait for the dedup
+  // the cut counts every remaining position, dropped or not, so it does not wait for the dedup;
+  // both counts grow with the position, so the cut is a prefix without a chain
   logic [POSITIONS-1:0] room_ok;
+  logic [1:0]           copy_slot [POSITIONS];
 
   always_comb begin
     for (int pos = 0; pos < POSITIONS; pos++) begin
@@ -524,33 +530,40 @@ module rxe_ordered_merge
       needed = 5'd1;
       copies = '0;
       for (int other = 0; other <= pos; other++) begin
-        needed = needed + 5'(need[other] && !blocked[other]);
-        copies = copies + 5'(need[other] && !blocked[other] && copy_capable[other]);
+        needed = needed + 5'(eligible[other]);
+        copies = copies + 5'(eligible[other] && copy_capable[other]);
       end
       room_ok[pos] = needed <= queue_room && copies <= 5'(avail_count);
-    end
-    for (int pos = 0; pos < POSITIONS; pos++) begin
-      logic [3:0] survivors;
-      logic [3:0] copies;
-      survivors = '0;
-      copies = '0;
-      for (int other = 0; other < pos; other++) begin
-        survivors = survivors + 4'(survive[other]);
-        copies = copies + 4'(copy[other]);
-      end
-      survive_rank[pos] = survivors;
-      copy_rank[pos] = copies;
+      copy_slot[pos] = 2'(copies - 5'd1);
     end
   end
 
+  // ranks of the survivors, by a tree of pair sums
+  logic [3:0] survive_rank [POSITIONS];
+  logic [3:0] survive_total;
+
   always_comb begin
-    logic stop;
-    stop = 1'b0;
+    logic [1:0] pair_sum [POSITIONS / 2];
+    logic [3:0] pair_before [POSITIONS / 2];
+    for (int pair = 0; pair < POSITIONS / 2; pair++) begin
+      pair_sum[pair] = 2'(survive[2 * pair]) + 2'(survive[2 * pair + 1]);
+    end
+    pair_before[0] = '0;
+    pair_before[1] = 4'(pair_sum[0]);
+    pair_before[2] = 4'(pair_sum[0]) + 4'(pair_sum[1]);
+    pair_before[3] = pair_before[2] + 4'(pair_sum[2]);
+    pair_before[4] = pair_before[2] + (4'(pair_sum[2]) + 4'(pair_sum[3]));
+    pair_before[5] = pair_before[4] + 4'(pair_sum[4]);
+    for (int pair = 0; pair < POSITIONS / 2; pair++) begin
+      survive_rank[2 * pair] = pair_before[pair];
+      survive_rank[2 * pair + 1] = pair_before[pair] + 4'(survive[2 * pair]);
+    end
+    survive_total = pair_before[5] + 4'(pair_sum[5]);
+  end
+
+  always_comb begin
     for (int pos = 0; pos < POSITIONS; pos++) begin
-      if (!room_ok[pos]) begin
-        stop = 1'b1;
-      end
-      placed[pos] = active[pos] && !stop;
+      placed[pos] = active[pos] && room_ok[pos];
     end
   end
 
@@ -558,14 +571,26 @@ module rxe_ordered_merge
   logic [POSITIONS-1:0] place_copy;
   logic [3:0]           placed_count;
   logic                 complete;
+  logic                 all_placed;
 
+  // every survivor up to the cut is placed, so the count of the placed ones is the rank
+  // of the first position past the cut
   always_comb begin
-    placed_count = '0;
     complete = run && !walk_fetch && !walk_step && !walk_active && !has_empty;
-    for (int pos = 0; pos < POSITIONS; pos++) begin
+    all_placed = 1'b1;
+    placed_count = survive_total;
+    for (int pos = POSITIONS - 1; pos >= 0; pos--) begin
       place_survivor[pos] = placed[pos] && survive[pos];
       place_copy[pos] = placed[pos] && copy[pos];
-      placed_count = placed_count + 4'(place_survivor[pos]);
+      if (eligible[pos] && !room_ok[pos]) begin
+        placed_count = survive_rank[pos];
+        all_placed = 1'b0;
+      end
+    end
+    if (!place_gate) begin
+      placed_count = '0;
+    end
+    for (int pos = 0; pos < POSITIONS; pos++) begin
       if (need[pos] && !placed[pos]) begin
         complete = 1'b0;
       end
@@ -573,6 +598,8 @@ module rxe_ordered_merge
   end
 
   // copy banks
+  // a copy takes the bank of its rank among the positions that could copy, dropped or not, as
+  // the cut reserved it; a dropped copy leaves its bank unused for the cycle
   logic [1:0] avail_bank [4];
 
   always_comb begin
@@ -589,6 +616,8 @@ module rxe_ordered_merge
     end
   end
 
+  logic [POSITIONS-1:0] copy_here [4];
+
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       copy_take[bank] = 1'b0;
@@ -596,14 +625,18 @@ module rxe_ordered_merge
       copy_isave[bank] = 1'b0;
       copy_islot[bank] = '0;
       copy_saves[bank] = '0;
-    end
-    for (int pos = 0; pos < POSITIONS; pos++) begin
-      if (place_copy[pos]) begin
-        copy_take[avail_bank[copy_rank[pos][1:0]]] = 1'b1;
-        copy_source[avail_bank[copy_rank[pos][1:0]]] = pos < RESTART_BASE ? 3'(pos / 2) : 3'd4;
-        copy_isave[avail_bank[copy_rank[pos][1:0]]] = ep_cand[pos].isave && pos < RESTART_BASE;
-        copy_islot[avail_bank[copy_rank[pos][1:0]]] = ep_lane_islot[pos / 2 % 4];
-        copy_saves[avail_bank[copy_rank[pos][1:0]]] = ep_cand[pos].saves;
+      for (int pos = 0; pos < POSITIONS; pos++) begin
+        copy_here[bank][pos] = eligible[pos] && copy_capable[pos] && room_ok[pos]
+            && alloc_ok[bank] && avail_bank[copy_slot[pos]] == 2'(bank);
+        if (copy_here[bank][pos]) begin
+          copy_source[bank] = pos < RESTART_BASE ? 3'(pos / 2) : 3'd4;
+          copy_isave[bank] = ep_cand[pos].isave && pos < RESTART_BASE;
+          copy_islot[bank] = ep_lane_islot[pos / 2 % 4];
+          copy_saves[bank] = ep_cand[pos].saves;
+        end
+        if (copy_here[bank][pos] && place_copy[pos]) begin
+          copy_take[bank] = 1'b1;
+        end
       end
     end
   end
@@ -613,7 +646,7 @@ module rxe_ordered_merge
   always_comb begin
     alloc_wait = 1'b0;
     for (int pos = 0; pos < POSITIONS; pos++) begin
-      if (copy[pos] && avail_count == '0) begin
+      if (active[pos] && copy[pos] && avail_count == '0) begin
         alloc_wait = 1'b1;
       end
     end
@@ -628,7 +661,7 @@ module rxe_ordered_merge
       mark_lane[lane] = 1'b0;
       mark_ptr[lane] = ep_lane_ptr[lane];
       for (int pos = 2 * lane; pos < 2 * lane + 2; pos++) begin
-        if (place_survivor[pos] && !copy[pos]) begin
+        if (place_survivor[pos] && !copy_capable[pos]) begin
           mark_lane[lane] = 1'b1;
         end
       end
@@ -641,10 +674,10 @@ module rxe_ordered_merge
   always_comb begin
     for (int pos = 0; pos < POSITIONS; pos++) begin
       entry_of[pos].close = 1'b0;
-      entry_of[pos].check = is_live[pos] && !copy[pos];
+      entry_of[pos].check = is_live[pos] && !copy_capable[pos];
       entry_of[pos].pc = ep_cand[pos].addr;
-      if (copy[pos]) begin
-        entry_of[pos].ptr = {avail_bank[copy_rank[pos][1:0]], alloc_index[avail_bank[copy_rank[pos][1:0]]]};
+      if (copy_capable[pos]) begin
+        entry_of[pos].ptr = {avail_bank[copy_slot[pos]], alloc_index[avail_bank[copy_slot[pos]]]};
       end else if (pos < RESTART_BASE) begin
         entry_of[pos].ptr = ep_lane_ptr[pos / 2];
       end else begin
@@ -659,14 +692,19 @@ module rxe_ordered_merge
   assign push_close = complete && ep_close;
   assign push_count = placed_count + 4'(push_close);
 
+  // slot q takes the survivor whose rank is q - tail, which is known from the registers
   always_ff @(posedge clk) begin
-    for (int pos = 0; pos < POSITIONS; pos++) begin
-      if (place_survivor[pos]) begin
-        queue[4'(queue_tail + survive_rank[pos])] <= entry_of[pos];
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      logic [3:0] offset;
+      offset = 4'(slot) - queue_tail;
+      for (int pos = 0; pos < POSITIONS; pos++) begin
+        if (place_survivor[pos] && survive_rank[pos] == offset) begin
+          queue[slot] <= entry_of[pos];
+        end
       end
-    end
-    if (push_close) begin
-      queue[4'(queue_tail + placed_count)] <= '{close: 1'b1, check: 1'b0, ptr: '0, pc: '0};
+      if (push_close && placed_count == offset) begin
+        queue[slot] <= '{close: 1'b1, check: 1'b0, ptr: '0, pc: '0};
+      end
     end
   end
 
@@ -783,8 +821,10 @@ module rxe_ordered_merge
       if (ep_list_start) begin
         bitmap <= '0;
       end
+      // a placed position that is dropped has its address marked already, or marked by an
+      // earlier position of the chunk, so marking every placed one needs no dedup
       for (int pos = 0; pos < POSITIONS; pos++) begin
-        if (place_survivor[pos]) begin
+        if (placed[pos]) begin
           bitmap[ep_cand[pos].addr] <= 1'b1;
         end
       end
@@ -984,10 +1024,29 @@ module rxe_ordered_merge
       cam_count <= '0;
       cam_valid <= '0;
     end else if (cam_write) begin
-      cam[cam_count[6:0]] <= lookup_query;
       cam_valid[cam_count[6:0]] <= 1'b1;
       cam_count <= cam_count + 8'd1;
     end
+  end
+
+  // each pair behind its own clock gate, so the table needs no hold multiplexers
+  for (genvar entry = 0; entry < LIST_LIMIT; entry++) begin : g_pair
+    logic pair_clk;
+
+    rxe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (cam_write && cam_count[6:0] == 7'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clk)
+    );
+
+    logic [14:0] stored;
+
+    always_ff @(posedge pair_clk) begin
+      stored <= lookup_query;
+    end
+
+    assign cam[entry] = stored;
   end
 
   // queue pointers

@@ -127,16 +127,21 @@ A candidate at an address that is not live is dropped when the next list's
 address bitmap has its address, or an earlier position of the chunk has the
 same address. A candidate at a live address that writes a slot always
 survives, since its vector is new. A live candidate without a save passes to
-DP marked for the live-pair check. The bitmap marks every survivor as it
-enters the survivor queue, and is cleared in the first cycle of the first
-chunk of each step, so no mark needs forwarding.
+DP marked for the live-pair check. The bitmap marks the address of every
+candidate that EP places, dropped or not, which keeps the dedup off the path of
+the marks and gives the same bitmap: a dropped candidate's address is marked
+already, or by an earlier position of the same chunk. The bitmap is cleared in
+the first cycle of the first chunk of each step, so no mark needs forwarding.
 
 Capture vectors
 ~~~~~~~~~~~~~~~
 
-Every survivor that writes a slot gets a new vector. The copy of rank r in a
-cycle takes the r-th bank that has a free entry, so a cycle places at most
-four copies. The copy is written in DP from the source lane's capture-data
+Every survivor that writes a slot gets a new vector. A position of the chunk
+that would write a slot takes the bank of its rank r among such positions, the
+r-th bank that has a free entry, whether the dedup keeps it or not. The cut of
+EP reserves that bank for it already, and a dropped copy leaves its bank
+unused for the cycle, so the bank choice does not wait for the dedup. A cycle
+places at most four copies. The copy is written in DP from the source lane's capture-data
 register (or from all ones for the restart thread): the instruction's save
 writes p into its slot, the entry's saves write p + 1, and an entry save wins
 over the instruction save on the same slot. Because the source stays in a
@@ -172,7 +177,9 @@ Packing and the list write
 DP takes up to four entries a cycle from the head of the survivor queue, up to
 and including a close marker. A live entry is checked against the live pairs
 of the list, a 128-entry table of ``{pc, ptr}`` that DP fills with every live
-survivor it keeps without a save. The check is registered: the entry waits at
+survivor it keeps without a save. Each pair is held in flip-flops behind a
+clock gate of its own that opens only when the pair is written, so the table
+needs no hold multiplexers. The check is registered: the entry waits at
 the head while its pair is taken as the query and compared, two cycles, and DP
 checks one live entry per cycle at most. A new pair is written into the table
 in the cycle after its entry is taken, which is still before the next query is
