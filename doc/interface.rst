@@ -106,9 +106,11 @@ Bits     Field       Meaning
 =======  ==========  ==========================================================
 
 Configuration descriptors take effect in order with candidates. A
-configuration descriptor is held at the port (``desc_ready`` low) until every
-earlier candidate has finished its window, so that a running window never sees
-a partly written program. Writing is then one descriptor a cycle. After
+configuration descriptor is accepted into a holding register, and the port then
+stays closed (``desc_ready`` low) until every earlier candidate has finished
+its window and the descriptor has been written, so that a running window never
+sees a partly written program. With the engine idle, writing takes one
+descriptor a cycle. ``desc_ready`` depends on registers only. After
 ``rst_core_n`` every rule entry is invalid and must be written again; the
 program words keep their contents.
 
@@ -326,9 +328,10 @@ the same at a live address, other vectors      both kept, in the order made
 the same at a live address, same vector        the later one dropped
 two capture operations on one bank in a cycle  the later group waits a cycle;
                                                results do not change
-configuration during a window                  held at the port until the
-                                               window and every earlier one
-                                               have finished
+configuration during a window                  held in the decoder, with the
+                                               port closed, until the window
+                                               and every earlier one have
+                                               finished
 results held by ``res_ready`` low              the engine runs on until two
                                                results wait, then stops taking
                                                bytes; payload back-pressure
