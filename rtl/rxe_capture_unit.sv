@@ -319,8 +319,8 @@ module rxe_capture_unit (
   logic [255:0] busy;
   logic         free_ok [4][3];
   logic [5:0]   free_index [4][3];
-  logic         taken [4][2];
-  logic [5:0]   taken_index [4][2];
+  logic         taken [4];
+  logic [5:0]   taken_index [4];
 
   always_comb begin
     busy = refs[0] | refs[1] | held;
@@ -378,14 +378,11 @@ module rxe_capture_unit (
         free_index[bank][rank] <= free_index_next[bank][rank];
       end
       if (rst) begin
-        taken[bank][0] <= 1'b0;
-        taken[bank][1] <= 1'b0;
+        taken[bank] <= 1'b0;
       end else begin
-        taken[bank][0] <= copy_take[bank];
-        taken[bank][1] <= taken[bank][0];
+        taken[bank] <= write_en[bank];
       end
-      taken_index[bank][0] <= alloc_index[bank];
-      taken_index[bank][1] <= taken_index[bank][0];
+      taken_index[bank] <= write_index[bank];
     end
   end
 
@@ -393,8 +390,8 @@ module rxe_capture_unit (
     for (int bank = 0; bank < 4; bank++) begin
       logic passed [3];
       for (int rank = 0; rank < 3; rank++) begin
-        passed[rank] = (taken[bank][0] && free_index[bank][rank] == taken_index[bank][0])
-            || (taken[bank][1] && free_index[bank][rank] == taken_index[bank][1]);
+        passed[rank] = (write_en[bank] && free_index[bank][rank] == write_index[bank])
+            || (taken[bank] && free_index[bank][rank] == taken_index[bank]);
       end
       if (!passed[0]) begin
         alloc_ok[bank] = free_ok[bank][0];

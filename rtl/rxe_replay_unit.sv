@@ -12,28 +12,24 @@ module rxe_replay_unit (
 
   logic [7:0] history [128];
 
-  // history in groups of eight bytes, one clock gate each
-  for (genvar group = 0; group < 16; group++) begin : g_group
-    logic group_clk;
+  // one clock gate for each byte, so the history needs no hold multiplexers
+  for (genvar index = 0; index < 128; index++) begin : g_byte
+    logic byte_clk;
 
     rxe_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write && write_index[6:3] == 4'(group)),
+      .enable      (write && write_index == 7'(index)),
       .test_enable (scan_en),
-      .gated_clk   (group_clk)
+      .gated_clk   (byte_clk)
     );
 
-    for (genvar slot = 0; slot < 8; slot++) begin : g_slot
-      logic [7:0] stored;
+    logic [7:0] stored;
 
-      always_ff @(posedge group_clk) begin
-        if (write_index[2:0] == 3'(slot)) begin
-          stored <= write_byte;
-        end
-      end
-
-      assign history[8 * group + slot] = stored;
+    always_ff @(posedge byte_clk) begin
+      stored <= write_byte;
     end
+
+    assign history[index] = stored;
   end
 
   // compare ports

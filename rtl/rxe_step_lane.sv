@@ -138,17 +138,20 @@ module rxe_step_lane
   logic       done;
   logic [1:0] seg_reg;
   logic [6:0] offset_reg;
-  logic [6:0] size_reg [4];
+  logic       stay_reg;
+  logic [5:0] closure_reg [2];
   logic [6:0] size_now [4];
   logic [1:0] first_present;
 
   assign first_present = present[0] ? 2'd0 : (present[1] ? 2'd1 : 2'd3);
   assign busy = !done && (present[0] || present[1]);
 
+  // only the two target segments have sizes above one to keep
   always_comb begin
-    for (int seg = 0; seg < 4; seg++) begin
-      size_now[seg] = started ? size_reg[seg] : size[seg];
-    end
+    size_now[0] = started ? 7'(stay_reg) : size[0];
+    size_now[1] = started ? 7'(closure_reg[0]) : size[1];
+    size_now[2] = started ? 7'(closure_reg[1]) : size[2];
+    size_now[3] = '0;
   end
 
   function automatic logic [1:0] next_present(logic [1:0] seg, logic [3:0] have);
@@ -247,7 +250,9 @@ module rxe_step_lane
 
   always_ff @(posedge clk) begin
     if (!started) begin
-      size_reg <= size;
+      stay_reg <= size[0][0];
+      closure_reg[0] <= size[1][5:0];
+      closure_reg[1] <= size[2][5:0];
     end
   end
 

@@ -287,7 +287,8 @@ Backreference history
 ~~~~~~~~~~~~~~~~~~~~~
 
 The replay unit holds the last 128 bytes of the window in flip-flops, byte p
-at index p mod 128, in 16 groups of eight behind their own clock gates. A
+at index p mod 128, each byte behind a clock gate of its own, so the storage
+needs no hold multiplexers. A
 byte is written when its step's close marker is placed in EP, after every
 compare of that step, so a compare at position p finds the bytes p - 128 to
 p - 1. Each lane has a compare port, a 128-to-1 byte select. A compare whose
