@@ -57,7 +57,7 @@ held result          Once raised, ``res_valid`` stays high and ``res_data``
 unknown values       After the first reset, ``desc_ready``, ``res_valid`` and
                      ``pay_tready`` are never X, nor is ``res_data`` while
                      ``res_valid`` is high.
-payload stop         After results have waited 5,000 core cycles, no payload
+payload stop         After results have waited 4,000 core cycles, no payload
                      beat is accepted until one leaves.
 completion           Every descriptor and every beat is accepted, and no
                      result is offered after the last expected one.
@@ -107,7 +107,7 @@ Run                 Vectors          Purpose                                Find
                                      threads, so capture banks collide.
 ``fork``            fork             Lists of 16, 32 and 64 threads that    S2, S5
                                      fork and overlap.
-``backpressure``    long             ``res_ready`` held low for 8,000      M5
+``backpressure``    long             ``res_ready`` held low for 6,000      M5
                                      cycles after every ten results, and
                                      payload gaps of 20 to 100 cycles in
                                      10 % of beats.

@@ -13,7 +13,7 @@ module rxe_engine_tb;
   localparam int RUN_LIMIT_CYCLES = 4000000;
   localparam int RESET_CYCLES = 20;
   localparam int PB_PULSES = 5;
-  localparam int STOP_AFTER_HOLD = 5000;
+  localparam int STOP_AFTER_HOLD = 4000;
   localparam int MAX_REPORTED = 8;
   localparam real MAX_STEP_COST_RATIO = 1.05;
   localparam logic [7:0] STATUS_ABORTED = 8'h03;
@@ -720,7 +720,7 @@ module rxe_engine_tb;
         ready_pct = 50;
         hold_permille = 0;
         hold_every = 10;
-        hold_cycles = 8000;
+        hold_cycles = 6000;
       end
       "random": begin
         desc_gap_pct = 10 + draw(CONTROL_STREAM, 50);
