@@ -358,10 +358,19 @@ module rxe_ordered_merge
     end
     earlier_need = 1'b0;
     for (int pos = 0; pos < POSITIONS; pos++) begin
-      blocked[pos] = walk_active ? 4'(pos) > walk_pos : has_empty && 4'(pos) >= empty_pos;
       if (has_empty && 4'(pos) < empty_pos && need[pos]) begin
         earlier_need = 1'b1;
       end
+    end
+  end
+
+  // a position is blocked from the first empty one on, found as a prefix of the needs
+  always_comb begin
+    logic empty_before;
+    empty_before = 1'b0;
+    for (int pos = 0; pos < POSITIONS; pos++) begin
+      empty_before = empty_before || (need[pos] && empty[pos]);
+      blocked[pos] = walk_active ? 4'(pos) > walk_pos : empty_before;
     end
   end
 
@@ -523,30 +532,12 @@ module rxe_ordered_merge
   logic [POSITIONS-1:0] room_ok;
   logic [1:0]           copy_slot [POSITIONS];
 
-  always_comb begin
-    for (int pos = 0; pos < POSITIONS; pos++) begin
-      logic [4:0] needed;
-      logic [4:0] copies;
-      needed = 5'd1;
-      copies = '0;
-      for (int other = 0; other <= pos; other++) begin
-        needed = needed + 5'(eligible[other]);
-        copies = copies + 5'(eligible[other] && copy_capable[other]);
-      end
-      room_ok[pos] = needed <= queue_room && copies <= 5'(avail_count);
-      copy_slot[pos] = 2'(copies - 5'd1);
-    end
-  end
-
-  // ranks of the survivors, by a tree of pair sums
-  logic [3:0] survive_rank [POSITIONS];
-  logic [3:0] survive_total;
-
-  always_comb begin
-    logic [1:0] pair_sum [POSITIONS / 2];
+  function automatic logic [POSITIONS-1:0][3:0] count_through(logic [POSITIONS-1:0] bits);
+    logic [POSITIONS-1:0][3:0] result;
     logic [3:0] pair_before [POSITIONS / 2];
+    logic [1:0] pair_sum [POSITIONS / 2];
     for (int pair = 0; pair < POSITIONS / 2; pair++) begin
-      pair_sum[pair] = 2'(survive[2 * pair]) + 2'(survive[2 * pair + 1]);
+      pair_sum[pair] = 2'(bits[2 * pair]) + 2'(bits[2 * pair + 1]);
     end
     pair_before[0] = '0;
     pair_before[1] = 4'(pair_sum[0]);
@@ -555,10 +546,35 @@ module rxe_ordered_merge
     pair_before[4] = pair_before[2] + (4'(pair_sum[2]) + 4'(pair_sum[3]));
     pair_before[5] = pair_before[4] + 4'(pair_sum[4]);
     for (int pair = 0; pair < POSITIONS / 2; pair++) begin
-      survive_rank[2 * pair] = pair_before[pair];
-      survive_rank[2 * pair + 1] = pair_before[pair] + 4'(survive[2 * pair]);
+      result[2 * pair] = pair_before[pair] + 4'(bits[2 * pair]);
+      result[2 * pair + 1] = pair_before[pair] + 4'(pair_sum[pair]);
     end
-    survive_total = pair_before[5] + 4'(pair_sum[5]);
+    return result;
+  endfunction
+
+  always_comb begin
+    logic [POSITIONS-1:0][3:0] needed;
+    logic [POSITIONS-1:0][3:0] copies;
+    needed = count_through(eligible);
+    copies = count_through(eligible & copy_capable);
+    for (int pos = 0; pos < POSITIONS; pos++) begin
+      room_ok[pos] = 5'(needed[pos]) < queue_room && copies[pos] <= 4'(avail_count);
+      copy_slot[pos] = 2'(copies[pos] - 4'd1);
+    end
+  end
+
+  // ranks of the survivors
+  logic [3:0] survive_rank [POSITIONS];
+  logic [3:0] survive_total;
+
+  always_comb begin
+    logic [POSITIONS-1:0][3:0] through;
+    through = count_through(survive);
+    survive_rank[0] = '0;
+    for (int pos = 1; pos < POSITIONS; pos++) begin
+      survive_rank[pos] = through[pos - 1];
+    end
+    survive_total = through[POSITIONS - 1];
   end
 
   always_comb begin
@@ -571,29 +587,27 @@ module rxe_ordered_merge
   logic [POSITIONS-1:0] place_copy;
   logic [3:0]           placed_count;
   logic                 complete;
-  logic                 all_placed;
 
-  // every survivor up to the cut is placed, so the count of the placed ones is the rank
-  // of the first position past the cut
+  // every survivor up to the cut is placed, so the count of the placed ones is the rank of
+  // the first position past the cut; the cut moves only at an eligible position or at the first
   always_comb begin
+    logic [POSITIONS-1:0] cut;
     complete = run && !walk_fetch && !walk_step && !walk_active && !has_empty;
-    all_placed = 1'b1;
-    placed_count = survive_total;
-    for (int pos = POSITIONS - 1; pos >= 0; pos--) begin
+    placed_count = room_ok[POSITIONS-1] ? survive_total : '0;
+    cut[0] = !room_ok[0];
+    for (int pos = 1; pos < POSITIONS; pos++) begin
+      cut[pos] = !room_ok[pos] && room_ok[pos - 1];
+    end
+    for (int pos = 0; pos < POSITIONS; pos++) begin
       place_survivor[pos] = placed[pos] && survive[pos];
       place_copy[pos] = placed[pos] && copy[pos];
-      if (eligible[pos] && !room_ok[pos]) begin
-        placed_count = survive_rank[pos];
-        all_placed = 1'b0;
+      placed_count = placed_count | (cut[pos] ? survive_rank[pos] : '0);
+      if (need[pos] && !placed[pos]) begin
+        complete = 1'b0;
       end
     end
     if (!place_gate) begin
       placed_count = '0;
-    end
-    for (int pos = 0; pos < POSITIONS; pos++) begin
-      if (need[pos] && !placed[pos]) begin
-        complete = 1'b0;
-      end
     end
   end
 
