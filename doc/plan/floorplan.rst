@@ -1,0 +1,212 @@
+Floorplan
+---------
+
+The block is laid out from west to east in the order in which data flows:
+descriptors and payload enter on the west edge, the windows run through the
+program copies, the lanes and the thread list, capture vectors are kept in two
+columns of banks on either side of a central channel, and results leave on the
+east edge. Clocks, resets and scan enter from the south.
+
+Metal stack
+~~~~~~~~~~~
+
+The block is routed on the ASAP7 stack cut at M7. The stack is derived at
+build time from the installed platform by ``flow/derive_stack.py``, which
+writes into ``build/flow/stack/``:
+
+- the technology LEF without the layers above M7 (V7, M8, V8, M9, V9 and Pad),
+  and without the vias (``VIA78``, ``VIA89``, ``VIA9Pad``) and via rules
+  (``M8_M7``, ``M9_M8``, ``Pad_M9``) that use them;
+- the extraction rules cut to seven metals, with M7 as the top metal and
+  nothing above it;
+- the layer RC script and the track script without the removed layers.
+
+V9 and Pad are removed with M8 and M9, because neither can stand without M9.
+The script stops when a cell or macro abstract draws on a removed layer. All
+abstracts of the block stay at or below M4 (cells on M1 and M2, the three
+macros on M4), so the cut takes nothing from them. The test
+``tests/test_derive_stack.py`` runs the script on the kit and on a probe macro
+with an M8 supply pin, which must fail.
+
+Signals are routed on M2 to M7, clocks on M4 to M7. The kit's rule decks apply
+unchanged, since they check only what is drawn.
+
+Outline
+~~~~~~~
+
+The core is a rectangle 1.6 times as wide as it is high. It is sized so that
+cells and macros fill 48% of it, which leaves room for the clock tree, the
+repair buffers and the hold buffers that the macros' inputs need.
+
+=============================================  ====================
+Quantity                                       Value
+=============================================  ====================
+cell area of the synthesized netlist           8521 um2
+area added by the scan swap (10713 flops)      781 um2
+macro area (9 macros)                          7903 um2
+core area at 48%                               35844 um2
+core, width x height                           239.49 x 149.85 um
+margin from core to die                        2.16 um
+die, width x height                            243.81 x 154.17 um
+=============================================  ====================
+
+The core width is W = sqrt(1.6 A) and the height is A / W, where A is the
+core area. W is rounded up to whole sites (0.054 um) and the height to whole
+rows (0.27 um). The scan swap adds the difference between each flip-flop and
+its scan twin (0.27 um2 for every ``DFFHQNx1``), which the floorplan must
+allow for because the swap comes after it. ``flow/size_floorplan.py``
+prints this derivation for the current netlist, and the figures of the
+settings are copied from it. The first estimate of the specification was a
+core of 212 x 132 um. The netlist came out with more cell area than that
+estimate allowed, mostly in the merge unit, so the core is larger.
+
+Regions
+~~~~~~~
+
+The columns from west to east are given below. Each macro column is its macro
+width plus a 2 um halo on each side. The logic regions share the rest of the
+core width in proportion to the cell area of the units that each one holds,
+which ``flow/size_floorplan.py`` sums from the synthesized netlist. The
+regions place the macros and the clock pins. They are not fences, so the
+placer is free to move logic across them.
+
+=========  ============  ===========  ==================================
+Region     Width (um)    Edge (um)    Contents
+=========  ============  ===========  ==================================
+ingress    10.00         2.16         FIFO, window reader, descriptor
+                                      decoder, reset synchronizers
+program    20.72         12.16        four program copies
+lanes      10.00         32.88        step lanes, sequencer, thread list
+list       12.36         42.88        thread list macro
+bank A     37.25         55.24        capture banks 0 and 2
+channel    101.91        92.49        merge, capture unit, replay history
+bank B     37.25         194.40       capture banks 1 and 3
+egress     10.00         231.65       result formatter
+=========  ============  ===========  ==================================
+
+The edge is the west edge of the region in die coordinates. The cell areas
+behind the logic regions were 659 um2 (ingress), 472 um2 (lanes), 6826 um2
+(channel) and 423 um2 (egress), and 922 um2 of cells that synthesis moved
+across the units' borders were shared in proportion. No logic region is made
+narrower than 10 um, which leaves room for the port buffers on the west and
+east edges and for the hold buffers in front of the macros' pins.
+
+Macros
+~~~~~~
+
+All nine macros have their pins on M4 along their west edge. They are placed
+by ``flow/floorplan.tcl``, which finds them by master and instance name and
+stacks each column centred on the core height. Macros are never rotated.
+
+===================  ==========================  ===========  ==============
+Column               Instances                   Orientation  Pins face
+===================  ==========================  ===========  ==============
+program              4 x ``fakeram7_128x64``     MY           east, lanes
+list                 ``fakeregfile_64x64``       R0           west, lanes
+bank A               capture banks 0 and 2       MY           east, channel
+bank B               capture banks 1 and 3       R0           west, channel
+===================  ==========================  ===========  ==============
+
+Every macro has a halo of 2 um on each side, in which no rows are made, and
+two macros stand at least 4 um apart. Macro origins lie on a 0.048 um grid,
+which is the M4 and M5 pitch. With the origin on that grid the centre of every
+signal pin of the three macros lies on an M4 track, 0.012 um above a multiple
+of 0.048 um. The flow check holds
+macros to these rules: fixed, R0 or MY, inside the core, none within
+another's halo, and every signal pin on an M4 track.
+
+Pins
+~~~~
+
+=================================  ======  ==========================================
+Ports                              Edge    Place
+=================================  ======  ==========================================
+``desc_*``, ``pay_*``              west    spread along the edge
+``res_*``                          east    spread along the edge
+``clk_core``                       south   under the middle of the channel
+``clk_pb``                         south   under the middle of the ingress region
+``rst_*``, ``scan_*``              south   spread along the edge
+=================================  ======  ==========================================
+
+Pins are on M4 on the west and east edges and on M5 on the south edge. The
+two clock pins are placed first at fixed places, and the placer of pins then
+orders the rest within their edges for the shortest wires.
+
+Power grid
+~~~~~~~~~~
+
+==========  ===========  ===========  ===========  ==============================
+Layer       Direction    Width (um)   Pitch (um)   Use
+==========  ===========  ===========  ===========  ==============================
+M1, M2      horizontal   0.018        0.54         rails along the rows
+M5          vertical     0.216        5.4          core straps, joined to M2
+M5          vertical     0.216        2.7          macro straps over M4 pins
+M6          horizontal   0.544        4.5          core straps
+M7          vertical     0.544        5.556        core straps, feed points
+==========  ===========  ===========  ===========  ==============================
+
+The pitch is that of one VDD and one VSS strap, and the two alternate at half
+the pitch. M2 rails join the M5 straps through stacked vias, M5 joins M6 and
+M6 joins M7. The vias between M6 and M7 have their cuts at a pitch of
+0.078 um, because the default array puts V6 cuts 34 nm apart and the rule
+deck asks for 45 nm.
+
+Each macro has its own grid of M5 straps across its M4 supply pins, joined
+to M4 below and to M6 above. The straps stay more than a micron clear of the
+macro's signal pins: on a mirrored macro the last strap is placed one strap
+spacing short of the pin edge, so the next strap of the pattern falls outside
+the macro.
+
+The block is fed at the assumed chip interface: one bump of each rail on a
+square lattice of 50 um, with the VSS lattice offset by 25 um in both
+directions from the VDD lattice, whose origin is at (10, 10) um. A bump feeds
+every M7 strap of its rail that passes under its 16 um pad, at the bump's
+height. The M7 pitch is the lattice pitch divided by an odd number (9), so
+that the VDD straps pass under the VDD bumps and the VSS straps, half a pitch
+later, under the VSS bumps. These points are the sources of the drop
+analysis, and the static drop on each rail must stay under 2.5% of the
+supply.
+
+The placement stage estimates the drop with the timer's default activity
+(0.1) at the slow corner, adding the specification's estimate of each macro's
+power (2, 4 and 3 mW) to its Liberty power. At 82.6 mW it read 1.88% on VDD
+and 2.22% on VSS. The sign-off judges the drop again at the typical corner
+with the workload's activity.
+
+Scan chains
+~~~~~~~~~~~
+
+Synthesis maps registers to ``DFFHQNx1`` to ``x3``, each of which has a scan
+twin ``SDFHx1`` to ``x3`` of the same threshold voltage. After the floorplan,
+``flow/scan_swap.tcl`` replaces every such flip-flop by its twin, keeping its
+name and its D, CLK and QN nets, and joins its SE pin to ``scan_en``. The
+stages of the synchronizers and reset synchronizers are not swapped, so no
+chain passes through them.
+
+After global placement, ``flow/scan_stitch.tcl`` builds eight chains by
+location. It finds the clock of each scan flip-flop by tracing its clock pin
+back through clock gates and buffers to a port. The flip-flops of each clock
+are ordered along a serpentine over 10 um columns from west to east, and the
+order is cut into eight chains whose lengths differ by at most one. Chain 0
+starts at ``scan_in[0]`` with all ``clk_pb`` flip-flops, which lie in the
+ingress region, then passes a lockup latch (``DLLx1``, open while ``clk_pb``
+is low) and continues with ``clk_core`` flip-flops. Chains 1 to 7 hold
+``clk_core`` flip-flops only. Each chain ends on its ``scan_out`` port, which
+leaves the tie cell that the RTL gave it. SDFH has only an inverted output,
+so each chain inverts at every stage.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+``clk_core`` enters under the channel, which is the middle of the clocked
+logic and lies between the two bank columns. Its tree spreads north and
+sideways from there and drives the lanes' clock gates, the flip-flops and the
+clock pins of all nine macros. ``clk_pb`` enters under the ingress region
+and drives only the write side of the payload FIFO, a few hundred flip-flops
+within about 30 um of its pin.
+
+The macros' clock pins lie on their pin edges, next to the logic that reads
+them. The tree builder would put them on a tree of their own, which clocks
+them well ahead of the flip-flops. They are therefore taken off the net while
+the tree is built and joined to the register tree afterwards. Clock wires are
+estimated on M5, and the tree is built with strong buffers on M4 to M7.
