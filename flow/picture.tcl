@@ -4,8 +4,8 @@ read_lef $stack/tech.lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_def $::env(FLOW_PICTURE_DEF)
 
-# rails and signal wires are left out, so that macros, grid and cells show
+# wires and the grid are left out, since at this pitch the grid hides the cells; below about
+# 0.25 um a pixel the cells are not drawn at all
 set options {}
-foreach layer {M1 M2 M3 M4} { lappend options -display_option [list Layers/$layer false] }
-lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
-save_image -width 640 {*}$options $::env(FLOW_PICTURE)
+foreach kind {Signal Clock Power Ground} { lappend options -display_option [list Nets/$kind false] }
+save_image -width 1000 {*}$options $::env(FLOW_PICTURE)
