@@ -1,34 +1,31 @@
 Equivalence of the stitched netlist
 ===================================
 
-The first proof of the stitched netlist against the RTL, in mode replace with
-the synthesis stages as hints, ended after 18 minutes without an answer:
-
-.. code-block:: text
-
-   diagnosis: 4938 registers of the golden stayed unknown
-   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+The first proof of the stitched netlist against the RTL, with registers free
+and the synthesis stages as hints, ended after 18 minutes without an answer.
+The checker found no relation between the registers and left 4938 registers
+of the reference undecided.
 
 The reference holds an x where the merge unit reads past the end of a vector
-(``done`` of [11:0]), and with ``golden_x: free`` the netlist must agree for
-either value of that x. A proof in mode reset with both resets held for 16
-cycles had not ended after 35 minutes and was stopped. Pairing the registers
-by name failed at once: the reference names 19,785 registers differently from
-the netlist.
+(``done`` of [11:0]). The job asked the netlist to agree for every value of
+that x. A proof from reset, with both resets held for 16 cycles, had not ended
+after 35 minutes and was stopped. Pairing the registers by name failed at
+once, since the reference names 19,785 registers otherwise than the netlist.
 
-With ``golden_x: dont_care`` the same job proved the stitched netlist of the
-next RTL equal to the RTL in about a minute, and the job file was changed so.
-The stitched netlist and the synthesized one were also proved equal in mode
-settled, in about a minute, which is the fallback if the direct proof stalls.
+Once the job lets an x of the reference stand for any value, the same proof of
+the stitched netlist of the next RTL ended in about a minute with the two
+equal, and the job was changed so. The stitched netlist was also proved equal
+to the synthesized one, gates on both sides, in about a minute. That chain is
+the way back if the direct proof stalls again.
 
-========================  ===================  ==================
-Job                       golden_x             Result
-========================  ===================  ==================
-RTL to stitched netlist   free                 inconclusive, 18 min
-RTL to stitched netlist   dont_care            equivalent, 1 min
-synthesis to stitched     (gates both sides)   equivalent, 1 min
-========================  ===================  ==================
+===========================  ======================  ====================
+Job                          x of the reference      Result
+===========================  ======================  ====================
+RTL to stitched netlist      every value             no answer, 18 min
+RTL to stitched netlist      any one value           equal, 1 min
+synthesis to stitched        (gates on both sides)   equal, 1 min
+===========================  ======================  ====================
 
-The proof holds ``scan_en`` at 0 and leaves out the scan outputs. With two
-clocks ``control_rule`` is off, so glitches on clocks and resets are not
-checked by it.
+The proof holds ``scan_en`` at 0 and leaves out the scan outputs. Glitches on
+clocks and resets are not checked by it, since the design has two clocks. The
+checker's own lines are kept with the tools.

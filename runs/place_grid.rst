@@ -1,7 +1,7 @@
 Grid strength against the drop limit
 ====================================
 
-The first placement of the full netlist (85,203 cells) drew 84.5 mW at the
+The first placement of the full netlist (85,905 cells) drew 84.5 mW at the
 slow corner with the timer's default activity of 0.1, and the drop on the
 feed points came to 3.19% on VDD and 3.41% on VSS, over the limit of 2.5%.
 The worst points lay in the channel, between two bumps of the lattice. Each
