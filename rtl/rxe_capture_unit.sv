@@ -31,10 +31,8 @@ module rxe_capture_unit (
   input  logic [7:0]   mark_ptr [4],
 
   // recorded match and results in the formatter
-  input  logic         hold_set,
+  input  logic         hold_valid,
   input  logic [7:0]   hold_ptr,
-  input  logic         hold_clear,
-  input  logic [7:0]   hold_clear_ptr,
 
   input  logic         fmt_rd_valid,
   output logic         fmt_rd_ready,
@@ -254,7 +252,6 @@ module rxe_capture_unit (
   // the marks of EP enter the references a cycle late, in DP, to keep them off the placement
   // path; the allocator leaves out the copies of the last two cycles instead
   logic [255:0] refs [2];
-  logic [255:0] held;
   logic [255:0] marks;
   logic         marked_lane [4];
   logic [7:0]   marked_ptr [4];
@@ -297,33 +294,26 @@ module rxe_capture_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      held <= '0;
-    end else begin
-      if (fmt_release) begin
-        held[fmt_release_ptr] <= 1'b0;
-      end
-      if (hold_clear) begin
-        held[hold_clear_ptr] <= 1'b0;
-      end
-      if (hold_set) begin
-        held[hold_ptr] <= 1'b1;
-      end
-    end
-  end
-
   // allocator
   // the search sees the references two cycles late, so the three lowest free indexes are kept
   // and the copies of the last two cycles are passed over
   logic [255:0] busy;
   logic         free_ok [4][3];
   logic [5:0]   free_index [4][3];
-  logic         taken [4];
-  logic [5:0]   taken_index [4];
 
+  // a vector is held by the recorded match of the window and by the formatter's request,
+  // from its taking until the cycle of its release
   always_comb begin
-    busy = refs[0] | refs[1] | held;
+    busy = refs[0] | refs[1];
+    if (hold_valid) begin
+      busy[hold_ptr] = 1'b1;
+    end
+    if (fmt_rd_valid) begin
+      busy[fmt_rd_ptr] = 1'b1;
+    end
+    if (fmt_release) begin
+      busy[fmt_release_ptr] = 1'b1;
+    end
     busy[0] = 1'b1;
   end
 
@@ -367,6 +357,11 @@ module rxe_capture_unit (
     end
   end
 
+  // the three free indexes are compared a cycle ahead with the index offered now, which the
+  // next cycle knows to be taken or not, and with the copy being written now
+  logic [2:0] same_offered [4];
+  logic [2:0] same_taken [4];
+
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 4; bank++) begin
       for (int rank = 0; rank < 3; rank++) begin
@@ -376,23 +371,16 @@ module rxe_capture_unit (
           free_ok[bank][rank] <= free_ok_next[bank][rank];
         end
         free_index[bank][rank] <= free_index_next[bank][rank];
+        same_offered[bank][rank] <= free_index_next[bank][rank] == alloc_index[bank];
+        same_taken[bank][rank] <= write_en[bank] && free_index_next[bank][rank] == write_index[bank];
       end
-      if (rst) begin
-        taken[bank] <= 1'b0;
-      end else begin
-        taken[bank] <= write_en[bank];
-      end
-      taken_index[bank] <= write_index[bank];
     end
   end
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      logic passed [3];
-      for (int rank = 0; rank < 3; rank++) begin
-        passed[rank] = (write_en[bank] && free_index[bank][rank] == write_index[bank])
-            || (taken[bank] && free_index[bank][rank] == taken_index[bank]);
-      end
+      logic [2:0] passed;
+      passed = same_taken[bank] | (write_en[bank] ? same_offered[bank] : 3'b000);
       if (!passed[0]) begin
         alloc_ok[bank] = free_ok[bank][0];
         alloc_index[bank] = free_index[bank][0];

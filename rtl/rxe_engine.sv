@@ -214,10 +214,8 @@ module rxe_engine
   logic         read_ok [4];
   logic         read_fire [4];
   logic [255:0] lane_vector [4];
-  logic         hold_set;
+  logic         hold_valid;
   logic [7:0]   hold_ptr;
-  logic         hold_clear;
-  logic [7:0]   hold_clear_ptr;
   logic         alloc_timeout;
 
   logic [6:0]   restart_table_addr;
@@ -325,10 +323,8 @@ module rxe_engine
     .read_request          (read_request),
     .read_ok               (read_ok),
     .read_fire             (read_fire),
-    .hold_set              (hold_set),
+    .hold_valid            (hold_valid),
     .hold_ptr              (hold_ptr),
-    .hold_clear            (hold_clear),
-    .hold_clear_ptr        (hold_clear_ptr),
     .alloc_timeout         (alloc_timeout),
     .restart_table_addr    (restart_table_addr),
     .restart_table_entry   (restart_table_entry),
@@ -488,10 +484,8 @@ module rxe_engine
     .list_half       (list_half),
     .mark_lane       (mark_lane),
     .mark_ptr        (mark_ptr),
-    .hold_set        (hold_set),
+    .hold_valid      (hold_valid),
     .hold_ptr        (hold_ptr),
-    .hold_clear      (hold_clear),
-    .hold_clear_ptr  (hold_clear_ptr),
     .fmt_rd_valid    (fmt_rd_valid),
     .fmt_rd_ready    (fmt_rd_ready),
     .fmt_rd_ptr      (fmt_rd_ptr),

@@ -67,10 +67,8 @@ module rxe_sequencer
   output logic         read_request [4],
   input  logic         read_ok [4],
   output logic         read_fire [4],
-  output logic         hold_set,
+  output logic         hold_valid,
   output logic [7:0]   hold_ptr,
-  output logic         hold_clear,
-  output logic [7:0]   hold_clear_ptr,
   input  logic         alloc_timeout,
 
   // merge
@@ -542,11 +540,8 @@ module rxe_sequencer
   assign req_match = req_status == STATUS_MATCH;
   assign req_ptr = match_ptr;
   // the capture unit keeps a recorded match until the formatter has read it
-  assign hold_set = match_fire;
-  assign hold_ptr = match_fire_ptr;
-  assign hold_clear = (match_fire && match_valid && match_ptr != match_fire_ptr)
-      || (req_valid && req_ready && !req_match && match_valid);
-  assign hold_clear_ptr = match_ptr;
+  assign hold_valid = match_valid;
+  assign hold_ptr = match_ptr;
   assign engine_idle = state == IDLE && reader_idle;
 
 endmodule

@@ -161,14 +161,18 @@ next cycle, in DP, together with the copy write, so the 256-bit update stays
 off the placement path. EP clears the half in the first cycle of a new step,
 when the list that used it two steps before is dead. A survivor without a copy
 shares its source's pointer, which the other half holds until the mark has
-arrived. The hold bitmap keeps a recorded match from the moment it is recorded until the
-formatter releases it, or until its window ends without a match. Vector 0 is
-never free.
+arrived. A recorded match is held from the moment it is recorded until the
+formatter releases it, or until its window's request leaves without a match.
+No bitmap is kept for this, because at most two vectors are held at a time:
+the sequencer's recorded match and the formatter's request, whose pointers
+are decoded into the search directly. Vector 0 is never free.
 
 The allocator finds the lowest three free entries of each bank from these
 registers, one cycle ahead, by a tree of merges over the 64 entries. The
 search therefore misses the copies of the last two cycles, and it passes over
-those of its three entries that they took. When a copy waits and no bank
+those of its three entries that they took. The three entries are compared a
+cycle ahead with the index offered and with the copy being written, so the
+offer of a cycle needs only a two-level choice. When a copy waits and no bank
 has a free entry for 256 cycles, the window ends as *unverified*.
 
 Packing and the list write
@@ -265,12 +269,12 @@ have been placed, one cycle is lost.
 Match cut-off
 ~~~~~~~~~~~~~
 
-A ``MATCH`` thread found in EX records its vector pointer in the sequencer and
-in the hold bitmap. Every later lane of its slot passes nothing, the slots of
+A ``MATCH`` thread found in EX records its vector pointer in the sequencer,
+which holds the vector from then on. Every later lane of its slot passes nothing, the slots of
 its step in IF and LR are marked killed, the step's remaining words are not
 read, and the restart thread stops for the rest of the window. The step still
 ends with its terminator, which closes the next list. A later match replaces
-the recorded one and releases the earlier pointer from the hold bitmap.
+the recorded one, and the earlier vector is no longer held.
 
 Window end
 ~~~~~~~~~~
