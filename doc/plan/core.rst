@@ -306,39 +306,49 @@ Timing budgets of EP and DP
 Both stages start and end at registers, and no path crosses more than one
 macro access. In EP the chunk registers drive the 96-to-1 lookups of the
 address bitmap and the live bits and the compares between positions, which
-give the survivors, their ranks (a count over up to 11 earlier positions) and
-the write select of the survivor queue. The cut by room and banks runs beside
-them from registered counts, and the backreference arithmetic has its own
-three cycles. In DP the queue head (16-to-1) feeds the take and close logic,
-the packing into the tail word and the packed-word queue; the live-pair
-compare over 128 entries ends in a register of its own.
+give the survivors. The cut by room and banks runs beside them from registered
+counts and also fixes the bank and pointer of every copy, so only the survivor
+ranks, from a tree of pair sums, and the slot compares of the survivor queue
+follow the dedup. The backreference arithmetic has its own three cycles. In DP
+the queue head (16-to-1) feeds the take and close logic, the packing into the
+tail word and the packed-word queue. The live-pair compare over 128 entries,
+the live-pair writes and the reference marks end in registers of their own.
 
-A synthesis at the slow corner (SS, 0.63 V, 100 C) with ideal clocks
-estimates the worst paths, in EP and in the allocator, 0.1 to 0.2 ns short of
-the 1.25 ns period, and 0.03 to 0.05 ns short with the clock trees of the
-estimate. These are estimates before layout and use regular and low threshold
-cells only.
+Placement at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, a 5%
+derate and 38 ps of uncertainty meets the 1.25 ns period after the flow's
+repair with 30 to 60 ps to spare, from worst slacks of -15 to -70 ps before
+the repair. The spread comes from the synthesis, whose result moves with any
+change of the text. The worst paths run from the chunk registers to the
+survivor queue and from the allocator's search to its compare registers. These
+figures use regular and low threshold cells only.
 
 Size
 ~~~~
 
-Cells of the core's units in a synthesis at the slow corner, before layout:
+Cells of the core's units in a synthesis of the whole engine at the slow
+corner, before layout, counted by the unit that names them. Synthesis moves
+some logic across the units' borders, mostly of EP and the lanes, and that
+logic is counted at the top.
 
 ===========================  ======  =========
 Unit                         Cells   Plan
 ===========================  ======  =========
-``rxe_sequencer``            1,400   2,500
-``rxe_step_lane`` (4)        2,000   4,800
+``rxe_sequencer``            900     2,500
+``rxe_step_lane`` (4)        400     4,800
 ``rxe_thread_list``          1,500   1,200
-``rxe_ordered_merge``        28,500  8,000
-``rxe_capture_unit``         16,200  12,000
-``rxe_replay_unit``          5,300   4,000
+``rxe_ordered_merge``        26,300  8,000
+``rxe_capture_unit``         13,400  12,000
+``rxe_replay_unit``          1,300   4,000
+logic at the top             9,100
 ===========================  ======  =========
 
 The merge is larger than planned mainly through the 12 candidate positions
 of a chunk (each with two 96-to-1 lookups), the pair and quad ports of the
-epsilon table, the survivor queue's write select and the 128 live pairs. The
-whole engine comes to about 66,000 cells.
+epsilon table, the survivor queue's write select and the 128 live pairs, whose
+compare alone takes about 3,400 cells. The live pairs, the history bytes and
+the epsilon entries sit behind clock gates of their own, so their flip-flops
+need no hold multiplexers. The whole engine comes to about 58,000 cells, of
+which 10,400 are flip-flops.
 
 Throughput
 ~~~~~~~~~~

@@ -274,6 +274,6 @@ Unit                      Cells         Registers   Planned cells
 ========================  ============  ==========  =====================
 ``rxe_payload_fifo``      1,225         756         1,500
 ``rxe_window_reader``     881           206         800
-``rxe_desc_decoder``      1,093         355         1,500
+``rxe_desc_decoder``      1,133         366         1,500
 ``rxe_result_formatter``  2,184         620         2,000
 ========================  ============  ==========  =====================
