@@ -34,8 +34,8 @@ proc find_ports {pattern} {
 }
 
 # feed points of the assumed chip interface: a bump of each rail on a square lattice, VSS
-# half a pitch off; its pad meets every M7 strap of its rail that passes under it, and the
-# strap is fed at points feed_step apart along the pad
+# half a pitch off in both directions; each bump feeds the M7 strap of its rail under its
+# centre, or with a pad size every such strap under the pad, feed_step apart along it
 proc feed_points {} {
   global feed_lattice feed_origin feed_pad feed_step
   lassign $feed_origin origin_x origin_y
@@ -43,6 +43,7 @@ proc feed_points {} {
   set units [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set x_max [expr {[$core xMax] / double($units)}]
+  set y_min [expr {[$core yMin] / double($units)}]
   set y_max [expr {[$core yMax] / double($units)}]
   set straps [dict create VDD {} VSS {}]
   foreach net {VDD VSS} {
@@ -59,10 +60,16 @@ proc feed_points {} {
     set columns [lsort -real -unique [dict get $straps $net]]
     for {set x [expr {$origin_x + $shift * $feed_lattice}]} {$x < $x_max} {set x [expr {$x + $feed_lattice}]} {
       for {set y [expr {$origin_y + $shift * $feed_lattice}]} {$y < $y_max} {set y [expr {$y + $feed_lattice}]} {
+        if {$feed_pad <= 0} {
+          set nearest [lindex [lsort -real -command [list apply {{x a b} {
+            expr {abs($a - $x) < abs($b - $x) ? -1 : 1}}} $x] $columns] 0]
+          lappend points [list $net $nearest $y]
+          continue
+        }
         foreach column $columns {
           if {abs($column - $x) > $half} { continue }
           for {set along [expr {$y - $half}]} {$along <= $y + $half + 1e-6} {set along [expr {$along + $feed_step}]} {
-            if {$along > [$core yMin] / double($units) && $along < $y_max} { lappend points [list $net $column $along] }
+            if {$along > $y_min && $along < $y_max} { lappend points [list $net $column $along] }
           }
         }
       }

@@ -51,15 +51,18 @@ set tap_distance 25
 # power grid
 set rail_width 0.018
 set m5_width 0.216
-set m5_pitch 5.4
+set m5_pitch 2.7
+set macro_strap_pitch 1.35
 set m6_width 0.544
-set m6_pitch 4.5
 set m7_width 0.544
 set feed_lattice 50.0
 set feed_origin {10.0 10.0}
+# bump pad, fed every feed_step along each strap of its rail under it; 0 feeds one point
 set feed_pad 16.0
 set feed_step 2.0
-# an odd count of M7 strap pairs a lattice pitch puts VSS straps under the VSS lattice too
+# odd counts of strap pairs a lattice pitch put the VSS straps under the VSS bumps too
+set m6_pairs_per_lattice 11
+set m6_pitch [expr {$feed_lattice / $m6_pairs_per_lattice}]
 set m7_pairs_per_lattice 9
 set m7_pitch [expr {$feed_lattice / $m7_pairs_per_lattice}]
 set slow_supply 0.63
