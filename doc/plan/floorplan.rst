@@ -139,9 +139,9 @@ Power grid
 Layer       Direction    Width (um)   Pitch (um)   Use
 ==========  ===========  ===========  ===========  ==============================
 M1, M2      horizontal   0.018        0.54         rails along the rows
-M5          vertical     0.216        5.4          core straps, joined to M2
-M5          vertical     0.216        2.7          macro straps over M4 pins
-M6          horizontal   0.544        4.5          core straps
+M5          vertical     0.216        2.7          core straps, joined to M2
+M5          vertical     0.216        1.35         macro straps over M4 pins
+M6          horizontal   0.544        4.545        core straps
 M7          vertical     0.544        5.556        core straps, feed points
 ==========  ===========  ===========  ===========  ==============================
 
@@ -155,23 +155,29 @@ Each macro has its own grid of M5 straps across its M4 supply pins, joined
 to M4 below and to M6 above. The straps stay more than a micron clear of the
 macro's signal pins: on a mirrored macro the last strap is placed one strap
 spacing short of the pin edge, so the next strap of the pattern falls outside
-the macro.
+the macro. The macro straps are twice as dense as the core straps because the
+thread list macro, which draws about 7.5 mW from 8.4 x 28 um, was the worst
+point of the drop with the core pitch.
 
 The block is fed at the assumed chip interface: one bump of each rail on a
 square lattice of 50 um, with the VSS lattice offset by 25 um in both
-directions from the VDD lattice, whose origin is at (10, 10) um. A bump feeds
-every M7 strap of its rail that passes under its 16 um pad, at the bump's
-height. The M7 pitch is the lattice pitch divided by an odd number (9), so
-that the VDD straps pass under the VDD bumps and the VSS straps, half a pitch
-later, under the VSS bumps. These points are the sources of the drop
-analysis, and the static drop on each rail must stay under 2.5% of the
-supply.
+directions from the VDD lattice, whose origin is at (10, 10) um. The M7 and M6
+pitches are the lattice pitch divided by an odd number (9 and 11), so every
+VDD bump lies over a crossing of a VDD M7 strap and a VDD M6 strap, and every
+VSS bump, half a pitch later, over a VSS crossing. A bump's pad is taken to be
+16 um wide. It feeds each M7 strap of its rail that passes under it, at points
+2 um apart along the pad. These points are the sources of the drop analysis,
+and the grid stage writes them for the sign-off's configuration. The static
+drop on each rail must stay under 2.5% of the supply.
 
 The placement stage estimates the drop with the timer's default activity
 (0.1) at the slow corner, adding the specification's estimate of each macro's
-power (2, 4 and 3 mW) to its Liberty power. At 82.6 mW it read 1.88% on VDD
-and 2.22% on VSS. The sign-off judges the drop again at the typical corner
-with the workload's activity.
+power (2, 4 and 3 mW) to its Liberty power. At 84 mW it read 1.78% on VDD and
+1.90% on VSS. Fed at a single point under the centre of each bump, the same
+layout reads 3.78% and 4.12%, since each point then carries a bump's whole
+current into one strap. The pad model is therefore an assumption that the
+chip's bumps must honour. The sign-off judges the drop again at the typical
+corner with the workload's activity.
 
 Scan chains
 ~~~~~~~~~~~
