@@ -9,4 +9,4 @@ p06c,57859,239.49x149.85,0.216,4.545,one point under each bump,82.2,4.41,4.77,58
 p06d,57859,239.49x149.85,0.216,4.545 (M7 11 pairs),one point under each bump,81.4,4.17,4.52,39.6,302.3,0.0,1336-1337,not run,place_feed.rst
 p06e,57859,239.49x149.85,0.312,4.5,points every 2 um under a 16 um pad,79.2,1.82,2.06,48.4,313.9,0.0,1336-1337,not run,place_feed.rst
 p06f,57859,239.49x149.85,0.216 at 2.7 um,4.5,points every 2 um under a 16 um pad,79.3,1.58,1.75,55.4,281.5,0.0,1336-1337,not run,place_feed.rst
-p07,current,239.49x149.85,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,84.1,1.78,1.90,33.5,291.0,0.0,1336-1337,equivalent,place_feed.rst
+p07,57049,239.49x149.85,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,84.1,1.78,1.90,33.5,291.0,0.0,1336-1337,equivalent,place_feed.rst
