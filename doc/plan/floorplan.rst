@@ -41,6 +41,7 @@ repair buffers and the hold buffers that the macros' inputs need.
 =============================================  ====================
 Quantity                                       Value
 =============================================  ====================
+cells of the synthesized netlist               60,550
 cell area of the synthesized netlist           8521 um2
 area added by the scan swap (10713 flops)      781 um2
 macro area (9 macros)                          7903 um2
@@ -53,7 +54,7 @@ die, width x height                            243.81 x 154.17 um
 The core width is W = sqrt(1.6 A) and the height is A / W, where A is the
 core area. W is rounded up to whole sites (0.054 um) and the height to whole
 rows (0.27 um). The scan swap adds the difference between each flip-flop and
-its scan twin (0.27 um2 for every ``DFFHQNx1``), which the floorplan must
+its scan twin (0.073 um2 for every ``DFFHQNx1``, which is 0.27 um wider), which the floorplan must
 allow for because the swap comes after it. ``flow/size_floorplan.py``
 prints this derivation for the current netlist, and the figures of the
 settings are copied from it. The first estimate of the specification was a
@@ -94,7 +95,8 @@ east edges and for the hold buffers in front of the macros' pins.
 Macros
 ~~~~~~
 
-All nine macros have their pins on M4 along their west edge. They are placed
+In their abstracts all nine macros have their pins on M4 along the west edge.
+They are placed
 by ``flow/floorplan.tcl``, which finds them by master and instance name and
 stacks each column centred on the core height. Macros are never rotated.
 
@@ -205,14 +207,16 @@ Clock structure
 ~~~~~~~~~~~~~~~
 
 ``clk_core`` enters under the channel, which is the middle of the clocked
-logic and lies between the two bank columns. Its tree spreads north and
-sideways from there and drives the lanes' clock gates, the flip-flops and the
-clock pins of all nine macros. ``clk_pb`` enters under the ingress region
-and drives only the write side of the payload FIFO, a few hundred flip-flops
-within about 30 um of its pin.
+logic and lies between the two bank columns. Its tree is to spread north and
+sideways from there and drive the units' clock gates, the flip-flops and the
+clock pins of all nine macros. ``clk_pb`` enters under the ingress region and
+drives only the write side of the payload FIFO: its eight entry clock gates
+and about 730 flip-flops, which placement puts along the west edge between 60
+and 132 um up, next to the payload pins. Its trunk therefore runs north from
+the pin through the ingress region.
 
 The macros' clock pins lie on their pin edges, next to the logic that reads
 them. The tree builder would put them on a tree of their own, which clocks
-them well ahead of the flip-flops. They are therefore taken off the net while
-the tree is built and joined to the register tree afterwards. Clock wires are
-estimated on M5, and the tree is built with strong buffers on M4 to M7.
+them well ahead of the flip-flops, so the clock tree stage is to take them off
+the net while the tree is built and join them to the register tree
+afterwards. Clock wires are to be estimated on M5 and routed on M4 to M7.
