@@ -255,17 +255,17 @@ module rxe_ordered_merge
     end
   end
 
+  // the compared position is p - (b - s); its test against the end e is written as
+  // p + s + 1 == e + b, so no sum waits on another
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       logic [16:0] distance;
-      logic [15:0] compared;
       distance = {1'b0, select_began[lane]} - {1'b0, select_start[lane]};
-      compared = ep_position - distance[15:0];
       compare_dead[lane] <= select_start[lane] == 16'hFFFF || select_finish[lane] == 16'hFFFF
           || distance[16] || distance > 17'd128;
-      compare_self[lane] <= distance == '0;
-      compare_last[lane] <= compared + 16'd1 == select_finish[lane];
-      compare_index[lane] <= compared[6:0];
+      compare_self[lane] <= select_began[lane] == select_start[lane];
+      compare_last[lane] <= ep_position + select_start[lane] + 16'd1 == select_finish[lane] + select_began[lane];
+      compare_index[lane] <= ep_position[6:0] + select_start[lane][6:0] - select_began[lane][6:0];
     end
   end
 
@@ -386,7 +386,7 @@ module rxe_ordered_merge
   assign walk_fetch = run && !walk_fetched
       && ((has_empty && !earlier_need && !walk_active) || (walk_active && done[walk_pos]));
   assign walk_step = run && walk_fetched;
-  assign walk_fetch_addr = walk_active ? walk_addr : ep_cand[empty_pos].empty;
+  assign walk_fetch_addr = walk_active ? walk_addr : table_entry[ep_cand[empty_pos].index].empty;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -431,7 +431,7 @@ module rxe_ordered_merge
       test_isave = walk_isave;
     end else begin
       test_pos = eval_pos;
-      test_group = ep_cand[eval_pos].group;
+      test_group = table_entry[ep_cand[eval_pos].index].group;
       test_saves = ep_cand[eval_pos].saves;
       test_isave = ep_cand[eval_pos].isave;
     end
@@ -465,7 +465,7 @@ module rxe_ordered_merge
       walk_cand = cand_direct(walk_addr, walk_isave, COND_ALWAYS);
       walk_cand.saves = walk_saves;
     end else begin
-      walk_cand = cand_from_entry(walk_entry, walk_isave, COND_ALWAYS);
+      walk_cand = cand_from_entry(walk_entry, walk_addr, walk_isave, COND_ALWAYS);
       walk_cand.saves = walk_saves | walk_entry.saves;
       walk_cand.backref = 1'b0;
       walk_more = !walk_entry.last && walk_addr != 7'd127;
@@ -485,7 +485,7 @@ module rxe_ordered_merge
       if (!walk_active) begin
         walk_active <= 1'b1;
         walk_pos <= empty_pos;
-        walk_addr <= ep_cand[empty_pos].empty;
+        walk_addr <= walk_fetch_addr;
         walk_saves <= ep_cand[empty_pos].saves;
         walk_passed <= ep_cand[empty_pos].addr;
         walk_isave <= ep_cand[empty_pos].isave;

@@ -41,6 +41,8 @@ package rxe_pkg;
   } entry_t;
 
   // one successor on its way from a lane to the merge
+  // a backreference entry carries its epsilon index, and EP reads its group and empty target
+  // from its own copy of the table
   typedef struct packed {
     logic        valid;
     logic [6:0]  addr;
@@ -48,8 +50,7 @@ package rxe_pkg;
     logic        isave;
     logic [1:0]  cond;
     logic        backref;
-    logic [2:0]  group;
-    logic [6:0]  empty;
+    logic [4:0]  index;
   } cand_t;
 
   // survivor queue entry
@@ -60,7 +61,7 @@ package rxe_pkg;
     logic [6:0] pc;
   } survivor_t;
 
-  function automatic cand_t cand_from_entry(entry_t entry, logic isave, logic [1:0] cond);
+  function automatic cand_t cand_from_entry(entry_t entry, logic [6:0] at, logic isave, logic [1:0] cond);
     cand_t cand;
     cand.valid = entry.valid && entry.target < 7'(EPSILON_BASE);
     cand.addr = entry.target;
@@ -68,8 +69,7 @@ package rxe_pkg;
     cand.isave = isave;
     cand.cond = cond;
     cand.backref = entry.backref;
-    cand.group = entry.group;
-    cand.empty = entry.empty;
+    cand.index = at[4:0];
     return cand;
   endfunction
 
@@ -81,8 +81,7 @@ package rxe_pkg;
     cand.isave = isave;
     cand.cond = cond;
     cand.backref = 1'b0;
-    cand.group = '0;
-    cand.empty = '0;
+    cand.index = '0;
     return cand;
   endfunction
 

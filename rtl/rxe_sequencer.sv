@@ -201,7 +201,8 @@ module rxe_sequencer
         if (restart_direct) begin
           restart_cand[index] = cand_direct(entry, 1'b0, COND_ALWAYS);
         end else begin
-          restart_cand[index] = cand_from_entry(restart_table_entry[index], 1'b0, COND_ALWAYS);
+          restart_cand[index] = cand_from_entry(restart_table_entry[index], restart_table_addr + 7'(index),
+              1'b0, COND_ALWAYS);
         end
       end
     end

@@ -221,14 +221,14 @@ module rxe_step_lane
       if (direct[first_seg]) begin
         cand[0] = cand_direct(target[first_seg], segment_isave[first_seg], cond[first_seg]);
       end else begin
-        cand[0] = cand_from_entry(table_entry[0], segment_isave[first_seg], cond[first_seg]);
+        cand[0] = cand_from_entry(table_entry[0], table_addr, segment_isave[first_seg], cond[first_seg]);
       end
       if (second_same) begin
-        cand[1] = cand_from_entry(table_entry[1], segment_isave[first_seg], cond[first_seg]);
+        cand[1] = cand_from_entry(table_entry[1], table_addr + 7'd1, segment_isave[first_seg], cond[first_seg]);
       end else if (second_next && direct[second_seg]) begin
         cand[1] = cand_direct(target[second_seg], segment_isave[second_seg], cond[second_seg]);
       end else if (second_next) begin
-        cand[1] = cand_from_entry(table_entry[0], segment_isave[second_seg], cond[second_seg]);
+        cand[1] = cand_from_entry(table_entry[0], table_addr, segment_isave[second_seg], cond[second_seg]);
       end
     end
   end

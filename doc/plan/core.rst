@@ -112,7 +112,10 @@ cycles first: SELECT takes the group's slots from the capture-data registers,
 COMPARE finds the history position s + (p - b) and raises *unverified* when it
 lies more than 128 bytes back, and EVAL compares the byte. The empty-group
 test of the backreference entries runs in the same cycles, one position a
-cycle, with the entry's own saves and the instruction's save applied.
+cycle, with the entry's own saves and the instruction's save applied. A
+candidate carries the epsilon index of its entry instead of the entry's group
+and ``empty`` fields, and EP reads those two from its copy of the epsilon
+table, so the lanes' pair ports and the restart port need not carry them.
 
 A position whose backreference group is empty is replaced by the closure named
 by its ``empty`` field. A walker reads one entry of that closure per two
