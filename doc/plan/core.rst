@@ -339,10 +339,10 @@ Unit                         Cells   Plan
 ``rxe_sequencer``            900     2,500
 ``rxe_step_lane`` (4)        400     4,800
 ``rxe_thread_list``          1,500   1,200
-``rxe_ordered_merge``        26,300  8,000
-``rxe_capture_unit``         13,400  12,000
+``rxe_ordered_merge``        25,100  8,000
+``rxe_capture_unit``         13,500  12,000
 ``rxe_replay_unit``          1,300   4,000
-logic at the top             9,100
+logic at the top             9,000
 ===========================  ======  =========
 
 The merge is larger than planned mainly through the 12 candidate positions
@@ -350,7 +350,7 @@ of a chunk (each with two 96-to-1 lookups), the pair and quad ports of the
 epsilon table, the survivor queue's write select and the 128 live pairs, whose
 compare alone takes about 3,400 cells. The live pairs, the history bytes and
 the epsilon entries sit behind clock gates of their own, so their flip-flops
-need no hold multiplexers. The whole engine comes to about 58,000 cells, of
+need no hold multiplexers. The whole engine comes to about 57,000 cells, of
 which 10,400 are flip-flops.
 
 Throughput
