@@ -27,8 +27,7 @@ set core_edge [at_mean_arrival clk_core]
 set_input_delay {*}$core_edge -max 500 [get_ports {desc_valid desc_data[*]}]
 set_input_delay {*}$core_edge -min 0 [get_ports {desc_valid desc_data[*]}]
 # desc_ready has no budget in the specification. It travels back to the
-# prefilter like a result, so it gets the result budget. That leaves 152 ps
-# inside for its feed-through from the kind bits of desc_data.
+# prefilter like a result, so it gets the result budget.
 set_output_delay {*}$core_edge -max 560 [get_ports desc_ready]
 set_output_delay {*}$core_edge -min 0 [get_ports desc_ready]
 

@@ -67,10 +67,9 @@ name no budget for them.
 The three ready signals are given budgets as follows:
 
 - ``desc_ready`` travels back to the prefilter like a result, so it takes the
-  result budget of 560 ps. It is decided in the same cycle from the kind bits
-  of ``desc_data``, so a path runs through the block from input to output.
-  That path has 152 ps inside (1250 less 500, 560 and the 38 ps uncertainty),
-  which holds a two-level decode placed beside the west pins.
+  result budget of 560 ps. It comes from registers only, because a
+  configuration descriptor waits in a holding register rather than at the
+  port, so no path runs through the block from input to output.
 - ``res_ready`` comes from a register of the consumer over the same kind of
   path as a descriptor, so it takes the descriptor budget of 500 ps.
 - ``pay_tready`` comes from the FIFO's pointer registers through a 4-bit
