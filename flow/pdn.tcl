@@ -31,9 +31,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 # V6 cuts at the default pitch stand 34 nm apart, under the 45 nm that the deck asks
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# macros: M5 straps across their M4 supply pins, over a micron clear of the signal pins on
-# the west edge (east once mirrored); a mirrored macro's last strap is put one spacing short
-# of its east edge, so that the next one of the pattern falls outside
+# macros: M5 straps across their M4 supply pins, clear of the signal pins on the west edge
+# (east once mirrored); the grid builder does not stop a macro's pattern at a count, so a
+# mirrored macro's pattern is shifted until its next strap would fall just outside the edge
 set macro_pitch $macro_strap_pitch
 set macro_step [expr {$macro_pitch / 2}]
 set seen {}

@@ -154,10 +154,10 @@ M6 joins M7. The vias between M6 and M7 have their cuts at a pitch of
 deck asks for 45 nm.
 
 Each macro has its own grid of M5 straps across its M4 supply pins, joined
-to M4 below and to M6 above. The straps stay more than a micron clear of the
-macro's signal pins: on a mirrored macro the last strap is placed one strap
-spacing short of the pin edge, so the next strap of the pattern falls outside
-the macro. The macro straps are twice as dense as the core straps because the
+to M4 below and to M6 above. The straps stay clear of the macro's signal
+pins, by 1.1 um on a macro in R0 and by 0.56 um on a mirrored one, whose
+pattern is shifted so that its next strap would fall just outside the pin
+edge. The macro straps are twice as dense as the core straps because the
 thread list macro, which draws about 7.5 mW from 8.4 x 28 um, was the worst
 point of the drop with the core pitch.
 
