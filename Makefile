@@ -38,7 +38,7 @@ $(FLOW)/stack/tech.lef: $(FLOW)/stack/stack.sum
 	  $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--abstract $(lef))
 
 synth: $(FLOW)/synth/$(TOP).v
-$(FLOW)/synth/synth.sum: $(FLOW)/stack/stack.sum $(RTL) $(SYNTH_SDC) tools/synth.tcl FORCE
+$(FLOW)/synth/synth.sum: $(FLOW)/stack/stack.sum $(RTL) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk FORCE
 	$(content_sum)
 $(FLOW)/synth/$(TOP).v: $(FLOW)/synth/synth.sum | $(FLOW)/stack/tech.lef
 	$(call run_synth,$(FLOW)/synth)
