@@ -383,8 +383,11 @@ module rxe_ordered_merge
   logic [6:0] walk_fetch_addr;
 
   assign run = ep_valid && (ep_phase == PHASE_RUN || (ep_phase == PHASE_FIRST && !needs_eval));
+  // walk_pos never passes the last position, and the zero padding keeps the read defined for every code
+  logic [15:0] done_padded;
+  assign done_padded = 16'(done);
   assign walk_fetch = run && !walk_fetched
-      && ((has_empty && !earlier_need && !walk_active) || (walk_active && done[walk_pos]));
+      && ((has_empty && !earlier_need && !walk_active) || (walk_active && done_padded[walk_pos]));
   assign walk_step = run && walk_fetched;
   assign walk_fetch_addr = walk_active ? walk_addr : table_entry[ep_cand[empty_pos].index].empty;
 
