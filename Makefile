@@ -102,3 +102,9 @@ ci-early: early
 
 ci-floorplan: $(CHECKED).odb
 	python3 scripts/check_floorplan.py $(CHECKED).def --stack $(FLOW)/stack
+
+# feed points of the grid for the drop check, copied from the grid stage
+.PHONY: power-sources
+power-sources: $(FLOW)/3_pdn/3_pdn.odb
+	{ echo "# generated from the grid stage's feed points (flow/pdn.tcl) by make power-sources"; \
+	  cat $(FLOW)/3_pdn/power_sources.toml; } > signoff/rxe_engine.power.toml

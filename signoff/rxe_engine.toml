@@ -1,4 +1,4 @@
-include = "signoff/rxe_engine.limits.toml"
+include = ["signoff/rxe_engine.limits.toml", "signoff/rxe_engine.power.toml"]
 design = "design.json"
 
 # The specification plans about 50,000 cells and the locked 'cells' holds twice that as a
@@ -87,3 +87,7 @@ reason = "Gray pointers of the payload FIFO, each through a two-stage synchroniz
 scheme = "qualified"
 from = ["u_fifo.g_entry*.word"]
 reason = "payload FIFO words, read on clk_core only once the synchronized write pointer covers them"
+
+# the derived stack that ends at M7
+[platform]
+lef = ["build/flow/stack/tech.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef"]
