@@ -21,7 +21,7 @@ export FLOW_NETLIST := $(FLOW)/synth/$(TOP).v
 export FLOW_SDC := $(SYNTH_SDC)
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE stack synth floorplan place flow-check early layout-image
+.PHONY: FORCE stack synth floorplan place cts route final flow-check early layout-image
 
 # a sum file changes only when the content of its inputs does
 define content_sum
@@ -43,9 +43,9 @@ $(FLOW)/synth/synth.sum: $(FLOW)/stack/stack.sum $(RTL) $(SYNTH_SDC) tools/synth
 $(FLOW)/synth/$(TOP).v: $(FLOW)/synth/synth.sum | $(FLOW)/stack/tech.lef
 	$(call run_synth,$(FLOW)/synth)
 
-# $(call stage,database,script,earlier sum,earlier database)
+# $(call stage,database,script,earlier sum,earlier database,other scripts)
 define stage
-$(FLOW)/$(1)/$(1).sum: $(3) flow/$(2).tcl flow/common.tcl flow/settings.tcl FORCE
+$(FLOW)/$(1)/$(1).sum: $(3) flow/$(2).tcl flow/common.tcl flow/settings.tcl $(5) FORCE
 	$$(content_sum)
 $(FLOW)/$(1)/$(1).odb: $(FLOW)/$(1)/$(1).sum | $(4)
 	$$(call run_stage,$(2),$(4),$(FLOW)/$(1))
@@ -58,8 +58,25 @@ $(eval $(call stage,5_global_place,global_place,$(FLOW)/4_scan_swap/4_scan_swap.
 $(eval $(call stage,6_scan_stitch,scan_stitch,$(FLOW)/5_global_place/5_global_place.sum,$(FLOW)/5_global_place/5_global_place.odb))
 $(eval $(call stage,7_place,place,$(FLOW)/6_scan_stitch/6_scan_stitch.sum,$(FLOW)/6_scan_stitch/6_scan_stitch.odb))
 
+$(eval $(call stage,8_cts,cts,$(FLOW)/7_place/7_place.sum,$(FLOW)/7_place/7_place.odb,flow/corners.tcl))
+$(eval $(call stage,9_global_route,global_route,$(FLOW)/8_cts/8_cts.sum,$(FLOW)/8_cts/8_cts.odb,flow/corners.tcl))
+$(eval $(call stage,10_detailed_route,detailed_route,$(FLOW)/9_global_route/9_global_route.sum,$(FLOW)/9_global_route/9_global_route.odb,flow/corners.tcl))
+$(eval $(call stage,11_finish,finish,$(FLOW)/10_detailed_route/10_detailed_route.sum,$(FLOW)/10_detailed_route/10_detailed_route.odb,flow/corners.tcl))
+
 floorplan: $(FLOW)/3_pdn/3_pdn.odb
 place: $(FLOW)/7_place/7_place.odb
+cts: $(FLOW)/8_cts/8_cts.odb
+route: $(FLOW)/10_detailed_route/10_detailed_route.odb
+
+# the final database, DEF and netlist come from the finish stage; the GDS is merged with
+# the kit's cell layouts, the macros staying empty because the kit has no layout of them
+FINAL := $(FLOW)/final
+CELL_GDS := $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+final: $(FINAL)/$(TOP).gds
+$(FINAL)/$(TOP).gds: $(FLOW)/11_finish/11_finish.odb flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py $(FINAL)/$(TOP).def $@ --top $(TOP) --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(FLOW)/stack/tech.lef $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
+	  $(foreach gds,$(CELL_GDS),--cells $(gds)) --allow-empty 'fake.*' > $(FINAL)/merge.log 2>&1 || { tail $(FINAL)/merge.log; exit 1; }
 
 # through global placement and scan stitching: constraint, macro and supply checks, each seen
 # to catch a planted fault, then the stitched netlist against the rtl
@@ -89,7 +106,7 @@ vectors:
 # test steps of CI; .ci/run runs each prerequisite of ci in its own make call and counts them
 ci: ci-model ci-function ci-flow ci-early ci-floorplan
 
-ci-model:
+ci-model: stack
 	python3 -m pytest -q model tests
 
 ci-function:

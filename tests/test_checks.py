@@ -316,12 +316,16 @@ def test_scan_trace_compares_the_stitching_log(tmp_path):
 
 # four-state reset run on a netlist
 
-def test_xprop_on_a_netlist_finds_an_unknown_scan_out(tmp_path):
+def test_xprop_on_a_netlist_finds_an_unknown_handshake(tmp_path):
     design, _ = stitched(tmp_path)
+    text = design.read_text()
+    tie = " TIELOx1_ASAP7_75t_R tie_res_valid (.L(res_valid));"
+    assert tie in text
+    # a flip-flop with no reset keeps its unknown start for ever
+    design.write_text(text.replace(tie, " SDFHx1_ASAP7_75t_R unreset (.CLK(clk_core), .D(res_valid), .SE(1'b0), .SI(1'b0), .QN(res_valid));"))
     result = make("checks-xprop-netlist", tmp_path, CHECK_NETLIST=design)
     assert result.returncode != 0
-    # chain 3 sits behind a clock gate that stays shut, so its last flip-flop keeps its unknown start
-    assert "XPROP FAIL" in result.stdout and "scan_out is 1111x111" in result.stdout
+    assert "XPROP FAIL" in result.stdout and "res_valid is x" in result.stdout
 
 
 def test_xprop_on_a_netlist_with_gated_scan_outputs_passes(tmp_path):

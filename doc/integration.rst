@@ -1,0 +1,105 @@
+Integration notes
+=================
+
+``rxe_engine`` is delivered as a hard block for the ASAP7 stack cut at M7. It
+is placed sixteen times behind the prefilter. This chapter gives what the chip
+must provide and what it receives. Formats and behaviour at the ports are in
+the interface manual (Pohutukawa-RXE interface), and the inside of the block
+is in the specification (Pohutukawa-RXE specification).
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view into ``build/handoff/`` from a clean
+checkout. None of them is committed.
+
+==========================  ===================================================
+View                        Contents
+==========================  ===================================================
+``rxe_engine.gds``          the layout, cells and macros as instances
+``rxe_engine.lef``          the abstract, pins on M4 and M5, obstructions to M7
+``rxe_engine_<corner>.lib`` timing views at the slow, typical and fast corners
+``rxe_engine.v``            the final netlist, with scan
+``rxe_engine_<corner>.spef``  extracted parasitics
+``rxe_engine.sdc``          the functional constraints (``constraints/func.sdc``)
+``derive_stack.py``         the script that derives the M7 stack from the kit
+==========================  ===================================================
+
+The chip must derive its own stack with the same script, so that the block's
+abstract and the chip agree on the layers. The script removes M8, M9, their
+vias and via rules from the technology LEF, the extraction rules and the
+routing layer lists, and stops if an abstract uses a removed layer.
+
+Outline and pins
+----------------
+
+The die is 243.81 x 154.17 um. Descriptor and payload pins are on the west
+edge, result pins on the east edge, and clocks, resets and scan on the south
+edge. ``clk_core`` enters under the middle of the block and ``clk_pb`` under
+the ingress region near the west end. Pin places are in the abstract.
+
+Clocks and resets
+-----------------
+
+==============  ==========  =================================================
+Clock           Period      Notes
+==============  ==========  =================================================
+``clk_core``    1.25 ns     insertion delay at most 350 ps, skew at most 80 ps
+``clk_pb``      1.0 ns      asynchronous to ``clk_core``
+both, shift     10 ns       driven from their own pins by the tester
+==============  ==========  =================================================
+
+The ``clk_core`` insertion delay is held to 350 ps so that the block lines up
+with the prefilter and the result merger. Both resets are asynchronous at the
+pins and are synchronized inside. Both clocks must run while a reset is held,
+for at least 16 cycles of ``clk_core``. After a reset of the packet-buffer
+side the payload source must restart at a packet boundary.
+
+Port budgets
+------------
+
+The block meets the budgets below with the outside share taken from the mean
+clock arrival at its registers. The three ready signals have no budget in the
+specification, so the budgets given for them here are the block's own and the
+neighbouring blocks must allow for them.
+
+======================  ==========  ===========  ============================
+Ports                   Clock       Outside      Source
+======================  ==========  ===========  ============================
+``desc_valid, desc_data``  clk_core  500 ps in   specification
+``res_valid, res_data``  clk_core   560 ps out   specification
+``pay_t*`` inputs       clk_pb      400 ps in    specification
+``desc_ready``          clk_core    560 ps out   block
+``res_ready``           clk_core    500 ps in    block
+``pay_tready``          clk_pb      450 ps out   block
+``scan_*`` (shift)      both        2500 ps      specification
+======================  ==========  ===========  ============================
+
+Every port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load.
+
+Power
+-----
+
+The block has one supply, ``VDD``, and one ground, ``VSS``. The grid runs
+straps on M5, M6 and M7, and the block is fed from bumps above its M7 straps.
+The drop analysis assumes one bump of each rail on a 50 um square lattice,
+with the ``VSS`` lattice offset by 25 um in both directions, and a bump pad 16
+um wide that reaches every M7 strap of its rail beneath it. The ``VDD`` lattice
+starts at (10, 10) um from the die's lower left corner. With one contact point
+at the centre of each bump instead, the drop would exceed the 2.5% budget.
+
+The static drop budget of 2.5% of the supply is the block's whole budget. A
+chip that adds its own drop above the bumps must share the budget out between
+the levels.
+
+Test
+----
+
+Full scan in eight chains of about 1,300 flip-flops each, entered at
+``scan_in[7:0]`` and leaving at ``scan_out[7:0]``. ``scan_en`` must be held at
+1 during shift and at 0 in functional operation. Chain 0 starts with the
+``clk_pb`` flip-flops and continues on ``clk_core`` after a lockup latch. The
+scan flip-flops of ASAP7 have only an inverted output, so a chain inverts data
+at every odd flip-flop, and the chip's pattern generator must allow for it.
+The synchronizer stages are not in the chains. The macros are not tested by
+scan.
