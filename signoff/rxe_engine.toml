@@ -1,15 +1,20 @@
 include = ["signoff/rxe_engine.limits.toml", "signoff/rxe_engine.power.toml"]
 design = "design.json"
 
+# the layout under judgement; a run on a saved copy sets -D layout=FOLDER
+[vars]
+layout = "build/flow/final"
+synth = "build/flow/synth"
+
 # The specification plans about 50,000 cells and the locked 'cells' holds twice that as a
 # synthesis ceiling, so the ratio is tightened to keep the bar at 1.5 times the planned size.
 [limits]
 size_ratio = 0.75
 
 [files]
-synth = "build/flow/synth/rxe_engine.v"
-def = "build/flow/final/rxe_engine.def"
-gds = "build/flow/final/rxe_engine.gds"
+synth = "$synth/rxe_engine.v"
+def = "$layout/rxe_engine.def"
+gds = "$layout/rxe_engine.gds"
 
 [[mode]]
 name = "func"
@@ -91,3 +96,8 @@ reason = "payload FIFO words, read on clk_core only once the synchronized write 
 # the derived stack that ends at M7
 [platform]
 lef = ["build/flow/stack/tech.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef"]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "the lockup latch where chain 0 passes from clk_pb to clk_core flip-flops, open while clk_pb is low"
