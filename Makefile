@@ -21,7 +21,7 @@ export FLOW_NETLIST := $(FLOW)/synth/$(TOP).v
 export FLOW_SDC := $(SYNTH_SDC)
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE stack synth floorplan place cts route final flow-check early layout-image
+.PHONY: FORCE stack synth floorplan place cts route eco final handoff flow-check early layout-image
 
 # a sum file changes only when the content of its inputs does
 define content_sum
@@ -61,22 +61,37 @@ $(eval $(call stage,7_place,place,$(FLOW)/6_scan_stitch/6_scan_stitch.sum,$(FLOW
 $(eval $(call stage,8_cts,cts,$(FLOW)/7_place/7_place.sum,$(FLOW)/7_place/7_place.odb,flow/corners.tcl))
 $(eval $(call stage,9_global_route,global_route,$(FLOW)/8_cts/8_cts.sum,$(FLOW)/8_cts/8_cts.odb,flow/corners.tcl))
 $(eval $(call stage,10_detailed_route,detailed_route,$(FLOW)/9_global_route/9_global_route.sum,$(FLOW)/9_global_route/9_global_route.odb,flow/corners.tcl))
-$(eval $(call stage,11_finish,finish,$(FLOW)/10_detailed_route/10_detailed_route.sum,$(FLOW)/10_detailed_route/10_detailed_route.odb,flow/corners.tcl))
+$(eval $(call stage,11_eco,eco,$(FLOW)/10_detailed_route/10_detailed_route.sum,$(FLOW)/10_detailed_route/10_detailed_route.odb,flow/corners.tcl))
+$(eval $(call stage,12_finish,finish,$(FLOW)/11_eco/11_eco.sum,$(FLOW)/11_eco/11_eco.odb,flow/corners.tcl))
 
 floorplan: $(FLOW)/3_pdn/3_pdn.odb
 place: $(FLOW)/7_place/7_place.odb
 cts: $(FLOW)/8_cts/8_cts.odb
 route: $(FLOW)/10_detailed_route/10_detailed_route.odb
+eco: $(FLOW)/11_eco/11_eco.odb
 
 # the final database, DEF and netlist come from the finish stage; the GDS is merged with
 # the kit's cell layouts, the macros staying empty because the kit has no layout of them
 FINAL := $(FLOW)/final
 CELL_GDS := $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 final: $(FINAL)/$(TOP).gds
-$(FINAL)/$(TOP).gds: $(FLOW)/11_finish/11_finish.odb flow/merge_gds.py
+$(FINAL)/$(TOP).gds: $(FLOW)/12_finish/12_finish.odb flow/merge_gds.py
 	$(PYTHON_EXE) flow/merge_gds.py $(FINAL)/$(TOP).def $@ --top $(TOP) --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(foreach lef,$(FLOW)/stack/tech.lef $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
 	  $(foreach gds,$(CELL_GDS),--cells $(gds)) --allow-empty 'fake.*' > $(FINAL)/merge.log 2>&1 || { tail $(FINAL)/merge.log; exit 1; }
+
+# views for the chip: timing views from constraints without the ports' driving cell, which
+# would be counted into every arc of the view again at the chip's own drivers
+HANDOFF := build/handoff
+HANDOFF_CORNERS := slow typical fast
+handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
+	cp $(FINAL)/$(TOP).v $(FINAL)/$(TOP).spef $(SYNTH_SDC) $(SHIFT_SDC) $(HANDOFF)/
+$(HANDOFF)/views.sdc: $(SYNTH_SDC)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+$(HANDOFF)/$(TOP)_%.lib: $(FLOW)/12_finish/12_finish.odb $(HANDOFF)/views.sdc flow/handoff.tcl
+	FLOW_IN=$(FINAL)/$(TOP).odb FLOW_OUT=$(HANDOFF) FLOW_CORNER=$* FLOW_HANDOFF_SDC=$(HANDOFF)/views.sdc \
+	  $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/handoff_$*.log 2>&1 || { tail $(HANDOFF)/handoff_$*.log; exit 1; }
 
 # through global placement and scan stitching: constraint, macro and supply checks, each seen
 # to catch a planted fault, then the stitched netlist against the rtl
@@ -95,6 +110,15 @@ layout-image: $(FLOW)/7_place/7_place.odb
 	FLOW_PICTURE_DEF=$(FLOW)/7_place/7_place.def FLOW_PICTURE=$(FLOW)/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/picture.tcl > $(FLOW)/picture.log 2>&1 || { tail $(FLOW)/picture.log; exit 1; }
 	convert $(FLOW)/layout.png -colors 8 -resize 800x PNG8:doc/layout.png
+
+# the project's checks read the final outputs once they exist; the chain lengths come from
+# the stitching stage, which is the last to change the chains
+ifneq ($(wildcard $(FLOW)/final/$(TOP).def),)
+CHECK_NETLIST ?= $(FLOW)/final/$(TOP).v
+CHECK_DEF ?= $(FLOW)/final/$(TOP).def
+CHECK_GDS ?= $(FLOW)/final/$(TOP).gds
+CHECK_CHAIN_REPORT ?= $(FLOW)/6_scan_stitch/scan_stitch.log
+endif
 include scripts/checks.mk
 
 # vectors and tests

@@ -81,3 +81,45 @@ set scan_chains 8
 set scan_exclude {u_rst_*.stage* u_fifo.u_*_gray_sync.stage*}
 set lockup_cell DLLx1_ASAP7_75t_R
 set scan_port_enable scan_en
+
+# corners of the back end: the slow one for setup, the fast one for hold, macros' one view in both
+set fast_libs {}
+foreach vt $vts {
+  foreach group {AO INVBUF OA SIMPLE} {
+    # the kit has two dates of some fast libraries; the older matches the slow set
+    lappend fast_libs [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_FF_nldm_*.lib.gz]] 0]
+  }
+  lappend fast_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_FF_nldm_220123.lib
+}
+foreach macro $macro_cells { lappend fast_libs $platform/lib/NLDM/$macro.lib }
+set corner_libs [dict create slow $slow_libs fast $fast_libs]
+set typical_libs {}
+foreach vt $vts {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend typical_libs [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_TT_nldm_*.lib*]] 0]
+  }
+  lappend typical_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_TT_nldm_220123.lib
+}
+foreach macro $macro_cells { lappend typical_libs $platform/lib/NLDM/$macro.lib }
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 40
+set macro_clock_pins {clk rclk wclk}
+set cts_setup_margin 10
+set cts_hold_margin 15
+
+# routing
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
+set route_setup_margin 5
+set route_hold_margin 10
+
+# repair on extracted wires after routing
+set eco_rounds 2
+set eco_setup_margin 0
+set eco_hold_margin 5
+
+# finish
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
