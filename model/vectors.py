@@ -6,8 +6,8 @@ from pathlib import Path
 from model.engine import Beat, Engine, Packet, cost_sum, make_packet
 from model.generate import PatternMaker, fitting_rule, likely_text
 from model.isa import (
-    FAIL, MATCHED, NO_MATCH, RANGE, ClosureEntry, Instruction, RuleEntry, candidate_descriptor,
-    program_descriptor, rule_descriptor,
+    ANY, BACKREF, FAIL, MATCH, MATCHED, NO_MATCH, RANGE, ClosureEntry, Instruction, RuleEntry,
+    candidate_descriptor, program_descriptor, rule_descriptor,
 )
 from model.loader import Image, LoadError, load
 from model.pattern import translate
@@ -180,10 +180,62 @@ def directed():
     vectors.window(1, b"aaaaaa")
     vectors.window(4, b"ab", note="rule 4 was written invalid, bad rule")
 
+    vectors.comment("third configuration: empty backreferences between other candidates of one chunk")
+    vectors.configure({0: "walk in lane 1, restart after it", 1: "walk in lane 3, restart after it",
+                       2: "restart walk first", 3: "restart walk second", 4: "restart walk third"},
+                      image=walker_image())
+    for rule in (0, 1):
+        vectors.window(rule, b"xz", offset=40)
+    for rule in (2, 3, 4):
+        vectors.window(rule, b"z", offset=50)
+
     def check(results):
         assert results[0].slots[:2] == (1, 3)
         assert results[1].slots[:4] == (0, 5, 0, 2)
     return vectors, check
+
+
+def walker_image():
+    # Each empty backreference entry (group 6, saving slots 12, 13 and 15) expands to a filler and then a step
+    # to a "z" test that another candidate of the same chunk reaches as well, later in list order. The earlier one
+    # is kept, so the match shows whether the expansion held back the candidates after it.
+    match, on_z, other_z, filler, fail, backref, first, second, spare, spare2 = range(10)
+    words = [Instruction(FAIL).encode()] * 128
+    words[match] = Instruction(MATCH).encode()
+    words[on_z] = Instruction(RANGE, ord("z"), ord("z"), match).encode()
+    words[other_z] = Instruction(RANGE, ord("z"), ord("z"), match).encode()
+    words[filler] = Instruction(ANY, 0, 0, fail).encode()
+    words[backref] = Instruction(BACKREF, 6, 0, match).encode()
+    words[spare] = Instruction(ANY, 0, 0, fail).encode()
+    words[spare2] = Instruction(ANY, 0, 0, fail).encode()
+
+    entries = []
+
+    def closure(*items):
+        address = 96 + len(entries)
+        for index, item in enumerate(items):
+            entries.append(replace(item, last=index == len(items) - 1))
+        return address
+
+    empty_group = 1 << 12 | 1 << 13 | 1 << 15
+    expand_a = closure(ClosureEntry(filler), ClosureEntry(on_z))
+    expand_b = closure(ClosureEntry(filler), ClosureEntry(other_z))
+
+    def walk(target):
+        return ClosureEntry(backref, empty_group, backref=True, group=6, empty=target)
+
+    words[first] = Instruction(RANGE, ord("x"), ord("x"), closure(ClosureEntry(filler), walk(expand_a))).encode()
+    words[second] = Instruction(RANGE, ord("x"), ord("x"), closure(walk(expand_a), ClosureEntry(filler))).encode()
+    rules = {
+        0: closure(ClosureEntry(on_z, 1 << 1), ClosureEntry(first)),
+        1: closure(ClosureEntry(on_z, 1 << 1), ClosureEntry(spare), ClosureEntry(spare2), ClosureEntry(second)),
+        2: closure(walk(expand_b), ClosureEntry(spare), ClosureEntry(spare2), ClosureEntry(other_z, 1 << 2)),
+        3: closure(ClosureEntry(spare), walk(expand_b), ClosureEntry(spare2), ClosureEntry(other_z, 1 << 2)),
+        4: closure(ClosureEntry(spare), ClosureEntry(spare2), walk(expand_b), ClosureEntry(other_z, 1 << 2)),
+    }
+    for index, entry in enumerate(entries):
+        words[96 + index] = entry.encode()
+    return Image(words, {index: RuleEntry(address, False) for index, address in rules.items()}, 10, len(entries))
 
 
 # sustained workload
@@ -294,6 +346,12 @@ def backref():
     vectors.window(8, b"hello world  world again")
     vectors.window(8, b"no repeats here at all")
 
+    vectors.comment("every history byte read by a compare that fails")
+    text = bytearray(b"a")
+    while len(text) < 140:
+        text.append(rng.choice([letter for letter in b"abcdefgh" if letter != text[-1]]))
+    vectors.window(7, bytes(text) + b"qqqq", offset=1000, note="140 bytes without a doubled byte, then qqqq")
+
     vectors.comment("second configuration: empty groups")
     vectors.configure({
         0: "(a*)(b*)\\1\\2c",
@@ -307,6 +365,13 @@ def backref():
     vectors.window(1, b"baab")
     vectors.window(2, b"the cat  cat sat")
     vectors.window(2, b"x_1\t\tx_1")
+
+    vectors.comment("third configuration: every history byte read by a compare that passes")
+    vectors.configure({0: "^(?:(.)\\1)+$"})
+    for offset in (2000, 3001):
+        pairs = bytes(rng.choice(b"abcdefgh") for _ in range(65))
+        vectors.window(0, bytes(letter for letter in pairs for _ in range(2)), offset=offset,
+                       note=f"65 doubled bytes from offset {offset}")
     return vectors, None
 
 
@@ -470,6 +535,81 @@ def fork():
     vectors.window(1, b"a" * 40 + b"b" + b"a" * 40, note="restart joins after the 'b'")
     vectors.window(2, b"a" * 48, note="every thread shares one saved vector")
     vectors.window(0, b"a" * 7 + b"x", note="ends early on the 'x'")
+
+    vectors.comment("second configuration: a tree of live instructions with 4 vectors at the root and 32 leaves, so")
+    vectors.comment("the live-pair table fills to 128 pairs and every pair meets a duplicate")
+    vectors.configure({0: "live tree", 1: "live duplicate before a plain thread"}, image=live_tree_image(False))
+    vectors.window(0, b"a" * 8, note="lists of 4 to 128 threads, then three lists of 128 pairs and 128 duplicates")
+    vectors.window(1, b"aaay", note="the first thread after a dropped duplicate leads to the match")
+    vectors.window(1, b"aaaz", note="the second thread after a dropped duplicate leads to the match")
+    vectors.comment("third configuration: leaf 62 forks to a plain address instead of its duplicate")
+    vectors.configure({0: "live tree, one more thread"}, image=live_tree_image(True))
+    vectors.window(0, b"a" * 6, note="129 threads in the second list of leaves, unverified")
+    return vectors, None
+
+
+def live_tree_image(extra):
+    # Internal node i forks to 2i + 1 and 2i + 2. Leaf i (31 to 62) forks to itself twice, or for every fourth
+    # leaf to itself and to leaf i - 1, whose pair the previous leaf made with another lookup in between. Every
+    # node is live and none saves, so each list of leaves holds 128 live pairs in the same order, each met once
+    # more by a duplicate that only the live-pair table drops.
+    words = [Instruction(FAIL).encode()] * 128
+    for node in range(31):
+        words[node] = Instruction(ANY, 0, 0, 2 * node + 1, 2 * node + 2, True, live=True).encode()
+    for node in range(31, 63):
+        words[node] = Instruction(ANY, 0, 0, node, node - 1 if node % 4 == 0 else node, True, live=True).encode()
+    plain = 63
+    if extra:
+        words[62] = Instruction(ANY, 0, 0, 62, plain, True, live=True).encode()
+    words[plain] = Instruction(ANY, 0, 0, plain).encode()
+    for slot in range(4):
+        words[96 + slot] = ClosureEntry(0, 1 << slot, slot == 3).encode()
+    rules = {0: RuleEntry(96, True)}
+
+    # Rule 1 saves slot 0 and splits into first and second, which both reach the live loop with the same vector.
+    # The copy from second is the duplicate, and the plain threads on_y and on_z of its closure follow it.
+    save, split, first, second, loop, on_y, on_z, match = range(64, 72)
+    words[save] = Instruction(ANY, 0, 0, split, slot=0, save=True).encode()
+    words[split] = Instruction(ANY, 0, 0, first, second, True).encode()
+    words[first] = Instruction(ANY, 0, 0, loop, live=True).encode()
+    words[second] = Instruction(ANY, 0, 0, loop, 100, True, live=True).encode()
+    words[loop] = Instruction(ANY, 0, 0, loop, live=True).encode()
+    words[on_y] = Instruction(RANGE, ord("y"), ord("y"), match).encode()
+    words[on_z] = Instruction(RANGE, ord("z"), ord("z"), match).encode()
+    words[match] = Instruction(MATCH).encode()
+    words[100] = ClosureEntry(on_y).encode()
+    words[101] = ClosureEntry(on_z, 0, True).encode()
+    if not extra:
+        rules[1] = RuleEntry(save, True)
+    return Image(words, rules, 72, 6)
+
+
+# early ends
+
+def early():
+    rng = random.Random(7)
+    vectors = VectorFile("early", "windows that end long before their last byte, for the throughput bound")
+    vectors.configure({
+        0: "^GET /[a-z]+",
+        1: "^[0-9]+x",
+        2: "ab",
+        3: "(?:xy)+z",
+        4: "needle",
+    })
+
+    def filler(count):
+        return bytes(rng.choice(b"abcdefghij0123456789 ") for _ in range(count))
+
+    vectors.window(0, b"PUT /" + filler(300), note="anchored, ends at the first byte")
+    vectors.window(0, b"GET /index " + filler(500), note="anchored, match, ends after the word")
+    vectors.window(1, b"12345y" + filler(250), note="anchored, ends at the y")
+    vectors.window(2, b"xxab" + filler(400).replace(b"a", b"c"), note="match at 2, then the list empties")
+    vectors.window(3, b"xyxyz" + filler(600), note="match at 0 to 5, then the list empties")
+    vectors.window(4, filler(60), note="no match, runs to the end")
+    vectors.window(0, b"G", note="anchored, one byte")
+    vectors.window(1, b"7" * 40 + b"x" + filler(700), note="anchored, match after 41 bytes")
+    vectors.window(2, b"ab" * 3 + filler(200), note="match at 0, the restart stops")
+    vectors.window(4, b"a needle " + filler(300).replace(b"e", b"f"), note="match, then the list empties")
     return vectors, None
 
 
@@ -553,6 +693,7 @@ BUILDERS = {
     "config": config,
     "banks": banks,
     "fork": fork,
+    "early": early,
     "random1": randomized(1, False, 40),
     "random2": randomized(2, False, 40),
     "random3": randomized(3, True, 40),

@@ -228,6 +228,66 @@ def test_fork_tree_list_sizes():
     assert outcome.status == NO_MATCH
 
 
+# live-pair table programs
+
+def test_live_tree_fills_the_table():
+    image = vectors.live_tree_image(False)
+    outcome = run_window(image.words, image.rules[0].entry, True, b"a" * 8)
+    assert outcome.list_sizes == [4, 8, 16, 32, 64, 128, 128, 128, 128]
+    assert outcome.status == NO_MATCH
+
+
+def test_live_tree_with_one_more_thread_overflows():
+    image = vectors.live_tree_image(True)
+    outcome = run_window(image.words, image.rules[0].entry, True, b"a" * 6)
+    assert outcome.list_sizes == [4, 8, 16, 32, 64, 128]
+    assert outcome.status == UNVERIFIED
+
+
+@pytest.mark.parametrize("data, slots", [(b"aaay", (0,) + (UNSET,) * 15), (b"aaaz", (0,) + (UNSET,) * 15)])
+def test_thread_after_a_duplicate_matches(data, slots):
+    image = vectors.live_tree_image(False)
+    outcome = run_window(image.words, image.rules[1].entry, True, data)
+    assert outcome.status == MATCHED and outcome.slots == slots
+    assert outcome.list_sizes == [1, 1, 2, 3, 2]
+
+
+# empty-group expansion between other candidates
+
+@pytest.mark.parametrize("rule, data", [(0, b"xz"), (1, b"xz"), (2, b"z"), (3, b"z"), (4, b"z")])
+def test_expansion_comes_before_later_candidates(rule, data):
+    image = vectors.walker_image()
+    outcome = run_window(image.words, image.rules[rule].entry, False, data, 40)
+    expected = [UNSET] * 16
+    for slot in (12, 13, 15):
+        expected[slot] = 41 if rule < 2 else 40
+    assert outcome.status == MATCHED and list(outcome.slots) == expected
+
+
+# history reads
+
+def test_history_windows_read_every_index():
+    file, _ = vectors.backref()
+    failing = [window for window in file.windows if window[0] == "(.)\\1{3}" and len(window[1]) > 128]
+    passing = [window for window in file.windows if window[0] == "^(?:(.)\\1)+$"]
+    assert len(failing) == 1 and len(passing) == 2
+    _, data, offset = failing[0]
+    assert all(data[i] != data[i + 1] for i in range(139))
+    assert {(offset + i) % 128 for i in range(139)} == set(range(128))
+    starts = {(offset + i) % 128 for _, data, offset in passing for i in range(0, len(data) - 1, 2)}
+    assert starts == set(range(128))
+
+
+# early ends
+
+def test_early_windows_end_before_their_last_byte():
+    file, _ = vectors.early()
+    results = file.run()
+    ended = [r for (_, data, _), r in zip(file.windows, results) if len(r.list_sizes) + 100 < len(data)]
+    assert len(ended) >= 7
+    assert sum(len(data) for _, data, _ in file.windows) > 10 * sum(len(r.list_sizes) for r in results)
+
+
 # stream rules
 
 def stream(descriptors, packets):
