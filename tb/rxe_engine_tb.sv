@@ -16,6 +16,8 @@ module rxe_engine_tb;
   localparam int STOP_AFTER_HOLD = 4000;
   localparam int MAX_REPORTED = 8;
   localparam real MAX_STEP_COST_RATIO = 1.05;
+  localparam real BOUND_COST_FACTOR = 1.5;
+  localparam int BOUND_WINDOW_CYCLES = 32;
   localparam logic [7:0] STATUS_ABORTED = 8'h03;
 
   logic         clk_core;
@@ -62,6 +64,8 @@ module rxe_engine_tb;
   int hold_max;
   int hold_every;
   int hold_cycles;
+  int run_knobs[13];
+  bit timed;
 
   localparam int DESC_STREAM = 0;
   localparam int BEAT_STREAM = 1;
@@ -687,6 +691,54 @@ module rxe_engine_tb;
     end
   endtask
 
+  // files held to the throughput bound
+  function automatic bit timed_file(input string path);
+    int slash;
+    string base;
+    slash = -1;
+    for (int i = 0; i < path.len(); i++)
+      if (path.getc(i) == "/") slash = i;
+    base = path.substr(slash + 1, path.len() - 1);
+    return base == "workload.vec" || base == "early.vec";
+  endfunction
+
+  // A timed file runs without gaps and with res_ready high in any run, and the run's own settings come back for
+  // the next file.
+  task automatic use_knobs(input bit gapless);
+    if (gapless) begin
+      desc_gap_pct = 0;
+      beat_gap_pct = 0;
+      long_gap_permille = 0;
+      ready_pct = 100;
+      hold_permille = 0;
+      hold_every = 0;
+      ready_hold_left = 0;
+    end else begin
+      desc_gap_pct = run_knobs[0];
+      desc_gap_max = run_knobs[1];
+      beat_gap_pct = run_knobs[2];
+      beat_gap_max = run_knobs[3];
+      long_gap_permille = run_knobs[4];
+      long_gap_min = run_knobs[5];
+      long_gap_max = run_knobs[6];
+      ready_pct = run_knobs[7];
+      hold_permille = run_knobs[8];
+      hold_min = run_knobs[9];
+      hold_max = run_knobs[10];
+      hold_every = run_knobs[11];
+      hold_cycles = run_knobs[12];
+    end
+  endtask
+
+  task automatic check_bound(input longint span);
+    real limit;
+    limit = BOUND_COST_FACTOR * real'(cost_sum) + real'(BOUND_WINDOW_CYCLES * expected.size() + beats.size());
+    $display("throughput %s: %0d cycles, bound %0.0f (cost sum %0d, %0d windows, %0d beats)", file_name, span,
+             limit, cost_sum, expected.size(), beats.size());
+    if (real'(span) > limit)
+      fail($sformatf("%s took %0d cycles, above the bound of %0.0f", file_name, span, limit));
+  endtask
+
   // settings by run
   task automatic set_knobs();
     desc_gap_pct = 30;
@@ -731,10 +783,13 @@ module rxe_engine_tb;
       end
       default: ;
     endcase
+    run_knobs = '{desc_gap_pct, desc_gap_max, beat_gap_pct, beat_gap_max, long_gap_permille, long_gap_min,
+                  long_gap_max, ready_pct, hold_permille, hold_min, hold_max, hold_every, hold_cycles};
   endtask
 
   function automatic string default_vectors();
     case (test_name)
+      "fork": return "tests/cases/fork.vec,tests/cases/early.vec";
       "backpressure", "reset_core", "reset_pb": return "tests/cases/long.vec";
       "random": return "tests/cases/random1.vec,tests/cases/random2.vec,tests/cases/random3.vec";
       default: return {"tests/cases/", test_name, ".vec"};
@@ -834,6 +889,8 @@ module rxe_engine_tb;
       end
       load_vectors(vec_files[f]);
       file_name = vec_files[f];
+      timed = timed_file(file_name);
+      use_knobs(timed);
       first_candidate_cycle = -1;
       first_beat_cycle = -1;
       last_result_cycle = -1;
@@ -857,7 +914,10 @@ module rxe_engine_tb;
       file_done = 1;
       final_drain = 1;
       file_start = (first_beat_cycle > first_candidate_cycle) ? first_beat_cycle : first_candidate_cycle;
-      if (last_result_cycle >= 0 && file_start >= 0) span_cycles += last_result_cycle - file_start;
+      if (last_result_cycle >= 0 && file_start >= 0) begin
+        span_cycles += last_result_cycle - file_start;
+        if (timed) check_bound(last_result_cycle - file_start);
+      end
       if (cost_sum > 0) cost_total += cost_sum;
       wait_core(200);
       if (res_valid === 1'b1) fail("a result is offered after the last expected one");
