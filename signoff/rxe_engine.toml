@@ -101,3 +101,8 @@ lef = ["build/flow/stack/tech.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_
 what = "latch"
 names = ["scan_lockup_0"]
 reason = "the lockup latch where chain 0 passes from clk_pb to clk_core flip-flops, open while clk_pb is low"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[80]", "desc_data[81]", "desc_data[82]", "desc_data[83]", "desc_data[84]", "desc_data[85]", "desc_data[86]", "desc_data[87]", "desc_data[88]", "desc_data[89]", "desc_data[90]", "desc_data[91]", "desc_data[92]", "desc_data[93]"]
+reason = "bits 93 to 80 are reserved in every kind of descriptor and are written as zero, so no kind reads them"
