@@ -25,6 +25,10 @@ payload streams are driven independently, each with its own seeded gaps, and
 reads several files applies both resets between them, because each file's tags
 and configuration stand alone.
 
+Two files are timed: ``workload`` and ``early``. In whatever run reads them,
+they are driven without gaps and with ``res_ready`` high, and they are held to
+the throughput bound below. The run's own stimulus returns for the next file.
+
 The seed is taken from ``+seed`` (1 when absent) and the run name. The bench
 draws from its own generators, so a run repeats exactly for a given seed.
 
@@ -65,6 +69,8 @@ watchdog             A run fails after 12,000 core cycles without a transfer
                      on any port.
 throughput           In ``workload``, the step cost ratio (see Figures) is at
                      most 1.05.
+throughput bound     A timed file takes at most 1.5 K + 32 N + B core cycles
+                     (see Throughput bound).
 ===================  =========================================================
 
 Each check was seen to fail once on a port-compatible stand-in of the engine
@@ -72,9 +78,11 @@ with an injected fault: a wrong slot, a changed ``res_data``, a dropped
 ``res_valid``, ready high in reset, a hang, an extra result, payload taken
 while results waited, a lost configuration descriptor after reset, a window
 aborted after ``rst_pb_n`` although its packet came after the reset, a missing
-time-out and a slower step. The unknown-value check can fail only in a
-four-state simulator. It was seen to fail there on an earlier payload FIFO
-whose pointers stayed X through reset.
+time-out and a slower step. The throughput bound was seen to fail on a copy of
+the RTL whose sequencer does not end a window when its next list is empty
+(17,105 cycles in ``early`` against a bound of 2,063). The unknown-value check
+can fail only in a four-state simulator. It was seen to fail there on an
+earlier payload FIFO whose pointers stayed X through reset.
 
 Verilator, which the sign-off uses, simulates in two states. The bench uses no
 DPI and writes no file, so a four-state event simulator runs the same sources
@@ -91,13 +99,18 @@ Run                 Vectors          Purpose                                Find
 ==================  ===============  =====================================  ==============
 ``workload``        workload         Sustained windows that run to their    R2, R7
                                      last byte, with no gaps and
-                                     ``res_ready`` high. Gives the figures.
+                                     ``res_ready`` high. Gives the
+                                     figures.
 ``directed``        directed         Priority across a list word, live      R1, R3, R4,
                                      dedup, backreferences, empty groups,   M3, M4, S1
                                      a closure to address 127, range and
-                                     rule limits.
+                                     rule limits. Empty-group expansions
+                                     with later candidates of the same
+                                     cycle.
 ``backref``         backref          Backreferences, with the history       R3, R4
-                                     boundary at 128 and 129 bytes.
+                                     boundary at 128 and 129 bytes. Every
+                                     history byte is read by a compare
+                                     that fails and by one that passes.
 ``errors``          errors           Pairing (older packet dropped, newer   R5
                                      packet aborts the head) and framing
                                      (short, long, null keep lanes).
@@ -105,9 +118,12 @@ Run                 Vectors          Purpose                                Find
                                      held until the engine is idle.
 ``banks``           banks            Many saves per byte on several
                                      threads, so capture banks collide.
-``fork``            fork             Lists of 16, 32 and 64 threads that    S2, S5
-                                     fork and overlap.
-``backpressure``    long             ``res_ready`` held low for 6,000      M5
+``fork``            fork, early      Lists of 16, 32 and 64 threads that    S2, S5
+                                     fork and overlap. A tree of live
+                                     instructions that fills the live-pair
+                                     table. Windows that end early, under
+                                     the throughput bound.
+``backpressure``    long             ``res_ready`` held low for 6,000       M5
                                      cycles after every ten results, and
                                      payload gaps of 20 to 100 cycles in
                                      10 % of beats.
@@ -118,7 +134,8 @@ Run                 Vectors          Purpose                                Find
                                      mid-traffic, the last with the rest    S3, S4
                                      of the stream withheld.
 ``random`` (seeds   random1 to       Random patterns and texts, with gaps   R1, S5
-1 and 2)            random3          and ``res_ready`` drawn from the seed.
+1 and 2)            random3          and ``res_ready`` drawn from the
+                                     seed.
 ==================  ===============  =====================================  ==============
 
 Resets in mid-traffic
@@ -158,6 +175,52 @@ In ``workload`` the bench also prints ``FIGURE step_cost_ratio``, which is
 ``cycles`` divided by the file's cost sum ``K``. The count includes the fixed
 latency from the ports to the list machine and back, a few tens of cycles
 against a cost sum near 40,000.
+
+Throughput bound
+----------------
+
+The cost sum K of a file counts only the list reads that happen, because a
+window ends when its next list is empty and no restart thread can join it. A
+timed file with N windows and B payload beats must finish within
+1.5 K + 32 N + B core cycles, counted as ``FIGURE cycles`` is.
+
+- The factor 1.5 covers the steps that cost more than the formula, such as a
+  short list whose first whole word is written late (W + 4 cycles for W words),
+  the three backreference cycles of a chunk, and a capture read that waits for
+  its bank.
+- 32 cycles a window cover the set-up from the descriptor to the first list
+  read, the flush after the window and the result through the formatter.
+- One cycle a beat covers the drain of a packet whose window ended early. The
+  engine reads at most one beat a core cycle, and the result waits for the
+  packet's last beat.
+
+============  =======  =======  =====  ======  ========
+File          Windows  K        Beats  Bound   Measured
+============  =======  =======  =====  ======  ========
+``workload``  22       39,418   783    60,614  40,251
+``early``     10       876      429    2,063   1,238
+============  =======  =======  =====  ======  ========
+
+The bound is not applied to the other files. Their stimulus has gaps and
+holds, and in ``fork`` a list of live threads waits for the live-pair check of
+each thread, which the cost formula does not count.
+
+Mutants
+-------
+
+The sign-off's mutants check draws 30 mutants over all modules and 20 in
+control logic. The runs catch all 30 and 18 of the 20, and reach 98.3 % of the
+RTL's lines and 96.5 % of its branches. The two control mutants that are not
+caught appear to change nothing at the ports, although the sign-off's proof
+did not decide them.
+
+- ``lookup_hit`` stuck at 1 in the duplicate test of a survivor queue head
+  position other than the first. An entry that waits for the live-pair check
+  is always taken from the first head position, so the term never decides.
+- ``read_fire[3]`` stuck at 1 in the read enable of a capture bank. The extra
+  read changes only the bank's read data. A lane keeps the data of its own
+  read in the cycle after it, and the formatter reads a vector while the lanes
+  hold no thread of a window, so neither sees the extra read.
 
 Known misses
 ------------
