@@ -1,12 +1,13 @@
-run,netlist_cells,core_um,m5_width_um,m6_pitch_um,feed_model,power_mw,drop_vdd_pct,drop_vss_pct,wns_core_ps,wns_pb_ps,tns_core_ns,chains,equivalence,record
-p01,85905,259.31x162.27,0.12,5.4,one point per strap and bump,84.5,3.19,3.41,-519.5,304.9,-1585.9,,not run (loop in RTL),place_grid.rst
-p02a,85905,259.31x162.27,0.12,5.4,points every 2 um under a 16 um pad,102,2.71,2.79,-384.0,316.3,-365.5,,not run,place_grid.rst
-p02b,85905,259.31x162.27,0.216,4.5,points every 2 um under a 16 um pad,102,2.09,1.80,-77.0,289.6,-46.5,,not run,place_grid.rst
-c03,66717,244.13x152.82,0.216,4.5,,,,,,,1248-1249,no answer after 18 min (x of the reference held to every value),equivalence.rst
-c04,60550,244.13x152.82,0.216,4.5,,,,,,,1336-1337,equal in about 1 min (x of the reference any one value),equivalence.rst
-p05,60550,239.49x149.85,0.216,4.5,points every 2 um under a 16 um pad,82.6,1.88,2.22,33.1,300.5,0.0,1336-1337,equivalent,place_first_closed.rst
-p06c,57859,239.49x149.85,0.216,4.545,one point under each bump,82.2,4.41,4.77,58.2,303.9,0.0,1336-1337,not run,place_feed.rst
-p06d,57859,239.49x149.85,0.216,4.545 (M7 11 pairs),one point under each bump,81.4,4.17,4.52,39.6,302.3,0.0,1336-1337,not run,place_feed.rst
-p06e,57859,239.49x149.85,0.312,4.5,points every 2 um under a 16 um pad,79.2,1.82,2.06,48.4,313.9,0.0,1336-1337,not run,place_feed.rst
-p06f,57859,239.49x149.85,0.216 at 2.7 um,4.5,points every 2 um under a 16 um pad,79.3,1.58,1.75,55.4,281.5,0.0,1336-1337,not run,place_feed.rst
-p07,57049,239.49x149.85,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,84.1,1.78,1.90,33.5,291.0,0.0,1336-1337,equivalent,place_feed.rst
+run,netlist_cells,core_um,m5_width_um,m6_pitch_um,feed_model,power_mw,drop_vdd_pct,drop_vss_pct,wns_core_ps,wns_pb_ps,tns_core_ns,chains,equivalence,record,stage,hold_ps,overflow,drc,cell_area_um2
+p01,85905,259.31x162.27,0.12,5.4,one point per strap and bump,84.5,3.19,3.41,-519.5,304.9,-1585.9,,not run (loop in RTL),place_grid.rst,,,,,
+p02a,85905,259.31x162.27,0.12,5.4,points every 2 um under a 16 um pad,102,2.71,2.79,-384.0,316.3,-365.5,,not run,place_grid.rst,,,,,
+p02b,85905,259.31x162.27,0.216,4.5,points every 2 um under a 16 um pad,102,2.09,1.80,-77.0,289.6,-46.5,,not run,place_grid.rst,,,,,
+c03,66717,244.13x152.82,0.216,4.5,,,,,,,1248-1249,no answer after 18 min (x of the reference held to every value),equivalence.rst,,,,,
+c04,60550,244.13x152.82,0.216,4.5,,,,,,,1336-1337,equal in about 1 min (x of the reference any one value),equivalence.rst,,,,,
+p05,60550,239.49x149.85,0.216,4.5,points every 2 um under a 16 um pad,82.6,1.88,2.22,33.1,300.5,0.0,1336-1337,equivalent,place_first_closed.rst,,,,,
+p06c,57859,239.49x149.85,0.216,4.545,one point under each bump,82.2,4.41,4.77,58.2,303.9,0.0,1336-1337,not run,place_feed.rst,,,,,
+p06d,57859,239.49x149.85,0.216,4.545 (M7 11 pairs),one point under each bump,81.4,4.17,4.52,39.6,302.3,0.0,1336-1337,not run,place_feed.rst,,,,,
+p06e,57859,239.49x149.85,0.312,4.5,points every 2 um under a 16 um pad,79.2,1.82,2.06,48.4,313.9,0.0,1336-1337,not run,place_feed.rst,,,,,
+p06f,57859,239.49x149.85,0.216 at 2.7 um,4.5,points every 2 um under a 16 um pad,79.3,1.58,1.75,55.4,281.5,0.0,1336-1337,not run,place_feed.rst,,,,,
+p07,57049,239.49x149.85,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,84.1,1.78,1.90,33.5,291.0,0.0,1336-1337,equivalent,place_feed.rst,,,,,
+r01,56773,239.49x149.85,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,,,,50.7,,0.0,1294-1295,not run,route_first.rst,final (GDS),11.4,0,0,10252
