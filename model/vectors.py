@@ -6,7 +6,7 @@ from pathlib import Path
 from model.engine import Beat, Engine, Packet, cost_sum, make_packet
 from model.generate import PatternMaker, fitting_rule, likely_text
 from model.isa import (
-    ANY, BACKREF, FAIL, MATCH, MATCHED, NO_MATCH, RANGE, ClosureEntry, Instruction, RuleEntry,
+    ANY, BACKREF, EPSILON_BASE, FAIL, MATCH, MATCHED, NO_MATCH, RANGE, ClosureEntry, Instruction, RuleEntry,
     candidate_descriptor, program_descriptor, rule_descriptor,
 )
 from model.loader import Image, LoadError, load
@@ -189,6 +189,16 @@ def directed():
     for rule in (2, 3, 4):
         vectors.window(rule, b"z", offset=50)
 
+    vectors.comment("fourth and fifth configurations: closure entries that add nothing, in every lane and at every")
+    vectors.comment("restart position, each before an entry of the same lane that leads to the match")
+    for forms in (("first", "beside"), ("second",)):
+        vectors.configure({index: f"idle entry {form} in each lane" for index, form in enumerate(forms)}
+                          | {len(forms): "idle restart entries"}, image=idle_image(forms))
+        for rule in range(len(forms)):
+            for lane in range(4):
+                vectors.window(rule, b"x" + bytes([ord("0") + lane]), offset=70)
+        vectors.window(len(forms), b"0", offset=80)
+
     def check(results):
         assert results[0].slots[:2] == (1, 3)
         assert results[1].slots[:4] == (0, 5, 0, 2)
@@ -236,6 +246,60 @@ def walker_image():
     for index, entry in enumerate(entries):
         words[96 + index] = entry.encode()
     return Image(words, {index: RuleEntry(address, False) for index, address in rules.items()}, 10, len(entries))
+
+
+def idle_image(forms):
+    # Rule r holds four threads, one per lane, that step on "x". Lane k's successors hold an entry with the valid
+    # bit clear, or one naming the epsilon region, ahead of the entry that steps on digit k and leads to the
+    # match, so the digit after the "x" picks the lane whose entries decide the result. A form puts the idle
+    # entry first in the lane's pair, second, or beside a direct successor. The last rule's restart closure
+    # holds four idle entries before its real one.
+    match, filler = 0, 1
+    words = [Instruction(FAIL).encode()] * 128
+    words[match] = Instruction(MATCH).encode()
+    words[filler] = Instruction(ANY, 0, 0, filler).encode()
+    entries = []
+
+    def closure(*items):
+        address = 96 + len(entries)
+        for index, item in enumerate(items):
+            entries.append(replace(item, last=index == len(items) - 1))
+        return address
+
+    address = 2
+    rules = {}
+    for rule, form in enumerate(forms):
+        triggers = []
+        for lane in range(4):
+            digit = ord("0") + lane
+            spurious, real, trigger = address, address + 1, address + 2
+            address += 3
+            words[spurious] = Instruction(RANGE, digit, digit, match).encode()
+            words[real] = Instruction(RANGE, digit, digit, match).encode()
+            idle = (ClosureEntry(spurious, 1 << 3, valid=False) if lane % 2 == 0
+                    else ClosureEntry(EPSILON_BASE + 31, 1 << 4))
+            wanted = ClosureEntry(real, 1 << 5)
+            if form == "first":
+                successor = Instruction(RANGE, ord("x"), ord("x"), closure(idle, wanted))
+            elif form == "second":
+                successor = Instruction(RANGE, ord("x"), ord("x"), closure(ClosureEntry(filler), idle, wanted))
+            else:
+                successor = Instruction(RANGE, ord("x"), ord("x"), filler, closure(idle, wanted), True)
+            words[trigger] = successor.encode()
+            triggers.append(ClosureEntry(trigger))
+        rules[rule] = RuleEntry(closure(*triggers), True)
+
+    spurious, real = address, address + 1
+    words[spurious] = Instruction(RANGE, ord("0"), ord("0"), match).encode()
+    words[real] = Instruction(RANGE, ord("0"), ord("0"), match).encode()
+    rules[len(forms)] = RuleEntry(closure(ClosureEntry(spurious, 1 << 3, valid=False),
+                                          ClosureEntry(EPSILON_BASE + 31, 1 << 4),
+                                          ClosureEntry(spurious, 1 << 6, valid=False),
+                                          ClosureEntry(spurious, 1 << 7, valid=False),
+                                          ClosureEntry(real, 1 << 5)), False)
+    for index, entry in enumerate(entries):
+        words[96 + index] = entry.encode()
+    return Image(words, rules, address + 2, len(entries))
 
 
 # sustained workload
@@ -545,7 +609,37 @@ def fork():
     vectors.comment("third configuration: leaf 62 forks to a plain address instead of its duplicate")
     vectors.configure({0: "live tree, one more thread"}, image=live_tree_image(True))
     vectors.window(0, b"a" * 6, note="129 threads in the second list of leaves, unverified")
+    vectors.comment("fourth configuration: 64 live and 64 plain threads, the plain ones met again in later words")
+    vectors.configure({0: "mixed trees"}, image=mixed_tree_image())
+    vectors.window(0, b"q" + b"a" * 10, note="lists of exactly 128 threads from the sixth on")
     return vectors, None
+
+
+def mixed_tree_image():
+    # A live tree of 16 leaves holds the 4 vectors that "q" makes, and a plain tree of 32 leaves that the restart
+    # feeds at every position fills the other addresses. Every plain leaf also forks to plain leaf 31, and the
+    # restart names four plain leaves, so each list of 128 threads holds one more only if the address bitmap
+    # misses one of these duplicates.
+    words = [Instruction(FAIL).encode()] * 128
+    for node in range(15):
+        words[node] = Instruction(ANY, 0, 0, 2 * node + 1, 2 * node + 2, True, live=True).encode()
+    for node in range(15, 31):
+        words[node] = Instruction(ANY, 0, 0, node, node - 1 if node % 4 == 0 else node, True, live=True).encode()
+    plain = 31
+    for node in range(31):
+        words[plain + node] = Instruction(ANY, 0, 0, plain + 2 * node + 1, plain + 2 * node + 2, True).encode()
+    leaf = plain + 31
+    for node in range(31, 63):
+        pair = (plain + node, leaf) if node % 2 else (leaf, plain + node)
+        words[plain + node] = Instruction(ANY, 0, 0, *pair, True).encode()
+    seed = 94
+    words[seed] = Instruction(RANGE, ord("q"), ord("q"), 96).encode()
+    for slot in range(4):
+        words[96 + slot] = ClosureEntry(0, 1 << slot, slot == 3).encode()
+    restart = [ClosureEntry(leaf + index) for index in range(4)] + [ClosureEntry(seed), ClosureEntry(plain, 0, True)]
+    for index, entry in enumerate(restart):
+        words[100 + index] = entry.encode()
+    return Image(words, {0: RuleEntry(100, False)}, 95, 10)
 
 
 def live_tree_image(extra):

@@ -252,6 +252,29 @@ def test_thread_after_a_duplicate_matches(data, slots):
     assert outcome.list_sizes == [1, 1, 2, 3, 2]
 
 
+def test_mixed_trees_hold_exactly_128_threads():
+    image = vectors.mixed_tree_image()
+    outcome = run_window(image.words, image.rules[0].entry, False, b"q" + b"a" * 10)
+    assert outcome.list_sizes[5:] == [128] * 7
+    assert outcome.status == NO_MATCH
+
+
+# closure entries that add nothing
+
+@pytest.mark.parametrize("forms", [("first", "beside"), ("second",)])
+def test_idle_entries_add_nothing(forms):
+    image = vectors.idle_image(forms)
+    expected = [UNSET] * 16
+    for rule in range(len(forms)):
+        for lane in range(4):
+            outcome = run_window(image.words, image.rules[rule].entry, True, b"x" + bytes([48 + lane]), 70)
+            expected[5] = 71
+            assert outcome.status == MATCHED and list(outcome.slots) == expected
+    outcome = run_window(image.words, image.rules[len(forms)].entry, False, b"0", 80)
+    expected[5] = 80
+    assert outcome.status == MATCHED and list(outcome.slots) == expected
+
+
 # empty-group expansion between other candidates
 
 @pytest.mark.parametrize("rule, data", [(0, b"xz"), (1, b"xz"), (2, b"z"), (3, b"z"), (4, b"z")])
