@@ -106,7 +106,9 @@ Run                 Vectors          Purpose                                Find
                                      a closure to address 127, range and
                                      rule limits. Empty-group expansions
                                      with later candidates of the same
-                                     cycle.
+                                     cycle. Closure entries that add
+                                     nothing, in every lane and restart
+                                     position.
 ``backref``         backref          Backreferences, with the history       R3, R4
                                      boundary at 128 and 129 bytes. Every
                                      history byte is read by a compare
@@ -121,8 +123,10 @@ Run                 Vectors          Purpose                                Find
 ``fork``            fork, early      Lists of 16, 32 and 64 threads that    S2, S5
                                      fork and overlap. A tree of live
                                      instructions that fills the live-pair
-                                     table. Windows that end early, under
-                                     the throughput bound.
+                                     table, and lists of exactly 128 live
+                                     and plain threads that meet their
+                                     duplicates. Windows that end early,
+                                     under the throughput bound.
 ``backpressure``    long             ``res_ready`` held low for 6,000       M5
                                      cycles after every ten results, and
                                      payload gaps of 20 to 100 cycles in
