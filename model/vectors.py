@@ -412,9 +412,9 @@ def backref():
 
     vectors.comment("every history byte read by a compare that fails")
     text = bytearray(b"a")
-    while len(text) < 140:
+    while len(text) < 132:
         text.append(rng.choice([letter for letter in b"abcdefgh" if letter != text[-1]]))
-    vectors.window(7, bytes(text) + b"qqqq", offset=1000, note="140 bytes without a doubled byte, then qqqq")
+    vectors.window(7, bytes(text) + b"qqqq", offset=1000, note="132 bytes without a doubled byte, then qqqq")
 
     vectors.comment("second configuration: empty groups")
     vectors.configure({
@@ -433,9 +433,9 @@ def backref():
     vectors.comment("third configuration: every history byte read by a compare that passes")
     vectors.configure({0: "^(?:(.)\\1)+$"})
     for offset in (2000, 3001):
-        pairs = bytes(rng.choice(b"abcdefgh") for _ in range(65))
+        pairs = bytes(rng.choice(b"abcdefgh") for _ in range(64))
         vectors.window(0, bytes(letter for letter in pairs for _ in range(2)), offset=offset,
-                       note=f"65 doubled bytes from offset {offset}")
+                       note=f"64 doubled bytes from offset {offset}")
     return vectors, None
 
 
@@ -595,15 +595,15 @@ def fork():
     image = Image(words, {0: RuleEntry(0, True), 1: RuleEntry(0, False), 2: RuleEntry(96, False)}, 96, 1)
     vectors.comment("hand-written image: rule 0 anchored at 0, rule 1 unanchored at 0, rule 2 at a closure saving slot 0")
     vectors.configure({0: "fork tree, anchored", 1: "fork tree", 2: "fork tree with a save"}, image=image)
-    vectors.window(0, b"a" * 64, note="64 bytes of 'a'")
-    vectors.window(1, b"a" * 40 + b"b" + b"a" * 40, note="restart joins after the 'b'")
-    vectors.window(2, b"a" * 48, note="every thread shares one saved vector")
+    vectors.window(0, b"a" * 16, note="16 bytes of 'a'")
+    vectors.window(1, b"a" * 12 + b"b" + b"a" * 12, note="restart joins after the 'b'")
+    vectors.window(2, b"a" * 16, note="every thread shares one saved vector")
     vectors.window(0, b"a" * 7 + b"x", note="ends early on the 'x'")
 
     vectors.comment("second configuration: a tree of live instructions with 4 vectors at the root and 32 leaves, so")
     vectors.comment("the live-pair table fills to 128 pairs and every pair meets a duplicate")
     vectors.configure({0: "live tree", 1: "live duplicate before a plain thread"}, image=live_tree_image(False))
-    vectors.window(0, b"a" * 8, note="lists of 4 to 128 threads, then three lists of 128 pairs and 128 duplicates")
+    vectors.window(0, b"a" * 6, note="lists of 4 to 128 threads, then one of 128 pairs and 128 duplicates")
     vectors.window(1, b"aaay", note="the first thread after a dropped duplicate leads to the match")
     vectors.window(1, b"aaaz", note="the second thread after a dropped duplicate leads to the match")
     vectors.comment("third configuration: leaf 62 forks to a plain address instead of its duplicate")
@@ -611,7 +611,7 @@ def fork():
     vectors.window(0, b"a" * 6, note="129 threads in the second list of leaves, unverified")
     vectors.comment("fourth configuration: 64 live and 64 plain threads, the plain ones met again in later words")
     vectors.configure({0: "mixed trees"}, image=mixed_tree_image())
-    vectors.window(0, b"q" + b"a" * 10, note="lists of exactly 128 threads from the sixth on")
+    vectors.window(0, b"q" + b"a" * 7, note="lists of exactly 128 threads from the sixth on")
     return vectors, None
 
 

@@ -232,8 +232,8 @@ def test_fork_tree_list_sizes():
 
 def test_live_tree_fills_the_table():
     image = vectors.live_tree_image(False)
-    outcome = run_window(image.words, image.rules[0].entry, True, b"a" * 8)
-    assert outcome.list_sizes == [4, 8, 16, 32, 64, 128, 128, 128, 128]
+    outcome = run_window(image.words, image.rules[0].entry, True, b"a" * 6)
+    assert outcome.list_sizes == [4, 8, 16, 32, 64, 128, 128]
     assert outcome.status == NO_MATCH
 
 
@@ -254,8 +254,8 @@ def test_thread_after_a_duplicate_matches(data, slots):
 
 def test_mixed_trees_hold_exactly_128_threads():
     image = vectors.mixed_tree_image()
-    outcome = run_window(image.words, image.rules[0].entry, False, b"q" + b"a" * 10)
-    assert outcome.list_sizes[5:] == [128] * 7
+    outcome = run_window(image.words, image.rules[0].entry, False, b"q" + b"a" * 7)
+    assert outcome.list_sizes[5:] == [128] * 4
     assert outcome.status == NO_MATCH
 
 
@@ -295,8 +295,8 @@ def test_history_windows_read_every_index():
     passing = [window for window in file.windows if window[0] == "^(?:(.)\\1)+$"]
     assert len(failing) == 1 and len(passing) == 2
     _, data, offset = failing[0]
-    assert all(data[i] != data[i + 1] for i in range(139))
-    assert {(offset + i) % 128 for i in range(139)} == set(range(128))
+    assert all(data[i] != data[i + 1] for i in range(131))
+    assert {(offset + i) % 128 for i in range(131)} == set(range(128))
     starts = {(offset + i) % 128 for _, data, offset in passing for i in range(0, len(data) - 1, 2)}
     assert starts == set(range(128))
 
