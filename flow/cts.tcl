@@ -57,9 +57,15 @@ proc driver_place {net} {
   return ""
 }
 
-# each macro clock pin joins the nearest ungated leaf of its clock's register tree
+# Each macro clock pin gets a clock buffer of its own, driven from the net above the leaf
+# buffer nearest the pin. Hung on the leaf itself, 25 fF a pin slowed the edges at the
+# registers of that leaf past the clock slew limit, and one buffer for both pins of the
+# thread list reached 57 ps of the 60 ps limit at the typical corner.
+set units [$block getDbUnitsPerMicron]
+set count 0
 foreach item $held {
   lassign $item iterm root
+  set inst [$iterm getInst]
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -75,11 +81,36 @@ foreach item $held {
       set best_distance $distance
     }
   }
-  if {$best eq ""} { error "clock tree: no leaf of $root for [[$iterm getInst] getName]" }
-  $iterm connect $best
-  puts [format "clock tree: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+  if {$best eq ""} { error "clock tree: no leaf of $root for [$inst getName]" }
+  set leaf_driver ""
+  foreach pin [$best getITerms] {
+    if {[$pin isOutputSignal]} { set leaf_driver [$pin getInst] }
+  }
+  set parent [[$leaf_driver findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] macro_clock_buf_$count]
+  set net [odb::dbNet_create $block macro_clock_net_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  incr count
+
+  # beside the pin edge, outside the halo; the legalizer finds the row
+  set macro_box [$inst getBBox]
+  set offset [expr {round(($macro_halo + 1.0) * $units)}]
+  if {abs($x - [$macro_box xMin]) < abs($x - [$macro_box xMax])} {
+    set buffer_x [expr {[$macro_box xMin] - $offset}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + $offset}]
+  }
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "clock tree: %s/%s on %s from %s, beside %s" [$inst getName] [[$iterm getMTerm] getName] \
+    [$buffer getName] [$parent getName] [$leaf_driver getName]]
 }
+global_connect
+detailed_placement
 
 # port budgets follow the tree, so the constraints are read again once it stands
 set ::clock_tree_built 1

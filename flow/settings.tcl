@@ -108,6 +108,7 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 40
 set macro_clock_pins {clk rclk wclk}
+set macro_clock_buffer BUFx6f_ASAP7_75t_L
 set cts_setup_margin 10
 set cts_hold_margin 15
 
