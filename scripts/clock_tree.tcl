@@ -65,13 +65,23 @@ if {[info exists ::env(CLOCK_CORNER)]} {
     }
   }
   if {[llength $latencies] == 0} { fail "$name: no register is clocked by clk_core" }
-  set macros [llength [lsearch -all -regexp [lmap item $latencies {lindex $item 1}] {/(clk|rclk|wclk)$}]]
+
+  # macro clock pins that clock no storage group in their Liberty (rclk of the list) are not registers
+  set listed [lmap item $latencies {lindex $item 1}]
   set macro_pins 0
   foreach cell [get_cells -quiet -filter "ref_name =~ fake*" *] {
     foreach pin [get_pins -of_objects $cell] {
-      if {[get_property $pin is_clock]} { incr macro_pins }
+      if {![get_property $pin is_clock]} { continue }
+      incr macro_pins
+      set pin_name [get_full_name $pin]
+      if {$pin_name in $listed} { continue }
+      if {"clk_core" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} { continue }
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} { fail "$name: no arrival at $pin_name" }
+      lappend latencies [list $arrival $pin_name]
     }
   }
+  set macros [llength [lsearch -all -regexp [lmap item $latencies {lindex $item 1}] {/(clk|rclk|wclk)$}]]
   if {$macros != $macro_pins} { fail "$name: only $macros of $macro_pins macro clock pins are clocked by clk_core" }
 
   set sorted [lsort -real -index 0 $latencies]

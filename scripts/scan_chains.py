@@ -61,6 +61,9 @@ def next_links(loads, nets, aliases, net):
         seen.add(current)
         if current in aliases:
             found.append(("PIN", aliases[current], inverted))
+        # a port buffer drives the port's own net
+        if re.fullmatch(r"scan_out\[\d+\]", current):
+            found.append(("PIN", current, inverted))
         for instance, master, pin in loads.get(current, []):
             stage = match(STAGES, master)
             repeater = match(REPEATERS, master)
