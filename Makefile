@@ -134,7 +134,7 @@ ci-model: stack
 	python3 -m pytest -q model tests
 
 ci-function:
-	signoff run signoff/rxe_engine.toml --only lock,design,bench,mutants --out build/ci/function -j 8
+	signoff run signoff/rxe_engine.toml --only lock,design,bench,mutants,coverage --out build/ci/function -j 8
 
 ci-flow: flow-check
 
@@ -149,3 +149,21 @@ ci-floorplan: $(CHECKED).odb
 power-sources: $(FLOW)/3_pdn/3_pdn.odb
 	{ echo "# generated from the grid stage's feed points (flow/pdn.tcl) by make power-sources"; \
 	  cat $(FLOW)/3_pdn/power_sources.toml; } > signoff/rxe_engine.power.toml
+
+# the whole sign-off of the final layout, then the project's own checks; every step runs, and
+# the target fails when any of them fails
+SIGNOFF_OUT := build/signoff/$(TOP)
+FINAL_VIEWS := CHECK_NETLIST=$(FINAL)/$(TOP).v CHECK_DEF=$(FINAL)/$(TOP).def CHECK_GDS=$(FINAL)/$(TOP).gds
+OWN_CHECKS := checks-xprop checks-xprop-netlist checks-scan checks-slvt checks-clock checks-tracks checks-gds
+
+.PHONY: signoff
+signoff: final power-sources
+	@failed=""; \
+	signoff run signoff/rxe_engine.toml --out $(SIGNOFF_OUT) -j 8 || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check $(FINAL_VIEWS) || failed="$$failed $$check"; \
+	done; \
+	echo "== floorplan"; \
+	python3 scripts/check_floorplan.py $(FINAL)/$(TOP).def --stack $(FLOW)/stack || failed="$$failed floorplan"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; echo "every step passed"
