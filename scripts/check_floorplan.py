@@ -211,7 +211,9 @@ def check_outline(report, settings, design, views):
     report.check("outline", problems, f"core {width:.2f} x {height:.2f} um, aspect {aspect:.3f}")
 
     core = (die[0] + margin, die[1] + margin, die[0] + margin + width, die[1] + margin + height)
-    area = sum((lambda r: (r[2] - r[0]) * (r[3] - r[1]))(box(one, views)) for one in design["components"].values() if one[1] is not None)
+    # fill and decap cells of a routed layout take the free room and are not counted
+    counted = [one for one in design["components"].values() if one[1] is not None and not one[0].startswith(("FILLER", "DECAP"))]
+    area = sum((lambda r: (r[2] - r[0]) * (r[3] - r[1]))(box(one, views)) for one in counted)
     percent = 100 * area / (width * height)
     problems = [] if UTILIZATION_PCT[0] <= percent <= UTILIZATION_PCT[1] else [f"{percent:.1f}% of the core, wanted {UTILIZATION_PCT[0]:g} to {UTILIZATION_PCT[1]:g}%"]
     unplaced = [name for name, one in design["components"].items() if one[1] is None]
