@@ -235,18 +235,22 @@ consecutive within a file.
 File         Windows  K        Contents
 ===========  =======  =======  ===============================================
 workload     22       39418    sustained workload, below
-directed     24       900      the review's cases, position and rule limits,
-                               the closure that ends at address 127
-backref      23       6693     history boundary at 128 and 129 bytes, empty
-                               groups, second empty backreference, list limit
+directed     43       1212     the review's cases, position and rule limits,
+                               the closure that ends at address 127, empty
+                               group expansions beside other candidates,
+                               closure entries that add nothing
+backref      26       9063     history boundary at 128 and 129 bytes, every
+                               history byte read, empty groups, second empty
+                               backreference, list limit
 errors       31       1614     older, newer and late packets, tag wrap at
                                0xFFFF, short and long packets, null keep lanes
 config       29       1416     programs and rules rewritten between windows,
                                reserved descriptors, all sixteen rules
 banks        12       3210     four to five slots saved per step on several
                                threads
-fork         4        4326     48 instructions that fork on "a", lists of 1
-                               to 96 threads
+fork         9        1474     instructions that fork on "a", a full table of
+                               live pairs, lists of exactly 128 threads
+early        10       876      windows that end long before their last byte
 random1-3    40 each  2676 to  random patterns by seed, texts that hold a
                       5400     sampled match half of the time, sparse keep
                                lanes, random flow fields, random3 with
