@@ -85,7 +85,7 @@ $(FINAL)/$(TOP).gds: $(FLOW)/12_finish/12_finish.odb flow/merge_gds.py
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow typical fast
 handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
-	cp $(FINAL)/$(TOP).v $(FINAL)/$(TOP).spef $(SYNTH_SDC) $(SHIFT_SDC) $(HANDOFF)/
+	cp $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(FINAL)/$(TOP).spef $(SYNTH_SDC) $(SHIFT_SDC) flow/derive_stack.py $(HANDOFF)/
 $(HANDOFF)/views.sdc: $(SYNTH_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@

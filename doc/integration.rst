@@ -13,17 +13,22 @@ Hand-off views
 ``make handoff`` writes every view into ``build/handoff/`` from a clean
 checkout. None of them is committed.
 
-==========================  ===================================================
-View                        Contents
-==========================  ===================================================
-``rxe_engine.gds``          the layout, cells and macros as instances
-``rxe_engine.lef``          the abstract, pins on M4 and M5, obstructions to M7
-``rxe_engine_<corner>.lib`` timing views at the slow, typical and fast corners
-``rxe_engine.v``            the final netlist, with scan
-``rxe_engine_<corner>.spef``  extracted parasitics
-``rxe_engine.sdc``          the functional constraints (``constraints/func.sdc``)
-``derive_stack.py``         the script that derives the M7 stack from the kit
-==========================  ===================================================
+=============================  ================================================
+View                           Contents
+=============================  ================================================
+``rxe_engine.gds``             the layout, cells and macros as instances
+``rxe_engine.lef``             the abstract
+``rxe_engine_slow.lib``        timing view at the slow corner, and likewise
+                               ``_typical`` and ``_fast``
+``rxe_engine.v``               the final netlist, with scan
+``rxe_engine.spef``            extracted parasitics
+``func.sdc``, ``shift.sdc``    the constraints of the two modes
+``derive_stack.py``            the script that derives the M7 stack from the
+                               kit
+=============================  ================================================
+
+Each timing view is written in a session of its own, with one corner loaded,
+from the functional constraints less their driving cells.
 
 The chip must derive its own stack with the same script, so that the block's
 abstract and the chip agree on the layers. The script removes M8, M9, their
@@ -63,17 +68,17 @@ clock arrival at its registers. The three ready signals have no budget in the
 specification, so the budgets given for them here are the block's own and the
 neighbouring blocks must allow for them.
 
-======================  ==========  ===========  ============================
-Ports                   Clock       Outside      Source
-======================  ==========  ===========  ============================
-``desc_valid, desc_data``  clk_core  500 ps in   specification
-``res_valid, res_data``  clk_core   560 ps out   specification
-``pay_t*`` inputs       clk_pb      400 ps in    specification
-``desc_ready``          clk_core    560 ps out   block
-``res_ready``           clk_core    500 ps in    block
-``pay_tready``          clk_pb      450 ps out   block
-``scan_*`` (shift)      both        2500 ps      specification
-======================  ==========  ===========  ============================
+=============================  ==========  ===========  ==============
+Ports                          Clock       Outside      Source
+=============================  ==========  ===========  ==============
+``desc_valid``, ``desc_data``  clk_core    500 ps in    specification
+``res_valid``, ``res_data``    clk_core    560 ps out   specification
+``pay_t*`` inputs              clk_pb      400 ps in    specification
+``desc_ready``                 clk_core    560 ps out   block
+``res_ready``                  clk_core    500 ps in    block
+``pay_tready``                 clk_pb      450 ps out   block
+``scan_*`` (shift)             both        2500 ps      specification
+=============================  ==========  ===========  ==============
 
 Every port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load.
 
