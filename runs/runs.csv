@@ -12,3 +12,4 @@ p06f,57859,239.49x149.85,0.216 at 2.7 um,4.5,points every 2 um under a 16 um pad
 p07,57049,239.49x149.85,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,84.1,1.78,1.90,33.5,291.0,0.0,1336-1337,equivalent,place_feed.rst,,,,,
 r01,56773,239.49x149.85,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,,,,50.7,,0.0,1294-1295,not run,route_first.rst,final (GDS),11.4,0,0,10252
 r02,56773,239.49x149.85,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,,,,62.9,,0.0,1294-1295,not run,route_clock_slew.rst,final (GDS),10.7,0,0,10078
+r03,56773,239.49x149.85,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,,,,68.8,,0.0,1294-1295,not run,route_kept_guides.rst,final (GDS),10.5,0,0,10078
