@@ -84,7 +84,7 @@ $(FINAL)/$(TOP).gds: $(FLOW)/12_finish/12_finish.odb flow/merge_gds.py
 # would be counted into every arc of the view again at the chip's own drivers
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow typical fast
-handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
+handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib) $(FINAL)/$(TOP).gds
 	cp $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(FINAL)/$(TOP).spef $(SYNTH_SDC) $(SHIFT_SDC) flow/derive_stack.py $(HANDOFF)/
 $(HANDOFF)/views.sdc: $(SYNTH_SDC)
 	@mkdir -p $(@D)
