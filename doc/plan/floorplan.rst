@@ -217,6 +217,12 @@ the pin through the ingress region.
 
 The macros' clock pins lie on their pin edges, next to the logic that reads
 them. The tree builder would put them on a tree of their own, which clocks
-them well ahead of the flip-flops, so the clock tree stage is to take them off
-the net while the tree is built and join them to the register tree
-afterwards. Clock wires are to be estimated on M5 and routed on M4 to M7.
+them well ahead of the flip-flops, so the clock tree stage takes them off the
+net while the tree is built and joins them to the register tree afterwards.
+Each of the ten macro clock pins then gets a ``BUFx6f`` of its own, placed
+3 um outside the macro's pin edge and driven from the net above the nearest
+ungated leaf buffer, so that the macro is clocked at the depth of that leaf's
+registers. A macro clock pin loads as much as some 40 register clock pins, and
+hung straight on a leaf it slowed the leaf's edges past the 60 ps slew limit.
+Clock wires are estimated on M5 and routed on M4 to M7. The tree is built from
+LVT buffers with a skew bound of 40 ps.
