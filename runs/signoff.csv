@@ -9,7 +9,7 @@ rxe_engine,exceptions,14
 rxe_engine,hold_slack_ns,0.010684
 rxe_engine,max_delays_ns,1
 rxe_engine,period_ns,1.25
-rxe_engine,power_mw,58.6547
+rxe_engine,power_mw,57.1548
 rxe_engine,setup_slack_ns,0.062883
 rxe_engine,synth_cells,56764
 rxe_engine,timed_endpoints,45432
