@@ -58,3 +58,13 @@ power figure of the record was renewed from it.
 DRC ran on 80 of the die's 400 windows, as the command draws them, and LVS
 traced metal and vias only, since the kit has no LVS deck. Figures through the
 SRAMs rest on their typical-only views and are estimates.
+
+A third whole run came from ``make signoff`` in a clean checkout of commit
+7b9b0e5, whose flow routes in detail on the repaired global routes (run r03).
+It rebuilt the design from the RTL to GDS in its own build folder and gave
+SIGNOFF PASS with 29 checks, the record check included, at setup +68.8 ps and
+hold +10.5 ps, with the drop judged at TT (1.29%). Every own check that the
+target runs passed on that layout: the four-state reset runs on the RTL and
+the netlist, the scan shift through all eight chains, the SLVT share (0%), the
+clock tree (260.8 ps insertion, 33.0 ps skew at SS), the track table, the GDS
+layer check and the floorplan check.
