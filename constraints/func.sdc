@@ -26,16 +26,12 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk_core]
 set_input_delay {*}$core_edge -max 500 [get_ports {desc_valid desc_data[*]}]
 set_input_delay {*}$core_edge -min 0 [get_ports {desc_valid desc_data[*]}]
-# desc_ready has no budget in the specification. It travels back to the
-# prefilter like a result, so it gets the result budget.
 set_output_delay {*}$core_edge -max 560 [get_ports desc_ready]
 set_output_delay {*}$core_edge -min 0 [get_ports desc_ready]
 
 # result port (clk_core)
 set_output_delay {*}$core_edge -max 560 [get_ports {res_valid res_data[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {res_valid res_data[*]}]
-# res_ready has no budget in the specification. It comes from the consumer's
-# flip-flop over the same distance as a descriptor, so it gets the descriptor budget.
 set_input_delay {*}$core_edge -max 500 [get_ports res_ready]
 set_input_delay {*}$core_edge -min 0 [get_ports res_ready]
 
@@ -44,8 +40,6 @@ set pb_edge [at_mean_arrival clk_pb]
 set payload_inputs [get_ports {pay_tvalid pay_tdata[*] pay_tkeep[*] pay_tlast pay_tuser[*]}]
 set_input_delay {*}$pb_edge -max 400 $payload_inputs
 set_input_delay {*}$pb_edge -min 0 $payload_inputs
-# pay_tready has no budget in the specification. The packet buffer decodes it
-# before its read pointer moves, so it is given 450 ps of the 1000 ps cycle.
 set_output_delay {*}$pb_edge -max 450 [get_ports pay_tready]
 set_output_delay {*}$pb_edge -min 0 [get_ports pay_tready]
 

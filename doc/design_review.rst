@@ -166,5 +166,5 @@ Second review
      - ``desc_ready``, ``pay_tready`` and ``res_ready`` had no port budget.
      - minor
      - The functional constraints give them external delays, derived in the
-       timing chapter. The specification's locked limits still name none.
+       timing chapter, and the specification's locked limits now hold the same budgets.
      - sign-off ``sdc`` and ``slack``

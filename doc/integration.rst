@@ -64,9 +64,7 @@ Port budgets
 ------------
 
 The block meets the budgets below with the outside share taken from the mean
-clock arrival at its registers. The three ready signals have no budget in the
-specification, so the budgets given for them here are the block's own and the
-neighbouring blocks must allow for them.
+clock arrival at its registers.
 
 =============================  ==========  ===========  ==============
 Ports                          Clock       Outside      Source
@@ -74,9 +72,9 @@ Ports                          Clock       Outside      Source
 ``desc_valid``, ``desc_data``  clk_core    500 ps in    specification
 ``res_valid``, ``res_data``    clk_core    560 ps out   specification
 ``pay_t*`` inputs              clk_pb      400 ps in    specification
-``desc_ready``                 clk_core    560 ps out   block
-``res_ready``                  clk_core    500 ps in    block
-``pay_tready``                 clk_pb      450 ps out   block
+``desc_ready``                 clk_core    560 ps out   specification
+``res_ready``                  clk_core    500 ps in    specification
+``pay_tready``                 clk_pb      450 ps out   specification
 ``scan_*`` (shift)             both        2500 ps      specification
 =============================  ==========  ===========  ==============
 

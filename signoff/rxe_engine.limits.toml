@@ -58,6 +58,22 @@ modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
+# handshake returns, derived in the specification's timing chapter
+[[timing.port]]
+name = "desc_ready"
+modes = ["func"]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = "pay_tready"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "res_ready"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
@@ -73,3 +89,13 @@ macro_mw.fakeregfile_64x64 = 3.0
 [[goal]]
 figure = "bench_step_cost_ratio"
 max = 1.05
+
+# the same bound on timed windows whose threads sit at backreference-live addresses
+[[goal]]
+figure = "bench_step_cost_ratio_backref"
+max = 1.05
+
+# outline frozen with the RTL: 1.6 to 1 at 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 37600

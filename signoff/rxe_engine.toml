@@ -46,17 +46,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched after global placement, and the RTL ties scan_out low"
 
-# budgets that the locked limits do not give (derived in the timing chapter)
+# the handshake returns in shift mode, at their func budgets
 [[timing.port]]
 name = "desc_ready"
+modes = ["shift"]
 output_ns = [0.0, 0.56]
 
 [[timing.port]]
 name = "res_ready"
+modes = ["shift"]
 input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "pay_tready"
+modes = ["shift"]
 output_ns = [0.0, 0.45]
 
 [[timing.port]]

@@ -46,11 +46,11 @@ budgets against the real arrival. Every minimum external delay is 0.
 Ports                      Clock       Kind      Outside   Inside     Source
 =========================  ==========  ========  ========  =========  ===========
 ``desc_valid, desc_data``  clk_core    input     500       712        limits
-``res_ready``              clk_core    input     500       712        project
+``res_ready``              clk_core    input     500       712        limits
 ``res_valid, res_data``    clk_core    output    560       652        limits
-``desc_ready``             clk_core    output    560       652        project
+``desc_ready``             clk_core    output    560       652        limits
 ``pay_t*`` inputs          clk_pb      input     400       570        limits
-``pay_tready``             clk_pb      output    450       520        project
+``pay_tready``             clk_pb      output    450       520        limits
 ``scan_in[0]`` (func)      clk_pb      input     400       570        project
 ``scan_in[7:1]`` (func)    clk_core    input     400       812        project
 ``scan_out`` (func)        clk_core    output    560       652        project
@@ -61,10 +61,10 @@ Ports                      Clock       Kind      Outside   Inside     Source
 
 Times are in ps. The inside share is the period less the outside share and
 the setup uncertainty. Rows marked "limits" come from the specification's
-locked limits. The others are set by the project, because the locked limits
-name no budget for them.
+locked limits. The others, the scan ports in func and the functional ports in
+shift, are set by the project.
 
-The three ready signals are given budgets as follows:
+The budgets of the three ready signals are derived as follows:
 
 - ``desc_ready`` travels back to the prefilter like a result, so it takes the
   result budget of 560 ps. It comes from registers only, because a
