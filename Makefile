@@ -165,5 +165,5 @@ signoff: final power-sources
 	  $(MAKE) --no-print-directory $$check $(FINAL_VIEWS) || failed="$$failed $$check"; \
 	done; \
 	echo "== floorplan"; \
-	python3 scripts/check_floorplan.py $(FINAL)/$(TOP).def --stack $(FLOW)/stack || failed="$$failed floorplan"; \
+	python3 scripts/check_floorplan.py $(FINAL)/$(TOP).def --stack $(FLOW)/stack --stage routed || failed="$$failed floorplan"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; echo "every step passed"

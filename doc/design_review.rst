@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed twice before the RTL was written, each time by engineers
-who had no part in it and were given only the requirements and the plan. The
+The plan was reviewed twice before the RTL was written. Each review worked
+from the requirements and the plan alone. The
 first review worked concrete cases through the data path, the limits and the
 budgets. The second review read the revised plan for the same kinds of fault.
 Every finding below held for the plan as it then stood, and each has a test or

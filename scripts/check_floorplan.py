@@ -11,7 +11,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
-UTILIZATION_PCT = (40.0, 60.0)
+UTILIZATION_TOLERANCE = 1.0
+CHAPTER = ROOT / "doc" / "plan" / "floorplan.rst"
 ASPECT = (1.55, 1.65)
 CHAIN_SPREAD = 0.10
 TOP_LAYER = 7
@@ -198,7 +199,15 @@ def layer_number(name):
     return int(match.group(1)) if match else None
 
 
-def check_outline(report, settings, design, views):
+def chapter_figure(name):
+    """A percentage from the table of the floorplan chapter, by the row's first words."""
+    match = re.search(rf"^{re.escape(name)}\s+([\d.]+)%", CHAPTER.read_text(), re.M)
+    if not match:
+        raise SystemExit(f"check_floorplan: no row '{name}' in {CHAPTER}")
+    return float(match.group(1))
+
+
+def check_outline(report, settings, design, views, target, room):
     width, height = float(settings["core_width"]), float(settings["core_height"])
     margin = float(settings["core_margin"])
     die = design["die"]
@@ -215,10 +224,11 @@ def check_outline(report, settings, design, views):
     counted = [one for one in design["components"].values() if one[1] is not None and not one[0].startswith(("FILLER", "DECAP"))]
     area = sum((lambda r: (r[2] - r[0]) * (r[3] - r[1]))(box(one, views)) for one in counted)
     percent = 100 * area / (width * height)
-    problems = [] if UTILIZATION_PCT[0] <= percent <= UTILIZATION_PCT[1] else [f"{percent:.1f}% of the core, wanted {UTILIZATION_PCT[0]:g} to {UTILIZATION_PCT[1]:g}%"]
+    low, high = target - UTILIZATION_TOLERANCE, target + room + UTILIZATION_TOLERANCE
+    problems = [] if low <= percent <= high else [f"{percent:.1f}% of the core, wanted {low:.1f} to {high:.1f}%"]
     unplaced = [name for name, one in design["components"].items() if one[1] is None]
     problems += [f"{len(unplaced)} instances are not placed, {unplaced[0]} first"] if unplaced else []
-    report.check("utilization", problems, f"{percent:.1f}% (cells, taps and macros over the core)")
+    report.check("utilization", problems, f"{percent:.1f}% (cells, taps and macros over the core), planned {target:.1f}%")
     return core
 
 
@@ -544,7 +554,13 @@ def main():
     parser.add_argument("--settings", default=ROOT / "flow" / "settings.tcl")
     parser.add_argument("--platform", default=os.environ.get("FLOW_PLATFORM", Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"))
     parser.add_argument("--stack", default=os.environ.get("FLOW_STACK", ""), help="folder of the derived stack, with tech.lef")
+    parser.add_argument("--stage", choices=("placed", "routed"), default="placed",
+                        help="a routed layout may add the room for the tree and the buffers")
+    parser.add_argument("--utilization", type=float, help="planned starting utilization in percent, from the floorplan chapter when absent")
+    parser.add_argument("--room", type=float, help="points that a routed layout may add, from the floorplan chapter when absent")
     args = parser.parse_args()
+    target = args.utilization if args.utilization is not None else chapter_figure("starting utilization")
+    room = 0.0 if args.stage == "placed" else args.room if args.room is not None else chapter_figure("room for the tree and buffers")
 
     settings = read_settings(args.settings, args.platform, args.stack)
     views = read_lefs(tcl_list(settings["cell_lefs"]) + tcl_list(settings["macro_lefs"]))
@@ -554,7 +570,7 @@ def main():
         sys.exit(f"check_floorplan: no LEF view for {', '.join(missing[:5])}")
 
     report = Report()
-    core = check_outline(report, settings, design, views)
+    core = check_outline(report, settings, design, views, target, room)
     check_macros(report, settings, design, views, core)
     check_pins(report, settings, design, core)
     check_layers(report, settings, design, args.stack)

@@ -10,11 +10,11 @@ SCRIPT = ROOT / "scripts" / "check_floorplan.py"
 GOOD = (CASES / "floorplan_small.def").read_text()
 
 
-def run(tmp_path, text):
+def run(tmp_path, text, planned="47.5"):
     layout = tmp_path / "small.def"
     layout.write_text(text)
-    return subprocess.run([sys.executable, str(SCRIPT), str(layout), "--settings", str(CASES / "floorplan_small.tcl")],
-                          capture_output=True, text=True)
+    return subprocess.run([sys.executable, str(SCRIPT), str(layout), "--settings", str(CASES / "floorplan_small.tcl"),
+                           "--utilization", planned], capture_output=True, text=True)
 
 
 def test_small_layout_meets_every_target(tmp_path):
@@ -44,6 +44,12 @@ BAD = {
     "synchronizer outside the patterns": ([("u_sync_wr_0", "u_gray_stage_0")],
                                           "FAIL  scan exclusions", "match no pattern of scan_exclude"),
 }
+
+
+def test_utilization_off_the_plan_fails(tmp_path):
+    result = run(tmp_path, GOOD, planned="49.0")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "FAIL  utilization" in result.stdout and "wanted 48.0 to 50.0%" in result.stdout, result.stdout
 
 
 @pytest.mark.parametrize("name", sorted(BAD))

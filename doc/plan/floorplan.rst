@@ -49,6 +49,8 @@ core area at 48%                               35844 um2
 core, width x height                           239.49 x 149.85 um
 margin from core to die                        2.16 um
 die, width x height                            243.81 x 154.17 um
+starting utilization                           47.9%
+room for the tree and buffers                  3.0%
 =============================================  ====================
 
 The core width is W = sqrt(1.6 A) and the height is A / W, where A is the
@@ -60,6 +62,13 @@ prints this derivation for the current netlist, and the figures of the
 settings are copied from it. The first estimate of the specification was a
 core of 212 x 132 um. The netlist came out with more cell area than that
 estimate allowed, mostly in the merge unit, so the core is larger.
+
+The starting utilization is the share of the core that the synthesized
+cells, the scan swap's growth and the macros take. The tree, the repair
+buffers and the hold buffers may add up to 3 points by the routed layout.
+The floorplan check holds a placed layout within one point of the starting
+utilization, and a routed one within one point of the range that the room
+for the tree and buffers adds to it.
 
 Regions
 ~~~~~~~
