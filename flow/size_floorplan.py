@@ -71,6 +71,8 @@ def main(argv=None):
     parser.add_argument("--platform", required=True)
     parser.add_argument("--utilization", type=float, default=0.48)
     parser.add_argument("--aspect", type=float, default=1.6)
+    parser.add_argument("--core", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="a frozen core in um: print its starting utilization instead of sizing one")
     parser.add_argument("--least-width", type=float, default=10.0,
                         help="narrowest logic region, for port buffers and macro pin access")
     args = parser.parse_args(argv)
@@ -109,17 +111,22 @@ def main(argv=None):
         else:
             unplaced += area
 
-    core = (cell_area + scan_growth + macro_area) / args.utilization
-    core_width = math.sqrt(core * args.aspect)
-    core_height = core / core_width
-    core_width = math.ceil(core_width / 0.054) * 0.054
-    core_height = math.ceil(core_height / 0.27) * 0.27
-
     print(f"cells              {cell_area:10.1f} um2")
     print(f"scan growth        {scan_growth:10.1f} um2 ({flops} flip-flops)")
     print(f"macros             {macro_area:10.1f} um2")
-    print(f"core at {args.utilization:.0%}        {core:10.1f} um2")
-    print(f"core               {core_width:.3f} x {core_height:.3f} um")
+    if args.core:
+        core_width, core_height = args.core
+        core = core_width * core_height
+        print(f"core               {core_width:.3f} x {core_height:.3f} um, frozen")
+        print(f"utilization        {100 * (cell_area + scan_growth + macro_area) / core:10.1f} %")
+    else:
+        core = (cell_area + scan_growth + macro_area) / args.utilization
+        core_width = math.sqrt(core * args.aspect)
+        core_height = core / core_width
+        core_width = math.ceil(core_width / 0.054) * 0.054
+        core_height = math.ceil(core_height / 0.27) * 0.27
+        print(f"core at {args.utilization:.0%}        {core:10.1f} um2")
+        print(f"core               {core_width:.3f} x {core_height:.3f} um")
 
     columns = {region: float(width) for region, width in widths if region not in region_area}
     logic_width = core_width - sum(columns.values())
