@@ -24,7 +24,7 @@ IF     lanes                     address each lane's program copy with its
                                  thread's PC
 EX     lanes, sequencer          decode, byte test, match, successor walk,
                                  epsilon-table read, capture-bank read
-EP     ordered merge             empty-group and backreference tests, dedup
+EP     ordered merge, replay      empty-group and backreference tests, dedup
                                  by address, vector allocation, survivors into
                                  the survivor queue
 DP     ordered merge, capture    copies written to their banks, live-pair
@@ -106,23 +106,44 @@ vector, is not read: its register is loaded with all ones.
 Epsilon expansion and dedup
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-EP holds one chunk. A chunk without ``BACKREF`` threads or backreference
-entries is placed in its first cycle. A chunk that has them spends three more
-cycles first: SELECT takes the group's slots from the capture-data registers,
-COMPARE finds the history position s + (p - b) and raises *unverified* when it
-lies more than 128 bytes back, and EVAL compares the byte. The empty-group
-test of the backreference entries runs in the same cycles, one position a
-cycle, with the entry's own saves and the instruction's save applied. A
-candidate carries the epsilon index of its entry instead of the entry's group
-and ``empty`` fields, and EP reads those two from its copy of the epsilon
-table, so the lanes' pair ports and the restart port need not carry them.
+EP holds one chunk and places it in its first cycle, unless the chunk holds
+the first chunk of a ``BACKREF`` thread or a backreference entry. Such a
+chunk pays one cycle and is placed in its second cycle, and the chunks after
+it move as before. A step whose last chunk pays therefore costs W + 5 cycles
+instead of W + 4 (see Overlap of steps).
+
+The tests run in the chunk's first EP cycle, which is the cycle in which the
+capture vectors read in EX arrive. Only a lane that passes the first chunk of
+its ``BACKREF`` thread in this chunk, in a slot that is not killed, is tested,
+so a lane hidden by an earlier ``MATCH`` raises nothing. The merge takes each
+such lane's vector from the bank's read data, or all ones for vector 0, and
+selects the group's start s and end e and the thread's start b (slot 15).
+The outcome follows in this order: the thread dies when s or e is unset or s
+is after b; *unverified* is raised when b - s is more than 128; the thread
+dies when the byte at history position s + (p - b) differs from the step's
+byte, where s = b compares the step's byte itself; otherwise it passes when
+s + (p - b) + 1 = e and stays if not. The outcome (die, stay or pass) enters a
+register of the merge beside EP and serves every later chunk of the same
+thread. The empty-group tests of the chunk's backreference entries run in the
+same cycle, for every position at once. A lane position takes its slots from
+the read data when its lane's vector arrives in this cycle, all ones for
+vector 0, and the capture-data register otherwise. A restart position takes
+them from the all-ones vector. Each applies the entry's own saves and the
+instruction's save, and its result enters the position's ``empty`` bit. A candidate carries the epsilon index of its
+entry instead of the entry's group and ``empty`` fields, and EP reads those
+two from its copy of the epsilon table, so the lanes' pair ports and the
+restart port need not carry them.
 
 A position whose backreference group is empty is replaced by the closure named
 by its ``empty`` field. A walker reads one entry of that closure per two
 cycles, writes it into the position with the outer entry's saves added, and
 holds every later position until the closure is done. An inner entry at a
 ``BACKREF`` with an empty group is dropped when its target is the outer
-``BACKREF`` and ends the window as *unverified* otherwise. The walker borrows
+``BACKREF`` and ends the window as *unverified* otherwise. The walker's test
+takes the slots from the lane's capture-data register, valid from the
+chunk's second EP cycle on, or from all ones for a restart position or
+vector 0, and applies the instruction's save and the outer and inner
+entries' saves. The walker borrows
 lane 0's pair port, which is free because EX cannot pass a chunk while EP
 walks.
 
@@ -182,22 +203,45 @@ Packing and the list write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 DP takes up to four entries a cycle from the head of the survivor queue, up to
-and including a close marker. A live entry is checked against the live pairs
-of the list, a 128-entry table of ``{pc, ptr}`` that DP fills with every live
-survivor it keeps without a save. Each pair is held in flip-flops behind a
+and including a close marker, and checks every marked live entry among them
+in the same cycle. Such an entry is dropped when its ``{pc, ptr}`` pair is
+held by any of the following:
+
+- the live pairs of the list, a 128-entry table that holds the pair of every
+  marked entry kept before the previous cycle;
+- the pending pairs, up to four, of the marked entries kept in the previous
+  cycle;
+- the marked entries taken ahead of it in the same cycle.
+
+An entry taken ahead that is itself dropped has its pair in the table, the
+pending pairs or another entry ahead, so the third test needs no chain of
+drops. Each pending pair carries the bank and index that it was given when it
+was kept, and is written into the table exactly once, in the next cycle,
+whether DP is held or not. The k-th pending pair of a cycle goes to bank
+(n + k) mod 4 at index (n + k) / 4, where n counts the pairs of the list
+before the cycle, so each bank of 32 pairs takes one pair a cycle at most and
+its pairs need no write multiplexers. Each pair is held in flip-flops behind a
 clock gate of its own that opens only when the pair is written, so the table
-needs no hold multiplexers. The check is registered: the entry waits at
-the head while its pair is taken as the query and compared, two cycles, and DP
-checks one live entry per cycle at most. A new pair is written into the table
-in the cycle after its entry is taken, which is still before the next query is
-compared.
+needs no hold multiplexers either. A pair counts only while its valid bit is
+set. The close marker's cycle makes no pair pending and discards its table
+write, and clears the valid bits and n, so the first group of the next list
+sees an empty table and no pending pairs. A flush clears them in the same
+way. The list limit counts the entries kept after the drops of the same
+cycle, and an entry kept past the 128th raises *unverified* and is not written
+into the table.
+
+The four queries compare against all 128 entries, about four times the 3,400
+cells of one. No cheaper structure was found that is exact at four queries a
+cycle without a hold: a bitmap over ``{pc, ptr}`` needs 24,576 flip-flops,
+one indexed by the pointer needs a set of addresses for each pointer, and a
+hashed table is exact only if it holds DP on a collision.
 
 The kept survivors are appended to the tail word register. A whole word goes
 to the packed-word queue with its index, and the partly filled tail stays in
 the register until the close marker flushes it. A list that would hold more
 than 128 threads ends the window as *unverified*. At the close marker DP
-reports the list's thread and word counts, clears the live pairs and turns to
-the other half.
+reports the list's thread and word counts, clears the live pairs and the
+pending pairs, and turns to the other half.
 
 LW writes one word a cycle from the packed-word queue. The thread list counts
 the words written to each half and records the word count when the list
@@ -219,7 +263,10 @@ The loop from a step's last EP cycle to the next step's first list read takes
 four cycles (DP, LW with forwarding, IF, EX), so a step whose next list gets
 its first whole word only from its last group or from the restart thread costs
 W + 4 cycles for a list of W words. For W of 1 or 2 this is within the six
-cycles of the cost formula.
+cycles of the cost formula. A chunk that pays the backreference cycle in EP
+adds one, so a step of two words whose last chunk pays costs 7 cycles, and a
+step whose every chunk pays costs about one cycle a word more. The bench
+measures this on its timed backreference file (see Throughput).
 
 Queues
 ~~~~~~
@@ -237,6 +284,7 @@ packed-word queue  4 words   DP writes at most 2 words a cycle (a whole word
                              entries only when 2 places are free, LW drains
                              one a cycle
 live pairs         128       one per thread of a list at most
+pending pairs      4         the marked entries that DP keeps in one cycle
 =================  ========  =================================================
 
 A deeper survivor queue only moves a backlog from the lanes to the queue: the
@@ -257,11 +305,11 @@ LR        the word is neither written nor being written; the step's byte has
 IF        EX holds
 EX        a lane's walk needs more cycles; a vector read meets a copy write or
           an earlier lane's read in its bank; EP cannot take a chunk
-EP        its chunk needs the backreference steps or a walker, or its
+EP        its chunk holds the first chunk of a ``BACKREF`` thread or a
+          backreference entry (one cycle), or needs a walker, or its
           remaining positions would not surely fit the survivor queue, or its
-          copies the banks with a free entry
-DP        the packed-word queue has fewer than 2 free places; a live entry
-          waits for its check
+          copies would exceed the banks with a free entry
+DP        the packed-word queue has fewer than 2 free places
 ========  ====================================================================
 
 EP decides whether it can take the next chunk from its own registers only:
@@ -306,16 +354,21 @@ produces such a program.
 Timing budgets of EP and DP
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both stages start and end at registers, and no path crosses more than one
-macro access. In EP the chunk registers drive the 96-to-1 lookups of the
+Both stages start at registers or at a capture bank's read data and end at
+registers, and no path crosses more than one macro access. In EP the chunk registers drive the 96-to-1 lookups of the
 address bitmap and the live bits and the compares between positions, which
 give the survivors. The cut by room and banks runs beside them from registered
 counts and also fixes the bank and pointer of every copy, so only the survivor
 ranks, from a tree of pair sums, and the slot compares of the survivor queue
-follow the dedup. The backreference arithmetic has its own three cycles. In DP
-the queue head (16-to-1) feeds the take and close logic, the packing into the
-tail word and the packed-word queue. The live-pair compare over 128 entries,
-the live-pair writes and the reference marks end in registers of their own.
+follow the dedup. The backreference test starts at the capture banks' read
+data and ends in the outcome registers and the positions' ``empty`` bits,
+all in the merge: the 4-to-1 bank select, a 16-to-1 slot select, the unset
+and order tests, two 16-bit sums, the 128-to-1 history select and an 8-bit
+compare, and beside them the empty-group tests, each a 32-to-1 lookup of the
+entry's group, a slot select, the saves and a compare. In DP the queue head (16-to-1) feeds the four live-pair
+queries over 128 entries, the take and close logic, the packing into the tail
+word and the packed-word queue, which is the longest path of DP. The
+live-pair writes and the reference marks end in registers of their own.
 
 Placement at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, a 5%
 derate and 38 ps of uncertainty meets the 1.25 ns period after the flow's
