@@ -165,3 +165,7 @@ class Engine:
 
 def cost_sum(results):
     return sum(r.cost for r in results if r.status in (NO_MATCH, MATCHED, UNVERIFIED))
+
+
+def largest_cost(results):
+    return max((r.cost for r in results if r.status in (NO_MATCH, MATCHED, UNVERIFIED)), default=0)

@@ -3,13 +3,14 @@ import random
 from dataclasses import replace
 from pathlib import Path
 
-from model.engine import Beat, Engine, Packet, cost_sum, make_packet
+from model.engine import Beat, Engine, Packet, cost_sum, largest_cost, make_packet
 from model.generate import PatternMaker, fitting_rule, likely_text
 from model.isa import (
     ANY, BACKREF, EPSILON_BASE, FAIL, MATCH, MATCHED, NO_MATCH, RANGE, ClosureEntry, Instruction, RuleEntry,
     candidate_descriptor, program_descriptor, rule_descriptor,
 )
 from model.loader import Image, LoadError, load
+from model.machine import Program, Window
 from model.pattern import translate
 from model.reference import python_slots
 
@@ -114,6 +115,7 @@ class VectorFile:
                 result = results[value]
                 lines.append(f"R {result.word():072x}")
         lines.append(f"K {cost_sum(results)}")
+        lines.append(f"W {largest_cost(results)}")
         path = Path(directory) / f"{self.name}.vec"
         path.write_text("\n".join(lines) + "\n")
         return results
@@ -437,6 +439,99 @@ def backref():
         vectors.window(0, bytes(letter for letter in pairs for _ in range(2)), offset=offset,
                        note=f"64 doubled bytes from offset {offset}")
     return vectors, None
+
+
+# timed backreferences
+
+BACKREF_WORDS = [b"alpha", b"bravo", b"charlie", b"delta", b"echo", b"foxtrot", b"golf", b"hotel", b"india",
+                 b"juliet", b"kilo", b"lima", b"mike", b"november", b"oscar", b"papa", b"quebec", b"romeo",
+                 b"sierra", b"tango", b"uniform", b"victor", b"whiskey", b"xray", b"yankee", b"zulu"]
+
+
+def free_text(rng, pattern, length, piece, tail=b""):
+    # Pieces that would complete a match are drawn again, so only the tail can hold one.
+    import re
+    text = b""
+    while len(text) + len(tail) < length:
+        trial = text + piece(rng)
+        if re.search(pattern.encode(), trial) is None:
+            text = trial
+    return text + tail
+
+
+def word_piece(separators):
+    def piece(rng):
+        return (rng.choice(BACKREF_WORDS) + bytes(rng.choice(b"abcdefghijklmnopqrstuvwxyz")
+                                                  for _ in range(rng.randint(0, 10))) + rng.choice(separators))
+    return piece
+
+
+def markup_piece(rng):
+    # an empty element inside, so no [^<]* run reaches the end tag of its own element
+    name = rng.choice(BACKREF_WORDS)[:rng.randint(1, 6)]
+    words = b" ".join(rng.choice(BACKREF_WORDS) for _ in range(rng.randint(1, 3)))
+    return b"<" + name + b">" + words + b"<br/>" + words[::-1] + b"</" + name + b">"
+
+
+def list_piece(rng):
+    # An end tag is never written, because its compare would reach back more than 128 bytes.
+    return b"<" + rng.choice([b"li", b"p", b"dd"]) + b">" + rng.choice(BACKREF_WORDS) + b" " + rng.choice(BACKREF_WORDS)
+
+
+def backref_timed():
+    rng = random.Random(8)
+    vectors = VectorFile("backref_timed", "timed windows of 256 bytes or more that run to their last byte, "
+                                          "most threads at backreference-live addresses")
+    patterns = {
+        0: "(\\w+) \\1",
+        1: "([a-z]+)=\\1",
+        2: "<(\\w+)>[^<]*</\\1>",
+        3: "(a+)b\\1",
+        4: "(a+)b\\1c",
+        5: "<([a-z]+)>.*</\\1>",
+    }
+    vectors.configure(patterns)
+    plan = [
+        (0, free_text(rng, patterns[0], 270, word_piece([b" "]), b"sierra sierra"),
+         "words of 4 to 18 letters, a copy only at the end"),
+        (1, free_text(rng, patterns[1], 260, word_piece([b"=", b";"]), b"tango=tango"),
+         "pairs, a copy only at the end"),
+        (3, (b"a" * 50 + b"c") * 3 + b"a" * 55 + b"b" + b"a" * 55, "runs of a, a copy at the end"),
+        (4, (b"a" * 32 + b"b") * 7 + b"a" * 32, "runs of a, each b followed by copies, no c"),
+        (5, free_text(rng, patterns[5], 256, list_piece), "start tags, never closed"),
+        (2, free_text(rng, patterns[2], 256, markup_piece, b"<i>end</i>"),
+         "markup, every element broken by an empty one but the last"),
+    ]
+    offset = 0
+    for rule, data, note in plan:
+        vectors.window(rule, data, offset=offset, note=note)
+        offset = (offset + 2100) % 40000
+
+    def check(results):
+        image = load({index: translate(text) for index, text in patterns.items()})
+        program = Program(image.words)
+        live = total = 0
+        for (rule, data, _), result in zip(plan, results):
+            assert len(data) >= 256
+            assert result.status in (NO_MATCH, MATCHED)
+            assert len(result.list_sizes) == len(data) + 1, (patterns[rule], len(result.list_sizes), len(data))
+            counts = live_threads(program, image.rules[rule], data)
+            live += sum(counts)
+            total += sum(result.list_sizes)
+        assert live > total // 2, (live, total)
+    return vectors, check
+
+
+def live_threads(program, rule, data):
+    counts = []
+
+    class Counting(Window):
+        def step(self, current, byte, position):
+            counts.append(sum(program.instructions[address].live for address, _ in current.threads))
+            return super().step(current, byte, position)
+
+    Counting(program, rule.entry, rule.anchored, data, 0).run()
+    return counts
 
 
 # pairing and framing
@@ -783,6 +878,7 @@ BUILDERS = {
     "directed": directed,
     "workload": workload,
     "backref": backref,
+    "backref_timed": backref_timed,
     "errors": errors,
     "config": config,
     "banks": banks,
@@ -808,7 +904,7 @@ def main():
         for result in results:
             statuses[result.status] = statuses.get(result.status, 0) + 1
         print(f"{name}.vec: {len(results)} windows, {vectors.compared} equal to re, statuses {dict(sorted(statuses.items()))}, "
-              f"K {cost_sum(results)}, peak vectors {max((r.peak_vectors for r in results), default=0)}")
+              f"K {cost_sum(results)}, W {largest_cost(results)}, peak vectors {max((r.peak_vectors for r in results), default=0)}")
         if arguments.summary:
             for result in results:
                 print(f"  {result.tag:06x} status {result.status} slots {result.slots[:4]} "
