@@ -9,7 +9,8 @@ module rxe_engine_tb;
     logic [15:0] user;
   } beat_t;
 
-  localparam int WATCHDOG_CYCLES = 12000;
+  localparam int WATCHDOG_COST_FACTOR = 16;
+  localparam int WATCHDOG_BASE_CYCLES = 2048;
   localparam int RUN_LIMIT_CYCLES = 4000000;
   localparam int RESET_CYCLES = 20;
   localparam int PB_PULSES = 5;
@@ -85,6 +86,8 @@ module rxe_engine_tb;
   int           packet_first[$];
   int           packet_candidate[$];
   longint       cost_sum;
+  longint       window_cost_max;
+  longint       watchdog_cycles;
   int           file_number;
   string        file_name;
   bit           file_done;
@@ -142,6 +145,9 @@ module rxe_engine_tb;
   longint last_result_cycle;
   longint span_cycles;
   longint cost_total;
+  longint backref_span;
+  longint backref_cost;
+  longint last_window_cycle;
 
   // The generator state stays in a module array because a module variable passed as inout was wrongly made local
   // by Verilator when the model is split into several files, which froze every draw.
@@ -189,6 +195,7 @@ module rxe_engine_tb;
 
   task automatic finish_run();
     real ratio;
+    real backref_ratio;
 
     if (finished) return;
     if (test_name == "workload" && cost_total > 0) begin
@@ -201,6 +208,10 @@ module rxe_engine_tb;
              aborted_count, lost_count, error_count);
     $display("FIGURE cycles %0d", span_cycles);
     if (test_name == "workload" && cost_total > 0) $display("FIGURE step_cost_ratio %0.4f", ratio);
+    if (backref_cost > 0) begin
+      backref_ratio = real'(backref_span) / real'(backref_cost);
+      $display("FIGURE step_cost_ratio_backref %0.4f", backref_ratio);
+    end
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -253,6 +264,7 @@ module rxe_engine_tb;
     packet_first.delete();
     packet_candidate.delete();
     cost_sum = -1;
+    window_cost_max = -1;
 
     handle = $fopen(path, "r");
     if (handle == 0) begin
@@ -303,6 +315,10 @@ module rxe_engine_tb;
           if ($sscanf(line, "K %d", cost) != 1) fail({"bad line in ", path, ": ", line});
           cost_sum = cost;
         end
+        "W": begin
+          if ($sscanf(line, "W %d", cost) != 1) fail({"bad line in ", path, ": ", line});
+          window_cost_max = cost;
+        end
         default: fail({"bad line in ", path, ": ", line});
       endcase
     end
@@ -310,6 +326,7 @@ module rxe_engine_tb;
 
     // file consistency
     if (in_packet) fail({path, ": the last packet has no tlast"});
+    if (cost_sum < 0 || window_cost_max < 0) fail({path, ": the K or W line is missing"});
     if (expected.size() != candidates)
       fail($sformatf("%s: %0d candidates but %0d results", path, candidates, expected.size()));
     for (int c = 0; c < candidates && c < expected.size(); c++) begin
@@ -326,9 +343,13 @@ module rxe_engine_tb;
     end
     if (error_count != errors_before) finish_run();
 
-    $display("vectors %s: %0d descriptors, %0d candidates, %0d beats in %0d packets, cost sum %0d", path,
-             descs.size(), candidates, beats.size(), packet_first.size(), cost_sum);
+    $display("vectors %s: %0d descriptors, %0d candidates, %0d beats in %0d packets, cost sum %0d, largest window %0d",
+             path, descs.size(), candidates, beats.size(), packet_first.size(), cost_sum, window_cost_max);
   endtask
+
+  function automatic longint file_start_cycle();
+    return (first_beat_cycle > first_candidate_cycle) ? first_beat_cycle : first_candidate_cycle;
+  endfunction
 
   // result check
   task automatic check_result(input logic [287:0] got);
@@ -375,8 +396,12 @@ module rxe_engine_tb;
       end
       fail(detail);
     end
+    if (timed)
+      $display("window %0d tag %h: %0d cycles", exp_next, want[23:0],
+               core_cycle - (exp_next == 0 ? file_start_cycle() : last_window_cycle));
     exp_next++;
     last_result_cycle = core_cycle;
+    last_window_cycle = core_cycle;
   endtask
 
   // clk_core domain
@@ -510,9 +535,9 @@ module rxe_engine_tb;
     // watchdog
     if (progress) idle_cycles = 0;
     else idle_cycles++;
-    if (idle_cycles > WATCHDOG_CYCLES) begin
+    if (idle_cycles > watchdog_cycles) begin
       fail($sformatf("watchdog: nothing moved for %0d cycles, results %0d of %0d, descriptors %0d of %0d, beats %0d of %0d",
-                     WATCHDOG_CYCLES, exp_next, expected.size(), desc_next, descs.size(), beat_next, beats.size()));
+                     watchdog_cycles, exp_next, expected.size(), desc_next, descs.size(), beat_next, beats.size()));
       finish_run();
     end
     if (core_cycle > RUN_LIMIT_CYCLES) begin
@@ -699,7 +724,11 @@ module rxe_engine_tb;
     for (int i = 0; i < path.len(); i++)
       if (path.getc(i) == "/") slash = i;
     base = path.substr(slash + 1, path.len() - 1);
-    return base == "workload.vec" || base == "early.vec";
+    return base == "workload.vec" || base == "early.vec" || base == "backref_timed.vec";
+  endfunction
+
+  function automatic bit backref_file(input string path);
+    return path.len() >= 17 && path.substr(path.len() - 17, path.len() - 1) == "backref_timed.vec";
   endfunction
 
   // A timed file runs without gaps and with res_ready high in any run, and the run's own settings come back for
@@ -728,6 +757,16 @@ module rxe_engine_tb;
       hold_every = run_knobs[11];
       hold_cycles = run_knobs[12];
     end
+  endtask
+
+  // The engine spends at most one window between two transfers, unless the bench itself holds a port.
+  task automatic set_watchdog();
+    int hold;
+    hold = (hold_cycles > hold_max) ? hold_cycles : hold_max;
+    if (test_name == "reset_core" && hold < 400) hold = 400;
+    if (timed) hold = 0;
+    watchdog_cycles = hold + WATCHDOG_BASE_CYCLES + WATCHDOG_COST_FACTOR * window_cost_max;
+    $display("watchdog %0d cycles", watchdog_cycles);
   endtask
 
   task automatic check_bound(input longint span);
@@ -790,6 +829,7 @@ module rxe_engine_tb;
   function automatic string default_vectors();
     case (test_name)
       "fork": return "tests/cases/fork.vec,tests/cases/early.vec";
+      "backref": return "tests/cases/backref.vec,tests/cases/backref_timed.vec";
       "backpressure", "reset_core", "reset_pb": return "tests/cases/long.vec";
       "random": return "tests/cases/random1.vec,tests/cases/random2.vec,tests/cases/random3.vec";
       default: return {"tests/cases/", test_name, ".vec"};
@@ -856,6 +896,10 @@ module rxe_engine_tb;
     beats_seen_by_core = 0;
     span_cycles = 0;
     cost_total = 0;
+    backref_span = 0;
+    backref_cost = 0;
+    last_window_cycle = 0;
+    watchdog_cycles = WATCHDOG_BASE_CYCLES;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -891,6 +935,7 @@ module rxe_engine_tb;
       file_name = vec_files[f];
       timed = timed_file(file_name);
       use_knobs(timed);
+      set_watchdog();
       first_candidate_cycle = -1;
       first_beat_cycle = -1;
       last_result_cycle = -1;
@@ -916,7 +961,14 @@ module rxe_engine_tb;
       file_start = (first_beat_cycle > first_candidate_cycle) ? first_beat_cycle : first_candidate_cycle;
       if (last_result_cycle >= 0 && file_start >= 0) begin
         span_cycles += last_result_cycle - file_start;
-        if (timed) check_bound(last_result_cycle - file_start);
+        if (backref_file(file_name)) begin
+          backref_span += last_result_cycle - file_start;
+          backref_cost += cost_sum;
+          $display("throughput %s: %0d cycles, cost sum %0d, no bound applied", file_name,
+                   last_result_cycle - file_start, cost_sum);
+        end else if (timed) begin
+          check_bound(last_result_cycle - file_start);
+        end
       end
       if (cost_sum > 0) cost_total += cost_sum;
       wait_core(200);
