@@ -18,16 +18,19 @@ offset. Both reset pins start low for 20 core cycles. ``rst_pb_n`` is released
 two cycles before ``rst_core_n``, and every pin edge is placed away from the
 clock edges.
 
-A vector file gives four streams in order: descriptors (``D``), payload beats
-(``B``), expected results (``R``) and the cost sum (``K``). The descriptor and
+A vector file gives three streams in order: descriptors (``D``), payload beats
+(``B``) and expected results (``R``). It ends with the cost sum (``K``) and the
+cost of its largest window (``W``), which sets the watchdog. The descriptor and
 payload streams are driven independently, each with its own seeded gaps, and
 ``res_ready`` follows a seeded pattern of random cycles and holds. A run that
 reads several files applies both resets between them, because each file's tags
 and configuration stand alone.
 
-Two files are timed: ``workload`` and ``early``. In whatever run reads them,
-they are driven without gaps and with ``res_ready`` high, and they are held to
-the throughput bound below. The run's own stimulus returns for the next file.
+Three files are timed: ``workload``, ``early`` and ``backref_timed``. In
+whatever run reads them, they are driven without gaps and with ``res_ready``
+high, and each window's cycles are printed. ``workload`` and ``early`` are held
+to the throughput bound below. The run's own stimulus returns for the next
+file.
 
 The seed is taken from ``+seed`` (1 when absent) and the run name. The bench
 draws from its own generators, so a run repeats exactly for a given seed.
@@ -65,12 +68,12 @@ payload stop         After results have waited 4,000 core cycles, no payload
                      beat is accepted until one leaves.
 completion           Every descriptor and every beat is accepted, and no
                      result is offered after the last expected one.
-watchdog             A run fails after 12,000 core cycles without a transfer
-                     on any port.
+watchdog             A run fails when no port transfers for longer than the
+                     file's watchdog limit (see Watchdog).
 throughput           In ``workload``, the step cost ratio (see Figures) is at
                      most 1.05.
-throughput bound     A timed file takes at most 1.5 K + 32 N + B core cycles
-                     (see Throughput bound).
+throughput bound     ``workload`` and ``early`` take at most 1.5 K + 32 N + B
+                     core cycles each (see Throughput bound).
 ===================  =========================================================
 
 Each check was seen to fail once on a port-compatible stand-in of the engine
@@ -109,10 +112,13 @@ Run                 Vectors          Purpose                                Find
                                      cycle. Closure entries that add
                                      nothing, in every lane and restart
                                      position.
-``backref``         backref          Backreferences, with the history       R3, R4
-                                     boundary at 128 and 129 bytes. Every
+``backref``         backref,         Backreferences, with the history       R3, R4
+                    backref_timed    boundary at 128 and 129 bytes. Every
                                      history byte is read by a compare
                                      that fails and by one that passes.
+                                     Timed windows whose threads sit at
+                                     backreference-live addresses. Gives
+                                     ``step_cost_ratio_backref``.
 ``errors``          errors           Pairing (older packet dropped, newer   R5
                                      packet aborts the head) and framing
                                      (short, long, null keep lanes).
@@ -180,13 +186,49 @@ In ``workload`` the bench also prints ``FIGURE step_cost_ratio``, which is
 latency from the ports to the list machine and back, a few tens of cycles
 against a cost sum near 40,000.
 
+The ``backref`` run prints ``FIGURE step_cost_ratio_backref``, defined in the
+same way on ``backref_timed`` alone: the file's cycles over its ``K``, with
+max(ceil(T / 4), 6) cycles a list read and no term for backreferences. The
+bench never fails on this figure. The sign-off goal of at most 1.05 judges it.
+
+``backref_timed`` holds six windows of 256 bytes or more, one a rule, each of
+which runs to its last byte. Matches are placed only at the end of a window.
+The other texts were drawn so that no copy of a group follows it, which keeps
+the restart thread alive. Of the threads read, 99 % sit at live addresses,
+an average of 27 a list read, and the heaviest list holds 111.
+
+==========================  ======================  =====  ======  =======  ========
+Rule                        Text                    Bytes  K       Cycles   Cycles/K
+==========================  ======================  =====  ======  =======  ========
+``(\w+) \1``                words, a copy at the    276    2,529   24,508   9.69
+                            end
+``([a-z]+)=\1``             pairs, a copy at the    260    1,593   9,271    5.82
+                            end
+``(a+)b\1``                 runs of 50 "a", then    264    3,441   40,004   11.63
+                            55 "a", "b", 55 "a"
+``(a+)b\1c``                runs of 32 "a" split    263    3,294   39,114   11.87
+                            by "b", no "c"
+``<([a-z]+)>.*</\1>``       start tags, never       261    1,778   15,114   8.50
+                            closed
+``<(\w+)>[^<]*</\1>``       markup, a whole         284    1,710   3,042    1.78
+                            element at the end
+whole file                                          1,608  14,345  131,053  9.14
+==========================  ======================  =====  ======  =======  ========
+
+The cycles are those of the current RTL in the sign-off's bench run
+(``signoff run signoff/rxe_engine.toml --only design,bench``), taken from
+one result to the next. The five rules that hold tens of threads take 2.8 to
+3.2 cycles for each thread read, against a quarter of a cycle in the cost
+formula. The markup rule holds six threads at most and costs about 10.7
+cycles a list read against 6.
+
 Throughput bound
 ----------------
 
 The cost sum K of a file counts only the list reads that happen, because a
-window ends when its next list is empty and no restart thread can join it. A
-timed file with N windows and B payload beats must finish within
-1.5 K + 32 N + B core cycles, counted as ``FIGURE cycles`` is.
+window ends when its next list is empty and no restart thread can join it.
+``workload`` and ``early``, with N windows and B payload beats each, must
+finish within 1.5 K + 32 N + B core cycles, counted as ``FIGURE cycles`` is.
 
 - The factor 1.5 covers the steps that cost more than the formula, such as a
   short list whose first whole word is written late (W + 4 cycles for W words),
@@ -208,6 +250,43 @@ File          Windows  K        Beats  Bound   Measured
 The bound is not applied to the other files. Their stimulus has gaps and
 holds, and in ``fork`` a list of live threads waits for the live-pair check of
 each thread, which the cost formula does not count.
+
+Nor is it applied to ``backref_timed``, although that file is timed. Its
+figure is judged by the sign-off goal, which is stricter than the bound
+(1.05 against 1.5 plus the allowances), so the bound would add no check once
+the goal is met. Until then, the current RTL takes 131,053 cycles against a
+bound of 21,913, and the bound would only fail the ``backref`` run, hiding its
+result checks behind a listed miss for a figure that the goal reports
+already.
+
+Watchdog
+--------
+
+The engine holds at most one window between two transfers at its ports: a
+window ends with a result, and the payload FIFO takes the next packet's
+beats while the window reads its own. The silence is therefore bounded by
+the cost of the largest window times the engine's cycles per unit of cost,
+plus the bench's own holds and the fixed latencies. The limit of a file is
+
+  hold + 2,048 + 16 W
+
+in core cycles, where W is the file's largest window cost (its ``W`` line).
+
+- hold is the longest ``res_ready`` hold of the run's stimulus: 6,000 cycles
+  in ``backpressure``, 400 in ``reset_core`` and 200 elsewhere, and 0 for a
+  timed file.
+- 2,048 cycles cover a candidate whose packet never comes and ends by the
+  1,024-cycle time-out, the 32 set-up cycles of a window and the result's
+  way through the formatter, twice over.
+- The factor 16 is 1.35 times the largest number of cycles per unit of cost
+  measured on the current RTL, 11.87 for the ``(a+)b\1c`` window of
+  ``backref_timed``.
+
+The limits run from 3,496 cycles (``config``) to 57,104 (``backref_timed``),
+and 40,544 for ``workload``. A copy of a one-window file of ``(a+)b\1c``
+whose ``W`` line was lowered to 100 stopped at the watchdog after 3,848
+silent cycles, and a file without a ``W`` line fails as it is read.
+
 
 Mutants
 -------

@@ -223,6 +223,7 @@ Line     Contents
 ``B``    a payload beat: tdata (16 hex digits), tkeep (2), tlast (1), tuser (4)
 ``R``    an expected result, 72 hex digits (tag in bits 23:0, status in 31:24)
 ``K``    the cost sum, decimal
+``W``    the largest cost of one window in the file, decimal
 =======  ======================================================================
 
 Configuration descriptors open every file. ``directed``, ``backref``,
@@ -231,38 +232,42 @@ their cases do not fit one epsilon region. A rewrite writes every program
 word and makes invalid every rule the new program does not define. Tags are
 consecutive within a file.
 
-===========  =======  =======  ===============================================
-File         Windows  K        Contents
-===========  =======  =======  ===============================================
-workload     22       39418    sustained workload, below
-directed     43       1212     the review's cases, position and rule limits,
-                               the closure that ends at address 127, empty
-                               group expansions beside other candidates,
-                               closure entries that add nothing
-backref      26       9063     history boundary at 128 and 129 bytes, every
-                               history byte read, empty groups, second empty
-                               backreference, list limit
-errors       31       1614     older, newer and late packets, tag wrap at
-                               0xFFFF, short and long packets, null keep lanes
-config       29       1416     programs and rules rewritten between windows,
-                               reserved descriptors, all sixteen rules
-banks        12       3210     four to five slots saved per step on several
-                               threads
-fork         9        1474     instructions that fork on "a", a full table of
-                               live pairs, lists of exactly 128 threads
-early        10       876      windows that end long before their last byte
-random1-3    40 each  2676 to  random patterns by seed, texts that hold a
-                      5400     sampled match half of the time, sparse keep
-                               lanes, random flow fields, random3 with
-                               backreferences
-long         60       7974     mixed stream of 16 to 200 byte windows for the
-                               reset runs
-===========  =======  =======  ===============================================
+=============  =======  =======  ===============================================
+File           Windows  K        Contents
+=============  =======  =======  ===============================================
+workload       22       39418    sustained workload, below
+directed       43       1212     the review's cases, position and rule limits,
+                                 the closure that ends at address 127, empty
+                                 group expansions beside other candidates,
+                                 closure entries that add nothing
+backref        26       9063     history boundary at 128 and 129 bytes, every
+                                 history byte read, empty groups, second empty
+                                 backreference, list limit
+backref_timed  6        14345    timed windows of 256 bytes or more that run to
+                                 their last byte with most threads at
+                                 backreference-live addresses
+errors         31       1614     older, newer and late packets, tag wrap at
+                                 0xFFFF, short and long packets, null keep lanes
+config         29       1416     programs and rules rewritten between windows,
+                                 reserved descriptors, all sixteen rules
+banks          12       3210     four to five slots saved per step on several
+                                 threads
+fork           9        1474     instructions that fork on "a", a full table of
+                                 live pairs, lists of exactly 128 threads
+early          10       876      windows that end long before their last byte
+random1-3      40 each  2676 to  random patterns by seed, texts that hold a
+                        5400     sampled match half of the time, sparse keep
+                                 lanes, random flow fields, random3 with
+                                 backreferences
+long           60       7974     mixed stream of 16 to 200 byte windows for the
+                                 reset runs
+=============  =======  =======  ===============================================
 
 The writer stops when a window's peak vector count exceeds 128, half of what
 the capture unit holds, so that no expected result depends on an allocation
 stall. The largest count in the files is 122, in the ``backref`` window of 60
-bytes of "a" before "ba", and every other window holds 64 vectors or fewer.
+bytes of "a" before "ba". The ``(a+)b\1`` window of ``backref_timed`` holds
+112, and every other window 64 or fewer.
 
 Workload
 ~~~~~~~~
