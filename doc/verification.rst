@@ -111,7 +111,19 @@ Run                 Vectors          Purpose                                Find
                                      with later candidates of the same
                                      cycle. Closure entries that add
                                      nothing, in every lane and restart
-                                     position.
+                                     position. A ``BACKREF`` whose pass
+                                     closure of seven entries follows its
+                                     stay candidate over four chunks, so
+                                     the later chunks reuse the outcome
+                                     (stay, pass or fail). Lists of 128
+                                     live threads that meet 128
+                                     duplicates: in the same lane's
+                                     chunk, from the next lane, from the
+                                     next list word, and across the run
+                                     of one vector (up to 63 candidates
+                                     back). A duplicate
+                                     that is kept ends the window as
+                                     unverified.
 ``backref``         backref,         Backreferences, with the history       R3, R4
                     backref_timed    boundary at 128 and 129 bytes. Every
                                      history byte is read by a compare

@@ -201,9 +201,34 @@ def directed():
                 vectors.window(rule, b"x" + bytes([ord("0") + lane]), offset=70)
         vectors.window(len(forms), b"0", offset=80)
 
+    vectors.comment("sixth configuration: a BACKREF whose pass closure of seven entries spans four chunks of its")
+    vectors.comment("lane after the stay candidate, so the later chunks take the outcome of the first")
+    vectors.configure({0: "(ab|cd)\\1(?:e|f|g|h|i|j|k)", 1: "(a+)\\1(?:e|f|g|h|i|j|k)y"})
+    vectors.window(0, b"ababk", note="stay, then pass, match on the last entry")
+    vectors.window(0, b"xcdcde", note="pass, match on the first entry")
+    vectors.window(0, b"ababx", note="pass, no entry steps")
+    vectors.window(0, b"abcdk", note="the first compare fails")
+    vectors.window(0, b"abaxk", note="stay, then the compare fails")
+    vectors.window(0, b"qqababjqq", offset=300)
+    vectors.window(1, b"aaaaky", note="threads of every outcome in one list")
+    vectors.window(1, b"aaaaaaaaajy")
+    vectors.window(1, b"aaaaaaaaaaaa", note="stays and passes, no entry steps")
+    vectors.window(1, b"aaabaaaakyaaky")
+
+    vectors.comment("seventh to eleventh configurations: 32 live leaves hold 4 vectors each, and every leaf steps to")
+    vectors.comment("itself and to a partner, so each list of 128 threads meets 128 duplicates at the spacing that")
+    vectors.comment("the partner sets. A duplicate that is kept makes 129 threads and ends the window as unverified.")
+    dedup_tags = []
+    for name, partner in LEAF_PARTNERS.items():
+        vectors.configure({0: f"live leaves, partner {name}"}, image=leaf_image(partner))
+        dedup_tags.append(vectors.window(0, b"a" * 8, note="lists of 4 to 128 threads, then three of 128"))
+
     def check(results):
         assert results[0].slots[:2] == (1, 3)
         assert results[1].slots[:4] == (0, 5, 0, 2)
+        for result in results:
+            if result.tag in dedup_tags:
+                assert result.status == NO_MATCH and result.list_sizes == [4, 8, 16, 32, 64, 128, 128, 128, 128]
     return vectors, check
 
 
@@ -248,6 +273,29 @@ def walker_image():
     for index, entry in enumerate(entries):
         words[96 + index] = entry.encode()
     return Image(words, {index: RuleEntry(address, False) for index, address in rules.items()}, 10, len(entries))
+
+
+LEAF_PARTNERS = {
+    "the same leaf twice in one lane": lambda leaf: (leaf, leaf),
+    "the next leaf, from the next lane or the next word": lambda leaf: (leaf, (leaf + 1) % 32),
+    "the leaf two on": lambda leaf: (leaf, (leaf + 2) % 32),
+    "the mirror leaf, across the vector's whole run": lambda leaf: (leaf, 31 - leaf),
+    "the next leaf first, itself second": lambda leaf: ((leaf + 1) % 32, leaf),
+}
+
+
+def leaf_image(partner):
+    # A tree of live nodes takes the 4 vectors of the entry closure to 32 leaves at addresses 31 to 62. Leaf k
+    # forks to the two leaves that partner(k) names, and one of them is always k itself.
+    words = [Instruction(FAIL).encode()] * 128
+    for node in range(31):
+        words[node] = Instruction(ANY, 0, 0, 2 * node + 1, 2 * node + 2, True, live=True).encode()
+    for leaf in range(32):
+        first, second = partner(leaf)
+        words[31 + leaf] = Instruction(ANY, 0, 0, 31 + first, 31 + second, True, live=True).encode()
+    for slot in range(4):
+        words[96 + slot] = ClosureEntry(0, 1 << slot, slot == 3).encode()
+    return Image(words, {0: RuleEntry(96, True)}, 63, 4)
 
 
 def idle_image(forms):

@@ -13,12 +13,12 @@ from model.cost import read_cost, window_cost  # noqa: E402
 from model.engine import Beat, Engine, Packet, make_packet  # noqa: E402
 from model.generate import PatternMaker, fitting_rule, likely_text  # noqa: E402
 from model.isa import (  # noqa: E402
-    ABORTED, BACKREF, BAD_RANGE, BAD_RULE, EPSILON_BASE, FAIL, FRAMING_ERROR, MATCH, MATCHED, NO_MATCH,
+    ABORTED, ANY, BACKREF, BAD_RANGE, BAD_RULE, EPSILON_BASE, FAIL, FRAMING_ERROR, MATCH, MATCHED, NO_MATCH,
     RANGE, UNSET, UNVERIFIED, ClosureEntry, Instruction, RuleEntry, candidate_descriptor,
     program_descriptor, result_word, rule_descriptor,
 )
 from model.loader import LoadError, load  # noqa: E402
-from model.machine import run_window  # noqa: E402
+from model.machine import Program, Window, run_window  # noqa: E402
 from model.pattern import PatternError, translate  # noqa: E402
 from model.reference import python_slots  # noqa: E402
 
@@ -257,6 +257,50 @@ def test_mixed_trees_hold_exactly_128_threads():
     outcome = run_window(image.words, image.rules[0].entry, False, b"q" + b"a" * 7)
     assert outcome.list_sizes[5:] == [128] * 4
     assert outcome.status == NO_MATCH
+
+
+def duplicate_spacing(image, data):
+    # (candidates, list words) from each dropped duplicate back to the copy that was kept, in lists of 128
+    program = Program(image.words)
+    spacing = []
+
+    class Recording(Window):
+        def step(self, current, byte, position):
+            if len(current) == 128:
+                kept = {}
+                for index, (address, vector) in enumerate(current.threads):
+                    item = program.instructions[address]
+                    for order, target in enumerate((item.target0, item.target1)):
+                        key = (target, id(vector))
+                        where = (2 * index + order, index // 4)
+                        if key in kept:
+                            spacing.append((where[0] - kept[key][0], where[1] - kept[key][1]))
+                        else:
+                            kept[key] = where
+            return super().step(current, byte, position)
+
+    outcome = Recording(program, image.rules[0].entry, True, data, 0).run()
+    return outcome, spacing
+
+
+def test_leaf_lists_meet_their_duplicates_at_every_spacing():
+    candidates, words = set(), set()
+    for partner in vectors.LEAF_PARTNERS.values():
+        outcome, spacing = duplicate_spacing(vectors.leaf_image(partner), b"a" * 8)
+        assert outcome.status == NO_MATCH and outcome.list_sizes[5:] == [128] * 4
+        assert len(spacing) == 3 * 128
+        candidates.update(distance for distance, _ in spacing)
+        words.update(distance for _, distance in spacing)
+    assert {1, 3, 5} <= candidates and max(candidates) >= 60
+    assert {0, 1, 3, 5, 7} <= words
+
+
+def test_leaf_list_with_more_threads_overflows():
+    image = vectors.leaf_image(vectors.LEAF_PARTNERS["the leaf two on"])
+    words = list(image.words)
+    words[31] = Instruction(ANY, 0, 0, 31, 95, True, live=True).encode()
+    outcome = run_window(words, image.rules[0].entry, True, b"a" * 8)
+    assert outcome.status == UNVERIFIED
 
 
 # closure entries that add nothing

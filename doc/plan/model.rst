@@ -236,10 +236,13 @@ consecutive within a file.
 File           Windows  K        Contents
 =============  =======  =======  ===============================================
 workload       22       39418    sustained workload, below
-directed       43       1212     the review's cases, position and rule limits,
+directed       58       2600     the review's cases, position and rule limits,
                                  the closure that ends at address 127, empty
                                  group expansions beside other candidates,
-                                 closure entries that add nothing
+                                 closure entries that add nothing, a long
+                                 pass closure after a ``BACKREF``, lists of
+                                 128 live threads with duplicates at several
+                                 spacings
 backref        26       9063     history boundary at 128 and 129 bytes, every
                                  history byte read, empty groups, second empty
                                  backreference, list limit
@@ -309,8 +312,8 @@ checks the field encodings, the cost formula, the review's cases with their
 expected spans, the history boundary, the list limit, dedup at live
 addresses, the match cut-off, the closure that ends at address 127, the
 failures of the loader and the translator, the list sizes of the fork
-program, the pairing and framing rules, and that the vector files are
-current. On random patterns over small alphabets, 7200 windows without
+program, the duplicate spacings of the lists of 128 live leaves, the pairing
+and framing rules, and that the vector files are current. On random patterns over small alphabets, 7200 windows without
 backreferences must equal Python's ``re`` in the match and every group span,
 and 4800 with backreferences must equal it whenever the model decides, with
 fewer than one window in twenty unverified.
