@@ -309,11 +309,11 @@ Self-test
 
 ``python3 -m pytest -q tests/test_model.py`` runs in about 20 seconds. It
 checks the field encodings, the cost formula, the review's cases with their
-expected spans, the history boundary, the list limit, dedup at live
-addresses, the match cut-off, the closure that ends at address 127, the
-failures of the loader and the translator, the list sizes of the fork
-program, the duplicate spacings of the lists of 128 live leaves, the pairing
-and framing rules, and that the vector files are current. On random patterns over small alphabets, 7200 windows without
-backreferences must equal Python's ``re`` in the match and every group span,
-and 4800 with backreferences must equal it whenever the model decides, with
-fewer than one window in twenty unverified.
+expected spans, the history boundary, the list limit, dedup at live addresses,
+the match cut-off, the closure that ends at address 127, the failures of the
+loader and the translator, the list sizes of the fork program, the duplicate
+spacings of the lists of 128 live leaves, the pairing and framing rules, and
+that the vector files are current. On random patterns over small alphabets,
+7200 windows without backreferences must equal Python's ``re`` in the match and
+every group span, and 4800 with backreferences must equal it whenever the model
+decides, with fewer than one window in twenty unverified.
