@@ -204,10 +204,10 @@ max(ceil(T / 4), 6) cycles a list read and no term for backreferences. The
 bench never fails on this figure. The sign-off goal of at most 1.05 judges it.
 
 ``backref_timed`` holds six windows of 256 bytes or more, one a rule, each of
-which runs to its last byte. Matches are placed only at the end of a window.
-The other texts were drawn so that no copy of a group follows it, which keeps
-the restart thread alive. Of the threads read, 99 % sit at live addresses,
-an average of 27 a list read, and the heaviest list holds 111.
+which runs to its last byte. Matches are placed only at the end of a window,
+and the text before it was drawn so that no copy of a group follows the group,
+which keeps the restart thread alive. A list read holds 27 threads on average
+and 111 at most, and 99 % of them sit at live addresses.
 
 ==========================  ======================  =====  ======  =======  ========
 Rule                        Text                    Bytes  K       Cycles   Cycles/K
@@ -274,15 +274,13 @@ already.
 Watchdog
 --------
 
-The engine holds at most one window between two transfers at its ports: a
-window ends with a result, and the payload FIFO takes the next packet's
-beats while the window reads its own. The silence is therefore bounded by
-the cost of the largest window times the engine's cycles per unit of cost,
-plus the bench's own holds and the fixed latencies. The limit of a file is
-
-  hold + 2,048 + 16 W
-
-in core cycles, where W is the file's largest window cost (its ``W`` line).
+Between two transfers at its ports the engine works on one window at most,
+because every window ends with a result and the payload FIFO takes the next
+packet's beats while a window reads its own. The silence is therefore bounded
+by the cost of the largest window times the engine's cycles per unit of cost,
+plus the bench's own holds and the fixed latencies. The limit of a file, in
+core cycles, is hold + 2,048 + 16 W, where W is the file's largest window cost
+(its ``W`` line).
 
 - hold is the longest ``res_ready`` hold of the run's stimulus: 6,000 cycles
   in ``backpressure``, 400 in ``reset_core`` and 200 elsewhere, and 0 for a
