@@ -23,3 +23,29 @@ figure did not show it, and one backreference window of the bench already ran
 within about 1% of the 12,000-cycle watchdog.
 
 Nothing else in the RTL changes with this reopening.
+
+Measurement
+-----------
+
+The ``backref`` run of the bench reads the timed file
+``tests/cases/backref_timed.vec`` after ``backref.vec`` and prints
+``FIGURE step_cost_ratio_backref``. Its six windows of 256 bytes or more run
+to their last byte, and 99% of their threads sit at live addresses, 27 in an
+average list read and 111 at most. On the RTL of 11d7ed0
+(``signoff run --only design,bench``):
+
+=========================  ======  =======  ========
+Rule                       K       Cycles   Cycles/K
+=========================  ======  =======  ========
+``(\w+) \1``               2,529   24,508   9.69
+``([a-z]+)=\1``            1,593   9,271    5.82
+``(a+)b\1``                3,441   40,004   11.63
+``(a+)b\1c``               3,294   39,114   11.87
+``<([a-z]+)>.*</\1>``      1,778   15,114   8.50
+``<(\w+)>[^<]*</\1>``      1,710   3,042    1.78
+whole file                 14,345  131,053  9.14
+=========================  ======  =======  ========
+
+From the cycle of every accepted payload beat, a step costs about 0.3 + 2.98
+cycles for each thread of its list read, so nearly all the time grows with
+the threads. The figure stands in ``signoff/pending`` until it meets 1.05.
