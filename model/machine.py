@@ -167,6 +167,8 @@ class Window:
         began = vector.slots[BACKREF_SLOT]
         if began == UNSET:
             raise ProgramError(f"BACKREF at {address} without its start in slot 15")
+        if start > began:
+            return
         compared = start + (position - began)
         if position - compared > HISTORY_BYTES:
             raise Unverified("history")

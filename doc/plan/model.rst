@@ -56,9 +56,11 @@ to the implementation, and the engine must follow them as well.
   when the thread that causes it is reached, so a ``MATCH`` earlier in the same
   list hides it.
 - At a ``BACKREF`` the checks run in this order: an unset start or end fails
-  the thread, a compared position more than 128 bytes before the current one
-  ends the window as unverified, a different byte fails the thread, and
-  otherwise the thread passes or stays. A ``BACKREF`` that passes acts as a
+  the thread, a group start after the saved start in slot 15 fails it too, a
+  compared position more than 128 bytes before the current one ends the
+  window as unverified, a different byte fails the thread, and otherwise the
+  thread passes or stays. The compare at a group start equal to slot 15 reads
+  the step's own byte, so it never fails there. A ``BACKREF`` that passes acts as a
   stepping instruction (its save and fork fields apply), but the loader never
   sets either.
 - Inside the expansion that replaces an empty backreference, every thread has
