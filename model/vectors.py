@@ -6,7 +6,8 @@ from pathlib import Path
 from model.engine import Beat, Engine, Packet, cost_sum, largest_cost, make_packet
 from model.generate import PatternMaker, fitting_rule, likely_text
 from model.isa import (
-    ANY, BACKREF, EPSILON_BASE, FAIL, MATCH, MATCHED, NO_MATCH, RANGE, ClosureEntry, Instruction, RuleEntry,
+    ANY, BACKREF, EPSILON_BASE, FAIL, MATCH, MATCHED, NO_MATCH, NRANGE, RANGE, UNSET, UNVERIFIED, ClosureEntry,
+    Instruction, RuleEntry,
     candidate_descriptor, program_descriptor, rule_descriptor,
 )
 from model.loader import Image, LoadError, load
@@ -223,7 +224,24 @@ def directed():
         vectors.configure({0: f"live leaves, partner {name}"}, image=leaf_image(partner))
         dedup_tags.append(vectors.window(0, b"a" * 8, note="lists of 4 to 128 threads, then three of 128"))
 
+    vectors.comment("twelfth configuration: a BACKREF thread that stays over several steps as the only live entry")
+    vectors.comment("of its list, ahead of restart entries that carry saves")
+    vectors.configure({0: "^(abcdef)\\1", 1: "(abcdef)\\1"})
+    stays = [vectors.window(0, b"abcdefabcdef"), vectors.window(1, b"xabcdefabcdefy")]
+
+    vectors.comment("thirteenth configuration: a live instruction at address 0 with vector 0, kept in the close group")
+    vectors.comment("of a list from the restart and met again in the first group of the next list")
+    vectors.configure({0: "restart pair met again after the close", 1: "address 0 first in the seed"},
+                      image=close_pair_image())
+    close_pair = [vectors.window(0, b"ab" * 10 + b"m", offset=40), vectors.window(0, b"aabbbabm", offset=90),
+                  vectors.window(1, b"m", offset=60)]
+
     def check(results):
+        by_tag = {result.tag: result for result in results}
+        assert by_tag[stays[0]].status == MATCHED and by_tag[stays[0]].list_sizes == [1] * 13
+        assert by_tag[stays[1]].status == MATCHED
+        for tag in close_pair:
+            assert by_tag[tag].status == MATCHED and by_tag[tag].slots[2] != UNSET and by_tag[tag].slots[3] == UNSET
         assert results[0].slots[:2] == (1, 3)
         assert results[1].slots[:4] == (0, 5, 0, 2)
         for result in results:
@@ -273,6 +291,30 @@ def walker_image():
     for index, entry in enumerate(entries):
         words[96 + index] = entry.encode()
     return Image(words, {index: RuleEntry(address, False) for index, address in rules.items()}, 10, len(entries))
+
+
+def close_pair_image():
+    # R at address 0 is live and steps on "m" to the MATCH that saves slot 2. Rule 0's restart closure ends with R,
+    # which is kept in the close group while no earlier thread made it. On "b" the looping thread's partner steps
+    # to R first, so the next list starts with the pair the close group kept. The restart's own R is then the
+    # duplicate, and a competitor that saves slot 3 stays behind it.
+    words = [Instruction(FAIL).encode()] * 128
+    pair, match, competitor_match, loop, on_b, competitor = range(6)
+    words[pair] = Instruction(RANGE, ord("m"), ord("m"), match, slot=2, save=True, live=True).encode()
+    words[match] = Instruction(MATCH).encode()
+    words[competitor_match] = Instruction(MATCH).encode()
+    words[loop] = Instruction(ANY, 0, 0, loop, on_b, True).encode()
+    words[on_b] = Instruction(RANGE, ord("b"), ord("b"), pair).encode()
+    words[competitor] = Instruction(RANGE, ord("m"), ord("m"), competitor_match, slot=3, save=True).encode()
+    fillers = list(range(6, 14))
+    for address in fillers:
+        words[address] = Instruction(ANY, 0, 0, address).encode()
+    entries = [ClosureEntry(loop)] + [ClosureEntry(address) for address in fillers]
+    entries += [ClosureEntry(competitor), ClosureEntry(pair, last=True)]
+    entries += [ClosureEntry(pair), ClosureEntry(competitor, last=True)]
+    for index, entry in enumerate(entries):
+        words[96 + index] = entry.encode()
+    return Image(words, {0: RuleEntry(96, False), 1: RuleEntry(107, True)}, 14, len(entries))
 
 
 LEAF_PARTNERS = {
@@ -486,7 +528,175 @@ def backref():
         pairs = bytes(rng.choice(b"abcdefgh") for _ in range(64))
         vectors.window(0, bytes(letter for letter in pairs for _ in range(2)), offset=offset,
                        note=f"64 doubled bytes from offset {offset}")
-    return vectors, None
+
+    vectors.comment("fourth configuration: a thread of vector 0 one word after a thread whose group 3 is set and")
+    vectors.comment("empty, in the same lane, enters a BACKREF of group 3 and fails there instead of expanding")
+    vectors.configure({lane: f"vector 0 behind an empty group in lane {lane}" for lane in range(4)},
+                      image=vector_zero_image())
+    vector_zero = [vectors.window(lane, b"xy", offset=20) for lane in range(4)]
+
+    vectors.comment("fifth configuration: a MATCH ahead of a BACKREF that reaches back 129 bytes, in the lane")
+    vectors.comment("before it, or in the word before it")
+    vectors.configure({0: "MATCH in lane 0, BACKREF in lane 1", 1: "MATCH in word 0, BACKREF in word 1"},
+                      image=hidden_history_image())
+    hidden = [vectors.window(rule, b"a" + b"b" * 127 + b"zq", offset=300) for rule in (0, 1)]
+
+    vectors.comment("sixth configuration: the order of the BACKREF checks, each with a later thread that matches")
+    vectors.configure({0: "s unset, b = 199", 1: "e unset, b - s = 200", 2: "s one after b"},
+                      image=check_order_image())
+    order = [vectors.window(0, b"a" * 3 + b"txm", offset=195),
+             vectors.window(1, b"a" * 199 + b"txm", offset=0),
+             vectors.window(2, b"a" * 3 + b"tum", offset=500)]
+
+    vectors.comment("seventh configuration: s = b compares the step's own byte, which differs from the byte 128")
+    vectors.comment("back, and the staying thread is the 129th of the list")
+    vectors.configure({0: "s = b beside 128 live leaves"}, image=same_start_image())
+    same_start = vectors.window(0, b"b" * 130 + b"t" + b"a" * 8, offset=0)
+
+    def check(results):
+        by_tag = {result.tag: result for result in results}
+        for lane, tag in enumerate(vector_zero):
+            assert by_tag[tag].status == NO_MATCH and by_tag[tag].list_sizes == [5 + lane, 2, 1]
+        for tag in hidden:
+            assert by_tag[tag].status == MATCHED and by_tag[tag].slots[0] == 300
+        for tag in order:
+            assert by_tag[tag].status == MATCHED and by_tag[tag].slots[4] != UNSET
+        assert by_tag[same_start].status == UNVERIFIED
+        assert by_tag[same_start].list_sizes[-4:] == [9, 17, 33, 65]
+    return vectors, check
+
+
+def small_program():
+    words = [Instruction(FAIL).encode()] * 128
+    entries = []
+
+    def closure(*items):
+        address = 96 + len(entries)
+        for index, item in enumerate(items):
+            entries.append(replace(item, last=index == len(items) - 1))
+        return address
+
+    def finish(rules, used):
+        for index, entry in enumerate(entries):
+            words[96 + index] = entry.encode()
+        return Image(words, rules, used, len(entries))
+    return words, closure, finish
+
+
+def vector_zero_image():
+    # Rule k seeds two words. Lane k of word 0 holds group 3 set and empty and reads its vector on "x". Lane k of
+    # word 1 holds vector 0 and reaches a BACKREF of group 3 through an entry that saves slot 15 only, so its group
+    # is unset and the thread fails, while an empty group would expand to the MATCH.
+    words, closure, finish = small_program()
+    match, backref, reader, sink, filler, zero = range(6)
+    words[match] = Instruction(MATCH).encode()
+    words[backref] = Instruction(BACKREF, 3, 0, match, live=True).encode()
+    words[sink] = Instruction(ANY, 0, 0, sink).encode()
+    words[filler] = Instruction(ANY, 0, 0, sink, live=True).encode()
+    words[reader] = Instruction(ANY, 0, 0, sink, slot=5, save=True).encode()
+    enter = closure(ClosureEntry(backref, 1 << 15, backref=True, group=3, empty=match))
+    words[zero] = Instruction(ANY, 0, 0, enter, slot=0, save=True, live=True).encode()
+    rules = {}
+    for lane in range(4):
+        seed = [ClosureEntry(filler, 1 << (8 + index)) for index in range(4)]
+        seed[lane] = ClosureEntry(reader, 1 << 6 | 1 << 7)
+        tail = [ClosureEntry(filler, 1 << (8 + index)) for index in range(lane)] + [ClosureEntry(zero)]
+        rules[lane] = RuleEntry(closure(*seed, *tail), True)
+    return finish(rules, 6)
+
+
+def hidden_history_image():
+    # Both rules save slot 0 on the way to a MATCH and group 1 from position 0 to 1 on the way to a BACKREF, which
+    # they enter on the "z" at 128, 129 bytes after the group's start. The MATCH stands ahead of the BACKREF in
+    # the next list, in the lane before it (rule 0) or four entries before it (rule 1), and ends the list.
+    words, closure, finish = small_program()
+    match, backref, first, loop, on_z, group, group_loop, group_z, filler = range(9)
+    words[match] = Instruction(MATCH).encode()
+    words[backref] = Instruction(BACKREF, 1, 0, match, live=True).encode()
+    words[filler] = Instruction(ANY, 0, 0, filler).encode()
+    words[loop] = Instruction(RANGE, ord("b"), ord("b"), loop, on_z, True).encode()
+    words[group_loop] = Instruction(RANGE, ord("b"), ord("b"), group_loop, group_z, True, live=True).encode()
+    words[group] = Instruction(RANGE, ord("a"), ord("a"), closure(ClosureEntry(group_loop, 1 << 3)),
+                               live=True).encode()
+    words[group_z] = Instruction(RANGE, ord("z"), ord("z"), closure(
+        ClosureEntry(backref, 1 << 15, backref=True, group=1, empty=match)), live=True).encode()
+    words[first] = Instruction(RANGE, ord("a"), ord("a"), loop).encode()
+    words[on_z] = Instruction(RANGE, ord("z"), ord("z"), match).encode()
+    rules = {0: RuleEntry(closure(ClosureEntry(first, 1 << 0), ClosureEntry(group, 1 << 2)), True)}
+    fillers = []
+    for index in range(4):
+        fillers.append(9 + index)
+        words[9 + index] = Instruction(ANY, 0, 0, filler).encode()
+    far_z = 13
+    words[far_z] = Instruction(RANGE, ord("z"), ord("z"), closure(
+        ClosureEntry(match), *(ClosureEntry(address) for address in fillers))).encode()
+    far_loop = 14
+    words[far_loop] = Instruction(RANGE, ord("b"), ord("b"), far_loop, far_z, True).encode()
+    far_first = 15
+    words[far_first] = Instruction(RANGE, ord("a"), ord("a"), far_loop).encode()
+    rules[1] = RuleEntry(closure(ClosureEntry(far_first, 1 << 0), ClosureEntry(group, 1 << 2)), True)
+    return finish(rules, 16)
+
+
+def check_order_image():
+    # Each rule reaches a BACKREF of group 2 on the "t" and holds a later thread that saves slot 4 and matches on
+    # "m". Rule 0 saves slots 5 and 15 at position 199 with slot 4 unset, rule 1 saves slot 4 at 0 and slots 5
+    # and 15 at 200 with slot 5 unset before, and rule 2 saves slots 5 and 15 on the "t" and slot 4 one byte
+    # later. A check out of order would read 16'hFFFF, or s > b, as a compare 200 or 65,535 bytes back.
+    words, closure, finish = small_program()
+    match, backref, wait, on_m, later = range(5)
+    words[match] = Instruction(MATCH).encode()
+    words[backref] = Instruction(BACKREF, 2, 0, match, live=True).encode()
+    words[on_m] = Instruction(RANGE, ord("m"), ord("m"), match, slot=4, save=True).encode()
+    words[wait] = Instruction(NRANGE, ord("m"), ord("m"), wait).encode()
+    words[later] = Instruction(ANY, 0, 0, on_m).encode()
+    enter = ClosureEntry(backref, 1 << 5 | 1 << 15, backref=True, group=2, empty=match)
+    t_unset = 5
+    words[t_unset] = Instruction(RANGE, ord("t"), ord("t"), closure(enter, ClosureEntry(later)),
+                                 live=True).encode()
+    a_loop = 6
+    words[a_loop] = Instruction(RANGE, ord("a"), ord("a"), a_loop, t_unset, True, live=True).encode()
+    rules = {0: RuleEntry(closure(ClosureEntry(a_loop), ClosureEntry(t_unset)), True)}
+
+    t_far = 7
+    words[t_far] = Instruction(RANGE, ord("t"), ord("t"), closure(
+        replace(enter, saves=1 << 15), ClosureEntry(later)), live=True).encode()
+    far_loop = 8
+    words[far_loop] = Instruction(RANGE, ord("a"), ord("a"), far_loop, t_far, True, live=True).encode()
+    rules[1] = RuleEntry(closure(ClosureEntry(far_loop, 1 << 4)), True)
+
+    after = 9
+    words[after] = Instruction(ANY, 0, 0, closure(replace(enter, saves=1 << 4), ClosureEntry(on_m)),
+                               live=True).encode()
+    t_before = 10
+    words[t_before] = Instruction(RANGE, ord("t"), ord("t"), closure(ClosureEntry(after, 1 << 5 | 1 << 15)),
+                                  live=True).encode()
+    near_loop = 11
+    words[near_loop] = Instruction(RANGE, ord("a"), ord("a"), near_loop, t_before, True, live=True).encode()
+    rules[2] = RuleEntry(near_loop, True)
+    return finish(rules, 12)
+
+
+def same_start_image():
+    # Slot 5 is saved at the first position. On the "t" one entry saves slots 4 and 15 on the way to a BACKREF of
+    # group 2 (s = b, e before both), and four more start a live tree whose leaves hold 128 threads five bytes on.
+    # The BACKREF compares each step's byte with itself and stays, so the list of leaves is the 129th thread.
+    words = [Instruction(FAIL).encode()] * 128
+    for node in range(31):
+        words[node] = Instruction(ANY, 0, 0, 2 * node + 1, 2 * node + 2, True, live=True).encode()
+    for node in range(31, 63):
+        words[node] = Instruction(ANY, 0, 0, node, node, True, live=True).encode()
+    match, backref, loop, on_t = 63, 64, 65, 66
+    words[match] = Instruction(MATCH).encode()
+    words[backref] = Instruction(BACKREF, 2, 0, match, live=True).encode()
+    entries = [ClosureEntry(backref, 1 << 4 | 1 << 15, backref=True, group=2, empty=match)]
+    entries += [ClosureEntry(0, 1 << slot, slot == 3) for slot in range(4)]
+    entries += [ClosureEntry(loop, 1 << 5, True)]
+    for index, entry in enumerate(entries):
+        words[96 + index] = entry.encode()
+    words[loop] = Instruction(RANGE, ord("b"), ord("b"), loop, on_t, True, live=True).encode()
+    words[on_t] = Instruction(RANGE, ord("t"), ord("t"), 96, live=True).encode()
+    return Image(words, {0: RuleEntry(101, True)}, 67, len(entries))
 
 
 # timed backreferences
@@ -582,6 +792,34 @@ def live_threads(program, rule, data):
     return counts
 
 
+# live-pair dedup while results are held
+
+def dedup_held():
+    vectors = VectorFile("dedup_held", "lists of 128 live pairs that meet their duplicates, for a run that holds res_ready")
+    vectors.comment("a tree of live instructions fills the live-pair table, and every pair meets a duplicate")
+    vectors.configure({0: "live tree", 1: "live duplicate before a plain thread"}, image=live_tree_image(False))
+    tags = []
+    for round in range(4):
+        for length in (12, 20, 9):
+            tags.append(vectors.window(0, b"a" * length, note=f"lists of 128 pairs and 128 duplicates from the sixth"))
+        vectors.window(1, b"aaay" if round % 2 else b"aaaz")
+    for name, partner in LEAF_PARTNERS.items():
+        vectors.comment(f"live leaves, partner {name}")
+        vectors.configure({0: f"live leaves, partner {name}"}, image=leaf_image(partner))
+        for length in (10, 16):
+            tags.append(vectors.window(0, b"a" * length))
+    vectors.comment("64 live and 64 plain threads, the plain ones met again in later words")
+    vectors.configure({0: "mixed trees"}, image=mixed_tree_image())
+    for length in (10, 14):
+        tags.append(vectors.window(0, b"q" + b"a" * length))
+
+    def check(results):
+        for result in results:
+            if result.tag in tags:
+                assert result.status == NO_MATCH and result.list_sizes.count(128) >= 4
+    return vectors, check
+
+
 # pairing and framing
 
 def errors():
@@ -637,7 +875,38 @@ def errors():
                            Beat(0x3332, 0x03, True, (vectors.tag - 1) & 0xFFFF)]))
     for _ in range(8):
         vectors.window(rng.randrange(3), text(), keeps=keep_pattern(rng, True))
-    return vectors, None
+
+    vectors.comment("second configuration: a window that ends unverified by the list limit with live pairs in the")
+    vectors.comment("table, then windows whose seed lists hold the same pairs")
+    vectors.configure({0: "live keeper ahead of a live tree"}, image=keeper_image())
+    flushed = [vectors.window(0, b"a" * 8, note="130 threads in the list of leaves, unverified"),
+               vectors.window(0, b"mm", note="the keeper of vector 0 leads to the match"),
+               vectors.window(0, b"a" * 8, note="unverified again"),
+               vectors.window(0, b"aaamm", note="the keeper and the tree's pairs once more")]
+
+    def check(results):
+        by_tag = {result.tag: result for result in results}
+        assert [by_tag[tag].status for tag in flushed] == [UNVERIFIED, MATCHED, UNVERIFIED, MATCHED]
+    return vectors, check
+
+
+def keeper_image():
+    # The seed list starts with a live keeper of vector 0 that steps to itself and to a plain thread that saves
+    # slot 4 on "m" and leads to the match, and continues with the four vectors of a live tree whose leaves hold
+    # 128 threads. The keeper and its partner make the list of leaves 130 threads long.
+    words = [Instruction(FAIL).encode()] * 128
+    for node in range(31):
+        words[node] = Instruction(ANY, 0, 0, 2 * node + 1, 2 * node + 2, True, live=True).encode()
+    for node in range(31, 63):
+        words[node] = Instruction(ANY, 0, 0, node, node, True, live=True).encode()
+    keeper, on_m, match = 63, 64, 65
+    words[keeper] = Instruction(ANY, 0, 0, keeper, on_m, True, live=True).encode()
+    words[on_m] = Instruction(RANGE, ord("m"), ord("m"), match, slot=4, save=True).encode()
+    words[match] = Instruction(MATCH).encode()
+    entries = [ClosureEntry(keeper)] + [ClosureEntry(0, 1 << slot, slot == 3) for slot in range(4)]
+    for index, entry in enumerate(entries):
+        words[96 + index] = entry.encode()
+    return Image(words, {0: RuleEntry(96, True)}, 66, len(entries))
 
 
 # configuration between windows
@@ -931,6 +1200,7 @@ BUILDERS = {
     "config": config,
     "banks": banks,
     "fork": fork,
+    "dedup_held": dedup_held,
     "early": early,
     "random1": randomized(1, False, 40),
     "random2": randomized(2, False, 40),

@@ -469,3 +469,100 @@ def test_workload_runs_to_the_last_byte():
     results = file.run()
     check(results)
     assert 35000 <= sum(r.cost for r in results) <= 45000
+
+
+# backreference checks and live pairs of the full-rate plan
+
+def lists_of(image, rule, data, offset=0):
+    program = Program(image.words)
+    seen = []
+
+    class Recording(Window):
+        def step(self, current, byte, position):
+            seen.append([(address, vector) for address, vector in current.threads])
+            return super().step(current, byte, position)
+
+    entry = image.rules[rule]
+    outcome = Recording(program, entry.entry, entry.anchored, data, offset).run()
+    return outcome, seen
+
+
+def with_words(image, changes):
+    words = list(image.words)
+    for address, word in changes.items():
+        words[address] = word
+    return vectors.Image(words, image.rules, image.instructions_used, image.entries_used)
+
+
+@pytest.mark.parametrize("lane", range(4))
+def test_vector_zero_follows_an_empty_group_in_its_lane(lane):
+    image = vectors.vector_zero_image()
+    outcome, seen = lists_of(image, lane, b"xy", 20)
+    assert outcome.status == NO_MATCH
+    first = seen[0]
+    assert first[lane][1].slots[6] == first[lane][1].slots[7] == 20
+    assert first[4 + lane][1].slots == (UNSET,) * 16
+    entry = Window(Program(image.words), 0, True, b"", 0)
+    assert not entry.group_empty(first[4 + lane][1], {0: 20, 15: 21}, 3)
+    assert entry.group_empty(first[lane][1], {0: 20, 15: 21}, 3)
+
+
+@pytest.mark.parametrize("rule, place", [(0, 1), (1, 5)])
+def test_match_hides_a_backreference_129_bytes_back(rule, place):
+    image = vectors.hidden_history_image()
+    data = b"a" + b"b" * 127 + b"zq"
+    outcome, seen = lists_of(image, rule, data, 300)
+    assert outcome.status == MATCHED
+    program = Program(image.words)
+    last = seen[-1]
+    assert program.instructions[last[0][0]].opcode == MATCH
+    assert program.instructions[last[place][0]].opcode == BACKREF
+    assert last[place][1].slots[15] - last[place][1].slots[2] == 129
+    shown = {0: 4, 1: 13}[rule]
+    exposed = with_words(image, {shown: Instruction(RANGE, ord("z"), ord("z"), 2).encode()})
+    assert lists_of(exposed, rule, data, 300)[0].status == UNVERIFIED
+
+
+@pytest.mark.parametrize("rule, data, offset", [(0, b"aaatxm", 195), (1, b"a" * 199 + b"txm", 0),
+                                                (2, b"aaatum", 500)])
+def test_backreference_checks_come_before_the_history(rule, data, offset):
+    image = vectors.check_order_image()
+    outcome, seen = lists_of(image, rule, data, offset)
+    assert outcome.status == MATCHED
+    program = Program(image.words)
+    threads = [vector for threads in seen for address, vector in threads
+               if program.instructions[address].opcode == BACKREF]
+    assert len(threads) == 1
+    start, end, began = threads[0].slots[4], threads[0].slots[5], threads[0].slots[15]
+    assert {0: start == UNSET and began == 199, 1: end == UNSET and began - start == 200,
+            2: start == began + 1}[rule]
+
+
+def test_same_start_stays_as_the_129th_thread():
+    image = vectors.same_start_image()
+    data = b"b" * 130 + b"t" + b"a" * 8
+    outcome, seen = lists_of(image, 0, data)
+    assert outcome.status == UNVERIFIED
+    backref = seen[131][0][1]
+    assert backref.slots[4] == backref.slots[15] == 131 and backref.slots[5] == 0
+    assert data[131 % 128] != data[131]
+    dies = with_words(image, {64: Instruction(FAIL).encode()})
+    outcome = lists_of(dies, 0, data)[0]
+    assert outcome.status == NO_MATCH and outcome.list_sizes[-4:] == [128] * 4
+
+
+def test_close_group_pair_meets_the_next_list():
+    image = vectors.close_pair_image()
+    outcome, seen = lists_of(image, 0, b"ab" * 10 + b"m", 40)
+    assert outcome.status == MATCHED and outcome.slots[2] == 60 and outcome.slots[3] == UNSET
+    for before, after in zip(seen[1::2], seen[2::2]):
+        assert before[-1][0] == 0 and after[2][0] == 0 and before[-1][1] is after[2][1]
+    assert lists_of(image, 1, b"m", 60)[0].slots[2] == 60
+
+
+def test_flushed_window_leaves_no_pairs():
+    image = vectors.keeper_image()
+    assert lists_of(image, 0, b"a" * 8)[0].status == UNVERIFIED
+    outcome, seen = lists_of(image, 0, b"mm")
+    assert outcome.status == MATCHED and outcome.slots[4] == 1
+    assert seen[0][0] == (63, seen[0][0][1]) and seen[0][0][1].slots == (UNSET,) * 16
