@@ -830,7 +830,8 @@ module rxe_engine_tb;
     case (test_name)
       "fork": return "tests/cases/fork.vec,tests/cases/early.vec";
       "backref": return "tests/cases/backref.vec,tests/cases/backref_timed.vec";
-      "backpressure", "reset_core", "reset_pb": return "tests/cases/long.vec";
+      "backpressure": return "tests/cases/long.vec,tests/cases/dedup_held.vec";
+      "reset_core", "reset_pb": return "tests/cases/long.vec";
       "random": return "tests/cases/random1.vec,tests/cases/random2.vec,tests/cases/random3.vec";
       default: return {"tests/cases/", test_name, ".vec"};
     endcase
