@@ -94,8 +94,11 @@ and plusargs unchanged.
 Runs
 ----
 
-Every run is selected by ``+test``. The findings are those of the design
-review (Design review, First review and Second review).
+Every run is selected by ``+test``. The findings R, M and S are those of the
+design review (Design review, First review and Second review). The findings B1
+are those of the review of the engine core's full-rate backreference path
+(Engine core, sections Epsilon expansion and dedup, and Packing and the list
+write).
 
 ==================  ===============  =====================================  ==============
 Run                 Vectors          Purpose                                Findings
@@ -123,7 +126,13 @@ Run                 Vectors          Purpose                                Find
                                      of one vector (up to 63 candidates
                                      back). A duplicate
                                      that is kept ends the window as
-                                     unverified.
+                                     unverified. A ``BACKREF`` that
+                                     stays as the only live entry of its
+                                     lists. A live pair at address 0
+                                     with vector 0, kept in a close
+                                     group from the restart and met
+                                     again in the first group of the
+                                     next list.                             B1-10
 ``backref``         backref,         Backreferences, with the history       R3, R4
                     backref_timed    boundary at 128 and 129 bytes. Every
                                      history byte is read by a compare
@@ -131,9 +140,28 @@ Run                 Vectors          Purpose                                Find
                                      Timed windows whose threads sit at
                                      backreference-live addresses. Gives
                                      ``step_cost_ratio_backref``.
+                                     A thread of vector 0 one word behind   B1-1
+                                     a thread whose group is set and
+                                     empty, in each lane, at a ``BACKREF``
+                                     of that group.
+                                     A ``MATCH`` ahead of a ``BACKREF``     B1-2
+                                     whose group lies 129 bytes back, in
+                                     the lane before it and in the word
+                                     before it.
+                                     The checks before the history: s       B1-4
+                                     unset at b = 199, e unset at
+                                     b - s = 200, and s one after b, each
+                                     followed by a thread that matches.
+                                     s = b on a byte that differs from the  B1-16
+                                     one 128 back, with the staying thread
+                                     as the 129th of its list.
 ``errors``          errors           Pairing (older packet dropped, newer   R5
                                      packet aborts the head) and framing
                                      (short, long, null keep lanes).
+                                     Windows ended unverified by the list   B1-11
+                                     limit with live pairs of vector 0,
+                                     each followed by one whose seed list
+                                     holds the same pairs.
 ``config``          config           Configuration between candidates,
                                      held until the engine is idle.
 ``banks``           banks            Many saves per byte on several
@@ -145,10 +173,14 @@ Run                 Vectors          Purpose                                Find
                                      and plain threads that meet their
                                      duplicates. Windows that end early,
                                      under the throughput bound.
-``backpressure``    long             ``res_ready`` held low for 6,000       M5
-                                     cycles after every ten results, and
+``backpressure``    long,            ``res_ready`` held low for 6,000       M5
+                    dedup_held       cycles after every ten results, and
                                      payload gaps of 20 to 100 cycles in
-                                     10 % of beats.
+                                     10 % of beats. Lists of 128 live       B1-12
+                                     pairs that meet their duplicates at
+                                     every spacing of the ``fork`` and
+                                     ``directed`` trees, while results
+                                     are held.
 ``reset_core``      long             Three ``rst_core_n`` pulses in         R5, R6, M2,
                                      mid-traffic, the second with results   S3
                                      waiting at the port.
@@ -315,8 +347,39 @@ did not decide them.
   read in the cycle after it, and the formatter reads a vector while the lanes
   hold no thread of a window, so neither sees the extra read.
 
+Cases of the full-rate backreference review
+-------------------------------------------
+
+The B1 cases are model-generated windows on hand-built programs, and the
+self-test checks that each one places its threads where the finding needs
+them and that the wrong outcome would change the result. Three of them rest
+on more than the ports can show.
+
+- B1-10 asks for the close group and the next list's first group to be taken
+  by DP in consecutive cycles. In the case of address 0 the list is read
+  while it is built, because a looping thread writes its first word early,
+  so the next step follows the close marker without a gap. Whether DP took
+  the two groups back to back is not visible at the ports. The ``BACKREF``
+  that stays is the only live entry of one-word lists, and there the loop
+  from DP to the next read lies between the two groups.
+- B1-12 asks for DP to be held by the packed-word queue between groups of
+  duplicates. ``res_ready`` low stops the engine taking bytes once two
+  results wait, which holds the lists at a step boundary, and the
+  packed-word queue holds DP only at the close of a list. The file runs its
+  lists of duplicates under both, but no port shows a hold of DP.
+- B1-16 can be written through the interface: one closure entry saves the
+  group start and slot 15 with the group end set at the window's first
+  byte. The model keeps that thread, so its list of 129 threads ends the
+  window as unverified, and a thread that died on the byte 128 back would
+  leave 128 and no match.
+
 Known misses
 ------------
 
 A run that fails on the current RTL stays in the run list and is named, with
 its first mismatching result, in ``tb/pending``.
+
+``backref`` fails on the B1-2 window whose ``MATCH`` is in lane 0 and whose
+``BACKREF`` is in lane 1 of the same word (tag 00001f): the RTL ends it
+*unverified* where the model records the match. The same case with the
+``MATCH`` in the word before passes.

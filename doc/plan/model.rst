@@ -238,27 +238,36 @@ consecutive within a file.
 File           Windows  K        Contents
 =============  =======  =======  ===============================================
 workload       22       39418    sustained workload, below
-directed       58       2600     the review's cases, position and rule limits,
+directed       63       2960     the review's cases, position and rule limits,
                                  the closure that ends at address 127, empty
                                  group expansions beside other candidates,
                                  closure entries that add nothing, a long
                                  pass closure after a ``BACKREF``, lists of
                                  128 live threads with duplicates at several
-                                 spacings
-backref        26       9063     history boundary at 128 and 129 bytes, every
+                                 spacings, a ``BACKREF`` that stays alone in
+                                 its lists, a live pair at address 0 met
+                                 across a close
+backref        36       12827    history boundary at 128 and 129 bytes, every
                                  history byte read, empty groups, second empty
-                                 backreference, list limit
+                                 backreference, list limit, vector 0 behind an
+                                 empty group, a ``MATCH`` ahead of a far
+                                 compare, the order of the checks, s = b
 backref_timed  6        14345    timed windows of 256 bytes or more that run to
                                  their last byte with most threads at
                                  backreference-live addresses
-errors         31       1614     older, newer and late packets, tag wrap at
-                                 0xFFFF, short and long packets, null keep lanes
+errors         35       1770     older, newer and late packets, tag wrap at
+                                 0xFFFF, short and long packets, null keep
+                                 lanes, live pairs left by a window that ended
+                                 unverified
 config         29       1416     programs and rules rewritten between windows,
                                  reserved descriptors, all sixteen rules
 banks          12       3210     four to five slots saved per step on several
                                  threads
 fork           9        1474     instructions that fork on "a", a full table of
                                  live pairs, lists of exactly 128 threads
+dedup_held     28       8300     the live trees of ``fork`` and ``directed``
+                                 over longer texts, for a run that holds
+                                 results
 early          10       876      windows that end long before their last byte
 random1-3      40 each  2676 to  random patterns by seed, texts that hold a
                         5400     sampled match half of the time, sparse keep
