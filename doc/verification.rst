@@ -377,7 +377,8 @@ Known misses
 ------------
 
 A run that fails on the current RTL stays in the run list and is named, with
-its first mismatching result, in ``tb/pending``.
+its first mismatching result, in the sign-off's list of open items
+(``signoff/pending``).
 
 ``backref`` fails on the B1-2 window whose ``MATCH`` is in lane 0 and whose
 ``BACKREF`` is in lane 1 of the same word (tag 00001f): the RTL ends it
