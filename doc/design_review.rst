@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice before the RTL was written. Each review worked
-from the requirements and the plan alone. The
+The plan was reviewed twice before the RTL was written, and its backreference
+path once more before that path was redesigned. Each review worked from the
+requirements and the plan alone. The
 first review worked concrete cases through the data path, the limits and the
 budgets. The second review read the revised plan for the same kinds of fault.
 Every finding below held for the plan as it then stood, and each has a test or
@@ -168,3 +169,116 @@ Second review
      - The functional constraints give them external delays, derived in the
        timing chapter, and the specification's locked limits now hold the same budgets.
      - sign-off ``sdc`` and ``slack``
+
+Review of the backreference path
+--------------------------------
+
+The third review read the specification and the change of the core chapter
+that lets DP check four live entries a cycle and EP test backreferences in
+one cycle (``runs/backref_throughput.rst``), before the RTL changed. Its
+findings were folded into the chapter before the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1-1
+     - A lane with vector 0 issues no read, so in the first EP cycle its
+       empty-group test could read the previous thread's vector.
+     - serious
+     - Vector 0 takes all ones in the first EP cycle, for the ``BACKREF``
+       test and the empty-group tests.
+     - run ``backref`` (a vector-0 thread behind a set and empty group, in
+       each lane)
+   * - B1-2
+     - A ``BACKREF`` lane hidden by an earlier lane's ``MATCH`` could still
+       raise *unverified*.
+     - serious
+     - Only a lane that passes its first chunk, in a slot not killed, is
+       tested. The frozen RTL fails this case.
+     - run ``backref`` (``MATCH`` in lane 0, ``BACKREF`` 129 bytes back in
+       lane 1)
+   * - B1-3
+     - The walker's test had no stated source of slots.
+     - minor
+     - The walker reads the lane's capture-data register, or all ones, with
+       the instruction's and both entries' saves.
+     - runs ``directed`` and ``backref`` (second empty backreference)
+   * - B1-4
+     - The order of the unset, order and history tests was lost, so 16-bit
+       wrap-around could raise *unverified* where the thread fails.
+     - minor
+     - The chapter gives the order: unset, s after b, history, byte, end.
+     - run ``backref`` (s unset, e unset, s after b)
+   * - B1-5
+     - The EP budget named only registers as starting points, and the test's
+       registers could have been placed with the lanes.
+     - minor
+     - The test starts at the banks' read data and ends in the merge.
+     - placement timing, ``runs/backref_throughput.rst``
+   * - B1-6
+     - Neither new path had been timed.
+     - serious
+     - Timing at placement and sign-off of the changed RTL.
+     - ``runs/backref_throughput.rst``, sign-off ``slack``
+   * - B1-7
+     - Size, floorplan and power were not updated.
+     - minor
+     - New synthesis, starting utilization in the frozen outline.
+     - the floorplan check, sign-off ``size`` and ``ir``
+   * - B1-8
+     - A step whose last chunk pays the EP cycle costs W + 5, 7 for two
+       words.
+     - minor
+     - The chapter states it, and the bench measures the figure.
+     - run ``backref`` (``step_cost_ratio_backref``)
+   * - B1-9
+     - The queue and hold tables missed the pending pairs.
+     - note
+     - Tables completed.
+     - none (text)
+   * - B1-10
+     - Pairs of the close cycle, or a zeroed table, could drop a thread of
+       the next list.
+     - minor
+     - The close makes nothing pending, discards its write and clears the
+       valid bits.
+     - run ``directed`` (a staying ``BACKREF``, a live pair at address 0
+       with vector 0 across a close)
+   * - B1-11
+     - Nothing cleared the table at an early window end.
+     - minor
+     - A flush clears it like a close.
+     - run ``errors`` (windows after a list-limit end)
+   * - B1-12
+     - The pending write under a DP hold was undefined.
+     - minor
+     - A pending pair carries its bank and index and is written once in the
+       next cycle.
+     - run ``backpressure`` (``dedup_held.vec``)
+   * - B1-13
+     - The list limit and a kept 129th pair were not stated.
+     - note
+     - The limit counts entries kept after the drops, and a pair past the
+       128th is not written.
+     - run ``directed`` (lists of 128 live threads meeting duplicates)
+   * - B1-14
+     - Wording of the three dedup tests.
+     - note
+     - Reworded.
+     - none (text)
+   * - B1-15
+     - "No cheaper structure is exact" was stated without support.
+     - note
+     - Stated as the structures considered.
+     - none (text)
+   * - B1-16
+     - With s = b the compare needs the step's own byte.
+     - note
+     - The compare takes the step's byte when s = b, as the RTL did already.
+     - run ``backref`` (s = b with a different byte 128 back)
