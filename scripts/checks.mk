@@ -20,8 +20,9 @@ CHECK_SPEF ?=
 CHECK_LYT ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
 CHECK_STACK ?= $(FLOW)/stack
 CHECK_CHAIN_REPORT ?= $(wildcard $(dir $(CHECK_NETLIST))scan_stitch.log)
+CHECK_ABSTRACT ?= build/handoff/$(TOP).lef
 
-.PHONY: checks checks-slvt checks-clock checks-tracks checks-gds checks-xprop checks-xprop-netlist checks-scan checks-test
+.PHONY: checks checks-slvt checks-clock checks-tracks checks-gds checks-abstract checks-xprop checks-xprop-netlist checks-scan checks-test
 
 checks: checks-slvt checks-clock checks-tracks checks-gds checks-xprop checks-xprop-netlist checks-scan
 
@@ -41,6 +42,12 @@ checks-tracks:
 
 checks-gds:
 	$(PYTHON_EXE) scripts/gds_layers.py $(or $(CHECK_GDS),no-gds) --lyt $(CHECK_LYT)
+
+# the abstract against the derived stack, the planned pins and the block's routing layers
+setting = $(shell awk '$$1 == "set" && $$2 == "$(1)" { print $$3 }' flow/settings.tcl)
+checks-abstract:
+	$(PYTHON_EXE) scripts/abstract_check.py $(CHECK_ABSTRACT) --stack $(CHECK_STACK)/tech.lef --plan doc/plan/floorplan.rst \
+	  --cover $(call setting,routing_layers) --margin $(call setting,core_margin)
 
 $(CHECKS)/cells/cells.v: scripts/cell_models.py
 	python3 scripts/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $@ --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
