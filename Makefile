@@ -84,14 +84,42 @@ $(FINAL)/$(TOP).gds: $(FLOW)/12_finish/12_finish.odb flow/merge_gds.py
 # would be counted into every arc of the view again at the chip's own drivers
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow typical fast
-handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib) $(FINAL)/$(TOP).gds
-	cp $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(FINAL)/$(TOP).spef $(SYNTH_SDC) $(SHIFT_SDC) flow/derive_stack.py $(HANDOFF)/
+HANDOFF_VIEWS := $(TOP).gds $(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner)_arrival.tsv) \
+  $(TOP).v $(TOP).spef \
+  $(notdir $(SYNTH_SDC) $(SHIFT_SDC)) derive_stack.py
+handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(corner)_arrival.tsv) \
+  $(HANDOFF)/$(TOP).lef $(FINAL)/$(TOP).gds
+	cp $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(SYNTH_SDC) $(SHIFT_SDC) flow/derive_stack.py $(HANDOFF)/
+	@cd $(HANDOFF) && missing=$$(for view in $(HANDOFF_VIEWS); do test -s $$view || echo $$view; done); \
+	  if [ -n "$$missing" ]; then echo "handoff: missing views:" $$missing; exit 1; fi
 $(HANDOFF)/views.sdc: $(SYNTH_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
-$(HANDOFF)/$(TOP)_%.lib: $(FLOW)/12_finish/12_finish.odb $(HANDOFF)/views.sdc flow/handoff.tcl
-	FLOW_IN=$(FINAL)/$(TOP).odb FLOW_OUT=$(HANDOFF) FLOW_CORNER=$* FLOW_HANDOFF_SDC=$(HANDOFF)/views.sdc \
-	  $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/handoff_$*.log 2>&1 || { tail $(HANDOFF)/handoff_$*.log; exit 1; }
+
+# parasitics extracted as the sign-off extracts them, which the router's own extraction
+# missed by up to 15 ps on a path; the views are timed on them and they go to the chip
+$(HANDOFF)/$(TOP).spef: $(FLOW)/12_finish/12_finish.odb flow/extract.tcl
+	@mkdir -p $(@D)
+	FLOW_IN=$(FINAL)/$(TOP).def FLOW_OUT=$@ openroad -exit -no_splash -threads $(FLOW_THREADS) flow/extract.tcl \
+	  > $(HANDOFF)/extract.log 2>&1 || { tail $(HANDOFF)/extract.log; exit 1; }
+
+# one session a corner, the slow one also writing the abstract; the model writer leaves the
+# derates out of the delay arcs, which are derated after it
+define write_views
+	FLOW_IN=$(FINAL)/$(TOP).odb FLOW_SPEF=$(HANDOFF)/$(TOP).spef FLOW_OUT=$(HANDOFF) FLOW_CORNER=$1 FLOW_HANDOFF_SDC=$(HANDOFF)/views.sdc \
+	  $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/handoff_$1.log 2>&1 || { tail $(HANDOFF)/handoff_$1.log; exit 1; }
+	python3 flow/derate_views.py $(HANDOFF)/$(TOP)_$1.lib --sdc $(HANDOFF)/views.sdc
+endef
+VIEW_INPUTS := $(FLOW)/12_finish/12_finish.odb $(HANDOFF)/$(TOP).spef $(HANDOFF)/views.sdc flow/handoff.tcl flow/derate_views.py
+$(HANDOFF)/$(TOP)_slow.lib $(HANDOFF)/$(TOP).lef &: $(VIEW_INPUTS)
+	$(call write_views,slow)
+$(HANDOFF)/$(TOP)_%.lib: $(VIEW_INPUTS)
+	$(call write_views,$*)
+
+# the reference registers' arrivals, timed as the sign-off times the block
+$(HANDOFF)/$(TOP)_%_arrival.tsv: $(HANDOFF)/$(TOP).spef $(SYNTH_SDC) flow/arrival.tcl
+	FLOW_IN=$(FINAL)/$(TOP).def FLOW_SPEF=$< FLOW_SDC=$(SYNTH_SDC) FLOW_CORNER=$* FLOW_OUT=$@ \
+	  openroad -exit -no_splash -threads 2 flow/arrival.tcl > $(HANDOFF)/arrival_$*.log 2>&1 || { tail $(HANDOFF)/arrival_$*.log; exit 1; }
 
 # through global placement and scan stitching: constraint, macro and supply checks, each seen
 # to catch a planted fault, then the stitched netlist against the rtl

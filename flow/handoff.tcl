@@ -11,7 +11,10 @@ read_db $::env(FLOW_IN)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_HANDOFF_SDC)
 set_propagated_clock [all_clocks]
-read_spef [file rootname $::env(FLOW_IN)].spef
+read_spef $::env(FLOW_SPEF)
 
 write_timing_model -library_name ${top}_$corner -cell_name $top $out/${top}_$corner.lib
-if {$corner eq "slow"} { write_abstract_lef $out/$top.lef }
+
+# every layer in use is closed over the whole outline, so that the chip routes nothing across
+# the block through the gaps between its own shapes
+if {$corner eq "slow"} { write_abstract_lef -bloat_occupied_layers $out/$top.lef }
