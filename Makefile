@@ -121,6 +121,18 @@ $(HANDOFF)/$(TOP)_%_arrival.tsv: $(HANDOFF)/$(TOP).spef $(SYNTH_SDC) flow/arriva
 	FLOW_IN=$(FINAL)/$(TOP).def FLOW_SPEF=$< FLOW_SDC=$(SYNTH_SDC) FLOW_CORNER=$* FLOW_OUT=$@ \
 	  openroad -exit -no_splash -threads 2 flow/arrival.tcl > $(HANDOFF)/arrival_$*.log 2>&1 || { tail $(HANDOFF)/arrival_$*.log; exit 1; }
 
+# The views are read back into a one-instance top at each corner and held to the block's own
+# sign-off slack at its ports. A view may show at most 2 ps more slack than the sign-off, and
+# 10 ps less, because the model writer pairs the latest clock with the earliest data of a
+# port's different registers.
+HANDOFF_SIGNOFF ?= build/so_slack
+.PHONY: handoff-check
+handoff-check: handoff $(HANDOFF_SIGNOFF)/report.json
+	python3 scripts/read_back.py --views $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) --out build/handoff_check \
+	  --tolerance 2 --pessimism 10
+$(HANDOFF_SIGNOFF)/report.json: $(FINAL)/$(TOP).gds
+	signoff run signoff/$(TOP).toml --only slack --out $(HANDOFF_SIGNOFF) -j 8
+
 # through global placement and scan stitching: constraint, macro and supply checks, each seen
 # to catch a planted fault, then the stitched netlist against the rtl
 CHECKED := $(FLOW)/6_scan_stitch/6_scan_stitch

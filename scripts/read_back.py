@@ -1,0 +1,134 @@
+#!/usr/bin/env python3
+"""Read the hand-off views back into a one-instance top and compare its port slacks with sign-off's."""
+
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
+
+# port groups as the read-back script names them: direction and port pattern
+GROUPS = {
+    "desc_in": ("input", r"desc_valid|desc_data\[\d+\]"),
+    "desc_ready": ("output", r"desc_ready"),
+    "res_out": ("output", r"res_valid|res_data\[\d+\]"),
+    "res_ready": ("input", r"res_ready"),
+    "pay_in": ("input", r"pay_t(valid|last|data\[\d+\]|keep\[\d+\]|user\[\d+\])"),
+    "pay_tready": ("output", r"pay_tready"),
+}
+
+
+class ReadBackError(Exception):
+    pass
+
+
+def read_back(corner, views, out, threads):
+    """{(group, check): ps} and {clock: figures} from one session of the top at one corner."""
+    log = out / f"read_back_{corner}.log"
+    env = dict(os.environ, READ_CORNER=corner, READ_VIEWS=str(views), READ_OUT=str(out))
+    with log.open("w") as file:
+        status = subprocess.run(["openroad", "-exit", "-no_splash", "-threads", str(threads),
+                                 str(ROOT / "scripts" / "read_back.tcl")], stdout=file, stderr=subprocess.STDOUT,
+                                env=env, cwd=ROOT).returncode
+    text = log.read_text(errors="replace")
+    if status:
+        raise ReadBackError(f"{corner}: the session ended with {status}, see {log}")
+    complaints = [line for line in text.splitlines() if re.match(r"\[(WARNING|ERROR)", line) or "Error" in line]
+    if complaints:
+        raise ReadBackError(f"{corner}: {len(complaints)} lines of the views were not read cleanly, first: {complaints[0]}")
+    slacks, clocks = {}, {}
+    for line in text.splitlines():
+        match = re.match(r"read back: (\w+) (\w+) setup (\S+) hold (\S+)$", line)
+        if match and match.group(1) == corner:
+            for check, value in (("setup", match.group(3)), ("hold", match.group(4))):
+                slacks[(match.group(2), check)] = float(value)
+        match = re.match(r"read back: (\w+) clock (\w+) (.*)$", line)
+        if match and match.group(1) == corner:
+            clocks[match.group(2)] = dict(pair.split("=") for pair in match.group(3).split())
+    missing = [f"{group} {check}" for group in GROUPS for check in ("setup", "hold") if (group, check) not in slacks]
+    if missing:
+        raise ReadBackError(f"{corner}: no slack for {', '.join(missing)} in {log}")
+    return slacks, clocks
+
+
+def signoff_slacks(signoff, mode, corner):
+    """{(group, check): ps}, the worst slack of each port group in sign-off's own path list."""
+    facts = signoff / "timing" / mode / corner / "sta.tsv"
+    if not facts.is_file():
+        raise ReadBackError(f"no sign-off timing for {mode} {corner} ({facts})")
+    worst = {}
+    for line in facts.read_text(errors="replace").splitlines():
+        fields = line.split("\t")
+        if fields[0] != "slack" or len(fields) < 7:
+            continue
+        check = {"max": "setup", "min": "hold"}.get(fields[1])
+        if check is None or fields[2] not in (check, f"output {check}"):
+            continue
+        for group, (direction, pattern) in GROUPS.items():
+            port = fields[6] if direction == "input" else fields[5]
+            if re.fullmatch(pattern, port):
+                value = float(fields[4]) * 1000
+                worst[(group, check)] = min(value, worst.get((group, check), value))
+    missing = [f"{group} {check}" for group in GROUPS for check in ("setup", "hold") if (group, check) not in worst]
+    if missing:
+        raise ReadBackError(f"sign-off {mode} {corner}: no paths for {', '.join(missing)} in {facts}")
+    return worst
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--views", type=Path, default=ROOT / "build" / "handoff")
+    parser.add_argument("--signoff", type=Path, required=True, help="output folder of a sign-off run with slack")
+    parser.add_argument("--out", type=Path, default=ROOT / "build" / "handoff_check")
+    parser.add_argument("--tolerance", type=float, default=2.0,
+                        help="largest amount in ps by which a view may promise more slack than the sign-off")
+    parser.add_argument("--pessimism", type=float, default=10.0,
+                        help="largest amount in ps by which a view may promise less")
+    parser.add_argument("--threads", type=int, default=4)
+    args = parser.parse_args()
+
+    args.out.mkdir(parents=True, exist_ok=True)
+    rows, clock_rows, faults = [], [], []
+    try:
+        report = json.loads((args.signoff / "report.json").read_text())
+        for corner, name in CORNERS.items():
+            top, clocks = read_back(corner, args.views.resolve(), args.out.resolve(), args.threads)
+            flat = signoff_slacks(args.signoff, "func", name)
+            for group in GROUPS:
+                for check in ("setup", "hold"):
+                    difference = top[(group, check)] - flat[(group, check)]
+                    rows.append((corner, group, check, top[(group, check)], flat[(group, check)], difference))
+                    if difference > args.tolerance or -difference > args.pessimism:
+                        faults.append(f"{corner} {group} {check}: view {top[(group, check)]:.1f} ps, "
+                                      f"sign-off {flat[(group, check)]:.1f} ps")
+            for clock, figures in sorted(clocks.items()):
+                clock_rows.append((corner, clock, figures))
+    except (OSError, ValueError, ReadBackError) as error:
+        print(f"read back: cannot run: {error}")
+        return 1
+
+    verdict = report.get("verdict", "?")
+    lines = [f"{'corner':8} {'group':11} {'check':6} {'view ps':>9} {'sign-off ps':>11} {'diff ps':>8}"]
+    lines += [f"{corner:8} {group:11} {check:6} {top:9.2f} {flat:11.2f} {difference:8.2f}"
+              for corner, group, check, top, flat, difference in rows]
+    lines += [""] + [f"{corner:8} {clock:9} " + " ".join(f"{key}={value}" for key, value in figures.items())
+                     for corner, clock, figures in clock_rows]
+    (args.out / "read_back.txt").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    for fault in faults:
+        print(f"  {fault}")
+    above = max(row[5] for row in rows)
+    below = -min(row[5] for row in rows)
+    print(f"read back: {'FAIL' if faults else 'pass'}, {len(rows)} slacks at {len(CORNERS)} corners, views at most "
+          f"{above:.2f} ps above the sign-off (limit {args.tolerance:g}) and {below:.2f} ps below it "
+          f"(limit {args.pessimism:g}); sign-off run {verdict}")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
