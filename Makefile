@@ -80,8 +80,8 @@ $(FINAL)/$(TOP).gds: $(FLOW)/12_finish/12_finish.odb flow/merge_gds.py
 	  $(foreach lef,$(FLOW)/stack/tech.lef $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
 	  $(foreach gds,$(CELL_GDS),--cells $(gds)) --allow-empty 'fake.*' > $(FINAL)/merge.log 2>&1 || { tail $(FINAL)/merge.log; exit 1; }
 
-# views for the chip: timing views from constraints without the ports' driving cell, which
-# would be counted into every arc of the view again at the chip's own drivers
+# views for the chip: timing views from constraints without the ports' driving cells, so that
+# the chip's own drivers are counted once
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_VIEWS := $(TOP).gds $(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner)_arrival.tsv) \

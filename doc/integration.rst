@@ -13,27 +13,76 @@ Hand-off views
 ``make handoff`` writes every view into ``build/handoff/`` from a clean
 checkout. None of them is committed.
 
-=============================  ================================================
-View                           Contents
-=============================  ================================================
-``rxe_engine.gds``             the layout, cells and macros as instances
-``rxe_engine.lef``             the abstract
-``rxe_engine_slow.lib``        timing view at the slow corner, and likewise
-                               ``_typical`` and ``_fast``
-``rxe_engine.v``               the final netlist, with scan
-``rxe_engine.spef``            extracted parasitics
-``func.sdc``, ``shift.sdc``    the constraints of the two modes
-``derive_stack.py``            the script that derives the M7 stack from the
-                               kit
-=============================  ================================================
-
-Each timing view is written in a session of its own, with one corner loaded,
-from the functional constraints less their driving cells.
+====================================  ==========================================
+View                                  Contents
+====================================  ==========================================
+``rxe_engine.gds``                    the layout, cells and macros as instances
+``rxe_engine.lef``                    the abstract
+``rxe_engine_slow.lib``               timing view at the slow corner, and
+                                      likewise ``_typical`` and ``_fast``
+``rxe_engine_slow_arrival.tsv``       arrival of each clock at its reference
+                                      register, and likewise for the others
+``rxe_engine.v``                      the final netlist, with scan
+``rxe_engine.spef``                   extracted parasitics
+``func.sdc``, ``shift.sdc``           the constraints of the two modes
+``derive_stack.py``                   the script that derives the M7 stack
+                                      from the kit
+====================================  ==========================================
 
 The chip must derive its own stack with the same script, so that the block's
 abstract and the chip agree on the layers. The script removes M8, M9, their
 vias and via rules from the technology LEF, the extraction rules and the
 routing layer lists, and stops if an abstract uses a removed layer.
+
+The abstract closes every layer that the block uses, M1 to M7 and the
+threshold implants, with one obstruction over the whole outline. The pins lie
+on the die edge under that obstruction, on M4 at the west and east edges and
+on M5 at the south edge, and ``VDD`` and ``VSS`` are the M7 straps.
+``make checks-abstract`` holds the abstract to the derived stack, to the pin
+plan of the floorplan and to full obstructions over the core on M2 to M7. No
+chip router has yet been run against the abstract, so access to pins under the
+obstruction is unproven.
+
+Timing views
+~~~~~~~~~~~~
+
+=========================  =================  ================================
+View                       Cell libraries     Use at the chip
+=========================  =================  ================================
+``rxe_engine_slow.lib``    SS, 0.63 V, 100 C  setup
+``rxe_engine_typical.lib`` TT, 0.70 V, 25 C   clock slew and typical timing
+``rxe_engine_fast.lib``    FF, 0.77 V, 0 C    hold
+=========================  =================  ================================
+
+The macros have a typical view only, which every corner uses. Each view is
+written in a session of its own with one corner loaded, from the functional
+constraints without their driving cells, so the chip's own drivers are
+counted once. The views describe functional mode (``scan_en`` at 0), and shift
+timing of the scan ports is not in them. They are timed on the hand-off SPEF,
+which is extracted as the block's sign-off extracts.
+
+The views already carry the block's derates, 0.95 early and 1.05 late, in
+their checks and in their clock-to-output arcs and clock tree paths. A chip
+that derates its own cells must leave the block's instance at 1.0, or the
+block is derated twice.
+
+The port budgets count from the register that the block's sign-off takes as
+the mean clock arrival, and a timing model cannot carry that arrival. The
+arrival file gives, for each clock, that register and its early and late
+arrival, including a ``BUFx4_ASAP7_75t_R`` at the clock pin. An input budget
+is then an external delay of the budget plus the late arrival for setup, and
+of the early arrival for hold, against the clock at the block's pin. An output
+budget is the budget less the late arrival, and minus the early arrival for
+hold.
+
+The read-back (``make handoff-check``) builds a top with one instance of the
+block and every pin on a port, reads the stack, the cell LEFs, the abstract
+and each view in its own session, constrains the ports in this way and
+compares the worst slack of each port group with the block's sign-off. On the
+routed layout of the last sign-off the views came within 0.9 ps of the
+sign-off's port slack on the optimistic side and 6.9 ps on the pessimistic
+side, at every corner (Hand-off read-back). The check fails beyond 2 ps and
+10 ps.
 
 Outline and pins
 ----------------

@@ -1,0 +1,185 @@
+Hand-off read-back
+==================
+
+The hand-off views were read back into a top with one instance of
+``rxe_engine`` and compared with the block's own sign-off at its ports. The
+layout is the routed layout of the last sign-off (Detailed route on kept
+global routes), copied from the main build without rebuilding it. Its sign-off
+slack run gave the same figures as that record, setup +68.8 ps and hold
++10.5 ps. The comments that the functional constraints lost since that layout
+was built change no command, so ``make handoff`` was run with the finish
+stage and the GDS taken as current (``-o``).
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL rxe_engine (not signed off): 1 passed; not run: lock, ...
+   figures: period_ns=1.25 setup_slack_ns=0.068823 hold_slack_ns=0.010495
+
+Causes and fixes
+----------------
+
+The first read-back differed from sign-off by up to 31 ps, with the views
+optimistic at every output. Three causes were found and fixed in turn.
+
+The model writer derates the setup and hold checks of a view but not its
+clock-to-output arcs or clock tree paths. A slow view written with the
+derates set to 1.0 had the same ``desc_ready`` arc (632.9 ps at the smallest
+load), while the setup check of ``desc_valid`` went from 171.18 to 200.61 ps.
+Each view's delay arcs are now scaled by 0.95 (early groups) and 1.05 (late
+groups) after it is written (``flow/derate_views.py``).
+
+The views were timed on the finish stage's SPEF, whose extraction gave a
+``desc_ready`` path 691.1 ps long where the sign-off's extraction gave
+676.2 ps. The same timer on the sign-off's SPEF agreed with sign-off within
+0.1 ps. The hand-off SPEF is now extracted as the sign-off extracts it, with
+the kit's rules and the cut resistances of the RC script
+(``flow/extract.tcl``), and the views are timed on it. The derived stack's
+rules made that path 6 ps slower than the kit's.
+
+The port budgets count from a reference register near the mean clock arrival,
+which no timing model carries. The views' session chose another register than
+the sign-off, whose late arrival at the slow corner was 8 ps earlier, so every
+setup slack moved by about 8 ps. Each corner's reference arrivals are now timed
+as the sign-off times the block, with the functional constraints and their
+drivers (``flow/arrival.tcl``), and written beside the views. They name the
+same registers as the sign-off and the same means (248.92, 185.23 and
+150.03 ps for ``clk_core``).
+
+========================================  ==================  =================
+Read-back, slow corner                    view above sign-off  view below it
+========================================  ==================  =================
+as first written                          30.7 ps              8.0 ps
+delay arcs derated                        7.8 ps               21.8 ps
+SPEF extracted as the sign-off does       9.1 ps               9.5 ps
+reference arrivals timed as sign-off      0.8 ps               6.9 ps
+========================================  ==================  =================
+
+Result
+------
+
+``make handoff-check`` reads the stack, the cell LEFs, the abstract and one
+view in each session, constrains the top as the chip would (clocks and
+uncertainties of the functional constraints, ``BUFx4_ASAP7_75t_R`` at every
+input, 4 fF at every output, the specification's budgets counted from the
+reference arrivals) and compares the worst slack of each port group. The top
+applies no derates, since the views carry them.
+
+.. code-block:: text
+
+   read back: pass, 36 slacks at 3 corners, views at most 0.83 ps above the sign-off (limit 2) and 6.88 ps below it (limit 10); sign-off run PARTIAL
+
+=======  ============  =====  =========  ===========  ==========
+Corner   Ports         Check  View (ps)  Sign-off     Difference
+=======  ============  =====  =========  ===========  ==========
+slow     desc in       setup  97.76      97.62        +0.14
+slow     desc in       hold   50.05      56.93        -6.88
+slow     desc_ready    setup  247.15     247.46       -0.31
+slow     desc_ready    hold   211.76     211.79       -0.03
+slow     res out       setup  217.12     217.73       -0.61
+slow     res out       hold   129.48     129.07       +0.41
+slow     res_ready     setup  145.50     145.25       +0.25
+slow     res_ready     hold   97.82      97.75        +0.07
+slow     pay in        setup  298.17     297.35       +0.82
+slow     pay in        hold   38.34      38.25        +0.09
+slow     pay_tready    setup  311.86     312.25       -0.39
+slow     pay_tready    hold   115.01     114.18       +0.83
+typical  desc in       setup  285.84     285.65       +0.19
+typical  desc in       hold   28.21      31.67        -3.46
+typical  desc_ready    setup  381.77     382.13       -0.36
+typical  desc_ready    hold   138.26     138.11       +0.15
+typical  res out       setup  343.54     344.01       -0.47
+typical  res out       hold   84.50      84.21        +0.29
+typical  res_ready     setup  323.94     323.99       -0.05
+typical  res_ready     hold   57.77      57.76        +0.01
+typical  pay in        setup  386.65     386.10       +0.55
+typical  pay in        hold   23.55      23.61        -0.05
+typical  pay_tready    setup  374.48     374.81       -0.33
+typical  pay_tready    hold   78.56      77.95        +0.61
+fast     desc in       setup  387.86     387.68       +0.18
+fast     desc in       hold   15.98      18.34        -2.36
+fast     desc_ready    setup  456.95     457.11       -0.16
+fast     desc_ready    hold   94.34      94.36        -0.02
+fast     res out       setup  419.24     419.37       -0.13
+fast     res out       hold   56.92      56.62        +0.30
+fast     res_ready     setup  414.39     418.80       -4.41
+fast     res_ready     hold   35.54      35.57        -0.03
+fast     pay in        setup  432.24     431.72       +0.52
+fast     pay in        hold   14.94      15.07        -0.13
+fast     pay_tready    setup  411.34     411.72       -0.38
+fast     pay_tready    hold   56.46      55.90        +0.56
+=======  ============  =====  =========  ===========  ==========
+
+"desc in" is ``desc_valid`` and ``desc_data``, "res out" is ``res_valid`` and
+``res_data``, and "pay in" is every ``pay_t*`` input. The sign-off figures are
+the worst slack of each group in the sign-off's own path lists of mode func;
+its report gives the same worst port figures (for example 114.18 ps of output
+hold to ``pay_tready`` at the slow corner).
+
+The larger differences are all on the view's pessimistic side, at ports that
+feed several registers. The view's hold check of ``desc_data[68]`` needs
+16 ps more than the sign-off's worst path from that pin (66.12 ps), which
+fits a model writer that pairs the latest capture clock with the earliest data
+of different registers. The check therefore allows a view 2 ps above sign-off
+and 10 ps below it.
+
+======================  ========  =========  ==========  ========  ========
+Clock pin, corner       Load      Insertion  Insertion   Early     Late
+                        (fF)      min (ps)   max (ps)    (ps)      (ps)
+======================  ========  =========  ==========  ========  ========
+``clk_core``, slow      2.71      214.77     287.91      226.19    271.65
+``clk_core``, typical   2.89      160.98     213.17      169.40    201.06
+``clk_core``, fast      3.17      130.52     171.45      139.20    160.87
+``clk_pb``, slow        4.96      106.81     137.55      116.63    144.74
+``clk_pb``, typical     5.14      76.75      98.52       83.65     102.28
+``clk_pb``, fast        5.41      59.96      76.91       65.41     79.46
+======================  ========  =========  ==========  ========  ========
+
+Load and insertion are the view's, the insertion read from its clock tree
+paths at the slew that the top's ``BUFx4_ASAP7_75t_R`` drives (20.5 ps for
+``clk_core`` at the slow corner). Early and late are the reference register's
+arrival from the arrival file, driver included, and their midpoint is the
+sign-off's mean arrival to within 0.01 ps at every corner. The sign-off's
+slack run gives no other clock figure to compare.
+
+The read-back failed, as it must, on three bad inputs: a folder without the
+slow view (``cannot run: no view .../rxe_engine_slow.lib``), a fast view with
+an unreadable attribute line (``STA-0164 ... syntax error``, cannot run), and
+a slow view left without the derate step, which showed the outputs 13 to 33 ps
+above sign-off (FAIL). A slow view written from the constraints with their
+driving cells gave the same figures as the committed one, so the model writer
+of this version does not count the port drivers into its arcs.
+
+Abstract
+--------
+
+``make checks-abstract`` on the abstract as first written failed on every
+routing layer under M7, because the writer grew the block's own shapes and
+left the space between them open:
+
+.. code-block:: text
+
+   M2: 1915.567 um2 of the core in 85 places is open away from the pins, within (12.15,25.659;231.714,128.511)
+   M3: 9089.755 um2 of the core in 392 places is open away from the pins, within (2.16,2.16;241.65,152.01)
+   ...
+   abstract check: FAIL, rxe_engine in rxe_engine.lef, 5 faults; 500 signal pins, 500 on their planned edge and layer; ...
+
+The abstract is now written with every used layer closed over the outline,
+and passes:
+
+.. code-block:: text
+
+   abstract check: pass, rxe_engine in rxe_engine.lef, 0 faults; 500 signal pins, 500 on their planned edge and layer; obstructions on M2, M3, M4, M5, M6, M7; layers of tech.lef
+
+The case with an M8 shape (``tests/cases/abstract_m8.lef``) fails with
+``1 shapes of OBS on M8, which the stack does not have``.
+
+Open
+----
+
+The obstructions now cover the pins too, since the writer leaves no cut-out
+around them. No chip router has yet been run against this abstract to show
+that it reaches the pins from outside. The views cover functional mode only,
+so shift timing of the scan ports is not in them. A path from a macro to an
+output port would carry the macro's 10% derate at sign-off but 5% in the
+scaled arcs, and this was not looked for. The figures are those of the routed
+layout of the last sign-off and are to be renewed on the release layout.
