@@ -862,58 +862,38 @@ module rxe_ordered_merge
   end
 
   // DP
-  survivor_t head [4];
-  logic [3:0] take;
-  logic [3:0] take_survivor;
-  logic [3:0] take_close;
-  logic [3:0] duplicate;
-  logic [3:0] keep;
-  logic [2:0] take_count;
-  logic       close_now;
+  survivor_t   head [4];
+  logic [14:0] head_pair [4];
+  logic [3:0]  take;
+  logic [3:0]  take_survivor;
+  logic [3:0]  take_close;
+  logic [3:0]  duplicate;
+  logic [3:0]  keep;
+  logic [2:0]  take_count;
+  logic        close_now;
 
   logic [14:0] cam [LIST_LIMIT];
   logic [LIST_LIMIT-1:0] cam_valid;
   logic [7:0]  cam_count;
+  logic [14:0] pending [4];
+  logic [3:0]  pending_valid;
   logic [7:0]  list_count;
   logic [4:0]  words_done;
   logic [1:0]  tail_count;
   logic [15:0] tail [3];
   logic        dp_half;
 
-  // a live entry waits at the head for a registered lookup of its pair, so the compare stays
-  // out of the packing path
-  logic        lookup_valid;
-  logic        lookup_done;
-  logic [14:0] lookup_query;
-  logic        lookup_hit;
-  logic        lookup_start;
-  logic [14:0] lookup_next;
-  logic        lookup_used;
-
   always_comb begin
     logic stopped;
     stopped = 1'b0;
     take_count = '0;
     close_now = 1'b0;
-    lookup_start = 1'b0;
-    lookup_next = '0;
-    lookup_used = 1'b0;
     for (int index = 0; index < 4; index++) begin
       head[index] = queue[4'(queue_head + 4'(index))];
-      if (!stopped && queue_count > 5'(index) && head[index].check) begin
-        if (lookup_done && !lookup_used) begin
-          lookup_used = 1'b1;
-        end else begin
-          stopped = 1'b1;
-          lookup_start = !lookup_valid && !lookup_used;
-          lookup_next = {head[index].pc, head[index].ptr};
-        end
-      end
+      head_pair[index] = {head[index].pc, head[index].ptr};
       take[index] = word_room && !stopped && queue_count > 5'(index);
       take_close[index] = take[index] && head[index].close;
       take_survivor[index] = take[index] && !head[index].close;
-      duplicate[index] = take_survivor[index] && head[index].check && lookup_hit;
-      keep[index] = take_survivor[index] && !duplicate[index];
       if (take[index]) begin
         take_count = take_count + 3'd1;
       end
@@ -922,31 +902,33 @@ module rxe_ordered_merge
         stopped = 1'b1;
       end
     end
-    lookup_used = lookup_used && word_room;
-    if (!word_room) begin
-      lookup_start = 1'b0;
-    end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst || flush || lookup_used) begin
-      lookup_valid <= 1'b0;
-      lookup_done <= 1'b0;
-    end else if (lookup_start) begin
-      lookup_valid <= 1'b1;
-      lookup_done <= 1'b0;
-      lookup_query <= lookup_next;
-    end else if (lookup_valid) begin
-      lookup_done <= 1'b1;
-    end
-  end
+  // live-pair check
+  // an entry ahead is taken whenever this one is, so its compare needs no take, and one that
+  // is dropped has its pair held already, so the compares need no chain of drops
+  logic [3:0] pair_held;
 
-  always_ff @(posedge clk) begin
-    lookup_hit <= 1'b0;
-    for (int entry = 0; entry < LIST_LIMIT; entry++) begin
-      if (cam_valid[entry] && cam[entry] == lookup_query) begin
-        lookup_hit <= 1'b1;
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      pair_held[index] = 1'b0;
+      for (int entry = 0; entry < LIST_LIMIT; entry++) begin
+        if (cam_valid[entry] && cam[entry] == head_pair[index]) begin
+          pair_held[index] = 1'b1;
+        end
       end
+      for (int other = 0; other < 4; other++) begin
+        if (pending_valid[other] && pending[other] == head_pair[index]) begin
+          pair_held[index] = 1'b1;
+        end
+      end
+      for (int other = 0; other < index; other++) begin
+        if (head[other].check && head_pair[other] == head_pair[index]) begin
+          pair_held[index] = 1'b1;
+        end
+      end
+      duplicate[index] = take_survivor[index] && head[index].check && pair_held[index];
+      keep[index] = take_survivor[index] && !duplicate[index];
     end
   end
 
@@ -1024,25 +1006,59 @@ module rxe_ordered_merge
     end
   end
 
-  // a new pair enters the table a cycle after its entry is taken, which is still before the
-  // next lookup compares, since a lookup starts at the earliest in the cycle after a use
-  logic cam_write;
-
+  // pending pairs
+  // the pairs kept in the close cycle belong to the list that closes, so none becomes pending
   always_ff @(posedge clk) begin
-    if (rst || flush || close_now) begin
-      cam_write <= 1'b0;
-    end else begin
-      cam_write <= lookup_used && !lookup_hit;
+    for (int index = 0; index < 4; index++) begin
+      if (rst || flush || close_now) begin
+        pending_valid[index] <= 1'b0;
+      end else begin
+        pending_valid[index] <= keep[index] && head[index].check;
+      end
+      pending[index] <= head_pair[index];
     end
   end
 
+  // the k-th pending pair goes to entry n + k, so each bank of 32 takes one pair at most; a
+  // pair past the list limit has no entry, and its window ends as unverified
+  logic [2:0]  pending_total;
+  logic        bank_write [4];
+  logic [5:0]  bank_row [4];
+  logic [14:0] bank_pair [4];
+
+  always_comb begin
+    logic [7:0] address;
+    pending_total = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_write[bank] = 1'b0;
+      bank_row[bank] = '0;
+      bank_pair[bank] = '0;
+    end
+    for (int index = 0; index < 4; index++) begin
+      address = cam_count + 8'(pending_total);
+      if (pending_valid[index]) begin
+        bank_write[address[1:0]] = 1'b1;
+        bank_row[address[1:0]] = address[7:2];
+        bank_pair[address[1:0]] = pending[index];
+        pending_total = pending_total + 3'd1;
+      end
+    end
+  end
+
+  // a close discards the write of its cycle
   always_ff @(posedge clk) begin
     if (rst || flush || close_now) begin
       cam_count <= '0;
       cam_valid <= '0;
-    end else if (cam_write) begin
-      cam_valid[cam_count[6:0]] <= 1'b1;
-      cam_count <= cam_count + 8'd1;
+    end else begin
+      cam_count <= cam_count + 8'(pending_total);
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int row = 0; row < LIST_LIMIT / 4; row++) begin
+          if (bank_write[bank] && bank_row[bank] == 6'(row)) begin
+            cam_valid[4 * row + bank] <= 1'b1;
+          end
+        end
+      end
     end
   end
 
@@ -1052,7 +1068,7 @@ module rxe_ordered_merge
 
     rxe_clock_gate u_gate (
       .clk         (clk),
-      .enable      (cam_write && cam_count[6:0] == 7'(entry)),
+      .enable      (bank_write[entry % 4] && bank_row[entry % 4] == 6'(entry / 4)),
       .test_enable (scan_en),
       .gated_clk   (pair_clk)
     );
@@ -1060,7 +1076,7 @@ module rxe_ordered_merge
     logic [14:0] stored;
 
     always_ff @(posedge pair_clk) begin
-      stored <= lookup_query;
+      stored <= bank_pair[entry % 4];
     end
 
     assign cam[entry] = stored;
