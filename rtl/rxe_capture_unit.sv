@@ -11,6 +11,8 @@ module rxe_capture_unit (
   output logic         read_ok [4],
   input  logic         read_fire [4],
   output logic [255:0] lane_vector [4],
+  output logic         lane_arrive [4],
+  output logic [255:0] lane_arrival [4],
 
   // allocation for the copies of EP
   output logic         alloc_ok [4],
@@ -229,8 +231,12 @@ module rxe_capture_unit (
     end
   end
 
+  // the vector arrives in the cycle after the read, which is the first EP cycle of its chunk
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic lane_clk;
+
+    assign lane_arrive[lane] = load_pending[lane];
+    assign lane_arrival[lane] = load_constant[lane] ? '1 : bank_rdata[load_bank[lane]];
 
     rxe_clock_gate u_gate (
       .clk         (clk),
@@ -242,7 +248,7 @@ module rxe_capture_unit (
     logic [255:0] stored;
 
     always_ff @(posedge lane_clk) begin
-      stored <= load_constant[lane] ? '1 : bank_rdata[load_bank[lane]];
+      stored <= lane_arrival[lane];
     end
 
     assign lane_vector[lane] = stored;

@@ -214,6 +214,8 @@ module rxe_engine
   logic         read_ok [4];
   logic         read_fire [4];
   logic [255:0] lane_vector [4];
+  logic         lane_arrive [4];
+  logic [255:0] lane_arrival [4];
   logic         hold_valid;
   logic [7:0]   hold_ptr;
   logic         alloc_timeout;
@@ -435,6 +437,8 @@ module rxe_engine
     .chunk_step_tag      (chunk_step_tag),
     .chunk_close         (chunk_close),
     .lane_vector         (lane_vector),
+    .lane_arrive         (lane_arrive),
+    .lane_arrival        (lane_arrival),
     .alloc_ok            (alloc_ok),
     .alloc_index         (alloc_index),
     .copy_take           (copy_take),
@@ -470,6 +474,8 @@ module rxe_engine
     .read_ok         (read_ok),
     .read_fire       (read_fire),
     .lane_vector     (lane_vector),
+    .lane_arrive     (lane_arrive),
+    .lane_arrival    (lane_arrival),
     .alloc_ok        (alloc_ok),
     .alloc_index     (alloc_index),
     .copy_take       (copy_take),

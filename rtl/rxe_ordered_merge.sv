@@ -38,6 +38,8 @@ module rxe_ordered_merge
 
   // capture unit
   input  logic [255:0]  lane_vector [4],
+  input  logic          lane_arrive [4],
+  input  logic [255:0]  lane_arrival [4],
   input  logic          alloc_ok [4],
   input  logic [5:0]    alloc_index [4],
   output logic          copy_take [4],
@@ -179,18 +181,16 @@ module rxe_ordered_merge
   logic        ep_first;
   logic        ep_half;
   logic        ep_list_start;
-  logic [2:0]  ep_phase;
+  logic        ep_phase;
   logic        needs_eval;
+  logic        evaluate;
   logic [POSITIONS-1:0] done;
   logic [POSITIONS-1:0] empty;
   logic [POSITIONS-1:0] eval_pending;
   logic [1:0]  outcome [4];
 
-  localparam logic [2:0] PHASE_FIRST   = 3'd0;
-  localparam logic [2:0] PHASE_SELECT  = 3'd1;
-  localparam logic [2:0] PHASE_COMPARE = 3'd2;
-  localparam logic [2:0] PHASE_EVAL    = 3'd3;
-  localparam logic [2:0] PHASE_RUN     = 3'd4;
+  localparam logic PHASE_FIRST = 1'b0;
+  localparam logic PHASE_RUN   = 1'b1;
 
   localparam logic [1:0] OUTCOME_DIE  = 2'd0;
   localparam logic [1:0] OUTCOME_STAY = 2'd1;
@@ -211,6 +211,7 @@ module rxe_ordered_merge
       end
     end
   end
+  assign evaluate = ep_valid && ep_phase == PHASE_FIRST && needs_eval;
   assign load = chunk_valid && chunk_ready;
   assign new_step = ep_first || chunk_step_tag != ep_step_tag;
 
@@ -224,63 +225,76 @@ module rxe_ordered_merge
     return vector[16*slot +: 16];
   endfunction
 
-  logic [6:0]  replay_index [4];
-  logic [7:0]  replay_byte [4];
-  logic [1:0]  eval_outcome [4];
-  logic        eval_history [4];
-  logic        compare_dead [4];
-  logic        compare_self [4];
-  logic        compare_last [4];
-  logic [6:0]  compare_index [4];
-
-  // backreference test in three steps
-  logic [15:0] select_start [4];
-  logic [15:0] select_finish [4];
-  logic [15:0] select_began [4];
-
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      select_start[lane] <= slot_of(lane_vector[lane], {ep_lane_group[lane], 1'b0});
-      select_finish[lane] <= slot_of(lane_vector[lane], {ep_lane_group[lane], 1'b1});
-      select_began[lane] <= slot_of(lane_vector[lane], 4'd15);
+  // empty-group test, with the entry's own saves and the instruction's save applied
+  function automatic logic group_empty(logic [255:0] vector, logic [2:0] group, logic [15:0] saves,
+      logic isave, logic [3:0] islot, logic [15:0] position);
+    logic [15:0] start;
+    logic [15:0] finish;
+    start = slot_of(vector, {group, 1'b0});
+    finish = slot_of(vector, {group, 1'b1});
+    if (isave && islot == {group, 1'b0}) begin
+      start = position;
     end
-  end
+    if (isave && islot == {group, 1'b1}) begin
+      finish = position;
+    end
+    if (saves[{group, 1'b0}]) begin
+      start = position + 16'd1;
+    end
+    if (saves[{group, 1'b1}]) begin
+      finish = position + 16'd1;
+    end
+    return start != 16'hFFFF && finish != 16'hFFFF && start == finish;
+  endfunction
+
+  // backreference test of a lane's first chunk, from the vector arriving in its first EP cycle
+  // the compared position is p - (b - s), and its test against the end e is written as
+  // p + s + 1 == e + b, so no sum waits on another. s equal to b compares the step's own byte,
+  // because that byte enters the history only when the step closes
+  logic [127:0] history_same;
+  logic [1:0]   eval_outcome [4];
+  logic         eval_history [4];
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
+      logic [15:0] start;
+      logic [15:0] finish;
+      logic [15:0] began;
       logic [16:0] distance;
-      distance = {1'b0, select_began[lane]} - {1'b0, select_start[lane]};
-      eval_history[lane] = select_start[lane] != 16'hFFFF && select_finish[lane] != 16'hFFFF
-          && !distance[16] && distance > 17'd128;
-    end
-  end
-
-  // the compared position is p - (b - s); its test against the end e is written as
-  // p + s + 1 == e + b, so no sum waits on another
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      logic [16:0] distance;
-      distance = {1'b0, select_began[lane]} - {1'b0, select_start[lane]};
-      compare_dead[lane] <= select_start[lane] == 16'hFFFF || select_finish[lane] == 16'hFFFF
-          || distance[16] || distance > 17'd128;
-      compare_self[lane] <= select_began[lane] == select_start[lane];
-      compare_last[lane] <= ep_position + select_start[lane] + 16'd1 == select_finish[lane] + select_began[lane];
-      compare_index[lane] <= ep_position[6:0] + select_start[lane][6:0] - select_began[lane][6:0];
-    end
-  end
-
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      logic [7:0] seen;
-      replay_index[lane] = compare_index[lane];
-      seen = compare_self[lane] ? ep_byte : replay_byte[lane];
-      if (compare_dead[lane] || seen != ep_byte) begin
+      logic        unset;
+      logic [6:0]  index;
+      logic        seen;
+      start = slot_of(lane_arrival[lane], {ep_lane_group[lane], 1'b0});
+      finish = slot_of(lane_arrival[lane], {ep_lane_group[lane], 1'b1});
+      began = slot_of(lane_arrival[lane], 4'd15);
+      distance = {1'b0, began} - {1'b0, start};
+      unset = start == 16'hFFFF || finish == 16'hFFFF;
+      eval_history[lane] = !unset && !distance[16] && distance > 17'd128;
+      index = ep_position[6:0] + start[6:0] - began[6:0];
+      seen = began == start || history_same[index];
+      if (unset || distance[16] || distance > 17'd128 || !seen) begin
         eval_outcome[lane] = OUTCOME_DIE;
-      end else if (compare_last[lane]) begin
+      end else if (ep_position + start + 16'd1 == finish + began) begin
         eval_outcome[lane] = OUTCOME_PASS;
       end else begin
         eval_outcome[lane] = OUTCOME_STAY;
       end
+    end
+  end
+
+  // empty-group tests of the chunk's backreference entries
+  // a lane's vector arrives in this cycle with its first chunk and stays in its register after
+  logic [POSITIONS-1:0] first_empty;
+
+  always_comb begin
+    for (int pos = 0; pos < POSITIONS; pos++) begin
+      logic [255:0] vector;
+      vector = '1;
+      if (pos < RESTART_BASE) begin
+        vector = lane_arrive[pos / 2 % 4] ? lane_arrival[pos / 2 % 4] : lane_vector[pos / 2 % 4];
+      end
+      first_empty[pos] = group_empty(vector, table_entry[ep_cand[pos].index].group, ep_cand[pos].saves,
+          ep_cand[pos].isave && pos < RESTART_BASE, ep_lane_islot[pos / 2 % 4], ep_position);
     end
   end
 
@@ -290,13 +304,13 @@ module rxe_ordered_merge
   assign history_write = run && ep_close && ep_is_byte;
 
   rxe_replay_unit u_replay (
-    .clk         (clk),
-    .scan_en     (scan_en),
-    .write       (history_write),
-    .write_index (ep_position[6:0]),
-    .write_byte  (ep_byte),
-    .read_index  (replay_index),
-    .read_byte   (replay_byte)
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .write        (history_write),
+    .write_index  (ep_position[6:0]),
+    .write_byte   (ep_byte),
+    .compare_byte (ep_byte),
+    .same         (history_same)
   );
 
   // positions still to be placed
@@ -406,55 +420,14 @@ module rxe_ordered_merge
     end
   end
 
-  // shared empty-group test
-  logic [3:0]  test_pos;
-  logic [2:0]  test_group;
-  logic [15:0] test_saves;
-  logic        test_isave;
-  logic [15:0] test_start;
-  logic [15:0] test_end;
-  logic        test_empty;
-  logic [3:0]  eval_pos;
-
-  always_comb begin
-    eval_pos = '0;
-    for (int pos = POSITIONS - 1; pos >= 0; pos--) begin
-      if (eval_pending[pos]) begin
-        eval_pos = 4'(pos);
-      end
-    end
-  end
+  // empty-group test of the walked entry, from the lane's capture-data register
+  logic test_empty;
 
   always_comb begin
     logic [255:0] vector;
-    if (walk_step) begin
-      test_pos = walk_pos;
-      test_group = walk_entry.group;
-      test_saves = walk_saves | walk_entry.saves;
-      test_isave = walk_isave;
-    end else begin
-      test_pos = eval_pos;
-      test_group = table_entry[ep_cand[eval_pos].index].group;
-      test_saves = ep_cand[eval_pos].saves;
-      test_isave = ep_cand[eval_pos].isave;
-    end
-    test_isave = test_isave && test_pos < 4'(RESTART_BASE);
-    vector = test_pos < 4'(RESTART_BASE) ? lane_vector[test_pos[2:1]] : '1;
-    test_start = slot_of(vector, {test_group, 1'b0});
-    test_end = slot_of(vector, {test_group, 1'b1});
-    if (test_isave && ep_lane_islot[test_pos[2:1]] == {test_group, 1'b0}) begin
-      test_start = ep_position;
-    end
-    if (test_isave && ep_lane_islot[test_pos[2:1]] == {test_group, 1'b1}) begin
-      test_end = ep_position;
-    end
-    if (test_saves[{test_group, 1'b0}]) begin
-      test_start = ep_position + 16'd1;
-    end
-    if (test_saves[{test_group, 1'b1}]) begin
-      test_end = ep_position + 16'd1;
-    end
-    test_empty = test_start != 16'hFFFF && test_end != 16'hFFFF && test_start == test_end;
+    vector = walk_pos < 4'(RESTART_BASE) ? lane_vector[walk_pos[2:1]] : '1;
+    test_empty = group_empty(vector, walk_entry.group, walk_saves | walk_entry.saves,
+        walk_isave && walk_pos < 4'(RESTART_BASE), ep_lane_islot[walk_pos[2:1]], ep_position);
   end
 
   cand_t walk_cand;
@@ -762,13 +735,7 @@ module rxe_ordered_merge
       if (complete) begin
         ep_valid <= 1'b0;
       end
-      if (ep_valid && ep_phase == PHASE_FIRST && needs_eval) begin
-        ep_phase <= PHASE_SELECT;
-      end else if (ep_valid && ep_phase == PHASE_SELECT) begin
-        ep_phase <= PHASE_COMPARE;
-      end else if (ep_valid && ep_phase == PHASE_COMPARE) begin
-        ep_phase <= PHASE_EVAL;
-      end else if (ep_valid && ep_phase == PHASE_EVAL && (eval_pending & ~(POSITIONS'(1) << eval_pos)) == '0) begin
+      if (evaluate) begin
         ep_phase <= PHASE_RUN;
       end
     end
@@ -810,11 +777,8 @@ module rxe_ordered_merge
     end else if (walk_step) begin
       done[walk_pos] <= 1'b0;
       empty[walk_pos] <= 1'b0;
-    end else if (ep_valid && (ep_phase == PHASE_SELECT || ep_phase == PHASE_COMPARE || ep_phase == PHASE_EVAL)) begin
-      if (eval_pending != '0) begin
-        empty[eval_pos] <= test_empty;
-        eval_pending[eval_pos] <= 1'b0;
-      end
+    end else if (evaluate) begin
+      empty <= eval_pending & first_empty;
     end else if (run) begin
       done <= done | placed | (~need & ~blocked);
     end
@@ -824,7 +788,7 @@ module rxe_ordered_merge
     for (int lane = 0; lane < 4; lane++) begin
       if (rst || flush) begin
         outcome[lane] <= OUTCOME_DIE;
-      end else if (ep_valid && ep_phase == PHASE_EVAL && ep_lane_first[lane] && ep_lane_backref[lane] && ep_emit[lane]) begin
+      end else if (evaluate && ep_lane_first[lane] && ep_lane_backref[lane] && ep_emit[lane]) begin
         outcome[lane] <= eval_outcome[lane];
       end
     end
@@ -852,7 +816,7 @@ module rxe_ordered_merge
 
   always_comb begin
     ep_unverified = walk_step && walk_unverified;
-    if (ep_valid && ep_phase == PHASE_COMPARE) begin
+    if (evaluate) begin
       for (int lane = 0; lane < 4; lane++) begin
         if (ep_lane_first[lane] && ep_lane_backref[lane] && ep_emit[lane] && eval_history[lane]) begin
           ep_unverified = 1'b1;

@@ -1,13 +1,13 @@
 module rxe_replay_unit (
-  input  logic       clk,
-  input  logic       scan_en,
+  input  logic         clk,
+  input  logic         scan_en,
 
-  input  logic       write,
-  input  logic [6:0] write_index,
-  input  logic [7:0] write_byte,
+  input  logic         write,
+  input  logic [6:0]   write_index,
+  input  logic [7:0]   write_byte,
 
-  input  logic [6:0] read_index [4],
-  output logic [7:0] read_byte [4]
+  input  logic [7:0]   compare_byte,
+  output logic [127:0] same
 );
 
   logic [7:0] history [128];
@@ -32,9 +32,9 @@ module rxe_replay_unit (
     assign history[index] = stored;
   end
 
-  // compare ports
-  for (genvar port = 0; port < 4; port++) begin : g_port
-    assign read_byte[port] = history[read_index[port]];
+  // every byte against the step's byte, so a lane selects one bit instead of a byte
+  for (genvar index = 0; index < 128; index++) begin : g_same
+    assign same[index] = history[index] == compare_byte;
   end
 
 endmodule
