@@ -18,16 +18,19 @@ offset. Both reset pins start low for 20 core cycles. ``rst_pb_n`` is released
 two cycles before ``rst_core_n``, and every pin edge is placed away from the
 clock edges.
 
-A vector file gives four streams in order: descriptors (``D``), payload beats
-(``B``), expected results (``R``) and the cost sum (``K``). The descriptor and
+A vector file gives three streams in order: descriptors (``D``), payload beats
+(``B``) and expected results (``R``). It ends with the cost sum (``K``) and the
+cost of its largest window (``W``), which sets the watchdog. The descriptor and
 payload streams are driven independently, each with its own seeded gaps, and
 ``res_ready`` follows a seeded pattern of random cycles and holds. A run that
 reads several files applies both resets between them, because each file's tags
 and configuration stand alone.
 
-Two files are timed: ``workload`` and ``early``. In whatever run reads them,
-they are driven without gaps and with ``res_ready`` high, and they are held to
-the throughput bound below. The run's own stimulus returns for the next file.
+Three files are timed: ``workload``, ``early`` and ``backref_timed``. In
+whatever run reads them, they are driven without gaps and with ``res_ready``
+high, and each window's cycles are printed. ``workload`` and ``early`` are held
+to the throughput bound below. The run's own stimulus returns for the next
+file.
 
 The seed is taken from ``+seed`` (1 when absent) and the run name. The bench
 draws from its own generators, so a run repeats exactly for a given seed.
@@ -65,12 +68,12 @@ payload stop         After results have waited 4,000 core cycles, no payload
                      beat is accepted until one leaves.
 completion           Every descriptor and every beat is accepted, and no
                      result is offered after the last expected one.
-watchdog             A run fails after 12,000 core cycles without a transfer
-                     on any port.
+watchdog             A run fails when no port transfers for longer than the
+                     file's watchdog limit (see Watchdog).
 throughput           In ``workload``, the step cost ratio (see Figures) is at
                      most 1.05.
-throughput bound     A timed file takes at most 1.5 K + 32 N + B core cycles
-                     (see Throughput bound).
+throughput bound     ``workload`` and ``early`` take at most 1.5 K + 32 N + B
+                     core cycles each (see Throughput bound).
 ===================  =========================================================
 
 Each check was seen to fail once on a port-compatible stand-in of the engine
@@ -91,8 +94,11 @@ and plusargs unchanged.
 Runs
 ----
 
-Every run is selected by ``+test``. The findings are those of the design
-review (Design review, First review and Second review).
+Every run is selected by ``+test``. The findings R, M and S are those of the
+design review (Design review, First review and Second review). The findings B1
+are those of the review of the engine core's full-rate backreference path
+(Engine core, sections Epsilon expansion and dedup, and Packing and the list
+write).
 
 ==================  ===============  =====================================  ==============
 Run                 Vectors          Purpose                                Findings
@@ -108,14 +114,54 @@ Run                 Vectors          Purpose                                Find
                                      with later candidates of the same
                                      cycle. Closure entries that add
                                      nothing, in every lane and restart
-                                     position.
-``backref``         backref          Backreferences, with the history       R3, R4
-                                     boundary at 128 and 129 bytes. Every
+                                     position. A ``BACKREF`` whose pass
+                                     closure of seven entries follows its
+                                     stay candidate over four chunks, so
+                                     the later chunks reuse the outcome
+                                     (stay, pass or fail). Lists of 128
+                                     live threads that meet 128
+                                     duplicates: in the same lane's
+                                     chunk, from the next lane, from the
+                                     next list word, and across the run
+                                     of one vector (up to 63 candidates
+                                     back). A duplicate
+                                     that is kept ends the window as
+                                     unverified. A ``BACKREF`` that
+                                     stays as the only live entry of its
+                                     lists. A live pair at address 0
+                                     with vector 0, kept in a close
+                                     group from the restart and met
+                                     again in the first group of the
+                                     next list.                             B1-10
+``backref``         backref,         Backreferences, with the history       R3, R4
+                    backref_timed    boundary at 128 and 129 bytes. Every
                                      history byte is read by a compare
                                      that fails and by one that passes.
+                                     Timed windows whose threads sit at
+                                     backreference-live addresses. Gives
+                                     ``step_cost_ratio_backref``.
+                                     A thread of vector 0 one word behind   B1-1
+                                     a thread whose group is set and
+                                     empty, in each lane, at a ``BACKREF``
+                                     of that group.
+                                     A ``MATCH`` ahead of a ``BACKREF``     B1-2
+                                     whose group lies 129 bytes back, in
+                                     the lane before it and in the word
+                                     before it.
+                                     The checks before the history: s       B1-4
+                                     unset at b = 199, e unset at
+                                     b - s = 200, and s one after b, each
+                                     followed by a thread that matches.
+                                     s = b on a byte that differs from the  B1-16
+                                     one 128 back, with the staying thread
+                                     as the 129th of its list.
 ``errors``          errors           Pairing (older packet dropped, newer   R5
                                      packet aborts the head) and framing
                                      (short, long, null keep lanes).
+                                     Windows ended unverified by the list   B1-11
+                                     limit with live pairs of vector 0,
+                                     each followed by one whose seed list
+                                     holds the same pairs.
 ``config``          config           Configuration between candidates,
                                      held until the engine is idle.
 ``banks``           banks            Many saves per byte on several
@@ -127,10 +173,14 @@ Run                 Vectors          Purpose                                Find
                                      and plain threads that meet their
                                      duplicates. Windows that end early,
                                      under the throughput bound.
-``backpressure``    long             ``res_ready`` held low for 6,000       M5
-                                     cycles after every ten results, and
+``backpressure``    long,            ``res_ready`` held low for 6,000       M5
+                    dedup_held       cycles after every ten results, and
                                      payload gaps of 20 to 100 cycles in
-                                     10 % of beats.
+                                     10 % of beats. Lists of 128 live       B1-12
+                                     pairs that meet their duplicates at
+                                     every spacing of the ``fork`` and
+                                     ``directed`` trees, while results
+                                     are held.
 ``reset_core``      long             Three ``rst_core_n`` pulses in         R5, R6, M2,
                                      mid-traffic, the second with results   S3
                                      waiting at the port.
@@ -180,13 +230,49 @@ In ``workload`` the bench also prints ``FIGURE step_cost_ratio``, which is
 latency from the ports to the list machine and back, a few tens of cycles
 against a cost sum near 40,000.
 
+The ``backref`` run prints ``FIGURE step_cost_ratio_backref``, defined in the
+same way on ``backref_timed`` alone: the file's cycles over its ``K``, with
+max(ceil(T / 4), 6) cycles a list read and no term for backreferences. The
+bench never fails on this figure. The sign-off goal of at most 1.05 judges it.
+
+``backref_timed`` holds six windows of 256 bytes or more, one a rule, each of
+which runs to its last byte. Matches are placed only at the end of a window,
+and the text before it was drawn so that no copy of a group follows the group,
+which keeps the restart thread alive. A list read holds 27 threads on average
+and 111 at most, and 99 % of them sit at live addresses.
+
+==========================  ======================  =====  ======  =======  ========
+Rule                        Text                    Bytes  K       Cycles   Cycles/K
+==========================  ======================  =====  ======  =======  ========
+``(\w+) \1``                words, a copy at the    276    2,529   24,508   9.69
+                            end
+``([a-z]+)=\1``             pairs, a copy at the    260    1,593   9,271    5.82
+                            end
+``(a+)b\1``                 runs of 50 "a", then    264    3,441   40,004   11.63
+                            55 "a", "b", 55 "a"
+``(a+)b\1c``                runs of 32 "a" split    263    3,294   39,114   11.87
+                            by "b", no "c"
+``<([a-z]+)>.*</\1>``       start tags, never       261    1,778   15,114   8.50
+                            closed
+``<(\w+)>[^<]*</\1>``       markup, a whole         284    1,710   3,042    1.78
+                            element at the end
+whole file                                          1,608  14,345  131,053  9.14
+==========================  ======================  =====  ======  =======  ========
+
+The cycles are those of the current RTL in the sign-off's bench run
+(``signoff run signoff/rxe_engine.toml --only design,bench``), taken from
+one result to the next. The five rules that hold tens of threads take 2.8 to
+3.2 cycles for each thread read, against a quarter of a cycle in the cost
+formula. The markup rule holds six threads at most and costs about 10.7
+cycles a list read against 6.
+
 Throughput bound
 ----------------
 
 The cost sum K of a file counts only the list reads that happen, because a
-window ends when its next list is empty and no restart thread can join it. A
-timed file with N windows and B payload beats must finish within
-1.5 K + 32 N + B core cycles, counted as ``FIGURE cycles`` is.
+window ends when its next list is empty and no restart thread can join it.
+``workload`` and ``early``, with N windows and B payload beats each, must
+finish within 1.5 K + 32 N + B core cycles, counted as ``FIGURE cycles`` is.
 
 - The factor 1.5 covers the steps that cost more than the formula, such as a
   short list whose first whole word is written late (W + 4 cycles for W words),
@@ -209,6 +295,41 @@ The bound is not applied to the other files. Their stimulus has gaps and
 holds, and in ``fork`` a list of live threads waits for the live-pair check of
 each thread, which the cost formula does not count.
 
+Nor is it applied to ``backref_timed``, although that file is timed. Its
+figure is judged by the sign-off goal, which is stricter than the bound
+(1.05 against 1.5 plus the allowances), so the bound would add no check once
+the goal is met. Until then, the current RTL takes 131,053 cycles against a
+bound of 21,913, and the bound would only fail the ``backref`` run, hiding its
+result checks behind a listed miss for a figure that the goal reports
+already.
+
+Watchdog
+--------
+
+Between two transfers at its ports the engine works on one window at most,
+because every window ends with a result and the payload FIFO takes the next
+packet's beats while a window reads its own. The silence is therefore bounded
+by the cost of the largest window times the engine's cycles per unit of cost,
+plus the bench's own holds and the fixed latencies. The limit of a file, in
+core cycles, is hold + 2,048 + 16 W, where W is the file's largest window cost
+(its ``W`` line).
+
+- hold is the longest ``res_ready`` hold of the run's stimulus: 6,000 cycles
+  in ``backpressure``, 400 in ``reset_core`` and 200 elsewhere, and 0 for a
+  timed file.
+- 2,048 cycles cover a candidate whose packet never comes and ends by the
+  1,024-cycle time-out, the 32 set-up cycles of a window and the result's
+  way through the formatter, twice over.
+- The factor 16 is 1.35 times the largest number of cycles per unit of cost
+  measured on the current RTL, 11.87 for the ``(a+)b\1c`` window of
+  ``backref_timed``.
+
+The limits run from 3,496 cycles (``config``) to 57,104 (``backref_timed``),
+and 40,544 for ``workload``. A copy of a one-window file of ``(a+)b\1c``
+whose ``W`` line was lowered to 100 stopped at the watchdog after 3,848
+silent cycles, and a file without a ``W`` line fails as it is read.
+
+
 Mutants
 -------
 
@@ -226,8 +347,40 @@ did not decide them.
   read in the cycle after it, and the formatter reads a vector while the lanes
   hold no thread of a window, so neither sees the extra read.
 
+Cases of the full-rate backreference review
+-------------------------------------------
+
+The B1 cases are model-generated windows on hand-built programs, and the
+self-test checks that each one places its threads where the finding needs
+them and that the wrong outcome would change the result. Three of them rest
+on more than the ports can show.
+
+- B1-10 asks for the close group and the next list's first group to be taken
+  by DP in consecutive cycles. In the case of address 0 the list is read
+  while it is built, because a looping thread writes its first word early,
+  so the next step follows the close marker without a gap. Whether DP took
+  the two groups back to back is not visible at the ports. The ``BACKREF``
+  that stays is the only live entry of one-word lists, and there the loop
+  from DP to the next read lies between the two groups.
+- B1-12 asks for DP to be held by the packed-word queue between groups of
+  duplicates. ``res_ready`` low stops the engine taking bytes once two
+  results wait, which holds the lists at a step boundary, and the
+  packed-word queue holds DP only at the close of a list. The file runs its
+  lists of duplicates under both, but no port shows a hold of DP.
+- B1-16 can be written through the interface: one closure entry saves the
+  group start and slot 15 with the group end set at the window's first
+  byte. The model keeps that thread, so its list of 129 threads ends the
+  window as unverified, and a thread that died on the byte 128 back would
+  leave 128 and no match.
+
 Known misses
 ------------
 
 A run that fails on the current RTL stays in the run list and is named, with
-its first mismatching result, in ``tb/pending``.
+its first mismatching result, in the sign-off's list of open items
+(``signoff/pending``).
+
+``backref`` fails on the B1-2 window whose ``MATCH`` is in lane 0 and whose
+``BACKREF`` is in lane 1 of the same word (tag 00001f): the RTL ends it
+*unverified* where the model records the match. The same case with the
+``MATCH`` in the word before passes.

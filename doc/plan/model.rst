@@ -56,9 +56,11 @@ to the implementation, and the engine must follow them as well.
   when the thread that causes it is reached, so a ``MATCH`` earlier in the same
   list hides it.
 - At a ``BACKREF`` the checks run in this order: an unset start or end fails
-  the thread, a compared position more than 128 bytes before the current one
-  ends the window as unverified, a different byte fails the thread, and
-  otherwise the thread passes or stays. A ``BACKREF`` that passes acts as a
+  the thread, a group start after the saved start in slot 15 fails it too, a
+  compared position more than 128 bytes before the current one ends the
+  window as unverified, a different byte fails the thread, and otherwise the
+  thread passes or stays. The compare at a group start equal to slot 15 reads
+  the step's own byte, so it never fails there. A ``BACKREF`` that passes acts as a
   stepping instruction (its save and fork fields apply), but the loader never
   sets either.
 - Inside the expansion that replaces an empty backreference, every thread has
@@ -223,6 +225,7 @@ Line     Contents
 ``B``    a payload beat: tdata (16 hex digits), tkeep (2), tlast (1), tuser (4)
 ``R``    an expected result, 72 hex digits (tag in bits 23:0, status in 31:24)
 ``K``    the cost sum, decimal
+``W``    the largest cost of one window in the file, decimal
 =======  ======================================================================
 
 Configuration descriptors open every file. ``directed``, ``backref``,
@@ -231,38 +234,54 @@ their cases do not fit one epsilon region. A rewrite writes every program
 word and makes invalid every rule the new program does not define. Tags are
 consecutive within a file.
 
-===========  =======  =======  ===============================================
-File         Windows  K        Contents
-===========  =======  =======  ===============================================
-workload     22       39418    sustained workload, below
-directed     43       1212     the review's cases, position and rule limits,
-                               the closure that ends at address 127, empty
-                               group expansions beside other candidates,
-                               closure entries that add nothing
-backref      26       9063     history boundary at 128 and 129 bytes, every
-                               history byte read, empty groups, second empty
-                               backreference, list limit
-errors       31       1614     older, newer and late packets, tag wrap at
-                               0xFFFF, short and long packets, null keep lanes
-config       29       1416     programs and rules rewritten between windows,
-                               reserved descriptors, all sixteen rules
-banks        12       3210     four to five slots saved per step on several
-                               threads
-fork         9        1474     instructions that fork on "a", a full table of
-                               live pairs, lists of exactly 128 threads
-early        10       876      windows that end long before their last byte
-random1-3    40 each  2676 to  random patterns by seed, texts that hold a
-                      5400     sampled match half of the time, sparse keep
-                               lanes, random flow fields, random3 with
-                               backreferences
-long         60       7974     mixed stream of 16 to 200 byte windows for the
-                               reset runs
-===========  =======  =======  ===============================================
+=============  =======  =======  ===============================================
+File           Windows  K        Contents
+=============  =======  =======  ===============================================
+workload       22       39418    sustained workload, below
+directed       63       2960     the review's cases, position and rule limits,
+                                 the closure that ends at address 127, empty
+                                 group expansions beside other candidates,
+                                 closure entries that add nothing, a long
+                                 pass closure after a ``BACKREF``, lists of
+                                 128 live threads with duplicates at several
+                                 spacings, a ``BACKREF`` that stays alone in
+                                 its lists, a live pair at address 0 met
+                                 across a close
+backref        36       12827    history boundary at 128 and 129 bytes, every
+                                 history byte read, empty groups, second empty
+                                 backreference, list limit, vector 0 behind an
+                                 empty group, a ``MATCH`` ahead of a far
+                                 compare, the order of the checks, s = b
+backref_timed  6        14345    timed windows of 256 bytes or more that run to
+                                 their last byte with most threads at
+                                 backreference-live addresses
+errors         35       1770     older, newer and late packets, tag wrap at
+                                 0xFFFF, short and long packets, null keep
+                                 lanes, live pairs left by a window that ended
+                                 unverified
+config         29       1416     programs and rules rewritten between windows,
+                                 reserved descriptors, all sixteen rules
+banks          12       3210     four to five slots saved per step on several
+                                 threads
+fork           9        1474     instructions that fork on "a", a full table of
+                                 live pairs, lists of exactly 128 threads
+dedup_held     28       8300     the live trees of ``fork`` and ``directed``
+                                 over longer texts, for a run that holds
+                                 results
+early          10       876      windows that end long before their last byte
+random1-3      40 each  2676 to  random patterns by seed, texts that hold a
+                        5400     sampled match half of the time, sparse keep
+                                 lanes, random flow fields, random3 with
+                                 backreferences
+long           60       7974     mixed stream of 16 to 200 byte windows for the
+                                 reset runs
+=============  =======  =======  ===============================================
 
 The writer stops when a window's peak vector count exceeds 128, half of what
 the capture unit holds, so that no expected result depends on an allocation
 stall. The largest count in the files is 122, in the ``backref`` window of 60
-bytes of "a" before "ba", and every other window holds 64 vectors or fewer.
+bytes of "a" before "ba". The ``(a+)b\1`` window of ``backref_timed`` holds
+112, and every other window 64 or fewer.
 
 Workload
 ~~~~~~~~
@@ -301,11 +320,11 @@ Self-test
 
 ``python3 -m pytest -q tests/test_model.py`` runs in about 20 seconds. It
 checks the field encodings, the cost formula, the review's cases with their
-expected spans, the history boundary, the list limit, dedup at live
-addresses, the match cut-off, the closure that ends at address 127, the
-failures of the loader and the translator, the list sizes of the fork
-program, the pairing and framing rules, and that the vector files are
-current. On random patterns over small alphabets, 7200 windows without
-backreferences must equal Python's ``re`` in the match and every group span,
-and 4800 with backreferences must equal it whenever the model decides, with
-fewer than one window in twenty unverified.
+expected spans, the history boundary, the list limit, dedup at live addresses,
+the match cut-off, the closure that ends at address 127, the failures of the
+loader and the translator, the list sizes of the fork program, the duplicate
+spacings of the lists of 128 live leaves, the pairing and framing rules, and
+that the vector files are current. On random patterns over small alphabets,
+7200 windows without backreferences must equal Python's ``re`` in the match and
+every group span, and 4800 with backreferences must equal it whenever the model
+decides, with fewer than one window in twenty unverified.
