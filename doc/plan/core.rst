@@ -20,13 +20,15 @@ Stage  Unit                      Work
 =====  ========================  ==============================================
 LR     sequencer, thread list    read one word of the current list, or forward
                                  the word that LW writes in the same cycle
-IF     lanes                     address each lane's program copy with its
-                                 thread's PC
-EX     lanes, sequencer          decode, byte test, match, successor walk,
-                                 epsilon-table read, capture-bank read
-EP     ordered merge, replay      empty-group and backreference tests, dedup
-                                 by address, vector allocation, survivors into
-                                 the survivor queue
+IF     lanes, capture unit       address each lane's program copy with its
+                                 thread's PC and the capture banks with its
+                                 pointer
+EX     lanes, sequencer,         decode, byte test, match, successor walk,
+       ordered merge, replay     epsilon-table read, backreference and
+                                 empty-group tests, the capture-bank reads
+                                 that IF could not make
+EP     ordered merge             dedup by address, vector allocation,
+                                 survivors into the survivor queue
 DP     ordered merge, capture    copies written to their banks, live-pair
        unit                      dedup, packing into the tail word
 LW     thread list               one whole word a cycle into the next list
@@ -97,42 +99,60 @@ the restart thread passes only after lane 3. The candidates of one cycle form
 a chunk of 12 positions, two for each lane and four for the restart thread,
 in list order.
 
-A lane that needs its thread's capture vector (an instruction save, a closure
-target, or a ``BACKREF``) reads it in the cycle of its first chunk. The read
-data arrive in the next cycle and are kept in the lane's 256-bit capture-data
-register, which stays valid until the lane's next read. Vector 0, the unset
-vector, is not read: its register is loaded with all ones.
+A lane reads its thread's capture vector when the thread leaves IF, in the
+cycle of ``advance`` and beside its program copy, so the vector arrives in the
+thread's first EX cycle. The instruction is not decoded before EX, so a 96-bit
+map of the program tells from the PC whether the thread can need its vector.
+An address is set in the map when its instruction is ``RANGE``, ``NRANGE``,
+``ANY`` or ``BACKREF`` and it saves, is a ``BACKREF``, or has target0, or
+target1 with fork set, at 96 or above. The map is kept in the merge beside the
+live bits and is written with the program, decoded from the written word.
+Vector 0, the unset vector, is not read and stands for all ones. A read that
+IF cannot make is made in EX (see Capture vectors), and the lane passes
+nothing until its vector has arrived.
+
+Each lane keeps two 256-bit registers. The early register takes the vector at
+the end of the cycle in which it arrives and serves the tests of the thread's
+later chunks in EX. The capture-data register takes the early register's
+value at the end of the cycle after the thread passes its first chunk, and
+serves the copies in DP and the walker. The capture-data register thus holds
+the previous thread's vector until that thread's last copy is written, since
+EP takes the first chunk of a thread only in a cycle in which it places the
+chunk before, and writes a copy one cycle after placing it. A lane that waits
+in EX before its first chunk (behind earlier lanes, for its vector or for EP)
+moves the load with it. The next thread's vector enters the early register at
+the end of that thread's first EX cycle at the earliest, which is not before
+the load of the capture-data register, so the early register still holds the
+thread's vector when it is taken. A thread whose map bit is clear reads
+nothing and leaves both registers as they are.
 
 Epsilon expansion and dedup
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-EP holds one chunk and places it in its first cycle, unless the chunk holds
-the first chunk of a ``BACKREF`` thread or a backreference entry. Such a
-chunk pays one cycle and is placed in its second cycle, and the chunks after
-it move as before. A step whose last chunk pays therefore costs W + 5 cycles
-instead of W + 4 (see Overlap of steps).
+EP holds one chunk and places it in its first cycle. The backreference test
+and the empty-group tests run in EX, in the cycle in which the lanes pass the
+chunk, and their results enter EP with it.
 
-The tests run in the chunk's first EP cycle, which is the cycle in which the
-capture vectors read in EX arrive. Only a lane that passes the first chunk of
-its ``BACKREF`` thread in this chunk, in a slot that is not killed, is tested,
-so a lane hidden by an earlier ``MATCH`` raises nothing. The merge takes each
-such lane's vector from the bank's read data, or all ones for vector 0, and
-selects the group's start s and end e and the thread's start b (slot 15).
-The outcome follows in this order: the thread dies when s or e is unset or s
-is after b; *unverified* is raised when b - s is more than 128; the thread
-dies when the byte at history position s + (p - b) differs from the step's
-byte, where s = b compares the step's byte itself; otherwise it passes when
-s + (p - b) + 1 = e and stays if not. The outcome (die, stay or pass) enters a
-register of the merge beside EP and serves every later chunk of the same
-thread. The empty-group tests of the chunk's backreference entries run in the
-same cycle, for every position at once. A lane position takes its slots from
-the read data when its lane's vector arrives in this cycle, all ones for
-vector 0, and the capture-data register otherwise. A restart position takes
-them from the all-ones vector. Each applies the entry's own saves and the
-instruction's save, and its result enters the position's ``empty`` bit. A candidate carries the epsilon index of its
-entry instead of the entry's group and ``empty`` fields, and EP reads those
-two from its copy of the epsilon table, so the lanes' pair ports and the
-restart port need not carry them.
+Only a lane that passes the first chunk of its ``BACKREF`` thread, in a slot
+that is not killed, is tested, so a lane hidden by an earlier ``MATCH`` of its
+slot raises nothing. The test takes the thread's vector from the bank's read
+data in the cycle in which it arrives and from the lane's early register after
+that, or all ones for vector 0, and selects the group's start s and end e and
+the thread's start b (slot 15). The outcome follows in this order: the thread
+dies when s or e is unset or s is after b; *unverified* is raised when b - s
+is more than 128; the thread dies when the byte at history position
+s + (p - b) differs from the step's byte, where s = b compares the step's byte
+itself; otherwise it passes when s + (p - b) + 1 = e and stays if not. The
+outcome (die, stay or pass) enters a register of the merge when EP takes the
+chunk and serves every later chunk of the same thread. The empty-group tests
+of the chunk's backreference entries run in the same cycle, for every position
+at once. A lane position takes its slots from its lane's vector as the test
+does, and a restart position from the all-ones vector. Each applies the
+entry's own saves and the instruction's save, and its result enters the
+position's ``empty`` bit when EP takes the chunk. A candidate carries the
+epsilon index of its entry instead of the entry's group and ``empty`` fields,
+and the merge reads those two from its copy of the epsilon table, so the
+lanes' pair ports and the restart port need not carry them.
 
 A position whose backreference group is empty is replaced by the closure named
 by its ``empty`` field. A walker reads one entry of that closure per two
@@ -171,12 +191,19 @@ writes p into its slot, the entry's saves write p + 1, and an entry save wins
 over the instruction save on the same slot. Because the source stays in a
 register, a copy may go to any bank, its source's included.
 
-Each bank serves one operation a cycle. A copy write in DP has the bank, and a
-lane's read in EX that meets it waits a cycle with every later lane of its
-slot. Two lanes that read different vectors of one bank in one cycle are
-served in order, the later one a cycle later. The formatter's read takes a
-bank that neither DP nor EX uses, and after 15 cycles of waiting it holds off
-the lanes' reads on its bank.
+Each bank serves one operation a cycle. A copy write in DP has the bank
+first, then the reads of EX in lane order, then the reads of IF in lane
+order, and lanes that read the same vector share the read. A read of IF is
+refused when DP writes its bank, when an earlier read takes the bank for
+another vector, when the formatter's read is urgent on the bank, and while
+bank 0 takes vector 0 after reset. The refused lane reads in EX instead and
+passes nothing until its vector has arrived, at least one cycle later, while
+the lanes before it go on. IF does not hold for a read, because the early
+register of the earlier lane of such a pair still serves its previous thread
+and could not keep data read ahead, and because a hold would put the list's
+read data and the bank choice in front of ``advance``. The formatter's read
+takes a bank that no lane requests and DP does not write, and after 15 cycles
+of waiting it holds off the lanes' reads on its bank.
 
 A vector is free when it is in neither list and not held. The capture unit
 keeps one 256-bit reference bitmap per list half. EP names the pointer of
@@ -263,10 +290,10 @@ The loop from a step's last EP cycle to the next step's first list read takes
 four cycles (DP, LW with forwarding, IF, EX), so a step whose next list gets
 its first whole word only from its last group or from the restart thread costs
 W + 4 cycles for a list of W words. For W of 1 or 2 this is within the six
-cycles of the cost formula. A chunk that pays the backreference cycle in EP
-adds one, so a step of two words whose last chunk pays costs 7 cycles, and a
-step whose every chunk pays costs about one cycle a word more. The bench
-measures this on its timed backreference file (see Throughput).
+cycles of the cost formula. The backreference and empty-group tests add no
+cycle, and a lane whose read IF could not make adds at least one EX cycle to
+its slot. The bench measures this on its timed backreference file (see
+Throughput).
 
 Queues
 ~~~~~~
@@ -303,12 +330,11 @@ Stage     Held when
 LR        the word is neither written nor being written; the step's byte has
           not arrived; EX holds
 IF        EX holds
-EX        a lane's walk needs more cycles; a vector read meets a copy write or
-          an earlier lane's read in its bank; EP cannot take a chunk
-EP        its chunk holds the first chunk of a ``BACKREF`` thread or a
-          backreference entry (one cycle), or needs a walker, or its
-          remaining positions would not surely fit the survivor queue, or its
-          copies would exceed the banks with a free entry
+EX        a lane's walk needs more cycles; a lane's vector has not arrived
+          because its read in IF was refused; EP cannot take a chunk
+EP        its chunk needs a walker, or its remaining positions would not
+          surely fit the survivor queue, or its copies would exceed the banks
+          with a free entry
 DP        the packed-word queue has fewer than 2 free places
 ========  ====================================================================
 
@@ -345,30 +371,45 @@ The replay unit holds the last 128 bytes of the window in flip-flops, byte p
 at index p mod 128, each byte behind a clock gate of its own, so the storage
 needs no hold multiplexers. A
 byte is written when its step's close marker is placed in EP, after every
-compare of that step, so a compare at position p finds the bytes p - 128 to
-p - 1. Each lane has a compare port, a 128-to-1 byte select. A compare whose
-group starts after its backreference (s greater than b) would need a byte
-that has not arrived; the thread dies instead. The pattern translator never
-produces such a program.
+compare of that step. A compare at position p runs in EX and needs the bytes
+p - 128 to p - 1, but the close marker of step p - 1 can still be in EP then.
+Byte p - 1 is therefore taken from EP's registers of the last chunk taken,
+whose position and byte are those of step p - 1 while its close marker waits,
+whenever the compared position is p - 1. Byte p - 2 is always written by then,
+because EP takes the close marker of step p - 1 only in a cycle in which it
+places the chunk before, which is at the latest the close marker of step
+p - 2. Every history byte is compared with the step's byte, and each lane
+selects one of the 128 results. A compare whose group starts after its
+backreference (s greater than b) would need a byte that has not arrived; the
+thread dies instead. The pattern translator never produces such a program.
 
 Timing budgets of EP and DP
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both stages start at registers or at a capture bank's read data and end at
-registers, and no path crosses more than one macro access. In EP the chunk registers drive the 96-to-1 lookups of the
-address bitmap and the live bits and the compares between positions, which
-give the survivors. The cut by room and banks runs beside them from registered
-counts and also fixes the bank and pointer of every copy, so only the survivor
-ranks, from a tree of pair sums, and the slot compares of the survivor queue
-follow the dedup. The backreference test starts at the capture banks' read
-data and ends in the outcome registers and the positions' ``empty`` bits,
-all in the merge: the 4-to-1 bank select, a 16-to-1 slot select, the unset
-and order tests, two 16-bit sums, the 128-to-1 history select and an 8-bit
-compare, and beside them the empty-group tests, each a 32-to-1 lookup of the
-entry's group, a slot select, the saves and a compare. In DP the queue head (16-to-1) feeds the four live-pair
-queries over 128 entries, the take and close logic, the packing into the tail
-word and the packed-word queue, which is the longest path of DP. The
-live-pair writes and the reference marks end in registers of their own.
+Both stages start at registers and end at registers, and no path crosses
+more than one macro access. In EP the chunk registers drive the 96-to-1
+lookups of the address bitmap and the live bits and the compares between
+positions, which give the survivors. The cut by room and banks runs beside
+them from registered counts and also fixes the bank and pointer of every copy,
+so only the survivor ranks, from a tree of pair sums, and the slot compares of
+the survivor queue follow the dedup. In DP the queue head (16-to-1) feeds the
+four live-pair queries over 128 entries, the take and close logic, the packing
+into the tail word and the packed-word queue, which is the longest path of DP.
+The live-pair writes and the reference marks end in registers of their own.
+
+The capture reads and the tests sit in IF and EX. In IF the list word (the
+list macro's read data or the forwarded word) drives the 96-to-1 lookup of the
+map, the bank compares between the lanes and the banks' addresses, and
+``advance`` enters only the banks' enables. The tests start at the capture
+banks' read data or the early registers, beside the program copies' read
+data, and end in the outcome registers and the positions' ``empty`` bits in
+the merge, where EP takes the chunk. The backreference test takes the group
+from the decode, then a 16-to-1 slot select, the unset and order tests, two
+16-bit sums, the 128-to-1 history select with the forward of byte p - 1, and
+an 8-bit compare. For the empty-group tests every group's start and end are
+compared with each other and with p and p + 1 in parallel with the lanes'
+walk, so a position adds only the lookup of its entry's group (32-to-1 from
+the candidate's index), an 8-to-1 select of those results and its saves.
 
 Placement at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, a 5%
 derate and 38 ps of uncertainty meets the 1.25 ns period after the flow's
