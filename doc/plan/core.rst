@@ -27,8 +27,9 @@ EX     lanes, sequencer,         decode, byte test, match, successor walk,
        ordered merge, replay     epsilon-table read, backreference and
                                  empty-group tests, the capture-bank reads
                                  that IF could not make
-EP     ordered merge             dedup by address, vector allocation,
-                                 survivors into the survivor queue
+EP     ordered merge, replay     dedup by address, vector allocation,
+                                 survivors into the survivor queue, history
+                                 write
 DP     ordered merge, capture    copies written to their banks, live-pair
        unit                      dedup, packing into the tail word
 LW     thread list               one whole word a cycle into the next list
@@ -99,28 +100,36 @@ the restart thread passes only after lane 3. The candidates of one cycle form
 a chunk of 12 positions, two for each lane and four for the restart thread,
 in list order.
 
-A lane reads its thread's capture vector when the thread leaves IF, in the
-cycle of ``advance`` and beside its program copy, so the vector arrives in the
-thread's first EX cycle. The instruction is not decoded before EX, so a 96-bit
-map of the program tells from the PC whether the thread can need its vector.
-An address is set in the map when its instruction is ``RANGE``, ``NRANGE``,
-``ANY`` or ``BACKREF`` and it saves, is a ``BACKREF``, or has target0, or
-target1 with fork set, at 96 or above. The map is kept in the merge beside the
-live bits and is written with the program, decoded from the written word.
-Vector 0, the unset vector, is not read and stands for all ones. A read that
-IF cannot make is made in EX (see Capture vectors), and the lane passes
-nothing until its vector has arrived.
+A lane reads its thread's capture vector while the thread is in IF, so the
+vector of the read made in the cycle of ``advance`` arrives in the thread's
+first EX cycle. The read is repeated in every cycle in which IF holds, and
+only the read of the ``advance`` cycle is kept, so ``advance`` does not reach
+the banks. The instruction is not decoded before EX, so a 96-bit map of the
+program tells from the PC whether the thread can need its vector. An address
+is set in the map when its instruction is ``RANGE``, ``NRANGE``, ``ANY`` or
+``BACKREF`` and it saves, is a ``BACKREF``, or has target0, or target1 with
+fork set, at 96 or above. The map sits in the sequencer beside the lanes and
+is written with the program, decoded from the written word. Like the program
+copies it is not reset. A lane reads when its list entry is valid, its map bit
+is set and its pointer is not 0, except in the end-of-window read, whose
+threads have no successors. Vector 0, the unset vector, is not read, and a
+thread at vector 0 whose map bit is set takes all ones as if they had been
+read. A read that IF cannot make is made in EX (see Capture vectors), and the
+lane passes nothing until its vector has arrived. A lane in a killed slot
+makes no read in EX and does not wait.
 
-Each lane keeps two 256-bit registers. The early register takes the vector at
-the end of the cycle in which it arrives and serves the tests of the thread's
-later chunks in EX. The capture-data register takes the early register's
-value at the end of the cycle after the thread passes its first chunk, and
-serves the copies in DP and the walker. The capture-data register thus holds
-the previous thread's vector until that thread's last copy is written, since
-EP takes the first chunk of a thread only in a cycle in which it places the
-chunk before, and writes a copy one cycle after placing it. A lane that waits
-in EX before its first chunk (behind earlier lanes, for its vector or for EP)
-moves the load with it. The next thread's vector enters the early register at
+Each lane keeps two 256-bit registers in the capture unit. The early register
+takes the vector (all ones for vector 0) at the end of the cycle in which it
+arrives and serves the tests of the thread's later chunks in EX. The
+capture-data register takes the early register's value at the end of the
+cycle after the thread passes its first chunk, and serves the copies in DP,
+vector 0 included, and the walker. EP takes a chunk only after it has placed
+the chunk before, at the latest in the same cycle, and every copy is written
+exactly one cycle after it is placed, whatever DP's hold (which governs only
+what DP takes from the survivor queue). The capture-data register thus holds
+the previous thread's vector until that thread's last copy is written. A lane
+that waits in EX before its first chunk (behind earlier lanes, for its vector
+or for EP) moves the load with it. The next thread's vector enters the early register at
 the end of that thread's first EX cycle at the earliest, which is not before
 the load of the capture-data register, so the early register still holds the
 thread's vector when it is taken. A thread whose map bit is clear reads
@@ -191,19 +200,18 @@ writes p into its slot, the entry's saves write p + 1, and an entry save wins
 over the instruction save on the same slot. Because the source stays in a
 register, a copy may go to any bank, its source's included.
 
-Each bank serves one operation a cycle. A copy write in DP has the bank
-first, then the reads of EX in lane order, then the reads of IF in lane
-order, and lanes that read the same vector share the read. A read of IF is
-refused when DP writes its bank, when an earlier read takes the bank for
-another vector, when the formatter's read is urgent on the bank, and while
-bank 0 takes vector 0 after reset. The refused lane reads in EX instead and
-passes nothing until its vector has arrived, at least one cycle later, while
-the lanes before it go on. IF does not hold for a read, because the early
-register of the earlier lane of such a pair still serves its previous thread
-and could not keep data read ahead, and because a hold would put the list's
-read data and the bank choice in front of ``advance``. The formatter's read
-takes a bank that no lane requests and DP does not write, and after 15 cycles
-of waiting it holds off the lanes' reads on its bank.
+Each bank serves one operation a cycle, given in this order: the copy write
+of DP, the formatter's read once it is urgent, the reads of EX in lane order,
+the reads of IF in lane order, and the formatter's read. Lanes that read the
+same vector share the read. A lane's request does not depend on ``advance``.
+A read of IF that is refused, by a write, an urgent formatter, an earlier read
+of another vector in the bank or the init of vector 0 after reset, is made
+again in EX. The lane then passes nothing until its vector has arrived, while
+the lanes before it go on. IF does not hold for a read, because a hold would
+put the list's read data and the bank choice in front of ``advance``. The
+formatter becomes urgent after 15 cycles of waiting. It then still yields to
+DP's writes, which can take its bank in many cycles, but the sequencer stops
+at two waiting results, so the wait is bounded.
 
 A vector is free when it is in neither list and not held. The capture unit
 keeps one 256-bit reference bitmap per list half. EP names the pointer of
@@ -291,8 +299,8 @@ four cycles (DP, LW with forwarding, IF, EX), so a step whose next list gets
 its first whole word only from its last group or from the restart thread costs
 W + 4 cycles for a list of W words. For W of 1 or 2 this is within the six
 cycles of the cost formula. The backreference and empty-group tests add no
-cycle, and a lane whose read IF could not make adds at least one EX cycle to
-its slot. The bench measures this on its timed backreference file (see
+cycle, and a lane whose read IF could not make can add one or more EX cycles
+to its slot. The bench measures this on its timed backreference file (see
 Throughput).
 
 Queues
@@ -373,18 +381,19 @@ needs no hold multiplexers. A
 byte is written when its step's close marker is placed in EP, after every
 compare of that step. A compare at position p runs in EX and needs the bytes
 p - 128 to p - 1, but the close marker of step p - 1 can still be in EP then.
-Byte p - 1 is therefore taken from EP's registers of the last chunk taken,
-whose position and byte are those of step p - 1 while its close marker waits,
-whenever the compared position is p - 1. Byte p - 2 is always written by then,
-because EP takes the close marker of step p - 1 only in a cycle in which it
-places the chunk before, which is at the latest the close marker of step
-p - 2. Every history byte is compared with the step's byte, and each lane
+Byte p - 1 is therefore taken from EP's registers of the last chunk taken
+(its position, byte and step tag) when that chunk belongs to the step before
+and the compared position is p - 1. Once EP has taken a chunk of step p
+itself, the close marker of step p - 1 has been placed and the history holds
+the byte. Byte p - 2 is always written by then, because EP takes the close
+marker of step p - 1 only after it has placed the chunk before, which is at
+the latest the close marker of step p - 2. Every history byte is compared with the step's byte, and each lane
 selects one of the 128 results. A compare whose group starts after its
 backreference (s greater than b) would need a byte that has not arrived; the
 thread dies instead. The pattern translator never produces such a program.
 
-Timing budgets of EP and DP
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Timing budgets
+~~~~~~~~~~~~~~
 
 Both stages start at registers and end at registers, and no path crosses
 more than one macro access. In EP the chunk registers drive the 96-to-1
@@ -397,10 +406,12 @@ four live-pair queries over 128 entries, the take and close logic, the packing
 into the tail word and the packed-word queue, which is the longest path of DP.
 The live-pair writes and the reference marks end in registers of their own.
 
-The capture reads and the tests sit in IF and EX. In IF the list word (the
-list macro's read data or the forwarded word) drives the 96-to-1 lookup of the
-map, the bank compares between the lanes and the banks' addresses, and
-``advance`` enters only the banks' enables. The tests start at the capture
+The capture reads and the tests sit in IF and EX. The read of IF is the one
+path that runs from one macro to another. The list word (the list macro's
+read data or the forwarded word) drives the 96-to-1 lookup of the map, the
+valid and pointer tests, the bank and pointer compares between the lanes and
+the bank priority, and ends at the banks' address and enable pins, which the
+macros need ahead of their clock. ``advance`` is not on the path. The tests start at the capture
 banks' read data or the early registers, beside the program copies' read
 data, and end in the outcome registers and the positions' ``empty`` bits in
 the merge, where EP takes the chunk. The backreference test takes the group
