@@ -5,14 +5,17 @@ module rxe_capture_unit (
 
   input  logic         window_clear,
 
-  // vector reads of the lanes in EX
-  input  logic         read_request [4],
-  input  logic [7:0]   read_ptr [4],
-  output logic         read_ok [4],
-  input  logic         read_fire [4],
+  // vector reads of the lanes, in IF and again in EX when IF was refused
+  input  logic         advance,
+  input  logic         if_request [4],
+  input  logic         if_constant [4],
+  input  logic [7:0]   if_ptr [4],
+  input  logic         ex_request [4],
+  input  logic [7:0]   ex_ptr [4],
+  output logic         vector_present [4],
+  output logic [255:0] ex_vector [4],
+  input  logic         vector_commit [4],
   output logic [255:0] lane_vector [4],
-  output logic         lane_arrive [4],
-  output logic [255:0] lane_arrival [4],
 
   // allocation for the copies of EP
   output logic         alloc_ok [4],
@@ -100,23 +103,39 @@ module rxe_capture_unit (
     end
   end
 
-  // read arbitration, lanes in order
-  logic [1:0] read_bank [4];
+  // read arbitration: the reads of EX, then those of IF, each in lane order
+  // an IF read is made in every cycle that IF holds its thread, so advance stays off the banks
+  logic       request [8];
+  logic [7:0] request_ptr [8];
+  logic [1:0] request_bank [8];
+  logic       read_ok [8];
+  logic       ex_fire [4];
+  logic       if_fire [4];
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      read_bank[lane] = read_ptr[lane][7:6];
+      request[lane] = ex_request[lane] && ex_ptr[lane] != 8'd0;
+      request_ptr[lane] = ex_ptr[lane];
+      request[4 + lane] = if_request[lane];
+      request_ptr[4 + lane] = if_ptr[lane];
     end
-    for (int lane = 0; lane < 4; lane++) begin
-      read_ok[lane] = !write_en[read_bank[lane]] && !(fmt_urgent && fmt_rd_ptr[7:6] == read_bank[lane]);
-      if (init_pending && read_bank[lane] == 2'd0) begin
-        read_ok[lane] = 1'b0;
+    for (int index = 0; index < 8; index++) begin
+      request_bank[index] = request_ptr[index][7:6];
+    end
+    for (int index = 0; index < 8; index++) begin
+      read_ok[index] = !write_en[request_bank[index]] && !(fmt_urgent && fmt_rd_ptr[7:6] == request_bank[index]);
+      if (init_pending && request_bank[index] == 2'd0) begin
+        read_ok[index] = 1'b0;
       end
-      for (int other = 0; other < lane; other++) begin
-        if (read_request[other] && read_bank[other] == read_bank[lane] && read_ptr[other] != read_ptr[lane]) begin
-          read_ok[lane] = 1'b0;
+      for (int other = 0; other < index; other++) begin
+        if (request[other] && request_bank[other] == request_bank[index] && request_ptr[other] != request_ptr[index]) begin
+          read_ok[index] = 1'b0;
         end
       end
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      ex_fire[lane] = ex_request[lane] && (ex_ptr[lane] == 8'd0 || read_ok[lane]);
+      if_fire[lane] = if_request[lane] && read_ok[4 + lane];
     end
   end
 
@@ -129,21 +148,22 @@ module rxe_capture_unit (
     for (int bank = 0; bank < 4; bank++) begin
       read_use[bank] = 1'b0;
       read_addr[bank] = '0;
-      for (int lane = 3; lane >= 0; lane--) begin
-        if (read_request[lane] && read_bank[lane] == 2'(bank)) begin
-          read_addr[bank] = read_ptr[lane][5:0];
+      for (int index = 7; index >= 0; index--) begin
+        if (request[index] && request_bank[index] == 2'(bank)) begin
+          read_addr[bank] = request_ptr[index][5:0];
         end
-        if (read_fire[lane] && read_ptr[lane] != 8'd0 && read_bank[lane] == 2'(bank)) begin
+        if (request[index] && read_ok[index] && request_bank[index] == 2'(bank)) begin
           read_use[bank] = 1'b1;
         end
       end
     end
   end
 
+  // an urgent formatter read goes ahead of the lanes, which are refused on its bank
   always_comb begin
     fmt_bank_free = !write_en[fmt_rd_ptr[7:6]] && !(init_pending && fmt_rd_ptr[7:6] == 2'd0);
-    for (int lane = 0; lane < 4; lane++) begin
-      if (read_request[lane] && read_bank[lane] == fmt_rd_ptr[7:6]) begin
+    for (int index = 0; index < 8; index++) begin
+      if (!fmt_urgent && request[index] && request_bank[index] == fmt_rd_ptr[7:6]) begin
         fmt_bank_free = 1'b0;
       end
     end
@@ -214,41 +234,70 @@ module rxe_capture_unit (
 
   assign fmt_rd_data = bank_rdata[fmt_bank];
 
-  // capture-data registers of the lanes
-  logic       load_pending [4];
-  logic       load_constant [4];
-  logic [1:0] load_bank [4];
+  // arrivals
+  // only the IF read of the advance cycle is kept, and it arrives in the thread's first EX cycle;
+  // a lane waiting in EX cannot advance, so its own read never meets a kept IF read
+  logic       arrive [4];
+  logic       arrive_constant [4];
+  logic [1:0] arrive_bank [4];
+  logic       arrived [4];
+  logic       commit_pending [4];
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      if (rst) begin
-        load_pending[lane] <= 1'b0;
+      if (rst || window_clear) begin
+        arrive[lane] <= 1'b0;
+        arrived[lane] <= 1'b0;
+        commit_pending[lane] <= 1'b0;
       end else begin
-        load_pending[lane] <= read_fire[lane];
+        arrive[lane] <= ex_fire[lane] || (advance && (if_fire[lane] || if_constant[lane]));
+        arrived[lane] <= !advance && (arrived[lane] || arrive[lane]);
+        commit_pending[lane] <= vector_commit[lane];
       end
-      load_constant[lane] <= read_ptr[lane] == 8'd0;
-      load_bank[lane] <= read_bank[lane];
+      if (ex_fire[lane]) begin
+        arrive_constant[lane] <= ex_ptr[lane] == 8'd0;
+        arrive_bank[lane] <= ex_ptr[lane][7:6];
+      end else begin
+        arrive_constant[lane] <= if_constant[lane];
+        arrive_bank[lane] <= if_ptr[lane][7:6];
+      end
     end
   end
 
-  // the vector arrives in the cycle after the read, which is the first EP cycle of its chunk
+  // early and capture-data registers of the lanes
+  // the capture-data register follows a cycle after the thread's first chunk has passed, so the
+  // copies of the previous thread, written a cycle after their placement, still find its vector
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    logic lane_clk;
-
-    assign lane_arrive[lane] = load_pending[lane];
-    assign lane_arrival[lane] = load_constant[lane] ? '1 : bank_rdata[load_bank[lane]];
-
-    rxe_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (load_pending[lane]),
-      .test_enable (scan_en),
-      .gated_clk   (lane_clk)
-    );
-
+    logic [255:0] arrival;
+    logic         early_clk;
+    logic         data_clk;
+    logic [255:0] early;
     logic [255:0] stored;
 
-    always_ff @(posedge lane_clk) begin
-      stored <= lane_arrival[lane];
+    assign arrival = arrive_constant[lane] ? '1 : bank_rdata[arrive_bank[lane]];
+    assign vector_present[lane] = arrive[lane] || arrived[lane];
+    assign ex_vector[lane] = arrive[lane] ? arrival : early;
+
+    rxe_clock_gate u_early_gate (
+      .clk         (clk),
+      .enable      (arrive[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (early_clk)
+    );
+
+    always_ff @(posedge early_clk) begin
+      early <= arrival;
+    end
+
+    rxe_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (commit_pending[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      stored <= early;
     end
 
     assign lane_vector[lane] = stored;

@@ -210,12 +210,14 @@ module rxe_engine
   logic [6:0]   lane_length_addr [4][2];
   logic [5:0]   lane_length [4][2];
 
-  logic         read_request [4];
-  logic         read_ok [4];
-  logic         read_fire [4];
+  logic         if_request [4];
+  logic         if_constant [4];
+  logic [7:0]   if_ptr [4];
+  logic         ex_request [4];
+  logic         vector_present [4];
+  logic         vector_commit [4];
+  logic [255:0] ex_vector [4];
   logic [255:0] lane_vector [4];
-  logic         lane_arrive [4];
-  logic [255:0] lane_arrival [4];
   logic         hold_valid;
   logic [7:0]   hold_ptr;
   logic         alloc_timeout;
@@ -274,6 +276,10 @@ module rxe_engine
   rxe_sequencer u_sequencer (
     .clk                   (clk_core),
     .rst                   (rst_core),
+    .scan_en               (scan_en),
+    .prog_we               (prog_we),
+    .prog_addr             (prog_addr),
+    .prog_wdata            (prog_wdata),
     .win_valid             (win_valid),
     .win_ready             (win_ready),
     .win_tag               (win_tag),
@@ -322,9 +328,12 @@ module rxe_engine
     .lane_islot            (lane_islot),
     .lane_backref          (lane_backref),
     .lane_group            (lane_group),
-    .read_request          (read_request),
-    .read_ok               (read_ok),
-    .read_fire             (read_fire),
+    .if_request            (if_request),
+    .if_constant           (if_constant),
+    .if_ptr                (if_ptr),
+    .ex_request            (ex_request),
+    .vector_present        (vector_present),
+    .vector_commit         (vector_commit),
     .hold_valid            (hold_valid),
     .hold_ptr              (hold_ptr),
     .alloc_timeout         (alloc_timeout),
@@ -437,8 +446,7 @@ module rxe_engine
     .chunk_step_tag      (chunk_step_tag),
     .chunk_close         (chunk_close),
     .lane_vector         (lane_vector),
-    .lane_arrive         (lane_arrive),
-    .lane_arrival        (lane_arrival),
+    .ex_vector           (ex_vector),
     .alloc_ok            (alloc_ok),
     .alloc_index         (alloc_index),
     .copy_take           (copy_take),
@@ -469,13 +477,16 @@ module rxe_engine
     .rst             (rst_core),
     .scan_en         (scan_en),
     .window_clear    (flush),
-    .read_request    (read_request),
-    .read_ptr        (lane_ptr),
-    .read_ok         (read_ok),
-    .read_fire       (read_fire),
+    .advance         (advance),
+    .if_request      (if_request),
+    .if_constant     (if_constant),
+    .if_ptr          (if_ptr),
+    .ex_request      (ex_request),
+    .ex_ptr          (lane_ptr),
+    .vector_present  (vector_present),
+    .ex_vector       (ex_vector),
+    .vector_commit   (vector_commit),
     .lane_vector     (lane_vector),
-    .lane_arrive     (lane_arrive),
-    .lane_arrival    (lane_arrival),
     .alloc_ok        (alloc_ok),
     .alloc_index     (alloc_index),
     .copy_take       (copy_take),

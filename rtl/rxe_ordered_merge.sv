@@ -38,8 +38,7 @@ module rxe_ordered_merge
 
   // capture unit
   input  logic [255:0]  lane_vector [4],
-  input  logic          lane_arrive [4],
-  input  logic [255:0]  lane_arrival [4],
+  input  logic [255:0]  ex_vector [4],
   input  logic          alloc_ok [4],
   input  logic [5:0]    alloc_index [4],
   output logic          copy_take [4],
@@ -169,9 +168,6 @@ module rxe_ordered_merge
   cand_t       ep_cand [POSITIONS];
   logic [7:0]  ep_lane_ptr [4];
   logic [3:0]  ep_lane_islot [4];
-  logic        ep_lane_backref [4];
-  logic [2:0]  ep_lane_group [4];
-  logic        ep_lane_first [4];
   logic        ep_emit [5];
   logic [15:0] ep_position;
   logic [7:0]  ep_byte;
@@ -181,16 +177,9 @@ module rxe_ordered_merge
   logic        ep_first;
   logic        ep_half;
   logic        ep_list_start;
-  logic        ep_phase;
-  logic        needs_eval;
-  logic        evaluate;
   logic [POSITIONS-1:0] done;
   logic [POSITIONS-1:0] empty;
-  logic [POSITIONS-1:0] eval_pending;
   logic [1:0]  outcome [4];
-
-  localparam logic PHASE_FIRST = 1'b0;
-  localparam logic PHASE_RUN   = 1'b1;
 
   localparam logic [1:0] OUTCOME_DIE  = 2'd0;
   localparam logic [1:0] OUTCOME_STAY = 2'd1;
@@ -202,16 +191,6 @@ module rxe_ordered_merge
   logic [POSITIONS-1:0] chunk_backref;
 
   assign take_chunk = chunk_ready;
-
-  always_comb begin
-    needs_eval = eval_pending != '0;
-    for (int lane = 0; lane < 4; lane++) begin
-      if (ep_lane_first[lane] && ep_lane_backref[lane] && ep_emit[lane]) begin
-        needs_eval = 1'b1;
-      end
-    end
-  end
-  assign evaluate = ep_valid && ep_phase == PHASE_FIRST && needs_eval;
   assign load = chunk_valid && chunk_ready;
   assign new_step = ep_first || chunk_step_tag != ep_step_tag;
 
@@ -225,35 +204,102 @@ module rxe_ordered_merge
     return vector[16*slot +: 16];
   endfunction
 
-  // empty-group test, with the entry's own saves and the instruction's save applied
-  function automatic logic group_empty(logic [255:0] vector, logic [2:0] group, logic [15:0] saves,
-      logic isave, logic [3:0] islot, logic [15:0] position);
-    logic [15:0] start;
-    logic [15:0] finish;
-    start = slot_of(vector, {group, 1'b0});
-    finish = slot_of(vector, {group, 1'b1});
-    if (isave && islot == {group, 1'b0}) begin
-      start = position;
-    end
-    if (isave && islot == {group, 1'b1}) begin
-      finish = position;
-    end
-    if (saves[{group, 1'b0}]) begin
-      start = position + 16'd1;
-    end
-    if (saves[{group, 1'b1}]) begin
-      finish = position + 16'd1;
-    end
-    return start != 16'hFFFF && finish != 16'hFFFF && start == finish;
-  endfunction
+  // EX: tests of the chunk that the lanes pass, whose results EP takes with it
+  // a lane's vector is the bank's read data in the cycle it arrives and its early register after
 
-  // backreference test of a lane's first chunk, from the vector arriving in its first EP cycle
+  // empty-group tests
+  // every group's start and end are compared ahead of the lanes' walk, so a position only
+  // selects by its entry's group and applies the saves
+  typedef struct packed {
+    logic both;
+    logic start_here;
+    logic start_next;
+    logic finish_here;
+    logic finish_next;
+  } group_test_t;
+
+  group_test_t  group_test [5][8];
+  logic [15:0]  position_next;
+  logic         here_set;
+  logic         next_set;
+
+  assign position_next = chunk_position + 16'd1;
+  assign here_set = chunk_position != 16'hFFFF;
+  assign next_set = position_next != 16'hFFFF;
+
+  always_comb begin
+    for (int source = 0; source < 5; source++) begin
+      logic [255:0] vector;
+      vector = source < 4 ? ex_vector[source % 4] : '1;
+      for (int group = 0; group < 8; group++) begin
+        logic [15:0] start;
+        logic [15:0] finish;
+        start = slot_of(vector, 4'(2 * group));
+        finish = slot_of(vector, 4'(2 * group + 1));
+        group_test[source][group].both = start != 16'hFFFF && start == finish;
+        group_test[source][group].start_here = start != 16'hFFFF && start == chunk_position;
+        group_test[source][group].start_next = start != 16'hFFFF && start == position_next;
+        group_test[source][group].finish_here = finish != 16'hFFFF && finish == chunk_position;
+        group_test[source][group].finish_next = finish != 16'hFFFF && finish == position_next;
+      end
+    end
+  end
+
+  // a saved slot takes p + 1 from the entry or p from the instruction, and the entry wins
+  logic [POSITIONS-1:0] ex_empty;
+
+  always_comb begin
+    for (int pos = 0; pos < POSITIONS; pos++) begin
+      logic [2:0]  group;
+      group_test_t test;
+      logic [1:0]  start_from;
+      logic [1:0]  finish_from;
+      logic        isave;
+      logic [3:0]  islot;
+      group = table_entry[chunk_cand[pos].index].group;
+      test = group_test[pos < RESTART_BASE ? pos / 2 : 4][group];
+      isave = chunk_cand[pos].isave && pos < RESTART_BASE;
+      islot = chunk_lane_islot[pos / 2 % 4];
+      start_from = 2'd0;
+      finish_from = 2'd0;
+      if (isave && islot == {group, 1'b0}) begin
+        start_from = 2'd1;
+      end
+      if (isave && islot == {group, 1'b1}) begin
+        finish_from = 2'd1;
+      end
+      if (chunk_cand[pos].saves[{group, 1'b0}]) begin
+        start_from = 2'd2;
+      end
+      if (chunk_cand[pos].saves[{group, 1'b1}]) begin
+        finish_from = 2'd2;
+      end
+      case ({start_from, finish_from})
+        4'b0000: ex_empty[pos] = test.both;
+        4'b0001: ex_empty[pos] = test.start_here;
+        4'b0010: ex_empty[pos] = test.start_next;
+        4'b0100: ex_empty[pos] = test.finish_here;
+        4'b1000: ex_empty[pos] = test.finish_next;
+        4'b0101: ex_empty[pos] = here_set;
+        4'b1010: ex_empty[pos] = next_set;
+        default: ex_empty[pos] = 1'b0;
+      endcase
+    end
+  end
+
+  // backreference test of a lane's first chunk
   // the compared position is p - (b - s), and its test against the end e is written as
   // p + s + 1 == e + b, so no sum waits on another. s equal to b compares the step's own byte,
-  // because that byte enters the history only when the step closes
+  // because that byte enters the history only when the step closes. The byte of the step before
+  // is taken from EP while its close marker may still wait there.
   logic [127:0] history_same;
-  logic [1:0]   eval_outcome [4];
-  logic         eval_history [4];
+  logic         forward_ready;
+  logic         forward_same;
+  logic [1:0]   ex_outcome [4];
+  logic         ex_history [4];
+
+  assign forward_ready = ep_is_byte && ep_step_tag != chunk_step_tag;
+  assign forward_same = ep_byte == chunk_byte;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -264,43 +310,42 @@ module rxe_ordered_merge
       logic        unset;
       logic [6:0]  index;
       logic        seen;
-      start = slot_of(lane_arrival[lane], {ep_lane_group[lane], 1'b0});
-      finish = slot_of(lane_arrival[lane], {ep_lane_group[lane], 1'b1});
-      began = slot_of(lane_arrival[lane], 4'd15);
+      start = slot_of(ex_vector[lane], {chunk_lane_group[lane], 1'b0});
+      finish = slot_of(ex_vector[lane], {chunk_lane_group[lane], 1'b1});
+      began = slot_of(ex_vector[lane], 4'd15);
       distance = {1'b0, began} - {1'b0, start};
       unset = start == 16'hFFFF || finish == 16'hFFFF;
-      eval_history[lane] = !unset && !distance[16] && distance > 17'd128;
-      index = ep_position[6:0] + start[6:0] - began[6:0];
-      seen = began == start || history_same[index];
-      if (unset || distance[16] || distance > 17'd128 || !seen) begin
-        eval_outcome[lane] = OUTCOME_DIE;
-      end else if (ep_position + start + 16'd1 == finish + began) begin
-        eval_outcome[lane] = OUTCOME_PASS;
+      ex_history[lane] = !unset && !distance[16] && distance > 17'd128;
+      index = chunk_position[6:0] + start[6:0] - began[6:0];
+      if (began == start) begin
+        seen = 1'b1;
+      end else if (forward_ready && index == ep_position[6:0]) begin
+        seen = forward_same;
       end else begin
-        eval_outcome[lane] = OUTCOME_STAY;
+        seen = history_same[index];
+      end
+      if (unset || distance[16] || distance > 17'd128 || !seen) begin
+        ex_outcome[lane] = OUTCOME_DIE;
+      end else if (chunk_position + start + 16'd1 == finish + began) begin
+        ex_outcome[lane] = OUTCOME_PASS;
+      end else begin
+        ex_outcome[lane] = OUTCOME_STAY;
       end
     end
   end
 
-  // empty-group tests of the chunk's backreference entries
-  // a lane's vector arrives in this cycle with its first chunk and stays in its register after
-  logic [POSITIONS-1:0] first_empty;
+  // only a lane that passes its thread's first chunk in a slot not killed is tested
+  logic ex_tested [4];
 
   always_comb begin
-    for (int pos = 0; pos < POSITIONS; pos++) begin
-      logic [255:0] vector;
-      vector = '1;
-      if (pos < RESTART_BASE) begin
-        vector = lane_arrive[pos / 2 % 4] ? lane_arrival[pos / 2 % 4] : lane_vector[pos / 2 % 4];
-      end
-      first_empty[pos] = group_empty(vector, table_entry[ep_cand[pos].index].group, ep_cand[pos].saves,
-          ep_cand[pos].isave && pos < RESTART_BASE, ep_lane_islot[pos / 2 % 4], ep_position);
+    for (int lane = 0; lane < 4; lane++) begin
+      ex_tested[lane] = load && chunk_lane_first[lane] && chunk_lane_backref[lane] && chunk_emit[lane];
     end
   end
 
   logic history_write;
 
-  // a byte enters the history once its step's last chunk has passed the compares
+  // a byte enters the history once its step's last chunk is placed
   assign history_write = run && ep_close && ep_is_byte;
 
   rxe_replay_unit u_replay (
@@ -309,7 +354,7 @@ module rxe_ordered_merge
     .write        (history_write),
     .write_index  (ep_position[6:0]),
     .write_byte   (ep_byte),
-    .compare_byte (ep_byte),
+    .compare_byte (chunk_byte),
     .same         (history_same)
   );
 
@@ -396,7 +441,7 @@ module rxe_ordered_merge
   entry_t walk_entry;
   logic [6:0] walk_fetch_addr;
 
-  assign run = ep_valid && (ep_phase == PHASE_RUN || (ep_phase == PHASE_FIRST && !needs_eval));
+  assign run = ep_valid;
   // walk_pos never passes the last position, and the zero padding keeps the read defined for every code
   logic [15:0] done_padded;
   assign done_padded = 16'(done);
@@ -421,6 +466,27 @@ module rxe_ordered_merge
   end
 
   // empty-group test of the walked entry, from the lane's capture-data register
+  function automatic logic group_empty(logic [255:0] vector, logic [2:0] group, logic [15:0] saves,
+      logic isave, logic [3:0] islot, logic [15:0] position);
+    logic [15:0] start;
+    logic [15:0] finish;
+    start = slot_of(vector, {group, 1'b0});
+    finish = slot_of(vector, {group, 1'b1});
+    if (isave && islot == {group, 1'b0}) begin
+      start = position;
+    end
+    if (isave && islot == {group, 1'b1}) begin
+      finish = position;
+    end
+    if (saves[{group, 1'b0}]) begin
+      start = position + 16'd1;
+    end
+    if (saves[{group, 1'b1}]) begin
+      finish = position + 16'd1;
+    end
+    return start != 16'hFFFF && finish != 16'hFFFF && start == finish;
+  endfunction
+
   logic test_empty;
 
   always_comb begin
@@ -711,7 +777,7 @@ module rxe_ordered_merge
       need_total = need_total + 5'(need[pos]);
       copy_total = copy_total + 5'(need[pos] && copy_capable[pos]);
     end
-    sure = (ep_phase == PHASE_RUN || (ep_phase == PHASE_FIRST && !needs_eval)) && !walk_active && !(|(need & empty))
+    sure = !walk_active && !(|(need & empty))
         && need_total + 5'd1 <= queue_room && copy_total <= 5'(avail_count);
   end
 
@@ -722,11 +788,9 @@ module rxe_ordered_merge
       ep_valid <= 1'b0;
       ep_first <= 1'b1;
       ep_list_start <= 1'b0;
-      ep_phase <= PHASE_FIRST;
     end else if (take_chunk) begin
       ep_valid <= chunk_valid;
       ep_list_start <= load && new_step;
-      ep_phase <= PHASE_FIRST;
       if (load) begin
         ep_first <= 1'b0;
       end
@@ -734,9 +798,6 @@ module rxe_ordered_merge
       ep_list_start <= 1'b0;
       if (complete) begin
         ep_valid <= 1'b0;
-      end
-      if (evaluate) begin
-        ep_phase <= PHASE_RUN;
       end
     end
   end
@@ -746,9 +807,6 @@ module rxe_ordered_merge
       ep_cand <= chunk_cand;
       ep_lane_ptr <= chunk_lane_ptr;
       ep_lane_islot <= chunk_lane_islot;
-      ep_lane_backref <= chunk_lane_backref;
-      ep_lane_group <= chunk_lane_group;
-      ep_lane_first <= chunk_lane_first;
       ep_emit <= chunk_emit;
       ep_close <= chunk_close;
     end else if (walk_step) begin
@@ -769,16 +827,12 @@ module rxe_ordered_merge
     if (rst || flush) begin
       done <= '0;
       empty <= '0;
-      eval_pending <= '0;
     end else if (take_chunk) begin
       done <= '0;
-      empty <= '0;
-      eval_pending <= load ? chunk_backref : '0;
+      empty <= load ? chunk_backref & ex_empty : '0;
     end else if (walk_step) begin
       done[walk_pos] <= 1'b0;
       empty[walk_pos] <= 1'b0;
-    end else if (evaluate) begin
-      empty <= eval_pending & first_empty;
     end else if (run) begin
       done <= done | placed | (~need & ~blocked);
     end
@@ -788,8 +842,8 @@ module rxe_ordered_merge
     for (int lane = 0; lane < 4; lane++) begin
       if (rst || flush) begin
         outcome[lane] <= OUTCOME_DIE;
-      end else if (evaluate && ep_lane_first[lane] && ep_lane_backref[lane] && ep_emit[lane]) begin
-        outcome[lane] <= eval_outcome[lane];
+      end else if (ex_tested[lane]) begin
+        outcome[lane] <= ex_outcome[lane];
       end
     end
   end
@@ -816,11 +870,9 @@ module rxe_ordered_merge
 
   always_comb begin
     ep_unverified = walk_step && walk_unverified;
-    if (evaluate) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        if (ep_lane_first[lane] && ep_lane_backref[lane] && ep_emit[lane] && eval_history[lane]) begin
-          ep_unverified = 1'b1;
-        end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (ex_tested[lane] && ex_history[lane]) begin
+        ep_unverified = 1'b1;
       end
     end
   end

@@ -3,6 +3,11 @@ module rxe_sequencer
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
+
+  input  logic         prog_we,
+  input  logic [6:0]   prog_addr,
+  input  logic [63:0]  prog_wdata,
 
   // windows and bytes from the reader
   input  logic         win_valid,
@@ -64,9 +69,12 @@ module rxe_sequencer
   input  logic [2:0]   lane_group [4],
 
   // capture unit
-  output logic         read_request [4],
-  input  logic         read_ok [4],
-  output logic         read_fire [4],
+  output logic         if_request [4],
+  output logic         if_constant [4],
+  output logic [7:0]   if_ptr [4],
+  output logic         ex_request [4],
+  input  logic         vector_present [4],
+  output logic         vector_commit [4],
   output logic         hold_valid,
   output logic [7:0]   hold_ptr,
   input  logic         alloc_timeout,
@@ -209,6 +217,8 @@ module rxe_sequencer
   end
 
   // EX: lanes in order
+  // a lane whose read IF could not make reads here and passes nothing until its vector arrives;
+  // a killed lane passes nothing anyway and does not wait
   logic lane_pass [5];
   logic restart_allow;
   logic restart_busy;
@@ -219,12 +229,10 @@ module rxe_sequencer
     lane_pass[0] = 1'b1;
     any_emit = 1'b0;
     for (int lane = 0; lane < 4; lane++) begin
-      logic waits_read;
-      read_request[lane] = lane_read_need[lane] && lane_ptr[lane] != 8'd0;
-      waits_read = read_request[lane] && !read_ok[lane];
-      lane_allow[lane] = ex_slot.valid && state == RUN && chunk_ready && lane_pass[lane] && !waits_read;
+      ex_request[lane] = lane_read_need[lane] && !vector_present[lane] && !lane_killed[lane];
+      lane_allow[lane] = ex_slot.valid && state == RUN && chunk_ready && lane_pass[lane] && !ex_request[lane];
       lane_pass[lane + 1] = lane_pass[lane] && (!lane_busy[lane] || (lane_allow[lane] && lane_finish[lane]));
-      read_fire[lane] = lane_first_emit[lane] && lane_read_need[lane];
+      vector_commit[lane] = lane_first_emit[lane] && vector_present[lane];
       if (lane_allow[lane] && lane_busy[lane]) begin
         any_emit = 1'b1;
       end
@@ -258,7 +266,7 @@ module rxe_sequencer
       chunk_lane_islot[lane] = lane_islot[lane];
       chunk_lane_backref[lane] = lane_backref[lane];
       chunk_lane_group[lane] = lane_group[lane];
-      chunk_lane_first[lane] = lane_first_emit[lane];
+      chunk_lane_first[lane] = lane_first_emit[lane] && !lane_killed[lane];
       chunk_emit[lane] = lane_allow[lane];
     end
     for (int index = 0; index < RESTART_WIDTH; index++) begin
@@ -427,6 +435,49 @@ module rxe_sequencer
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       lane_thread[lane] = if_slot.valid && if_slot.has_read && !if_slot.killed ? list_word[16*lane +: 16] : '0;
+    end
+  end
+
+  // map of the instructions whose threads can need their vector, written with the program
+  logic [95:0]  map_bits;
+  logic [127:0] vector_map;
+  logic         map_clk;
+  logic [6:0]   write_target [2];
+  logic         write_steps;
+  logic         write_needs;
+
+  assign write_target[0] = prog_wdata[26:20];
+  assign write_target[1] = prog_wdata[33:27];
+  assign write_steps = prog_wdata[3:0] == OP_RANGE || prog_wdata[3:0] == OP_NRANGE
+      || prog_wdata[3:0] == OP_ANY || prog_wdata[3:0] == OP_BACKREF;
+  assign write_needs = write_steps && (prog_wdata[39] || prog_wdata[3:0] == OP_BACKREF
+      || write_target[0] >= 7'(EPSILON_BASE) || (prog_wdata[34] && write_target[1] >= 7'(EPSILON_BASE)));
+
+  rxe_clock_gate u_map_gate (
+    .clk         (clk),
+    .enable      (prog_we && prog_addr < 7'(EPSILON_BASE)),
+    .test_enable (scan_en),
+    .gated_clk   (map_clk)
+  );
+
+  always_ff @(posedge map_clk) begin
+    for (int index = 0; index < EPSILON_BASE; index++) begin
+      if (prog_addr == 7'(index)) begin
+        map_bits[index] <= write_needs;
+      end
+    end
+  end
+
+  assign vector_map = {32'd0, map_bits};
+
+  // IF: vector reads, none at the end-of-window read, whose threads have no successors
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      logic wanted;
+      wanted = lane_thread[lane][15] && vector_map[lane_thread[lane][6:0]] && if_slot.kind != KIND_END;
+      if_ptr[lane] = lane_thread[lane][14:7];
+      if_request[lane] = wanted && if_ptr[lane] != 8'd0;
+      if_constant[lane] = wanted && if_ptr[lane] == 8'd0;
     end
   end
 
