@@ -196,7 +196,7 @@ module rxe_ordered_merge
 
   always_comb begin
     for (int pos = 0; pos < POSITIONS; pos++) begin
-      chunk_backref[pos] = chunk_cand[pos].valid && chunk_cand[pos].backref && chunk_emit[pos < RESTART_BASE ? pos / 2 : 4];
+      chunk_backref[pos] = chunk_cand[pos].backref;
     end
   end
 
@@ -334,12 +334,13 @@ module rxe_ordered_merge
     end
   end
 
-  // only a lane that passes its thread's first chunk in a slot not killed is tested
+  // only a lane that passes its thread's first chunk in a slot not killed is tested, and such a
+  // lane's pass makes EP take the chunk
   logic ex_tested [4];
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      ex_tested[lane] = load && chunk_lane_first[lane] && chunk_lane_backref[lane] && chunk_emit[lane];
+      ex_tested[lane] = chunk_lane_first[lane] && chunk_lane_backref[lane];
     end
   end
 
@@ -829,7 +830,7 @@ module rxe_ordered_merge
       empty <= '0;
     end else if (take_chunk) begin
       done <= '0;
-      empty <= load ? chunk_backref & ex_empty : '0;
+      empty <= chunk_backref & ex_empty;
     end else if (walk_step) begin
       done[walk_pos] <= 1'b0;
       empty[walk_pos] <= 1'b0;
