@@ -657,19 +657,37 @@ module rxe_ordered_merge
   // copy banks
   // a copy takes the bank of its rank among the positions that could copy, dropped or not, as
   // the cut reserved it; a dropped copy leaves its bank unused for the cycle
+  // the banks are counted from a turn that moves on past every bank reserved, so the threads
+  // that later share a list word tend to read different banks in IF
   logic [1:0] avail_bank [4];
+  logic [1:0] bank_turn;
 
   always_comb begin
     logic [2:0] rank;
+    logic [1:0] bank;
     rank = '0;
     for (int index = 0; index < 4; index++) begin
       avail_bank[index] = '0;
     end
-    for (int bank = 0; bank < 4; bank++) begin
+    for (int step = 0; step < 4; step++) begin
+      bank = bank_turn + 2'(step);
       if (alloc_ok[bank]) begin
-        avail_bank[rank[1:0]] = 2'(bank);
+        avail_bank[rank[1:0]] = bank;
         rank = rank + 3'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [1:0] reserved;
+    reserved = '0;
+    for (int pos = 0; pos < POSITIONS; pos++) begin
+      reserved = reserved + 2'(placed[pos] && copy_capable[pos]);
+    end
+    if (rst || flush) begin
+      bank_turn <= '0;
+    end else begin
+      bank_turn <= bank_turn + reserved;
     end
   end
 
