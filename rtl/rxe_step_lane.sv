@@ -103,6 +103,7 @@ module rxe_step_lane
   // successor segments
   logic [6:0] target [4];
   logic [3:0] present;
+  logic [3:0] shape;
   logic [3:0] direct;
   logic [6:0] size [4];
   logic [1:0] cond [4];
@@ -116,11 +117,15 @@ module rxe_step_lane
   assign length_addr[1] = target[2];
 
   assign present = {1'b0, (steps || backref) && fork_bit, steps || backref, backref};
+
+  // the walk assumes the thread emits, since nothing leaves a lane that is not busy, which keeps
+  // the byte test off the table address
+  assign shape = {1'b0, fork_bit, 1'b1, opcode == OP_BACKREF};
   assign direct = {1'b1, target[2] < 7'(EPSILON_BASE), target[1] < 7'(EPSILON_BASE), 1'b1};
 
-  assign size[0] = present[0] ? 7'd1 : 7'd0;
-  assign size[1] = !present[1] ? 7'd0 : (direct[1] ? 7'd1 : 7'(length[0]));
-  assign size[2] = !present[2] ? 7'd0 : (direct[2] ? 7'd1 : 7'(length[1]));
+  assign size[0] = shape[0] ? 7'd1 : 7'd0;
+  assign size[1] = direct[1] ? 7'd1 : 7'(length[0]);
+  assign size[2] = !shape[2] ? 7'd0 : (direct[2] ? 7'd1 : 7'(length[1]));
   assign size[3] = '0;
 
   assign cond[0] = COND_STAY;
@@ -143,7 +148,7 @@ module rxe_step_lane
   logic [6:0] size_now [4];
   logic [1:0] first_present;
 
-  assign first_present = present[0] ? 2'd0 : (present[1] ? 2'd1 : 2'd3);
+  assign first_present = shape[0] ? 2'd0 : 2'd1;
   assign busy = !done && (present[0] || present[1]);
 
   // only the two target segments have sizes above one to keep
@@ -176,7 +181,7 @@ module rxe_step_lane
   always_comb begin
     first_seg = started ? seg_reg : first_present;
     first_offset = started ? offset_reg : '0;
-    second_seg = next_present(first_seg, present);
+    second_seg = next_present(first_seg, shape);
     first_end = first_offset + 7'd1 >= size_now[first_seg];
     second_same = !first_end;
     second_next = first_end && second_seg != 2'd3 && (direct[second_seg] || direct[first_seg]);
@@ -199,7 +204,7 @@ module rxe_step_lane
       next_seg = second_seg;
       next_offset = 7'd1;
     end else if (second_next) begin
-      next_seg = next_present(second_seg, present);
+      next_seg = next_present(second_seg, shape);
       next_offset = '0;
     end else begin
       next_seg = second_seg;
