@@ -191,10 +191,13 @@ Capture vectors
 
 Every survivor that writes a slot gets a new vector. A position of the chunk
 that would write a slot takes the bank of its rank r among such positions, the
-r-th bank that has a free entry, whether the dedup keeps it or not. The cut of
-EP reserves that bank for it already, and a dropped copy leaves its bank
-unused for the cycle, so the bank choice does not wait for the dedup. A cycle
-places at most four copies. The copy is written in DP from the source lane's capture-data
+r-th bank that has a free entry, whether the dedup keeps it or not. The banks
+are counted from a turn that moves on by the number of banks reserved in each
+cycle. Consecutive copies thus go to different banks even when each chunk
+makes one, and the threads that later share a list word can be read in IF in
+the same cycle. The cut of EP reserves the bank already, and a dropped copy
+leaves its bank unused for the cycle, so the bank choice does not wait for
+the dedup. A cycle places at most four copies. The copy is written in DP from the source lane's capture-data
 register (or from all ones for the restart thread): the instruction's save
 writes p into its slot, the entry's saves write p + 1, and an entry save wins
 over the instruction save on the same slot. Because the source stays in a
@@ -424,10 +427,13 @@ the candidate's index), an 8-to-1 select of those results and its saves.
 
 Placement at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, a 5%
 derate and 38 ps of uncertainty meets the 1.25 ns period after the flow's
-repair with 30 to 60 ps to spare, from worst slacks of -15 to -70 ps before
-the repair. The spread comes from the synthesis, whose result moves with any
-change of the text. The worst paths run from the chunk registers to the
-survivor queue and from the allocator's search to its compare registers. These
+repair. Three placements (``make place``) of the RTL with the tests in EX left
+7 to 28 ps to spare, from worst slacks of -137 to -209 ps before the repair,
+and the last of them, on the RTL as it stands, 28 ps from -137 ps. The spread
+comes from the synthesis, whose result moves with any change of the text. The
+worst paths run from the program copies' read data through the lanes' walk to
+the positions' ``empty`` bits, from the survivor queue's head to
+*unverified*, and from the chunk registers to the survivor queue. These
 figures use regular and low threshold cells only.
 
 Size
@@ -441,13 +447,13 @@ logic is counted at the top.
 ===========================  ======  =========
 Unit                         Cells   Plan
 ===========================  ======  =========
-``rxe_sequencer``            900     2,500
-``rxe_step_lane`` (4)        400     4,800
+``rxe_sequencer``            1,100   2,500
+``rxe_step_lane`` (4)        300     4,800
 ``rxe_thread_list``          1,500   1,200
-``rxe_ordered_merge``        25,100  8,000
-``rxe_capture_unit``         13,500  12,000
+``rxe_ordered_merge``        30,200  8,000
+``rxe_capture_unit``         13,000  12,000
 ``rxe_replay_unit``          1,300   4,000
-logic at the top             9,000
+logic at the top             26,100
 ===========================  ======  =========
 
 The merge is larger than planned mainly through the 12 candidate positions
@@ -455,11 +461,16 @@ of a chunk (each with two 96-to-1 lookups), the pair and quad ports of the
 epsilon table, the survivor queue's write select and the 128 live pairs, whose
 compare alone takes about 3,400 cells. The live pairs, the history bytes and
 the epsilon entries sit behind clock gates of their own, so their flip-flops
-need no hold multiplexers. The whole engine comes to about 57,000 cells, of
-which 10,400 are flip-flops.
+need no hold multiplexers. The early registers of the lanes add 1,024
+flip-flops to the capture unit. The whole engine comes to about 78,700 cells,
+of which 11,300 are flip-flops, in the synthesis of the last placement above.
 
 Throughput
 ~~~~~~~~~~
 
 On the workload of the testbench the core takes 40,251 core cycles against a
-cost sum of 39,418, a step cost ratio of 1.021.
+cost sum of 39,418, a step cost ratio of 1.021. On the timed backreference
+file it takes 17,372 cycles against a cost sum of 14,345, a ratio of 1.211
+(bench run ``backref``). The window of ``(\w+) \1`` alone takes 5,570
+cycles against a cost of 2,529 in the same run, and its EX often waits for
+lanes that pass their successors over two cycles.
