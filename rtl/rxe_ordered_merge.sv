@@ -38,6 +38,7 @@ module rxe_ordered_merge
 
   // capture unit
   input  logic [255:0]  lane_vector [4],
+  input  logic [255:0]  ex_vector [4],
   input  logic          alloc_ok [4],
   input  logic [5:0]    alloc_index [4],
   output logic          copy_take [4],
@@ -167,9 +168,6 @@ module rxe_ordered_merge
   cand_t       ep_cand [POSITIONS];
   logic [7:0]  ep_lane_ptr [4];
   logic [3:0]  ep_lane_islot [4];
-  logic        ep_lane_backref [4];
-  logic [2:0]  ep_lane_group [4];
-  logic        ep_lane_first [4];
   logic        ep_emit [5];
   logic [15:0] ep_position;
   logic [7:0]  ep_byte;
@@ -179,18 +177,9 @@ module rxe_ordered_merge
   logic        ep_first;
   logic        ep_half;
   logic        ep_list_start;
-  logic [2:0]  ep_phase;
-  logic        needs_eval;
   logic [POSITIONS-1:0] done;
   logic [POSITIONS-1:0] empty;
-  logic [POSITIONS-1:0] eval_pending;
   logic [1:0]  outcome [4];
-
-  localparam logic [2:0] PHASE_FIRST   = 3'd0;
-  localparam logic [2:0] PHASE_SELECT  = 3'd1;
-  localparam logic [2:0] PHASE_COMPARE = 3'd2;
-  localparam logic [2:0] PHASE_EVAL    = 3'd3;
-  localparam logic [2:0] PHASE_RUN     = 3'd4;
 
   localparam logic [1:0] OUTCOME_DIE  = 2'd0;
   localparam logic [1:0] OUTCOME_STAY = 2'd1;
@@ -202,21 +191,12 @@ module rxe_ordered_merge
   logic [POSITIONS-1:0] chunk_backref;
 
   assign take_chunk = chunk_ready;
-
-  always_comb begin
-    needs_eval = eval_pending != '0;
-    for (int lane = 0; lane < 4; lane++) begin
-      if (ep_lane_first[lane] && ep_lane_backref[lane] && ep_emit[lane]) begin
-        needs_eval = 1'b1;
-      end
-    end
-  end
   assign load = chunk_valid && chunk_ready;
   assign new_step = ep_first || chunk_step_tag != ep_step_tag;
 
   always_comb begin
     for (int pos = 0; pos < POSITIONS; pos++) begin
-      chunk_backref[pos] = chunk_cand[pos].valid && chunk_cand[pos].backref && chunk_emit[pos < RESTART_BASE ? pos / 2 : 4];
+      chunk_backref[pos] = chunk_cand[pos].backref;
     end
   end
 
@@ -224,79 +204,159 @@ module rxe_ordered_merge
     return vector[16*slot +: 16];
   endfunction
 
-  logic [6:0]  replay_index [4];
-  logic [7:0]  replay_byte [4];
-  logic [1:0]  eval_outcome [4];
-  logic        eval_history [4];
-  logic        compare_dead [4];
-  logic        compare_self [4];
-  logic        compare_last [4];
-  logic [6:0]  compare_index [4];
+  // EX: tests of the chunk that the lanes pass, whose results EP takes with it
+  // a lane's vector is the bank's read data in the cycle it arrives and its early register after
 
-  // backreference test in three steps
-  logic [15:0] select_start [4];
-  logic [15:0] select_finish [4];
-  logic [15:0] select_began [4];
+  // empty-group tests
+  // every group's start and end are compared ahead of the lanes' walk, so a position only
+  // selects by its entry's group and applies the saves
+  typedef struct packed {
+    logic both;
+    logic start_here;
+    logic start_next;
+    logic finish_here;
+    logic finish_next;
+  } group_test_t;
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      select_start[lane] <= slot_of(lane_vector[lane], {ep_lane_group[lane], 1'b0});
-      select_finish[lane] <= slot_of(lane_vector[lane], {ep_lane_group[lane], 1'b1});
-      select_began[lane] <= slot_of(lane_vector[lane], 4'd15);
-    end
-  end
+  group_test_t  group_test [5][8];
+  logic [15:0]  position_next;
+  logic         here_set;
+  logic         next_set;
 
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      logic [16:0] distance;
-      distance = {1'b0, select_began[lane]} - {1'b0, select_start[lane]};
-      eval_history[lane] = select_start[lane] != 16'hFFFF && select_finish[lane] != 16'hFFFF
-          && !distance[16] && distance > 17'd128;
-    end
-  end
-
-  // the compared position is p - (b - s); its test against the end e is written as
-  // p + s + 1 == e + b, so no sum waits on another
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      logic [16:0] distance;
-      distance = {1'b0, select_began[lane]} - {1'b0, select_start[lane]};
-      compare_dead[lane] <= select_start[lane] == 16'hFFFF || select_finish[lane] == 16'hFFFF
-          || distance[16] || distance > 17'd128;
-      compare_self[lane] <= select_began[lane] == select_start[lane];
-      compare_last[lane] <= ep_position + select_start[lane] + 16'd1 == select_finish[lane] + select_began[lane];
-      compare_index[lane] <= ep_position[6:0] + select_start[lane][6:0] - select_began[lane][6:0];
-    end
-  end
+  assign position_next = chunk_position + 16'd1;
+  assign here_set = chunk_position != 16'hFFFF;
+  assign next_set = position_next != 16'hFFFF;
 
   always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      logic [7:0] seen;
-      replay_index[lane] = compare_index[lane];
-      seen = compare_self[lane] ? ep_byte : replay_byte[lane];
-      if (compare_dead[lane] || seen != ep_byte) begin
-        eval_outcome[lane] = OUTCOME_DIE;
-      end else if (compare_last[lane]) begin
-        eval_outcome[lane] = OUTCOME_PASS;
-      end else begin
-        eval_outcome[lane] = OUTCOME_STAY;
+    for (int source = 0; source < 5; source++) begin
+      logic [255:0] vector;
+      vector = source < 4 ? ex_vector[source % 4] : '1;
+      for (int group = 0; group < 8; group++) begin
+        logic [15:0] start;
+        logic [15:0] finish;
+        start = slot_of(vector, 4'(2 * group));
+        finish = slot_of(vector, 4'(2 * group + 1));
+        group_test[source][group].both = start != 16'hFFFF && start == finish;
+        group_test[source][group].start_here = start != 16'hFFFF && start == chunk_position;
+        group_test[source][group].start_next = start != 16'hFFFF && start == position_next;
+        group_test[source][group].finish_here = finish != 16'hFFFF && finish == chunk_position;
+        group_test[source][group].finish_next = finish != 16'hFFFF && finish == position_next;
       end
+    end
+  end
+
+  // a saved slot takes p + 1 from the entry or p from the instruction, and the entry wins
+  logic [POSITIONS-1:0] ex_empty;
+
+  always_comb begin
+    for (int pos = 0; pos < POSITIONS; pos++) begin
+      logic [2:0]  group;
+      group_test_t test;
+      logic [1:0]  start_from;
+      logic [1:0]  finish_from;
+      logic        isave;
+      logic [3:0]  islot;
+      group = table_entry[chunk_cand[pos].index].group;
+      test = group_test[pos < RESTART_BASE ? pos / 2 : 4][group];
+      isave = chunk_cand[pos].isave && pos < RESTART_BASE;
+      islot = chunk_lane_islot[pos / 2 % 4];
+      start_from = 2'd0;
+      finish_from = 2'd0;
+      if (isave && islot == {group, 1'b0}) begin
+        start_from = 2'd1;
+      end
+      if (isave && islot == {group, 1'b1}) begin
+        finish_from = 2'd1;
+      end
+      if (chunk_cand[pos].saves[{group, 1'b0}]) begin
+        start_from = 2'd2;
+      end
+      if (chunk_cand[pos].saves[{group, 1'b1}]) begin
+        finish_from = 2'd2;
+      end
+      case ({start_from, finish_from})
+        4'b0000: ex_empty[pos] = test.both;
+        4'b0001: ex_empty[pos] = test.start_here;
+        4'b0010: ex_empty[pos] = test.start_next;
+        4'b0100: ex_empty[pos] = test.finish_here;
+        4'b1000: ex_empty[pos] = test.finish_next;
+        4'b0101: ex_empty[pos] = here_set;
+        4'b1010: ex_empty[pos] = next_set;
+        default: ex_empty[pos] = 1'b0;
+      endcase
+    end
+  end
+
+  // backreference test of a lane's first chunk
+  // the compared position is p - (b - s), and its test against the end e is written as
+  // p + s + 1 == e + b, so no sum waits on another. s equal to b compares the step's own byte,
+  // because that byte enters the history only when the step closes. The byte of the step before
+  // is taken from EP while its close marker may still wait there.
+  logic [127:0] history_same;
+  logic         forward_ready;
+  logic         forward_same;
+  logic [1:0]   ex_outcome [4];
+  logic         ex_history [4];
+
+  assign forward_ready = ep_is_byte && ep_step_tag != chunk_step_tag;
+  assign forward_same = ep_byte == chunk_byte;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [15:0] start;
+      logic [15:0] finish;
+      logic [15:0] began;
+      logic [16:0] distance;
+      logic        unset;
+      logic [6:0]  index;
+      logic        seen;
+      start = slot_of(ex_vector[lane], {chunk_lane_group[lane], 1'b0});
+      finish = slot_of(ex_vector[lane], {chunk_lane_group[lane], 1'b1});
+      began = slot_of(ex_vector[lane], 4'd15);
+      distance = {1'b0, began} - {1'b0, start};
+      unset = start == 16'hFFFF || finish == 16'hFFFF;
+      ex_history[lane] = !unset && !distance[16] && distance > 17'd128;
+      index = chunk_position[6:0] + start[6:0] - began[6:0];
+      if (began == start) begin
+        seen = 1'b1;
+      end else if (forward_ready && index == ep_position[6:0]) begin
+        seen = forward_same;
+      end else begin
+        seen = history_same[index];
+      end
+      if (unset || distance[16] || distance > 17'd128 || !seen) begin
+        ex_outcome[lane] = OUTCOME_DIE;
+      end else if (chunk_position + start + 16'd1 == finish + began) begin
+        ex_outcome[lane] = OUTCOME_PASS;
+      end else begin
+        ex_outcome[lane] = OUTCOME_STAY;
+      end
+    end
+  end
+
+  // only a lane that passes its thread's first chunk in a slot not killed is tested, and such a
+  // lane's pass makes EP take the chunk
+  logic ex_tested [4];
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      ex_tested[lane] = chunk_lane_first[lane] && chunk_lane_backref[lane];
     end
   end
 
   logic history_write;
 
-  // a byte enters the history once its step's last chunk has passed the compares
+  // a byte enters the history once its step's last chunk is placed
   assign history_write = run && ep_close && ep_is_byte;
 
   rxe_replay_unit u_replay (
-    .clk         (clk),
-    .scan_en     (scan_en),
-    .write       (history_write),
-    .write_index (ep_position[6:0]),
-    .write_byte  (ep_byte),
-    .read_index  (replay_index),
-    .read_byte   (replay_byte)
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .write        (history_write),
+    .write_index  (ep_position[6:0]),
+    .write_byte   (ep_byte),
+    .compare_byte (chunk_byte),
+    .same         (history_same)
   );
 
   // positions still to be placed
@@ -382,7 +442,7 @@ module rxe_ordered_merge
   entry_t walk_entry;
   logic [6:0] walk_fetch_addr;
 
-  assign run = ep_valid && (ep_phase == PHASE_RUN || (ep_phase == PHASE_FIRST && !needs_eval));
+  assign run = ep_valid;
   // walk_pos never passes the last position, and the zero padding keeps the read defined for every code
   logic [15:0] done_padded;
   assign done_padded = 16'(done);
@@ -406,55 +466,35 @@ module rxe_ordered_merge
     end
   end
 
-  // shared empty-group test
-  logic [3:0]  test_pos;
-  logic [2:0]  test_group;
-  logic [15:0] test_saves;
-  logic        test_isave;
-  logic [15:0] test_start;
-  logic [15:0] test_end;
-  logic        test_empty;
-  logic [3:0]  eval_pos;
-
-  always_comb begin
-    eval_pos = '0;
-    for (int pos = POSITIONS - 1; pos >= 0; pos--) begin
-      if (eval_pending[pos]) begin
-        eval_pos = 4'(pos);
-      end
+  // empty-group test of the walked entry, from the lane's capture-data register
+  function automatic logic group_empty(logic [255:0] vector, logic [2:0] group, logic [15:0] saves,
+      logic isave, logic [3:0] islot, logic [15:0] position);
+    logic [15:0] start;
+    logic [15:0] finish;
+    start = slot_of(vector, {group, 1'b0});
+    finish = slot_of(vector, {group, 1'b1});
+    if (isave && islot == {group, 1'b0}) begin
+      start = position;
     end
-  end
+    if (isave && islot == {group, 1'b1}) begin
+      finish = position;
+    end
+    if (saves[{group, 1'b0}]) begin
+      start = position + 16'd1;
+    end
+    if (saves[{group, 1'b1}]) begin
+      finish = position + 16'd1;
+    end
+    return start != 16'hFFFF && finish != 16'hFFFF && start == finish;
+  endfunction
+
+  logic test_empty;
 
   always_comb begin
     logic [255:0] vector;
-    if (walk_step) begin
-      test_pos = walk_pos;
-      test_group = walk_entry.group;
-      test_saves = walk_saves | walk_entry.saves;
-      test_isave = walk_isave;
-    end else begin
-      test_pos = eval_pos;
-      test_group = table_entry[ep_cand[eval_pos].index].group;
-      test_saves = ep_cand[eval_pos].saves;
-      test_isave = ep_cand[eval_pos].isave;
-    end
-    test_isave = test_isave && test_pos < 4'(RESTART_BASE);
-    vector = test_pos < 4'(RESTART_BASE) ? lane_vector[test_pos[2:1]] : '1;
-    test_start = slot_of(vector, {test_group, 1'b0});
-    test_end = slot_of(vector, {test_group, 1'b1});
-    if (test_isave && ep_lane_islot[test_pos[2:1]] == {test_group, 1'b0}) begin
-      test_start = ep_position;
-    end
-    if (test_isave && ep_lane_islot[test_pos[2:1]] == {test_group, 1'b1}) begin
-      test_end = ep_position;
-    end
-    if (test_saves[{test_group, 1'b0}]) begin
-      test_start = ep_position + 16'd1;
-    end
-    if (test_saves[{test_group, 1'b1}]) begin
-      test_end = ep_position + 16'd1;
-    end
-    test_empty = test_start != 16'hFFFF && test_end != 16'hFFFF && test_start == test_end;
+    vector = walk_pos < 4'(RESTART_BASE) ? lane_vector[walk_pos[2:1]] : '1;
+    test_empty = group_empty(vector, walk_entry.group, walk_saves | walk_entry.saves,
+        walk_isave && walk_pos < 4'(RESTART_BASE), ep_lane_islot[walk_pos[2:1]], ep_position);
   end
 
   cand_t walk_cand;
@@ -617,19 +657,37 @@ module rxe_ordered_merge
   // copy banks
   // a copy takes the bank of its rank among the positions that could copy, dropped or not, as
   // the cut reserved it; a dropped copy leaves its bank unused for the cycle
+  // the banks are counted from a turn that moves on past every bank reserved, so the threads
+  // that later share a list word tend to read different banks in IF
   logic [1:0] avail_bank [4];
+  logic [1:0] bank_turn;
 
   always_comb begin
     logic [2:0] rank;
+    logic [1:0] bank;
     rank = '0;
     for (int index = 0; index < 4; index++) begin
       avail_bank[index] = '0;
     end
-    for (int bank = 0; bank < 4; bank++) begin
+    for (int step = 0; step < 4; step++) begin
+      bank = bank_turn + 2'(step);
       if (alloc_ok[bank]) begin
-        avail_bank[rank[1:0]] = 2'(bank);
+        avail_bank[rank[1:0]] = bank;
         rank = rank + 3'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [1:0] reserved;
+    reserved = '0;
+    for (int pos = 0; pos < POSITIONS; pos++) begin
+      reserved = reserved + 2'(placed[pos] && copy_capable[pos]);
+    end
+    if (rst || flush) begin
+      bank_turn <= '0;
+    end else begin
+      bank_turn <= bank_turn + reserved;
     end
   end
 
@@ -738,7 +796,7 @@ module rxe_ordered_merge
       need_total = need_total + 5'(need[pos]);
       copy_total = copy_total + 5'(need[pos] && copy_capable[pos]);
     end
-    sure = (ep_phase == PHASE_RUN || (ep_phase == PHASE_FIRST && !needs_eval)) && !walk_active && !(|(need & empty))
+    sure = !walk_active && !(|(need & empty))
         && need_total + 5'd1 <= queue_room && copy_total <= 5'(avail_count);
   end
 
@@ -749,11 +807,9 @@ module rxe_ordered_merge
       ep_valid <= 1'b0;
       ep_first <= 1'b1;
       ep_list_start <= 1'b0;
-      ep_phase <= PHASE_FIRST;
     end else if (take_chunk) begin
       ep_valid <= chunk_valid;
       ep_list_start <= load && new_step;
-      ep_phase <= PHASE_FIRST;
       if (load) begin
         ep_first <= 1'b0;
       end
@@ -761,15 +817,6 @@ module rxe_ordered_merge
       ep_list_start <= 1'b0;
       if (complete) begin
         ep_valid <= 1'b0;
-      end
-      if (ep_valid && ep_phase == PHASE_FIRST && needs_eval) begin
-        ep_phase <= PHASE_SELECT;
-      end else if (ep_valid && ep_phase == PHASE_SELECT) begin
-        ep_phase <= PHASE_COMPARE;
-      end else if (ep_valid && ep_phase == PHASE_COMPARE) begin
-        ep_phase <= PHASE_EVAL;
-      end else if (ep_valid && ep_phase == PHASE_EVAL && (eval_pending & ~(POSITIONS'(1) << eval_pos)) == '0) begin
-        ep_phase <= PHASE_RUN;
       end
     end
   end
@@ -779,9 +826,6 @@ module rxe_ordered_merge
       ep_cand <= chunk_cand;
       ep_lane_ptr <= chunk_lane_ptr;
       ep_lane_islot <= chunk_lane_islot;
-      ep_lane_backref <= chunk_lane_backref;
-      ep_lane_group <= chunk_lane_group;
-      ep_lane_first <= chunk_lane_first;
       ep_emit <= chunk_emit;
       ep_close <= chunk_close;
     end else if (walk_step) begin
@@ -802,19 +846,12 @@ module rxe_ordered_merge
     if (rst || flush) begin
       done <= '0;
       empty <= '0;
-      eval_pending <= '0;
     end else if (take_chunk) begin
       done <= '0;
-      empty <= '0;
-      eval_pending <= load ? chunk_backref : '0;
+      empty <= chunk_backref & ex_empty;
     end else if (walk_step) begin
       done[walk_pos] <= 1'b0;
       empty[walk_pos] <= 1'b0;
-    end else if (ep_valid && (ep_phase == PHASE_SELECT || ep_phase == PHASE_COMPARE || ep_phase == PHASE_EVAL)) begin
-      if (eval_pending != '0) begin
-        empty[eval_pos] <= test_empty;
-        eval_pending[eval_pos] <= 1'b0;
-      end
     end else if (run) begin
       done <= done | placed | (~need & ~blocked);
     end
@@ -824,8 +861,8 @@ module rxe_ordered_merge
     for (int lane = 0; lane < 4; lane++) begin
       if (rst || flush) begin
         outcome[lane] <= OUTCOME_DIE;
-      end else if (ep_valid && ep_phase == PHASE_EVAL && ep_lane_first[lane] && ep_lane_backref[lane] && ep_emit[lane]) begin
-        outcome[lane] <= eval_outcome[lane];
+      end else if (ex_tested[lane]) begin
+        outcome[lane] <= ex_outcome[lane];
       end
     end
   end
@@ -852,68 +889,46 @@ module rxe_ordered_merge
 
   always_comb begin
     ep_unverified = walk_step && walk_unverified;
-    if (ep_valid && ep_phase == PHASE_COMPARE) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        if (ep_lane_first[lane] && ep_lane_backref[lane] && ep_emit[lane] && eval_history[lane]) begin
-          ep_unverified = 1'b1;
-        end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (ex_tested[lane] && ex_history[lane]) begin
+        ep_unverified = 1'b1;
       end
     end
   end
 
   // DP
-  survivor_t head [4];
-  logic [3:0] take;
-  logic [3:0] take_survivor;
-  logic [3:0] take_close;
-  logic [3:0] duplicate;
-  logic [3:0] keep;
-  logic [2:0] take_count;
-  logic       close_now;
+  survivor_t   head [4];
+  logic [14:0] head_pair [4];
+  logic [3:0]  take;
+  logic [3:0]  take_survivor;
+  logic [3:0]  take_close;
+  logic [3:0]  duplicate;
+  logic [3:0]  keep;
+  logic [2:0]  take_count;
+  logic        close_now;
 
   logic [14:0] cam [LIST_LIMIT];
   logic [LIST_LIMIT-1:0] cam_valid;
   logic [7:0]  cam_count;
+  logic [14:0] pending [4];
+  logic [3:0]  pending_valid;
   logic [7:0]  list_count;
   logic [4:0]  words_done;
   logic [1:0]  tail_count;
   logic [15:0] tail [3];
   logic        dp_half;
 
-  // a live entry waits at the head for a registered lookup of its pair, so the compare stays
-  // out of the packing path
-  logic        lookup_valid;
-  logic        lookup_done;
-  logic [14:0] lookup_query;
-  logic        lookup_hit;
-  logic        lookup_start;
-  logic [14:0] lookup_next;
-  logic        lookup_used;
-
   always_comb begin
     logic stopped;
     stopped = 1'b0;
     take_count = '0;
     close_now = 1'b0;
-    lookup_start = 1'b0;
-    lookup_next = '0;
-    lookup_used = 1'b0;
     for (int index = 0; index < 4; index++) begin
       head[index] = queue[4'(queue_head + 4'(index))];
-      if (!stopped && queue_count > 5'(index) && head[index].check) begin
-        if (lookup_done && !lookup_used) begin
-          lookup_used = 1'b1;
-        end else begin
-          stopped = 1'b1;
-          lookup_start = !lookup_valid && !lookup_used;
-          lookup_next = {head[index].pc, head[index].ptr};
-        end
-      end
+      head_pair[index] = {head[index].pc, head[index].ptr};
       take[index] = word_room && !stopped && queue_count > 5'(index);
       take_close[index] = take[index] && head[index].close;
       take_survivor[index] = take[index] && !head[index].close;
-      duplicate[index] = take_survivor[index] && head[index].check && lookup_hit;
-      keep[index] = take_survivor[index] && !duplicate[index];
       if (take[index]) begin
         take_count = take_count + 3'd1;
       end
@@ -922,31 +937,33 @@ module rxe_ordered_merge
         stopped = 1'b1;
       end
     end
-    lookup_used = lookup_used && word_room;
-    if (!word_room) begin
-      lookup_start = 1'b0;
-    end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst || flush || lookup_used) begin
-      lookup_valid <= 1'b0;
-      lookup_done <= 1'b0;
-    end else if (lookup_start) begin
-      lookup_valid <= 1'b1;
-      lookup_done <= 1'b0;
-      lookup_query <= lookup_next;
-    end else if (lookup_valid) begin
-      lookup_done <= 1'b1;
-    end
-  end
+  // live-pair check
+  // an entry ahead is taken whenever this one is, so its compare needs no take, and one that
+  // is dropped has its pair held already, so the compares need no chain of drops
+  logic [3:0] pair_held;
 
-  always_ff @(posedge clk) begin
-    lookup_hit <= 1'b0;
-    for (int entry = 0; entry < LIST_LIMIT; entry++) begin
-      if (cam_valid[entry] && cam[entry] == lookup_query) begin
-        lookup_hit <= 1'b1;
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      pair_held[index] = 1'b0;
+      for (int entry = 0; entry < LIST_LIMIT; entry++) begin
+        if (cam_valid[entry] && cam[entry] == head_pair[index]) begin
+          pair_held[index] = 1'b1;
+        end
       end
+      for (int other = 0; other < 4; other++) begin
+        if (pending_valid[other] && pending[other] == head_pair[index]) begin
+          pair_held[index] = 1'b1;
+        end
+      end
+      for (int other = 0; other < index; other++) begin
+        if (head[other].check && head_pair[other] == head_pair[index]) begin
+          pair_held[index] = 1'b1;
+        end
+      end
+      duplicate[index] = take_survivor[index] && head[index].check && pair_held[index];
+      keep[index] = take_survivor[index] && !duplicate[index];
     end
   end
 
@@ -1024,25 +1041,59 @@ module rxe_ordered_merge
     end
   end
 
-  // a new pair enters the table a cycle after its entry is taken, which is still before the
-  // next lookup compares, since a lookup starts at the earliest in the cycle after a use
-  logic cam_write;
-
+  // pending pairs
+  // the pairs kept in the close cycle belong to the list that closes, so none becomes pending
   always_ff @(posedge clk) begin
-    if (rst || flush || close_now) begin
-      cam_write <= 1'b0;
-    end else begin
-      cam_write <= lookup_used && !lookup_hit;
+    for (int index = 0; index < 4; index++) begin
+      if (rst || flush || close_now) begin
+        pending_valid[index] <= 1'b0;
+      end else begin
+        pending_valid[index] <= keep[index] && head[index].check;
+      end
+      pending[index] <= head_pair[index];
     end
   end
 
+  // the k-th pending pair goes to entry n + k, so each bank of 32 takes one pair at most; a
+  // pair past the list limit has no entry, and its window ends as unverified
+  logic [2:0]  pending_total;
+  logic        bank_write [4];
+  logic [5:0]  bank_row [4];
+  logic [14:0] bank_pair [4];
+
+  always_comb begin
+    logic [7:0] address;
+    pending_total = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_write[bank] = 1'b0;
+      bank_row[bank] = '0;
+      bank_pair[bank] = '0;
+    end
+    for (int index = 0; index < 4; index++) begin
+      address = cam_count + 8'(pending_total);
+      if (pending_valid[index]) begin
+        bank_write[address[1:0]] = 1'b1;
+        bank_row[address[1:0]] = address[7:2];
+        bank_pair[address[1:0]] = pending[index];
+        pending_total = pending_total + 3'd1;
+      end
+    end
+  end
+
+  // a close discards the write of its cycle
   always_ff @(posedge clk) begin
     if (rst || flush || close_now) begin
       cam_count <= '0;
       cam_valid <= '0;
-    end else if (cam_write) begin
-      cam_valid[cam_count[6:0]] <= 1'b1;
-      cam_count <= cam_count + 8'd1;
+    end else begin
+      cam_count <= cam_count + 8'(pending_total);
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int row = 0; row < LIST_LIMIT / 4; row++) begin
+          if (bank_write[bank] && bank_row[bank] == 6'(row)) begin
+            cam_valid[4 * row + bank] <= 1'b1;
+          end
+        end
+      end
     end
   end
 
@@ -1052,7 +1103,7 @@ module rxe_ordered_merge
 
     rxe_clock_gate u_gate (
       .clk         (clk),
-      .enable      (cam_write && cam_count[6:0] == 7'(entry)),
+      .enable      (bank_write[entry % 4] && bank_row[entry % 4] == 6'(entry / 4)),
       .test_enable (scan_en),
       .gated_clk   (pair_clk)
     );
@@ -1060,7 +1111,7 @@ module rxe_ordered_merge
     logic [14:0] stored;
 
     always_ff @(posedge pair_clk) begin
-      stored <= lookup_query;
+      stored <= bank_pair[entry % 4];
     end
 
     assign cam[entry] = stored;
