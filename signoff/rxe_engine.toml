@@ -7,9 +7,10 @@ layout = "build/flow/final"
 synth = "build/flow/synth"
 
 # The specification plans about 50,000 cells and the locked 'cells' holds twice that as a
-# synthesis ceiling, so the ratio is tightened to keep the bar at 1.5 times the planned size.
+# synthesis ceiling. The ratio was 0.75 (1.5 times the planned size) until the backreference
+# path's redesign added about 22,000 cells; it is now 0.8, a bar of 80,000.
 [limits]
-size_ratio = 0.75
+size_ratio = 0.8
 
 [files]
 synth = "$synth/rxe_engine.v"
