@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed twice before the RTL was written, and its backreference
-path once more before that path was redesigned. Each review worked from the
+path twice more, before each of the two redesigns that changed its structure. Each review worked from the
 requirements and the plan alone. The
 first review worked concrete cases through the data path, the limits and the
 budgets. The second review read the revised plan for the same kinds of fault.
@@ -282,3 +282,76 @@ findings were folded into the chapter before the change.
      - note
      - The compare takes the step's byte when s = b, as the RTL did already.
      - run ``backref`` (s = b with a different byte 128 back)
+
+Review of the capture read in IF
+--------------------------------
+
+The fourth review read the specification and the change of the core chapter
+that reads each thread's capture vector when it leaves IF and runs the
+backreference and empty-group tests in EX, before the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C3-1
+     - The text no longer loaded all ones for vector 0, so a vector-0 thread
+       with a save would copy the previous thread's vector.
+     - serious
+     - Vector 0 loads all ones into the early register, and the
+       capture-data register follows it.
+     - runs ``directed`` and ``random``
+   * - C3-2
+     - Byte p - 1 was forwarded whenever the compared position was p - 1,
+       which compares the step's byte with itself in later words of a list.
+     - serious
+     - The byte is forwarded only while EP's last chunk belongs to the step
+       before.
+     - run ``backref``
+   * - C3-3
+     - The register timing holds only if copy writes are never held.
+     - minor
+     - Copy writes come exactly one cycle after placement and are never
+       held.
+     - runs ``banks`` and ``fork``
+   * - C3-4
+     - Whether the program map is reset was not stated, and the read
+       condition left out the entry's valid bit.
+     - minor
+     - The map is not reset, like the program copies, and a read needs a
+       valid entry, a set map bit and a pointer other than 0.
+     - runs ``reset_core`` and ``config``
+   * - C3-5
+     - Killed slots and the end-of-window read still read vectors.
+     - minor
+     - Killed lanes and the end-of-window read make no read.
+     - run ``directed``
+   * - C3-6
+     - The path from the list's read data to the capture banks was not
+       budgeted.
+     - minor
+     - IF reads in every cycle that it holds a thread and keeps the read of
+       the advancing cycle, so the advance never reaches the banks, and the
+       map sits beside the lanes.
+     - placement and sign-off ``slack``
+   * - C3-7
+     - The empty-group tests lengthen the lanes' walk in EX, with no budget.
+     - minor
+     - The tests are computed for every group ahead of the walk.
+     - placement and sign-off ``slack``
+   * - C3-8
+     - The order of the bank's users was incomplete.
+     - note
+     - One order: DP write, urgent formatter read, EX reads, IF reads,
+       formatter read.
+     - run ``backpressure``
+   * - C3-9
+     - Wording, and where the new registers are placed.
+     - note
+     - Reworded; the registers sit in the capture unit.
+     - none (text)
