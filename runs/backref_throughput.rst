@@ -49,3 +49,37 @@ whole file                 14,345  131,053  9.14
 From the cycle of every accepted payload beat, a step costs about 0.3 + 2.98
 cycles for each thread of its list read, so nearly all the time grows with
 the threads. The figure stands in ``signoff/pending`` until it meets 1.05.
+
+Three designs
+-------------
+
+The core chapter was changed and reviewed before each design's RTL (see the
+design review). Each design was measured with ``signoff run --only
+design,bench`` and placed with the flow's placement stage (func, SS, before
+the clock tree). Cells are those of the synthesized netlist, macros and
+clock gates included.
+
+=====================================  ==========  ============  ======  =============
+Design                                 Commit      Figure        Cells   Setup, placed
+=====================================  ==========  ============  ======  =============
+frozen RTL                             11d7ed0     9.1358        56,773  +59.0 ps
+1. four live-pair queries a cycle      9cfa8bb     3.1826        67,412  +57.2 ps
+2. tests in EP's first cycle           3c71e85     1.9019        74,344  +45.7 ps
+3. capture read in IF, tests in EX     400685f     1.5147
+   with the copy banks taken in turn   4ea8c2f     1.2110        78,719  +28.0 ps
+=====================================  ==========  ============  ======  =============
+
+Design 1 removed the wait of every live thread in DP. The rest was the EP
+cycles of chunks with a backreference test, three each before design 2 and
+one after it. Design 3 reads the vector one stage earlier, so the tests run in
+EX and EP places every chunk in its first cycle. Most IF reads that could not
+be served then met another lane's read of the same bank, because every
+single-copy chunk took the lowest free bank; taking the banks in turn halved
+the remaining excess.
+
+All that remains is in the ``(\w+) \1`` window (5,570 cycles against a cost of
+2,529). There EX waits for lanes that pass their successors over two cycles,
+since a lane passes two candidates a cycle at most. That is the lanes' width,
+not the backreference path, so after three designs the figure stays in
+``signoff/pending`` at 1.2110. The workload's ``step_cost_ratio`` stayed at
+1.0211 through all three.
