@@ -459,7 +459,7 @@ logic at the top             26,100
 The merge is larger than planned mainly through the 12 candidate positions
 of a chunk (each with two 96-to-1 lookups), the pair and quad ports of the
 epsilon table, the survivor queue's write select and the 128 live pairs, whose
-compare alone takes about 3,400 cells. The live pairs, the history bytes and
+four queries take about 13,000 cells. The live pairs, the history bytes and
 the epsilon entries sit behind clock gates of their own, so their flip-flops
 need no hold multiplexers. The early registers of the lanes add 1,024
 flip-flops to the capture unit. The whole engine comes to about 78,700 cells,
