@@ -155,6 +155,13 @@ Run                 Vectors          Purpose                                Find
                                      s = b on a byte that differs from the  B1-16
                                      one 128 back, with the staying thread
                                      as the 129th of its list.
+                                     Groups of one byte, ``(.)``, ``(a)``   C3-2
+                                     and ``([b-e])``, compared at the next
+                                     step from the first, second and third
+                                     word of lists of 29 threads, on texts
+                                     without equal neighbours and with a
+                                     pair at the end, and behind lists of
+                                     one word.
 ``errors``          errors           Pairing (older packet dropped, newer   R5
                                      packet aborts the head) and framing
                                      (short, long, null keep lanes).
@@ -372,6 +379,38 @@ on more than the ports can show.
   byte. The model keeps that thread, so its list of 129 threads ends the
   window as unverified, and a thread that died on the byte 128 back would
   leave 128 and no match.
+
+Cases of the capture read in IF
+-------------------------------
+
+The findings C3 are those of the review of the capture read in IF, with the
+backreference and empty-group tests in EX (Engine core, sections Instruction
+execution, Capture vectors and Backreference history).
+
+The C3-2 windows hold 28 or 29 threads in every list, from anchored lazy
+loops, so a list read takes eight words. The ``BACKREF`` of a group of one
+byte compares byte p - 1 from list index 0, 4 to 6 or 8 to 10. The self-test
+records every compare and checks that the windows hold compares of byte p - 1
+from the intended word, more than 129 bytes into the window and behind a list
+of more than 16 threads. It also runs each window with two faults and checks
+that the result changes: byte p - 129 in place of byte p - 1 for a first-word
+compare (a missing forward), and the step's own byte for a later-word compare
+(a forward that is not limited to the step before).
+
+A first-word compare needs the forward when its list's first word is read
+right after the step before has issued its last slot. The first word of step
+p is complete once step p - 1 has passed its first two words, which takes
+LR, IF, EX, EP, DP and LW, six cycles, while the eight words of step p - 1
+take eight cycles of LR at least. Step p then reads its first word in the
+cycle after the last slot of step p - 1, its chunk passes EX in the cycle in
+which EP places the close marker of step p - 1, and the history does not
+hold byte p - 1 yet. Behind a list of one word, as in the short ``(.)\1``
+windows, the first word of the next list comes four cycles after the close
+marker, so those windows do not need the forward. Holds of EX or EP delay
+both steps alike and do not open a gap. The argument rests on the timing of
+the chapter and was not checked against a mutant. It fails only if a later
+step's first word reaches LR late for a reason that the chapter does not
+give.
 
 Known misses
 ------------

@@ -6,8 +6,8 @@ from pathlib import Path
 from model.engine import Beat, Engine, Packet, cost_sum, largest_cost, make_packet
 from model.generate import PatternMaker, fitting_rule, likely_text
 from model.isa import (
-    ANY, BACKREF, EPSILON_BASE, FAIL, MATCH, MATCHED, NO_MATCH, NRANGE, RANGE, UNSET, UNVERIFIED, ClosureEntry,
-    Instruction, RuleEntry,
+    ANY, BACKREF, BACKREF_SLOT, EPSILON_BASE, FAIL, MATCH, MATCHED, NO_MATCH, NRANGE, RANGE, UNSET,
+    UNVERIFIED, ClosureEntry, Instruction, RuleEntry,
     candidate_descriptor, program_descriptor, rule_descriptor,
 )
 from model.loader import Image, LoadError, load
@@ -553,6 +553,24 @@ def backref():
     vectors.configure({0: "s = b beside 128 live leaves"}, image=same_start_image())
     same_start = vectors.window(0, b"b" * 130 + b"t" + b"a" * 8, offset=0)
 
+    vectors.comment("groups of one byte compared at the next step, from the first, second and third word of lists of")
+    vectors.comment("29 threads, and behind lists of one word")
+    forward = []
+    for group, place, letters in (("(.)", 0, b"abcdefgh"), ("(.)", 2, b"abcdefgh"), ("(.)", 4, b"abcdefgh"),
+                                  ("(a)", 0, b"abcd"), ("(a)", 2, b"abcd"), ("(a)", 5, b"abcd"),
+                                  ("([b-e])", 3, b"abcdef")):
+        rule = padded_rule(group, place)
+        image = vectors.configure({0: rule})
+        pair = bytes([letters[-1]]) * 2 if group == "(.)" else bytes([letters[1]]) * 2 if group != "(a)" else b"aa"
+        for offset, data in ((0, period_text(rng, 129, 150, letters)),
+                             (600, period_text(rng, 131, 140, letters[:-1] if group == "(.)" else letters,
+                                               pair))):
+            tag = vectors.window(0, data, offset=offset)
+            forward.append((tag, image, data, offset, place))
+    vectors.configure({0: "(.)\\1", 1: "(a)\\1", 2: "x(.)\\1"})
+    for rule, data in ((0, b"abcdcbaxyzzy"), (1, b"babcabaab"), (2, b"xyxzxaxbbxcc")):
+        vectors.window(rule, data)
+
     def check(results):
         by_tag = {result.tag: result for result in results}
         for lane, tag in enumerate(vector_zero):
@@ -563,6 +581,14 @@ def backref():
             assert by_tag[tag].status == MATCHED and by_tag[tag].slots[4] != UNSET
         assert by_tag[same_start].status == UNVERIFIED
         assert by_tag[same_start].list_sizes[-4:] == [9, 17, 33, 65]
+        for tag, image, data, offset, place in forward:
+            outcome, compares = compare_trace(image, 0, data, offset)
+            assert (outcome.status, outcome.slots) == (by_tag[tag].status, by_tag[tag].slots)
+            near = [index for position, index, compared, before in compares
+                    if compared == position - 1 and before > 16 and position - offset > 129]
+            assert near and all(index // 4 == place // 2 for index in near)
+            wrong = compare_trace(image, 0, data, offset, "stale" if place == 0 else "own")[0]
+            assert (wrong.status, wrong.slots) != (outcome.status, outcome.slots)
     return vectors, check
 
 
@@ -697,6 +723,74 @@ def same_start_image():
     words[loop] = Instruction(RANGE, ord("b"), ord("b"), loop, on_t, True, live=True).encode()
     words[on_t] = Instruction(RANGE, ord("t"), ord("t"), 96, live=True).encode()
     return Image(words, {0: RuleEntry(101, True)}, 67, len(entries))
+
+
+# byte p - 1 of a backreference
+
+class CompareTrace(Window):
+    # Records (p, list index, compared position, size of the list before) for every compare that reaches the
+    # history. A fault takes byte p - 129 for a first-word compare of byte p - 1 behind a list of five words or
+    # more ("stale"), or byte p for a later-word compare of byte p - 1 ("own").
+    def __init__(self, program, entry, anchored, data, offset, fault=None):
+        super().__init__(program, entry, anchored, data, offset)
+        self.fault = fault
+        self.compares = []
+        self.before = []
+        self.listing = []
+
+    def step(self, current, byte, position):
+        self.listing = current.threads
+        following = super().step(current, byte, position)
+        self.before = current.threads
+        return following
+
+    def backref(self, address, instruction, vector, byte, position, following):
+        index = next(i for i, (at, held) in enumerate(self.listing) if at == address and held is vector)
+        start = vector.slots[2 * instruction.lo]
+        began = vector.slots[BACKREF_SLOT]
+        if UNSET in (start, began, vector.slots[2 * instruction.lo + 1]) or start > began:
+            return super().backref(address, instruction, vector, byte, position, following)
+        compared = start + position - began
+        self.compares.append((position, index, compared, len(self.before)))
+        stale = self.fault == "stale" and index < 4 and len(self.before) > 16
+        own = self.fault == "own" and index >= 4
+        if compared == position - 1 and (stale or own):
+            saved = self.data
+            shown = bytearray(saved)
+            if own:
+                shown[compared - self.offset] = byte
+            elif compared - 128 >= self.offset:
+                shown[compared - self.offset] = saved[compared - 128 - self.offset]
+            self.data = bytes(shown)
+            try:
+                return super().backref(address, instruction, vector, byte, position, following)
+            finally:
+                self.data = saved
+        return super().backref(address, instruction, vector, byte, position, following)
+
+
+def compare_trace(image, rule, data, offset=0, fault=None):
+    entry = image.rules[rule]
+    window = CompareTrace(Program(image.words), entry.entry, entry.anchored, bytes(data), offset, fault)
+    return window.run(), window.compares
+
+
+def padded_rule(group, place, count=14):
+    # Anchored lazy loops, one per alternative, keep every list at 2 * count + 1 threads. The BACKREF thread
+    # of the alternative at place sits at list index 2 * place.
+    branches = [f".*?{mark}" for mark in "!#%&@~;:=<>,_-"[:count - 1]]
+    branches.insert(place, f".*?{group}\\1")
+    return "^(?:" + "|".join(branches) + ")"
+
+
+def period_text(rng, period, length, letters=b"abcdefgh", tail=b""):
+    # no two equal neighbours, also across the period, so byte p - 129 equals byte p for a period of 129
+    cycle = bytearray([rng.choice(letters)])
+    while len(cycle) < period:
+        last = len(cycle) == period - 1
+        cycle.append(rng.choice([letter for letter in letters
+                                 if letter != cycle[-1] and not (last and letter == cycle[0])]))
+    return bytes(cycle[i % period] for i in range(length)) + tail
 
 
 # timed backreferences
