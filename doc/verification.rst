@@ -133,6 +133,16 @@ Run                 Vectors          Purpose                                Find
                                      group from the restart and met
                                      again in the first group of the
                                      next list.                             B1-10
+                                     A thread with a vector of its own      C3-1
+                                     that saves in lane k, followed in
+                                     lane k of the next word by a thread
+                                     of vector 0 that saves on the same
+                                     byte, in each lane, and ``(a)b``
+                                     unanchored on "xab".
+                                     An end-of-window read of 32 saving     C3-5
+                                     threads ahead of a ``MATCH_END``,
+                                     and a ``MATCH`` in lane 0 ahead of a
+                                     word whose threads read vectors.
 ``backref``         backref,         Backreferences, with the history       R3, R4
                     backref_timed    boundary at 128 and 129 bytes. Every
                                      history byte is read by a compare
@@ -411,6 +421,15 @@ both steps alike and do not open a gap. The argument rests on the timing of
 the chapter and was not checked against a mutant. It fails only if a later
 step's first word reaches LR late for a reason that the chapter does not
 give.
+
+The C3-1 windows match with slot 0 alone, so a copy taken from the earlier
+thread's vector shows as slots 4 and 5 at the result. The C3-5 cases check
+results only. The cycles that a killed lane or the end-of-window read could
+lose are not measured.
+
+C3-3 and C3-4 have no cases yet. A file that runs after a reset with only its
+rule entries written would rely on the program of the file before it, and
+the filling of the packed-word queue is not visible at the ports.
 
 Known misses
 ------------

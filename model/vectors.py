@@ -6,7 +6,7 @@ from pathlib import Path
 from model.engine import Beat, Engine, Packet, cost_sum, largest_cost, make_packet
 from model.generate import PatternMaker, fitting_rule, likely_text
 from model.isa import (
-    ANY, BACKREF, BACKREF_SLOT, EPSILON_BASE, FAIL, MATCH, MATCHED, NO_MATCH, NRANGE, RANGE, UNSET,
+    ANY, BACKREF, BACKREF_SLOT, EPSILON_BASE, FAIL, MATCH, MATCH_END, MATCHED, NO_MATCH, NRANGE, RANGE, UNSET,
     UNVERIFIED, ClosureEntry, Instruction, RuleEntry,
     candidate_descriptor, program_descriptor, rule_descriptor,
 )
@@ -236,8 +236,32 @@ def directed():
     close_pair = [vectors.window(0, b"ab" * 10 + b"m", offset=40), vectors.window(0, b"aabbbabm", offset=90),
                   vectors.window(1, b"m", offset=60)]
 
+    vectors.comment("fourteenth configuration: a thread with a vector passes a chunk in lane k, and the thread of vector 0")
+    vectors.comment("in lane k of the next word saves on the same byte, so its copy must not take the earlier vector")
+    vectors.configure({lane: f"vector 0 saves behind a vector in lane {lane}" for lane in range(4)},
+                      image=copy_source_image())
+    copy_source = [vectors.window(lane, b"xab", offset=40 + lane) for lane in range(4)]
+    vectors.configure({0: "(a)b", 1: "x(a)b|(c)"})
+    for data in (b"xab", b"xaab", b"cxab"):
+        vectors.window(0, data)
+        vectors.window(1, data)
+
+    vectors.comment("fifteenth configuration: an end-of-window read of 32 saving threads ahead of a MATCH_END, and a")
+    vectors.comment("MATCH in lane 0 ahead of a word whose threads read their vectors")
+    vectors.configure({0: "32 saving threads at the window end", 1: "MATCH in lane 0"}, image=window_end_image())
+    window_end = [vectors.window(0, b"abcde", offset=70), vectors.window(1, b"ab", offset=80),
+                  vectors.window(0, b"vwxyz", offset=90)]
+
     def check(results):
         by_tag = {result.tag: result for result in results}
+        for lane, tag in enumerate(copy_source):
+            assert by_tag[tag].status == MATCHED and by_tag[tag].list_sizes == [5 + lane, 2, 2, 1]
+            assert by_tag[tag].slots == (40 + lane,) + (UNSET,) * 15
+        for tag in window_end[::2]:
+            assert by_tag[tag].status == MATCHED and by_tag[tag].list_sizes == [2, 3, 5, 9, 17, 33]
+            assert by_tag[tag].slots[9] != UNSET and by_tag[tag].slots[0] == UNSET
+        assert by_tag[window_end[1]].status == MATCHED and by_tag[window_end[1]].list_sizes == [8]
+        assert by_tag[window_end[1]].slots == (80,) + (UNSET,) * 15
         assert by_tag[stays[0]].status == MATCHED and by_tag[stays[0]].list_sizes == [1] * 13
         assert by_tag[stays[1]].status == MATCHED
         for tag in close_pair:
@@ -629,6 +653,53 @@ def vector_zero_image():
         tail = [ClosureEntry(filler, 1 << (8 + index)) for index in range(lane)] + [ClosureEntry(zero)]
         rules[lane] = RuleEntry(closure(*seed, *tail), True)
     return finish(rules, 6)
+
+
+def copy_source_image():
+    # Rule k seeds two words. Lane k of word 0 holds a thread whose vector has slot 4 set and saves slot 5 on
+    # "x". Lane k of word 1 holds vector 0 at an instruction that saves slot 0 on "x", so its copy has slot 4 unset
+    # and the window matches with slot 0 alone.
+    words, closure, finish = small_program()
+    match, sink, filler, reader, saver, second = range(6)
+    words[match] = Instruction(MATCH).encode()
+    words[sink] = Instruction(ANY, 0, 0, sink).encode()
+    words[filler] = Instruction(ANY, 0, 0, sink, live=True).encode()
+    words[reader] = Instruction(RANGE, ord("x"), ord("x"), sink, slot=5, save=True, live=True).encode()
+    words[second] = Instruction(RANGE, ord("a"), ord("a"), match).encode()
+    words[saver] = Instruction(RANGE, ord("x"), ord("x"), second, slot=0, save=True).encode()
+    rules = {}
+    for lane in range(4):
+        seed = [ClosureEntry(filler, 1 << (8 + index)) for index in range(4)]
+        seed[lane] = ClosureEntry(reader, 1 << 4)
+        tail = [ClosureEntry(filler, 1 << (12 + index)) for index in range(lane)] + [ClosureEntry(saver)]
+        rules[lane] = RuleEntry(closure(*seed, *tail), True)
+    return finish(rules, 6)
+
+
+def window_end_image():
+    # Rule 0 grows a tree of saving threads to 32 leaves in five bytes, and a chain of the same length ends at a
+    # MATCH_END behind them, so the end-of-window read holds 32 threads that could read before the MATCH_END.
+    # Rule 1 seeds a MATCH in lane 0 ahead of three fillers and a word of four threads with vectors of their own.
+    words = [Instruction(FAIL).encode()] * 128
+    for node in range(31):
+        words[node] = Instruction(ANY, 0, 0, 2 * node + 1, 2 * node + 2, True, node % 8, True).encode()
+    for node in range(31, 63):
+        words[node] = Instruction(ANY, 0, 0, node, slot=node % 8, save=True).encode()
+    chain = list(range(63, 68))
+    finish_at, match, sink, reader = 68, 69, 70, 71
+    for here, there in zip(chain, chain[1:] + [finish_at]):
+        words[here] = Instruction(ANY, 0, 0, there, slot=9, save=True).encode()
+    words[finish_at] = Instruction(MATCH_END).encode()
+    words[match] = Instruction(MATCH).encode()
+    words[sink] = Instruction(ANY, 0, 0, sink, live=True).encode()
+    words[reader] = Instruction(ANY, 0, 0, sink, slot=6, save=True, live=True).encode()
+    entries = [ClosureEntry(0), ClosureEntry(chain[0], 1 << 10, True),
+               ClosureEntry(match, 1 << 0)]
+    entries += [ClosureEntry(sink, 1 << (11 + index)) for index in range(3)]
+    entries += [ClosureEntry(reader, 1 << (1 + index), index == 3) for index in range(4)]
+    for index, entry in enumerate(entries):
+        words[96 + index] = entry.encode()
+    return Image(words, {0: RuleEntry(96, True), 1: RuleEntry(98, True)}, 72, len(entries))
 
 
 def hidden_history_image():
