@@ -24,7 +24,8 @@ cost of its largest window (``W``), which sets the watchdog. The descriptor and
 payload streams are driven independently, each with its own seeded gaps, and
 ``res_ready`` follows a seeded pattern of random cycles and holds. A run that
 reads several files applies both resets between them, because each file's tags
-and configuration stand alone.
+and configuration stand alone, except for ``config_kept`` (see Cases of the
+capture read in IF).
 
 Three files are timed: ``workload``, ``early`` and ``backref_timed``. In
 whatever run reads them, they are driven without gaps and with ``res_ready``
@@ -179,8 +180,12 @@ Run                 Vectors          Purpose                                Find
                                      limit with live pairs of vector 0,
                                      each followed by one whose seed list
                                      holds the same pairs.
-``config``          config           Configuration between candidates,
-                                     held until the engine is idle.
+``config``          config,          Configuration between candidates,
+                    config_kept      held until the engine is idle.
+                                     Windows with saves and                 C3-4
+                                     backreferences, run again after the
+                                     reset between the files with only
+                                     the rule entries written.
 ``banks``           banks            Many saves per byte on several
                                      threads, so capture banks collide.
 ``fork``            fork, early      Lists of 16, 32 and 64 threads that    S2, S5
@@ -427,9 +432,14 @@ thread's vector shows as slots 4 and 5 at the result. The C3-5 cases check
 results only. The cycles that a killed lane or the end-of-window read could
 lose are not measured.
 
-C3-3 and C3-4 have no cases yet. A file that runs after a reset with only its
-rule entries written would rely on the program of the file before it, and
-the filling of the packed-word queue is not visible at the ports.
+``config_kept`` is the one file that does not stand alone. It writes only
+rule entries and runs the windows of the last configuration of ``config``
+over the program that ``config`` left, across the reset between the two
+files. That reset lowers both pins, which acts as ``rst_core_n`` alone. The
+self-test checks that both files give the same results.
+
+C3-3 has no case yet, and the filling of the packed-word queue would not be
+visible at the ports.
 
 Known misses
 ------------

@@ -33,6 +33,7 @@ class VectorFile:
         self.patterns = {}
         self.checked = set()
         self.windows = []
+        self.kept = None
 
     def comment(self, text):
         self.items.append(("text", f"# {text}"))
@@ -81,7 +82,19 @@ class VectorFile:
         return tag
 
     def run(self):
-        return Engine().run(self.descriptors, self.packets)
+        engine = Engine()
+        if self.kept is not None:
+            engine.words = list(self.kept.words)
+        return engine.run(self.descriptors, self.packets)
+
+    def rules_only(self, patterns, image):
+        # the program words are left from the file before, across the reset between files
+        self.kept = image
+        self.patterns = dict(patterns)
+        self.checked = set(patterns)
+        self.comment("rule entries only, over the program of the file before")
+        for index, rule in sorted(image.rules.items()):
+            self.descriptor(rule_descriptor(index, rule))
 
     def cross_check(self, results):
         compared = 0
@@ -1122,6 +1135,11 @@ def config():
     vectors.configure({0: "(x+)(y+)"})
     vectors.window(0, b"axxyyb")
     vectors.window(5, b"iii", note="rule 5 written invalid by the last configuration")
+
+    vectors.comment("saves and backreferences, run again by config_kept after a reset that keeps the program")
+    vectors.configure(KEPT_RULES)
+    for rule, data in KEPT_TEXTS:
+        vectors.window(rule, data, offset=5)
     return vectors, None
 
 
@@ -1356,6 +1374,23 @@ def long_stream():
     return vectors, None
 
 
+KEPT_RULES = {0: "(a+)b\\1", 1: "(\\w+) \\1", 2: "x(y)?z\\1", 3: "(a)(b)?c"}
+KEPT_TEXTS = [(0, b"xaaabaaay"), (1, b"the cat cat"), (2, b"xzq"), (2, b"xyzy"), (3, b"zacab"), (0, b"abab")]
+
+
+def config_kept():
+    vectors = VectorFile("config_kept", "the windows of the last configuration of config, after a reset that kept the program")
+    vectors.rules_only(KEPT_RULES, load({index: translate(text) for index, text in KEPT_RULES.items()}))
+    for rule, data in KEPT_TEXTS:
+        vectors.window(rule, data, offset=5)
+
+    def check(results):
+        loaded = config()[0].run()[-len(KEPT_TEXTS):]
+        assert [(r.status, r.slots) for r in results] == [(r.status, r.slots) for r in loaded]
+        assert any(r.status == MATCHED and r.slots[3] != UNSET for r in results)
+    return vectors, check
+
+
 BUILDERS = {
     "directed": directed,
     "workload": workload,
@@ -1363,6 +1398,7 @@ BUILDERS = {
     "backref_timed": backref_timed,
     "errors": errors,
     "config": config,
+    "config_kept": config_kept,
     "banks": banks,
     "fork": fork,
     "dedup_held": dedup_held,

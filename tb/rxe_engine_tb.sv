@@ -831,6 +831,7 @@ module rxe_engine_tb;
       "fork": return "tests/cases/fork.vec,tests/cases/early.vec";
       "backref": return "tests/cases/backref.vec,tests/cases/backref_timed.vec";
       "backpressure": return "tests/cases/long.vec,tests/cases/dedup_held.vec";
+      "config": return "tests/cases/config.vec,tests/cases/config_kept.vec";
       "reset_core", "reset_pb": return "tests/cases/long.vec";
       "random": return "tests/cases/random1.vec,tests/cases/random2.vec,tests/cases/random3.vec";
       default: return {"tests/cases/", test_name, ".vec"};
