@@ -6,8 +6,8 @@ from pathlib import Path
 from model.engine import Beat, Engine, Packet, cost_sum, largest_cost, make_packet
 from model.generate import PatternMaker, fitting_rule, likely_text
 from model.isa import (
-    ANY, BACKREF, EPSILON_BASE, FAIL, MATCH, MATCHED, NO_MATCH, NRANGE, RANGE, UNSET, UNVERIFIED, ClosureEntry,
-    Instruction, RuleEntry,
+    ANY, BACKREF, BACKREF_SLOT, EPSILON_BASE, FAIL, MATCH, MATCH_END, MATCHED, NO_MATCH, NRANGE, RANGE, UNSET,
+    UNVERIFIED, ClosureEntry, Instruction, RuleEntry,
     candidate_descriptor, program_descriptor, rule_descriptor,
 )
 from model.loader import Image, LoadError, load
@@ -33,6 +33,7 @@ class VectorFile:
         self.patterns = {}
         self.checked = set()
         self.windows = []
+        self.kept = None
 
     def comment(self, text):
         self.items.append(("text", f"# {text}"))
@@ -81,7 +82,19 @@ class VectorFile:
         return tag
 
     def run(self):
-        return Engine().run(self.descriptors, self.packets)
+        engine = Engine()
+        if self.kept is not None:
+            engine.words = list(self.kept.words)
+        return engine.run(self.descriptors, self.packets)
+
+    def rules_only(self, patterns, image):
+        # the program words are left from the file before, across the reset between files
+        self.kept = image
+        self.patterns = dict(patterns)
+        self.checked = set(patterns)
+        self.comment("rule entries only, over the program of the file before")
+        for index, rule in sorted(image.rules.items()):
+            self.descriptor(rule_descriptor(index, rule))
 
     def cross_check(self, results):
         compared = 0
@@ -236,8 +249,32 @@ def directed():
     close_pair = [vectors.window(0, b"ab" * 10 + b"m", offset=40), vectors.window(0, b"aabbbabm", offset=90),
                   vectors.window(1, b"m", offset=60)]
 
+    vectors.comment("fourteenth configuration: a thread with a vector passes a chunk in lane k, and the thread of vector 0")
+    vectors.comment("in lane k of the next word saves on the same byte, so its copy must not take the earlier vector")
+    vectors.configure({lane: f"vector 0 saves behind a vector in lane {lane}" for lane in range(4)},
+                      image=copy_source_image())
+    copy_source = [vectors.window(lane, b"xab", offset=40 + lane) for lane in range(4)]
+    vectors.configure({0: "(a)b", 1: "x(a)b|(c)"})
+    for data in (b"xab", b"xaab", b"cxab"):
+        vectors.window(0, data)
+        vectors.window(1, data)
+
+    vectors.comment("fifteenth configuration: an end-of-window read of 32 saving threads ahead of a MATCH_END, and a")
+    vectors.comment("MATCH in lane 0 ahead of a word whose threads read their vectors")
+    vectors.configure({0: "32 saving threads at the window end", 1: "MATCH in lane 0"}, image=window_end_image())
+    window_end = [vectors.window(0, b"abcde", offset=70), vectors.window(1, b"ab", offset=80),
+                  vectors.window(0, b"vwxyz", offset=90)]
+
     def check(results):
         by_tag = {result.tag: result for result in results}
+        for lane, tag in enumerate(copy_source):
+            assert by_tag[tag].status == MATCHED and by_tag[tag].list_sizes == [5 + lane, 2, 2, 1]
+            assert by_tag[tag].slots == (40 + lane,) + (UNSET,) * 15
+        for tag in window_end[::2]:
+            assert by_tag[tag].status == MATCHED and by_tag[tag].list_sizes == [2, 3, 5, 9, 17, 33]
+            assert by_tag[tag].slots[9] != UNSET and by_tag[tag].slots[0] == UNSET
+        assert by_tag[window_end[1]].status == MATCHED and by_tag[window_end[1]].list_sizes == [8]
+        assert by_tag[window_end[1]].slots == (80,) + (UNSET,) * 15
         assert by_tag[stays[0]].status == MATCHED and by_tag[stays[0]].list_sizes == [1] * 13
         assert by_tag[stays[1]].status == MATCHED
         for tag in close_pair:
@@ -553,6 +590,24 @@ def backref():
     vectors.configure({0: "s = b beside 128 live leaves"}, image=same_start_image())
     same_start = vectors.window(0, b"b" * 130 + b"t" + b"a" * 8, offset=0)
 
+    vectors.comment("groups of one byte compared at the next step, from the first, second and third word of lists of")
+    vectors.comment("29 threads, and behind lists of one word")
+    forward = []
+    for group, place, letters in (("(.)", 0, b"abcdefgh"), ("(.)", 2, b"abcdefgh"), ("(.)", 4, b"abcdefgh"),
+                                  ("(a)", 0, b"abcd"), ("(a)", 2, b"abcd"), ("(a)", 5, b"abcd"),
+                                  ("([b-e])", 3, b"abcdef")):
+        rule = padded_rule(group, place)
+        image = vectors.configure({0: rule})
+        pair = bytes([letters[-1]]) * 2 if group == "(.)" else bytes([letters[1]]) * 2 if group != "(a)" else b"aa"
+        for offset, data in ((0, period_text(rng, 129, 150, letters)),
+                             (600, period_text(rng, 131, 140, letters[:-1] if group == "(.)" else letters,
+                                               pair))):
+            tag = vectors.window(0, data, offset=offset)
+            forward.append((tag, image, data, offset, place))
+    vectors.configure({0: "(.)\\1", 1: "(a)\\1", 2: "x(.)\\1"})
+    for rule, data in ((0, b"abcdcbaxyzzy"), (1, b"babcabaab"), (2, b"xyxzxaxbbxcc")):
+        vectors.window(rule, data)
+
     def check(results):
         by_tag = {result.tag: result for result in results}
         for lane, tag in enumerate(vector_zero):
@@ -563,6 +618,14 @@ def backref():
             assert by_tag[tag].status == MATCHED and by_tag[tag].slots[4] != UNSET
         assert by_tag[same_start].status == UNVERIFIED
         assert by_tag[same_start].list_sizes[-4:] == [9, 17, 33, 65]
+        for tag, image, data, offset, place in forward:
+            outcome, compares = compare_trace(image, 0, data, offset)
+            assert (outcome.status, outcome.slots) == (by_tag[tag].status, by_tag[tag].slots)
+            near = [index for position, index, compared, before in compares
+                    if compared == position - 1 and before > 16 and position - offset > 129]
+            assert near and all(index // 4 == place // 2 for index in near)
+            wrong = compare_trace(image, 0, data, offset, "stale" if place == 0 else "own")[0]
+            assert (wrong.status, wrong.slots) != (outcome.status, outcome.slots)
     return vectors, check
 
 
@@ -603,6 +666,53 @@ def vector_zero_image():
         tail = [ClosureEntry(filler, 1 << (8 + index)) for index in range(lane)] + [ClosureEntry(zero)]
         rules[lane] = RuleEntry(closure(*seed, *tail), True)
     return finish(rules, 6)
+
+
+def copy_source_image():
+    # Rule k seeds two words. Lane k of word 0 holds a thread whose vector has slot 4 set and saves slot 5 on
+    # "x". Lane k of word 1 holds vector 0 at an instruction that saves slot 0 on "x", so its copy has slot 4 unset
+    # and the window matches with slot 0 alone.
+    words, closure, finish = small_program()
+    match, sink, filler, reader, saver, second = range(6)
+    words[match] = Instruction(MATCH).encode()
+    words[sink] = Instruction(ANY, 0, 0, sink).encode()
+    words[filler] = Instruction(ANY, 0, 0, sink, live=True).encode()
+    words[reader] = Instruction(RANGE, ord("x"), ord("x"), sink, slot=5, save=True, live=True).encode()
+    words[second] = Instruction(RANGE, ord("a"), ord("a"), match).encode()
+    words[saver] = Instruction(RANGE, ord("x"), ord("x"), second, slot=0, save=True).encode()
+    rules = {}
+    for lane in range(4):
+        seed = [ClosureEntry(filler, 1 << (8 + index)) for index in range(4)]
+        seed[lane] = ClosureEntry(reader, 1 << 4)
+        tail = [ClosureEntry(filler, 1 << (12 + index)) for index in range(lane)] + [ClosureEntry(saver)]
+        rules[lane] = RuleEntry(closure(*seed, *tail), True)
+    return finish(rules, 6)
+
+
+def window_end_image():
+    # Rule 0 grows a tree of saving threads to 32 leaves in five bytes, and a chain of the same length ends at a
+    # MATCH_END behind them, so the end-of-window read holds 32 threads that could read before the MATCH_END.
+    # Rule 1 seeds a MATCH in lane 0 ahead of three fillers and a word of four threads with vectors of their own.
+    words = [Instruction(FAIL).encode()] * 128
+    for node in range(31):
+        words[node] = Instruction(ANY, 0, 0, 2 * node + 1, 2 * node + 2, True, node % 8, True).encode()
+    for node in range(31, 63):
+        words[node] = Instruction(ANY, 0, 0, node, slot=node % 8, save=True).encode()
+    chain = list(range(63, 68))
+    finish_at, match, sink, reader = 68, 69, 70, 71
+    for here, there in zip(chain, chain[1:] + [finish_at]):
+        words[here] = Instruction(ANY, 0, 0, there, slot=9, save=True).encode()
+    words[finish_at] = Instruction(MATCH_END).encode()
+    words[match] = Instruction(MATCH).encode()
+    words[sink] = Instruction(ANY, 0, 0, sink, live=True).encode()
+    words[reader] = Instruction(ANY, 0, 0, sink, slot=6, save=True, live=True).encode()
+    entries = [ClosureEntry(0), ClosureEntry(chain[0], 1 << 10, True),
+               ClosureEntry(match, 1 << 0)]
+    entries += [ClosureEntry(sink, 1 << (11 + index)) for index in range(3)]
+    entries += [ClosureEntry(reader, 1 << (1 + index), index == 3) for index in range(4)]
+    for index, entry in enumerate(entries):
+        words[96 + index] = entry.encode()
+    return Image(words, {0: RuleEntry(96, True), 1: RuleEntry(98, True)}, 72, len(entries))
 
 
 def hidden_history_image():
@@ -697,6 +807,74 @@ def same_start_image():
     words[loop] = Instruction(RANGE, ord("b"), ord("b"), loop, on_t, True, live=True).encode()
     words[on_t] = Instruction(RANGE, ord("t"), ord("t"), 96, live=True).encode()
     return Image(words, {0: RuleEntry(101, True)}, 67, len(entries))
+
+
+# byte p - 1 of a backreference
+
+class CompareTrace(Window):
+    # Records (p, list index, compared position, size of the list before) for every compare that reaches the
+    # history. A fault takes byte p - 129 for a first-word compare of byte p - 1 behind a list of five words or
+    # more ("stale"), or byte p for a later-word compare of byte p - 1 ("own").
+    def __init__(self, program, entry, anchored, data, offset, fault=None):
+        super().__init__(program, entry, anchored, data, offset)
+        self.fault = fault
+        self.compares = []
+        self.before = []
+        self.listing = []
+
+    def step(self, current, byte, position):
+        self.listing = current.threads
+        following = super().step(current, byte, position)
+        self.before = current.threads
+        return following
+
+    def backref(self, address, instruction, vector, byte, position, following):
+        index = next(i for i, (at, held) in enumerate(self.listing) if at == address and held is vector)
+        start = vector.slots[2 * instruction.lo]
+        began = vector.slots[BACKREF_SLOT]
+        if UNSET in (start, began, vector.slots[2 * instruction.lo + 1]) or start > began:
+            return super().backref(address, instruction, vector, byte, position, following)
+        compared = start + position - began
+        self.compares.append((position, index, compared, len(self.before)))
+        stale = self.fault == "stale" and index < 4 and len(self.before) > 16
+        own = self.fault == "own" and index >= 4
+        if compared == position - 1 and (stale or own):
+            saved = self.data
+            shown = bytearray(saved)
+            if own:
+                shown[compared - self.offset] = byte
+            elif compared - 128 >= self.offset:
+                shown[compared - self.offset] = saved[compared - 128 - self.offset]
+            self.data = bytes(shown)
+            try:
+                return super().backref(address, instruction, vector, byte, position, following)
+            finally:
+                self.data = saved
+        return super().backref(address, instruction, vector, byte, position, following)
+
+
+def compare_trace(image, rule, data, offset=0, fault=None):
+    entry = image.rules[rule]
+    window = CompareTrace(Program(image.words), entry.entry, entry.anchored, bytes(data), offset, fault)
+    return window.run(), window.compares
+
+
+def padded_rule(group, place, count=14):
+    # Anchored lazy loops, one per alternative, keep every list at 2 * count + 1 threads. The BACKREF thread
+    # of the alternative at place sits at list index 2 * place.
+    branches = [f".*?{mark}" for mark in "!#%&@~;:=<>,_-"[:count - 1]]
+    branches.insert(place, f".*?{group}\\1")
+    return "^(?:" + "|".join(branches) + ")"
+
+
+def period_text(rng, period, length, letters=b"abcdefgh", tail=b""):
+    # no two equal neighbours, also across the period, so byte p - 129 equals byte p for a period of 129
+    cycle = bytearray([rng.choice(letters)])
+    while len(cycle) < period:
+        last = len(cycle) == period - 1
+        cycle.append(rng.choice([letter for letter in letters
+                                 if letter != cycle[-1] and not (last and letter == cycle[0])]))
+    return bytes(cycle[i % period] for i in range(length)) + tail
 
 
 # timed backreferences
@@ -957,6 +1135,11 @@ def config():
     vectors.configure({0: "(x+)(y+)"})
     vectors.window(0, b"axxyyb")
     vectors.window(5, b"iii", note="rule 5 written invalid by the last configuration")
+
+    vectors.comment("saves and backreferences, run again by config_kept after a reset that keeps the program")
+    vectors.configure(KEPT_RULES)
+    for rule, data in KEPT_TEXTS:
+        vectors.window(rule, data, offset=5)
     return vectors, None
 
 
@@ -1191,6 +1374,23 @@ def long_stream():
     return vectors, None
 
 
+KEPT_RULES = {0: "(a+)b\\1", 1: "(\\w+) \\1", 2: "x(y)?z\\1", 3: "(a)(b)?c"}
+KEPT_TEXTS = [(0, b"xaaabaaay"), (1, b"the cat cat"), (2, b"xzq"), (2, b"xyzy"), (3, b"zacab"), (0, b"abab")]
+
+
+def config_kept():
+    vectors = VectorFile("config_kept", "the windows of the last configuration of config, after a reset that kept the program")
+    vectors.rules_only(KEPT_RULES, load({index: translate(text) for index, text in KEPT_RULES.items()}))
+    for rule, data in KEPT_TEXTS:
+        vectors.window(rule, data, offset=5)
+
+    def check(results):
+        loaded = config()[0].run()[-len(KEPT_TEXTS):]
+        assert [(r.status, r.slots) for r in results] == [(r.status, r.slots) for r in loaded]
+        assert any(r.status == MATCHED and r.slots[3] != UNSET for r in results)
+    return vectors, check
+
+
 BUILDERS = {
     "directed": directed,
     "workload": workload,
@@ -1198,6 +1398,7 @@ BUILDERS = {
     "backref_timed": backref_timed,
     "errors": errors,
     "config": config,
+    "config_kept": config_kept,
     "banks": banks,
     "fork": fork,
     "dedup_held": dedup_held,
