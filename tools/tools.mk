@@ -3,7 +3,7 @@
 SYNTH_TOOL ?= gatesyn
 PNR_TOOL ?= laypnr
 EQUIVALENCE_TOOL ?= eqcheck
-FLOW_THREADS ?= 6
+FLOW_THREADS ?= 8
 PNR_RUN = $(PNR_TOOL) -exit -no_splash -threads $(FLOW_THREADS)
 
 SYNTH_EFFORT ?= medium
