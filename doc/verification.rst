@@ -29,9 +29,8 @@ capture read in IF).
 
 Three files are timed: ``workload``, ``early`` and ``backref_timed``. In
 whatever run reads them, they are driven without gaps and with ``res_ready``
-high, and each window's cycles are printed. ``workload`` and ``early`` are held
-to the throughput bound below. The run's own stimulus returns for the next
-file.
+high, and each window's cycles are printed. All three are held to the
+throughput bound below. The run's own stimulus returns for the next file.
 
 The seed is taken from ``+seed`` (1 when absent) and the run name. The bench
 draws from its own generators, so a run repeats exactly for a given seed.
@@ -73,8 +72,9 @@ watchdog             A run fails when no port transfers for longer than the
                      file's watchdog limit (see Watchdog).
 throughput           In ``workload``, the step cost ratio (see Figures) is at
                      most 1.05.
-throughput bound     ``workload`` and ``early`` take at most 1.5 K + 32 N + B
-                     core cycles each (see Throughput bound).
+throughput bound     ``workload``, ``early`` and ``backref_timed`` take at
+                     most 1.5 K + 32 N + B core cycles each (see Throughput
+                     bound).
 ===================  =========================================================
 
 Each check was seen to fail once on a port-compatible stand-in of the engine
@@ -255,7 +255,9 @@ against a cost sum near 40,000.
 The ``backref`` run prints ``FIGURE step_cost_ratio_backref``, defined in the
 same way on ``backref_timed`` alone: the file's cycles over its ``K``, with
 max(ceil(T / 4), 6) cycles a list read and no term for backreferences. The
-bench never fails on this figure. The sign-off goal of at most 1.05 judges it.
+bench never fails on this figure. The sign-off goal of at most 1.05 judges it,
+while the file's cycles are held to the throughput bound as in the other timed
+files.
 
 ``backref_timed`` holds six windows of 256 bytes or more, one a rule, each of
 which runs to its last byte. Matches are placed only at the end of a window,
@@ -266,35 +268,33 @@ and 111 at most, and 99 % of them sit at live addresses.
 ==========================  ======================  =====  ======  =======  ========
 Rule                        Text                    Bytes  K       Cycles   Cycles/K
 ==========================  ======================  =====  ======  =======  ========
-``(\w+) \1``                words, a copy at the    276    2,529   24,508   9.69
+``(\w+) \1``                words, a copy at the    276    2,529   5,570    2.20
                             end
-``([a-z]+)=\1``             pairs, a copy at the    260    1,593   9,271    5.82
+``([a-z]+)=\1``             pairs, a copy at the    260    1,593   1,488    0.93
                             end
-``(a+)b\1``                 runs of 50 "a", then    264    3,441   40,004   11.63
+``(a+)b\1``                 runs of 50 "a", then    264    3,441   3,530    1.03
                             55 "a", "b", 55 "a"
-``(a+)b\1c``                runs of 32 "a" split    263    3,294   39,114   11.87
+``(a+)b\1c``                runs of 32 "a" split    263    3,294   3,561    1.08
                             by "b", no "c"
-``<([a-z]+)>.*</\1>``       start tags, never       261    1,778   15,114   8.50
+``<([a-z]+)>.*</\1>``       start tags, never       261    1,778   1,669    0.94
                             closed
-``<(\w+)>[^<]*</\1>``       markup, a whole         284    1,710   3,042    1.78
+``<(\w+)>[^<]*</\1>``       markup, a whole         284    1,710   1,554    0.91
                             element at the end
-whole file                                          1,608  14,345  131,053  9.14
+whole file                                          1,608  14,345  17,372   1.21
 ==========================  ======================  =====  ======  =======  ========
 
 The cycles are those of the current RTL in the sign-off's bench run
 (``signoff run signoff/rxe_engine.toml --only design,bench``), taken from
-one result to the next. The five rules that hold tens of threads take 2.8 to
-3.2 cycles for each thread read, against a quarter of a cycle in the cost
-formula. The markup rule holds six threads at most and costs about 10.7
-cycles a list read against 6.
+one result to the next. Nearly all the excess over the cost sum is in the
+``(\w+) \1`` window.
 
 Throughput bound
 ----------------
 
 The cost sum K of a file counts only the list reads that happen, because a
 window ends when its next list is empty and no restart thread can join it.
-``workload`` and ``early``, with N windows and B payload beats each, must
-finish within 1.5 K + 32 N + B core cycles, counted as ``FIGURE cycles`` is.
+``workload``, ``early`` and ``backref_timed``, with N windows and B payload
+beats each, must finish within 1.5 K + 32 N + B core cycles, counted as ``FIGURE cycles`` is.
 
 - The factor 1.5 covers the steps that cost more than the formula, such as a
   short list whose first whole word is written late (W + 4 cycles for W words),
@@ -306,24 +306,29 @@ finish within 1.5 K + 32 N + B core cycles, counted as ``FIGURE cycles`` is.
   engine reads at most one beat a core cycle, and the result waits for the
   packet's last beat.
 
-============  =======  =======  =====  ======  ========
-File          Windows  K        Beats  Bound   Measured
-============  =======  =======  =====  ======  ========
-``workload``  22       39,418   783    60,614  40,251
-``early``     10       876      429    2,063   1,238
-============  =======  =======  =====  ======  ========
+=================  =======  =======  =====  ======  ========
+File               Windows  K        Beats  Bound   Measured
+=================  =======  =======  =====  ======  ========
+``workload``       22       39,418   783    60,614  40,251
+``early``          10       876      429    2,063   1,238
+``backref_timed``  6        14,345   203    21,912  17,372
+=================  =======  =======  =====  ======  ========
+
+The measured cycles are those of the sign-off's bench run.
+
+``backref_timed`` is held to the bound as well, so the ``backref`` run fails
+when the engine falls that far behind the cost formula on backreference
+lists. The sign-off goal on its figure is stricter and is judged apart. The
+design before the capture read in IF took about 27,283 cycles on this file
+(figure 1.9019, second design of the record Backreference throughput), above
+the bound. A copy of the current RTL whose program map never takes an
+instruction word, so that every capture read is made in EX, took 20,626 cycles
+(figure 1.4379) and stays within the bound. The bench does not catch that
+loss, and only the goal shows it.
 
 The bound is not applied to the other files. Their stimulus has gaps and
 holds, and in ``fork`` a list of live threads waits for the live-pair check of
 each thread, which the cost formula does not count.
-
-Nor is it applied to ``backref_timed``, although that file is timed. Its
-figure is judged by the sign-off goal, which is stricter than the bound
-(1.05 against 1.5 plus the allowances), so the bound would add no check once
-the goal is met. Until then, the current RTL takes 131,053 cycles against a
-bound of 21,913, and the bound would only fail the ``backref`` run, hiding its
-result checks behind a listed miss for a figure that the goal reports
-already.
 
 Watchdog
 --------
@@ -343,8 +348,9 @@ core cycles, is hold + 2,048 + 16 W, where W is the file's largest window cost
   1,024-cycle time-out, the 32 set-up cycles of a window and the result's
   way through the formatter, twice over.
 - The factor 16 is 1.35 times the largest number of cycles per unit of cost
-  measured on the current RTL, 11.87 for the ``(a+)b\1c`` window of
-  ``backref_timed``.
+  measured on the frozen RTL of the record Backreference throughput, 11.87
+  for the ``(a+)b\1c`` window of ``backref_timed``. The current RTL takes
+  2.20 at most.
 
 The limits run from 3,496 cycles (``config``) to 57,104 (``backref_timed``),
 and 40,544 for ``workload``. A copy of a one-window file of ``(a+)b\1c``

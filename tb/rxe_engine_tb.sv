@@ -966,11 +966,8 @@ module rxe_engine_tb;
         if (backref_file(file_name)) begin
           backref_span += last_result_cycle - file_start;
           backref_cost += cost_sum;
-          $display("throughput %s: %0d cycles, cost sum %0d, no bound applied", file_name,
-                   last_result_cycle - file_start, cost_sum);
-        end else if (timed) begin
-          check_bound(last_result_cycle - file_start);
         end
+        if (timed) check_bound(last_result_cycle - file_start);
       end
       if (cost_sum > 0) cost_total += cost_sum;
       wait_core(200);
