@@ -188,6 +188,9 @@ Run                 Vectors          Purpose                                Find
                                      the rule entries written.
 ``banks``           banks            Many saves per byte on several
                                      threads, so capture banks collide.
+                                     Lists of 127 threads that all save,
+                                     which leave one capture vector free
+                                     at the end of every step.
 ``fork``            fork, early      Lists of 16, 32 and 64 threads that    S2, S5
                                      fork and overlap. A tree of live
                                      instructions that fills the live-pair
@@ -374,6 +377,34 @@ did not decide them.
   read changes only the bank's read data. A lane keeps the data of its own
   read in the cycle after it, and the formatter reads a vector while the lanes
   hold no thread of a window, so neither sees the extra read.
+
+Capture banks near exhaustion
+-----------------------------
+
+The last configuration of ``banks`` is a hand-built program. Four restart
+entries, each saving slot 0 and a slot of its own (4 to 7), feed a chain of 31
+live instructions that save slot 2 on every byte, and a fifth entry feeds a
+plain pair that matches on "y". From the 31st byte on, every list holds 127
+threads with different slots, and every survivor makes a copy. A step thus
+holds the 127 vectors of the list read and the 127 copies of the list built,
+254 of the 255 vectors that can be free. The model counts the vectors of both
+lists and the recorded match at the end of each step, and its self-test checks
+that the windows reach 254 and never more, with 698 steps that end at 254,
+and that a file with one more thread a list is refused.
+
+Each step starts with about a quarter of the 127 vectors of the list two steps
+back freed in each bank, and ends with one vector free in all four banks
+together. Every bank therefore runs down through two, one and no free entries
+while the last copies of a step are allocated. A copy written over a busy
+vector gives some thread the slots of another, which differ in slot 0 or in
+slots 4 to 7. The 16 "y" windows match on the thread fed by the last restart
+entry, whose copies come among the last of their steps, and the eight "z"
+windows on the oldest thread of the chain.
+
+A copy of the capture unit whose allocator takes the lower half of one merge
+as holding three free entries, whatever its count, was run on 40 merges over
+the four banks and the five lower levels of the tree. All 40 fail the
+``banks`` run with this file, and 38 passed it before.
 
 Cases of the full-rate backreference review
 -------------------------------------------

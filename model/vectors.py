@@ -11,7 +11,7 @@ from model.isa import (
     candidate_descriptor, program_descriptor, rule_descriptor,
 )
 from model.loader import Image, LoadError, load
-from model.machine import Program, Window
+from model.machine import Program, Window, count_vectors
 from model.pattern import translate
 from model.reference import python_slots
 
@@ -19,6 +19,9 @@ OUTPUT = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 # half of the capture vectors, so that no expected result hangs on an allocation stall
 PEAK_VECTORS = 128
+
+# every capture vector but vector 0 and one kept free at the end of each step
+EXHAUSTED_VECTORS = 254
 
 
 class VectorFile:
@@ -34,6 +37,7 @@ class VectorFile:
         self.checked = set()
         self.windows = []
         self.kept = None
+        self.exhausting = set()
 
     def comment(self, text):
         self.items.append(("text", f"# {text}"))
@@ -116,7 +120,8 @@ class VectorFile:
         results = self.run()
         self.compared = self.cross_check(results)
         for result in results:
-            if result.peak_vectors > PEAK_VECTORS:
+            limit = EXHAUSTED_VECTORS if result.tag in self.exhausting else PEAK_VECTORS
+            if result.peak_vectors > limit:
                 raise AssertionError(f"{self.name}: tag {result.tag:#x} holds {result.peak_vectors} vectors")
         if check is not None:
             check(results)
@@ -1174,7 +1179,67 @@ def banks():
     vectors.window(0, bytes(rng.choice(b"abc") for _ in range(60)) + b"d")
     for _ in range(2):
         vectors.window(1, bytes(rng.choice(b"abcd") for _ in range(48)))
-    return vectors, None
+
+    vectors.comment("fourth configuration: 127 threads that all save on every byte, so each step holds 254 vectors")
+    vectors.comment("at its end and every bank runs down to two, one and no free entries")
+    image = exhausting_image()
+    vectors.configure({0: "31 saving live steps, four threads each, and a plain pair"}, image=image)
+    tags = []
+    for length in (40, 63, 90, 127, 52, 75, 110, 44):
+        text = bytes(rng.choice(b"abcdefgh") for _ in range(length))
+        tags.append(vectors.window(0, text + b"z", note=f"{length} bytes, then 'z'"))
+    for length in range(33, 65, 2):
+        text = bytes(rng.choice(b"abcdefgh") for _ in range(length))
+        tags.append(vectors.window(0, text + b"y", note=f"{length} bytes, then 'y'"))
+    tags.append(vectors.window(0, bytes(rng.choice(b"abcdefgh") for _ in range(80)), note="80 bytes, no match"))
+    vectors.exhausting.update(tags)
+    program = Program(image.words)
+
+    def check(results):
+        low = 0
+        for result, (_, data, offset) in zip(results[-len(tags):], vectors.windows[-len(tags):]):
+            assert result.tag in tags and result.status != UNVERIFIED
+            counts = vector_counts(program, image.rules[0], data)
+            assert max(counts) == EXHAUSTED_VECTORS
+            low += counts.count(EXHAUSTED_VECTORS)
+        assert low >= 690, low
+        assert [r.status for r in results[-2:]] == [MATCHED, NO_MATCH]
+    return vectors, check
+
+
+def exhausting_image(fan=4, chain=31):
+    # Four restart entries, each with a slot of its own, feed a chain of 31 live instructions that save slot 2,
+    # and a fifth feeds a plain pair. The list holds 127 threads from the 31st byte on, all with different slots,
+    # and every survivor makes a copy, so a copy written over a busy vector changes some thread's slots.
+    words = [Instruction(FAIL).encode()] * 128
+    for node in range(chain):
+        words[node] = Instruction(ANY, 0, 0, node + 1, slot=2, save=True, live=True).encode()
+    close, first, second, match = chain, 40, 41, 42
+    words[close] = Instruction(RANGE, ord("z"), ord("z"), match).encode()
+    words[first] = Instruction(ANY, 0, 0, second, slot=3, save=True).encode()
+    words[second] = Instruction(RANGE, ord("y"), ord("y"), match).encode()
+    words[match] = Instruction(MATCH).encode()
+    entries = [ClosureEntry(0, 1 | 1 << (4 + index)) for index in range(fan)]
+    entries.append(ClosureEntry(first, 1 | 1 << 8, True))
+    for index, entry in enumerate(entries):
+        words[96 + index] = entry.encode()
+    return Image(words, {0: RuleEntry(96, False)}, 43, len(entries))
+
+
+def vector_counts(program, rule, data):
+    # vectors in use at the end of each step, both lists and the recorded match, as the capture unit counts them
+    counts = []
+
+    class Counting(Window):
+        def step(self, current, byte, position):
+            following = super().step(current, byte, position)
+            counts.append(count_vectors(current, following, self.match))
+            slots = [vector.slots for _, vector in following.threads]
+            assert len(set(slots)) == len(slots)
+            return following
+
+    Counting(program, rule.entry, rule.anchored, data, 0).run()
+    return counts
 
 
 # survivor queue overflow

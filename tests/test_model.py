@@ -566,3 +566,18 @@ def test_flushed_window_leaves_no_pairs():
     outcome, seen = lists_of(image, 0, b"mm")
     assert outcome.status == MATCHED and outcome.slots[4] == 1
     assert seen[0][0] == (63, seen[0][0][1]) and seen[0][0][1].slots == (UNSET,) * 16
+
+
+def test_exhausting_lists_keep_one_vector_free():
+    image = vectors.exhausting_image()
+    counts = vectors.vector_counts(Program(image.words), image.rules[0], b"abcdefgh" * 8 + b"z")
+    assert max(counts) == vectors.EXHAUSTED_VECTORS
+    assert counts[40:-1] == [vectors.EXHAUSTED_VECTORS] * (len(counts) - 41)
+
+
+def test_exhausting_lists_with_one_more_thread_are_refused(tmp_path):
+    file = vectors.VectorFile("exhausted", "one more thread a list")
+    file.configure({0: "five threads a step"}, image=vectors.exhausting_image(fan=5, chain=25))
+    file.exhausting.add(file.window(0, b"abcdefgh" * 5 + b"y"))
+    with pytest.raises(AssertionError, match="holds 2"):
+        file.write(tmp_path)
