@@ -144,6 +144,9 @@ Run                 Vectors          Purpose                                Find
                                      threads ahead of a ``MATCH_END``,
                                      and a ``MATCH`` in lane 0 ahead of a
                                      word whose threads read vectors.
+                                     Lists of saving threads that double    C3-3
+                                     on every byte, each closed by a tail
+                                     word right behind a whole word.
 ``backref``         backref,         Backreferences, with the history       R3, R4
                     backref_timed    boundary at 128 and 129 bytes. Every
                                      history byte is read by a compare
@@ -475,8 +478,25 @@ over the program that ``config`` left, across the reset between the two
 files. That reset lowers both pins, which acts as ``rst_core_n`` alone. The
 self-test checks that both files give the same results.
 
-C3-3 has no case yet, and the filling of the packed-word queue would not be
-visible at the ports.
+The C3-3 windows run a live loop whose threads fork into two saving copies of
+themselves and a plain thread, so lists of 2, 5, 9, 17, 33 and 65 threads
+follow each other. DP takes about twice as many entries as LR reads, every
+lane passes a saving thread in each word, and each list closes with a tail of
+one thread. The winning thread never saves slot 3, and its neighbours in the
+lanes do, so a copy taken from the wrong thread shows at the result.
+
+The packed-word queue never holds more than two words, so DP's hold (fewer
+than two free places of four) cannot be reached, and these windows fill the
+queue only as far as the pipeline allows. LW drains one word in every cycle
+in which the queue is not empty, and DP adds one word a cycle except at a
+close that flushes a tail right behind a whole word, which adds two. The
+tail is empty at the start of each list, so such a close needs an earlier
+cycle of the same list that adds no word. A count of two therefore comes back
+down to one before the next close can raise it, and three is never reached.
+A copy of the bench that watched the queue saw the directed run close 43
+lists with two words, 29 of them in these windows, each leaving the queue at
+two words, and the count never at three. The timing of the copy writes under
+a hold of DP is therefore not exercised by any run.
 
 Known misses
 ------------

@@ -270,6 +270,12 @@ def directed():
     window_end = [vectors.window(0, b"abcde", offset=70), vectors.window(1, b"ab", offset=80),
                   vectors.window(0, b"vwxyz", offset=90)]
 
+    vectors.comment("sixteenth configuration: lists of saving threads that double on every byte, each closed by a tail")
+    vectors.comment("word right behind a whole word while the words before it stream out of DP")
+    vectors.configure({0: "doubling saving threads"}, image=doubling_image())
+    doubling = [vectors.window(0, data, offset=100 + index)
+                for index, data in enumerate((b"abcdez", b"hgfedz", b"abcdey", b"aaaaaz", b"dcbay", b"efghaz"))]
+
     def check(results):
         by_tag = {result.tag: result for result in results}
         for lane, tag in enumerate(copy_source):
@@ -279,6 +285,9 @@ def directed():
             assert by_tag[tag].status == MATCHED and by_tag[tag].list_sizes == [2, 3, 5, 9, 17, 33]
             assert by_tag[tag].slots[9] != UNSET and by_tag[tag].slots[0] == UNSET
         assert by_tag[window_end[1]].status == MATCHED and by_tag[window_end[1]].list_sizes == [8]
+        for tag in doubling:
+            sizes = by_tag[tag].list_sizes
+            assert by_tag[tag].status == MATCHED and sizes[:5] == [2, 5, 9, 17, 33][:len(sizes) - 1]
         assert by_tag[window_end[1]].slots == (80,) + (UNSET,) * 15
         assert by_tag[stays[0]].status == MATCHED and by_tag[stays[0]].list_sizes == [1] * 13
         assert by_tag[stays[1]].status == MATCHED
@@ -290,6 +299,23 @@ def directed():
             if result.tag in dedup_tags:
                 assert result.status == NO_MATCH and result.list_sizes == [4, 8, 16, 32, 64, 128, 128, 128, 128]
     return vectors, check
+
+
+def doubling_image():
+    # Every thread at the live loop forks to two copies of itself, one saving slot 2 and one slot 3, and to a
+    # plain thread that waits for "z". The restart adds a loop thread and one that waits for "y", so a list of
+    # 4n + 1 threads follows one of 2n + 1 and DP takes more entries than LR reads.
+    words = [Instruction(FAIL).encode()] * 128
+    loop, on_z, on_y, match = range(4)
+    words[loop] = Instruction(RANGE, ord("a"), ord("h"), 96, on_z, True, live=True).encode()
+    words[on_z] = Instruction(RANGE, ord("z"), ord("z"), match).encode()
+    words[on_y] = Instruction(RANGE, ord("y"), ord("y"), match).encode()
+    words[match] = Instruction(MATCH).encode()
+    words[96] = ClosureEntry(loop, 1 << 2).encode()
+    words[97] = ClosureEntry(loop, 1 << 3, True).encode()
+    words[98] = ClosureEntry(loop, 1 << 0).encode()
+    words[99] = ClosureEntry(on_y, 1 << 0 | 1 << 4, True).encode()
+    return Image(words, {0: RuleEntry(98, False)}, 4, 4)
 
 
 def walker_image():
