@@ -327,10 +327,8 @@ when the engine falls that far behind the cost formula on backreference
 lists. The sign-off goal on its figure is stricter and is judged apart. The
 design before the capture read in IF took about 27,283 cycles on this file
 (figure 1.9019, second design of the record Backreference throughput), above
-the bound. A copy of the current RTL whose program map never takes an
-instruction word, so that every capture read is made in EX, took 20,626 cycles
-(figure 1.4379) and stays within the bound. The bench does not catch that
-loss, and only the goal shows it.
+the bound. An RTL that makes every capture read in EX stays within it, and
+only the goal shows that loss (see Mutants, survivor 28).
 
 The bound is not applied to the other files. Their stimulus has gaps and
 holds, and in ``fork`` a list of live threads waits for the live-pair check of
@@ -368,10 +366,49 @@ Mutants
 -------
 
 The sign-off's mutants check draws 30 mutants over all modules and 20 in
-control logic. The runs catch all 30 and 18 of the 20, and reach 98.3 % of the
-RTL's lines and 96.5 % of its branches. The two control mutants that are not
-caught appear to change nothing at the ports, although the sign-off's proof
-did not decide them.
+control logic, from the same seed in every run. On the current RTL
+(``signoff run signoff/rxe_engine.toml --only mutants``) the runs catch 28 of
+the 30, three more are proved equivalent and one is set aside, and they catch
+all 20 control mutants. A surviving mutant is met with a better test and never
+with a change of the design.
+
+=========================================  ==========  ==========
+Survivor                                   Before      After
+=========================================  ==========  ==========
+1, the ``check`` mark of a head entry      survives    survives
+4, the count of free entries in a bank     survives    caught
+28, the enable of the program map's gate   survives    survives
+=========================================  ==========  ==========
+
+Survivor 4 forces the count of one merge in the allocator's search to three,
+so a bank with few free entries can be offered a busy one. The ``banks`` run
+catches it with lists that hold 254 capture vectors (see Capture banks near
+exhaustion).
+
+Survivor 1 ignores the ``check`` mark of one survivor queue head position in
+DP's duplicate term, so that entry is dropped whenever its ``{pc, ptr}`` pair
+is held, marked or not. It is equivalent. An entry without the mark either
+sits at an address that is not live or carries a new vector. The pairs that
+it is compared with are those of the live-pair table, the pending pairs and
+the marked entries ahead of it, and all of them belong to marked entries,
+which sit at live addresses and share the pointer of their source thread in
+the list being read (or vector 0). An entry at an address that is not live
+differs from all of them in ``pc``. A new vector was free when it was
+allocated, so it is in neither list half and differs in ``ptr`` from every
+source pointer, and vector 0 is never free. The term is therefore false
+whenever the mark is clear, and no input can kill the mutant.
+
+Survivor 28 inverts the address test in the enable of the program map's clock
+gate, so the map's clock runs only for closure-entry writes and no instruction
+word reaches the map. Every capture read is then made in EX. The results stay right and only the
+cycles grow. A copy of the RTL with this change took 20,626 cycles on
+``backref_timed`` (figure 1.4379 against 1.2110), within the throughput bound
+of 21,912, so the bench passes it. Only the sign-off goal on
+``step_cost_ratio_backref`` shows the loss, and the mutants check does not
+judge figures. A tighter bench limit would have to come from the
+specification, which gives none below the bound.
+
+Two mutants of an earlier draw were argued the same way:
 
 - ``lookup_hit`` stuck at 1 in the duplicate test of a survivor queue head
   position other than the first. An entry that waits for the live-pair check
@@ -505,7 +542,7 @@ A run that fails on the current RTL stays in the run list and is named, with
 its first mismatching result, in the sign-off's list of open items
 (``signoff/pending``).
 
-``backref`` fails on the B1-2 window whose ``MATCH`` is in lane 0 and whose
-``BACKREF`` is in lane 1 of the same word (tag 00001f): the RTL ends it
-*unverified* where the model records the match. The same case with the
-``MATCH`` in the word before passes.
+No run fails on the current RTL. The B1-2 window whose ``MATCH`` is in lane 0
+and whose ``BACKREF`` is in lane 1 of the same word (tag 00001f of
+``backref``), which the RTL once ended as *unverified*, passes since the
+capture read moved to IF.
