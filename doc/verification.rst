@@ -29,9 +29,8 @@ capture read in IF).
 
 Three files are timed: ``workload``, ``early`` and ``backref_timed``. In
 whatever run reads them, they are driven without gaps and with ``res_ready``
-high, and each window's cycles are printed. ``workload`` and ``early`` are held
-to the throughput bound below. The run's own stimulus returns for the next
-file.
+high, and each window's cycles are printed. All three are held to the
+throughput bound below. The run's own stimulus returns for the next file.
 
 The seed is taken from ``+seed`` (1 when absent) and the run name. The bench
 draws from its own generators, so a run repeats exactly for a given seed.
@@ -73,8 +72,9 @@ watchdog             A run fails when no port transfers for longer than the
                      file's watchdog limit (see Watchdog).
 throughput           In ``workload``, the step cost ratio (see Figures) is at
                      most 1.05.
-throughput bound     ``workload`` and ``early`` take at most 1.5 K + 32 N + B
-                     core cycles each (see Throughput bound).
+throughput bound     ``workload``, ``early`` and ``backref_timed`` take at
+                     most 1.5 K + 32 N + B core cycles each (see Throughput
+                     bound).
 ===================  =========================================================
 
 Each check was seen to fail once on a port-compatible stand-in of the engine
@@ -144,6 +144,9 @@ Run                 Vectors          Purpose                                Find
                                      threads ahead of a ``MATCH_END``,
                                      and a ``MATCH`` in lane 0 ahead of a
                                      word whose threads read vectors.
+                                     Lists of saving threads that double    C3-3
+                                     on every byte, each closed by a tail
+                                     word right behind a whole word.
 ``backref``         backref,         Backreferences, with the history       R3, R4
                     backref_timed    boundary at 128 and 129 bytes. Every
                                      history byte is read by a compare
@@ -188,6 +191,9 @@ Run                 Vectors          Purpose                                Find
                                      the rule entries written.
 ``banks``           banks            Many saves per byte on several
                                      threads, so capture banks collide.
+                                     Lists of 127 threads that all save,
+                                     which leave one capture vector free
+                                     at the end of every step.
 ``fork``            fork, early      Lists of 16, 32 and 64 threads that    S2, S5
                                      fork and overlap. A tree of live
                                      instructions that fills the live-pair
@@ -255,7 +261,9 @@ against a cost sum near 40,000.
 The ``backref`` run prints ``FIGURE step_cost_ratio_backref``, defined in the
 same way on ``backref_timed`` alone: the file's cycles over its ``K``, with
 max(ceil(T / 4), 6) cycles a list read and no term for backreferences. The
-bench never fails on this figure. The sign-off goal of at most 1.05 judges it.
+bench never fails on this figure. The sign-off goal of at most 1.05 judges it,
+while the file's cycles are held to the throughput bound as in the other timed
+files.
 
 ``backref_timed`` holds six windows of 256 bytes or more, one a rule, each of
 which runs to its last byte. Matches are placed only at the end of a window,
@@ -266,35 +274,33 @@ and 111 at most, and 99 % of them sit at live addresses.
 ==========================  ======================  =====  ======  =======  ========
 Rule                        Text                    Bytes  K       Cycles   Cycles/K
 ==========================  ======================  =====  ======  =======  ========
-``(\w+) \1``                words, a copy at the    276    2,529   24,508   9.69
+``(\w+) \1``                words, a copy at the    276    2,529   5,570    2.20
                             end
-``([a-z]+)=\1``             pairs, a copy at the    260    1,593   9,271    5.82
+``([a-z]+)=\1``             pairs, a copy at the    260    1,593   1,488    0.93
                             end
-``(a+)b\1``                 runs of 50 "a", then    264    3,441   40,004   11.63
+``(a+)b\1``                 runs of 50 "a", then    264    3,441   3,530    1.03
                             55 "a", "b", 55 "a"
-``(a+)b\1c``                runs of 32 "a" split    263    3,294   39,114   11.87
+``(a+)b\1c``                runs of 32 "a" split    263    3,294   3,561    1.08
                             by "b", no "c"
-``<([a-z]+)>.*</\1>``       start tags, never       261    1,778   15,114   8.50
+``<([a-z]+)>.*</\1>``       start tags, never       261    1,778   1,669    0.94
                             closed
-``<(\w+)>[^<]*</\1>``       markup, a whole         284    1,710   3,042    1.78
+``<(\w+)>[^<]*</\1>``       markup, a whole         284    1,710   1,554    0.91
                             element at the end
-whole file                                          1,608  14,345  131,053  9.14
+whole file                                          1,608  14,345  17,372   1.21
 ==========================  ======================  =====  ======  =======  ========
 
 The cycles are those of the current RTL in the sign-off's bench run
 (``signoff run signoff/rxe_engine.toml --only design,bench``), taken from
-one result to the next. The five rules that hold tens of threads take 2.8 to
-3.2 cycles for each thread read, against a quarter of a cycle in the cost
-formula. The markup rule holds six threads at most and costs about 10.7
-cycles a list read against 6.
+one result to the next. Nearly all the excess over the cost sum is in the
+``(\w+) \1`` window.
 
 Throughput bound
 ----------------
 
 The cost sum K of a file counts only the list reads that happen, because a
 window ends when its next list is empty and no restart thread can join it.
-``workload`` and ``early``, with N windows and B payload beats each, must
-finish within 1.5 K + 32 N + B core cycles, counted as ``FIGURE cycles`` is.
+``workload``, ``early`` and ``backref_timed``, with N windows and B payload
+beats each, must finish within 1.5 K + 32 N + B core cycles, counted as ``FIGURE cycles`` is.
 
 - The factor 1.5 covers the steps that cost more than the formula, such as a
   short list whose first whole word is written late (W + 4 cycles for W words),
@@ -306,24 +312,27 @@ finish within 1.5 K + 32 N + B core cycles, counted as ``FIGURE cycles`` is.
   engine reads at most one beat a core cycle, and the result waits for the
   packet's last beat.
 
-============  =======  =======  =====  ======  ========
-File          Windows  K        Beats  Bound   Measured
-============  =======  =======  =====  ======  ========
-``workload``  22       39,418   783    60,614  40,251
-``early``     10       876      429    2,063   1,238
-============  =======  =======  =====  ======  ========
+=================  =======  =======  =====  ======  ========
+File               Windows  K        Beats  Bound   Measured
+=================  =======  =======  =====  ======  ========
+``workload``       22       39,418   783    60,614  40,251
+``early``          10       876      429    2,063   1,238
+``backref_timed``  6        14,345   203    21,912  17,372
+=================  =======  =======  =====  ======  ========
+
+The measured cycles are those of the sign-off's bench run.
+
+``backref_timed`` is held to the bound as well, so the ``backref`` run fails
+when the engine falls that far behind the cost formula on backreference
+lists. The sign-off goal on its figure is stricter and is judged apart. The
+design before the capture read in IF took about 27,283 cycles on this file
+(figure 1.9019, second design of the record Backreference throughput), above
+the bound. An RTL that makes every capture read in EX stays within it, and
+only the goal shows that loss (see Mutants, survivor 28).
 
 The bound is not applied to the other files. Their stimulus has gaps and
 holds, and in ``fork`` a list of live threads waits for the live-pair check of
 each thread, which the cost formula does not count.
-
-Nor is it applied to ``backref_timed``, although that file is timed. Its
-figure is judged by the sign-off goal, which is stricter than the bound
-(1.05 against 1.5 plus the allowances), so the bound would add no check once
-the goal is met. Until then, the current RTL takes 131,053 cycles against a
-bound of 21,913, and the bound would only fail the ``backref`` run, hiding its
-result checks behind a listed miss for a figure that the goal reports
-already.
 
 Watchdog
 --------
@@ -343,8 +352,9 @@ core cycles, is hold + 2,048 + 16 W, where W is the file's largest window cost
   1,024-cycle time-out, the 32 set-up cycles of a window and the result's
   way through the formatter, twice over.
 - The factor 16 is 1.35 times the largest number of cycles per unit of cost
-  measured on the current RTL, 11.87 for the ``(a+)b\1c`` window of
-  ``backref_timed``.
+  measured on the frozen RTL of the record Backreference throughput, 11.87
+  for the ``(a+)b\1c`` window of ``backref_timed``. The current RTL takes
+  2.20 at most.
 
 The limits run from 3,496 cycles (``config``) to 57,104 (``backref_timed``),
 and 40,544 for ``workload``. A copy of a one-window file of ``(a+)b\1c``
@@ -356,10 +366,49 @@ Mutants
 -------
 
 The sign-off's mutants check draws 30 mutants over all modules and 20 in
-control logic. The runs catch all 30 and 18 of the 20, and reach 98.3 % of the
-RTL's lines and 96.5 % of its branches. The two control mutants that are not
-caught appear to change nothing at the ports, although the sign-off's proof
-did not decide them.
+control logic, from the same seed in every run. On the current RTL
+(``signoff run signoff/rxe_engine.toml --only mutants``) the runs catch 28 of
+the 30, three more are proved equivalent and one is set aside, and they catch
+all 20 control mutants. A surviving mutant is met with a better test and never
+with a change of the design.
+
+=========================================  ==========  ==========
+Survivor                                   Before      After
+=========================================  ==========  ==========
+1, the ``check`` mark of a head entry      survives    survives
+4, the count of free entries in a bank     survives    caught
+28, the enable of the program map's gate   survives    survives
+=========================================  ==========  ==========
+
+Survivor 4 forces the count of one merge in the allocator's search to three,
+so a bank with few free entries can be offered a busy one. The ``banks`` run
+catches it with lists that hold 254 capture vectors (see Capture banks near
+exhaustion).
+
+Survivor 1 ignores the ``check`` mark of one survivor queue head position in
+DP's duplicate term, so that entry is dropped whenever its ``{pc, ptr}`` pair
+is held, marked or not. It is equivalent. An entry without the mark either
+sits at an address that is not live or carries a new vector. The pairs that
+it is compared with are those of the live-pair table, the pending pairs and
+the marked entries ahead of it, and all of them belong to marked entries,
+which sit at live addresses and share the pointer of their source thread in
+the list being read (or vector 0). An entry at an address that is not live
+differs from all of them in ``pc``. A new vector was free when it was
+allocated, so it is in neither list half and differs in ``ptr`` from every
+source pointer, and vector 0 is never free. The term is therefore false
+whenever the mark is clear, and no input can kill the mutant.
+
+Survivor 28 inverts the address test in the enable of the program map's clock
+gate, so the map's clock runs only for closure-entry writes and no instruction
+word reaches the map. Every capture read is then made in EX. The results stay right and only the
+cycles grow. A copy of the RTL with this change took 20,626 cycles on
+``backref_timed`` (figure 1.4379 against 1.2110), within the throughput bound
+of 21,912, so the bench passes it. Only the sign-off goal on
+``step_cost_ratio_backref`` shows the loss, and the mutants check does not
+judge figures. A tighter bench limit would have to come from the
+specification, which gives none below the bound.
+
+Two mutants of an earlier draw were argued the same way:
 
 - ``lookup_hit`` stuck at 1 in the duplicate test of a survivor queue head
   position other than the first. An entry that waits for the live-pair check
@@ -368,6 +417,34 @@ did not decide them.
   read changes only the bank's read data. A lane keeps the data of its own
   read in the cycle after it, and the formatter reads a vector while the lanes
   hold no thread of a window, so neither sees the extra read.
+
+Capture banks near exhaustion
+-----------------------------
+
+The last configuration of ``banks`` is a hand-built program. Four restart
+entries, each saving slot 0 and a slot of its own (4 to 7), feed a chain of 31
+live instructions that save slot 2 on every byte, and a fifth entry feeds a
+plain pair that matches on "y". From the 31st byte on, every list holds 127
+threads with different slots, and every survivor makes a copy. A step thus
+holds the 127 vectors of the list read and the 127 copies of the list built,
+254 of the 255 vectors that can be free. The model counts the vectors of both
+lists and the recorded match at the end of each step, and its self-test checks
+that the windows reach 254 and never more, with 698 steps that end at 254,
+and that a file with one more thread a list is refused.
+
+Each step starts with about a quarter of the 127 vectors of the list two steps
+back freed in each bank, and ends with one vector free in all four banks
+together. Every bank therefore runs down through two, one and no free entries
+while the last copies of a step are allocated. A copy written over a busy
+vector gives some thread the slots of another, which differ in slot 0 or in
+slots 4 to 7. The 16 "y" windows match on the thread fed by the last restart
+entry, whose copies come among the last of their steps, and the eight "z"
+windows on the oldest thread of the chain.
+
+A copy of the capture unit whose allocator takes the lower half of one merge
+as holding three free entries, whatever its count, was run on 40 merges over
+the four banks and the five lower levels of the tree. All 40 fail the
+``banks`` run with this file, and 38 passed it before.
 
 Cases of the full-rate backreference review
 -------------------------------------------
@@ -438,8 +515,25 @@ over the program that ``config`` left, across the reset between the two
 files. That reset lowers both pins, which acts as ``rst_core_n`` alone. The
 self-test checks that both files give the same results.
 
-C3-3 has no case yet, and the filling of the packed-word queue would not be
-visible at the ports.
+The C3-3 windows run a live loop whose threads fork into two saving copies of
+themselves and a plain thread, so lists of 2, 5, 9, 17, 33 and 65 threads
+follow each other. DP takes about twice as many entries as LR reads, every
+lane passes a saving thread in each word, and each list closes with a tail of
+one thread. The winning thread never saves slot 3, and its neighbours in the
+lanes do, so a copy taken from the wrong thread shows at the result.
+
+The packed-word queue never holds more than two words, so DP's hold (fewer
+than two free places of four) cannot be reached, and these windows fill the
+queue only as far as the pipeline allows. LW drains one word in every cycle
+in which the queue is not empty, and DP adds one word a cycle except at a
+close that flushes a tail right behind a whole word, which adds two. The
+tail is empty at the start of each list, so such a close needs an earlier
+cycle of the same list that adds no word. A count of two therefore comes back
+down to one before the next close can raise it, and three is never reached.
+A copy of the bench that watched the queue saw the directed run close 43
+lists with two words, 29 of them in these windows, each leaving the queue at
+two words, and the count never at three. The timing of the copy writes under
+a hold of DP is therefore not exercised by any run.
 
 Known misses
 ------------
@@ -448,7 +542,7 @@ A run that fails on the current RTL stays in the run list and is named, with
 its first mismatching result, in the sign-off's list of open items
 (``signoff/pending``).
 
-``backref`` fails on the B1-2 window whose ``MATCH`` is in lane 0 and whose
-``BACKREF`` is in lane 1 of the same word (tag 00001f): the RTL ends it
-*unverified* where the model records the match. The same case with the
-``MATCH`` in the word before passes.
+No run fails on the current RTL. The B1-2 window whose ``MATCH`` is in lane 0
+and whose ``BACKREF`` is in lane 1 of the same word (tag 00001f of
+``backref``), which the RTL once ended as *unverified*, passes since the
+capture read moved to IF.
