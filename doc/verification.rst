@@ -261,9 +261,11 @@ against a cost sum near 40,000.
 The ``backref`` run prints ``FIGURE step_cost_ratio_backref``, defined in the
 same way on ``backref_timed`` alone: the file's cycles over its ``K``, with
 max(ceil(T / 4), 6) cycles a list read and no term for backreferences. The
-bench never fails on this figure. The sign-off goal of at most 1.05 judges it,
-while the file's cycles are held to the throughput bound as in the other timed
-files.
+sign-off goal of at most 1.05 judges it, and the file's cycles are held to the
+throughput bound as in the other timed files. While the goal stays open, the
+bench also fails the run when the figure is above 1.27, 5% behind the 1.2110
+that the sign-off lists, so that a change which slows the backreference path
+cannot pass unnoticed.
 
 ``backref_timed`` holds six windows of 256 bytes or more, one a rule, each of
 which runs to its last byte. Matches are placed only at the end of a window,
@@ -403,10 +405,9 @@ gate, so the map's clock runs only for closure-entry writes and no instruction
 word reaches the map. Every capture read is then made in EX. The results stay right and only the
 cycles grow. A copy of the RTL with this change took 20,626 cycles on
 ``backref_timed`` (figure 1.4379 against 1.2110), within the throughput bound
-of 21,912, so the bench passes it. Only the sign-off goal on
-``step_cost_ratio_backref`` shows the loss, and the mutants check does not
-judge figures. A tighter bench limit would have to come from the
-specification, which gives none below the bound.
+of 21,912. The bench now fails the run above a figure of 1.27 (see the
+``backref`` run), which catches it; the mutants check of this draw was run
+before that limit was added.
 
 Two mutants of an earlier draw were argued the same way:
 

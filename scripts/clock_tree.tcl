@@ -45,7 +45,7 @@ proc spef_of {name} {
 
 # one corner: print its figures on one line for the session above
 if {[info exists ::env(CLOCK_CORNER)]} {
-  lassign $::env(CLOCK_CORNER) name corner
+  lassign $::env(CLOCK_CORNER) name corner clock
   read_design $corner
   set spef [spef_of $name]
   if {$spef eq ""} { set spef $out/extracted.spef }
@@ -53,36 +53,40 @@ if {[info exists ::env(CLOCK_CORNER)]} {
   read_spef $spef
 
   create_clock -name clk_core -period 1250 [get_ports clk_core]
+  create_clock -name clk_pb -period 1000 [get_ports clk_pb]
   set_propagated_clock [all_clocks]
 
   # latency of the edge that clocks the sink
   set latencies {}
-  foreach {edge pins} [list rise [all_registers -rise_clock clk_core -clock_pins] fall [all_registers -fall_clock clk_core -clock_pins]] {
+  foreach {edge pins} [list rise [all_registers -rise_clock $clock -clock_pins] fall [all_registers -fall_clock $clock -clock_pins]] {
     foreach pin $pins {
       set arrival [get_property $pin arrival_max_$edge]
       if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} { fail "$name: no arrival at [get_full_name $pin]" }
+      # a sink of the falling edge (the scan lockup latch) counts from that edge
+      if {$edge eq "fall"} { set arrival [expr {$arrival - [get_property [get_clocks $clock] period] / 2.0}] }
       lappend latencies [list $arrival [get_full_name $pin]]
     }
   }
-  if {[llength $latencies] == 0} { fail "$name: no register is clocked by clk_core" }
+  if {[llength $latencies] == 0} { fail "$name: no register is clocked by $clock" }
 
   # macro clock pins that clock no storage group in their Liberty (rclk of the list) are not registers
   set listed [lmap item $latencies {lindex $item 1}]
   set macro_pins 0
-  foreach cell [get_cells -quiet -filter "ref_name =~ fake*" *] {
+  set macro_cells [expr {$clock eq "clk_core" ? [get_cells -quiet -filter "ref_name =~ fake*" *] : {}}]
+  foreach cell $macro_cells {
     foreach pin [get_pins -of_objects $cell] {
       if {![get_property $pin is_clock]} { continue }
       incr macro_pins
       set pin_name [get_full_name $pin]
       if {$pin_name in $listed} { continue }
-      if {"clk_core" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} { continue }
+      if {"clk_core" ni [lmap pin_clock [get_property $pin clocks] {get_name $pin_clock}]} { continue }
       set arrival [get_property $pin arrival_max_rise]
       if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} { fail "$name: no arrival at $pin_name" }
       lappend latencies [list $arrival $pin_name]
     }
   }
   set macros [llength [lsearch -all -regexp [lmap item $latencies {lindex $item 1}] {/(clk|rclk|wclk)$}]]
-  if {$macros != $macro_pins} { fail "$name: only $macros of $macro_pins macro clock pins are clocked by clk_core" }
+  if {$clock eq "clk_core" && $macros != $macro_pins} { fail "$name: only $macros of $macro_pins macro clock pins are clocked by clk_core" }
 
   set sorted [lsort -real -index 0 $latencies]
   lassign [lindex $sorted end] latest latest_pin
@@ -106,24 +110,27 @@ if {[spef_of slow] eq ""} {
   write_spef $out/extracted.spef
 }
 
-# each corner in a session of its own, so that no view of another corner mixes in
+# each corner and clock in a session of its own, so that no view of another corner mixes in;
+# clk_pb is reported for the chip's tree but has no limit
 set failed 0
-puts [format "%-8s %6s %6s %9s %9s %9s %9s" corner sinks macros "max ps" "min ps" "mean ps" "skew ps"]
-foreach {name corner} $corners {
-  set ::env(CLOCK_CORNER) [list $name $corner]
-  if {[catch {exec [info nameofexecutable] -exit -no_splash [info script] 2>@1} output]} {
-    puts $output
-    fail "the $name corner did not run"
-  }
-  if {![regexp {corner \S+ sinks (\d+) macros (\d+) max (\S+) min (\S+) mean (\S+) skew (\S+) latest (\S+) earliest (\S+)} \
-        $output -> sinks macros latest earliest mean skew latest_pin earliest_pin]} {
-    puts $output
-    fail "no figures from the $name corner"
-  }
-  puts [format "%-8s %6d %6d %9.1f %9.1f %9.1f %9.1f" $name $sinks $macros $latest $earliest $mean $skew]
-  if {$name eq $limit_corner} {
-    set figures [list $latest $skew $sinks]
-    set extremes "latest $latest_pin, earliest $earliest_pin"
+puts [format "%-8s %-9s %6s %6s %9s %9s %9s %9s" corner clock sinks macros "max ps" "min ps" "mean ps" "skew ps"]
+foreach clock {clk_core clk_pb} {
+  foreach {name corner} $corners {
+    set ::env(CLOCK_CORNER) [list $name $corner $clock]
+    if {[catch {exec [info nameofexecutable] -exit -no_splash [info script] 2>@1} output]} {
+      puts $output
+      fail "the $name corner of $clock did not run"
+    }
+    if {![regexp {corner \S+ sinks (\d+) macros (\d+) max (\S+) min (\S+) mean (\S+) skew (\S+) latest (\S+) earliest (\S+)} \
+          $output -> sinks macros latest earliest mean skew latest_pin earliest_pin]} {
+      puts $output
+      fail "no figures from the $name corner of $clock"
+    }
+    puts [format "%-8s %-9s %6d %6d %9.1f %9.1f %9.1f %9.1f" $name $clock $sinks $macros $latest $earliest $mean $skew]
+    if {$name eq $limit_corner && $clock eq "clk_core"} {
+      set figures [list $latest $skew $sinks]
+      set extremes "latest $latest_pin, earliest $earliest_pin"
+    }
   }
 }
 unset ::env(CLOCK_CORNER)

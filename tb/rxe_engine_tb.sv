@@ -18,6 +18,8 @@ module rxe_engine_tb;
   localparam int MAX_REPORTED = 8;
   localparam real MAX_STEP_COST_RATIO = 1.05;
   localparam real BOUND_COST_FACTOR = 1.5;
+  // the backreference figure may not fall back more than 5% behind the 1.2110 of the sign-off
+  localparam real MAX_BACKREF_RATIO = 1.27;
   localparam int BOUND_WINDOW_CYCLES = 32;
   localparam logic [7:0] STATUS_ABORTED = 8'h03;
 
@@ -210,6 +212,8 @@ module rxe_engine_tb;
     if (test_name == "workload" && cost_total > 0) $display("FIGURE step_cost_ratio %0.4f", ratio);
     if (backref_cost > 0) begin
       backref_ratio = real'(backref_span) / real'(backref_cost);
+      if (backref_ratio > MAX_BACKREF_RATIO)
+        fail($sformatf("backreference step cost ratio %0.4f is above %0.2f", backref_ratio, MAX_BACKREF_RATIO));
       $display("FIGURE step_cost_ratio_backref %0.4f", backref_ratio);
     end
     if (error_count == 0) $display("BENCH PASS");
