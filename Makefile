@@ -196,14 +196,19 @@ SIGNOFF_OUT := build/signoff/$(TOP)
 FINAL_VIEWS := CHECK_NETLIST=$(FINAL)/$(TOP).v CHECK_DEF=$(FINAL)/$(TOP).def CHECK_GDS=$(FINAL)/$(TOP).gds
 OWN_CHECKS := checks-xprop checks-xprop-netlist checks-scan checks-slvt checks-clock checks-tracks checks-gds
 
+# the own checks are single-threaded and run beside the sign-off, whose output follows them
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: final power-sources
-	@failed=""; \
-	signoff run signoff/rxe_engine.toml --out $(SIGNOFF_OUT) -j 8 || failed="$$failed signoff"; \
+	@failed=""; mkdir -p $(dir $(SIGNOFF_OUT)); \
+	{ signoff run signoff/rxe_engine.toml --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1; \
+	  echo $$? > $(SIGNOFF_OUT).status; } & \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check $(FINAL_VIEWS) || failed="$$failed $$check"; \
 	done; \
 	echo "== floorplan"; \
 	python3 scripts/check_floorplan.py $(FINAL)/$(TOP).def --stack $(FLOW)/stack --stage routed || failed="$$failed floorplan"; \
+	wait; echo "== signoff"; cat $(SIGNOFF_OUT).log; \
+	[ "$$(cat $(SIGNOFF_OUT).status)" = 0 ] || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; echo "every step passed"

@@ -34,24 +34,35 @@ unchanged, since they check only what is drawn.
 Outline
 ~~~~~~~
 
-The core is a rectangle 1.6 times as wide as it is high. It is sized so that
-cells and macros fill 48% of it, which leaves room for the clock tree, the
-repair buffers and the hold buffers that the macros' inputs need.
+The core is a rectangle 1.6 times as wide as it is high. It was sized so that
+cells and macros filled 48% of it, which left room for the clock tree, the
+repair buffers and the hold buffers that the macros' inputs need. The outline
+was frozen with the first RTL, so the redesign of the backreference path
+(``runs/backref_throughput.rst``) is absorbed in it and raises the starting
+utilization.
 
 =============================================  ====================
 Quantity                                       Value
 =============================================  ====================
-cells of the synthesized netlist               60,550
-cell area of the synthesized netlist           8521 um2
-area added by the scan swap (10713 flops)      781 um2
-macro area (9 macros)                          7903 um2
-core area at 48%                               35844 um2
 core, width x height                           239.49 x 149.85 um
 margin from core to die                        2.16 um
 die, width x height                            243.81 x 154.17 um
-starting utilization                           47.9%
+core area                                      35,888 um2
+cells of the synthesized netlist               78,719
+cell area of the synthesized netlist           10,761 um2 (30.0%)
+area added by the scan swap (11,288 flops)     823 um2 (2.3%)
+macro area (9 macros)                          7,903 um2 (22.0%)
+taps (4,958)                                   145 um2 (0.4%)
+buffers and sizing of the global placement     413 um2 (1.2%)
+starting utilization                           55.9%
 room for the tree and buffers                  3.0%
 =============================================  ====================
+
+The first four shares come from the synthesized netlist and the kit's cell
+sizes. The global placement is timing-driven and adds buffers on long nets
+and resizes cells, which the figure of run r04 gives (``runs/runs.csv``).
+The first outline came from the synthesis of the frozen RTL, 60,550 cells with
+8,521 um2 of cell area, at 48%.
 
 The core width is W = sqrt(1.6 A) and the height is A / W, where A is the
 core area. W is rounded up to whole sites (0.054 um) and the height to whole
@@ -61,10 +72,13 @@ allow for because the swap comes after it. ``flow/size_floorplan.py``
 prints this derivation for the current netlist, and the figures of the
 settings are copied from it. The first estimate of the specification was a
 core of 212 x 132 um. The netlist came out with more cell area than that
-estimate allowed, mostly in the merge unit, so the core is larger.
+estimate allowed, mostly in the merge unit, so the core is larger. With the
+outline frozen, ``flow/size_floorplan.py --core`` prints the starting shares
+of a new netlist instead.
 
 The starting utilization is the share of the core that the synthesized
-cells, the scan swap's growth and the macros take. The tree, the repair
+cells, the scan swap's growth, the macros, the taps and the global placement's
+buffers take. The tree, the repair
 buffers and the hold buffers may add up to 3 points by the routed layout.
 The floorplan check holds a placed layout within one point of the starting
 utilization, and a routed one within one point of the range that the room
