@@ -13,3 +13,4 @@ p07,57049,239.49x149.85,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pa
 r01,56773,239.49x149.85,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,,,,50.7,,0.0,1294-1295,not run,route_first.rst,final (GDS),11.4,0,0,10252
 r02,56773,239.49x149.85,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,,,,62.9,,0.0,1294-1295,not run,route_clock_slew.rst,final (GDS),10.7,0,0,10078
 r03,56773,239.49x149.85,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,,,,68.8,,0.0,1294-1295,not run,route_kept_guides.rst,final (GDS),10.5,0,0,10078
+r04,78719,239.49x149.85,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,,,,12.5,254.3,0.0,1408-1409,equivalent (flow-check of design 3),route_backref.rst,final (GDS),12.1,0,0,12854
