@@ -16,7 +16,7 @@ flip-flops                      10,379           11,288
 starting utilization            47.4%            55.9%
 utilization, routed             50.5%            58.2%
 placed cell area                10,078 um2       12,854 um2
-setup, flow, func SS            +68.8 ps         +12.5 ps
+setup, flow, func SS            not recorded     +12.5 ps
 setup, sign-off                 +68.8 ps         +24.5 ps
 hold, sign-off                  +10.5 ps         +10.4 ps
 clk_core insertion, SS          260.8 ps         277.8 ps
