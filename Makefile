@@ -146,8 +146,8 @@ flow-check: $(CHECKED).odb
 early: $(CHECKED).odb
 	cp $(CHECKED).def $(FLOW)/early.def
 
-layout-image: $(FLOW)/7_place/7_place.odb
-	FLOW_PICTURE_DEF=$(FLOW)/7_place/7_place.def FLOW_PICTURE=$(FLOW)/layout.png QT_QPA_PLATFORM=offscreen \
+layout-image: $(FINAL)/$(TOP).gds
+	FLOW_PICTURE_DEF=$(FINAL)/$(TOP).def FLOW_PICTURE=$(FLOW)/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/picture.tcl > $(FLOW)/picture.log 2>&1 || { tail $(FLOW)/picture.log; exit 1; }
 	convert $(FLOW)/layout.png -colors 8 -resize 800x PNG8:doc/layout.png
 
