@@ -407,10 +407,10 @@ cycles grow. A copy of the RTL with this change took 20,626 cycles on
 ``backref_timed`` (figure 1.4379 against 1.2110), within the throughput bound
 of 21,912. The bench now fails the run above a figure of 1.27 (see the
 ``backref`` run), but the mutant still survived a mutants check with that
-limit in place: its ``backref`` run printed 1.2110 and passed. The map is not
-reset, and the mutant leaves it at the simulator's random start values, so
-it still asks for the vector in IF at many addresses. This survivor stands as
-a weakness of the bench: no run starts the map at zero.
+limit in place. The map is not reset, and the mutant leaves it at the
+simulator's start values, which the check draws at random, so it probably
+still asks for the vector in IF at many addresses; this was not confirmed
+from the check's logs. The survivor stands as a weakness of the bench.
 
 Two mutants of an earlier draw were argued the same way:
 
