@@ -305,32 +305,37 @@ backreference and empty-group tests in EX, before the RTL changed.
      - serious
      - Vector 0 loads all ones into the early register, and the
        capture-data register follows it.
-     - runs ``directed`` and ``random``
+     - run ``directed`` (a vector-0 thread with a save behind a thread with
+       a vector, in each lane)
    * - C3-2
      - Byte p - 1 was forwarded whenever the compared position was p - 1,
        which compares the step's byte with itself in later words of a list.
      - serious
      - The byte is forwarded only while EP's last chunk belongs to the step
        before.
-     - run ``backref``
+     - run ``backref`` (``(.)\1`` and alike behind lists of 28 threads, the
+       ``BACKREF`` thread in the first to third word)
    * - C3-3
      - The register timing holds only if copy writes are never held.
      - minor
      - Copy writes come exactly one cycle after placement and are never
        held.
-     - runs ``banks`` and ``fork``
+     - run ``directed`` (saving threads doubling every byte, closes that
+       flush a tail word behind a whole word); the queue never reaches the
+       hold, which the specification's rules leave unreachable
    * - C3-4
      - Whether the program map is reset was not stated, and the read
        condition left out the entry's valid bit.
      - minor
      - The map is not reset, like the program copies, and a read needs a
        valid entry, a set map bit and a pointer other than 0.
-     - runs ``reset_core`` and ``config``
+     - run ``config`` (``config_kept.vec``: windows over a program kept
+       through a reset)
    * - C3-5
      - Killed slots and the end-of-window read still read vectors.
      - minor
      - Killed lanes and the end-of-window read make no read.
-     - run ``directed``
+     - run ``directed`` (results only; the cycles saved are not measured)
    * - C3-6
      - The path from the list's read data to the capture banks was not
        budgeted.
