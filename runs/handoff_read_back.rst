@@ -183,3 +183,74 @@ so shift timing of the scan ports is not in them. A path from a macro to an
 output port would carry the macro's 10% derate at sign-off but 5% in the
 scaled arcs, and this was not looked for. The figures are those of the routed
 layout of the last sign-off and are to be renewed on the release layout.
+
+
+Release layout
+--------------
+
+The views were written again from the routed layout of run r04, whose
+synthesis and placement the clean-checkout run of commit 1184efc reproduced
+bit for bit, and read back against the sign-off slack of that layout
+(``--only slack,clocks,size,routing,electrical``, setup +24.5 ps and hold
++10.4 ps).
+
+.. code-block:: text
+
+   read back: pass, 36 slacks at 3 corners, views at most 0.79 ps above the sign-off (limit 2) and 8.46 ps below it (limit 10); sign-off run PARTIAL
+
+=======  ============  =====  =========  ===========  ==========
+Corner   Ports         Check  View (ps)  Sign-off     Difference
+=======  ============  =====  =========  ===========  ==========
+slow     desc in       setup  101.35     105.49       -4.14
+slow     desc in       hold   52.50      52.81        -0.31
+slow     desc_ready    setup  237.99     238.56       -0.57
+slow     desc_ready    hold   200.32     200.17       +0.15
+slow     res out       setup  157.74     158.21       -0.47
+slow     res out       hold   124.05     123.70       +0.35
+slow     res_ready     setup  107.70     116.16       -8.46
+slow     res_ready     hold   114.83     115.28       -0.45
+slow     pay in        setup  260.31     259.61       +0.70
+slow     pay in        hold   39.99      39.43        +0.56
+slow     pay_tready    setup  293.67     294.02       -0.35
+slow     pay_tready    hold   100.85     100.06       +0.79
+typical  desc in       setup  293.66     296.36       -2.70
+typical  desc in       hold   27.66      28.05        -0.39
+typical  desc_ready    setup  374.87     375.25       -0.38
+typical  desc_ready    hold   131.05     130.97       +0.08
+typical  res out       setup  323.48     323.90       -0.42
+typical  res out       hold   82.03      81.73        +0.30
+typical  res_ready     setup  289.57     296.83       -7.26
+typical  res_ready     hold   66.12      66.33        -0.21
+typical  pay in        setup  358.30     357.79       +0.51
+typical  pay in        hold   23.51      23.24        +0.27
+typical  pay_tready    setup  361.14     361.62       -0.48
+typical  pay_tready    hold   70.52      69.96        +0.56
+fast     desc in       setup  395.90     398.06       -2.16
+fast     desc in       hold   14.54      14.65        -0.11
+fast     desc_ready    setup  451.55     451.77       -0.22
+fast     desc_ready    hold   89.98      89.93        +0.05
+fast     res out       setup  419.80     419.99       -0.19
+fast     res out       hold   56.82      56.57        +0.25
+fast     res_ready     setup  385.53     390.57       -5.04
+fast     res_ready     hold   40.37      40.29        +0.08
+fast     pay in        setup  412.40     411.91       +0.49
+fast     pay in        hold   13.91      14.02        -0.11
+fast     pay_tready    setup  400.97     401.31       -0.34
+fast     pay_tready    hold   51.88      51.38        +0.50
+=======  ============  =====  =========  ===========  ==========
+
+The largest differences are again pessimistic, at ``res_ready`` and the
+descriptor inputs, which feed several registers each. The clock pins of the
+views give:
+
+=======  ========  =========  ===========  ===========  =========
+Corner   Clock     Pin (fF)   Insertion    Insertion    Mean
+                               min (ps)     max (ps)     arrival
+=======  ========  =========  ===========  ===========  =========
+slow     clk_core  2.45       215.2        306.1        253.4
+slow     clk_pb    4.89       108.8        139.7        133.0
+typical  clk_core  2.64       158.9        231.4        188.6
+typical  clk_pb    5.07       78.6         101.0        95.2
+fast     clk_core  2.91       127.3        189.5        153.0
+fast     clk_pb    5.34       61.7         80.1         74.5
+=======  ========  =========  ===========  ===========  =========
