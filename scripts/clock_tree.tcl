@@ -2,6 +2,8 @@ set max_latency_ps 350.0
 set max_skew_ps 80.0
 set corners {slow SS typical TT fast FF}
 set limit_corner slow
+set clocks {clk_core 1250 clk_pb 1000}
+if {[info exists ::env(CLOCK_NAMES)]} { set clocks $::env(CLOCK_NAMES) }
 set thresholds {RVT LVT SLVT}
 if {[info exists ::env(CLOCK_THRESHOLDS)]} { set thresholds $::env(CLOCK_THRESHOLDS) }
 set platform $::env(FLOW_PLATFORM)
@@ -52,8 +54,7 @@ if {[info exists ::env(CLOCK_CORNER)]} {
   if {![file exists $spef]} { fail "no parasitics $spef" }
   read_spef $spef
 
-  create_clock -name clk_core -period 1250 [get_ports clk_core]
-  create_clock -name clk_pb -period 1000 [get_ports clk_pb]
+  foreach {port period} $clocks { create_clock -name $port -period $period [get_ports $port] }
   set_propagated_clock [all_clocks]
 
   # latency of the edge that clocks the sink
@@ -114,7 +115,7 @@ if {[spef_of slow] eq ""} {
 # clk_pb is reported for the chip's tree but has no limit
 set failed 0
 puts [format "%-8s %-9s %6s %6s %9s %9s %9s %9s" corner clock sinks macros "max ps" "min ps" "mean ps" "skew ps"]
-foreach clock {clk_core clk_pb} {
+foreach {clock period} $clocks {
   foreach {name corner} $corners {
     set ::env(CLOCK_CORNER) [list $name $corner $clock]
     if {[catch {exec [info nameofexecutable] -exit -no_splash [info script] 2>@1} output]} {

@@ -177,7 +177,8 @@ def clock_tree(tmp_path, spef_path, netlist=CASES / "clock_small.v"):
     stack.mkdir()
     (stack / "tech.lef").symlink_to(TECH_LEF)
     environment = dict(os.environ, FLOW_PLATFORM=str(PLATFORM), CLOCK_STACK=str(stack), CLOCK_OUT=str(tmp_path / "out"),
-                       CLOCK_NETLIST=str(netlist), CLOCK_TOP="clock_small", CLOCK_THRESHOLDS="RVT")
+                       CLOCK_NETLIST=str(netlist), CLOCK_TOP="clock_small", CLOCK_THRESHOLDS="RVT",
+                       CLOCK_NAMES="clk_core 1250")
     if spef_path:
         environment["CLOCK_SPEF"] = str(spef_path)
     return run("openroad", "-exit", "-no_splash", "scripts/clock_tree.tcl", env=environment)
@@ -189,7 +190,7 @@ def test_clock_tree_of_a_small_tree(tmp_path):
     line = summary(result, "clock tree")
     assert "pass, slow corner" in line and "over 5 sinks" in line
     for corner in ("slow", "typical", "fast"):
-        assert re.search(rf"^{corner}\s+5\s+1\s", result.stdout, re.M), result.stdout
+        assert re.search(rf"^{corner}\s+clk_core\s+5\s+1\s", result.stdout, re.M), result.stdout
 
 
 def test_clock_tree_with_a_slow_branch_fails(tmp_path):
