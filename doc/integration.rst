@@ -87,10 +87,23 @@ side, at every corner (Hand-off read-back). The check fails beyond 2 ps and
 Outline and pins
 ----------------
 
-The die is 243.81 x 154.17 um. Descriptor and payload pins are on the west
-edge, result pins on the east edge, and clocks, resets and scan on the south
-edge. ``clk_core`` enters under the middle of the block and ``clk_pb`` under
-the ingress region near the west end. Pin places are in the abstract.
+The die is 243.81 x 154.17 um, with the core 2.16 um inside it on every side.
+The block has 500 signal pins and its supply straps.
+
+================================  ======  =====  ===============================
+Pins                              Edge    Layer  Notes
+================================  ======  =====  ===============================
+``desc_*``, ``pay_*``             west    M4     beside the ingress region
+``res_*``                         east    M4     beside the egress region
+``clk_core``, ``clk_pb``          south   M5     ``clk_core`` under the middle of
+                                                 the block, ``clk_pb`` under the
+                                                 ingress region
+``rst_*``, ``scan_*``             south   M5
+``VDD``, ``VSS``                  top     M7     straps over the whole core
+================================  ======  =====  ===============================
+
+Pin places are in the abstract. The block routes signals on M2 to M7 and
+clocks on M4 to M7, and draws nothing above M7.
 
 Clocks and resets
 -----------------
@@ -104,10 +117,34 @@ both, shift     10 ns       driven from their own pins by the tester
 ==============  ==========  =================================================
 
 The ``clk_core`` insertion delay is held to 350 ps so that the block lines up
-with the prefilter and the result merger. Both resets are asynchronous at the
-pins and are synchronized inside. Both clocks must run while a reset is held,
-for at least 16 cycles of ``clk_core``. After a reset of the packet-buffer
-side the payload source must restart at a packet boundary.
+with the prefilter and the result merger. The chip balances its own tree
+against the insertion delays below, from the clock pin to the registers' and
+macros' clock pins, on the routed layout that ``make signoff`` built from a
+clean checkout of commit 1184efc (own clock check,
+``make checks-clock``; the lockup latch counts from the falling edge).
+
+=============  ========  ==========  ==========  ==========  =========
+Clock          Corner    Sinks       Latest, ps  Earliest    Skew, ps
+=============  ========  ==========  ==========  ==========  =========
+``clk_core``   SS        10,562      277.8       234.5       43.3
+``clk_core``   TT        10,562      208.2       169.9       38.3
+``clk_core``   FF        10,562      168.8       133.0       35.8
+``clk_pb``     SS        737         124.2       118.6       5.6
+``clk_pb``     TT        737         90.3        84.7        5.6
+``clk_pb``     FF        737         72.1        66.0        6.1
+=============  ========  ==========  ==========  ==========  =========
+
+Reset sequencing
+~~~~~~~~~~~~~~~~
+
+Both resets are asynchronous at the pins and are synchronized inside, each
+domain asserting and releasing its own copy on its own clock. Both clocks must
+run while a reset is held, for at least 16 cycles of ``clk_core``. The program
+memories keep their contents through ``rst_core_n``, which clears the rule
+table, so a chip may reload only the rule entries after it. After a reset of
+the packet-buffer side the payload source must restart at a packet boundary.
+The interface manual (Pohutukawa-RXE interface, section Resets) gives the
+effect of each reset at the ports.
 
 Port budgets
 ------------
@@ -137,8 +174,19 @@ straps on M5, M6 and M7, and the block is fed from bumps above its M7 straps.
 The drop analysis assumes one bump of each rail on a 50 um square lattice,
 with the ``VSS`` lattice offset by 25 um in both directions, and a bump pad 16
 um wide that reaches every M7 strap of its rail beneath it. The ``VDD`` lattice
-starts at (10, 10) um from the die's lower left corner. With one contact point
-at the centre of each bump instead, the drop would exceed the 2.5% budget.
+starts at (10, 10) um from the die's lower left corner. On this assumption the
+release layout drops 1.59% (10.0 mV) on each rail at SS, against 2.5%. With
+one contact point at the centre of each bump instead, the drop read 4.41% on
+``VDD`` and 4.77% on ``VSS`` at placement in run p06c
+(``runs/place_feed.rst``, the frozen RTL), over the 2.5% budget, so
+the pads must reach the straps as assumed.
+
+On the testbench's workload at SS the block draws 59.5 mW. The macros take
+49.8 mW of it: 27.0 mW are the specification's estimates (2 mW for each of
+the four ``fakeram7_128x64``, 4 mW for each of the four ``fakeram7_64x256`` and
+3 mW for the ``fakeregfile_64x64``), and 22.8 mW are the macros' own Liberty
+power. Leakage is 1.7 mW and the clock tree 2.4 mW. The macro figures are
+estimates, since the macros have typical views only.
 
 The static drop budget of 2.5% of the supply is the block's whole budget. A
 chip that adds its own drop above the bumps must share the budget out between
@@ -147,11 +195,27 @@ the levels.
 Test
 ----
 
-Full scan in eight chains of about 1,300 flip-flops each, entered at
+Full scan in eight chains of 1,408 or 1,409 flip-flops, entered at
 ``scan_in[7:0]`` and leaving at ``scan_out[7:0]``. ``scan_en`` must be held at
-1 during shift and at 0 in functional operation. Chain 0 starts with the
+1 during shift and at 0 in functional operation, where the sign-off's two
+modes hold it by case analysis. In shift both clocks run at 10 ns from their
+own pins, and the scan ports have 2.5 ns each way. Chain 0 starts with the
 ``clk_pb`` flip-flops and continues on ``clk_core`` after a lockup latch. The
 scan flip-flops of ASAP7 have only an inverted output, so a chain inverts data
 at every odd flip-flop, and the chip's pattern generator must allow for it.
 The synchronizer stages are not in the chains. The macros are not tested by
 scan.
+
+What the sign-off could not judge
+---------------------------------
+
+- The SRAM macros have typical Liberty views only, derated by 10% at every
+  corner. Timing through them, their power and the drop are estimates.
+- The kit's DRC deck ran on 80 of the die's 400 windows, as the sign-off
+  command draws them, and 122,507 markers in 12 rules that stock blocks break
+  too were not judged.
+- The kit has no LVS device deck, so LVS traced metal and vias against the
+  database's nets.
+- The drop rests on the bump lattice and pad above, which the chip must
+  provide.
+- The timing views describe functional mode only.

@@ -1,16 +1,17 @@
 name,figure,value
 rxe_engine,bench_cycles,40251
 rxe_engine,bench_step_cost_ratio,1.0211
-rxe_engine,cell_area_um2,10078.4
+rxe_engine,bench_step_cost_ratio_backref,1.211
+rxe_engine,cell_area_um2,12854.2
 rxe_engine,core_area_um2,35887.6
 rxe_engine,die_area_um2,37588.2
 rxe_engine,excepted_endpoints,402
 rxe_engine,exceptions,14
-rxe_engine,hold_slack_ns,0.010684
+rxe_engine,hold_slack_ns,0.010434
 rxe_engine,max_delays_ns,1
 rxe_engine,period_ns,1.25
-rxe_engine,power_mw,57.1548
-rxe_engine,setup_slack_ns,0.062883
-rxe_engine,synth_cells,56764
-rxe_engine,timed_endpoints,45432
-rxe_engine,wire_length_um,702591
+rxe_engine,power_mw,59.4722
+rxe_engine,setup_slack_ns,0.02446
+rxe_engine,synth_cells,78710
+rxe_engine,timed_endpoints,49078
+rxe_engine,wire_length_um,887943
