@@ -46,13 +46,13 @@ obstruction is unproven.
 Timing views
 ~~~~~~~~~~~~
 
-=========================  =================  ================================
-View                       Cell libraries     Use at the chip
-=========================  =================  ================================
-``rxe_engine_slow.lib``    SS, 0.63 V, 100 C  setup
-``rxe_engine_typical.lib`` TT, 0.70 V, 25 C   clock slew and typical timing
-``rxe_engine_fast.lib``    FF, 0.77 V, 0 C    hold
-=========================  =================  ================================
+============================  =================  ================================
+View                          Cell libraries     Use at the chip
+============================  =================  ================================
+``rxe_engine_slow.lib``       SS, 0.63 V, 100 C  setup
+``rxe_engine_typical.lib``    TT, 0.70 V, 25 C   clock slew and typical timing
+``rxe_engine_fast.lib``       FF, 0.77 V, 0 C    hold
+============================  =================  ================================
 
 The macros have a typical view only, which every corner uses. Each view is
 written in a session of its own with one corner loaded, from the functional

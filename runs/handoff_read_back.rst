@@ -45,14 +45,14 @@ drivers (``flow/arrival.tcl``), and written beside the views. They name the
 same registers as the sign-off and the same means (248.92, 185.23 and
 150.03 ps for ``clk_core``).
 
-========================================  ==================  =================
+========================================  ===================  =================
 Read-back, slow corner                    view above sign-off  view below it
-========================================  ==================  =================
+========================================  ===================  =================
 as first written                          30.7 ps              8.0 ps
 delay arcs derated                        7.8 ps               21.8 ps
 SPEF extracted as the sign-off does       9.1 ps               9.5 ps
 reference arrivals timed as sign-off      0.8 ps               6.9 ps
-========================================  ==================  =================
+========================================  ===================  =================
 
 Result
 ------
