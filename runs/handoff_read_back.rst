@@ -192,7 +192,13 @@ The views were written again from the routed layout of run r04, whose
 synthesis and placement the clean-checkout run of commit 1184efc reproduced
 bit for bit, and read back against the sign-off slack of that layout
 (``--only slack,clocks,size,routing,electrical``, setup +24.5 ps and hold
-+10.4 ps).
++10.4 ps). ``make handoff`` and ``make handoff-check`` were then run once more
+in the release checkout of commit 44da6f9, on the layout that ``make
+signoff`` built from the clean checkout of 1184efc (the layout's inputs are
+the same in both commits), against that whole sign-off's report. They wrote
+every view, and the read-back gave the same figures to the hundredth of a
+picosecond, as did the abstract check (500 pins on their planned edge and
+layer, obstructions on M2 to M7).
 
 .. code-block:: text
 
