@@ -95,7 +95,8 @@ max = 1.05
 figure = "bench_step_cost_ratio_backref"
 max = 1.05
 
-# outline frozen with the RTL: 1.6 to 1 at 48% starting utilization
+# outline at 1.6 to 1 and 48% starting utilization, sized from the netlist with the
+# redesigned backreference path (about 263 x 166 um); the bound admits 47.6%
 [[goal]]
 figure = "die_area_um2"
-max = 37600
+max = 44000
