@@ -23,11 +23,11 @@ set tap_cell TAPCELL_ASAP7_75t_R
 
 # floorplan
 # core 1.6 wide to 1 high at 48% of cells and macros, from flow/size_floorplan.py
-set core_width 239.49
-set core_height 149.85
+set core_width 258.66
+set core_height 161.73
 set core_margin 2.16
 set macro_halo 2.0
-set region_widths {ingress 10.0 program 20.72 lanes 10.0 list 12.36 bank_a 37.25 channel 101.91 bank_b 37.25 egress 10.0}
+set region_widths {ingress 10.94 program 20.72 lanes 10.0 list 12.36 bank_a 37.25 channel 120.14 bank_b 37.25 egress 10.0}
 set region_members {
   ingress {u_fifo.* u_reader.* u_decoder.* u_rst_*}
   lanes   {g_lane* u_list.* u_sequencer.*}
@@ -47,6 +47,11 @@ set pin_layer_vertical M5
 
 # taps
 set tap_distance 25
+# sizing allowances that the netlist does not hold, as run r04 measured them: taps took
+# 0.404% of the core (4,958 taps, 145 um2), and the timing-driven global placement's
+# buffers and sizing added 3.84% to the cell area (413 um2)
+set tap_share 0.00404
+set place_growth 0.0384
 
 # power grid
 set rail_width 0.018

@@ -1,8 +1,11 @@
 #!/usr/bin/env python3
 """Size the core and the floorplan's regions from a synthesized netlist.
 
-The core is 1.6 wide to 1 high and holds the cells (with the area that the scan
-swap adds) and the macros at the given utilization.  Macro columns keep their
+The core is 1.6 wide to 1 high and holds at the given utilization the cells (with
+the area that the scan swap adds), the macros, the taps and the buffers and
+sizing of the global placement.  The last two are not in the netlist: the taps
+are taken as a share of the core and the placement's growth as a share of the
+cell area, both from the settings, which give the run that measured them.  Macro columns keep their
 widths; the logic regions share the rest of the core width in proportion to
 the cell area of the instances that each one holds.
 """
@@ -19,7 +22,7 @@ READ_SETTINGS = r"""
 set env(FLOW_PLATFORM) [lindex $argv 1]
 set env(FLOW_STACK) [lindex $argv 2]
 source [lindex $argv 0]
-foreach name {cell_lefs macro_lefs macro_halo region_widths region_members core_margin} {
+foreach name {cell_lefs macro_lefs macro_halo region_widths region_members core_margin tap_share place_growth} {
   puts "$name\t[string map {"\n" " "} [set $name]]"
 }
 """
@@ -114,19 +117,25 @@ def main(argv=None):
     print(f"cells              {cell_area:10.1f} um2")
     print(f"scan growth        {scan_growth:10.1f} um2 ({flops} flip-flops)")
     print(f"macros             {macro_area:10.1f} um2")
+    tap_share = float(settings["tap_share"])
+    growth = float(settings["place_growth"]) * cell_area
+    print(f"placement growth   {growth:10.1f} um2 ({float(settings['place_growth']):.2%} of the cells)")
     if args.core:
         core_width, core_height = args.core
         core = core_width * core_height
         print(f"core               {core_width:.3f} x {core_height:.3f} um, frozen")
-        print(f"utilization        {100 * (cell_area + scan_growth + macro_area) / core:10.1f} %")
+        print(f"taps               {tap_share * core:10.1f} um2 ({tap_share:.2%} of the core)")
+        print(f"utilization        {100 * (cell_area + scan_growth + macro_area + growth) / core + 100 * tap_share:10.1f} %")
     else:
-        core = (cell_area + scan_growth + macro_area) / args.utilization
+        core = (cell_area + scan_growth + macro_area + growth) / (args.utilization - tap_share)
         core_width = math.sqrt(core * args.aspect)
         core_height = core / core_width
         core_width = math.ceil(core_width / 0.054) * 0.054
         core_height = math.ceil(core_height / 0.27) * 0.27
+        print(f"taps               {tap_share * core:10.1f} um2 ({tap_share:.2%} of the core)")
         print(f"core at {args.utilization:.0%}        {core:10.1f} um2")
         print(f"core               {core_width:.3f} x {core_height:.3f} um")
+        print(f"utilization        {100 * (cell_area + scan_growth + macro_area + growth + tap_share * core) / (core_width * core_height):10.1f} % of the rounded core")
 
     columns = {region: float(width) for region, width in widths if region not in region_area}
     logic_width = core_width - sum(columns.values())
