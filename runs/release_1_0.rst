@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 44da6f9, tagged ``v1.0``. Its layout is the one that
+Release 1.0 is commit 44da6f9 on the main branch. Its layout is the one that
 ``make signoff SIGNOFF_FLAGS=--record`` built from a clean clone of commit
 1184efc (``signoff_backref.rst``). Between the two commits only documents,
 run records, the layout picture, the clock check's list of clocks and its

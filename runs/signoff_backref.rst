@@ -6,10 +6,13 @@ Sign-off of the redesigned block
 GDS (the same netlist and placement as run r04, byte for byte), ran the whole
 sign-off command on eight cores and the project's own checks beside it, and
 recorded the figures in ``runs/signoff.csv``. The sign-off took 63 minutes.
+The clone had no copy of the specification's locked limits beside it, so the
+lock check had nothing to compare and reported N/A (the report line names
+the folder that it looked for, cut from the excerpt below).
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         there is no [locked limits folder], so nothing was compared
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
    PASS  size         2 of 2 items passed, 84 s

@@ -1,0 +1,15 @@
+Releases
+========
+
+A release is a commit of the main branch. The chip team takes the branch, so
+a release is named by its commit and carries no tag.
+
+=======  =======  ==============================  ====================================================
+Version  Commit   Verdict of the release run      Open items
+=======  =======  ==============================  ====================================================
+1.0      44da6f9  SIGNOFF FAIL, 28 passed, only   ``step_cost_ratio_backref`` 1.2110 against 1.05;
+                  the listed goal failed          starting utilization 55.9% against 48%; SRAM views
+                                                  typical only; drop assumes 16 um bump pads; views
+                                                  up to 8.5 ps pessimistic, func mode only; mutant 28
+                                                  survives (``release_1_0.rst``)
+=======  =======  ==============================  ====================================================
