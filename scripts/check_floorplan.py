@@ -12,6 +12,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 
 UTILIZATION_TOLERANCE = 1.0
+# the specification's starting utilization (plan, Outline)
+STARTING_UTILIZATION = 48.0
 CHAPTER = ROOT / "doc" / "plan" / "floorplan.rst"
 ASPECT = (1.55, 1.65)
 CHAIN_SPREAD = 0.10
@@ -199,15 +201,15 @@ def layer_number(name):
     return int(match.group(1)) if match else None
 
 
-def chapter_figure(name):
+def chapter_figure(name, chapter=CHAPTER):
     """A percentage from the table of the floorplan chapter, by the row's first words."""
-    match = re.search(rf"^{re.escape(name)}\s+([\d.]+)%", CHAPTER.read_text(), re.M)
+    match = re.search(rf"^{re.escape(name)}\s+([\d.]+)%", Path(chapter).read_text(), re.M)
     if not match:
-        raise SystemExit(f"check_floorplan: no row '{name}' in {CHAPTER}")
+        raise SystemExit(f"check_floorplan: no row '{name}' in {chapter}")
     return float(match.group(1))
 
 
-def check_outline(report, settings, design, views, target, room):
+def check_outline(report, settings, design, views, target, room, planned):
     width, height = float(settings["core_width"]), float(settings["core_height"])
     margin = float(settings["core_margin"])
     die = design["die"]
@@ -226,9 +228,11 @@ def check_outline(report, settings, design, views, target, room):
     percent = 100 * area / (width * height)
     low, high = target - UTILIZATION_TOLERANCE, target + room + UTILIZATION_TOLERANCE
     problems = [] if low <= percent <= high else [f"{percent:.1f}% of the core, wanted {low:.1f} to {high:.1f}%"]
+    if abs(planned - STARTING_UTILIZATION) > 0.05:
+        problems.append(f"the floorplan chapter plans {planned:.1f}%, the specification {STARTING_UTILIZATION:.1f}%")
     unplaced = [name for name, one in design["components"].items() if one[1] is None]
     problems += [f"{len(unplaced)} instances are not placed, {unplaced[0]} first"] if unplaced else []
-    report.check("utilization", problems, f"{percent:.1f}% (cells, taps and macros over the core), planned {target:.1f}%")
+    report.check("utilization", problems, f"{percent:.1f}% (cells, taps and macros over the core), starting {target:.1f}%")
     return core
 
 
@@ -556,11 +560,13 @@ def main():
     parser.add_argument("--stack", default=os.environ.get("FLOW_STACK", ""), help="folder of the derived stack, with tech.lef")
     parser.add_argument("--stage", choices=("placed", "routed"), default="placed",
                         help="a routed layout may add the room for the tree and the buffers")
-    parser.add_argument("--utilization", type=float, help="planned starting utilization in percent, from the floorplan chapter when absent")
+    parser.add_argument("--utilization", type=float, help="starting utilization in percent, the specification's when absent")
+    parser.add_argument("--chapter", default=CHAPTER, help="the floorplan chapter, whose table plans the utilization")
     parser.add_argument("--room", type=float, help="points that a routed layout may add, from the floorplan chapter when absent")
     args = parser.parse_args()
-    target = args.utilization if args.utilization is not None else chapter_figure("starting utilization")
-    room = 0.0 if args.stage == "placed" else args.room if args.room is not None else chapter_figure("room for the tree and buffers")
+    planned = chapter_figure("starting utilization", args.chapter)
+    target = args.utilization if args.utilization is not None else STARTING_UTILIZATION
+    room = 0.0 if args.stage == "placed" else args.room if args.room is not None else chapter_figure("room for the tree and buffers", args.chapter)
 
     settings = read_settings(args.settings, args.platform, args.stack)
     views = read_lefs(tcl_list(settings["cell_lefs"]) + tcl_list(settings["macro_lefs"]))
@@ -570,7 +576,7 @@ def main():
         sys.exit(f"check_floorplan: no LEF view for {', '.join(missing[:5])}")
 
     report = Report()
-    core = check_outline(report, settings, design, views, target, room)
+    core = check_outline(report, settings, design, views, target, room, planned)
     check_macros(report, settings, design, views, core)
     check_pins(report, settings, design, core)
     check_layers(report, settings, design, args.stack)

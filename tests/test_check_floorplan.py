@@ -62,3 +62,17 @@ def test_bad_layout_fails(tmp_path, name):
     result = run(tmp_path, text)
     assert result.returncode == 1, result.stdout + result.stderr
     assert verdict in result.stdout and reason in result.stdout, result.stdout
+
+
+def test_chapter_planning_another_utilization_fails(tmp_path):
+    chapter = tmp_path / "floorplan.rst"
+    text = (ROOT / "doc" / "plan" / "floorplan.rst").read_text()
+    assert "starting utilization                           48.0%" in text
+    chapter.write_text(text.replace("starting utilization                           48.0%",
+                                    "starting utilization                           55.9%"))
+    layout = tmp_path / "small.def"
+    layout.write_text(GOOD)
+    result = subprocess.run([sys.executable, str(SCRIPT), str(layout), "--settings", str(CASES / "floorplan_small.tcl"),
+                             "--utilization", "47.5", "--chapter", str(chapter)], capture_output=True, text=True)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "the floorplan chapter plans 55.9%, the specification 48.0%" in result.stdout, result.stdout

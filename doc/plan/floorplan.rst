@@ -34,55 +34,64 @@ unchanged, since they check only what is drawn.
 Outline
 ~~~~~~~
 
-The core is a rectangle 1.6 times as wide as it is high. It was sized so that
-cells and macros filled 48% of it, which left room for the clock tree, the
-repair buffers and the hold buffers that the macros' inputs need. The outline
-was frozen with the first RTL, so the redesign of the backreference path
-(``runs/backref_throughput.rst``) is absorbed in it and raises the starting
-utilization.
+The core is a rectangle 1.6 times as wide as it is high, sized so that the
+synthesized cells, the area that the scan swap adds, the macros, the taps and
+the global placement's buffers fill 48% of it. The rest is room for the clock
+tree, the repair buffers and the hold buffers that the macros' inputs need.
 
 =============================================  ====================
 Quantity                                       Value
 =============================================  ====================
-core, width x height                           239.49 x 149.85 um
+core, width x height                           258.66 x 161.73 um
 margin from core to die                        2.16 um
-die, width x height                            243.81 x 154.17 um
-core area                                      35,888 um2
+die, width x height                            262.98 x 166.05 um
+core area                                      41,833 um2
+die area                                       43,668 um2
 cells of the synthesized netlist               78,719
-cell area of the synthesized netlist           10,761 um2 (30.0%)
-area added by the scan swap (11,288 flops)     823 um2 (2.3%)
-macro area (9 macros)                          7,903 um2 (22.0%)
-taps (4,958)                                   145 um2 (0.4%)
-buffers and sizing of the global placement     413 um2 (1.2%)
-starting utilization                           55.9%
+cell area of the synthesized netlist           10,761 um2 (25.7%)
+area added by the scan swap (11,288 flops)     823 um2 (2.0%)
+macro area (9 macros)                          7,903 um2 (18.9%)
+taps (5,358)                                   156 um2 (0.4%)
+buffers and sizing of the global placement     434 um2 (1.0%)
+starting utilization                           48.0%
 room for the tree and buffers                  3.0%
 =============================================  ====================
 
-The first four shares come from the synthesized netlist and the kit's cell
-sizes. The global placement is timing-driven and adds buffers on long nets
-and resizes cells, which the figure of run r04 gives (``runs/runs.csv``).
-The first outline came from the synthesis of the frozen RTL, 60,550 cells with
-8,521 um2 of cell area, at 48%.
+The planned size is the synthesized count of about 78,700 cells. The first
+estimate was 50,000 cells, and the netlist is larger for two reasons: the
+merge unit took more cell area than that estimate allowed from the first
+synthesis on (60,550 cells), and the redesign of the backreference path
+(``runs/backref_throughput.rst``) raised the count from 56,773 to 78,719.
 
 The core width is W = sqrt(1.6 A) and the height is A / W, where A is the
 core area. W is rounded up to whole sites (0.054 um) and the height to whole
 rows (0.27 um). The scan swap adds the difference between each flip-flop and
-its scan twin (0.073 um2 for every ``DFFHQNx1``, which is 0.27 um wider), which the floorplan must
-allow for because the swap comes after it. ``flow/size_floorplan.py``
-prints this derivation for the current netlist, and the figures of the
-settings are copied from it. The first estimate of the specification was a
-core of 212 x 132 um. The netlist came out with more cell area than that
-estimate allowed, mostly in the merge unit, so the core is larger. With the
-outline frozen, ``flow/size_floorplan.py --core`` prints the starting shares
-of a new netlist instead.
+its scan twin (0.073 um2 for every ``DFFHQNx1``, which is 0.27 um wider),
+which the floorplan must allow for because the swap comes after it. Taps and
+the placement's growth are not in the netlist. The sizing takes the taps as
+0.404% of the core and the growth as 3.84% of the cell area, the shares that
+run r04 measured, and run r05 then placed 0.37% and 4.03%.
+``flow/size_floorplan.py`` prints this derivation for the current netlist,
+and the figures of the settings are copied from it. With a given core,
+``flow/size_floorplan.py --core`` prints the starting utilization of a new
+netlist instead.
 
-The starting utilization is the share of the core that the synthesized
-cells, the scan swap's growth, the macros, the taps and the global placement's
-buffers take. The tree, the repair
-buffers and the hold buffers may add up to 3 points by the routed layout.
-The floorplan check holds a placed layout within one point of the starting
-utilization, and a routed one within one point of the range that the room
-for the tree and buffers adds to it.
+The outline of release 1.0 (239.49 x 149.85 um of core) was frozen with the
+first RTL and held the redesigned backreference path at 55.9%. The outline
+above was sized again from the netlist of the redesign. The plan of the
+floorplan did not change. The wider core widens the logic regions, most of
+all the channel, and moves the bank B column, the egress region and the
+``clk_core`` pin east. The grid pitches stay tied to the 50 um bump lattice,
+and the feed points of the pad
+model are placed again over the lattice on the new die. The pin placer orders
+each edge's pins again for the new places of the logic. Halos, keep-outs and
+macro straps are unchanged.
+
+The tree, the repair buffers and the hold buffers may add up to 3 points by
+the routed layout. The floorplan check holds a placed layout within one
+point of 48%, and a routed one within one point of the range that the room
+for the tree and buffers adds to it. It also fails when the table above plans
+another starting utilization than 48%.
 
 Regions
 ~~~~~~~
@@ -97,21 +106,22 @@ placer is free to move logic across them.
 =========  ============  ===========  ==================================
 Region     Width (um)    Edge (um)    Contents
 =========  ============  ===========  ==================================
-ingress    10.00         2.16         FIFO, window reader, descriptor
+ingress    10.94         2.16         FIFO, window reader, descriptor
                                       decoder, reset synchronizers
-program    20.72         12.16        four program copies
-lanes      10.00         32.88        step lanes, sequencer, thread list
-list       12.36         42.88        thread list macro
-bank A     37.25         55.24        capture banks 0 and 2
-channel    101.91        92.49        merge, capture unit, replay history
-bank B     37.25         194.40       capture banks 1 and 3
-egress     10.00         231.65       result formatter
+program    20.72         13.10        four program copies
+lanes      10.00         33.82        step lanes, sequencer, thread list
+list       12.36         43.82        thread list macro
+bank A     37.25         56.18        capture banks 0 and 2
+channel    120.14        93.43        merge, capture unit, replay history
+bank B     37.25         213.57       capture banks 1 and 3
+egress     10.00         250.82       result formatter
 =========  ============  ===========  ==================================
 
 The edge is the west edge of the region in die coordinates. The cell areas
-behind the logic regions were 659 um2 (ingress), 472 um2 (lanes), 6826 um2
-(channel) and 423 um2 (egress), and 922 um2 of cells that synthesis moved
-across the units' borders were shared in proportion. No logic region is made
+behind the logic regions are 658 um2 (ingress), 520 um2 (lanes), 7,222 um2
+(channel) and 434 um2 (egress), with the scan swap's growth, and 2,751 um2 of
+cells that synthesis moved across the units' borders are shared in
+proportion. No logic region is made
 narrower than 10 um, which leaves room for the port buffers on the west and
 east edges and for the hold buffers in front of the macros' pins.
 
@@ -197,11 +207,11 @@ drop on each rail must stay under 2.5% of the supply.
 
 The placement stage estimates the drop with the timer's default activity
 (0.1) at the slow corner, adding the specification's estimate of each macro's
-power (2, 4 and 3 mW) to its Liberty power. At 84 mW it read 1.78% on VDD and
-1.90% on VSS. Fed at a single point under the centre of each bump, the same
-layout reads 3.78% and 4.12%, since each point then carries a bump's whole
-current into one strap. The pad model is therefore an assumption that the
-chip's bumps must honour. The sign-off judges the drop again at the typical
+power (2, 4 and 3 mW) to its Liberty power. In run r05, at 99.3 mW, it read
+1.67% on VDD and 1.62% on VSS. Fed at a single point under the centre of each
+bump, a placed layout of the 1.0 outline read 3.78% and 4.12%, since each
+point then carries a bump's whole current into one strap. The pad model is therefore an assumption that the
+chip's bumps must honour. The sign-off judges the drop again at the slow
 corner with the workload's activity.
 
 Scan chains
@@ -234,8 +244,8 @@ logic and lies between the two bank columns. Its tree is to spread north and
 sideways from there and drive the units' clock gates, the flip-flops and the
 clock pins of all nine macros. ``clk_pb`` enters under the ingress region and
 drives only the write side of the payload FIFO: its eight entry clock gates
-and about 730 flip-flops, which placement puts along the west edge between 60
-and 132 um up, next to the payload pins. Its trunk therefore runs north from
+and about 710 flip-flops, which placement puts near the west edge between 13
+and 49 um up (run r05), next to the payload pins. Its trunk therefore runs north from
 the pin through the ingress region.
 
 The macros' clock pins lie on their pin edges, next to the logic that reads
