@@ -105,12 +105,14 @@ $(HANDOFF)/$(TOP).spef: $(FLOW)/12_finish/12_finish.odb flow/extract.tcl
 
 # one session a corner, the slow one also writing the abstract; the model writer leaves the
 # derates out of the delay arcs, which are derated after it
+VIEW_HOOK := tools/view_timing.tcl
 define write_views
 	FLOW_IN=$(FINAL)/$(TOP).odb FLOW_SPEF=$(HANDOFF)/$(TOP).spef FLOW_OUT=$(HANDOFF) FLOW_CORNER=$1 FLOW_HANDOFF_SDC=$(HANDOFF)/views.sdc \
-	  $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/handoff_$1.log 2>&1 || { tail $(HANDOFF)/handoff_$1.log; exit 1; }
+	  FLOW_VIEW_HOOK=$(VIEW_HOOK) $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/handoff_$1.log 2>&1 || { tail $(HANDOFF)/handoff_$1.log; exit 1; }
 	python3 flow/derate_views.py $(HANDOFF)/$(TOP)_$1.lib --sdc $(HANDOFF)/views.sdc
 endef
-VIEW_INPUTS := $(FLOW)/12_finish/12_finish.odb $(HANDOFF)/$(TOP).spef $(HANDOFF)/views.sdc flow/handoff.tcl flow/derate_views.py
+VIEW_INPUTS := $(FLOW)/12_finish/12_finish.odb $(HANDOFF)/$(TOP).spef $(HANDOFF)/views.sdc flow/handoff.tcl flow/derate_views.py \
+  $(VIEW_HOOK)
 $(HANDOFF)/$(TOP)_slow.lib $(HANDOFF)/$(TOP).lef &: $(VIEW_INPUTS)
 	$(call write_views,slow)
 $(HANDOFF)/$(TOP)_%.lib: $(VIEW_INPUTS)
@@ -122,14 +124,14 @@ $(HANDOFF)/$(TOP)_%_arrival.tsv: $(HANDOFF)/$(TOP).spef $(SYNTH_SDC) flow/arriva
 	  openroad -exit -no_splash -threads 2 flow/arrival.tcl > $(HANDOFF)/arrival_$*.log 2>&1 || { tail $(HANDOFF)/arrival_$*.log; exit 1; }
 
 # The views are read back into a one-instance top at each corner and held to the block's own
-# sign-off slack at its ports. A view may show at most 2 ps more slack than the sign-off, and
-# 10 ps less, because the model writer pairs the latest clock with the earliest data of a
-# port's different registers.
+# sign-off slack at its ports, within 2 ps either way. Timed as the sign-off times them, with
+# a gate's inputs that carry one signal switching one at a time, the views of run r04 came
+# within 0.8 ps of it; the rest is the top's port drivers and the tables' interpolation.
 HANDOFF_SIGNOFF ?= build/so_slack
 .PHONY: handoff-check
 handoff-check: handoff $(HANDOFF_SIGNOFF)/report.json
 	python3 scripts/read_back.py --views $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) --out build/handoff_check \
-	  --tolerance 2 --pessimism 10
+	  --tolerance 2 --pessimism 2
 $(HANDOFF_SIGNOFF)/report.json: $(FINAL)/$(TOP).gds
 	signoff run signoff/$(TOP).toml --only slack --out $(HANDOFF_SIGNOFF) -j 8
 

@@ -13,6 +13,9 @@ read_sdc $::env(FLOW_HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(FLOW_SPEF)
 
+# the views timed as the sign-off times the block, with settings from tools/
+if {[info exists ::env(FLOW_VIEW_HOOK)]} { source $::env(FLOW_VIEW_HOOK) }
+
 write_timing_model -library_name ${top}_$corner -cell_name $top $out/${top}_$corner.lib
 
 # every layer in use is closed over the whole outline, so that the chip routes nothing across

@@ -118,9 +118,10 @@ hold to ``pay_tready`` at the slow corner).
 The larger differences are all on the view's pessimistic side, at ports that
 feed several registers. The view's hold check of ``desc_data[68]`` needs
 16 ps more than the sign-off's worst path from that pin (66.12 ps), which
-fits a model writer that pairs the latest capture clock with the earliest data
-of different registers. The check therefore allows a view 2 ps above sign-off
-and 10 ps below it.
+was put down to a model writer that pairs the latest capture clock with the
+earliest data of different registers. The check therefore allowed a view 2 ps
+above sign-off and 10 ps below it. On the release layout the numbers disprove
+that pairing (Inputs that switch together, below).
 
 ======================  ========  =========  ==========  ========  ========
 Clock pin, corner       Load      Insertion  Insertion   Early     Late
@@ -260,3 +261,81 @@ typical  clk_pb    5.07       78.6         101.0        95.2
 fast     clk_core  2.91       127.3        189.5        153.0
 fast     clk_pb    5.34       61.7         80.1         74.5
 =======  ========  =========  ===========  ===========  =========
+
+
+Inputs that switch together
+---------------------------
+
+The largest difference on the release layout was the setup slack of
+``res_ready`` at the slow corner, 8.46 ps below sign-off. ``res_ready`` feeds
+578 registers. The sign-off's worst path from it ends at
+``u_formatter.res_data[63]$_DFFE_PP_/D``, and for a falling input the four
+worst registers are as follows (an OpenROAD timer on the final netlist, the
+hand-off SPEF and the functional constraints, slow corner alone, times from the
+block's pins):
+
+=================================  =======  ========  ========  =======  ========
+Register (``u_formatter.``)        Data     Clock     Setup     Sum      Slack
+                                   (ps)     (ps)      (ps)      (ps)     (ps)
+=================================  =======  ========  ========  =======  ========
+``res_data[63]``                   525.15   224.28    19.25     320.12   116.89
+``skid_data[207]``                 514.72   225.10    23.81     313.44   123.57
+``skid_data[267]``                 513.19   225.04    23.71     311.86   125.15
+``res_data[45]``                   507.50   224.98    21.88     304.40   132.61
+=================================  =======  ========  ========  =======  ========
+
+The sum is data minus clock plus setup, the setup check that a view of this
+register alone would carry. The released slow view gives 330.12 ps for a
+falling ``res_ready`` at the slews that the read-back's top drives (17.54 ps on
+``clk_core``, 20.17 ps on ``res_ready``), 10.00 ps over the worst register.
+Pairing the latest data with the earliest clock of all 578 registers gives
+324.07 ps, so the pairing does not account for it.
+
+The model writer's own session, with the view constraints and the top's slews
+set on both ports, gives 330.32 ps for ``res_data[63]`` (data 535.76 ps, clock
+224.68 ps, setup 19.23 ps), which is the view's value to within the tables'
+interpolation (0.19 ps). The view therefore holds each register's own check,
+and its data path is 10.6 ps longer than the sign-off's. Of that, 9.0 ps lie in
+one gate, ``u_formatter._3480_`` (``AO33x2``), whose ``A1`` and ``B1`` are on
+one net. The layout tool times such inputs as switching together and adds
+8.59 ps to that arc before the 5% derate, where the sign-off times them one at
+a time. The other 1.3 ps are the ideal port slew of the writer's session,
+which the top's port driver (0.81 ps faster than the sign-off's) about offsets.
+
+The views are now written with those inputs timed one at a time, as the
+sign-off times them (the timing hook under ``tools/``). The slow view then gives
+320.93 ps for the same arc, and the read-back of every port group came within
+0.79 ps above and 0.57 ps below sign-off:
+
+.. code-block:: text
+
+   read back: pass, 36 slacks at 3 corners, views at most 0.79 ps above the sign-off (limit 2) and 0.57 ps below it (limit 2); sign-off run PARTIAL
+
+=======  ============  =====  ==============  ==========  =================
+Corner   Ports         Check  Released views  New views   Sign-off (ps)
+                              (ps)            (ps)
+=======  ============  =====  ==============  ==========  =================
+slow     desc in       setup  101.35          105.81      105.49
+slow     res_ready     setup  107.70          116.20      116.16
+slow     res_ready     hold   114.83          115.94      115.28
+typical  desc in       setup  293.66          296.55      296.36
+typical  res_ready     setup  289.57          296.76      296.83
+fast     desc in       setup  395.90          398.16      398.06
+fast     res_ready     setup  385.53          390.52      390.57
+=======  ============  =====  ==============  ==========  =================
+
+The other hold figures of these ports moved by 0.71 ps at most, and the other
+port groups not at all. The remaining differences come
+from the top's port drivers, which see the view's pin capacitance where the
+sign-off's see the extracted net, and from the interpolation of the tables.
+``make handoff-check`` now allows a view 2 ps either way of sign-off, over
+twice the largest difference seen. A slow view with the ``res_ready`` setup
+check raised by 3 ps failed it (``slow res_ready setup: view 113.2 ps,
+sign-off 116.2 ps``, 2.96 ps below, FAIL); the old limit of 10 ps had passed
+such a view.
+
+The sign-off slack run for these figures was made afresh on the run r04
+layout (setup +24.5 ps, hold +10.4 ps, as in the release record). Timing the
+inputs one at a time follows the sign-off and may be optimistic where such
+inputs really switch together. The hold figure of ``desc_data[68]`` on the
+earlier layout was not timed again, since that layout is no longer built.

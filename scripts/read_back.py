@@ -87,7 +87,7 @@ def main():
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "handoff_check")
     parser.add_argument("--tolerance", type=float, default=2.0,
                         help="largest amount in ps by which a view may promise more slack than the sign-off")
-    parser.add_argument("--pessimism", type=float, default=10.0,
+    parser.add_argument("--pessimism", type=float, default=2.0,
                         help="largest amount in ps by which a view may promise less")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
