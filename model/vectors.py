@@ -1174,6 +1174,107 @@ def config():
     return vectors, None
 
 
+# the program map of the capture reads in IF
+
+def map_bit(word):
+    # set when a thread at the address can need its vector, as the map is decoded from the written word
+    item = Instruction.decode(word)
+    return item.opcode in (RANGE, NRANGE, ANY, BACKREF) and (
+        item.save or item.opcode == BACKREF or item.target0 >= EPSILON_BASE
+        or (item.fork and item.target1 >= EPSILON_BASE))
+
+
+def map_image(depth, second, by_closure):
+    # Restart entries 0 and 1 feed two chains of plain steps, and entries 2 and 3 threads that die on the next
+    # byte, so every step makes four copies and each chain keeps its vectors in one bank. Every other level from
+    # depth - 1 down has a map bit but no save, so a list word holds two threads without the bit ahead of two with
+    # it, one of each chain.
+    words = [Instruction(FAIL).encode()] * 128
+    match = second + depth + 2
+    dying = (second + depth, second + depth + 1)
+    entries = [ClosureEntry(target, 1 | 1 << (4 + index), index == 3)
+               for index, target in enumerate((0, second) + dying)]
+    nothing = 96 + len(entries)
+    if not by_closure:
+        entries.append(ClosureEntry(0, last=True, valid=False))
+    for chain, base in enumerate((0, second)):
+        for level in range(1, depth + 1):
+            address = base + level - 1
+            if level == depth:
+                letter = ord("z") if chain == 0 else ord("y")
+                words[address] = Instruction(RANGE, letter, letter, match).encode()
+            elif (depth - level) % 2 == 0:
+                words[address] = Instruction(ANY, 0, 0, address + 1).encode()
+            elif by_closure:
+                words[address] = Instruction(ANY, 0, 0, 96 + len(entries)).encode()
+                entries.append(ClosureEntry(address + 1, last=True))
+            else:
+                words[address] = Instruction(ANY, 0, 0, address + 1, nothing, True).encode()
+    for address in dying:
+        words[address] = Instruction(RANGE, ord("#"), ord("#"), match).encode()
+    words[match] = Instruction(MATCH).encode()
+    for index, entry in enumerate(entries):
+        words[96 + index] = entry.encode()
+    return Image(words, {0: RuleEntry(96, False)}, match + 1, len(entries))
+
+
+def step_lists(program, rule, data, offset):
+    lists = []
+
+    class Recording(Window):
+        def step(self, current, byte, position):
+            lists.append(list(current.threads))
+            return super().step(current, byte, position)
+
+    Recording(program, rule.entry, rule.anchored, data, offset).run()
+    return lists
+
+
+def map_timed():
+    rng = random.Random(9)
+    vectors = VectorFile("map_timed", "timed windows whose list words hold two threads without a map bit ahead of "
+                                      "two with one")
+    shapes = [
+        ("two chains of 40 levels, map bits from a fork into an entry that adds nothing",
+         map_image(40, 40, False), (300, 260)),
+        ("two chains of 25 levels, map bits from a target in the epsilon region",
+         map_image(25, 26, True), (280, 240)),
+    ]
+    offset = 0
+    for note, image, lengths in shapes:
+        vectors.configure({0: note}, image=image)
+        for length in lengths:
+            data = bytes(rng.choice(b"abcdefgh") for _ in range(length)) + b"z"
+            vectors.window(0, data, offset=offset, note=f"{length} letters, then 'z'")
+            offset += 1000
+
+    def check(results):
+        maps = [[map_bit(word) for word in image.words[:EPSILON_BASE]] for _, image, _ in shapes]
+        assert not any(first and second for first, second in zip(*maps))
+        windows = iter(zip(results, vectors.windows))
+        for (_, image, lengths), bits in zip(shapes, maps):
+            for _ in lengths:
+                result, (_, data, offset) = next(windows)
+                assert result.status == MATCHED and result.slots[4] != UNSET and result.slots[5] == UNSET
+                assert len(result.list_sizes) == len(data) + 1
+                lists = step_lists(Program(image.words), image.rules[0], data, offset)
+                full = max(len(threads) for threads in lists)
+                paired = 0
+                for threads in lists:
+                    if len(threads) < full:
+                        continue
+                    for word in range(0, full - 3, 4):
+                        group = threads[word:word + 4]
+                        pattern = [bits[address] for address, _ in group]
+                        assert pattern in ([False] * 4, [False, False, True, True]), pattern
+                        if pattern[3]:
+                            assert all(group[lane][1].slots[4 + lane % 2] != UNSET for lane in range(4))
+                            assert group[0][1] is not group[2][1] and group[1][1] is not group[3][1]
+                            paired += 1
+                assert paired > 8 * len(data), (paired, len(data))
+    return vectors, check
+
+
 # capture bank pressure
 
 def banks():
@@ -1487,6 +1588,7 @@ BUILDERS = {
     "workload": workload,
     "backref": backref,
     "backref_timed": backref_timed,
+    "map_timed": map_timed,
     "errors": errors,
     "config": config,
     "config_kept": config_kept,

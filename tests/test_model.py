@@ -581,3 +581,28 @@ def test_exhausting_lists_with_one_more_thread_are_refused(tmp_path):
     file.exhausting.add(file.window(0, b"abcdefgh" * 5 + b"y"))
     with pytest.raises(AssertionError, match="holds 2"):
         file.write(tmp_path)
+
+
+@pytest.mark.parametrize("instruction, expected", [
+    (Instruction(ANY, 0, 0, 5), False),
+    (Instruction(RANGE, 97, 122, 5, slot=3, save=True), True),
+    (Instruction(ANY, 0, 0, 100), True),
+    (Instruction(ANY, 0, 0, 5, 100, True), True),
+    (Instruction(ANY, 0, 0, 5, 100, False), False),
+    (Instruction(BACKREF, 1, 0, 5), True),
+    (Instruction(MATCH, 0, 0, 100, slot=3, save=True), False),
+    (Instruction(FAIL, 0, 0, 100), False),
+])
+def test_map_bit_follows_the_written_word(instruction, expected):
+    assert vectors.map_bit(instruction.encode()) == expected
+
+
+def test_map_words_put_two_plain_threads_ahead_of_two_with_map_bits():
+    image = vectors.map_image(40, 40, False)
+    lists = vectors.step_lists(Program(image.words), image.rules[0], b"abcdefgh" * 12 + b"z", 0)
+    full = [threads for threads in lists if len(threads) == 82]
+    assert len(full) == len(lists) - 39
+    for threads in (full[0], lists[38]):
+        bits = [vectors.map_bit(image.words[address]) for address, _ in threads]
+        turned = len(threads) < 82
+        assert bits[:80] == ([True, True, False, False] if turned else [False, False, True, True]) * 20
