@@ -20,6 +20,8 @@ module rxe_engine_tb;
   localparam real BOUND_COST_FACTOR = 1.5;
   // the backreference figure may not fall back more than 5% behind the 1.2110 of the sign-off
   localparam real MAX_BACKREF_RATIO = 1.27;
+  // the map file may not fall more than 5% behind the 1.0660 cycles per unit of cost of the design
+  localparam real MAX_MAP_RATIO = 1.12;
   localparam int BOUND_WINDOW_CYCLES = 32;
   localparam logic [7:0] STATUS_ABORTED = 8'h03;
 
@@ -728,11 +730,15 @@ module rxe_engine_tb;
     for (int i = 0; i < path.len(); i++)
       if (path.getc(i) == "/") slash = i;
     base = path.substr(slash + 1, path.len() - 1);
-    return base == "workload.vec" || base == "early.vec" || base == "backref_timed.vec";
+    return base == "workload.vec" || base == "early.vec" || base == "backref_timed.vec" || base == "map_timed.vec";
   endfunction
 
   function automatic bit backref_file(input string path);
     return path.len() >= 17 && path.substr(path.len() - 17, path.len() - 1) == "backref_timed.vec";
+  endfunction
+
+  function automatic bit map_file(input string path);
+    return path.len() >= 13 && path.substr(path.len() - 13, path.len() - 1) == "map_timed.vec";
   endfunction
 
   // A timed file runs without gaps and with res_ready high in any run, and the run's own settings come back for
@@ -771,6 +777,14 @@ module rxe_engine_tb;
     if (timed) hold = 0;
     watchdog_cycles = hold + WATCHDOG_BASE_CYCLES + WATCHDOG_COST_FACTOR * window_cost_max;
     $display("watchdog %0d cycles", watchdog_cycles);
+  endtask
+
+  task automatic check_map_ratio(input longint span);
+    real ratio;
+    ratio = real'(span) / real'(cost_sum);
+    $display("map ratio %s: %0.4f cycles per unit of cost, limit %0.2f", file_name, ratio, MAX_MAP_RATIO);
+    if (ratio > MAX_MAP_RATIO)
+      fail($sformatf("%s took %0.4f cycles per unit of cost, above %0.2f", file_name, ratio, MAX_MAP_RATIO));
   endtask
 
   task automatic check_bound(input longint span);
@@ -835,7 +849,7 @@ module rxe_engine_tb;
       "fork": return "tests/cases/fork.vec,tests/cases/early.vec";
       "backref": return "tests/cases/backref.vec,tests/cases/backref_timed.vec";
       "backpressure": return "tests/cases/long.vec,tests/cases/dedup_held.vec";
-      "config": return "tests/cases/config.vec,tests/cases/config_kept.vec";
+      "config": return "tests/cases/config.vec,tests/cases/config_kept.vec,tests/cases/map_timed.vec";
       "reset_core", "reset_pb": return "tests/cases/long.vec";
       "random": return "tests/cases/random1.vec,tests/cases/random2.vec,tests/cases/random3.vec";
       default: return {"tests/cases/", test_name, ".vec"};
@@ -972,6 +986,7 @@ module rxe_engine_tb;
           backref_cost += cost_sum;
         end
         if (timed) check_bound(last_result_cycle - file_start);
+        if (map_file(file_name)) check_map_ratio(last_result_cycle - file_start);
       end
       if (cost_sum > 0) cost_total += cost_sum;
       wait_core(200);
