@@ -207,17 +207,17 @@ module rxe_engine_tb;
       if (ratio > MAX_STEP_COST_RATIO)
         fail($sformatf("step cost ratio %0.4f is above %0.2f", ratio, MAX_STEP_COST_RATIO));
     end
+    if (backref_cost > 0) begin
+      backref_ratio = real'(backref_span) / real'(backref_cost);
+      if (backref_ratio > MAX_BACKREF_RATIO)
+        fail($sformatf("backreference step cost ratio %0.4f is above %0.2f", backref_ratio, MAX_BACKREF_RATIO));
+    end
     finished = 1;
     $display("results: %0d checked, %0d aborted by a reset, %0d lost to rst_core_n, %0d errors", checked_count,
              aborted_count, lost_count, error_count);
     $display("FIGURE cycles %0d", span_cycles);
     if (test_name == "workload" && cost_total > 0) $display("FIGURE step_cost_ratio %0.4f", ratio);
-    if (backref_cost > 0) begin
-      backref_ratio = real'(backref_span) / real'(backref_cost);
-      if (backref_ratio > MAX_BACKREF_RATIO)
-        fail($sformatf("backreference step cost ratio %0.4f is above %0.2f", backref_ratio, MAX_BACKREF_RATIO));
-      $display("FIGURE step_cost_ratio_backref %0.4f", backref_ratio);
-    end
+    if (backref_cost > 0) $display("FIGURE step_cost_ratio_backref %0.4f", backref_ratio);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
