@@ -27,10 +27,11 @@ reads several files applies both resets between them, because each file's tags
 and configuration stand alone, except for ``config_kept`` (see Cases of the
 capture read in IF).
 
-Three files are timed: ``workload``, ``early`` and ``backref_timed``. In
-whatever run reads them, they are driven without gaps and with ``res_ready``
-high, and each window's cycles are printed. All three are held to the
-throughput bound below. The run's own stimulus returns for the next file.
+Four files are timed: ``workload``, ``early``, ``backref_timed`` and
+``map_timed``. In whatever run reads them, they are driven without gaps and
+with ``res_ready`` high, and each window's cycles are printed. All four are
+held to the throughput bound below. The run's own stimulus returns for the
+next file.
 
 The seed is taken from ``+seed`` (1 when absent) and the run name. The bench
 draws from its own generators, so a run repeats exactly for a given seed.
@@ -72,9 +73,11 @@ watchdog             A run fails when no port transfers for longer than the
                      file's watchdog limit (see Watchdog).
 throughput           In ``workload``, the step cost ratio (see Figures) is at
                      most 1.05.
-throughput bound     ``workload``, ``early`` and ``backref_timed`` take at
-                     most 1.5 K + 32 N + B core cycles each (see Throughput
-                     bound).
+throughput bound     ``workload``, ``early``, ``backref_timed`` and
+                     ``map_timed`` take at most 1.5 K + 32 N + B core cycles
+                     each (see Throughput bound).
+map ratio            ``map_timed`` takes at most 1.12 core cycles per unit of
+                     cost (see Capture reads and the program map).
 ===================  =========================================================
 
 Each check was seen to fail once on a port-compatible stand-in of the engine
@@ -84,7 +87,11 @@ while results waited, a lost configuration descriptor after reset, a window
 aborted after ``rst_pb_n`` although its packet came after the reset, a missing
 time-out and a slower step. The throughput bound was seen to fail on a copy of
 the RTL whose sequencer does not end a window when its next list is empty
-(17,105 cycles in ``early`` against a bound of 2,063). The unknown-value check
+(17,105 cycles in ``early`` against a bound of 2,063). The map ratio was seen
+to fail at 1.9070 on a copy of the RTL with survivor 28 of the mutants, and at
+1.3746 on a copy whose map takes no write after the first configuration since
+reset. The ``backref`` run's limit of 1.27 (see Figures) was seen to fail at
+1.4379 on the copy with survivor 28 started from zeros. The unknown-value check
 can fail only in a four-state simulator. It was seen to fail there on an
 earlier payload FIFO whose pointers stayed X through reset.
 
@@ -184,11 +191,15 @@ Run                 Vectors          Purpose                                Find
                                      each followed by one whose seed list
                                      holds the same pairs.
 ``config``          config,          Configuration between candidates,
-                    config_kept      held until the engine is idle.
-                                     Windows with saves and                 C3-4
+                    config_kept,     held until the engine is idle.
+                    map_timed        Windows with saves and                 C3-4
                                      backreferences, run again after the
                                      reset between the files with only
                                      the rule entries written.
+                                     Timed windows of two programs whose
+                                     list words hold two threads without
+                                     a map bit ahead of two with one, in
+                                     the same banks.
 ``banks``           banks            Many saves per byte on several
                                      threads, so capture banks collide.
                                      Lists of 127 threads that all save,
@@ -301,8 +312,9 @@ Throughput bound
 
 The cost sum K of a file counts only the list reads that happen, because a
 window ends when its next list is empty and no restart thread can join it.
-``workload``, ``early`` and ``backref_timed``, with N windows and B payload
-beats each, must finish within 1.5 K + 32 N + B core cycles, counted as ``FIGURE cycles`` is.
+``workload``, ``early``, ``backref_timed`` and ``map_timed``, with N windows
+and B payload beats each, must finish within 1.5 K + 32 N + B core cycles,
+counted as ``FIGURE cycles`` is.
 
 - The factor 1.5 covers the steps that cost more than the formula, such as a
   short list whose first whole word is written late (W + 4 cycles for W words),
@@ -320,6 +332,7 @@ File               Windows  K        Beats  Bound   Measured
 ``workload``       22       39,418   783    60,614  40,251
 ``early``          10       876      429    2,063   1,238
 ``backref_timed``  6        14,345   203    21,912  17,372
+``map_timed``      4        17,670   138    26,771  18,836
 =================  =======  =======  =====  ======  ========
 
 The measured cycles are those of the sign-off's bench run.
@@ -330,7 +343,8 @@ lists. The sign-off goal on its figure is stricter and is judged apart. The
 design before the capture read in IF took about 27,283 cycles on this file
 (figure 1.9019, second design of the record Backreference throughput), above
 the bound. An RTL that makes every capture read in EX stays within it, and
-only the goal shows that loss (see Mutants, survivor 28).
+only the goal and the run's limit of 1.27 show that loss (see Mutants,
+survivor 28).
 
 The bound is not applied to the other files. Their stimulus has gaps and
 holds, and in ``fork`` a list of live threads waits for the live-pair check of
@@ -358,8 +372,8 @@ core cycles, is hold + 2,048 + 16 W, where W is the file's largest window cost
   for the ``(a+)b\1c`` window of ``backref_timed``. The current RTL takes
   2.20 at most.
 
-The limits run from 3,496 cycles (``config``) to 57,104 (``backref_timed``),
-and 40,544 for ``workload``. A copy of a one-window file of ``(a+)b\1c``
+The limits run from 3,496 cycles (``config``) to 97,520 (``map_timed``), and
+40,544 for ``workload``. A copy of a one-window file of ``(a+)b\1c``
 whose ``W`` line was lowered to 100 stopped at the watchdog after 3,848
 silent cycles, and a file without a ``W`` line fails as it is read.
 
@@ -369,7 +383,7 @@ Mutants
 
 The sign-off's mutants check draws 30 mutants over all modules and 20 in
 control logic, from the same seed in every run. On the current RTL
-(``signoff run signoff/rxe_engine.toml --only mutants``) the runs catch 28 of
+(``signoff run signoff/rxe_engine.toml --only mutants``) the runs catch 29 of
 the 30, three more are proved equivalent and one is set aside, and they catch
 all 20 control mutants. A surviving mutant is met with a better test and never
 with a change of the design.
@@ -379,8 +393,18 @@ Survivor                                   Before      After
 =========================================  ==========  ==========
 1, the ``check`` mark of a head entry      survives    survives
 4, the count of free entries in a bank     survives    caught
-28, the enable of the program map's gate   survives    survives
+28, the enable of the program map's gate   survives    caught
 =========================================  ==========  ==========
+
+The check's run on commit 2fa20f4 reported the items below, and its list of
+mutants (``mutants/mutants.csv``) gives mutant 28 as caught::
+
+    PASS  mutants      2 of 2 items passed, 510 s
+    all      96.667 % (at least 85), 29 of 30 caught (3 others proved
+             equivalent, 1 set aside)
+    control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+    28,all,caught,test=config,"rtl/rxe_sequencer.sv:458: 'prog_addr <
+    7'(EPSILON_BASE)' inverted, in the logic of u_sequencer.u_map_gate.enable"
 
 Survivor 4 forces the count of one merge in the allocator's search to three,
 so a bank with few free entries can be offered a busy one. The ``banks`` run
@@ -401,16 +425,35 @@ source pointer, and vector 0 is never free. The term is therefore false
 whenever the mark is clear, and no input can kill the mutant.
 
 Survivor 28 inverts the address test in the enable of the program map's clock
-gate, so the map's clock runs only for closure-entry writes and no instruction
-word reaches the map. Every capture read is then made in EX. The results stay right and only the
-cycles grow. A copy of the RTL with this change took 20,626 cycles on
-``backref_timed`` (figure 1.4379 against 1.2110), within the throughput bound
-of 21,912. The bench now fails the run above a figure of 1.27 (see the
-``backref`` run), but the mutant still survived a mutants check with that
-limit in place. The map is not reset, and the mutant leaves it at the
-simulator's start values, which the check draws at random, so it probably
-still asks for the vector in IF at many addresses; this was not confirmed
-from the check's logs. The survivor stands as a weakness of the bench.
+gate, so the map's clock runs only for closure-entry writes and the map keeps
+the values it started with. The results stay right and only the cycles change.
+The check reads the RTL into one netlist in which each mutant is switched on
+by the plusarg ``+signoff_mutant``, and builds the bench on it so that every
+flip-flop without a reset takes its start value from the run's plusargs. Its
+runs of a mutant all pass ``+verilator+rand+reset+1`` (mutant 28's ``.cmd``
+file in the check's ``mutants/runs/`` folder), so those flip-flops start at
+all ones and not at random. Every map bit is then set, and IF asks for the
+vector at every address. A lane asks again in EX only when the decoded
+instruction can need the vector, so an extra read of IF costs nothing when it
+is refused, and costs a cycle only when it refuses a needed read of a later
+lane in the same bank. In ``backref_timed`` the mutant took exactly the
+design's 17,372 cycles (figure 1.2110), so its extra reads cost nothing
+there, and it passed the run's limit of 1.27 and the throughput bound alike.
+
+The same netlist started from zeros leaves every map bit clear and makes
+every capture read in EX: 20,626 cycles on ``backref_timed`` (figure 1.4379),
+and 19,436 (1.3549) from random start values. The earlier figure of 1.4379 is
+that of the zero start. The limit of 1.27 did not act on it either, because the
+bench judged the figure after marking the run finished, which drops the
+failure. It is now judged first, and a copy of the RTL with the mutant fails
+the ``backref`` run from zeros and passes it from all ones.
+
+``map_timed`` catches the mutant from any start (see Capture reads and the
+program map). The check's runs of the mutant fail the ``config`` run with
+33,696 cycles against the design's 18,836, which is 1.9070 cycles per unit of
+cost against a limit of 1.12 and above the file's throughput bound of 26,771.
+The check's own build of the mutant, started from zeros and from random
+values, takes 34,208 and 33,032 cycles there.
 
 Two mutants of an earlier draw were argued the same way:
 
@@ -538,6 +581,54 @@ A copy of the bench that watched the queue saw the directed run close 43
 lists with two words, 29 of them in these windows, each leaving the queue at
 two words, and the count never at three. The timing of the copy writes under
 a hold of DP is therefore not exercised by any run.
+
+Capture reads and the program map
+---------------------------------
+
+The program map tells IF from a thread's address whether the thread can need
+its vector (Engine core, Instruction execution). A bit that is clear where it
+should be set moves a needed read to EX. A bit that is set where it should be
+clear adds a read that nothing uses, which costs a cycle only when it refuses
+the needed read of a later lane in the same bank. The copies take their banks
+in turn (Engine core, Capture vectors), so the threads of one list word
+normally read different banks, and ``map_timed`` is built to put vectors of
+one bank into one word.
+
+Both of its programs are hand-built. Four restart entries each save slot 0
+and a slot of their own (4 to 7). Entries 0 and 1 feed two chains of ``ANY``
+steps without saves, which end on "z" and on "y", and entries 2 and 3 feed
+threads that die on the next byte. Every step therefore makes four copies, the
+turn comes back to the same bank at every step, and all vectors of one chain
+lie in one bank. A list holds the two chains level by level, the oldest
+first, so a full list word holds levels l and l - 1 of both chains. Every
+other level, counted from the end of the chain, has a map bit and no save, and
+its two threads read vectors of the two chains' banks in IF. The level ahead
+of it has no map bit, and its threads carry other vectors of the same banks.
+A map that asks for every vector thus refuses both needed reads of nearly
+every word, and a map that asks for none makes them in EX.
+
+==============  ======  ============  ========================================
+Program         Levels  Full list     Map bits
+==============  ======  ============  ========================================
+first           40      82 threads    a fork into an entry that adds nothing,
+                                      at even addresses
+second          25      52 threads    a target in the epsilon region, one
+                                      entry a level, at odd addresses
+==============  ======  ============  ========================================
+
+The second program's map bits sit at addresses that the first leaves clear,
+so a map that keeps the first program's bits makes the second's reads in EX.
+Each program runs two windows of 240 to 300 letters from "a" to "h" and a
+final "z", which match on the chain 0 thread that started 40 or 25 bytes
+before the end. The self-test checks that every word of a full list holds no
+map bit or two threads without one ahead of two with one, one of each chain
+and on different vectors, and that the two maps share no address.
+
+The file is timed and held to the throughput bound. Its cycles over its cost
+sum are also held to 1.12, 5% above the design's 1.0660 in the sign-off's
+bench run, and the bench prints them in a ``map ratio`` line. The design
+stays above 1.0 because the four copy writes of every step take their banks
+ahead of the reads of IF, which moves some needed reads to EX.
 
 Known misses
 ------------
