@@ -628,7 +628,9 @@ The file is timed and held to the throughput bound. Its cycles over its cost
 sum are also held to 1.12, 5% above the design's 1.0660 in the sign-off's
 bench run, and the bench prints them in a ``map ratio`` line. The design
 stays above 1.0 because the four copy writes of every step take their banks
-ahead of the reads of IF, which moves some needed reads to EX.
+ahead of the reads of IF, which moves some needed reads to EX. A copy of the
+bench that watched the capture unit counted 2,128 reads of IF refused in this
+file, every one by a copy write.
 
 Known misses
 ------------
