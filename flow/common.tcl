@@ -19,6 +19,16 @@ proc open_stage {db} {
   set_routing_layers -signal $routing_layers -clock $clock_layers
 }
 
+# The functional constraints hold the scan enable at 0, and the timer then reports no slew
+# on its tree, which the sign-off still limits. Its electrical repair and reports run with
+# the enable free.
+proc with_scan_enable_free {body} {
+  global scan_port_enable
+  unset_case_analysis [get_ports $scan_port_enable]
+  uplevel 1 $body
+  set_case_analysis 0 [get_ports $scan_port_enable]
+}
+
 proc save_stage {name} {
   set out $::env(FLOW_OUT)
   write_db $out/$name.odb

@@ -32,5 +32,5 @@ proc report_stage {out} {
     report_checks -path_delay min -group_path_count 5 -path_group $clock -corner fast > $out/hold_$clock.txt
   }
   report_clock_skew > $out/skew.txt
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
+  with_scan_enable_free { report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt }
 }

@@ -24,7 +24,7 @@ proc worst_slacks {} {
 extract_and_read $out routed
 lassign [worst_slacks] setup hold_fast hold_slow
 puts [format "eco: routed setup %.1f ps, hold %.1f ps fast, %.1f ps slow" $setup $hold_fast $hold_slow]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_routed.txt
+with_scan_enable_free { report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_routed.txt }
 set limits [file size $out/electrical_routed.txt]
 
 set round 0
@@ -32,7 +32,7 @@ while {$round < $eco_rounds && ($setup < $eco_setup_margin || $hold_fast < $eco_
     || $hold_slow < $eco_hold_margin || $limits > 0)} {
   incr round
   global_route -start_incremental
-  repair_design
+  with_scan_enable_free { repair_design }
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement
@@ -43,7 +43,7 @@ while {$round < $eco_rounds && ($setup < $eco_setup_margin || $hold_fast < $eco_
   extract_and_read $out round_$round
   lassign [worst_slacks] setup hold_fast hold_slow
   puts [format "eco: round %d setup %.1f ps, hold %.1f ps fast, %.1f ps slow" $round $setup $hold_fast $hold_slow]
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_$round.txt
+  with_scan_enable_free { report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_$round.txt }
   set limits [file size $out/electrical_$round.txt]
 }
 

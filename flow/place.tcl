@@ -5,7 +5,7 @@ set out $::env(FLOW_OUT)
 # every port that switches gets a buffer, the scan enable its tree
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+with_scan_enable_free { repair_design }
 detailed_placement
 
 estimate_parasitics -placement
@@ -23,7 +23,7 @@ foreach clock {clk_core clk_pb} {
   set worst [lindex [find_timing_paths -path_group $clock -sort_by_slack] 0]
   puts [format "worst setup slack %s %.1f ps" $clock [expr {[$worst slack] * 1e12}]]
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
+with_scan_enable_free { report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt }
 
 # static drop on the feed points, with the default activity of the timer and each macro's
 # estimated power added to its own; a first look, the sign-off judges it on the workload
