@@ -78,31 +78,37 @@ hold.
 The read-back (``make handoff-check``) builds a top with one instance of the
 block and every pin on a port, reads the stack, the cell LEFs, the abstract
 and each view in its own session, constrains the ports in this way and
-compares the worst slack of each port group with the block's sign-off. On the
-routed layout of the last sign-off the views came within 0.9 ps of the
-sign-off's port slack on the optimistic side and 6.9 ps on the pessimistic
-side, at every corner (Hand-off read-back). The check fails beyond 2 ps and
-10 ps.
+compares the worst slack of each port group with the block's sign-off. The
+views are written with a gate's inputs that carry one signal timed one at a
+time, as the sign-off times them. On the layout of run r04 the views then came
+within 0.79 ps of the sign-off's port slack on the optimistic side and 0.57 ps
+on the pessimistic side, at every corner (Hand-off read-back). The check fails
+beyond 2 ps either way.
 
 Outline and pins
 ----------------
 
-The die is 243.81 x 154.17 um, with the core 2.16 um inside it on every side.
-The block has 500 signal pins and its supply straps.
+The die is 262.98 x 166.05 um, with the core 2.16 um inside it on every side.
+The block has 500 signal pins and its supply straps. Positions below are in
+um from the die's lower left corner, on the layout of run r06.
 
 ================================  ======  =====  ===============================
 Pins                              Edge    Layer  Notes
 ================================  ======  =====  ===============================
-``desc_*``, ``pay_*``             west    M4     beside the ingress region
-``res_*``                         east    M4     beside the egress region
-``clk_core``, ``clk_pb``          south   M5     ``clk_core`` under the middle of
-                                                 the block, ``clk_pb`` under the
-                                                 ingress region
-``rst_*``, ``scan_*``             south   M5
+``desc_*``                        west    M4     y 0.8 to 165.2
+``pay_*``                         west    M4     y 15.9 to 41.8
+``res_*``                         east    M4     y 28.4 to 99.8
+``clk_core``                      south   M5     x 153.52, under the channel
+``clk_pb``                        south   M5     x 7.64, under the ingress region
+``rst_*``                         south   M5     x 34.2 and 34.3
+``scan_en``, ``scan_out[7:0]``    south   M5     x 98.5 to 99.8
+``scan_in[7:0]``                  south   M5     x 0.8 to 262.2
 ``VDD``, ``VSS``                  top     M7     straps over the whole core
 ================================  ======  =====  ===============================
 
-Pin places are in the abstract. The block routes signals on M2 to M7 and
+The pin placer orders the pins within their edges for the shortest wires,
+so their places follow the layout. The abstract of the release holds the
+exact places. The block routes signals on M2 to M7 and
 clocks on M4 to M7, and draws nothing above M7.
 
 Clocks and resets
@@ -119,19 +125,18 @@ both, shift     10 ns       driven from their own pins by the tester
 The ``clk_core`` insertion delay is held to 350 ps so that the block lines up
 with the prefilter and the result merger. The chip balances its own tree
 against the insertion delays below, from the clock pin to the registers' and
-macros' clock pins, on the routed layout that ``make signoff`` built from a
-clean checkout of commit 1184efc (own clock check,
+macros' clock pins, on the routed layout of run r06 (own clock check,
 ``make checks-clock``; the lockup latch counts from the falling edge).
 
 =============  ========  ==========  ==========  ==========  =========
 Clock          Corner    Sinks       Latest, ps  Earliest    Skew, ps
 =============  ========  ==========  ==========  ==========  =========
-``clk_core``   SS        10,562      277.8       234.5       43.3
-``clk_core``   TT        10,562      208.2       169.9       38.3
-``clk_core``   FF        10,562      168.8       133.0       35.8
-``clk_pb``     SS        737         124.2       118.6       5.6
-``clk_pb``     TT        737         90.3        84.7        5.6
-``clk_pb``     FF        737         72.1        66.0        6.1
+``clk_core``   SS        10,562      254.1       220.1       34.0
+``clk_core``   TT        10,562      185.0       161.1       23.9
+``clk_core``   FF        10,562      147.5       125.9       21.6
+``clk_pb``     SS        737         124.2       119.8       4.3
+``clk_pb``     TT        737         91.7        85.7        6.0
+``clk_pb``     FF        737         72.9        66.6        6.3
 =============  ========  ==========  ==========  ==========  =========
 
 Reset sequencing
@@ -174,14 +179,17 @@ straps on M5, M6 and M7, and the block is fed from bumps above its M7 straps.
 The drop analysis assumes one bump of each rail on a 50 um square lattice,
 with the ``VSS`` lattice offset by 25 um in both directions, and a bump pad 16
 um wide that reaches every M7 strap of its rail beneath it. The ``VDD`` lattice
-starts at (10, 10) um from the die's lower left corner. On this assumption the
-release layout drops 1.59% (10.0 mV) on each rail at SS, against 2.5%. With
-one contact point at the centre of each bump instead, the drop read 4.41% on
-``VDD`` and 4.77% on ``VSS`` at placement in run p06c
-(``runs/place_feed.rst``, the frozen RTL), over the 2.5% budget, so
-the pads must reach the straps as assumed.
+starts at (10, 10) um from the die's lower left corner, which puts 24 ``VDD``
+bumps (x 10 to 260, y 10 to 160) and 15 ``VSS`` bumps (x 35 to 235, y 35 to
+135) over the die. The sign-off's configuration lists the feed points that
+they give (544 on ``VDD`` and 405 on ``VSS``). On this assumption the
+layout of run r05 drops 1.56% on ``VDD`` and 1.57% on ``VSS`` at SS, against
+2.5%. With one contact point at the centre of each bump instead, the drop read
+4.41% on ``VDD`` and 4.77% on ``VSS`` at placement in run p06c
+(``runs/place_feed.rst``, the frozen RTL in the outline of release 1.0), over
+the 2.5% budget, so the pads must reach the straps as assumed.
 
-On the testbench's workload at SS the block draws 59.5 mW. The macros take
+On the testbench's workload at SS the block draws 59.6 mW (run r05). The macros take
 49.8 mW of it: 27.0 mW are the specification's estimates (2 mW for each of
 the four ``fakeram7_128x64``, 4 mW for each of the four ``fakeram7_64x256`` and
 3 mW for the ``fakeregfile_64x64``), and 22.8 mW are the macros' own Liberty
