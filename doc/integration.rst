@@ -80,10 +80,12 @@ block and every pin on a port, reads the stack, the cell LEFs, the abstract
 and each view in its own session, constrains the ports in this way and
 compares the worst slack of each port group with the block's sign-off. The
 views are written with a gate's inputs that carry one signal timed one at a
-time, as the sign-off times them. On the layout of run r04 the views then came
-within 0.79 ps of the sign-off's port slack on the optimistic side and 0.57 ps
-on the pessimistic side, at every corner (Hand-off read-back). The check fails
-beyond 2 ps either way.
+time, as the sign-off times them. On the release layout the views came within
+1.92 ps of the sign-off's port slack on the optimistic side and 1.60 ps on the
+pessimistic side, at every corner (Hand-off read-back). The check fails beyond
+2 ps either way. The differences follow the ``clk_core`` pin, whose root buffer
+stands about 58 um of wire inside the block, so that the pin carries 9.0 fF
+at the slow corner, which a chip's clock driver must allow for.
 
 Outline and pins
 ----------------
@@ -183,13 +185,13 @@ starts at (10, 10) um from the die's lower left corner, which puts 24 ``VDD``
 bumps (x 10 to 260, y 10 to 160) and 15 ``VSS`` bumps (x 35 to 235, y 35 to
 135) over the die. The sign-off's configuration lists the feed points that
 they give (544 on ``VDD`` and 405 on ``VSS``). On this assumption the
-layout of run r05 drops 1.56% on ``VDD`` and 1.57% on ``VSS`` at SS, against
+release layout drops 1.56% on ``VDD`` and 1.57% on ``VSS`` at SS, against
 2.5%. With one contact point at the centre of each bump instead, the drop read
 4.41% on ``VDD`` and 4.77% on ``VSS`` at placement in run p06c
 (``runs/place_feed.rst``, the frozen RTL in the outline of release 1.0), over
 the 2.5% budget, so the pads must reach the straps as assumed.
 
-On the testbench's workload at SS the block draws 59.6 mW (run r05). The macros take
+On the testbench's workload at SS the block draws 59.6 mW. The macros take
 49.8 mW of it: 27.0 mW are the specification's estimates (2 mW for each of
 the four ``fakeram7_128x64``, 4 mW for each of the four ``fakeram7_64x256`` and
 3 mW for the ``fakeregfile_64x64``), and 22.8 mW are the macros' own Liberty

@@ -186,8 +186,8 @@ scaled arcs, and this was not looked for. The figures are those of the routed
 layout of the last sign-off and are to be renewed on the release layout.
 
 
-Release layout
---------------
+Release 1.0 layout
+------------------
 
 The views were written again from the routed layout of run r04, whose
 synthesis and placement the clean-checkout run of commit 1184efc reproduced
@@ -339,3 +339,85 @@ layout (setup +24.5 ps, hold +10.4 ps, as in the release record). Timing the
 inputs one at a time follows the sign-off and may be optimistic where such
 inputs really switch together. The hold figure of ``desc_data[68]`` on the
 earlier layout was not timed again, since that layout is no longer built.
+
+
+Release 1.1 layout
+------------------
+
+In the release checkout of commit ca98e34, ``make handoff`` wrote every view
+from the layout that its clean-checkout ``make signoff`` had built (run r06,
+48% outline), with the timing hook of the views in place. ``make
+handoff-check`` read them back against that whole sign-off's report, and
+``make checks-abstract`` passed (500 pins on their planned edge and layer).
+
+.. code-block:: text
+
+   read back: pass, 36 slacks at 3 corners, views at most 1.92 ps above the sign-off (limit 2) and 1.60 ps below it (limit 2); sign-off run OPEN
+   abstract check: pass, rxe_engine in rxe_engine.lef, 0 faults; 500 signal pins, 500 on their planned edge and layer; obstructions on M2, M3, M4, M5, M6, M7; layers of tech.lef
+
+=======  ============  =====  =========  ===========  ==========
+Corner   Ports         Check  View (ps)  Sign-off     Difference
+=======  ============  =====  =========  ===========  ==========
+slow     desc in       setup  146.65     144.78       +1.87
+slow     desc in       hold   55.48      55.96        -0.48
+slow     desc_ready    setup  239.31     240.44       -1.13
+slow     desc_ready    hold   197.90     196.04       +1.86
+slow     res out       setup  258.11     259.41       -1.30
+slow     res out       hold   139.81     137.89       +1.92
+slow     res_ready     setup  204.78     202.86       +1.92
+slow     res_ready     hold   56.15      56.43        -0.28
+slow     pay in        setup  274.55     273.76       +0.79
+slow     pay in        hold   37.80      37.63        +0.17
+slow     pay_tready    setup  305.36     305.50       -0.14
+slow     pay_tready    hold   101.34     100.56       +0.78
+typical  desc in       setup  323.34     321.75       +1.59
+typical  desc in       hold   26.79      27.58        -0.79
+typical  desc_ready    setup  374.29     375.78       -1.49
+typical  desc_ready    hold   132.59     131.14       +1.45
+typical  res out       setup  353.95     355.46       -1.51
+typical  res out       hold   89.71      88.25        +1.46
+typical  res_ready     setup  356.81     355.09       +1.72
+typical  res_ready     hold   35.56      36.21        -0.65
+typical  pay in        setup  364.47     363.90       +0.57
+typical  pay in        hold   23.03      23.02        +0.01
+typical  pay_tready    setup  368.92     369.40       -0.48
+typical  pay_tready    hold   71.64      71.07        +0.57
+fast     desc in       setup  418.47     417.04       +1.43
+fast     desc in       hold   11.75      12.70        -0.95
+fast     desc_ready    setup  447.35     448.95       -1.60
+fast     desc_ready    hold   92.22      90.86        +1.36
+fast     res out       setup  405.55     407.14       -1.59
+fast     res out       hold   58.90      57.56        +1.34
+fast     res_ready     setup  442.70     441.23       +1.47
+fast     res_ready     hold   27.45      28.38        -0.93
+fast     pay in        setup  418.70     418.19       +0.51
+fast     pay in        hold   13.29      13.45        -0.16
+fast     pay_tready    setup  406.18     406.57       -0.39
+fast     pay_tready    hold   52.63      52.10        +0.53
+=======  ============  =====  =========  ===========  ==========
+
+The largest differences, 1.92 ps, lie within the limit of 2 ps but are over
+twice those of r04, and they follow a pattern. At every corner the inputs'
+setup slack and the outputs' hold slack of the ``clk_core`` ports rise, and
+the outputs' setup slack and the inputs' hold slack fall, as a later
+``clk_core`` arrival at the top would make them, while the ``clk_pb`` ports
+move by 0.8 ps at most. In this layout the tree builder placed the root
+buffer of ``clk_core`` at (138.3, 42.7) um, about 58 um of wire from the pin
+at (153.5, 0), where in r04 it stood at the pin. The view's clock pin
+therefore carries 9.00 fF at the slow corner (2.71 fF in r04), which the
+top's ``BUFx4_ASAP7_75t_R`` drives as one lumped load, while the sign-off's
+driver sees the extracted wire. This is taken to be the cause; it was not
+taken apart path by path. The limit was not widened.
+
+=======  ========  =========  ===========  ===========  =========
+Corner   Clock     Pin (fF)   Insertion    Insertion    Mean
+                              min (ps)     max (ps)     arrival
+=======  ========  =========  ===========  ===========  =========
+slow     clk_core  9.00       209.4        283.4        254.8
+slow     clk_pb    4.92       110.1        139.8        133.7
+typical  clk_core  9.18       151.6        206.4        185.6
+typical  clk_pb    5.10       79.7         102.7        95.6
+fast     clk_core  9.45       119.2        165.4        147.5
+fast     clk_pb    5.38       62.5         81.2         74.6
+=======  ========  =========  ===========  ===========  =========
+

@@ -34,15 +34,17 @@ enable's case analysis lifted, and r06 is r05 with that change.
 
 r06 was judged by the sign-off's ``size``, ``electrical``, ``slack``,
 ``routing`` and ``clocks`` (``--only``) and the own clock, track, GDS, SLVT
-and floorplan checks, all of which passed. Drop, power and DRC of r06 come
-from the release run.
+and floorplan checks, all of which passed. The clean-checkout sign-off of
+release 1.1 then rebuilt the same layout, byte for byte in its DEF, and judged
+all of it (``release_1_1.rst``). The drop and the placed cell count of r06 in
+the table come from that run.
 
 =================================  ===================  ===================  ===================
 Figure                             r04 (release 1.0)    r05                  r06
 =================================  ===================  ===================  ===================
 die                                243.81 x 154.17 um   262.98 x 166.05 um   262.98 x 166.05 um
 utilization, placed / routed       55.9% / 58.2%        48.0% / 50.2%        48.0% / 50.3%
-cells, synthesized / placed        78,719 / 92,463      78,719 / 92,654      78,719 / not counted
+cells, synthesized / placed        78,719 / 92,463      78,719 / 92,654      78,719 / 92,955
 setup WNS, func SS / TT / FF       +24.5 / +291.8 /     +52.3 / +308.3 /     +44.1 / +306.7 /
                                    +390.6 ps            +407.4 ps            +406.6 ps
 setup WNS, shift SS                +644.8 ps            +658.8 ps            +659.0 ps
@@ -54,7 +56,7 @@ hold WNS, FF / SS / TT             +10.4 / +34.4 /      +12.3 / +32.8 /      +11
 ``clk_core`` insertion / skew, FF  168.8 / 35.8 ps      146.3 / 21.4 ps      147.5 / 21.6 ps
 ``clk_pb`` insertion / skew, SS    124.2 / 5.6 ps       124.2 / 4.4 ps       124.2 / 4.3 ps
 clock slew at register pins, TT    28.0 ps              31.1 ps              32.3 ps
-drop, SS, VDD / VSS                1.59% / 1.59%        1.56% / 1.57%        release run
+drop, SS, VDD / VSS                1.59% / 1.59%        1.56% / 1.57%        1.56% / 1.57%
 M5 / M6 / M7 power share           24.1 / 26.2 / 21.9%  23.5 / 26.1 / 22.0%  23.5 / 26.1 / 22.0%
 M5 / M6 / M7 signal use            17.0 / 21.5 / 12.3%  14.8 / 19.7 / 10.5%  14.8 / 19.6 / 10.3%
 hold buffers                       4,487                4,631                4,639
@@ -97,5 +99,3 @@ settings it fails as it must:
    FAIL  utilization  55.9% (cells, taps and macros over the core), starting 48.0%
            55.9% of the core, wanted 47.0 to 49.0%
 
-Not checked on r06 before the release run: drop, power, DRC, LVS, gate-level
-simulation and equivalence of the final netlist. r05 passed all of them.

@@ -15,4 +15,4 @@ r02,56773,239.49x149.85,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pa
 r03,56773,239.49x149.85,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,,,,68.8,,0.0,1294-1295,not run,route_kept_guides.rst,final (GDS),10.5,0,0,10078
 r04,78719,239.49x149.85,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,,,,12.5,254.3,0.0,1408-1409,equivalent (flow-check of design 3),route_backref.rst,final (GDS),12.1,0,0,12854
 r05,78719,258.66x161.73,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,59.6,1.56,1.57,52.3,269.2,0.0,1408-1409,equivalent (sign-off equiv),route_outline.rst,final (GDS),12.3,0,0,12926
-r06,78719,258.66x161.73,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,,,,44.1,273.8,0.0,1408-1409,not run,route_outline.rst,final (GDS),11.9,0,0,
+r06,78719,258.66x161.73,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,59.6,1.56,1.57,44.1,273.8,0.0,1408-1409,equivalent (sign-off equiv of release 1.1),route_outline.rst,final (GDS),11.9,0,0,12964

@@ -2,16 +2,16 @@ name,figure,value
 rxe_engine,bench_cycles,40251
 rxe_engine,bench_step_cost_ratio,1.0211
 rxe_engine,bench_step_cost_ratio_backref,1.211
-rxe_engine,cell_area_um2,12854.2
-rxe_engine,core_area_um2,35887.6
-rxe_engine,die_area_um2,37588.2
+rxe_engine,cell_area_um2,12964.3
+rxe_engine,core_area_um2,41833.1
+rxe_engine,die_area_um2,43667.8
 rxe_engine,excepted_endpoints,402
 rxe_engine,exceptions,14
-rxe_engine,hold_slack_ns,0.010434
+rxe_engine,hold_slack_ns,0.011917
 rxe_engine,max_delays_ns,1
 rxe_engine,period_ns,1.25
-rxe_engine,power_mw,59.4722
-rxe_engine,setup_slack_ns,0.02446
+rxe_engine,power_mw,59.6018
+rxe_engine,setup_slack_ns,0.044146
 rxe_engine,synth_cells,78710
 rxe_engine,timed_endpoints,49078
-rxe_engine,wire_length_um,887943
+rxe_engine,wire_length_um,910069
