@@ -12,4 +12,8 @@ Version  Commit   Verdict of the release run      Open items
                                                   typical only; drop assumes 16 um bump pads; views
                                                   up to 8.5 ps pessimistic, func mode only; mutant 28
                                                   survives (``release_1_0.rst``)
+1.1      ca98e34  SIGNOFF FAIL, 28 passed, only   ``step_cost_ratio_backref`` 1.2110 against 1.05; SRAM
+                  the listed goal failed          views typical only; drop assumes 16 um bump pads;
+                                                  views func mode only, within 1.92 ps of the limit
+                                                  of 2 ps (``release_1_1.rst``)
 =======  =======  ==============================  ====================================================
