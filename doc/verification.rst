@@ -637,7 +637,9 @@ Known misses
 
 A run that fails on the current RTL stays in the run list and is named, with
 its first mismatching result, in the sign-off's list of open items
-(``signoff/pending``).
+(``tb/pending``). The testbench, its vectors and that list are locked: the
+list may only be narrowed, and a fault found in the bench is listed there, not
+mended.
 
 No run fails on the current RTL. The B1-2 window whose ``MATCH`` is in lane 0
 and whose ``BACKREF`` is in lane 1 of the same word (tag 00001f of
