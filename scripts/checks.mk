@@ -74,3 +74,20 @@ checks-scan: $(CHECKS)/cells/cells.v
 
 checks-test:
 	python3 -m pytest -q tests/test_checks.py
+
+# hold buffers and power of a layout and of its sign-off run; the final stage is timed on
+# the newest extraction of the eco stage, an earlier one on placement estimates
+BREAKDOWN_LAYOUT ?= $(FLOW)
+BREAKDOWN_SIGNOFF ?= build/signoff/$(TOP)
+BREAKDOWN_STAGE ?= 12_finish
+BREAKDOWN_SPEF ?= $(if $(filter 12_finish,$(BREAKDOWN_STAGE)),$(or $(call newest,$(BREAKDOWN_LAYOUT)/11_eco/*.spef),no-spef))
+BREAKDOWN_OUT ?= build/breakdown
+
+.PHONY: breakdown
+breakdown:
+	@mkdir -p $(BREAKDOWN_OUT)
+	@FLOW_STACK=$(BREAKDOWN_LAYOUT)/stack BREAKDOWN_LAYOUT=$(BREAKDOWN_LAYOUT) BREAKDOWN_STAGE=$(BREAKDOWN_STAGE) \
+	  BREAKDOWN_SPEF=$(BREAKDOWN_SPEF) BREAKDOWN_OUT=$(BREAKDOWN_OUT) \
+	  $(PNR_RUN) scripts/hold_breakdown.tcl > $(BREAKDOWN_OUT)/hold_$(BREAKDOWN_STAGE).log 2>&1; \
+	  status=$$?; grep -v "^\[INFO\|^\[WARNING\|^read \|generated-by" $(BREAKDOWN_OUT)/hold_$(BREAKDOWN_STAGE).log; exit $$status
+	python3 scripts/power_breakdown.py $(BREAKDOWN_SIGNOFF) --limits signoff/$(TOP).limits.toml
