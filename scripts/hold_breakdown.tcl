@@ -146,7 +146,7 @@ foreach corner {fast slow} {
   }
 }
 
-set file [open $out/hold_buffers.tsv w]
+set file [open $out/hold_buffers_$stage.tsv w]
 puts $file "buffer\tcell\tadded\tclass\tendpoints\tfast_ps\tslow_ps\tlower"
 foreach buffer $buffers {
   lassign $buffer name master added class ends
@@ -267,7 +267,7 @@ foreach path [find_timing_paths -to $si_pins -path_delay min -corner fast -group
     $pessimism $clock_to_output $hold $uncertainty $skew $own $unbuffered [expr {[$path slack] * 1e12}]]
 }
 
-set file [open $out/scan_links.tsv w]
+set file [open $out/scan_links_$stage.tsv w]
 puts $file "launch\tcapture\tshare\thold_buffers\tlaunch_ps\tcapture_ps\tcrpr_ps\tclock_to_qn_ps\thold_ps\tuncertainty_ps\tskew_ps\town_ps\tunbuffered_ps\tslack_ps"
 foreach link $links {
   lassign $link launch_cell capture_cell share held
