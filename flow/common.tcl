@@ -29,6 +29,15 @@ proc with_scan_enable_free {body} {
   set_case_analysis 0 [get_ports $scan_port_enable]
 }
 
+# Hold repair may use the delay cells, which the rest of the flow leaves alone. Without
+# -hold_missed_only it also pads ends that already meet the margin, about ten buffers an end.
+proc repair_hold {margin} {
+  global dont_use hold_cells
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+  set_dont_use $dont_use
+}
+
 proc save_stage {name} {
   set out $::env(FLOW_OUT)
   write_db $out/$name.odb

@@ -23,6 +23,22 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
+# The tree builder leaves each root buffer near the middle of its loads, so the chip's
+# driver would see the wire across the block. Each root is moved to its clock pin.
+foreach clock {clk_core clk_pb} {
+  set bterm [$block findBTerm $clock]
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set root [$iterm getInst]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2 - [[$root getMaster] getWidth] / 2, [$core xMin]), [$core xMax] - [[$root getMaster] getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$root getMaster] getHeight])}]
+    puts [format "clock tree: root %s of %s moved to the pin, %.1f um of wire before it" [$root getName] $clock \
+      [expr {(abs([lindex [$root getLocation] 0] - $x) + abs([lindex [$root getLocation] 1] - $y)) / double([$block getDbUnitsPerMicron])}]]
+    $root setLocation $x $y
+  }
+}
+
 # the leaf nets reached from a clock port through buffers alone, none behind a clock gate
 proc ungated_leaves {port} {
   set block [ord::get_db_block]
@@ -120,7 +136,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 with_scan_enable_free { repair_design }
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_hold $cts_hold_margin
 detailed_placement
 check_placement -verbose
 

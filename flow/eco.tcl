@@ -34,7 +34,7 @@ while {$round < $eco_rounds && ($setup < $eco_setup_margin || $hold_fast < $eco_
   global_route -start_incremental
   with_scan_enable_free { repair_design }
   repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_hold $eco_hold_margin
   detailed_placement
   global_route -end_incremental
   lassign [split $routing_layers -] bottom top
@@ -53,4 +53,5 @@ if {$round == 0} {
   file copy -force $::env(FLOW_IN) $out/11_eco.odb
   file copy -force [file rootname $::env(FLOW_IN)].def $out/11_eco.def
 }
+file copy -force $out/[expr {$round ? "round_$round" : "routed"}].spef $out/11_eco.spef
 report_stage $out

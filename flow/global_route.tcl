@@ -14,7 +14,7 @@ file rename -force $out/paths_clk_core.txt $out/paths_clk_core_before.txt
 global_route -start_incremental
 with_scan_enable_free { repair_design }
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+repair_hold $route_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
 check_placement -verbose

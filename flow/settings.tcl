@@ -115,17 +115,32 @@ set clock_max_skew 40
 set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx6f_ASAP7_75t_L
 set cts_setup_margin 10
-set cts_hold_margin 15
+# Hold repaired at the tree only to a small margin: in run r06 the global routes moved hold
+# by up to 25 ps either way, so most padding against the placement's estimate was wasted.
+set cts_hold_margin 5
+# the delay cells give a hold buffer's delay in less area than a buffer
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # routing
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
 set route_setup_margin 5
-set route_hold_margin 10
+# In run r06 the fast corner's worst hold fell 0.5 ps from the global routes to the
+# extracted layout and 0.6 ps more to the sign-off (13.0, 12.5, 11.9 ps), and legalizing
+# after repair costs about 1 ps. 8 ps here keeps the routed layout above the eco margin.
+set route_hold_margin 8
 
 # repair on extracted wires after routing
 set eco_rounds 2
 set eco_setup_margin 0
-set eco_hold_margin 5
+# the 5 ps that the sign-off must keep at the fast corner, and the 0.6 ps by which it read
+# below the flow's extracted layout in run r06
+set eco_hold_margin 6
+
+# threshold voltage after routing
+# the sign-off read setup 7 ps better than the flow's extracted layout in run r06 (+44.1 ps
+# against +37.1 ps), so a guard of 30 ps keeps 25 ps at sign-off with room
+set leakage_setup_guard 30
+set leakage_steps {400 300 200 150 100 70 50 30 20}
 
 # finish
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
