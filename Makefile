@@ -21,7 +21,7 @@ export FLOW_NETLIST := $(FLOW)/synth/$(TOP).v
 export FLOW_SDC := $(SYNTH_SDC)
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE stack synth floorplan place cts route eco final handoff flow-check early layout-image
+.PHONY: FORCE stack synth floorplan place cts route eco leakage final handoff flow-check early layout-image
 
 # a sum file changes only when the content of its inputs does
 define content_sum
@@ -62,20 +62,22 @@ $(eval $(call stage,8_cts,cts,$(FLOW)/7_place/7_place.sum,$(FLOW)/7_place/7_plac
 $(eval $(call stage,9_global_route,global_route,$(FLOW)/8_cts/8_cts.sum,$(FLOW)/8_cts/8_cts.odb,flow/corners.tcl))
 $(eval $(call stage,10_detailed_route,detailed_route,$(FLOW)/9_global_route/9_global_route.sum,$(FLOW)/9_global_route/9_global_route.odb,flow/corners.tcl))
 $(eval $(call stage,11_eco,eco,$(FLOW)/10_detailed_route/10_detailed_route.sum,$(FLOW)/10_detailed_route/10_detailed_route.odb,flow/corners.tcl))
-$(eval $(call stage,12_finish,finish,$(FLOW)/11_eco/11_eco.sum,$(FLOW)/11_eco/11_eco.odb,flow/corners.tcl))
+$(eval $(call stage,12_leakage,leakage,$(FLOW)/11_eco/11_eco.sum,$(FLOW)/11_eco/11_eco.odb,flow/corners.tcl))
+$(eval $(call stage,13_finish,finish,$(FLOW)/12_leakage/12_leakage.sum,$(FLOW)/12_leakage/12_leakage.odb,flow/corners.tcl))
 
 floorplan: $(FLOW)/3_pdn/3_pdn.odb
 place: $(FLOW)/7_place/7_place.odb
 cts: $(FLOW)/8_cts/8_cts.odb
 route: $(FLOW)/10_detailed_route/10_detailed_route.odb
 eco: $(FLOW)/11_eco/11_eco.odb
+leakage: $(FLOW)/12_leakage/12_leakage.odb
 
 # the final database, DEF and netlist come from the finish stage; the GDS is merged with
 # the kit's cell layouts, the macros staying empty because the kit has no layout of them
 FINAL := $(FLOW)/final
 CELL_GDS := $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 final: $(FINAL)/$(TOP).gds
-$(FINAL)/$(TOP).gds: $(FLOW)/12_finish/12_finish.odb flow/merge_gds.py
+$(FINAL)/$(TOP).gds: $(FLOW)/13_finish/13_finish.odb flow/merge_gds.py
 	$(PYTHON_EXE) flow/merge_gds.py $(FINAL)/$(TOP).def $@ --top $(TOP) --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(foreach lef,$(FLOW)/stack/tech.lef $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
 	  $(foreach gds,$(CELL_GDS),--cells $(gds)) --allow-empty 'fake.*' > $(FINAL)/merge.log 2>&1 || { tail $(FINAL)/merge.log; exit 1; }
@@ -98,7 +100,7 @@ $(HANDOFF)/views.sdc: $(SYNTH_SDC)
 
 # parasitics extracted as the sign-off extracts them, which the router's own extraction
 # missed by up to 15 ps on a path; the views are timed on them and they go to the chip
-$(HANDOFF)/$(TOP).spef: $(FLOW)/12_finish/12_finish.odb flow/extract.tcl
+$(HANDOFF)/$(TOP).spef: $(FLOW)/13_finish/13_finish.odb flow/extract.tcl
 	@mkdir -p $(@D)
 	FLOW_IN=$(FINAL)/$(TOP).def FLOW_OUT=$@ openroad -exit -no_splash -threads $(FLOW_THREADS) flow/extract.tcl \
 	  > $(HANDOFF)/extract.log 2>&1 || { tail $(HANDOFF)/extract.log; exit 1; }
@@ -111,7 +113,7 @@ define write_views
 	  FLOW_VIEW_HOOK=$(VIEW_HOOK) $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/handoff_$1.log 2>&1 || { tail $(HANDOFF)/handoff_$1.log; exit 1; }
 	python3 flow/derate_views.py $(HANDOFF)/$(TOP)_$1.lib --sdc $(HANDOFF)/views.sdc
 endef
-VIEW_INPUTS := $(FLOW)/12_finish/12_finish.odb $(HANDOFF)/$(TOP).spef $(HANDOFF)/views.sdc flow/handoff.tcl flow/derate_views.py \
+VIEW_INPUTS := $(FLOW)/13_finish/13_finish.odb $(HANDOFF)/$(TOP).spef $(HANDOFF)/views.sdc flow/handoff.tcl flow/derate_views.py \
   $(VIEW_HOOK)
 $(HANDOFF)/$(TOP)_slow.lib $(HANDOFF)/$(TOP).lef &: $(VIEW_INPUTS)
 	$(call write_views,slow)

@@ -15,8 +15,8 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # the router's patches are kept only in what is written before extraction
-save_stage 12_finish
-write_verilog $out/12_finish.v
+save_stage 13_finish
+write_verilog $out/13_finish.v
 write_db $final/$::env(FLOW_TOP).odb
 write_def $final/$::env(FLOW_TOP).def
 write_verilog $final/$::env(FLOW_TOP).v
