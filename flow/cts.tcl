@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] scan_order.tcl]
 open_corners $::env(FLOW_IN) 0
 set out $::env(FLOW_OUT)
 set block [ord::get_db_block]
@@ -109,6 +110,7 @@ foreach item $held {
   puts [format "clock tree: %s/%s on %s from %s, beside %s" [$inst getName] [[$iterm getMTerm] getName] \
     [$buffer getName] [$parent getName] [$leaf_driver getName]]
 }
+order_scan_chains $scan_chains $cts_hold_margin
 global_connect
 detailed_placement
 
