@@ -175,7 +175,8 @@ proc chain_figures {flops spread units} {
 }
 
 # Chains are ordered again once the clock tree stands, so that flip-flops of one leaf clock
-# net follow each other. Membership, the head of chain 0 and the scan ports stay as stitched.
+# net follow each other. Membership and the scan ports stay as stitched, and the clk_pb
+# flip-flops of chain 0 stay ahead of its lockup latch.
 proc order_scan_chains {chains hold_margin} {
   global scan_order_arrival scan_order_path
   set block [ord::get_db_block]
@@ -185,6 +186,7 @@ proc order_scan_chains {chains hold_margin} {
 
   # trace each chain from its scan input
   set members {}
+  set head_flops {}
   for {set chain 0} {$chain < $chains} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set flops {}
@@ -198,6 +200,7 @@ proc order_scan_chains {chains hold_margin} {
       }
       set inst [$stage getInst]
       if {$inst eq [scan_lockup]} {
+        set head_flops $flops
         set flops {}
         set net [[$inst findITerm Q] getNet]
         continue
@@ -211,7 +214,7 @@ proc order_scan_chains {chains hold_margin} {
   # early clock arrivals at the flip-flops and along their tree
   array unset scan_order_arrival
   array unset scan_order_path
-  foreach flops $members {
+  foreach flops [concat $members [list $head_flops]] {
     foreach inst $flops {
       set nets [clock_path [[$inst findITerm CLK] getNet]]
       set path {}
@@ -269,6 +272,25 @@ proc order_scan_chains {chains hold_margin} {
 
     lappend figures [list $chain [chain_figures $flops $spread $units] [chain_figures $ordered $spread $units]]
   }
+  # the clk_pb flip-flops at the head of chain 0 are ordered among themselves, ahead of the latch
+  set lockup [scan_lockup]
+  set head [[[lindex $head_flops 0] findITerm SI] getNet]
+  lassign [centre [[net_driver $head] getInst]] x y
+  set ordered [lindex [tree_order $head_flops 0 $x $y] 0]
+  if {[lsort $ordered] ne [lsort $head_flops]} { error "scan order: the head of chain 0 lost flip-flops" }
+  lappend stale [[[$lockup findITerm D] getNet] getName]
+  foreach inst $head_flops { lappend stale [[[$inst findITerm SI] getNet] getName] }
+  set previous $head
+  foreach inst $ordered {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  [$lockup findITerm D] connect $previous
+  lassign [chain_figures $head_flops $spread $units] same_before wire_before
+  lassign [chain_figures $ordered $spread $units] same_after wire_after
+  puts [format "scan order: head of chain 0, %d clk_pb links, same leaf %d -> %d, wire %.0f -> %.0f um" \
+    [expr {[llength $head_flops] - 1}] $same_before $same_after $wire_before $wire_after]
+
   foreach name [lsort -unique $stale] {
     set net [$block findNet $name]
     if {$net ne "NULL"} { sweep_unloaded $net }
