@@ -87,11 +87,12 @@ $(FINAL)/$(TOP).gds: $(FLOW)/13_finish/13_finish.odb flow/merge_gds.py
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_VIEWS := $(TOP).gds $(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner)_arrival.tsv) \
-  $(TOP).v $(TOP).spef \
+  $(TOP).v $(TOP).spef $(TOP)_chains.txt \
   $(notdir $(SYNTH_SDC) $(SHIFT_SDC)) derive_stack.py
 handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(corner)_arrival.tsv) \
   $(HANDOFF)/$(TOP).lef $(FINAL)/$(TOP).gds
 	cp $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(SYNTH_SDC) $(SHIFT_SDC) flow/derive_stack.py $(HANDOFF)/
+	python3 scripts/scan_chains.py $(FINAL)/$(TOP).v --order $(HANDOFF)/$(TOP)_chains.txt
 	@cd $(HANDOFF) && missing=$$(for view in $(HANDOFF_VIEWS); do test -s $$view || echo $$view; done); \
 	  if [ -n "$$missing" ]; then echo "handoff: missing views:" $$missing; exit 1; fi
 $(HANDOFF)/views.sdc: $(SYNTH_SDC)

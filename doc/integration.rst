@@ -24,6 +24,9 @@ View                                  Contents
                                       register, and likewise for the others
 ``rxe_engine.v``                      the final netlist, with scan
 ``rxe_engine.spef``                   extracted parasitics
+``rxe_engine_chains.txt``             order of each scan chain from its
+                                      ``scan_in``, with the inversion at each
+                                      stage's input
 ``func.sdc``, ``shift.sdc``           the constraints of the two modes
 ``derive_stack.py``                   the script that derives the M7 stack
                                       from the kit
