@@ -199,7 +199,7 @@ power-sources: $(FLOW)/3_pdn/3_pdn.odb
 # the target fails when any of them fails
 SIGNOFF_OUT := build/signoff/$(TOP)
 FINAL_VIEWS := CHECK_NETLIST=$(FINAL)/$(TOP).v CHECK_DEF=$(FINAL)/$(TOP).def CHECK_GDS=$(FINAL)/$(TOP).gds
-OWN_CHECKS := checks-xprop checks-xprop-netlist checks-scan checks-slvt checks-clock checks-tracks checks-gds
+OWN_CHECKS := checks-hold checks-xprop checks-xprop-netlist checks-scan checks-slvt checks-clock checks-tracks checks-gds
 
 # the own checks are single-threaded and run beside the sign-off, whose output follows them
 SIGNOFF_FLAGS ?=

@@ -22,9 +22,14 @@ CHECK_STACK ?= $(FLOW)/stack
 CHECK_CHAIN_REPORT ?= $(wildcard $(dir $(CHECK_NETLIST))scan_stitch.log)
 CHECK_ABSTRACT ?= build/handoff/$(TOP).lef
 
-.PHONY: checks checks-slvt checks-clock checks-tracks checks-gds checks-abstract checks-xprop checks-xprop-netlist checks-scan checks-test
+.PHONY: checks checks-hold checks-slvt checks-clock checks-tracks checks-gds checks-abstract checks-xprop checks-xprop-netlist checks-scan checks-test
 
-checks: checks-slvt checks-clock checks-tracks checks-gds checks-xprop checks-xprop-netlist checks-scan
+checks: checks-hold checks-slvt checks-clock checks-tracks checks-gds checks-xprop checks-xprop-netlist checks-scan
+
+# half the 4,639 hold buffers of release 1.1
+HOLD_BUFFER_LIMIT ?= 2300
+checks-hold:
+	python3 scripts/hold_count.py $(or $(CHECK_DEF),no-def) --limit $(HOLD_BUFFER_LIMIT)
 
 checks-slvt:
 	python3 scripts/slvt_share.py $(or $(CHECK_NETLIST),no-netlist)

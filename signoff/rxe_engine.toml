@@ -114,3 +114,22 @@ reason = "the lockup latch where chain 0 passes from clk_pb to clk_core flip-flo
 what = "unread_input"
 names = ["desc_data[80]", "desc_data[81]", "desc_data[82]", "desc_data[83]", "desc_data[84]", "desc_data[85]", "desc_data[86]", "desc_data[87]", "desc_data[88]", "desc_data[89]", "desc_data[90]", "desc_data[91]", "desc_data[92]", "desc_data[93]"]
 reason = "bits 93 to 80 are reserved in every kind of descriptor and are written as zero, so no kind reads them"
+
+# release 1.2: the block's own power and cell area below release 1.1's, and the margins
+# that release 1.1 signed off with kept in part
+[[goal]]
+figure = "block_power_mw"
+value = "power_mw - macro_power_mw"
+max = 9.3
+
+[[goal]]
+figure = "cell_area_um2"
+max = 12964
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.025
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
