@@ -33,7 +33,8 @@ proc electrical_pins {} {
 }
 
 # Cells move from the low to the regular threshold voltage, the cells with most setup slack
-# first. Swapped cells that end on a path under the guard go back, and stay.
+# first, a group at a time. A group that takes the worst setup slack under the guard goes
+# back and is tried again in halves, down to single cells that then stay.
 set setup_before [worst max slow]
 set hold_before [worst min fast]
 set guard [expr {min($leakage_setup_guard, $setup_before)}]
@@ -52,87 +53,67 @@ foreach inst [$block getInsts] {
   if {$clocked} { continue }
   set regular [$db findMaster [string range $name 0 end-1]R]
   if {$regular eq "NULL"} { continue }
-  lappend candidates [list $inst $name [$regular getName]]
+  lappend candidates [list [$inst getName] $name [$regular getName]]
 }
 puts [format "leakage: %d cells at the low threshold voltage may move, setup %.1f ps, guard %.1f ps" \
   [llength $candidates] $setup_before $guard]
 
-proc instance_slack {inst} {
+proc instance_slack {name} {
   set slack 1000.0
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
-    set value [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+  foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"] {
+    set value [get_property $pin slack_max]
     if {$value ne "INF" && $value < $slack} { set slack $value }
   }
   return $slack
 }
 
+proc try_swap {items} {
+  global guard leakage_slew_spread swapped kept
+  foreach item $items {
+    lassign $item name low regular
+    replace_cell $name $regular
+  }
+  if {[worst max slow] >= $guard - $leakage_slew_spread} {
+    foreach item $items { dict set swapped [lindex $item 0] $item }
+    return
+  }
+  foreach item $items {
+    lassign $item name low regular
+    replace_cell $name $low
+  }
+  if {[llength $items] == 1} {
+    dict set kept [lindex $items 0 0] 1
+    return
+  }
+  set half [expr {[llength $items] / 2}]
+  try_swap [lrange $items 0 [expr {$half - 1}]]
+  try_swap [lrange $items $half end]
+}
+
 set swapped [dict create]
 set kept [dict create]
 foreach step $leakage_steps {
-  set batch {}
+  set group {}
   foreach item $candidates {
-    lassign $item inst low regular
-    set name [$inst getName]
+    set name [lindex $item 0]
     if {[dict exists $swapped $name] || [dict exists $kept $name]} { continue }
-    if {[instance_slack $inst] >= $guard + $step} { lappend batch $item }
+    set slack [instance_slack $name]
+    if {$slack >= $guard + $step} { lappend group [list $slack $item] }
   }
-  foreach item $batch {
-    lassign $item inst low regular
-    replace_cell [$inst getName] $regular
-    dict set swapped [$inst getName] $item
+  set group [lmap entry [lsort -real -decreasing -index 0 $group] { lindex $entry 1 }]
+  set moved [dict size $swapped]
+  for {set first 0} {$first < [llength $group]} {incr first $leakage_group} {
+    try_swap [lrange $group $first [expr {$first + $leakage_group - 1}]]
   }
-  set restored 0
-  set back -1
-  while {1} {
-    set paths [find_timing_paths -path_delay max -corner slow -slack_max $guard \
-      -group_path_count 100000 -endpoint_path_count 1]
-    if {[llength $paths] == 0} { break }
-    set back 0
-    foreach path $paths {
-      set pins [[$path path] pins]
-      set names {}
-      foreach pin $pins { lappend names [get_full_name [$pin instance]] }
-      # a swapped load on the path's nets slows it too
-      if {[llength [lmap name $names { expr {[dict exists $swapped $name] ? $name : [continue]} }]] == 0} {
-        foreach pin $pins {
-          foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
-            lappend names [get_full_name [$load instance]]
-          }
-        }
-      }
-      foreach name [lsort -unique $names] {
-        if {![dict exists $swapped $name]} { continue }
-        lassign [dict get $swapped $name] inst low regular
-        replace_cell $name $low
-        dict unset swapped $name
-        dict set kept $name 1
-        incr back
-      }
-    }
-    incr restored $back
-    # a path slowed from outside it ends the steps: the whole batch goes back
-    if {$back == 0} {
-      foreach item $batch {
-        lassign $item inst low regular
-        set name [$inst getName]
-        if {![dict exists $swapped $name]} { continue }
-        replace_cell $name $low
-        dict unset swapped $name
-      }
-      puts "leakage: step $step taken back whole, a path under the guard held none of its cells"
-      break
-    }
-  }
-  if {$back == 0} { break }
-  puts [format "leakage: step %s ps, %d moved, %d taken back, setup %.1f ps" $step [llength $batch] $restored [worst max slow]]
+  puts [format "leakage: step %s ps, %d tried, %d moved, setup %.1f ps" $step [llength $group] \
+    [expr {[dict size $swapped] - $moved}] [worst max slow]]
 }
 
 # electrical limits: the drivers of pins over a limit go back
 foreach pin [electrical_pins] {
   set name [file dirname $pin]
   if {[dict exists $swapped $name]} {
-    lassign [dict get $swapped $name] inst low regular
+    lassign [dict get $swapped $name] name low regular
     replace_cell $name $low
     dict unset swapped $name
   }
@@ -144,7 +125,7 @@ set leakage_after [leakage_mw]
 puts [format "leakage: %d cells moved; setup %.1f to %.1f ps, hold %.1f to %.1f ps, electrical %d to %d pins" \
   [dict size $swapped] $setup_before $setup_after $hold_before $hold_after $electrical_before $electrical_after]
 puts [format "leakage: %.3f mW to %.3f mW at the slow corner" $leakage_before $leakage_after]
-if {$setup_after < $guard - 0.05 || $hold_after < min($hold_before, $eco_hold_margin) || $electrical_after > $electrical_before} {
+if {$setup_after < $guard - $leakage_slew_spread || $hold_after < min($hold_before, $eco_hold_margin) || $electrical_after > $electrical_before} {
   error "leakage: the swaps broke a guard"
 }
 

@@ -86,6 +86,9 @@ set scan_chains 8
 set scan_exclude {u_rst_*.stage* u_fifo.u_*_gray_sync.stage*}
 set lockup_cell DLLx1_ASAP7_75t_R
 set scan_port_enable scan_en
+# Slew kept in hand by every electrical repair: the sign-off's extraction read a delay cell's
+# output 1.8% over its limit where the flow's own read it under (run r08).
+set slew_margin 10
 
 # corners of the back end: the slow one for setup, the fast one for hold, macros' one view in both
 set fast_libs {}
@@ -118,12 +121,18 @@ set cts_setup_margin 10
 # Hold repaired at the tree only to a small margin: in run r06 the global routes moved hold
 # by up to 25 ps either way, so most padding against the placement's estimate was wasted.
 set cts_hold_margin 5
+# The sign-off picks the reference register of the port budgets at each corner alone. With
+# both corners loaded the flow's pick was clocked 10.2 ps later at the fast corner (run r08),
+# so hold at the inputs is repaired against budgets 12 ps earlier.
+set input_hold_allowance 12
 # the delay cells give a hold buffer's delay in less area than a buffer
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # routing
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
-set route_setup_margin 5
+# the repair aims about 10 ps further on global routes; long nets out of the macros still
+# lost up to 20 ps to their routed wires in trials, which the eco rounds take up
+set route_setup_margin 20
 # In run r06 the fast corner's worst hold fell 0.5 ps from the global routes to the
 # extracted layout and 0.6 ps more to the sign-off (13.0, 12.5, 11.9 ps), and legalizing
 # after repair costs about 1 ps. 8 ps here keeps the routed layout above the eco margin.
@@ -131,16 +140,21 @@ set route_hold_margin 8
 
 # repair on extracted wires after routing
 set eco_rounds 2
-set eco_setup_margin 0
+# 25 ps, 7 ps above what the sign-off must keep, since in run r06 the sign-off read setup
+# 7 ps better than the flow's extracted layout (+44.1 ps against +37.1 ps)
+set eco_setup_margin 25
 # the 5 ps that the sign-off must keep at the fast corner, and the 0.6 ps by which it read
 # below the flow's extracted layout in run r06
 set eco_hold_margin 6
 
 # threshold voltage after routing
-# the sign-off read setup 7 ps better than the flow's extracted layout in run r06 (+44.1 ps
-# against +37.1 ps), so a guard of 30 ps keeps 25 ps at sign-off with room
-set leakage_setup_guard 30
+# the eco stage's setup margin, for the same reason
+set leakage_setup_guard 25
 set leakage_steps {400 300 200 150 100 70 50 30 20}
+set leakage_group 500
+# a swap also slows paths two cells away through the slew at a side input; paths that
+# lose less than this are left as they are
+set leakage_slew_spread 0.5
 
 # finish
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
