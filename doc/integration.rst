@@ -214,8 +214,14 @@ Full scan in eight chains of 1,408 or 1,409 flip-flops, entered at
 modes hold it by case analysis. In shift both clocks run at 10 ns from their
 own pins, and the scan ports have 2.5 ns each way. Chain 0 starts with the
 ``clk_pb`` flip-flops and continues on ``clk_core`` after a lockup latch. The
-scan flip-flops of ASAP7 have only an inverted output, so a chain inverts data
-at every odd flip-flop, and the chip's pattern generator must allow for it.
+members of each chain are fixed when the chains are stitched after global
+placement, and their order is set again once the clock tree stands, branch by
+branch, so that neighbours in a chain mostly share a leaf clock buffer. The
+order therefore changes with the layout, and ``rxe_engine_chains.txt`` gives
+it for the handed-off netlist. The scan flip-flops of ASAP7 have only an
+inverted output, so every flip-flop inverts the data that it passes on, and
+the chip's pattern generator must allow for it. The file gives the inversion
+at each stage's input, counted from ``scan_in``.
 The synchronizer stages are not in the chains. The macros are not tested by
 scan.
 

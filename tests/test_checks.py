@@ -334,3 +334,35 @@ def test_xprop_on_a_netlist_with_gated_scan_outputs_passes(tmp_path):
     result = make("checks-xprop-netlist", tmp_path, CHECK_NETLIST=design)
     assert result.returncode == 0, result.stdout + result.stderr
     assert "XPROP PASS" in result.stdout
+
+
+# hold buffers
+
+def placed(names):
+    rows = "".join(f"- {name} {master} + PLACED ( 0 0 ) N ;\n" for name, master in names)
+    return f"COMPONENTS {len(names)} ;\n{rows}END COMPONENTS\n"
+
+
+def test_hold_count_within_limit(tmp_path):
+    design = tmp_path / "top.def"
+    design.write_text(placed([("hold1", "HB1xp67_ASAP7_75t_R"), ("hold2", "BUFx2_ASAP7_75t_R"),
+                              ("holdup", "BUFx2_ASAP7_75t_R"), ("u1", "INVx1_ASAP7_75t_R")]))
+    result = run(sys.executable, "scripts/hold_count.py", design, "--limit", 2)
+    assert result.returncode == 0, result.stdout
+    assert "pass, 2 (at most 2)" in summary(result, "hold buffers")
+
+
+def test_hold_count_over_limit_fails(tmp_path):
+    design = tmp_path / "top.def"
+    design.write_text(placed([(f"hold{index}", "HB1xp67_ASAP7_75t_R") for index in range(3)]))
+    result = run(sys.executable, "scripts/hold_count.py", design, "--limit", 2)
+    assert result.returncode == 1
+    assert "FAIL, 3 (at most 2)" in summary(result, "hold buffers")
+
+
+def test_hold_count_without_components_fails(tmp_path):
+    design = tmp_path / "top.def"
+    design.write_text("DESIGN top ;\nEND DESIGN\n")
+    result = run(sys.executable, "scripts/hold_count.py", design, "--limit", 2)
+    assert result.returncode == 1
+    assert "cannot run" in result.stdout
