@@ -81,11 +81,11 @@ checks-test:
 	python3 -m pytest -q tests/test_checks.py
 
 # hold buffers and power of a layout and of its sign-off run; the final stage is timed on
-# the newest extraction of the eco stage, an earlier one on placement estimates
+# the newest extraction of the eco stage (the leakage stage changes no wire), an earlier one on placement estimates
 BREAKDOWN_LAYOUT ?= $(FLOW)
 BREAKDOWN_SIGNOFF ?= build/signoff/$(TOP)
-BREAKDOWN_STAGE ?= 12_finish
-BREAKDOWN_SPEF ?= $(if $(filter 12_finish,$(BREAKDOWN_STAGE)),$(or $(call newest,$(BREAKDOWN_LAYOUT)/11_eco/*.spef),no-spef))
+BREAKDOWN_STAGE ?= 13_finish
+BREAKDOWN_SPEF ?= $(if $(filter 12_finish 13_finish,$(BREAKDOWN_STAGE)),$(or $(call newest,$(BREAKDOWN_LAYOUT)/11_eco/*.spef),no-spef))
 BREAKDOWN_OUT ?= build/breakdown
 
 .PHONY: breakdown

@@ -245,10 +245,12 @@ foreach path [find_timing_paths -to $si_pins -path_delay min -corner fast -group
   set launch [get_property $launch_clock arrival_min_rise]
   set clock_to_output [expr {[[lindex $points 0] arrival] * 1e12 - $launch}]
   set capture [expr {[$path target_clk_arrival] * 1e12}]
-  set pessimism [expr {[$path check_crpr] * 1e12}]
+  # the timer gives the hold check's pessimism removal as a negative term of the required time;
+  # the credit is its size
+  set credit [expr {-[$path check_crpr] * 1e12}]
   set hold [expr {[$path margin] * 1e12}]
-  set uncertainty [expr {[$path data_required_time] * 1e12 - $capture - $pessimism - $hold}]
-  set skew [expr {$capture + $pessimism - $launch}]
+  set uncertainty [expr {[$path data_required_time] * 1e12 - $capture + $credit - $hold}]
+  set skew [expr {$capture - $credit - $launch}]
   set own [expr {$hold - $clock_to_output}]
   set unbuffered [expr {-($skew + $own + $uncertainty)}]
 
@@ -264,11 +266,11 @@ foreach path [find_timing_paths -to $si_pins -path_delay min -corner fast -group
     set share "other gate"
   }
   lappend links [list [get_full_name $launch_cell] [get_full_name $capture_cell] $share $held $launch $capture \
-    $pessimism $clock_to_output $hold $uncertainty $skew $own $unbuffered [expr {[$path slack] * 1e12}]]
+    $credit $clock_to_output $hold $uncertainty $skew $own $unbuffered [expr {[$path slack] * 1e12}]]
 }
 
 set file [open $out/scan_links_$stage.tsv w]
-puts $file "launch\tcapture\tshare\thold_buffers\tlaunch_ps\tcapture_ps\tcrpr_ps\tclock_to_qn_ps\thold_ps\tuncertainty_ps\tskew_ps\town_ps\tunbuffered_ps\tslack_ps"
+puts $file "launch\tcapture\tshare\thold_buffers\tlaunch_ps\tcapture_ps\tcredit_ps\tclock_to_qn_ps\thold_ps\tuncertainty_ps\tskew_ps\town_ps\tunbuffered_ps\tslack_ps"
 foreach link $links {
   lassign $link launch_cell capture_cell share held
   set values {}
