@@ -22,14 +22,17 @@ set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# The layout flow repairs hold against inputs that come earlier than their budgets, by the
-# allowance that flow/corners.tcl gives; the minimum input delay is 0 everywhere else.
+# The layout flow repairs hold against inputs that come earlier than their budgets, and setup
+# against inputs that come later, by the allowances that flow/corners.tcl gives; everywhere
+# else the minimum input delay is 0 and the maximum is the budget.
 set input_min 0
 if {[info exists ::flow_input_hold_allowance]} { set input_min [expr {-$::flow_input_hold_allowance}] }
+set input_late 0
+if {[info exists ::flow_input_setup_allowance]} { set input_late $::flow_input_setup_allowance }
 
 # descriptor port (clk_core)
 set core_edge [at_mean_arrival clk_core]
-set_input_delay {*}$core_edge -max 500 [get_ports {desc_valid desc_data[*]}]
+set_input_delay {*}$core_edge -max [expr {500 + $input_late}] [get_ports {desc_valid desc_data[*]}]
 set_input_delay {*}$core_edge -min $input_min [get_ports {desc_valid desc_data[*]}]
 set_output_delay {*}$core_edge -max 560 [get_ports desc_ready]
 set_output_delay {*}$core_edge -min 0 [get_ports desc_ready]
@@ -37,23 +40,23 @@ set_output_delay {*}$core_edge -min 0 [get_ports desc_ready]
 # result port (clk_core)
 set_output_delay {*}$core_edge -max 560 [get_ports {res_valid res_data[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {res_valid res_data[*]}]
-set_input_delay {*}$core_edge -max 500 [get_ports res_ready]
+set_input_delay {*}$core_edge -max [expr {500 + $input_late}] [get_ports res_ready]
 set_input_delay {*}$core_edge -min $input_min [get_ports res_ready]
 
 # payload port (clk_pb)
 set pb_edge [at_mean_arrival clk_pb]
 set payload_inputs [get_ports {pay_tvalid pay_tdata[*] pay_tkeep[*] pay_tlast pay_tuser[*]}]
-set_input_delay {*}$pb_edge -max 400 $payload_inputs
+set_input_delay {*}$pb_edge -max [expr {400 + $input_late}] $payload_inputs
 set_input_delay {*}$pb_edge -min $input_min $payload_inputs
 set_output_delay {*}$pb_edge -max 450 [get_ports pay_tready]
 set_output_delay {*}$pb_edge -min 0 [get_ports pay_tready]
 
 # scan ports in function
 # chain 0 starts in the clk_pb domain, every chain ends in clk_core
-set_input_delay {*}$pb_edge -max 400 [get_ports {scan_in[0]}]
+set_input_delay {*}$pb_edge -max [expr {400 + $input_late}] [get_ports {scan_in[0]}]
 set_input_delay {*}$pb_edge -min $input_min [get_ports {scan_in[0]}]
 set core_scan_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay {*}$core_edge -max 400 $core_scan_inputs
+set_input_delay {*}$core_edge -max [expr {400 + $input_late}] $core_scan_inputs
 set_input_delay {*}$core_edge -min $input_min $core_scan_inputs
 set_output_delay {*}$core_edge -max 560 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]

@@ -10,6 +10,7 @@ proc open_corners {db {tree_built 1}} {
   read_db $db
   set ::clock_tree_built $tree_built
   set ::flow_input_hold_allowance $::input_hold_allowance
+  set ::flow_input_setup_allowance $::input_setup_allowance
   read_sdc $::env(FLOW_SDC)
   if {$tree_built} { set_propagated_clock [all_clocks] }
   source $stack/setRC.tcl

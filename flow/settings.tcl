@@ -125,6 +125,11 @@ set cts_hold_margin 5
 # both corners loaded the flow's pick was clocked 10.2 ps later at the fast corner (run r08),
 # so hold at the inputs is repaired against budgets 12 ps earlier.
 set input_hold_allowance 12
+# At the slow corner alone the sign-off picked for clk_core's budgets a register clocked
+# 8.5 ps later than the flow's pick (run r09: 287.0 against 278.5 ps), so an input path that
+# the flow read at +25.1 ps signed off at +23.6 ps; inputs' setup is repaired against
+# budgets 10 ps later.
+set input_setup_allowance 10
 # the delay cells give a hold buffer's delay in less area than a buffer
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
