@@ -157,3 +157,118 @@ sign-off folder, with the tree-stage run beside it:
 
    make breakdown FLOW_THREADS=4 BREAKDOWN_LAYOUT=<r06 stage folders> BREAKDOWN_SIGNOFF=<release 1.1 sign-off folder>
    make breakdown FLOW_THREADS=4 BREAKDOWN_LAYOUT=<r06 stage folders> BREAKDOWN_SIGNOFF=<release 1.1 sign-off folder> BREAKDOWN_STAGE=8_cts BREAKDOWN_SPEF=
+
+Changes at the causes
+---------------------
+
+Each change was judged first on run r06's placement, at the tree stage or at
+global route, in runs of four threads beside the main build, and then put into
+the next full run. The gains below are those of the runs named with them.
+
+Scan order on the clock tree
+  ``flow/scan_order.tcl`` runs in the tree stage, once the macros' clock pins
+  hang on the register tree and before any hold repair. It traces each chain
+  and relinks its flip-flops along the built tree, branch by branch and nearest
+  first, so that neighbours share a leaf or a clock gate. Each chain keeps its
+  members and length, and chain 0 keeps its ``clk_pb`` flip-flops at its head,
+  ordered among themselves, ahead of the lockup latch. On r06's placement the
+  links that share a leaf went from 27% to 89%, and the endpoints under the
+  tree stage's 15 ps hold margin from 3,206 to 1,775, for 1,577 hold buffers
+  in place of 2,943 at that stage. In run r10 the tree stage reports, over the
+  11,257 links, 3,064 sharing a leaf before the order and 10,167 after, and a
+  chain wire (the Manhattan distance between the cells' centres) of 34,742 um
+  before and 29,950 um after. Chain 3 alone grew, from 4,252 to 5,979 um.
+  After the order, 10,167 of the 11,257 links of the final layout share a leaf
+  and carry no buffer (the scan links' table below).
+
+Hold repair with delay cells, missed ends only and margins from r06's drift
+  ``repair_hold`` in ``flow/common.tcl`` frees the delay cells HB1 to HB4 for
+  hold repair only, and pads only the ends that miss. Asked to pad every end,
+  the repair put about ten buffers on each one (2,342 buffers for 222 ends at
+  global route in a trial). The margins are 5 ps after the tree (r06's global
+  routes moved hold by up to 25 ps either way, so padding against placement
+  estimates was mostly lost), 8 ps at global route (r06 lost 0.5 ps to the
+  extraction and 0.6 ps more to the sign-off, and legalizing costs about 1 ps),
+  and 6 ps in the eco rounds (the 5 ps guard and the 0.6 ps). On r06's
+  placement the delay cells alone took the tree stage from 2,990 to 2,656
+  buffers at the old 15 ps margin; with missed ends only, the tree stage gave
+  553 buffers at 5 ps and 261 at 0 ps, and the global routes 784 in place of
+  1,649.
+
+Electrical repair after each hold repair
+  Every ``repair_design`` keeps 10% of the slew limit in hand
+  (``slew_margin``) and follows each hold repair. Run r08's sign-off read a
+  delay cell's output at 325.8 ps against the 320 ps limit, where the flow's
+  extraction had it under.
+
+Port budgets' reference register
+  The sign-off picks the reference register of the port budgets at each corner
+  alone, the flow with both corners loaded. In run r08 the flow's pick was
+  clocked 10.2 ps later at the fast corner, so ``scan_in[1]`` signed off at
+  -3.2 ps of hold where the flow read +7.1 ps; hold at the inputs is repaired
+  against budgets 12 ps earlier (``input_hold_allowance``). In run r09 the
+  sign-off's pick at the slow corner was clocked 8.5 ps later than the flow's
+  (287.0 against 278.5 ps), so the path from ``desc_data[73]`` to
+  ``u_decoder.queue_status[0]`` signed off at +23.6 ps where the flow read
+  +25.1 ps; setup at the inputs is repaired against budgets 10 ps later
+  (``input_setup_allowance``). Outside the flow the budgets stand as the
+  specification gives them.
+
+Setup margins at global route and after routing
+  Run r07 routed with setup at +16.5 ps: long nets out of the bank macros lost
+  up to 20 ps from global to detailed routes. The repair aims 20 ps ahead at
+  global route and 25 ps in the eco rounds, which run r06's sign-off read 7 ps
+  above the flow's extracted layout.
+
+Macro input pins
+  Left as they were. The macros' clock pins already hang on the register tree,
+  and the macro inputs' need is the views' own hold time. Their buffers fell
+  from 586 to 139 in run r10 with the delay cells and the missed-ends rule alone.
+
+Clock roots at their pins
+  The tree builder left each root buffer near the middle of its loads. The tree
+  stage now moves each to its clock pin: in run r10 ``clk_core``'s root stands
+  0.9 um of wire from the pin and ``clk_pb``'s 29.0 um, where release 1.1's
+  ``clk_core`` root stood about 58 um inside the block (9.0 fF on the pin).
+
+Leakage stage
+  ``flow/leakage.tcl`` (stage ``12_leakage``, on the eco stage's last
+  extraction) moves cells off the clock nets from the low to the regular
+  threshold voltage, most setup slack first, in steps of slack from 400 to
+  20 ps and groups of 500; a group that takes the worst setup under the guard
+  goes back and is tried again in halves. The guard is 25 ps, or the routed
+  setup if that is lower, and a group that costs less than 0.5 ps stays. The
+  first version took whole batches back: on r06's routed layout it stopped
+  after 15,790 cells, leakage 1.681 to 1.558 mW at the slow corner. In run r10
+  the stage moved 26,840 cells, setup 39.8 to 24.5 ps, hold unchanged at
+  +7.1 ps, no electrical miss, and leakage 1.693 to 1.477 mW at the slow
+  corner by the flow's own figure.
+
+Runs r07 to r10
+---------------
+
+All from the frozen RTL, on eight threads, each with the changes above it.
+
+r07
+  Scan order, delay cells, missed ends only, margins 5, 8 and 6 ps, roots at
+  their pins. 392 hold buffers; routed setup +16.5 ps, the worst path from a
+  bank macro to ``u_merge.unverified``. Not signed off.
+
+r08
+  Setup margins 20 ps at global route and 25 ps in the eco rounds; the leakage
+  stage halving its groups. The eco round reached +25.7 ps. A sign-off of the
+  slack and electrical checks alone read setup +48.5 ps at SS, hold -3.2 ps at
+  ``scan_in[1]`` and a slew of 325.8 ps against 320 ps: failed.
+
+r09
+  Input hold allowance of 12 ps, slew margin of 10%. 431 hold buffers; routed
+  setup +34.2 ps, +24.5 ps after the leakage stage (27,103 cells, 1.699 to
+  1.481 mW). A sign-off of the slack, electrical, power and clock checks passed
+  each of them, with setup +23.6 ps at SS (under the +25 ps guard), hold
+  +5.6 ps at FF, and 59.334 mW on the workload, 49.832 mW of it in the macros:
+  9.502 mW of the block's own.
+
+r10
+  Input setup allowance of 10 ps. 441 hold buffers (207 at the tree stage,
+  230 at global route, 4 in the eco round); routed setup +39.8 ps, +24.5 ps
+  after the leakage stage, hold +7.1 ps at the fast corner.
