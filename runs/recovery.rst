@@ -272,3 +272,146 @@ r10
   Input setup allowance of 10 ps. 441 hold buffers (207 at the tree stage,
   230 at global route, 4 in the eco round); routed setup +39.8 ps, +24.5 ps
   after the leakage stage, hold +7.1 ps at the fast corner.
+
+After the changes: run r10
+--------------------------
+
+Run r10 is the layout of release 1.2: the clean checkout's ``make signoff``
+rebuilt it with a final DEF equal byte for byte to r10's, and its sign-off
+passed every check but the goals (release record 1.2). The tables come from
+``make breakdown`` on r10's stage folders (hold buffers, scan links and
+threshold voltage, timed as above) and on the release sign-off folder
+(power).
+
+============  =======  ====  ============  ===============  ===========  ==========  ===========  ==========
+Endpoints     Buffers  Tree  Global route  After routing    Fast median  Fast worst  Slow median  Slow worst
+============  =======  ====  ============  ===============  ===========  ==========  ===========  ==========
+SI            21       4     17            0                20.3 ps      9.5 ps      67.2 ps      56.8 ps
+macro inputs  139      41    98            0                42.0 ps      18.5 ps     173.8 ps     96.8 ps
+D             159      98    58            3                18.7 ps      8.2 ps      69.9 ps      39.1 ps
+other         122      64    57            1                22.2 ps      7.2 ps      87.5 ps      55.3 ps
+============  =======  ====  ============  ===============  ===========  ==========  ===========  ==========
+
+No buffer ends on an output port or on both SI and other pins. Every buffer
+has its lower slack at the fast corner. The "other" loads are logic inputs
+(120 of them ``AO32x1`` B1 pins).
+
+========================  ======  ========  =======  ===========  ==========  ==========  =========  =====  =====  ======  ======
+Launch and capture        Links   Buffered  Buffers  Skew median  Skew worst  Own median  Own worst  < 0    < 5    < 10    < 15
+========================  ======  ========  =======  ===========  ==========  ==========  =========  =====  =====  ======  ======
+same leaf                 10,167  0         0        0.2          4.3         -34.5       -19.1      0      0      0       37
+other leaf, same gate     301     0         0        3.2          12.0        -42.4       -29.4      0      0      0       3
+other leaf, both ungated  336     1         1        4.0          18.2        -35.7       -20.8      0      1      3       16
+other clock gate          453     14        14       7.8          33.3        -36.5       -26.9      1      8      25      67
+========================  ======  ========  =======  ===========  ==========  ==========  =========  =====  =====  ======  ======
+
+The order put 90% of the links on one leaf, where r06 had 28%, and the links
+behind different clock gates fell from 6,090 to 453. The need for hold on
+the scan paths went with the skew: 15 buffers stand on scan links, against
+2,950.
+
+============  =======  =========  ===========  ============  ==========
+Group         Cells    Total mW   Internal mW  Switching mW  Leakage mW
+============  =======  =========  ===========  ============  ==========
+macros        9        22.834     21.554       0.120         1.160
+clock tree    1,430    2.441      0.918        1.465         0.058
+registers     11,289   3.382      3.287        0.051         0.044
+hold buffers  441      0.001      0.000        0.000         0.001
+other logic   75,614   3.617      1.282        2.093         0.242
+total         88,783   32.276     27.042       3.729         1.505
+============  =======  =========  ===========  ============  ==========
+
+With the stated macro power, the sign-off reports 59.276 mW, 49.834 mW of it
+in the macros, so the block draws 9.442 mW of its own. The other logic fell
+from 3.992 to 3.617 mW: its leakage from 0.465 to 0.242 mW and its internal
+power from 1.426 to 1.282 mW, mostly through the leakage stage. The clock tree
+rose from 2.370 to 2.441 mW with 48 more cells. Of the logic, the 9,493
+``rebuffer`` cells draw 1.377 mW, 1.141 mW of it switching on the long nets
+that they drive.
+
+Leakage is 1.505 mW: macros 1.160 mW, LVT cells 0.208 mW (12,170 cells,
+10,872 of them logic) and RVT cells 0.137 mW (76,604 cells). The low-threshold
+logic that is left lies on paths with little setup slack, by the flow's
+timing of the final layout:
+
+=============  ======  ======  =========
+Setup slack    LVT     RVT     LVT share
+=============  ======  ======  =========
+under 25 ps    866     468     65%
+25 to 50 ps    9,990   17,243  37%
+50 to 100 ps   16      16,135  0%
+over 100 ps    0       30,301  0%
+=============  ======  ======  =========
+
+The 595 cells on unconstrained paths are left out. The 10,872 LVT logic cells
+draw 0.794 mW, 0.147 mW of it leakage. At the regular threshold voltage they
+would draw about 0.15 mW less, by the leakage ratio of the two libraries in
+this layout (about 9 to 1) and about a tenth of their internal power (the
+kit's regular-threshold buffers have internal power tables 7 to 14% below the
+low-threshold ones), but they are the cells of the paths that the setup guard
+keeps. The block's power target of 9.3 mW is missed by 0.142 mW and stays
+listed as an open item. The registers' 3.382 mW is the clock pins' internal
+power of the 11,289 scan flip-flops, which the RTL's 322 clock gates set, and
+the RTL is frozen.
+
+Before and after
+----------------
+
+Run r06 is release 1.1, run r10 release 1.2; sign-off figures come from the
+clean-checkout ``make signoff`` of each release, the clock figures from the
+own clock check and the chain wire from the tree stage.
+
+===============================  ======================  ======================
+Figure                           r06 (release 1.1)       r10 (release 1.2)
+===============================  ======================  ======================
+hold buffers                     4,639                   441
+  on SI pins                     2,956                   21
+  on macro inputs                586                     139
+  on D pins                      495                     159
+  on output ports                172                     0
+  other                          430                     122
+  tree, global route, routed     2,990 / 1,649 / 0       207 / 230 / 4
+placed cells                     92,955                  88,774
+cell area                        12,964.3 um2            12,643.6 um2
+utilization, routed              50.3%                   49.5%
+power, workload, SS              59.602 mW               59.276 mW
+  macros                         49.837 mW               49.834 mW
+  block without macros           9.765 mW                9.442 mW
+  clock tree                     2.370 mW                2.441 mW
+  registers                      3.381 mW                3.382 mW
+  hold buffers                   0.022 mW                0.001 mW
+  other logic                    3.992 mW                3.617 mW
+leakage, LVT / RVT / macros      0.468 / 0.106 / 1.160   0.208 / 0.137 / 1.160
+setup, func, SS / TT / FF        +44.1 / +306.7 /        +31.5 / +261.9 /
+                                 +406.6 ps               +385.3 ps
+setup, ``clk_pb``, func, SS      +273.8 ps               +238.4 ps
+setup, shift, SS / TT / FF       +659.0 ps at SS         +651.7 / +772.0 /
+                                                         +834.8 ps
+hold, func and shift,            +11.9 / +28.2 /         +6.2 / +34.9 /
+FF / SS / TT                     +22.5 ps                +18.3 ps
+TNS, every corner and mode       0                       0
+``clk_core`` insertion / skew,   254.1 / 34.0 ps         274.5 / 30.7 ps
+SS
+``clk_core``, TT                 185.0 / 23.9 ps         202.1 / 23.5 ps
+``clk_core``, FF                 147.5 / 21.6 ps         162.2 / 20.7 ps
+``clk_pb``, SS / TT / FF skew    4.3 / 6.0 / 6.3 ps      7.5 / 5.3 / 5.3 ps
+``clk_core`` pin, slow view      9.00 fF                 2.51 fF
+clock slew at registers, TT      32.3 ps                 30.7 ps
+drop, SS, VDD / VSS              1.56% / 1.57%           1.56% / 1.57%
+M5 power / signal share          23.5% / 14.8%           23.5% / 14.8%
+M6 power / signal share          26.1% / 19.6%           26.1% / 18.9%
+M7 power / signal share          22.0% / 10.3%           22.0% / 10.0%
+wire length                      910,069 um              897,721 um
+scan chain wire                  33.1 mm stitched        29.95 mm (34.74 mm
+                                 (on r06's placement)    stitched)
+DRC, routing violations          0, 0                    0, 0
+views against sign-off           +1.92 / -1.60 ps        +1.62 / -0.69 ps
+===============================  ======================  ======================
+
+Release 1.1's record gave shift setup at SS only. The chain wire is the
+Manhattan distance between the cells' centres along each chain, at the tree
+stage. The hold buffer target (at most 2,300) and the cell area target (below
+12,964 um2) are met, the power target (9.3 mW) is missed, and every guard
+holds: setup +31.5 ps at SS against +25 ps, hold +6.2 ps at FF against
++5 ps, ``clk_core`` insertion 274.5 ps and skew 30.7 ps at SS against 350 and
+80 ps, and the read-back within 2 ps.

@@ -2,8 +2,8 @@ run,netlist_cells,core_um,m5_width_um,m6_pitch_um,feed_model,power_mw,drop_vdd_p
 p01,85905,259.31x162.27,0.12,5.4,one point per strap and bump,84.5,3.19,3.41,-519.5,304.9,-1585.9,,not run (loop in RTL),place_grid.rst,,,,,
 p02a,85905,259.31x162.27,0.12,5.4,points every 2 um under a 16 um pad,102,2.71,2.79,-384.0,316.3,-365.5,,not run,place_grid.rst,,,,,
 p02b,85905,259.31x162.27,0.216,4.5,points every 2 um under a 16 um pad,102,2.09,1.80,-77.0,289.6,-46.5,,not run,place_grid.rst,,,,,
-c03,66717,244.13x152.82,0.216,4.5,,,,,,,1248-1249,no answer after 18 min (x of the reference held to every value),equivalence.rst,,,,,
-c04,60550,244.13x152.82,0.216,4.5,,,,,,,1336-1337,equal in about 1 min (x of the reference any one value),equivalence.rst,,,,,
+c03,66717,244.13x152.82,0.216,4.5,,,,,,,1248-1249,no answer after 18 min (x of the reference held to every value),equivalence.rst,,,,,,
+c04,60550,244.13x152.82,0.216,4.5,,,,,,,1336-1337,equal in about 1 min (x of the reference any one value),equivalence.rst,,,,,,
 p05,60550,239.49x149.85,0.216,4.5,points every 2 um under a 16 um pad,82.6,1.88,2.22,33.1,300.5,0.0,1336-1337,equivalent,place_first_closed.rst,,,,,
 p06c,57859,239.49x149.85,0.216,4.545,one point under each bump,82.2,4.41,4.77,58.2,303.9,0.0,1336-1337,not run,place_feed.rst,,,,,
 p06d,57859,239.49x149.85,0.216,4.545 (M7 11 pairs),one point under each bump,81.4,4.17,4.52,39.6,302.3,0.0,1336-1337,not run,place_feed.rst,,,,,
@@ -16,3 +16,7 @@ r03,56773,239.49x149.85,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pa
 r04,78719,239.49x149.85,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,,,,12.5,254.3,0.0,1408-1409,equivalent (flow-check of design 3),route_backref.rst,final (GDS),12.1,0,0,12854
 r05,78719,258.66x161.73,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,59.6,1.56,1.57,52.3,269.2,0.0,1408-1409,equivalent (sign-off equiv),route_outline.rst,final (GDS),12.3,0,0,12926
 r06,78719,258.66x161.73,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,59.6,1.56,1.57,44.1,273.8,0.0,1408-1409,equivalent (sign-off equiv of release 1.1),route_outline.rst,final (GDS),11.9,0,0,12964
+r07,78719,258.66x161.73,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,,,,16.5 (flow routed),,,1408-1409,not run,recovery.rst,routed (flow only),,,,
+r08,78719,258.66x161.73,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,,,,48.5,,,1408-1409,not run,recovery.rst,final (GDS); sign-off slack and electrical only,-3.2,,,
+r09,78719,258.66x161.73,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,59.3,,,23.6,231.8,0.0,1408-1409,not run,recovery.rst,final (GDS); sign-off slack electrical power clocks only,5.6,,,
+r10,78719,258.66x161.73,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,59.3,1.56,1.57,31.5,238.4,0.0,1408-1409,equivalent (sign-off equiv of release 1.2),recovery.rst,final (GDS),6.2,0,0,12644
