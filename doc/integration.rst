@@ -83,12 +83,12 @@ block and every pin on a port, reads the stack, the cell LEFs, the abstract
 and each view in its own session, constrains the ports in this way and
 compares the worst slack of each port group with the block's sign-off. The
 views are written with a gate's inputs that carry one signal timed one at a
-time, as the sign-off times them. On the release layout the views came within
-1.92 ps of the sign-off's port slack on the optimistic side and 1.60 ps on the
-pessimistic side, at every corner (Hand-off read-back). The check fails beyond
-2 ps either way. The differences follow the ``clk_core`` pin, whose root buffer
-stands about 58 um of wire inside the block, so that the pin carries 9.0 fF
-at the slow corner, which a chip's clock driver must allow for.
+time, as the sign-off times them. On the layout of release 1.2 the views came
+within 1.62 ps of the sign-off's port slack on the optimistic side and
+0.69 ps on the pessimistic side, at every corner (release record 1.2). The
+check fails beyond 2 ps either way. Each clock's root buffer stands at its
+pin, so the ``clk_core`` pin carries 2.51 fF at the slow corner (9.00 fF in
+release 1.1, whose root stood about 58 um of wire inside the block).
 
 Outline and pins
 ----------------
@@ -130,18 +130,21 @@ both, shift     10 ns       driven from their own pins by the tester
 The ``clk_core`` insertion delay is held to 350 ps so that the block lines up
 with the prefilter and the result merger. The chip balances its own tree
 against the insertion delays below, from the clock pin to the registers' and
-macros' clock pins, on the routed layout of run r06 (own clock check,
-``make checks-clock``; the lockup latch counts from the falling edge).
+macros' clock pins, on the routed layout of release 1.2 (run r10; own clock
+check, ``make checks-clock``; the lockup latch counts from the falling edge).
+Each clock's root buffer stands at its pin, so the chip's clock driver sees
+the root buffer's input and the short wire to it: 0.9 um on ``clk_core`` and
+29.0 um on ``clk_pb``.
 
 =============  ========  ==========  ==========  ==========  =========
 Clock          Corner    Sinks       Latest, ps  Earliest    Skew, ps
 =============  ========  ==========  ==========  ==========  =========
-``clk_core``   SS        10,562      254.1       220.1       34.0
-``clk_core``   TT        10,562      185.0       161.1       23.9
-``clk_core``   FF        10,562      147.5       125.9       21.6
-``clk_pb``     SS        737         124.2       119.8       4.3
-``clk_pb``     TT        737         91.7        85.7        6.0
-``clk_pb``     FF        737         72.9        66.6        6.3
+``clk_core``   SS        10,562      274.5       243.7       30.7
+``clk_core``   TT        10,562      202.1       178.7       23.5
+``clk_core``   FF        10,562      162.2       141.4       20.7
+``clk_pb``     SS        737         128.0       120.5       7.5
+``clk_pb``     TT        737         92.8        87.5        5.3
+``clk_pb``     FF        737         74.4        69.1        5.3
 =============  ========  ==========  ==========  ==========  =========
 
 Reset sequencing
@@ -188,18 +191,22 @@ starts at (10, 10) um from the die's lower left corner, which puts 24 ``VDD``
 bumps (x 10 to 260, y 10 to 160) and 15 ``VSS`` bumps (x 35 to 235, y 35 to
 135) over the die. The sign-off's configuration lists the feed points that
 they give (544 on ``VDD`` and 405 on ``VSS``). On this assumption the
-release layout drops 1.56% on ``VDD`` and 1.57% on ``VSS`` at SS, against
-2.5%. With one contact point at the centre of each bump instead, the drop read
+layout of release 1.2 drops 1.56% on ``VDD`` and 1.57% on ``VSS`` at SS,
+against 2.5%. With one contact point at the centre of each bump instead, the drop read
 4.41% on ``VDD`` and 4.77% on ``VSS`` at placement in run p06c
 (``runs/place_feed.rst``, the frozen RTL in the outline of release 1.0), over
 the 2.5% budget, so the pads must reach the straps as assumed.
 
-On the testbench's workload at SS the block draws 59.6 mW. The macros take
-49.8 mW of it: 27.0 mW are the specification's estimates (2 mW for each of
-the four ``fakeram7_128x64``, 4 mW for each of the four ``fakeram7_64x256`` and
-3 mW for the ``fakeregfile_64x64``), and 22.8 mW are the macros' own Liberty
-power. Leakage is 1.7 mW and the clock tree 2.4 mW. The macro figures are
-estimates, since the macros have typical views only.
+On the testbench's workload at SS the block draws 59.3 mW (release 1.2). The
+macros take 49.8 mW of it: 27.0 mW are the specification's estimates (2 mW for
+each of the four ``fakeram7_128x64``, 4 mW for each of the four
+``fakeram7_64x256`` and 3 mW for the ``fakeregfile_64x64``), and 22.8 mW are
+the macros' own Liberty power. The block's own 9.4 mW are 3.4 mW in the
+registers, 2.4 mW in the clock tree and 3.6 mW in the other logic. Leakage is
+1.5 mW, 1.16 mW of it in the macros. After routing, logic cells off the clock
+nets were moved from the low to the regular threshold voltage as far as a
+25 ps setup guard allowed, and the netlist and views carry the moved cells. The
+macro figures are estimates, since the macros have typical views only.
 
 The static drop budget of 2.5% of the supply is the block's whole budget. A
 chip that adds its own drop above the bumps must share the budget out between
@@ -221,8 +228,12 @@ order therefore changes with the layout, and ``rxe_engine_chains.txt`` gives
 it for the handed-off netlist. The scan flip-flops of ASAP7 have only an
 inverted output, so every flip-flop inverts the data that it passes on, and
 the chip's pattern generator must allow for it. The file gives the inversion
-at each stage's input, counted from ``scan_in``.
-The synchronizer stages are not in the chains. The macros are not tested by
+at each stage's input, counted from ``scan_in``. In release 1.2, 10,167 of
+the 11,257 links between flip-flops share a leaf buffer, chain 0's ``clk_pb``
+flip-flops are ordered among themselves ahead of the latch, and the shift mode
+signed off with +651.7 ps of setup at SS and +6.2 ps of hold at FF. The own
+scan check shifts a pattern through every chain of the final netlist in
+simulation. The synchronizer stages are not in the chains. The macros are not tested by
 scan.
 
 What the sign-off could not judge
