@@ -17,6 +17,7 @@ The simulator and its options are given in ``tools/``.
 ==========================  =====================  ================================
 Target                      Check                  Limit
 ==========================  =====================  ================================
+``checks-hold``             hold buffers           at most 2,300 in the final DEF
 ``checks-slvt``             SLVT share             at most 25 % of standard cells
 ``checks-clock``            ``clk_core`` tree      insertion delay at most 350 ps,
                                                    skew at most 80 ps, slow corner
@@ -27,6 +28,17 @@ Target                      Check                  Limit
 ``checks-scan``             scan shift             every chain shifts at its length
 ``checks-test``             the tests of these     all pass
 ==========================  =====================  ================================
+
+Hold buffers
+------------
+
+``scripts/hold_count.py`` counts the components of a DEF that the hold repair
+named ``hold`` and a number, whatever their cell, and fails above the limit
+(``HOLD_BUFFER_LIMIT``, 2,300 by default: half of the 4,639 of release 1.1's
+layout). It also fails on a DEF without a components section, or where the
+components read differ from the count that the section states. On release
+1.1's layout it fails with 4,639. It counts buffers by name only, so a buffer
+that another repair put on a hold path is not counted.
 
 SLVT share
 ----------
