@@ -16,4 +16,8 @@ Version  Commit   Verdict of the release run      Open items
                   the listed goal failed          views typical only; drop assumes 16 um bump pads;
                                                   views func mode only, within 1.92 ps of the limit
                                                   of 2 ps (``release_1_1.rst``)
+1.2      31c9952  SIGNOFF FAIL, 28 passed, only   ``step_cost_ratio_backref`` 1.2110 against 1.05;
+                  the two listed goals failed     block power without macros 9.442 mW against 9.3;
+                                                  SRAM views typical only; drop assumes 16 um bump
+                                                  pads; views func mode only (``release_1_2.rst``)
 =======  =======  ==============================  ====================================================
