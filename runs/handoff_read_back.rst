@@ -421,3 +421,14 @@ fast     clk_core  9.45       119.2        165.4        147.5
 fast     clk_pb    5.38       62.5         81.2         74.6
 =======  ========  =========  ===========  ===========  =========
 
+
+Release 1.2
+-----------
+
+With each clock's root buffer moved to its pin (run r10), the views of
+release 1.2's layout came within 1.62 ps of the sign-off on the optimistic
+side and 0.69 ps on the pessimistic side, and the ``clk_core`` pin carries
+2.51, 2.69 and 2.97 fF at the slow, typical and fast corners. The largest
+difference is now the hold of ``res_ready`` at every corner (+1.62, +1.34 and
++1.02 ps); it was not taken apart path by path. The
+release record of 1.2 gives the clock pins at each corner.
