@@ -355,7 +355,9 @@ low-threshold ones), but they are the cells of the paths that the setup guard
 keeps. The block's power target of 9.3 mW is missed by 0.142 mW and stays
 listed as an open item. The registers' 3.382 mW is the clock pins' internal
 power of the 11,289 scan flip-flops, which the RTL's 322 clock gates set, and
-the RTL is frozen.
+the RTL is frozen. Clock gates inferred by synthesis were not tried: the
+design's clock gates stand in the RTL behind their wrapper, by the
+specification's rule for the RTL, and the frozen RTL has no more of them.
 
 Before and after
 ----------------
