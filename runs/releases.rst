@@ -21,3 +21,13 @@ Version  Commit   Verdict of the release run      Open items
                                                   SRAM views typical only; drop assumes 16 um bump
                                                   pads; views func mode only (``release_1_2.rst``)
 =======  =======  ==============================  ====================================================
+
+Rebuilds
+--------
+
+On 2026-12-21, after release 1.2, a clean clone of release 1.1's commit
+ca98e34 with an empty build folder ran ``make final FLOW_THREADS=8`` from the
+RTL to GDS in 3 min 18 s. Its final DEF holds 749,572 components with 4,639
+hold buffers (counted by ``scripts/hold_count.py`` of the main branch), the
+count of run r06, release 1.1's layout. Only that count was compared; the
+sign-off of the rebuild was not run.
