@@ -245,7 +245,7 @@ Match
 
 List limit
   A next list that would hold more than 128 threads ends the window as
-  *unverified*.
+  *list limit* (8'h07).
 
 End
   The window ends after its end-of-window read, or earlier when a next list is
@@ -272,19 +272,33 @@ Status   Name             Meaning
 =======  ===============  =====================================================
 8'h00    no match         the window ran to its end without a match
 8'h01    match            the slots hold the recorded match
-8'h02    unverified       a limit of the replay unit or of the lists was met
+8'h02    unverified       a limit of the replay unit or of the capture vectors
+                          was met
 8'h03    aborted          the window's packet was lost to a reset or pairing
 8'h04    framing error    the packet's byte count disagrees with its length
 8'h05    bad rule         the rule is out of range or invalid
 8'h06    bad range        the length is 0 or the window ends past 65534
+8'h07    list limit       a next list would have held more than 128 threads
 =======  ===============  =====================================================
 
 A window ends *unverified* when:
 
 - a ``BACKREF`` compares with a byte older than the 128-byte history;
-- a next list would hold more than 128 threads;
 - an empty backreference meets a second one, as in closure entries above;
 - no capture vector can be allocated for 256 core cycles.
+
+A window ends *list limit* when a next list would hold more than 128 threads.
+The host sends such a rule back to be split, and an *unverified* window to a
+matcher with a longer history. Status 8'h07 is given from release 1.3 on;
+release 1.2 and earlier end such a window as *unverified*.
+
+A window ends at the first byte's step (or the first list of the window, or
+its end-of-window read) that meets one of these limits; the steps after it
+are not run, so a limit that only a later step would meet does not count. When
+one step meets the list limit and also one of the causes of *unverified*, the
+status is either 8'h02 or 8'h07: the engine ends the window at the cause that
+its pipeline meets first, and that order, within one step, is not stated. In
+either case every slot reads 16'hFFFF.
 
 Payload
 -------
