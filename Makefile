@@ -165,21 +165,26 @@ CHECK_GDS ?= $(FLOW)/final/$(TOP).gds
 CHECK_CHAIN_REPORT ?= $(FLOW)/6_scan_stitch/scan_stitch.log
 endif
 include scripts/checks.mk
+include eco/eco.mk
 
 # vectors and tests
-.PHONY: vectors ci ci-model ci-function ci-flow ci-early ci-floorplan
+.PHONY: vectors ci ci-model ci-function ci-eco-function ci-flow ci-early ci-floorplan
 
 vectors:
 	python3 -m model.vectors
 
 # test steps of CI; .ci/run runs each prerequisite of ci in its own make call and counts them
-ci: ci-model ci-function ci-flow ci-early ci-floorplan
+ci: ci-model ci-function ci-eco-function ci-flow ci-early ci-floorplan
 
-ci-model: stack
+ci-model: stack eco-src eco-cases-check
 	python3 -m pytest -q model tests
 
 ci-function:
 	signoff run signoff/rxe_engine.toml --only lock,design,bench,mutants,coverage --out build/ci/function -j 8
+
+# the list-limit ECO's patched copy: its lock, design and bench
+ci-eco-function: eco-src
+	signoff run signoff/rxe_engine_eco.toml --only lock,design,bench --out build/ci/eco_function -j 8
 
 ci-flow: flow-check
 
