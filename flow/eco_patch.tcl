@@ -63,7 +63,7 @@ set touched {}
 foreach item $eco_reconnect {
   lassign $item name pin reference
   set iterm [[find_object Inst $name] findITerm $pin]
-  lappend loosened [$iterm getNet]
+  lappend loosened [[$iterm getNet] getName]
   $iterm disconnect
   $iterm connect [net_of $reference]
 }
@@ -71,21 +71,21 @@ foreach item $eco_reconnect {
 # gates left without loads, back to the first net that still has one
 set removed {}
 while {[llength $loosened] > 0} {
-  set net [lindex $loosened 0]
+  set net [$block findNet [lindex $loosened 0]]
   set loosened [lrange $loosened 1 end]
-  if {[llength [$net getBTerms]] > 0} { continue }
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} { continue }
   set driver ""
   set loaded 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} { set loaded 1 }
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
   }
-  if {$loaded} { lappend touched $net; continue }
+  if {$loaded} { lappend touched [$net getName]; continue }
   if {$driver ne ""} {
     set master [[$driver getMaster] getName]
-    if {[regexp {^(DFF|SDF|ICG|DLL|DHL|fake)} $master]} { lappend touched $net; continue }
+    if {[regexp {^(DFF|SDF|ICG|DLL|DHL|fake)} $master]} { lappend touched [$net getName]; continue }
     foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend loosened [$iterm getNet] }
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend loosened [[$iterm getNet] getName] }
     }
     lappend removed "[$driver getName] $master"
     odb::dbInst_destroy $driver
@@ -218,7 +218,7 @@ foreach item $added_registers {
   [$inst findITerm SI] connect $chain_in
   [$best findITerm SI] disconnect
   [$best findITerm SI] connect [[$inst findITerm QN] getNet]
-  lappend touched $leaf $chain_in [[$best findITerm SE] getNet]
+  lappend touched [$leaf getName] [$chain_in getName] [[[$best findITerm SE] getNet] getName]
   puts [format "eco_patch: %s on %s beside %s (%.1f um), ahead of it in its chain" [$inst getName] [$leaf getName] \
     [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
@@ -227,11 +227,13 @@ foreach item $added_registers {
 foreach inst $added {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend touched $net }
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend touched [$net getName] }
   }
 }
 set rerouted {}
-foreach net [lsort -unique $touched] {
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { continue }
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   lappend rerouted [$net getName]

@@ -291,6 +291,8 @@ def main():
     parser.add_argument("--lib", action="append", default=[], help="Liberty of the cells")
     parser.add_argument("--macro-lib", action="append", default=[], help="Liberty of the macros")
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held in both")
+    parser.add_argument("--changed", action="append", default=[],
+                        help="file of registers that a proof found changed where the patterns did not")
     parser.add_argument("--skip-port", action="append", default=[], help="output ports left out (scan)")
     parser.add_argument("--prefix", default="eco", help="name prefix of added cells and nets")
     parser.add_argument("--limit", type=int, default=400, help="most cells the patch may add")
@@ -368,13 +370,24 @@ def main():
     skipped = lambda point: point[0] == "port" and any(fnmatch.fnmatch(point[1], pattern) for pattern in args.skip_port)
     old_points = {point: net for point, net in end_points(old, old_sim, macro_outputs).items() if not skipped(point)}
     new_points = {point: net for point, net in end_points(new, new_sim, macro_outputs).items() if not skipped(point)}
+    proved = set()
+    for path in args.changed:
+        with open(path) as handle:
+            proved.update(line.split("#")[0].strip() for line in handle if line.split("#")[0].strip())
     changed = []
+    strict = set()
     for point, net in sorted(new_points.items()):
         word = new_sim.value(net)
         if point not in old_points:
             changed.append((point, "new"))
         elif old_sim.value(old_points[point]) != word:
             changed.append((point, "changed"))
+        elif point[0].split("$")[0] in proved:
+            changed.append((point, "proved"))
+            strict.add(net)
+    missing = proved - {point[0].split("$")[0] for point, how in changed}
+    if missing:
+        raise SystemExit(f"eco_cone: no end point for {sorted(missing)}")
     removed = sorted(point for point in old_points if point not in new_points and point[0] != "port")
 
     # the gates to copy, walked back from the changed end points
@@ -392,6 +405,10 @@ def main():
         return name[:name.rfind(".") + 1] if "." in name else ""
 
     def resolve(net):
+        if strict_mode[0] and support[net]:
+            if net not in strict_done:
+                strict_done[net] = copy_driver(net)
+            return strict_done[net]
         if net in nets:
             return nets[net]
         word = new_sim.value(net)
@@ -413,11 +430,7 @@ def main():
         master, pins = new.cells[name]
         kind = new_sim.kind[name]
         if kind != "logic":
-            if name in old.cells:
-                raise SystemExit(f"eco_cone: {name}/{pin} differs from the old netlist's")
-            new_registers[name] = master
-            nets[net] = {"new": f"{unit_of(name)}{args.prefix}_{name.split('.')[-1].split('$')[0]}_{pin}"}
-            return nets[net]
+            return resolve_register(net, name, pin, master)
         # a net that one added register selects between two old nets becomes a mux
         if len(support[net]) == 1:
             register = next(iter(support[net]))
@@ -440,6 +453,17 @@ def main():
             order.append(inverter)
             nets[net] = {"new": out}
             return nets[net]
+        return copy_driver(net)
+
+    # a copy of the new netlist's driver of a net, its inputs resolved in turn
+    def copy_driver(net):
+        driver = new_sim.driver.get(net)
+        if driver is None:
+            raise SystemExit(f"eco_cone: input {net} has no twin in the old netlist")
+        name, pin = driver
+        master, pins = new.cells[name]
+        if new_sim.kind[name] != "logic":
+            return resolve_register(net, name, pin, master)
         copy = fresh(unit_of(name))
         out = f"{copy}_n"
         nets[net] = {"new": out}
@@ -558,6 +582,20 @@ def main():
                 scope[pin] = kept
         return None
 
+    def resolve_register(net, name, pin, master):
+        if name in old.cells:
+            twin = twin_of(new_sim.value(net))
+            if twin is None:
+                raise SystemExit(f"eco_cone: {name}/{pin} differs from the old netlist's")
+            nets[net] = {"old": twin}
+            return nets[net]
+        new_registers[name] = master
+        nets[net] = {"new": f"{unit_of(name)}{args.prefix}_{name.split('.')[-1].split('$')[0]}_{pin}"}
+        return nets[net]
+
+    strict_mode = [False]
+    strict_done = {}
+
     def register_output(register):
         _, pins = new.cells[register]
         return resolve(pins["QN"])
@@ -582,7 +620,9 @@ def main():
             continue
         near[0] = places.get(name)
         context[:] = [unit_of(name), new_points[(name, pin)]]
+        strict_mode[0] = how == "proved"
         reconnect.append({"inst": name, "pin": pin, "net": resolve(new_points[(name, pin)])})
+        strict_mode[0] = False
     registers = []
     for (name, pin), how in changed:
         if how != "new" or name == "port":
