@@ -84,15 +84,19 @@ $(FINAL)/$(TOP).gds: $(FLOW)/13_finish/13_finish.odb flow/merge_gds.py
 
 # views for the chip: timing views from constraints without the ports' driving cells, so that
 # the chip's own drivers are counted once
-HANDOFF := build/handoff
+HANDOFF ?= build/handoff
+# the layout whose views are written; an ECO names its own (make eco-handoff)
+HANDOFF_FINAL ?= $(FINAL)
+HANDOFF_DB ?= $(FLOW)/13_finish/13_finish.odb
+HANDOFF_CONFIG ?= signoff/$(TOP).toml
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_VIEWS := $(TOP).gds $(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner)_arrival.tsv) \
   $(TOP).v $(TOP).spef $(TOP)_chains.txt \
   $(notdir $(SYNTH_SDC) $(SHIFT_SDC)) derive_stack.py
 handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(corner)_arrival.tsv) \
-  $(HANDOFF)/$(TOP).lef $(FINAL)/$(TOP).gds
-	cp $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(SYNTH_SDC) $(SHIFT_SDC) flow/derive_stack.py $(HANDOFF)/
-	python3 scripts/scan_chains.py $(FINAL)/$(TOP).v --order $(HANDOFF)/$(TOP)_chains.txt
+  $(HANDOFF)/$(TOP).lef $(HANDOFF_FINAL)/$(TOP).gds
+	cp $(HANDOFF_FINAL)/$(TOP).gds $(HANDOFF_FINAL)/$(TOP).v $(SYNTH_SDC) $(SHIFT_SDC) flow/derive_stack.py $(HANDOFF)/
+	python3 scripts/scan_chains.py $(HANDOFF_FINAL)/$(TOP).v --order $(HANDOFF)/$(TOP)_chains.txt
 	@cd $(HANDOFF) && missing=$$(for view in $(HANDOFF_VIEWS); do test -s $$view || echo $$view; done); \
 	  if [ -n "$$missing" ]; then echo "handoff: missing views:" $$missing; exit 1; fi
 $(HANDOFF)/views.sdc: $(SYNTH_SDC)
@@ -101,20 +105,20 @@ $(HANDOFF)/views.sdc: $(SYNTH_SDC)
 
 # parasitics extracted as the sign-off extracts them, which the router's own extraction
 # missed by up to 15 ps on a path; the views are timed on them and they go to the chip
-$(HANDOFF)/$(TOP).spef: $(FLOW)/13_finish/13_finish.odb flow/extract.tcl
+$(HANDOFF)/$(TOP).spef: $(HANDOFF_DB) flow/extract.tcl
 	@mkdir -p $(@D)
-	FLOW_IN=$(FINAL)/$(TOP).def FLOW_OUT=$@ openroad -exit -no_splash -threads $(FLOW_THREADS) flow/extract.tcl \
+	FLOW_IN=$(HANDOFF_FINAL)/$(TOP).def FLOW_OUT=$@ openroad -exit -no_splash -threads $(FLOW_THREADS) flow/extract.tcl \
 	  > $(HANDOFF)/extract.log 2>&1 || { tail $(HANDOFF)/extract.log; exit 1; }
 
 # one session a corner, the slow one also writing the abstract; the model writer leaves the
 # derates out of the delay arcs, which are derated after it
 VIEW_HOOK := tools/view_timing.tcl
 define write_views
-	FLOW_IN=$(FINAL)/$(TOP).odb FLOW_SPEF=$(HANDOFF)/$(TOP).spef FLOW_OUT=$(HANDOFF) FLOW_CORNER=$1 FLOW_HANDOFF_SDC=$(HANDOFF)/views.sdc \
+	FLOW_IN=$(HANDOFF_FINAL)/$(TOP).odb FLOW_SPEF=$(HANDOFF)/$(TOP).spef FLOW_OUT=$(HANDOFF) FLOW_CORNER=$1 FLOW_HANDOFF_SDC=$(HANDOFF)/views.sdc \
 	  FLOW_VIEW_HOOK=$(VIEW_HOOK) $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/handoff_$1.log 2>&1 || { tail $(HANDOFF)/handoff_$1.log; exit 1; }
 	python3 flow/derate_views.py $(HANDOFF)/$(TOP)_$1.lib --sdc $(HANDOFF)/views.sdc
 endef
-VIEW_INPUTS := $(FLOW)/13_finish/13_finish.odb $(HANDOFF)/$(TOP).spef $(HANDOFF)/views.sdc flow/handoff.tcl flow/derate_views.py \
+VIEW_INPUTS := $(HANDOFF_DB) $(HANDOFF)/$(TOP).spef $(HANDOFF)/views.sdc flow/handoff.tcl flow/derate_views.py \
   $(VIEW_HOOK)
 $(HANDOFF)/$(TOP)_slow.lib $(HANDOFF)/$(TOP).lef &: $(VIEW_INPUTS)
 	$(call write_views,slow)
@@ -123,7 +127,7 @@ $(HANDOFF)/$(TOP)_%.lib: $(VIEW_INPUTS)
 
 # the reference registers' arrivals, timed as the sign-off times the block
 $(HANDOFF)/$(TOP)_%_arrival.tsv: $(HANDOFF)/$(TOP).spef $(SYNTH_SDC) flow/arrival.tcl
-	FLOW_IN=$(FINAL)/$(TOP).def FLOW_SPEF=$< FLOW_SDC=$(SYNTH_SDC) FLOW_CORNER=$* FLOW_OUT=$@ \
+	FLOW_IN=$(HANDOFF_FINAL)/$(TOP).def FLOW_SPEF=$< FLOW_SDC=$(SYNTH_SDC) FLOW_CORNER=$* FLOW_OUT=$@ \
 	  openroad -exit -no_splash -threads 2 flow/arrival.tcl > $(HANDOFF)/arrival_$*.log 2>&1 || { tail $(HANDOFF)/arrival_$*.log; exit 1; }
 
 # The views are read back into a one-instance top at each corner and held to the block's own
@@ -133,10 +137,10 @@ $(HANDOFF)/$(TOP)_%_arrival.tsv: $(HANDOFF)/$(TOP).spef $(SYNTH_SDC) flow/arriva
 HANDOFF_SIGNOFF ?= build/so_slack
 .PHONY: handoff-check
 handoff-check: handoff $(HANDOFF_SIGNOFF)/report.json
-	python3 scripts/read_back.py --views $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) --out build/handoff_check \
+	python3 scripts/read_back.py --views $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) --out $(HANDOFF)_check \
 	  --tolerance 2 --pessimism 2
-$(HANDOFF_SIGNOFF)/report.json: $(FINAL)/$(TOP).gds
-	signoff run signoff/$(TOP).toml --only slack --out $(HANDOFF_SIGNOFF) -j 8
+$(HANDOFF_SIGNOFF)/report.json: $(HANDOFF_FINAL)/$(TOP).gds
+	signoff run $(HANDOFF_CONFIG) --only slack --out $(HANDOFF_SIGNOFF) -j 8
 
 # through global placement and scan stitching: constraint, macro and supply checks, each seen
 # to catch a planted fault, then the stitched netlist against the rtl
@@ -208,8 +212,14 @@ OWN_CHECKS := checks-hold checks-xprop checks-xprop-netlist checks-scan checks-s
 
 # the own checks are single-threaded and run beside the sign-off, whose output follows them
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
-signoff: final power-sources
+.PHONY: signoff signoff-release
+# the release layout's sign-off, then the ECO's on its layout; both run, and either failing fails
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-release || failed="$$failed signoff-release"; \
+	$(MAKE) --no-print-directory eco-signoff || failed="$$failed eco-signoff"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+signoff-release: final power-sources
 	@failed=""; mkdir -p $(dir $(SIGNOFF_OUT)); \
 	{ signoff run signoff/rxe_engine.toml --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1; \
 	  echo $$? > $(SIGNOFF_OUT).status; } & \

@@ -34,12 +34,13 @@ $(ECO_DIR)/synth/$(TOP).v: $(ECO_DIR)/synth/synth.sum | $(ECO_SRC)/design.json $
 # the logic to add: the routed netlist of the release against the resynthesized one
 .PHONY: eco-cone eco eco-final
 eco-cone: $(ECO_DIR)/cone/plan.tcl
-$(ECO_DIR)/cone/cone.sum: $(FLOW)/13_finish/13_finish.sum $(ECO_DIR)/synth/synth.sum scripts/eco_cone.py FORCE
+ECO_CHANGED := $(wildcard eco/$(ECO)/changed.txt)
+$(ECO_DIR)/cone/cone.sum: $(FLOW)/13_finish/13_finish.sum $(ECO_DIR)/synth/synth.sum scripts/eco_cone.py $(ECO_CHANGED) FORCE
 	$(content_sum)
 $(ECO_DIR)/cone/plan.tcl: $(ECO_DIR)/cone/cone.sum | $(FINAL)/$(TOP).gds $(ECO_DIR)/synth/$(TOP).v
 	python3 scripts/eco_cone.py $(FINAL)/$(TOP).v $(ECO_DIR)/synth/$(TOP).v \
 	  $(foreach lib,$(SYNTH_CELL_LIBS),--lib $(lib)) $(foreach lib,$(SYNTH_MACRO_LIBS),--macro-lib $(lib)) \
-	  --def $(FINAL)/$(TOP).def --hold scan_en=0 --skip-port 'scan_out*' --limit 150 --out $(ECO_DIR)/cone/plan.json --tcl $@ \
+	  --def $(FINAL)/$(TOP).def $(foreach file,$(ECO_CHANGED),--changed $(file)) --hold scan_en=0 --skip-port 'scan_out*' --limit 150 --out $(ECO_DIR)/cone/plan.json --tcl $@ \
 	  > $(ECO_DIR)/cone/cone.log 2>&1 || { tail $(ECO_DIR)/cone/cone.log; exit 1; }
 	@head -1 $(ECO_DIR)/cone/cone.log
 
@@ -84,3 +85,33 @@ eco-cases-check: eco-cases
 	  echo "eco-cases-check: $(ECO_CASES_PATCH) is not what the generator writes; make eco-cases-patch writes it"; \
 	  diff $(ECO_CASES_PATCH) $(ECO_CASES)/cases.patch | head -20; exit 1; fi
 	@echo "eco-cases-check: $(ECO_CASES_PATCH) is what the generator writes"
+
+# the ECO's sign-off and own checks, on the ECO layout and the patched RTL, as for the release
+ECO_SIGNOFF_OUT := build/signoff/$(TOP)_eco
+ECO_VIEWS := CHECKS=$(ECO_DIR)/checks CHECK_NETLIST=$(ECO_DIR)/final/$(TOP).v CHECK_DEF=$(ECO_DIR)/final/$(TOP).def \
+  CHECK_GDS=$(ECO_DIR)/final/$(TOP).gds CHECK_CHAIN_REPORT= TRACKS_RST=$(ECO_DIR)/checks/tracks.rst
+.PHONY: eco-signoff
+eco-signoff: eco eco-src power-sources
+	@failed=""; mkdir -p $(dir $(ECO_SIGNOFF_OUT)) $(ECO_DIR)/checks; \
+	{ signoff run signoff/$(TOP)_eco.toml --out $(ECO_SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) > $(ECO_SIGNOFF_OUT).log 2>&1; \
+	  echo $$? > $(ECO_SIGNOFF_OUT).status; } & \
+	for check in $(filter-out checks-xprop,$(OWN_CHECKS)); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check $(ECO_VIEWS) || failed="$$failed $$check"; \
+	done; \
+	echo "== checks-xprop"; \
+	$(MAKE) --no-print-directory checks-xprop $(ECO_VIEWS) RTL="$(ECO_RTL)" || failed="$$failed checks-xprop"; \
+	echo "== floorplan"; \
+	python3 scripts/check_floorplan.py $(ECO_DIR)/final/$(TOP).def --stack $(FLOW)/stack --stage routed || failed="$$failed floorplan"; \
+	wait; echo "== signoff"; cat $(ECO_SIGNOFF_OUT).log; \
+	[ "$$(cat $(ECO_SIGNOFF_OUT).status)" = 0 ] || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; echo "every step passed"
+
+# views of the ECO layout for the chip, and their read-back against its own sign-off slack
+.PHONY: eco-handoff eco-handoff-check
+ECO_HANDOFF := HANDOFF=$(ECO_DIR)/handoff HANDOFF_FINAL=$(ECO_DIR)/final HANDOFF_DB=$(ECO_DIR)/1_patch/eco_patch.odb \
+  HANDOFF_CONFIG=signoff/$(TOP)_eco.toml HANDOFF_SIGNOFF=build/so_slack_eco
+eco-handoff: eco
+	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF)
+eco-handoff-check: eco
+	$(MAKE) --no-print-directory handoff-check $(ECO_HANDOFF)

@@ -21,6 +21,7 @@ CHECK_LYT ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
 CHECK_STACK ?= $(FLOW)/stack
 CHECK_CHAIN_REPORT ?= $(wildcard $(dir $(CHECK_NETLIST))scan_stitch.log)
 CHECK_ABSTRACT ?= build/handoff/$(TOP).lef
+TRACKS_RST ?= doc/tracks.rst
 
 .PHONY: checks checks-hold checks-slvt checks-clock checks-tracks checks-gds checks-abstract checks-xprop checks-xprop-netlist checks-scan checks-test
 
@@ -43,7 +44,7 @@ checks-clock:
 
 # the table is written into doc/ for the README only from a routed DEF
 checks-tracks:
-	python3 scripts/track_table.py $(or $(CHECK_DEF),no-def) --lef $(CHECK_STACK)/tech.lef --rst doc/tracks.rst
+	python3 scripts/track_table.py $(or $(CHECK_DEF),no-def) --lef $(CHECK_STACK)/tech.lef --rst $(TRACKS_RST)
 
 checks-gds:
 	$(PYTHON_EXE) scripts/gds_layers.py $(or $(CHECK_GDS),no-gds) --lyt $(CHECK_LYT)
