@@ -360,3 +360,102 @@ backreference and empty-group tests in EX, before the RTL changed.
      - note
      - Reworded; the registers sit in the capture unit.
      - none (text)
+
+List-limit ECO review
+---------------------
+
+The change of release 1.3 and its ECO plan (the ECO's own document, List-limit
+ECO) were reviewed from the document Pohutukawa-RXE interface and that plan
+alone, before the ECO layout was signed off. The review saw neither the RTL
+patch nor the bench. Each finding is answered by a change, by a statement of
+what the RTL already does, or by a listed miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A capture-vector timeout alone could set ``list_limit_seen`` and read
+       8'h07, if the timeout reached the merge's ``unverified``.
+     - serious
+     - None needed. The timeout enters the sequencer apart from
+       ``unverified``, so ``list_limit_seen`` never sees it. The ECO's
+       document now names the path.
+     - not covered: the timeout cannot be provoked from the ports
+   * - E2
+     - The causes are paired by cycle, not by byte step. A list limit at
+       byte k and a history limit at byte k + 1 that reach the sequencer in
+       that order, or together, must give 8'h07.
+     - serious
+     - The bench showed the fault on the first ECO (8'h02 where 8'h07 is
+       due): the list of step k closed past the limit in the cycle that a
+       history limit of step k + 1 came. The sequencer now keeps a list that
+       closes past the limit, and a replay cause of the step whose list is
+       still open waits for that list to close.
+     - run ``directed`` (``list_limit.vec``, tag 00001b and the windows
+       where the replay cause comes early)
+   * - E3
+     - Stale ``replay_limit`` or ``list_limit_seen`` from an earlier window, a
+       reset or a held result could name the next window's status.
+     - serious
+     - None needed. ``replay_limit`` is taken every cycle and read only in
+       the cycle that ``unverified`` rises, and ``list_limit_seen`` is
+       cleared when the sequencer takes a window, which it does only after
+       the previous result has left.
+     - runs ``directed`` and ``backpressure`` (``list_limit.vec``,
+       ``list_limit_held.vec``)
+   * - E4
+     - Random patterns can miss a change behind a rare condition and pass a
+       false twin.
+     - minor
+     - The equivalence proof of the first ECO layout found two such result
+       bits. They stand in the ECO's list of proved changes, whose logic is
+       copied without twins below the new registers.
+     - sign-off ``equiv`` and ``rtl``
+   * - E5
+     - A sweep of every unloaded gate would remove spare, tie or kept cells.
+     - minor
+     - None needed. The sweep starts only from the nets that the reconnected
+       pins left, and stops at any net that keeps a load.
+     - sign-off ``frozen`` (the removed cells are exactly those named)
+   * - E6
+     - With fill in place and every start cell locked, no free site lies near
+       the patch.
+     - minor
+     - The fill is removed before legalization and placed again after the
+       route.
+     - sign-off ``placement`` and ``drc``
+   * - E7
+     - A clock leaf behind a clock gate would leave a new register unclocked
+       in some cycles.
+     - serious
+     - None needed. The neighbour is taken from the flip-flops on the same
+       clock net in the new netlist, the ungated ``clk_core``. Resets are
+       synchronous, in the data logic.
+     - sign-off ``equiv`` (clocks) and ``clocks``
+   * - E8
+     - Both new flip-flops in one chain, or one ahead of the lockup latch,
+       would unbalance the chains or break shift.
+     - minor
+     - A new flip-flop goes just ahead of a ``clk_core`` neighbour, so never
+       ahead of the latch. The chains are traced and shifted on the ECO
+       netlist, and the hand-off's chain file is written from it.
+     - own check ``scan``
+   * - E9
+     - Wide start nets routed again, and new loads on them, slow start
+       paths that repair cannot mend with start cells untouched.
+     - minor
+     - A new load farther than 10 um from a start net's driver is buffered
+       beside the driver, and a copy of a start gate goes beside it.
+     - sign-off ``slack`` in both modes and every corner
+   * - E10
+     - Exceptions by pattern in the ``[frozen]`` table would hide moves.
+     - note
+     - Every removed cell and new flip-flop is named, from the ECO stage's
+       list of removed cells.
+     - sign-off ``frozen``

@@ -517,7 +517,8 @@ on more than the ports can show.
   group start and slot 15 with the group end set at the window's first
   byte. The model keeps that thread, so its list of 129 threads ends the
   window as unverified, and a thread that died on the byte 128 back would
-  leave 128 and no match.
+  leave 128 and no match. From release 1.3 the window ends as *list limit*
+  (see List-limit ECO).
 
 Cases of the capture read in IF
 -------------------------------
@@ -645,3 +646,166 @@ No run fails on the current RTL. The B1-2 window whose ``MATCH`` is in lane 0
 and whose ``BACKREF`` is in lane 1 of the same word (tag 00001f of
 ``backref``), which the RTL once ended as *unverified*, passes since the
 capture read moved to IF.
+
+List-limit ECO
+--------------
+
+From release 1.3 a window whose next list would hold more than 128 threads
+ends as *list limit* (8'h07) in place of *unverified* (8'h02), as the
+interface manual states (Pohutukawa-RXE interface, Results). Every window that
+the sections above describe as ending *unverified* at the list limit ends as
+*list limit* from that release. The bench, model and vector files of release
+1.2 stay frozen in the main tree. The ECO's bench, model and vectors are those
+files with the ECO's patches applied to a copy (``make eco-src``), and each
+run reads the copy's vector files through ``+cases``. The vector patch is
+written by the patched model (``make eco-cases-patch``), and
+``make eco-cases-check`` fails when it differs from what the model writes.
+The runs, stimulus and checks are otherwise those of release 1.2.
+
+Two new files run one hand-built program. Rule 0 holds 127 threads from the
+fifth byte of the window on, and a byte changes that count. ``J`` adds one
+thread and ``L`` two, ``N`` meets a second empty backreference, and ``M`` does
+what ``L`` and ``N`` do in one step. ``H`` adds a ``BACKREF`` thread that
+compares byte 0 at the next step, which lies beyond the history from byte 129
+on. ``Z`` matches. Rule 2 is unanchored and seeds the same threads on ``K``
+behind its restart, so that the restart's thread is the 129th, and rule 1
+matches on ``Z``. Bytes are counted from 0. ``directed`` reads
+``list_limit`` (30 windows) after ``directed``, and ``backpressure`` reads
+``list_limit_held`` (31 windows) after ``long`` and ``dedup_held``. No run was
+added.
+
+===================  =========================================  =============
+File                 Case                                       Tags
+===================  =========================================  =============
+``list_limit``       list limit alone, at byte 8, as the tree   000001,
+                     fills after an ``L`` at byte 1, and with   000003,
+                     the restart's thread as the 129th          000005
+``list_limit``       no limit, with 128 threads, and with an    000007,
+                     ``L`` after a match has cut the list       000008
+``list_limit``       replay limit alone, a second empty         000009,
+                     backreference and a compare 129 bytes      00000b
+                     back
+``list_limit``       a compare 128 bytes back, which matches    00000c
+``list_limit``       list limit and replay limit in one step    00000d,
+                     (``E`` lines)                              00000f to
+                                                                000011,
+                                                                000014
+``list_limit``       list limit on the last byte                000012
+``list_limit``       a replay limit on the last byte, and an    000015,
+                     ``H`` there, which gives no match          000016
+                     because its compare would come after the
+                     window
+``list_limit``       a candidate after a list-limit,            000002,
+                     unverified or ``E`` window                 000004,
+                                                                00000a,
+                                                                00000e
+``list_limit``       limits met in turn, where the earlier      000017 to
+                     step decides (below)                       00001e
+``list_limit_held``  a result held with ``res_ready`` low       000002,
+                     (``H`` lines)                              000009
+``list_limit_held``  ``rst_core_n`` in mid-window (``C``        00000e,
+                     lines)                                     000017
+===================  =========================================  =============
+
+=======  ===================================================  ========
+Tag      Limits                                               Expected
+=======  ===================================================  ========
+000017   ``N`` at byte 8, ``L`` at byte 9                     8'h02
+000018   ``L`` at byte 8, ``N`` at byte 9                     8'h07
+000019   ``H`` at byte 128, a history limit at 129 and        8'h02
+         ``L`` at 130
+00001a   ``L`` at byte 120, a history limit at 130            8'h07
+00001b   ``J`` at byte 120 and ``H`` at 128, so 129 threads   8'h07
+         at step 128, and a history limit at 129
+00001c   ``J`` at byte 8 and ``H`` at 20, so 129 threads at   8'h07
+         step 20, and a compare at 21 that passes
+00001d   as 00001c, with ``N`` at byte 21                     8'h07
+00001e   ``J`` at byte 8, and ``N`` at 9 with 128 threads     8'h02
+=======  ===================================================  ========
+
+The ECO's bench reads three new kinds of vector line. A tag names a candidate
+of the same file, and a line whose tag has no candidate fails the file.
+
+=================  ==========================================================
+Line               Meaning
+=================  ==========================================================
+``E WORD``         The expected result of the word's tag, which passes with
+                   status 8'h02 or 8'h07 and every slot 16'hFFFF and fails
+                   otherwise. A file whose word is not of that form is
+                   refused.
+``H TAG N``        ``res_ready`` held low for N core cycles from the cycle in
+                   which the last result ahead of TAG leaves.
+``C TAG B N``      ``res_ready`` held low from the same point, the payload
+                   stopped after B beats of TAG's packet (1 to the packet's
+                   beats), and ``rst_core_n`` pulsed N core cycles after that
+                   beat. The window, its result and the queued candidates
+                   are lost, and the stream resumes as after the pulses of
+                   ``reset_core`` (see Resets in mid-traffic).
+=================  ==========================================================
+
+The model writes an ``E`` line for a window one of whose steps meets the list
+limit and a replay limit together, where the interface allows either status.
+A run with ``E`` results prints the statuses that they took in an
+``either results`` line. The longest ``H`` or ``C`` hold of a file counts as a
+hold of the run's stimulus in the file's watchdog limit (see Watchdog).
+
+In ``list_limit_held`` the ``H`` lines hold the 8'h07 result of tag 000002,
+and the match of tag 000009 with 8'h07 results queued behind it, for 2,000
+cycles. The ``C`` lines stop the payload after three beats of tag 00000e and
+four beats of tag 000017, and pulse ``rst_core_n`` 3,000 cycles later. A copy
+of the bench with a port monitor saw ``res_valid`` low at the first pulse,
+while the window drained its stopped packet after the limit, and the 8'h07
+result offered and held at the second. The two pulses lose seven candidates
+in all.
+
+An ``E`` line was seen to fail on a match window and on a no-match window, and
+an ``E`` word with status 8'h01 was refused. Copies of the files with every
+8'h02 and 8'h07 ``R`` line turned into an ``E`` line passed with both statuses
+taken. An ``H`` line with an unknown tag and a ``C`` line with more beats than
+its packet failed their files, and a missing ``+cases`` folder failed the
+run.
+
+Five expected results of release 1.2's files change from 8'h02 to 8'h07, and
+no other ``R`` line changes. The release 1.2 bench fails on exactly these five
+on the patched RTL.
+
+=============  ======  =======================================================
+File           Tag     Note
+=============  ======  =======================================================
+``backref``    00000b  ``(a+)b\1`` on 160 "a", one live thread per start,
+                       list limit
+``backref``    000024  s = b beside 128 live leaves, the staying ``BACKREF``
+                       as the 129th thread (B1-16)
+``errors``     010015  130 threads in the list of leaves, list limit (B1-11)
+``errors``     010017  list limit again (B1-11)
+``fork``       000008  129 threads in the second list of leaves, list limit
+=============  ======  =======================================================
+
+On the first ECO the sign-off's bench run of the patched copy passed 11 of
+the 12 runs, and ``directed`` failed on tag 00001b of ``list_limit``, the
+26th result of its second file, with 8'h02 where the interface gives 8'h07.
+Its step 128 meets the list limit, and the history limit of the added
+``BACKREF`` would come one byte later, at step 129. The first step that meets
+a limit decides (Pohutukawa-RXE interface, Results), so the status is *list
+limit*. The list of step 128 closed past the limit in the cycle that the
+history limit of step 129 reached the sequencer, and the RTL paired the two
+causes by cycle (Design review, List-limit ECO review, finding E2). With the
+sequencer's fix every run of the patched copy passes. Every ``E`` result took
+8'h02, five in ``directed`` and one in ``backpressure``, and the figures are
+those of release 1.2. The 12 runs take about 18 to 21 s of simulation in all,
+against the 40 s that the sign-off aims at. The same bench on the release 1.2
+RTL fails on 20 results in ``directed``, ``backpressure``, ``backref``,
+``errors`` and ``fork``, each of them 8'h02 where 8'h07 is expected, and its
+``E`` results pass.
+
+The following is not covered:
+
+- The third cause of *unverified*, no capture vector for 256 core cycles,
+  cannot be provoked from the ports, so it never meets the list limit in a
+  run. The ``banks`` windows stay at 254 vectors (see Capture banks near
+  exhaustion).
+- A list limit in the first list of a window cannot be reached, because that
+  list is one closure, of at most 32 entries and one empty expansion.
+- The ``C`` lines pulse ``rst_core_n`` only, and no ``rst_pb_n`` variant was
+  written. A window cut by that pin may end *aborted* (see Resets in
+  mid-traffic), which the bench would accept.
