@@ -670,7 +670,7 @@ compares byte 0 at the next step, which lies beyond the history from byte 129
 on. ``Z`` matches. Rule 2 is unanchored and seeds the same threads on ``K``
 behind its restart, so that the restart's thread is the 129th, and rule 1
 matches on ``Z``. Bytes are counted from 0. ``directed`` reads
-``list_limit`` (30 windows) after ``directed``, and ``backpressure`` reads
+``list_limit`` (38 windows) after ``directed``, and ``backpressure`` reads
 ``list_limit_held`` (31 windows) after ``long`` and ``dedup_held``. No run was
 added.
 
@@ -701,6 +701,9 @@ File                 Case                                       Tags
                                                                 00000e
 ``list_limit``       limits met in turn, where the earlier      000017 to
                      step decides (below)                       00001e
+``list_limit``       the list limit met late in a step, and a   00001f to
+                     replay limit in the next step met by an    000026
+                     early thread of its list (below)
 ``list_limit_held``  a result held with ``res_ready`` low       000002,
                      (``H`` lines)                              000009
 ``list_limit_held``  ``rst_core_n`` in mid-window (``C``        00000e,
@@ -721,7 +724,23 @@ Tag      Limits                                               Expected
          step 20, and a compare at 21 that passes
 00001d   as 00001c, with ``N`` at byte 21                     8'h07
 00001e   ``J`` at byte 8, and ``N`` at 9 with 128 threads     8'h02
+00001f   ``L`` at byte 11, the 129th thread the restart's,    8'h07
+         and ``N`` at 12 met by the 8th thread
+000020   as 00001f with ``J``, 128 threads                    8'h02
+000021   ``J`` at 11 and ``H`` at 131, and a history limit    8'h07
+         at 132 met by the 9th thread
+000022   as 000021 with 128 threads                           8'h02
+000023   ``L`` at byte 8, ``N`` at 9 met by the 67th thread   8'h07
+000024   as 000023 with ``J``, 128 threads                    8'h02
+000025   ``J`` at 8 and ``H`` at 128, and a history limit at  8'h07
+         129 met by the 68th thread
+000026   ``L`` at byte 8, ``N`` at 9 met by the 125th thread  8'h07
 =======  ===================================================  ========
+
+In 00001f to 000026 the step after the list limit starts on the first words of
+the list while the step before is still writing its last threads, so the
+replay cause can reach the sequencer first. The controls, of the same shape
+with 128 threads, take the replay limit's 8'h02.
 
 The ECO's bench reads three new kinds of vector line. A tag names a candidate
 of the same file, and a line whose tag has no candidate fails the file.
@@ -792,7 +811,7 @@ history limit of step 129 reached the sequencer, and the RTL paired the two
 causes by cycle (Design review, List-limit ECO review, finding E2). With the
 sequencer's fix every run of the patched copy passes. Every ``E`` result took
 8'h02, five in ``directed`` and one in ``backpressure``, and the figures are
-those of release 1.2. The 12 runs take about 18 to 21 s of simulation in all,
+those of release 1.2. The 12 runs take about 18 to 23 s of simulation in all,
 against the 40 s that the sign-off aims at. The same bench on the release 1.2
 RTL fails on 20 results in ``directed``, ``backpressure``, ``backref``,
 ``errors`` and ``fork``, each of them 8'h02 where 8'h07 is expected, and its

@@ -284,7 +284,7 @@ diff -ruN a/model/vectors.py b/model/vectors.py
      vectors.comment("fourth configuration: 64 live and 64 plain threads, the plain ones met again in later words")
      vectors.configure({0: "mixed trees"}, image=mixed_tree_image())
      vectors.window(0, b"q" + b"a" * 7, note="lists of exactly 128 threads from the sixth on")
-@@ -1494,6 +1500,183 @@
+@@ -1494,6 +1500,208 @@
      return vectors, None
  
  
@@ -296,13 +296,15 @@ diff -ruN a/model/vectors.py b/model/vectors.py
 +                  "restart, and rule 1 matches on 'Z'.")
 +
 +
-+def limit_image():
++def limit_image(ahead=0):
 +    # Rule 0's anchored seed holds 127 threads from the fifth byte on, a live tree whose 29 leaves hold 4 vectors
 +    # each and plain watchers. On "J" one plain loop joins, and on "L" or "M" two, which makes 129. On "M" or "N"
 +    # an entry sets group 2 empty on the way to a BACKREF whose empty closure holds a second one. On "H" a BACKREF
 +    # of group 1 joins, with the group at bytes 0 to 1, and compares byte 0 on the next step, 129 bytes back or more
 +    # from byte 129 on. A "Z" saves slot 0 on the way to the match. Rule 2 holds only its unanchored restart until
 +    # a "K" seeds the same threads but the filler, so the restart's thread is the 129th. Rule 1 matches on "Z".
++    # The seeds put the first ahead of the tree's four roots before the watchers, whose threads then follow the
++    # leaves of those roots in every list.
 +    words, closure, finish = small_program()
 +    for node in range(15):
 +        words[node] = Instruction(ANY, 0, 0, 2 * node + 1, 2 * node + 2, True, live=True).encode()
@@ -340,9 +342,10 @@ diff -ruN a/model/vectors.py b/model/vectors.py
 +    words[group_start] = Instruction(ANY, 0, 0, closure(ClosureEntry(group_watch, 1 << 3))).encode()
 +
 +    words[filler] = Instruction(ANY, 0, 0, filler).encode()
-+    seed = closure(ClosureEntry(filler), ClosureEntry(on_z), ClosureEntry(watch), ClosureEntry(empty_watch),
-+                   ClosureEntry(group_start, 1 << 2), ClosureEntry(one_watch),
-+                   *(ClosureEntry(0, 1 << (8 + index)) for index in range(4)))
++    roots = [ClosureEntry(0, 1 << (8 + index)) for index in range(4)]
++    seed = closure(ClosureEntry(filler), *roots[:ahead], ClosureEntry(on_z), ClosureEntry(watch),
++                   ClosureEntry(empty_watch), ClosureEntry(group_start, 1 << 2), ClosureEntry(one_watch),
++                   *roots[ahead:])
 +    words[seed_trigger] = Instruction(RANGE, ord("K"), ord("K"), seed + 1).encode()
 +    rules = {0: RuleEntry(seed, True), 1: RuleEntry(on_z_save, False), 2: RuleEntry(seed_trigger, False)}
 +    return finish(rules, 83)
@@ -410,6 +413,28 @@ diff -ruN a/model/vectors.py b/model/vectors.py
 +    window(0, fill * 8 + b"J" + fill * 11 + b"HN", LIST_LIMITED, "J at 8 and H at 20, 129 threads at step 20, N at 21")
 +    window(0, fill * 8 + b"JN" + fill * 3, UNVERIFIED, "J at 8, N at 9 with 128 threads")
 +
++    vectors.comment("the list limit met at the end of a step, a replay limit in the next by one of its first threads")
++    window(2, b"aaK" + fill * 8 + b"LN" + fill, LIST_LIMITED,
++           "L at 11, the restart's thread is the 129th, N at 12 for the 8th thread")
++    window(2, b"aaK" + fill * 8 + b"JN" + fill, UNVERIFIED, "J at 11, 128 threads, N at 12 for the 6th thread")
++    window(2, b"aaK" + fill * 8 + b"J" + fill * 119 + b"Ha" + fill, LIST_LIMITED,
++           "J at 11 and H at 131, the restart's thread is the 129th, history at 132 for the 9th thread")
++    window(2, b"aaK" + fill * 128 + b"Ha" + fill, UNVERIFIED,
++           "H at 131, 128 threads, history at 132 for the 9th thread")
++
++    vectors.comment("second configuration: the same, two roots ahead of the watchers, whose threads follow 58 leaves")
++    vectors.configure({0: "127 threads, two roots ahead", 1: "Z", 2: "restart, then the same on K"},
++                      image=limit_image(2))
++    window(0, fill * 8 + b"LN" + fill * 3, LIST_LIMITED, "L at 8, N at 9 for the 67th thread")
++    window(0, fill * 8 + b"JN" + fill * 3, UNVERIFIED, "J at 8, 128 threads, N at 9 for the 65th thread")
++    window(0, fill * 8 + b"J" + fill * 119 + b"Ha" + fill, LIST_LIMITED,
++           "J at 8 and H at 128, 129 threads at step 128, history at 129 for the 68th thread")
++
++    vectors.comment("third configuration: the same, four roots ahead of the watchers, whose threads follow 116 leaves")
++    vectors.configure({0: "127 threads, four roots ahead", 1: "Z", 2: "restart, then the same on K"},
++                      image=limit_image(4))
++    window(0, fill * 8 + b"LN" + fill * 3, LIST_LIMITED, "L at 8, N at 9 for the 125th thread")
++
 +    def check(results):
 +        by_tag = {result.tag: result for result in results}
 +        for tag, status, either in cases:
@@ -468,7 +493,7 @@ diff -ruN a/model/vectors.py b/model/vectors.py
  # random patterns
  
  def randomized(seed, backrefs, windows):
-@@ -1600,6 +1783,8 @@
+@@ -1600,6 +1808,8 @@
      "random2": randomized(2, False, 40),
      "random3": randomized(3, True, 40),
      "long": long_stream,
