@@ -6,7 +6,7 @@ ECO ?= list_limit
 ECO_DIR ?= build/eco/$(ECO)
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
-ECO_COPIED := $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tb/pending tests/cases/*.vec))
+ECO_COPIED := $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tests/cases/*.vec))
 ECO_RTL = $(ECO_SRC)/rtl/rxe_pkg.sv $(sort $(filter-out $(ECO_SRC)/rtl/rxe_pkg.sv,$(wildcard $(ECO_SRC)/rtl/*.sv)))
 
 .PHONY: eco-src eco-synth
@@ -25,7 +25,8 @@ $(ECO_SRC)/design.json: $(ECO_DIR)/src.sum
 # the patched RTL, synthesized as the release's RTL is; the sign-off proves the ECO netlist
 # against this netlist and against the patched RTL
 eco-synth: $(ECO_DIR)/synth/$(TOP).v
-$(ECO_DIR)/synth/synth.sum: $(FLOW)/stack/stack.sum $(ECO_DIR)/src.sum $(SYNTH_SDC) tools/synth.tcl tools/tools.mk FORCE
+# the copy's RTL is the main tree's with the RTL patch, so only those decide the netlist
+$(ECO_DIR)/synth/synth.sum: $(FLOW)/stack/stack.sum $(RTL) eco/$(ECO)/rtl.patch $(SYNTH_SDC) tools/synth.tcl tools/tools.mk FORCE
 	$(content_sum)
 $(ECO_DIR)/synth/$(TOP).v: RTL = $(ECO_RTL)
 $(ECO_DIR)/synth/$(TOP).v: $(ECO_DIR)/synth/synth.sum | $(ECO_SRC)/design.json $(FLOW)/stack/tech.lef
