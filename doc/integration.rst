@@ -7,11 +7,26 @@ must provide and what it receives. Formats and behaviour at the ports are in
 the interface manual (Pohutukawa-RXE interface), and the inside of the block
 is in the specification (Pohutukawa-RXE specification).
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's layout with one functional ECO. At the ports only
+the result status changes: a window whose next list would hold more than 128
+threads now ends as *list limit* (8'h07) in place of *unverified* (8'h02)
+(Pohutukawa-RXE interface, Results). Pins, outline, abstract, supplies, clocks
+and budgets are those of release 1.2. The ECO added six scan flip-flops to the
+chains, so the chain order and lengths differ from release 1.2's, and the
+chip's patterns must come from release 1.3's chain file. The ECO's views are
+written by ``make eco-handoff`` into ``build/eco/list_limit/handoff/`` and read
+back by ``make eco-handoff-check`` (release record 1.3). Every figure below
+that release 1.3 did not change is release 1.2's.
+
 Hand-off views
 --------------
 
 ``make handoff`` writes every view into ``build/handoff/`` from a clean
-checkout. None of them is committed.
+checkout, and ``make eco-handoff`` those of the ECO layout. None of them is
+committed.
 
 ====================================  ==========================================
 View                                  Contents
@@ -215,7 +230,8 @@ the levels.
 Test
 ----
 
-Full scan in eight chains of 1,408 or 1,409 flip-flops, entered at
+Full scan in eight chains of 1,408 to 1,412 flip-flops (1,408 or 1,409 in
+release 1.2), entered at
 ``scan_in[7:0]`` and leaving at ``scan_out[7:0]``. ``scan_en`` must be held at
 1 during shift and at 0 in functional operation, where the sign-off's two
 modes hold it by case analysis. In shift both clocks run at 10 ns from their

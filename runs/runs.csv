@@ -20,3 +20,4 @@ r07,78719,258.66x161.73,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pa
 r08,78719,258.66x161.73,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,,,,48.5,,,1408-1409,not run,recovery.rst,final (GDS); sign-off slack and electrical only,-3.2,,,
 r09,78719,258.66x161.73,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,59.3,,,23.6,231.8,0.0,1408-1409,not run,recovery.rst,final (GDS); sign-off slack electrical power clocks only,5.6,,,
 r10,78719,258.66x161.73,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,59.3,1.56,1.57,31.5,238.4,0.0,1408-1409,equivalent (sign-off equiv of release 1.2),recovery.rst,final (GDS),6.2,0,0,12644
+e01,79898,258.66x161.73,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,59.3,1.56,1.57,31.6,238.4,0.0,1408-1412,equivalent (sign-off equiv of the ECO configuration),eco_list_limit.rst,ECO on r10 (GDS),6.2,0,0,12655
