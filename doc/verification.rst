@@ -670,7 +670,7 @@ compares byte 0 at the next step, which lies beyond the history from byte 129
 on. ``Z`` matches. Rule 2 is unanchored and seeds the same threads on ``K``
 behind its restart, so that the restart's thread is the 129th, and rule 1
 matches on ``Z``. Bytes are counted from 0. ``directed`` reads
-``list_limit`` (38 windows) after ``directed``, and ``backpressure`` reads
+``list_limit`` (41 windows) after ``directed``, and ``backpressure`` reads
 ``list_limit_held`` (31 windows) after ``long`` and ``dedup_held``. No run was
 added.
 
@@ -704,6 +704,9 @@ File                 Case                                       Tags
 ``list_limit``       the list limit met late in a step, and a   00001f to
                      replay limit in the next step met by an    000026
                      early thread of its list (below)
+``list_limit``       as above, with a list that the merge       000027 to
+                     writes at half the lanes' pace, so that    000029
+                     the replay cause comes first (below)
 ``list_limit_held``  a result held with ``res_ready`` low       000002,
                      (``H`` lines)                              000009
 ``list_limit_held``  ``rst_core_n`` in mid-window (``C``        00000e,
@@ -741,6 +744,17 @@ In 00001f to 000026 the step after the list limit starts on the first words of
 the list while the step before is still writing its last threads, so the
 replay cause can reach the sequencer first. The controls, of the same shape
 with 128 threads, take the replay limit's 8'h02.
+
+In 00001f to 000026 the list limit still reached the sequencer no later than
+the replay cause, so they passed with the sequencer's wait for an open list
+taken out. Tags 000027 to 000029 slow the merge: every kept thread of their
+lists comes with a duplicate that the live-pair table drops, so the merge
+takes two queue entries for each thread and falls behind the lanes. In 000027
+(8'h07) the second empty backreference of step 9 reaches the sequencer one
+cycle before step 8's 129th thread is taken, in 000028 (8'h02) the same cause
+meets a list of 127 threads, and in 000029 (8'h07) the cause and the 129th
+thread come in one cycle. These shapes hang on exact cycle counts, so a change
+of the pipeline's timing can leave them passing without reaching the wait.
 
 The ECO's bench reads three new kinds of vector line. A tag names a candidate
 of the same file, and a line whose tag has no candidate fails the file.

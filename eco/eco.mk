@@ -116,3 +116,8 @@ eco-handoff: eco
 	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF)
 eco-handoff-check: eco
 	$(MAKE) --no-print-directory handoff-check $(ECO_HANDOFF)
+
+# targeted mutants of the ECO's new RTL lines, run with the bench on the patched copy
+.PHONY: eco-mutants
+eco-mutants: eco-src
+	bash eco/$(ECO)/mutants.sh

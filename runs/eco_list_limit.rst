@@ -164,6 +164,41 @@ the clock tree (``clk_core`` 274.4 ps and 30.7 ps at SS), the GDS layers,
 four-state simulation of the patched RTL and of the ECO netlist, the scan
 chains, and the floorplan (49.5%).
 
+Targeted mutants
+----------------
+
+The sign-off's mutants check drew one mutant in the new lines
+(``list_limit_seen``'s clear), which the bench caught. Ten more mutants of the
+new lines were run with the bench (``make eco-mutants``), first with the
+vectors of the release commit and then with tags 000027 to 000029 of
+``list_limit.vec``, which slow the merge so that a replay cause of the next
+step comes before the list limit (Verification, List-limit ECO).
+
+=========================  ==========================================  ==============  ==============
+Mutant                     Change                                      Release 1.3     With 27 to 29
+=========================  ==========================================  ==============  ==============
+``early_never``            a replay cause never waits                  survived        caught
+``close_over_never``       no list is kept as closed past the limit    caught          caught
+``no_list_over``           ``list_over`` left out of the status        survived        caught
+``pending_never``          a waiting window never ends                 caught          caught
+``tag_inverted``           the step compare inverted                   survived        caught
+``no_closed_test``         a cause waits even when its list is closed  survived        survived
+``pending_kept``           the wait is not cleared with a new window   caught          caught
+``replay_stuck0``          no replay cause is seen                     caught          caught
+``replay_tag_chunk``       the cause's step always from the lanes      survived        survived
+``early_not_close_over``   ``close_over`` left out of the wait         survived        survived
+=========================  ==========================================  ==============  ==============
+
+Three survive, argued from the RTL with monitors in a simulation copy that
+flag each cycle where the mutant would act. ``early_not_close_over`` is
+equivalent: ``close_over`` is high only in the cycle after a list closes,
+when that list's closed flag already holds ``replay_early`` low (the monitor
+never fired). ``no_closed_test`` and ``replay_tag_chunk`` can wait only for
+the list that the cause's own step is writing, so the only limit that can
+come during the wait is the same step's, where the interface allows either
+status (the first fired 13 times in the bench, with every result right; the
+second never fired).
+
 What failed or went unchecked
 -----------------------------
 

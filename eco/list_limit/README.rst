@@ -55,8 +55,9 @@ Register                               Next state
 =====================================  ==============================================
 
 The sequencer gives 8'h07 in place of 8'h02 when ``list_limit_seen`` is set.
-Where one cycle raises both causes of one step the status is 8'h02, one of the
-two that the interface allows. Besides the new registers, the ECO changes the
+Where one step meets both causes, the status is that of the cause that reaches
+the sequencer first, and 8'h07 where both come in one cycle, since the list's
+count is then past the limit. The interface allows either. Besides the new registers, the ECO changes the
 next state of the sequencer's ``flush`` (the window end) and of the status
 bits 0 and 2 of the formatter's pending, skid and result registers.
 

@@ -284,7 +284,7 @@ diff -ruN a/model/vectors.py b/model/vectors.py
      vectors.comment("fourth configuration: 64 live and 64 plain threads, the plain ones met again in later words")
      vectors.configure({0: "mixed trees"}, image=mixed_tree_image())
      vectors.window(0, b"q" + b"a" * 7, note="lists of exactly 128 threads from the sixth on")
-@@ -1494,6 +1500,208 @@
+@@ -1494,6 +1500,256 @@
      return vectors, None
  
  
@@ -349,6 +349,42 @@ diff -ruN a/model/vectors.py b/model/vectors.py
 +    words[seed_trigger] = Instruction(RANGE, ord("K"), ord("K"), seed + 1).encode()
 +    rules = {0: RuleEntry(seed, True), 1: RuleEntry(on_z_save, False), 2: RuleEntry(seed_trigger, False)}
 +    return finish(rules, 83)
++
++
++def lag_image(tail):
++    # Rule 0's anchored seed holds an empty watcher, two plain loops, a live tree that takes 4 vectors to 30 leaves,
++    # the "L" watcher and tail live threads, 126 + tail threads from the fifth byte on. Each leaf and tail thread
++    # steps to itself twice and the live-pair table drops the second, so the DP takes two survivors for each thread
++    # it keeps and lags the lanes by its queue. The watcher's first successor meets a second empty backreference on
++    # "N", and it is the first thread of every list. On "L" two plain loops join behind the watcher, ahead of the
++    # tail, so step k's list limit stays in the queue while the lanes run step k + 1 on the first words of its list.
++    words, closure, finish = small_program()
++    for node in range(30):
++        words[node] = Instruction(ANY, 0, 0, 2 * node + 1, 2 * node + 2, node != 14, live=True).encode()
++    for leaf in range(31, 61):
++        words[leaf] = Instruction(ANY, 0, 0, leaf, leaf, True, live=True).encode()
++    match, empty_watch, on_n, first_backref, second_backref, watch, on_l, loop_a, loop_b = range(61, 70)
++    fillers = (70, 71)
++    tails = range(72, 72 + tail)
++
++    words[match] = Instruction(MATCH).encode()
++    words[second_backref] = Instruction(BACKREF, 2, 0, match).encode()
++    second = closure(ClosureEntry(second_backref, backref=True, group=2, empty=match))
++    words[first_backref] = Instruction(BACKREF, 2, 0, second).encode()
++    words[empty_watch] = Instruction(ANY, 0, 0, on_n, empty_watch, True).encode()
++    words[on_n] = Instruction(RANGE, ord("N"), ord("N"), closure(
++        ClosureEntry(first_backref, 1 << 4 | 1 << 5 | 1 << 15, backref=True, group=2, empty=second))).encode()
++    words[watch] = Instruction(ANY, 0, 0, watch, on_l, True).encode()
++    words[on_l] = Instruction(RANGE, ord("L"), ord("L"), closure(ClosureEntry(loop_a), ClosureEntry(loop_b))).encode()
++    for loop in (loop_a, loop_b, *fillers):
++        words[loop] = Instruction(ANY, 0, 0, loop).encode()
++    for address in tails:
++        words[address] = Instruction(ANY, 0, 0, address, address, True, live=True).encode()
++
++    roots = [ClosureEntry(0, 1 << (8 + index)) for index in range(4)]
++    seed = closure(ClosureEntry(empty_watch), *[ClosureEntry(loop) for loop in fillers], *roots, ClosureEntry(watch),
++                   *[ClosureEntry(address) for address in tails])
++    return finish({0: RuleEntry(seed, True)}, 72 + tail)
 +
 +
 +HELD_CYCLES = 2000
@@ -435,6 +471,18 @@ diff -ruN a/model/vectors.py b/model/vectors.py
 +                      image=limit_image(4))
 +    window(0, fill * 8 + b"LN" + fill * 3, LIST_LIMITED, "L at 8, N at 9 for the 125th thread")
 +
++    vectors.comment("fourth configuration: leaves and a tail that step to themselves twice, so the DP lags the lanes")
++    vectors.comment("and the first threads of list k + 1 are run while step k's list limit waits in its queue")
++    vectors.configure({0: "127 threads, the DP behind"}, image=lag_image(1))
++    window(0, fill * 8 + b"LN" + fill * 3, LIST_LIMITED,
++           "L at 8, N at 9 for the 1st thread a cycle before the DP takes the 129th thread of step 8")
++    window(0, fill * 9 + b"N" + fill * 3, UNVERIFIED, "N at 9 for the 1st thread, 127 threads at step 8")
++
++    vectors.comment("fifth configuration: the same with two tail threads")
++    vectors.configure({0: "128 threads, the DP behind"}, image=lag_image(2))
++    window(0, fill * 8 + b"LN" + fill * 3, LIST_LIMITED,
++           "L at 8, N at 9 for the 1st thread in the cycle that the DP takes the 129th thread of step 8")
++
 +    def check(results):
 +        by_tag = {result.tag: result for result in results}
 +        for tag, status, either in cases:
@@ -493,7 +541,7 @@ diff -ruN a/model/vectors.py b/model/vectors.py
  # random patterns
  
  def randomized(seed, backrefs, windows):
-@@ -1600,6 +1808,8 @@
+@@ -1600,6 +1856,8 @@
      "random2": randomized(2, False, 40),
      "random3": randomized(3, True, 40),
      "long": long_stream,
