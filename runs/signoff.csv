@@ -16,3 +16,20 @@ rxe_engine,setup_slack_ns,0.031495
 rxe_engine,synth_cells,78710
 rxe_engine,timed_endpoints,49078
 rxe_engine,wire_length_um,897721
+rxe_engine_eco,bench_cycles,40251
+rxe_engine_eco,bench_step_cost_ratio,1.0211
+rxe_engine_eco,bench_step_cost_ratio_backref,1.211
+rxe_engine_eco,block_power_mw,9.45256
+rxe_engine_eco,cell_area_um2,12654.6
+rxe_engine_eco,core_area_um2,41833.1
+rxe_engine_eco,die_area_um2,43667.8
+rxe_engine_eco,excepted_endpoints,402
+rxe_engine_eco,exceptions,14
+rxe_engine_eco,hold_slack_ns,0.006225
+rxe_engine_eco,max_delays_ns,1
+rxe_engine_eco,period_ns,1.25
+rxe_engine_eco,power_mw,59.2867
+rxe_engine_eco,setup_slack_ns,0.031564
+rxe_engine_eco,synth_cells,81104
+rxe_engine_eco,timed_endpoints,49102
+rxe_engine_eco,wire_length_um,900212
