@@ -100,8 +100,9 @@ compares the worst slack of each port group with the block's sign-off. The
 views are written with a gate's inputs that carry one signal timed one at a
 time, as the sign-off times them. On the layout of release 1.2 the views came
 within 1.62 ps of the sign-off's port slack on the optimistic side and
-0.69 ps on the pessimistic side, at every corner (release record 1.2). The
-check fails beyond 2 ps either way. Each clock's root buffer stands at its
+0.69 ps on the pessimistic side, at every corner (release record 1.2), and on
+the ECO layout of release 1.3 within 1.62 ps and 0.67 ps (release record 1.3).
+The check fails beyond 2 ps either way. Each clock's root buffer stands at its
 pin, so the ``clk_core`` pin carries 2.51 fF at the slow corner (9.00 fF in
 release 1.1, whose root stood about 58 um of wire inside the block).
 

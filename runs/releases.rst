@@ -20,6 +20,11 @@ Version  Commit   Verdict of the release run      Open items
                   the two listed goals failed     block power without macros 9.442 mW against 9.3;
                                                   SRAM views typical only; drop assumes 16 um bump
                                                   pads; views func mode only (``release_1_2.rst``)
+1.3      ec10d1c  SIGNOFF FAIL, 29 passed, only   ``step_cost_ratio_backref`` 1.2110 against 1.05;
+                  the two listed goals failed     block power without macros 9.453 mW against 9.3;
+                                                  three targeted ECO mutants survive, argued; SRAM
+                                                  views typical only; drop assumes 16 um bump pads;
+                                                  views func mode only (``release_1_3.rst``)
 =======  =======  ==============================  ====================================================
 
 Rebuilds
