@@ -1,15 +1,8 @@
 #!/usr/bin/env python3
-"""Find the logic that a functional ECO adds to a routed netlist.
+"""The logic that a functional ECO adds to a routed netlist, from the resynthesized one.
 
-Both netlists are simulated on the same random patterns: every register, latch and macro
-output, and every input port, takes the same random word in both (by instance and pin
-name), and the scan enable is held at 0. An end point (a register's data pin, a clock
-gate's enable, a macro's input or an output port) whose word differs, or that only the
-new netlist has, is changed. Each changed end point is driven again from the new
-netlist's logic, walked back from the end point until a net has a twin in the old
-netlist, a net with the same word that the old netlist already drives. Only the gates
-between the end point and those twins are copied. The formal proof of the result is the
-sign-off's equivalence check, since equal words are only evidence.
+Equal values on random patterns are evidence only; the sign-off's equivalence check of the
+ECO netlist is the proof.
 """
 import argparse
 import fnmatch
