@@ -2,7 +2,7 @@ from dataclasses import dataclass, field
 
 from model.isa import (
     ABORTED, BAD_RANGE, BAD_RULE, FRAMING_ERROR, KIND_CANDIDATE, KIND_PROGRAM, KIND_RULE,
-    MAX_POSITION, MATCHED, NO_MATCH, PROGRAM_WORDS, RULES, SLOTS, UNSET, UNVERIFIED,
+    LIST_LIMITED, MAX_POSITION, MATCHED, NO_MATCH, PROGRAM_WORDS, RULES, SLOTS, UNSET, UNVERIFIED,
     RuleEntry, descriptor_kind, field as bits, result_word,
 )
 from model.machine import Program, run_window
@@ -77,6 +77,7 @@ class Result:
     cost: int = 0
     list_sizes: list = field(default_factory=list)
     peak_vectors: int = 0
+    either: bool = False
 
     def word(self):
         return result_word(self.tag, self.status, self.slots)
@@ -160,12 +161,15 @@ class Engine:
         outcome = run_window(candidate.program, candidate.entry.entry, candidate.entry.anchored,
                              data, candidate.offset)
         return Result(candidate.tag, outcome.status, outcome.slots, outcome.cost,
-                      outcome.list_sizes, outcome.peak_vectors)
+                      outcome.list_sizes, outcome.peak_vectors, outcome.either)
+
+
+RUN_STATUSES = (NO_MATCH, MATCHED, UNVERIFIED, LIST_LIMITED)
 
 
 def cost_sum(results):
-    return sum(r.cost for r in results if r.status in (NO_MATCH, MATCHED, UNVERIFIED))
+    return sum(r.cost for r in results if r.status in RUN_STATUSES)
 
 
 def largest_cost(results):
-    return max((r.cost for r in results if r.status in (NO_MATCH, MATCHED, UNVERIFIED)), default=0)
+    return max((r.cost for r in results if r.status in RUN_STATUSES), default=0)

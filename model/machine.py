@@ -2,17 +2,13 @@ from dataclasses import dataclass, field
 
 from model.cost import window_cost
 from model.isa import (
-    ANY, BACKREF, BACKREF_SLOT, EPSILON_BASE, HISTORY_BYTES, LIST_LIMIT, MATCH, MATCH_END,
+    ANY, BACKREF, BACKREF_SLOT, EPSILON_BASE, HISTORY_BYTES, LIST_LIMIT, LIST_LIMITED, MATCH, MATCH_END,
     MATCHED, NO_MATCH, NRANGE, PROGRAM_WORDS, RANGE, SLOTS, UNSET, UNVERIFIED,
     ClosureEntry, Instruction,
 )
 
 
 class ProgramError(Exception):
-    pass
-
-
-class Unverified(Exception):
     pass
 
 
@@ -39,6 +35,8 @@ class WindowOutcome:
     slots: tuple
     list_sizes: list = field(default_factory=list)
     peak_vectors: int = 0
+    # one step met the list limit and a replay limit, so 8'h02 is as right as the 8'h07 given
+    either: bool = False
 
     @property
     def cost(self):
@@ -62,6 +60,7 @@ class ThreadList:
         self.program = program
         self.threads = []
         self.vectors_at = {}
+        self.overflow = False
 
     def push(self, address, vector, saves):
         if saves:
@@ -73,7 +72,8 @@ class ThreadList:
             if any(other is vector for other in present):
                 return
         if len(self.threads) == LIST_LIMIT:
-            raise Unverified("list limit")
+            self.overflow = True
+            return
         self.threads.append((address, vector))
         self.vectors_at.setdefault(address, []).append(vector)
 
@@ -113,7 +113,8 @@ class Window:
                 written[slot] = position
         if entry.backref and self.group_empty(vector, written, entry.group):
             if passed is not None:
-                raise Unverified("second empty backreference")
+                self.replay_limit = True
+                return
             self.expand(into, entry.empty, vector, written, position, entry.target)
             return
         if self.program.instructions[entry.target].opcode == BACKREF and not entry.backref:
@@ -171,7 +172,8 @@ class Window:
             return
         compared = start + (position - began)
         if position - compared > HISTORY_BYTES:
-            raise Unverified("history")
+            self.replay_limit = True
+            return
         if self.data[compared - self.offset] != byte:
             return
         if compared + 1 == end:
@@ -181,30 +183,43 @@ class Window:
 
     # whole window
 
+    # A step that meets a limit is still run to its end, so that a second cause in the same step is seen. A thread
+    # that met a replay limit adds nothing, and the list limit is then judged on the threads that are certain.
+    def limited(self, following, sizes, peak):
+        if following.overflow:
+            return WindowOutcome(LIST_LIMITED, (UNSET,) * SLOTS, sizes, peak, self.replay_limit)
+        if self.replay_limit:
+            return WindowOutcome(UNVERIFIED, (UNSET,) * SLOTS, sizes, peak)
+        return None
+
     def run(self):
         self.match = None
         self.restart = not self.anchored
+        self.replay_limit = False
         sizes = []
         peak = 0
-        try:
-            current = ThreadList(self.program)
-            self.expand(current, self.entry, NULL_VECTOR, {}, self.offset)
-            for index, byte in enumerate(self.data):
-                if not current.threads:
-                    break
+        current = ThreadList(self.program)
+        self.expand(current, self.entry, NULL_VECTOR, {}, self.offset)
+        ended = self.limited(current, sizes, peak)
+        if ended is not None:
+            return ended
+        for index, byte in enumerate(self.data):
+            if not current.threads:
+                break
+            sizes.append(len(current))
+            following = self.step(current, byte, self.offset + index)
+            ended = self.limited(following, sizes, peak)
+            if ended is not None:
+                return ended
+            peak = max(peak, count_vectors(current, following, self.match))
+            current = following
+        else:
+            if current.threads:
                 sizes.append(len(current))
-                following = self.step(current, byte, self.offset + index)
-                peak = max(peak, count_vectors(current, following, self.match))
-                current = following
-            else:
-                if current.threads:
-                    sizes.append(len(current))
-                    for address, vector in current.threads:
-                        if self.program.instructions[address].opcode in (MATCH, MATCH_END):
-                            self.match = vector
-                            break
-        except Unverified:
-            return WindowOutcome(UNVERIFIED, (UNSET,) * SLOTS, sizes, peak)
+                for address, vector in current.threads:
+                    if self.program.instructions[address].opcode in (MATCH, MATCH_END):
+                        self.match = vector
+                        break
         if self.match is None:
             return WindowOutcome(NO_MATCH, (UNSET,) * SLOTS, sizes, peak)
         return WindowOutcome(MATCHED, self.match.slots, sizes, peak)

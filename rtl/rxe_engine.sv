@@ -265,6 +265,9 @@ module rxe_engine
   logic [5:0]   list_close_total;
   logic [7:0]   list_close_count;
   logic         unverified;
+  logic         replay_limit;
+  logic         replay_tag;
+  logic         list_over;
 
   logic         fmt_rd_valid;
   logic         fmt_rd_ready;
@@ -357,7 +360,10 @@ module rxe_engine
     .chunk_close           (chunk_close),
     .list_close            (list_close),
     .list_close_count      (list_close_count),
-    .unverified            (unverified)
+    .unverified            (unverified),
+    .replay_limit          (replay_limit),
+    .replay_tag            (replay_tag),
+    .list_over             (list_over)
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -469,7 +475,10 @@ module rxe_engine
     .close_half          (list_close_half),
     .close_total         (list_close_total),
     .close_count         (list_close_count),
-    .unverified          (unverified)
+    .unverified          (unverified),
+    .replay_limit        (replay_limit),
+    .replay_tag          (replay_tag),
+    .list_over           (list_over)
   );
 
   rxe_capture_unit u_capture (

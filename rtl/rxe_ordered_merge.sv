@@ -64,7 +64,10 @@ module rxe_ordered_merge
   output logic [5:0]    close_total,
   output logic [7:0]    close_count,
 
-  output logic          unverified
+  output logic          unverified,
+  output logic          replay_limit,
+  output logic          replay_tag,
+  output logic          list_over
 );
 
   // epsilon region copy and live bits
@@ -1130,12 +1133,19 @@ module rxe_ordered_merge
     end
   end
 
+  // replay_limit tells the causes of the replay unit from the list limit, so that the list
+  // limit's deep compare gains no gate on its way to unverified
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       unverified <= 1'b0;
+      replay_limit <= 1'b0;
     end else begin
       unverified <= ep_unverified || (|take_survivor && overflow);
+      replay_limit <= ep_unverified;
     end
+    replay_tag <= walk_step && walk_unverified ? ep_step_tag : chunk_step_tag;
   end
+
+  assign list_over = list_count > 8'(LIST_LIMIT);
 
 endmodule

@@ -23,6 +23,7 @@ package rxe_pkg;
   localparam logic [7:0] STATUS_NO_MATCH   = 8'h00;
   localparam logic [7:0] STATUS_MATCH      = 8'h01;
   localparam logic [7:0] STATUS_UNVERIFIED = 8'h02;
+  localparam logic [7:0] STATUS_LIST_LIMIT = 8'h07;
 
   // candidate conditions on a backreference outcome
   localparam logic [1:0] COND_ALWAYS = 2'd0;

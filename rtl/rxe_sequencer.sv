@@ -100,7 +100,10 @@ module rxe_sequencer
   output logic         chunk_close,
   input  logic         list_close,
   input  logic [7:0]   list_close_count,
-  input  logic         unverified
+  input  logic         unverified,
+  input  logic         replay_limit,
+  input  logic         replay_tag,
+  input  logic         list_over
 );
 
   localparam logic [1:0] KIND_SEED = 2'd0;
@@ -127,6 +130,11 @@ module rxe_sequencer
   logic        verdict_seen;
   logic [15:0] bytes_taken;
   logic        unverified_seen;
+  logic        list_limit_seen;
+  logic        replay_early;
+  logic        replay_pending;
+  logic        pending_close;
+  logic        close_over;
   logic        match_valid;
   logic [7:0]  match_ptr;
 
@@ -496,11 +504,27 @@ module rxe_sequencer
 
   logic verdict_bad;
 
+  // A replay unit's cause from a step whose list is still being written waits for that list
+  // to close, since the step before may still meet the list limit, which then names the status.
+  assign replay_early = unverified && replay_limit && !list_over && !close_over && replay_tag == step_tag[0]
+      && !list_read_closed;
+
+  // a list that closes past the limit resets the merge's count, so its close is kept here
+  always_ff @(posedge clk) begin
+    if (rst || state != RUN) begin
+      pending_close <= 1'b0;
+      close_over <= 1'b0;
+    end else begin
+      pending_close <= (replay_early || replay_pending) && list_close;
+      close_over <= list_close && list_close_count > 8'd128;
+    end
+  end
+
   assign verdict_bad = verdict_valid && verdict_status != 8'h00;
   assign window_end = state == RUN && (
       (ex_complete && ex_slot.kind == KIND_END && ex_slot.term)
    || empty_list
-   || unverified || alloc_timeout || verdict_bad);
+   || (unverified && !replay_early) || pending_close || alloc_timeout || verdict_bad);
   always_ff @(posedge clk) begin
     if (rst) begin
       flush <= 1'b0;
@@ -528,6 +552,8 @@ module rxe_sequencer
             restart_on <= !win_anchored;
             verdict_seen <= 1'b0;
             unverified_seen <= 1'b0;
+            list_limit_seen <= 1'b0;
+            replay_pending <= 1'b0;
             bytes_taken <= '0;
             match_valid <= 1'b0;
             state <= win_status == 8'h00 ? RUN : RESULT;
@@ -548,6 +574,14 @@ module rxe_sequencer
           end
           if (unverified || alloc_timeout) begin
             unverified_seen <= 1'b1;
+          end
+          // unverified with no cause of the replay unit, or with the list already past its
+          // limit, is the list limit
+          if (unverified && (!replay_limit || list_over || close_over)) begin
+            list_limit_seen <= 1'b1;
+          end
+          if (replay_early) begin
+            replay_pending <= 1'b1;
           end
           if (window_end) begin
             state <= DRAIN;
@@ -577,7 +611,7 @@ module rxe_sequencer
     req_status = status;
     if (status == 8'h00 && verdict_seen) begin
       if (unverified_seen) begin
-        req_status = STATUS_UNVERIFIED;
+        req_status = list_limit_seen ? STATUS_LIST_LIMIT : STATUS_UNVERIFIED;
       end else if (match_valid) begin
         req_status = STATUS_MATCH;
       end else begin

@@ -14,7 +14,7 @@ from model.engine import Beat, Engine, Packet, make_packet  # noqa: E402
 from model.generate import PatternMaker, fitting_rule, likely_text  # noqa: E402
 from model.isa import (  # noqa: E402
     ABORTED, ANY, BACKREF, BAD_RANGE, BAD_RULE, EPSILON_BASE, FAIL, FRAMING_ERROR, MATCH, MATCHED, NO_MATCH,
-    RANGE, UNSET, UNVERIFIED, ClosureEntry, Instruction, RuleEntry, candidate_descriptor,
+    LIST_LIMITED, RANGE, UNSET, UNVERIFIED, ClosureEntry, Instruction, RuleEntry, candidate_descriptor,
     program_descriptor, result_word, rule_descriptor,
 )
 from model.loader import LoadError, load  # noqa: E402
@@ -117,7 +117,7 @@ def test_unset_group_fails():
 
 def test_list_limit():
     outcome = run("(a+)b\\1", b"a" * 160)
-    assert outcome.status == UNVERIFIED
+    assert outcome.status == LIST_LIMITED
     assert outcome.list_sizes[-1] == 127 and len(outcome.list_sizes) == 64
 
 
@@ -241,7 +241,7 @@ def test_live_tree_with_one_more_thread_overflows():
     image = vectors.live_tree_image(True)
     outcome = run_window(image.words, image.rules[0].entry, True, b"a" * 6)
     assert outcome.list_sizes == [4, 8, 16, 32, 64, 128]
-    assert outcome.status == UNVERIFIED
+    assert outcome.status == LIST_LIMITED
 
 
 @pytest.mark.parametrize("data, slots", [(b"aaay", (0,) + (UNSET,) * 15), (b"aaaz", (0,) + (UNSET,) * 15)])
@@ -300,7 +300,7 @@ def test_leaf_list_with_more_threads_overflows():
     words = list(image.words)
     words[31] = Instruction(ANY, 0, 0, 31, 95, True, live=True).encode()
     outcome = run_window(words, image.rules[0].entry, True, b"a" * 8)
-    assert outcome.status == UNVERIFIED
+    assert outcome.status == LIST_LIMITED
 
 
 # closure entries that add nothing
@@ -433,7 +433,7 @@ def compare(seed, backrefs, patterns, texts):
             data = likely_text(rng, rule, maker.alphabet, 1, 14)
             offset = rng.randrange(1000)
             outcome = run_window(image.words, entry.entry, entry.anchored, data, offset)
-            if outcome.status == UNVERIFIED:
+            if outcome.status in (UNVERIFIED, LIST_LIMITED):
                 unverified += 1
                 continue
             expected = python_slots(text, data, offset, groups)
@@ -542,7 +542,7 @@ def test_same_start_stays_as_the_129th_thread():
     image = vectors.same_start_image()
     data = b"b" * 130 + b"t" + b"a" * 8
     outcome, seen = lists_of(image, 0, data)
-    assert outcome.status == UNVERIFIED
+    assert outcome.status == LIST_LIMITED
     backref = seen[131][0][1]
     assert backref.slots[4] == backref.slots[15] == 131 and backref.slots[5] == 0
     assert data[131 % 128] != data[131]
@@ -562,7 +562,7 @@ def test_close_group_pair_meets_the_next_list():
 
 def test_flushed_window_leaves_no_pairs():
     image = vectors.keeper_image()
-    assert lists_of(image, 0, b"a" * 8)[0].status == UNVERIFIED
+    assert lists_of(image, 0, b"a" * 8)[0].status == LIST_LIMITED
     outcome, seen = lists_of(image, 0, b"mm")
     assert outcome.status == MATCHED and outcome.slots[4] == 1
     assert seen[0][0] == (63, seen[0][0][1]) and seen[0][0][1].slots == (UNSET,) * 16

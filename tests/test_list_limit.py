@@ -1,48 +1,22 @@
-import functools
-import importlib
-import os
-import sys
+"""The list-limit status (8'h07) of the model: one cause alone, both in one step, the first step
+that meets a limit, windows in a stream and the vector files' E lines."""
+
 from pathlib import Path
-from types import SimpleNamespace
 
 import pytest
+from types import SimpleNamespace
+
+from model import engine, isa, loader, machine, pattern, vectors
 
 ROOT = Path(__file__).resolve().parent.parent
-ECO_SRC = Path(os.environ.get("ECO_SRC", ROOT / "build" / "eco" / "list_limit" / "src"))
-if not ECO_SRC.is_absolute():
-    ECO_SRC = ROOT / ECO_SRC
-MODULES = ("isa", "machine", "engine", "loader", "pattern", "vectors")
 
-# the five results of release 1.2's vectors that the list limit now ends with 8'h07
+# the five results of release 1.2's vectors that the list limit ends with 8'h07 from release 1.3
 CHANGED = {("backref", 0x00000B), ("backref", 0x000024), ("errors", 0x010015), ("errors", 0x010017),
            ("fork", 0x000008)}
 
 
-# The copy's model is imported under the package name model, which the main tree's model also takes. Its modules
-# are taken out of sys.modules again, so that the other tests import the main tree's model.
-def import_copy(root):
-    def ours(name):
-        return name == "model" or name.startswith("model.")
-
-    saved = {name: module for name, module in sys.modules.items() if ours(name)}
-    for name in saved:
-        del sys.modules[name]
-    sys.path.insert(0, str(root))
-    try:
-        return SimpleNamespace(**{name: importlib.import_module(f"model.{name}") for name in MODULES})
-    finally:
-        sys.path.remove(str(root))
-        for name in [name for name in sys.modules if ours(name)]:
-            del sys.modules[name]
-        sys.modules.update(saved)
-
-
-# Each test loads the copy itself, so that a missing copy fails every test rather than erring in a fixture.
-@functools.cache
-def patched():
-    if not (ECO_SRC / "model" / "machine.py").is_file():
-        pytest.fail(f"no patched copy at {ECO_SRC}; make eco-src writes it")
-    return import_copy(ECO_SRC)
+def model_modules():
+    return SimpleNamespace(isa=isa, machine=machine, engine=engine, loader=loader, pattern=pattern, vectors=vectors)
 
 
 def run_rule(eco, rule, data, offset=0):
@@ -64,7 +38,7 @@ def status_of(outcome):
 # status codes
 
 def test_list_limit_status_code():
-    eco = patched()
+    eco = model_modules()
     isa = eco.isa
     assert isa.LIST_LIMITED == 0x07 and isa.UNVERIFIED == 0x02 and isa.LIST_LIMIT == 128
     assert isa.result_word(0x123456, isa.LIST_LIMITED, (isa.UNSET,) * 16) >> 24 & 0xFF == 0x07
@@ -78,7 +52,7 @@ def test_list_limit_status_code():
     (2, b"aaK" + b"a" * 8 + b"L" + b"a" * 4),
 ])
 def test_list_limit_alone(rule, data):
-    eco = patched()
+    eco = model_modules()
     outcome = run_rule(eco, rule, data)
     assert status_of(outcome) == (eco.isa.LIST_LIMITED, False)
     assert outcome.slots == (eco.isa.UNSET,) * 16
@@ -86,27 +60,27 @@ def test_list_limit_alone(rule, data):
 
 @pytest.mark.parametrize("data", [b"a" * 8 + b"N" + b"a" * 4, b"a" * 128 + b"Ha" + b"a", b"a" * 8 + b"N"])
 def test_replay_limit_alone(data):
-    eco = patched()
+    eco = model_modules()
     outcome = run_rule(eco, 0, data)
     assert status_of(outcome) == (eco.isa.UNVERIFIED, False)
     assert outcome.slots == (eco.isa.UNSET,) * 16
 
 
 def test_history_boundary_in_a_full_list():
-    eco = patched()
+    eco = model_modules()
     decided = run_rule(eco, 0, b"a" * 127 + b"Ha" + b"a", offset=100)
     assert decided.status == eco.isa.MATCHED and decided.slots[2:4] == (100, 101) and max(decided.list_sizes) == 128
 
 
 def test_pattern_list_limit_keeps_its_lists():
-    eco = patched()
+    eco = model_modules()
     outcome = run_pattern(eco, "(a+)b\\1", b"a" * 160)
     assert status_of(outcome) == (eco.isa.LIST_LIMITED, False)
     assert outcome.list_sizes[-1] == 127 and len(outcome.list_sizes) == 64
 
 
 def test_pattern_replay_limits_stay_unverified():
-    eco = patched()
+    eco = model_modules()
     assert run_pattern(eco, "(a*)(b*)\\1\\2c", b"c").status == eco.isa.UNVERIFIED
     group = b"abcdefgh" * 16
     assert run_pattern(eco, "^([a-y]+)z\\1", group + b"z" + group).status == eco.isa.UNVERIFIED
@@ -122,7 +96,7 @@ def test_pattern_replay_limits_stay_unverified():
     (0, b"a" * 8 + b"M"),
 ])
 def test_both_in_one_step_allow_either(rule, data):
-    eco = patched()
+    eco = model_modules()
     outcome = run_rule(eco, rule, data)
     assert status_of(outcome) == (eco.isa.LIST_LIMITED, True)
     assert outcome.slots == (eco.isa.UNSET,) * 16
@@ -140,36 +114,36 @@ def test_both_in_one_step_allow_either(rule, data):
     (b"a" * 8 + b"JN" + b"a" * 3, "UNVERIFIED"),
 ])
 def test_earlier_step_wins(data, status):
-    eco = patched()
+    eco = model_modules()
     outcome = run_rule(eco, 0, data)
     assert status_of(outcome) == (getattr(eco.isa, status), False)
 
 
 def test_128_threads_are_no_limit():
-    eco = patched()
+    eco = model_modules()
     outcome = run_rule(eco, 0, b"a" * 8 + b"J" + b"a" * 4)
     assert outcome.status == eco.isa.NO_MATCH and max(outcome.list_sizes) == 128
 
 
 def test_limited_step_ends_the_lists():
-    eco = patched()
+    eco = model_modules()
     outcome = run_rule(eco, 0, b"a" * 8 + b"L" + b"a" * 7)
     assert len(outcome.list_sizes) == 9 and outcome.list_sizes[-1] == 127
 
 
 def test_limit_on_the_last_byte():
-    eco = patched()
+    eco = model_modules()
     assert status_of(run_rule(eco, 0, b"a" * 8 + b"L")) == (eco.isa.LIST_LIMITED, False)
     assert status_of(run_rule(eco, 0, b"a" * 8 + b"N")) == (eco.isa.UNVERIFIED, False)
 
 
 def test_compare_after_the_last_byte_does_not_count():
-    eco = patched()
+    eco = model_modules()
     assert run_rule(eco, 0, b"a" * 128 + b"H").status == eco.isa.NO_MATCH
 
 
 def test_match_before_the_trigger_stands():
-    eco = patched()
+    eco = model_modules()
     outcome = run_rule(eco, 0, b"a" * 8 + b"ZaaL")
     assert outcome.status == eco.isa.MATCHED and outcome.slots[0] == 8
 
@@ -177,7 +151,7 @@ def test_match_before_the_trigger_stands():
 # windows in a stream
 
 def test_status_does_not_carry_over():
-    eco = patched()
+    eco = model_modules()
     file = eco.vectors.VectorFile("stream", "list limit, then other windows")
     file.configure({0: "127 threads", 1: "Z", 2: "restart"}, image=eco.vectors.limit_image())
     for rule, data in ((0, b"a" * 8 + b"L"), (0, b"a" * 8 + b"Zaa"), (0, b"a" * 8 + b"M"), (1, b"abZc"),
@@ -196,7 +170,7 @@ def test_status_does_not_carry_over():
 # vector files
 
 def test_either_results_are_written_as_e_lines(tmp_path):
-    eco = patched()
+    eco = model_modules()
     file = eco.vectors.VectorFile("either", "one window of each kind")
     file.configure({0: "127 threads", 1: "Z", 2: "restart"}, image=eco.vectors.limit_image())
     file.window(0, b"a" * 8 + b"M")
@@ -211,14 +185,6 @@ def test_either_results_are_written_as_e_lines(tmp_path):
     assert "H 000002 100" in lines and "C 000002 1 200" in lines
 
 
-def test_copy_vector_files_are_current(tmp_path):
-    eco = patched()
-    for name, builder in eco.vectors.BUILDERS.items():
-        file, check = builder()
-        file.write(tmp_path, check)
-        assert (tmp_path / f"{name}.vec").read_text() == (ECO_SRC / "tests" / "cases" / f"{name}.vec").read_text(), name
-
-
 def results_by_tag(path):
     found = {}
     for line in path.read_text().splitlines():
@@ -227,15 +193,7 @@ def results_by_tag(path):
     return found
 
 
-def test_only_the_list_limit_results_change():
-    eco = patched()
-    changed = set()
-    for path in sorted((ROOT / "tests" / "cases").glob("*.vec")):
-        before = results_by_tag(path)
-        after = results_by_tag(ECO_SRC / "tests" / "cases" / path.name)
-        assert before.keys() == after.keys(), path.name
-        for tag, line in before.items():
-            if after[tag] != line:
-                assert after[tag] == line[:-8] + "07" + line[-6:] and line[-8:-6] == "02", (path.name, tag)
-                changed.add((path.stem, tag))
-    assert changed == CHANGED
+def test_list_limited_results_of_the_earlier_vectors():
+    for name, tag in sorted(CHANGED):
+        line = results_by_tag(ROOT / "tests" / "cases" / f"{name}.vec")[tag]
+        assert line[-8:-6] == "07", (name, tag)
