@@ -172,23 +172,19 @@ include scripts/checks.mk
 include eco/eco.mk
 
 # vectors and tests
-.PHONY: vectors ci ci-model ci-function ci-eco-function ci-flow ci-early ci-floorplan
+.PHONY: vectors ci ci-model ci-function ci-flow ci-early ci-floorplan
 
 vectors:
 	python3 -m model.vectors
 
 # test steps of CI; .ci/run runs each prerequisite of ci in its own make call and counts them
-ci: ci-model ci-function ci-eco-function ci-flow ci-early ci-floorplan
+ci: ci-model ci-function ci-flow ci-early ci-floorplan
 
-ci-model: stack eco-src eco-cases-check
+ci-model: stack
 	python3 -m pytest -q model tests
 
 ci-function:
 	signoff run signoff/rxe_engine.toml --only lock,design,bench,mutants,coverage --out build/ci/function -j 8
-
-# the list-limit ECO's patched copy: its lock, design and bench
-ci-eco-function: eco-src
-	signoff run signoff/rxe_engine_eco.toml --only lock,design,bench --out build/ci/eco_function -j 8
 
 ci-flow: flow-check
 
@@ -212,14 +208,8 @@ OWN_CHECKS := checks-hold checks-xprop checks-xprop-netlist checks-scan checks-s
 
 # the own checks are single-threaded and run beside the sign-off, whose output follows them
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-release
-# the release layout's sign-off, then the ECO's on its layout; both run, and either failing fails
-signoff:
-	@failed=""; \
-	$(MAKE) --no-print-directory signoff-release || failed="$$failed signoff-release"; \
-	$(MAKE) --no-print-directory eco-signoff || failed="$$failed eco-signoff"; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
-signoff-release: final power-sources
+.PHONY: signoff
+signoff: final power-sources
 	@failed=""; mkdir -p $(dir $(SIGNOFF_OUT)); \
 	{ signoff run signoff/rxe_engine.toml --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1; \
 	  echo $$? > $(SIGNOFF_OUT).status; } & \

@@ -2,7 +2,14 @@
 # stand as patches in eco/NAME/, applied to a copy under the build folder; the main tree's
 # rtl/, model/, tb/ and tests/cases/ stay as the release has them.
 
-ECO ?= list_limit
+# make eco-... ECO=NAME, with the ECO's patches in eco/NAME/ and its sign-off configuration in
+# signoff/rxe_engine_eco.toml
+ECO ?=
+ifneq ($(filter eco-%,$(MAKECMDGOALS)),)
+ifeq ($(wildcard eco/$(ECO)/*.patch),)
+$(error no ECO patches in eco/$(ECO)/; name the ECO with ECO=NAME)
+endif
+endif
 ECO_DIR ?= build/eco/$(ECO)
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
@@ -33,7 +40,7 @@ $(ECO_DIR)/synth/$(TOP).v: $(ECO_DIR)/synth/synth.sum | $(ECO_SRC)/design.json $
 	$(call run_synth,$(ECO_DIR)/synth)
 
 # the logic to add: the routed netlist of the release against the resynthesized one
-.PHONY: eco-cone eco eco-final
+.PHONY: eco-cone eco-layout
 eco-cone: $(ECO_DIR)/cone/plan.tcl
 ECO_CHANGED := $(wildcard eco/$(ECO)/changed.txt)
 $(ECO_DIR)/cone/cone.sum: $(FLOW)/13_finish/13_finish.sum $(ECO_DIR)/synth/synth.sum scripts/eco_cone.py $(ECO_CHANGED) FORCE
@@ -46,7 +53,7 @@ $(ECO_DIR)/cone/plan.tcl: $(ECO_DIR)/cone/cone.sum | $(FINAL)/$(TOP).gds $(ECO_D
 	@head -1 $(ECO_DIR)/cone/cone.log
 
 # the patch on the release's final database: cells, places, clock leaves, scan links, routes, fill
-eco: $(ECO_DIR)/final/$(TOP).gds
+eco-layout: $(ECO_DIR)/final/$(TOP).gds
 $(ECO_DIR)/1_patch/1_patch.sum: $(ECO_DIR)/cone/cone.sum flow/eco_patch.tcl flow/eco_settings.tcl flow/common.tcl flow/settings.tcl flow/corners.tcl FORCE
 	$(content_sum)
 $(ECO_DIR)/1_patch/eco_patch.odb: export FLOW_ECO_PLAN = $(ECO_DIR)/cone/plan.tcl
@@ -92,7 +99,7 @@ ECO_SIGNOFF_OUT := build/signoff/$(TOP)_eco
 ECO_VIEWS := CHECKS=$(ECO_DIR)/checks CHECK_NETLIST=$(ECO_DIR)/final/$(TOP).v CHECK_DEF=$(ECO_DIR)/final/$(TOP).def \
   CHECK_GDS=$(ECO_DIR)/final/$(TOP).gds CHECK_CHAIN_REPORT= TRACKS_RST=$(ECO_DIR)/checks/tracks.rst
 .PHONY: eco-signoff
-eco-signoff: eco eco-src power-sources
+eco-signoff: eco-layout eco-src power-sources
 	@failed=""; mkdir -p $(dir $(ECO_SIGNOFF_OUT)) $(ECO_DIR)/checks; \
 	{ signoff run signoff/$(TOP)_eco.toml --out $(ECO_SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) > $(ECO_SIGNOFF_OUT).log 2>&1; \
 	  echo $$? > $(ECO_SIGNOFF_OUT).status; } & \
@@ -112,12 +119,7 @@ eco-signoff: eco eco-src power-sources
 .PHONY: eco-handoff eco-handoff-check
 ECO_HANDOFF := HANDOFF=$(ECO_DIR)/handoff HANDOFF_FINAL=$(ECO_DIR)/final HANDOFF_DB=$(ECO_DIR)/1_patch/eco_patch.odb \
   HANDOFF_CONFIG=signoff/$(TOP)_eco.toml HANDOFF_SIGNOFF=build/so_slack_eco
-eco-handoff: eco
+eco-handoff: eco-layout
 	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF)
-eco-handoff-check: eco
+eco-handoff-check: eco-layout
 	$(MAKE) --no-print-directory handoff-check $(ECO_HANDOFF)
-
-# targeted mutants of the ECO's new RTL lines, run with the bench on the patched copy
-.PHONY: eco-mutants
-eco-mutants: eco-src
-	bash eco/$(ECO)/mutants.sh

@@ -30,6 +30,14 @@ Version  Commit   Verdict of the release run      Open items
 Rebuilds
 --------
 
+Release 1.3 is release 1.2's layout with the list-limit ECO, whose patches
+stood in ``eco/list_limit/`` and whose sign-off configuration was
+``signoff/rxe_engine_eco.toml``. Both left the main branch when the change was
+folded into the RTL for the next spin. A checkout of ec10d1c, with the locked
+limits copied beside it and an empty build folder, rebuilds it with ``make
+signoff``: the release 1.2 layout from the RTL, the ECO stage on its final
+database into ``build/eco/list_limit/final/``, and both sign-offs.
+
 On 2026-12-21, after release 1.2, a clean clone of release 1.1's commit
 ca98e34 with an empty build folder ran ``make final FLOW_THREADS=8`` from the
 RTL to GDS in 3 min 18 s. Its final DEF holds 749,572 components with 4,639
