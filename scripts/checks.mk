@@ -97,3 +97,26 @@ breakdown:
 	  $(PNR_RUN) scripts/hold_breakdown.tcl > $(BREAKDOWN_OUT)/hold_$(BREAKDOWN_STAGE).log 2>&1; \
 	  status=$$?; grep -v "^\[INFO\|^\[WARNING\|^read \|generated-by" $(BREAKDOWN_OUT)/hold_$(BREAKDOWN_STAGE).log; exit $$status
 	python3 scripts/power_breakdown.py $(BREAKDOWN_SIGNOFF) --limits signoff/$(TOP).limits.toml
+
+# register banks of a finished layout: clock gates, the workload's hold shares (an RTL run of the
+# bench's workload with a dump of every bank) and clock-pin power from its sign-off run
+BANKS_NETLIST ?= $(CHECK_NETLIST)
+BANKS_SIGNOFF ?= build/signoff/$(TOP)
+BANKS_POWER ?= $(BANKS_SIGNOFF)/power/instances.tsv
+BANKS_ACTIVITY ?= $(BANKS_SIGNOFF)/activity/activity.tcl
+BANKS_LIBS ?= $(foreach vt,RVT LVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+BANKS_CLOCK_SLEW_PS ?= 40
+BANKS_TEST ?= +test=workload +cases=tests/cases +period_ns=1.25
+BANKS_OUT ?= build/register_banks
+BANKS_RST ?= $(BANKS_OUT)/register_banks.rst
+
+.PHONY: register-banks
+register-banks: $(CHECKS)/cells/cells.v
+	@test -f "$(BANKS_NETLIST)" || { echo "register banks: cannot run: no netlist '$(BANKS_NETLIST)'"; exit 1; }
+	@mkdir -p $(BANKS_OUT)
+	python3 scripts/register_banks.py dump $(BANKS_NETLIST) --out $(BANKS_OUT)/banks_dump.sv --vcd $(BANKS_OUT)/workload.vcd
+	@printf '%s\n' $(RTL) $(MACRO_MODELS) tb/rxe_engine_tb.sv $(BANKS_OUT)/banks_dump.sv > $(BANKS_OUT)/sources.f
+	$(call run_sim_dump,rxe_engine_tb,$(BANKS_OUT)/sources.f,$(CHECKS)/cells/cells.v,rxe_banks_dump,$(BANKS_OUT)/workload.log,$(BANKS_TEST) +banks_vcd=$(BANKS_OUT)/workload.vcd)
+	python3 scripts/register_banks.py table $(BANKS_NETLIST) --power $(BANKS_POWER) --activity $(BANKS_ACTIVITY) \
+	  --vcd $(BANKS_OUT)/workload.vcd $(foreach lib,$(BANKS_LIBS),--lib $(lib)) --clock-slew-ps $(BANKS_CLOCK_SLEW_PS) \
+	  --rst $(BANKS_RST) --csv $(BANKS_OUT)/register_banks.csv
