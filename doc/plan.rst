@@ -70,4 +70,6 @@ M4 at the macro's left edge.
 
 .. include:: plan/timing.rst
 
+.. include:: plan/power.rst
+
 .. include:: plan/floorplan.rst
