@@ -57,7 +57,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=directed",
+      "+test=directed +vec=tests/cases/directed.vec,tests/cases/list_limit.vec,tests/cases/list_limit_last.vec",
       "+test=backref",
       "+test=errors",
       "+test=config",

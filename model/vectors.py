@@ -1750,6 +1750,84 @@ def list_limit_held():
     return vectors, check
 
 
+def last_walk_image(tail=1):
+    # As lag_image, but the empty watcher is the last thread of every list, so its successor meets the second empty
+    # backreference in the step's last chunk, the one that closes the step, and the lanes then hold the next step's
+    # first slot while the merge walks it. Two plain loops, the live tree's 30 leaves that step to themselves twice,
+    # the "L" watcher and tail live threads come first, 126 + tail threads from the fifth byte on. "L" or "M" makes
+    # two plain loops join behind the watcher, and "M" or "N" meets the second empty backreference, so "M" meets the
+    # list limit and a replay limit in one step.
+    words, closure, finish = small_program()
+    for node in range(30):
+        words[node] = Instruction(ANY, 0, 0, 2 * node + 1, 2 * node + 2, node != 14, live=True).encode()
+    for leaf in range(31, 61):
+        words[leaf] = Instruction(ANY, 0, 0, leaf, leaf, True, live=True).encode()
+    match, empty_watch, on_n, first_backref, second_backref, watch, on_l, loop_a, loop_b = range(61, 70)
+    fillers = (70, 71)
+    tails = range(72, 72 + tail)
+
+    words[match] = Instruction(MATCH).encode()
+    words[second_backref] = Instruction(BACKREF, 2, 0, match).encode()
+    second = closure(ClosureEntry(second_backref, backref=True, group=2, empty=match))
+    words[first_backref] = Instruction(BACKREF, 2, 0, second).encode()
+    words[empty_watch] = Instruction(ANY, 0, 0, on_n, empty_watch, True).encode()
+    words[on_n] = Instruction(RANGE, ord("M"), ord("N"), closure(
+        ClosureEntry(first_backref, 1 << 4 | 1 << 5 | 1 << 15, backref=True, group=2, empty=second))).encode()
+    words[watch] = Instruction(ANY, 0, 0, watch, on_l, True).encode()
+    words[on_l] = Instruction(RANGE, ord("L"), ord("M"), closure(ClosureEntry(loop_a), ClosureEntry(loop_b))).encode()
+    for loop in (loop_a, loop_b, *fillers):
+        words[loop] = Instruction(ANY, 0, 0, loop).encode()
+    for address in tails:
+        words[address] = Instruction(ANY, 0, 0, address, address, True, live=True).encode()
+
+    roots = [ClosureEntry(0, 1 << (8 + index)) for index in range(4)]
+    seed = closure(*[ClosureEntry(loop) for loop in fillers], *roots, ClosureEntry(watch),
+                   *[ClosureEntry(address) for address in tails], ClosureEntry(empty_watch))
+    return finish({0: RuleEntry(seed, True)}, 72 + tail)
+
+
+def list_limit_last():
+    vectors = VectorFile("list_limit_last", "a second empty backreference in the chunk that closes its step, "
+                         "while the lanes hold the next step's first slot")
+    vectors.comment("rule 0 holds 127 threads from the fifth byte on, the empty watcher last. 'L' adds two threads,")
+    vectors.comment("'N' meets a second empty backreference in the step's last chunk, and 'M' does both.")
+    vectors.configure({0: "127 threads, the empty watcher last"}, image=last_walk_image())
+    cases = []
+
+    def window(data, status, note, either=False):
+        cases.append((vectors.window(0, data, note=note), status, either))
+
+    fill = b"a"
+    vectors.comment("the replay limit alone, at steps of both parities, and on the last byte")
+    window(fill * 7 + b"N" + fill * 4, UNVERIFIED, "N at 7, the second empty backreference in the last chunk of step 7")
+    window(fill * 8 + b"N" + fill * 4, UNVERIFIED, "N at 8, the second empty backreference in the last chunk of step 8")
+    window(fill * 12, NO_MATCH, "no limit after an unverified window")
+    window(fill * 8 + b"N", UNVERIFIED, "N on the last byte")
+
+    vectors.comment("both in one step, either 8'h02 or 8'h07: the list's 129th thread comes after the walk")
+    window(fill * 7 + b"M" + fill * 4, LIST_LIMITED, "M at 7, two threads join and a second empty backreference",
+           either=True)
+    window(fill * 8 + b"M" + fill * 4, LIST_LIMITED, "M at 8, two threads join and a second empty backreference",
+           either=True)
+    window(fill * 12, NO_MATCH, "no limit after a window of either status")
+
+    vectors.comment("limits in turn, the first step that meets one decides")
+    window(fill * 7 + b"LN" + fill * 3, LIST_LIMITED, "L at 7, N at 8")
+    window(fill * 8 + b"LN" + fill * 3, LIST_LIMITED, "L at 8, N at 9")
+    window(fill * 7 + b"NL" + fill * 3, UNVERIFIED, "N at 7, L at 8")
+    window(fill * 8 + b"NL" + fill * 3, UNVERIFIED, "N at 8, L at 9")
+
+    def check(results):
+        by_tag = {result.tag: result for result in results}
+        for tag, status, either in cases:
+            result = by_tag[tag]
+            assert (result.status, result.either) == (status, either), (tag, result.status, result.either)
+            if status != MATCHED:
+                assert result.slots == (UNSET,) * 16
+        assert all(127 in result.list_sizes for result in results)
+    return vectors, check
+
+
 # random patterns
 
 def randomized(seed, backrefs, windows):
@@ -1858,6 +1936,7 @@ BUILDERS = {
     "long": long_stream,
     "list_limit": list_limit,
     "list_limit_held": list_limit_held,
+    "list_limit_last": list_limit_last,
 }
 
 

@@ -215,3 +215,209 @@ What failed or went unchecked
   placement allows but the stage does not try.
 - The capture-vector timeout was not provoked in the bench, as for release
   1.2, so its status next to the list limit was not simulated.
+
+Targeted mutants on the main tree
+---------------------------------
+
+The ten targeted mutants of the list-limit lines now run on the main tree's
+RTL, with no patch step (``make list-limit-mutants``, which runs
+``scripts/list_limit_mutants.sh``). For each mutant the script copies
+``rtl/``, ``tb/``, ``sim/``, ``model/``, ``constraints/``, ``signoff/``,
+``design.json`` and ``tests/cases/`` into
+``build/list_limit_mutants/NAME``, changes the one line, and runs
+``signoff run signoff/rxe_engine.toml --only bench -j 4`` in that folder. It
+runs two mutants at a time. A copy with no mutant runs as well and must pass.
+The verdict comes from the report's bench items. A mutant is caught when a run
+ends with BENCH FAIL, and it survives when every run passes. Anything else
+counts as an error and makes the script fail: a missing report, a bench that
+does not build, a run that timed out or crashed, or a line that was not found.
+That error path was tried with a mutant that does not compile and with a line
+that does not exist. The whole set takes about 2.5 minutes.
+
+The table was run on a clean export of commit 922b48a, whose ``rtl/`` is the
+same as that of 6765fa0, plus the new vector file and the bench change below.
+A run on the working tree gave the same verdicts.
+
+=========================  ==========================================  ========  =================================================
+Mutant                     Change                                      Verdict   First failure
+=========================  ==========================================  ========  =================================================
+``early_never``            a replay cause never waits                  caught    ``list_limit.vec`` tag 000027: 02, expected 07
+``close_over_never``       no list is kept as closed past the limit    caught    ``list_limit.vec`` tag 00001b: 02, expected 07
+``no_list_over``           ``list_over`` left out of the status        caught    ``list_limit.vec`` tag 000029: 02, expected 07
+``pending_never``          a waiting window never ends                 caught    ``list_limit.vec`` tag 000019: 07, expected 02
+``tag_inverted``           the step compare inverted                   caught    ``list_limit.vec`` tag 000027: 02, expected 07
+``no_closed_test``         a cause waits even when its list is closed  survived  ---
+``pending_kept``           the wait is not cleared with a new window   caught    ``list_limit.vec`` tag 00000c: 00, expected 01
+``replay_stuck0``          no replay cause is seen                     caught    ``list_limit.vec`` tag 000009, ``backref.vec``
+                                                                                 tag 000002, ``list_limit_held.vec`` tag 00000d
+``replay_tag_chunk``       the cause's step always from the lanes      survived  ---
+``early_not_close_over``   ``close_over`` left out of the wait         survived  ---
+=========================  ==========================================  ========  =================================================
+
+Seven of ten are caught, the same as on the ECO's patched copy. Every catch
+comes from the earlier vector files. The new file catches none of the ten.
+
+The new window file
+~~~~~~~~~~~~~~~~~~~
+
+The ``replay_tag_chunk`` mutant acts only in a cycle of the merge's walk that
+meets a second empty backreference (``walk_step && walk_unverified``) while
+the lanes' slot (``chunk_step_tag``) is of another step than the walked chunk
+(``ep_step_tag``). In the earlier vectors the walking thread was never in a
+step's last chunk, so EX always held a later slot of the same step, and the
+condition was never met.
+
+``tests/cases/list_limit_last.vec`` (builder ``list_limit_last`` in
+``model/vectors.py``, image ``last_walk_image``) is the lag image of
+``list_limit.vec`` with the empty watcher moved to the end of the list. Rule 0
+holds 127 threads from the fifth byte on. The watcher's two threads are the
+last of every full list, in its last word, so the second empty backreference
+is met in the chunk that closes the step, and EX holds the next step's first
+slot while the merge walks it. ``L`` or ``M`` adds two threads, and ``M`` or
+``N`` meets the second empty backreference, so ``M`` meets both limits in one
+step. The file has eleven windows:
+
+======  =================================  ==========================
+Tag     Window                             Expected
+======  =================================  ==========================
+000001  ``N`` at 7                         02
+000002  ``N`` at 8                         02
+000003  12 bytes, no trigger               00
+000004  ``N`` on the last byte (8)         02
+000005  ``M`` at 7, both in one step       02 or 07 (E line)
+000006  ``M`` at 8, both in one step       02 or 07 (E line)
+000007  12 bytes, no trigger               00
+000008  ``L`` at 7, ``N`` at 8             07
+000009  ``L`` at 8, ``N`` at 9             07
+00000a  ``N`` at 7, ``L`` at 8             02
+00000b  ``N`` at 8, ``L`` at 9             02
+======  =================================  ==========================
+
+The bench already has twelve runs, the most the sign-off allows. So no run was
+added: the directed run now names its files, ``+test=directed
++vec=tests/cases/directed.vec,tests/cases/list_limit.vec,tests/cases/list_limit_last.vec``.
+The sign-off now calls this run ``test=directed,vec=list_limit_last.vec``. The
+bench passes its 16 of 16 items in 14.4 s of simulation over the twelve runs,
+and ``signoff lock`` passes. The model tests in ``tests/test_list_limit.py``
+check three things: the watcher's threads are the last two of every full list,
+the file's statuses and either marks, and that the E lines are the ``M``
+windows.
+
+Monitors
+~~~~~~~~
+
+The monitors are ``$display`` lines added to a simulation copy of the merge
+and the sequencer (``build/list_limit_mutants/tools/monitor.py``). Each one
+flags the cycles where its mutant would act:
+
+- ``replay_tag_chunk`` condition, in the merge: ``walk_step &&
+  walk_unverified && ep_step_tag != chunk_step_tag``.
+- ``replay_tag_chunk`` effect, in the sequencer: the cycle after, where the
+  mutant's ``replay_tag`` would change ``replay_early``.
+- ``no_closed_test``: ``replay_early``'s other terms hold and
+  ``list_read_closed`` is high.
+- ``early_not_close_over``: ``replay_early``'s other terms hold and
+  ``close_over`` is high.
+
+Counts over the twelve runs:
+
+================================  =================  ==============================================
+Monitor                           Before (922b48a)   With ``list_limit_last.vec``
+================================  =================  ==============================================
+``replay_tag_chunk`` condition    0                  7 (``list_limit_last.vec`` tags 000001, 000002,
+                                                     000004, 000005, 000006, 00000a, 00000b)
+``replay_tag_chunk`` effect       0                  7, each with ``replay_early`` 0 and 1 under
+                                                     the mutant
+``no_closed_test``                13                 13 (11 in ``list_limit.vec``, 2 in
+                                                     ``list_limit_held.vec``)
+``early_not_close_over``          0                  0
+================================  =================  ==============================================
+
+In all seven ``replay_tag_chunk`` cycles, EX held the next step's first slot,
+never an empty slot. The sequencer's reader was at that next step, and the
+walked step's own list was still open.
+
+The bench prints how it resolved the E lines ("either results"). For the
+directed run (``list_limit.vec`` and ``list_limit_last.vec``) and the
+backpressure run (``list_limit_held.vec``):
+
+=========================  ==================  ==================
+Design                     Directed, 02 / 07   Backpressure, 02 / 07
+=========================  ==================  ==================
+no mutant                  7 / 0               1 / 0
+``replay_tag_chunk``       5 / 2               1 / 0
+``no_closed_test``         2 / 5               0 / 1
+``early_not_close_over``   7 / 0               1 / 0
+=========================  ==================  ==================
+
+The survivors
+~~~~~~~~~~~~~
+
+``replay_tag_chunk`` survives with its condition reached and every result
+right. This is a listed weakness: the mutant acts only where the interface
+allows both statuses. In every cycle where it acts, the mutant gives the cause
+the next step's tag. The sequencer then takes the cause as early and waits for
+the walked step's own list to close, where the design would end the window at
+once.
+
+- In the five windows that have only ``N`` (000001, 000002, 000004, 00000a,
+  00000b), that list closes below the limit, and the window ends 8'h02 as
+  before.
+- In the two ``M`` windows (000005, 000006), the list's 129th thread comes
+  after the walk. The design gives 8'h02 and the mutant gives 8'h07. Both
+  causes are of the same step, and the E lines accept either status.
+
+The other direction was not reached in the bench. In that direction EX is
+empty while the reader is still at the walked step j, with j odd, and the
+mutant would end the window where the design waits for list j-1 to close. By
+reasoning (not a formal proof), this cannot change a status:
+
+- A different status needs list j-1 to pass the limit after the walk.
+- When step j's first chunk enters the merge, the close of list j-1 is already
+  in the 16-entry queue. So at most 15 of that list's survivors are not yet
+  taken, and the list holds at least 114 threads, at least 28 words.
+- An empty EX means that the reader waits for a word of list j-1 that is not
+  yet written, so the walked chunk is word 27 or later. Step j needs at least
+  27 cycles in EX to reach it.
+- In that time the DP takes the queued survivors: up to four a cycle, with the
+  list writer draining a word every cycle. So list j-1 has closed, or met its
+  limit, before the walk.
+
+If list j-1 is still open with no later limit, both designs end the window as
+8'h02.
+
+``no_closed_test`` survives with its condition reached 13 times and every
+result right. This is a listed weakness for the same reason. With the reader's
+list already closed, a cause of the reader's step can only wait for the list
+being written, which is the same step's next list. The only limit that can
+come during the wait is that step's own list limit. In the six fires in E
+windows (``list_limit.vec`` tags 00000d, 00000f, 000010, 000011, 000014 and
+``list_limit_held.vec`` tag 000006), the mutant gives 8'h07 where the design
+gives 8'h02. In the seven fires in 8'h02 windows, that list closes below the
+limit, and the status stays 8'h02.
+
+``early_not_close_over`` never fires, in the earlier vectors or the new ones.
+By reasoning, it leaves every result unchanged:
+
+- ``close_over`` is high only in the cycle after a list closes past the limit.
+- In that cycle the reader is at the next step, reading that list, whose
+  closed flag is set on the same edge. So ``list_read_closed`` already holds
+  ``replay_early`` low.
+- The one exception is a step killed by a match, which ends without reading
+  its list. There the mutant can make a cause wait. But ``list_limit_seen`` is
+  set by ``close_over`` in that same cycle, apart from ``replay_early``, so
+  the window still ends as 8'h07 with every slot 16'hFFFF, only at a later
+  list close.
+
+This is reasoning, not a formal proof. The earlier record's word "equivalent"
+holds for the results, not for the cycle in which the window ends.
+
+What is left
+~~~~~~~~~~~~
+
+- No formal proof was run. The direction of ``replay_tag_chunk`` that the bench
+  does not reach, and the killed-step case of ``early_not_close_over``, rest
+  on the reasoning above.
+- The new file catches none of the ten mutants. It reaches the condition of
+  ``replay_tag_chunk`` and shows that mutant's 8'h07 in the E lines, which a
+  bench that accepts either status cannot fail.

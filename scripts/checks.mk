@@ -120,3 +120,9 @@ register-banks: $(CHECKS)/cells/cells.v
 	python3 scripts/register_banks.py table $(BANKS_NETLIST) --power $(BANKS_POWER) --activity $(BANKS_ACTIVITY) \
 	  --vcd $(BANKS_OUT)/workload.vcd $(foreach lib,$(BANKS_LIBS),--lib $(lib)) --clock-slew-ps $(BANKS_CLOCK_SLEW_PS) \
 	  --rst $(BANKS_RST) --csv $(BANKS_OUT)/register_banks.csv
+
+# targeted mutants of the list-limit lines (status 8'h07) on the main tree's RTL, each in its own
+# copy under build/list_limit_mutants; a bench that did not finish fails the target
+.PHONY: list-limit-mutants
+list-limit-mutants:
+	bash scripts/list_limit_mutants.sh

@@ -197,3 +197,42 @@ def test_list_limited_results_of_the_earlier_vectors():
     for name, tag in sorted(CHANGED):
         line = results_by_tag(ROOT / "tests" / "cases" / f"{name}.vec")[tag]
         assert line[-8:-6] == "07", (name, tag)
+
+
+# list_limit_last.vec: the second empty backreference in the chunk that closes its step
+
+def test_empty_watcher_is_the_last_thread_of_every_full_list():
+    image = vectors.last_walk_image()
+    program = machine.Program(image.words)
+    entry = image.rules[0]
+    seen = []
+
+    class Recording(machine.Window):
+        def step(self, current, byte, position):
+            seen.append([address for address, _ in current.threads])
+            return super().step(current, byte, position)
+
+    Recording(program, entry.entry, entry.anchored, b"a" * 12, 0).run()
+    full = [threads for threads in seen if len(threads) == 127]
+    assert len(full) >= 6
+    # the watcher's threads lie in the list's last word of four, the one that closes the step
+    assert all(threads[-2:] == [63, 62] for threads in full)
+
+
+def test_last_walk_windows():
+    file, check = vectors.list_limit_last()
+    results = file.run()
+    check(results)
+    by_status = [(r.status, r.either) for r in results]
+    assert by_status.count((isa.LIST_LIMITED, True)) == 2
+    assert by_status.count((isa.UNVERIFIED, False)) == 5
+    assert by_status.count((isa.LIST_LIMITED, False)) == 2
+
+
+def test_last_walk_file_has_e_lines_for_both_causes_in_one_step():
+    lines = (ROOT / "tests" / "cases" / "list_limit_last.vec").read_text().splitlines()
+    notes = [line for line in lines if line.startswith("# tag ")]
+    results = [line for line in lines if line[:2] in ("R ", "E ")]
+    assert len(notes) == len(results) == 11
+    for note, result in zip(notes, results):
+        assert (result[0] == "E") == (": M at" in note), note
