@@ -126,3 +126,16 @@ register-banks: $(CHECKS)/cells/cells.v
 .PHONY: list-limit-mutants
 list-limit-mutants:
 	bash scripts/list_limit_mutants.sh
+
+# setup and hold slack at every clock gate's enable, and each gate's clock against its flip-flops'
+GATES_LAYOUT ?= $(FLOW)
+GATES_DB ?= $(GATES_LAYOUT)/13_finish/13_finish.odb
+GATES_SPEF ?= $(or $(call newest,$(GATES_LAYOUT)/11_eco/*.spef),no-spef)
+GATES_OUT ?= build/gate_slack
+
+.PHONY: gate-slack
+gate-slack:
+	@mkdir -p $(GATES_OUT)
+	@FLOW_STACK=$(GATES_LAYOUT)/stack GATES_DB=$(GATES_DB) GATES_SPEF=$(GATES_SPEF) GATES_OUT=$(GATES_OUT) \
+	  $(PNR_RUN) scripts/gate_slack.tcl > $(GATES_OUT)/gate_slack.log 2>&1; \
+	  status=$$?; grep "^gate slack" $(GATES_OUT)/gate_slack.log; exit $$status
