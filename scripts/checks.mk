@@ -139,3 +139,8 @@ gate-slack:
 	@FLOW_STACK=$(GATES_LAYOUT)/stack GATES_DB=$(GATES_DB) GATES_SPEF=$(GATES_SPEF) GATES_OUT=$(GATES_OUT) \
 	  $(PNR_RUN) scripts/gate_slack.tcl > $(GATES_OUT)/gate_slack.log 2>&1; \
 	  status=$$?; grep "^gate slack" $(GATES_OUT)/gate_slack.log; exit $$status
+
+# the register-bank table of a layout held to the gating rule and gate count of Power and clocking
+.PHONY: gating-rule
+gating-rule:
+	python3 scripts/check_gating_rule.py $(BANKS_OUT)/register_banks.csv --chapter doc/plan/power.rst --netlist $(BANKS_NETLIST)
