@@ -22,3 +22,7 @@ define run_sim_dump
 	status=$$?; grep -h "^ERROR\|^FIGURE\| PASS$$\| FAIL$$" $5 | head -20; \
 	if grep -q " PASS$$" $5; then exit $$status; fi; grep -q " FAIL$$" $5 || echo "no verdict in $5"; exit 1
 endef
+
+# the bench beside a second top module, for a script that adds each run's plusargs, keeps the log and
+# gives the verdict: $(call sim_beside,bench,source list,cell library,second top)
+sim_beside = $(SIM_TOOL) sim -f $2 -v $3 -nospecify --top $1 --top $4 --threads $(CHECK_THREADS)
