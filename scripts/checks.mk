@@ -140,6 +140,22 @@ gate-slack:
 	  $(PNR_RUN) scripts/gate_slack.tcl > $(GATES_OUT)/gate_slack.log 2>&1; \
 	  status=$$?; grep "^gate slack" $(GATES_OUT)/gate_slack.log; exit $$status
 
+# every register of the RTL against the same register of an earlier commit's RTL, in every cycle of the
+# bench runs of design.json (or the LOCKSTEP_RUNS named), but for the registers listed as allowed to differ
+LOCKSTEP_BASE ?= 6765fa0
+LOCKSTEP_RTL ?= $(RTL)
+LOCKSTEP_STALE ?= tests/cases/lockstep_stale.txt
+LOCKSTEP_RUNS ?=
+LOCKSTEP_TIMEOUT_S ?= 600
+LOCKSTEP_OUT ?= build/lockstep/check
+
+.PHONY: lockstep
+lockstep: $(CHECKS)/cells/cells.v
+	python3 scripts/lockstep.py prepare $(LOCKSTEP_RTL) --base $(LOCKSTEP_BASE) --stale $(LOCKSTEP_STALE) --out $(LOCKSTEP_OUT) \
+	  $(foreach file,$(MACRO_MODELS) tb/rxe_engine_tb.sv,--keep $(file))
+	python3 scripts/lockstep.py run --out $(LOCKSTEP_OUT) --timeout $(LOCKSTEP_TIMEOUT_S) $(if $(LOCKSTEP_RUNS),--only $(LOCKSTEP_RUNS)) \
+	  --sim "$(call sim_beside,rxe_engine_tb,$(LOCKSTEP_OUT)/sources.f,$(CHECKS)/cells/cells.v,rxe_lockstep)"
+
 # the register-bank table of a layout held to the gating rule and gate count of Power and clocking
 .PHONY: gating-rule
 gating-rule:
