@@ -80,12 +80,59 @@ module rxe_capture_unit (
       end else begin
         write_en[bank] <= copy_take[bank];
       end
-      write_index[bank] <= alloc_index[bank];
-      write_source[bank] <= copy_source[bank];
-      write_isave[bank] <= copy_isave[bank];
-      write_islot[bank] <= copy_islot[bank];
-      write_saves[bank] <= copy_saves[bank];
     end
+  end
+
+  // write fields
+  // each bank's fields are read only while its write_en is set, so they load on copy_take and
+  // keep the last copy in between; a load under reset or window_clear is never read, so the
+  // enable leaves those terms out
+  logic write_load [4];
+  logic write_position_load;
+  logic write_position_clk;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_write
+    logic        write_clk;
+    logic [5:0]  index;
+    logic [2:0]  source;
+    logic        isave;
+    logic [3:0]  islot;
+    logic [15:0] saves;
+
+    assign write_load[bank] = copy_take[bank];
+
+    rxe_clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (write_load[bank]),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      index <= alloc_index[bank];
+      source <= copy_source[bank];
+      isave <= copy_isave[bank];
+      islot <= copy_islot[bank];
+      saves <= copy_saves[bank];
+    end
+
+    assign write_index[bank] = index;
+    assign write_source[bank] = source;
+    assign write_isave[bank] = isave;
+    assign write_islot[bank] = islot;
+    assign write_saves[bank] = saves;
+  end
+
+  assign write_position_load = copy_take[0] || copy_take[1] || copy_take[2] || copy_take[3];
+
+  rxe_clock_gate u_write_position_gate (
+    .clk         (clk),
+    .enable      (write_position_load),
+    .test_enable (scan_en),
+    .gated_clk   (write_position_clk)
+  );
+
+  always_ff @(posedge write_position_clk) begin
     write_position <= copy_position;
   end
 

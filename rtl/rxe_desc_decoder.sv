@@ -83,11 +83,18 @@ module rxe_desc_decoder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept && (kind == KIND_PROGRAM || kind == KIND_RULE)) begin
-      config_rule <= kind == KIND_RULE;
-      config_data <= desc_data[70:0];
-    end
+  logic config_clk;
+
+  rxe_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (accept && (kind == KIND_PROGRAM || kind == KIND_RULE)),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    config_rule <= kind == KIND_RULE;
+    config_data <= desc_data[70:0];
   end
 
   // program words
@@ -102,10 +109,20 @@ module rxe_desc_decoder (
   assign rule_write = config_apply && config_rule;
   assign rule_index = config_data[67:64];
 
-  always_ff @(posedge clk) begin
+  // one gate for all sixteen bits; the bits not written keep their value
+  logic valid_clk;
+
+  rxe_clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (rst_core || rule_write),
+    .test_enable (scan_en),
+    .gated_clk   (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk) begin
     if (rst_core) begin
       rule_valid <= '0;
-    end else if (rule_write) begin
+    end else begin
       rule_valid[rule_index] <= config_data[8];
     end
   end
@@ -177,15 +194,42 @@ module rxe_desc_decoder (
   end
 
   // a candidate that breaks both rules reports the range
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_tag[queue_tail] <= desc_data[23:0];
-      queue_offset[queue_tail] <= offset;
-      queue_length[queue_tail] <= length;
-      queue_entry[queue_tail] <= rule_entry_now;
-      queue_anchored[queue_tail] <= rule_anchored_now;
-      queue_status[queue_tail] <= bad_range ? STATUS_BAD_RANGE : bad_rule ? STATUS_BAD_RULE : STATUS_RUN;
+  logic [7:0] push_status;
+
+  assign push_status = bad_range ? STATUS_BAD_RANGE : bad_rule ? STATUS_BAD_RULE : STATUS_RUN;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_queue
+    logic entry_clk;
+
+    rxe_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (queue_push && queue_tail == 1'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [23:0] slot_tag;
+    logic [15:0] slot_offset;
+    logic [15:0] slot_length;
+    logic [6:0]  slot_entry;
+    logic        slot_anchored;
+    logic [7:0]  slot_status;
+
+    always_ff @(posedge entry_clk) begin
+      slot_tag <= desc_data[23:0];
+      slot_offset <= offset;
+      slot_length <= length;
+      slot_entry <= rule_entry_now;
+      slot_anchored <= rule_anchored_now;
+      slot_status <= push_status;
     end
+
+    assign queue_tag[slot] = slot_tag;
+    assign queue_offset[slot] = slot_offset;
+    assign queue_length[slot] = slot_length;
+    assign queue_entry[slot] = slot_entry;
+    assign queue_anchored[slot] = slot_anchored;
+    assign queue_status[slot] = slot_status;
   end
 
   assign cand_valid = queue_count != 2'd0;

@@ -139,6 +139,7 @@ module rxe_engine
     .clk            (clk_core),
     .rst_core       (rst_core),
     .rst_pb_in_core (rst_pb_in_core),
+    .scan_en        (scan_en),
     .cand_valid     (cand_valid),
     .cand_ready     (cand_ready),
     .cand_tag       (cand_tag),
@@ -370,6 +371,7 @@ module rxe_engine
     rxe_step_lane u_lane (
       .clk            (clk_core),
       .rst            (rst_core),
+      .scan_en        (scan_en),
       .prog_we        (prog_we),
       .prog_addr      (prog_addr),
       .prog_wdata     (prog_wdata),
@@ -401,6 +403,7 @@ module rxe_engine
     .clk              (clk_core),
     .rst              (rst_core),
     .flush            (flush),
+    .scan_en          (scan_en),
     .read             (list_read),
     .read_half        (list_read_half),
     .read_word        (list_read_word),
@@ -524,6 +527,7 @@ module rxe_engine
   rxe_result_formatter u_formatter (
     .clk             (clk_core),
     .rst_core        (rst_core),
+    .scan_en         (scan_en),
     .req_valid       (req_valid),
     .req_ready       (req_ready),
     .req_tag         (req_tag),

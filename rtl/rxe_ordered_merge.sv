@@ -110,9 +110,28 @@ module rxe_ordered_merge
   end
 
   // closure lengths
+  // the lengths follow the stored entries, which change at the edge that ends a write, so they
+  // load at the next edge. Reset holds the copy high, so a write in the cycle before or during
+  // reset is still seen and the enable is known once reset ends.
   logic [5:0] closure_length [EPSILON_ENTRIES];
+  logic       table_write;
+  logic       table_written;
+  logic       closure_clk;
+
+  assign table_write = prog_we && prog_addr >= 7'(EPSILON_BASE);
 
   always_ff @(posedge clk) begin
+    table_written <= rst || table_write;
+  end
+
+  rxe_clock_gate u_closure_gate (
+    .clk         (clk),
+    .enable      (table_written),
+    .test_enable (scan_en),
+    .gated_clk   (closure_clk)
+  );
+
+  always_ff @(posedge closure_clk) begin
     for (int index = 0; index < EPSILON_ENTRIES; index++) begin
       closure_length[index] <= 6'(EPSILON_ENTRIES - index);
       for (int other = EPSILON_ENTRIES - 1; other >= index; other--) begin
@@ -463,10 +482,20 @@ module rxe_ordered_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (walk_fetch) begin
-      walk_entry <= lane_table_entry[0][0];
-    end
+  logic walk_entry_write;
+  logic walk_entry_clk;
+
+  assign walk_entry_write = walk_fetch;
+
+  rxe_clock_gate u_walk_entry_gate (
+    .clk         (clk),
+    .enable      (walk_entry_write),
+    .test_enable (scan_en),
+    .gated_clk   (walk_entry_clk)
+  );
+
+  always_ff @(posedge walk_entry_clk) begin
+    walk_entry <= lane_table_entry[0][0];
   end
 
   // empty-group test of the walked entry, from the lane's capture-data register
@@ -522,6 +551,28 @@ module rxe_ordered_merge
     end
   end
 
+  // walk start fields
+  // take_chunk is left out of the enable because it is never high with walk_fetch (a fetch
+  // needs an empty position or an active walk, and either keeps EP from taking a chunk)
+  logic walk_start;
+  logic walk_start_clk;
+
+  assign walk_start = walk_fetch && !walk_active && !(rst || flush);
+
+  rxe_clock_gate u_walk_start_gate (
+    .clk         (clk),
+    .enable      (walk_start),
+    .test_enable (scan_en),
+    .gated_clk   (walk_start_clk)
+  );
+
+  always_ff @(posedge walk_start_clk) begin
+    walk_pos <= empty_pos;
+    walk_saves <= ep_cand[empty_pos].saves;
+    walk_passed <= ep_cand[empty_pos].addr;
+    walk_isave <= ep_cand[empty_pos].isave;
+  end
+
   always_ff @(posedge clk) begin
     if (rst || flush || take_chunk) begin
       walk_active <= 1'b0;
@@ -530,11 +581,7 @@ module rxe_ordered_merge
       walk_fetched <= 1'b1;
       if (!walk_active) begin
         walk_active <= 1'b1;
-        walk_pos <= empty_pos;
         walk_addr <= walk_fetch_addr;
-        walk_saves <= ep_cand[empty_pos].saves;
-        walk_passed <= ep_cand[empty_pos].addr;
-        walk_isave <= ep_cand[empty_pos].isave;
       end
     end else if (walk_step) begin
       walk_fetched <= 1'b0;
@@ -827,8 +874,6 @@ module rxe_ordered_merge
   always_ff @(posedge clk) begin
     if (take_chunk) begin
       ep_cand <= chunk_cand;
-      ep_lane_ptr <= chunk_lane_ptr;
-      ep_lane_islot <= chunk_lane_islot;
       ep_emit <= chunk_emit;
       ep_close <= chunk_close;
     end else if (walk_step) begin
@@ -845,18 +890,68 @@ module rxe_ordered_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst || flush) begin
+  // chunk fields
+  logic chunk_write;
+  logic chunk_clk;
+
+  assign chunk_write = take_chunk;
+
+  rxe_clock_gate u_chunk_gate (
+    .clk         (clk),
+    .enable      (chunk_write),
+    .test_enable (scan_en),
+    .gated_clk   (chunk_clk)
+  );
+
+  always_ff @(posedge chunk_clk) begin
+    ep_lane_ptr <= chunk_lane_ptr;
+    ep_lane_islot <= chunk_lane_islot;
+  end
+
+  // step fields
+  // position flags
+  // a chunk taken while no done bit is set clears nothing, so done opens only when it is set,
+  // on reset or flush, and while EP holds its chunk (no take_chunk means run)
+  logic done_write;
+  logic done_clk;
+  logic empty_write;
+  logic empty_clk;
+
+  assign done_write = rst || flush || !take_chunk || |done;
+  assign empty_write = rst || flush || take_chunk || walk_step;
+
+  rxe_clock_gate u_done_gate (
+    .clk         (clk),
+    .enable      (done_write),
+    .test_enable (scan_en),
+    .gated_clk   (done_clk)
+  );
+
+  rxe_clock_gate u_empty_gate (
+    .clk         (clk),
+    .enable      (empty_write),
+    .test_enable (scan_en),
+    .gated_clk   (empty_clk)
+  );
+
+  // a walk step clears one flag, and the others keep their value through D
+  always_ff @(posedge done_clk) begin
+    if (rst || flush || take_chunk) begin
       done <= '0;
-      empty <= '0;
-    end else if (take_chunk) begin
-      done <= '0;
-      empty <= chunk_backref & ex_empty;
     end else if (walk_step) begin
       done[walk_pos] <= 1'b0;
-      empty[walk_pos] <= 1'b0;
-    end else if (run) begin
+    end else begin
       done <= done | placed | (~need & ~blocked);
+    end
+  end
+
+  always_ff @(posedge empty_clk) begin
+    if (rst || flush) begin
+      empty <= '0;
+    end else if (take_chunk) begin
+      empty <= chunk_backref & ex_empty;
+    end else begin
+      empty[walk_pos] <= 1'b0;
     end
   end
 
@@ -1038,9 +1133,27 @@ module rxe_ordered_merge
       list_count <= list_count_new;
       words_done <= words_done + 5'(whole);
       tail_count <= rest_count;
-      for (int index = 0; index < 3; index++) begin
-        tail[index] <= whole ? combined[index + 4] : combined[index];
-      end
+    end
+  end
+
+  // tail words
+  // a cycle that takes no survivor keeps every counted tail word, and the words past
+  // tail_count are never read, so the tail loads only when a survivor reaches it
+  logic tail_write;
+  logic tail_clk;
+
+  assign tail_write = |take_survivor && !(rst || flush || close_now);
+
+  rxe_clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (tail_write),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
+    for (int index = 0; index < 3; index++) begin
+      tail[index] <= whole ? combined[index + 4] : combined[index];
     end
   end
 
@@ -1084,7 +1197,20 @@ module rxe_ordered_merge
   end
 
   // a close discards the write of its cycle
-  always_ff @(posedge clk) begin
+  logic cam_write;
+  logic cam_clk;
+
+  assign cam_write = rst || flush || close_now || |pending_valid;
+
+  rxe_clock_gate u_cam_gate (
+    .clk         (clk),
+    .enable      (cam_write),
+    .test_enable (scan_en),
+    .gated_clk   (cam_clk)
+  );
+
+  // the valid bits are set one pair at a time, and the others keep their value through D
+  always_ff @(posedge cam_clk) begin
     if (rst || flush || close_now) begin
       cam_count <= '0;
       cam_valid <= '0;

@@ -1,6 +1,7 @@
 module rxe_result_formatter (
   input  logic         clk,
   input  logic         rst_core,
+  input  logic         scan_en,
 
   input  logic         req_valid,
   output logic         req_ready,
@@ -57,12 +58,19 @@ module rxe_result_formatter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (req_fire) begin
-      pending_tag <= req_tag;
-      pending_status <= req_status;
-      pending_ptr <= req_ptr;
-    end
+  logic pending_clk;
+
+  rxe_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (req_fire),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_tag <= req_tag;
+    pending_status <= req_status;
+    pending_ptr <= req_ptr;
   end
 
   // vector read and release
@@ -100,16 +108,34 @@ module rxe_result_formatter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take ? skid_valid || write : write && !out_valid) begin
-      res_data <= skid_valid ? skid_data : write_data;
-    end
+  logic result_load;
+  logic skid_load;
+  logic result_clk;
+  logic skid_clk;
+
+  assign result_load = take ? skid_valid || write : write && !out_valid;
+  assign skid_load = write && out_valid && !take;
+
+  rxe_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    res_data <= skid_valid ? skid_data : write_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (write && out_valid && !take) begin
-      skid_data <= write_data;
-    end
+  rxe_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= write_data;
   end
 
   assign res_valid = out_valid && !rst_core;

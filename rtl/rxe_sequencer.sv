@@ -346,9 +346,22 @@ module rxe_sequencer
     end else if (step_start && step_kind == KIND_BYTE) begin
       next_byte_valid <= 1'b0;
     end
-    if (byte_ready && byte_valid) begin
-      next_byte <= byte_data;
-    end
+  end
+
+  logic next_byte_load;
+  logic next_byte_clk;
+
+  assign next_byte_load = byte_ready && byte_valid;
+
+  rxe_clock_gate u_next_byte_gate (
+    .clk         (clk),
+    .enable      (next_byte_load),
+    .test_enable (scan_en),
+    .gated_clk   (next_byte_clk)
+  );
+
+  always_ff @(posedge next_byte_clk) begin
+    next_byte <= byte_data;
   end
 
   assign list_read_half = step_index[0] ^ (step_kind == KIND_SEED);
@@ -373,14 +386,12 @@ module rxe_sequencer
       step_word <= '0;
       if (state == IDLE || rst) begin
         step_kind <= KIND_SEED;
-        step_index <= '0;
         step_tag <= '0;
         steps_over <= 1'b0;
       end
     end else begin
       if (step_start) begin
         step_started <= 1'b1;
-        step_value <= next_byte;
       end
       if (match_fire && ex_slot.tag == step_tag) begin
         step_killed <= 1'b1;
@@ -400,10 +411,8 @@ module rxe_sequencer
         case (step_kind)
           KIND_SEED: begin
             step_kind <= KIND_BYTE;
-            step_index <= '0;
           end
           KIND_BYTE: begin
-            step_index <= step_index + 16'd1;
             if (step_index + 16'd1 == length) begin
               step_kind <= KIND_END;
             end
@@ -414,6 +423,38 @@ module rxe_sequencer
         endcase
       end
     end
+  end
+
+  // step byte and index
+  logic step_value_load;
+  logic step_value_clk;
+  logic step_index_load;
+  logic step_index_clk;
+
+  assign step_value_load = !rst && step_start;
+  assign step_index_load = rst || state == IDLE
+      || (step_end && (step_kind == KIND_SEED || step_kind == KIND_BYTE));
+
+  rxe_clock_gate u_step_value_gate (
+    .clk         (clk),
+    .enable      (step_value_load),
+    .test_enable (scan_en),
+    .gated_clk   (step_value_clk)
+  );
+
+  always_ff @(posedge step_value_clk) begin
+    step_value <= next_byte;
+  end
+
+  rxe_clock_gate u_step_index_gate (
+    .clk         (clk),
+    .enable      (step_index_load),
+    .test_enable (scan_en),
+    .gated_clk   (step_index_clk)
+  );
+
+  always_ff @(posedge step_index_clk) begin
+    step_index <= rst || state == IDLE || step_kind == KIND_SEED ? '0 : step_index + 16'd1;
   end
 
   assign step_position = step_kind == KIND_SEED ? offset - 16'd1 : offset + step_index;
@@ -428,16 +469,45 @@ module rxe_sequencer
     return result;
   endfunction
 
+  slot_t if_next;
+  slot_t ex_next;
+  slot_t if_fields;
+  logic  if_killed;
+  logic  slot_load;
+  logic  slot_clk;
+
+  always_comb begin
+    if_next = rst || flush ? '0 : killed_slot(lr_issue ? lr_next : '0);
+    ex_next = rst || flush ? '0 : killed_slot(if_slot);
+  end
+
+  assign slot_load = rst || flush || advance;
+
+  rxe_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (slot_load),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  // the killed flag of IF can be set while IF holds, so it stays on the free-running clock in
+  // if_killed, and the killed field of if_fields is left without a load
+  always_ff @(posedge slot_clk) begin
+    if_fields <= if_next;
+    ex_slot <= ex_next;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst || flush) begin
-      if_slot <= '0;
-      ex_slot <= '0;
-    end else if (advance) begin
-      if_slot <= killed_slot(lr_issue ? lr_next : '0);
-      ex_slot <= killed_slot(if_slot);
+    if (slot_load) begin
+      if_killed <= if_next.killed;
     end else begin
-      if_slot <= killed_slot(if_slot);
+      if_killed <= if_killed || (match_fire && if_slot.tag == ex_slot.tag);
     end
+  end
+
+  always_comb begin
+    if_slot = if_fields;
+    if_slot.killed = if_killed;
   end
 
   always_comb begin
@@ -543,34 +613,22 @@ module rxe_sequencer
       case (state)
         IDLE: begin
           if (win_valid) begin
-            tag <= win_tag;
-            offset <= win_offset;
-            length <= win_length;
-            entry <= win_entry;
-            anchored <= win_anchored;
-            status <= win_status;
             restart_on <= !win_anchored;
             verdict_seen <= 1'b0;
             unverified_seen <= 1'b0;
             list_limit_seen <= 1'b0;
             replay_pending <= 1'b0;
-            bytes_taken <= '0;
             match_valid <= 1'b0;
             state <= win_status == 8'h00 ? RUN : RESULT;
           end
         end
         RUN: begin
-          if (byte_ready && byte_valid) begin
-            bytes_taken <= bytes_taken + 16'd1;
-          end
           if (match_fire) begin
             match_valid <= 1'b1;
-            match_ptr <= match_fire_ptr;
             restart_on <= 1'b0;
           end
           if (verdict_valid) begin
             verdict_seen <= 1'b1;
-            status <= verdict_status;
           end
           if (unverified || alloc_timeout) begin
             unverified_seen <= 1'b1;
@@ -591,7 +649,6 @@ module rxe_sequencer
         DRAIN: begin
           if (verdict_valid) begin
             verdict_seen <= 1'b1;
-            status <= verdict_status;
           end
           if (verdict_valid || verdict_seen) begin
             state <= RESULT;
@@ -605,6 +662,69 @@ module rxe_sequencer
         end
       endcase
     end
+  end
+
+  // window fields, status, byte count and match pointer
+  logic window_load;
+  logic window_clk;
+  logic status_load;
+  logic status_clk;
+  logic bytes_taken_load;
+  logic bytes_taken_clk;
+  logic match_load;
+  logic match_clk;
+
+  assign window_load = !rst && state == IDLE && win_valid;
+  assign status_load = window_load || (!rst && (state == RUN || state == DRAIN) && verdict_valid);
+  assign bytes_taken_load = window_load || (!rst && byte_ready && byte_valid);
+  assign match_load = !rst && match_fire;
+
+  rxe_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_load),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    tag <= win_tag;
+    offset <= win_offset;
+    length <= win_length;
+    entry <= win_entry;
+    anchored <= win_anchored;
+  end
+
+  rxe_clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (status_load),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
+    status <= state == IDLE ? win_status : verdict_status;
+  end
+
+  rxe_clock_gate u_bytes_taken_gate (
+    .clk         (clk),
+    .enable      (bytes_taken_load),
+    .test_enable (scan_en),
+    .gated_clk   (bytes_taken_clk)
+  );
+
+  always_ff @(posedge bytes_taken_clk) begin
+    bytes_taken <= state == IDLE ? '0 : bytes_taken + 16'd1;
+  end
+
+  rxe_clock_gate u_match_gate (
+    .clk         (clk),
+    .enable      (match_load),
+    .test_enable (scan_en),
+    .gated_clk   (match_clk)
+  );
+
+  always_ff @(posedge match_clk) begin
+    match_ptr <= match_fire_ptr;
   end
 
   always_comb begin

@@ -3,6 +3,7 @@ module rxe_step_lane
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         prog_we,
   input  logic [6:0]   prog_addr,
@@ -253,12 +254,23 @@ module rxe_step_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!started) begin
-      stay_reg <= size[0][0];
-      closure_reg[0] <= size[1][5:0];
-      closure_reg[1] <= size[2][5:0];
-    end
+  // closure registers
+  logic closure_write;
+  logic closure_clk;
+
+  assign closure_write = !started;
+
+  rxe_clock_gate u_closure_gate (
+    .clk         (clk),
+    .enable      (closure_write),
+    .test_enable (scan_en),
+    .gated_clk   (closure_clk)
+  );
+
+  always_ff @(posedge closure_clk) begin
+    stay_reg <= size[0][0];
+    closure_reg[0] <= size[1][5:0];
+    closure_reg[1] <= size[2][5:0];
   end
 
 endmodule

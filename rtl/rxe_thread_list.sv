@@ -2,6 +2,7 @@ module rxe_thread_list (
   input  logic        clk,
   input  logic        rst,
   input  logic        flush,
+  input  logic        scan_en,
 
   // LR: one word of the list being stepped
   input  logic        read,
@@ -54,17 +55,41 @@ module rxe_thread_list (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_valid[0]) begin
-      queue_half[queue_tail] <= word_half[0];
-      queue_index[queue_tail] <= word_index[0];
-      queue_data[queue_tail] <= word_data[0];
+  // the two words of a cycle go to consecutive entries, so an entry takes
+  // the first word exactly when the tail points at it
+  for (genvar slot = 0; slot < 4; slot++) begin : g_queue
+    logic        first;
+    logic        second;
+    logic        entry_clk;
+    logic        half;
+    logic [4:0]  index;
+    logic [63:0] data;
+
+    assign first = word_valid[0] && queue_tail == 2'(slot);
+    assign second = word_valid[1] && queue_tail + 2'd1 == 2'(slot);
+
+    rxe_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (first || second),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (queue_tail == 2'(slot)) begin
+        half <= word_half[0];
+        index <= word_index[0];
+        data <= word_data[0];
+      end else begin
+        half <= word_half[1];
+        index <= word_index[1];
+        data <= word_data[1];
+      end
     end
-    if (word_valid[1]) begin
-      queue_half[queue_tail + 2'd1] <= word_half[1];
-      queue_index[queue_tail + 2'd1] <= word_index[1];
-      queue_data[queue_tail + 2'd1] <= word_data[1];
-    end
+
+    assign queue_half[slot] = half;
+    assign queue_index[slot] = index;
+    assign queue_data[slot] = data;
   end
 
   // list state of each half
@@ -76,16 +101,30 @@ module rxe_thread_list (
     for (int half = 0; half < 2; half++) begin
       if (rst || flush || (half_reset && half_reset_which == 1'(half))) begin
         written[half] <= '0;
+      end else if (lw_valid && queue_half[queue_head] == 1'(half)) begin
+        written[half] <= written[half] + 6'd1;
+      end
+    end
+  end
+
+  // one gate for both halves; the half not cleared or closed keeps its value
+  logic total_clk;
+
+  rxe_clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (rst || flush || half_reset || close),
+    .test_enable (scan_en),
+    .gated_clk   (total_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
+    for (int half = 0; half < 2; half++) begin
+      if (rst || flush || (half_reset && half_reset_which == 1'(half))) begin
         closed[half] <= 1'b0;
         total[half] <= '0;
-      end else begin
-        if (lw_valid && queue_half[queue_head] == 1'(half)) begin
-          written[half] <= written[half] + 6'd1;
-        end
-        if (close && close_half == 1'(half)) begin
-          closed[half] <= 1'b1;
-          total[half] <= close_total;
-        end
+      end else if (close && close_half == 1'(half)) begin
+        closed[half] <= 1'b1;
+        total[half] <= close_total;
       end
     end
   end

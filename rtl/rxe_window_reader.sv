@@ -2,6 +2,7 @@ module rxe_window_reader (
   input  logic        clk,
   input  logic        rst_core,
   input  logic        rst_pb_in_core,
+  input  logic        scan_en,
 
   input  logic        cand_valid,
   output logic        cand_ready,
@@ -145,7 +146,16 @@ module rxe_window_reader (
   // time-out after a reset
   assign timeout_waiting = state == PAIR && timeout_armed && !head_valid && !rst_pb_in_core;
 
-  always_ff @(posedge clk) begin
+  logic timeout_clk;
+
+  rxe_clock_gate u_timeout_gate (
+    .clk         (clk),
+    .enable      (rst_core || timeout_waiting || timeout_count != '0),
+    .test_enable (scan_en),
+    .gated_clk   (timeout_clk)
+  );
+
+  always_ff @(posedge timeout_clk) begin
     if (rst_core || !timeout_waiting) begin
       timeout_count <= '0;
     end else begin
@@ -276,25 +286,55 @@ module rxe_window_reader (
     end else begin
       verdict_valid <= verdict_next;
     end
+  end
+
+  // the next status is run whenever verdict_next is low, so once
+  // verdict_valid has dropped the register already holds run
+  logic verdict_clk;
+
+  rxe_clock_gate u_verdict_gate (
+    .clk         (clk),
+    .enable      (rst_core || verdict_next || verdict_valid),
+    .test_enable (scan_en),
+    .gated_clk   (verdict_clk)
+  );
+
+  always_ff @(posedge verdict_clk) begin
     verdict_status <= verdict_status_next;
   end
 
   // candidate held for its window
-  always_ff @(posedge clk) begin
-    if (state == IDLE && cand_valid) begin
-      tag <= cand_tag;
-      offset <= cand_offset;
-      length <= cand_length;
-      entry <= cand_entry;
-      anchored <= cand_anchored;
-      status <= cand_status;
-    end
+  logic candidate_clk;
+
+  rxe_clock_gate u_candidate_gate (
+    .clk         (clk),
+    .enable      (state == IDLE && cand_valid),
+    .test_enable (scan_en),
+    .gated_clk   (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk) begin
+    tag <= cand_tag;
+    offset <= cand_offset;
+    length <= cand_length;
+    entry <= cand_entry;
+    anchored <= cand_anchored;
+    status <= cand_status;
   end
 
-  always_ff @(posedge clk) begin
+  logic issue_clk;
+
+  rxe_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (state == IDLE || state == PAIR),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
     if (state == IDLE) begin
       issue_status <= cand_status;
-    end else if (state == PAIR) begin
+    end else begin
       issue_status <= head_valid && packet_matches ? STATUS_RUN : STATUS_ABORTED;
     end
   end
@@ -310,10 +350,19 @@ module rxe_window_reader (
 
   assign beat_checked = (state == RUN || state == CHECK) && head_valid && !head_counted && !lost && !rst_pb_in_core;
 
-  always_ff @(posedge clk) begin
+  logic bytes_clk;
+
+  rxe_clock_gate u_bytes_gate (
+    .clk         (clk),
+    .enable      (state == IDLE || beat_checked),
+    .test_enable (scan_en),
+    .gated_clk   (bytes_clk)
+  );
+
+  always_ff @(posedge bytes_clk) begin
     if (state == IDLE) begin
       bytes_seen <= '0;
-    end else if (beat_checked) begin
+    end else begin
       bytes_seen <= bytes_total;
     end
   end
@@ -340,18 +389,42 @@ module rxe_window_reader (
     end
   end
 
+  logic head_clk;
+  logic mask_clk;
+
+  rxe_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data <= fifo_tdata;
+    head_last <= fifo_tlast;
+    head_user <= fifo_tuser;
+  end
+
+  rxe_clock_gate u_mask_gate (
+    .clk         (clk),
+    .enable      (head_load || byte_fire),
+    .test_enable (scan_en),
+    .gated_clk   (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk) begin
+    if (head_load) begin
+      head_mask <= fifo_tkeep;
+    end else begin
+      head_mask <= head_mask & ~lane_bit;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (head_load) begin
-      head_data <= fifo_tdata;
-      head_mask <= fifo_tkeep;
-      head_last <= fifo_tlast;
-      head_user <= fifo_tuser;
       head_counted <= 1'b0;
-    end else begin
-      head_mask <= mask_after;
-      if (beat_checked) begin
-        head_counted <= 1'b1;
-      end
+    end else if (beat_checked) begin
+      head_counted <= 1'b1;
     end
   end
 

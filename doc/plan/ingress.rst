@@ -252,15 +252,9 @@ result that has been offered stays in the output register until it is taken.
 Clock gates
 ~~~~~~~~~~~
 
-Every gate is an ``rxe_clock_gate`` around ``ICGx1_ASAP7_75t_R``, with its test
-enable on ``scan_en``, so every gated flip-flop is clocked in shift.
-
-===============================  ======  =====================================
-Registers                        Gates   Enable
-===============================  ======  =====================================
-FIFO words                       8       write to that entry
-rule table entry and anchored    16      rule write to that index
-===============================  ======  =====================================
+The FIFO words, the rule table and the holding registers of the reader, the
+decoder and the formatter stand behind clock gates. The gates of the whole
+block are listed in Power and clocking.
 
 Size
 ~~~~

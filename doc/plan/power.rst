@@ -2,93 +2,117 @@ Power and clocking
 ------------------
 
 The block's own power, without the nine macros, is judged on the workload at
-the SS corner. In release 1.3 it was 9.453 mW, of which the clock pins of the
-flip-flops took 3.39 mW and the clock tree 2.44 mW. The flip-flops' clock is
-therefore the first place where power is saved: a register that holds its
-value for most of the workload is clocked through a clock gate, which stops
-its clock pins and the leaf nets behind the gate while it holds. The target is
-8.5 mW.
+the SS corner. In release 1.3 it was 9.453 mW, of which the flip-flops took
+3.39 mW (their internal power, most of it at the clock pins) and the clock
+tree 2.44 mW. The flip-flops' clock is therefore the first place where power
+is saved: a register that holds its value for most of the workload is clocked
+through a clock gate, which stops its clock pins and the leaf nets behind the
+gate while it holds. The target is 8.5 mW.
 
 Clock gates
 ~~~~~~~~~~~
 
 Every gate is an ``rxe_clock_gate`` around ``ICGx1_ASAP7_75t_R``. The test
 enable is ``scan_en``, so in shift the gate passes every edge and every gated
-flip-flop shifts. The gate's latch samples the enable while the clock is low,
-so the enable is timed like a register input, at the gate's own clock pin.
+flip-flop shifts. ``scan_en`` is static within a mode: the tester changes it
+only with both clocks stopped, at least one shift period before the next
+edge, so its path to the gates' test enables is not timed. The gate's latch
+samples the enable while the clock is low, so the enable is timed like a
+register input, at the gate's own clock pin.
 
-The enable is the register's write condition, synchronous reset included. A
-gated register has no hold branch: its next value is that of its write branch,
-and the hold multiplexer goes away. Registers written under one condition
-share one gate. An array written one element at a time has one gate an
-element.
+The enable is the register's write condition: the OR of every branch that
+assigns it, synchronous resets, flushes and functional clears included. A
+branch that writes the value the register already holds (a clear of a cleared
+flag, an add of zero) may be left out. A gated register has no hold branch:
+its next value is that of its write branches, in their priority. Registers
+written under one condition share one gate. Where a shared gate covers an
+array written one element at a time, the elements that are not written in an
+enabled cycle keep their value through the next-value logic. An array written
+by index (queue entries) has one gate an element.
 
 Gating rule
 ~~~~~~~~~~~
 
 Every register bank of 8 bits or more that holds its value in at least half of
-the workload's cycles of its clock stands behind a clock gate, or is named
-below with its reason. A bank is one RTL register with all of its elements.
-The hold share is measured on the workload by the register-bank table of the
-run record "Clock gating".
+the workload's cycles stands behind a clock gate, or is named in the table of
+registers left ungated with its reason. A bank is one RTL register with all of
+its elements, in one instance of its module. It holds in a cycle of its
+clock's domain (``clk_core`` or ``clk_pb``, before any gate) when none of its
+bits changes. The hold share is measured on the workload, by the register-bank
+table of the run record "Clock gating".
 
-The table gives the gates by unit. Release 1.3 had 322, on the FIFO words,
-the rule table, the merge's epsilon table, live bits and history bytes, the
-sequencer's program map and the capture unit's early and capture-data
-registers. The
-new gates are planned from release 1.3's register-bank table.
+The table gives the gates by unit. Release 1.3 had 322: eight on the FIFO
+words, sixteen on the rule table, the merge's 32 epsilon entries, 128 live
+pairs and live bits, the replay unit's 128 history bytes, the sequencer's
+program map and the capture unit's early and capture-data registers.
 
 ====================  ============  =======  =================================
 Unit                  Release 1.3   New      Registers behind the new gates
 ====================  ============  =======  =================================
-result formatter      0             3        output register, skid buffer,
-                                             pending request
-window reader         0             5        head beat, candidate fields, issue
-                                             status, byte count, time-out count
+payload FIFO          8             0
+window reader         0             7        head beat, head mask, candidate
+                                             fields, issue status, byte count,
+                                             time-out count, verdict status
 descriptor decoder    16            4        configuration word, rule valid
                                              bits, the two queue entries
-sequencer             1             6        window fields, next byte, step
-                                             registers, match pointer
-thread list           0             5        four word-queue entries, list
-                                             totals
-ordered merge         289           8        closure lengths, CAM valid bits
-                                             and count, tail words, walk
-                                             entry, EP fields, position flags
-capture unit          8             5        write fields of the four banks,
-                                             write position
+sequencer             1             8        window fields, status, bytes
+                                             taken, next byte, step byte, step
+                                             index, IF and EX slots, match
+                                             pointer
 step lanes            0             4        closure registers, one gate a lane
-payload FIFO          8             0
+thread list           0             5        four word-queue entries, list
+                                             totals and closed flags
+ordered merge         161           8        closure lengths, CAM valid bits
+                                             and count, tail words, walk entry,
+                                             walk start, chunk fields, done and
+                                             empty flags
+replay unit           128           0
+capture unit          8             5        write fields of each bank, write
+                                             position
+result formatter      0             3        output register, skid buffer,
+                                             pending request
 ====================  ============  =======  =================================
 
-The planned total is 362 gates. The release's own count, from its RTL, is
-given in the run record and replaces the planned one here once the RTL is
-written.
+Release 1.4 has 366 gates.
 
 Registers left ungated
 ~~~~~~~~~~~~~~~~~~~~~~
 
-=================================  =====  ======  ============================================
-Register                           Bits   Hold %  Reason
-=================================  =====  ======  ============================================
-FIFO pointer synchronizers         8      96      a synchronizer must sample every edge of its
-                                                  clock
-capture allocator's free indexes   72     67      the result of the free search, loaded every
-                                   12     100     cycle; an enable would need a compare of the
-                                                  256 busy bits with the last cycle's
-per-lane fields under 8 bits       8      63-100  arrive bank, same-offered and same-taken
-(capture, merge outcome)                          counts, merge outcome: each element is 2 or
-                                                  3 bits under its own condition, and a gate
-                                                  costs about as much clock power as it saves
-step lanes' thread pointer         32     49      the four lanes are one module, and their mean
-                                                  hold share is under half
-=================================  =====  ======  ============================================
+Each register below is 8 bits or more and holds in at least half of the
+workload's cycles (release 1.3's register-bank table), and stands without a
+gate for the reason given. A gate costs one ``ICGx1`` clock pin and its latch,
+about the clock power of three flip-flops, so a group of 2 or 3 bits under its
+own condition would lose power behind a gate of its own.
+
+======================================  =====  ======  ========================================
+Register                                Bits   Hold %  Reason
+======================================  =====  ======  ========================================
+``u_fifo.u_rd_gray_sync.stage``         8      96.9    a synchronizer samples every edge of its
+``u_fifo.u_wr_gray_sync.stage``         8      96.2    clock
+``u_capture.free_index``                72     66.8    the free search's result, loaded every
+``u_capture.free_ok``                   12     100.0   cycle; an enable would be a compare of
+                                                       the 256 busy bits with the last cycle's
+``u_capture.arrive_bank``               8      63.1    four fields of 2 or 3 bits, each under
+``u_capture.same_offered``              8      63.3    its own lane's condition
+``u_capture.same_taken``                8      66.6
+``u_merge.outcome``                     8      100.0
+``u_capture.wait_count``                8      100.0   cleared in nearly every cycle, so an
+                                                       enable would be low in almost none
+``g_lane[*].u_lane.ptr``                8      43-56   one module for the four lanes, whose mean
+                                                       hold share is 49.2%; only lane 3's
+                                                       (55.5%) reaches half
+``u_merge.ep_position``                 16     84.6    loaded with a new chunk; behind a gate
+``u_merge.ep_byte``                     8      89.6    the enable, the chunk-ready decision,
+                                                       left +24.6 ps at SS in the routed
+                                                       layout of run r12
+======================================  =====  ======  ========================================
 
 Enable timing
 ~~~~~~~~~~~~~
 
-The gate's clock pin is reached one branch level ahead of its flip-flops, so
-an enable has less of the cycle than the same logic into a flip-flop's D
-input. The gate is placed beside its register group and driven from the tree
-as the other gates are. A register whose enable would leave less than the
-block's setup margin of +25 ps at SS stays ungated and is named above with
-its measured slack.
+The gate's clock pin is reached one branch level ahead of its flip-flops, about
+70 ps at SS (63 to 141 ps over release 1.3's gates), so an enable has that much
+less of the cycle than the same logic into a flip-flop's D input. The block
+signs off with a setup margin of +25 ps at SS. A gate whose enable leaves less
+than that in the routed layout's timing is taken out, and its registers are
+named above with the measured slack.

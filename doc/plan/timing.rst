@@ -26,6 +26,10 @@ clocks are propagated, so skew is timed and not budgeted. In shift the tester
 drives both clock pins from one source, and the two clocks are timed as one
 phase.
 
+The block signs off with at least +25 ps of setup slack at SS and +5 ps of
+hold slack at FF, on top of the uncertainty, so that a re-synthesis or a
+change of placement does not bring a path to zero.
+
 Cells and nets are derated by 5% early and late. The SRAM macros have a
 typical view only, so their delays are derated by 10% each way. Every input is
 driven by ``BUFx4_ASAP7_75t_R`` and every output carries 4 fF.
