@@ -28,6 +28,7 @@ TOKEN = re.compile(r"""\s*(?:
 )""", re.X | re.S)
 SKIP_TO = {"function": "endfunction", "task": "endtask"}
 PROCESSES = {"always", "always_comb", "always_latch", "initial", "final"}
+RESETS = {"clk_core": "rst_core", "clk_pb": "fifo_write_rst"}
 GATES = {"rxe_clock_gate": ("clk", "gated_clk")}
 KIT_GATE = re.compile(r"^ICG\w*_ASAP7_75t_(R|L|SL)$")
 PATH = re.compile(r"^[A-Za-z_]\w*(\[(\d+|\*)\])*(\.[A-Za-z_]\w*(\[(\d+|\*)\])*)*$")
@@ -591,6 +592,9 @@ def write_checker(out, registers, base_registers, allowed, moved, base_ports, ne
     if missing:
         fail(f"the base {TOP} has inputs that the new one lacks: {', '.join(missing)}")
     inputs = [port for port, direction in base_ports.items() if direction == "input"]
+    unknown = [clock for clock in clocks if clock not in RESETS]
+    if unknown:
+        fail(f"no reset is known for the clock {', '.join(unknown)}")
     dut = vcd_path("")[:-1]
     lines = ["`timescale 1ns/1ps", "", f"module {CHECKER};", "",
              f"  {PREFIX}{TOP} base ("]
@@ -604,15 +608,19 @@ def write_checker(out, registers, base_registers, allowed, moved, base_ports, ne
               "    seen[name] = 1'b1;", "  endfunction"]
     compared = [name for name in sorted(allowed) if name in registers and moved.get(name, (name,))[0] in base_registers]
     order = {name: n for n, name in enumerate(compared)}
+    # registers are compared from the first edge after the domain's synchronized reset is known low, so
+    # that the x cycles of power-up, where a gate with an x enable loads and the base holds, are left out
     for clock in clocks:
-        lines += ["", f"  always @(posedge {dut}.{clock}) cycles_{clock}++;"]
+        lines += ["", f"  bit started_{clock};", f"  always @(posedge {dut}.{clock}) begin",
+                  f"    if (started_{clock}) cycles_{clock}++;",
+                  f"    else if ({dut}.{RESETS[clock]} === 1'b0) started_{clock} = 1'b1;", "  end"]
     for clock in clocks:
         for edge, opposite in (("posedge", "negedge"), ("negedge", "posedge")):
             group = [r for r in sorted(registers.values(), key=lambda r: r.path) if (r.clock, r.edge) == (clock, edge)]
             if not group:
                 continue
             # compared half a cycle after their own edge, when no register of the domain moves
-            lines += ["", f"  always @({opposite} {dut}.{clock}) begin"]
+            lines += ["", f"  always @({opposite} {dut}.{clock}) if (started_{clock}) begin"]
             for register in group:
                 target, element = moved.get(register.path, (register.path, ()))
                 if target not in base_registers:

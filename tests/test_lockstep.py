@@ -159,7 +159,7 @@ def make_lockstep(tmp_path, stale):
 
 
 def test_dropped_branch_fails(tmp_path):
-    result = make_lockstep(tmp_path, ROOT / "tests" / "cases" / "lockstep_stale.txt")
+    result = make_lockstep(tmp_path, CASES / "stale_none.txt")
     output = result.stdout + result.stderr
     assert result.returncode != 0, output
     assert "LOCKSTEP FAIL" in output and "u_formatter.pending_ptr at " in output
