@@ -459,3 +459,161 @@ what the RTL already does, or by a listed miss.
      - Every removed cell and new flip-flop is named, from the ECO stage's
        list of removed cells.
      - sign-off ``frozen``
+
+Clock-gating review
+-------------------
+
+The clock gates of release 1.4 were reviewed from the specification (with its
+chapter Power and clocking as first written) and the plan of the change alone,
+before any RTL was written. The review saw neither the RTL nor a layout. The
+slacks below are the flow's timing of the routed layouts (``make gate-slack``),
+which reads about 10 ps below the sign-off's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Enables built from the EX pass decision (the merge's chunk and step
+       fields and position flags, the sequencer's step registers, the lanes'
+       closure registers, the match pointer) lose the gate's lead of 40 to
+       80 ps against a path that had +31.6 ps.
+     - high
+     - Each enable is a named signal, so one gate can come out alone. In the
+       first routed layout (run r12) the step fields' gate had +24.6 ps and
+       was taken out. In run r13 the others had at least +31.0 ps: IF and EX
+       slots 31.0, step value 36.7, match pointer 38.0, step index 40.4,
+       empty 97.1, chunk 242.1, done 305.6, lane closures 784.4. The lanes'
+       closure enable is a register output.
+     - ``make gate-slack``, sign-off ``slack``
+   * - G2
+     - Enables behind the DP and EP dedup (tail words, CAM, word-queue
+       entries, capture write fields) miss at SS.
+     - high
+     - Measured, not redesigned: tail +162.0, CAM +83.5, capture write fields
+       +25.9 to +110.6, write position +25.1, word-queue entries +24.8 to
+       +31.3 ps (run r13). These are the tightest enables of the block and are
+       kept because the sign-off's worst setup covers them with +25 ps.
+     - ``make gate-slack``, sign-off ``slack``
+   * - G3
+     - Enables from ``res_ready`` and the descriptor port miss, since a gate
+       samples ahead of the mean arrival.
+     - medium
+     - None needed: formatter gates +88.3 ps or more, decoder queue entries
+       +311.5, configuration word +327.8 ps (run r13).
+     - ``make gate-slack``, sign-off ``slack``
+   * - G4
+     - The gate set moves with each synthesis when the drop rule sits at the
+       guard.
+     - medium
+     - The set was decided once, on run r12, and synthesis runs with a pinned
+       thread count, so a rebuild gives the same netlist. Only one placement
+       was read, not three, and the flow's figures moved by up to 6 ps
+       between runs r12 and r13 at the word-queue entries.
+     - not covered beyond runs r12 and r13
+   * - G5
+     - One ``ICGx1`` cannot drive 256 to 288 flip-flops, so insertion rises
+       and the guard figures contradict the Timing chapter's targets.
+     - medium
+     - The tree builder buffers below each gate as it did below the capture
+       unit's 256-bit gates. The formatter's gates lead their flip-flops by
+       about 175 ps and keep +88.3 ps at the enable (run r13). The Timing chapter's
+       300 and 30 ps are targets; the clock check fails above 350 and 80 ps.
+     - own check ``clock``, sign-off ``clocks``
+   * - G6
+     - More unshared clock path between gated and ungated branches takes
+       the derate and brings paths under +25 ps.
+     - medium
+     - None beyond the guard: the sign-off's timing, with its own pessimism
+       removal, gave +35.8 ps at SS on run r12.
+     - sign-off ``slack``
+   * - G7
+     - Scan links and functional paths between gated and ungated branches
+       miss hold at FF.
+     - medium
+     - The chains are ordered by clock leaf as before, and the hold repair
+       works at its causes. Run r13 has 610 hold buffers, against 441 in
+       release 1.3 and the guard of 2,300.
+     - own checks ``hold`` and ``scan``, sign-off ``slack`` in shift
+   * - G8
+     - The path from ``scan_en`` to the gates' test enables is never timed.
+     - low
+     - Power and clocking states that ``scan_en`` is static in a mode and
+       changes only with the clocks stopped.
+     - stated, not timed
+   * - G9
+     - The capture write fields, gated so that they keep a stale value, are
+       read elsewhere.
+     - medium
+     - Every reader was listed: the bank address, the references' marks and
+       the allocator's compare read them only under ``write_en``, which
+       follows the load; the write data is taken only under ``write_en``.
+     - ``make lockstep`` (the fields differ from release 1.3 only in cycles
+       without ``write_en``), bench ``banks``
+   * - G10
+     - Nothing checks the new RTL against release 1.3 at register level.
+     - high
+     - The lockstep check runs the bench with the RTL of 6765fa0 beside the
+       new one and compares every register in every cycle; 23 lines name
+       registers that may differ or have no counterpart, each with the
+       reason that no reader sees it. A dropped write branch that the bench
+       passes fails it.
+     - ``make lockstep``, 12 of 12 runs, and its tests
+   * - G11
+     - Enables miss functional clears (tail flush, CAM clear, list totals)
+       or take the wrong one of the reader's two resets.
+     - medium
+     - Every enable is the OR of the register's write branches. The
+       candidate fields keep their value through a packet-buffer reset. The
+       time-out count is cleared by it, as in release 1.3 (the review read
+       the specification as holding it).
+     - ``make lockstep`` on the reset runs
+   * - G12
+     - A shared gate over elements written one at a time clears the
+       elements not written.
+     - medium
+     - The chapter states that such elements keep their value through the
+       next-value logic; the CAM valid bits, the rule valid bits and the
+       list totals are written so.
+     - ``make lockstep`` on ``fork`` and ``banks``
+   * - G13
+     - The closure lengths miss a write when the gate opens on a registered
+       copy of it.
+     - low
+     - The copy is set by every write at the epsilon addresses and held
+       high by reset, so the lengths load after every write and after reset.
+     - ``make lockstep`` on ``config`` and ``directed``
+   * - G14
+     - An x enable after reset gives an x gated clock.
+     - medium
+     - Enables come from reset-cleared state or ports. After reset the
+       lockstep check compares every register, and the four-state runs of the
+       RTL and netlist pass. No assertion on the gated clocks themselves was
+       added.
+     - own checks ``xprop`` and ``xprop-netlist``
+   * - G15
+     - The rule is not checkable: which clock, how a bank of elements
+       holds, what the margin is, and the exemptions' figures.
+     - medium
+     - Defined in Power and clocking; the margin is in the Timing chapter.
+       The gating-rule check holds the register-bank table of a layout to
+       the rule and the gate count.
+     - ``make gating-rule`` (fails on release 1.3's table)
+   * - G16
+     - Counts and tables disagree with the rest of the specification.
+     - low
+     - One gate table for the block, with the replay unit's row; the Ingress
+       chapter points to it; the figures are named by their source.
+     - ``make gating-rule`` (gate count against the netlist)
+   * - G17
+     - The power target is not planned gate by gate.
+     - medium
+     - The first routed layout was measured before any decision on the
+       reserve: 7.445 mW on run r12 against 9.474 mW on run r11, with the
+       same RTL but the gates, so the reserve banks were not needed.
+     - sign-off ``power``, the register-bank table before and after

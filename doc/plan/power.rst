@@ -103,16 +103,20 @@ Register                                Bits   Hold %  Reason
                                                        (55.5%) reaches half
 ``u_merge.ep_position``                 16     84.6    loaded with a new chunk; behind a gate
 ``u_merge.ep_byte``                     8      89.6    the enable, the chunk-ready decision,
-                                                       left +24.6 ps at SS in the routed
-                                                       layout of run r12
+                                                       left +24.6 ps at SS in the flow's
+                                                       timing of the first routed layout
 ======================================  =====  ======  ========================================
 
 Enable timing
 ~~~~~~~~~~~~~
 
 The gate's clock pin is reached one branch level ahead of its flip-flops, about
-70 ps at SS (63 to 141 ps over release 1.3's gates), so an enable has that much
-less of the cycle than the same logic into a flip-flop's D input. The block
-signs off with a setup margin of +25 ps at SS. A gate whose enable leaves less
-than that in the routed layout's timing is taken out, and its registers are
-named above with the measured slack.
+70 ps at SS (63 to 141 ps over release 1.3's gates, about 175 ps at the
+formatter's gates of 288 flip-flops), so an enable has that much less of the
+cycle than the same logic into a flip-flop's D input. The block signs off with
+a setup margin of +25 ps at SS, which holds at every gate's enable as at every
+flip-flop. The flow's report of each gate's enable reads about 10 ps below the
+sign-off's timing. In the first routed layout of release 1.4 it gave the step
+fields' gate +24.6 ps, and that gate was taken out before the sign-off's
+figure was read. It stays out, since its 24 flip-flops would save about
+0.02 mW.
