@@ -160,3 +160,17 @@ lockstep: $(CHECKS)/cells/cells.v
 .PHONY: gating-rule
 gating-rule:
 	python3 scripts/check_gating_rule.py $(BANKS_OUT)/register_banks.csv --chapter doc/plan/power.rst --netlist $(BANKS_NETLIST)
+
+# the flow's timing of the final layout against the sign-off's: on the flow's own parasitics, on the
+# sign-off's, and on the sign-off's with the gates' inputs timed one at a time as the sign-off does
+GAP_SIGNOFF ?= build/signoff/$(TOP)
+GAP_OUT ?= build/timing_gap
+
+.PHONY: timing-gap
+timing-gap:
+	@echo "== the flow's parasitics"; $(MAKE) --no-print-directory gate-slack GATES_OUT=$(GAP_OUT)/flow
+	@echo "== the sign-off's parasitics"; $(MAKE) --no-print-directory gate-slack GATES_OUT=$(GAP_OUT)/signoff \
+	  GATES_SPEF=$(GAP_SIGNOFF)/parasitics/SS.spef GATES_SPEF_FAST=$(GAP_SIGNOFF)/parasitics/FF.spef
+	@echo "== the sign-off's parasitics, inputs one at a time"; $(MAKE) --no-print-directory gate-slack \
+	  GATES_OUT=$(GAP_OUT)/signoff_single GATES_SPEF=$(GAP_SIGNOFF)/parasitics/SS.spef \
+	  GATES_SPEF_FAST=$(GAP_SIGNOFF)/parasitics/FF.spef GATES_HOOK=$(VIEW_HOOK)

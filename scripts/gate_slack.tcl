@@ -3,7 +3,9 @@ source [file join [file dirname [info script]] .. flow corners.tcl]
 set out $::env(GATES_OUT)
 file mkdir $out
 
-foreach path [list $::env(GATES_DB) $::env(GATES_SPEF)] {
+set inputs [list $::env(GATES_DB) $::env(GATES_SPEF)]
+if {[info exists ::env(GATES_SPEF_FAST)]} { lappend inputs $::env(GATES_SPEF_FAST) }
+foreach path $inputs {
   if {![file exists $path]} {
     puts "gate slack: cannot run: no $path"
     exit 1
@@ -11,7 +13,13 @@ foreach path [list $::env(GATES_DB) $::env(GATES_SPEF)] {
 }
 
 open_corners $::env(GATES_DB)
-read_spef $::env(GATES_SPEF)
+if {[info exists ::env(GATES_SPEF_FAST)]} {
+  read_spef -corner slow $::env(GATES_SPEF)
+  read_spef -corner fast $::env(GATES_SPEF_FAST)
+} else {
+  read_spef $::env(GATES_SPEF)
+}
+if {[info exists ::env(GATES_HOOK)]} { source $::env(GATES_HOOK) }
 
 # flip-flop clock pins reached from a net through buffers and inverters
 proc sinks_of {net} {
@@ -62,6 +70,13 @@ foreach gate $gates {
   set arrival [get_property $clock arrival_max_rise]
   lappend row $count [format %.1f $arrival] [format %.1f [expr {[mean $arrivals] - $arrival}]]
   lappend lines $row
+}
+
+# the whole block's worst, for a comparison with the sign-off on the same parasitics
+foreach corner {slow fast} check {max min} kind {setup hold} {
+  set path [lindex [find_timing_paths -path_delay $check -corner $corner -sort_by_slack] 0]
+  puts [format "gate slack: worst %s of the block at the %s corner %.1f ps, at %s" $kind $corner \
+    [expr {[$path slack] * 1e12}] [get_full_name [get_property $path endpoint]]]
 }
 
 set channel [open $out/gate_slack.tsv w]
