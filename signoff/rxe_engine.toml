@@ -17,12 +17,12 @@ synth = "$synth/rxe_engine.v"
 def = "$layout/rxe_engine.def"
 gds = "$layout/rxe_engine.gds"
 
-# release 1.2: the block's own power and cell area below release 1.1's, and the margins
-# that release 1.1 signed off with kept in part
+# release 1.4: the block's own power with the holding registers behind clock gates; the cell
+# area of release 1.2 and the margins that release 1.1 signed off with kept in part
 [[goal]]
 figure = "block_power_mw"
 value = "power_mw - macro_power_mw"
-max = 9.3
+max = 8.5
 
 [[goal]]
 figure = "cell_area_um2"
