@@ -13,7 +13,10 @@ Sign-off from a clean checkout
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of ec10d1c with
 an empty build folder and the specification's locked limits beside it. It took
-81 minutes on eight cores.
+81 minutes on eight cores. Its bench and vectors are those of ec10d1c. The
+three list-limit windows with tags 000027 to 000029 were added after it, at
+7580da6, and release 1.3's sign-off did not run them; the bench of release 1.4
+does.
 
 It first rebuilt release 1.2 from the RTL to GDS. The final DEF is byte for
 byte that of run r10, and the sign-off of ``signoff/rxe_engine.toml`` gave
