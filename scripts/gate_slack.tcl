@@ -35,9 +35,17 @@ proc sinks_of {net} {
     } elseif {[regexp {^(DFF|SDF)} $cell]} {
       incr count
       lappend arrivals [get_property $pin arrival_max_rise]
+      lappend ::flop_places [place_of [get_full_name [get_cells -of_objects $pin]]]
     }
   }
   return [list $count $arrivals]
+}
+
+proc place_of {name} {
+  set block [ord::get_db_block]
+  lassign [[$block findInst $name] getLocation] x y
+  set scale [$block getDbUnitsPerMicron]
+  return [list [expr {double($x) / $scale}] [expr {double($y) / $scale}]]
 }
 
 proc mean {values} {
@@ -45,7 +53,7 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# one line a gate: enable slack at both corners, the gate's clock against its flip-flops'
+# one line a gate: enable slack at both corners, the gate's clock and place against its flip-flops'
 set gates [get_cells -filter "ref_name =~ ICG*"]
 if {![llength $gates]} {
   puts "gate slack: FAIL: no clock gate in the layout"
@@ -65,10 +73,15 @@ foreach gate $gates {
       lappend row [format %.1f [expr {[$path slack] * 1e12}]]
     }
   }
+  set ::flop_places {}
   lassign [sinks_of [get_nets -of_objects [get_pins $name/GCLK]]] count arrivals
+  lassign [place_of $name] gate_x gate_y
+  set xs [lmap place $::flop_places { lindex $place 0 }]
+  set ys [lmap place $::flop_places { lindex $place 1 }]
+  set distance [expr {abs([mean $xs] - $gate_x) + abs([mean $ys] - $gate_y)}]
   # pin arrivals come in the library's unit, ps
   set arrival [get_property $clock arrival_max_rise]
-  lappend row $count [format %.1f $arrival] [format %.1f [expr {[mean $arrivals] - $arrival}]]
+  lappend row $count [format %.1f $arrival] [format %.1f [expr {[mean $arrivals] - $arrival}]] [format %.1f $distance]
   lappend lines $row
 }
 
@@ -80,7 +93,7 @@ foreach corner {slow fast} check {max min} kind {setup hold} {
 }
 
 set channel [open $out/gate_slack.tsv w]
-puts $channel "gate\tsetup_slow_ps\thold_fast_ps\tflops\tclock_arrival_ps\tlead_ps"
+puts $channel "gate\tsetup_slow_ps\thold_fast_ps\tflops\tclock_arrival_ps\tlead_ps\tto_flops_um"
 foreach row [lsort -index 1 -real [lsearch -all -inline -not -index 1 $lines untimed]] {
   puts $channel [join $row \t]
 }
