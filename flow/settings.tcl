@@ -148,9 +148,10 @@ set eco_rounds 2
 # 25 ps, 7 ps above what the sign-off must keep, since in run r06 the sign-off read setup
 # 7 ps better than the flow's extracted layout (+44.1 ps against +37.1 ps)
 set eco_setup_margin 25
-# the 5 ps that the sign-off must keep at the fast corner, and the 0.6 ps by which it read
-# below the flow's extracted layout in run r06
-set eco_hold_margin 6
+# the 5 ps that the sign-off must keep at the fast corner, and the 2.5 ps by which it read
+# below the flow's extracted layout in run r13, at the program copies' write data (+4.0 ps
+# against +6.5 ps; on the sign-off's parasitics the flow's timer reads +4.1 ps)
+set eco_hold_margin 8
 
 # threshold voltage after routing
 # the eco stage's setup margin, for the same reason
