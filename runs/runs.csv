@@ -21,3 +21,7 @@ r08,78719,258.66x161.73,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pa
 r09,78719,258.66x161.73,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,59.3,,,23.6,231.8,0.0,1408-1409,not run,recovery.rst,final (GDS); sign-off slack electrical power clocks only,5.6,,,
 r10,78719,258.66x161.73,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,59.3,1.56,1.57,31.5,238.4,0.0,1408-1409,equivalent (sign-off equiv of release 1.2),recovery.rst,final (GDS),6.2,0,0,12644
 e01,79898,258.66x161.73,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,59.3,1.56,1.57,31.6,238.4,0.0,1408-1412,equivalent (sign-off equiv of the ECO configuration),eco_list_limit.rst,ECO on r10 (GDS),6.2,0,0,12655
+r11,81113,258.66x161.73,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,59.3,,,32.1,213.7,,,not run,clock_gating.rst,final (GDS); sign-off slack clocks power only,6.0,,,
+r12,76921,258.66x161.73,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,57.274,,,35.8,224.8,,,not run,clock_gating.rst,final (GDS); sign-off slack power only,6.3,,,
+r13,77109,258.66x161.73,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,57.11,,,32.8,234.1,0.0,1409-1410,equivalent (sign-off equiv),clock_gating.rst,final (GDS),4.0,0,0,12324
+r14,77109,258.66x161.73,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,57.11,1.54,1.56,32.8,234.1,0.0,1409-1410,equivalent (sign-off equiv),clock_gating.rst,final (GDS),6.6,0,0,12325
