@@ -2,20 +2,20 @@ name,figure,value
 rxe_engine,bench_cycles,40251
 rxe_engine,bench_step_cost_ratio,1.0211
 rxe_engine,bench_step_cost_ratio_backref,1.211
-rxe_engine,block_power_mw,9.44157
-rxe_engine,cell_area_um2,12643.6
+rxe_engine,block_power_mw,7.27012
+rxe_engine,cell_area_um2,12324.5
 rxe_engine,core_area_um2,41833.1
 rxe_engine,die_area_um2,43667.8
 rxe_engine,excepted_endpoints,402
 rxe_engine,exceptions,14
-rxe_engine,hold_slack_ns,0.006225
+rxe_engine,hold_slack_ns,0.006636
 rxe_engine,max_delays_ns,1
 rxe_engine,period_ns,1.25
-rxe_engine,power_mw,59.2756
-rxe_engine,setup_slack_ns,0.031495
-rxe_engine,synth_cells,78710
-rxe_engine,timed_endpoints,49078
-rxe_engine,wire_length_um,897721
+rxe_engine,power_mw,57.1104
+rxe_engine,setup_slack_ns,0.032774
+rxe_engine,synth_cells,77109
+rxe_engine,timed_endpoints,49174
+rxe_engine,wire_length_um,904855
 rxe_engine_eco,bench_cycles,40251
 rxe_engine_eco,bench_step_cost_ratio,1.0211
 rxe_engine_eco,bench_step_cost_ratio_backref,1.211
