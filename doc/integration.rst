@@ -7,26 +7,24 @@ must provide and what it receives. Formats and behaviour at the ports are in
 the interface manual (Pohutukawa-RXE interface), and the inside of the block
 is in the specification (Pohutukawa-RXE specification).
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 is release 1.2's layout with one functional ECO. At the ports only
-the result status changes: a window whose next list would hold more than 128
-threads now ends as *list limit* (8'h07) in place of *unverified* (8'h02)
-(Pohutukawa-RXE interface, Results). Pins, outline, abstract, supplies, clocks
-and budgets are those of release 1.2. The ECO added six scan flip-flops to the
-chains, so the chain order and lengths differ from release 1.2's, and the
-chip's patterns must come from release 1.3's chain file. The ECO's views are
-written by ``make eco-handoff`` into ``build/eco/list_limit/handoff/`` and read
-back by ``make eco-handoff-check`` (release record 1.3). Every figure below
-that release 1.3 did not change is release 1.2's.
+Release 1.4 is a new spin of the block from its RTL. Nothing changes at the
+ports: the pins, outline, abstract, supplies, clocks and budgets are those of
+release 1.2, and the result status *list limit* (8'h07) of release 1.3 is now
+in the RTL (Pohutukawa-RXE interface, Results). Inside, 44 more register
+groups stand behind clock gates, 366 in all, and the block's own power on the
+workload at SS fell from 9.453 mW (release 1.3) to 7.270 mW. The layout was
+placed and routed anew in the same outline, with the same macro places and
+pin order, so the chain order and lengths and the timing views are new, and
+the chip must take release 1.4's chain file and views (release record 1.4).
 
 Hand-off views
 --------------
 
 ``make handoff`` writes every view into ``build/handoff/`` from a clean
-checkout, and ``make eco-handoff`` those of the ECO layout. None of them is
-committed.
+checkout. None of them is committed.
 
 ====================================  ==========================================
 View                                  Contents
@@ -98,13 +96,17 @@ block and every pin on a port, reads the stack, the cell LEFs, the abstract
 and each view in its own session, constrains the ports in this way and
 compares the worst slack of each port group with the block's sign-off. The
 views are written with a gate's inputs that carry one signal timed one at a
-time, as the sign-off times them. On the layout of release 1.2 the views came
-within 1.62 ps of the sign-off's port slack on the optimistic side and
-0.69 ps on the pessimistic side, at every corner (release record 1.2), and on
-the ECO layout of release 1.3 within 1.62 ps and 0.67 ps (release record 1.3).
-The check fails beyond 2 ps either way. Each clock's root buffer stands at its
-pin, so the ``clk_core`` pin carries 2.51 fF at the slow corner (9.00 fF in
-release 1.1, whose root stood about 58 um of wire inside the block).
+time, as the sign-off times them. The check fails beyond 2 ps either way. On
+the layout of release 1.4 the views came within 0.43 ps of the sign-off's port
+slack either way at every corner but one: the slow view's ``res_ready`` hold
+is 3.27 ps below the worst path that the sign-off lists for that port, so the
+check failed. That view's path ends at the formatter's ``out_valid``, which
+the sign-off's list gives under another start point, and the flow's timer on
+the sign-off's parasitics puts it within 0.34 ps of the view (release record
+1.4). The view is on the safe side there. Each clock's root buffer stands at
+its pin, so the ``clk_core`` pin carries 2.47 fF at the slow corner in release
+1.4 (9.00 fF in release 1.1, whose root stood about 58 um of wire inside the
+block).
 
 Outline and pins
 ----------------
@@ -146,22 +148,28 @@ both, shift     10 ns       driven from their own pins by the tester
 The ``clk_core`` insertion delay is held to 350 ps so that the block lines up
 with the prefilter and the result merger. The chip balances its own tree
 against the insertion delays below, from the clock pin to the registers' and
-macros' clock pins, on the routed layout of release 1.2 (run r10; own clock
+macros' clock pins, on the routed layout of release 1.4 (run r14; own clock
 check, ``make checks-clock``; the lockup latch counts from the falling edge).
 Each clock's root buffer stands at its pin, so the chip's clock driver sees
-the root buffer's input and the short wire to it: 0.9 um on ``clk_core`` and
-29.0 um on ``clk_pb``.
+the root buffer's input and the short wire to it (0.9 um on ``clk_core`` and
+29.0 um on ``clk_pb`` in release 1.2).
 
-=============  ========  ==========  ==========  ==========  =========
-Clock          Corner    Sinks       Latest, ps  Earliest    Skew, ps
-=============  ========  ==========  ==========  ==========  =========
-``clk_core``   SS        10,562      274.5       243.7       30.7
-``clk_core``   TT        10,562      202.1       178.7       23.5
-``clk_core``   FF        10,562      162.2       141.4       20.7
-``clk_pb``     SS        737         128.0       120.5       7.5
-``clk_pb``     TT        737         92.8        87.5        5.3
-``clk_pb``     FF        737         74.4        69.1        5.3
-=============  ========  ==========  ==========  ==========  =========
+=============  ========  ==========  ======  ==========  ==========  =========
+Clock          Corner    Sinks       Gates   Latest, ps  Earliest    Skew, ps
+=============  ========  ==========  ======  ==========  ==========  =========
+``clk_core``   SS        10,569      358     272.9       226.5       46.4
+``clk_core``   TT        10,569      358     201.0       165.6       35.3
+``clk_core``   FF        10,569      358     160.8       129.8       31.0
+``clk_pb``     SS        737         8       135.0       125.2       9.8
+``clk_pb``     TT        737         8       99.5        93.6        5.9
+``clk_pb``     FF        737         8       79.7        74.7        5.1
+=============  ========  ==========  ======  ==========  ==========  =========
+
+The gates are the ``ICGx1_ASAP7_75t_R`` clock gates of the RTL. Their sinks
+count among the table's, and their branches are balanced against the free
+ones by the block's tree. The skew of ``clk_core`` at SS rose from 30.7 ps in
+release 1.3 to 46.4 ps, between gated and free branches. It is the block's own
+figure and needs nothing from the chip.
 
 Reset sequencing
 ~~~~~~~~~~~~~~~~
@@ -207,19 +215,20 @@ starts at (10, 10) um from the die's lower left corner, which puts 24 ``VDD``
 bumps (x 10 to 260, y 10 to 160) and 15 ``VSS`` bumps (x 35 to 235, y 35 to
 135) over the die. The sign-off's configuration lists the feed points that
 they give (544 on ``VDD`` and 405 on ``VSS``). On this assumption the
-layout of release 1.2 drops 1.56% on ``VDD`` and 1.57% on ``VSS`` at SS,
-against 2.5%. With one contact point at the centre of each bump instead, the drop read
+layout of release 1.4 drops 1.54% on ``VDD`` and 1.56% on ``VSS`` at SS,
+against 2.5% (1.56% and 1.57% in release 1.2). With one contact point at the centre of each bump instead, the drop read
 4.41% on ``VDD`` and 4.77% on ``VSS`` at placement in run p06c
 (``runs/place_feed.rst``, the frozen RTL in the outline of release 1.0), over
 the 2.5% budget, so the pads must reach the straps as assumed.
 
-On the testbench's workload at SS the block draws 59.3 mW (release 1.2). The
+On the testbench's workload at SS the block draws 57.1 mW (release 1.4). The
 macros take 49.8 mW of it: 27.0 mW are the specification's estimates (2 mW for
 each of the four ``fakeram7_128x64``, 4 mW for each of the four
 ``fakeram7_64x256`` and 3 mW for the ``fakeregfile_64x64``), and 22.8 mW are
-the macros' own Liberty power. The block's own 9.4 mW are 3.4 mW in the
-registers, 2.4 mW in the clock tree and 3.6 mW in the other logic. Leakage is
-1.5 mW, 1.16 mW of it in the macros. After routing, logic cells off the clock
+the macros' own Liberty power. The block's own 7.27 mW are 1.93 mW in the
+registers, 1.92 mW in the clock tree and 3.42 mW in the other logic and hold
+buffers (9.45 mW in release 1.3, before the new clock gates). Leakage is
+1.51 mW, 1.16 mW of it in the macros. After routing, logic cells off the clock
 nets were moved from the low to the regular threshold voltage as far as a
 25 ps setup guard allowed, and the netlist and views carry the moved cells. The
 macro figures are estimates, since the macros have typical views only.
@@ -231,8 +240,8 @@ the levels.
 Test
 ----
 
-Full scan in eight chains of 1,408 to 1,412 flip-flops (1,408 or 1,409 in
-release 1.2), entered at
+Full scan in eight chains of 1,409 or 1,410 flip-flops (release 1.4),
+entered at
 ``scan_in[7:0]`` and leaving at ``scan_out[7:0]``. ``scan_en`` must be held at
 1 during shift and at 0 in functional operation, where the sign-off's two
 modes hold it by case analysis. In shift both clocks run at 10 ns from their
@@ -247,8 +256,10 @@ inverted output, so every flip-flop inverts the data that it passes on, and
 the chip's pattern generator must allow for it. The file gives the inversion
 at each stage's input, counted from ``scan_in``. In release 1.2, 10,167 of
 the 11,257 links between flip-flops share a leaf buffer, chain 0's ``clk_pb``
-flip-flops are ordered among themselves ahead of the latch, and the shift mode
-signed off with +651.7 ps of setup at SS and +6.2 ps of hold at FF. The own
+flip-flops are ordered among themselves ahead of the latch. In release 1.4
+the shift mode signed off with +667.9 ps of setup at SS and +6.6 ps of hold at
+FF. Every clock gate's test enable is ``scan_en``, so every gated flip-flop
+shifts. The own
 scan check shifts a pattern through every chain of the final netlist in
 simulation. The synchronizer stages are not in the chains. The macros are not tested by
 scan.

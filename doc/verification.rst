@@ -654,13 +654,9 @@ From release 1.3 a window whose next list would hold more than 128 threads
 ends as *list limit* (8'h07) in place of *unverified* (8'h02), as the
 interface manual states (Pohutukawa-RXE interface, Results). Every window that
 the sections above describe as ending *unverified* at the list limit ends as
-*list limit* from that release. The bench, model and vector files of release
-1.2 stay frozen in the main tree. The ECO's bench, model and vectors are those
-files with the ECO's patches applied to a copy (``make eco-src``), and each
-run reads the copy's vector files through ``+cases``. The vector patch is
-written by the patched model (``make eco-cases-patch``), and
-``make eco-cases-check`` fails when it differs from what the model writes.
-The runs, stimulus and checks are otherwise those of release 1.2.
+*list limit* from that release. Release 1.3 carried the change as patches on
+a copy of the tree; from release 1.4 the RTL, model, bench and vectors hold
+it. The runs, stimulus and checks are otherwise those of release 1.2.
 
 Two new files run one hand-built program. Rule 0 holds 127 threads from the
 fifth byte of the window on, and a byte changes that count. ``J`` adds one
@@ -670,9 +666,16 @@ compares byte 0 at the next step, which lies beyond the history from byte 129
 on. ``Z`` matches. Rule 2 is unanchored and seeds the same threads on ``K``
 behind its restart, so that the restart's thread is the 129th, and rule 1
 matches on ``Z``. Bytes are counted from 0. ``directed`` reads
-``list_limit`` (41 windows) after ``directed``, and ``backpressure`` reads
-``list_limit_held`` (31 windows) after ``long`` and ``dedup_held``. No run was
-added.
+``list_limit`` (41 windows) and ``list_limit_last`` (11 windows) after
+``directed``, and ``backpressure`` reads ``list_limit_held`` (31 windows)
+after ``long`` and ``dedup_held``. No run was added.
+
+``list_limit_last`` puts the thread that meets the second empty backreference
+last in every full list, so that the merge walks it in the chunk that closes
+its step while the lanes already hold the next step's first slot. It is the
+only file in which the merge's cause carries another step's tag than the
+lanes' slot (seven windows), and it gives ``N`` alone, ``M`` (either status)
+and ``L`` and ``N`` in turn at steps of both parities.
 
 ===================  =========================================  =============
 File                 Case                                       Tags
@@ -842,3 +845,34 @@ The following is not covered:
 - The ``C`` lines pulse ``rst_core_n`` only, and no ``rst_pb_n`` variant was
   written. A window cut by that pin may end *aborted* (see Resets in
   mid-traffic), which the bench would accept.
+
+Clock gates
+-----------
+
+The clock gates of release 1.4 change no value that any unit reads, so the
+bench's figures stay those of release 1.3 (40,251 cycles of ``workload``,
+``step_cost_ratio`` 1.0211, ``step_cost_ratio_backref`` 1.211). Two own checks
+hold the change.
+
+``make lockstep`` runs each of the bench's twelve runs with the RTL of
+6765fa0, the last commit without the new gates, beside the current RTL,
+driven from the same ports. It compares every register of the two designs on
+the edge opposite its own, from the first edge after its domain's reset is
+known low, and fails on a register that differs, on a register that has no
+counterpart, on a run that does not finish and on a list line that it cannot
+read. ``tests/cases/lockstep_stale.txt`` maps the registers that moved into
+generate blocks and names 23 that may differ or have no counterpart, each
+with the reason that no reader sees the difference: gated registers that keep
+their last write between writes (the capture unit's write fields, the merge's
+tail words past the count), and gated registers that load in the power-up
+cycles where the base design holds x until its first write. A copy of the
+base RTL whose pending pointer in the formatter is written only on a match
+passes the bench and fails the check (``tests/test_lockstep.py``).
+
+``make gating-rule`` holds the register-bank table of a layout
+(``make register-banks``) to the rule of Power and clocking: every register
+bank of 8 bits or more that holds in at least half of the workload's cycles is
+gated or named as left ungated, every name still matches such a bank, and the
+netlist's gates are as many as the chapter states. It failed on release 1.3's
+table with 58 banks neither gated nor named, and passes on release 1.4's.
+``make signoff`` runs both.

@@ -25,6 +25,13 @@ Version  Commit   Verdict of the release run      Open items
                                                   three targeted ECO mutants survive, argued; SRAM
                                                   views typical only; drop assumes 16 um bump pads;
                                                   views func mode only (``release_1_3.rst``)
+1.4      d247db2  SIGNOFF FAIL, 28 passed, only   ``step_cost_ratio_backref`` 1.2110 against 1.05;
+                  the listed goal failed          read-back of the slow view's ``res_ready`` hold
+                                                  3.27 ps off; ``clk_core`` skew 46.4 ps over the
+                                                  specification's target of 30 ps; three targeted
+                                                  list-limit mutants survive, argued; SRAM views
+                                                  typical only; drop assumes 16 um bump pads; views
+                                                  func mode only (``release_1_4.rst``)
 =======  =======  ==============================  ====================================================
 
 Rebuilds
