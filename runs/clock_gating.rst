@@ -214,17 +214,17 @@ The layout settings are release 1.2's except where a row says otherwise. The
 flow figures are its final report, the sign-off figures the sign-off's
 ``slack`` and ``power``.
 
-=====  ===========================  =====  =========  ===============  ===============  ========  ==========
-Run    Change                       Gates  Synthesis  Flow setup SS /  Sign-off setup   Hold      Block
-                                           cells      hold FF (ps)     SS / hold FF     buffers   power mW
-=====  ===========================  =====  =========  ===============  ===============  ========  ==========
-r11    the folded RTL, no new gate  322    81,113     +24.5 / +6.8     +32.1 / +6.0     381       9.474
-r12    44 new gates and the step    367    76,921     +24.5 / +6.2     +35.8 / +6.3     480       7.445
+=====  ===========================  =====  =========  ===============  ================  ========  ==========
+Run    Change                       Gates  Synthesis  Flow setup SS /  Sign-off setup    Hold      Block
+                                           cells      hold FF (ps)     SS / hold FF      buffers   power mW
+=====  ===========================  =====  =========  ===============  ================  ========  ==========
+r11    the folded RTL, no new gate  322    81,113     +24.5 / +6.8     +32.1 / +6.0      381       9.474
+r12    44 new gates and the step    367    76,921     +24.5 / +6.2     +35.8 / +6.3      480       7.445
        fields' gate
-r13    the step fields' gate out    366    77,118     +24.5 / +6.5     +32.8 / **+4.0** 610       7.270
-r14    hold margin of the repair    366    77,118     +24.5 / +8.1     +32.8 / +6.6     614       7.270
+r13    the step fields' gate out    366    77,118     +24.5 / +6.5     +32.8 / **+4.0**  610       7.270
+r14    hold margin of the repair    366    77,118     +24.5 / +8.1     +32.8 / +6.6      614       7.270
        after routing 6 to 8 ps
-=====  ===========================  =====  =========  ===============  ===============  ========  ==========
+=====  ===========================  =====  =========  ===============  ================  ========  ==========
 
 Run r11 is the fresh spin of the folded RTL with no other change, the
 baseline of this record. Its sign-off ran only ``slack``, ``clocks`` and
