@@ -51,12 +51,13 @@ The table was made by
 
 .. code-block:: text
 
-   make register-banks BANKS_NETLIST=/var/cache/rxe/rel13/build/eco/list_limit/final/rxe_engine.v \
-     BANKS_SIGNOFF=/var/cache/rxe/rel13/build/signoff/rxe_engine_eco
+   make register-banks BANKS_NETLIST=REL13/build/eco/list_limit/final/rxe_engine.v \
+     BANKS_SIGNOFF=REL13/build/signoff/rxe_engine_eco
 
-which writes ``build/register_banks/register_banks.rst`` and one CSV row per
-bank (``register_banks.csv``, with the gates, cycle counts and both parts of
-the clock-pin estimate). It took 14 s.
+with REL13 the clean checkout of ec10d1c after its ``make signoff``. It writes
+``build/register_banks/register_banks.rst`` and one CSV row per bank
+(``register_banks.csv``, with the gates, cycle counts and both parts of the
+clock-pin estimate), and took 14 s.
 
 Register banks
 ~~~~~~~~~~~~~~
