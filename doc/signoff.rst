@@ -26,8 +26,20 @@ Target                      Check                  Limit
 ``checks-xprop``            reset from X, RTL      no unknown control output
 ``checks-xprop-netlist``    reset from X, netlist  no unknown control output
 ``checks-scan``             scan shift             every chain shifts at its length
+``lockstep``                registers against the  every register equal in every
+                            RTL before the gates   cycle, but those listed
+``gating-rule``             register banks and     the rule and gate count of
+                            clock gates            Power and clocking
 ``checks-test``             the tests of these     all pass
 ==========================  =====================  ================================
+
+``lockstep`` and ``gating-rule`` are shown to fail by ``tests/test_lockstep.py``
+and ``tests/test_gating_rule.py``, and are described in Verification, Clock
+gates. ``gating-rule`` reads the register-bank table of ``register-banks``,
+which needs the sign-off's power table and activity, so ``make signoff`` runs
+both after the sign-off. ``gate-slack`` and ``timing-gap`` report the clock
+gates' enable slack and the flow's timing against the sign-off's, and judge
+nothing but that they ran.
 
 Hold buffers
 ------------
