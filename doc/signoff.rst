@@ -38,8 +38,9 @@ and ``tests/test_gating_rule.py``, and are described in Verification, Clock
 gates. ``gating-rule`` reads the register-bank table of ``register-banks``,
 which needs the sign-off's power table and activity, so ``make signoff`` runs
 both after the sign-off. ``gate-slack`` and ``timing-gap`` report the clock
-gates' enable slack and the flow's timing against the sign-off's, and judge
-nothing but that they ran.
+gates' enable slack and the flow's timing against the sign-off's. They set no
+limit, and fail only when a gate's enable has no setup check or an input is
+missing.
 
 Hold buffers
 ------------
