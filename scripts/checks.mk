@@ -156,6 +156,27 @@ lockstep: $(CHECKS)/cells/cells.v
 	python3 scripts/lockstep.py run --out $(LOCKSTEP_OUT) --timeout $(LOCKSTEP_TIMEOUT_S) $(if $(LOCKSTEP_RUNS),--only $(LOCKSTEP_RUNS)) \
 	  --sim "$(call sim_beside,rxe_engine_tb,$(LOCKSTEP_OUT)/sources.f,$(CHECKS)/cells/cells.v,rxe_lockstep)"
 
+# the core's cycles by cause (tb/rxe_cycle_causes.sv beside the bench) on the backreference run and the
+# workload, tabulated per rule of the timed files by scripts/cycle_causes.py
+CAUSES_OUT ?= build/cycle_causes
+
+.PHONY: cycle-causes
+cycle-causes: $(CHECKS)/cells/cells.v
+	@mkdir -p $(CAUSES_OUT)
+	@printf '%s\n' $(RTL) $(MACRO_MODELS) tb/rxe_engine_tb.sv tb/rxe_cycle_causes.sv > $(CAUSES_OUT)/sources.f
+	$(call sim_beside,rxe_engine_tb,$(CAUSES_OUT)/sources.f,$(CHECKS)/cells/cells.v,rxe_cycle_causes) \
+	  +test=backref > $(CAUSES_OUT)/backref.log 2>&1; grep "^FIGURE\| PASS$$\| FAIL$$" $(CAUSES_OUT)/backref.log
+	$(call sim_beside,rxe_engine_tb,$(CAUSES_OUT)/sources.f,$(CHECKS)/cells/cells.v,rxe_cycle_causes) \
+	  +test=workload > $(CAUSES_OUT)/workload.log 2>&1; grep "^FIGURE\| PASS$$\| FAIL$$" $(CAUSES_OUT)/workload.log
+	python3 scripts/cycle_causes.py $(CAUSES_OUT)/backref.log --file backref_timed.vec --out $(CAUSES_OUT)/backref_timed.rst
+	python3 scripts/cycle_causes.py $(CAUSES_OUT)/workload.log --file workload.vec --out $(CAUSES_OUT)/workload.rst
+
+# predicted cycles of the timed files for lanes of several widths, from the model's lists
+.PHONY: predict-throughput
+predict-throughput:
+	PYTHONPATH=. python3 scripts/predict_throughput.py --file backref_timed
+	PYTHONPATH=. python3 scripts/predict_throughput.py --file workload --widths 2,5
+
 # the register-bank table of a layout held to the gating rule and gate count of Power and clocking
 .PHONY: gating-rule
 gating-rule:
