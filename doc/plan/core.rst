@@ -86,19 +86,30 @@ closure from the target to the first entry with its last flag, or to address
 computed from the last flags of its copy of the epsilon region, so the lane
 knows the length of each segment without reading the entries.
 
-Each lane passes at most two candidates a cycle: two consecutive entries of
-one closure, or a single candidate beside a closure entry. Two closure entries
-of different segments take two cycles. The entries come from the merge's pair
-port, which returns entries x and x + 1 through one 16-to-1 multiplexer over
-the even entries and one over the odd entries. The restart thread passes up to
-four entries a cycle through a port that reads four consecutive entries, one
-from each group of entries with equal address modulo 4.
+Each lane passes at most five candidates a cycle: the next successors of its
+thread in segment order, of which the entries of at most one closure. A lane
+thus passes every successor of a thread in its first EX cycle when the thread
+has at most five successors and at most one of its segments is a closure; a
+closure of more than five entries, or a second closure segment, goes on in
+the lane's next cycle, five candidates at a time. Every thread of the bench's
+rules has at most one closure segment, and the longest closure of its
+programs has five entries (``\w`` and the word characters of the workload).
+The entries come from the merge's lane port, which returns the five
+consecutive entries x to x + 4: the 32 entries form eight groups of equal
+address modulo 8, each group gives its entry at or after x through one 4-to-1
+multiplexer, and each of the five outputs picks its group through one 8-to-1
+multiplexer. A candidate whose entry lies past the closure's end, or past
+address 127, is not valid. The restart thread passes up to four entries a
+cycle through a port that reads four consecutive entries, one from each group
+of entries with equal address modulo 4.
 
 Lanes pass their candidates in order: a lane passes in a cycle only when every
 earlier lane of the slot finishes in that cycle or has finished before, and
 the restart thread passes only after lane 3. The candidates of one cycle form
-a chunk of 12 positions, two for each lane and four for the restart thread,
-in list order.
+a chunk of 24 positions, five for each lane (positions 5l to 5l + 4 for lane
+l) and four for the restart thread (20 to 23), in list order. A lane's
+positions are filled from its first one, so the position of a candidate tells
+its lane and its order.
 
 A lane reads its thread's capture vector while the thread is in IF, so the
 vector of the read made in the cycle of ``advance`` arrives in the thread's
@@ -161,7 +172,7 @@ entry's own saves and the instruction's save, and its result enters the
 position's ``empty`` bit when EP takes the chunk. A candidate carries the
 epsilon index of its entry instead of the entry's group and ``empty`` fields,
 and the merge reads those two from its copy of the epsilon table, so the
-lanes' pair ports and the restart port need not carry them.
+lanes' ports and the restart port need not carry them.
 
 A position whose backreference group is empty is replaced by the closure named
 by its ``empty`` field. A walker reads one entry of that closure per two
@@ -173,8 +184,8 @@ takes the slots from the lane's capture-data register, valid from the
 chunk's second EP cycle on, or from all ones for a restart position or
 vector 0, and applies the instruction's save and the outer and inner
 entries' saves. The walker borrows
-lane 0's pair port, which is free because EX cannot pass a chunk while EP
-walks.
+the first output of lane 0's port, which is free because EX cannot pass a
+chunk while EP walks.
 
 A candidate at an address that is not live is dropped when the next list's
 address bitmap has its address, or an earlier position of the chunk has the
@@ -313,10 +324,17 @@ Queues
 Queue              Depth     Derivation
 =================  ========  =================================================
 survivor queue     16        EP places a chunk in one cycle only when its
-                             remaining positions plus the close marker fit;
-                             a chunk has 12 positions, and DP drains 4 a
-                             cycle, so 16 entries let EP place a full chunk
-                             while DP works on the previous one
+                             remaining candidates plus the close marker fit,
+                             and places the part before the cut otherwise; DP
+                             drains 4 a cycle, and a step with T threads
+                             leaves about T survivors, so 16 entries hold
+                             the three cycles of DP behind a chunk of up to
+                             12 candidates; a chunk has 24 positions but
+                             seldom more than 10 candidates (four lanes that
+                             each pass a closure of five entries and the
+                             restart thread), and one with more is placed
+                             over two cycles, which is a cycle that DP needs
+                             anyway
 packed-word queue  4 words   DP writes at most 2 words a cycle (a whole word
                              and the flushed tail at a close) and takes
                              entries only when 2 places are free, LW drains
@@ -327,7 +345,9 @@ pending pairs      4         the marked entries that DP keeps in one cycle
 
 A deeper survivor queue only moves a backlog from the lanes to the queue: the
 survivors of a list that forks from 64 into 128 threads need 32 cycles of DP
-whatever the depth.
+whatever the depth. The wider lanes change none of the depths: they let EX
+pass a word's successors as fast as DP takes them, and DP's rate of four
+entries a cycle is the cost formula's rate of four threads a cycle.
 
 Holds
 ~~~~~
@@ -425,6 +445,20 @@ compared with each other and with p and p + 1 in parallel with the lanes'
 walk, so a position adds only the lookup of its entry's group (32-to-1 from
 the candidate's index), an 8-to-1 select of those results and its saves.
 
+The lanes' ports keep EX's depth: the port's address is the closure's target
+or the lane's walk offset, as before, and its 4-to-1 and 8-to-1 multiplexers
+stand in for the pair port's 16-to-1 multiplexer and its swap. A lane
+position picks its candidate among the stay candidate, the direct targets and
+three outputs of the port, by the sizes of the segments before it, which come
+from the closure lengths beside the port's read. In EP the 24 positions keep
+the structure of the 12: each position's lookups run in parallel, the
+compare with the earlier positions is an OR of up to 23 compares, and the
+survivor ranks and the cut come from trees one level deeper; the survivor
+queue's slots each select from 24 positions by rank. Neither the dedup test
+with the slot packing of DP nor the six stages from list read to next-list
+write change: DP still takes and checks four entries a cycle, and a thread's
+step still takes at most six cycles, one in each stage.
+
 Placement at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, a 5%
 derate and 38 ps of uncertainty meets the 1.25 ns period after the flow's
 repair. Three placements (``make place``) of the RTL with the tests in EX left
@@ -464,13 +498,27 @@ the epsilon entries sit behind clock gates of their own, so their flip-flops
 need no hold multiplexers. The early registers of the lanes add 1,024
 flip-flops to the capture unit. The whole engine comes to about 78,700 cells,
 of which 11,300 are flip-flops, in the synthesis of the last placement above.
+Lanes of five candidates a cycle are planned at about 12,000 more cells: the
+twelve more positions of EP (their lookups, compares, chunk registers and
+tests, and the survivor queue's selects), four lane ports of five entries in
+place of the pair ports, and the lanes' position selects.
 
 Throughput
 ~~~~~~~~~~
 
-On the workload of the testbench the core takes 40,251 core cycles against a
-cost sum of 39,418, a step cost ratio of 1.021. On the timed backreference
-file it takes 17,372 cycles against a cost sum of 14,345, a ratio of 1.211
-(bench run ``backref``). The window of ``(\w+) \1`` alone takes 5,570
-cycles against a cost of 2,529 in the same run, and its EX often waits for
-lanes that pass their successors over two cycles.
+On the workload of the testbench the core took 40,251 core cycles against a
+cost sum of 39,418, a step cost ratio of 1.021, and on the timed
+backreference file 17,372 cycles against a cost sum of 14,345, a ratio of
+1.211 (bench runs ``workload`` and ``backref``, lanes of two candidates a
+cycle). The window of ``(\w+) \1`` took 5,570 cycles against a cost of
+2,529, of which EX held 2,978 cycles for lanes that passed a thread's five
+successors (the closure of ``\w``) over three cycles.
+
+With five candidates a lane, a bound from the model's lists that counts each
+step at the largest of its list reads, its slots in EX and DP's four entries a
+cycle (``make predict-throughput``) gives 14,789 cycles on the timed
+backreference file, a ratio of 1.031, and 40,065 on the workload, 1.016, the
+same as at two candidates. The bound gives 17,373 cycles at two candidates,
+within one cycle of the bench. The prediction for the bench is therefore
+about 1.03 on the backreference file and 1.021 on the workload; the
+capture reads that IF cannot make and EP's cut add to the bound.
