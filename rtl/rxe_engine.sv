@@ -202,12 +202,12 @@ module rxe_engine
   logic         lane_read_need [4];
   logic         lane_allow [4];
   logic         lane_first_emit [4];
-  cand_t        lane_cand [4][2];
+  cand_t        lane_cand [4][LANE_WIDTH];
   logic [3:0]   lane_islot [4];
   logic         lane_backref [4];
   logic [2:0]   lane_group [4];
   logic [6:0]   lane_table_addr [4];
-  entry_t       lane_table_entry [4][2];
+  entry_t       lane_table_entry [4][LANE_WIDTH];
   logic [6:0]   lane_length_addr [4][2];
   logic [5:0]   lane_length [4][2];
 

@@ -12,7 +12,7 @@ module rxe_ordered_merge
 
   // epsilon table reads of EX
   input  logic [6:0]    lane_table_addr [4],
-  output entry_t        lane_table_entry [4][2],
+  output entry_t        lane_table_entry [4][LANE_WIDTH],
   input  logic [6:0]    restart_table_addr,
   output entry_t        restart_table_entry [4],
   input  logic [6:0]    lane_length_addr [4][2],
@@ -151,21 +151,23 @@ module rxe_ordered_merge
     restart_length = closure_length[restart_length_addr[4:0]];
   end
 
-  // pair ports and the restart port
+  // lane ports and the restart port
+  // a lane port reads entries x to x + 4 from eight groups of equal address modulo 8
   logic [6:0] pair_addr [4];
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      logic [3:0] even_row;
-      logic [3:0] odd_row;
-      entry_t     even_entry;
-      entry_t     odd_entry;
-      even_row = pair_addr[lane][4:1] + 4'(pair_addr[lane][0]);
-      odd_row = pair_addr[lane][4:1];
-      even_entry = table_entry[{even_row, 1'b0}];
-      odd_entry = table_entry[{odd_row, 1'b1}];
-      lane_table_entry[lane][0] = pair_addr[lane][0] ? odd_entry : even_entry;
-      lane_table_entry[lane][1] = pair_addr[lane][0] ? even_entry : odd_entry;
+      entry_t by_group [8];
+      for (int group = 0; group < 8; group++) begin
+        logic [2:0] ahead;
+        logic [4:0] index;
+        ahead = 3'(group) - pair_addr[lane][2:0];
+        index = pair_addr[lane][4:0] + 5'(ahead);
+        by_group[group] = table_entry[{index[4:3], 3'(group)}];
+      end
+      for (int index = 0; index < LANE_WIDTH; index++) begin
+        lane_table_entry[lane][index] = by_group[3'(pair_addr[lane][2:0] + 3'(index))];
+      end
     end
   end
 
@@ -226,6 +228,17 @@ module rxe_ordered_merge
     return vector[16*slot +: 16];
   endfunction
 
+  function automatic logic [1:0] lane_of(logic [4:0] pos);
+    logic [1:0] lane;
+    lane = 2'd3;
+    for (int other = 2; other >= 0; other--) begin
+      if (pos < 5'(LANE_WIDTH * (other + 1))) begin
+        lane = 2'(other);
+      end
+    end
+    return lane;
+  endfunction
+
   // EX: tests of the chunk that the lanes pass, whose results EP takes with it
   // a lane's vector is the bank's read data in the cycle it arrives and its early register after
 
@@ -279,9 +292,9 @@ module rxe_ordered_merge
       logic        isave;
       logic [3:0]  islot;
       group = table_entry[chunk_cand[pos].index].group;
-      test = group_test[pos < RESTART_BASE ? pos / 2 : 4][group];
+      test = group_test[pos < RESTART_BASE ? pos / LANE_WIDTH : 4][group];
       isave = chunk_cand[pos].isave && pos < RESTART_BASE;
-      islot = chunk_lane_islot[pos / 2 % 4];
+      islot = chunk_lane_islot[pos / LANE_WIDTH % 4];
       start_from = 2'd0;
       finish_from = 2'd0;
       if (isave && islot == {group, 1'b0}) begin
@@ -389,11 +402,11 @@ module rxe_ordered_merge
   always_comb begin
     for (int pos = 0; pos < POSITIONS; pos++) begin
       case (ep_cand[pos].cond)
-        COND_PASS: cond_ok[pos] = pos < RESTART_BASE && outcome[pos / 2 % 4] == OUTCOME_PASS;
-        COND_STAY: cond_ok[pos] = pos < RESTART_BASE && outcome[pos / 2 % 4] == OUTCOME_STAY;
+        COND_PASS: cond_ok[pos] = pos < RESTART_BASE && outcome[pos / LANE_WIDTH % 4] == OUTCOME_PASS;
+        COND_STAY: cond_ok[pos] = pos < RESTART_BASE && outcome[pos / LANE_WIDTH % 4] == OUTCOME_STAY;
         default:   cond_ok[pos] = 1'b1;
       endcase
-      need[pos] = ep_valid && ep_cand[pos].valid && ep_emit[pos < RESTART_BASE ? pos / 2 : 4] && !done[pos] && cond_ok[pos];
+      need[pos] = ep_valid && ep_cand[pos].valid && ep_emit[pos < RESTART_BASE ? pos / LANE_WIDTH : 4] && !done[pos] && cond_ok[pos];
       copy_capable[pos] = ep_cand[pos].saves != '0 || (ep_cand[pos].isave && pos < RESTART_BASE);
     end
   end
@@ -418,7 +431,7 @@ module rxe_ordered_merge
 
   // empty-group walker
   logic        walk_active;
-  logic [3:0]  walk_pos;
+  logic [4:0]  walk_pos;
   logic [6:0]  walk_addr;
   logic [15:0] walk_saves;
   logic [6:0]  walk_passed;
@@ -426,7 +439,7 @@ module rxe_ordered_merge
 
   logic [POSITIONS-1:0] blocked;
   logic                 has_empty;
-  logic [3:0]           empty_pos;
+  logic [4:0]           empty_pos;
   logic                 earlier_need;
 
   always_comb begin
@@ -435,12 +448,12 @@ module rxe_ordered_merge
     for (int pos = POSITIONS - 1; pos >= 0; pos--) begin
       if (need[pos] && empty[pos]) begin
         has_empty = 1'b1;
-        empty_pos = 4'(pos);
+        empty_pos = 5'(pos);
       end
     end
     earlier_need = 1'b0;
     for (int pos = 0; pos < POSITIONS; pos++) begin
-      if (has_empty && 4'(pos) < empty_pos && need[pos]) begin
+      if (has_empty && 5'(pos) < empty_pos && need[pos]) begin
         earlier_need = 1'b1;
       end
     end
@@ -452,7 +465,7 @@ module rxe_ordered_merge
     empty_before = 1'b0;
     for (int pos = 0; pos < POSITIONS; pos++) begin
       empty_before = empty_before || (need[pos] && empty[pos]);
-      blocked[pos] = walk_active ? 4'(pos) > walk_pos : empty_before;
+      blocked[pos] = walk_active ? 5'(pos) > walk_pos : empty_before;
     end
   end
 
@@ -466,8 +479,8 @@ module rxe_ordered_merge
 
   assign run = ep_valid;
   // walk_pos never passes the last position, and the zero padding keeps the read defined for every code
-  logic [15:0] done_padded;
-  assign done_padded = 16'(done);
+  logic [31:0] done_padded;
+  assign done_padded = 32'(done);
   assign walk_fetch = run && !walk_fetched
       && ((has_empty && !earlier_need && !walk_active) || (walk_active && done_padded[walk_pos]));
   assign walk_step = run && walk_fetched;
@@ -524,9 +537,9 @@ module rxe_ordered_merge
 
   always_comb begin
     logic [255:0] vector;
-    vector = walk_pos < 4'(RESTART_BASE) ? lane_vector[walk_pos[2:1]] : '1;
+    vector = walk_pos < 5'(RESTART_BASE) ? lane_vector[lane_of(walk_pos)] : '1;
     test_empty = group_empty(vector, walk_entry.group, walk_saves | walk_entry.saves,
-        walk_isave && walk_pos < 4'(RESTART_BASE), ep_lane_islot[walk_pos[2:1]], ep_position);
+        walk_isave && walk_pos < 5'(RESTART_BASE), ep_lane_islot[lane_of(walk_pos)], ep_position);
   end
 
   cand_t walk_cand;
@@ -625,43 +638,37 @@ module rxe_ordered_merge
   logic [POSITIONS-1:0] room_ok;
   logic [1:0]           copy_slot [POSITIONS];
 
-  function automatic logic [POSITIONS-1:0][3:0] count_through(logic [POSITIONS-1:0] bits);
-    logic [POSITIONS-1:0][3:0] result;
-    logic [3:0] pair_before [POSITIONS / 2];
-    logic [1:0] pair_sum [POSITIONS / 2];
-    for (int pair = 0; pair < POSITIONS / 2; pair++) begin
-      pair_sum[pair] = 2'(bits[2 * pair]) + 2'(bits[2 * pair + 1]);
+  // running counts as a prefix tree, so the cut and the ranks stay a few adders deep
+  function automatic logic [POSITIONS-1:0][4:0] count_through(logic [POSITIONS-1:0] bits);
+    logic [POSITIONS-1:0][4:0] result;
+    for (int pos = 0; pos < POSITIONS; pos++) begin
+      result[pos] = 5'(bits[pos]);
     end
-    pair_before[0] = '0;
-    pair_before[1] = 4'(pair_sum[0]);
-    pair_before[2] = 4'(pair_sum[0]) + 4'(pair_sum[1]);
-    pair_before[3] = pair_before[2] + 4'(pair_sum[2]);
-    pair_before[4] = pair_before[2] + (4'(pair_sum[2]) + 4'(pair_sum[3]));
-    pair_before[5] = pair_before[4] + 4'(pair_sum[4]);
-    for (int pair = 0; pair < POSITIONS / 2; pair++) begin
-      result[2 * pair] = pair_before[pair] + 4'(bits[2 * pair]);
-      result[2 * pair + 1] = pair_before[pair] + 4'(pair_sum[pair]);
+    for (int span = 1; span < POSITIONS; span = span * 2) begin
+      for (int pos = POSITIONS - 1; pos >= span; pos--) begin
+        result[pos] = result[pos] + result[pos - span];
+      end
     end
     return result;
   endfunction
 
   always_comb begin
-    logic [POSITIONS-1:0][3:0] needed;
-    logic [POSITIONS-1:0][3:0] copies;
+    logic [POSITIONS-1:0][4:0] needed;
+    logic [POSITIONS-1:0][4:0] copies;
     needed = count_through(eligible);
     copies = count_through(eligible & copy_capable);
     for (int pos = 0; pos < POSITIONS; pos++) begin
-      room_ok[pos] = 5'(needed[pos]) < queue_room && copies[pos] <= 4'(avail_count);
-      copy_slot[pos] = 2'(copies[pos] - 4'd1);
+      room_ok[pos] = needed[pos] < queue_room && copies[pos] <= 5'(avail_count);
+      copy_slot[pos] = 2'(copies[pos] - 5'd1);
     end
   end
 
   // ranks of the survivors
-  logic [3:0] survive_rank [POSITIONS];
-  logic [3:0] survive_total;
+  logic [4:0] survive_rank [POSITIONS];
+  logic [4:0] survive_total;
 
   always_comb begin
-    logic [POSITIONS-1:0][3:0] through;
+    logic [POSITIONS-1:0][4:0] through;
     through = count_through(survive);
     survive_rank[0] = '0;
     for (int pos = 1; pos < POSITIONS; pos++) begin
@@ -678,7 +685,7 @@ module rxe_ordered_merge
 
   logic [POSITIONS-1:0] place_survivor;
   logic [POSITIONS-1:0] place_copy;
-  logic [3:0]           placed_count;
+  logic [4:0]           placed_count;
   logic                 complete;
 
   // every survivor up to the cut is placed, so the count of the placed ones is the rank of
@@ -754,9 +761,9 @@ module rxe_ordered_merge
         copy_here[bank][pos] = eligible[pos] && copy_capable[pos] && room_ok[pos]
             && alloc_ok[bank] && avail_bank[copy_slot[pos]] == 2'(bank);
         if (copy_here[bank][pos]) begin
-          copy_source[bank] = pos < RESTART_BASE ? 3'(pos / 2) : 3'd4;
+          copy_source[bank] = pos < RESTART_BASE ? 3'(pos / LANE_WIDTH) : 3'd4;
           copy_isave[bank] = ep_cand[pos].isave && pos < RESTART_BASE;
-          copy_islot[bank] = ep_lane_islot[pos / 2 % 4];
+          copy_islot[bank] = ep_lane_islot[pos / LANE_WIDTH % 4];
           copy_saves[bank] = ep_cand[pos].saves;
         end
         if (copy_here[bank][pos] && place_copy[pos]) begin
@@ -785,7 +792,7 @@ module rxe_ordered_merge
     for (int lane = 0; lane < 4; lane++) begin
       mark_lane[lane] = 1'b0;
       mark_ptr[lane] = ep_lane_ptr[lane];
-      for (int pos = 2 * lane; pos < 2 * lane + 2; pos++) begin
+      for (int pos = LANE_WIDTH * lane; pos < LANE_WIDTH * (lane + 1); pos++) begin
         if (place_survivor[pos] && !copy_capable[pos]) begin
           mark_lane[lane] = 1'b1;
         end
@@ -804,7 +811,7 @@ module rxe_ordered_merge
       if (copy_capable[pos]) begin
         entry_of[pos].ptr = {avail_bank[copy_slot[pos]], alloc_index[avail_bank[copy_slot[pos]]]};
       end else if (pos < RESTART_BASE) begin
-        entry_of[pos].ptr = ep_lane_ptr[pos / 2];
+        entry_of[pos].ptr = ep_lane_ptr[pos / LANE_WIDTH];
       end else begin
         entry_of[pos].ptr = '0;
       end
@@ -812,10 +819,11 @@ module rxe_ordered_merge
   end
 
   logic       push_close;
-  logic [3:0] push_count;
+  logic [4:0] push_count;
 
+  // a chunk's survivors and its close marker fill at most the room, so 16 can be pushed at once
   assign push_close = complete && ep_close;
-  assign push_count = placed_count + 4'(push_close);
+  assign push_count = placed_count + 5'(push_close);
 
   // slot q takes the survivor whose rank is q - tail, which is known from the registers
   always_ff @(posedge clk) begin
@@ -823,11 +831,11 @@ module rxe_ordered_merge
       logic [3:0] offset;
       offset = 4'(slot) - queue_tail;
       for (int pos = 0; pos < POSITIONS; pos++) begin
-        if (place_survivor[pos] && survive_rank[pos] == offset) begin
+        if (place_survivor[pos] && survive_rank[pos] == 5'(offset)) begin
           queue[slot] <= entry_of[pos];
         end
       end
-      if (push_close && placed_count == offset) begin
+      if (push_close && placed_count == 5'(offset)) begin
         queue[slot] <= '{close: 1'b1, check: 1'b0, ptr: '0, pc: '0};
       end
     end
@@ -1254,7 +1262,7 @@ module rxe_ordered_merge
       queue_count <= '0;
     end else begin
       queue_head <= queue_head + 4'(take_count);
-      queue_tail <= queue_tail + push_count;
+      queue_tail <= queue_tail + 4'(push_count);
       queue_count <= queue_count + 5'(push_count) - 5'(take_count);
     end
   end

@@ -1,9 +1,10 @@
 package rxe_pkg;
 
   localparam int LANES = 4;
-  localparam int POSITIONS = 12;
-  localparam int RESTART_BASE = 8;
+  localparam int LANE_WIDTH = 5;
+  localparam int RESTART_BASE = LANES * LANE_WIDTH;
   localparam int RESTART_WIDTH = 4;
+  localparam int POSITIONS = RESTART_BASE + RESTART_WIDTH;
   localparam int EPSILON_BASE = 96;
   localparam int EPSILON_ENTRIES = 32;
   localparam int SLOTS = 16;

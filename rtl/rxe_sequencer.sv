@@ -63,7 +63,7 @@ module rxe_sequencer
   input  logic         lane_read_need [4],
   output logic         lane_allow [4],
   input  logic         lane_first_emit [4],
-  input  cand_t        lane_cand [4][2],
+  input  cand_t        lane_cand [4][LANE_WIDTH],
   input  logic [3:0]   lane_islot [4],
   input  logic         lane_backref [4],
   input  logic [2:0]   lane_group [4],
@@ -267,8 +267,8 @@ module rxe_sequencer
   // chunk to EP
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      for (int index = 0; index < 2; index++) begin
-        chunk_cand[2 * lane + index] = lane_cand[lane][index];
+      for (int index = 0; index < LANE_WIDTH; index++) begin
+        chunk_cand[LANE_WIDTH * lane + index] = lane_cand[lane][index];
       end
       chunk_lane_ptr[lane] = lane_ptr[lane];
       chunk_lane_islot[lane] = lane_islot[lane];

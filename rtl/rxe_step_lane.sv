@@ -31,9 +31,9 @@ module rxe_step_lane
   output logic [6:0]   length_addr [2],
   input  logic [5:0]   length [2],
   output logic [6:0]   table_addr,
-  input  entry_t       table_entry [2],
+  input  entry_t       table_entry [LANE_WIDTH],
 
-  output cand_t        cand [2],
+  output cand_t        cand [LANE_WIDTH],
   output logic [3:0]   islot,
   output logic         backref_source,
   output logic [2:0]   backref_group
@@ -168,51 +168,97 @@ module rxe_step_lane
     endcase
   endfunction
 
+  // a cycle passes the segments in order up to LANE_WIDTH candidates, and the entries of one
+  // closure at most, so a second closure or the rest of a long one waits for the next cycle
   logic [1:0] first_seg;
   logic [6:0] first_offset;
-  logic [1:0] second_seg;
-  logic       first_end;
-  logic       second_same;
-  logic       second_next;
-  logic       second_valid;
-  logic       second_end;
+  logic [1:0] port_seg;
+  logic [6:0] port_offset;
+  logic [2:0] port_at;
+  logic [2:0] port_count;
+  logic [2:0] direct_at [3];
+  logic [2:0] direct_used;
   logic [1:0] next_seg;
   logic [6:0] next_offset;
 
   always_comb begin
+    logic [1:0] seg;
+    logic [6:0] offset;
+    logic [3:0] at;
+    logic       stop;
+    logic       closure_taken;
+    logic [7:0] remaining;
+
     first_seg = started ? seg_reg : first_present;
     first_offset = started ? offset_reg : '0;
-    second_seg = next_present(first_seg, shape);
-    first_end = first_offset + 7'd1 >= size_now[first_seg];
-    second_same = !first_end;
-    second_next = first_end && second_seg != 2'd3 && (direct[second_seg] || direct[first_seg]);
-    second_valid = second_same || second_next;
-    if (second_same) begin
-      second_end = first_offset + 7'd2 >= size_now[first_seg];
-    end else if (second_next) begin
-      second_end = size_now[second_seg] == 7'd1;
-    end else begin
-      second_end = 1'b1;
+    port_at = '0;
+    port_count = '0;
+    direct_used = '0;
+    for (int index = 0; index < 3; index++) begin
+      direct_at[index] = '0;
     end
+    next_seg = 2'd3;
+    next_offset = '0;
 
-    if (second_same && !second_end) begin
-      next_seg = first_seg;
-      next_offset = first_offset + 7'd2;
-    end else if (second_same) begin
-      next_seg = second_seg;
-      next_offset = '0;
-    end else if (second_next && !second_end) begin
-      next_seg = second_seg;
-      next_offset = 7'd1;
-    end else if (second_next) begin
-      next_seg = next_present(second_seg, shape);
-      next_offset = '0;
-    end else begin
-      next_seg = second_seg;
+    seg = first_seg;
+    offset = first_offset;
+    at = '0;
+    stop = 1'b0;
+    closure_taken = 1'b0;
+    for (int round = 0; round < 3; round++) begin
+      if (!stop && seg != 2'd3) begin
+        remaining = 8'(size_now[seg]) - 8'(offset);
+        if (!direct[seg] && closure_taken) begin
+          stop = 1'b1;
+          next_seg = seg;
+          next_offset = offset;
+        end else if (8'(at) + remaining > 8'(LANE_WIDTH)) begin
+          // the closure goes on in the next cycle
+          if (!direct[seg]) begin
+            port_at = 3'(at);
+            port_count = 3'(LANE_WIDTH - at);
+          end
+          stop = 1'b1;
+          next_seg = seg;
+          next_offset = offset + 7'(LANE_WIDTH - at);
+        end else begin
+          if (!direct[seg]) begin
+            closure_taken = 1'b1;
+            port_at = 3'(at);
+            port_count = 3'(remaining);
+          end else begin
+            direct_used[round] = 1'b1;
+            direct_at[round] = 3'(at);
+          end
+          at = at + 4'(remaining);
+          seg = next_present(seg, shape);
+          offset = '0;
+        end
+      end
+    end
+    if (!stop) begin
+      next_seg = 2'd3;
       next_offset = '0;
     end
+  end
 
-    table_addr = direct[first_seg] ? target[second_seg] : target[first_seg] + first_offset;
+  // the port reads the first closure of the walk, which the program word alone names, so the
+  // lengths stay off the port's address; with no closure it reads a target that nobody takes
+  logic [1:0] walk_seg [3];
+
+  always_comb begin
+    walk_seg[0] = first_seg;
+    walk_seg[1] = next_present(first_seg, shape);
+    walk_seg[2] = next_present(walk_seg[1], shape);
+    if (!direct[walk_seg[0]]) begin
+      port_seg = walk_seg[0];
+    end else if (!direct[walk_seg[1]]) begin
+      port_seg = walk_seg[1];
+    end else begin
+      port_seg = walk_seg[2];
+    end
+    port_offset = port_seg == first_seg ? first_offset : '0;
+    table_addr = port_seg == 2'd3 ? target[first_seg] : target[port_seg] + port_offset;
   end
 
   assign finish = busy && next_seg == 2'd3;
@@ -221,20 +267,25 @@ module rxe_step_lane
 
   // candidates
   always_comb begin
-    cand[0] = '0;
-    cand[1] = '0;
+    for (int index = 0; index < LANE_WIDTH; index++) begin
+      cand[index] = '0;
+    end
     if (busy && !killed) begin
-      if (direct[first_seg]) begin
-        cand[0] = cand_direct(target[first_seg], segment_isave[first_seg], cond[first_seg]);
-      end else begin
-        cand[0] = cand_from_entry(table_entry[0], table_addr, segment_isave[first_seg], cond[first_seg]);
+      for (int index = 0; index < LANE_WIDTH; index++) begin
+        for (int round = 0; round < 3; round++) begin
+          if (direct_used[round] && direct_at[round] == 3'(index)) begin
+            cand[index] = cand_direct(target[walk_seg[round]], segment_isave[walk_seg[round]],
+                cond[walk_seg[round]]);
+          end
+        end
       end
-      if (second_same) begin
-        cand[1] = cand_from_entry(table_entry[1], table_addr + 7'd1, segment_isave[first_seg], cond[first_seg]);
-      end else if (second_next && direct[second_seg]) begin
-        cand[1] = cand_direct(target[second_seg], segment_isave[second_seg], cond[second_seg]);
-      end else if (second_next) begin
-        cand[1] = cand_from_entry(table_entry[0], table_addr, segment_isave[second_seg], cond[second_seg]);
+      for (int shift = 0; shift < 3; shift++) begin
+        for (int entry = 0; entry + shift < LANE_WIDTH; entry++) begin
+          if (port_seg != 2'd3 && port_at == 3'(shift) && 3'(entry) < port_count) begin
+            cand[entry + shift] = cand_from_entry(table_entry[entry], table_addr + 7'(entry),
+                segment_isave[port_seg], cond[port_seg]);
+          end
+        end
       end
     end
   end

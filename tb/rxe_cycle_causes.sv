@@ -1,26 +1,6 @@
-// Cycle causes of the engine core, a second top module beside rxe_engine_tb (simulation only).
-//
-// It reads the core's registers and EX signals by their hierarchical names and sorts every core
-// cycle in which the sequencer runs a window into one cause. At the end of each window it prints one
-// CAUSES line and, for the threads that lanes ran in EX, THREADS lines by closure segments and
-// successors. scripts/cycle_causes.py reads the lines.
-//
-// Causes of a cycle, in this order:
-//   advance      EX holds a slot and lets it go (the slot's last EX cycle)
-//   ep_walker    EX holds because EP walks an empty group's closure
-//   ep_queue     EX holds because EP's remaining positions may not fit the survivor queue
-//   ep_banks     EX holds because EP's copies may exceed the banks with a free entry
-//   ep_other     EX holds because EP holds for any other reason
-//   vector       EX holds because the first lane not yet done waits for a vector that IF could not read
-//   walk_entries EX holds because the first lane not yet done passes more entries of one closure
-//   walk_segments EX holds because the first lane not yet done passes another segment
-//   restart      EX holds because the restart thread passes more entries
-//   ex_other     EX holds for none of these
-//   idle_list    EX is empty and LR waits for a word of the list being built
-//   idle_byte    EX is empty and LR waits for the step's byte
-//   idle_other   EX is empty for any other reason (end of window, flush)
-// Beside these it counts DP's held cycles (dp_held: entries wait and the packed-word queue has no
-// room) and, per step, the cycles from one step's start in LR to the next, against the cost formula.
+// Sorts every core cycle of a running window by cause, from the core's own signals, and prints one
+// CAUSES line a window and THREADS lines of its threads by closure segments and successors. A cause
+// is the first that holds in the order of NAMES; the verification document lists their meanings.
 
 module rxe_cycle_causes;
 
