@@ -67,7 +67,8 @@
       "+test=reset_core +seed=4",
       "+test=reset_pb +seed=5",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=wide_lanes"
     ]
   },
   "spec": "doc/plan.rst",

@@ -7,7 +7,7 @@ from model.engine import Beat, Engine, Packet, cost_sum, largest_cost, make_pack
 from model.generate import PatternMaker, fitting_rule, likely_text
 from model.isa import (
     ANY, BACKREF, BACKREF_SLOT, EPSILON_BASE, FAIL, LIST_LIMITED, MATCH, MATCH_END, MATCHED, NO_MATCH, NRANGE,
-    RANGE, UNSET, UNVERIFIED, ClosureEntry, Instruction, RuleEntry,
+    PROGRAM_WORDS, RANGE, SLOTS, UNSET, UNVERIFIED, ClosureEntry, Instruction, RuleEntry,
     candidate_descriptor, program_descriptor, rule_descriptor,
 )
 from model.loader import Image, LoadError, load
@@ -1917,6 +1917,308 @@ def config_kept():
     return vectors, check
 
 
+# lanes of five candidates
+
+WIDE_LETTERS = b"abcdefghijklmnop"
+
+
+class ChunkTrace(Window):
+    # Records every thread that passes candidates as (position, list index, segment lengths, candidates), where a
+    # candidate is (address, writes) in segment order and an entry with its valid bit clear has address None. The
+    # restart thread has index None. Empty-group expansions are recorded as (position, closure start, entry index).
+    def __init__(self, program, entry, anchored, data, offset):
+        super().__init__(program, entry, anchored, data, offset)
+        self.passes = []
+        self.walks = []
+
+    def closure_entries(self, target, saved):
+        if target < EPSILON_BASE:
+            return [(target, saved)]
+        found = []
+        for where in range(target, PROGRAM_WORDS):
+            entry = self.program.entry_at(where)
+            found.append((entry.target if entry.valid else None, saved or entry.saves != 0))
+            if entry.last:
+                break
+        return found
+
+    def record(self, position, index, address, instruction):
+        segments = [[(address, False)]] if instruction.opcode == BACKREF else []
+        segments.append(self.closure_entries(instruction.target0, instruction.save))
+        if instruction.fork:
+            segments.append(self.closure_entries(instruction.target1, instruction.save))
+        self.passes.append((position, index, [len(segment) for segment in segments], sum(segments, [])))
+
+    def step(self, current, byte, position):
+        for index, (address, _) in enumerate(current.threads):
+            instruction = self.program.instructions[address]
+            opcode = instruction.opcode
+            if opcode == MATCH:
+                break
+            if (opcode in (ANY, BACKREF) or (opcode == RANGE and instruction.lo <= byte <= instruction.hi)
+                    or (opcode == NRANGE and not instruction.lo <= byte <= instruction.hi)):
+                self.record(position, index, address, instruction)
+        else:
+            if self.restart:
+                entries = self.closure_entries(self.entry, False)
+                self.passes.append((position, None, [len(entries)], entries))
+        return super().step(current, byte, position)
+
+    def add_entry(self, into, where, entry, vector, saves, position, passed):
+        written = dict(saves)
+        for slot in range(SLOTS):
+            if entry.saves >> slot & 1:
+                written[slot] = position
+        if passed is None and entry.backref and self.group_empty(vector, written, entry.group):
+            start = where
+            while start > EPSILON_BASE and not self.program.entry_at(start - 1).last:
+                start -= 1
+            self.walks.append((position, start, where - start))
+        super().add_entry(into, where, entry, vector, saves, position, passed)
+
+
+def chunk_trace(image, rule, data, offset=0):
+    entry = image.rules[rule]
+    trace = ChunkTrace(Program(image.words), entry.entry, entry.anchored, bytes(data), offset)
+    return trace.run(), trace
+
+
+def chunk_shapes(trace):
+    # Groups a window's passes into the chunks of list words, counts what the lanes' first cycle holds and where
+    # a candidate meets an address placed before it in the same step.
+    program = trace.program
+    shapes = {"successors": set(), "closures": set(), "two closures": 0, "stay beside closure": 0,
+              "copies in a cycle": 0, "lane duplicates": 0, "bitmap duplicates": 0, "live saving": 0,
+              "live plain": 0, "wide restart": 0}
+    steps = {}
+    for position, index, lengths, candidates in trace.passes:
+        steps.setdefault(position, []).append((index, lengths, candidates))
+    for position, passes in steps.items():
+        placed = set()
+        words = {}
+        last_word = max((index // 4 for index, _, _ in passes if index is not None), default=0)
+        for index, lengths, candidates in passes:
+            word = last_word if index is None else index // 4
+            words.setdefault(word, []).append((index, lengths, candidates))
+            closures = [length for length in lengths if length > 1]
+            if index is not None:
+                shapes["successors"].add(sum(lengths))
+                shapes["closures"].update(closures)
+                shapes["two closures"] += len(closures) > 1
+                first = candidates[0][0]
+                shapes["stay beside closure"] += (first is not None and first < EPSILON_BASE and bool(closures)
+                                                  and program.instructions[first].opcode == BACKREF)
+            else:
+                shapes["wide restart"] += lengths[0] > 4
+        for word in sorted(words):
+            first = [candidates[:4 if index is None else 5] for index, _, candidates in words[word]]
+            shapes["copies in a cycle"] = max(shapes["copies in a cycle"],
+                                              sum(writes for part in first for _, writes in part))
+            seen = set()
+            for index, _, candidates in words[word]:
+                own = {address for address, _ in candidates if address is not None and address < EPSILON_BASE}
+                for address, writes in candidates:
+                    if address is None or address >= EPSILON_BASE:
+                        continue
+                    if program.instructions[address].live:
+                        shapes["live saving" if writes else "live plain"] += 1
+                    elif address in placed:
+                        shapes["bitmap duplicates"] += 1
+                    elif address in seen:
+                        shapes["lane duplicates"] += 1
+                seen |= own
+            placed |= seen
+    return shapes
+
+
+def wide_image(layout, shapes, live=range(12, 16)):
+    # Leaf j at address j steps on letter j of WIDE_LETTERS to the MATCH at 16. The layout fills the epsilon
+    # region with (target, slot, last) entries, where a target is a leaf, "idle" for an entry with its valid bit
+    # clear, "void" for one that names address 127, or ("restart", lane) for a trigger of the restart rule. A
+    # seeded rule forks twice into a word of four triggers, which step on "x" with a save of slot 0 to 3 when the
+    # shape asks for it. A lane's shape is a target, a pair of targets for a fork, or "match" for the MATCH itself.
+    words, _, _ = small_program()
+    match = 16
+    for leaf in range(16):
+        words[leaf] = Instruction(RANGE, WIDE_LETTERS[leaf], WIDE_LETTERS[leaf], match, live=leaf in live).encode()
+    words[match] = Instruction(MATCH).encode()
+    address = 17
+
+    def trigger(lane, target, save):
+        nonlocal address
+        if target == "match":
+            return match
+        first, second = target if isinstance(target, tuple) else (target, 0)
+        words[address] = Instruction(RANGE, ord("x"), ord("x"), first, second, isinstance(target, tuple),
+                                     lane, save).encode()
+        address += 1
+        return address - 1
+
+    rules = {}
+    restart = []
+    for rule, (kind, lanes) in shapes.items():
+        if kind == "restart":
+            restart = [trigger(lane, target, False) for lane, target in enumerate(lanes)]
+            rules[rule] = RuleEntry(next(EPSILON_BASE + index for index, item in enumerate(layout)
+                                         if isinstance(item[0], tuple)), False)
+            continue
+        saving = kind.endswith("saving")
+        triggers = [trigger(lane, target, saving) for lane, target in enumerate(lanes)]
+        root, left, right = address, address + 1, address + 2
+        address += 3
+        words[root] = Instruction(ANY, 0, 0, left, right, True).encode()
+        words[left] = Instruction(ANY, 0, 0, triggers[0], triggers[1], True, 12, saving).encode()
+        words[right] = Instruction(ANY, 0, 0, triggers[2], triggers[3], True, 13, saving).encode()
+        rules[rule] = RuleEntry(root, kind.startswith("anchored"))
+    assert len(layout) == 32 and address <= EPSILON_BASE
+    for index, (target, slot, last) in enumerate(layout):
+        saves = 0 if slot is None else 1 << slot
+        if target == "idle":
+            entry = ClosureEntry(0, saves, last, valid=False)
+        elif target == "void":
+            entry = ClosureEntry(EPSILON_BASE + 31, saves, last)
+        elif isinstance(target, tuple):
+            entry = ClosureEntry(restart[target[1]], saves, last)
+        else:
+            entry = ClosureEntry(target, saves, last)
+        words[EPSILON_BASE + index] = entry.encode()
+    return Image(words, rules, address, 32)
+
+
+def open_layout(plain=(), spare=True):
+    # one closure from 96 to 127 without a last flag, so a target at 96 + k starts a closure of 32 - k entries
+    layout = []
+    for index in range(32):
+        target = index % 16
+        if spare and index == 20:
+            target = "idle"
+        elif spare and index == 25:
+            target = "void"
+        layout.append((target, None if index in plain else 4 + index % 11, False))
+    return layout
+
+
+def closed_layout():
+    # closures of 6 (96), 5 (102), 10 (107), 3 (117) and the restart closure of 8 (120)
+    shape = [[(0, 4), (1, 5), (2, 6), (3, 7), (4, 8), (5, 9)],
+             [(3, 10), (4, 11), (5, 12), (6, 13), (12, None)],
+             [(6, 4), (7, 5), (8, 6), ("idle", 7), (10, 8), (11, 9), (12, 10), (13, None), (14, 11), (15, 12)],
+             [(0, 14), (8, None), (13, 14)],
+             [(("restart", 0), None), (("restart", 1), None), (("restart", 2), 14), (("restart", 3), None),
+              (12, 14), (13, None), (2, 5), (7, None)]]
+    return [(target, slot, index == len(closure) - 1) for closure in shape for index, (target, slot) in
+            enumerate(closure)]
+
+
+def wide_lanes():
+    vectors = VectorFile("wide_lanes", "untimed windows whose threads pass up to 33 successors a step, for lanes "
+                                       "of five candidates a cycle")
+    traced = []
+    image = None
+
+    def configure(patterns, given=None):
+        nonlocal image
+        image = vectors.configure(patterns, image=given)
+
+    def run(rule, texts, offset=0):
+        tags = []
+        for data in texts:
+            tags.append(vectors.window(rule, data, offset=offset))
+            traced.append((image, rule, tags[-1]))
+        return tags
+
+    def letters(rule, prefix, text, offset):
+        return run(rule, [prefix + bytes([letter]) for letter in text], offset)
+
+    vectors.comment("successor closures of 3 to 6 entries, and a BACKREF whose stay candidate precedes a closure")
+    configure({0: "x(?:a|b|c)(?:d|e|f|g)(?:h|i|j|k|l)(?:m|n|o|p|q|r)s", 1: "(ab|cd)\\1(?:e|f|g|h|i)"})
+    run(0, [b"xaehms", b"qxcglrs", b"xbfkpsxagiqs", b"xbfkp", b"xcdjr"], offset=40)
+    run(1, [b"ababe", b"zcdcdi", b"abcdabg", b"cdcdcdh", b"ababab"])
+
+    vectors.comment("four lanes that each pass a closure of five saving entries to the same five addresses")
+    configure({0: "x(?:([a-c])|([b-d])|([c-e])|([a-e]))(?:d|e|f|g|h)y"})
+    run(0, [b"xcdy", b"xaey", b"xbhy", b"xegy", b"xexy", b"qqxchyxaey", b"xcd"], offset=300)
+
+    vectors.comment("empty groups that expand to six entries, in a lane's closure of six and in the restart")
+    configure({0: "x(?:p|q|r|s|(a*)\\1)(?:b|c|d|e|f|g)", 1: "(a*)\\1(?:b|c|d|e|f|g)h"})
+    run(0, [b"xb", b"xaag", b"xpc", b"zzxsg", b"xaaaq", b"xqq"])
+    run(1, [b"bh", b"aagh", b"qqfh", b"aabah", b"aaaaa"], offset=7)
+
+    vectors.comment("a group 127 and 128 bytes before its backreference, beside closures of six entries")
+    configure({0: "^(a+)(?:[b-f]|[c-g]|[d-h]|[e-i]|[f-j])\\1"})
+    run(0, [b"a" * 127 + b"e" + b"a" * 127, b"a" * 128 + b"e" + b"a" * 4, b"a" * 90 + b"g" + b"a" * 89 + b"b"],
+        offset=1000)
+
+    vectors.comment("one closure to address 127, entered at 96 + k for 32 - k entries, with leaves 12 to 15 live")
+    configure({0: "four closures of 32 entries", 1: "closures of 10, 6, 5 and 4 entries",
+               2: "two closure segments and direct targets"},
+              wide_image(open_layout((3, 12, 13, 17, 29, 31)), {
+                  0: ("anchored saving", [96, 96, 96, 96]),
+                  1: ("anchored", [118, 122, 123, 124]),
+                  2: ("unanchored saving", [(118, 123), (3, 122), (12, 123), 125])}))
+    letters(0, b"--x", b"adhmnop", 50)
+    letters(1, b"--x", b"cgjkmnp", 50)
+    letters(2, b"--x", b"ablmop", 50)
+    run(2, [b"-x--xn-"], 51)
+
+    vectors.comment("closures of 6, 5, 10 and 3 entries with last flags, a MATCH in lane 1, and a restart closure of 8")
+    configure({0: "forks into two closures", 1: "one closure a lane", 2: "MATCH in lane 1",
+               3: "restart closure of eight entries"},
+              wide_image(closed_layout(), {
+                  0: ("anchored saving", [(96, 102), (107, 117), (6, 102), 117]),
+                  1: ("anchored", [107, 96, 102, (14, 117)]),
+                  2: ("anchored saving", [107, "match", 96, (96, 102)]),
+                  3: ("restart", [96, 102, 107, 117])}))
+    letters(0, b"--x", b"adgimn", 60)
+    letters(1, b"--x", b"adfgnoh", 60)
+    hidden = letters(2, b"--x", b"ab", 60)
+    letters(2, b"--x", b"glm", 60)
+    letters(3, b"x", b"bcfhmno", 60)
+    run(3, [b"xxmxg", b"--xxcxdxxp"], 61)
+
+    vectors.comment("every entry live and saving: four lanes of 32 survivors make a list of exactly 128, and one more")
+    vectors.comment("candidate in lane 3, or the unanchored restart's word, makes 129")
+    configure({0: "128 survivors", 1: "129 survivors in lane 3", 2: "129 with the restart"},
+              wide_image(open_layout(spare=False), {
+                  0: ("anchored", [96, 96, 96, 96]),
+                  1: ("anchored", [96, 96, 96, (5, 96)]),
+                  2: ("unanchored", [96, 96, 96, 96])}, live=range(16)))
+    full = letters(0, b"--x", b"aep", 70)
+    letters(1, b"--x", b"a", 70)
+    letters(2, b"--x", b"a", 70)
+
+    def check(results):
+        by_tag = {result.tag: result for result in results}
+        total = {}
+        walks = []
+        for image, rule, tag in traced:
+            _, data, offset = vectors.windows[tag - 1]
+            outcome, trace = chunk_trace(image, rule, data, offset)
+            assert (outcome.status, outcome.slots, outcome.list_sizes) == (
+                by_tag[tag].status, by_tag[tag].slots, by_tag[tag].list_sizes)
+            walks += trace.walks
+            for name, value in chunk_shapes(trace).items():
+                if isinstance(value, set):
+                    total[name] = total.get(name, set()) | value
+                elif name == "copies in a cycle":
+                    total[name] = max(total.get(name, 0), value)
+                else:
+                    total[name] = total.get(name, 0) + value
+        assert {3, 4, 5, 6, 7, 10, 32}.issubset(total["successors"]), total["successors"]
+        assert {5, 6, 10, 32}.issubset(total["closures"]), total["closures"]
+        assert total["copies in a cycle"] == 20
+        for name in ("two closures", "stay beside closure", "lane duplicates", "bitmap duplicates", "live saving",
+                     "live plain", "wide restart"):
+            assert total[name] > 0, name
+        assert any(index >= 5 for _, _, index in walks) and len({start for _, start, _ in walks}) == 2
+        statuses = [result.status for result in results]
+        assert statuses.count(UNVERIFIED) == 1 and statuses.count(LIST_LIMITED) == 2
+        assert [max(by_tag[tag].list_sizes) for tag in full] == [128, 128, 128]
+        for tag in hidden:
+            assert by_tag[tag].slots == (UNSET,) * 12 + (61,) + (UNSET,) * 3
+    return vectors, check
+
+
 BUILDERS = {
     "directed": directed,
     "workload": workload,
@@ -1937,6 +2239,7 @@ BUILDERS = {
     "list_limit": list_limit,
     "list_limit_held": list_limit_held,
     "list_limit_last": list_limit_last,
+    "wide_lanes": wide_lanes,
 }
 
 

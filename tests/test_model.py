@@ -606,3 +606,17 @@ def test_map_words_put_two_plain_threads_ahead_of_two_with_map_bits():
         bits = [vectors.map_bit(image.words[address]) for address, _ in threads]
         turned = len(threads) < 82
         assert bits[:80] == ([True, True, False, False] if turned else [False, False, True, True]) * 20
+
+
+def test_wide_lanes_reach_every_chunk_shape():
+    file, check = vectors.wide_lanes()
+    check(file.run())
+
+
+def test_wide_lanes_check_fails_on_a_changed_result():
+    file, check = vectors.wide_lanes()
+    results = file.run()
+    changed = [r for r in results if r.status == MATCHED and 128 in r.list_sizes][0]
+    changed.slots = (UNSET,) + changed.slots[1:] if changed.slots[0] != UNSET else (7,) + changed.slots[1:]
+    with pytest.raises(AssertionError):
+        check(results)
