@@ -158,12 +158,11 @@ module rxe_ordered_merge
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       entry_t by_group [8];
+      // a group below x's own takes the entry of the next row, so no adder sits on the address
       for (int group = 0; group < 8; group++) begin
-        logic [2:0] ahead;
-        logic [4:0] index;
-        ahead = 3'(group) - pair_addr[lane][2:0];
-        index = pair_addr[lane][4:0] + 5'(ahead);
-        by_group[group] = table_entry[{index[4:3], 3'(group)}];
+        logic [1:0] row;
+        row = 3'(group) < pair_addr[lane][2:0] ? pair_addr[lane][4:3] + 2'd1 : pair_addr[lane][4:3];
+        by_group[group] = table_entry[{row, 3'(group)}];
       end
       for (int index = 0; index < LANE_WIDTH; index++) begin
         lane_table_entry[lane][index] = by_group[3'(pair_addr[lane][2:0] + 3'(index))];
@@ -291,7 +290,7 @@ module rxe_ordered_merge
       logic [1:0]  finish_from;
       logic        isave;
       logic [3:0]  islot;
-      group = table_entry[chunk_cand[pos].index].group;
+      group = chunk_cand[pos].group;
       test = group_test[pos < RESTART_BASE ? pos / LANE_WIDTH : 4][group];
       isave = chunk_cand[pos].isave && pos < RESTART_BASE;
       islot = chunk_lane_islot[pos / LANE_WIDTH % 4];
@@ -469,7 +468,7 @@ module rxe_ordered_merge
     end
   end
 
-  // the walker fetches through lane 0's pair port, which EX cannot use while EP walks
+  // the walker reads through a port of its own, so EP's state stays off the lanes' ports
   logic   run;
   logic   walk_fetch;
   logic   walk_step;
@@ -490,9 +489,6 @@ module rxe_ordered_merge
     for (int lane = 0; lane < 4; lane++) begin
       pair_addr[lane] = lane_table_addr[lane];
     end
-    if (walk_fetch) begin
-      pair_addr[0] = walk_fetch_addr;
-    end
   end
 
   logic walk_entry_write;
@@ -508,7 +504,7 @@ module rxe_ordered_merge
   );
 
   always_ff @(posedge walk_entry_clk) begin
-    walk_entry <= lane_table_entry[0][0];
+    walk_entry <= table_entry[walk_fetch_addr[4:0]];
   end
 
   // empty-group test of the walked entry, from the lane's capture-data register
@@ -638,15 +634,18 @@ module rxe_ordered_merge
   logic [POSITIONS-1:0] room_ok;
   logic [1:0]           copy_slot [POSITIONS];
 
-  // running counts as a prefix tree, so the cut and the ranks stay a few adders deep
+  // running counts as a prefix tree; a sum over 2^k positions needs k + 1 bits, and the masks
+  // say so, because the adders of the lower levels would otherwise be built five bits wide
   function automatic logic [POSITIONS-1:0][4:0] count_through(logic [POSITIONS-1:0] bits);
     logic [POSITIONS-1:0][4:0] result;
+    logic [4:0] mask;
     for (int pos = 0; pos < POSITIONS; pos++) begin
       result[pos] = 5'(bits[pos]);
     end
-    for (int span = 1; span < POSITIONS; span = span * 2) begin
-      for (int pos = POSITIONS - 1; pos >= span; pos--) begin
-        result[pos] = result[pos] + result[pos - span];
+    for (int level = 0; (1 << level) < POSITIONS; level++) begin
+      mask = 5'((1 << (level + 1)) - 1);
+      for (int pos = POSITIONS - 1; pos >= (1 << level); pos--) begin
+        result[pos] = (result[pos] & mask) + (result[pos - (1 << level)] & mask);
       end
     end
     return result;
@@ -848,12 +847,12 @@ module rxe_ordered_merge
   logic       sure;
 
   always_comb begin
-    need_total = '0;
-    copy_total = '0;
-    for (int pos = 0; pos < POSITIONS; pos++) begin
-      need_total = need_total + 5'(need[pos]);
-      copy_total = copy_total + 5'(need[pos] && copy_capable[pos]);
-    end
+    logic [POSITIONS-1:0][4:0] needs;
+    logic [POSITIONS-1:0][4:0] copies;
+    needs = count_through(need);
+    copies = count_through(need & copy_capable);
+    need_total = needs[POSITIONS - 1];
+    copy_total = copies[POSITIONS - 1];
     sure = !walk_active && !(|(need & empty))
         && need_total + 5'd1 <= queue_room && copy_total <= 5'(avail_count);
   end

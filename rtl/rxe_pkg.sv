@@ -43,8 +43,8 @@ package rxe_pkg;
   } entry_t;
 
   // one successor on its way from a lane to the merge
-  // a backreference entry carries its epsilon index, and EP reads its group and empty target
-  // from its own copy of the table
+  // a backreference entry carries its group for the tests of EX, and its epsilon index, by which
+  // the walker of EP reads the empty target from the merge's own copy of the table
   typedef struct packed {
     logic        valid;
     logic [6:0]  addr;
@@ -52,6 +52,7 @@ package rxe_pkg;
     logic        isave;
     logic [1:0]  cond;
     logic        backref;
+    logic [2:0]  group;
     logic [4:0]  index;
   } cand_t;
 
@@ -71,6 +72,7 @@ package rxe_pkg;
     cand.isave = isave;
     cand.cond = cond;
     cand.backref = entry.backref;
+    cand.group = entry.group;
     cand.index = at[4:0];
     return cand;
   endfunction
@@ -83,6 +85,7 @@ package rxe_pkg;
     cand.isave = isave;
     cand.cond = cond;
     cand.backref = 1'b0;
+    cand.group = '0;
     cand.index = '0;
     return cand;
   endfunction

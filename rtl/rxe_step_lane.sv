@@ -168,97 +168,74 @@ module rxe_step_lane
     endcase
   endfunction
 
-  // a cycle passes the segments in order up to LANE_WIDTH candidates, and the entries of one
-  // closure at most, so a second closure or the rest of a long one waits for the next cycle
+  // a cycle passes the segments in order, LANE_WIDTH candidates and the entries of one closure at
+  // most; the segments ahead of the first closure are direct, and at most one segment follows it
   logic [1:0] first_seg;
   logic [6:0] first_offset;
+  logic [1:0] walk_seg [3];
+  logic [1:0] port_at;
   logic [1:0] port_seg;
-  logic [6:0] port_offset;
-  logic [2:0] port_at;
+  logic       port_used;
+  logic [1:0] after_seg;
+  logic [6:0] left;
+  logic       fits;
   logic [2:0] port_count;
-  logic [2:0] direct_at [3];
-  logic [2:0] direct_used;
+  logic       after_direct;
+  logic       after_fits;
+  logic [2:0] after_at;
   logic [1:0] next_seg;
   logic [6:0] next_offset;
 
   always_comb begin
-    logic [1:0] seg;
-    logic [6:0] offset;
-    logic [3:0] at;
-    logic       stop;
-    logic       closure_taken;
-    logic [7:0] remaining;
-
     first_seg = started ? seg_reg : first_present;
     first_offset = started ? offset_reg : '0;
-    port_at = '0;
-    port_count = '0;
-    direct_used = '0;
-    for (int index = 0; index < 3; index++) begin
-      direct_at[index] = '0;
-    end
-    next_seg = 2'd3;
-    next_offset = '0;
-
-    seg = first_seg;
-    offset = first_offset;
-    at = '0;
-    stop = 1'b0;
-    closure_taken = 1'b0;
-    for (int round = 0; round < 3; round++) begin
-      if (!stop && seg != 2'd3) begin
-        remaining = 8'(size_now[seg]) - 8'(offset);
-        if (!direct[seg] && closure_taken) begin
-          stop = 1'b1;
-          next_seg = seg;
-          next_offset = offset;
-        end else if (8'(at) + remaining > 8'(LANE_WIDTH)) begin
-          // the closure goes on in the next cycle
-          if (!direct[seg]) begin
-            port_at = 3'(at);
-            port_count = 3'(LANE_WIDTH - at);
-          end
-          stop = 1'b1;
-          next_seg = seg;
-          next_offset = offset + 7'(LANE_WIDTH - at);
-        end else begin
-          if (!direct[seg]) begin
-            closure_taken = 1'b1;
-            port_at = 3'(at);
-            port_count = 3'(remaining);
-          end else begin
-            direct_used[round] = 1'b1;
-            direct_at[round] = 3'(at);
-          end
-          at = at + 4'(remaining);
-          seg = next_present(seg, shape);
-          offset = '0;
-        end
-      end
-    end
-    if (!stop) begin
-      next_seg = 2'd3;
-      next_offset = '0;
-    end
-  end
-
-  // the port reads the first closure of the walk, which the program word alone names, so the
-  // lengths stay off the port's address; with no closure it reads a target that nobody takes
-  logic [1:0] walk_seg [3];
-
-  always_comb begin
     walk_seg[0] = first_seg;
     walk_seg[1] = next_present(first_seg, shape);
     walk_seg[2] = next_present(walk_seg[1], shape);
+
+    // the first closure of the walk, from the program word alone
     if (!direct[walk_seg[0]]) begin
-      port_seg = walk_seg[0];
+      port_at = 2'd0;
     end else if (!direct[walk_seg[1]]) begin
-      port_seg = walk_seg[1];
+      port_at = 2'd1;
     end else begin
-      port_seg = walk_seg[2];
+      port_at = 2'd2;
     end
-    port_offset = port_seg == first_seg ? first_offset : '0;
-    table_addr = port_seg == 2'd3 ? target[first_seg] : target[port_seg] + port_offset;
+    port_seg = walk_seg[port_at];
+    port_used = port_seg != 2'd3 && !direct[port_seg];
+    after_seg = port_at == 2'd2 ? 2'd3 : walk_seg[port_at + 2'd1];
+
+    // entries left in the closure: its length in the first cycle, registers after that
+    left = started ? size_now[port_seg] - (port_at == 2'd0 ? offset_reg : 7'd0) : size[port_seg];
+    fits = left <= 7'(LANE_WIDTH) - 7'(port_at);
+    port_count = fits ? left[2:0] : 3'(LANE_WIDTH) - 3'(port_at);
+    after_direct = after_seg != 2'd3 && direct[after_seg];
+    after_at = 3'(port_at) + left[2:0];
+    after_fits = after_direct && fits && 7'(port_at) + left < 7'(LANE_WIDTH);
+
+    if (!port_used) begin
+      next_seg = 2'd3;
+      next_offset = '0;
+    end else if (!fits) begin
+      next_seg = port_seg;
+      next_offset = (port_at == 2'd0 ? first_offset : 7'd0) + 7'(LANE_WIDTH) - 7'(port_at);
+    end else if (after_seg == 2'd3 || after_fits) begin
+      next_seg = 2'd3;
+      next_offset = '0;
+    end else begin
+      next_seg = after_seg;
+      next_offset = '0;
+    end
+
+    // with no closure the port reads a target that nobody takes
+    // only a closure that goes on adds its offset, which keeps the adder off the first cycle's address
+    if (!port_used) begin
+      table_addr = target[first_seg];
+    end else if (started && port_at == 2'd0) begin
+      table_addr = target[port_seg] + offset_reg;
+    end else begin
+      table_addr = target[port_seg];
+    end
   end
 
   assign finish = busy && next_seg == 2'd3;
@@ -271,20 +248,25 @@ module rxe_step_lane
       cand[index] = '0;
     end
     if (busy && !killed) begin
-      for (int index = 0; index < LANE_WIDTH; index++) begin
-        for (int round = 0; round < 3; round++) begin
-          if (direct_used[round] && direct_at[round] == 3'(index)) begin
-            cand[index] = cand_direct(target[walk_seg[round]], segment_isave[walk_seg[round]],
-                cond[walk_seg[round]]);
-          end
+      for (int index = 0; index < 2; index++) begin
+        if (2'(index) < port_at && walk_seg[index] != 2'd3) begin
+          cand[index] = cand_direct(target[walk_seg[index]], segment_isave[walk_seg[index]], cond[walk_seg[index]]);
         end
+      end
+      if (!port_used && walk_seg[2] != 2'd3) begin
+        cand[2] = cand_direct(target[walk_seg[2]], segment_isave[walk_seg[2]], cond[walk_seg[2]]);
       end
       for (int shift = 0; shift < 3; shift++) begin
         for (int entry = 0; entry + shift < LANE_WIDTH; entry++) begin
-          if (port_seg != 2'd3 && port_at == 3'(shift) && 3'(entry) < port_count) begin
+          if (port_used && port_at == 2'(shift) && 3'(entry) < port_count) begin
             cand[entry + shift] = cand_from_entry(table_entry[entry], table_addr + 7'(entry),
                 segment_isave[port_seg], cond[port_seg]);
           end
+        end
+      end
+      for (int index = 1; index < LANE_WIDTH; index++) begin
+        if (after_fits && after_at == 3'(index)) begin
+          cand[index] = cand_direct(target[after_seg], segment_isave[after_seg], cond[after_seg]);
         end
       end
     end

@@ -183,9 +183,9 @@ holds every later position until the closure is done. An inner entry at a
 takes the slots from the lane's capture-data register, valid from the
 chunk's second EP cycle on, or from all ones for a restart position or
 vector 0, and applies the instruction's save and the outer and inner
-entries' saves. The walker borrows
-the first output of lane 0's port, which is free because EX cannot pass a
-chunk while EP walks.
+entries' saves. The walker reads
+the epsilon table through a port of its own, so that EP's state does not
+reach the lanes' ports.
 
 A candidate at an address that is not live is dropped when the next list's
 address bitmap has its address, or an earlier position of the chunk has the
