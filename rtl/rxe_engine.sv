@@ -206,7 +206,10 @@ module rxe_engine
   logic [3:0]   lane_islot [4];
   logic         lane_backref [4];
   logic [2:0]   lane_group [4];
-  logic [6:0]   lane_table_addr [4];
+  logic [6:0]   lane_port_addr [4][2];
+  logic         lane_port_pick [4];
+  logic [1:0]   lane_port_shift [4];
+  logic         lane_port_isave [4];
   entry_t       lane_table_entry [4][LANE_WIDTH];
   logic [6:0]   lane_length_addr [4][2];
   logic [5:0]   lane_length [4][2];
@@ -390,7 +393,10 @@ module rxe_engine
       .first_emit     (lane_first_emit[lane]),
       .length_addr    (lane_length_addr[lane]),
       .length         (lane_length[lane]),
-      .table_addr     (lane_table_addr[lane]),
+      .port_addr      (lane_port_addr[lane]),
+      .port_pick      (lane_port_pick[lane]),
+      .port_shift     (lane_port_shift[lane]),
+      .port_isave     (lane_port_isave[lane]),
       .table_entry    (lane_table_entry[lane]),
       .cand           (lane_cand[lane]),
       .islot          (lane_islot[lane]),
@@ -432,7 +438,10 @@ module rxe_engine
     .prog_we             (prog_we),
     .prog_addr           (prog_addr),
     .prog_wdata          (prog_wdata),
-    .lane_table_addr     (lane_table_addr),
+    .lane_port_addr      (lane_port_addr),
+    .lane_port_pick      (lane_port_pick),
+    .lane_port_shift     (lane_port_shift),
+    .lane_port_isave     (lane_port_isave),
     .lane_table_entry    (lane_table_entry),
     .restart_table_addr  (restart_table_addr),
     .restart_table_entry (restart_table_entry),

@@ -11,7 +11,10 @@ module rxe_ordered_merge
   input  logic [63:0]   prog_wdata,
 
   // epsilon table reads of EX
-  input  logic [6:0]    lane_table_addr [4],
+  input  logic [6:0]    lane_port_addr [4][2],
+  input  logic          lane_port_pick [4],
+  input  logic [1:0]    lane_port_shift [4],
+  input  logic          lane_port_isave [4],
   output entry_t        lane_table_entry [4][LANE_WIDTH],
   input  logic [6:0]    restart_table_addr,
   output entry_t        restart_table_entry [4],
@@ -152,20 +155,26 @@ module rxe_ordered_merge
   end
 
   // lane ports and the restart port
-  // a lane port reads entries x to x + 4 from eight groups of equal address modulo 8
-  logic [6:0] pair_addr [4];
-
+  // a lane port reads entries x to x + 4 from eight groups of equal address modulo 8; a group
+  // below x's own takes the entry of the next row, so no adder sits on the address, and the rows
+  // of both targets are found before the lane's pick
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      entry_t by_group [8];
-      // a group below x's own takes the entry of the next row, so no adder sits on the address
+      entry_t     by_group [8];
+      logic [2:0] turn [2];
       for (int group = 0; group < 8; group++) begin
-        logic [1:0] row;
-        row = 3'(group) < pair_addr[lane][2:0] ? pair_addr[lane][4:3] + 2'd1 : pair_addr[lane][4:3];
-        by_group[group] = table_entry[{row, 3'(group)}];
+        logic [1:0] row [2];
+        for (int which = 0; which < 2; which++) begin
+          row[which] = 3'(group) < lane_port_addr[lane][which][2:0] ? lane_port_addr[lane][which][4:3] + 2'd1
+              : lane_port_addr[lane][which][4:3];
+        end
+        by_group[group] = table_entry[{lane_port_pick[lane] ? row[1] : row[0], 3'(group)}];
       end
       for (int index = 0; index < LANE_WIDTH; index++) begin
-        lane_table_entry[lane][index] = by_group[3'(pair_addr[lane][2:0] + 3'(index))];
+        for (int which = 0; which < 2; which++) begin
+          turn[which] = lane_port_addr[lane][which][2:0] + 3'(index);
+        end
+        lane_table_entry[lane][index] = by_group[lane_port_pick[lane] ? turn[1] : turn[0]];
       end
     end
   end
@@ -280,44 +289,63 @@ module rxe_ordered_merge
   end
 
   // a saved slot takes p + 1 from the entry or p from the instruction, and the entry wins
+  function automatic logic entry_empty(group_test_t tests [8], logic [2:0] group, logic [15:0] saves, logic isave,
+      logic [3:0] islot, logic here_set, logic next_set);
+    group_test_t test;
+    logic [1:0]  start_from;
+    logic [1:0]  finish_from;
+    test = tests[group];
+    start_from = 2'd0;
+    finish_from = 2'd0;
+    if (isave && islot == {group, 1'b0}) begin
+      start_from = 2'd1;
+    end
+    if (isave && islot == {group, 1'b1}) begin
+      finish_from = 2'd1;
+    end
+    if (saves[{group, 1'b0}]) begin
+      start_from = 2'd2;
+    end
+    if (saves[{group, 1'b1}]) begin
+      finish_from = 2'd2;
+    end
+    case ({start_from, finish_from})
+      4'b0000: return test.both;
+      4'b0001: return test.start_here;
+      4'b0010: return test.start_next;
+      4'b0100: return test.finish_here;
+      4'b1000: return test.finish_next;
+      4'b0101: return here_set;
+      4'b1010: return next_set;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // a lane's tests run on its port's outputs and are placed by the lane's shift after them, so
+  // the walk's sizes stay off the tests; only a closure entry can be a backreference entry
   logic [POSITIONS-1:0] ex_empty;
+  logic                 port_empty [4][LANE_WIDTH];
 
   always_comb begin
-    for (int pos = 0; pos < POSITIONS; pos++) begin
-      logic [2:0]  group;
-      group_test_t test;
-      logic [1:0]  start_from;
-      logic [1:0]  finish_from;
-      logic        isave;
-      logic [3:0]  islot;
-      group = chunk_cand[pos].group;
-      test = group_test[pos < RESTART_BASE ? pos / LANE_WIDTH : 4][group];
-      isave = chunk_cand[pos].isave && pos < RESTART_BASE;
-      islot = chunk_lane_islot[pos / LANE_WIDTH % 4];
-      start_from = 2'd0;
-      finish_from = 2'd0;
-      if (isave && islot == {group, 1'b0}) begin
-        start_from = 2'd1;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int index = 0; index < LANE_WIDTH; index++) begin
+        port_empty[lane][index] = entry_empty(group_test[lane], lane_table_entry[lane][index].group,
+            lane_table_entry[lane][index].saves, lane_port_isave[lane], chunk_lane_islot[lane], here_set, next_set);
       end
-      if (isave && islot == {group, 1'b1}) begin
-        finish_from = 2'd1;
+      for (int index = 0; index < LANE_WIDTH; index++) begin
+        ex_empty[LANE_WIDTH * lane + index] = 1'b0;
       end
-      if (chunk_cand[pos].saves[{group, 1'b0}]) begin
-        start_from = 2'd2;
+      for (int shift = 0; shift < 3; shift++) begin
+        for (int entry = 0; entry + shift < LANE_WIDTH; entry++) begin
+          if (lane_port_shift[lane] == 2'(shift)) begin
+            ex_empty[LANE_WIDTH * lane + entry + shift] = port_empty[lane][entry];
+          end
+        end
       end
-      if (chunk_cand[pos].saves[{group, 1'b1}]) begin
-        finish_from = 2'd2;
-      end
-      case ({start_from, finish_from})
-        4'b0000: ex_empty[pos] = test.both;
-        4'b0001: ex_empty[pos] = test.start_here;
-        4'b0010: ex_empty[pos] = test.start_next;
-        4'b0100: ex_empty[pos] = test.finish_here;
-        4'b1000: ex_empty[pos] = test.finish_next;
-        4'b0101: ex_empty[pos] = here_set;
-        4'b1010: ex_empty[pos] = next_set;
-        default: ex_empty[pos] = 1'b0;
-      endcase
+    end
+    for (int pos = RESTART_BASE; pos < POSITIONS; pos++) begin
+      ex_empty[pos] = entry_empty(group_test[4], chunk_cand[pos].group, chunk_cand[pos].saves, 1'b0, 4'd0,
+          here_set, next_set);
     end
   end
 
@@ -485,11 +513,6 @@ module rxe_ordered_merge
   assign walk_step = run && walk_fetched;
   assign walk_fetch_addr = walk_active ? walk_addr : table_entry[ep_cand[empty_pos].index].empty;
 
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      pair_addr[lane] = lane_table_addr[lane];
-    end
-  end
 
   logic walk_entry_write;
   logic walk_entry_clk;

@@ -30,7 +30,10 @@ module rxe_step_lane
 
   output logic [6:0]   length_addr [2],
   input  logic [5:0]   length [2],
-  output logic [6:0]   table_addr,
+  output logic [6:0]   port_addr [2],
+  output logic         port_pick,
+  output logic [1:0]   port_shift,
+  output logic         port_isave,
   input  entry_t       table_entry [LANE_WIDTH],
 
   output cand_t        cand [LANE_WIDTH],
@@ -185,6 +188,7 @@ module rxe_step_lane
   logic [2:0] after_at;
   logic [1:0] next_seg;
   logic [6:0] next_offset;
+  logic [6:0] table_addr;
 
   always_comb begin
     first_seg = started ? seg_reg : first_present;
@@ -237,6 +241,15 @@ module rxe_step_lane
       table_addr = target[port_seg];
     end
   end
+
+  // the merge reads both targets' rows and picks late, so the walk's order stays off the rows;
+  // an offset is only ever set for the closure that goes on
+
+  assign port_addr[0] = started && seg_reg == 2'd1 ? target[1] + offset_reg : target[1];
+  assign port_addr[1] = started && seg_reg == 2'd2 ? target[2] + offset_reg : target[2];
+  assign port_pick = port_seg == 2'd2;
+  assign port_shift = port_at;
+  assign port_isave = segment_isave[port_seg];
 
   assign finish = busy && next_seg == 2'd3;
   assign first_emit = allow && !started && busy;
