@@ -2135,6 +2135,10 @@ def wide_lanes():
     run(0, [b"xaehms", b"qxcglrs", b"xbfkpsxagiqs", b"xbfkp", b"xcdjr"], offset=40)
     run(1, [b"ababe", b"zcdcdi", b"abcdabg", b"cdcdcdh", b"ababab"])
 
+    vectors.comment("a BACKREF whose stay and pass candidates meet another thread's at one non-live address")
+    configure({0: "(a.|a)\\1x"})
+    run(0, [b"aaax", b"aaaax", b"abax", b"aabaax", b"aaaaaax"])
+
     vectors.comment("four lanes that each pass a closure of five saving entries to the same five addresses")
     configure({0: "x(?:([a-c])|([b-d])|([c-e])|([a-e]))(?:d|e|f|g|h)y"})
     run(0, [b"xcdy", b"xaey", b"xbhy", b"xegy", b"xexy", b"qqxchyxaey", b"xcd"], offset=300)

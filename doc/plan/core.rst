@@ -91,9 +91,10 @@ thread in segment order, of which the entries of at most one closure. A lane
 thus passes every successor of a thread in its first EX cycle when the thread
 has at most five successors and at most one of its segments is a closure; a
 closure of more than five entries, or a second closure segment, goes on in
-the lane's next cycle, five candidates at a time. Every thread of the bench's
-rules has at most one closure segment, and the longest closure of its
-programs has five entries (``\w`` and the word characters of the workload).
+the lane's next cycle, five candidates at a time. On the workload and the
+timed backreference file every thread has at most one closure segment, and
+the longest closure has five entries (``\w``), so every thread there passes
+its successors in one cycle.
 The entries come from the merge's lane port, which returns the five
 consecutive entries x to x + 4: the 32 entries form eight groups of equal
 address modulo 8, each group gives its entry at or after x through one 4-to-1
@@ -149,7 +150,8 @@ nothing and leaves both registers as they are.
 Epsilon expansion and dedup
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-EP holds one chunk and places it in its first cycle. The backreference test
+EP holds one chunk and places it in its first cycle when its candidates
+fit the survivor queue (see Holds). The backreference test
 and the empty-group tests run in EX, in the cycle in which the lanes pass the
 chunk, and their results enter EP with it.
 
@@ -186,6 +188,10 @@ vector 0, and applies the instruction's save and the outer and inner
 entries' saves. The walker reads
 the epsilon table through a port of its own, so that EP's state does not
 reach the lanes' ports.
+
+A candidate whose condition (stay or pass) differs from its thread's outcome
+takes no part in EP: it is not compared with other positions, marks no
+address, reserves no bank and is not counted in the room test.
 
 A candidate at an address that is not live is dropped when the next list's
 address bitmap has its address, or an earlier position of the chunk has the
@@ -276,8 +282,8 @@ set. The close marker's cycle makes no pair pending and discards its table
 write, and clears the valid bits and n, so the first group of the next list
 sees an empty table and no pending pairs. A flush clears them in the same
 way. The list limit counts the entries kept after the drops of the same
-cycle, and an entry kept past the 128th raises *unverified* and is not written
-into the table.
+cycle, and an entry kept past the 128th ends the window as *list limit* and is
+not written into the table.
 
 The four queries compare against all 128 entries, about four times the 3,400
 cells of one. No cheaper structure was found that is exact at four queries a
@@ -288,7 +294,7 @@ hashed table is exact only if it holds DP on a collision.
 The kept survivors are appended to the tail word register. A whole word goes
 to the packed-word queue with its index, and the partly filled tail stays in
 the register until the close marker flushes it. A list that would hold more
-than 128 threads ends the window as *unverified*. At the close marker DP
+than 128 threads ends the window as *list limit* (8'h07). At the close marker DP
 reports the list's thread and word counts, clears the live pairs and the
 pending pairs, and turns to the other half.
 
@@ -363,16 +369,21 @@ LR        the word is neither written nor being written; the step's byte has
 IF        EX holds
 EX        a lane's walk needs more cycles; a lane's vector has not arrived
           because its read in IF was refused; EP cannot take a chunk
-EP        its chunk needs a walker, or its remaining positions would not
+EP        its chunk needs a walker, or its remaining candidates would not
           surely fit the survivor queue, or its copies would exceed the banks
           with a free entry
 DP        the packed-word queue has fewer than 2 free places
 ========  ====================================================================
 
 EP decides whether it can take the next chunk from its own registers only:
-the remaining positions, the copies they could need, the queue's occupancy and
-the banks with a free entry. When the check fails although the chunk would
-have been placed, one cycle is lost.
+the candidates not yet placed (a position that holds a valid candidate of an
+emitting lane, whose condition meets its thread's outcome) and one for the
+close marker, against the queue's free entries, and the copies they could
+need against the banks with a free entry. When the check fails although the
+chunk would have been placed, one cycle is lost. A chunk with more candidates
+than the queue's room is placed over two or more cycles, the part before the
+cut in each; its first survivors still take six cycles from list read to
+next-list write, and the rest a cycle more for each cycle of the split.
 
 Match cut-off
 ~~~~~~~~~~~~~
@@ -388,12 +399,20 @@ Window end
 ~~~~~~~~~~
 
 A window ends when the end-of-window read's last slot leaves EX, when a list
-closes empty, when *unverified* is raised, or when the window reader reports a
-verdict other than 8'h00. The pipeline is flushed in the following cycle. A
-window that ends before taking all its bytes pulses ``run_done`` so that the
-reader drains the packet, and every window that ran waits for its verdict. The
-result's status is, in order of precedence, the reader's verdict when it is
-not 8'h00, *unverified*, *match* and *no match*.
+closes empty, when *unverified* or *list limit* is met, or when the window
+reader reports a verdict other than 8'h00. The pipeline is flushed in the
+following cycle. A window that ends before taking all its bytes pulses
+``run_done`` so that the reader drains the packet, and every window that ran
+waits for its verdict. The result's status is, in order of precedence, the
+reader's verdict when it is not 8'h00, *unverified* or *list limit*, *match*
+and *no match*.
+
+A step reads its list while DP still builds it, so a cause of *unverified*
+that step p raises in EX or EP can come before DP has taken the last entries
+of step p - 1. The sequencer therefore holds such a cause until the list that
+step p reads has closed. If that list went past 128 threads the status is
+*list limit*, since the limit belongs to the earlier step; otherwise it is
+*unverified*. Within one step the interface allows either status.
 
 Backreference history
 ~~~~~~~~~~~~~~~~~~~~~
