@@ -172,22 +172,19 @@ include scripts/checks.mk
 include eco/eco.mk
 
 # vectors and tests
-.PHONY: vectors ci ci-model ci-function ci-lockstep ci-flow ci-early ci-floorplan
+.PHONY: vectors ci ci-model ci-function ci-flow ci-early ci-floorplan
 
 vectors:
 	python3 -m model.vectors
 
 # test steps of CI; .ci/run runs each prerequisite of ci in its own make call and counts them
-ci: ci-model ci-function ci-lockstep ci-flow ci-early ci-floorplan
+ci: ci-model ci-function ci-flow ci-early ci-floorplan
 
 ci-model: stack
 	python3 -m pytest -q model tests
 
 ci-function:
 	signoff run signoff/rxe_engine.toml --only lock,design,bench,mutants,coverage --out build/ci/function -j 8
-
-# every register against the RTL before the clock gates of release 1.4
-ci-lockstep: lockstep
 
 ci-flow: flow-check
 
@@ -207,7 +204,7 @@ power-sources: $(FLOW)/3_pdn/3_pdn.odb
 # the target fails when any of them fails
 SIGNOFF_OUT := build/signoff/$(TOP)
 FINAL_VIEWS := CHECK_NETLIST=$(FINAL)/$(TOP).v CHECK_DEF=$(FINAL)/$(TOP).def CHECK_GDS=$(FINAL)/$(TOP).gds
-OWN_CHECKS := checks-hold checks-xprop checks-xprop-netlist checks-scan checks-slvt checks-clock checks-tracks checks-gds lockstep
+OWN_CHECKS := checks-hold checks-xprop checks-xprop-netlist checks-scan checks-slvt checks-clock checks-tracks checks-gds
 
 # the own checks are single-threaded and run beside the sign-off, whose output follows them; the
 # register-bank table reads the sign-off's power table and activity, so it runs last

@@ -141,8 +141,9 @@ gate-slack:
 	  status=$$?; grep "^gate slack" $(GATES_OUT)/gate_slack.log; exit $$status
 
 # every register of the RTL against the same register of an earlier commit's RTL, in every cycle of the
-# bench runs of design.json (or the LOCKSTEP_RUNS named), but for the registers listed as allowed to differ
-LOCKSTEP_BASE ?= 6765fa0
+# bench runs of design.json (or the LOCKSTEP_RUNS named), but for the registers listed as allowed to differ;
+# the commit is named on each call, since a change that moves a register to another cycle fails by design
+LOCKSTEP_BASE ?=
 LOCKSTEP_RTL ?= $(RTL)
 LOCKSTEP_STALE ?= tests/cases/lockstep_stale.txt
 LOCKSTEP_RUNS ?=
@@ -151,6 +152,7 @@ LOCKSTEP_OUT ?= build/lockstep/check
 
 .PHONY: lockstep
 lockstep: $(CHECKS)/cells/cells.v
+	@test -n "$(LOCKSTEP_BASE)" || { echo "lockstep: cannot run: name the commit to compare with, LOCKSTEP_BASE=COMMIT"; exit 1; }
 	python3 scripts/lockstep.py prepare $(LOCKSTEP_RTL) --base $(LOCKSTEP_BASE) --stale $(LOCKSTEP_STALE) --out $(LOCKSTEP_OUT) \
 	  $(foreach file,$(MACRO_MODELS) tb/rxe_engine_tb.sv,--keep $(file))
 	python3 scripts/lockstep.py run --out $(LOCKSTEP_OUT) --timeout $(LOCKSTEP_TIMEOUT_S) $(if $(LOCKSTEP_RUNS),--only $(LOCKSTEP_RUNS)) \

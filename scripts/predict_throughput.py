@@ -11,9 +11,9 @@ model.vectors, so it is the committed file's stimulus) and counts, for each step
 - DP: ceil((S + 1) / 4) for the S survivors of the step and its close marker.
 
 A step is taken to cost the largest of the three. Capture-read refusals, EP's cut and the walker are
-left out, so the figures are a lower bound for each width. The bound for the width of two is printed
-beside the bench's measured cycles of the same windows, which shows how far the bound is from the
-RTL. No figure is fitted.
+left out, and so is the overlap of short steps, which the RTL runs in fewer than six cycles, so the
+figure is an estimate rather than a bound either way. Measured cycles given with --measured are
+printed beside it. No figure is fitted.
 """
 
 import argparse

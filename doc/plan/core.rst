@@ -533,11 +533,12 @@ cycle). The window of ``(\w+) \1`` took 5,570 cycles against a cost of
 2,529, of which EX held 2,978 cycles for lanes that passed a thread's five
 successors (the closure of ``\w``) over three cycles.
 
-With five candidates a lane, a bound from the model's lists that counts each
-step at the largest of its list reads, its slots in EX and DP's four entries a
-cycle (``make predict-throughput``) gives 14,789 cycles on the timed
+With five candidates a lane, an estimate from the model's lists that counts
+each step at the largest of its list reads, its slots in EX and DP's four
+entries a cycle (``make predict-throughput``) gives 14,789 cycles on the timed
 backreference file, a ratio of 1.031, and 40,065 on the workload, 1.016, the
-same as at two candidates. The bound gives 17,373 cycles at two candidates,
-within one cycle of the bench. The prediction for the bench is therefore
-about 1.03 on the backreference file and 1.021 on the workload; the
-capture reads that IF cannot make and EP's cut add to the bound.
+same as at two candidates. At two candidates it gives 17,373 cycles, within one
+cycle of the bench on the whole file, though up to 10% off on single windows,
+since it leaves out the capture reads that IF cannot make, EP's cut and the
+overlap of short steps. The prediction for the bench was therefore about 1.03
+on the backreference file and 1.021 on the workload.
