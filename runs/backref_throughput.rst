@@ -102,18 +102,18 @@ waits for a word of the list being built, for the step's byte, or for the
 window's end. Cycles of the timed backreference file on the RTL of release 1.4
 (d247db2):
 
-=====================  ======  =====  =======  ==========  ======  ========  ==============
-Rule                   Cycles  Cost   Advance  Walk,       Vector  EP,       Idle
-                                               entries             queue
-=====================  ======  =====  =======  ==========  ======  ========  ==============
-``(\w+) \1``           5,562   2,532  2,312    2,978       109     0         163
-``([a-z]+)=\1``        1,485   1,599  915      0           16      8         546
-``(a+)b\1``            3,527   3,447  3,265    0           51      79        132
-``(a+)b\1c``           3,560   3,289  3,265    0           231     38        26
-``<([a-z]+)>.*</\1>``  1,666   1,781  1,390    0           0       17        259
-``<(\w+)>[^<]*</\1>``  1,549   1,716  355      115         0       0         1,079
-whole file             17,349  14,364 11,502   3,093       407     142       2,205
-=====================  ======  =====  =======  ==========  ======  ========  ==============
+=====================  ======  ======  =======  ==========  ======  ========  ==============
+Rule                   Cycles  Cost    Advance  Walk,       Vector  EP,       Idle
+                                                entries             queue
+=====================  ======  ======  =======  ==========  ======  ========  ==============
+``(\w+) \1``           5,562   2,532   2,312    2,978       109     0         163
+``([a-z]+)=\1``        1,485   1,599   915      0           16      8         546
+``(a+)b\1``            3,527   3,447   3,265    0           51      79        132
+``(a+)b\1c``           3,560   3,289   3,265    0           231     38        26
+``<([a-z]+)>.*</\1>``  1,666   1,781   1,390    0           0       17        259
+``<(\w+)>[^<]*</\1>``  1,549   1,716   355      115         0       0         1,079
+whole file             17,349  14,364  11,502   3,093       407     142       2,205
+=====================  ======  ======  =======  ==========  ======  ========  ==============
 
 The module counts a step's cost from the list that the step reads (14,364 on
 the file against the bench's 14,345, which counts the model's lists). No cycle
@@ -142,13 +142,13 @@ most, and DP's four entries a cycle. It leaves out refused capture reads, EP's
 cut and the overlap of short steps, so single windows differ by up to 10% from
 the bench, but at two candidates it gives the whole file within one cycle:
 
-=========================  ======  ==========  ======  ======  ======  ======
-Candidates a lane          2       2 (bench)   4       5       6       8
-=========================  ======  ==========  ======  ======  ======  ======
-``(\w+) \1``, cycles       5,354   5,570       3,908   2,770   2,770   2,770
-whole file, cycles         17,373  17,372      15,927  14,789  14,789  14,789
-``step_cost_ratio_backref``1.2111  1.2110      1.1103  1.0310  1.0310  1.0310
-=========================  ======  ==========  ======  ======  ======  ======
+=============================  ======  ==========  ======  ======  ======  ======
+Candidates a lane              2       2 (bench)   4       5       6       8
+=============================  ======  ==========  ======  ======  ======  ======
+``(\w+) \1``, cycles           5,354    5,570       3,908   2,770   2,770   2,770
+whole file, cycles             17,373   17,372      15,927  14,789  14,789  14,789
+``step_cost_ratio_backref``  1.2111  1 .2110      1.1103  1.0310  1.0310  1.0310
+=============================  ======  ==========  ======  ======  ======  ======
 
 Four candidates leave the five-entry closure of ``\w`` at two cycles and miss
 1.05, and more than five gain nothing on these rules, since DP's four entries
@@ -161,19 +161,19 @@ Result
 
 The RTL of the fourth design (commits 8989aa4 to d18b686 and the later timing
 changes) passes the bench 16 of 16 (``signoff run --only design,bench``) and the new
-``wide_lanes`` run. The timed backreference file takes 14,640 cycles against a
+``wide_lanes`` run. The timed backrefe rence file takes 14,640 cycles against a
 cost of 14,345, **step_cost_ratio_backref 1.0206**, and the workload 38,249
 cycles, **step_cost_ratio 0.9703** (was 1.0211): the workload's
 ``^\w+=`` and ``(a|b)*abb`` windows lost their walk cycles too. Cycles of the
 timed file by cause on the new RTL (``make cycle-causes``):
 
-=====================  ======  =====  =======  ======  ========  ==============
-Rule                   Cycles  Cost   Advance  Vector  EP,       Idle
-                                                       queue
-=====================  ======  =====  =======  ======  ========  ==============
-``(\w+) \1``           2,921   2,532  2,312    189     128       292
-whole file             14,617  14,364 11,502   487     270       2,358
-=====================  ======  =====  =======  ======  ========  ==============
+=====================  ======  ======  =======  ======  ========  ==============
+Rule                   Cycles  Cost    Advance  Vector  EP,       Idle
+                                                        queue
+=====================  ======  ======  =======  ======  ========  ==============
+``(\w+) \1``           2,921   2,532   2,312    189     128       292
+whole file             14,617  14,364  11,502   487     270       2,358
+=====================  ======  ======  =======  ======  ========  ==============
 
 No lane walked a second cycle on the file. What is left in ``(\w+) \1`` is the
 vectors that IF could not read (189 cycles, up from 109, since DP's copy
