@@ -142,13 +142,13 @@ most, and DP's four entries a cycle. It leaves out refused capture reads, EP's
 cut and the overlap of short steps, so single windows differ by up to 10% from
 the bench, but at two candidates it gives the whole file within one cycle:
 
-=============================  ======  ==========  ======  ======  ======  ======
-Candidates a lane              2       2 (bench)   4       5       6       8
-=============================  ======  ==========  ======  ======  ======  ======
-``(\w+) \1``, cycles           5,354    5,570       3,908   2,770   2,770   2,770
-whole file, cycles             17,373   17,372      15,927  14,789  14,789  14,789
-``step_cost_ratio_backref``  1.2111  1 .2110      1.1103  1.0310  1.0310  1.0310
-=============================  ======  ==========  ======  ======  ======  ======
+=============================  ======  =========  ======  ======  ======  ======
+Candidates a lane              2       2, bench   4       5       6       8
+=============================  ======  =========  ======  ======  ======  ======
+``(\w+) \1``, cycles           5,354   5,570      3,908   2,770   2,770   2,770
+whole file, cycles             17,373  17,372     15,927  14,789  14,789  14,789
+``step_cost_ratio_backref``    1.2111  1.2110     1.1103  1.0310  1.0310  1.0310
+=============================  ======  =========  ======  ======  ======  ======
 
 Four candidates leave the five-entry closure of ``\w`` at two cycles and miss
 1.05, and more than five gain nothing on these rules, since DP's four entries
