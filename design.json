@@ -57,7 +57,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=directed +vec=tests/cases/directed.vec,tests/cases/list_limit.vec,tests/cases/list_limit_last.vec",
+      "+test=directed +vec=tests/cases/directed.vec,tests/cases/list_limit.vec,tests/cases/list_limit_last.vec,tests/cases/wide_lanes.vec",
       "+test=backref",
       "+test=errors",
       "+test=config",
@@ -67,8 +67,7 @@
       "+test=reset_core +seed=4",
       "+test=reset_pb +seed=5",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=wide_lanes"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/plan.rst",
