@@ -131,16 +131,47 @@ $(HANDOFF)/$(TOP)_%_arrival.tsv: $(HANDOFF)/$(TOP).spef $(SYNTH_SDC) flow/arriva
 	  openroad -exit -no_splash -threads 2 flow/arrival.tcl > $(HANDOFF)/arrival_$*.log 2>&1 || { tail $(HANDOFF)/arrival_$*.log; exit 1; }
 
 # The views are read back into a one-instance top at each corner and held to the block's own
-# sign-off slack at its ports, within 2 ps either way. Timed as the sign-off times them, with
+# sign-off slack through its ports, within 2 ps either way. Timed as the sign-off times them, with
 # a gate's inputs that carry one signal switching one at a time, the views of run r04 came
 # within 0.8 ps of it; the rest is the top's port drivers and the tables' interpolation.
 HANDOFF_SIGNOFF ?= build/so_slack
-.PHONY: handoff-check
-handoff-check: handoff $(HANDOFF_SIGNOFF)/report.json
-	python3 scripts/read_back.py --views $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) --out $(HANDOFF)_check \
-	  --tolerance 2 --pessimism 2
+HANDOFF_CHECK ?= $(HANDOFF)_check
+PORT_PATHS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/port_paths_$(corner).tsv)
+.PHONY: handoff-check handoff-check-moved
+handoff-check: handoff $(PORT_PATHS)
+	python3 scripts/read_back.py --views $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) --paths $(HANDOFF_CHECK) \
+	  --out $(HANDOFF_CHECK) --tolerance 2 --pessimism 2
 $(HANDOFF_SIGNOFF)/report.json: $(HANDOFF_FINAL)/$(TOP).gds
 	signoff run $(HANDOFF_CONFIG) --only slack --out $(HANDOFF_SIGNOFF) -j 8
+
+# The sign-off lists the worst path of each end point only, which can leave out the worst path
+# from a port, so the reference is the worst path through every port, timed on the sign-off's
+# own netlist and parasitics with the functional constraints, one corner a session.
+signoff_corner = $(if $(filter slow,$1),SS,$(if $(filter typical,$1),TT,FF))
+$(HANDOFF_CHECK)/port_paths_%.tsv: $(HANDOFF_SIGNOFF)/report.json $(SYNTH_SDC) scripts/port_paths.tcl
+	@mkdir -p $(@D)
+	FLOW_IN=$(HANDOFF_SIGNOFF)/layout/final.v FLOW_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$(call signoff_corner,$*).spef \
+	  FLOW_SDC=$(SYNTH_SDC) FLOW_CORNER=$* FLOW_OUT=$@ openroad -exit -no_splash -threads 1 scripts/port_paths.tcl \
+	  > $(@D)/port_paths_$*.log 2>&1 || { tail $(@D)/port_paths_$*.log; exit 1; }
+	@if grep -v STA-1212 $(@D)/port_paths_$*.log | grep "^\[WARNING\|^\[ERROR"; then exit 1; fi
+
+# the check seen to fail: a copy of the slow view whose res_ready hold check is 3 ps lower,
+# which the sign-off's path list alone would have passed
+HANDOFF_MOVED ?= $(HANDOFF_CHECK)_moved
+handoff-check-moved: handoff $(PORT_PATHS)
+	@rm -rf $(HANDOFF_MOVED) && mkdir -p $(HANDOFF_MOVED)/views
+	cp $(HANDOFF)/$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib \
+	  $(HANDOFF)/$(TOP)_$(corner)_arrival.tsv) $(HANDOFF_MOVED)/views/
+	python3 tests/cases/read_back/move_arc.py $(HANDOFF)/$(TOP)_slow.lib $(HANDOFF_MOVED)/views/$(TOP)_slow.lib \
+	  --pin res_ready --related clk_core --type hold_rising --ps -3
+	@python3 scripts/read_back.py --views $(HANDOFF_MOVED)/views --signoff $(HANDOFF_SIGNOFF) --paths $(HANDOFF_CHECK) \
+	  --out $(HANDOFF_MOVED) --tolerance 2 --pessimism 2 > $(HANDOFF_MOVED)/read_back.log; status=$$?; \
+	  grep "^  \|^read back:" $(HANDOFF_MOVED)/read_back.log; \
+	  if [ $$status -eq 1 ] && grep -q "^read back: FAIL" $(HANDOFF_MOVED)/read_back.log && \
+	    [ "$$(grep -c '^  ' $(HANDOFF_MOVED)/read_back.log)" = 1 ] && \
+	    grep -q "^  slow res_ready hold:" $(HANDOFF_MOVED)/read_back.log; then \
+	    echo "handoff-check-moved: the check failed on the moved arc alone, as it must"; \
+	  else echo "handoff-check-moved: the check did not fail on the moved arc alone"; exit 1; fi
 
 # through global placement and scan stitching: constraint, macro and supply checks, each seen
 # to catch a planted fault, then the stitched netlist against the rtl

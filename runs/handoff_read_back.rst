@@ -432,3 +432,169 @@ side and 0.69 ps on the pessimistic side, and the ``clk_core`` pin carries
 difference is now the hold of ``res_ready`` at every corner (+1.62, +1.34 and
 +1.02 ps); it was not taken apart path by path. The
 release record of 1.2 gives the clock pins at each corner.
+
+
+Release 1.4: the worst path through every port
+----------------------------------------------
+
+On release 1.4's views the read-back failed on the slow view's ``res_ready``
+hold, 168.63 ps against the sign-off's 171.90 ps (release record 1.4,
+Hand-off). The check took the sign-off's slack of a port group from the slack
+check's path list, which holds the worst path of each end point only. The
+view's worst ``res_ready`` hold path ends at ``u_formatter.out_valid``, whose
+listed path starts at its own output, so the list had no path from
+``res_ready`` to that register and the check compared the view with the path
+to ``skid_valid``.
+
+The sign-off's outputs give no slack by start point. The slack run's timing
+folder holds that path list, the reports of the worst paths and the effective
+constraints, and the whole sign-off's audit lists the ports and their clocks
+without slacks. The reference is therefore the worst path through every port,
+timed by the flow's timer on the sign-off's own netlist (``layout/final.v``)
+and parasitics (``parasitics/SS.spef``, ``TT.spef`` and ``FF.spef``) of the
+slack folder, with the functional constraints and their drivers, one corner a
+session (``scripts/port_paths.tcl``, made by ``make handoff-check``). A port's
+slack is the slack at the port itself, which covers every path through it. A
+path search from or to the port names the two ends and must give the same
+slack within 0.005 ps. The read-back takes the worst port of each group and
+refuses to run when a group port has no path, unless the netlist leaves it
+unconnected (``desc_data[80]`` to ``desc_data[93]``), or when the reference of
+a group lies more than 0.01 ps above the sign-off's listed path, since the
+list holds a subset of the same paths. The limit stays at 2 ps either way.
+
+On the release 1.4 slack run the timer timed 498 ports at each corner. Of the
+949 port checks at the slow corner that the list holds at all, 912 came out
+equal to the listed worst path to within 0.0015 ps and 37 lower, none higher.
+The lower ones are ports whose own worst path the list leaves out, 34 of them
+``desc_data`` setup paths (193.42 ps for ``desc_data[40]`` against 472.19 ps
+listed). Only the ``res_ready`` hold path is the worst of its group.
+
+The read-back of release 1.4's views now passes, with every figure within
+0.43 ps of the reference either way:
+
+.. code-block:: text
+
+   slow     res_ready   hold      168.63      168.29     0.34    171.90  res_ready to u_formatter.out_valid$_DFFE_PP_/D
+   read back: pass, 36 slacks at 3 corners against the worst path through each port group, views at most 0.43 ps above the sign-off (limit 2) and 0.43 ps below it (limit 2); sign-off run PARTIAL
+
+=======  ==========  =====  =========  ===========  ===========  ==========
+Corner   Ports       Check  View (ps)  Listed path  Port paths   Difference
+                                       (ps)         (ps)         (ps)
+=======  ==========  =====  =========  ===========  ===========  ==========
+slow     res_ready   hold   168.63     171.90       168.29       +0.34
+=======  ==========  =====  =========  ===========  ===========  ==========
+
+The other 35 references equal the listed figures to 0.001 ps. Two of them print
+0.01 ps apart from the failed run (slow ``desc_ready`` setup 226.69 ps and
+slow pay in hold 53.97 ps), because the old reading rounded 226.695 and
+53.965 ps after a conversion from nanoseconds. The views are unchanged, so the
+view column is that of the failed run. The 36 comparisons are as follows.
+
+=======  ============  =====  =========  ============  ==========
+Corner   Ports         Check  View (ps)  Sign-off      Difference
+                                         (ps)          (ps)
+=======  ============  =====  =========  ============  ==========
+slow     desc in       setup  54.41      54.28         +0.13
+slow     desc in       hold   65.99      65.93         +0.06
+slow     desc_ready    setup  226.52     226.69        -0.17
+slow     desc_ready    hold   171.50     171.39        +0.11
+slow     res out       setup  137.11     137.11        +0.00
+slow     res out       hold   114.33     113.98        +0.35
+slow     res_ready     setup  120.97     120.54        +0.43
+slow     res_ready     hold   168.63     168.29        +0.34
+slow     pay in        setup  234.48     234.07        +0.41
+slow     pay in        hold   53.99      53.97         +0.02
+slow     pay_tready    setup  261.39     261.82        -0.43
+slow     pay_tready    hold   112.06     111.69        +0.37
+typical  desc in       setup  274.40     274.34        +0.06
+typical  desc in       hold   37.86      37.83         +0.03
+typical  desc_ready    setup  363.31     363.63        -0.32
+typical  desc_ready    hold   114.84     114.75        +0.09
+typical  res out       setup  305.03     305.25        -0.22
+typical  res out       hold   70.47      70.19         +0.28
+typical  res_ready     setup  309.11     308.98        +0.13
+typical  res_ready     hold   108.42     108.27        +0.15
+typical  pay in        setup  339.03     338.75        +0.27
+typical  pay in        hold   31.89      31.86         +0.03
+typical  pay_tready    setup  345.03     345.38        -0.36
+typical  pay_tready    hold   77.28      77.05         +0.23
+fast     desc in       setup  394.65     394.65        +0.00
+fast     desc in       hold   21.52      21.53         -0.01
+fast     desc_ready    setup  439.40     439.58        -0.18
+fast     desc_ready    hold   81.59      81.40         +0.19
+fast     res out       setup  384.50     384.68        -0.18
+fast     res out       hold   44.08      43.95         +0.13
+fast     res_ready     setup  407.61     407.66        -0.05
+fast     res_ready     hold   74.67      74.50         +0.17
+fast     pay in        setup  396.50     396.27        +0.23
+fast     pay in        hold   19.25      19.22         +0.03
+fast     pay_tready    setup  393.68     393.93        -0.25
+fast     pay_tready    hold   55.38      55.14         +0.24
+=======  ============  =====  =========  ============  ==========
+
+At the typical and fast corners the worst ``res_ready`` hold path ends at
+``skid_valid``, which the list holds, so only the slow corner moved.
+
+Moved arc
+~~~~~~~~~
+
+``make handoff-check-moved`` copies the views, lowers every value of the slow
+view's ``res_ready`` hold check (``hold_rising`` from ``clk_core``, 128 values)
+by 3 ps with ``tests/cases/read_back/move_arc.py`` and passes only when the
+read-back fails on that comparison alone. The view then promises 3.34 ps more
+hold slack than the reference:
+
+.. code-block:: text
+
+   move arc: 128 values of res_ready hold_rising from clk_core moved by -3 ps
+     slow res_ready hold: view 171.63 ps, sign-off 168.29 ps (res_ready to u_formatter.out_valid$_DFFE_PP_/D)
+   read back: FAIL, 36 slacks at 3 corners against the worst path through each port group, views at most 3.34 ps above the sign-off (limit 2) and 0.43 ps below it (limit 2); sign-off run PARTIAL
+   handoff-check-moved: the check failed on the moved arc alone, as it must
+
+The release 1.4 read-back script passed the same moved view, 0.27 ps below its
+listed 171.90 ps. The check with the arc raised by 3 ps instead failed too
+(165.63 ps, 2.66 ps below). Without a port paths file the read-back stops
+with ``cannot run: no port paths``. The read-back of the three views takes
+about 3 s, and the port paths of the three corners took 6.5 minutes side by
+side on one thread each. ``tests/test_read_back.py`` covers the arc mover, the
+reading of the port paths and the comparison on small cases, including the
+3 ps cases, in under a second.
+
+Views one corner a session
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With several corners loaded, a written view can take the delays of another
+corner, which hides hold misses at the top. The views are written one corner
+a session: ``make handoff`` runs ``flow/handoff.tcl`` once for each view, with
+that corner's libraries alone and no corner definitions. In the release 1.4
+logs each session read the 10 cell libraries of its own corner (SS, TT or FF)
+and the three macros, and the first entry of the views' ``desc_ready`` rise
+arc differs as it should (381.93, 277.04 and 217.40 ps).
+
+Commands
+~~~~~~~~
+
+From this checkout, on release 1.4's views and slack run (read only):
+
+.. code-block:: text
+
+   make stack
+   make handoff-check HANDOFF=<release 1.4 build>/handoff HANDOFF_SIGNOFF=<release 1.4 build>/so_slack \
+     HANDOFF_CHECK=build/handoff_check -o handoff -o <release 1.4 build>/so_slack/report.json -j 3
+   make handoff-check-moved HANDOFF=<release 1.4 build>/handoff HANDOFF_SIGNOFF=<release 1.4 build>/so_slack \
+     HANDOFF_CHECK=build/handoff_check -o handoff -o <release 1.4 build>/so_slack/report.json
+   python3 -m pytest tests/test_read_back.py
+
+The two ``-o`` options keep make from writing the views again and from
+running a sign-off into the release folder.
+
+Not checked
+~~~~~~~~~~~
+
+The port paths follow the functional mode only, as the views do. Whether the
+timer reads every net of the sign-off's SPEF was taken from its log, which
+must hold no warning other than the kit's ``STA-1212`` lines. The
+cross-check of a port's slack against its path search was not seen to fail,
+since no bad input for it was found. The views were not written again
+(``make handoff``), and the ECO layout's read-back (``make
+eco-handoff-check``, which takes the same rules) was not run.

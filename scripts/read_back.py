@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Read the hand-off views back into a one-instance top and compare its port slacks with sign-off's."""
+"""Read the hand-off views back into a one-instance top and compare its port slacks with the worst
+path through the same ports in the sign-off's own netlist and parasitics."""
 
 import argparse
 import json
@@ -56,7 +57,7 @@ def read_back(corner, views, out, threads):
     return slacks, clocks
 
 
-def signoff_slacks(signoff, mode, corner):
+def listed_slacks(signoff, mode, corner):
     """{(group, check): ps}, the worst slack of each port group in sign-off's own path list."""
     facts = signoff / "timing" / mode / corner / "sta.tsv"
     if not facts.is_file():
@@ -80,10 +81,82 @@ def signoff_slacks(signoff, mode, corner):
     return worst
 
 
+def port_path_slacks(paths, signoff):
+    """{(group, check): (ps, port, start, end)}, the worst path through any port of each group.
+
+    The file holds the worst path through every port, timed by scripts/port_paths.tcl on the
+    sign-off's own netlist and parasitics, and must name files of that sign-off folder."""
+    if not paths.is_file():
+        raise ReadBackError(f"no port paths {paths}")
+    sources, ports = {}, {}
+    for number, line in enumerate(paths.read_text(errors="replace").splitlines(), 1):
+        fields = line.split("\t")
+        if line.startswith("# port\t"):
+            continue
+        if line.startswith("#") and len(fields) == 2:
+            sources[fields[0][1:].strip()] = Path(fields[1])
+            continue
+        if len(fields) != 6 or fields[1] not in ("input", "output") or fields[2] not in ("setup", "hold"):
+            raise ReadBackError(f"{paths} line {number} not understood: {line!r}")
+        name, direction, check, slack, start, end = fields
+        try:
+            value = slack if slack in ("none", "unloaded") else float(slack)
+        except ValueError:
+            raise ReadBackError(f"{paths} line {number}: slack {slack!r}") from None
+        ports[(name, check)] = (direction, value, start, end)
+    for kind in ("netlist", "parasitics"):
+        source = sources.get(kind)
+        if source is None:
+            raise ReadBackError(f"{paths} names no {kind}")
+        if signoff.resolve() not in source.resolve().parents:
+            raise ReadBackError(f"{paths} was timed on {source}, which is outside the sign-off folder {signoff}")
+    # a port that the netlist leaves unconnected has no path, in the views or at sign-off
+    worst = {}
+    for group, (direction, pattern) in GROUPS.items():
+        members = sorted({name for name, _ in ports if re.fullmatch(pattern, name)})
+        if not members:
+            raise ReadBackError(f"{paths} has no port of {group}")
+        for check in ("setup", "hold"):
+            for name in members:
+                entry = ports.get((name, check))
+                if entry is None or entry[0] != direction or entry[1] == "none":
+                    raise ReadBackError(f"{paths}: no {check} path through {direction} {name} of {group}")
+                if entry[1] == "unloaded":
+                    continue
+                if (group, check) not in worst or entry[1] < worst[(group, check)][0]:
+                    worst[(group, check)] = (entry[1], name, entry[2], entry[3])
+            if (group, check) not in worst:
+                raise ReadBackError(f"{paths}: every port of {group} is unloaded")
+    return worst
+
+
+def compare(corner, top, reference, listed, tolerance, pessimism):
+    """Rows of the comparison and the faults among them, for one corner."""
+    rows, faults = [], []
+    for group in GROUPS:
+        for check in ("setup", "hold"):
+            view = top[(group, check)]
+            value, _, start, end = reference[(group, check)]
+            # The list holds a subset of the paths through the ports, so a reference above it
+            # means that the timer did not time the block as the sign-off did.
+            if value > listed[(group, check)] + 0.01:
+                raise ReadBackError(f"{corner} {group} {check}: port paths give {value:.2f} ps, above the "
+                                    f"sign-off's listed {listed[(group, check)]:.2f} ps")
+            difference = view - value
+            rows.append((corner, group, check, view, value, difference, listed[(group, check)], start, end))
+            if difference > tolerance or -difference > pessimism:
+                faults.append(f"{corner} {group} {check}: view {view:.2f} ps, sign-off {value:.2f} ps "
+                              f"({start} to {end})")
+    return rows, faults
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", type=Path, default=ROOT / "build" / "handoff")
     parser.add_argument("--signoff", type=Path, required=True, help="output folder of a sign-off run with slack")
+    parser.add_argument("--paths", type=Path, required=True,
+                        help="folder of port_paths_CORNER.tsv, the worst path through every port as "
+                             "scripts/port_paths.tcl times it on the sign-off's netlist and parasitics")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "handoff_check")
     parser.add_argument("--tolerance", type=float, default=2.0,
                         help="largest amount in ps by which a view may promise more slack than the sign-off")
@@ -98,24 +171,25 @@ def main():
         report = json.loads((args.signoff / "report.json").read_text())
         for corner, name in CORNERS.items():
             top, clocks = read_back(corner, args.views.resolve(), args.out.resolve(), args.threads)
-            flat = signoff_slacks(args.signoff, "func", name)
-            for group in GROUPS:
-                for check in ("setup", "hold"):
-                    difference = top[(group, check)] - flat[(group, check)]
-                    rows.append((corner, group, check, top[(group, check)], flat[(group, check)], difference))
-                    if difference > args.tolerance or -difference > args.pessimism:
-                        faults.append(f"{corner} {group} {check}: view {top[(group, check)]:.1f} ps, "
-                                      f"sign-off {flat[(group, check)]:.1f} ps")
+            reference = port_path_slacks(args.paths / f"port_paths_{corner}.tsv", args.signoff)
+            listed = listed_slacks(args.signoff, "func", name)
+            corner_rows, corner_faults = compare(corner, top, reference, listed, args.tolerance, args.pessimism)
+            rows += corner_rows
+            faults += corner_faults
             for clock, figures in sorted(clocks.items()):
                 clock_rows.append((corner, clock, figures))
     except (OSError, ValueError, ReadBackError) as error:
         print(f"read back: cannot run: {error}")
         return 1
 
+    # reference: the worst path through each port group, from the port paths; the sign-off's
+    # path list (worst path of each end point) is shown beside it
     verdict = report.get("verdict", "?")
-    lines = [f"{'corner':8} {'group':11} {'check':6} {'view ps':>9} {'sign-off ps':>11} {'diff ps':>8}"]
-    lines += [f"{corner:8} {group:11} {check:6} {top:9.2f} {flat:11.2f} {difference:8.2f}"
-              for corner, group, check, top, flat, difference in rows]
+    lines = [f"{'corner':8} {'group':11} {'check':6} {'view ps':>9} {'sign-off ps':>11} {'diff ps':>8} "
+             f"{'listed ps':>9}  worst path"]
+    lines += [f"{corner:8} {group:11} {check:6} {top:9.2f} {value:11.2f} {difference:8.2f} {listed:9.2f}  "
+              f"{start} to {end}"
+              for corner, group, check, top, value, difference, listed, start, end in rows]
     lines += [""] + [f"{corner:8} {clock:9} " + " ".join(f"{key}={value}" for key, value in figures.items())
                      for corner, clock, figures in clock_rows]
     (args.out / "read_back.txt").write_text("\n".join(lines) + "\n")
@@ -124,9 +198,10 @@ def main():
         print(f"  {fault}")
     above = max(row[5] for row in rows)
     below = -min(row[5] for row in rows)
-    print(f"read back: {'FAIL' if faults else 'pass'}, {len(rows)} slacks at {len(CORNERS)} corners, views at most "
-          f"{above:.2f} ps above the sign-off (limit {args.tolerance:g}) and {below:.2f} ps below it "
-          f"(limit {args.pessimism:g}); sign-off run {verdict}")
+    print(f"read back: {'FAIL' if faults else 'pass'}, {len(rows)} slacks at {len(CORNERS)} corners against the "
+          f"worst path through each port group, views at most {above:.2f} ps above the sign-off "
+          f"(limit {args.tolerance:g}) and {below:.2f} ps below it (limit {args.pessimism:g}); "
+          f"sign-off run {verdict}")
     return 1 if faults else 0
 
 
