@@ -643,7 +643,7 @@ module rxe_ordered_merge
       is_live[pos] = ep_cand[pos].addr < 7'(EPSILON_BASE) && live[ep_cand[pos].addr];
       hit[pos] = ep_cand[pos].addr < 7'(EPSILON_BASE) && bitmap[ep_cand[pos].addr] && !ep_list_start;
       for (int other = 0; other < pos; other++) begin
-        if (eligible[other] && ep_cand[other].addr == ep_cand[pos].addr) begin
+        if (need[other] && ep_cand[other].addr == ep_cand[pos].addr) begin
           hit[pos] = 1'b1;
         end
       end
@@ -654,6 +654,8 @@ module rxe_ordered_merge
 
   // the cut counts every remaining position, dropped or not, so it does not wait for the dedup;
   // both counts grow with the position, so the cut is a prefix without a chain
+  // Blocked positions form a suffix, and a position that is not blocked has none before it, so the
+  // compares above and the counts below take the needs and keep the blocking off their paths.
   logic [POSITIONS-1:0] room_ok;
   logic [1:0]           copy_slot [POSITIONS];
 
@@ -677,8 +679,8 @@ module rxe_ordered_merge
   always_comb begin
     logic [POSITIONS-1:0][4:0] needed;
     logic [POSITIONS-1:0][4:0] copies;
-    needed = count_through(eligible);
-    copies = count_through(eligible & copy_capable);
+    needed = count_through(need);
+    copies = count_through(need & copy_capable);
     for (int pos = 0; pos < POSITIONS; pos++) begin
       room_ok[pos] = needed[pos] < queue_room && copies[pos] <= 5'(avail_count);
       copy_slot[pos] = 2'(copies[pos] - 5'd1);
