@@ -42,26 +42,27 @@ tree, the repair buffers and the hold buffers that the macros' inputs need.
 =============================================  ====================
 Quantity                                       Value
 =============================================  ====================
-core, width x height                           258.66 x 161.73 um
+core, width x height                           272.754 x 170.640 um
 margin from core to die                        2.16 um
-die, width x height                            262.98 x 166.05 um
-core area                                      41,833 um2
-die area                                       43,668 um2
-cells of the synthesized netlist               78,719
-cell area of the synthesized netlist           10,761 um2 (25.7%)
-area added by the scan swap (11,288 flops)     823 um2 (2.0%)
-macro area (9 macros)                          7,903 um2 (18.9%)
-taps (5,358)                                   156 um2 (0.4%)
-buffers and sizing of the global placement     434 um2 (1.0%)
+die, width x height                            277.074 x 174.960 um
+core area                                      46,543 um2
+die area                                       48,477 um2
+cells of the synthesized netlist               96,683
+cell area of the synthesized netlist           12,876 um2 (27.7%)
+area added by the scan swap (11,700 flops)     853 um2 (1.8%)
+macro area (9 macros)                          7,903 um2 (17.0%)
+taps                                           188 um2 (0.4%)
+buffers and sizing of the global placement     494 um2 (1.1%)
 starting utilization                           48.0%
 room for the tree and buffers                  3.0%
 =============================================  ====================
 
-The planned size is the synthesized count of about 78,700 cells. The first
-estimate was 50,000 cells, and the netlist is larger for two reasons: the
+The planned size is the synthesized count of about 96,700 cells. The first
+estimate was 50,000 cells, and the netlist is larger for three reasons: the
 merge unit took more cell area than that estimate allowed from the first
-synthesis on (60,550 cells), and the redesign of the backreference path
-(``runs/backref_throughput.rst``) raised the count from 56,773 to 78,719.
+synthesis on (60,550 cells), the redesign of the backreference path
+(``runs/backref_throughput.rst``) raised the count from 56,773 to 78,719, and
+the lanes of five candidates a cycle raised it to 96,683.
 
 The core width is W = sqrt(1.6 A) and the height is A / W, where A is the
 core area. W is rounded up to whole sites (0.054 um) and the height to whole
@@ -86,6 +87,15 @@ and the feed points of the pad
 model are placed again over the lattice on the new die. The pin placer orders
 each edge's pins again for the new places of the logic. Halos, keep-outs and
 macro straps are unchanged.
+
+The outline of release 1.4 (258.66 x 161.73 um of core) held the wide lanes
+at 54.9% in their first placements, and the outline above was sized again
+from the netlist of the wide lanes in the same way. It widens the channel from
+120.14 to 135.17 um and narrows the ingress region to its least width, so the
+bank B column, the egress region and the east pins move east again. The die
+grows from 43,668 to 48,477 um2, over the specification's die-area bound of
+44,000 um2, which therefore stands in the pending list with that figure. The
+netlist of the release places at 48.1% in this outline.
 
 The tree, the repair buffers and the hold buffers may add up to 3 points by
 the routed layout. The floorplan check holds a placed layout within one
