@@ -385,8 +385,31 @@ module rxe_capture_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int half = 0; half < 2; half++) begin
+  // one gate a half: a half opens only to be cleared or marked, and the other half holds
+  logic marking;
+
+  always_comb begin
+    marking = 1'b0;
+    for (int lane = 0; lane < 4; lane++) begin
+      marking = marking || marked_lane[lane] || write_en[lane];
+    end
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : g_refs
+    logic refs_write;
+    logic refs_clk;
+
+    assign refs_write = rst || window_clear || (list_start && list_half == 1'(half))
+        || (marking && marked_half == 1'(half));
+
+    rxe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (refs_write),
+      .test_enable (scan_en),
+      .gated_clk   (refs_clk)
+    );
+
+    always_ff @(posedge refs_clk) begin
       if (rst || window_clear) begin
         refs[half] <= '0;
       end else begin

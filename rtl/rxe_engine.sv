@@ -231,6 +231,7 @@ module rxe_engine
   logic [6:0]   restart_length_addr;
   logic [5:0]   restart_length;
   logic         chunk_valid;
+  logic         chunk_slot;
   logic         chunk_ready;
   cand_t        chunk_cand [POSITIONS];
   logic [7:0]   chunk_lane_ptr [4];
@@ -349,6 +350,7 @@ module rxe_engine
     .restart_length_addr   (restart_length_addr),
     .restart_length        (restart_length),
     .chunk_valid           (chunk_valid),
+    .chunk_slot            (chunk_slot),
     .chunk_ready           (chunk_ready),
     .chunk_cand            (chunk_cand),
     .chunk_lane_ptr        (chunk_lane_ptr),
@@ -450,6 +452,7 @@ module rxe_engine
     .restart_length_addr (restart_length_addr),
     .restart_length      (restart_length),
     .chunk_valid         (chunk_valid),
+    .chunk_slot          (chunk_slot),
     .chunk_ready         (chunk_ready),
     .chunk_cand          (chunk_cand),
     .chunk_lane_ptr      (chunk_lane_ptr),

@@ -25,6 +25,7 @@ module rxe_ordered_merge
 
   // chunks from EX
   input  logic          chunk_valid,
+  input  logic          chunk_slot,
   output logic          chunk_ready,
   input  cand_t         chunk_cand [POSITIONS],
   input  logic [7:0]    chunk_lane_ptr [4],
@@ -903,13 +904,33 @@ module rxe_ordered_merge
     end
   end
 
-  always_ff @(posedge clk) begin
+  // candidates
+  // a chunk taken while EX holds no slot is a bubble, whose candidates nobody reads, so the gate
+  // opens on EX's slot register rather than on the late chunk_valid
+  logic cand_write;
+  logic cand_clk;
+
+  assign cand_write = (take_chunk && chunk_slot) || walk_step;
+
+  rxe_clock_gate u_cand_gate (
+    .clk         (clk),
+    .enable      (cand_write),
+    .test_enable (scan_en),
+    .gated_clk   (cand_clk)
+  );
+
+  always_ff @(posedge cand_clk) begin
     if (take_chunk) begin
       ep_cand <= chunk_cand;
-      ep_emit <= chunk_emit;
-      ep_close <= chunk_close;
     end else if (walk_step) begin
       ep_cand[walk_pos] <= walk_cand;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_chunk) begin
+      ep_emit <= chunk_emit;
+      ep_close <= chunk_close;
     end
     if (load) begin
       ep_position <= chunk_position;
@@ -998,7 +1019,20 @@ module rxe_ordered_merge
   end
 
   // next list's bitmap
-  always_ff @(posedge clk) begin
+  // only a chunk in EP marks or clears it
+  logic bitmap_write;
+  logic bitmap_clk;
+
+  assign bitmap_write = rst || flush || ep_valid;
+
+  rxe_clock_gate u_bitmap_gate (
+    .clk         (clk),
+    .enable      (bitmap_write),
+    .test_enable (scan_en),
+    .gated_clk   (bitmap_clk)
+  );
+
+  always_ff @(posedge bitmap_clk) begin
     if (rst || flush) begin
       bitmap <= '0;
     end else begin

@@ -85,6 +85,7 @@ module rxe_sequencer
   output logic [6:0]   restart_length_addr,
   input  logic [5:0]   restart_length,
   output logic         chunk_valid,
+  output logic         chunk_slot,
   input  logic         chunk_ready,
   output cand_t        chunk_cand [POSITIONS],
   output logic [7:0]   chunk_lane_ptr [4],
@@ -285,6 +286,7 @@ module rxe_sequencer
 
   assign chunk_close = ex_complete && ex_slot.term && ex_slot.kind != KIND_END;
   assign chunk_valid = any_emit || chunk_close;
+  assign chunk_slot = ex_slot.valid;
   assign chunk_position = ex_slot.position;
   assign chunk_byte = ex_slot.value;
   assign chunk_is_byte = ex_slot.kind == KIND_BYTE;

@@ -62,18 +62,29 @@ sequencer             1             8        window fields, status, bytes
 step lanes            0             4        closure registers, one gate a lane
 thread list           0             5        four word-queue entries, list
                                              totals and closed flags
-ordered merge         161           8        closure lengths, CAM valid bits
+ordered merge         161           10       closure lengths, CAM valid bits
                                              and count, tail words, walk entry,
                                              walk start, chunk fields, done and
-                                             empty flags
+                                             empty flags; chunk candidates and
+                                             the next list's bitmap (release
+                                             1.5)
 replay unit           128           0
-capture unit          8             5        write fields of each bank, write
-                                             position
+capture unit          8             7        write fields of each bank, write
+                                             position; each half of the
+                                             references (release 1.5)
 result formatter      0             3        output register, skid buffer,
                                              pending request
 ====================  ============  =======  =================================
 
-Release 1.4 has 366 gates.
+Release 1.4 had 366. Release 1.5 has 370 gates. The lanes of five
+candidates a cycle made the chunk's candidates 768 flip-flops on the free
+clock with a hold multiplexer, and the next list's bitmap went to a hold share
+of 59% (register-bank table of the first routed layout, run r15a). The
+candidates' gate opens when EP takes a chunk while EX holds a slot, or when
+the walker writes a position, so it needs no late ``chunk_valid``; a chunk
+taken while EX is empty is a bubble whose candidates nobody reads. The
+bitmap's gate opens while EP holds a chunk. Each half of the capture unit's
+references opens only when it is cleared or marked.
 
 Registers left ungated
 ~~~~~~~~~~~~~~~~~~~~~~
