@@ -23,7 +23,7 @@ CHECK_CHAIN_REPORT ?= $(wildcard $(dir $(CHECK_NETLIST))scan_stitch.log)
 CHECK_ABSTRACT ?= build/handoff/$(TOP).lef
 TRACKS_RST ?= doc/tracks.rst
 
-.PHONY: checks checks-hold checks-slvt checks-clock checks-tracks checks-gds checks-abstract checks-xprop checks-xprop-netlist checks-scan checks-test
+.PHONY: checks checks-hold checks-slvt checks-clock checks-clock-branches checks-tracks checks-gds checks-abstract checks-xprop checks-xprop-netlist checks-scan checks-test
 
 checks: checks-hold checks-slvt checks-clock checks-tracks checks-gds checks-xprop checks-xprop-netlist checks-scan
 
@@ -41,6 +41,15 @@ checks-clock:
 	  CLOCK_DEF=$(or $(CHECK_DEF),no-def) $(if $(CHECK_SPEF),CLOCK_SPEF=$(CHECK_SPEF)) \
 	  openroad -exit -no_splash scripts/clock_tree.tcl > $(CHECKS)/clock_tree/clock_tree.log 2>&1; \
 	  status=$$?; grep -v "^\[INFO\|^$$" $(CHECKS)/clock_tree/clock_tree.log | tail -8; exit $$status
+
+# skew by branch: registers behind a clock gate, on the free tree, and the macro clock pins; a DEF
+# without parasitics is timed on placement estimates
+checks-clock-branches:
+	@mkdir -p $(CHECKS)/clock_branches
+	@FLOW_PLATFORM=$(PLATFORM_DIR) CLOCK_STACK=$(CHECK_STACK) CLOCK_OUT=$(CHECKS)/clock_branches \
+	  CLOCK_DEF=$(or $(CHECK_DEF),no-def) $(if $(CHECK_SPEF),CLOCK_SPEF=$(CHECK_SPEF),CLOCK_ESTIMATE_LAYER=$(call setting,clock_wire_layer)) \
+	  openroad -exit -no_splash -threads 4 scripts/clock_branches.tcl > $(CHECKS)/clock_branches/clock_branches.log 2>&1; \
+	  status=$$?; grep "^corner\|^slow\|^fast\|^clock branches" $(CHECKS)/clock_branches/clock_branches.log; exit $$status
 
 # the table is written into doc/ for the README only from a routed DEF
 checks-tracks:
