@@ -409,14 +409,17 @@ module rxe_capture_unit (
       .gated_clk   (refs_clk)
     );
 
+    logic [255:0] stored;
+
     always_ff @(posedge refs_clk) begin
       if (rst || window_clear) begin
-        refs[half] <= '0;
+        stored <= '0;
       end else begin
-        refs[half] <= (list_start && list_half == 1'(half) ? '0 : refs[half])
-            | (marked_half == 1'(half) ? marks : '0);
+        stored <= (list_start && list_half == 1'(half) ? '0 : stored) | (marked_half == 1'(half) ? marks : '0);
       end
     end
+
+    assign refs[half] = stored;
   end
 
   // allocator
