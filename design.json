@@ -57,7 +57,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=directed +vec=tests/cases/directed.vec,tests/cases/list_limit.vec,tests/cases/list_limit_last.vec,tests/cases/wide_lanes.vec",
+      "+test=directed +vec=tests/cases/directed.vec,tests/cases/list_limit.vec,tests/cases/list_limit_last.vec,tests/cases/wide_lanes.vec,tests/cases/wide_cut.vec",
       "+test=backref",
       "+test=errors",
       "+test=config",

@@ -2223,6 +2223,217 @@ def wide_lanes():
     return vectors, check
 
 
+def cut_layout():
+    # closures of 5 (96) and 10 (101) that end in an entry with its valid bit clear, one of 5 that starts with
+    # such an entry (111), and two of 5 leaves (116, 121)
+    shape = [[1, 2, 3, 4, "idle"],
+             [5, 6, 7, 8, 9, 10, 11, 12, 13, "idle"],
+             ["idle", 1, 2, 3, 4],
+             [0, 1, 2, 3, 4], [5, 6, 7, 8, 9]]
+    layout = [(target, None, index == len(closure) - 1) for closure in shape for index, target in enumerate(closure)]
+    return layout + [(15, None, True)] * (32 - len(layout))
+
+
+class TreeProgram:
+    # An anchored rule forks twice into one word of four triggers, which step on "x" into their successors, as in
+    # wide_image. A trigger named None waits for the digit of its lane, which no window holds, so its lane passes
+    # nothing. Each idle trigger needs an address of its own, because a shared one would be dropped as a duplicate
+    # and move the later lanes forward.
+    def __init__(self):
+        self.words, self.closure, self.finish = small_program()
+        self.address = 0
+        self.known = {}
+
+    def put(self, instruction):
+        if instruction not in self.known:
+            self.words[self.address] = instruction.encode()
+            self.known[instruction] = self.address
+            self.address += 1
+        return self.known[instruction]
+
+    def tree(self, targets):
+        triggers = [self.put(Instruction(RANGE, ord("x"), ord("x"), target) if target is not None
+                             else Instruction(RANGE, ord("0") + lane, ord("0") + lane))
+                    for lane, target in enumerate(targets)]
+        left = self.put(Instruction(ANY, 0, 0, triggers[0], triggers[1], True))
+        right = self.put(Instruction(ANY, 0, 0, triggers[2], triggers[3], True))
+        return RuleEntry(self.put(Instruction(ANY, 0, 0, left, right, True)), True)
+
+
+CUT_LETTERS = bytes(range(ord("A"), ord("X")))
+
+
+def walk_image():
+    # Rule 0 passes a word whose lanes hold a plain leaf and then 19 entries at BACKREF instructions of an empty
+    # group, each of which expands to a leaf of its own. The restart closure of rule 1 holds four more such
+    # entries behind a plain leaf of lane 0. Leaf k steps on letter k of CUT_LETTERS to the MATCH, leaves 20 to 23
+    # to a tail on "!".
+    program = TreeProgram()
+    match = program.put(Instruction(MATCH))
+    tail = program.put(Instruction(RANGE, ord("!"), ord("!"), match))
+    plain = program.put(Instruction(RANGE, ord("Z"), ord("Z"), match))
+    empties = []
+    for index, letter in enumerate(CUT_LETTERS):
+        leaf = program.put(Instruction(RANGE, letter, letter, match if index < 19 else tail))
+        target = program.put(Instruction(BACKREF, 1, 0, leaf, live=True))
+        empties.append(ClosureEntry(target, 1 << 2 | 1 << 3 | 1 << 15, backref=True, group=1, empty=leaf))
+    lanes = [program.closure(ClosureEntry(plain), *empties[:4])]
+    lanes += [program.closure(*empties[first:first + 5]) for first in (4, 9, 14)]
+    rules = {0: program.tree(lanes), 1: RuleEntry(program.closure(*empties[19:]), False)}
+    return program.finish(rules, program.address)
+
+
+def copy_cut_image(restart):
+    # Each rule makes five copies in one chunk, the fifth at the chunk's last position, which the banks cut. In
+    # the anchored rules lane 0 passes four saving entries and lane p // 5 the rest, for p = 4 to 19. In the
+    # unanchored rules a trigger on "x" in lane 0 passes four saving entries, and the restart closure brings back
+    # the trigger with a save (p = 20), or the trigger and leaf 15 with a save at position p (p = 21 to 23). Leaf
+    # 15 ("p") or the trigger itself is the candidate that the cut holds back.
+    program = TreeProgram()
+    match = program.put(Instruction(MATCH))
+    leaves = [program.put(Instruction(RANGE, letter, letter, match)) for letter in WIDE_LETTERS]
+    rules = {}
+    if restart:
+        saving = program.closure(*[ClosureEntry(leaves[index], 1 << (4 + index)) for index in range(4)])
+        trigger = program.put(Instruction(RANGE, ord("x"), ord("x"), saving))
+        rules[0] = RuleEntry(program.closure(ClosureEntry(trigger, 1 << 9)), False)
+        for offset in range(1, 4):
+            entries = [ClosureEntry(leaves[4 + index]) for index in range(offset - 1)]
+            rules[offset] = RuleEntry(program.closure(ClosureEntry(trigger), *entries,
+                                                      ClosureEntry(leaves[15], 1 << 9)), False)
+        return program.finish(rules, program.address)
+    four = program.closure(*[ClosureEntry(leaves[index], 1 << (4 + index)) for index in range(4)])
+    five = program.closure(*[ClosureEntry(leaves[index], 1 << (4 + index)) for index in range(4)],
+                           ClosureEntry(leaves[15], 1 << 8))
+    tails = [program.closure(*[ClosureEntry(leaves[4 + index]) for index in range(offset)],
+                             ClosureEntry(leaves[15], 1 << 8)) for offset in range(5)]
+    rules[0] = program.tree([five, None, None, None])
+    for position in range(5, 20):
+        lane, offset = divmod(position, 5)
+        targets = [four, None, None, None]
+        targets[lane] = tails[offset]
+        rules[position - 4] = program.tree(targets)
+    return program.finish(rules, program.address)
+
+
+def fork_backref_image():
+    # Three "a" triggers seed one word. On the first "a" lanes 0 and 1 step to idle threads while lane 2 opens
+    # group 1 ahead of a BACKREF, which then passes on the second "a" from lane 2. It forks to a direct "b" leaf
+    # and to a closure whose first entry has its valid bit clear and names a "w" leaf, and whose second entry is a
+    # "v" leaf. Rule 1 differs only in a save of slot 5 on the idle entry.
+    words, closure, finish = small_program()
+    match, direct, hidden, second = range(4)
+    words[match] = Instruction(MATCH).encode()
+    words[direct] = Instruction(RANGE, ord("b"), ord("b"), match).encode()
+    words[hidden] = Instruction(RANGE, ord("w"), ord("w"), match, slot=4, save=True).encode()
+    words[second] = Instruction(RANGE, ord("v"), ord("v"), match, slot=6, save=True).encode()
+    address = 4
+    rules = {}
+    for rule, saves in enumerate((0, 1 << 5)):
+        backref, opener, address = address, address + 1, address + 2
+        forks = closure(ClosureEntry(hidden, saves, valid=False), ClosureEntry(second))
+        words[backref] = Instruction(BACKREF, 1, 0, direct, forks, True, live=True).encode()
+        enter = closure(ClosureEntry(backref, 1 << 3 | 1 << 15, backref=True, group=1, empty=direct))
+        words[opener] = Instruction(RANGE, ord("a"), ord("a"), enter, slot=2, save=True, live=True).encode()
+        triggers = []
+        for lane in range(2):
+            idle, trigger, address = address, address + 1, address + 2
+            words[idle] = Instruction(RANGE, ord("q") + lane, ord("q") + lane, match).encode()
+            words[trigger] = Instruction(RANGE, ord("a"), ord("a"), idle).encode()
+            triggers.append(ClosureEntry(trigger))
+        rules[rule] = RuleEntry(closure(*triggers, ClosureEntry(opener)), True)
+    return finish(rules, address)
+
+
+def wide_cut():
+    vectors = VectorFile("wide_cut", "untimed windows whose chunks are cut by the survivor queue or the banks, or "
+                                     "wait for an empty group's walk, and a forked BACKREF beside an idle entry")
+    image = None
+
+    def configure(patterns, given=None):
+        nonlocal image
+        image = vectors.configure(patterns, image=given)
+
+    def run(rule, texts, offset=0):
+        return [vectors.window(rule, data, offset=offset) for data in texts]
+
+    def letters(rule, prefix, text, offset):
+        return run(rule, [prefix + bytes([letter]) for letter in text], offset)
+
+    vectors.comment("a saving thread whose closure makes five copies at five addresses")
+    configure({0: "x(?:(a)|(b)|(c)|(d)|(e))y", 1: "(x)(?:a|b|c|d|e|f)(y)"})
+    run(0, [b"xey", b"qxdyxey", b"xay", b"xe"])
+    run(1, [b"xey", b"xfy", b"zzxfyy"], offset=20)
+
+    vectors.comment("an empty group ahead of other candidates of its chunk at the same addresses")
+    configure({0: "x(?:()\\1|(z?))(?:b|c)", 1: "x(?:(a*)\\1|(z?))(?:b|c)", 2: "(?:(a*)\\1|(z?))(?:b|c)"})
+    run(0, [b"xb", b"xc", b"xzc", b"qxcb"])
+    run(1, [b"xb", b"xc", b"xaac", b"xzb"])
+    run(2, [b"b", b"c", b"aac", b"zb", b"qc"], offset=9)
+
+    idle = []
+    vectors.comment("entries with their valid bit clear at the first and fifth outputs of lane 2's port")
+    vectors.comment("and 20 candidates in one chunk, of which the queue takes 15")
+    configure({0: "lane 2 reads a closure of five", 1: "lane 2 reads a closure of ten",
+               2: "lane 2 reads a closure that starts with an idle entry", 3: "four closures of five"},
+              wide_image(cut_layout(), {
+                  0: ("anchored", [1, 2, 96, 3]),
+                  1: ("anchored", [4, 5, 101, 6]),
+                  2: ("anchored", [5, 6, 111, 7]),
+                  3: ("anchored", [116, 121, 116, 15])}, live=()))
+    idle += letters(0, b"--x", b"abe", 30)
+    idle += letters(1, b"--x", b"afn", 30)
+    idle += letters(2, b"--x", b"abe", 30)
+    letters(3, b"--x", b"aop", 30)
+
+    vectors.comment("empty groups at every position of a chunk after the first, each walked to a leaf of its own")
+    configure({0: "a plain leaf and 19 empty groups in four lanes", 1: "a plain leaf and four empty groups in the "
+                                                                       "restart"}, walk_image())
+    walk = image
+    walked = [(walk, 0, tag) for tag in letters(0, b"--x", CUT_LETTERS[:19] + b"Z", 40)]
+    walked += [(walk, 1, tag) for tag in run(1, [b"xTT!", b"xTU!", b"xTV!", b"xTW!"], offset=40)]
+
+    vectors.comment("five copies whose fifth is the last candidate of its chunk, at every position from 4 to 23")
+    configure({rule: f"fifth copy at position {rule + 4}" for rule in range(16)}, copy_cut_image(False))
+    cut = [tag for rule in range(16) for tag in run(rule, [b"--xp"], offset=60)]
+    placed = [(image, rule, tag, rule + 4) for rule, tag in enumerate(cut)]
+    configure({rule: f"fifth copy at position {rule + 20}" for rule in range(4)}, copy_cut_image(True))
+    cut += run(0, [b"xxa", b"qxxb"], offset=60)
+    cut += [tag for rule in range(1, 4) for tag in run(rule, [b"xp", b"qxp"], offset=60)]
+
+    vectors.comment("a BACKREF in lane 2 that passes to a direct leaf and forks to a closure whose first entry is")
+    vectors.comment("idle, at the third output of its lane")
+    configure({0: "BACKREF of group 1 forks to a closure that starts idle", 1: "the same with a save on the idle "
+                                                                            "entry"}, fork_backref_image())
+    forked = [(image, rule, tag) for rule in range(2) for tag in run(rule, [b"aab", b"aav", b"aaw", b"abw"], 80)]
+
+    def check(results):
+        by_tag = {result.tag: result for result in results}
+        assert [by_tag[tag].status for tag in idle] == [NO_MATCH, MATCHED, MATCHED] * 3
+        assert all(by_tag[tag].status == MATCHED for tag in cut)
+        for image, rule, tag, position in placed:
+            _, data, offset = vectors.windows[tag - 1]
+            _, trace = chunk_trace(image, rule, data, offset)
+            ends = [5 * index + len(candidates) - 1 for step, index, _, candidates in trace.passes
+                    if step == offset + 2]
+            assert max(ends) == position, (position, ends)
+        assert [by_tag[tag].status for _, _, tag in forked] == [MATCHED, MATCHED, NO_MATCH, NO_MATCH] * 2
+        for image, rule, tag in forked:
+            _, data, offset = vectors.windows[tag - 1]
+            _, trace = chunk_trace(image, rule, data, offset)
+            passing = [(index, lengths, candidates[2][0]) for step, index, lengths, candidates in trace.passes
+                       if step == offset + 1 and lengths[0] == 1 and len(lengths) == 3]
+            assert passing == [(2, [1, 1, 2], None)], passing
+        for image, rule, tag in walked:
+            _, data, offset = vectors.windows[tag - 1]
+            outcome, trace = chunk_trace(image, rule, data, offset)
+            assert (outcome.status, outcome.slots) == (by_tag[tag].status, by_tag[tag].slots)
+            assert outcome.status == MATCHED
+            first = trace.walks[0][0] if rule == 0 else trace.walks[4][0]
+            assert sum(position == first for position, _, _ in trace.walks) == (19 if rule == 0 else 4)
+    return vectors, check
+
+
 BUILDERS = {
     "directed": directed,
     "workload": workload,
@@ -2244,6 +2455,7 @@ BUILDERS = {
     "list_limit_held": list_limit_held,
     "list_limit_last": list_limit_last,
     "wide_lanes": wide_lanes,
+    "wide_cut": wide_cut,
 }
 
 

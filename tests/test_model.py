@@ -620,3 +620,27 @@ def test_wide_lanes_check_fails_on_a_changed_result():
     changed.slots = (UNSET,) + changed.slots[1:] if changed.slots[0] != UNSET else (7,) + changed.slots[1:]
     with pytest.raises(AssertionError):
         check(results)
+
+
+def test_wide_cut_windows_reach_their_chunks():
+    file, check = vectors.wide_cut()
+    check(file.run())
+
+
+def test_wide_cut_check_fails_on_a_lost_walk():
+    file, check = vectors.wide_cut()
+    results = file.run()
+    lost = [r for r in results if r.status == MATCHED and r.slots[2] != UNSET][-1]
+    lost.status = NO_MATCH
+    lost.slots = (UNSET,) * 16
+    with pytest.raises(AssertionError):
+        check(results)
+
+
+def test_wide_cut_check_fails_when_an_idle_entry_is_taken():
+    file, check = vectors.wide_cut()
+    results = file.run()
+    taken = [r for r in results if r.status == NO_MATCH][-2]
+    taken.status = MATCHED
+    with pytest.raises(AssertionError):
+        check(results)
