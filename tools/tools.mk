@@ -25,11 +25,14 @@ define run_synth
 	@grep -h "FLOW-040\|PROOF-001" $1/synth.log || true
 endef
 
+# the router's own repair settings, read by every stage after its database
+REPAIR_HOOK ?= tools/repair.tcl
+
 # one stage of the layout: $(call run_stage,script,input database,stage folder)
 define run_stage
 	@mkdir -p $3
 	@echo "stage $1 into $3"
-	@FLOW_IN=$2 FLOW_OUT=$3 $(PNR_RUN) flow/$1.tcl > $3/$1.log 2>&1 || { grep -v "INFO ODB" $3/$1.log | tail -20; exit 1; }
+	@FLOW_IN=$2 FLOW_OUT=$3 FLOW_REPAIR_HOOK=$(REPAIR_HOOK) $(PNR_RUN) flow/$1.tcl > $3/$1.log 2>&1 || { grep -v "INFO ODB" $3/$1.log | tail -20; exit 1; }
 endef
 
 # layout checks, with a constraint file: $(call run_checks,script,database,folder,constraints)
