@@ -9,10 +9,16 @@ proc read_views {} {
   foreach lib $slow_libs { read_liberty $lib }
 }
 
+# the router's own settings of its repair, which the tool's folder holds
+proc repair_hook {} {
+  if {[info exists ::env(FLOW_REPAIR_HOOK)]} { source $::env(FLOW_REPAIR_HOOK) }
+}
+
 proc open_stage {db} {
   global stack dont_use routing_layers clock_layers
   read_views
   read_db $db
+  repair_hook
   read_sdc $::env(FLOW_SDC)
   source $stack/setRC.tcl
   set_dont_use $dont_use
