@@ -422,7 +422,7 @@ class Netlist:
             if instance is None or instance == "PIN":
                 return None
             master = self.master(instance)
-            if re.match(r"(BUF|INV|HB)", master):
+            if re.match(r"(BUF|INV|HB|CKINV)", master):
                 net = self.net_of.get((instance, "A"))
             else:
                 return instance if re.match(r"S?DFF|SDF", master) else None
@@ -465,7 +465,7 @@ class Netlist:
                     found.append(("PIN", pin))
                 elif pin == "SI" or (master == self.lockup and pin == "D"):
                     found.append((instance, pin))
-                elif re.match(r"(BUF|INV|HB)", master) and pin == "A":
+                elif re.match(r"(BUF|INV|HB|CKINV)", master) and pin == "A":
                     waiting.append(self.net_of.get((instance, "Y")))
         return found
 

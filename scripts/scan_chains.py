@@ -10,7 +10,8 @@ CHAINS = 8
 NAME = r"(?:\\\S+\s|[A-Za-z_][\w$]*(?:\s*\[\d+\])?)"
 # stages of a chain: (input pin, output pin); SDFH drives only QN, so each stage inverts
 STAGES = {r"SDF[HL]x\d": ("SI", "QN", True), r"DLLx\d|DHLx\d": ("D", "Q", False)}
-REPEATERS = {r"(BUF|HB\d)x": False, r"INVx": True}
+# the repair may drive a long net with a clock inverter of the kit (CKINVDC), which inverts too
+REPEATERS = {r"(BUF|HB\d)x": False, r"(CK)?INV(DC)?x": True}
 
 
 def clean(name):

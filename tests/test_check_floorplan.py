@@ -46,6 +46,21 @@ BAD = {
 }
 
 
+def test_chain_through_a_clock_inverter_is_followed(tmp_path):
+    # the repair drove a chain's long net with CKINVDCx20 in run r15g, and the check stopped there
+    text = GOOD.replace("- scan_lockup_0_q ( scan_lockup_0 Q ) ( core_0 SI ) + USE SIGNAL ;",
+                        "- scan_lockup_0_q ( scan_lockup_0 Q ) ( u_ckinv A ) + USE SIGNAL ;\n"
+                        "    - u_ckinv_y ( u_ckinv Y ) ( u_ckinv_back A ) + USE SIGNAL ;\n"
+                        "    - u_ckinv_back_y ( u_ckinv_back Y ) ( core_0 SI ) + USE SIGNAL ;")
+    text = text.replace("    - u_buf BUFx2_ASAP7_75t_R + PLACED ( 27216 53460 ) FS ;",
+                        "    - u_buf BUFx2_ASAP7_75t_R + PLACED ( 27216 53460 ) FS ;\n"
+                        "    - u_ckinv CKINVDCx20_ASAP7_75t_R + PLACED ( 30240 53460 ) FS ;\n"
+                        "    - u_ckinv_back INVx2_ASAP7_75t_R + PLACED ( 40240 53460 ) FS ;")
+    text = text.replace("COMPONENTS 14 ;", "COMPONENTS 16 ;").replace("NETS 17 ;", "NETS 19 ;")
+    result = run(tmp_path, text)
+    assert "pass  scan chains" in result.stdout, result.stdout
+
+
 def test_utilization_off_the_plan_fails(tmp_path):
     result = run(tmp_path, GOOD, planned="49.0")
     assert result.returncode == 1, result.stdout + result.stderr
