@@ -851,7 +851,20 @@ module rxe_ordered_merge
   assign push_count = placed_count + 5'(push_close);
 
   // slot q takes the survivor whose rank is q - tail, which is known from the registers
-  always_ff @(posedge clk) begin
+  // only a chunk in EP writes the queue
+  logic queue_write;
+  logic queue_clk;
+
+  assign queue_write = ep_valid;
+
+  rxe_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (queue_write),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
       logic [3:0] offset;
       offset = 4'(slot) - queue_tail;
