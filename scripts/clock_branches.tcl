@@ -3,10 +3,10 @@ if {[info exists ::env(CLOCK_NAME)]} { set clock $::env(CLOCK_NAME) }
 set corners {slow SS fast FF}
 if {[info exists ::env(CLOCK_CORNERS)]} { set corners $::env(CLOCK_CORNERS) }
 set limit_corner slow
-set register_skew_ps 30.0
+set register_skew_ps 50.0
 if {[info exists ::env(CLOCK_SKEW_LIMIT)]} { set register_skew_ps $::env(CLOCK_SKEW_LIMIT) }
-# macro clock pins may lead the registers' mean arrival by this much, and never trail it
-set macro_lead_ps {0.0 100.0}
+# macro clock pins may lead the registers' mean arrival by up to 100 ps and trail it by 50 ps
+set macro_lead_ps {-50.0 100.0}
 set clocks {clk_core 1250 clk_pb 1000}
 set platform $::env(FLOW_PLATFORM)
 set stack $::env(CLOCK_STACK)

@@ -62,12 +62,12 @@ sequencer             1             8        window fields, status, bytes
 step lanes            0             4        closure registers, one gate a lane
 thread list           0             5        four word-queue entries, list
                                              totals and closed flags
-ordered merge         161           10       closure lengths, CAM valid bits
+ordered merge         161           11       closure lengths, CAM valid bits
                                              and count, tail words, walk entry,
                                              walk start, chunk fields, done and
-                                             empty flags; chunk candidates and
-                                             the next list's bitmap (release
-                                             1.5)
+                                             empty flags; chunk candidates, the
+                                             next list's bitmap and the survivor
+                                             queue (release 1.5)
 replay unit           128           0
 capture unit          8             7        write fields of each bank, write
                                              position; each half of the
@@ -76,7 +76,7 @@ result formatter      0             3        output register, skid buffer,
                                              pending request
 ====================  ============  =======  =================================
 
-Release 1.4 had 366. Release 1.5 has 370 gates. The lanes of five
+Release 1.4 had 366. Release 1.5 has 371 gates. The lanes of five
 candidates a cycle made the chunk's candidates 768 flip-flops on the free
 clock with a hold multiplexer, and the next list's bitmap went to a hold share
 of 59% (register-bank table of the first routed layout, run r15a). The
@@ -84,7 +84,10 @@ candidates' gate opens when EP takes a chunk while EX holds a slot, or when
 the walker writes a position, so it needs no late ``chunk_valid``; a chunk
 taken while EX is empty is a bubble whose candidates nobody reads. The
 bitmap's gate opens while EP holds a chunk. Each half of the capture unit's
-references opens only when it is cleared or marked.
+references opens only when it is cleared or marked. The survivor queue's gate
+opens while EP holds a chunk, since only EP writes it; with the repair's area
+on the wide lanes the block came to 8.675 mW in run r15g, of which the queue's
+272 flip-flops on the free clock took about 0.43 mW.
 
 Registers left ungated
 ~~~~~~~~~~~~~~~~~~~~~~

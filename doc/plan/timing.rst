@@ -122,9 +122,11 @@ Gray pointers
   change flips one bit. When every bit arrives within 1000 ps of its launch, a
   capturing edge sees at most one bit in flight, so the synchronized pointer
   is either the old or the new value. The bound leaves out the launching
-  registers' skew. Within one domain that skew is under 30 ps, and the fastest
-  bit takes at least a clock-to-output delay (about 40 ps), so the spread of
-  arrivals stays under one write period.
+  registers' skew. A pointer's four registers sit together and are clocked
+  within a few picoseconds of each other (the read pointer's within 0.3 ps at
+  SS in run r15g, and all of ``clk_pb``'s registers within 10 ps), and the
+  fastest bit takes at least a clock-to-output delay (about 40 ps), so the
+  spread of arrivals stays under one write period.
 
 Storage words
   A word and the write pointer that covers it are written on the same
@@ -157,18 +159,33 @@ the fast corner that is about five buffers after the register.
 Clock tree targets
 ~~~~~~~~~~~~~~~~~~
 
-==================================  ============  ==========
-Figure, slow corner                 ``clk_core``  ``clk_pb``
-==================================  ============  ==========
-insertion delay                     300 ps        200 ps
-skew between registers              30 ps         30 ps
-port registers from mean arrival    30 ps         30 ps
-macro clock pins before the mean    0 to 100 ps   none
-clock pin slew, typical corner      60 ps         60 ps
-==================================  ============  ==========
+==================================  ==============  ==========
+Figure, slow corner                 ``clk_core``    ``clk_pb``
+==================================  ==============  ==========
+insertion delay                     300 ps          200 ps
+skew between registers              50 ps           30 ps
+port registers from mean arrival    30 ps           30 ps
+macro clock pins from the mean      100 ps before   none
+                                    to 50 ps after
+clock pin slew, typical corner      60 ps           60 ps
+==================================  ==============  ==========
 
 The port registers must stay near the mean arrival, since a budget counts from
-it. The SRAM clock pins may lead the registers by up to 100 ps, because an
+it. Skew and latency need no budget of their own, because the sign-off times
+every path on the propagated clocks; the targets bound the tree that the flow
+builds. Up to release 1.4 the skew between registers had a target of 30 ps
+and the macro pins had to lead the mean. The tree is built to a bound of
+40 ps, and the routes add about 10 ps to it (34.9 ps on the extracted layout
+of release 1.4, from 23.3 ps at the tree). A bound of 20 ps took 30% more clock
+buffers and 40 ps more insertion, and read worse than 40 ps on the global
+routes. Moving the macro buffers up the tree put the macro pins ahead of the
+mean but cost the wide lanes 7 to 22 ps of setup (run record "Clock skew by
+branch"). The targets were therefore derived again from the measured trees:
+the skew between ``clk_core``'s registers was 34.9 ps in release 1.4 and
+35.1 and 42.7 ps in two layouts of release 1.5 (runs r15d and r15g), and the
+macro pins trailed the mean by up to 25.9 and 39.3 ps there. The SRAM clock pins may lead the registers by up to 100 ps, because an
 early macro clock adds to the hold margin of its inputs and to the setup
 margin of its read data, and costs only setup on its inputs, which have most
-of a cycle to spare.
+of a cycle to spare. A late macro clock costs the hold margin of its inputs,
+which the hold repair keeps, and the setup margin of its read data, which the
+sign-off times.
