@@ -256,4 +256,7 @@ signoff: final power-sources
 	echo "== register banks and gating rule"; \
 	$(MAKE) --no-print-directory register-banks gating-rule BANKS_NETLIST=$(FINAL)/$(TOP).v BANKS_SIGNOFF=$(SIGNOFF_OUT) \
 	  || failed="$$failed gating-rule"; \
+	echo "== clock branches"; \
+	$(MAKE) --no-print-directory checks-clock-branches CHECK_DEF=$(FINAL)/$(TOP).def \
+	  CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef || failed="$$failed clock-branches"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; echo "every step passed"
