@@ -617,3 +617,100 @@ which reads about 10 ps below the sign-off's.
        reserve: 7.445 mW on run r12 against 9.474 mW on run r11, with the
        same RTL but the gates, so the reserve banks were not needed.
      - sign-off ``power``, the register-bank table before and after
+
+Wide-lanes review
+-----------------
+
+The lanes of five candidates a cycle (release 1.5) were reviewed from the
+specification with its Engine core chapter as changed, and the interface
+manual, before the RTL was written. The review saw neither the RTL nor a
+layout, and its estimates of slack and area are its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The EX path from the program copies through the lanes' walk to the
+       positions' ``empty`` bits gains the position selects in series, and
+       had only 3 ps over the +25 ps guard at placement in release 1.4.
+     - high
+     - The empty-group tests run on the lane port's five outputs and are
+       placed by the lane's shift after them; a candidate carries its
+       entry's group, so no lookup by index follows the select; the port's
+       rows need no adder and are found for both targets before the lane's
+       pick. The first placement of the wide RTL had -472.5 ps on this path,
+       the last +27.9 ps.
+     - ``make place``, sign-off ``slack``
+   * - W2
+     - EP's path from the chunk registers to the survivor queue and the
+       chunk-ready decision grow by two levels with 24 positions.
+     - high
+     - The prefix counts of EP (ranks, cut, copies, room) are built as a
+       tree whose adders are only as wide as their sums. The path went from
+       +2.7 to +28.0 ps at placement with that change.
+     - ``make place``, sign-off ``slack``
+   * - W3
+     - A cause of *unverified* raised by step p can end the window before DP
+       has taken step p - 1's 129th entry, giving 8'h02 where the model gives
+       8'h07.
+     - high
+     - Already held since release 1.3: the sequencer keeps such a cause
+       until the list that step p reads has closed and then names the list
+       limit if that list went past 128 threads. The chapter now says so
+       (Window end).
+     - bench ``directed`` (``list_limit.vec``, ``list_limit_last.vec``,
+       ``wide_lanes.vec``)
+   * - W4
+     - The chapter still ended an over-long list as *unverified* and ranked
+       the statuses without the list limit.
+     - medium
+     - Named *list limit* (8'h07) in Packing and the list write and in
+       Window end, with its place in the precedence.
+     - reading of the chapter against the interface manual
+   * - W5
+     - The room test was stated in positions in one place and in
+       candidates in another; counted in positions no chunk of 24 would
+       fit 16 entries.
+     - medium
+     - The RTL counts candidates not yet placed plus the close marker; the
+       chapter says so once (Holds), and that a larger chunk is placed over
+       two cycles.
+     - bench ``backref`` figure; ``make cycle-causes`` (EP, queue)
+   * - W6
+     - The throughput estimate leaves out EP's split, the four copies a
+       cycle and the refused capture reads.
+     - medium
+     - Measured rather than modelled further: 1.0206 on the bench against
+       the estimate's 1.031, with 487 cycles of refused reads and 270 of
+       survivor-queue room left on the file.
+     - bench ``backref``, ``make cycle-causes``
+   * - W7
+     - The added cells push the placed utilization past the floorplan
+       check's window, and the new registers are outside the power plan.
+     - medium
+     - The outline is sized again at 48% from the new netlist (Floorplan);
+       the die-area goal stands in ``tb/pending``. The block's power and the
+       gating rule are measured on the routed layout.
+     - floorplan check, sign-off ``power``, ``make gating-rule``
+   * - W8
+     - A ``BACKREF``'s candidate whose condition differs from its thread's
+       outcome must not take part in the dedup; otherwise ``(a.|a)\1x`` on
+       ``aaax`` loses its match.
+     - low
+     - The RTL never counted such a candidate (it is not a need of EP); the
+       chapter now says so.
+     - ``wide_lanes.vec`` (five windows of that rule, checked against the
+       model and Python's ``re``)
+   * - W9
+     - Stale text: the one-closure claim, the Size section, the placement
+       paragraph.
+     - low
+     - The claim is narrowed to the workload and the timed file; the Size
+       and placement figures are those of the wide RTL.
+     - reading of the chapter

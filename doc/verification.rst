@@ -287,7 +287,7 @@ and 111 at most, and 99 % of them sit at live addresses.
 ==========================  ======================  =====  ======  =======  ========
 Rule                        Text                    Bytes  K       Cycles   Cycles/K
 ==========================  ======================  =====  ======  =======  ========
-``(\w+) \1``                words, a copy at the    276    2,529   5,570    2.20
+``(\w+) \1``                words, a copy at the    276    2,529   2,929    1.16
                             end
 ``([a-z]+)=\1``             pairs, a copy at the    260    1,593   1,488    0.93
                             end
@@ -297,15 +297,16 @@ Rule                        Text                    Bytes  K       Cycles   Cycl
                             by "b", no "c"
 ``<([a-z]+)>.*</\1>``       start tags, never       261    1,778   1,669    0.94
                             closed
-``<(\w+)>[^<]*</\1>``       markup, a whole         284    1,710   1,554    0.91
+``<(\w+)>[^<]*</\1>``       markup, a whole         284    1,710   1,463    0.86
                             element at the end
-whole file                                          1,608  14,345  17,372   1.21
+whole file                                          1,608  14,345  14,640   1.02
 ==========================  ======================  =====  ======  =======  ========
 
-The cycles are those of the current RTL in the sign-off's bench run
-(``signoff run signoff/rxe_engine.toml --only design,bench``), taken from
-one result to the next. Nearly all the excess over the cost sum is in the
-``(\w+) \1`` window.
+The cycles are those of the current RTL in the bench's ``backref`` run (the
+simulator beside ``tb/rxe_cycle_causes.sv``, ``make cycle-causes``), taken
+from one result to the next; the sign-off's bench run gives the same figure,
+1.0206. With lanes of two candidates the ``(\w+) \1`` window took 5,570
+cycles and the file 17,372 (1.2110).
 
 Throughput bound
 ----------------
@@ -875,4 +876,70 @@ bank of 8 bits or more that holds in at least half of the workload's cycles is
 gated or named as left ungated, every name still matches such a bank, and the
 netlist's gates are as many as the chapter states. It failed on release 1.3's
 table with 58 banks neither gated nor named, and passes on release 1.4's.
-``make signoff`` runs both.
+``make signoff`` runs the gating rule.
+
+The lockstep check compares registers cycle by cycle, so it holds only a
+change that keeps every register in its cycle. The lanes of five candidates a
+cycle (release 1.5) move the lanes', EP's and DP's registers to other cycles by
+design, and a comparison with release 1.4's RTL would fail on them, while a
+comparison of the new RTL with itself would pass on nothing. The check is
+therefore no longer part of CI or of ``make signoff``. It stays a tool for the
+next change of that kind: ``make lockstep LOCKSTEP_BASE=COMMIT`` compares the
+RTL with that commit's, and without a commit it fails and says so. It last ran
+in release 1.4, against 6765fa0, and passed there.
+
+Wide lanes
+----------
+
+Each lane passes up to five candidates a cycle and the chunk has 24 positions
+(Engine core, Instruction execution). Function at the ports is unchanged, so
+every vector file and expected result stands, and two new files, run in
+``directed``, reach the new cases:
+
+- ``wide_lanes.vec`` (89 windows, untimed): threads with 3 to 33 successors
+  (closures of 5, 6, 10 and 32 entries, two closure segments, a stay
+  candidate before a closure), duplicates across lanes and against the
+  bitmap, 20 copies in one cycle, lists of exactly 128 and of 129, a ``MATCH``
+  inside a wide slot, the walker in a wide closure, a group 127 and 128 bytes
+  back, and ``(a.|a)\1x``, whose stay and pass candidates meet another
+  thread's at an address that is not live.
+- ``wide_cut.vec`` (88 windows, untimed): chunks that the banks cut at every
+  position from 4 to 22 with the cut candidate needed by the result, empty
+  groups walked ahead of later candidates of their chunk in lane and restart
+  positions, and a forked ``BACKREF`` in lane 2 beside an invalid first
+  closure entry.
+
+Both files pass on the RTL of release 1.4 as well as on the current RTL. Their
+builders check every window against the model and the translator's windows
+against Python's ``re``, and ``wide_cut``'s builder also checks from the
+model's chunk trace that each cut falls at the position its comment names
+(``tests/test_model.py``; the check was seen to fail when two idle threads
+shared one address and a cut moved from position 17 to 12).
+
+The sign-off's draw of mutants on the wide RTL left four mutants of the new
+lines alive on the bench without ``wide_cut.vec``. The sign-off's mutated
+build (``+signoff_mutant``) fails the ``directed`` run with the file on each:
+
+====  ==========================================================  ==================
+Id    Mutant                                                      Window that fails
+====  ==========================================================  ==================
+6     the valid test of lane 2's first closure entry behind two   tags 000053, 000057
+      direct segments stuck at 1
+31    the blocking of positions behind an empty group stuck off   tag 00002b
+93    the walker's test for earlier needs inverted                watchdog at 32 of 88
+100   the completion test ignores position 17                     tag 000046
+====  ==========================================================  ==================
+
+Survivor 20, the ``check`` mark of a head entry in DP's duplicate term, is the
+equivalent mutant argued under Mutants.
+
+``make cycle-causes`` sorts the core's cycles of the ``backref`` and
+``workload`` runs by cause with ``tb/rxe_cycle_causes.sv`` beside the bench
+(run record "Backreference throughput"). ``scripts/cycle_causes.py`` fails on
+a log without the bench's verdict, on a cause it does not know and on a vector
+file without windows (``tests/test_cycle_causes.py``).
+
+The bench's own limit on ``step_cost_ratio_backref`` is 1.27, set while the
+figure stood at 1.2110, and the bench is locked. The figure is now 1.0206, so a
+change that fell back as far as 1.27 would pass the bench and fail only the
+sign-off's goal of 1.05.

@@ -480,47 +480,52 @@ step still takes at most six cycles, one in each stage.
 
 Placement at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, a 5%
 derate and 38 ps of uncertainty meets the 1.25 ns period after the flow's
-repair. Three placements (``make place``) of the RTL with the tests in EX left
-7 to 28 ps to spare, from worst slacks of -137 to -209 ps before the repair,
-and the last of them, on the RTL as it stands, 28 ps from -137 ps. The spread
-comes from the synthesis, whose result moves with any change of the text. The
-worst paths run from the program copies' read data through the lanes' walk to
-the positions' ``empty`` bits, from the survivor queue's head to
-*unverified*, and from the chunk registers to the survivor queue. These
-figures use regular and low threshold cells only.
+repair. With lanes of two candidates three placements (``make place``) left 7
+to 28 ps to spare. The first placement of the wide lanes missed by 472.5 ps,
+from the program copies' read data through the lanes' new selects and the
+group lookup into the ``empty`` bits; the changes named in this section (the
+group carried by the candidate, the tests on the port's outputs, the
+walker's own port, the narrow prefix counts and the needs in the dedup) took
+it to +33.8 ps on the outline sized again. The spread comes from the
+synthesis and the placement, whose results move with any change of the text,
+even of a register's name: two layouts of one netlist under two names of one
+register bank ended 15 ps apart after routing. The worst paths run from the
+capture banks' and program copies' read data into the outcomes and the
+positions' ``empty`` bits, from the outcomes and the chunk registers into the
+survivor queue, and from the survivor queue's head into the thread list's
+word queue. These figures use regular and low threshold cells only.
 
 Size
 ~~~~
 
 Cells of the core's units in a synthesis of the whole engine at the slow
-corner, before layout, counted by the unit that names them. Synthesis moves
-some logic across the units' borders, mostly of EP and the lanes, and that
-logic is counted at the top.
+corner, before layout, counted by the unit that names them (release 1.5).
+Synthesis moves some logic across the units' borders, mostly of EP and the
+lanes, and that logic is counted at the top.
 
 ===========================  ======  =========
 Unit                         Cells   Plan
 ===========================  ======  =========
-``rxe_sequencer``            1,100   2,500
-``rxe_step_lane`` (4)        300     4,800
-``rxe_thread_list``          1,500   1,200
-``rxe_ordered_merge``        30,200  8,000
-``rxe_capture_unit``         13,000  12,000
-``rxe_replay_unit``          1,300   4,000
-logic at the top             26,100
+``rxe_sequencer``            1,036   2,500
+``rxe_step_lane`` (4)        413     4,800
+``rxe_thread_list``          1,142   1,200
+``rxe_ordered_merge``        44,462  8,000
+``rxe_capture_unit``         14,756  12,000
+``rxe_replay_unit``          1,326   4,000
+logic at the top             32,133
 ===========================  ======  =========
 
-The merge is larger than planned mainly through the 12 candidate positions
-of a chunk (each with two 96-to-1 lookups), the pair and quad ports of the
-epsilon table, the survivor queue's write select and the 128 live pairs, whose
+The merge is larger than planned mainly through the 24 candidate positions
+of a chunk (each with two 96-to-1 lookups and the compares with the earlier
+positions), the four lane ports of five entries and the restart port, the
+survivor queue's write select from 24 positions and the 128 live pairs, whose
 four queries take about 13,000 cells. The live pairs, the history bytes and
 the epsilon entries sit behind clock gates of their own, so their flip-flops
 need no hold multiplexers. The early registers of the lanes add 1,024
-flip-flops to the capture unit. The whole engine comes to about 78,700 cells,
-of which 11,300 are flip-flops, in the synthesis of the last placement above.
-Lanes of five candidates a cycle are planned at about 12,000 more cells: the
-twelve more positions of EP (their lookups, compares, chunk registers and
-tests, and the survivor queue's selects), four lane ports of five entries in
-place of the pair ports, and the lanes' position selects.
+flip-flops to the capture unit. The whole engine comes to 99,490 cells, of
+which 11,703 are flip-flops, about 21,000 more than with lanes of two
+candidates (78,719), against the 12,000 planned for the change; most of the
+difference is in the merge and at the top.
 
 Throughput
 ~~~~~~~~~~

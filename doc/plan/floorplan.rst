@@ -54,7 +54,7 @@ macro area (9 macros)                          7,903 um2 (17.0%)
 taps                                           188 um2 (0.4%)
 buffers and sizing of the global placement     494 um2 (1.1%)
 starting utilization                           48.0%
-room for the tree and buffers                  3.0%
+room for the tree and buffers                  5.0%
 =============================================  ====================
 
 The planned size is the synthesized count of about 96,700 cells. The first
@@ -97,8 +97,11 @@ grows from 43,668 to 48,477 um2, over the specification's die-area bound of
 44,000 um2, which therefore stands in the pending list with that figure. The
 netlist of the release places at 48.1% in this outline.
 
-The tree, the repair buffers and the hold buffers may add up to 3 points by
-the routed layout. The floorplan check holds a placed layout within one
+The tree, the repair buffers and the hold buffers may add up to 5 points by
+the routed layout. Up to release 1.4 they added less than 3, the room then
+planned. On the wide lanes the router's repair is let buy area for slack (the
+tool notes, repair hook), and the routed layout of run r15g held 52.5% from
+48.1% placed. The floorplan check holds a placed layout within one
 point of 48%, and a routed one within one point of the range that the room
 for the tree and buffers adds to it. It also fails when the table above plans
 another starting utilization than 48%.
