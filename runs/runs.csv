@@ -25,3 +25,8 @@ r11,81113,258.66x161.73,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pa
 r12,76921,258.66x161.73,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,57.274,,,35.8,224.8,,,not run,clock_gating.rst,final (GDS); sign-off slack power only,6.3,,,
 r13,77109,258.66x161.73,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,57.11,,,32.8,234.1,0.0,1409-1410,equivalent (sign-off equiv),clock_gating.rst,final (GDS),4.0,0,0,12324
 r14,77109,258.66x161.73,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,57.11,1.54,1.56,32.8,234.1,0.0,1409-1410,equivalent (sign-off equiv),clock_gating.rst,final (GDS),6.6,0,0,12325
+r15a,96683,272.754x170.640,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,58.675,,,14.8,,,,not run,wide_lanes_layout.rst,final (GDS); sign-off slack power only,5.3,,,
+r15d,97755,272.754x170.640,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,58.2,,,27.9,,,,not run,wide_lanes_layout.rst,final (GDS); sign-off slack power only,5.05,,,
+r15g,97755,272.754x170.640,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,58.516,,,30.0,,,1459-1460,not run,wide_lanes_layout.rst,final (GDS); sign-off slack power only,6.6,,,
+r15l,99490,272.754x170.640,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,58.617,,,33.5,,,1460-1461,not run,wide_lanes_layout.rst,final (GDS); sign-off slack power only,6.0,,,
+r15m,99490,272.754x170.640,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,58.525,,,33.3,,,1460-1461,not run,wide_lanes_layout.rst,final (GDS); sign-off slack power only,7.8,,,
