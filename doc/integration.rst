@@ -94,16 +94,16 @@ hold.
 The read-back (``make handoff-check``) builds a top with one instance of the
 block and every pin on a port, reads the stack, the cell LEFs, the abstract
 and each view in its own session, constrains the ports in this way and
-compares the worst slack of each port group with the block's sign-off. The
-views are written with a gate's inputs that carry one signal timed one at a
-time, as the sign-off times them. The check fails beyond 2 ps either way. On
-the layout of release 1.4 the views came within 0.43 ps of the sign-off's port
-slack either way at every corner but one: the slow view's ``res_ready`` hold
-is 3.27 ps below the worst path that the sign-off lists for that port, so the
-check failed. That view's path ends at the formatter's ``out_valid``, which
-the sign-off's list gives under another start point, and the flow's timer on
-the sign-off's parasitics puts it within 0.34 ps of the view (release record
-1.4). The view is on the safe side there. Each clock's root buffer stands at
+compares the worst slack of each port group with the worst path through each
+port of the block's sign-off, timed on the sign-off's own netlist and
+parasitics with the functional constraints, one corner a session. The views
+are written with a gate's inputs that carry one signal timed one at a time, as
+the sign-off times them. The check fails beyond 2 ps either way. On the views
+of release 1.4 all 36 comparisons come within 0.43 ps (run record "Hand-off
+read-back"). The release's own run of the check failed on the slow view's
+``res_ready`` hold, because it took the sign-off's path list, which gives each
+end point one path and left out that port's path to the formatter's
+``out_valid``. Each clock's root buffer stands at
 its pin, so the ``clk_core`` pin carries 2.47 fF at the slow corner in release
 1.4 (9.00 fF in release 1.1, whose root stood about 58 um of wire inside the
 block).
