@@ -132,5 +132,9 @@ a setup margin of +25 ps at SS, which holds at every gate's enable as at every
 flip-flop. The flow's report of each gate's enable reads about 10 ps below the
 sign-off's timing. In the first routed layout of release 1.4 it gave the step
 fields' gate +24.6 ps, and that gate was taken out before the sign-off's
-figure was read. It stays out, since its 24 flip-flops would save about
+figure was read. On the wide lanes the sign-off's own timing of run r15m puts
+the step fields' D pins, whose load enable is that decision, at +40.4 ps
+(``ep_position[11]``, from a program copy's read data through the lanes), so
+an enable about 70 ps ahead of them would be near -30 ps. The gate therefore
+stays out, named in the table above; its 24 flip-flops would save about
 0.02 mW.
