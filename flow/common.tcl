@@ -18,7 +18,6 @@ proc open_stage {db} {
   global stack dont_use routing_layers clock_layers
   read_views
   read_db $db
-  repair_hook
   read_sdc $::env(FLOW_SDC)
   source $stack/setRC.tcl
   set_dont_use $dont_use
