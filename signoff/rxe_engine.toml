@@ -18,16 +18,20 @@ synth = "$synth/rxe_engine.v"
 def = "$layout/rxe_engine.def"
 gds = "$layout/rxe_engine.gds"
 
-# release 1.4: the block's own power with the holding registers behind clock gates; the cell
-# area of release 1.2 and the margins that release 1.1 signed off with kept in part
+# release 1.4: the block's own power with the holding registers behind clock gates, and the
+# margins that release 1.1 signed off with kept in part
 [[goal]]
 figure = "block_power_mw"
 value = "power_mw - macro_power_mw"
 max = 8.5
 
+# release 1.5: the lanes of five candidates a cycle take the cells from 77,109 to 99,490 at
+# synthesis, and the repair's buffers and rebuilt logic on their paths with them, so that the
+# cell area goes from 12,324.5 um2 (release 1.4) to 16,025.5 um2 (run r15n, 30% more); the
+# bound keeps about 5% over it for changes after routing, as release 1.4's 12,964 did
 [[goal]]
 figure = "cell_area_um2"
-max = 12964
+max = 16800
 
 [[goal]]
 figure = "setup_slack_ns"
