@@ -240,10 +240,13 @@ OWN_CHECKS := checks-hold checks-xprop checks-xprop-netlist checks-scan checks-s
 # the own checks are single-threaded and run beside the sign-off, whose output follows them; the
 # register-bank table reads the sign-off's power table and activity, so it runs last
 SIGNOFF_FLAGS ?=
+# four checks at a time: on this kind of machine (48 GB) a flat ASAP7 block of 90,000 cells took
+# 36 GB at eight and one of 113,000 fitted at four, and the wide lanes hold about 100,000 cells
+SIGNOFF_JOBS ?= 4
 .PHONY: signoff
 signoff: final power-sources
 	@failed=""; mkdir -p $(dir $(SIGNOFF_OUT)); \
-	{ signoff run signoff/rxe_engine.toml --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1; \
+	{ signoff run signoff/rxe_engine.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1; \
 	  echo $$? > $(SIGNOFF_OUT).status; } & \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
