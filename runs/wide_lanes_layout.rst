@@ -6,8 +6,10 @@ Lanes of five candidates) bring the bench's ``step_cost_ratio_backref`` from
 1.2110 to 1.0206 and ``step_cost_ratio`` from 1.0211 to 0.9703. Their layout
 was built to the guards of release 1.4's sign-off: setup at least +25 ps at
 SS, hold at least +5 ps at FF, and the block's power without the macros on
-the workload at SS at most 8.5 mW. No layout met all three, so release 1.4
-stays the release.
+the workload at SS at most 8.5 mW. Runs r15a to r15m met no more than two
+of the three at once; run r15n, the first with the repair hook read only from
+the clock tree on, met all three, and release 1.5 is built with that flow
+(run record "Release 1.5").
 
 Runs
 ----
@@ -38,6 +40,8 @@ r15i   r15h with the hook at 15                 -25.8 (eco)
 r15l   one gate on the survivor queue           +24.5       +33.5      +6.0        8.775 mW   53.0%
        (f55d057), hook at 20
 r15m   r15l and the macro buffers' climb        +24.5       +33.3      +7.8        8.684 mW   52.5%
+r15n   r15l with the hook from the clock tree   +24.5       +30.4      +7.7        8.235 mW
+       on only (fa70e64)
 =====  =======================================  ==========  =========  ==========  =========  ========
 
 Runs r15j and r15k put the macro buffers' climb on r15h and r15i and were
@@ -87,8 +91,43 @@ drawn. Writing the halves as registers of their own (4ed9944) mends the check
 Runs r15f to r15m read the hook in every stage. In them the global placement
 held 49.3% of the core, past the floorplan check's window of 47 to 49%, so
 the flow now reads the hook only from the clock tree on, which keeps the
-global placement of the same netlist at 48.4%. No layout was finished with
-that flow.
+global placement of the same netlist at 48.4%.
+
+Run r15n
+--------
+
+Run r15n is ``make final FLOW=build/flow_n FLOW_THREADS=7`` on d1fd3ae, with
+the hook read from the clock tree on. The eco stage reported +26.6 ps at SS
+and the leakage stage, which swapped 45,209 cells to higher thresholds and
+took the slow corner's leakage from 2.075 to 1.734 mW, ended at +24.5 ps.
+``signoff run signoff/rxe_engine.toml --only slack,power`` on its final
+layout read setup +30.4 ps at SS, hold +7.7 ps at FF and 58.076 mW, of which
+49.841 mW in the macros, so 8.235 mW for the block. The design area, read
+from its DEF, is 24,097 um2 and the cell area 16,025.5 um2 (7,903.1 um2 of it
+in the macros and 168.5 um2 in taps). The same flow at eight threads, in
+another folder, gave the same eco-stage figures.
+
+Placement without the hook gives the repair after the tree a netlist with
+fewer rebuffered and remapped cells. Against release 1.4 (from the sign-off's
+instance power of run r15l, ``scripts/power_breakdown.py``), the excess of
+the hooked runs lay nearly all in cells that the repair adds: its buffers
+went from 7,112 to 19,665 cells and from 1.22 to 2.17 mW, and its remapped
+gates from 3,935 to 21,017 cells and from 0.20 to 0.91 mW, spread over about
+7,000 nets with none standing out.
+
+Tried and not adopted, each on run r15n's databases:
+
+- power recovery in the global-route stage (``repair_timing -recover_power
+  100``): the repair undid its own swaps where they cost slack and left the
+  figures unchanged;
+- letting the repair spend slack for area in the hook: the global route came
+  out larger (24,266 against 24,096 um2), and the run was stopped there;
+- a second leakage pass with finer steps on the eco database: slow-corner
+  leakage 1.734 to 1.702 mW, 0.03 mW, too little for another stage.
+
+The router's power report on a port-level VCD of the workload (38,249
+cycles) ran in 80 s; it was not taken further, since the sign-off's power
+check is the figure that the goal reads.
 
 What was not run
 ----------------
