@@ -1,6 +1,12 @@
 include = ["signoff/rxe_engine.limits.toml", "signoff/rxe_engine.power.toml", "signoff/rxe_engine.common.toml"]
 design = "design.json"
 
+# The equivalence check's proofs of the wide lanes' final netlist against the synthesized one
+# left 27 registers of the merge's queue and the capture unit's write fields undecided at the
+# default time-outs (clean-checkout sign-off of 47a976d) and proved all of them at four times
+# those time-outs (run record "Release 1.5"). patience multiplies every tool's time-out.
+patience = 4
+
 # the layout under judgement; a run on a saved copy sets -D layout=FOLDER
 [vars]
 layout = "build/flow/final"
