@@ -161,7 +161,7 @@ Result
 
 The RTL of the fourth design (commits 8989aa4 to d18b686 and the later timing
 changes) passes the bench 16 of 16 (``signoff run --only design,bench``) and the new
-``wide_lanes`` run. The timed backrefe rence file takes 14,640 cycles against a
+``wide_lanes`` run. The timed backreference file takes 14,640 cycles against a
 cost of 14,345, **step_cost_ratio_backref 1.0206**, and the workload 38,249
 cycles, **step_cost_ratio 0.9703** (was 1.0211): the workload's
 ``^\w+=`` and ``(a|b)*abb`` windows lost their walk cycles too. Cycles of the

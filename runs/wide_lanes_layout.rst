@@ -42,6 +42,10 @@ r15l   one gate on the survivor queue           +24.5       +33.5      +6.0     
 r15m   r15l and the macro buffers' climb        +24.5       +33.3      +7.8        8.684 mW   52.5%
 r15n   r15l with the hook from the clock tree   +24.5       +30.4      +7.7        8.235 mW
        on only (fa70e64)
+r15o   r15n, no pin swaps or rebuilt logic in   +13.6
+       the repair from the clock tree on
+r15p   r15n, rebuilding few and small cones     -26.4 (eco)
+       from the clock tree on
 =====  =======================================  ==========  =========  ==========  =========  ========
 
 Runs r15j and r15k put the macro buffers' climb on r15h and r15i and were
@@ -124,6 +128,19 @@ Tried and not adopted, each on run r15n's databases:
   out larger (24,266 against 24,096 um2), and the run was stopped there;
 - a second leakage pass with finer steps on the eco database: slow-corner
   leakage 1.734 to 1.702 mW, 0.03 mW, too little for another stage.
+
+Runs r15o and r15p came from the first clean-checkout sign-off of release
+1.5 (run record "Release 1.5"), whose equivalence check left 27 registers of
+the merge's queue and the capture unit's write fields undecided. Both asked
+the repair after the tree, through the hook, for logic that a prover takes
+more easily, each as the full flow at four threads beside the sign-off: r15o
+with no pin swaps and no rebuilt logic, r15p with rebuilding kept to few and
+small cones. Run r15o's eco stage ended at +14.1 ps and its leakage stage at
++13.6 ps. Run r15p's global route ended at +19.8 ps and its eco stage at
+-26.4 ps, and its leakage stage stopped on its guard. Neither was taken
+further. The equivalence check was given four times its time-outs instead,
+which proved every register of the release checkout's netlist, whose flow
+figures are those of run r15n.
 
 The router's power report on a port-level VCD of the workload (38,249
 cycles) ran in 80 s; it was not taken further, since the sign-off's power
