@@ -560,6 +560,26 @@ side on one thread each. ``tests/test_read_back.py`` covers the arc mover, the
 reading of the port paths and the comparison on small cases, including the
 3 ps cases, in under a second.
 
+A group that the list leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the first clean-checkout layout of release 1.5 the read-back stopped with
+``cannot run: sign-off func SS: no paths for res_ready hold``: at SS no end
+point's worst hold path in the list starts at ``res_ready``, so the bound that
+the list gave each group was missing. The list still gives every end point
+its worst path, so a group's worst port path cannot lie below the listed
+worst slack at the same end point. Where a group has no listed path, the
+read-back now holds its reference to that figure, prints it with an ``e``
+after it, and refuses to run when the end point is not listed either or when
+the reference lies more than 0.01 ps below it. On that layout's views it then
+passed all 36 comparisons, within 0.50 ps above and 0.53 ps below; the slow
+``res_ready`` hold reference was 164.97 ps against 122.72 ps listed at
+``u_formatter.out_valid`` (whose worst hold path starts at its own output).
+``tests/test_read_back.py`` has four more cases: an unlisted group held to its
+end point, the same failing on a view moved by 3 ps, a reference below the
+end point's listed figure and an end point that the list lacks, each of the
+last two stopping the check.
+
 Views one corner a session
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -58,11 +58,15 @@ def read_back(corner, views, out, threads):
 
 
 def listed_slacks(signoff, mode, corner):
-    """{(group, check): ps}, the worst slack of each port group in sign-off's own path list."""
+    """{(group, check): ps} and {(end point, check): ps} from the sign-off's own path list.
+
+    The list gives each end point its worst path only, so a port group whose paths are nowhere
+    the worst at their end points has no entry of its own; its reference is then held against
+    the worst slack that the list gives at the reference path's end point."""
     facts = signoff / "timing" / mode / corner / "sta.tsv"
     if not facts.is_file():
         raise ReadBackError(f"no sign-off timing for {mode} {corner} ({facts})")
-    worst = {}
+    worst, ends = {}, {}
     for line in facts.read_text(errors="replace").splitlines():
         fields = line.split("\t")
         if fields[0] != "slack" or len(fields) < 7:
@@ -70,15 +74,15 @@ def listed_slacks(signoff, mode, corner):
         check = {"max": "setup", "min": "hold"}.get(fields[1])
         if check is None or fields[2] not in (check, f"output {check}"):
             continue
+        value = float(fields[4]) * 1000
+        ends[(fields[5], check)] = min(value, ends.get((fields[5], check), value))
         for group, (direction, pattern) in GROUPS.items():
             port = fields[6] if direction == "input" else fields[5]
             if re.fullmatch(pattern, port):
-                value = float(fields[4]) * 1000
                 worst[(group, check)] = min(value, worst.get((group, check), value))
-    missing = [f"{group} {check}" for group in GROUPS for check in ("setup", "hold") if (group, check) not in worst]
-    if missing:
-        raise ReadBackError(f"sign-off {mode} {corner}: no paths for {', '.join(missing)} in {facts}")
-    return worst
+    if not ends:
+        raise ReadBackError(f"sign-off {mode} {corner}: no paths in {facts}")
+    return worst, ends
 
 
 def port_path_slacks(paths, signoff):
@@ -131,7 +135,11 @@ def port_path_slacks(paths, signoff):
 
 
 def compare(corner, top, reference, listed, tolerance, pessimism):
-    """Rows of the comparison and the faults among them, for one corner."""
+    """Rows of the comparison and the faults among them, for one corner.
+
+    listed is the pair that listed_slacks returns: the worst listed slack of each group, and the
+    worst listed slack of each end point."""
+    groups, ends = listed
     rows, faults = [], []
     for group in GROUPS:
         for check in ("setup", "hold"):
@@ -139,11 +147,25 @@ def compare(corner, top, reference, listed, tolerance, pessimism):
             value, _, start, end = reference[(group, check)]
             # The list holds a subset of the paths through the ports, so a reference above it
             # means that the timer did not time the block as the sign-off did.
-            if value > listed[(group, check)] + 0.01:
-                raise ReadBackError(f"{corner} {group} {check}: port paths give {value:.2f} ps, above the "
-                                    f"sign-off's listed {listed[(group, check)]:.2f} ps")
+            if (group, check) in groups:
+                bound = groups[(group, check)]
+                if value > bound + 0.01:
+                    raise ReadBackError(f"{corner} {group} {check}: port paths give {value:.2f} ps, above the "
+                                        f"sign-off's listed {bound:.2f} ps")
+                shown = f"{bound:.2f}"
+            else:
+                # No listed path starts or ends at the group, so its worst path is not the worst at
+                # its end point: the list's worst there must be at or below it.
+                if (end, check) not in ends:
+                    raise ReadBackError(f"{corner} {group} {check}: the sign-off lists no path of the group "
+                                        f"and no {check} path at {end}")
+                bound = ends[(end, check)]
+                if value < bound - 0.01:
+                    raise ReadBackError(f"{corner} {group} {check}: port paths give {value:.2f} ps, below the "
+                                        f"sign-off's listed worst {bound:.2f} ps at {end}")
+                shown = f"{bound:.2f}e"
             difference = view - value
-            rows.append((corner, group, check, view, value, difference, listed[(group, check)], start, end))
+            rows.append((corner, group, check, view, value, difference, shown, start, end))
             if difference > tolerance or -difference > pessimism:
                 faults.append(f"{corner} {group} {check}: view {view:.2f} ps, sign-off {value:.2f} ps "
                               f"({start} to {end})")
@@ -187,9 +209,12 @@ def main():
     verdict = report.get("verdict", "?")
     lines = [f"{'corner':8} {'group':11} {'check':6} {'view ps':>9} {'sign-off ps':>11} {'diff ps':>8} "
              f"{'listed ps':>9}  worst path"]
-    lines += [f"{corner:8} {group:11} {check:6} {top:9.2f} {value:11.2f} {difference:8.2f} {listed:9.2f}  "
+    lines += [f"{corner:8} {group:11} {check:6} {top:9.2f} {value:11.2f} {difference:8.2f} {listed:>9}  "
               f"{start} to {end}"
               for corner, group, check, top, value, difference, listed, start, end in rows]
+    if any(row[6].endswith("e") for row in rows):
+        lines += ["", "listed ps ending in e: the sign-off's list has no path of the group, and the figure is "
+                  "its worst slack at the path's end point"]
     lines += [""] + [f"{corner:8} {clock:9} " + " ".join(f"{key}={value}" for key, value in figures.items())
                      for corner, clock, figures in clock_rows]
     (args.out / "read_back.txt").write_text("\n".join(lines) + "\n")

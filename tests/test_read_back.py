@@ -119,7 +119,7 @@ def views_at(reference, offsets={}):
 def test_release_1_4_res_ready_hold_passes(tmp_path, signoff):
     reference = read_back.port_path_slacks(port_paths(tmp_path, signoff), signoff)
     listed = read_back.listed_slacks(signoff, "func", "SS")
-    assert listed[("res_ready", "hold")] == pytest.approx(171.904)
+    assert listed[0][("res_ready", "hold")] == pytest.approx(171.904)
     rows, faults = read_back.compare("slow", views_at(reference), reference, listed, 2, 2)
     assert len(rows) == 12 and not faults
 
@@ -147,3 +147,51 @@ def test_reference_above_the_listed_path_cannot_run(tmp_path, signoff):
     listed = read_back.listed_slacks(signoff, "func", "SS")
     with pytest.raises(read_back.ReadBackError, match="above the sign-off's listed 234.07 ps"):
         read_back.compare("slow", views_at(reference), reference, listed, 2, 2)
+
+
+# a group with no path in the sign-off's list (release 1.5's res_ready hold at SS)
+
+def unlisted(signoff, pattern):
+    facts = signoff / "timing" / "func" / "SS" / "sta.tsv"
+    facts.write_text(re.sub(pattern, "", facts.read_text()))
+
+
+def test_unlisted_group_is_held_to_its_end_point(tmp_path, signoff):
+    unlisted(signoff, r"slack\tmin\thold\t0\t0.171904[^\n]*\n")
+    reference = read_back.port_path_slacks(port_paths(tmp_path, signoff), signoff)
+    listed = read_back.listed_slacks(signoff, "func", "SS")
+    assert ("res_ready", "hold") not in listed[0]
+    rows, faults = read_back.compare("slow", views_at(reference), reference, listed, 2, 2)
+    row = next(row for row in rows if row[1:3] == ("res_ready", "hold"))
+    assert row[6] == "139.63e" and not faults
+
+
+def test_unlisted_group_still_fails_on_a_moved_view(tmp_path, signoff):
+    unlisted(signoff, r"slack\tmin\thold\t0\t0.171904[^\n]*\n")
+    reference = read_back.port_path_slacks(port_paths(tmp_path, signoff), signoff)
+    listed = read_back.listed_slacks(signoff, "func", "SS")
+    rows, faults = read_back.compare("slow", views_at(reference, {("res_ready", "hold"): -3.0}), reference, listed, 2, 2)
+    assert len(faults) == 1 and faults[0].startswith("slow res_ready hold:")
+
+
+def test_unlisted_group_below_its_end_point_cannot_run(tmp_path, signoff):
+    unlisted(signoff, r"slack\tmin\thold\t0\t0.171904[^\n]*\n")
+    path = port_paths(tmp_path, signoff, lambda text: text.replace("res_ready\tinput\thold\t168.289", "res_ready\tinput\thold\t130.000"))
+    reference = read_back.port_path_slacks(path, signoff)
+    listed = read_back.listed_slacks(signoff, "func", "SS")
+    with pytest.raises(read_back.ReadBackError, match="below the sign-off's listed worst 139.63 ps"):
+        read_back.compare("slow", views_at(reference), reference, listed, 2, 2)
+
+
+def test_unlisted_group_and_end_point_cannot_run(tmp_path, signoff):
+    unlisted(signoff, r"slack\tmin\thold\t0\t0.1(71904|39630)[^\n]*\n")
+    reference = read_back.port_path_slacks(port_paths(tmp_path, signoff), signoff)
+    listed = read_back.listed_slacks(signoff, "func", "SS")
+    with pytest.raises(read_back.ReadBackError, match="lists no path of the group and no hold path"):
+        read_back.compare("slow", views_at(reference), reference, listed, 2, 2)
+
+
+def test_empty_path_list_cannot_run(signoff):
+    (signoff / "timing" / "func" / "SS" / "sta.tsv").write_text("")
+    with pytest.raises(read_back.ReadBackError, match="no paths in"):
+        read_back.listed_slacks(signoff, "func", "SS")
