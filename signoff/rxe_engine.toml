@@ -7,6 +7,22 @@ design = "design.json"
 # those time-outs (run record "Release 1.5"). patience multiplies every tool's time-out.
 patience = 4
 
+# The RTL check pairs registers by name. Of the wide lanes' registers, 889 bits keep no name
+# that it can pair: the RTL's reading flattens the arrays of EP's chunk (u_merge.ep_cand with
+# u_merge.entry_of, u_merge.ep_lane_islot), of the capture unit's free indices and of the
+# merge's mark pointers (named by the top's mark_ptr) where synthesis keeps their dimensions
+# (u_merge.ep_cand[23][35], u_capture.free_index[3][2][5], u_merge.ep_lane_ptr), and it joined
+# one lane's stay register with an equal one. At four times the time-outs the check's proofs
+# then took those bits as free and failed 1,023 registers that they feed (clean-checkout
+# sign-off of 33fd0d1); at the default time-outs the same points had rested on its random
+# runs and passed (47a976d). The equivalence tool proved the final netlist equal to the RTL
+# with registers free, and the sign-off's equiv check proves it equal to the synthesized
+# netlist (run record "Release 1.5").
+[[retimed]]
+registers = ["u_merge.ep_cand*", "u_merge.entry_of*", "u_merge.ep_lane_islot*", "u_capture.free_index*",
+  "mark_ptr*", "g_lane*.u_lane.stay_reg*"]
+reason = "synthesis keeps the dimensions of arrays that the RTL's reading flattens, and joins one equal register, so these bits have no partner by name"
+
 # the layout under judgement; a run on a saved copy sets -D layout=FOLDER
 [vars]
 layout = "build/flow/final"
