@@ -30,4 +30,4 @@ r15d,97755,272.754x170.640,0.216 at 2.7 um,4.545,points every 2 um under a 16 um
 r15g,97755,272.754x170.640,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,58.516,,,30.0,,,1459-1460,not run,wide_lanes_layout.rst,final (GDS); sign-off slack power only,6.6,,,
 r15l,99490,272.754x170.640,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,58.617,,,33.5,,,1460-1461,not run,wide_lanes_layout.rst,final (GDS); sign-off slack power only,6.0,,,
 r15m,99490,272.754x170.640,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,58.525,,,33.3,,,1460-1461,not run,wide_lanes_layout.rst,final (GDS); sign-off slack power only,7.8,,,
-r15n,99490,272.754x170.640,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,58.076,,,30.4,,,,not run,wide_lanes_layout.rst,final (GDS); sign-off slack power only,7.7,,,16025.5
+r15n,99490,272.754x170.640,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,58.076,1.57,1.52,30.4,251.8,0.0,1460-1461,equivalent (sign-off equiv at four times its time-outs),wide_lanes_layout.rst,final (GDS); whole sign-off in the release 1.5 checkout,7.7,0,0,16025.5

@@ -1,21 +1,21 @@
 name,figure,value
-rxe_engine,bench_cycles,40251
-rxe_engine,bench_step_cost_ratio,1.0211
-rxe_engine,bench_step_cost_ratio_backref,1.211
-rxe_engine,block_power_mw,7.27012
-rxe_engine,cell_area_um2,12324.5
-rxe_engine,core_area_um2,41833.1
-rxe_engine,die_area_um2,43667.8
+rxe_engine,bench_cycles,38249
+rxe_engine,bench_step_cost_ratio,0.9703
+rxe_engine,bench_step_cost_ratio_backref,1.0206
+rxe_engine,block_power_mw,8.2372
+rxe_engine,cell_area_um2,16025.5
+rxe_engine,core_area_um2,46542.7
+rxe_engine,die_area_um2,48476.9
 rxe_engine,excepted_endpoints,402
 rxe_engine,exceptions,14
-rxe_engine,hold_slack_ns,0.006636
+rxe_engine,hold_slack_ns,0.007671
 rxe_engine,max_delays_ns,1
 rxe_engine,period_ns,1.25
-rxe_engine,power_mw,57.1104
-rxe_engine,setup_slack_ns,0.032774
-rxe_engine,synth_cells,77109
-rxe_engine,timed_endpoints,49174
-rxe_engine,wire_length_um,904855
+rxe_engine,power_mw,58.0758
+rxe_engine,setup_slack_ns,0.030442
+rxe_engine,synth_cells,99481
+rxe_engine,timed_endpoints,50816
+rxe_engine,wire_length_um,1.15292e+06
 rxe_engine_eco,bench_cycles,40251
 rxe_engine_eco,bench_step_cost_ratio,1.0211
 rxe_engine_eco,bench_step_cost_ratio_backref,1.211

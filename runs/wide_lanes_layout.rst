@@ -20,33 +20,33 @@ otherwise. Setup and hold of the flow are its own figures after the eco stage
 or at the end; sign-off figures come from ``signoff run --only slack,power``
 on the run's final layout. Power is the sign-off's, less the macros'.
 
-=====  =======================================  ==========  =========  ==========  =========  ========
-Run    Change                                   Flow setup  Sign-off   Sign-off    Block      Routed
-                                                            setup      hold, FF    power      utiliz.
-=====  =======================================  ==========  =========  ==========  =========  ========
-r15a   first wide RTL with the timing changes   +5.4        +14.8      +5.3        8.829 mW   50.4%
+=====  =======================================  ===========  =========  ==========  =========  ========
+Run    Change                                   Flow setup   Sign-off   Sign-off    Block      Routed
+                                                             setup      hold, FF    power      utiliz.
+=====  =======================================  ===========  =========  ==========  =========  ========
+r15a   first wide RTL with the timing changes   +5.4         +14.8      +5.3        8.829 mW   50.4%
        (e0ab517), no new gate
 r15b   needs in EP's dedup (53cd62c)            -0.0 (eco)
 r15c   r15b and the macro buffers' climb        -7.4 (eco)
-r15d   gates on candidates, bitmap and the      +24.5       +27.9      +5.05       8.349 mW   50.8%
+r15d   gates on candidates, bitmap and the      +24.5        +27.9      +5.05       8.349 mW   50.8%
        references (cfda102)
 r15e   the references as registers of their     +9.8
        own (4ed9944)
-r15f   r15e and the repair hook at 10           +14.3                                         51.5%
-r15g   r15e and the repair hook at 20           +24.5       +30.0      +6.6        8.675 mW   52.5%
+r15f   r15e and the repair hook at 10           +14.3                                          51.5%
+r15g   r15e and the repair hook at 20           +24.5        +30.0      +6.6        8.675 mW   52.5%
 r15h   sixteen gates on the survivor queue's    -33.7 (eco)
        slots, hook at 20 (not committed)
 r15i   r15h with the hook at 15                 -25.8 (eco)
-r15l   one gate on the survivor queue           +24.5       +33.5      +6.0        8.775 mW   53.0%
+r15l   one gate on the survivor queue           +24.5        +33.5      +6.0        8.775 mW   53.0%
        (f55d057), hook at 20
-r15m   r15l and the macro buffers' climb        +24.5       +33.3      +7.8        8.684 mW   52.5%
-r15n   r15l with the hook from the clock tree   +24.5       +30.4      +7.7        8.235 mW
+r15m   r15l and the macro buffers' climb        +24.5        +33.3      +7.8        8.684 mW   52.5%
+r15n   r15l with the hook from the clock tree   +24.5        +30.4      +7.7        8.235 mW
        on only (fa70e64)
 r15o   r15n, no pin swaps or rebuilt logic in   +13.6
        the repair from the clock tree on
 r15p   r15n, rebuilding few and small cones     -26.4 (eco)
        from the clock tree on
-=====  =======================================  ==========  =========  ==========  =========  ========
+=====  =======================================  ===========  =========  ==========  =========  ========
 
 Runs r15j and r15k put the macro buffers' climb on r15h and r15i and were
 stopped after their global routes (-34.6 and -12.0 ps). The clock check read
@@ -149,7 +149,8 @@ check is the figure that the goal reads.
 What was not run
 ----------------
 
-No wide-lanes layout was taken through the whole sign-off, the own checks of
-``make signoff`` or the hand-off. DRC, LVS, the drop and the electrical
-checks of these layouts were not read. The hook was tried at 10, 15 and 20
+Of the wide-lanes layouts only run r15n's flow went through the whole
+sign-off, the own checks of ``make signoff`` and the hand-off, in the clean
+checkouts of release 1.5 (run record "Release 1.5"). DRC, LVS, the drop and
+the electrical checks of runs r15a to r15m were not read. The hook was tried at 10, 15 and 20
 only, and the leakage stage's guard of 25 ps was not changed.
