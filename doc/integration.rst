@@ -7,18 +7,22 @@ must provide and what it receives. Formats and behaviour at the ports are in
 the interface manual (Pohutukawa-RXE interface), and the inside of the block
 is in the specification (Pohutukawa-RXE specification).
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 is a new spin of the block from its RTL. Nothing changes at the
-ports: the pins, outline, abstract, supplies, clocks and budgets are those of
-release 1.2, and the result status *list limit* (8'h07) of release 1.3 is now
-in the RTL (Pohutukawa-RXE interface, Results). Inside, 44 more register
-groups stand behind clock gates, 366 in all, and the block's own power on the
-workload at SS fell from 9.453 mW (release 1.3) to 7.270 mW. The layout was
-placed and routed anew in the same outline, with the same macro places and
-pin order, so the chain order and lengths and the timing views are new, and
-the chip must take release 1.4's chain file and views (release record 1.4).
+Release 1.5 is a new spin of the block from its RTL. Nothing changes in the
+ports' names, widths, protocols, ordering or results, nor in the supplies,
+clocks and budgets (Pohutukawa-RXE interface). Inside, each lane passes up to
+five candidates a cycle, so backreference rules run at the cost formula
+(``step_cost_ratio_backref`` 1.0206, from 1.2110). The engine grew by about
+22,000 cells, and the outline was sized again at the specification's 48%
+starting utilization: the die is now 277.074 x 174.960 um (262.98 x 166.05 um
+in releases 1.0 to 1.4). The pins keep their edges and layers, and their
+places along each edge follow the new layout (Outline and pins). The chip must take
+release 1.5's abstract, GDS, chain file (eight chains of 1,460 or 1,461
+flip-flops) and timing views, and place the bumps of the drop's assumption
+over the new die (Power). The block's own power on the workload at SS rose
+from 7.270 to 8.237 mW (release record 1.5).
 
 Hand-off views
 --------------
@@ -99,33 +103,35 @@ port of the block's sign-off, timed on the sign-off's own netlist and
 parasitics with the functional constraints, one corner a session. The views
 are written with a gate's inputs that carry one signal timed one at a time, as
 the sign-off times them. The check fails beyond 2 ps either way. On the views
-of release 1.4 all 36 comparisons come within 0.43 ps (run record "Hand-off
-read-back"). The release's own run of the check failed on the slow view's
-``res_ready`` hold, because it took the sign-off's path list, which gives each
-end point one path and left out that port's path to the formatter's
-``out_valid``. Each clock's root buffer stands at
-its pin, so the ``clk_core`` pin carries 2.47 fF at the slow corner in release
-1.4 (9.00 fF in release 1.1, whose root stood about 58 um of wire inside the
-block).
+of release 1.5 all 36 comparisons come within 0.50 ps above and 0.53 ps below
+the sign-off (release record 1.5, Hand-off). Release 1.4's own run of the
+check failed on the slow view's ``res_ready`` hold, because it took the
+sign-off's path list, which gives each end point one path and left out that
+port's path to the formatter's ``out_valid``; on release 1.4's views the
+present check passes all 36 (run record "Hand-off read-back"). Each clock's
+root buffer stands at its pin, so the ``clk_core`` pin carries 2.46 fF at the
+slow corner in release 1.5 (2.47 fF in release 1.4, and 9.00 fF in release
+1.1, whose root stood about 58 um of wire inside the block).
 
 Outline and pins
 ----------------
 
-The die is 262.98 x 166.05 um, with the core 2.16 um inside it on every side.
-The block has 500 signal pins and its supply straps. Positions below are in
-um from the die's lower left corner, on the layout of run r06.
+The die is 277.074 x 174.960 um (release 1.5), with the core 2.16 um inside
+it on every side. The block has 500 signal pins and its supply straps.
+Positions below are pin centres in um from the die's lower left corner, read
+from release 1.5's abstract.
 
 ================================  ======  =====  ===============================
 Pins                              Edge    Layer  Notes
 ================================  ======  =====  ===============================
-``desc_*``                        west    M4     y 0.8 to 165.2
-``pay_*``                         west    M4     y 15.9 to 41.8
-``res_*``                         east    M4     y 28.4 to 99.8
-``clk_core``                      south   M5     x 153.52, under the channel
-``clk_pb``                        south   M5     x 7.64, under the ingress region
-``rst_*``                         south   M5     x 34.2 and 34.3
-``scan_en``, ``scan_out[7:0]``    south   M5     x 98.5 to 99.8
-``scan_in[7:0]``                  south   M5     x 0.8 to 262.2
+``desc_*``                        west    M4     y 0.78 to 174.16
+``pay_*``                         west    M4     y 24.30 to 54.06
+``res_*``                         east    M4     y 32.84 to 97.55
+``clk_core``                      south   M5     x 160.09, under the channel
+``clk_pb``                        south   M5     x 7.16, under the ingress region
+``rst_*``                         south   M5     x 35.82 and 37.55
+``scan_en``, ``scan_out[7:0]``    south   M5     x 91.12 to 111.85
+``scan_in[7:0]``                  south   M5     x 0.78 to 276.20
 ``VDD``, ``VSS``                  top     M7     straps over the whole core
 ================================  ======  =====  ===============================
 
@@ -148,28 +154,30 @@ both, shift     10 ns       driven from their own pins by the tester
 The ``clk_core`` insertion delay is held to 350 ps so that the block lines up
 with the prefilter and the result merger. The chip balances its own tree
 against the insertion delays below, from the clock pin to the registers' and
-macros' clock pins, on the routed layout of release 1.4 (run r14; own clock
-check, ``make checks-clock``; the lockup latch counts from the falling edge).
-Each clock's root buffer stands at its pin, so the chip's clock driver sees
-the root buffer's input and the short wire to it (0.9 um on ``clk_core`` and
-29.0 um on ``clk_pb`` in release 1.2).
+macros' clock pins, on the routed layout of release 1.5 (own clock check,
+``make checks-clock``, in the release checkout; the lockup latch counts from
+the falling edge). Each clock's root buffer stands at its pin, so the chip's
+clock driver sees the root buffer's input and the short wire to it (0.9 um on
+``clk_core`` and 29.0 um on ``clk_pb`` in release 1.2).
 
 =============  ========  ==========  ======  ==========  ==========  =========
-Clock          Corner    Sinks       Gates   Latest, ps  Earliest    Skew, ps
+Clock          Corner    Sinks       Macro   Latest, ps  Earliest    Skew, ps
+                                     pins
 =============  ========  ==========  ======  ==========  ==========  =========
-``clk_core``   SS        10,569      358     272.9       226.5       46.4
-``clk_core``   TT        10,569      358     201.0       165.6       35.3
-``clk_core``   FF        10,569      358     160.8       129.8       31.0
-``clk_pb``     SS        737         8       135.0       125.2       9.8
-``clk_pb``     TT        737         8       99.5        93.6        5.9
-``clk_pb``     FF        737         8       79.7        74.7        5.1
+``clk_core``   SS        10,977      10      288.8       257.0       31.8
+``clk_core``   TT        10,977      10      213.6       188.8       24.8
+``clk_core``   FF        10,977      10      171.3       149.5       21.8
+``clk_pb``     SS        737         0       128.9       122.0       6.9
+``clk_pb``     TT        737         0       94.9        88.5        6.3
+``clk_pb``     FF        737         0       76.9        69.6        7.3
 =============  ========  ==========  ======  ==========  ==========  =========
 
-The gates are the ``ICGx1_ASAP7_75t_R`` clock gates of the RTL. Their sinks
-count among the table's, and their branches are balanced against the free
-ones by the block's tree. The skew of ``clk_core`` at SS rose from 30.7 ps in
-release 1.3 to 46.4 ps, between gated and free branches. It is the block's own
-figure and needs nothing from the chip.
+The 371 ``ICGx1_ASAP7_75t_R`` clock gates of the RTL stand in these trees,
+and their sinks count among the table's; the block's tree balances their
+branches against the free ones. The skew of ``clk_core`` at SS is 31.8 ps
+(46.4 ps in release 1.4), within the specification's target of 50 ps (Timing,
+Clock tree targets). It is the block's own figure and needs nothing from the
+chip.
 
 Reset sequencing
 ~~~~~~~~~~~~~~~~
@@ -213,22 +221,24 @@ with the ``VSS`` lattice offset by 25 um in both directions, and a bump pad 16
 um wide that reaches every M7 strap of its rail beneath it. The ``VDD`` lattice
 starts at (10, 10) um from the die's lower left corner, which puts 24 ``VDD``
 bumps (x 10 to 260, y 10 to 160) and 15 ``VSS`` bumps (x 35 to 235, y 35 to
-135) over the die. The sign-off's configuration lists the feed points that
-they give (544 on ``VDD`` and 405 on ``VSS``). On this assumption the
-layout of release 1.4 drops 1.54% on ``VDD`` and 1.56% on ``VSS`` at SS,
-against 2.5% (1.56% and 1.57% in release 1.2). With one contact point at the centre of each bump instead, the drop read
+135) over the die of release 1.5, as over the smaller die before it. The
+sign-off's configuration lists the feed points that they give (630 on ``VDD``
+and 405 on ``VSS``; 544 and 405 on the die of release 1.4, whose top row of
+``VDD`` pads stood partly past the core). On this assumption the layout of
+release 1.5 drops 1.57% on ``VDD`` and 1.52% on ``VSS`` at SS, against 2.5%
+(1.54% and 1.56% in release 1.4). With one contact point at the centre of each bump instead, the drop read
 4.41% on ``VDD`` and 4.77% on ``VSS`` at placement in run p06c
 (``runs/place_feed.rst``, the frozen RTL in the outline of release 1.0), over
 the 2.5% budget, so the pads must reach the straps as assumed.
 
-On the testbench's workload at SS the block draws 57.1 mW (release 1.4). The
+On the testbench's workload at SS the block draws 58.1 mW (release 1.5). The
 macros take 49.8 mW of it: 27.0 mW are the specification's estimates (2 mW for
 each of the four ``fakeram7_128x64``, 4 mW for each of the four
 ``fakeram7_64x256`` and 3 mW for the ``fakeregfile_64x64``), and 22.8 mW are
-the macros' own Liberty power. The block's own 7.27 mW are 1.93 mW in the
-registers, 1.92 mW in the clock tree and 3.42 mW in the other logic and hold
-buffers (9.45 mW in release 1.3, before the new clock gates). Leakage is
-1.51 mW, 1.16 mW of it in the macros. After routing, logic cells off the clock
+the macros' own Liberty power. The block's own 8.24 mW are 1.58 mW in the
+registers, 1.86 mW in the clock tree and 4.79 mW in the other logic and hold
+buffers (7.27 mW in release 1.4, before the wide lanes). Leakage is
+1.79 mW, 1.16 mW of it in the macros. After routing, logic cells off the clock
 nets were moved from the low to the regular threshold voltage as far as a
 25 ps setup guard allowed, and the netlist and views carry the moved cells. The
 macro figures are estimates, since the macros have typical views only.
@@ -240,7 +250,7 @@ the levels.
 Test
 ----
 
-Full scan in eight chains of 1,409 or 1,410 flip-flops (release 1.4),
+Full scan in eight chains of 1,460 or 1,461 flip-flops (release 1.5),
 entered at
 ``scan_in[7:0]`` and leaving at ``scan_out[7:0]``. ``scan_en`` must be held at
 1 during shift and at 0 in functional operation, where the sign-off's two
@@ -256,8 +266,8 @@ inverted output, so every flip-flop inverts the data that it passes on, and
 the chip's pattern generator must allow for it. The file gives the inversion
 at each stage's input, counted from ``scan_in``. In release 1.2, 10,167 of
 the 11,257 links between flip-flops share a leaf buffer, chain 0's ``clk_pb``
-flip-flops are ordered among themselves ahead of the latch. In release 1.4
-the shift mode signed off with +667.9 ps of setup at SS and +6.6 ps of hold at
+flip-flops are ordered among themselves ahead of the latch. In release 1.5
+the shift mode signed off with +630.6 ps of setup at SS and +7.7 ps of hold at
 FF. Every clock gate's test enable is ``scan_en``, so every gated flip-flop
 shifts. The own
 scan check shifts a pattern through every chain of the final netlist in
@@ -269,9 +279,9 @@ What the sign-off could not judge
 
 - The SRAM macros have typical Liberty views only, derated by 10% at every
   corner. Timing through them, their power and the drop are estimates.
-- The kit's DRC deck ran on 80 of the die's 400 windows, as the sign-off
-  command draws them, and 122,507 markers in 12 rules that stock blocks break
-  too were not judged.
+- The kit's DRC deck ran on 101 of the die's 504 windows, as the sign-off
+  command draws them, and 172,719 markers in 12 rules that stock blocks break
+  too were not judged (release 1.5).
 - The kit has no LVS device deck, so LVS traced metal and vias against the
   database's nets.
 - The drop rests on the bump lattice and pad above, which the chip must
