@@ -179,3 +179,8 @@ No lane walked a second cycle on the file. What is left in ``(\w+) \1`` is the
 vectors that IF could not read (189 cycles, up from 109, since DP's copy
 writes now come closer together) and EP's wait for survivor-queue room (128),
 where DP's four entries a cycle bind.
+
+The clean-checkout sign-off of release 1.5 (commit 0d278a5, run record
+"Release 1.5") read the same figures from its bench: 16 of 16 runs,
+``step_cost_ratio_backref`` 1.0206 against the goal of 1.05 and
+``step_cost_ratio`` 0.9703, with 38,249 cycles of ``workload``.
