@@ -248,10 +248,19 @@ final DEF (``make layout-image``).
 Release run
 -----------
 
-``signoff run signoff/rxe_engine.toml --release`` started in the same
-checkout, on the same layout, with its own output folder and four checks at
-a time, once ``make signoff`` had ended. It had not ended when this record
-was committed, so its verdict is not recorded here.
+``signoff run signoff/rxe_engine.toml --release`` in the same checkout, on the
+same layout, with its own output folder and four checks at a time, ran after
+``make signoff`` had ended and took 1 hour 37 minutes. It gave SIGNOFF FAIL
+with 28 checks passed, the lock and ``record`` among them. Only the goals
+failed, on the item that ``tb/pending`` lists, since a release run admits no
+open item.
+
+.. code-block:: text
+
+   FAIL  goals        6 of 7 items passed, 0 s
+           fail die_area_um2: 48477 (at most 44000) [open: 48,477 um2 against 44,000: the lanes of five candidate ...
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL rxe_engine (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
 
 CI
 --

@@ -32,10 +32,10 @@ Version  Commit   Verdict of the release run      Open items
                                                   list-limit mutants survive, argued; SRAM views
                                                   typical only; drop assumes 16 um bump pads; views
                                                   func mode only (``release_1_4.rst``)
-1.5      0d278a5  release run not recorded;       die area 48,477 um2 against 44,000 um2 (outline
-                  ``make signoff`` SIGNOFF OPEN,  sized again at 48% for the wide lanes); RTL check
-                  27 passed, only the listed      takes 889 renamed bits as retimed; three targeted
-                  goal open                       list-limit mutants survive, argued; SRAM views
+1.5      0d278a5  SIGNOFF FAIL, 28 passed, only   die area 48,477 um2 against 44,000 um2 (outline
+                  the listed goal failed          sized again at 48% for the wide lanes); RTL check
+                                                  takes 889 renamed bits as retimed; three targeted
+                                                  list-limit mutants survive, argued; SRAM views
                                                   typical only; drop assumes 16 um bump pads; views
                                                   func mode only (``release_1_5.rst``)
 =======  =======  ==============================  ====================================================
