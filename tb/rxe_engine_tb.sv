@@ -18,8 +18,7 @@ module rxe_engine_tb;
   localparam int MAX_REPORTED = 8;
   localparam real MAX_STEP_COST_RATIO = 1.05;
   localparam real BOUND_COST_FACTOR = 1.5;
-  // the backreference figure may not fall back more than 5% behind the 1.2110 of the sign-off
-  localparam real MAX_BACKREF_RATIO = 1.27;
+  localparam real MAX_BACKREF_RATIO = 1.05;
   // the map file may not fall more than 5% behind the 1.0660 cycles per unit of cost of the design
   localparam real MAX_MAP_RATIO = 1.12;
   localparam int BOUND_WINDOW_CYCLES = 32;
@@ -836,7 +835,8 @@ module rxe_engine_tb;
     for (int i = 0; i < path.len(); i++)
       if (path.getc(i) == "/") slash = i;
     base = path.substr(slash + 1, path.len() - 1);
-    return base == "workload.vec" || base == "early.vec" || base == "backref_timed.vec" || base == "map_timed.vec";
+    return base == "workload.vec" || base == "early.vec" || base == "backref_timed.vec" || base == "map_timed.vec"
+        || base == "fanout_timed.vec";
   endfunction
 
   function automatic bit backref_file(input string path);
@@ -845,6 +845,11 @@ module rxe_engine_tb;
 
   function automatic bit map_file(input string path);
     return path.len() >= 13 && path.substr(path.len() - 13, path.len() - 1) == "map_timed.vec";
+  endfunction
+
+  // lists whose threads have several successors, held to the cost formula like the workload
+  function automatic bit fanout_file(input string path);
+    return path.len() >= 16 && path.substr(path.len() - 16, path.len() - 1) == "fanout_timed.vec";
   endfunction
 
   // A timed file runs without gaps and with res_ready high in any run, and the run's own settings come back for
@@ -893,6 +898,14 @@ module rxe_engine_tb;
     $display("map ratio %s: %0.4f cycles per unit of cost, limit %0.2f", file_name, ratio, MAX_MAP_RATIO);
     if (ratio > MAX_MAP_RATIO)
       fail($sformatf("%s took %0.4f cycles per unit of cost, above %0.2f", file_name, ratio, MAX_MAP_RATIO));
+  endtask
+
+  task automatic check_fanout_ratio(input longint span);
+    real ratio;
+    ratio = real'(span) / real'(cost_sum);
+    $display("fanout ratio %s: %0.4f cycles per unit of cost, limit %0.2f", file_name, ratio, MAX_STEP_COST_RATIO);
+    if (ratio > MAX_STEP_COST_RATIO)
+      fail($sformatf("%s took %0.4f cycles per unit of cost, above %0.2f", file_name, ratio, MAX_STEP_COST_RATIO));
   endtask
 
   task automatic check_bound(input longint span);
@@ -1111,6 +1124,7 @@ module rxe_engine_tb;
         end
         if (timed) check_bound(last_result_cycle - file_start);
         if (map_file(file_name)) check_map_ratio(last_result_cycle - file_start);
+        if (fanout_file(file_name)) check_fanout_ratio(last_result_cycle - file_start);
       end
       if (cost_sum > 0) cost_total += cost_sum;
       wait_core(200);
