@@ -57,12 +57,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=directed +vec=tests/cases/directed.vec,tests/cases/list_limit.vec,tests/cases/list_limit_last.vec,tests/cases/wide_lanes.vec,tests/cases/wide_cut.vec",
+      "+test=directed +vec=tests/cases/directed.vec,tests/cases/errors.vec,tests/cases/list_limit.vec,tests/cases/list_limit_last.vec,tests/cases/wide_lanes.vec,tests/cases/wide_cut.vec,tests/cases/short_step.vec,tests/cases/passed_backref.vec,tests/cases/killed_step.vec",
       "+test=backref",
-      "+test=errors",
       "+test=config",
-      "+test=banks",
+      "+test=banks +vec=tests/cases/banks.vec,tests/cases/full_banks.vec",
       "+test=fork",
+      "+test=fanout +vec=tests/cases/fanout_timed.vec",
       "+test=backpressure +seed=3",
       "+test=reset_core +seed=4",
       "+test=reset_pb +seed=5",

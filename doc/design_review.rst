@@ -386,7 +386,8 @@ what the RTL already does, or by a listed miss.
      - None needed. The timeout enters the sequencer apart from
        ``unverified``, so ``list_limit_seen`` never sees it. The ECO's
        document now names the path.
-     - not covered: the timeout cannot be provoked from the ports
+     - ``full_banks``: windows of 127 bytes reach the time-out alone and
+       must read 8'h02
    * - E2
      - The causes are paired by cycle, not by byte step. A list limit at
        byte k and a history limit at byte k + 1 that reach the sequencer in

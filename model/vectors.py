@@ -3,8 +3,8 @@ import random
 from dataclasses import replace
 from pathlib import Path
 
-from model.engine import Beat, Engine, Packet, cost_sum, largest_cost, make_packet
-from model.generate import PatternMaker, fitting_rule, likely_text
+from model.engine import Beat, Engine, Packet, Result, cost_sum, largest_cost, make_packet
+from model.generate import PatternMaker, fitting_rule, likely_text, random_text
 from model.isa import (
     ANY, BACKREF, BACKREF_SLOT, EPSILON_BASE, FAIL, LIST_LIMITED, MATCH, MATCH_END, MATCHED, NO_MATCH, NRANGE,
     PROGRAM_WORDS, RANGE, SLOTS, UNSET, UNVERIFIED, ClosureEntry, Instruction, RuleEntry,
@@ -23,6 +23,9 @@ PEAK_VECTORS = 128
 # every capture vector but vector 0 and one kept free at the end of each step
 EXHAUSTED_VECTORS = 254
 
+# every capture vector but vector 0
+ALL_VECTORS = 255
+
 
 class VectorFile:
     def __init__(self, name, summary, first_tag=1):
@@ -38,6 +41,7 @@ class VectorFile:
         self.windows = []
         self.kept = None
         self.exhausting = set()
+        self.starved = set()
 
     def comment(self, text):
         self.items.append(("text", f"# {text}"))
@@ -74,7 +78,7 @@ class VectorFile:
             self.descriptor(rule_descriptor(index, RuleEntry(0, False, False)))
         return image
 
-    def window(self, rule, data, offset=0, note=None, length=None, keeps=None, packet=True, flow=0):
+    def window(self, rule, data, offset=0, note=None, length=None, keeps=None, packet=True, flow=0, spread=0):
         tag = self.tag
         self.tag = (self.tag + 1) & 0xFFFFFF
         length = len(data) if length is None else length
@@ -86,7 +90,10 @@ class VectorFile:
         self.descriptor(candidate_descriptor(tag, offset, length, rule, flow))
         self.windows.append((self.patterns.get(rule) if rule in self.checked else None, data, offset))
         if packet and data is not None and (len(data) or length):
-            self.packet(make_packet(data, tag & 0xFFFF, keeps))
+            if spread:
+                self.packet(spread_packet(data, tag & 0xFFFF, spread))
+            else:
+                self.packet(make_packet(data, tag & 0xFFFF, keeps))
         self.items.append(("result", self.candidates))
         self.candidates += 1
         return tag
@@ -125,7 +132,16 @@ class VectorFile:
     def write(self, directory=OUTPUT, check=None):
         results = self.run()
         self.compared = self.cross_check(results)
-        for result in results:
+        for index, result in enumerate(results):
+            if result.tag in self.starved:
+                # The banks reserve an entry for a copy that the dedup drops, so a step that fills every vector
+                # waits for one that never comes and the window ends unverified. A list limit in the next step
+                # would end it in the same way, so either status is then expected.
+                if result.peak_vectors != ALL_VECTORS:
+                    raise AssertionError(f"{self.name}: tag {result.tag:#x} holds {result.peak_vectors} vectors")
+                results[index] = Result(result.tag, UNVERIFIED, cost=result.cost, list_sizes=result.list_sizes,
+                                        peak_vectors=result.peak_vectors, either=result.status == LIST_LIMITED)
+                continue
             limit = EXHAUSTED_VECTORS if result.tag in self.exhausting else PEAK_VECTORS
             if result.peak_vectors > limit:
                 raise AssertionError(f"{self.name}: tag {result.tag:#x} holds {result.peak_vectors} vectors")
@@ -144,6 +160,16 @@ class VectorFile:
         path = Path(directory) / f"{self.name}.vec"
         path.write_text("\n".join(lines) + "\n")
         return results
+
+
+def spread_packet(data, user, quiet):
+    # one byte a beat, each followed by quiet beats without a kept lane, and the last of these carries tlast
+    beats = []
+    for byte in data:
+        beats.append(Beat(byte, 0x01, False, user))
+        beats += [Beat(0, 0x00, False, user) for _ in range(quiet)]
+    beats[-1].last = True
+    return Packet(beats)
 
 
 def keep_pattern(rng, sparse):
@@ -2434,6 +2460,351 @@ def wide_cut():
     return vectors, check
 
 
+# steps that end early
+
+def report_image(words, rules):
+    # program words left out are FAIL below 96 and an invalid entry with its last bit above
+    image = [Instruction(FAIL).encode()] * EPSILON_BASE
+    image += [ClosureEntry(0, last=True, valid=False).encode()] * (PROGRAM_WORDS - EPSILON_BASE)
+    for address, word in words.items():
+        image[address] = word
+    instructions = sum(1 for address in words if address < EPSILON_BASE)
+    return Image(image, rules, instructions, len(words) - instructions)
+
+
+def end_read_image():
+    # 5 saves slot 0 on "c" and enters the MATCH_END at 1 through an entry that saves slot 1
+    return report_image({0: Instruction(MATCH).encode(), 1: Instruction(MATCH_END).encode(),
+                         5: Instruction(RANGE, ord("c"), ord("c"), 98, save=True).encode(),
+                         98: ClosureEntry(1, 1 << 1, True).encode()}, {1: RuleEntry(5, False)})
+
+
+def short_step():
+    rng = random.Random(31)
+    vectors = VectorFile("short_step", "one byte a beat, each followed by beats without a kept lane, so that short "
+                                       "lists step one at a time")
+    vectors.comment("a MATCH_END reached on every 'c', read at the end of the window")
+    vectors.configure({1: "c saving slots 0 and 1, then MATCH_END"}, image=end_read_image())
+    end_read = [vectors.window(1, data, spread=4) for data in (b"acccc", b"cc", b"accca", b"ccccccc")]
+    end_read.append(vectors.window(1, b"acccc", spread=20, note="'c' saving slots 0 and 1 on 'acccc', 20 beats apart"))
+
+    vectors.comment("second configuration: rules of one or two list words")
+    patterns = {0: "ab*", 1: "ab*$", 2: "(a|b)c", 3: "a+?b", 4: "(ab)+$", 5: "x(y|z)*"}
+    vectors.configure(patterns)
+    plain = [vectors.window(0, b"xabbb", spread=4)]
+    for rule, data in ((1, b"xabbb"), (1, b"abba"), (2, b"xbca"), (3, b"aaab"), (4, b"abab"), (4, b"ababa"),
+                       (5, b"xyzzy")):
+        vectors.window(rule, data, spread=4)
+
+    vectors.comment("third configuration: random rules over 'a' to 'c'")
+    maker = PatternMaker(rng, "abc")
+    patterns = {}
+    while len(patterns) < 12:
+        text, _ = fitting_rule(rng, maker)
+        trial = dict(patterns)
+        trial[len(patterns)] = text
+        try:
+            load({index: translate(rule) for index, rule in trial.items()})
+        except LoadError:
+            continue
+        patterns = trial
+    vectors.configure(patterns)
+    rules = {index: translate(text) for index, text in patterns.items()}
+    for _ in range(48):
+        rule = rng.randrange(len(patterns))
+        vectors.window(rule, likely_text(rng, rules[rule], "abc", 1, 12), offset=rng.randrange(64),
+                       spread=rng.choice((2, 4, 4, 6, 8, 16)))
+
+    def check(results):
+        by_tag = {result.tag: result for result in results}
+        assert by_tag[end_read[0]].status == MATCHED and by_tag[end_read[0]].slots[:2] == (4, 5)
+        assert by_tag[plain[0]].status == MATCHED and by_tag[plain[0]].slots[:2] == (1, 5)
+        statuses = [result.status for result in results]
+        assert statuses.count(MATCHED) >= 20 and statuses.count(NO_MATCH) >= 10
+    return vectors, check
+
+
+class KillTrace(Window):
+    # records (step, index of the MATCH, list size) for every MATCH that ends a step with threads behind it
+    def run(self):
+        self.kills = []
+        self.steps = 0
+        return super().run()
+
+    def step(self, current, byte, position):
+        self.steps += 1
+        for index, (address, _) in enumerate(current.threads):
+            if self.program.instructions[address].opcode == MATCH:
+                if index + 1 < len(current.threads):
+                    self.kills.append((self.steps, index, len(current.threads)))
+                break
+        return super().step(current, byte, position)
+
+    def sudden(self, sizes, minimum):
+        # A MATCH in the first word of a list that the step before tripled at least, so the list is still being
+        # written when the MATCH ends its step, and a byte step follows.
+        return any(step < self.steps and index < 4 and size >= minimum and step >= 2 and 3 * sizes[step - 2] <= size
+                   for step, index, size in self.kills)
+
+
+def kill_trace(image, rule, data, offset=0):
+    entry = image.rules[rule]
+    trace = KillTrace(Program(image.words), entry.entry, entry.anchored, bytes(data), offset)
+    return trace.run(), trace
+
+
+KILLED_WORDS = {2: 0x10001462612, 15: 0x104ae062621, 21: 0x10006062625, 28: 0x10706062621, 34: 0x1b4e6062611,
+                96: 0x100400f, 97: 0x0, 98: 0x1800022}
+
+
+def killed_image():
+    # 34 saves slot 6 on "a" or "b" and forks to 28, 15 forks on "b" to the MATCH at 21, 28 steps twice on "b",
+    # and closure 96 holds 15 saving slot 7, an idle entry and 34; every address is live
+    return report_image(KILLED_WORDS, {0: RuleEntry(96, False)})
+
+
+def grown_kill_image(rng):
+    # The shape of killed_image with drawn ranges, saves and addresses: the first step forks to the MATCH, the
+    # second saves and forks to the third, which enters the closure twice, and an extra step may join the closure.
+    # An idle entry and the extra step's entry are drawn too.
+    ranges = [(ord("a"), ord("a")), (ord("b"), ord("b")), (ord("a"), ord("b"))]
+    first, second, third, match, extra = rng.sample(range(2, 40), 5)
+    closure = 96 + rng.randrange(20)
+
+    def slot():
+        return rng.choice((4, 5, 6, 7))
+
+    words = {match: Instruction(MATCH).encode()}
+    low, high = rng.choice((ranges[0], ranges[1], ranges[1]))
+    words[first] = Instruction(RANGE, low, high, closure, match, True, slot(), rng.random() < 0.3, True).encode()
+    low, high = rng.choice((ranges[2], ranges[2], ranges[0]))
+    words[second] = Instruction(RANGE, low, high, closure, third, True, slot(), rng.random() < 0.8, True).encode()
+    low, high = rng.choice(ranges)
+    words[third] = Instruction(RANGE, low, high, closure, closure, True, slot(), rng.random() < 0.3, True).encode()
+    low, high = rng.choice(ranges)
+    words[extra] = Instruction(RANGE, low, high, closure, second, rng.random() < 0.5, slot(), rng.random() < 0.3,
+                               True).encode()
+    entries = [ClosureEntry(first, 1 << slot() if rng.random() < 0.7 else 0),
+               ClosureEntry(second, 1 << slot() if rng.random() < 0.3 else 0)]
+    if rng.random() < 0.6:
+        entries.insert(rng.randrange(1, len(entries) + 1), ClosureEntry(0, valid=False))
+    if rng.random() < 0.4:
+        entries.append(ClosureEntry(extra, 1 << slot() if rng.random() < 0.5 else 0))
+    for index, entry in enumerate(entries):
+        words[closure + index] = replace(entry, last=index == len(entries) - 1).encode()
+    return report_image(words, {0: RuleEntry(closure, False)})
+
+
+def random_kill_image(rng):
+    # Live RANGE and ANY steps over "a" and "b" with forks and saves, two MATCH instructions and closures of two
+    # or three entries. The restart closure holds every step.
+    words = {}
+    steps = list(range(1, 11))
+    matches = [11, 12]
+    for address in matches:
+        words[address] = Instruction(MATCH).encode()
+    closures = [96 + 3 * index for index in range(6)]
+    targets = steps + matches + closures
+    for address in steps:
+        low = rng.choice(b"ab")
+        high = rng.choice([byte for byte in b"ab" if byte >= low])
+        opcode = ANY if rng.random() < 0.2 else RANGE
+        fork = rng.random() < 0.6
+        save = rng.random() < 0.4
+        words[address] = Instruction(opcode, low if opcode == RANGE else 0, high if opcode == RANGE else 0,
+                                     rng.choice(targets), rng.choice(targets) if fork else 0, fork,
+                                     rng.choice((4, 5, 6, 7)), save, rng.random() < 0.7).encode()
+    for start in closures:
+        count = rng.choice((2, 3))
+        for index in range(count):
+            saves = 1 << rng.choice((4, 5, 6, 7)) if rng.random() < 0.3 else 0
+            words[start + index] = ClosureEntry(rng.choice(steps + matches), saves, index == count - 1,
+                                                rng.random() < 0.9).encode()
+    restart = 96 + 3 * len(closures)
+    seeds = rng.sample(steps, 5)
+    for index, address in enumerate(seeds):
+        words[restart + index] = ClosureEntry(address, 0, index == len(seeds) - 1).encode()
+    return report_image(words, {0: RuleEntry(restart, False)})
+
+
+def killed_step():
+    rng = random.Random(32)
+    vectors = VectorFile("killed_step", "a MATCH that ends its step early, ahead of the threads of long lists")
+    image = killed_image()
+    vectors.configure({0: "live forks on 'a' and 'b', a MATCH after 'b'"}, image=image)
+    report = vectors.window(0, b"aaabab", note="match 4..5 of the end-of-window read")
+    kills = [(image, 0, report)]
+    for count in (1, 2, 3, 4, 5, 6, 8, 10, 12, 16, 20):
+        for tail in (b"bab", b"bb", b"babab", b"bba", b"baab"):
+            data = b"a" * count + tail
+            kills.append((image, 0, vectors.window(0, data, offset=count)))
+    for length in (12, 20, 30):
+        data = bytes(rng.choice(b"aab") for _ in range(length))
+        kills.append((image, 0, vectors.window(0, data, offset=length)))
+
+    def chosen_windows(image, texts, count, minimum):
+        windows = []
+        for _ in range(60):
+            data = texts()
+            outcome, trace = kill_trace(image, 0, data)
+            if outcome.status not in (NO_MATCH, MATCHED) or outcome.peak_vectors > PEAK_VECTORS:
+                continue
+            if trace.sudden(outcome.list_sizes, minimum):
+                windows.append(data)
+            if len(windows) == count:
+                return windows
+        return None
+
+    vectors.comment("drawn variants of the first program, windows whose MATCH ends a step in the first word of a list")
+    vectors.comment("that the step before tripled")
+    chosen = 0
+    while chosen < 12:
+        image = grown_kill_image(rng)
+        windows = chosen_windows(image, lambda: b"a" * rng.randint(2, 12) + random_text(rng, "ab", 2, 5), 6, 20)
+        if windows is None:
+            continue
+        vectors.configure({0: f"drawn variant {chosen}"}, image=image)
+        kills += [(image, 0, vectors.window(0, data)) for data in windows]
+        chosen += 1
+
+    vectors.comment("random programs of live forks and two MATCH instructions, with the same kind of windows")
+    chosen = 0
+    while chosen < 6:
+        image = random_kill_image(rng)
+        windows = chosen_windows(image, lambda: random_text(rng, "ab", 6, 40), 4, 16)
+        if windows is None:
+            continue
+        vectors.configure({0: f"random program {chosen}"}, image=image)
+        kills += [(image, 0, vectors.window(0, data)) for data in windows]
+        chosen += 1
+
+    def check(results):
+        by_tag = {result.tag: result for result in results}
+        assert by_tag[report].status == MATCHED and by_tag[report].slots[6:8] == (4, 5)
+        killed = 0
+        for image, rule, tag in kills:
+            _, data, offset = vectors.windows[tag - 1]
+            outcome, trace = kill_trace(image, rule, data, offset)
+            assert (outcome.status, outcome.slots) == (by_tag[tag].status, by_tag[tag].slots)
+            killed += any(step < trace.steps for step, _, _ in trace.kills)
+        assert killed >= len(kills) * 3 // 4, (killed, len(kills))
+    return vectors, check
+
+
+# capture banks full
+
+def full_banks_image():
+    # Every "a" or "b" adds a thread at the live ANY at 17 that saves slot 15 on each step, so a list of n threads
+    # holds n vectors. The copy of the entry to 6 that saves slot 4 is dropped by the dedup.
+    return report_image({6: Instruction(RANGE, ord("a"), ord("b"), 105).encode(),
+                         17: Instruction(ANY, 0, 0, 105, live=True).encode(),
+                         101: ClosureEntry(6, 0, True).encode(),
+                         105: ClosureEntry(17, 1 << 15).encode(),
+                         106: ClosureEntry(6, 1 << 4, True).encode()}, {0: RuleEntry(101, False)})
+
+
+def full_banks():
+    rng = random.Random(33)
+    vectors = VectorFile("full_banks", "a thread and a vector more on every byte, up to every capture vector")
+    vectors.configure({0: "a saving live thread more on each byte"}, image=full_banks_image())
+
+    def text(length):
+        return bytes(rng.choice(b"ab") for _ in range(length))
+
+    for length in (40, 100, 126):
+        vectors.exhausting.add(vectors.window(0, text(length), note=f"{length} bytes, no match"))
+    vectors.comment("127 bytes fill every vector, and the dropped copy's bank waits until the time-out")
+    for _ in range(3):
+        vectors.starved.add(vectors.window(0, text(127), note="127 bytes, unverified"))
+        vectors.exhausting.add(vectors.window(0, text(126), note="126 bytes, no match"))
+    vectors.comment("128 bytes: the vectors run out a step before the list limit, either status")
+    vectors.starved.add(vectors.window(0, text(128), note="128 bytes, either status"))
+    vectors.exhausting.add(vectors.window(0, text(30), note="30 bytes after the time-outs"))
+
+    def check(results):
+        statuses = [result.status for result in results]
+        assert statuses == [NO_MATCH] * 3 + [UNVERIFIED, NO_MATCH] * 3 + [UNVERIFIED, NO_MATCH]
+        assert [result.either for result in results].count(True) == 1
+        assert max(results[2].list_sizes) == 127 and results[2].peak_vectors == ALL_VECTORS - 2
+    return vectors, check
+
+
+# passed BACKREF
+
+def passed_backref_image(saves, anchored=True):
+    # The entry at 96 sets group 1 to (p, p) on the way to the ANY at 0, which enters the BACKREF at 1 through 97.
+    # Group 1 is empty, so 97 expands to 98, whose own entry at 1 carries the given saves and must be skipped.
+    return report_image({0: Instruction(ANY, 0, 0, 97).encode(),
+                         1: Instruction(BACKREF, 1, 0, 98, live=True).encode(),
+                         2: Instruction(RANGE, ord("x"), ord("x"), 4).encode(),
+                         4: Instruction(MATCH).encode(),
+                         96: ClosureEntry(0, 1 << 2 | 1 << 3, True).encode(),
+                         97: ClosureEntry(1, 1 << 15, True, backref=True, group=1, empty=98).encode(),
+                         98: ClosureEntry(1, saves, False, backref=True, group=1, empty=98).encode(),
+                         99: ClosureEntry(2, 0, True).encode()}, {0: RuleEntry(96, anchored)})
+
+
+def passed_backref():
+    vectors = VectorFile("passed_backref", "an entry at the BACKREF that its group's expansion passed, with saves "
+                                           "of its own")
+    shapes = [(1 << 3 | 1 << 15, True, "saves slots 3 and 15, anchored"),
+              (1 << 2 | 1 << 15, True, "saves slots 2 and 15, anchored"),
+              (1 << 3, True, "saves slot 3, anchored"),
+              (1 << 2 | 1 << 3 | 1 << 15, True, "saves slots 2, 3 and 15, anchored"),
+              (1 << 15, True, "saves slot 15, anchored"),
+              (1 << 3 | 1 << 15, False, "saves slots 3 and 15, unanchored")]
+    tags = []
+    for saves, anchored, note in shapes:
+        vectors.configure({0: f"the passed BACKREF's entry {note}"}, image=passed_backref_image(saves, anchored))
+        for data in (b"aax", b"ax", b"aaax", b"axx", b"abx", b"aaxa"):
+            # "ax" and "axx" match through 98's entry to 2 at the first position
+            tags.append(vectors.window(0, data))
+
+    def check(results):
+        by_tag = {result.tag: result for result in results}
+        anchored = [by_tag[tag].status for tag in tags[:30]]
+        assert anchored == [NO_MATCH, MATCHED, NO_MATCH, MATCHED, NO_MATCH, NO_MATCH] * 5
+        assert by_tag[tags[30]].slots[2:4] == (1, 1)
+    return vectors, check
+
+
+# successors of a thread
+
+def fanout_image(size, closures):
+    # Instruction j steps on any byte to closure j mod closures, and closure c holds size entries to instructions
+    # size * c to size * c + size - 1, so that after a few bytes every list holds every instruction.
+    words = {}
+    for closure in range(closures):
+        for index in range(size):
+            words[EPSILON_BASE + size * closure + index] = ClosureEntry(size * closure + index, 0,
+                                                                          index == size - 1).encode()
+    for address in range(size * closures):
+        words[address] = Instruction(ANY, 0, 0, EPSILON_BASE + size * (address % closures)).encode()
+    return report_image(words, {0: RuleEntry(EPSILON_BASE, True)})
+
+
+def fanout_timed():
+    # Each program's configuration is written between windows while the engine is idle, and those cycles count
+    # against the ratio, so a long window follows each short one and keeps them near 1% of the file.
+    vectors = VectorFile("fanout_timed", "timed windows whose threads have two to five successors each")
+    shapes = [(5, 6, (120, 1100)), (2, 12, (200, 1450)), (3, 8, (200, 1450)), (4, 6, (200, 1450))]
+    for size, closures, lengths in shapes:
+        vectors.configure({0: f"{size * closures} ANY steps, closures of {size} entries"},
+                          image=fanout_image(size, closures))
+        for length in lengths:
+            vectors.window(0, b"w" * length, offset=100, note=f"{length} bytes of 'w'")
+
+    def check(results):
+        windows = iter(results)
+        for size, closures, lengths in shapes:
+            for length in lengths:
+                result = next(windows)
+                assert result.status == NO_MATCH and len(result.list_sizes) == length + 1
+                full = result.list_sizes.index(size * closures)
+                assert full <= 4 and result.list_sizes[full:] == [size * closures] * (length + 1 - full)
+        assert [result.cost for result in results[::2]] == [965, 1206, 1206, 1206]
+    return vectors, check
+
 BUILDERS = {
     "directed": directed,
     "workload": workload,
@@ -2456,6 +2827,11 @@ BUILDERS = {
     "list_limit_last": list_limit_last,
     "wide_lanes": wide_lanes,
     "wide_cut": wide_cut,
+    "short_step": short_step,
+    "killed_step": killed_step,
+    "full_banks": full_banks,
+    "passed_backref": passed_backref,
+    "fanout_timed": fanout_timed,
 }
 
 

@@ -187,6 +187,7 @@ module rxe_engine
   logic [5:0]   list_read_total;
   logic         list_half_reset;
   logic         list_half_reset_which;
+  logic         list_half_busy [2];
   logic [63:0]  list_word;
 
   logic         advance;
@@ -318,6 +319,7 @@ module rxe_engine
     .list_read_total       (list_read_total),
     .list_half_reset       (list_half_reset),
     .list_half_reset_which (list_half_reset_which),
+    .list_half_busy        (list_half_busy),
     .list_word             (list_word),
     .advance               (advance),
     .flush                 (flush),
@@ -422,6 +424,7 @@ module rxe_engine
     .if_word          (list_word),
     .half_reset       (list_half_reset),
     .half_reset_which (list_half_reset_which),
+    .half_busy        (list_half_busy),
     .word_valid       (word_valid),
     .word_half        (word_half),
     .word_index       (word_index),

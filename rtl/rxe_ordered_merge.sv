@@ -407,7 +407,10 @@ module rxe_ordered_merge
     end
   end
 
+  logic run;
   logic history_write;
+
+  assign run = ep_valid;
 
   // a byte enters the history once its step's last chunk is placed
   assign history_write = run && ep_close && ep_is_byte;
@@ -440,13 +443,28 @@ module rxe_ordered_merge
   end
 
   // survivor queue occupancy
+  // each of DP's head positions keeps a slot register of its own, so the reads start at registers
+  // and no wrap of the 24 slots sits on their path
   survivor_t  queue [QUEUE_DEPTH];
-  logic [3:0] queue_head;
-  logic [3:0] queue_tail;
+  logic [4:0] queue_head [5];
+  logic [4:0] queue_tail;
   logic [4:0] queue_count;
+  logic [2:0] take_count;
   logic [4:0] queue_room;
 
-  assign queue_room = 5'(QUEUE_DEPTH) - queue_count;
+  function automatic logic [4:0] slot_after(logic [4:0] slot, logic [4:0] count);
+    logic [5:0] sum;
+    sum = 6'(slot) + 6'(count);
+    return sum >= 6'(QUEUE_DEPTH) ? 5'(sum - 6'(QUEUE_DEPTH)) : 5'(sum);
+  endfunction
+
+  // the entries that DP takes in this cycle free their slots at the same edge
+  assign queue_room = 5'(QUEUE_DEPTH) - queue_count + 5'(take_count);
+
+  // a chunk with the close marker leaves an entry for it
+  logic [4:0] keep_room;
+
+  assign keep_room = queue_room + 5'(!ep_close);
 
   logic [2:0] avail_count;
 
@@ -498,14 +516,12 @@ module rxe_ordered_merge
   end
 
   // the walker reads through a port of its own, so EP's state stays off the lanes' ports
-  logic   run;
   logic   walk_fetch;
   logic   walk_step;
   logic   walk_fetched;
   entry_t walk_entry;
   logic [6:0] walk_fetch_addr;
 
-  assign run = ep_valid;
   // walk_pos never passes the last position, and the zero padding keeps the read defined for every code
   logic [31:0] done_padded;
   assign done_padded = 32'(done);
@@ -577,9 +593,11 @@ module rxe_ordered_merge
       walk_cand.saves = walk_saves | walk_entry.saves;
       walk_cand.backref = 1'b0;
       walk_more = !walk_entry.last && walk_addr != 7'd127;
-      if (walk_cand.valid && walk_entry.backref && test_empty) begin
+      if (walk_cand.valid && walk_entry.backref && walk_entry.target == walk_passed) begin
         walk_cand.valid = 1'b0;
-        walk_unverified = walk_entry.target != walk_passed;
+      end else if (walk_cand.valid && walk_entry.backref && test_empty) begin
+        walk_cand.valid = 1'b0;
+        walk_unverified = 1'b1;
       end
     end
   end
@@ -632,6 +650,8 @@ module rxe_ordered_merge
   logic [POSITIONS-1:0] hit;
   logic [POSITIONS-1:0] is_live;
   logic [POSITIONS-1:0] survive;
+  logic [POSITIONS-1:0] premarked;
+  logic [POSITIONS-1:0] keepable;
   logic [POSITIONS-1:0] copy;
   logic [POSITIONS-1:0] placed;
 
@@ -649,12 +669,14 @@ module rxe_ordered_merge
         end
       end
       survive[pos] = eligible[pos] && (is_live[pos] || !hit[pos]);
+      keepable[pos] = need[pos] && !premarked[pos];
       copy[pos] = survive[pos] && copy_capable[pos];
     end
   end
 
-  // the cut counts every remaining position, dropped or not, so it does not wait for the dedup;
-  // both counts grow with the position, so the cut is a prefix without a chain
+  // the cut counts against the queue's room every remaining position but the premarked ones, and
+  // against the banks every one that could copy, dropped or not; both counts grow with the
+  // position, so the cut is a prefix without a chain
   // Blocked positions form a suffix, and a position that is not blocked has none before it, so the
   // compares above and the counts below take the needs and keep the blocking off their paths.
   logic [POSITIONS-1:0] room_ok;
@@ -678,12 +700,12 @@ module rxe_ordered_merge
   endfunction
 
   always_comb begin
-    logic [POSITIONS-1:0][4:0] needed;
+    logic [POSITIONS-1:0][4:0] kept;
     logic [POSITIONS-1:0][4:0] copies;
-    needed = count_through(need);
+    kept = count_through(keepable);
     copies = count_through(need & copy_capable);
     for (int pos = 0; pos < POSITIONS; pos++) begin
-      room_ok[pos] = needed[pos] < queue_room && copies[pos] <= 5'(avail_count);
+      room_ok[pos] = kept[pos] < keep_room && copies[pos] <= 5'(avail_count);
       copy_slot[pos] = 2'(copies[pos] - 5'd1);
     end
   end
@@ -717,7 +739,7 @@ module rxe_ordered_merge
   // the first position past the cut; the cut moves only at an eligible position or at the first
   always_comb begin
     logic [POSITIONS-1:0] cut;
-    complete = run && !walk_fetch && !walk_step && !walk_active && !has_empty;
+    complete = run && !walk_fetch && !walk_step && !walk_active && !has_empty && keep_room != '0;
     placed_count = room_ok[POSITIONS-1] ? survive_total : '0;
     cut[0] = !room_ok[0];
     for (int pos = 1; pos < POSITIONS; pos++) begin
@@ -800,10 +822,11 @@ module rxe_ordered_merge
 
   assign copy_position = ep_position;
 
+  // a copy that the dedup drops still holds the cut for its bank, so it counts as waiting
   always_comb begin
     alloc_wait = 1'b0;
     for (int pos = 0; pos < POSITIONS; pos++) begin
-      if (active[pos] && copy[pos] && avail_count == '0) begin
+      if (active[pos] && copy_capable[pos] && avail_count == '0) begin
         alloc_wait = 1'b1;
       end
     end
@@ -846,11 +869,35 @@ module rxe_ordered_merge
   logic       push_close;
   logic [4:0] push_count;
 
-  // a chunk's survivors and its close marker fill at most the room, so 16 can be pushed at once
+  // a chunk's survivors and its close marker fill at most the room, so 24 can be pushed at once
   assign push_close = complete && ep_close;
   assign push_count = placed_count + 5'(push_close);
 
   // slot q takes the survivor whose rank is q - tail, which is known from the registers
+  // no two survivors share a rank, so a slot ORs what it selects and no priority chain over the
+  // positions is built
+  survivor_t slot_entry [QUEUE_DEPTH];
+  logic      slot_write [QUEUE_DEPTH];
+
+  always_comb begin
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      logic [4:0] offset;
+      offset = slot_after(5'(slot), 5'(QUEUE_DEPTH) - queue_tail);
+      slot_entry[slot] = '0;
+      slot_write[slot] = 1'b0;
+      for (int pos = 0; pos < POSITIONS; pos++) begin
+        if (place_survivor[pos] && survive_rank[pos] == offset) begin
+          slot_entry[slot] = slot_entry[slot] | entry_of[pos];
+          slot_write[slot] = 1'b1;
+        end
+      end
+      if (push_close && placed_count == offset) begin
+        slot_entry[slot].close = 1'b1;
+        slot_write[slot] = 1'b1;
+      end
+    end
+  end
+
   // only a chunk in EP writes the queue
   logic queue_write;
   logic queue_clk;
@@ -866,34 +913,27 @@ module rxe_ordered_merge
 
   always_ff @(posedge queue_clk) begin
     for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-      logic [3:0] offset;
-      offset = 4'(slot) - queue_tail;
-      for (int pos = 0; pos < POSITIONS; pos++) begin
-        if (place_survivor[pos] && survive_rank[pos] == 5'(offset)) begin
-          queue[slot] <= entry_of[pos];
-        end
-      end
-      if (push_close && placed_count == 5'(offset)) begin
-        queue[slot] <= '{close: 1'b1, check: 1'b0, ptr: '0, pc: '0};
+      if (slot_write[slot]) begin
+        queue[slot] <= slot_entry[slot];
       end
     end
   end
 
   // EP state
   // a new chunk is taken only when the one in EP will surely be placed in this cycle
-  logic [4:0] need_total;
+  logic [4:0] keep_total;
   logic [4:0] copy_total;
   logic       sure;
 
   always_comb begin
-    logic [POSITIONS-1:0][4:0] needs;
+    logic [POSITIONS-1:0][4:0] keeps;
     logic [POSITIONS-1:0][4:0] copies;
-    needs = count_through(need);
+    keeps = count_through(keepable);
     copies = count_through(need & copy_capable);
-    need_total = needs[POSITIONS - 1];
+    keep_total = keeps[POSITIONS - 1];
     copy_total = copies[POSITIONS - 1];
     sure = !walk_active && !(|(need & empty))
-        && need_total + 5'd1 <= queue_room && copy_total <= 5'(avail_count);
+        && keep_total < keep_room && copy_total <= 5'(avail_count);
   end
 
   assign chunk_ready = !ep_valid || sure;
@@ -1062,6 +1102,46 @@ module rxe_ordered_merge
     end
   end
 
+  // premarked positions
+  // a position is premarked when its address is not live and is either in the bitmap or needed by
+  // the chunk in EP as EP takes the position's chunk, or when a cycle before had the dedup drop it
+  // while no walk could change an earlier position. EP takes a chunk only in a cycle that places
+  // the whole of its own, which marks every needed address, and the bitmap only gains marks
+  // within a step. Such a position is therefore surely dropped, and the room test counts the rest
+  // without waiting for the dedup.
+  logic [95:0] need_map;
+  logic [95:0] drop_map;
+
+  // the restart positions are left out, since the chunk after them is of the next step, which is
+  // not premarked, unless a restart closure runs over four entries. A position that the map
+  // misses only waits for the dedup's premark a cycle later.
+  always_comb begin
+    need_map = '0;
+    for (int pos = 0; pos < RESTART_BASE; pos++) begin
+      if (need[pos]) begin
+        need_map[ep_cand[pos].addr] = 1'b1;
+      end
+    end
+  end
+
+  // the first chunk of a list sees the last step's bitmap, which its own cycle clears
+  assign drop_map = ((ep_list_start ? '0 : bitmap) | need_map) & ~live;
+
+  always_ff @(posedge clk) begin
+    for (int pos = 0; pos < POSITIONS; pos++) begin
+      if (rst || flush || (take_chunk && !load)) begin
+        premarked[pos] <= 1'b0;
+      end else if (load) begin
+        premarked[pos] <= chunk_cand[pos].addr < 7'(EPSILON_BASE) && drop_map[chunk_cand[pos].addr]
+            && !new_step;
+      end else if (walk_step && walk_pos == 5'(pos)) begin
+        premarked[pos] <= 1'b0;
+      end else if (hit[pos] && !is_live[pos] && !has_empty && !walk_active) begin
+        premarked[pos] <= 1'b1;
+      end
+    end
+  end
+
   logic ep_unverified;
 
   always_comb begin
@@ -1081,7 +1161,6 @@ module rxe_ordered_merge
   logic [3:0]  take_close;
   logic [3:0]  duplicate;
   logic [3:0]  keep;
-  logic [2:0]  take_count;
   logic        close_now;
 
   logic [14:0] cam [LIST_LIMIT];
@@ -1095,13 +1174,28 @@ module rxe_ordered_merge
   logic [15:0] tail [3];
   logic        dp_half;
 
+  // the head registers never pass the last slot; the zero padding keeps DP's reads defined for
+  // every code of their five bits
+  survivor_t queue_padded [32];
+
+  always_comb begin
+    for (int slot = 0; slot < 32; slot++) begin
+      queue_padded[slot] = '0;
+    end
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      queue_padded[slot] = queue[slot];
+    end
+  end
+
+  // a close marker right behind four survivors is taken with them, since a list of 4k threads
+  // would otherwise spend a cycle of DP on the marker alone; a close already packs two words
   always_comb begin
     logic stopped;
     stopped = 1'b0;
     take_count = '0;
     close_now = 1'b0;
     for (int index = 0; index < 4; index++) begin
-      head[index] = queue[4'(queue_head + 4'(index))];
+      head[index] = queue_padded[queue_head[index]];
       head_pair[index] = {head[index].pc, head[index].ptr};
       take[index] = word_room && !stopped && queue_count > 5'(index);
       take_close[index] = take[index] && head[index].close;
@@ -1113,6 +1207,10 @@ module rxe_ordered_merge
         close_now = 1'b1;
         stopped = 1'b1;
       end
+    end
+    if (take_survivor[3] && queue_count > 5'd4 && queue_padded[queue_head[4]].close) begin
+      take_count = 3'd5;
+      close_now = 1'b1;
     end
   end
 
@@ -1328,13 +1426,17 @@ module rxe_ordered_merge
   // queue pointers
   always_ff @(posedge clk) begin
     if (rst || flush) begin
-      queue_head <= '0;
+      for (int index = 0; index < 5; index++) begin
+        queue_head[index] <= 5'(index);
+      end
       queue_tail <= '0;
       queue_count <= '0;
     end else begin
-      queue_head <= queue_head + 4'(take_count);
-      queue_tail <= queue_tail + 4'(push_count);
-      queue_count <= queue_count + 5'(push_count) - 5'(take_count);
+      for (int index = 0; index < 5; index++) begin
+        queue_head[index] <= slot_after(queue_head[index], 5'(take_count));
+      end
+      queue_tail <= slot_after(queue_tail, push_count);
+      queue_count <= queue_count + push_count - 5'(take_count);
     end
   end
 

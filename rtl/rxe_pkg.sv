@@ -9,7 +9,7 @@ package rxe_pkg;
   localparam int EPSILON_ENTRIES = 32;
   localparam int SLOTS = 16;
   localparam int LIST_LIMIT = 128;
-  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_DEPTH = 24;
 
   // opcodes
   localparam logic [3:0] OP_FAIL      = 4'd0;

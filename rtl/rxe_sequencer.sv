@@ -47,6 +47,7 @@ module rxe_sequencer
   input  logic [5:0]   list_read_total,
   output logic         list_half_reset,
   output logic         list_half_reset_which,
+  input  logic         list_half_busy [2],
   input  logic [63:0]  list_word,
 
   // lanes
@@ -312,8 +313,9 @@ module rxe_sequencer
     step_end = 1'b0;
 
     if (state == RUN && !steps_over && advance) begin
+      // a byte step waits until the half it builds holds the whole of its last list
       if (!step_started && step_kind == KIND_BYTE) begin
-        step_start = next_byte_valid;
+        step_start = next_byte_valid && !list_half_busy[!list_read_half];
       end else if (!step_started) begin
         step_start = 1'b1;
       end
@@ -369,7 +371,8 @@ module rxe_sequencer
   assign list_read_half = step_index[0] ^ (step_kind == KIND_SEED);
   assign list_read_word = step_word;
   // the half that a new step builds is reset a cycle late, which is safe because
-  // its first word is written four cycles after the step starts at the earliest
+  // its first word is written four cycles after the step starts at the earliest and
+  // the thread list hides the half from reads until the reset lands
   always_ff @(posedge clk) begin
     if (rst) begin
       list_half_reset <= 1'b0;

@@ -19,6 +19,7 @@ module rxe_thread_list (
   // list being built
   input  logic        half_reset,
   input  logic        half_reset_which,
+  output logic        half_busy [2],
   input  logic        word_valid [2],
   input  logic        word_half [2],
   input  logic [4:0]  word_index [2],
@@ -129,12 +130,44 @@ module rxe_thread_list (
     end
   end
 
+  // build interlock
+  // a half is building from its clear until its close marker. The sequencer sees the flag a
+  // cycle late, so the clear of a step that waited for it lands after the words queued at the
+  // close, at most two, have been written.
+  logic building [2];
+
+  always_ff @(posedge clk) begin
+    for (int half = 0; half < 2; half++) begin
+      if (rst || flush) begin
+        building[half] <= 1'b0;
+      end else if (half_reset && half_reset_which == 1'(half)) begin
+        building[half] <= 1'b1;
+      end else if (close && close_half == 1'(half)) begin
+        building[half] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int half = 0; half < 2; half++) begin
+      if (rst || flush) begin
+        half_busy[half] <= 1'b0;
+      end else begin
+        half_busy[half] <= building[half];
+      end
+    end
+  end
+
   // LR interlock
+  // the clear of a half lands a cycle after its step starts, and a step that starts in that
+  // cycle would read the old list there, so the half reads as empty and open until then
   logic forward_hit;
+  logic reset_pending;
 
   assign forward_hit = lw_valid && queue_half[queue_head] == read_half && queue_index[queue_head] == read_word;
-  assign read_available = {1'b0, read_word} < written[read_half] || forward_hit;
-  assign read_closed = closed[read_half];
+  assign reset_pending = half_reset && half_reset_which == read_half;
+  assign read_available = ({1'b0, read_word} < written[read_half] || forward_hit) && !reset_pending;
+  assign read_closed = closed[read_half] && !reset_pending;
   assign read_total = total[read_half];
 
   logic [63:0] rdata;

@@ -158,13 +158,14 @@ LOCKSTEP_STALE ?= tests/cases/lockstep_stale.txt
 LOCKSTEP_RUNS ?=
 LOCKSTEP_TIMEOUT_S ?= 600
 LOCKSTEP_OUT ?= build/lockstep/check
+LOCKSTEP_DESIGN ?= design.json
 
 .PHONY: lockstep
 lockstep: $(CHECKS)/cells/cells.v
 	@test -n "$(LOCKSTEP_BASE)" || { echo "lockstep: cannot run: name the commit to compare with, LOCKSTEP_BASE=COMMIT"; exit 1; }
 	python3 scripts/lockstep.py prepare $(LOCKSTEP_RTL) --base $(LOCKSTEP_BASE) --stale $(LOCKSTEP_STALE) --out $(LOCKSTEP_OUT) \
 	  $(foreach file,$(MACRO_MODELS) tb/rxe_engine_tb.sv,--keep $(file))
-	python3 scripts/lockstep.py run --out $(LOCKSTEP_OUT) --timeout $(LOCKSTEP_TIMEOUT_S) $(if $(LOCKSTEP_RUNS),--only $(LOCKSTEP_RUNS)) \
+	python3 scripts/lockstep.py run --out $(LOCKSTEP_OUT) --design $(LOCKSTEP_DESIGN) --timeout $(LOCKSTEP_TIMEOUT_S) $(if $(LOCKSTEP_RUNS),--only $(LOCKSTEP_RUNS)) \
 	  --sim "$(call sim_beside,rxe_engine_tb,$(LOCKSTEP_OUT)/sources.f,$(CHECKS)/cells/cells.v,rxe_lockstep)"
 
 # the core's cycles by cause (tb/rxe_cycle_causes.sv beside the bench) on the backreference run and the

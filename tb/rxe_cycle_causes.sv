@@ -98,7 +98,7 @@ module rxe_cycle_causes;
     if (`SEQ.advance) return 0;
     if (!`SEQ.chunk_ready) begin
       if (`MRG.walk_active || (|(`MRG.need & `MRG.empty))) return 1;
-      if (`MRG.need_total + 5'd1 > `MRG.queue_room) return 2;
+      if (!(`MRG.keep_total < `MRG.keep_room)) return 2;
       if (`MRG.copy_total > 5'(`MRG.avail_count)) return 3;
       return 4;
     end

@@ -1,3 +1,4 @@
+import json
 import subprocess
 import sys
 from pathlib import Path
@@ -131,7 +132,8 @@ def test_mismatch_lines():
 
 
 # the whole check on the bench's errors run, with one write branch of pending_ptr dropped from the base
-# commit's RTL: the bench passes, the lockstep names the register, and passes once the register is listed
+# commit's RTL: the bench passes, the lockstep names the register, and passes once the register is listed.
+# The errors run is the one of the base commit's design.json, whose RTL passes errors.vec.
 
 BASE = "6765fa0"
 
@@ -153,8 +155,12 @@ def mutant(tmp_path):
 
 
 def make_lockstep(tmp_path, stale):
+    design = json.loads((ROOT / "design.json").read_text())
+    design["bench"]["plusargs"] = ["+test=errors"]
+    (tmp_path / "design.json").write_text(json.dumps(design))
     command = ["make", "-s", "lockstep", f"LOCKSTEP_RTL={mutant(tmp_path)}", f"LOCKSTEP_OUT={tmp_path / 'out'}",
-               "LOCKSTEP_RUNS=errors", f"LOCKSTEP_STALE={stale}", f"LOCKSTEP_BASE={BASE}"]
+               f"LOCKSTEP_DESIGN={tmp_path / 'design.json'}", "LOCKSTEP_RUNS=errors", f"LOCKSTEP_STALE={stale}",
+               f"LOCKSTEP_BASE={BASE}"]
     return subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=600)
 
 
