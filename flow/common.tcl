@@ -41,7 +41,8 @@ proc repair_hold {margin} {
   unset_dont_use [get_lib_cells $hold_cells]
   repair_timing -hold -hold_margin $margin -hold_missed_only
   set_dont_use $dont_use
-  # a delay cell on a long net breaks the slew limit
+  # a delay cell on a long net breaks the slew limit; no wire-length buffers here, since
+  # nothing times them after this repair
   with_scan_enable_free { repair_design -slew_margin $::slew_margin }
 }
 

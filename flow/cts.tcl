@@ -136,7 +136,7 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
-with_scan_enable_free { repair_design -slew_margin $slew_margin }
+with_scan_enable_free { repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length }
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_hold $cts_hold_margin
 detailed_placement

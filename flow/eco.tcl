@@ -32,7 +32,7 @@ while {$round < $eco_rounds && ($setup < $eco_setup_margin || $hold_fast < $eco_
     || $hold_slow < $eco_hold_margin || $limits > 0)} {
   incr round
   global_route -start_incremental
-  with_scan_enable_free { repair_design -slew_margin $slew_margin }
+  with_scan_enable_free { repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length }
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_hold $eco_hold_margin
   detailed_placement

@@ -12,7 +12,7 @@ file rename -force $out/paths_clk_core.txt $out/paths_clk_core_before.txt
 
 # repair on the routes' wires, then the changed nets are routed again
 global_route -start_incremental
-with_scan_enable_free { repair_design -slew_margin $slew_margin }
+with_scan_enable_free { repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length }
 repair_timing -setup -setup_margin $route_setup_margin
 repair_hold $route_hold_margin
 detailed_placement

@@ -125,7 +125,9 @@ set leakage_after [leakage_mw]
 puts [format "leakage: %d cells moved; setup %.1f to %.1f ps, hold %.1f to %.1f ps, electrical %d to %d pins" \
   [dict size $swapped] $setup_before $setup_after $hold_before $hold_after $electrical_before $electrical_after]
 puts [format "leakage: %.3f mW to %.3f mW at the slow corner" $leakage_before $leakage_after]
-if {$setup_after < $guard - $leakage_slew_spread || $hold_after < min($hold_before, $eco_hold_margin) || $electrical_after > $electrical_before} {
+# hold may lose the same spread as setup: a swap slows a path's side inputs as well
+if {$setup_after < $guard - $leakage_slew_spread || $hold_after < min($hold_before, $eco_hold_margin) - $leakage_slew_spread
+    || $electrical_after > $electrical_before} {
   error "leakage: the swaps broke a guard"
 }
 

@@ -5,7 +5,7 @@ set out $::env(FLOW_OUT)
 # every port that switches gets a buffer, the scan enable its tree
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-with_scan_enable_free { repair_design -slew_margin $slew_margin }
+with_scan_enable_free { repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length }
 detailed_placement
 
 estimate_parasitics -placement

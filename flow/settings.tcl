@@ -89,6 +89,12 @@ set scan_port_enable scan_en
 # Slew kept in hand by every electrical repair: the sign-off's extraction read a delay cell's
 # output 1.8% over its limit where the flow's own read it under (run r08).
 set slew_margin 10
+# The capture banks' read data runs up to 175 um from the banks' pins to EP and the formatter.
+# On one such net the extracted wire delay was 190 ps where the global routes' estimate gave
+# 53 ps (run r16a), so each repair ahead of a timing repair buffers a net longer than 100 um,
+# which keeps each piece's wire delay near a quarter of that. The repair after hold buffering
+# does not: its buffers on 209 long nets took the global route's slack to -70.9 ps (run r16b).
+set max_wire_length 100
 
 # corners of the back end: the slow one for setup, the fast one for hold, macros' one view in both
 set fast_libs {}
@@ -148,10 +154,11 @@ set eco_rounds 2
 # 25 ps, 7 ps above what the sign-off must keep, since in run r06 the sign-off read setup
 # 7 ps better than the flow's extracted layout (+44.1 ps against +37.1 ps)
 set eco_setup_margin 25
-# the 5 ps that the sign-off must keep at the fast corner, and the 2.5 ps by which it read
-# below the flow's extracted layout in run r13, at the program copies' write data (+4.0 ps
-# against +6.5 ps; on the sign-off's parasitics the flow's timer reads +4.1 ps)
-set eco_hold_margin 8
+# the 5 ps that the sign-off must keep at the fast corner, and the 5.5 ps by which it read
+# below the flow's extracted layout in run r16h, at a capture bank's write data (+4.9 ps
+# against +10.4 ps, on the sign-off's own extraction at FF; 2.5 ps in run r13, at the program
+# copies' write data), and 1.5 ps more
+set eco_hold_margin 12
 
 # threshold voltage after routing
 # the eco stage's setup margin, for the same reason
