@@ -203,16 +203,26 @@ include scripts/checks.mk
 include eco/eco.mk
 
 # vectors and tests
-.PHONY: vectors ci ci-model ci-function ci-flow ci-early ci-floorplan
+.PHONY: vectors lint-rtl ci ci-model ci-lint ci-function ci-flow ci-early ci-floorplan
 
 vectors:
 	python3 -m model.vectors
 
+# slang reads the RTL strictly, against the macro models and the kit's clock gate cell
+LINT_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+LINT_CELLS := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+lint-rtl:
+	@mkdir -p build/lint
+	yosys -l build/lint/rtl.log -p 'read_liberty -lib $(LINT_CELLS)' \
+	  -p 'read_slang --top $(TOP) $(foreach macro,$(MACROS),-v sim/$(macro).sv) $(LINT_FILES)'
+
 # test steps of CI; .ci/run runs each prerequisite of ci in its own make call and counts them
-ci: ci-model ci-function ci-flow ci-early ci-floorplan
+ci: ci-model ci-lint ci-function ci-flow ci-early ci-floorplan
 
 ci-model: stack
 	python3 -m pytest -q model tests
+
+ci-lint: lint-rtl
 
 ci-function:
 	signoff run signoff/rxe_engine.toml --only lock,design,bench,mutants,coverage --out build/ci/function -j 8
