@@ -23,11 +23,11 @@ set tap_cell TAPCELL_ASAP7_75t_R
 
 # floorplan
 # core 1.6 wide to 1 high at 48% of cells and macros, from flow/size_floorplan.py
-set core_width 272.754
-set core_height 170.640
+set core_width 278.100
+set core_height 173.880
 set core_margin 2.16
 set macro_halo 2.0
-set region_widths {ingress 10.0 program 20.72 lanes 10.0 list 12.36 bank_a 37.25 channel 135.17 bank_b 37.25 egress 10.0}
+set region_widths {ingress 10.0 program 20.72 lanes 10.0 list 12.36 bank_a 37.25 channel 140.52 bank_b 37.25 egress 10.0}
 set region_members {
   ingress {u_fifo.* u_reader.* u_decoder.* u_rst_*}
   lanes   {g_lane* u_list.* u_sequencer.*}

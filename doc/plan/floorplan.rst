@@ -42,27 +42,29 @@ tree, the repair buffers and the hold buffers that the macros' inputs need.
 =============================================  ====================
 Quantity                                       Value
 =============================================  ====================
-core, width x height                           272.754 x 170.640 um
+core, width x height                           278.100 x 173.880 um
 margin from core to die                        2.16 um
-die, width x height                            277.074 x 174.960 um
-core area                                      46,543 um2
-die area                                       48,477 um2
-cells of the synthesized netlist               96,683
-cell area of the synthesized netlist           12,876 um2 (27.7%)
-area added by the scan swap (11,700 flops)     853 um2 (1.8%)
-macro area (9 macros)                          7,903 um2 (17.0%)
-taps                                           188 um2 (0.4%)
-buffers and sizing of the global placement     494 um2 (1.1%)
+die, width x height                            282.420 x 178.200 um
+core area                                      48,356 um2
+die area                                       50,327 um2
+cells of the synthesized netlist               103,957
+cell area of the synthesized netlist           13,708 um2 (28.3%)
+area added by the scan swap (11,889 flops)     867 um2 (1.8%)
+macro area (9 macros)                          7,903 um2 (16.3%)
+taps                                           195 um2 (0.4%)
+buffers and sizing of the global placement     526 um2 (1.1%)
 starting utilization                           48.0%
 room for the tree and buffers                  5.0%
 =============================================  ====================
 
-The planned size is the synthesized count of about 96,700 cells. The first
-estimate was 50,000 cells, and the netlist is larger for three reasons: the
+The planned size is the synthesized count of about 104,000 cells. The first
+estimate was 50,000 cells, and the netlist is larger for four reasons: the
 merge unit took more cell area than that estimate allowed from the first
 synthesis on (60,550 cells), the redesign of the backreference path
-(``runs/backref_throughput.rst``) raised the count from 56,773 to 78,719, and
-the lanes of five candidates a cycle raised it to 96,683.
+(``runs/backref_throughput.rst``) raised the count from 56,773 to 78,719, the
+lanes of five candidates a cycle raised it to 96,683, and the survivor queue
+and close marker that keep fan-out lists to the cost formula
+(``runs/fanout_throughput.rst``) to 103,957.
 
 The core width is W = sqrt(1.6 A) and the height is A / W, where A is the
 core area. W is rounded up to whole sites (0.054 um) and the height to whole
@@ -78,8 +80,8 @@ and the figures of the settings are copied from it. With a given core,
 netlist instead.
 
 The outline of release 1.0 (239.49 x 149.85 um of core) was frozen with the
-first RTL and held the redesigned backreference path at 55.9%. The outline
-above was sized again from the netlist of the redesign. The plan of the
+first RTL and held the redesigned backreference path at 55.9%, and the
+outline was sized again from the netlist of the redesign. The plan of the
 floorplan did not change. The wider core widens the logic regions, most of
 all the channel, and moves the bank B column, the egress region and the
 ``clk_core`` pin east. The grid pitches stay tied to the 50 um bump lattice,
@@ -89,13 +91,18 @@ each edge's pins again for the new places of the logic. Halos, keep-outs and
 macro straps are unchanged.
 
 The outline of release 1.4 (258.66 x 161.73 um of core) held the wide lanes
-at 54.9% in their first placements, and the outline above was sized again
-from the netlist of the wide lanes in the same way. It widens the channel from
-120.14 to 135.17 um and narrows the ingress region to its least width, so the
-bank B column, the egress region and the east pins move east again. The die
-grows from 43,668 to 48,477 um2, over the specification's die-area bound of
-44,000 um2, which therefore stands in the pending list with that figure. The
-netlist of the release places at 48.1% in this outline.
+at 54.9% in their first placements, and a core of 272.754 x 170.640 um was
+sized from the netlist of the wide lanes in the same way. It widened the
+channel from 120.14 to 135.17 um and narrowed the ingress region to its least
+width, so the bank B column, the egress region and the east pins moved east
+again. The die grew from 43,668 to 48,477 um2, over the specification's die-area bound of
+44,000 um2, which therefore stands in the pending list with that figure.
+
+That outline (272.754 x 170.640 um of core) held the fan-out RTL at 50.1%
+after the scan stitch, over the check's one point, and the outline above was
+sized again from its netlist. The channel widens from 135.17 to 140.52 um,
+the core grows 3.2 um in height, and the die grows from 48,477 to
+50,327 um2. The netlist places at 48.1% in this outline (run r16j).
 
 The tree, the repair buffers and the hold buffers may add up to 5 points by
 the routed layout. Up to release 1.4 they added less than 3, the room then
