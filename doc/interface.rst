@@ -75,7 +75,8 @@ A candidate with ``length`` of 0, or with ``offset + length`` above 65534,
 ends with status *bad range* without running. A candidate whose rule is 16 or
 more, or names an entry whose valid bit is 0, ends with status *bad rule*
 without running. In both cases a packet is still expected when ``length`` is
-not 0, and it is drained.
+not 0. A bad candidate keeps its status whatever its packet's length, and the
+packet is drained to its last beat.
 
 Program word
 ~~~~~~~~~~~~
@@ -153,9 +154,9 @@ Code    Name           A thread at this address, on byte ``c`` at position p
 
 A thread that steps writes p into its slot when save is 1, then passes to
 target0 and, when fork is 1, to target1 after it. A successor is added to the
-next list at position p + 1. ``FAIL`` and the reserved codes ignore fork and
-save. At the end-of-window read there is no byte: only ``MATCH`` and
-``MATCH_END`` act there, and every other thread dies.
+next list at position p + 1. ``FAIL``, ``MATCH``, ``MATCH_END`` and the
+reserved codes ignore fork and save. At the end-of-window read there is no
+byte: only ``MATCH`` and ``MATCH_END`` act there, and every other thread dies.
 
 Closure entries
 ~~~~~~~~~~~~~~~
@@ -208,7 +209,9 @@ saved start b:
   before p, because the history holds the last 128 bytes only;
 - on a mismatch, dies;
 - on a match, passes to target0 when s + (p - b) + 1 = e, and otherwise stays
-  at the ``BACKREF`` for the next byte.
+  at the ``BACKREF`` for the next byte;
+- keeps its vector when it stays, and applies its save and fork only when it
+  passes.
 
 Rule table
 ~~~~~~~~~~
@@ -287,6 +290,12 @@ A window ends *unverified* when:
 - an empty backreference meets a second one, as in closure entries above;
 - no capture vector can be allocated for 256 core cycles.
 
+The capture banks hold 255 vectors besides the all-unset one. A step that
+needs a new vector while the current list, the next list and the recorded
+match hold all 255 waits, and after 256 core cycles the window ends
+*unverified*. A thread that saves needs a free vector even when it duplicates
+an earlier thread of the next list and is dropped.
+
 A window ends *list limit* when a next list would hold more than 128 threads.
 The host sends such a rule back to be split, and an *unverified* window to a
 matcher with a longer history. Status 8'h07 is given from release 1.3 on;
@@ -346,8 +355,10 @@ configuration during a window                  held in the decoder, with the
                                                port closed, until the window
                                                and every earlier one have
                                                finished
-results held by ``res_ready`` low              the engine runs on until two
-                                               results wait, then stops taking
+results held by ``res_ready`` low              the engine runs on until three
+                                               results wait (two in the
+                                               formatter, one in the
+                                               sequencer), then stops taking
                                                bytes; payload back-pressure
                                                follows through the FIFO
 a packet older or newer than the head          as in the pairing table
@@ -362,7 +373,8 @@ Resets
 Both resets are asynchronous at the pins and are synchronized into both clock
 domains. Each domain asserts and releases its copy on its own clock edges, and
 its logic and its port handshakes follow that copy. Both clocks must run while
-a reset is held, for at least 16 cycles of ``clk_core``.
+a reset is held, for at least 16 cycles of ``clk_core`` and 10 cycles of
+``clk_pb``. Outside a reset, ``clk_pb`` may stop while no beat is offered.
 
 =====================  ========================================================
 Reset                  Effect
@@ -378,6 +390,7 @@ both                   as ``rst_core_n``
 =====================  ========================================================
 
 A port's handshake signals fall within three edges of its clock after the reset
-pin falls, and a transfer offered in the first cycle after the copy releases is
-accepted normally. No handshake completes while the logic behind the port is
-in reset.
+pin falls. Each copy releases within three rising edges of its clock after the
+pin rises (two synchronizer stages), and the port's ready follows it, so a
+transfer offered in the first cycle after the copy releases is accepted
+normally. No handshake completes while the logic behind the port is in reset.

@@ -27,11 +27,11 @@ reads several files applies both resets between them, because each file's tags
 and configuration stand alone, except for ``config_kept`` (see Cases of the
 capture read in IF).
 
-Four files are timed: ``workload``, ``early``, ``backref_timed`` and
-``map_timed``. In whatever run reads them, they are driven without gaps and
-with ``res_ready`` high, and each window's cycles are printed. All four are
-held to the throughput bound below. The run's own stimulus returns for the
-next file.
+Five files are timed: ``workload``, ``early``, ``backref_timed``,
+``map_timed`` and ``fanout_timed``. In whatever run reads them, they are
+driven without gaps and with ``res_ready`` high, and each window's cycles are
+printed. All five are held to the throughput bound below. The run's own
+stimulus returns for the next file.
 
 The seed is taken from ``+seed`` (1 when absent) and the run name. The bench
 draws from its own generators, so a run repeats exactly for a given seed.
@@ -73,11 +73,13 @@ watchdog             A run fails when no port transfers for longer than the
                      file's watchdog limit (see Watchdog).
 throughput           In ``workload``, the step cost ratio (see Figures) is at
                      most 1.05.
-throughput bound     ``workload``, ``early``, ``backref_timed`` and
-                     ``map_timed`` take at most 1.5 K + 32 N + B core cycles
-                     each (see Throughput bound).
+throughput bound     ``workload``, ``early``, ``backref_timed``,
+                     ``map_timed`` and ``fanout_timed`` take at most
+                     1.5 K + 32 N + B core cycles each (see Throughput bound).
 map ratio            ``map_timed`` takes at most 1.12 core cycles per unit of
                      cost (see Capture reads and the program map).
+fanout ratio         ``fanout_timed`` takes at most 1.05 core cycles per unit
+                     of cost (see Step ends, full banks and fan-out).
 ===================  =========================================================
 
 Each check was seen to fail once on a port-compatible stand-in of the engine
@@ -90,7 +92,7 @@ the RTL whose sequencer does not end a window when its next list is empty
 (17,105 cycles in ``early`` against a bound of 2,063). The map ratio was seen
 to fail at 1.9070 on a copy of the RTL with survivor 28 of the mutants, and at
 1.3746 on a copy whose map takes no write after the first configuration since
-reset. The ``backref`` run's limit of 1.27 (see Figures) was seen to fail at
+reset. The ``backref`` run's limit (see Figures) was seen to fail at
 1.4379 on the copy with survivor 28 started from zeros. The unknown-value check
 can fail only in a four-state simulator. It was seen to fail there on an
 earlier payload FIFO whose pointers stayed X through reset.
@@ -154,6 +156,10 @@ Run                 Vectors          Purpose                                Find
                                      Lists of saving threads that double    C3-3
                                      on every byte, each closed by a tail
                                      word right behind a whole word.
+                                     Steps after a short step or one that
+                                     a ``MATCH`` ended, and entries at a
+                                     ``BACKREF`` already passed (see Step
+                                     ends, full banks and fan-out).
 ``backref``         backref,         Backreferences, with the history       R3, R4
                     backref_timed    boundary at 128 and 129 bytes. Every
                                      history byte is read by a compare
@@ -183,7 +189,7 @@ Run                 Vectors          Purpose                                Find
                                      without equal neighbours and with a
                                      pair at the end, and behind lists of
                                      one word.
-``errors``          errors           Pairing (older packet dropped, newer   R5
+``directed``        errors           Pairing (older packet dropped, newer   R5
                                      packet aborts the head) and framing
                                      (short, long, null keep lanes).
                                      Windows ended unverified by the list   B1-11
@@ -200,11 +206,12 @@ Run                 Vectors          Purpose                                Find
                                      list words hold two threads without
                                      a map bit ahead of two with one, in
                                      the same banks.
-``banks``           banks            Many saves per byte on several
-                                     threads, so capture banks collide.
+``banks``           banks,           Many saves per byte on several
+                    full_banks       threads, so capture banks collide.
                                      Lists of 127 threads that all save,
                                      which leave one capture vector free
-                                     at the end of every step.
+                                     at the end of every step. Lists that
+                                     hold every capture vector.
 ``fork``            fork, early      Lists of 16, 32 and 64 threads that    S2, S5
                                      fork and overlap. A tree of live
                                      instructions that fills the live-pair
@@ -212,6 +219,8 @@ Run                 Vectors          Purpose                                Find
                                      and plain threads that meet their
                                      duplicates. Windows that end early,
                                      under the throughput bound.
+``fanout``          fanout_timed     Timed lists whose threads have two to
+                                     five successors.
 ``backpressure``    long,            ``res_ready`` held low for 6,000       M5
                     dedup_held       cycles after every ten results, and
                                      payload gaps of 20 to 100 cycles in
@@ -273,10 +282,8 @@ The ``backref`` run prints ``FIGURE step_cost_ratio_backref``, defined in the
 same way on ``backref_timed`` alone: the file's cycles over its ``K``, with
 max(ceil(T / 4), 6) cycles a list read and no term for backreferences. The
 sign-off goal of at most 1.05 judges it, and the file's cycles are held to the
-throughput bound as in the other timed files. While the goal stays open, the
-bench also fails the run when the figure is above 1.27, 5% behind the 1.2110
-that the sign-off lists, so that a change which slows the backreference path
-cannot pass unnoticed.
+throughput bound as in the other timed files. The bench also fails the run
+when the figure is above 1.05.
 
 ``backref_timed`` holds six windows of 256 bytes or more, one a rule, each of
 which runs to its last byte. Matches are placed only at the end of a window,
@@ -313,9 +320,9 @@ Throughput bound
 
 The cost sum K of a file counts only the list reads that happen, because a
 window ends when its next list is empty and no restart thread can join it.
-``workload``, ``early``, ``backref_timed`` and ``map_timed``, with N windows
-and B payload beats each, must finish within 1.5 K + 32 N + B core cycles,
-counted as ``FIGURE cycles`` is.
+``workload``, ``early``, ``backref_timed``, ``map_timed`` and
+``fanout_timed``, with N windows and B payload beats each, must finish within
+1.5 K + 32 N + B core cycles, counted as ``FIGURE cycles`` is.
 
 - The factor 1.5 covers the steps that cost more than the formula, such as a
   short list whose first whole word is written late (W + 4 cycles for W words),
@@ -330,13 +337,15 @@ counted as ``FIGURE cycles`` is.
 =================  =======  =======  =====  ======  ========
 File               Windows  K        Beats  Bound   Measured
 =================  =======  =======  =====  ======  ========
-``workload``       22       39,418   783    60,614  40,251
+``workload``       22       39,418   783    60,614  37,283
 ``early``          10       876      429    2,063   1,238
-``backref_timed``  6        14,345   203    21,912  17,372
-``map_timed``      4        17,670   138    26,771  18,836
+``backref_timed``  6        14,345   203    21,912  14,502
+``map_timed``      4        17,670   138    26,771  18,824
+``fanout_timed``   8        39,506   774    60,289  41,186
 =================  =======  =======  =====  ======  ========
 
-The measured cycles are those of the sign-off's bench run.
+The measured cycles are those of the sign-off's bench run on the survivor
+queue of 24 entries (Engine core, Queues).
 
 ``backref_timed`` is held to the bound as well, so the ``backref`` run fails
 when the engine falls that far behind the cost formula on backreference
@@ -344,7 +353,7 @@ lists. The sign-off goal on its figure is stricter and is judged apart. The
 design before the capture read in IF took about 27,283 cycles on this file
 (figure 1.9019, second design of the record Backreference throughput), above
 the bound. An RTL that makes every capture read in EX stays within it, and
-only the goal and the run's limit of 1.27 show that loss (see Mutants,
+only the goal and the run's limit show that loss (see Mutants,
 survivor 28).
 
 The bound is not applied to the other files. Their stimulus has gaps and
@@ -385,7 +394,7 @@ Mutants
 The sign-off's mutants check draws 30 mutants over all modules and 20 in
 control logic, from the same seed in every run. On the current RTL
 (``signoff run signoff/rxe_engine.toml --only mutants``) the runs catch 29 of
-the 30, three more are proved equivalent and one is set aside, and they catch
+the 30, two more are proved equivalent and two are set aside, and they catch
 all 20 control mutants. A surviving mutant is met with a better test and never
 with a change of the design.
 
@@ -439,12 +448,12 @@ instruction can need the vector, so an extra read of IF costs nothing when it
 is refused, and costs a cycle only when it refuses a needed read of a later
 lane in the same bank. In ``backref_timed`` the mutant took exactly the
 design's 17,372 cycles (figure 1.2110), so its extra reads cost nothing
-there, and it passed the run's limit of 1.27 and the throughput bound alike.
+there, and it passed the run's limit, then 1.27, and the throughput bound alike.
 
 The same netlist started from zeros leaves every map bit clear and makes
 every capture read in EX: 20,626 cycles on ``backref_timed`` (figure 1.4379),
 and 19,436 (1.3549) from random start values. The earlier figure of 1.4379 is
-that of the zero start. The limit of 1.27 did not act on it either, because the
+that of the zero start. The run's limit did not act on it either, because the
 bench judged the figure after marking the run finished, which drops the
 failure. It is now judged first, and a copy of the RTL with the mutant fails
 the ``backref`` run from zeros and passes it from all ones.
@@ -510,7 +519,7 @@ on more than the ports can show.
   that stays is the only live entry of one-word lists, and there the loop
   from DP to the next read lies between the two groups.
 - B1-12 asks for DP to be held by the packed-word queue between groups of
-  duplicates. ``res_ready`` low stops the engine taking bytes once two
+  duplicates. ``res_ready`` low stops the engine taking bytes once three
   results wait, which holds the lists at a step boundary, and the
   packed-word queue holds DP only at the close of a list. The file runs its
   lists of duplicates under both, but no port shows a hold of DP.
@@ -639,14 +648,15 @@ Known misses
 
 A run that fails on the current RTL stays in the run list and is named, with
 its first mismatching result, in the sign-off's list of open items
-(``tb/pending``). The testbench, its vectors and that list are locked: the
-list may only be narrowed, and a fault found in the bench is listed there, not
-mended.
+(``tb/pending``). The testbench is locked, and a fault found in it is listed
+there, not mended.
 
-No run fails on the current RTL. The B1-2 window whose ``MATCH`` is in lane 0
-and whose ``BACKREF`` is in lane 1 of the same word (tag 00001f of
-``backref``), which the RTL once ended as *unverified*, passes since the
-capture read moved to IF.
+No run fails on the RTL of this release. The ``directed``, ``banks`` and
+``fanout`` runs fail on the RTL of release 1.5 with the files of Step ends,
+full banks and fan-out, whose faults this release mends.
+The B1-2 window whose ``MATCH`` is in lane 0 and whose ``BACKREF`` is in lane
+1 of the same word (tag 00001f of ``backref``), which the RTL once ended as
+*unverified*, passes since the capture read moved to IF.
 
 List-limit ECO
 --------------
@@ -837,15 +847,18 @@ RTL fails on 20 results in ``directed``, ``backpressure``, ``backref``,
 
 The following is not covered:
 
-- The third cause of *unverified*, no capture vector for 256 core cycles,
-  cannot be provoked from the ports, so it never meets the list limit in a
-  run. The ``banks`` windows stay at 254 vectors (see Capture banks near
-  exhaustion).
 - A list limit in the first list of a window cannot be reached, because that
   list is one closure, of at most 32 entries and one empty expansion.
 - The ``C`` lines pulse ``rst_core_n`` only, and no ``rst_pb_n`` variant was
   written. A window cut by that pin may end *aborted* (see Resets in
   mid-traffic), which the bench would accept.
+- A bad candidate whose packet has the wrong length keeps its status, but the
+  model refuses such a stream, so no vector file holds one.
+- ``clk_pb`` runs at 1.0 ns and never stops, and a reset pin is held for at
+  least 20 core cycles, so neither the hold of 10 ``clk_pb`` cycles on a slow
+  clock nor a stopped ``clk_pb`` is simulated.
+- After ``rst_core_n`` the payload stream restarts at a packet boundary, so a
+  source that goes on with the rest of a cut packet is not simulated.
 
 Clock gates
 -----------
@@ -939,7 +952,117 @@ equivalent mutant argued under Mutants.
 a log without the bench's verdict, on a cause it does not know and on a vector
 file without windows (``tests/test_cycle_causes.py``).
 
-The bench's own limit on ``step_cost_ratio_backref`` is 1.27, set while the
-figure stood at 1.2110, and the bench is locked. The figure is now 1.0206, so a
-change that fell back as far as 1.27 would pass the bench and fail only the
-sign-off's goal of 1.05.
+Step ends, full banks and fan-out
+---------------------------------
+
+Five files hold the cases of a step that follows a short step or one that a
+``MATCH`` ended, of lists that hold every capture vector, of an entry at a
+``BACKREF`` already passed, and of threads with several successors. Their
+builders check the cases named below against the model, and
+``tests/test_model.py`` checks that the files are current.
+
+==================  ========  =======  ===============================================
+File                Run       Windows  Content
+==================  ========  =======  ===============================================
+``short_step``      directed  61       Every byte in a beat of its own, followed by
+                                       2 to 20 beats whose ``pay_tkeep`` is 0, the
+                                       last of them with ``pay_tlast``. A program
+                                       that saves slot 0 on "c" and slot 1 on the
+                                       way to a ``MATCH_END`` ("acccc" gives 4 and
+                                       5), ``ab*`` on "xabbb" (1 and 5), five more
+                                       rules of one or two list words, and 48
+                                       windows of 12 random rules over "a" to "c".
+``killed_step``     directed  155      Live forks over "a" and "b" with a ``MATCH``
+                                       after "b": "aaabab" (slots 6 and 7 are 4
+                                       and 5, from the end-of-window read), 1 to
+                                       20 leading "a" before five tails (lists of
+                                       up to 116 threads, and ten windows that
+                                       meet the list limit) and three random
+                                       texts. Twelve variants of that program
+                                       with drawn ranges, saves and addresses,
+                                       six windows each, and six random programs
+                                       of live forks with two ``MATCH``
+                                       instructions, four windows each. Every
+                                       drawn window has a ``MATCH`` in the first
+                                       word of a list that the step before at
+                                       least tripled, ahead of a byte step.
+``full_banks``      banks     11       A live ``ANY`` that saves on every step and
+                                       gains one thread a byte, beside a copy
+                                       that the dedup drops. Windows of 40 and
+                                       100 bytes and four of 126 end in *no
+                                       match* (253 vectors at 126). Three of 127
+                                       bytes and one of 128 hold all 255
+                                       vectors, and one of 30 bytes follows.
+``passed_backref``  directed  36       An entry at the ``BACKREF`` that its
+                                       group's expansion passed, which saves slots
+                                       3 and 15, 2 and 15, or 3, so that the group
+                                       is no longer empty, two controls whose
+                                       group stays empty, and an unanchored copy,
+                                       each on six texts ("aax" is *no match*).
+``fanout_timed``    fanout    8        ``ANY`` steps without saves into closures of
+                                       5, 2, 3 and 4 entries, a program each: 30
+                                       threads a list over 120 and 1,100 bytes of
+                                       "w", then 24 over 200 and 1,450 bytes
+                                       (K = 39,506).
+==================  ========  =======  ===============================================
+
+The model counts the vectors of both lists but not the bank that a copy
+reserves when the dedup drops it (Engine core, Capture vectors). The 127-byte
+windows of ``full_banks`` fill every vector and still have such a copy to
+place, so they are written as *unverified* (8'h02), which the capture unit's
+256-cycle time-out gives. The 128-byte window can meet the list limit in the
+same step and is written as an ``E`` line. The builder refuses a starved
+window that does not hold exactly 255 vectors.
+
+``fanout_timed`` is held to the throughput bound and, in its ``fanout ratio``
+line, to 1.05 cycles per unit of cost, the workload's limit. Each program's
+configuration is written between windows while the engine is idle, about 125
+cycles that count against the ratio, so each program runs a long window after
+its short one. The three writes then weigh about 1% of K.
+
+Every file fails on the RTL of release 1.5 (7af9077), in the sign-off's run
+of lock, design and bench with these files and in each file's run alone with
+the same bench:
+
+==================  ===================================================================
+File                Result on the RTL of release 1.5
+==================  ===================================================================
+``short_step``      18 of 61 results differ, the first tag 000001 with slots 2 and 3
+                    for 4 and 5
+``killed_step``     21 of 155 results differ, 9 of them in the drawn variants and none
+                    in the random programs, the first tag 000001 with slots 6 and 7
+                    at 2 and 3 for 4 and 5
+``full_banks``      watchdog after 37,000 silent cycles, with 3 of 11 results, in
+                    tag 000004 (127 bytes)
+``passed_backref``  8 of 36 results differ, the first tag 000001 *match* for
+                    *no match*
+``fanout_timed``    78,062 cycles against the bound of 60,289, fanout ratio 1.9760,
+                    with 20,904, 13,053, 14,508 and 20,303 cycles for the long
+                    windows of 5, 2, 3 and 4 entries (2.37, 1.50, 1.67 and 2.33
+                    times their cost)
+==================  ===================================================================
+
+With the step ends, the allocation wait and the walker mended and the
+survivor queue still of 16 entries, the first four files pass, and the 127-byte
+windows of ``full_banks`` end *unverified* after the capture unit's time-out.
+``fanout_timed`` took 53,078 cycles there, within the throughput bound, but its
+fanout ratio of 1.3435 failed the ``fanout`` run. Its long windows of 5, 2, 3
+and 4 entries took 13,212, 10,160, 11,612 and 11,612 cycles (1.50, 1.17, 1.33
+and 1.33 times their cost), because the survivor queue of 16 entries held EX.
+
+With the survivor queue of 24 entries, the close marker taken as DP's fifth
+entry, the room that counts DP's takes of the cycle and the premark against
+the chunk in EP (Engine core, Queues), the file takes 41,186 cycles,
+a fanout ratio of 1.0425, and the ``fanout`` run passes:
+
+==================  ==========  ==========  ==========
+Long window         Cost        Cycles      Cycles/cost
+==================  ==========  ==========  ==========
+5 entries           8,805       9,915       1.126
+2 entries           8,706       8,712       1.001
+3 entries           8,706       8,714       1.001
+4 entries           8,706       8,714       1.001
+==================  ==========  ==========  ==========
+
+A list of 30 threads pushes 20 and then 10 survivors in its first two cycles,
+which a queue of 24 entries holds only with one cycle of EX held in each step.

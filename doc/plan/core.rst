@@ -150,7 +150,7 @@ nothing and leaves both registers as they are.
 Epsilon expansion and dedup
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-EP holds one chunk and places it in its first cycle when its candidates
+EP holds one chunk and places it in its first cycle when its survivors
 fit the survivor queue (see Holds). The backreference test
 and the empty-group tests run in EX, in the cycle in which the lanes pass the
 chunk, and their results enter EP with it.
@@ -179,11 +179,11 @@ lanes' ports and the restart port need not carry them.
 A position whose backreference group is empty is replaced by the closure named
 by its ``empty`` field. A walker reads one entry of that closure per two
 cycles, writes it into the position with the outer entry's saves added, and
-holds every later position until the closure is done. An inner entry at a
-``BACKREF`` with an empty group is dropped when its target is the outer
-``BACKREF`` and ends the window as *unverified* otherwise. The walker's test
-takes the slots from the lane's capture-data register, valid from the
-chunk's second EP cycle on, or from all ones for a restart position or
+holds every later position until the closure is done. An inner entry at the
+outer ``BACKREF`` is skipped whatever its group holds. An inner entry at any
+other ``BACKREF`` whose group is empty ends the window as *unverified*. The
+walker's test takes the slots from the lane's capture-data register, valid
+from the chunk's second EP cycle on, or from all ones for a restart position or
 vector 0, and applies the instruction's save and the outer and inner
 entries' saves. The walker reads
 the epsilon table through a port of its own, so that EP's state does not
@@ -230,8 +230,10 @@ again in EX. The lane then passes nothing until its vector has arrived, while
 the lanes before it go on. IF does not hold for a read, because a hold would
 put the list's read data and the bank choice in front of ``advance``. The
 formatter becomes urgent after 15 cycles of waiting. It then still yields to
-DP's writes, which can take its bank in many cycles, but the sequencer stops
-at two waiting results, so the wait is bounded.
+DP's writes, which can take its bank in many cycles, but it takes no request
+while its read waits, so the sequencer stops at the end of its window with at
+most three results waiting (two in the formatter, one in the sequencer), and
+the wait is bounded.
 
 A vector is free when it is in neither list and not held. The capture unit
 keeps one 256-bit reference bitmap per list half. EP names the pointer of
@@ -252,15 +254,18 @@ search therefore misses the copies of the last two cycles, and it passes over
 those of its three entries that they took. The three entries are compared a
 cycle ahead with the index offered and with the copy being written, so the
 offer of a cycle needs only a two-level choice. When a copy waits and no bank
-has a free entry for 256 cycles, the window ends as *unverified*.
+has a free entry for 256 cycles, the window ends as *unverified*. A copy that
+the dedup drops also waits, because the cut reserves its bank all the same.
 
 Packing and the list write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 DP takes up to four entries a cycle from the head of the survivor queue, up to
 and including a close marker, and checks every marked live entry among them
-in the same cycle. Such an entry is dropped when its ``{pc, ptr}`` pair is
-held by any of the following:
+in the same cycle. A close marker that directly follows four survivors is taken
+with them as a fifth entry, so a list of 4k threads spends no cycle of DP on
+its marker alone. A marked live entry is dropped when its ``{pc, ptr}`` pair
+is held by any of the following:
 
 - the live pairs of the list, a 128-entry table that holds the pair of every
   marked entry kept before the previous cycle;
@@ -302,6 +307,8 @@ LW writes one word a cycle from the packed-word queue. The thread list counts
 the words written to each half and records the word count when the list
 closes. The counts of the half that a step builds are cleared in the cycle
 after the step starts in LR, which is before its first word can be written.
+Until the clear has landed, LR sees that half as empty and not closed, so a
+step that starts in the very next cycle waits for its own list.
 
 Overlap of steps
 ~~~~~~~~~~~~~~~~
@@ -329,18 +336,19 @@ Queues
 =================  ========  =================================================
 Queue              Depth     Derivation
 =================  ========  =================================================
-survivor queue     16        EP places a chunk in one cycle only when its
-                             remaining candidates plus the close marker fit,
-                             and places the part before the cut otherwise; DP
-                             drains 4 a cycle, and a step with T threads
-                             leaves about T survivors, so 16 entries hold
-                             the three cycles of DP behind a chunk of up to
-                             12 candidates; a chunk has 24 positions but
-                             seldom more than 10 candidates (four lanes that
-                             each pass a closure of five entries and the
-                             restart thread), and one with more is placed
-                             over two cycles, which is a cycle that DP needs
-                             anyway
+survivor queue     24        EP places a chunk in one cycle only when its
+                             remaining survivors plus any close marker fit
+                             the free entries, those that DP takes in the
+                             same cycle included, and places the part before
+                             the cut otherwise. DP drains 4 a cycle. When
+                             every survivor of a list comes from its first
+                             words, a list of 24 threads is pushed in two
+                             cycles (16 and 8, or 12 and 12) behind the last
+                             entries of the list before, which takes 20
+                             entries, and a list of 30 (20 and 10) would
+                             take 26. 24 entries hold a whole chunk of 24
+                             positions in an empty queue and cost the list of
+                             30 one cycle in eight
 packed-word queue  4 words   DP writes at most 2 words a cycle (a whole word
                              and the flushed tail at a close) and takes
                              entries only when 2 places are free, LW drains
@@ -349,11 +357,11 @@ live pairs         128       one per thread of a list at most
 pending pairs      4         the marked entries that DP keeps in one cycle
 =================  ========  =================================================
 
-A deeper survivor queue only moves a backlog from the lanes to the queue: the
-survivors of a list that forks from 64 into 128 threads need 32 cycles of DP
-whatever the depth. The wider lanes change none of the depths: they let EX
-pass a word's successors as fast as DP takes them, and DP's rate of four
-entries a cycle is the cost formula's rate of four threads a cycle.
+The depth does not raise DP's rate: the survivors of a list that forks from 64
+into 128 threads need 32 cycles of DP whatever the depth. It lets the lanes
+pass the survivors of a list's first words while DP takes those of the list
+before, because DP's rate of four entries a cycle is the cost formula's rate
+of four threads a cycle only when DP never waits.
 
 Holds
 ~~~~~
@@ -375,15 +383,27 @@ EP        its chunk needs a walker, or its remaining candidates would not
 DP        the packed-word queue has fewer than 2 free places
 ========  ====================================================================
 
-EP decides whether it can take the next chunk from its own registers only:
-the candidates not yet placed (a position that holds a valid candidate of an
-emitting lane, whose condition meets its thread's outcome) and one for the
-close marker, against the queue's free entries, and the copies they could
-need against the banks with a free entry. When the check fails although the
-chunk would have been placed, one cycle is lost. A chunk with more candidates
-than the queue's room is placed over two or more cycles, the part before the
-cut in each; its first survivors still take six cycles from list read to
-next-list write, and the rest a cycle more for each cycle of the split.
+EP decides whether it can take the next chunk from registers only, its own
+and DP's. It counts the candidates not yet placed (a position that holds a
+valid candidate of an emitting lane, whose condition meets its thread's
+outcome) that are not premarked, and one for the close marker when the chunk
+carries it, against the queue's free entries and those that DP takes in the
+same cycle. It also counts the copies they could need against the banks with
+a free entry. A candidate is premarked when its address is not live and, in
+the cycle in which EP takes its chunk, is in the next list's bitmap or needed
+by a lane position of the chunk that EP holds. EP takes a chunk only in a
+cycle that places the whole of its own, so every such address is marked by the
+next edge. The restart positions are left out, because the chunk after them
+belongs to the next step but when a restart closure runs over four entries. A
+candidate that the dedup dropped in an earlier cycle, while no walk was
+pending, is premarked too. The bitmap only gains marks within a step, so a
+premarked candidate is surely dropped, and the count needs no dedup of its
+own. A drop that only the current cycle decides is counted as a survivor. When the check fails
+although the chunk would have been placed, one cycle is lost. A chunk with
+more such candidates than the queue's room is placed over two or more
+cycles, the part before the cut in each. Its first survivors still take six
+cycles from list read to next-list write, and the rest a cycle more for each
+cycle of the split.
 
 Match cut-off
 ~~~~~~~~~~~~~
@@ -394,6 +414,14 @@ its step in IF and LR are marked killed, the step's remaining words are not
 read, and the restart thread stops for the rest of the window. The step still
 ends with its terminator, which closes the next list. A later match replaces
 the recorded one, and the earlier vector is no longer held.
+
+A step cut off this way ends without waiting for its own list to close, so the
+last words and the close marker of that list can still be on their way to LW.
+The next byte step builds the same half and is held in LR until that half has
+received them. The thread list flags each half from its clear to its close
+marker, and the sequencer sees the flag a cycle late, by which time the words
+queued at the close (two at most) have been written. A step that read its whole
+list is never held by the flag.
 
 Window end
 ~~~~~~~~~~
@@ -441,9 +469,12 @@ Both stages start at registers and end at registers, and no path crosses
 more than one macro access. In EP the chunk registers drive the 96-to-1
 lookups of the address bitmap and the live bits and the compares between
 positions, which give the survivors. The cut by room and banks runs beside
-them from registered counts and also fixes the bank and pointer of every copy,
-so only the survivor ranks, from a tree of pair sums, and the slot compares of
-the survivor queue follow the dedup. In DP the queue head (16-to-1) feeds the
+them from registered counts and DP's take of the cycle, and also fixes the
+bank and pointer of every copy, so only the survivor ranks, from a tree of
+pair sums, and the slot compares of the survivor queue follow the dedup. No
+two survivors share a rank, so each slot ORs the entries it selects. In DP
+each head position reads its entry (24-to-1) through a slot register of its
+own, which keeps the wrap of the 24 slots off the path. The heads feed the
 four live-pair queries over 128 entries, the take and close logic, the packing
 into the tail word and the packed-word queue, which is the longest path of DP.
 The live-pair writes and the reference marks end in registers of their own.

@@ -79,15 +79,18 @@ own copy of both pins, so both sides are reset by either pin. A side that
 clears its pointer while the other side runs would make the other side see a
 Gray pointer jump by several bits. Each side therefore stops and clears in two
 steps. As soon as its copy asserts it neither writes (``pay_tready`` is low)
-nor reads (``fifo_valid`` is low). It clears its pointers only after six of
-its own cycles in reset, counted by a shift register of ones, which also
-settles from an unknown start. The other side's copy asserts within three
-of its own edges of the pin, which is at most 3.75 ns, and a cleared pointer
-needs at least 6 ns and two more synchronizer stages to reach it, so it has
-stopped by then. The interface manual holds a reset pin for at least 16 core
-cycles, so both sides have cleared before either copy releases. A word that
-was written in the last cycles before the copy asserted is lost with the rest
-of the FIFO.
+nor reads (``fifo_valid`` is low). It clears its pointers at the seventh edge
+after that, within ten of its edges of the pin, once a shift register of ones
+has counted six cycles in reset. The shift register also settles from an
+unknown start. The other side's copy asserts within three of its own edges of
+the pin, which is at most 3.75 ns, and a cleared pointer needs at least 6 ns
+and two more synchronizer stages to reach it, so it has stopped by then. The
+interface manual holds a reset pin for at least 16 cycles of ``clk_core`` and
+10 of ``clk_pb``, so both sides have cleared before the pin rises. A cleared
+pointer reaches the other side through two synchronizer stages on that side's
+clock, as the release does, so it is there when that side's copy releases. A
+word that was written in the last cycles before the copy asserted is lost with
+the rest of the FIFO.
 
 The interface manual asks that a handshake falls within three edges of the
 pin and that a transfer offered in the first cycle after release is taken.
@@ -125,9 +128,11 @@ Pairing
   is dropped. A candidate whose status is not 8'h00 is offered first and then,
   when its length is not 0, pairs the same way, its own packet being drained
   and a newer one ending the search. The beat that is compared is taken as the
-  first of a packet. After a reset the source must therefore restart at a
-  packet boundary, because the tail of a cut packet that carries the head
-  candidate's tag would be paired and end with a framing error.
+  first of a packet. After ``rst_pb_n`` the payload source must therefore
+  restart at a packet boundary, because the tail of a cut packet that carries
+  the head candidate's tag would be paired and end with a framing error.
+  After ``rst_core_n`` alone it may go on: candidates after the reset take new
+  tags, so the rest of a cut packet is older than all of them and is dropped.
 
 Bytes
   The head beat's remaining keep bits form a mask. The lowest set bit selects
@@ -157,8 +162,8 @@ Time-out
   The time-out is armed by either reset and disarmed when a packet pairs with
   d = 0. While it is armed and the reader waits in ``PAIR`` with no beat, a
   10-bit counter runs, and in the 1024th such cycle the candidate ends as if
-  a newer packet had come. The counter restarts for each candidate and holds
-  while ``rst_pb_in_core`` is asserted.
+  a newer packet had come. The counter restarts for each candidate and is
+  cleared while ``rst_pb_in_core`` is asserted.
 
 ``reader_idle`` is high only in ``IDLE``. A packet-buffer reset clears the head
 register with the FIFO, moves ``DROP`` back to ``PAIR`` and ``DRAIN`` to

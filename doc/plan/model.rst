@@ -85,11 +85,13 @@ the program and rule table written before it. Candidates that expect a packet
 are paired with the payload stream by the tag distance of the interface
 manual. A packet whose byte count differs from the length ends its candidate
 with *framing error*, even when the window would have ended early. A
-candidate with *bad rule* or *bad range* keeps that status and its packet, if
-any, is drained. The model refuses a stream whose outcome the manual leaves
-open: a candidate with both a bad range and a bad rule, a bad candidate whose
-packet is missing or of the wrong length, a candidate with no packet at all
-(it would wait for the time-out), and a packet left unpaired at the end.
+candidate with *bad rule* or *bad range* keeps that status whatever its
+packet's length, and its packet, if any, is drained. The model refuses a
+stream whose outcome the manual leaves open: a candidate with both a bad range
+and a bad rule, a bad candidate whose packet is missing, a candidate with no
+packet at all (it would wait for the time-out), and a packet left unpaired at
+the end. It also refuses a bad candidate whose packet has the wrong length,
+although the manual gives that outcome, so no vector file holds the case.
 
 Loader
 ~~~~~~
@@ -205,6 +207,23 @@ from the list machine (no match, match, unverified). The workload's windows
 all run to their last byte, so the workload figure ``step_cost_ratio``
 (measured cycles over K) charges the engine nothing for payload drains or
 early ends.
+
+The engine keeps within 5% of this cost on the workload, the timed
+backreference file and ``fanout_timed``. Further cycles come from:
+
+- a thread with more than five successors, or with a second closure segment,
+  whose lane takes an EX cycle for each further five candidates while the
+  lanes after it wait;
+- a closure walked for an empty backreference group, whose entries the
+  walker reads one every two cycles while EP waits;
+- a list whose survivors all come from its first words, when they are more
+  than the survivor queue of 24 entries holds while DP takes four a cycle;
+- a step that a ``MATCH`` ends before its list is read, after which the next
+  byte step waits until the list half it builds is complete.
+
+In ``fanout_timed``, lists of 30 threads with five successors each take 9
+cycles for their cost of 8, lists of 24 threads with two to four successors
+keep to the formula, and the file takes 1.0425 times its cost.
 
 Vector files
 ~~~~~~~~~~~~

@@ -93,8 +93,9 @@ Registers left ungated
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Each register below is 8 bits or more and holds in at least half of the
-workload's cycles (release 1.3's register-bank table), and stands without a
-gate for the reason given. A gate costs one ``ICGx1`` clock pin and its latch,
+workload's cycles (the register-bank table of release 1.3, and of release 1.6
+for the merge's ``premarked``, ``queue_head`` and ``list_count``), and stands
+without a gate for the reason given. A gate costs one ``ICGx1`` clock pin and its latch,
 about the clock power of three flip-flops, so a group of 2 or 3 bits under its
 own condition would lose power behind a gate of its own.
 
@@ -119,6 +120,20 @@ Register                                Bits   Hold %  Reason
 ``u_merge.ep_byte``                     8      89.6    the enable, the chunk-ready decision,
                                                        left +24.6 ps at SS in the flow's
                                                        timing of the first routed layout
+``u_merge.premarked``                   24     82.1    loaded with a new chunk and set by the
+                                                       dedup's hits; its D pins had +32.4 ps
+                                                       at SS in the sign-off of run r16b,
+                                                       so an enable about 70 ps
+                                                       ahead of them would be near -38 ps
+``u_merge.queue_head``                  25     51.1    DP's five slot registers, which move
+``u_merge.list_count``                  8      54.0    with each of DP's takes; the enable
+                                                       would be the take itself, decided after
+                                                       the head read and the live-pair check,
+                                                       which end the merge's latest paths at
+                                                       placement (run record "Fan-out
+                                                       throughput"), and the gate would save
+                                                       at most half of their 0.03 mW of clock
+                                                       pins
 ======================================  =====  ======  ========================================
 
 Enable timing
