@@ -31,3 +31,15 @@ r15g,97755,272.754x170.640,0.216 at 2.7 um,4.545,points every 2 um under a 16 um
 r15l,99490,272.754x170.640,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,58.617,,,33.5,,,1460-1461,not run,wide_lanes_layout.rst,final (GDS); sign-off slack power only,6.0,,,
 r15m,99490,272.754x170.640,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,58.525,,,33.3,,,1460-1461,not run,wide_lanes_layout.rst,final (GDS); sign-off slack power only,7.8,,,
 r15n,99490,272.754x170.640,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,58.076,1.57,1.52,30.4,251.8,0.0,1460-1461,equivalent (sign-off equiv at four times its time-outs),wide_lanes_layout.rst,final (GDS); whole sign-off in the release 1.5 checkout,7.7,0,0,16025.5
+r16a,100131,272.754x170.640,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,,,,-201.0,,-3.947,1463-1464,not run,release_1_6.rst,eco (stopped at the leakage stage's guard),,,,
+r16b,100131,272.754x170.640,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,58.396,,,29.9,,,1463-1464,equivalent (sign-off equiv),release_1_6.rst,final (GDS); whole sign-off in a clean checkout of its commit,5.8,,,16712.7
+r16c,110298,272.754x170.640,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,,,,-46.4,,,,not run,release_1_6.rst,eco (stopped by hand),,,,
+r16d,100131,272.754x170.640,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,,,,21.4,,,,not run,release_1_6.rst,leakage (stopped at its guard),,,,
+r16e,104355,272.754x170.640,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,,,,15.6,,,,not run,release_1_6.rst,final (GDS); flow figures only,,,,
+r16f,104355,272.754x170.640,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,58.265,,,32.0,,,,equivalent (equivalence tool on the stitched netlist; sign-off rtl failed),release_1_6.rst,final (GDS); sign-off slack power electrical rtl gatesim only,7.6,,,
+r16g,103957,272.754x170.640,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,58.23,,,30.2,,,,not run,release_1_6.rst,final (GDS); sign-off slack power size placement only,4.9,,,17014
+r16h,103957,272.754x170.640,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,58.23,,,30.2,,,,not run,release_1_6.rst,final (GDS); sign-off slack power only,4.9,,,
+r16i,103948,272.754x170.640,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,58.23,1.57,1.52,30.2,224.6,0.0,1483-1484,equivalent (sign-off equiv),release_1_6.rst,final (GDS); whole sign-off in a clean checkout (release 1.5 outline, 50.1% placed; CI failed there),8.1,0,0,17018
+r16j,103948,278.100x173.880,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,58.366,1.66,1.45,30.5,,0.0,1483-1484,equivalent (sign-off equiv),release_1_6.rst,final (GDS); whole sign-off in a clean checkout of 0777765,9.1,0,0,17443.2
+r16k,100916,276.480x172.800,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,,,,22.9,,,1483-1484,not run,release_1_6.rst,final (GDS); sign-off size and slack only,9.6,,,
+r16l,103948,278.100x173.880,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,,,,3.7,,,,not run,release_1_6.rst,eco (stopped at the leakage stage on an untouchable port buffer),12.2,,,
