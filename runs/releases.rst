@@ -38,6 +38,14 @@ Version  Commit   Verdict of the release run      Open items
                                                   list-limit mutants survive, argued; SRAM views
                                                   typical only; drop assumes 16 um bump pads; views
                                                   func mode only (``release_1_5.rst``)
+1.6      0777765  not run; the clean checkout's   102,840 cells against the ceiling of 100,000;
+                  ``make signoff`` gave SIGNOFF   cell area 17,443 um2 against the guard of 16,800;
+                  FAIL, 26 passed: the listed     die area 50,327 um2 against 44,000 um2; block
+                  size and goal items and the     power 8.552 mW against the guard of 8.5 mW;
+                  block's power, not then         read-back of ``res_ready`` up to 7.67 ps off; RTL
+                  listed                          check takes 889 renamed bits as retimed; SRAM
+                                                  views typical only; drop assumes 16 um bump pads;
+                                                  views func mode only (``release_1_6.rst``)
 =======  =======  ==============================  ====================================================
 
 Rebuilds
