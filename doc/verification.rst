@@ -448,7 +448,7 @@ instruction can need the vector, so an extra read of IF costs nothing when it
 is refused, and costs a cycle only when it refuses a needed read of a later
 lane in the same bank. In ``backref_timed`` the mutant took exactly the
 design's 17,372 cycles (figure 1.2110), so its extra reads cost nothing
-there, and it passed the run's limit, then 1.27, and the throughput bound alike.
+there.
 
 The same netlist started from zeros leaves every map bit clear and makes
 every capture read in EX: 20,626 cycles on ``backref_timed`` (figure 1.4379),

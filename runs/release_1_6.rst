@@ -339,7 +339,9 @@ Hand-off
 ``make handoff`` wrote every view in the same checkout after the sign-off:
 the slow, typical and fast timing views, each in a session of its own with
 one corner loaded, the abstract, the chain file, the hand-off SPEF, the final
-netlist with scan and the GDS. ``make checks-abstract`` ran after the read-back.
+netlist with scan and the GDS. ``make checks-abstract`` passed (500
+signal pins on their planned edges and layers, obstructions on M2 to M7), and
+the ``clk_core`` pin carries 2.46 fF in the slow view.
 
 The read-back of the views against the sign-off (``make handoff-check``,
 with the sign-off of this checkout as reference) **failed**: 30 of the 36
@@ -411,8 +413,12 @@ above and 0.82 ps below. That commit was not released.
 CI
 --
 
-The CI steps of the release commit (``bash .ci/run`` in a fresh clone with an
-empty home folder) are recorded in the commit that follows this record.
+``bash .ci/run`` ran in a fresh clone of 0da39cd, the commit of this record
+before its CI and abstract lines, with an empty home folder: 6 of 6 steps
+passed in 640 s (model and check tests, ``lint-rtl``, the function checks,
+the flow's checks, the early sign-off and the floorplan check, 48.1% placed).
+The CI run of run r16i's commit, in release 1.5's outline, had failed at the
+floorplan check (Layout runs).
 
 Open
 ----
