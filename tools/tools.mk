@@ -6,7 +6,10 @@ EQUIVALENCE_TOOL ?= eqcheck
 FLOW_THREADS ?= 8
 PNR_RUN = $(PNR_TOOL) -exit -no_splash -threads $(FLOW_THREADS)
 
-SYNTH_EFFORT ?= medium
+# High effort also builds at medium and keeps the better by its estimate. On release 1.6's RTL
+# it gave 98,635 cells where medium gave 103,948, whose 102,840 without buffers and ties were
+# over the ceiling of 100,000 (runs r16j and r16q)
+SYNTH_EFFORT ?= high
 SYNTH_CELL_LIBS = $(foreach vt,R L,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib.gz)) \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
 SYNTH_MACRO_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
@@ -25,14 +28,16 @@ define run_synth
 	@grep -h "FLOW-040\|PROOF-001" $1/synth.log || true
 endef
 
-# the router's own repair settings, read by every stage after its database
+# the router's own repair settings, read by the stages from the clock tree on after their
+# database, and its effort and port buffers, read by every stage
 REPAIR_HOOK ?= tools/repair.tcl
+STAGE_HOOK ?= tools/stage.tcl
 
 # one stage of the layout: $(call run_stage,script,input database,stage folder)
 define run_stage
 	@mkdir -p $3
 	@echo "stage $1 into $3"
-	@FLOW_IN=$2 FLOW_OUT=$3 FLOW_REPAIR_HOOK=$(REPAIR_HOOK) $(PNR_RUN) flow/$1.tcl > $3/$1.log 2>&1 || { grep -v "INFO ODB" $3/$1.log | tail -20; exit 1; }
+	@FLOW_IN=$2 FLOW_OUT=$3 FLOW_REPAIR_HOOK=$(REPAIR_HOOK) FLOW_STAGE_HOOK=$(STAGE_HOOK) $(PNR_RUN) flow/$1.tcl > $3/$1.log 2>&1 || { grep -v "INFO ODB" $3/$1.log | tail -20; exit 1; }
 endef
 
 # layout checks, with a constraint file: $(call run_checks,script,database,folder,constraints)
