@@ -45,7 +45,7 @@ $(FLOW)/synth/$(TOP).v: $(FLOW)/synth/synth.sum | $(FLOW)/stack/tech.lef
 
 # $(call stage,database,script,earlier sum,earlier database,other scripts)
 define stage
-$(FLOW)/$(1)/$(1).sum: $(3) flow/$(2).tcl flow/common.tcl flow/settings.tcl $(REPAIR_HOOK) $(5) FORCE
+$(FLOW)/$(1)/$(1).sum: $(3) flow/$(2).tcl flow/common.tcl flow/settings.tcl $(REPAIR_HOOK) $(STAGE_HOOK) $(5) FORCE
 	$$(content_sum)
 $(FLOW)/$(1)/$(1).odb: $(FLOW)/$(1)/$(1).sum | $(4)
 	$$(call run_stage,$(2),$(4),$(FLOW)/$(1))

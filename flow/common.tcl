@@ -14,10 +14,16 @@ proc repair_hook {} {
   if {[info exists ::env(FLOW_REPAIR_HOOK)]} { source $::env(FLOW_REPAIR_HOOK) }
 }
 
+# the router's own settings of every stage, which the tool's folder holds
+proc stage_hook {} {
+  if {[info exists ::env(FLOW_STAGE_HOOK)]} { source $::env(FLOW_STAGE_HOOK) }
+}
+
 proc open_stage {db} {
   global stack dont_use routing_layers clock_layers
   read_views
   read_db $db
+  stage_hook
   read_sdc $::env(FLOW_SDC)
   source $stack/setRC.tcl
   set_dont_use $dont_use
@@ -50,6 +56,20 @@ proc save_stage {name} {
   set out $::env(FLOW_OUT)
   write_db $out/$name.odb
   write_def $out/$name.def
+}
+
+# the buffer that a port alone connects to, input or output
+proc port_buffers {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} { continue }
+    set inst [[lindex $iterms 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} { lappend found $inst }
+  }
+  return $found
 }
 
 proc find_ports {pattern} {

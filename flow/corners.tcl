@@ -8,6 +8,7 @@ proc open_corners {db {tree_built 1}} {
     foreach lib $libs { read_liberty -corner $corner $lib }
   }
   read_db $db
+  stage_hook
   repair_hook
   set ::clock_tree_built $tree_built
   set ::flow_input_hold_allowance $::input_hold_allowance

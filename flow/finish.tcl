@@ -5,6 +5,11 @@ set out $::env(FLOW_OUT)
 set final [file join [file dirname $out] final]
 file mkdir $final
 
+# the ports' buffers, held since placement, are placed cells again in the final layout
+foreach inst [port_buffers] {
+  if {[$inst getPlacementStatus] eq "FIRM"} { $inst setPlacementStatus PLACED }
+}
+
 # fill every gap in the rows; the taps stay where they are
 filler_placement $filler_cells
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

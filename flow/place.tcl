@@ -13,6 +13,15 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 
+# Each port's buffer stays at its pin from here on: firm cells are left where they stand by the
+# later repairs' cell moves and by legalization. The repair after the clock tree moved
+# res_ready's buffer 24 um inside the block (run r16o), a wire that the hand-off views lump into
+# the port's pin load; held firm, it stayed at its pin (run r16r). The finish stage places them
+# as any other cell again.
+set port_buffers [port_buffers]
+foreach inst $port_buffers { $inst setPlacementStatus FIRM }
+puts "place: [llength $port_buffers] port buffers held at their places"
+
 estimate_parasitics -placement
 report_design_area
 report_worst_slack -max
