@@ -227,3 +227,10 @@ ceiling and read +22.9 ps of setup at SS in the sign-off, under the goal of
 25 ps, on EP's write into the survivor queue. It was not taken. A change of
 less than about 2,000 cells cannot be judged on one synthesis, so the next
 ones are to be judged on the relaxed count and several seeds.
+
+Synthesis at high effort, which also builds at medium and keeps the better by
+its own estimate, then gave 98,635 cells for the released RTL and 98,602 for
+the same-index form, so the form no longer decides the ceiling. The released
+RTL laid out with the better setup after the global route (+29.2 ps against
++6.3 ps, runs r16q and r16p in the release record 1.7), and release 1.7
+keeps it.

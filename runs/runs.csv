@@ -39,7 +39,18 @@ r16e,104355,272.754x170.640,0.216 at 2.7 um,4.545,points every 2 um under a 16 u
 r16f,104355,272.754x170.640,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,58.265,,,32.0,,,,equivalent (equivalence tool on the stitched netlist; sign-off rtl failed),release_1_6.rst,final (GDS); sign-off slack power electrical rtl gatesim only,7.6,,,
 r16g,103957,272.754x170.640,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,58.23,,,30.2,,,,not run,release_1_6.rst,final (GDS); sign-off slack power size placement only,4.9,,,17014
 r16h,103957,272.754x170.640,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,58.23,,,30.2,,,,not run,release_1_6.rst,final (GDS); sign-off slack power only,4.9,,,
-r16i,103948,272.754x170.640,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,58.23,1.57,1.52,30.2,224.6,0.0,1483-1484,equivalent (sign-off equiv),release_1_6.rst,final (GDS); whole sign-off in a clean checkout (release 1.5 outline, 50.1% placed; CI failed there),8.1,0,0,17018
+r16i,103948,272.754x170.640,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,58.23,1.57,1.52,30.2,224.6,0.0,1483-1484,equivalent (sign-off equiv),release_1_6.rst,"final (GDS); whole sign-off in a clean checkout (release 1.5 outline, 50.1% placed; CI failed there)",8.1,0,0,17018
 r16j,103948,278.100x173.880,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,58.366,1.66,1.45,30.5,,0.0,1483-1484,equivalent (sign-off equiv),release_1_6.rst,final (GDS); whole sign-off in a clean checkout of 0777765,9.1,0,0,17443.2
 r16k,100916,276.480x172.800,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,,,,22.9,,,1483-1484,not run,release_1_6.rst,final (GDS); sign-off size and slack only,9.6,,,
 r16l,103948,278.100x173.880,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,,,,3.7,,,,not run,release_1_6.rst,eco (stopped at the leakage stage on an untouchable port buffer),12.2,,,
+r16m,98602,278.100x173.880,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,,,,-9.9,,,,not run,release_1_7.rst,global route (stopped in detailed routing),,,,
+r16n,98602,278.100x173.880,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,,,,1.2,,,,not run,release_1_7.rst,global route (stopped in detailed routing),,,,
+r16o,98602,278.100x173.880,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,,,,3.7,,,,not run,release_1_7.rst,final (GDS); flow figures only,12.3,,,17455.5
+r16p,98602,278.100x173.880,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,,,,22.4,,,,not run,release_1_7.rst,final (GDS); flow figures only,12.1,,,17155.0
+r16q,98635,278.100x173.880,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,,,,24.5,,,,not run,release_1_7.rst,final (GDS); flow figures only,12.0,,,17383.1
+r16r,98602,278.100x173.880,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,,,,-17.3,,,,not run,release_1_7.rst,clock tree only (from r16o's placement),,,,
+r16s,98602,278.100x173.880,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,,,,2.1,,,,not run,release_1_7.rst,global route only (from r16p's clock tree),,,,
+r16t,98635,278.100x173.880,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,,,,25.1,,,,not run,release_1_7.rst,final (GDS); eco stage's figures kept,12.2,,,17399.3
+r16u,98635,278.100x173.880,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,,,,24.5,,,,not run,release_1_7.rst,leakage (from r16t's placement); flow figures only,12.0,,,16800.8
+r16v,98635,278.100x173.880,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,,,,23.3,,,,not run,release_1_7.rst,leakage (from r16t's placement); flow figures only,12.0,,,16758.9
+r16w,98635,278.100x173.880,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,58.091,,,30.3,,,,not run,release_1_7.rst,finish (from r16t's placement); sign-off size slack power only,7.0,,,16523.7

@@ -2,20 +2,20 @@ name,figure,value
 rxe_engine,bench_cycles,37283
 rxe_engine,bench_step_cost_ratio,0.9458
 rxe_engine,bench_step_cost_ratio_backref,1.0109
-rxe_engine,block_power_mw,8.55174
-rxe_engine,cell_area_um2,17443.2
+rxe_engine,block_power_mw,8.28236
+rxe_engine,cell_area_um2,16523.7
 rxe_engine,core_area_um2,48356
 rxe_engine,die_area_um2,50327.2
 rxe_engine,excepted_endpoints,402
 rxe_engine,exceptions,14
-rxe_engine,hold_slack_ns,0.009079
+rxe_engine,hold_slack_ns,0.007017
 rxe_engine,max_delays_ns,1
 rxe_engine,period_ns,1.25
-rxe_engine,power_mw,58.3657
-rxe_engine,setup_slack_ns,0.03047
-rxe_engine,synth_cells,103948
-rxe_engine,timed_endpoints,51560
-rxe_engine,wire_length_um,1.2788e+06
+rxe_engine,power_mw,58.0907
+rxe_engine,setup_slack_ns,0.030323
+rxe_engine,synth_cells,98626
+rxe_engine,timed_endpoints,51548
+rxe_engine,wire_length_um,1.2328e+06
 rxe_engine_eco,bench_cycles,40251
 rxe_engine_eco,bench_step_cost_ratio,1.0211
 rxe_engine_eco,bench_step_cost_ratio_backref,1.211

@@ -104,6 +104,12 @@ sized again from its netlist. The channel widens from 135.17 to 140.52 um,
 the core grows 3.2 um in height, and the die grows from 48,477 to
 50,327 um2. The netlist places at 48.1% in this outline (run r16j).
 
+Release 1.7 synthesizes the same RTL at high effort, to 98,635 cells and
+13,513 um2 (the table above is release 1.6's netlist at medium effort). The
+derivation gives it 47.6% in this outline, or a core of 276.858 x 173.070 um
+at 48%; it placed at 47.9% after the scan stitch (run r16x), within the
+floorplan check's window of 47% to 49%, so the outline stays.
+
 The tree, the repair buffers and the hold buffers may add up to 5 points by
 the routed layout. Up to release 1.4 they added less than 3, the room then
 planned. On the wide lanes the router's repair is let buy area for slack (the
