@@ -7,21 +7,25 @@ must provide and what it receives. Formats and behaviour at the ports are in
 the interface manual (Pohutukawa-RXE interface), and the inside of the block
 is in the specification (Pohutukawa-RXE specification).
 
-Release 1.6
+Release 1.7
 -----------
 
-Release 1.6 mends faults of release 1.5's RTL and is a new layout from it.
-Nothing changes in the ports' names, widths, protocols, ordering or results,
-nor in the supplies, clocks, budgets and pins' edges and layers
-(Pohutukawa-RXE interface). The die grows from 277.074 x 174.960 um to
-282.420 x 178.200 um, since the outline was sized again for the larger
-netlist, and the pins move along their edges. The interface now states when the capture-vector
-time-out is met, that three results wait before ``res_ready`` low stops the
-bytes, the reset hold in ``clk_pb`` cycles and when ``clk_pb`` may stop. The
-chip must take release 1.6's abstract, GDS, chain file (eight chains of
-1,483 or 1,484 flip-flops) and timing views (release record 1.6). The block's
-own power on the workload at SS is 8.552 mW (8.237 mW in release
-1.5).
+Release 1.7 is release 1.6's RTL laid out again with other settings of
+synthesis and of the layout's repair. Nothing changes in the ports' names,
+widths, protocols, ordering or results, nor in the supplies, clocks,
+budgets, the die (282.420 x 178.200 um) and the pins' edges and layers
+(Pohutukawa-RXE interface); the pins move along their edges. The chip must
+take release 1.7's abstract, GDS, chain file (eight chains of 1,483
+flip-flops) and timing views (release record 1.7). Each port's buffer now
+stands at its pin, so the views no longer lump a wire into ``res_ready``'s
+pin load, and their read-back passes. The block's own power on the workload
+at SS is 8.283 mW (8.552 mW in release 1.6).
+
+Release 1.6 mended faults of release 1.5's RTL and grew the die from
+277.074 x 174.960 um to 282.420 x 178.200 um. The interface states when the
+capture-vector time-out is met, that three results wait before
+``res_ready`` low stops the bytes, the reset hold in ``clk_pb`` cycles and
+when ``clk_pb`` may stop.
 
 Hand-off views
 --------------
@@ -103,38 +107,38 @@ parasitics with the functional constraints, one corner a session. The views
 are written with a gate's inputs that carry one signal timed one at a time, as
 the sign-off times them. The check fails beyond 2 ps either way. On the views
 of release 1.5 all 36 comparisons came within 0.50 ps above and 0.53 ps below
-the sign-off; on the views of release 1.6 the check fails at ``res_ready``,
-whose setup and hold in the views lie up to 7.67 ps above and 5.30 ps below
-the sign-off, and the other 30 comparisons pass (release record 1.6,
-Hand-off). The port's first cell stands 82 um inside the block, and the views
-take that wire as a pin load of 21 fF, so a chip must allow 8 ps at
-``res_ready`` and drive that load. Release 1.4's own run of the
+the sign-off; on the views of release 1.6 the check failed at ``res_ready``,
+whose first cell stood 82 um inside the block, a wire that the views took as
+a pin load of 21 fF (release record 1.6, Hand-off). On the views of release
+1.7, whose port buffers stand at their pins, all 36 come within 0.57 ps above
+and 0.39 ps below the sign-off (release record 1.7, Hand-off). Release 1.4's own run of the
 check failed on the slow view's ``res_ready`` hold, because it took the
 sign-off's path list, which gives each end point one path and left out that
 port's path to the formatter's ``out_valid``; on release 1.4's views the
 present check passes all 36 (run record "Hand-off read-back"). Each clock's
-root buffer stands at its pin, so the ``clk_core`` pin carries 2.46 fF at the
-slow corner in release 1.6, as in release 1.5 (2.47 fF in release 1.4, and 9.00 fF in release
-1.1, whose root stood about 58 um of wire inside the block).
+root buffer stands at its pin, so the ``clk_core`` pin carries 2.45 fF at the
+slow corner in release 1.7 (2.46 fF in releases 1.6 and 1.5, 2.47 fF in
+release 1.4, and 9.00 fF in release 1.1, whose root stood about 58 um of
+wire inside the block).
 
 Outline and pins
 ----------------
 
-The die is 282.420 x 178.200 um (release 1.6), with the core 2.16 um inside
+The die is 282.420 x 178.200 um (releases 1.6 and 1.7), with the core 2.16 um inside
 it on every side. The block has 500 signal pins and its supply straps.
 Positions below are pin centres in um from the die's lower left corner, read
-from release 1.6's abstract.
+from release 1.7's abstract.
 
 ================================  ======  =====  ===============================
 Pins                              Edge    Layer  Notes
 ================================  ======  =====  ===============================
 ``desc_*``                        west    M4     y 0.78 to 177.42
-``pay_*``                         west    M4     y 45.32 to 83.82
-``res_*``                         east    M4     y 34.96 to 98.70
+``pay_*``                         west    M4     y 22.67 to 51.18
+``res_*``                         east    M4     y 31.79 to 96.11
 ``clk_core``                      south   M5     x 162.78, under the channel
 ``clk_pb``                        south   M5     x 7.16, under the ingress region
-``rst_*``                         south   M5     x 39.95 and 40.72
-``scan_en``, ``scan_out[7:0]``    south   M5     x 91.12 to 117.42
+``rst_*``                         south   M5     x 32.56 and 32.65
+``scan_en``, ``scan_out[7:0]``    south   M5     x 96.68 to 122.80
 ``scan_in[7:0]``                  south   M5     x 0.78 to 281.58
 ``VDD``, ``VSS``                  top     M7     straps over the whole core
 ================================  ======  =====  ===============================
@@ -158,7 +162,7 @@ both, shift     10 ns       driven from their own pins by the tester
 The ``clk_core`` insertion delay is held to 350 ps so that the block lines up
 with the prefilter and the result merger. The chip balances its own tree
 against the insertion delays below, from the clock pin to the registers' and
-macros' clock pins, on the routed layout of release 1.6 (own clock check,
+macros' clock pins, on the routed layout of release 1.7 (own clock check,
 ``make checks-clock``, in the release checkout; the lockup latch counts from
 the falling edge). Each clock's root buffer stands at its pin, so the chip's
 clock driver sees the root buffer's input and the short wire to it (0.9 um on
@@ -168,20 +172,25 @@ clock driver sees the root buffer's input and the short wire to it (0.9 um on
 Clock          Corner    Sinks       Macro   Latest, ps  Earliest    Skew, ps
                                      pins
 =============  ========  ==========  ======  ==========  ==========  =========
-``clk_core``   SS        11,163      10      294.0       260.3       33.8
-``clk_core``   TT        11,163      10      219.1       191.9       27.2
-``clk_core``   FF        11,163      10      177.3       151.7       25.5
-``clk_pb``     SS        737         0       140.2       132.8       7.4
-``clk_pb``     TT        737         0       107.5       98.5        9.0
-``clk_pb``     FF        737         0       88.8        78.8        9.9
+``clk_core``   SS        11,160      10      315.3       263.4       51.9
+``clk_core``   TT        11,160      10      232.7       191.9       40.8
+``clk_core``   FF        11,160      10      185.7       151.9       33.7
+``clk_pb``     SS        737         0       135.3       128.9       6.5
+``clk_pb``     TT        737         0       101.9       94.8        7.1
+``clk_pb``     FF        737         0       83.6        75.3        8.3
 =============  ========  ==========  ======  ==========  ==========  =========
 
 The 371 ``ICGx1_ASAP7_75t_R`` clock gates of the RTL stand in these trees,
 and their sinks count among the table's; the block's tree balances their
-branches against the free ones. The skew of ``clk_core`` at SS is 33.8 ps
-(31.8 ps in release 1.5), within the specification's target of 50 ps (Timing,
-Clock tree targets). It is the block's own figure and needs nothing from the
-chip.
+branches against the free ones. In release 1.7 the latest ``clk_core`` sink
+at SS is capture bank 1's clock pin, 39.9 ps after the mean arrival of the
+sinks (the specification allows 50 ps), and it sets both the insertion delay
+of 315.3 ps, within the requirement's 350 ps and over the specification's
+tree target of 300 ps, and the skew over all sinks of 51.9 ps, within the
+requirement's 80 ps (294.0 and 33.8 ps in release 1.6). The skew between
+registers by branch class is 35.3 ps, within the specification's target of
+50 ps (Timing, Clock tree targets). These are the block's own figures and need
+nothing from the chip but an allowance for the insertion delay.
 
 Reset sequencing
 ~~~~~~~~~~~~~~~~
@@ -228,24 +237,24 @@ with the ``VSS`` lattice offset by 25 um in both directions, and a bump pad 16
 um wide that reaches every M7 strap of its rail beneath it. The ``VDD`` lattice
 starts at (10, 10) um from the die's lower left corner, which puts 24 ``VDD``
 bumps (x 10 to 260, y 10 to 160) and 15 ``VSS`` bumps (x 35 to 235, y 35 to
-135) over the die of release 1.6, as over the smaller dies before it. The
+135) over the die of releases 1.6 and 1.7, as over the smaller dies before it. The
 sign-off's configuration lists the feed points that they give (630 on ``VDD``
 and 405 on ``VSS``; 544 and 405 on the die of release 1.4, whose top row of
 ``VDD`` pads stood partly past the core). On this assumption the layout of
-release 1.6 drops 1.66% on ``VDD`` and 1.45% on ``VSS`` at SS, against 2.5%,
-as release 1.5 did (1.54% and 1.56% in release 1.4). With one contact point at the centre of each bump instead, the drop read
+release 1.7 drops 1.66% on ``VDD`` and 1.45% on ``VSS`` at SS, against 2.5%,
+as release 1.6 did (1.54% and 1.56% in release 1.4). With one contact point at the centre of each bump instead, the drop read
 4.41% on ``VDD`` and 4.77% on ``VSS`` at placement in run p06c
 (``runs/place_feed.rst``, the frozen RTL in the outline of release 1.0), over
 the 2.5% budget, so the pads must reach the straps as assumed.
 
-On the testbench's workload at SS the block draws 58.4 mW (release 1.6). The
+On the testbench's workload at SS the block draws 58.1 mW (release 1.7). The
 macros take 49.8 mW of it: 27.0 mW are the specification's estimates (2 mW for
 each of the four ``fakeram7_128x64``, 4 mW for each of the four
 ``fakeram7_64x256`` and 3 mW for the ``fakeregfile_64x64``), and 22.8 mW are
-the macros' own Liberty power. The block's own 8.55 mW are 1.67 mW in the
-registers, 1.91 mW in the clock tree and 4.97 mW in the other logic and hold
-buffers (8.24 mW in release 1.5, 7.27 mW in release 1.4, before the wide
-lanes). Leakage is 1.85 mW, 1.16 mW of it in the macros. After routing, logic cells off the clock
+the macros' own Liberty power. The block's own 8.28 mW are 1.66 mW in the
+registers, 1.93 mW in the clock tree and 4.69 mW in the other logic and hold
+buffers (8.55 mW in release 1.6, 8.24 mW in release 1.5, 7.27 mW in release
+1.4, before the wide lanes). Leakage is 1.71 mW, 1.16 mW of it in the macros. After routing, logic cells off the clock
 nets were moved from the low to the regular threshold voltage as far as a
 25 ps setup guard allowed, and the netlist and views carry the moved cells. The
 macro figures are estimates, since the macros have typical views only.
@@ -257,7 +266,7 @@ the levels.
 Test
 ----
 
-Full scan in eight chains of 1,483 or 1,484 flip-flops (release 1.6),
+Full scan in eight chains of 1,483 flip-flops (release 1.7),
 entered at
 ``scan_in[7:0]`` and leaving at ``scan_out[7:0]``. ``scan_en`` must be held at
 1 during shift and at 0 in functional operation, where the sign-off's two
@@ -273,8 +282,8 @@ inverted output, so every flip-flop inverts the data that it passes on, and
 the chip's pattern generator must allow for it. The file gives the inversion
 at each stage's input, counted from ``scan_in``. In release 1.2, 10,167 of
 the 11,257 links between flip-flops share a leaf buffer, chain 0's ``clk_pb``
-flip-flops are ordered among themselves ahead of the latch. In release 1.6
-the shift mode signed off with +659.1 ps of setup at SS and +9.1 ps of hold at
+flip-flops are ordered among themselves ahead of the latch. In release 1.7
+the shift mode signed off with +623.9 ps of setup at SS and +7.0 ps of hold at
 FF. Every clock gate's test enable is ``scan_en``, so every gated flip-flop
 shifts. The own
 scan check shifts a pattern through every chain of the final netlist in
