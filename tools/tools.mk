@@ -7,7 +7,7 @@ FLOW_THREADS ?= 8
 PNR_RUN = $(PNR_TOOL) -exit -no_splash -threads $(FLOW_THREADS)
 
 # High effort also builds at medium and keeps the better by its estimate. On release 1.6's RTL
-# it gave 98,635 cells where medium gave 103,948, whose 102,840 without buffers and ties were
+# it gave 98,635 cells where medium gave 103,957, whose 102,840 without buffers and ties were
 # over the ceiling of 100,000 (runs r16j and r16q)
 SYNTH_EFFORT ?= high
 SYNTH_CELL_LIBS = $(foreach vt,R L,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib.gz)) \
