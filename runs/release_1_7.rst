@@ -66,7 +66,7 @@ r16x   r16w as committed (81680c5 and 33206bd)      +38.2 ps   +44.8 ps   +26.1 
 
 Synthesis at high effort, which also builds at medium and keeps the better
 by its own estimate, gave 98,635 cells from the released RTL and 98,602 from
-the same-index premark, where medium gave 103,948 and 103,507: the premark's
+the same-index premark, where medium gave 103,957 and 103,507: the premark's
 2,000 cells are no longer needed for the ceiling, and the released RTL's
 timing was the better of the two after the global route (+29.2 ps in run
 r16q against +6.3 ps in run r16p), so the RTL stays as it is. At high
