@@ -240,6 +240,31 @@ hold (+30.3 and +7.0 ps) are those of the clean checkout. It **passed**: all
 hold check 3 ps lower, failed on that arc alone (3.08 ps above the
 sign-off), as it must.
 
+CI
+--
+
+``bash .ci/run`` ran in fresh clones with an empty home folder: on beab33f
+(the release's records) 6 of 6 steps passed in 775 s, and on 9125acd, the
+commit before this record's CI and release-run lines, 6 of 6 passed in 593 s
+(model and check tests, ``lint-rtl``, the function checks, the flow's checks
+with the equivalence proof, the early sign-off and the floorplan check, 47.9%
+placed).
+
+Release run
+-----------
+
+``signoff run --release`` ran in the same clean checkout, with its own output
+folder and four checks at a time, in 1 hour 26 minutes. It gave SIGNOFF FAIL
+with 28 checks passed, the lock and the record (19 figures) among them: the
+only failure is the listed die area, since a release run admits no open
+item, as in release 1.5.
+
+.. code-block:: text
+
+   FAIL  goals        6 of 7 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL rxe_engine (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Open
 ----
 
@@ -249,7 +274,7 @@ Open
   netlist places at 47.9% in it.
 - ``clk_core``'s insertion delay at SS is 315.3 ps at a capture bank's clock
   pin, over the specification's tree target of 300 ps and within the
-  requirement's 350 ps (above).
+  requirement's 350 ps (above); its cause was not looked into.
 - The global route's estimate missed the routed delay again: run r16x lost
   17.6 ps of setup from the global route's repair to the routed layout
   (+44.8 to +27.2 ps), and release 1.6's runs lost 50 to 60 ps on the capture
@@ -261,8 +286,8 @@ Open
   (release record 1.6, RTL).
 - The sign-off's RTL check takes 889 register bits of the wide lanes as
   retimed, and 1,969 compare points rest on its random cycles.
-- ``signoff run --release`` and the lockstep check were not run on this
-  release.
+- The lockstep check was not run on this release (it is out of CI and
+  ``make signoff``, as the README says).
 - The SRAM macros have typical views only, the drop assumes 16 um bump pads,
   the views cover functional mode only, and no chip router has been run
   against the abstract.

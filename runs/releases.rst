@@ -46,10 +46,10 @@ Version  Commit   Verdict of the release run      Open items
                   listed                          check takes 889 renamed bits as retimed; SRAM
                                                   views typical only; drop assumes 16 um bump pads;
                                                   views func mode only (``release_1_6.rst``)
-1.7      fff1056  not run; the clean checkout's   die area 50,327 um2 against 44,000 um2;
-                  ``make signoff`` gave SIGNOFF   ``clk_core`` insertion 315.3 ps over the
-                  OPEN, 27 passed, only the       specification's tree target of 300 ps; RTL check
-                  listed die area open            takes 889 renamed bits as retimed; SRAM views
+1.7      fff1056  SIGNOFF FAIL, 28 passed, only   die area 50,327 um2 against 44,000 um2;
+                  the listed goal failed; the     ``clk_core`` insertion 315.3 ps over the
+                  clean checkout's ``make         specification's tree target of 300 ps; RTL check
+                  signoff`` gave SIGNOFF OPEN     takes 889 renamed bits as retimed; SRAM views
                                                   typical only; drop assumes 16 um bump pads; views
                                                   func mode only (``release_1_7.rst``)
 =======  =======  ==============================  ====================================================
