@@ -214,8 +214,8 @@ backreference file and ``fanout_timed``. Further cycles come from:
 - a thread with more than five successors, or with a second closure segment,
   whose lane takes an EX cycle for each further five candidates while the
   lanes after it wait;
-- a closure walked for an empty backreference group, whose entries the
-  walker reads one every two cycles while EP waits;
+- a closure walked for an empty backreference group, which adds about three
+  cycles for each entry walked while EP waits;
 - a list whose survivors all come from its first words, when they are more
   than the survivor queue of 24 entries holds while DP takes four a cycle;
 - a step that a ``MATCH`` ends before its list is read, after which the next
