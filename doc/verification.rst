@@ -220,7 +220,9 @@ Run                 Vectors          Purpose                                Find
                                      duplicates. Windows that end early,
                                      under the throughput bound.
 ``fanout``          fanout_timed     Timed lists whose threads have two to
-                                     five successors.
+                                     five successors, and forking lists
+                                     whose survivors all come from their
+                                     first half.
 ``backpressure``    long,            ``res_ready`` held low for 6,000       M5
                     dedup_held       cycles after every ten results, and
                                      payload gaps of 20 to 100 cycles in
@@ -341,7 +343,7 @@ File               Windows  K        Beats  Bound   Measured
 ``early``          10       876      429    2,063   1,238
 ``backref_timed``  6        14,345   203    21,912  14,502
 ``map_timed``      4        17,670   138    26,771  18,824
-``fanout_timed``   8        39,506   774    60,289  41,186
+``fanout_timed``   13       62,491   951    95,104  63,231
 =================  =======  =======  =====  ======  ========
 
 The measured cycles are those of the sign-off's bench run on the survivor
@@ -999,11 +1001,15 @@ File                Run       Windows  Content
                                        is no longer empty, two controls whose
                                        group stays empty, and an unanchored copy,
                                        each on six texts ("aax" is *no match*).
-``fanout_timed``    fanout    8        ``ANY`` steps without saves into closures of
+``fanout_timed``    fanout    13       ``ANY`` steps without saves into closures of
                                        5, 2, 3 and 4 entries, a program each: 30
-                                       threads a list over 120 and 1,100 bytes of
-                                       "w", then 24 over 200 and 1,450 bytes
-                                       (K = 39,506).
+                                       threads a list over 120, 1,100 and 200 bytes
+                                       of "w", then 24 over 200 and 1,450 bytes.
+                                       Then forking ``ANY`` steps, instruction i
+                                       to 2i and 2i + 1 modulo T, for T of 48, 64,
+                                       80 and 94 over 300 bytes each: the first
+                                       half of every full list makes all its
+                                       survivors (K = 62,491).
 ==================  ========  =======  ===============================================
 
 The model counts the vectors of both lists but not the bank that a copy
@@ -1017,8 +1023,10 @@ window that does not hold exactly 255 vectors.
 ``fanout_timed`` is held to the throughput bound and, in its ``fanout ratio``
 line, to 1.05 cycles per unit of cost, the workload's limit. Each program's
 configuration is written between windows while the engine is idle, about 125
-cycles that count against the ratio, so each program runs a long window after
-its short one. The three writes then weigh about 1% of K.
+cycles that count against the ratio, so each closure program runs a long
+window after its short one, and each forking program writes only the words
+and rule entries that differ from the program before. The writes then weigh
+about 1% of K.
 
 Every file fails on the RTL of release 1.5 (7af9077), in the sign-off's run
 of lock, design and bench with these files and in each file's run alone with

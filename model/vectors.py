@@ -61,7 +61,7 @@ class VectorFile:
     def core_reset(self, tag, beats, cycles):
         self.items.append(("text", f"C {tag:06x} {beats} {cycles}"))
 
-    def configure(self, patterns, open_closure=None, image=None):
+    def configure(self, patterns, open_closure=None, image=None, over=None):
         given = image
         if image is None:
             image = load({index: translate(text) for index, text in patterns.items()}, open_closure)
@@ -72,7 +72,13 @@ class VectorFile:
                      f"{image.entries_used} closure entries")
         for index, text in sorted(patterns.items()):
             self.comment(f"  rule {index}: {text}")
-        for value in image.descriptors():
+        descriptors = image.descriptors()
+        if over is not None:
+            # the engine already holds the words and rule entries of over, so only the others are written
+            kept = set(over.descriptors())
+            descriptors = [value for value in descriptors if value not in kept]
+            self.comment(f"  {len(descriptors)} descriptors, the rest left from the program before")
+        for value in descriptors:
             self.descriptor(value)
         for index in sorted(dropped):
             self.descriptor(rule_descriptor(index, RuleEntry(0, False, False)))
@@ -2783,26 +2789,57 @@ def fanout_image(size, closures):
     return report_image(words, {0: RuleEntry(EPSILON_BASE, True)})
 
 
+def forking_image(threads):
+    # Instruction i forks on any byte to 2i and 2i + 1 mod threads, so that a list doubles until it holds every
+    # instruction.
+    words = {}
+    for address in range(threads):
+        target0 = 2 * address % threads
+        target1 = (2 * address + 1) % threads
+        word = Instruction(ANY, 0, 0, target0, target1, fork=True).encode()
+        assert word == 0x400000003 | target0 << 20 | target1 << 27, (threads, address, hex(word))
+        words[address] = word
+    return report_image(words, {0: RuleEntry(0, True)})
+
+
+FORKING_THREADS = (48, 64, 80, 94)
+FORKING_BYTES = 300
+
+
 def fanout_timed():
     # Each program's configuration is written between windows while the engine is idle, and those cycles count
-    # against the ratio, so a long window follows each short one and keeps them near 1% of the file.
-    vectors = VectorFile("fanout_timed", "timed windows whose threads have two to five successors each")
-    shapes = [(5, 6, (120, 1100)), (2, 12, (200, 1450)), (3, 8, (200, 1450)), (4, 6, (200, 1450))]
-    for size, closures, lengths in shapes:
-        vectors.configure({0: f"{size * closures} ANY steps, closures of {size} entries"},
-                          image=fanout_image(size, closures))
-        for length in lengths:
-            vectors.window(0, b"w" * length, offset=100, note=f"{length} bytes of 'w'")
+    # against the ratio, so a long window follows each short one and keeps them near 1% of the file. A forking
+    # program has one window only, so it writes just the words that differ from the program before.
+    vectors = VectorFile("fanout_timed", "timed windows whose threads have two to five successors each, and "
+                                         "forking lists that double up to 48, 64, 80 and 94 threads")
+    shapes = [(5, 6, ((120, 100), (1100, 100), (200, 0))),
+              (2, 12, ((200, 100), (1450, 100))),
+              (3, 8, ((200, 100), (1450, 100))),
+              (4, 6, ((200, 100), (1450, 100)))]
+    for size, closures, windows in shapes:
+        image = vectors.configure({0: f"{size * closures} ANY steps, closures of {size} entries"},
+                                  image=fanout_image(size, closures))
+        for length, offset in windows:
+            vectors.window(0, b"w" * length, offset=offset, note=f"{length} bytes of 'w'")
+    for threads in FORKING_THREADS:
+        image = vectors.configure({0: f"{threads} forking ANY steps"}, image=forking_image(threads), over=image)
+        vectors.window(0, b"w" * FORKING_BYTES, note=f"{FORKING_BYTES} bytes of 'w'")
 
     def check(results):
+        assert all(result.status == NO_MATCH for result in results)
         windows = iter(results)
-        for size, closures, lengths in shapes:
-            for length in lengths:
-                result = next(windows)
-                assert result.status == NO_MATCH and len(result.list_sizes) == length + 1
-                full = result.list_sizes.index(size * closures)
-                assert full <= 4 and result.list_sizes[full:] == [size * closures] * (length + 1 - full)
-        assert [result.cost for result in results[::2]] == [965, 1206, 1206, 1206]
+        for size, closures, shape_windows in shapes:
+            for length, _ in shape_windows:
+                sizes = next(windows).list_sizes
+                assert len(sizes) == length + 1
+                full = sizes.index(size * closures)
+                assert full <= 4 and sizes[full:] == [size * closures] * (length + 1 - full)
+        for threads in FORKING_THREADS:
+            sizes = next(windows).list_sizes
+            assert sizes == [min(1 << step, threads) for step in range(FORKING_BYTES + 1)]
+        costs = [result.cost for result in results]
+        assert costs[:3] == [965, 8805, 1605] and costs[3:9:2] == [1206, 1206, 1206], costs
+        assert costs[9:] == [3578, 4758, 5934, 7110], costs
     return vectors, check
 
 BUILDERS = {
