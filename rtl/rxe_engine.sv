@@ -263,7 +263,6 @@ module rxe_engine
 
   logic         word_valid [2];
   logic         word_half [2];
-  logic [4:0]   word_index [2];
   logic [63:0]  word_data [2];
   logic         word_room;
   logic         list_close;
@@ -427,7 +426,6 @@ module rxe_engine
     .half_busy        (list_half_busy),
     .word_valid       (word_valid),
     .word_half        (word_half),
-    .word_index       (word_index),
     .word_data        (word_data),
     .word_room        (word_room),
     .close            (list_close),
@@ -486,7 +484,6 @@ module rxe_engine
     .mark_ptr            (mark_ptr),
     .word_valid          (word_valid),
     .word_half           (word_half),
-    .word_index          (word_index),
     .word_data           (word_data),
     .word_room           (word_room),
     .close               (list_close),

@@ -60,7 +60,6 @@ module rxe_ordered_merge
   // packed words to LW
   output logic          word_valid [2],
   output logic          word_half [2],
-  output logic [4:0]    word_index [2],
   output logic [63:0]   word_data [2],
   input  logic          word_room,
   output logic          close,
@@ -443,13 +442,16 @@ module rxe_ordered_merge
   end
 
   // survivor queue occupancy
-  // each of DP's head positions keeps a slot register of its own, so the reads start at registers
-  // and no wrap of the 24 slots sits on their path
+  // slot s lies in column s mod 8 and row s / 8 of the 24 slots, and DP's eight heads hold one
+  // slot of each column. Each column keeps the row of its head in a register of its own, so the
+  // reads start at registers and no wrap sits on their path.
   survivor_t  queue [QUEUE_DEPTH];
-  logic [4:0] queue_head [5];
+  logic [4:0] queue_head;
+  logic [1:0] head_row [8];
+  logic [4:0] close_slot;
   logic [4:0] queue_tail;
   logic [4:0] queue_count;
-  logic [2:0] take_count;
+  logic [3:0] take_count;
   logic [4:0] queue_room;
 
   function automatic logic [4:0] slot_after(logic [4:0] slot, logic [4:0] count);
@@ -1154,13 +1156,13 @@ module rxe_ordered_merge
   end
 
   // DP
-  survivor_t   head [4];
+  survivor_t   head [8];
   logic [14:0] head_pair [4];
-  logic [3:0]  take;
-  logic [3:0]  take_survivor;
-  logic [3:0]  take_close;
+  logic [7:0]  take;
+  logic [7:0]  take_survivor;
+  logic [7:0]  take_close;
   logic [3:0]  duplicate;
-  logic [3:0]  keep;
+  logic [7:0]  keep;
   logic        close_now;
 
   logic [14:0] cam [LIST_LIMIT];
@@ -1174,43 +1176,65 @@ module rxe_ordered_merge
   logic [15:0] tail [3];
   logic        dp_half;
 
-  // the head registers never pass the last slot; the zero padding keeps DP's reads defined for
-  // every code of their five bits
-  survivor_t queue_padded [32];
+  // heads in order from the columns, and the close flag of the slot behind them; the slot codes
+  // past the last slot read as zero, so the ninth read is defined for every code of its five bits
+  survivor_t  column [8];
+  logic [31:0] close_flag;
 
   always_comb begin
-    for (int slot = 0; slot < 32; slot++) begin
-      queue_padded[slot] = '0;
+    for (int index = 0; index < 8; index++) begin
+      case (head_row[index])
+        2'd0: column[index] = queue[index];
+        2'd1: column[index] = queue[8 + index];
+        default: column[index] = queue[16 + index];
+      endcase
     end
+    close_flag = '0;
     for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-      queue_padded[slot] = queue[slot];
+      close_flag[slot] = queue[slot].close;
     end
   end
 
-  // a close marker right behind four survivors is taken with them, since a list of 4k threads
-  // would otherwise spend a cycle of DP on the marker alone; a close already packs two words
+  // DP takes four entries a cycle, and up to eight when none of them is marked for the
+  // live-pair check, since only the first four heads have a query. Survivors past the fourth
+  // fill at most the two words of a cycle with the tail, and a close marker right behind them
+  // is taken too, a ninth head included.
   always_comb begin
     logic stopped;
+    logic plain;
     stopped = 1'b0;
+    plain = 1'b1;
     take_count = '0;
     close_now = 1'b0;
-    for (int index = 0; index < 4; index++) begin
-      head[index] = queue_padded[queue_head[index]];
-      head_pair[index] = {head[index].pc, head[index].ptr};
+    for (int index = 0; index < 8; index++) begin
+      head[index] = column[3'(queue_head[2:0] + 3'(index))];
       take[index] = word_room && !stopped && queue_count > 5'(index);
+      if (index >= 4) begin
+        take[index] = take[index] && (head[index].close
+            ? index == 4 || (plain && 4'(index) + 4'(tail_count) <= 4'd8)
+            : plain && !head[index].check && 4'(index) + 4'(tail_count) < 4'd8);
+      end
       take_close[index] = take[index] && head[index].close;
       take_survivor[index] = take[index] && !head[index].close;
       if (take[index]) begin
-        take_count = take_count + 3'd1;
+        take_count = take_count + 4'd1;
       end
       if (take_close[index]) begin
         close_now = 1'b1;
+      end
+      if (!take_survivor[index]) begin
         stopped = 1'b1;
       end
+      if (head[index].check) begin
+        plain = 1'b0;
+      end
     end
-    if (take_survivor[3] && queue_count > 5'd4 && queue_padded[queue_head[4]].close) begin
-      take_count = 3'd5;
+    if (take_survivor[7] && tail_count == '0 && queue_count > 5'd8 && close_flag[close_slot]) begin
+      take_count = 4'd9;
       close_now = 1'b1;
+    end
+    for (int index = 0; index < 4; index++) begin
+      head_pair[index] = {head[index].pc, head[index].ptr};
     end
   end
 
@@ -1240,16 +1264,18 @@ module rxe_ordered_merge
       duplicate[index] = take_survivor[index] && head[index].check && pair_held[index];
       keep[index] = take_survivor[index] && !duplicate[index];
     end
+    keep[7:4] = take_survivor[7:4];
   end
 
-  logic [15:0] combined [7];
-  logic [2:0]  combined_count;
-  logic [2:0]  keep_count;
+  // a head past the fourth is taken only behind four kept survivors, so its place is fixed
+  logic [15:0] combined [8];
+  logic [3:0]  combined_count;
+  logic [3:0]  keep_count;
   logic [7:0]  list_count_new;
   logic        overflow;
 
   always_comb begin
-    for (int index = 0; index < 7; index++) begin
+    for (int index = 0; index < 8; index++) begin
       combined[index] = '0;
     end
     for (int index = 0; index < 3; index++) begin
@@ -1257,13 +1283,20 @@ module rxe_ordered_merge
         combined[index] = tail[index];
       end
     end
-    combined_count = 3'(tail_count);
+    combined_count = 4'(tail_count);
     keep_count = '0;
     for (int index = 0; index < 4; index++) begin
       if (keep[index]) begin
-        combined[combined_count] = {1'b1, head[index].ptr, head[index].pc};
-        combined_count = combined_count + 3'd1;
-        keep_count = keep_count + 3'd1;
+        combined[combined_count[2:0]] = {1'b1, head[index].ptr, head[index].pc};
+        combined_count = combined_count + 4'd1;
+        keep_count = keep_count + 4'd1;
+      end
+    end
+    for (int index = 4; index < 8; index++) begin
+      if (keep[index]) begin
+        combined[3'(tail_count) + 3'(index)] = {1'b1, head[index].ptr, head[index].pc};
+        combined_count = combined_count + 4'd1;
+        keep_count = keep_count + 4'd1;
       end
     end
     list_count_new = list_count + 8'(keep_count);
@@ -1271,28 +1304,29 @@ module rxe_ordered_merge
   end
 
   logic        whole;
+  logic        second;
   logic [1:0]  rest_count;
   logic        flush_tail;
 
-  assign whole = combined_count >= 3'd4;
-  assign rest_count = whole ? 2'(combined_count - 3'd4) : 2'(combined_count);
+  assign whole = combined_count >= 4'd4;
+  assign second = combined_count[3];
+  assign rest_count = combined_count[1:0];
   assign flush_tail = close_now && rest_count != '0;
 
   always_comb begin
     word_valid[0] = whole || flush_tail;
-    word_valid[1] = whole && flush_tail;
+    word_valid[1] = second || (whole && flush_tail);
     word_half[0] = dp_half;
     word_half[1] = dp_half;
-    word_index[0] = words_done;
-    word_index[1] = words_done + 5'd1;
     word_data[0] = whole ? {combined[3], combined[2], combined[1], combined[0]}
                          : {16'd0, combined[2], combined[1], combined[0]};
-    word_data[1] = {16'd0, combined[6], combined[5], combined[4]};
+    word_data[1] = second ? {combined[7], combined[6], combined[5], combined[4]}
+                          : {16'd0, combined[6], combined[5], combined[4]};
   end
 
   assign close = close_now;
   assign close_half = dp_half;
-  assign close_total = 6'(words_done) + 6'(whole) + 6'(flush_tail);
+  assign close_total = 6'(words_done) + 6'(whole) + 6'(second) + 6'(flush_tail);
   assign close_count = list_count_new;
 
   always_ff @(posedge clk) begin
@@ -1308,7 +1342,7 @@ module rxe_ordered_merge
       dp_half <= !dp_half;
     end else begin
       list_count <= list_count_new;
-      words_done <= words_done + 5'(whole);
+      words_done <= words_done + 5'(whole) + 5'(second);
       tail_count <= rest_count;
     end
   end
@@ -1424,17 +1458,29 @@ module rxe_ordered_merge
   end
 
   // queue pointers
+  logic [4:0] head_next;
+
+  assign head_next = slot_after(queue_head, 5'(take_count));
+
   always_ff @(posedge clk) begin
     if (rst || flush) begin
-      for (int index = 0; index < 5; index++) begin
-        queue_head[index] <= 5'(index);
+      queue_head <= '0;
+      for (int index = 0; index < 8; index++) begin
+        head_row[index] <= '0;
       end
+      close_slot <= 5'd8;
       queue_tail <= '0;
       queue_count <= '0;
     end else begin
-      for (int index = 0; index < 5; index++) begin
-        queue_head[index] <= slot_after(queue_head[index], 5'(take_count));
+      queue_head <= head_next;
+      for (int index = 0; index < 8; index++) begin
+        if (3'(index) >= head_next[2:0]) begin
+          head_row[index] <= head_next[4:3];
+        end else begin
+          head_row[index] <= head_next[4:3] == 2'd2 ? 2'd0 : head_next[4:3] + 2'd1;
+        end
       end
+      close_slot <= slot_after(head_next, 5'd8);
       queue_tail <= slot_after(queue_tail, push_count);
       queue_count <= queue_count + push_count - 5'(take_count);
     end

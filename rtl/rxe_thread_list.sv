@@ -22,7 +22,6 @@ module rxe_thread_list (
   output logic        half_busy [2],
   input  logic        word_valid [2],
   input  logic        word_half [2],
-  input  logic [4:0]  word_index [2],
   input  logic [63:0] word_data [2],
   output logic        word_room,
   input  logic        close,
@@ -31,17 +30,29 @@ module rxe_thread_list (
 );
 
   // packed-word queue ahead of LW
-  logic        queue_half [4];
-  logic [4:0]  queue_index [4];
-  logic [63:0] queue_data [4];
-  logic [1:0]  queue_head;
-  logic [1:0]  queue_tail;
-  logic [2:0]  queue_count;
+  // LW writes each half's words in order from its clear, so the half's written count is the
+  // index of its next word and the entries hold no index
+  localparam int WORDS = 12;
+  localparam int SLOT_BITS = $clog2(WORDS);
+
+  logic        queue_half [WORDS];
+  logic [63:0] queue_data [WORDS];
+  logic [SLOT_BITS-1:0] queue_head;
+  logic [SLOT_BITS-1:0] queue_tail;
+  logic [SLOT_BITS:0]   queue_count;
   logic        lw_valid;
+  logic        lw_half;
   logic [1:0]  push_count;
 
-  assign lw_valid = queue_count != 3'd0;
-  assign word_room = queue_count <= 3'd2;
+  function automatic logic [SLOT_BITS-1:0] slot_plus(logic [SLOT_BITS-1:0] slot, logic [1:0] count);
+    logic [SLOT_BITS:0] sum;
+    sum = (SLOT_BITS + 1)'(slot) + (SLOT_BITS + 1)'(count);
+    return sum >= (SLOT_BITS + 1)'(WORDS) ? SLOT_BITS'(sum - (SLOT_BITS + 1)'(WORDS)) : SLOT_BITS'(sum);
+  endfunction
+
+  assign lw_valid = queue_count != '0;
+  assign lw_half = queue_half[queue_head];
+  assign word_room = queue_count <= (SLOT_BITS + 1)'(WORDS - 2);
   assign push_count = 2'(word_valid[0]) + 2'(word_valid[1]);
 
   always_ff @(posedge clk) begin
@@ -50,24 +61,38 @@ module rxe_thread_list (
       queue_tail <= '0;
       queue_count <= '0;
     end else begin
-      queue_head <= queue_head + 2'(lw_valid);
-      queue_tail <= queue_tail + push_count;
-      queue_count <= queue_count + 3'(push_count) - 3'(lw_valid);
+      queue_head <= slot_plus(queue_head, 2'(lw_valid));
+      queue_tail <= slot_plus(queue_tail, push_count);
+      queue_count <= queue_count + (SLOT_BITS + 1)'(push_count) - (SLOT_BITS + 1)'(lw_valid);
     end
   end
 
-  // the two words of a cycle go to consecutive entries, so an entry takes
-  // the first word exactly when the tail points at it
-  for (genvar slot = 0; slot < 4; slot++) begin : g_queue
+  // the two words of a cycle go to consecutive entries, one even and one odd, so each parity
+  // selects its word once and the entries need no multiplexer of their own
+  logic        parity_half [2];
+  logic [63:0] parity_data [2];
+
+  always_comb begin
+    for (int parity = 0; parity < 2; parity++) begin
+      if (queue_tail[0] == 1'(parity)) begin
+        parity_half[parity] = word_half[0];
+        parity_data[parity] = word_data[0];
+      end else begin
+        parity_half[parity] = word_half[1];
+        parity_data[parity] = word_data[1];
+      end
+    end
+  end
+
+  for (genvar slot = 0; slot < WORDS; slot++) begin : g_queue
     logic        first;
     logic        second;
     logic        entry_clk;
     logic        half;
-    logic [4:0]  index;
     logic [63:0] data;
 
-    assign first = word_valid[0] && queue_tail == 2'(slot);
-    assign second = word_valid[1] && queue_tail + 2'd1 == 2'(slot);
+    assign first = word_valid[0] && queue_tail == SLOT_BITS'(slot);
+    assign second = word_valid[1] && slot_plus(queue_tail, 2'd1) == SLOT_BITS'(slot);
 
     rxe_clock_gate u_entry_gate (
       .clk         (clk),
@@ -77,20 +102,34 @@ module rxe_thread_list (
     );
 
     always_ff @(posedge entry_clk) begin
-      if (queue_tail == 2'(slot)) begin
-        half <= word_half[0];
-        index <= word_index[0];
-        data <= word_data[0];
-      end else begin
-        half <= word_half[1];
-        index <= word_index[1];
-        data <= word_data[1];
-      end
+      half <= parity_half[slot % 2];
+      data <= parity_data[slot % 2];
     end
 
     assign queue_half[slot] = half;
-    assign queue_index[slot] = index;
     assign queue_data[slot] = data;
+  end
+
+  // words of each half still queued
+  logic [SLOT_BITS:0] queued [2];
+  logic [SLOT_BITS:0] queued_next [2];
+
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      queued_next[half] = queued[half] + (SLOT_BITS + 1)'(word_valid[0] && word_half[0] == 1'(half))
+          + (SLOT_BITS + 1)'(word_valid[1] && word_half[1] == 1'(half))
+          - (SLOT_BITS + 1)'(lw_valid && lw_half == 1'(half));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int half = 0; half < 2; half++) begin
+      if (rst || flush) begin
+        queued[half] <= '0;
+      end else begin
+        queued[half] <= queued_next[half];
+      end
+    end
   end
 
   // list state of each half
@@ -102,7 +141,7 @@ module rxe_thread_list (
     for (int half = 0; half < 2; half++) begin
       if (rst || flush || (half_reset && half_reset_which == 1'(half))) begin
         written[half] <= '0;
-      end else if (lw_valid && queue_half[queue_head] == 1'(half)) begin
+      end else if (lw_valid && lw_half == 1'(half)) begin
         written[half] <= written[half] + 6'd1;
       end
     end
@@ -131,9 +170,9 @@ module rxe_thread_list (
   end
 
   // build interlock
-  // a half is building from its clear until its close marker. The sequencer sees the flag a
-  // cycle late, so the clear of a step that waited for it lands after the words queued at the
-  // close, at most two, have been written.
+  // a half is busy from its clear until its close marker and while words of it are queued. The
+  // queued words count after this cycle's write, so a step whose last word is written as it is
+  // read does not wait, and the clear of a step that waited lands after the last word.
   logic building [2];
 
   always_ff @(posedge clk) begin
@@ -153,7 +192,7 @@ module rxe_thread_list (
       if (rst || flush) begin
         half_busy[half] <= 1'b0;
       end else begin
-        half_busy[half] <= building[half];
+        half_busy[half] <= building[half] || queued_next[half] != '0;
       end
     end
   end
@@ -164,7 +203,7 @@ module rxe_thread_list (
   logic forward_hit;
   logic reset_pending;
 
-  assign forward_hit = lw_valid && queue_half[queue_head] == read_half && queue_index[queue_head] == read_word;
+  assign forward_hit = lw_valid && lw_half == read_half && written[read_half] == {1'b0, read_word};
   assign reset_pending = half_reset && half_reset_which == read_half;
   assign read_available = ({1'b0, read_word} < written[read_half] || forward_hit) && !reset_pending;
   assign read_closed = closed[read_half] && !reset_pending;
@@ -180,7 +219,7 @@ module rxe_thread_list (
     .raddr ({read_half, read_word}),
     .rdata (rdata),
     .wen   (lw_valid),
-    .waddr ({queue_half[queue_head], queue_index[queue_head]}),
+    .waddr ({lw_half, written[lw_half][4:0]}),
     .wdata (queue_data[queue_head]),
     .wmask ('1)
   );
