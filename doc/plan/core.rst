@@ -262,9 +262,14 @@ Packing and the list write
 
 DP takes up to four entries a cycle from the head of the survivor queue, up to
 and including a close marker, and checks every marked live entry among them
-in the same cycle. A close marker that directly follows four survivors is taken
-with them as a fifth entry, so a list of 4k threads spends no cycle of DP on
-its marker alone. A marked live entry is dropped when its ``{pc, ptr}`` pair
+in the same cycle. When none of them is marked it takes up to eight, as many
+as fill two words with the entries of the tail word. A close marker that
+directly follows the survivors taken is taken with them as a fifth or later
+entry, a ninth included, when the words it flushes are no more than two, so
+a list of 4k threads spends no cycle of DP on its marker alone. Slot s of the
+24 lies in column s mod 8 and row s / 8, so the eight heads hold one slot of
+each column. Each column reads its head slot by a row register of its own,
+and the first head's column turns the eight columns into head order. A marked live entry is dropped when its ``{pc, ptr}`` pair
 is held by any of the following:
 
 - the live pairs of the list, a 128-entry table that holds the pair of every
@@ -296,8 +301,8 @@ cycle without a hold: a bitmap over ``{pc, ptr}`` needs 24,576 flip-flops,
 one indexed by the pointer needs a set of addresses for each pointer, and a
 hashed table is exact only if it holds DP on a collision.
 
-The kept survivors are appended to the tail word register. A whole word goes
-to the packed-word queue with its index, and the partly filled tail stays in
+The kept survivors are appended to the tail word register. Whole words, two at
+most a cycle, go to the packed-word queue, and the partly filled tail stays in
 the register until the close marker flushes it. A list that would hold more
 than 128 threads ends the window as *list limit* (8'h07). At the close marker DP
 reports the list's thread and word counts, clears the live pairs and the
@@ -305,7 +310,8 @@ pending pairs, and turns to the other half.
 
 LW writes one word a cycle from the packed-word queue. The thread list counts
 the words written to each half and records the word count when the list
-closes. The counts of the half that a step builds are cleared in the cycle
+closes. A half's words are written in order from its clear, so its count is
+the index of the next word, and the queue holds no index. The counts of the half that a step builds are cleared in the cycle
 after the step starts in LR, which is before its first word can be written.
 Until the clear has landed, LR sees that half as empty and not closed, so a
 step that starts in the very next cycle waits for its own list.
@@ -340,28 +346,27 @@ survivor queue     24        EP places a chunk in one cycle only when its
                              remaining survivors plus any close marker fit
                              the free entries, those that DP takes in the
                              same cycle included, and places the part before
-                             the cut otherwise. DP drains 4 a cycle. When
-                             every survivor of a list comes from its first
-                             words, a list of 24 threads is pushed in two
-                             cycles (16 and 8, or 12 and 12) behind the last
-                             entries of the list before, which takes 20
-                             entries, and a list of 30 (20 and 10) would
-                             take 26. 24 entries hold a whole chunk of 24
-                             positions in an empty queue and cost the list of
-                             30 one cycle in eight
-packed-word queue  4 words   DP writes at most 2 words a cycle (a whole word
-                             and the flushed tail at a close) and takes
+                             the cut otherwise. DP drains up to 8 a cycle, 4
+                             when an entry is marked. 24 entries hold a whole
+                             chunk of 24 positions in an empty queue
+packed-word queue  12 words  DP writes at most 2 words a cycle and takes
                              entries only when 2 places are free, LW drains
-                             one a cycle
+                             one a cycle. When the first half of a list of T
+                             threads makes every survivor, DP packs them
+                             over T / 8 cycles while LW writes T / 8 words,
+                             so T / 8 words wait in the middle of the step.
+                             Lists without saves hold at most 96 threads, 12
+                             words, and the survivor queue holds 6 words
+                             more for bursts of closure entries
 live pairs         128       one per thread of a list at most
 pending pairs      4         the marked entries that DP keeps in one cycle
 =================  ========  =================================================
 
-The depth does not raise DP's rate: the survivors of a list that forks from 64
-into 128 threads need 32 cycles of DP whatever the depth. It lets the lanes
-pass the survivors of a list's first words while DP takes those of the list
-before, because DP's rate of four entries a cycle is the cost formula's rate
-of four threads a cycle only when DP never waits.
+LW's rate of one word a cycle is the cost formula's rate of four threads a
+cycle, so a list's survivors are written no faster than its threads are read.
+The packed-word queue lets DP pack the survivors of a list's first words as
+fast as the lanes make them, and LW writes them while the lanes pass the rest
+of the list. Marked entries still go through DP four a cycle.
 
 Holds
 ~~~~~
@@ -419,9 +424,9 @@ A step cut off this way ends without waiting for its own list to close, so the
 last words and the close marker of that list can still be on their way to LW.
 The next byte step builds the same half and is held in LR until that half has
 received them. The thread list flags each half from its clear to its close
-marker, and the sequencer sees the flag a cycle late, by which time the words
-queued at the close (two at most) have been written. A step that read its whole
-list is never held by the flag.
+marker and while words of it wait in the packed-word queue, counted after the
+cycle's write, and the sequencer sees the flag a cycle late. A step that read
+its whole list is never held by the flag.
 
 Window end
 ~~~~~~~~~~
@@ -473,10 +478,12 @@ them from registered counts and DP's take of the cycle, and also fixes the
 bank and pointer of every copy, so only the survivor ranks, from a tree of
 pair sums, and the slot compares of the survivor queue follow the dedup. No
 two survivors share a rank, so each slot ORs the entries it selects. In DP
-each head position reads its entry (24-to-1) through a slot register of its
-own, which keeps the wrap of the 24 slots off the path. The heads feed the
-four live-pair queries over 128 entries, the take and close logic, the packing
-into the tail word and the packed-word queue, which is the longest path of DP.
+each column of the survivor queue reads its head slot (3-to-1) by a row
+register of its own, and an 8-to-1 turn puts the columns in head order, which
+keeps the wrap of the 24 slots off the path. The first four heads
+feed the four live-pair queries over 128 entries, and all eight feed the take
+and close logic, the packing into two words and the packed-word queue, which
+is the longest path of DP.
 The live-pair writes and the reference marks end in registers of their own.
 
 The capture reads and the tests sit in IF and EX. The read of IF is the one
@@ -506,7 +513,7 @@ compare with the earlier positions is an OR of up to 23 compares, and the
 survivor ranks and the cut come from trees one level deeper; the survivor
 queue's slots each select from 24 positions by rank. Neither the dedup test
 with the slot packing of DP nor the six stages from list read to next-list
-write change: DP still takes and checks four entries a cycle, and a thread's
+write change: DP still checks four entries a cycle, and a thread's
 step still takes at most six cycles, one in each stage.
 
 Placement at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, a 5%

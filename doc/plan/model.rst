@@ -216,14 +216,17 @@ backreference file and ``fanout_timed``. Further cycles come from:
   lanes after it wait;
 - a closure walked for an empty backreference group, which adds about three
   cycles for each entry walked while EP waits;
-- a list whose survivors all come from its first words, when they are more
-  than the survivor queue of 24 entries holds while DP takes four a cycle;
+- a list at backreference-live addresses whose threads have more than one
+  successor, since EP passes every live candidate on and DP checks four
+  marked entries a cycle, so a forking list of T live threads costs about
+  T / 2 cycles;
 - a step that a ``MATCH`` ends before its list is read, after which the next
   byte step waits until the list half it builds is complete.
 
-In ``fanout_timed``, lists of 30 threads with five successors each take 9
-cycles for their cost of 8, lists of 24 threads with two to four successors
-keep to the formula, and the file takes 1.0425 times its cost.
+In ``fanout_timed``, the windows of 30 threads with five successors take up to
+1.012 times their cost, those of 24 threads with two to four successors
+1.001, the forking lists of 48 to 94 threads whose first half makes every
+survivor 1.011 to 1.022, and the file takes 1.0118 times its cost.
 
 Vector files
 ~~~~~~~~~~~~
