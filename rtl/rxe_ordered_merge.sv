@@ -1171,7 +1171,7 @@ module rxe_ordered_merge
   logic [14:0] pending [4];
   logic [3:0]  pending_valid;
   logic [7:0]  list_count;
-  logic [4:0]  words_done;
+  logic [5:0]  words_done;
   logic [1:0]  tail_count;
   logic [15:0] tail [3];
   logic        dp_half;
@@ -1326,7 +1326,7 @@ module rxe_ordered_merge
 
   assign close = close_now;
   assign close_half = dp_half;
-  assign close_total = 6'(words_done) + 6'(whole) + 6'(second) + 6'(flush_tail);
+  assign close_total = words_done + 6'(whole) + 6'(second) + 6'(flush_tail);
   assign close_count = list_count_new;
 
   always_ff @(posedge clk) begin
@@ -1342,7 +1342,7 @@ module rxe_ordered_merge
       dp_half <= !dp_half;
     end else begin
       list_count <= list_count_new;
-      words_done <= words_done + 5'(whole) + 5'(second);
+      words_done <= words_done + 6'(whole) + 6'(second);
       tail_count <= rest_count;
     end
   end

@@ -164,7 +164,7 @@ module rxe_sequencer
   logic        step_started;
   logic        step_killed;
   logic        step_last_issued;
-  logic [4:0]  step_word;
+  logic [5:0]  step_word;
   logic        steps_over;
 
   // the byte of the next step is taken ahead, so the reader never waits on EX
@@ -321,19 +321,19 @@ module rxe_sequencer
       end
 
       if (step_start || step_started) begin
-        if (step_kind == KIND_SEED || step_killed || (list_read_closed && 6'(step_word) == list_read_total)) begin
+        if (step_kind == KIND_SEED || step_killed || (list_read_closed && step_word == list_read_total)) begin
           if (!step_last_issued) begin
             lr_issue = 1'b1;
             lr_next.valid = 1'b1;
             lr_next.term = 1'b1;
           end
           step_end = 1'b1;
-        end else if (list_read_available) begin
+        end else if (list_read_available && !step_word[5]) begin
           lr_issue = 1'b1;
           list_read = 1'b1;
           lr_next.valid = 1'b1;
           lr_next.has_read = 1'b1;
-          lr_next.term = list_read_closed && 6'(step_word) + 6'd1 == list_read_total;
+          lr_next.term = list_read_closed && step_word + 6'd1 == list_read_total;
           step_end = lr_next.term;
         end
       end
@@ -369,7 +369,7 @@ module rxe_sequencer
   end
 
   assign list_read_half = step_index[0] ^ (step_kind == KIND_SEED);
-  assign list_read_word = step_word;
+  assign list_read_word = step_word[4:0];
   // the half that a new step builds is reset a cycle late, which is safe because
   // its first word is written four cycles after the step starts at the earliest and
   // the thread list hides the half from reads until the reset lands
@@ -402,7 +402,7 @@ module rxe_sequencer
         step_killed <= 1'b1;
       end
       if (list_read) begin
-        step_word <= step_word + 5'd1;
+        step_word <= step_word + 6'd1;
       end
       if (lr_issue && lr_next.term) begin
         step_last_issued <= 1'b1;
