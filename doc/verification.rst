@@ -157,9 +157,12 @@ Run                 Vectors          Purpose                                Find
                                      on every byte, each closed by a tail
                                      word right behind a whole word.
                                      Steps after a short step or one that
-                                     a ``MATCH`` ended, and entries at a
-                                     ``BACKREF`` already passed (see Step
-                                     ends, full banks and fan-out).
+                                     a ``MATCH`` ended, entries at a
+                                     ``BACKREF`` already passed, and lists
+                                     of exactly 128 threads whose close
+                                     marker reaches DP after their 32nd
+                                     word (see Step ends, full banks and
+                                     fan-out).
 ``backref``         backref,         Backreferences, with the history       R3, R4
                     backref_timed    boundary at 128 and 129 bytes. Every
                                      history byte is read by a compare
@@ -957,9 +960,10 @@ file without windows (``tests/test_cycle_causes.py``).
 Step ends, full banks and fan-out
 ---------------------------------
 
-Five files hold the cases of a step that follows a short step or one that a
+Six files hold the cases of a step that follows a short step or one that a
 ``MATCH`` ended, of lists that hold every capture vector, of an entry at a
-``BACKREF`` already passed, and of threads with several successors. Their
+``BACKREF`` already passed, of threads with several successors, and of lists
+of exactly 128 threads whose close marker comes late. Their
 builders check the cases named below against the model, and
 ``tests/test_model.py`` checks that the files are current.
 
@@ -1010,6 +1014,12 @@ File                Run       Windows  Content
                                        80 and 94 over 300 bytes each: the first
                                        half of every full list makes all its
                                        survivors (K = 62,491).
+``list_full``       directed  48       Lists of exactly 128 threads whose close marker
+                                       reaches DP after their 32nd word, at six
+                                       payload paces (back to back, one byte a beat
+                                       30 or 60 beats apart, and 8-, 4- and 2-byte
+                                       beats between quiet beats). Every window ends
+                                       *match*.
 ==================  ========  =======  ===============================================
 
 The model counts the vectors of both lists but not the bank that a copy
@@ -1028,9 +1038,9 @@ window after its short one, and each forking program writes only the words
 and rule entries that differ from the program before. The writes then weigh
 about 1% of K.
 
-Every file fails on the RTL of release 1.5 (7af9077), in the sign-off's run
-of lock, design and bench with these files and in each file's run alone with
-the same bench:
+The first four files fail on the RTL of release 1.5 (7af9077), in the
+sign-off's run of lock, design and bench with these files and in each file's
+run alone with the same bench:
 
 ==================  ===================================================================
 File                Result on the RTL of release 1.5
@@ -1044,33 +1054,41 @@ File                Result on the RTL of release 1.5
                     tag 000004 (127 bytes)
 ``passed_backref``  8 of 36 results differ, the first tag 000001 *match* for
                     *no match*
-``fanout_timed``    78,062 cycles against the bound of 60,289, fanout ratio 1.9760,
-                    with 20,904, 13,053, 14,508 and 20,303 cycles for the long
-                    windows of 5, 2, 3 and 4 entries (2.37, 1.50, 1.67 and 2.33
-                    times their cost)
 ==================  ===================================================================
 
-With the step ends, the allocation wait and the walker mended and the
-survivor queue still of 16 entries, the first four files pass, and the 127-byte
-windows of ``full_banks`` end *unverified* after the capture unit's time-out.
-``fanout_timed`` took 53,078 cycles there, within the throughput bound, but its
-fanout ratio of 1.3435 failed the ``fanout`` run. Its long windows of 5, 2, 3
-and 4 entries took 13,212, 10,160, 11,612 and 11,612 cycles (1.50, 1.17, 1.33
-and 1.33 times their cost), because the survivor queue of 16 entries held EX.
+The other two fail on the RTL of release 1.7 (9928b01), in the sign-off's run
+of design and bench and in each file's run alone:
 
-With the survivor queue of 24 entries, the close marker taken as DP's fifth
-entry, the room that counts DP's takes of the cycle and the premark against
-the chunk in EP (Engine core, Queues), the file takes 41,186 cycles,
-a fanout ratio of 1.0425, and the ``fanout`` run passes:
+==================  ===================================================================
+File                Result on the RTL of release 1.7
+==================  ===================================================================
+``fanout_timed``    69,369 cycles within the bound of 95,104, but a fanout ratio of
+                    1.1101: the windows of five successors take 1.13 to 1.14 times
+                    their cost, and the forking lists of 48, 64, 80 and 94 threads
+                    1.11, 1.20, 1.26 and 1.30 times
+``list_full``       5 of 48 results differ, tags 000014 to 000018, *no match* for
+                    *match*
+==================  ===================================================================
 
-==================  ==========  ==========  ==========
-Long window         Cost        Cycles      Cycles/cost
-==================  ==========  ==========  ==========
-5 entries           8,805       9,915       1.126
-2 entries           8,706       8,712       1.001
-3 entries           8,706       8,714       1.001
-4 entries           8,706       8,714       1.001
-==================  ==========  ==========  ==========
+With DP's take of eight unmarked entries and the packed-word queue of 12
+words (Engine core, Packing and the list write), ``fanout_timed`` takes 63,231
+cycles, a fanout ratio of 1.0118, and the ``fanout`` run passes:
 
-A list of 30 threads pushes 20 and then 10 survivors in its first two cycles,
-which a queue of 24 entries holds only with one cycle of EX held in each step.
+=======================  ==========  ==========  ===========
+Window                   Cost        Cycles      Cycles/cost
+=======================  ==========  ==========  ===========
+5 entries, 120 bytes     965         977         1.012
+5 entries, 1,100 bytes   8,805       8,814       1.001
+5 entries, 200 bytes     1,605       1,614       1.006
+2 entries, 1,450 bytes   8,706       8,712       1.001
+3 entries, 1,450 bytes   8,706       8,714       1.001
+4 entries, 1,450 bytes   8,706       8,714       1.001
+forking, 48 threads      3,578       3,658       1.022
+forking, 64 threads      4,758       4,809       1.011
+forking, 80 threads      5,934       5,999       1.011
+forking, 94 threads      7,110       7,187       1.011
+=======================  ==========  ==========  ===========
+
+The cycles of each window count from the result before, so they include the
+configuration written ahead of it. With the word count of DP and of the step
+widened to six bits, ``list_full`` passes at seeds 1 to 5.

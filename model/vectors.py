@@ -6,8 +6,8 @@ from pathlib import Path
 from model.engine import Beat, Engine, Packet, Result, cost_sum, largest_cost, make_packet
 from model.generate import PatternMaker, fitting_rule, likely_text, random_text
 from model.isa import (
-    ANY, BACKREF, BACKREF_SLOT, EPSILON_BASE, FAIL, LIST_LIMITED, MATCH, MATCH_END, MATCHED, NO_MATCH, NRANGE,
-    PROGRAM_WORDS, RANGE, SLOTS, UNSET, UNVERIFIED, ClosureEntry, Instruction, RuleEntry,
+    ANY, BACKREF, BACKREF_SLOT, EPSILON_BASE, FAIL, LIST_LIMIT, LIST_LIMITED, MATCH, MATCH_END, MATCHED, NO_MATCH,
+    NRANGE, PROGRAM_WORDS, RANGE, SLOTS, UNSET, UNVERIFIED, ClosureEntry, Instruction, RuleEntry,
     candidate_descriptor, program_descriptor, rule_descriptor,
 )
 from model.loader import Image, LoadError, load
@@ -2842,6 +2842,132 @@ def fanout_timed():
         assert costs[9:] == [3578, 4758, 5934, 7110], costs
     return vectors, check
 
+
+# lists of exactly 128 threads
+
+class FullList:
+    # Addresses are taken in order from the live tree's root at 0, so node i forks to 2i + 1 and 2i + 2, and each
+    # leaf holds the four vectors of the root's entries.
+    def __init__(self, leaves, doubled=0):
+        self.words, self.closure, self.finish = small_program()
+        for node in range(leaves - 1):
+            self.put(node, Instruction(ANY, 0, 0, 2 * node + 1, 2 * node + 2, True, live=True))
+        self.used = 2 * leaves - 1
+        for leaf in range(leaves - 1, self.used):
+            self.put(leaf, Instruction(ANY, 0, 0, leaf, leaf, leaf >= self.used - doubled, live=True))
+        self.roots = [ClosureEntry(0, 1 << (8 + index)) for index in range(4)]
+
+    def put(self, address, instruction):
+        self.words[address] = instruction.encode()
+
+    def take(self):
+        self.used += 1
+        return self.used - 1
+
+    def loop(self, opcode=ANY, byte=0, twice=False):
+        address = self.take()
+        self.put(address, Instruction(opcode, byte, byte, address, address if twice else 0, twice, live=twice))
+        return address
+
+    def watcher(self, byte, target, save=False, stop=False):
+        loop, test = self.take(), self.take()
+        self.put(test, Instruction(RANGE, byte, byte, target, slot=0, save=save))
+        body = self.closure(ClosureEntry(loop), ClosureEntry(test))
+        self.put(loop, Instruction(NRANGE, byte, byte, body) if stop else Instruction(ANY, 0, 0, body))
+        return loop
+
+    def match_watcher(self):
+        match = self.take()
+        self.put(match, Instruction(MATCH))
+        return self.watcher(ord("z"), match, save=True, stop=True)
+
+
+def full_list_image(leaves, plain_last=0, doubled=0, doublers=0):
+    program = FullList(leaves, doubled)
+    seeds = program.roots + [ClosureEntry(program.match_watcher())]
+    if plain_last:
+        spawned = [program.loop(NRANGE, ord("k")) for _ in range(plain_last)]
+        seeds.append(ClosureEntry(program.watcher(ord("k"), program.closure(*map(ClosureEntry, spawned)))))
+    # plain loops up to the limit
+    fill = LIST_LIMIT - 4 * leaves - 2 - (2 if plain_last else 0) - plain_last - doublers
+    seeds += [ClosureEntry(program.loop()) for _ in range(fill)]
+    seeds += [ClosureEntry(program.loop(NRANGE, ord("k"))) for _ in range(plain_last)]
+    seeds += [ClosureEntry(program.loop(twice=True)) for _ in range(doublers)]
+    return program.finish({0: RuleEntry(program.closure(*seeds), True)}, program.used)
+
+
+def full_restart_image(leaves):
+    program = FullList(leaves)
+    loop, seed = program.take(), program.take()
+    program.put(seed, Instruction(RANGE, ord("q"), ord("q"), program.closure(*program.roots)))
+    fills = [program.loop() for _ in range(LIST_LIMIT - 4 * leaves - 4)]
+    watch = program.match_watcher()
+    program.put(loop, Instruction(ANY, 0, 0, program.closure(
+        ClosureEntry(loop), ClosureEntry(seed), ClosureEntry(watch), *map(ClosureEntry, fills))))
+    return program.finish({0: RuleEntry(program.closure(ClosureEntry(loop)), False)}, program.used)
+
+
+def burst_keeps(size, quiet):
+    while True:
+        yield (1 << size) - 1
+        yield from [0] * quiet
+
+
+FULL_LIST_PACES = (("back to back", 0, None),
+                   ("one byte a beat, 60 beats apart", 60, None),
+                   ("one byte a beat, 30 beats apart", 30, None),
+                   ("8-byte beats, 300 quiet beats between", 0, (8, 300)),
+                   ("4-byte beats, 150 quiet beats between", 0, (4, 150)),
+                   ("2-byte beats, 70 quiet beats between", 0, (2, 70)))
+
+
+def list_full():
+    vectors = VectorFile("list_full", "lists of exactly 128 threads whose close marker reaches DP after their 32nd "
+                                      "word, at six paces of the payload")
+
+    def windows(data, note):
+        for pace, spread, burst in FULL_LIST_PACES:
+            keeps = burst_keeps(*burst) if burst else None
+            vectors.window(0, data, note=f"{note}, {pace}", keeps=keeps, spread=spread)
+
+    fill = b"a"
+    vectors.comment("first configuration: 30 live leaves of four vectors each, a watcher pair for 'z' and six plain")
+    vectors.comment("loops make lists of 128 threads from the sixth on, and each step reads a list that DP may not")
+    vectors.comment("have closed yet")
+    vectors.configure({0: "128 threads, steady"}, image=full_list_image(30))
+    windows(fill * 14 + b"z" + fill * 2, "steady lists, match on the 'z'")
+
+    vectors.comment("second configuration: the list's last word holds four plain loops that die on 'k', and a watcher")
+    vectors.comment("earlier in the list adds four loops on 'k', so the step on 'k' packs its 32nd word before its")
+    vectors.comment("last slot")
+    vectors.configure({0: "128 threads, last word dies on k"}, image=full_list_image(29, plain_last=4))
+    windows(fill * 8 + b"k" + fill * 3 + b"z" + fill, "k at 8, match on the 'z'")
+    windows(fill * 8 + b"kz" + fill, "k at 8, z right after")
+
+    for doublers, loops in ((1, "one live loop that steps to itself"), (2, "two live loops that step to themselves"),
+                            (3, "three live loops that step to themselves")):
+        vectors.comment(f"the list ends in {loops} twice, and DP drops the second copies after the 128th thread")
+        image = full_list_image(30, doublers=doublers)
+        vectors.configure({0: f"128 threads, {doublers} doubled last"}, image=image)
+        windows(fill * 10 + b"z" + fill * 2, f"{doublers} doubled last, match on the 'z'")
+
+    vectors.comment("the last five leaves step to themselves twice, so DP takes their duplicates among the tree's pairs")
+    vectors.configure({0: "128 threads, 5 leaves doubled"}, image=full_list_image(30, doubled=5))
+    windows(fill * 10 + b"z" + fill * 2, "5 doubled leaves, match on the 'z'")
+
+    vectors.comment("unanchored: the restart names a loop that is already in the list, and as that copy is dropped")
+    vectors.comment("the terminator adds only the close marker")
+    vectors.configure({0: "128 threads, dropped restart"}, image=full_restart_image(30))
+    windows(b"aq" + fill * 10 + b"z" + fill * 2, "q at 1, match on the 'z'")
+
+    def check(results):
+        assert len(results) == 8 * len(FULL_LIST_PACES)
+        for result in results:
+            assert result.status == MATCHED, (hex(result.tag), result.status)
+            assert max(result.list_sizes) == LIST_LIMIT, (hex(result.tag), result.list_sizes)
+    return vectors, check
+
+
 BUILDERS = {
     "directed": directed,
     "workload": workload,
@@ -2869,6 +2995,7 @@ BUILDERS = {
     "full_banks": full_banks,
     "passed_backref": passed_backref,
     "fanout_timed": fanout_timed,
+    "list_full": list_full,
 }
 
 
