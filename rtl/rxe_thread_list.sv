@@ -110,15 +110,13 @@ module rxe_thread_list (
     assign queue_data[slot] = data;
   end
 
-  // words of each half still queued
+  // words of each half still queued, and what is left after LW's write of the cycle
   logic [SLOT_BITS:0] queued [2];
-  logic [SLOT_BITS:0] queued_next [2];
+  logic [SLOT_BITS:0] queued_left [2];
 
   always_comb begin
     for (int half = 0; half < 2; half++) begin
-      queued_next[half] = queued[half] + (SLOT_BITS + 1)'(word_valid[0] && word_half[0] == 1'(half))
-          + (SLOT_BITS + 1)'(word_valid[1] && word_half[1] == 1'(half))
-          - (SLOT_BITS + 1)'(lw_valid && lw_half == 1'(half));
+      queued_left[half] = queued[half] - (SLOT_BITS + 1)'(lw_valid && lw_half == 1'(half));
     end
   end
 
@@ -127,7 +125,8 @@ module rxe_thread_list (
       if (rst || flush) begin
         queued[half] <= '0;
       end else begin
-        queued[half] <= queued_next[half];
+        queued[half] <= queued_left[half] + (SLOT_BITS + 1)'(word_valid[0] && word_half[0] == 1'(half))
+            + (SLOT_BITS + 1)'(word_valid[1] && word_half[1] == 1'(half));
       end
     end
   end
@@ -171,8 +170,9 @@ module rxe_thread_list (
 
   // build interlock
   // a half is busy from its clear until its close marker and while words of it are queued. The
-  // queued words count after this cycle's write, so a step whose last word is written as it is
-  // read does not wait, and the clear of a step that waited lands after the last word.
+  // queued words count after LW's write of the cycle, so a step whose last word is written as it
+  // is read does not wait. DP's words of the cycle go to a half that is still building, so the
+  // flag leaves them out and stays off DP's paths.
   logic building [2];
 
   always_ff @(posedge clk) begin
@@ -192,7 +192,7 @@ module rxe_thread_list (
       if (rst || flush) begin
         half_busy[half] <= 1'b0;
       end else begin
-        half_busy[half] <= building[half] || queued_next[half] != '0;
+        half_busy[half] <= building[half] || queued_left[half] != '0;
       end
     end
   end
