@@ -60,7 +60,7 @@ sequencer             1             8        window fields, status, bytes
                                              index, IF and EX slots, match
                                              pointer
 step lanes            0             4        closure registers, one gate a lane
-thread list           0             5        four word-queue entries, list
+thread list           0             13       twelve word-queue entries, list
                                              totals and closed flags
 ordered merge         161           11       closure lengths, CAM valid bits
                                              and count, tail words, walk entry,
@@ -76,7 +76,7 @@ result formatter      0             3        output register, skid buffer,
                                              pending request
 ====================  ============  =======  =================================
 
-Release 1.4 had 366. Release 1.5 has 371 gates. The lanes of five
+Release 1.4 had 366 and release 1.5 371. Release 1.8 has 379 gates. The lanes of five
 candidates a cycle made the chunk's candidates 768 flip-flops on the free
 clock with a hold multiplexer, and the next list's bitmap went to a hold share
 of 59% (register-bank table of the first routed layout, run r15a). The
@@ -93,8 +93,9 @@ Registers left ungated
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Each register below is 8 bits or more and holds in at least half of the
-workload's cycles (the register-bank table of release 1.3, and of release 1.6
-for the merge's ``premarked``, ``queue_head`` and ``list_count``), and stands
+workload's cycles (the register-bank table of release 1.3, of release 1.6
+for the merge's ``premarked`` and ``list_count``, and of release 1.8 for the
+merge's ``head_row`` and the thread list's ``queued``), and stands
 without a gate for the reason given. A gate costs one ``ICGx1`` clock pin and its latch,
 about the clock power of three flip-flops, so a group of 2 or 3 bits under its
 own condition would lose power behind a gate of its own.
@@ -125,8 +126,9 @@ Register                                Bits   Hold %  Reason
                                                        at SS in the sign-off of run r16b,
                                                        so an enable about 70 ps
                                                        ahead of them would be near -38 ps
-``u_merge.queue_head``                  25     51.1    DP's five slot registers, which move
-``u_merge.list_count``                  8      54.0    with each of DP's takes; the enable
+``u_merge.head_row``                    16     51.2    the survivor queue's row registers,
+``u_merge.list_count``                  8      54.0    which move with each of DP's takes,
+                                                       and the list's count; the enable
                                                        would be the take itself, decided after
                                                        the head read and the live-pair check,
                                                        which end the merge's latest paths at
@@ -134,6 +136,11 @@ Register                                Bits   Hold %  Reason
                                                        throughput"), and the gate would save
                                                        at most half of their 0.03 mW of clock
                                                        pins
+``u_list.queued``                       10     56.6    the words of each half in the
+                                                       packed-word queue, which change with
+                                                       DP's words and LW's writes; the enable
+                                                       would be DP's word valid at the end of
+                                                       its longest path
 ======================================  =====  ======  ========================================
 
 Enable timing
