@@ -234,3 +234,16 @@ the same-index form, so the form no longer decides the ceiling. The released
 RTL laid out with the better setup after the global route (+29.2 ps against
 +6.3 ps, runs r16q and r16p in the release record 1.7), and release 1.7
 keeps it.
+
+Forking lists
+-------------
+
+Forking lists whose first half makes every survivor (instruction i to 2i and
+2i + 1 modulo T, for T of 48 to 94) still took 1.11 to 1.30 times their cost
+on release 1.7's RTL, and the lists of 30 threads 9 cycles for 8: the first
+half made survivors faster than DP took them, and DP waited while the second
+half made duplicates. LW's word a cycle is the formula's rate, so only a
+backlog of about T / 2 entries lets the lanes pass the second half while the
+first half's survivors are written. Release 1.8 lets DP take eight unmarked
+entries a cycle into a packed-word queue of 12 words, and the file, with
+those lists added, takes 1.0118 times its cost (release record 1.8).

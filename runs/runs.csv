@@ -54,3 +54,6 @@ r16t,98635,278.100x173.880,0.216 at 2.7 um,4.545,points every 2 um under a 16 um
 r16u,98635,278.100x173.880,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,,,,24.5,,,,not run,release_1_7.rst,leakage (from r16t's placement); flow figures only,12.0,,,16800.8
 r16v,98635,278.100x173.880,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,,,,23.3,,,,not run,release_1_7.rst,leakage (from r16t's placement); flow figures only,12.0,,,16758.9
 r16w,98635,278.100x173.880,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,58.091,,,30.3,,,,not run,release_1_7.rst,finish (from r16t's placement); sign-off size slack power only,7.0,,,16523.7
+r18a,99260,278.100x173.880,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,,,,24.5,,,,not run,release_1_8.rst,leakage; flow figures only,12.0,,,16948.9
+r18b,100300,278.100x173.880,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,,,,-41.9,,,,not run,release_1_8.rst,eco (stopped); flow figures only,11.9,,,16743.3
+r18c,99581,278.100x173.880,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,58.151,1.65,1.45,31.8,201.8,0.0,1547-1548,equivalent (sign-off equiv),release_1_8.rst,final (GDS); whole sign-off in a clean checkout of 6088e4e,7.8,0,0,16526.6
