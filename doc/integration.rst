@@ -7,19 +7,23 @@ must provide and what it receives. Formats and behaviour at the ports are in
 the interface manual (Pohutukawa-RXE interface), and the inside of the block
 is in the specification (Pohutukawa-RXE specification).
 
-Release 1.7
+Release 1.8
 -----------
 
-Release 1.7 is release 1.6's RTL laid out again with other settings of
-synthesis and of the layout's repair. Nothing changes in the ports' names,
-widths, protocols, ordering or results, nor in the supplies, clocks,
-budgets, the die (282.420 x 178.200 um) and the pins' edges and layers
-(Pohutukawa-RXE interface); the pins move along their edges. The chip must
-take release 1.7's abstract, GDS, chain file (eight chains of 1,483
-flip-flops) and timing views (release record 1.7). Each port's buffer now
-stands at its pin, so the views no longer lump a wire into ``res_ready``'s
-pin load, and their read-back passes. The block's own power on the workload
-at SS is 8.283 mW (8.552 mW in release 1.6).
+Release 1.8 mends the cost of lists whose first words make every survivor
+and a fault that dropped a list of exactly 128 threads whose close came
+late (release record 1.8). Nothing changes in the ports' names, widths,
+protocols, ordering or results, nor in the supplies, clocks, budgets, the die
+(282.420 x 178.200 um) and the pins' edges and layers (Pohutukawa-RXE
+interface); the pins move along their edges. Results differ from release
+1.7's only in windows that met the fault, which now end as the interface
+defines. The chip must take release 1.8's abstract, GDS, chain file (eight
+chains of 1,547 and 1,548 flip-flops) and timing views. The block's own
+power on the workload at SS is 8.339 mW (8.283 mW in release 1.7).
+
+Release 1.7 was release 1.6's RTL laid out again with other settings of
+synthesis and of the layout's repair; each port's buffer has stood at its pin
+since then, so the views lump no wire into ``res_ready``'s pin load.
 
 Release 1.6 mended faults of release 1.5's RTL and grew the die from
 277.074 x 174.960 um to 282.420 x 178.200 um. The interface states when the
@@ -110,35 +114,36 @@ of release 1.5 all 36 comparisons came within 0.50 ps above and 0.53 ps below
 the sign-off; on the views of release 1.6 the check failed at ``res_ready``,
 whose first cell stood 82 um inside the block, a wire that the views took as
 a pin load of 21 fF (release record 1.6, Hand-off). On the views of release
-1.7, whose port buffers stand at their pins, all 36 come within 0.57 ps above
-and 0.39 ps below the sign-off (release record 1.7, Hand-off). Release 1.4's own run of the
+1.7, whose port buffers stand at their pins, all 36 came within 0.57 ps above
+and 0.39 ps below the sign-off, and on those of release 1.8 within 0.39 ps
+above and 0.72 ps below (release record 1.8, Hand-off). Release 1.4's own run of the
 check failed on the slow view's ``res_ready`` hold, because it took the
 sign-off's path list, which gives each end point one path and left out that
 port's path to the formatter's ``out_valid``; on release 1.4's views the
 present check passes all 36 (run record "Hand-off read-back"). Each clock's
-root buffer stands at its pin, so the ``clk_core`` pin carries 2.45 fF at the
-slow corner in release 1.7 (2.46 fF in releases 1.6 and 1.5, 2.47 fF in
+root buffer stands at its pin, so the ``clk_core`` pin carries 2.51 fF at the
+slow corner in release 1.8 (2.45 fF in release 1.7, 2.46 fF in releases 1.6 and 1.5, 2.47 fF in
 release 1.4, and 9.00 fF in release 1.1, whose root stood about 58 um of
 wire inside the block).
 
 Outline and pins
 ----------------
 
-The die is 282.420 x 178.200 um (releases 1.6 and 1.7), with the core 2.16 um inside
+The die is 282.420 x 178.200 um (releases 1.6 to 1.8), with the core 2.16 um inside
 it on every side. The block has 500 signal pins and its supply straps.
 Positions below are pin centres in um from the die's lower left corner, read
-from release 1.7's abstract.
+from release 1.8's abstract.
 
 ================================  ======  =====  ===============================
 Pins                              Edge    Layer  Notes
 ================================  ======  =====  ===============================
 ``desc_*``                        west    M4     y 0.78 to 177.42
-``pay_*``                         west    M4     y 22.67 to 51.18
-``res_*``                         east    M4     y 31.79 to 96.11
+``pay_*``                         west    M4     y 22.96 to 51.85
+``res_*``                         east    M4     y 36.11 to 99.95
 ``clk_core``                      south   M5     x 162.78, under the channel
 ``clk_pb``                        south   M5     x 7.16, under the ingress region
-``rst_*``                         south   M5     x 32.56 and 32.65
-``scan_en``, ``scan_out[7:0]``    south   M5     x 96.68 to 122.80
+``rst_*``                         south   M5     x 32.27 and 32.36
+``scan_en``, ``scan_out[7:0]``    south   M5     x 85.45 to 118.86
 ``scan_in[7:0]``                  south   M5     x 0.78 to 281.58
 ``VDD``, ``VSS``                  top     M7     straps over the whole core
 ================================  ======  =====  ===============================
@@ -162,7 +167,7 @@ both, shift     10 ns       driven from their own pins by the tester
 The ``clk_core`` insertion delay is held to 350 ps so that the block lines up
 with the prefilter and the result merger. The chip balances its own tree
 against the insertion delays below, from the clock pin to the registers' and
-macros' clock pins, on the routed layout of release 1.7 (own clock check,
+macros' clock pins, on the routed layout of release 1.8 (own clock check,
 ``make checks-clock``, in the release checkout; the lockup latch counts from
 the falling edge). Each clock's root buffer stands at its pin, so the chip's
 clock driver sees the root buffer's input and the short wire to it (0.9 um on
@@ -172,24 +177,24 @@ clock driver sees the root buffer's input and the short wire to it (0.9 um on
 Clock          Corner    Sinks       Macro   Latest, ps  Earliest    Skew, ps
                                      pins
 =============  ========  ==========  ======  ==========  ==========  =========
-``clk_core``   SS        11,160      10      315.3       263.4       51.9
-``clk_core``   TT        11,160      10      232.7       191.9       40.8
-``clk_core``   FF        11,160      10      185.7       151.9       33.7
-``clk_pb``     SS        737         0       135.3       128.9       6.5
-``clk_pb``     TT        737         0       101.9       94.8        7.1
-``clk_pb``     FF        737         0       83.6        75.3        8.3
+``clk_core``   SS        11,679      10      301.5       266.7       34.8
+``clk_core``   TT        11,679      10      220.4       194.3       26.1
+``clk_core``   FF        11,679      10      175.5       154.0       21.5
+``clk_pb``     SS        737         0       139.4       133.4       6.0
+``clk_pb``     TT        737         0       107.6       99.4        8.2
+``clk_pb``     FF        737         0       89.4        80.3        9.1
 =============  ========  ==========  ======  ==========  ==========  =========
 
-The 371 ``ICGx1_ASAP7_75t_R`` clock gates of the RTL stand in these trees,
+The 379 ``ICGx1_ASAP7_75t_R`` clock gates of the RTL stand in these trees,
 and their sinks count among the table's; the block's tree balances their
-branches against the free ones. In release 1.7 the latest ``clk_core`` sink
-at SS is capture bank 1's clock pin, 39.9 ps after the mean arrival of the
-sinks (the specification allows 50 ps), and it sets both the insertion delay
-of 315.3 ps, within the requirement's 350 ps and over the specification's
-tree target of 300 ps, and the skew over all sinks of 51.9 ps, within the
-requirement's 80 ps (294.0 and 33.8 ps in release 1.6). The skew between
-registers by branch class is 35.3 ps, within the specification's target of
-50 ps (Timing, Clock tree targets). These are the block's own figures and need
+branches against the free ones. In release 1.8 the latest ``clk_core`` sink
+at SS is capture bank 0's clock pin, 23.5 ps after the mean arrival of the
+sinks (the specification allows 50 ps), and it sets the insertion delay of
+301.5 ps, within the requirement's 350 ps and 1.5 ps over the
+specification's tree target of 300 ps; the skew over all sinks is 34.8 ps,
+within the requirement's 80 ps (315.3 and 51.9 ps in release 1.7). The skew
+between registers by branch class is 25.8 ps, within the
+specification's target of 50 ps (Timing, Clock tree targets). These are the block's own figures and need
 nothing from the chip but an allowance for the insertion delay.
 
 Reset sequencing
@@ -237,24 +242,24 @@ with the ``VSS`` lattice offset by 25 um in both directions, and a bump pad 16
 um wide that reaches every M7 strap of its rail beneath it. The ``VDD`` lattice
 starts at (10, 10) um from the die's lower left corner, which puts 24 ``VDD``
 bumps (x 10 to 260, y 10 to 160) and 15 ``VSS`` bumps (x 35 to 235, y 35 to
-135) over the die of releases 1.6 and 1.7, as over the smaller dies before it. The
+135) over the die of releases 1.6 to 1.8, as over the smaller dies before it. The
 sign-off's configuration lists the feed points that they give (630 on ``VDD``
 and 405 on ``VSS``; 544 and 405 on the die of release 1.4, whose top row of
 ``VDD`` pads stood partly past the core). On this assumption the layout of
-release 1.7 drops 1.66% on ``VDD`` and 1.45% on ``VSS`` at SS, against 2.5%,
-as release 1.6 did (1.54% and 1.56% in release 1.4). With one contact point at the centre of each bump instead, the drop read
+release 1.8 drops 1.65% on ``VDD`` and 1.45% on ``VSS`` at SS, against 2.5%
+(1.66% and 1.45% in release 1.7, 1.54% and 1.56% in release 1.4). With one contact point at the centre of each bump instead, the drop read
 4.41% on ``VDD`` and 4.77% on ``VSS`` at placement in run p06c
 (``runs/place_feed.rst``, the frozen RTL in the outline of release 1.0), over
 the 2.5% budget, so the pads must reach the straps as assumed.
 
-On the testbench's workload at SS the block draws 58.1 mW (release 1.7). The
+On the testbench's workload at SS the block draws 58.2 mW (release 1.8). The
 macros take 49.8 mW of it: 27.0 mW are the specification's estimates (2 mW for
 each of the four ``fakeram7_128x64``, 4 mW for each of the four
 ``fakeram7_64x256`` and 3 mW for the ``fakeregfile_64x64``), and 22.8 mW are
-the macros' own Liberty power. The block's own 8.28 mW are 1.66 mW in the
-registers, 1.93 mW in the clock tree and 4.69 mW in the other logic and hold
-buffers (8.55 mW in release 1.6, 8.24 mW in release 1.5, 7.27 mW in release
-1.4, before the wide lanes). Leakage is 1.71 mW, 1.16 mW of it in the macros. After routing, logic cells off the clock
+the macros' own Liberty power. The block's own 8.34 mW are 1.71 mW in the
+registers, 1.94 mW in the clock tree and 4.69 mW in the other logic and hold
+buffers (8.28 mW in release 1.7, 8.55 mW in release 1.6, 8.24 mW in release
+1.5, 7.27 mW in release 1.4, before the wide lanes). Leakage is 1.69 mW. After routing, logic cells off the clock
 nets were moved from the low to the regular threshold voltage as far as a
 25 ps setup guard allowed, and the netlist and views carry the moved cells. The
 macro figures are estimates, since the macros have typical views only.
@@ -266,7 +271,7 @@ the levels.
 Test
 ----
 
-Full scan in eight chains of 1,483 flip-flops (release 1.7),
+Full scan in eight chains of 1,547 and 1,548 flip-flops (release 1.8),
 entered at
 ``scan_in[7:0]`` and leaving at ``scan_out[7:0]``. ``scan_en`` must be held at
 1 during shift and at 0 in functional operation, where the sign-off's two
@@ -282,8 +287,8 @@ inverted output, so every flip-flop inverts the data that it passes on, and
 the chip's pattern generator must allow for it. The file gives the inversion
 at each stage's input, counted from ``scan_in``. In release 1.2, 10,167 of
 the 11,257 links between flip-flops share a leaf buffer, chain 0's ``clk_pb``
-flip-flops are ordered among themselves ahead of the latch. In release 1.7
-the shift mode signed off with +623.9 ps of setup at SS and +7.0 ps of hold at
+flip-flops are ordered among themselves ahead of the latch. In release 1.8
+the shift mode signed off with +662.3 ps of setup at SS and +7.8 ps of hold at
 FF. Every clock gate's test enable is ``scan_en``, so every gated flip-flop
 shifts. The own
 scan check shifts a pattern through every chain of the final netlist in
