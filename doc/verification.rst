@@ -585,18 +585,14 @@ lane passes a saving thread in each word, and each list closes with a tail of
 one thread. The winning thread never saves slot 3, and its neighbours in the
 lanes do, so a copy taken from the wrong thread shows at the result.
 
-The packed-word queue never holds more than two words, so DP's hold (fewer
-than two free places of four) cannot be reached, and these windows fill the
-queue only as far as the pipeline allows. LW drains one word in every cycle
-in which the queue is not empty, and DP adds one word a cycle except at a
-close that flushes a tail right behind a whole word, which adds two. The
-tail is empty at the start of each list, so such a close needs an earlier
-cycle of the same list that adds no word. A count of two therefore comes back
-down to one before the next close can raise it, and three is never reached.
-A copy of the bench that watched the queue saw the directed run close 43
-lists with two words, 29 of them in these windows, each leaving the queue at
-two words, and the count never at three. The timing of the copy writes under
-a hold of DP is therefore not exercised by any run.
+DP writes up to two words a cycle and LW one, so the packed-word queue fills
+when the first half of a list makes every survivor, and DP then waits for two
+free places of twelve (Engine core, Queues). A copy of the bench that watched
+the queue and DP, run with each of the bench's twelve run commands on the RTL
+of release 1.8, saw DP held in 5,321 cycles of the ``fanout`` run, 237 of
+``fork`` and 8 of ``backpressure``, at most 11 words queued, and no copy
+written in a cycle of DP's hold. The timing of the copy writes under a hold
+of DP is therefore not exercised by any run.
 
 Capture reads and the program map
 ---------------------------------
