@@ -52,24 +52,24 @@ words queue of 12, heads read by column    1.0118      97,595             21,162
 
 DP now takes up to eight entries a cycle when none of them is marked for the
 live-pair check, as many as fill two words with the tail word, since only the
-first four heads have a query; a list at live addresses still goes through
-DP four entries a cycle. The backlog waits in the packed-word queue, which
-went from 4 to 12 words, written by parity so that its entries need no
-multiplexer, and holding no index, since LW writes each half's words in order
-from its clear. The queue of 8 words left the list of 94 threads at 1.052
-times its cost. The survivor queue's eight heads are read as one slot of each
-column of eight slots, through a row register per column and a turn by the
-first head's column, in place of a 24-to-1 read per head, which with the
-queue of 12 words took 2,071 cells more. A half now counts as busy while words of it wait in the queue,
-which enforces what release 1.6 relied on (at most two words queued at a
-close).
+first four heads have a query; a list at live addresses still goes through DP
+four entries a cycle. The backlog waits in the packed-word queue, which went
+from 4 to 12 words, written by parity so that its entries need no multiplexer,
+and holding no index, since LW writes each half's words in order from its
+clear. The queue of 8 words left the list of 94 threads at 1.052 times its
+cost. The survivor queue's eight heads are read as one slot of each column of
+eight slots, through a row register per column and a turn by the first head's
+column, in place of a 24-to-1 read per head, which with the queue of 12 words
+took 2,071 cells more. A half now counts as busy while words of it wait in the
+queue, which enforces what release 1.6 relied on (at most two words queued at
+a close).
 
 A probe of 96 threads whose first 36 make every survivor, eight of them
-through closures of four entries, took 1.0454 times its cost with the queue
-of 12 words (1.0448 with 16), and 1.0868 with 10. A probe of forking lists of 48 and
-94 threads at live addresses took 1.98 times its cost on both release 1.7's
-RTL and this one, since EP passes every live candidate on and DP checks four
-marked entries a cycle; the cost model lists it among the further cycles.
+through closures of four entries, took 1.0454 times its cost with the queue of
+12 words (1.0448 with 16), and 1.0868 with 10. A probe of forking lists of 48
+and 94 threads at live addresses took 1.98 times its cost on both release
+1.7's RTL and this one, since EP passes every live candidate on and DP checks
+four marked entries a cycle; the cost model lists it among the further cycles.
 
 Fault of full lists. A probe of lists of exactly 128 threads found that DP's
 5-bit word count wrapped to 0 after 32 words, so a list whose close marker DP
@@ -108,33 +108,33 @@ r18c   88d8285 (99,581 cells),      +47.3 ps   +22.9 (-1.6) ps   +27.1 ps    16,
        seven threads
 =====  ===========================  =========  ================  ==========  ==========
 
-Run r18a met setup but its cells took 16,949 um2 against the guard of
-16,800 um2: its global route read -34.4 ps before repair, on the walker's
-path from ``walk_pos`` to a chunk candidate whose launch clock arrived 61 ps
-after the capture clock, and the repair bought 2.0% of area for it against
-1.4% in release 1.7. Run r18b lost 34.3 ps from the global route to the
-routed layout (+5.7 to -28.6 ps), the loss on the capture banks' read nets
-that release 1.6's runs showed; its first eco round read -161.4 ps after
-rerouting the repaired nets, and the second ended at -41.9 ps on capture
-bank 0's read data (the message of 88d8285 gives the first round's figure as
-the routed layout's). For run r18c the thread list's
-busy flag was taken off DP's word valid (88d8285), after synthesis had named
-the path from DP's head slot to the queued-word count as the latest of the
-design; its routed layout met setup after the first eco round. The threshold
-voltage swaps ended it at +24.5 ps and 12.0 ps of hold at FF. Its placement
-at seven threads was byte for byte that of eight threads, and the clean
-checkout at eight threads rebuilt it byte for byte.
+Run r18a met setup but its cells took 16,949 um2 against the guard of 16,800
+um2: its global route read -34.4 ps before repair, on the walker's path from
+``walk_pos`` to a chunk candidate whose launch clock arrived 61 ps after the
+capture clock, and the repair bought 2.0% of area for it against 1.4% in
+release 1.7. Run r18b lost 34.3 ps from the global route to the routed layout
+(+5.7 to -28.6 ps), the loss on the capture banks' read nets that release
+1.6's runs showed; its first eco round read -161.4 ps after rerouting the
+repaired nets, and the second ended at -41.9 ps on capture bank 0's read data
+(the message of 88d8285 gives the first round's figure as the routed
+layout's). For run r18c the thread list's busy flag was taken off DP's word
+valid (88d8285), after synthesis had named the path from DP's head slot to the
+queued-word count as the latest of the design; its routed layout met setup
+after the first eco round. The threshold voltage swaps ended it at +24.5 ps
+and 12.0 ps of hold at FF. Its placement at seven threads was byte for byte
+that of eight threads, and the clean checkout at eight threads rebuilt it byte
+for byte.
 
 Sign-off from a clean checkout
 ------------------------------
 
 ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6`` ran in a fresh clone of
 6088e4e with an empty build folder and the specification's locked limits
-beside it, with the guards of release 1.7. It took 1 hour 35 minutes on 15 cores,
-shared with the hand-off steps and a CI run in other checkouts: the flow at
-eight threads, whose DEF after the threshold voltage swaps was byte for byte
-run r18c's and whose final DEF was the main checkout's, then the sign-off at
-six checks at a time, and the own checks.
+beside it, with the guards of release 1.7. It took 1 hour 35 minutes on 15
+cores, shared with the hand-off steps and a CI run in other checkouts: the
+flow at eight threads, whose DEF after the threshold voltage swaps was byte
+for byte run r18c's and whose final DEF was the main checkout's, then the
+sign-off at six checks at a time, and the own checks.
 
 .. code-block:: text
 
@@ -209,11 +209,11 @@ The own checks all passed: 713 hold buffers (at most 2,300), four-state runs
 of the RTL and the netlist, eight chains of 1,547 and 1,548 flip-flops with
 the shift simulation through all, no SLVT cell (96,458 RVT and 21,707 LVT of
 118,165), ``clk_core`` insertion 301.5 ps and skew 34.8 ps over all sinks at
-SS (``clk_pb`` 139.4 and 6.0 ps), register skew by branch class 25.8 ps (at most 50),
-the M5 to M7 track table, no shape above M7 in the GDS, the floorplan's nine
-targets (50.9% routed from 47.9% placed) and the gating rule (395 banks, 16
-left ungated by name, 379 gates; ``u_merge.head_row`` holds in 51.2% of the
-cycles and ``u_list.queued`` in 56.6%).
+SS (``clk_pb`` 139.4 and 6.0 ps), register skew by branch class 25.8 ps (at
+most 50), the M5 to M7 track table, no shape above M7 in the GDS, the
+floorplan's nine targets (50.9% routed from 47.9% placed) and the gating rule
+(395 banks, 16 left ungated by name, 379 gates; ``u_merge.head_row`` holds in
+51.2% of the cycles and ``u_list.queued`` in 56.6%).
 
 ``clk_core``'s latest sink at SS is capture bank 0's clock pin, at 301.5 ps,
 23.5 ps after the mean arrival of 278.0 ps; it is within the requirement's
