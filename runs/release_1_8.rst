@@ -248,6 +248,21 @@ CI
 function checks, the flow's checks with the equivalence proof, the early
 sign-off and the floorplan check, 47.9% placed).
 
+Release run
+-----------
+
+``signoff run --release`` ran in the same clean checkout, with its own output
+folder and four checks at a time, in 1 hour 21 minutes, beside the hand-off
+steps and the CI run. It gave SIGNOFF FAIL with 28 checks passed, the lock
+and the record (19 figures) among them: the only failure is the listed die
+area, since a release run admits no open item, as in releases 1.5 and 1.7.
+
+.. code-block:: text
+
+   FAIL  goals        6 of 7 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL rxe_engine (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Open
 ----
 

@@ -52,6 +52,12 @@ Version  Commit   Verdict of the release run      Open items
                   signoff`` gave SIGNOFF OPEN     takes 889 renamed bits as retimed; SRAM views
                                                   typical only; drop assumes 16 um bump pads; views
                                                   func mode only (``release_1_7.rst``)
+1.8      6088e4e  SIGNOFF FAIL, 28 passed, only   die area 50,327 um2 against 44,000 um2; forking
+                  the listed goal failed; the     lists at backreference-live addresses 1.98 times
+                  clean checkout's ``make         the cost formula; ``clk_core`` insertion 301.5 ps
+                  signoff`` gave SIGNOFF OPEN     over the specification's tree target of 300 ps;
+                                                  SRAM views typical only; drop assumes 16 um bump
+                                                  pads; views func mode only (``release_1_8.rst``)
 =======  =======  ==============================  ====================================================
 
 Rebuilds
