@@ -246,7 +246,8 @@ CI
 ``bash .ci/run`` ran in a fresh clone of ef16529 with an empty home folder:
 6 of 6 steps passed in 768 s (model and check tests, ``lint-rtl``, the
 function checks, the flow's checks with the equivalence proof, the early
-sign-off and the floorplan check, 47.9% placed).
+sign-off and the floorplan check, 47.9% placed). On 3a7831c, the commit before
+this line, 6 of 6 passed in 587 s.
 
 Release run
 -----------
