@@ -199,6 +199,8 @@ module rxe_ordered_merge
   logic        ep_valid;
   cand_t       ep_cand [POSITIONS];
   logic [7:0]  ep_lane_ptr [4];
+  logic [7:0]  ep_step_ptr;
+  logic        ep_lane_step_ptr [5];
   logic [3:0]  ep_lane_islot [4];
   logic        ep_emit [5];
   logic [15:0] ep_position;
@@ -645,12 +647,22 @@ module rxe_ordered_merge
 
   // dedup against the next list and within the chunk
   // the gate of the whole cycle enters only at the end, since nothing is placed without it
+  // A position goes by the map when its address is not live, or when it makes no copy and its
+  // pointer is the step's: the map at a live address then holds the pair {address, step's
+  // pointer}, which makes the drop exact. Other live positions pass to DP's live-pair check.
+  // Two positions at one address are both live or both not, so the compares within the chunk
+  // are made for both cases, and the live bit of the position's own address picks one at the end.
   logic [95:0] bitmap;
   logic        place_gate;
   logic [POSITIONS-1:0] eligible;
   logic [POSITIONS-1:0] active;
   logic [POSITIONS-1:0] hit;
   logic [POSITIONS-1:0] is_live;
+  logic [POSITIONS-1:0] step_pair;
+  logic [POSITIONS-1:0] by_map;
+  logic [POSITIONS-1:0] map_hit;
+  logic [POSITIONS-1:0] hit_step;
+  logic [POSITIONS-1:0] dropped;
   logic [POSITIONS-1:0] survive;
   logic [POSITIONS-1:0] premarked;
   logic [POSITIONS-1:0] keepable;
@@ -664,13 +676,21 @@ module rxe_ordered_merge
       eligible[pos] = need[pos] && !blocked[pos];
       active[pos] = place_gate && eligible[pos];
       is_live[pos] = ep_cand[pos].addr < 7'(EPSILON_BASE) && live[ep_cand[pos].addr];
-      hit[pos] = ep_cand[pos].addr < 7'(EPSILON_BASE) && bitmap[ep_cand[pos].addr] && !ep_list_start;
+      step_pair[pos] = ep_lane_step_ptr[pos < RESTART_BASE ? pos / LANE_WIDTH : 4] && !copy_capable[pos];
+      by_map[pos] = !is_live[pos] || step_pair[pos];
+      map_hit[pos] = ep_cand[pos].addr < 7'(EPSILON_BASE) && bitmap[ep_cand[pos].addr] && !ep_list_start;
+      hit[pos] = map_hit[pos];
+      hit_step[pos] = map_hit[pos];
       for (int other = 0; other < pos; other++) begin
         if (need[other] && ep_cand[other].addr == ep_cand[pos].addr) begin
           hit[pos] = 1'b1;
+          if (step_pair[other]) begin
+            hit_step[pos] = 1'b1;
+          end
         end
       end
-      survive[pos] = eligible[pos] && (is_live[pos] || !hit[pos]);
+      dropped[pos] = is_live[pos] ? step_pair[pos] && hit_step[pos] : hit[pos];
+      survive[pos] = eligible[pos] && !dropped[pos];
       keepable[pos] = need[pos] && !premarked[pos];
       copy[pos] = survive[pos] && copy_capable[pos];
     end
@@ -856,7 +876,7 @@ module rxe_ordered_merge
   always_comb begin
     for (int pos = 0; pos < POSITIONS; pos++) begin
       entry_of[pos].close = 1'b0;
-      entry_of[pos].check = is_live[pos] && !copy_capable[pos];
+      entry_of[pos].check = !by_map[pos] && !copy_capable[pos];
       entry_of[pos].pc = ep_cand[pos].addr;
       if (copy_capable[pos]) begin
         entry_of[pos].ptr = {avail_bank[copy_slot[pos]], alloc_index[avail_bank[copy_slot[pos]]]};
@@ -1011,9 +1031,20 @@ module rxe_ordered_merge
     .gated_clk   (chunk_clk)
   );
 
+  // the step's pointer is lane 0's pointer on the step's first chunk; each lane's flag says
+  // whether its pointer is the step's, and the restart positions carry pointer 0
+  logic [7:0] step_ptr_next;
+
+  assign step_ptr_next = load && new_step ? chunk_lane_ptr[0] : ep_step_ptr;
+
   always_ff @(posedge chunk_clk) begin
     ep_lane_ptr <= chunk_lane_ptr;
     ep_lane_islot <= chunk_lane_islot;
+    ep_step_ptr <= step_ptr_next;
+    for (int lane = 0; lane < 4; lane++) begin
+      ep_lane_step_ptr[lane] <= chunk_lane_ptr[lane] == step_ptr_next;
+    end
+    ep_lane_step_ptr[4] <= step_ptr_next == '0;
   end
 
   // step fields
@@ -1095,9 +1126,10 @@ module rxe_ordered_merge
         bitmap <= '0;
       end
       // a placed position that is dropped has its address marked already, or marked by an
-      // earlier position of the chunk, so marking every placed one needs no dedup
+      // earlier position of the chunk, so marking every placed one that goes by the map needs no
+      // dedup
       for (int pos = 0; pos < POSITIONS; pos++) begin
-        if (placed[pos]) begin
+        if (placed[pos] && by_map[pos]) begin
           bitmap[ep_cand[pos].addr] <= 1'b1;
         end
       end
@@ -1107,10 +1139,10 @@ module rxe_ordered_merge
   // premarked positions
   // a position is premarked when its address is not live and is either in the bitmap or needed by
   // the chunk in EP as EP takes the position's chunk, or when a cycle before had the dedup drop it
-  // while no walk could change an earlier position. EP takes a chunk only in a cycle that places
-  // the whole of its own, which marks every needed address, and the bitmap only gains marks
-  // within a step. Such a position is therefore surely dropped, and the room test counts the rest
-  // without waiting for the dedup.
+  // (live or not) while no walk could change an earlier position. EP takes a chunk only in a
+  // cycle that places the whole of its own, which marks every needed address, and the bitmap only
+  // gains marks within a step. Such a position is therefore surely dropped, and the room test
+  // counts the rest without waiting for the dedup.
   logic [95:0] need_map;
   logic [95:0] drop_map;
 
@@ -1138,7 +1170,7 @@ module rxe_ordered_merge
             && !new_step;
       end else if (walk_step && walk_pos == 5'(pos)) begin
         premarked[pos] <= 1'b0;
-      end else if (hit[pos] && !is_live[pos] && !has_empty && !walk_active) begin
+      end else if (dropped[pos] && !has_empty && !walk_active) begin
         premarked[pos] <= 1'b1;
       end
     end

@@ -193,15 +193,24 @@ A candidate whose condition (stay or pass) differs from its thread's outcome
 takes no part in EP: it is not compared with other positions, marks no
 address, reserves no bank and is not counted in the room test.
 
-A candidate at an address that is not live is dropped when the next list's
-address bitmap has its address, or an earlier position of the chunk has the
-same address. A candidate at a live address that writes a slot always
-survives, since its vector is new. A live candidate without a save passes to
-DP marked for the live-pair check. The bitmap marks the address of every
-candidate that EP places, dropped or not, which keeps the dedup off the path of
-the marks and gives the same bitmap: a dropped candidate's address is marked
-already, or by an earlier position of the same chunk. The bitmap is cleared in
-the first cycle of the first chunk of each step, so no mark needs forwarding.
+A candidate goes by the bitmap when its address is not live, or when it
+writes no slot and its thread's pointer is the step's pointer: the pointer of
+lane 0's thread in the step's first chunk, held for the whole step (the
+restart positions carry vector 0). Such a candidate is dropped when the next
+list's address bitmap has its address, or an earlier position of the chunk
+that goes by the bitmap has the same address. At a live address the bitmap
+then holds only pairs of the step's pointer, so the drop is exact. A
+candidate at a live address that writes a slot always survives, since its
+vector is new. Any other live candidate passes to DP marked for the live-pair
+check. The bitmap marks the address of every candidate that EP places and
+that goes by the bitmap, dropped or not, which keeps the dedup off the path
+of the marks and gives the same bitmap: a dropped candidate's address is
+marked already, or by an earlier position of the same chunk. The bitmap is
+cleared in the first cycle of the first chunk of each step, so no mark needs
+forwarding. A list whose live threads all hold one vector, as every list
+before the window's first save does, thus sends DP no marked entry after the
+first chunk, and a list of several vectors sends DP those of every vector
+but the step's.
 
 Capture vectors
 ~~~~~~~~~~~~~~~
