@@ -57,7 +57,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=directed +vec=tests/cases/directed.vec,tests/cases/errors.vec,tests/cases/list_limit.vec,tests/cases/list_limit_last.vec,tests/cases/wide_lanes.vec,tests/cases/wide_cut.vec,tests/cases/short_step.vec,tests/cases/passed_backref.vec,tests/cases/killed_step.vec,tests/cases/list_full.vec",
+      "+test=directed +vec=tests/cases/directed.vec,tests/cases/errors.vec,tests/cases/list_limit.vec,tests/cases/list_limit_last.vec,tests/cases/wide_lanes.vec,tests/cases/wide_cut.vec,tests/cases/short_step.vec,tests/cases/passed_backref.vec,tests/cases/killed_step.vec,tests/cases/list_full.vec,tests/cases/live_restart.vec",
       "+test=backref",
       "+test=config",
       "+test=banks +vec=tests/cases/banks.vec,tests/cases/full_banks.vec",

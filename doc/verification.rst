@@ -225,7 +225,8 @@ Run                 Vectors          Purpose                                Find
 ``fanout``          fanout_timed     Timed lists whose threads have two to
                                      five successors, and forking lists
                                      whose survivors all come from their
-                                     first half.
+                                     first half, at plain addresses and at
+                                     live ones.
 ``backpressure``    long,            ``res_ready`` held low for 6,000       M5
                     dedup_held       cycles after every ten results, and
                                      payload gaps of 20 to 100 cycles in
@@ -339,15 +340,15 @@ window ends when its next list is empty and no restart thread can join it.
   engine reads at most one beat a core cycle, and the result waits for the
   packet's last beat.
 
-=================  =======  =======  =====  ======  ========
-File               Windows  K        Beats  Bound   Measured
-=================  =======  =======  =====  ======  ========
-``workload``       22       39,418   783    60,614  37,283
-``early``          10       876      429    2,063   1,238
-``backref_timed``  6        14,345   203    21,912  14,502
-``map_timed``      4        17,670   138    26,771  18,824
-``fanout_timed``   13       62,491   951    95,104  63,231
-=================  =======  =======  =====  ======  ========
+=================  =======  =======  =====  =======  ========
+File               Windows  K        Beats  Bound    Measured
+=================  =======  =======  =====  =======  ========
+``workload``       22       39,418   783    60,614   37,283
+``early``          10       876      429    2,063    1,238
+``backref_timed``  6        14,345   203    21,912   14,502
+``map_timed``      4        17,670   138    26,771   18,824
+``fanout_timed``   15       73,179   1,027  111,276  74,114
+=================  =======  =======  =====  =======  ========
 
 The measured cycles are those of the sign-off's bench run on the survivor
 queue of 24 entries (Engine core, Queues).
@@ -1009,13 +1010,25 @@ File                Run       Windows  Content
                                        to 2i and 2i + 1 modulo T, for T of 48, 64,
                                        80 and 94 over 300 bytes each: the first
                                        half of every full list makes all its
-                                       survivors (K = 62,491).
+                                       survivors. Then the same for T of 48 and
+                                       94 at live addresses, every thread of
+                                       vector 0 (K = 73,179).
 ``list_full``       directed  48       Lists of exactly 128 threads whose close marker
                                        reaches DP after their 32nd word, at six
                                        payload paces (back to back, one byte a beat
                                        30 or 60 beats apart, and 8-, 4- and 2-byte
                                        beats between quiet beats). Every window ends
                                        *match*.
+``live_restart``    directed  6        An unanchored rule whose restart names a live
+                                       ``RANGE`` with vector 0 on every byte, beside
+                                       four trees of 24 live leaves, a vector each,
+                                       whose last leaves reach the same ``RANGE``,
+                                       and 27, 26 or 25 plain loops. The first
+                                       tree's vector is the step's pointer, so the
+                                       restart's thread is a pair that the bitmap
+                                       does not hold: with 27 loops it is the 129th
+                                       thread (*list limit*), with 26 the lists
+                                       hold 128, and with 25 the window matches.
 ==================  ========  =======  ===============================================
 
 The model counts the vectors of both lists but not the bank that a copy
@@ -1067,8 +1080,10 @@ File                Result on the RTL of release 1.7
 ==================  ===================================================================
 
 With DP's take of eight unmarked entries and the packed-word queue of 12
-words (Engine core, Packing and the list write), ``fanout_timed`` takes 63,231
-cycles, a fanout ratio of 1.0118, and the ``fanout`` run passes:
+words (Engine core, Packing and the list write), and with EP's drop of the
+step pointer's pairs at live addresses (Engine core, Epsilon expansion and
+dedup), ``fanout_timed`` takes 74,114 cycles, a fanout ratio of 1.0128, and
+the ``fanout`` run passes (bench run of release 1.9's RTL):
 
 =======================  ==========  ==========  ===========
 Window                   Cost        Cycles      Cycles/cost
@@ -1083,8 +1098,34 @@ forking, 48 threads      3,578       3,658       1.022
 forking, 64 threads      4,758       4,809       1.011
 forking, 80 threads      5,934       5,999       1.011
 forking, 94 threads      7,110       7,187       1.011
+live forking, 48         3,578       3,679       1.028
+live forking, 94         7,110       7,204       1.013
 =======================  ==========  ==========  ===========
 
 The cycles of each window count from the result before, so they include the
 configuration written ahead of it. With the word count of DP and of the step
 widened to six bits, ``list_full`` passes at seeds 1 to 5.
+
+On the RTL of release 1.8 (6088e4e), which passes every live candidate
+without a save to DP marked, ``fanout_timed`` takes 84,394 cycles, within the
+bound, but a fanout ratio of 1.1533: the live forking lists of 48 and 94
+threads take 7,214 and 13,949 cycles, 2.02 and 1.96 times their cost, and
+the other windows take what they take now. ``live_restart`` passes on that
+RTL, since its DP checks every live pair. It is written against the step
+pointer's flag of the restart positions: a copy of the RTL that gives those
+positions the flag whatever the step's pointer fails it, with 2 of 6 results
+*no match* for *list limit* (tags 000001 and 000002), and passes every other
+file of the bench. Two more copies were run on the bench: one that lets every
+live position without a save go by the bitmap fails ``backref``, ``fork``,
+``directed``, ``backpressure`` and both reset runs, and one that lets such
+positions go by it whatever their saves fails ``backref``, ``fork``,
+``directed`` and ``backpressure``.
+
+``fanout_vectors`` is not in the sign-off bench, because the engine misses
+the cost formula on it (README, Open points). It holds forking lists of 96
+threads at live addresses, entered on "s" by a ``RANGE`` that saves slot 0,
+so that each "s" starts a vector of its own: 2, 3, 6 and 12 vectors over
+300 bytes of "w" (K = 30,084). It is run on the bench's ``fanout`` test
+under the name ``fanout_timed.vec``, which the bench times. On release 1.9's
+RTL it takes 1.6288 times its cost, 1.40, 1.56, 1.72 and 1.84 times by
+window; on release 1.8's RTL it took 1.95 to 1.96 times in every window.

@@ -2789,20 +2789,21 @@ def fanout_image(size, closures):
     return report_image(words, {0: RuleEntry(EPSILON_BASE, True)})
 
 
-def forking_image(threads):
+def forking_image(threads, live=False):
     # Instruction i forks on any byte to 2i and 2i + 1 mod threads, so that a list doubles until it holds every
-    # instruction.
+    # instruction. At live addresses every thread holds vector 0.
     words = {}
     for address in range(threads):
         target0 = 2 * address % threads
         target1 = (2 * address + 1) % threads
-        word = Instruction(ANY, 0, 0, target0, target1, fork=True).encode()
-        assert word == 0x400000003 | target0 << 20 | target1 << 27, (threads, address, hex(word))
+        word = Instruction(ANY, 0, 0, target0, target1, fork=True, live=live).encode()
+        assert word == 0x400000003 | target0 << 20 | target1 << 27 | live << 40, (threads, address, hex(word))
         words[address] = word
     return report_image(words, {0: RuleEntry(0, True)})
 
 
 FORKING_THREADS = (48, 64, 80, 94)
+LIVE_FORKING_THREADS = (48, 94)
 FORKING_BYTES = 300
 
 
@@ -2811,7 +2812,8 @@ def fanout_timed():
     # against the ratio, so a long window follows each short one and keeps them near 1% of the file. A forking
     # program has one window only, so it writes just the words that differ from the program before.
     vectors = VectorFile("fanout_timed", "timed windows whose threads have two to five successors each, and "
-                                         "forking lists that double up to 48, 64, 80 and 94 threads")
+                                         "forking lists that double up to 48, 64, 80 and 94 threads, at plain "
+                                         "addresses and, with 48 and 94, at live ones")
     shapes = [(5, 6, ((120, 100), (1100, 100), (200, 0))),
               (2, 12, ((200, 100), (1450, 100))),
               (3, 8, ((200, 100), (1450, 100))),
@@ -2824,6 +2826,10 @@ def fanout_timed():
     for threads in FORKING_THREADS:
         image = vectors.configure({0: f"{threads} forking ANY steps"}, image=forking_image(threads), over=image)
         vectors.window(0, b"w" * FORKING_BYTES, note=f"{FORKING_BYTES} bytes of 'w'")
+    for threads in LIVE_FORKING_THREADS:
+        image = vectors.configure({0: f"{threads} forking ANY steps at live addresses"},
+                                  image=forking_image(threads, live=True), over=image)
+        vectors.window(0, b"w" * FORKING_BYTES, note=f"{FORKING_BYTES} bytes of 'w'")
 
     def check(results):
         assert all(result.status == NO_MATCH for result in results)
@@ -2834,12 +2840,42 @@ def fanout_timed():
                 assert len(sizes) == length + 1
                 full = sizes.index(size * closures)
                 assert full <= 4 and sizes[full:] == [size * closures] * (length + 1 - full)
-        for threads in FORKING_THREADS:
+        for threads in FORKING_THREADS + LIVE_FORKING_THREADS:
             sizes = next(windows).list_sizes
             assert sizes == [min(1 << step, threads) for step in range(FORKING_BYTES + 1)]
         costs = [result.cost for result in results]
         assert costs[:3] == [965, 8805, 1605] and costs[3:9:2] == [1206, 1206, 1206], costs
-        assert costs[9:] == [3578, 4758, 5934, 7110], costs
+        assert costs[9:] == [3578, 4758, 5934, 7110, 3578, 7110], costs
+    return vectors, check
+
+
+def forking_vectors_image(region):
+    # The live forking region of forking_image, entered from the RANGE "s" at 90, which saves slot 0, so that each
+    # "s" of an unanchored window starts a vector of its own that doubles until it holds the whole region.
+    words = {address: Instruction(ANY, 0, 0, 2 * address % region, (2 * address + 1) % region, fork=True,
+                                  live=True).encode() for address in range(region)}
+    words[90] = Instruction(RANGE, ord("s"), ord("s"), 0, slot=0, save=True, live=True).encode()
+    return report_image(words, {0: RuleEntry(90, False)})
+
+
+FORKING_VECTORS = ((48, 2), (32, 3), (16, 6), (8, 12))
+
+
+def fanout_vectors():
+    # Not in the sign-off bench: the engine misses the cost formula on these lists, whose live threads hold
+    # several vectors, and the file keeps the miss measurable with the fanout test.
+    vectors = VectorFile("fanout_vectors", "timed forking lists at live addresses whose threads hold two, three, six "
+                                           "and twelve vectors")
+    image = None
+    for region, starts in FORKING_VECTORS:
+        image = vectors.configure({0: f"{region} live forking ANY steps entered on 's'"},
+                                  image=forking_vectors_image(region), over=image)
+        vectors.window(0, b"s" * starts + b"w" * FORKING_BYTES, note=f"{starts} of 's', {FORKING_BYTES} of 'w'")
+
+    def check(results):
+        assert all(result.status == NO_MATCH for result in results)
+        for result, (region, starts) in zip(results, FORKING_VECTORS):
+            assert max(result.list_sizes) == region * starts + 1, (region, starts, result.list_sizes)
     return vectors, check
 
 
@@ -2968,6 +3004,55 @@ def list_full():
     return vectors, check
 
 
+# restart threads at live addresses
+
+def live_restart_image(leaves, fillers):
+    # Four trees of live forking nodes hold a vector each, started by the restart's step on "q", which saves slot 8.
+    # The last leaf of each tree steps to itself and to the live RANGE "z" at L, whose thread reads the MATCH. The
+    # restart names L with vector 0 on every byte, and the plain loops follow the first tree in every list, so the
+    # first thread of a list holds the first tree's vector. With four full trees a list holds 4 x (leaves + 1)
+    # tree threads, the loops, and the restart's two threads.
+    words, closure, finish = small_program()
+    nodes = leaves - 1
+    for node in range(nodes):
+        words[node] = Instruction(ANY, 0, 0, 2 * node + 1, 2 * node + 2, True, live=True).encode()
+    last = 2 * leaves - 2
+    live_z, match, gate = last + 1, last + 2, last + 3
+    for leaf in range(nodes, last + 1):
+        words[leaf] = Instruction(ANY, 0, 0, leaf, live_z if leaf == last else leaf, leaf == last, live=True).encode()
+    words[live_z] = Instruction(RANGE, ord("z"), ord("z"), match, live=True).encode()
+    words[match] = Instruction(MATCH).encode()
+    words[gate] = Instruction(RANGE, ord("q"), ord("q"), 0, slot=8, save=True).encode()
+    loops = list(range(gate + 1, gate + 1 + fillers))
+    for loop in loops:
+        words[loop] = Instruction(ANY, 0, 0, loop).encode()
+    entry = closure(ClosureEntry(gate), ClosureEntry(live_z), *map(ClosureEntry, loops))
+    return finish({0: RuleEntry(entry, False)}, loops[-1] + 1 if loops else gate + 1)
+
+
+def live_restart():
+    vectors = VectorFile("live_restart", "lists over the limit by the restart's vector 0 at a live address that the "
+                                         "list's first vector holds as well")
+    leaves = 24
+    tree_threads = 4 * (leaves + 1)
+    cases = ((27, b"", LIST_LIMITED, "the restart's thread at the live RANGE is the 129th"),
+             (26, b"", NO_MATCH, "the lists hold 128 threads"),
+             (25, b"z" + b"a" * 3, MATCHED, "the lists hold 127 threads and match on the 'z'"))
+    for fillers, end, status, note in cases:
+        vectors.comment(f"four trees of {leaves} live leaves, {fillers} plain loops and the restart's two threads: "
+                        f"{tree_threads + fillers + 2} threads once the trees are full")
+        vectors.configure({0: f"four live trees, {fillers} loops"}, image=live_restart_image(leaves, fillers))
+        for gap in (0, 3):
+            data = (b"q" + b"a" * gap) * 4 + b"a" * 12 + end
+            vectors.window(0, data, note=f"'q' every {gap + 1} bytes, {note}")
+
+    def check(results):
+        statuses = [status for _, _, status, _ in cases for _ in range(2)]
+        assert [result.status for result in results] == statuses, [result.status for result in results]
+        assert all(max(result.list_sizes) == LIST_LIMIT for result in results[:4])
+    return vectors, check
+
+
 BUILDERS = {
     "directed": directed,
     "workload": workload,
@@ -2996,6 +3081,8 @@ BUILDERS = {
     "passed_backref": passed_backref,
     "fanout_timed": fanout_timed,
     "list_full": list_full,
+    "live_restart": live_restart,
+    "fanout_vectors": fanout_vectors,
 }
 
 

@@ -216,17 +216,25 @@ backreference file and ``fanout_timed``. Further cycles come from:
   lanes after it wait;
 - a closure walked for an empty backreference group, which adds about three
   cycles for each entry walked while EP waits;
-- a list at backreference-live addresses whose threads have more than one
-  successor, since EP passes every live candidate on and DP checks four
-  marked entries a cycle, so a forking list of T live threads costs about
-  T / 2 cycles;
+- a list at backreference-live addresses whose threads hold more than one
+  vector and have more than one successor: EP drops the duplicates of the
+  step's pointer only, the candidates of the other vectors pass to DP
+  marked, and DP checks four marked entries a cycle. A forking list of T
+  live threads of k vectors, T / k threads each, costs about
+  (1 - 1 / k) T / 2 cycles for the other vectors' 2T (1 - 1 / k) marked
+  entries, plus part of the T / (4k) cycles that the lanes take for the
+  step's own vector, where the formula gives T / 4;
 - a step that a ``MATCH`` ends before its list is read, after which the next
   byte step waits until the list half it builds is complete.
 
 In ``fanout_timed``, the windows of 30 threads with five successors take up to
 1.012 times their cost, those of 24 threads with two to four successors
 1.001, the forking lists of 48 to 94 threads whose first half makes every
-survivor 1.011 to 1.022, and the file takes 1.0118 times its cost.
+survivor 1.011 to 1.022, the forking lists of 48 and 94 threads at live
+addresses, all of vector 0, 1.028 and 1.013, and the file takes 1.0128 times
+its cost. ``fanout_vectors`` holds forking lists of 96 live threads of 2, 3,
+6 and 12 vectors; they take 1.40, 1.56, 1.72 and 1.84 times their cost, and
+the file 1.6288 times (bench run of release 1.9's RTL).
 
 Vector files
 ~~~~~~~~~~~~
