@@ -7,19 +7,21 @@ must provide and what it receives. Formats and behaviour at the ports are in
 the interface manual (Pohutukawa-RXE interface), and the inside of the block
 is in the specification (Pohutukawa-RXE specification).
 
-Release 1.8
+Release 1.9
 -----------
 
-Release 1.8 mends the cost of lists whose first words make every survivor
+Release 1.9 mends the cost of forking lists at live addresses whose threads
+hold one vector (release record 1.9). Nothing changes in the ports' names,
+widths, protocols, ordering or results, nor in the supplies, clocks,
+budgets, the die (282.420 x 178.200 um) and the pins' edges and layers
+(Pohutukawa-RXE interface); the pins move along their edges. The chip must
+take release 1.9's abstract, GDS, chain file (eight chains of 1,549 and
+1,550 flip-flops) and timing views. The block's own power on the workload
+at SS is 8.406 mW (8.339 mW in release 1.8).
+
+Release 1.8 mended the cost of lists whose first words make every survivor
 and a fault that dropped a list of exactly 128 threads whose close came
-late (release record 1.8). Nothing changes in the ports' names, widths,
-protocols, ordering or results, nor in the supplies, clocks, budgets, the die
-(282.420 x 178.200 um) and the pins' edges and layers (Pohutukawa-RXE
-interface); the pins move along their edges. Results differ from release
-1.7's only in windows that met the fault, which now end as the interface
-defines. The chip must take release 1.8's abstract, GDS, chain file (eight
-chains of 1,547 and 1,548 flip-flops) and timing views. The block's own
-power on the workload at SS is 8.339 mW (8.283 mW in release 1.7).
+late; results differ from release 1.7's only in windows that met the fault.
 
 Release 1.7 was release 1.6's RTL laid out again with other settings of
 synthesis and of the layout's repair; each port's buffer has stood at its pin
@@ -116,34 +118,35 @@ whose first cell stood 82 um inside the block, a wire that the views took as
 a pin load of 21 fF (release record 1.6, Hand-off). On the views of release
 1.7, whose port buffers stand at their pins, all 36 came within 0.57 ps above
 and 0.39 ps below the sign-off, and on those of release 1.8 within 0.39 ps
-above and 0.72 ps below (release record 1.8, Hand-off). Release 1.4's own run of the
+above and 0.72 ps below, and on those of release 1.9 within 0.41 ps above
+and 0.37 ps below (release records 1.8 and 1.9, Hand-off). Release 1.4's own run of the
 check failed on the slow view's ``res_ready`` hold, because it took the
 sign-off's path list, which gives each end point one path and left out that
 port's path to the formatter's ``out_valid``; on release 1.4's views the
 present check passes all 36 (run record "Hand-off read-back"). Each clock's
-root buffer stands at its pin, so the ``clk_core`` pin carries 2.51 fF at the
-slow corner in release 1.8 (2.45 fF in release 1.7, 2.46 fF in releases 1.6 and 1.5, 2.47 fF in
+root buffer stands at its pin, so the ``clk_core`` pin carries 2.45 fF at the
+slow corner in release 1.9 (2.51 fF in release 1.8, 2.45 fF in release 1.7, 2.46 fF in releases 1.6 and 1.5, 2.47 fF in
 release 1.4, and 9.00 fF in release 1.1, whose root stood about 58 um of
 wire inside the block).
 
 Outline and pins
 ----------------
 
-The die is 282.420 x 178.200 um (releases 1.6 to 1.8), with the core 2.16 um inside
+The die is 282.420 x 178.200 um (releases 1.6 to 1.9), with the core 2.16 um inside
 it on every side. The block has 500 signal pins and its supply straps.
 Positions below are pin centres in um from the die's lower left corner, read
-from release 1.8's abstract.
+from release 1.9's abstract.
 
 ================================  ======  =====  ===============================
 Pins                              Edge    Layer  Notes
 ================================  ======  =====  ===============================
 ``desc_*``                        west    M4     y 0.78 to 177.42
-``pay_*``                         west    M4     y 22.96 to 51.85
-``res_*``                         east    M4     y 36.11 to 99.95
+``pay_*``                         west    M4     y 21.80 to 47.34
+``res_*``                         east    M4     y 30.06 to 98.51
 ``clk_core``                      south   M5     x 162.78, under the channel
 ``clk_pb``                        south   M5     x 7.16, under the ingress region
-``rst_*``                         south   M5     x 32.27 and 32.36
-``scan_en``, ``scan_out[7:0]``    south   M5     x 85.45 to 118.86
+``rst_*``                         south   M5     x 38.99 and 40.81
+``scan_en``, ``scan_out[7:0]``    south   M5     x 89.77 to 116.27
 ``scan_in[7:0]``                  south   M5     x 0.78 to 281.58
 ``VDD``, ``VSS``                  top     M7     straps over the whole core
 ================================  ======  =====  ===============================
@@ -167,7 +170,7 @@ both, shift     10 ns       driven from their own pins by the tester
 The ``clk_core`` insertion delay is held to 350 ps so that the block lines up
 with the prefilter and the result merger. The chip balances its own tree
 against the insertion delays below, from the clock pin to the registers' and
-macros' clock pins, on the routed layout of release 1.8 (own clock check,
+macros' clock pins, on the routed layout of release 1.9 (own clock check,
 ``make checks-clock``, in the release checkout; the lockup latch counts from
 the falling edge). Each clock's root buffer stands at its pin, so the chip's
 clock driver sees the root buffer's input and the short wire to it (0.9 um on
@@ -177,23 +180,23 @@ clock driver sees the root buffer's input and the short wire to it (0.9 um on
 Clock          Corner    Sinks       Macro   Latest, ps  Earliest    Skew, ps
                                      pins
 =============  ========  ==========  ======  ==========  ==========  =========
-``clk_core``   SS        11,679      10      301.5       266.7       34.8
-``clk_core``   TT        11,679      10      220.4       194.3       26.1
-``clk_core``   FF        11,679      10      175.5       154.0       21.5
-``clk_pb``     SS        737         0       139.4       133.4       6.0
-``clk_pb``     TT        737         0       107.6       99.4        8.2
-``clk_pb``     FF        737         0       89.4        80.3        9.1
+``clk_core``   SS        11,692      10      302.6       258.1       44.5
+``clk_core``   TT        11,692      10      220.2       188.7       31.6
+``clk_core``   FF        11,692      10      173.6       149.8       23.8
+``clk_pb``     SS        737         0       130.4       122.5       7.9
+``clk_pb``     TT        737         0       96.4        88.7        7.6
+``clk_pb``     FF        737         0       78.4        70.2        8.2
 =============  ========  ==========  ======  ==========  ==========  =========
 
 The 379 ``ICGx1_ASAP7_75t_R`` clock gates of the RTL stand in these trees,
 and their sinks count among the table's; the block's tree balances their
-branches against the free ones. In release 1.8 the latest ``clk_core`` sink
-at SS is capture bank 0's clock pin, 23.5 ps after the mean arrival of the
+branches against the free ones. In release 1.9 the latest ``clk_core`` sink
+at SS is capture bank 3's clock pin, 28.1 ps after the mean arrival of the
 sinks (the specification allows 50 ps), and it sets the insertion delay of
-301.5 ps, within the requirement's 350 ps and 1.5 ps over the
-specification's tree target of 300 ps; the skew over all sinks is 34.8 ps,
-within the requirement's 80 ps (315.3 and 51.9 ps in release 1.7). The skew
-between registers by branch class is 25.8 ps, within the
+302.6 ps, within the requirement's 350 ps and 2.6 ps over the
+specification's tree target of 300 ps; the skew over all sinks is 44.5 ps,
+within the requirement's 80 ps (301.5 and 34.8 ps in release 1.8). The skew
+between registers by branch class is 33.7 ps, within the
 specification's target of 50 ps (Timing, Clock tree targets). These are the block's own figures and need
 nothing from the chip but an allowance for the insertion delay.
 

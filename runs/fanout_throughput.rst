@@ -247,3 +247,15 @@ backlog of about T / 2 entries lets the lanes pass the second half while the
 first half's survivors are written. Release 1.8 lets DP take eight unmarked
 entries a cycle into a packed-word queue of 12 words, and the file, with
 those lists added, takes 1.0118 times its cost (release record 1.8).
+
+Forking lists at live addresses
+-------------------------------
+
+The same forking lists at backreference-live addresses took 1.98 times their
+cost on the RTL of releases 1.7 and 1.8, since EP passed every live candidate
+on and DP checks four marked entries a cycle. Release 1.9 lets EP drop the
+duplicates that hold the step's pointer, so that lists whose live threads
+hold one vector, as all do before a window's first save, take 1.028 and
+1.013 times their cost at 48 and 94 threads. Forking lists of 96 live threads
+of 2 to 12 vectors take 1.40 to 1.84 times theirs, a miss of the formula
+listed in the README (release record 1.9).

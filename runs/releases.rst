@@ -58,6 +58,13 @@ Version  Commit   Verdict of the release run      Open items
                   signoff`` gave SIGNOFF OPEN     over the specification's tree target of 300 ps;
                                                   SRAM views typical only; drop assumes 16 um bump
                                                   pads; views func mode only (``release_1_8.rst``)
+1.9      5e89a91  not run; the clean checkout's   die area 50,327 um2 against 44,000 um2; forking
+                  ``make signoff`` gave SIGNOFF   lists at live addresses of several vectors 1.40
+                  OPEN, 27 passed, only the       to 1.84 times the cost formula; five surviving
+                  listed goal open                mutants in the merge; ``clk_core`` insertion
+                                                  302.6 ps over the tree target of 300 ps; SRAM
+                                                  views typical only; drop assumes 16 um bump
+                                                  pads; views func mode only (``release_1_9.rst``)
 =======  =======  ==============================  ====================================================
 
 Rebuilds

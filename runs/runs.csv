@@ -57,3 +57,5 @@ r16w,98635,278.100x173.880,0.216 at 2.7 um,4.545,points every 2 um under a 16 um
 r18a,99260,278.100x173.880,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,,,,24.5,,,,not run,release_1_8.rst,leakage; flow figures only,12.0,,,16948.9
 r18b,100300,278.100x173.880,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,,,,-41.9,,,,not run,release_1_8.rst,eco (stopped); flow figures only,11.9,,,16743.3
 r18c,99581,278.100x173.880,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,58.151,1.65,1.45,31.8,201.8,0.0,1547-1548,equivalent (sign-off equiv),release_1_8.rst,final (GDS); whole sign-off in a clean checkout of 6088e4e,7.8,0,0,16526.6
+r19a,100935,278.100x173.880,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,,,,10.4,,,,not run,release_1_9.rst,leakage; first form of the dedup change; flow figures only,11.9,,,16899.8
+r19b,100854,278.100x173.880,0.216 at 2.7 um,4.545,points every 2 um under a 16 um pad,58.215,1.66,1.45,31.8,,0.0,1549-1550,equivalent (sign-off equiv),release_1_9.rst,final (GDS); whole sign-off in a clean checkout of 5e89a91,9.7,0,0,16639.2

@@ -2,20 +2,20 @@ name,figure,value
 rxe_engine,bench_cycles,37283
 rxe_engine,bench_step_cost_ratio,0.9458
 rxe_engine,bench_step_cost_ratio_backref,1.0109
-rxe_engine,block_power_mw,8.3389
-rxe_engine,cell_area_um2,16526.6
+rxe_engine,block_power_mw,8.40643
+rxe_engine,cell_area_um2,16639.2
 rxe_engine,core_area_um2,48356
 rxe_engine,die_area_um2,50327.2
 rxe_engine,excepted_endpoints,402
 rxe_engine,exceptions,14
-rxe_engine,hold_slack_ns,0.007827
+rxe_engine,hold_slack_ns,0.009732
 rxe_engine,max_delays_ns,1
 rxe_engine,period_ns,1.25
-rxe_engine,power_mw,58.1513
-rxe_engine,setup_slack_ns,0.031758
-rxe_engine,synth_cells,99572
-rxe_engine,timed_endpoints,53640
-rxe_engine,wire_length_um,1.26632e+06
+rxe_engine,power_mw,58.2147
+rxe_engine,setup_slack_ns,0.031832
+rxe_engine,synth_cells,100845
+rxe_engine,timed_endpoints,53692
+rxe_engine,wire_length_um,1.26606e+06
 rxe_engine_eco,bench_cycles,40251
 rxe_engine_eco,bench_step_cost_ratio,1.0211
 rxe_engine_eco,bench_step_cost_ratio_backref,1.211
