@@ -429,16 +429,33 @@ exhaustion).
 
 Survivor 1 ignores the ``check`` mark of one survivor queue head position in
 DP's duplicate term, so that entry is dropped whenever its ``{pc, ptr}`` pair
-is held, marked or not. It is equivalent. An entry without the mark either
-sits at an address that is not live or carries a new vector. The pairs that
-it is compared with are those of the live-pair table, the pending pairs and
-the marked entries ahead of it, and all of them belong to marked entries,
-which sit at live addresses and share the pointer of their source thread in
-the list being read (or vector 0). An entry at an address that is not live
-differs from all of them in ``pc``. A new vector was free when it was
-allocated, so it is in neither list half and differs in ``ptr`` from every
-source pointer, and vector 0 is never free. The term is therefore false
-whenever the mark is clear, and no input can kill the mutant.
+is held, marked or not. It is equivalent. An entry without the mark sits at
+an address that is not live, carries a new vector, or holds the step's
+pointer. The pairs that it is compared with are those of the live-pair
+table, the pending pairs and the marked entries ahead of it, and all of them
+belong to marked entries, which sit at live addresses and share the pointer
+of their source thread in the list being read (or vector 0), a pointer other
+than the step's. An entry at an address that is not live differs from all of
+them in ``pc``, and one of the step's pointer in ``ptr``. A new vector was
+free when it was allocated, so it is in neither list half and differs in
+``ptr`` from every source pointer, and vector 0 is never free. The term is
+therefore false whenever the mark is clear, and no input can kill the
+mutant.
+
+In the clean-checkout sign-off of release 1.9 (commit 5e89a91) the check
+caught 26 of 30 mutants, with two proved equivalent and two set aside, and
+19 of 20 control mutants (86.7% and 95%). Five survive, all in the merge:
+21 is the ``check`` mark of head 5 in DP's duplicate term, equivalent as
+argued above. 0 (the in-chunk compare no longer marks a later position for
+the step's pointer), 22 (restart position 23 taken as live where the map is
+chosen) and control mutant 90 (restart position 20's step-pointer flag taken
+as set in the in-chunk compare) keep or drop threads that an earlier thread
+at the same address reaches every result of, by reasoning, so they change a
+result only where a list meets the limit. 28 (lane 1's step-pointer flag
+inverted at position 9) drops a live thread of another pointer where the
+step's pointer has marked the address, which changes results. No test kills
+0, 22, 28 or 90 yet; they are listed in the README's open points (release
+record 1.9).
 
 Survivor 28 inverts the address test in the enable of the program map's clock
 gate, so the map's clock runs only for closure-entry writes and the map keeps
@@ -945,8 +962,9 @@ Id    Mutant                                                      Window that fa
 100   the completion test ignores position 17                     tag 000046
 ====  ==========================================================  ==================
 
-Survivor 20, the ``check`` mark of a head entry in DP's duplicate term, is the
-equivalent mutant argued under Mutants.
+Survivor 20 of release 1.8's draw and survivor 21 of release 1.9's, the
+``check`` mark of a head entry in DP's duplicate term, are the equivalent
+mutant argued under Mutants.
 
 ``make cycle-causes`` sorts the core's cycles of the ``backref`` and
 ``workload`` runs by cause with ``tb/rxe_cycle_causes.sv`` beside the bench

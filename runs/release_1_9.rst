@@ -16,8 +16,8 @@ aside (ceiling 100,000), the cell area is 16,639 um2 (guard 16,800 um2), the
 block's own power 8.406 mW (guard 8.5 mW), setup +31.8 ps at SS and hold
 +9.7 ps at FF, and ``fanout_timed`` takes 1.0128 times its cost. The
 sign-off's mutants check passed at 86.7% and 95% (release 1.8: 96.7% and
-100%), with four survivors in the new dedup logic and one in DP's check
-(Open). ``signoff run --release`` was not run on this release.
+100%), with four survivors in the new dedup logic that no test kills yet and an
+equivalent one in DP's check (Open). ``signoff run --release`` was not run on this release.
 
 RTL
 ---
@@ -207,8 +207,9 @@ reaches every result that the kept or dropped one reaches, so these change a
 result only where a list meets the limit; no test has such a list. Mutant
 28 drops a live thread of another pointer at lane 1's fifth successor when
 the step's pointer has marked the address, which changes a result; no test
-puts such a thread there. Mutant 21 sends unmarked entries of one head
-through the live-pair check, which costs cycles and changes no result. No
+puts such a thread there. Mutant 21 is the equivalent one argued under
+Verification, Mutants: an unmarked entry's pair, now possibly of the step's
+pointer, never equals a marked one's. No
 better test was written for them in this release (Open).
 
 The own checks all passed: 758 hold buffers (at most 2,300), four-state runs
@@ -254,7 +255,8 @@ Open
   the cost formula: 1.40 to 1.84 times with 2 to 12 vectors
   (``fanout_vectors``), because EP drops the duplicates of the step's
   pointer only and DP checks four marked entries a cycle.
-- Five surviving mutants in the merge (above) have no test that kills them.
+- Four surviving mutants in the merge (0, 22, 28 and 90 above) have no test
+  that kills them; 21 is equivalent.
 - ``clk_core``'s insertion delay at SS is 302.6 ps, 2.6 ps over the
   specification's tree target of 300 ps.
 - The flow's worst hold at FF was 12.2 ps and the sign-off's 9.7 ps.
