@@ -244,7 +244,8 @@ Not run
 
 ``signoff run --release`` was not run on this release, for lack of time in
 the session; release 1.8's release run failed on the listed die area alone.
-The CI record is in the commits that follow.
+``bash .ci/run`` ran in a fresh clone of c0329aa with an empty home folder:
+6 of 6 steps passed in 636 s.
 
 Open
 ----
